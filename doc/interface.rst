@@ -249,6 +249,9 @@ entry, or one pending for another bucket, is dropped and changes nothing.
 
 An UPDATE marks stale every pending miss entry of the slice for its bucket. If
 the set holds the bucket, the UPDATE is installed, otherwise it is dropped.
+The host must write a rule change into its table before it sends the UPDATE,
+so that every fetch the block sends after the UPDATE has reached the slice is
+answered with the new version or a later one.
 
 Installing writes the bucket, its version, its present mask, its signatures and
 its rules into the set, replacing whatever the set held. While CTRL.PARITY_INVERT

@@ -1,0 +1,156 @@
+// ----------------------------------------------------------------------
+// fsc_slice_queue.sv
+// Request queue shared by both pipes
+// ----------------------------------------------------------------------
+
+module fsc_slice_queue
+  import fsc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+
+  // S0 requests
+  input  logic                                mine0,
+  input  logic [KEY_BITS-1:0]                 key0,
+  input  logic [HASH_BITS-1:HASH_SET_LSB]     hash0,
+  input  logic [HANDLE_BITS-1:0]              handle0,
+  input  logic                                prefetch0,
+  input  logic                                mine1,
+  input  logic [KEY_BITS-1:0]                 key1,
+  input  logic [HASH_BITS-1:HASH_SET_LSB]     hash1,
+  input  logic [HANDLE_BITS-1:0]              handle1,
+  input  logic                                prefetch1,
+
+  // Moves decided in S1
+  input  logic                                take_head,
+  input  logic                                take_bypass0,
+  input  logic                                take_bypass1,
+
+  // Oldest entry
+  output logic                                head_valid,
+  output logic [KEY_BITS-1:0]                 head_key,
+  output logic [HASH_BITS-1:HASH_SET_LSB]     head_hash,
+  output logic [HANDLE_BITS-1:0]              head_handle,
+  output logic                                head_prefetch,
+  output logic                                head_pipe
+);
+
+  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int SUM_BITS   = COUNT_BITS + 1;
+
+  function automatic logic [INDEX_BITS-1:0] following(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  logic [INDEX_BITS-1:0]               read_index;
+  logic [INDEX_BITS-1:0]               write_index;
+  logic [COUNT_BITS-1:0]               count;
+  logic                                write0;
+  logic                                write1;
+  logic [INDEX_BITS-1:0]               write1_index;
+  logic [INDEX_BITS-1:0]               write_index_next;
+  logic [SUM_BITS-1:0]                 occupancy;
+
+  logic [KEY_BITS-1:0]                 entry_key      [QUEUE_DEPTH];
+  logic [HASH_BITS-1:HASH_SET_LSB]     entry_hash     [QUEUE_DEPTH];
+  logic [HANDLE_BITS-1:0]              entry_handle   [QUEUE_DEPTH];
+  logic                                entry_prefetch [QUEUE_DEPTH];
+  logic                                entry_pipe     [QUEUE_DEPTH];
+
+  // Writes
+  // A request that bypasses into S1 takes no entry. Pipe 0 goes first.
+  assign write0       = mine0 && !take_bypass0;
+  assign write1       = mine1 && !take_bypass1;
+  assign write1_index = write0 ? following(write_index) : write_index;
+
+  always_comb begin
+    write_index_next = write_index;
+    if (write0 && write1) begin
+      write_index_next = following(following(write_index));
+    end else if (write0 || write1) begin
+      write_index_next = following(write_index);
+    end
+  end
+
+  assign occupancy = SUM_BITS'(count) + SUM_BITS'(write0) + SUM_BITS'(write1) - SUM_BITS'(take_head);
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_index  <= '0;
+      write_index <= '0;
+      count       <= '0;
+    end else begin
+      write_index <= write_index_next;
+      count       <= COUNT_BITS'(occupancy);
+      if (take_head) begin
+        read_index <= following(read_index);
+      end
+    end
+  end
+
+  // Entries
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic                              from_pipe0;
+    logic                              from_pipe1;
+    logic                              entry_clk;
+    logic [KEY_BITS-1:0]               key;
+    logic [HASH_BITS-1:HASH_SET_LSB]   hash;
+    logic [HANDLE_BITS-1:0]            handle;
+    logic                              prefetch;
+    logic                              pipe;
+
+    assign from_pipe0 = write0 && (write_index == e);
+    assign from_pipe1 = write1 && (write1_index == e);
+
+    fsc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (from_pipe0 || from_pipe1),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (from_pipe1) begin
+        key      <= key1;
+        hash     <= hash1;
+        handle   <= handle1;
+        prefetch <= prefetch1;
+        pipe     <= 1'b1;
+      end else begin
+        key      <= key0;
+        hash     <= hash0;
+        handle   <= handle0;
+        prefetch <= prefetch0;
+        pipe     <= 1'b0;
+      end
+    end
+
+    assign entry_key[e]      = key;
+    assign entry_hash[e]     = hash;
+    assign entry_handle[e]   = handle;
+    assign entry_prefetch[e] = prefetch;
+    assign entry_pipe[e]     = pipe;
+  end
+
+  // Head
+  assign head_valid    = (count != '0);
+  assign head_key      = entry_key[read_index];
+  assign head_hash     = entry_hash[read_index];
+  assign head_handle   = entry_handle[read_index];
+  assign head_prefetch = entry_prefetch[read_index];
+  assign head_pipe     = entry_pipe[read_index];
+
+  // Overflow check
+  // The dispatcher holds one credit per entry, so a push beyond the free
+  // entries means a lost lookup.
+  always @(posedge clk) begin
+    if (!reset) begin
+      overflow_check : assert (occupancy <= SUM_BITS'(QUEUE_DEPTH))
+        else $error("request queue overflow");
+    end
+  end
+
+endmodule
