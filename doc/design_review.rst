@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the architecture review and their fixes
+.. ----------------------------------------------------------------------
+
+=============
+Design review
+=============
+
+The architecture was reviewed before design work began, by reviewers who had
+no part in it and who worked from the requirements and the architecture alone.
+They worked concrete cases through it, recomputed its budgets and reported only
+faults that they could show with a failing case. Every finding was fixed in
+the architecture, and *Crayfish-FSC specification* describes the result.
+
+The findings are listed in the following table. Bench runs are named as the
+testbench names them, and the Murphi models run with ``make model``.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two rules of one bucket share a 12-bit signature (about 6 in 4,096 full
+       buckets). Replaying the lookup through S1 to S3 for the second candidate
+       took an east-slice hit from 10 to 13 cycles, and a fourth candidate to
+       19, against the limit of 12.
+     - High
+     - No replay path. A tie flag per set makes S1 reserve four slots and S2
+       read the candidates back to back, and an S4 stage and a broadcast
+       register left the hit path. The worst hit is 11 cycles (specification,
+       sections 3.3 and 5.1).
+     - Bench run latency, with a four-way tie in an east slice
+       (``FIGURE hit_latency_cycles``)
+   * - R2
+     - A replay of lookup K waited in S1 while an update of its set was
+       written. It then skipped way 0 of the new set, which held K's rule, and
+       returned NO_RULE, so flow K went from queue(v3) to an RSS queue to
+       queue(v4). Counting the replay in the drain while blocking it
+       deadlocked the slice.
+     - High
+     - With R1's fix there is no replay, and the candidate reads stay in S2
+       and S3, which the writer's drain covers (specification, section 3.5).
+     - Bench run update_race, with an update of a tied set while a tied
+       lookup is in flight, and the slice pipeline model with ties
+   * - R3
+     - An update of bucket X reached set 5, which held bucket Y. The writer
+       wrote X's rules into the data rows before any tag read showed that the
+       set held Y, and then skipped the tag write. Y's rule H failed its key
+       compare and returned NO_RULE until Y was installed again.
+     - High
+     - After the drain the writer reads the set's tags in its own S1 slot and
+       writes data rows only for a message that is installed (specification,
+       section 3.5).
+     - Bench run update_race, with an update of an uncached bucket over a set
+       that holds another bucket, and a fill dropped as older
+   * - R4
+     - Slice 0 held its fetch until acknowledged, and slice 1's passthrough
+       register showed it to the arbiter for two more cycles after the grant.
+       The host received two fetches with one tag, and the second fill found a
+       freed or reused miss entry.
+     - High
+     - Every channel between the top and a slice other than the request bus is
+       a one-cycle push against credits held by the sender, and the
+       passthrough stages are plain registers (*Slice boundary*, section 1).
+     - Bench run miss_fetch, with misses in west slices and
+       ``host_fetch_ready`` randomly low, where the scoreboard requires one
+       fetch per miss entry
+   * - R5
+     - Slice 5 had one credit, and both pipes' oldest eligible entries named
+       it. Both were sent, the queue took five entries in four places, and one
+       lookup was lost.
+     - High
+     - When both picks name one slice, the second needs two credits, or else
+       that pipe takes its next eligible entry (specification, section 4.1).
+     - Bench run hotspot, in which both pipes send only to one slice, with an
+       assertion on queue overflow. A second bench build repeats it at
+       QUEUE_DEPTH 2.
+   * - R6
+     - With ``host_fetch_ready`` registered at the edge, a ready that fell
+       after one cycle let the block pass a fetch that was never taken. Its
+       miss entry stayed pending and the set missed for good. A ready that
+       rose late sent a fetch twice.
+     - High
+     - ``host_fetch_ready`` drives the load enable of the fetch output
+       register directly, within its 400 ps budget (specification, sections
+       1.3 and 10.1).
+     - Bench run miss_fetch, and the host port budget in sign-off timing
+   * - R7
+     - A core reset cut a fill message after its header and two rule beats.
+       The host went on, and the block took the next beat as a header, so
+       every later message was misframed. A fill that answered a fetch from
+       before the reset could also match a new miss entry with the same tag.
+     - High
+     - ``host_fill_last`` frames the messages, and after a core reset the top
+       drops beats up to the next boundary. A fill is installed only through a
+       pending miss entry for its bucket, and the host's fetch engine is reset
+       with ``rst_n`` (*Crayfish-FSC interface*, sections 3 and 4.1).
+     - Bench run core_reset, with a reset in mid-message and with fetches
+       outstanding, then an access in the first cycle after the reset ends,
+       and the message model with a reset event
+   * - R8
+     - After an odd number of transfers the toggle handshake rested at request
+       and acknowledge high. A core reset alone cleared the acknowledge, and
+       the core repeated the last write. An APB reset alone cleared the
+       request, and the core made an access with the bridge's reset address.
+     - Medium
+     - A four-phase level handshake, with each reset synchronized into the
+       other domain to clear its side. A transfer that a core reset overlaps
+       completes with ``apb_pslverr`` and no effect (specification, section
+       2.2).
+     - Bench runs core_reset and apb_reset, each with a reset during an APB
+       write, checking that no register changes twice, and an access in the
+       first cycle after each reset
+   * - R9
+     - With 14 um side strips, the cut between rows 2 and 3 of the west strip
+       needs about 850 wires (708 request bits, result buses and credits)
+       against 900 raw vertical tracks on M3, M5 and M7, before power, clock
+       and the strip's own 4,300 flops. M7 over a slice cannot reach a slice
+       pin.
+     - High
+     - A west strip of about 30 um and an east strip of about 18 um, with a
+       taller slice of about 114 by 134 um so that the die stays 1:2 at about
+       288 by 576 um (specification, sections 6.1 and 6.2).
+     - The top's global-route congestion map and overflow figure at its first
+       placement and routing run
+   * - R10
+     - Each slice has 558 SRAM inputs with 50 ps of hold at every corner, and
+       A0 repair leaves them just above zero slack. A1's extra 5 ps fails all
+       of them again, which is 558 changes against a cap of 600, before
+       shift-mode hold and the 180 ps slew fixes.
+     - Medium
+     - A0 repairs hold at the SRAM inputs and port registers with a margin of
+       5 ps, spare sites lie along the SRAM pin faces, and the ECO is sized
+       from the A0 slack and slew histograms (specification, sections 10.3
+       and 11).
+     - The A1 ECO run's ``cells_added``, ``cells_resized`` and
+       ``cells_moved`` figures against 3% of each level's instances
