@@ -1,0 +1,253 @@
+// ----------------------------------------------------------------------
+// fsc_dispatch.sv
+// Lookup dispatcher with per-slice queue credits
+// ----------------------------------------------------------------------
+
+module fsc_dispatch
+  import fsc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     sweep_done,
+
+  // Lookup pipe 0
+  input  logic                     lk0_req_valid,
+  output logic                     lk0_req_ready,
+  input  logic [KEY_BITS-1:0]      lk0_req_key,
+  input  logic [HASH_BITS-1:0]     lk0_req_hash,
+  input  logic [HANDLE_BITS-1:0]   lk0_req_handle,
+  input  logic                     lk0_req_prefetch,
+
+  // Lookup pipe 1
+  input  logic                     lk1_req_valid,
+  output logic                     lk1_req_ready,
+  input  logic [KEY_BITS-1:0]      lk1_req_key,
+  input  logic [HASH_BITS-1:0]     lk1_req_hash,
+  input  logic [HANDLE_BITS-1:0]   lk1_req_handle,
+  input  logic                     lk1_req_prefetch,
+
+  output logic [1:0]               accepted,
+
+  // Queue credits from the slices
+  input  logic [SLICES-1:0]        req_credit,
+
+  // Request bus to the west slices
+  output logic                     req0_valid,
+  output logic [KEY_BITS-1:0]      req0_key,
+  output logic [HASH_BITS-1:0]     req0_hash,
+  output logic [HANDLE_BITS-1:0]   req0_handle,
+  output logic                     req0_prefetch,
+  output logic                     req1_valid,
+  output logic [KEY_BITS-1:0]      req1_key,
+  output logic [HASH_BITS-1:0]     req1_hash,
+  output logic [HANDLE_BITS-1:0]   req1_handle,
+  output logic                     req1_prefetch
+);
+
+  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int CHOICES     = WINDOW_ENTRIES + 1;
+
+  logic [WINDOW_ENTRIES-1:0]                      valid0;
+  logic [WINDOW_ENTRIES-1:0]                      valid1;
+  logic [WINDOW_ENTRIES-1:0][2:0]                 slice0;
+  logic [WINDOW_ENTRIES-1:0][2:0]                 slice1;
+  logic [WINDOW_ENTRIES-1:0]                      next0;
+  logic [WINDOW_ENTRIES-1:0]                      next1;
+  logic [WINDOW_ENTRIES-1:0]                      write0;
+  logic [WINDOW_ENTRIES-1:0]                      write1;
+  logic [0:0][WINDOW_ENTRIES-1:0]                 request0_q;
+  logic [0:0][WINDOW_ENTRIES-1:0]                 oldest0;
+  logic [WINDOW_ENTRIES-1:0]                      base1_q;
+  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  clash_q;
+  logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         request1;
+  logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         oldest1;
+  logic [WINDOW_ENTRIES-1:0]                      pick0;
+  logic [WINDOW_ENTRIES-1:0]                      pick1;
+  logic [WINDOW_ENTRIES-1:0]                      pick1_after;
+  logic [SLICES-1:0]                              send0;
+  logic [SLICES-1:0]                              send1;
+  logic [SLICES-1:0][CREDIT_BITS-1:0]             credit_q;
+  logic [SLICES-1:0][CREDIT_BITS-1:0]             credit_next;
+  logic [SLICES-1:0]                              one_next;
+  logic [SLICES-1:0]                              two_next;
+  logic [2:0]                                     port0_slice;
+  logic [2:0]                                     port1_slice;
+  logic                                           port0_credit;
+  logic                                           port1_credit;
+  logic                                           port1_spare;
+  logic                                           ports_same;
+  logic [WINDOW_ENTRIES-1:0]                      stay0;
+  logic [WINDOW_ENTRIES-1:0]                      stay1;
+  logic [WINDOW_ENTRIES-1:0]                      request0_next;
+  logic [WINDOW_ENTRIES-1:0]                      base1_next;
+  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  clash_next;
+
+  // ====================================================================
+  // Windows
+  // ====================================================================
+
+  fsc_dispatch_window #(
+    .QUERIES (1)
+  ) u_window_0 (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .sweep_done   (sweep_done),
+    .req_valid    (lk0_req_valid),
+    .req_ready    (lk0_req_ready),
+    .req_key      (lk0_req_key),
+    .req_hash     (lk0_req_hash),
+    .req_handle   (lk0_req_handle),
+    .req_prefetch (lk0_req_prefetch),
+    .accepted     (accepted[0]),
+    .entry_valid  (valid0),
+    .entry_slice  (slice0),
+    .next_entry   (next0),
+    .write        (write0),
+    .request      (request0_q),
+    .oldest       (oldest0),
+    .pick         (pick0),
+    .out_valid    (req0_valid),
+    .out_key      (req0_key),
+    .out_hash     (req0_hash),
+    .out_handle   (req0_handle),
+    .out_prefetch (req0_prefetch)
+  );
+
+  fsc_dispatch_window #(
+    .QUERIES (CHOICES)
+  ) u_window_1 (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .sweep_done   (sweep_done),
+    .req_valid    (lk1_req_valid),
+    .req_ready    (lk1_req_ready),
+    .req_key      (lk1_req_key),
+    .req_hash     (lk1_req_hash),
+    .req_handle   (lk1_req_handle),
+    .req_prefetch (lk1_req_prefetch),
+    .accepted     (accepted[1]),
+    .entry_valid  (valid1),
+    .entry_slice  (slice1),
+    .next_entry   (next1),
+    .write        (write1),
+    .request      (request1),
+    .oldest       (oldest1),
+    .pick         (pick1),
+    .out_valid    (req1_valid),
+    .out_key      (req1_key),
+    .out_hash     (req1_hash),
+    .out_handle   (req1_handle),
+    .out_prefetch (req1_prefetch)
+  );
+
+  // ====================================================================
+  // Picks
+  // ====================================================================
+
+  // Each pipe sends its oldest entry whose slice has a credit. Pipe 1 needs
+  // a second credit for the slice that pipe 0 sends to, so its oldest entry
+  // is found for every pick of pipe 0 at once and pipe 0 selects the answer.
+  assign pick0 = oldest0[0];
+
+  assign request1[0] = base1_q;
+
+  for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_choice
+    assign request1[j+1] = base1_q & ~clash_q[j];
+  end
+
+  always_comb begin
+    pick1_after = '0;
+    for (int j = 0; j < WINDOW_ENTRIES; j++) begin
+      pick1_after = pick1_after | ({WINDOW_ENTRIES{pick0[j]}} & oldest1[j+1]);
+    end
+  end
+
+  assign pick1 = (|pick0) ? pick1_after : oldest1[0];
+
+  // ====================================================================
+  // Credits
+  // ====================================================================
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      send0[s] = 1'b0;
+      send1[s] = 1'b0;
+      for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+        send0[s] = send0[s] || (pick0[i] && slice0[i] == 3'(s));
+        send1[s] = send1[s] || (pick1[i] && slice1[i] == 3'(s));
+      end
+      credit_next[s] = credit_q[s]
+                     - CREDIT_BITS'(send0[s])
+                     - CREDIT_BITS'(send1[s])
+                     + CREDIT_BITS'(req_credit[s]);
+      one_next[s]    = credit_next[s] != '0;
+      two_next[s]    = credit_next[s] > CREDIT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_q <= {SLICES{CREDIT_BITS'(QUEUE_DEPTH)}};
+    end else begin
+      credit_q <= credit_next;
+    end
+  end
+
+  // ====================================================================
+  // Requests of the next cycle
+  // ====================================================================
+
+  // The picks start from these flops. The free entry of each window takes
+  // the port's slice whether or not a lookup arrives, so that the late port
+  // valid only gates the last AND.
+  assign port0_slice  = lk0_req_hash[HASH_SLICE_LSB +: 3];
+  assign port1_slice  = lk1_req_hash[HASH_SLICE_LSB +: 3];
+  assign port0_credit = one_next[port0_slice];
+  assign port1_credit = one_next[port1_slice];
+  assign port1_spare  = two_next[port1_slice];
+  assign ports_same   = port0_slice == port1_slice;
+
+  assign stay0 = (valid0 & ~pick0) | write0;
+  assign stay1 = (valid1 & ~pick1) | write1;
+
+  for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_next
+    logic entry1_spare;
+
+    assign request0_next[i] = stay0[i] && (next0[i] ? port0_credit : one_next[slice0[i]]);
+    assign base1_next[i]    = stay1[i] && (next1[i] ? port1_credit : one_next[slice1[i]]);
+    assign entry1_spare     = two_next[slice1[i]];
+
+    for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_clash
+      logic same_slice;
+
+      always_comb begin
+        case ({next1[i], next0[j]})
+          2'b11:   same_slice = ports_same;
+          2'b10:   same_slice = port1_slice == slice0[j];
+          2'b01:   same_slice = slice1[i] == port0_slice;
+          default: same_slice = slice1[i] == slice0[j];
+        endcase
+      end
+
+      assign clash_next[j][i] = same_slice && !(next1[i] ? port1_spare : entry1_spare);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request0_q <= '0;
+      base1_q    <= '0;
+    end else begin
+      request0_q[0] <= request0_next;
+      base1_q       <= base1_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clash_q <= clash_next;
+  end
+
+endmodule

@@ -1,0 +1,256 @@
+// ----------------------------------------------------------------------
+// fsc_registers.sv
+// Registers, counters and RSS writes in the core domain
+// ----------------------------------------------------------------------
+
+module fsc_registers
+  import fsc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  apb_reset,
+  input  logic                  scan_en,
+  input  logic                  sweep_done,
+
+  // Handshake with the APB bridge
+  input  logic                  request,
+  input  logic [11:2]           address,
+  input  logic                  write,
+  input  logic [31:0]           write_data,
+  output logic                  acknowledge,
+  output logic [31:0]           read_data,
+  output logic                  error,
+
+  // Counted events
+  input  logic [1:0]            lookup_accepted,
+  input  logic [1:0]            result_valid,
+  input  logic [1:0][1:0]       result_status,
+  input  logic                  fetch_taken,
+  input  logic                  message_done,
+  input  logic                  frame_error,
+
+  // Settings
+  output logic                  parity_invert,
+  output logic [63:27]          table_base,
+
+  // RSS entry writes
+  output logic                  rss_valid,
+  output logic [2:0]            rss_slice,
+  output logic [3:0]            rss_index,
+  output logic [QUEUE_BITS-1:0] rss_queue,
+  input  logic                  rss_done
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h4653_4301;
+
+  // Word addresses
+  localparam logic [11:2] ADDRESS_ID            = 10'h000;
+  localparam logic [11:2] ADDRESS_CTRL          = 10'h001;
+  localparam logic [11:2] ADDRESS_STATUS        = 10'h002;
+  localparam logic [11:2] ADDRESS_TABLE_BASE_LO = 10'h003;
+  localparam logic [11:2] ADDRESS_TABLE_BASE_HI = 10'h004;
+
+  // Counter numbers, address 0x020 + 4k
+  localparam int COUNT_LOOKUP      = 0;
+  localparam int COUNT_RESULT      = 1;
+  localparam int COUNT_FETCH       = 5;
+  localparam int COUNT_MESSAGE     = 6;
+  localparam int COUNT_FRAME_ERROR = 7;
+  localparam int COUNTERS          = 8;
+
+  logic                       request_sync;
+  logic                       acknowledge_q;
+  logic                       blocked_q;
+  logic                       busy_q;
+  logic                       start;
+  logic                       is_id;
+  logic                       is_ctrl;
+  logic                       is_status;
+  logic                       is_base_lo;
+  logic                       is_base_hi;
+  logic                       is_counter;
+  logic                       is_rss;
+  logic                       readable;
+  logic                       writable;
+  logic                       permitted;
+  logic                       write_strobe;
+  logic                       respond;
+  logic                       response_clk;
+  logic [31:0]                register_value;
+  logic [31:0]                read_data_q;
+  logic                       error_q;
+  logic                       config_write;
+  logic                       config_clk;
+  logic                       parity_invert_q;
+  logic [31:27]               base_lo_q;
+  logic [63:32]               base_hi_q;
+  logic [COUNTERS-1:0][1:0]   increment;
+  logic [COUNTERS-1:0][31:0]  counter;
+
+  // ====================================================================
+  // Handshake, core side
+  // ====================================================================
+
+  // An APB reset clears the synchronizer, because the bridge's request is
+  // low while it lasts
+  fsc_sync u_request_sync (
+    .clk   (clk),
+    .reset (apb_reset),
+    .in    (request),
+    .out   (request_sync)
+  );
+
+  // After either reset the request must be seen low before it is served.
+  // A request left high across a core reset is answered by the bridge alone.
+  assign start = request_sync && !acknowledge_q && !blocked_q && !busy_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || apb_reset) begin
+      acknowledge_q <= 1'b0;
+      blocked_q     <= 1'b1;
+      busy_q        <= 1'b0;
+    end else begin
+      acknowledge_q <= request_sync && (acknowledge_q || respond);
+      blocked_q     <= blocked_q && request_sync;
+      busy_q        <= (busy_q && !rss_done) || (write_strobe && is_rss);
+    end
+  end
+
+  assign acknowledge = acknowledge_q;
+
+  // ====================================================================
+  // Decode
+  // ====================================================================
+
+  assign is_id      = address == ADDRESS_ID;
+  assign is_ctrl    = address == ADDRESS_CTRL;
+  assign is_status  = address == ADDRESS_STATUS;
+  assign is_base_lo = address == ADDRESS_TABLE_BASE_LO;
+  assign is_base_hi = address == ADDRESS_TABLE_BASE_HI;
+  assign is_counter = address[11:5] == 7'h01;
+  assign is_rss     = address[11:9] == 3'b010;
+
+  assign readable  = is_id || is_ctrl || is_status || is_base_lo || is_base_hi || is_counter;
+  assign writable  = is_ctrl || is_base_lo || is_base_hi || is_counter || is_rss;
+  assign permitted = sweep_done && (write ? writable : readable);
+
+  assign write_strobe = start && permitted && write;
+
+  // An RSS write answers only once its message is on the fill bus
+  assign respond = (start && !(write_strobe && is_rss)) || (busy_q && rss_done);
+
+  // ====================================================================
+  // Response
+  // ====================================================================
+
+  always_comb begin
+    case (address)
+      ADDRESS_ID:            register_value = BLOCK_ID;
+      ADDRESS_CTRL:          register_value = {31'b0, parity_invert_q};
+      ADDRESS_STATUS:        register_value = {31'b0, sweep_done};
+      ADDRESS_TABLE_BASE_LO: register_value = {base_lo_q, 27'b0};
+      ADDRESS_TABLE_BASE_HI: register_value = base_hi_q;
+      default:               register_value = counter[address[4:2]];
+    endcase
+  end
+
+  fsc_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (respond),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    error_q     <= start && !permitted;
+    read_data_q <= (start && permitted && !write) ? register_value : '0;
+  end
+
+  assign read_data = read_data_q;
+  assign error     = error_q;
+
+  // ====================================================================
+  // Settings
+  // ====================================================================
+
+  assign config_write = write_strobe && (is_ctrl || is_base_lo || is_base_hi);
+
+  fsc_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (reset || config_write),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (reset) begin
+      parity_invert_q <= 1'b0;
+      base_lo_q       <= '0;
+      base_hi_q       <= '0;
+    end else begin
+      if (is_ctrl) begin
+        parity_invert_q <= write_data[0];
+      end
+      if (is_base_lo) begin
+        base_lo_q <= write_data[31:27];
+      end
+      if (is_base_hi) begin
+        base_hi_q <= write_data;
+      end
+    end
+  end
+
+  assign parity_invert = parity_invert_q;
+  assign table_base    = {base_hi_q, base_lo_q};
+
+  // ====================================================================
+  // Counters
+  // ====================================================================
+
+  always_comb begin
+    increment[COUNT_LOOKUP] = 2'(lookup_accepted[0]) + 2'(lookup_accepted[1]);
+    for (int k = 0; k < 4; k++) begin
+      increment[COUNT_RESULT + k] = 2'(result_valid[0] && result_status[0] == 2'(k))
+                                  + 2'(result_valid[1] && result_status[1] == 2'(k));
+    end
+    increment[COUNT_FETCH]       = 2'(fetch_taken);
+    increment[COUNT_MESSAGE]     = 2'(message_done);
+    increment[COUNT_FRAME_ERROR] = 2'(frame_error);
+  end
+
+  // A write clears the counter and wins over a count in the same cycle
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        clear;
+    logic        count_clk;
+    logic [31:0] count_q;
+
+    assign clear = write_strobe && is_counter && address[4:2] == 3'(k);
+
+    fsc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reset || clear || increment[k] != 2'd0),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (reset || clear) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'(increment[k]);
+      end
+    end
+
+    assign counter[k] = count_q;
+  end
+
+  // ====================================================================
+  // RSS writes
+  // ====================================================================
+
+  assign rss_valid = busy_q;
+  assign rss_slice = address[8:6];
+  assign rss_index = address[5:2];
+  assign rss_queue = write_data[QUEUE_BITS-1:0];
+
+endmodule

@@ -1,0 +1,1756 @@
+// ----------------------------------------------------------------------
+// fsc_tb.sv
+// Self-checking top-level testbench
+// ----------------------------------------------------------------------
+
+module fsc_tb;
+
+  import fsc_ref_pkg::*;
+  import fsc_tb_host_pkg::*;
+
+  // ====================================================================
+  // Block ports
+  // ====================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+
+  logic         req_valid [2];
+  logic         req_ready [2];
+  logic [303:0] req_key [2];
+  logic [31:0]  req_hash [2];
+  logic [15:0]  req_handle [2];
+  logic         req_prefetch [2];
+  logic         rsp_valid [2];
+  logic [15:0]  rsp_handle [2];
+  logic [1:0]   rsp_status [2];
+  logic [11:0]  rsp_queue [2];
+
+  logic         host_fetch_valid;
+  logic         host_fetch_ready;
+  logic [71:0]  host_fetch_data;
+  logic         host_fill_valid = 1'b0;
+  logic         host_fill_ready;
+  logic [255:0] host_fill_data = '0;
+  logic         host_fill_last = 1'b0;
+
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic [55:0]  scan_out;
+  logic         fetch_ready_drive = 1'b0;
+
+  // The host's fetch engine is reset with rst_n
+  assign host_fetch_ready = fetch_ready_drive & rst_n;
+
+  fsc_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .lk0_req_valid    (req_valid[0]),
+    .lk0_req_ready    (req_ready[0]),
+    .lk0_req_key      (req_key[0]),
+    .lk0_req_hash     (req_hash[0]),
+    .lk0_req_handle   (req_handle[0]),
+    .lk0_req_prefetch (req_prefetch[0]),
+    .lk0_rsp_valid    (rsp_valid[0]),
+    .lk0_rsp_handle   (rsp_handle[0]),
+    .lk0_rsp_status   (rsp_status[0]),
+    .lk0_rsp_queue    (rsp_queue[0]),
+    .lk1_req_valid    (req_valid[1]),
+    .lk1_req_ready    (req_ready[1]),
+    .lk1_req_key      (req_key[1]),
+    .lk1_req_hash     (req_hash[1]),
+    .lk1_req_handle   (req_handle[1]),
+    .lk1_req_prefetch (req_prefetch[1]),
+    .lk1_rsp_valid    (rsp_valid[1]),
+    .lk1_rsp_handle   (rsp_handle[1]),
+    .lk1_rsp_status   (rsp_status[1]),
+    .lk1_rsp_queue    (rsp_queue[1]),
+    .host_fetch_valid (host_fetch_valid),
+    .host_fetch_ready (host_fetch_ready),
+    .host_fetch_data  (host_fetch_data),
+    .host_fill_valid  (host_fill_valid),
+    .host_fill_ready  (host_fill_ready),
+    .host_fill_data   (host_fill_data),
+    .host_fill_last   (host_fill_last),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (56'd0),
+    .scan_out         (scan_out)
+  );
+
+  // ====================================================================
+  // Run control
+  // ====================================================================
+
+  int unsigned seed = 1;
+  logic [31:0] cycle_limit = 32'd60000;
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  real period_ns = 0.889;
+  real high_ns = 0.444;
+  real low_ns = 0.445;
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // APB clock at an odd phase to the core clock
+  initial begin : apb_clock
+    #3.7;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // ====================================================================
+  // Pipes and scoreboard
+  // ====================================================================
+
+  typedef struct packed {
+    logic [31:0] key_id;
+    logic [31:0] hash;
+    logic [31:0] accepted;
+  } waiting_t;
+
+  request_t    pipe_queue [2][$];
+  request_t    pipe_request [2];
+  logic        pipe_busy [2];
+  logic [15:0] next_handle [2];
+  bit          pipe_generate [2];
+  int          pipe_gap [2];
+  int          prefetch_percent = 0;
+  int unsigned accepted_count = 0;
+
+  waiting_t    waiting [int];
+  logic [15:0] order [2][SLICES][$];
+  logic [31:0] key_version [int];
+
+  // Last result, for the tests that look at single lookups
+  int unsigned result_serial = 0;
+  logic [1:0]  last_status;
+  logic [11:0] last_queue;
+  int          last_latency;
+
+  function automatic int key_of_result(int pipe, logic [15:0] handle);
+    return pipe * 65536 + int'(handle);
+  endfunction
+
+  function automatic void accept_lookup(int pipe);
+    request_t request;
+    request = pipe_request[pipe];
+    accepted_count++;
+    count_event(COUNT_LOOKUP);
+    lookup_accepted(request.hash[18:0], req_handle[pipe], 1'(pipe), request.prefetch, cycle);
+    if (!request.prefetch) begin
+      waiting[key_of_result(pipe, req_handle[pipe])] = '{key_id: request.key_id, hash: request.hash,
+                                                          accepted: cycle};
+      order[pipe][request.hash[2:0]].push_back(req_handle[pipe]);
+    end
+  endfunction
+
+  function automatic void take_result(int pipe);
+    waiting_t    w;
+    int          index;
+    string       error;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [2:0]  slice;
+    int          key;
+
+    index = key_of_result(pipe, rsp_handle[pipe]);
+    if (!waiting.exists(index)) begin
+      run::fail($sformatf("pipe %0d result for handle %04h, which is not waiting", pipe, rsp_handle[pipe]));
+      return;
+    end
+    w = waiting[index];
+    waiting.delete(index);
+    slice = w.hash[2:0];
+    if (order[pipe][slice].size() == 0 || order[pipe][slice][0] != rsp_handle[pipe]) begin
+      run::fail($sformatf("pipe %0d handle %04h left slice %0d ahead of handle %04h", pipe,
+                     rsp_handle[pipe], slice, order[pipe][slice][0]));
+      return;
+    end
+    void'(order[pipe][slice].pop_front());
+    lookup_resolved(w.hash[18:0], rsp_handle[pipe], 1'(pipe), cycle);
+
+    error = check_result(w.key_id, w.hash, w.accepted, cycle, rsp_status[pipe], rsp_queue[pipe],
+                         low, high);
+    if (error != "") begin
+      run::fail($sformatf("pipe %0d handle %04h key %0d accepted at %0d: %s", pipe, rsp_handle[pipe],
+                     w.key_id, w.accepted, error));
+      return;
+    end
+
+    // Versions of one key on one pipe never go backwards
+    if (rsp_status[pipe] == HIT) begin
+      key = int'(w.key_id) * 2 + pipe;
+      if (key_version.exists(key) && high < key_version[key]) begin
+        run::fail($sformatf("pipe %0d key %0d went back from version %0d to %0d", pipe, w.key_id,
+                       key_version[key], high));
+        return;
+      end
+      if (!key_version.exists(key) || low > key_version[key]) key_version[key] = low;
+    end
+
+    case (rsp_status[pipe])
+      HIT:     count_event(COUNT_HIT);
+      NO_RULE: count_event(COUNT_NO_RULE);
+      MISS:    count_event(COUNT_MISS);
+      default: count_event(COUNT_ERROR);
+    endcase
+    if (rsp_status[pipe] == MISS) begin
+      misses.push_back('{bucket: w.hash[18:0], accepted: w.accepted, resolved: cycle});
+    end
+
+    result_serial++;
+    last_status = rsp_status[pipe];
+    last_queue = rsp_queue[pipe];
+    last_latency = int'(cycle - w.accepted);
+  endfunction
+
+  // ====================================================================
+  // Fetch engine and fill source of the host
+  // ====================================================================
+
+  int            fetch_ready_percent = 100;
+  int unsigned   fetch_count = 0;
+
+  beat_t         fill_beat;
+  logic          fill_busy = 1'b0;
+  bit            fill_mid = 1'b0;
+  bit            fill_pause = 1'b0;
+  int            fill_pause_after = 0;
+  int            fill_beats_in_message = 0;
+  int            fill_gap_percent = 0;
+  int            fill_stall = 0;
+
+  function automatic void take_fetch();
+    string error;
+    error = fetch_seen(host_fetch_data, cycle);
+    if (error != "") begin
+      run::fail(error);
+      return;
+    end
+    fetch_count++;
+    count_event(COUNT_FETCH);
+    host::take_fetch(host_fetch_data,
+                     entry[host_fetch_data[68:66]][host_fetch_data[65:64]].earliest_allocation);
+  endfunction
+
+  // The presented beat goes back to the queue unless it belongs to a
+  // message already under way
+  function automatic void fill_core_reset();
+    bit current_is_last;
+    current_is_last = fill_busy && fill_beat.last;
+    if (!fill_mid && fill_busy) begin
+      fill_queue.push_front(fill_beat);
+      fill_busy = 1'b0;
+    end
+    host::core_reset(fill_mid, current_is_last);
+  endfunction
+
+  // ====================================================================
+  // Counters
+  // ====================================================================
+
+  typedef struct packed {
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        certain;
+  } clear_t;
+
+  logic [31:0] counter_events [COUNTERS][$];
+  clear_t      counter_clears [COUNTERS][$];
+
+  localparam int COUNT_SLACK = 16;
+
+  int unsigned counted [COUNTERS] = '{default: 0};
+
+  function automatic void count_event(int k);
+    counted[k]++;
+    counter_events[k].push_back(cycle);
+  endfunction
+
+  function automatic void counters_reset();
+    for (int k = 0; k < COUNTERS; k++) begin
+      counter_events[k].delete();
+      counter_clears[k].delete();
+      counter_clears[k].push_back('{low: cycle, high: cycle, certain: 1'b1});
+    end
+  endfunction
+
+  function automatic int count_upto(int k, longint moment);
+    int low;
+    int high;
+    int middle;
+    if (moment < 0) return 0;
+    low = 0;
+    high = counter_events[k].size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (longint'(counter_events[k][middle]) <= moment) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // A read sees the events after some clear, up to some time
+  // within the transfer
+  function automatic bit counter_allowed(int k, logic [31:0] value, logic [31:0] read_start,
+                                         logic [31:0] read_finish);
+    int first;
+    first = 0;
+    foreach (counter_clears[k][i]) begin
+      if (counter_clears[k][i].certain) first = i;
+    end
+    for (int i = first; i < counter_clears[k].size(); i++) begin
+      longint low;
+      longint high;
+      low = count_upto(k, longint'(read_start) - COUNT_SLACK)
+            - count_upto(k, longint'(counter_clears[k][i].high) + COUNT_SLACK);
+      high = count_upto(k, longint'(read_finish) + COUNT_SLACK)
+             - count_upto(k, longint'(counter_clears[k][i].low) - COUNT_SLACK);
+      if (longint'(value) >= low && longint'(value) <= high) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ====================================================================
+  // APB master state
+  // ====================================================================
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_transfer_t;
+
+  typedef struct packed {
+    logic        error;
+    logic [31:0] data;
+    logic        abandoned;
+  } apb_result_t;
+
+  typedef enum logic [1:0] {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;
+
+  apb_transfer_t apb_queue [$];
+  apb_result_t   apb_results [$];
+  apb_state_t    apb_state = APB_IDLE;
+  apb_transfer_t apb_transfer;
+  logic [31:0]   apb_start = '0;
+  int            apb_waited = 0;
+  bit            apb_overlap = 1'b0;
+  bit            apb_sweep = 1'b0;
+  int            apb_posted = 0;
+
+  // ====================================================================
+  // Core clock process
+  // ====================================================================
+
+  int          reset_edges = 0;
+  logic [31:0] release_cycle = '0;
+  bit          sweeping = 1'b0;
+  logic [31:0] core_busy_until = NEVER;
+  bit          checks_on = 1'b0;
+  logic        fetch_valid_before = 1'b0;
+  logic        fetch_ready_before = 1'b0;
+  logic [71:0] fetch_data_before = '0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    core_edge();
+  end
+
+  task automatic core_edge();
+    int unsigned messages_before;
+    int unsigned errors_before;
+    string       error;
+
+    if (cycle > cycle_limit) begin
+      run::fail("watchdog: cycle limit reached");
+    end
+
+    // Ports held low through reset and sweep
+    if (checks_on && (reset_edges >= 1 || sweeping)) begin
+      if (rsp_valid[0] || rsp_valid[1]) begin
+        run::fail("result during core reset or sweep");
+      end
+      if (host_fetch_valid) begin
+        run::fail("host_fetch_valid during core reset or sweep");
+      end
+    end
+    if (checks_on && (req_ready[0] || req_ready[1] || host_fill_ready)) begin
+      if (reset_edges >= 1) begin
+        run::fail("ready high during core reset");
+      end else if (sweeping && cycle - release_cycle < 64) begin
+        run::fail($sformatf("ready high %0d cycles after rst_n rose, before the 64-cycle sweep",
+                            cycle - release_cycle));
+      end
+    end
+    if (sweeping && (req_ready[0] || req_ready[1] || host_fill_ready)) begin
+      sweeping = 1'b0;
+      core_busy_until = cycle + 16;
+    end
+    if (sweeping && cycle - release_cycle > 400) begin
+      run::fail("ready never rises after core reset");
+    end
+
+    // Lookups and results
+    for (int p = 0; p < 2; p++) begin
+      if (req_valid[p] && req_ready[p]) begin
+        accept_lookup(p);
+        pipe_busy[p] = 1'b0;
+      end
+      if (checks_on && rsp_valid[p] && reset_edges == 0) begin
+        take_result(p);
+      end
+    end
+
+    // Fetches: valid and data hold while ready is low
+    if (checks_on && reset_edges == 0 && fetch_valid_before && !fetch_ready_before) begin
+      if (!host_fetch_valid || host_fetch_data != fetch_data_before) begin
+        run::fail("host_fetch_valid or host_fetch_data changed while host_fetch_ready was low");
+      end
+    end
+    if (host_fetch_valid && host_fetch_ready) begin
+      take_fetch();
+    end
+    fetch_valid_before = host_fetch_valid && rst_n;
+    fetch_ready_before = host_fetch_ready;
+    fetch_data_before = host_fetch_data;
+
+    // Fill stream beats
+    if (fill_busy && host_fill_ready) begin
+      messages_before = messages;
+      errors_before = frame_errors;
+      error = beat(fill_beat.data, fill_beat.last, cycle);
+      if (error != "") run::fail(error);
+      if (messages != messages_before) count_event(COUNT_MESSAGE);
+      if (frame_errors != errors_before) count_event(COUNT_FRAME);
+      if (fill_beat.fill && fill_beat.last) host::answered(fill_beat.tag);
+      fill_mid = !fill_beat.last;
+      fill_beats_in_message = fill_beat.last ? 0 : fill_beats_in_message + 1;
+      if (fill_pause_after != 0 && fill_beats_in_message == fill_pause_after) begin
+        fill_pause = 1'b1;
+        fill_pause_after = 0;
+      end
+      fill_busy = 1'b0;
+      fill_stall = 0;
+    end else if (fill_busy && reset_edges == 0 && !sweeping) begin
+      fill_stall++;
+      if (fill_stall > 3000) run::fail("fill stream stalled for 3000 cycles");
+    end
+
+    // Core reset seen, or its release
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 1) begin
+        core_reset_bench();
+      end
+      if (apb_state != APB_IDLE) apb_overlap = 1'b1;
+    end else if (reset_edges > 0) begin
+      reset_edges = 0;
+      release_cycle = cycle;
+      sweeping = 1'b1;
+    end
+    if (apb_state != APB_IDLE && (sweeping || core_busy_until == NEVER || cycle <= core_busy_until)) begin
+      apb_sweep = 1'b1;
+    end
+
+    // Results overdue
+    if (cycle[7:0] == 8'd0) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (order[p][s].size() > 0) begin
+            int index;
+            index = key_of_result(p, order[p][s][0]);
+            if (cycle - waiting[index].accepted > 4000) begin
+              run::fail($sformatf("pipe %0d handle %04h has had no result for 4000 cycles", p,
+                             order[p][s][0]));
+            end
+          end
+        end
+      end
+    end
+
+    // Host answers and next inputs
+    if (rst_n) host::answer_fetches();
+    drive_pipes();
+    drive_fill();
+    fetch_ready_drive <= run::chance(fetch_ready_percent);
+  endtask
+
+  function automatic void core_reset_bench();
+    waiting.delete();
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        order[p][s].delete();
+      end
+    end
+    fill_core_reset();
+    model_reset(cycle);
+    counters_reset();
+    core_busy_until = NEVER;
+  endfunction
+
+  task automatic drive_pipes();
+    for (int p = 0; p < 2; p++) begin
+      if (!pipe_busy[p] && !run::chance(pipe_gap[p])) begin
+        if (pipe_queue[p].size() > 0) begin
+          pipe_request[p] = pipe_queue[p].pop_front();
+          pipe_busy[p] = 1'b1;
+        end else if (pipe_generate[p] && pool.size() > 0) begin
+          pipe_request[p] = pool[run::below(pool.size())];
+          pipe_request[p].prefetch = run::chance(prefetch_percent);
+          pipe_busy[p] = 1'b1;
+        end
+        if (pipe_busy[p]) begin
+          while (waiting.exists(key_of_result(p, next_handle[p]))) begin
+            next_handle[p] = next_handle[p] + 16'd1;
+          end
+          req_key[p] <= key_of(pipe_request[p].key_id);
+          req_hash[p] <= pipe_request[p].hash;
+          req_prefetch[p] <= pipe_request[p].prefetch;
+          req_handle[p] <= next_handle[p];
+          next_handle[p] = next_handle[p] + 16'd1;
+        end
+      end
+      req_valid[p] <= pipe_busy[p];
+    end
+  endtask
+
+  task automatic drive_fill();
+    if (checks_on && !fill_busy && !fill_pause && fill_queue.size() > 0
+        && !run::chance(fill_gap_percent)) begin
+      fill_beat = fill_queue.pop_front();
+      fill_busy = 1'b1;
+      host_fill_data <= fill_beat.data;
+      host_fill_last <= fill_beat.last;
+    end
+    host_fill_valid <= fill_busy;
+  endtask
+
+  // ====================================================================
+  // APB master
+  // ====================================================================
+
+  always @(posedge pclk) begin
+    apb_edge();
+  end
+
+  task automatic apb_edge();
+    if (!presetn) begin
+      if (apb_state != APB_IDLE) begin
+        apb_finish(1'b0, '0, 1'b1);
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_state = APB_IDLE;
+      return;
+    end
+
+    case (apb_state)
+      APB_IDLE: begin
+        if (apb_queue.size() > 0) begin
+          apb_transfer = apb_queue.pop_front();
+          apb_start = cycle;
+          apb_overlap = !rst_n;
+          apb_sweep = sweeping || core_busy_until == NEVER || cycle <= core_busy_until;
+          apb_waited = 0;
+          apb_psel <= 1'b1;
+          apb_penable <= 1'b0;
+          apb_pwrite <= apb_transfer.write;
+          apb_paddr <= apb_transfer.address;
+          apb_pwdata <= apb_transfer.data;
+          apb_begin();
+          apb_state = APB_SETUP;
+        end
+      end
+      APB_SETUP: begin
+        apb_penable <= 1'b1;
+        apb_state = APB_ACCESS;
+      end
+      default: begin
+        if (apb_pready) begin
+          apb_finish(apb_pslverr, apb_prdata, 1'b0);
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+          apb_state = APB_IDLE;
+        end else begin
+          apb_waited++;
+          if (apb_waited > 300) run::fail("APB transfer not completed in 300 pclk cycles");
+        end
+      end
+    endcase
+  endtask
+
+  typedef enum int {REG_ID, REG_CTRL, REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_COUNTER, REG_RSS,
+                    REG_NONE} register_t;
+
+  function automatic register_t decode(logic [11:0] address, output int index);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    index = 0;
+    if (word == ADDR_ID) return REG_ID;
+    if (word == ADDR_CTRL) return REG_CTRL;
+    if (word == ADDR_STATUS) return REG_STATUS;
+    if (word == ADDR_BASE_LO) return REG_BASE_LO;
+    if (word == ADDR_BASE_HI) return REG_BASE_HI;
+    if (word >= ADDR_COUNTERS && word < ADDR_COUNTERS + 12'(4 * COUNTERS)) begin
+      index = int'(word - ADDR_COUNTERS) / 4;
+      return REG_COUNTER;
+    end
+    if (word >= ADDR_RSS && word < ADDR_RSS + 12'h200) begin
+      index = int'(word - ADDR_RSS) / 4;
+      return REG_RSS;
+    end
+    return REG_NONE;
+  endfunction
+
+  function automatic int value_of_register(register_t kind, int index);
+    case (kind)
+      REG_CTRL:    return VALUE_CTRL;
+      REG_BASE_LO: return VALUE_BASE_LO;
+      REG_BASE_HI: return VALUE_BASE_HI;
+      REG_RSS:     return VALUE_RSS + index;
+      default:     return -1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] stored_bits(register_t kind, logic [31:0] data);
+    case (kind)
+      REG_CTRL:    return data & 32'h1;
+      REG_BASE_LO: return data & 32'hF800_0000;
+      REG_RSS:     return data & 32'hFFF;
+      default:     return data;
+    endcase
+  endfunction
+
+  // Writes may act from the start of the transfer
+  function automatic void apb_begin();
+    register_t kind;
+    int        index;
+    int        which;
+    kind = decode(apb_transfer.address, index);
+    which = value_of_register(kind, index);
+    if (apb_transfer.write && which >= 0) begin
+      value_begin(which, stored_bits(kind, apb_transfer.data), cycle);
+    end
+  endfunction
+
+  function automatic string direction(logic write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic void apb_finish(logic error, logic [31:0] data, bit abandoned);
+    register_t kind;
+    int        index;
+    int        which;
+    bit        expect_error;
+    bit        applied;
+
+    kind = decode(apb_transfer.address, index);
+    which = value_of_register(kind, index);
+    apb_results.push_back('{error: error, data: data, abandoned: abandoned});
+
+    if (abandoned) begin
+      if (apb_transfer.write && which >= 0) begin
+        value_end(which, apb_start, 1'b0, 1'b1, cycle);
+      end
+      if (apb_transfer.write && kind == REG_COUNTER) begin
+        counter_clears[index].push_back('{low: apb_start, high: cycle + ABANDON_SLACK,
+                                          certain: 1'b0});
+      end
+      return;
+    end
+
+    expect_error = kind == REG_NONE || (apb_transfer.write && (kind == REG_ID || kind == REG_STATUS))
+                   || (!apb_transfer.write && kind == REG_RSS);
+    if (apb_overlap && !error) begin
+      run::fail($sformatf("APB %s of %03h overlapped by a core reset completed without pslverr",
+                     direction(apb_transfer.write), apb_transfer.address));
+    end else if (!apb_overlap && !apb_sweep && error != expect_error) begin
+      run::fail($sformatf("APB %s of %03h: pslverr %0d, expected %0d", direction(apb_transfer.write),
+                     apb_transfer.address, error, expect_error));
+    end else if (apb_sweep && !error && expect_error) begin
+      run::fail($sformatf("APB access of %03h completed without pslverr", apb_transfer.address));
+    end
+    if (error && !apb_transfer.write && data != 0) begin
+      run::fail($sformatf("APB read of %03h with pslverr returned %08h, not zero", apb_transfer.address, data));
+    end
+
+    applied = apb_transfer.write && !error;
+    if (apb_transfer.write && which >= 0) begin
+      value_end(which, apb_start, applied, 1'b0, cycle);
+    end
+    if (applied && kind == REG_COUNTER) begin
+      counter_clears[index].push_back('{low: apb_start, high: cycle, certain: 1'b1});
+    end
+
+    if (!apb_transfer.write && !error) begin
+      check_read(kind, index, data);
+    end
+  endfunction
+
+  function automatic void check_read(register_t kind, int index, logic [31:0] data);
+    bit good;
+    case (kind)
+      REG_ID:      good = data == ID_VALUE;
+      REG_STATUS:  good = data == 32'd1;
+      REG_CTRL:    good = value_allowed(VALUE_CTRL, data, 32'hFFFF_FFFF, apb_start, cycle);
+      REG_BASE_LO: good = value_allowed(VALUE_BASE_LO, data, 32'hFFFF_FFFF, apb_start, cycle);
+      REG_BASE_HI: good = value_allowed(VALUE_BASE_HI, data, 32'hFFFF_FFFF, apb_start, cycle);
+      REG_COUNTER: good = counter_allowed(index, data, apb_start, cycle);
+      default:     good = 1'b0;
+    endcase
+    if (!good) begin
+      run::fail($sformatf("APB read of %03h returned %08h", apb_transfer.address, data));
+    end
+  endfunction
+
+  task automatic apb_post(logic write, logic [11:0] address, logic [31:0] data);
+    apb_queue.push_back('{write: write, address: address, data: data});
+    apb_posted++;
+  endtask
+
+  task automatic apb_wait(output apb_result_t result);
+    int limit;
+    limit = 0;
+    while (apb_results.size() < apb_posted) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 40000) run::fail("APB transfer never finished");
+    end
+    result = apb_results[apb_posted - 1];
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, output logic error);
+    apb_result_t result;
+    apb_post(1'b1, address, data);
+    apb_wait(result);
+    error = result.error;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, output logic error);
+    apb_result_t result;
+    apb_post(1'b0, address, 32'd0);
+    apb_wait(result);
+    data = result.data;
+    error = result.error;
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    logic        error;
+    apb_read(address, data, error);
+    if (error || data != value) begin
+      run::fail($sformatf("APB read of %03h gave %08h (pslverr %0d), expected %08h", address, data,
+                     error, value));
+    end
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] value);
+    logic error;
+    apb_write(address, value, error);
+    if (error) run::fail($sformatf("APB write of %03h got pslverr", address));
+  endtask
+
+  // ====================================================================
+  // Test steps
+  // ====================================================================
+
+  task automatic step(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    if (pipe_busy[0] || pipe_busy[1] || pipe_queue[0].size() > 0 || pipe_queue[1].size() > 0) return 1'b0;
+    if (pipe_generate[0] || pipe_generate[1]) return 1'b0;
+    if (waiting.size() > 0) return 1'b0;
+    if (fill_busy || fill_queue.size() > 0 || answers.size() > 0) return 1'b0;
+    if (host_fetch_valid) return 1'b0;
+    if (apb_state != APB_IDLE || apb_queue.size() > 0) return 1'b0;
+    return settled(cycle);
+  endfunction
+
+  task automatic settle();
+    int calm;
+    int limit;
+    calm = 0;
+    limit = 0;
+    while (calm < 24) begin
+      @(negedge clk);
+      calm = quiet() ? calm + 1 : 0;
+      limit++;
+      if (limit > 30000) run::fail("block does not settle within 30000 cycles");
+    end
+    host::check_misses();
+  endtask
+
+  task automatic wait_ready();
+    int limit;
+    limit = 0;
+    while (!(req_ready[0] && req_ready[1] && host_fill_ready) || sweeping) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 1000) run::fail("ready does not rise after reset");
+    end
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    step(low_cycles);
+    #0.3 rst_n = 1'b1;
+  endtask
+
+  task automatic lookup(int pipe, request_t request);
+    pipe_queue[pipe].push_back(request);
+  endtask
+
+  // One lookup on an otherwise idle block
+  task automatic single(int pipe, request_t request, output logic [1:0] status, output int latency);
+    int serial;
+    int limit;
+    settle();
+    serial = result_serial;
+    lookup(pipe, request);
+    limit = 0;
+    while (result_serial == serial) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 2000) run::fail("single lookup has no result");
+    end
+    status = last_status;
+    latency = last_latency;
+  endtask
+
+  task automatic stop_traffic();
+    pipe_generate[0] = 1'b0;
+    pipe_generate[1] = 1'b0;
+  endtask
+
+  task automatic start_traffic(int gap);
+    pipe_gap[0] = gap;
+    pipe_gap[1] = gap;
+    pipe_generate[0] = 1'b1;
+    pipe_generate[1] = 1'b1;
+  endtask
+
+  // Prefetches with at most three misses open per slice, so that none is
+  // turned away for want of an entry. Leftovers are retried.
+  task automatic warm(logic [18:0] buckets [$]);
+    logic [18:0] todo [$];
+    logic [18:0] issued_bucket [SLICES][$];
+    logic [31:0] issued_cycle [SLICES][$];
+    int          pipe;
+
+    todo = buckets;
+    pipe = 0;
+    for (int round = 0; round < 4 && todo.size() > 0; round++) begin
+      foreach (todo[i]) begin
+        int open;
+        int limit;
+        request_t request;
+        limit = 0;
+        forever begin
+          int s;
+          s = int'(todo[i][2:0]);
+          while (issued_bucket[s].size() > 0
+                 && (pending(issued_bucket[s][0]) || holds(issued_bucket[s][0])
+                     || cycle - issued_cycle[s][0] > 300)) begin
+            void'(issued_bucket[s].pop_front());
+            void'(issued_cycle[s].pop_front());
+          end
+          open = pending_in_slice(todo[i][2:0]) + issued_bucket[s].size();
+          if (open < 3) break;
+          @(negedge clk);
+          limit++;
+          if (limit > 20000) run::fail("warm-up makes no progress");
+        end
+        request = host::absent_request(todo[i], -1);
+        request.prefetch = 1'b1;
+        lookup(pipe, request);
+        issued_bucket[todo[i][2:0]].push_back(todo[i]);
+        issued_cycle[todo[i][2:0]].push_back(cycle);
+        pipe = 1 - pipe;
+        while (pipe_queue[0].size() + pipe_queue[1].size() > 2) @(negedge clk);
+      end
+      settle();
+      begin
+        logic [18:0] left [$];
+        foreach (todo[i]) begin
+          if (!holds(todo[i])) left.push_back(todo[i]);
+        end
+        todo = left;
+      end
+    end
+    if (todo.size() > 0) run::fail($sformatf("%0d buckets could not be warmed", todo.size()));
+  endtask
+
+  function automatic int base_latency(logic [18:0] bucket);
+    return bucket[0] ? 8 : 6;
+  endfunction
+
+  function automatic bit set_tied(logic [18:0] bucket);
+    return tied(history[set_index(bucket)][$].choice[0]) && history[set_index(bucket)][$].choice[0].valid;
+  endfunction
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  task automatic test_workload();
+    logic [18:0] buckets [$];
+    logic [31:0] first_cycle;
+    logic [31:0] last_cycle;
+    int unsigned first_count;
+    int unsigned last_count;
+    real         rate;
+
+    answer_low = 1;
+    answer_high = 8;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = 0; set < SETS; set++) begin
+        logic [18:0] bucket;
+        bucket = host::bucket_at(s, set, run::below(1024));
+        void'(host::make_bucket(bucket, 1 + run::below(4), 0));
+        buckets.push_back(bucket);
+      end
+    end
+    warm(buckets);
+
+    foreach (buckets[i]) host::add_rules_to_pool(buckets[i]);
+    start_traffic(0);
+    step(200);
+
+    first_cycle = cycle;
+    first_count = accepted_count;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    step(3000);
+    last_cycle = cycle;
+    last_count = accepted_count;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    stop_traffic();
+    settle();
+
+    rate = real'(last_count - first_count) / real'(last_cycle - first_cycle);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    if (rate < 1.9) run::fail($sformatf("sustained rate %0.3f lookups per cycle is below 1.9", rate));
+  endtask
+
+  task automatic test_latency();
+    logic [18:0] plain [SLICES];
+    logic [18:0] tie_east;
+    logic [18:0] tie_west;
+    logic [18:0] other;
+    logic [1:0]  status;
+    int          latency;
+    int          worst;
+    request_t    request;
+
+    answer_low = 2;
+    answer_high = 6;
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      plain[s] = host::bucket_at(s, 5 + s, run::below(1024));
+      void'(host::make_bucket(plain[s], 3, 0));
+    end
+    tie_east = host::bucket_at(7, 20, run::below(1024));
+    void'(host::make_bucket(tie_east, 4, 4));
+    tie_west = host::bucket_at(0, 21, run::below(1024));
+    void'(host::make_bucket(tie_west, 3, 2));
+
+    // First lookup of each bucket misses on an empty set
+    for (int s = 0; s < SLICES; s++) begin
+      single(s % 2, host::rule_request(plain[s], host::first_way(plain[s])), status, latency);
+      expect_single(status, latency, MISS, base_latency(plain[s]), "miss, empty set");
+    end
+    single(0, host::rule_request(tie_east, host::first_way(tie_east)), status, latency);
+    expect_single(status, latency, MISS, 8, "miss, empty set");
+    single(1, host::rule_request(tie_west, host::first_way(tie_west)), status, latency);
+    expect_single(status, latency, MISS, 6, "miss, empty set");
+    settle();
+
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (!host_table[int'(plain[s])].present[w]) continue;
+          single(p, host::rule_request(plain[s], w), status, latency);
+          expect_single(status, latency, HIT, base_latency(plain[s]), "hit");
+          if (latency > worst) worst = latency;
+        end
+        single(p, host::absent_request(plain[s], host::first_way(plain[s])), status, latency);
+        expect_single(status, latency, NO_RULE, base_latency(plain[s]), "no rule, candidate");
+        single(p, host::absent_request(plain[s], -1), status, latency);
+        expect_single(status, latency, NO_RULE, base_latency(plain[s]), "no rule");
+      end
+
+      // Tied sets take three more cycles, whatever the status
+      for (int t = 0; t < 2; t++) begin
+        logic [18:0] bucket;
+        bucket = t == 0 ? tie_east : tie_west;
+        if (!set_tied(bucket)) run::fail("bench: tied bucket is not installed as tied");
+        for (int w = 0; w < WAYS; w++) begin
+          if (!host_table[int'(bucket)].present[w]) continue;
+          single(p, host::rule_request(bucket, w), status, latency);
+          expect_single(status, latency, HIT, base_latency(bucket) + 3, "hit, tied set");
+          if (latency > worst) worst = latency;
+        end
+        single(p, host::absent_request(bucket, host::first_way(bucket)), status, latency);
+        expect_single(status, latency, NO_RULE, base_latency(bucket) + 3, "no rule, tied set");
+        single(p, host::absent_request(bucket, -1), status, latency);
+        expect_single(status, latency, NO_RULE, base_latency(bucket) + 3, "no rule, tied set");
+      end
+    end
+
+    // A miss on a tied set. Its answer is held so the set stays tied.
+    other = {tie_east[18:9] ^ 10'h155, tie_east[8:0]};
+    void'(host::make_bucket(other, 2, 0));
+    answer_hold[int'(other)] = 1'b1;
+    settle();
+    request = host::rule_request(other, host::first_way(other));
+    lookup(1, request);
+    begin
+      int serial;
+      serial = result_serial;
+      while (result_serial == serial) @(negedge clk);
+    end
+    expect_single(last_status, last_latency, MISS, 11, "miss, tied set");
+    answer_hold.delete(int'(other));
+    settle();
+
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 12) run::fail($sformatf("worst uncontended hit takes %0d cycles, limit 12", worst));
+  endtask
+
+  function automatic void expect_single(logic [1:0] status, int latency, logic [1:0] want,
+                                        int cycles, string what);
+    if (status != want) begin
+      run::fail($sformatf("%s: status %0d, expected %0d", what, status, want));
+    end else if (latency != cycles) begin
+      run::fail($sformatf("%s: latency %0d cycles, expected %0d", what, latency, cycles));
+    end
+  endfunction
+
+  task automatic test_miss_fetch();
+    logic [18:0] bucket;
+
+    // Two or three buckets on each of six sets per slice, more on the west
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = 0; set < 6; set++) begin
+        for (int k = 0; k < 2 + (s % 2 == 0 ? 1 : 0); k++) begin
+          bucket = host::bucket_at(s, set * 7, k * 101 + run::below(100));
+          void'(host::make_bucket(bucket, run::below(5), run::below(2) * 2));
+          host::add_to_pool(bucket);
+          if (s % 2 == 0) host::add_to_pool(bucket);
+        end
+      end
+    end
+
+    fetch_ready_percent = 35;
+    fill_gap_percent = 40;
+    answer_low = 1;
+    answer_high = 90;
+    prefetch_percent = 25;
+    start_traffic(30);
+    step(2500);
+    stop_traffic();
+    fetch_ready_percent = 100;
+    settle();
+
+    // Ready mostly low, both pipes at full rate
+    fetch_ready_percent = 8;
+    fill_gap_percent = 10;
+    prefetch_percent = 10;
+    start_traffic(0);
+    step(1000);
+    stop_traffic();
+    fetch_ready_percent = 100;
+    settle();
+    if (fetch_count < 40) run::fail($sformatf("only %0d fetches were made", fetch_count));
+  endtask
+
+  task automatic test_update_race();
+    logic [18:0] steady [SLICES];
+    logic [18:0] tied_bucket [SLICES];
+    logic [18:0] fill_a;
+    logic [18:0] fill_b;
+    logic [18:0] held;
+    logic [18:0] intruder;
+    logic [18:0] stale_list [$];
+    logic [18:0] warm_list [$];
+    logic [18:0] bogus;
+    logic [18:0] named;
+    logic [1:0]  status;
+    int          latency;
+    logic [7:0]  tag;
+
+    answer_low = 4;
+    answer_high = 30;
+    fill_gap_percent = 10;
+    for (int s = 0; s < SLICES; s++) begin
+      steady[s] = host::bucket_at(s, 12 + s, 77);
+      void'(host::make_bucket(steady[s], 3, 0));
+      tied_bucket[s] = host::bucket_at(s, 40 - s, 300);
+      void'(host::make_bucket(tied_bucket[s], 4, 2 + s % 3));
+      warm_list.push_back(steady[s]);
+      warm_list.push_back(tied_bucket[s]);
+    end
+    fill_a = host::bucket_at(2, 33, 10);
+    void'(host::make_bucket(fill_a, 2, 0));
+    fill_b = host::bucket_at(2, 33, 11);
+    void'(host::make_bucket(fill_b, 2, 0));
+    held = host::bucket_at(6, 50, 500);
+    void'(host::make_bucket(held, 3, 3));
+    intruder = host::bucket_at(6, 50, 501);
+    void'(host::make_bucket(intruder, 2, 0));
+    warm_list.push_back(held);
+    warm(warm_list);
+
+    for (int s = 0; s < SLICES; s++) begin
+      host::add_to_pool(steady[s]);
+      host::add_to_pool(tied_bucket[s]);
+      pool.push_back(host::absent_request(tied_bucket[s], host::first_way(tied_bucket[s])));
+    end
+    host::add_to_pool(fill_a);
+    host::add_to_pool(fill_b);
+    host::add_to_pool(held);
+    host::add_to_pool(held);
+    start_traffic(20);
+
+    // Updates race the lookups and the fills of their sets. The intruder
+    // is never cached, and its set holds a tied bucket.
+    for (int i = 0; i < 64; i++) begin
+      step(15 + run::below(30));
+      case (run::below(6))
+        0, 1:    host::update_bucket(steady[run::below(SLICES)]);
+        2, 3:    host::update_bucket(tied_bucket[run::below(SLICES)]);
+        4:       host::update_bucket(fill_a);
+        default: host::update_bucket(intruder);
+      endcase
+    end
+    stop_traffic();
+    settle();
+    for (int w = 0; w < WAYS; w++) begin
+      if (!host_table[int'(held)].present[w]) continue;
+      single(w % 2, host::rule_request(held, w), status, latency);
+      if (status != HIT) run::fail("UPDATE of an uncached bucket disturbed the tied bucket of its set");
+    end
+
+    // All four entries of every slice pending, then UPDATEs of half of
+    // their buckets. The FILLs answering the fetches from before those
+    // UPDATEs are dropped.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < MISS_ENTRIES; k++) begin
+        logic [18:0] bucket;
+        bucket = host::bucket_at(s, 56 + k, 900 + k);
+        void'(host::make_bucket(bucket, 2, 0));
+        answer_hold[int'(bucket)] = 1'b1;
+        stale_list.push_back(bucket);
+        lookup(k % 2, host::rule_request(bucket, host::first_way(bucket)));
+      end
+    end
+    foreach (stale_list[i]) wait_fetch(stale_list[i]);
+    foreach (stale_list[i]) begin
+      if (run::chance(50)) host::update_bucket(stale_list[i]);
+    end
+    while (fill_queue.size() > 0 || fill_busy) @(negedge clk);
+    step(40);
+    answer_hold.delete();
+    settle();
+    for (int round = 0; round < 2; round++) begin
+      foreach (stale_list[i]) begin
+        lookup(i % 2, host::rule_request(stale_list[i], host::first_way(stale_list[i])));
+      end
+      settle();
+    end
+
+    // FILL naming a free entry
+    bogus = host::bucket_at(4, 60, 1);
+    void'(host::make_bucket(bogus, 2, 0));
+    host::push_fill({3'b000, 3'd4, 2'd2}, bogus);
+    settle();
+    single(0, host::rule_request(bogus, host::first_way(bogus)), status, latency);
+    if (status != MISS) run::fail("FILL naming a free entry was installed");
+    settle();
+
+    // FILL naming an entry that is pending for another bucket
+    named = host::bucket_at(0, 9, 33);
+    void'(host::make_bucket(named, 2, 0));
+    bogus = host::bucket_at(0, 10, 34);
+    void'(host::make_bucket(bogus, 2, 0));
+    answer_hold[int'(named)] = 1'b1;
+    lookup(0, host::rule_request(named, host::first_way(named)));
+    wait_fetch(named);
+    tag = fetch_tag_of[int'(named)];
+    host::push_fill(tag, bogus);
+    while (fill_queue.size() > 0 || fill_busy) @(negedge clk);
+    step(40);
+    if (holds(bogus) || !pending(named)) run::fail("bench: FILL for another bucket was not dropped");
+    answer_hold.delete(int'(named));
+    settle();
+    single(1, host::rule_request(named, host::first_way(named)), status, latency);
+    if (status != HIT) run::fail("entry lost its bucket after a FILL for another bucket");
+    single(1, host::rule_request(bogus, host::first_way(bogus)), status, latency);
+    if (status != MISS) run::fail("FILL for another bucket was installed");
+    settle();
+  endtask
+
+  task automatic wait_fetch(logic [18:0] bucket);
+    int limit;
+    limit = 0;
+    while (!pending(bucket)) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 3000) run::fail($sformatf("no fetch for bucket %05h", bucket));
+    end
+  endtask
+
+  task automatic test_hotspot();
+    logic [18:0] bucket;
+    logic [18:0] warm_list [$];
+
+    // The far east slice, then the near west one. UPDATEs of cached
+    // buckets race the lookups waiting in the queue.
+    for (int hot = 0; hot < 2; hot++) begin
+      int slice;
+      int cycles;
+      slice = hot == 0 ? 7 : 0;
+      pool.delete();
+      warm_list.delete();
+      for (int set = 0; set < 12; set++) begin
+        bucket = host::bucket_at(slice, set * 5, 200 + set);
+        void'(host::make_bucket(bucket, 1 + run::below(4), set % 4 == 1 ? 2 : 0));
+        host::add_to_pool(bucket);
+        host::add_to_pool(bucket);
+        if (set % 2 == 0) warm_list.push_back(bucket);
+        if (set % 3 == 0) begin
+          bucket = host::bucket_at(slice, set * 5, 600 + set);
+          void'(host::make_bucket(bucket, 2, 0));
+          host::add_to_pool(bucket);
+        end
+      end
+      warm(warm_list);
+      answer_low = 2;
+      answer_high = 20;
+      fetch_ready_percent = 70;
+      prefetch_percent = 10;
+      start_traffic(0);
+      cycles = 0;
+      while (cycles < (hot == 0 ? 1500 : 1000)) begin
+        int pause;
+        pause = 40 + run::below(40);
+        step(pause);
+        cycles += pause;
+        host::update_bucket(warm_list[run::below(warm_list.size())]);
+      end
+
+      // Both pipes on one set while it is updated. Every UPDATE must take
+      // effect within 32 cycles of its last beat all the same.
+      pool.delete();
+      host::add_to_pool(warm_list[0]);
+      pool.push_back(host::absent_request(warm_list[0], host::first_way(warm_list[0])));
+      for (int i = 0; i < 8; i++) begin
+        step(40 + run::below(30));
+        host::update_bucket(warm_list[0]);
+      end
+      stop_traffic();
+      fetch_ready_percent = 100;
+      settle();
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [18:0] bucket;
+    logic [18:0] warm_list [$];
+    apb_result_t result;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = 0; set < 3; set++) begin
+        bucket = host::bucket_at(s, set * 9 + s, 40 + set);
+        void'(host::make_bucket(bucket, 1 + run::below(4), 0));
+        host::add_to_pool(bucket);
+        if (set == 0) warm_list.push_back(bucket);
+        bucket = host::bucket_at(s, set * 9 + s, 80 + set);
+        void'(host::make_bucket(bucket, 2, 0));
+        host::add_to_pool(bucket);
+      end
+    end
+    warm(warm_list);
+
+    // Reset in mid-message, with fetches outstanding and an APB write open.
+    // RSS entries written before it must read back as queue 0 after it.
+    answer_low = 10;
+    answer_high = 60;
+    fetch_ready_percent = 40;
+    fill_gap_percent = 30;
+    prefetch_percent = 15;
+    start_traffic(30);
+    foreach (pool[i]) begin
+      apb_post(1'b1, ADDR_RSS + 12'(64 * pool[i].hash[2:0] + 4 * pool[i].hash[31:28]),
+               32'(1 + run::below(4095)));
+    end
+    step(500);
+    while (apb_queue.size() > 0 || apb_state != APB_IDLE) @(negedge clk);
+    wait_answers();
+    fill_pause_after = 3;
+    wait_pause();
+    apb_post(1'b1, ADDR_BASE_HI, 32'h1234_5678);
+    while (apb_state == APB_IDLE) @(negedge clk);
+    #2.0 rst_n = 1'b0;
+    step(12);
+    fill_pause = 1'b0;
+    #0.3 rst_n = 1'b1;
+    apb_wait(result);
+    wait_ready();
+    step(600);
+    stop_traffic();
+    fetch_ready_percent = 100;
+    settle();
+    expect_read(ADDR_BASE_HI, 32'd0);
+    read_counters();
+
+    // Reset between messages, with requests waiting on both pipes for the
+    // first cycle of ready, and registers set away from their reset values
+    expect_write(ADDR_BASE_LO, 32'hA800_0000);
+    expect_write(ADDR_BASE_HI, 32'h0000_5A5A);
+    expect_write(ADDR_CTRL, 32'd1);
+    core_reset_held();
+    settle();
+    expect_read(ADDR_CTRL, 32'd0);
+    expect_read(ADDR_BASE_LO, 32'd0);
+    expect_read(ADDR_BASE_HI, 32'd0);
+    read_counters();
+
+    // Short reset under full load
+    fetch_ready_percent = 30;
+    start_traffic(0);
+    step(300);
+    core_reset(3);
+    wait_ready();
+    step(500);
+    stop_traffic();
+    fetch_ready_percent = 100;
+    settle();
+    expect_read(ADDR_STATUS, 32'd1);
+    read_counters();
+  endtask
+
+  // Each read is checked against the bench's own counts
+  task automatic read_counters();
+    logic [31:0] data;
+    logic        error;
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), data, error);
+      if (error) run::fail("counter read got pslverr");
+    end
+  endtask
+
+  task automatic core_reset_held();
+    request_t    west;
+    request_t    east;
+    logic [18:0] bucket;
+
+    bucket = host::bucket_at(6, 63, 7);
+    void'(host::make_bucket(bucket, 2, 0));
+    west = host::rule_request(bucket, host::first_way(bucket));
+    bucket = host::bucket_at(3, 63, 7);
+    void'(host::make_bucket(bucket, 2, 0));
+    east = host::rule_request(bucket, host::first_way(bucket));
+
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    step(3);
+    lookup(0, west);
+    lookup(1, east);
+    host::send_update(bucket);
+    step(10);
+    apb_post(1'b0, ADDR_STATUS, 32'd0);
+    #0.3 rst_n = 1'b1;
+    while (!(req_ready[0] || req_ready[1])) @(negedge clk);
+    step(2);
+    if (waiting.size() != 2) run::fail("requests held through reset were not taken on the first ready cycle");
+    wait_ready();
+  endtask
+
+  task automatic wait_answers();
+    int limit;
+    limit = 0;
+    while (answers.size() == 0) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 5000) run::fail("bench: no fetch outstanding to reset against");
+    end
+  endtask
+
+  task automatic wait_pause();
+    int limit;
+    limit = 0;
+    while (!(fill_pause && fill_mid)) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 5000) run::fail("bench: fill source never paused in mid-message");
+    end
+  endtask
+
+  task automatic test_apb_reset();
+    logic [18:0] bucket;
+    logic [18:0] warm_list [$];
+    logic [31:0] data;
+    logic        error;
+    apb_result_t result;
+    request_t    hits [$];
+
+    for (int s = 0; s < SLICES; s++) begin
+      bucket = host::bucket_at(s, 11 + s, 5);
+      void'(host::make_bucket(bucket, 3, 0));
+      host::add_to_pool(bucket);
+      warm_list.push_back(bucket);
+      bucket = host::bucket_at(s, 30 + s, 6);
+      void'(host::make_bucket(bucket, 2, 0));
+      host::add_to_pool(bucket);
+    end
+    warm(warm_list);
+    start_traffic(40);
+
+    // Writes cut at different points, then an access in the first cycle
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] cut;
+      logic [31:0] low;
+      logic [31:0] high;
+      cut = run::random32();
+      low = run::random32() | 32'h0800_0000;
+      high = run::random32();
+      apb_post(1'b1, ADDR_BASE_HI, cut);
+      while (apb_state == APB_IDLE) @(negedge clk);
+      #(1.0 + 11.0 * i) presetn = 1'b0;
+      apb_post(1'b1, ADDR_BASE_LO, low);
+      #(15.0 + 3.3 * i) presetn = 1'b1;
+      apb_wait(result);
+      if (result.error) run::fail("first APB write after presetn got pslverr");
+      apb_read(ADDR_BASE_HI, data, error);
+      expect_write(ADDR_BASE_HI, high);
+      step(100);
+      expect_read(ADDR_BASE_HI, high);
+      expect_read(ADDR_BASE_LO, low & 32'hF800_0000);
+    end
+
+    // A counter clear cut by presetn acts once or not at all
+    foreach (pool[i]) begin
+      if (holds(pool[i].hash[18:0])) hits.push_back(pool[i]);
+    end
+    pool = hits;
+    apb_post(1'b1, ADDR_COUNTERS + 4, 32'd0);
+    while (apb_state == APB_IDLE) @(negedge clk);
+    #1.0 presetn = 1'b0;
+    #20.0 presetn = 1'b1;
+    step(400);
+    apb_read(ADDR_COUNTERS + 4, data, error);
+    step(400);
+    apb_read(ADDR_COUNTERS + 4, data, error);
+    stop_traffic();
+    settle();
+    apb_read(ADDR_COUNTERS + 4, data, error);
+    if (error) run::fail("HIT_COUNT read got pslverr");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic        error;
+    logic [18:0] bucket;
+    logic [18:0] plain [$];
+    apb_result_t result;
+
+    // Accesses during reset and sweep
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    apb_read(ADDR_ID, data, error);
+    if (!error || data != 0) run::fail("APB read during core reset did not fail with zero data");
+    apb_write(ADDR_CTRL, 32'd1, error);
+    if (!error) run::fail("APB write during core reset did not fail");
+    apb_post(1'b1, ADDR_BASE_HI, 32'hCAFE_0001);
+    rst_n = 1'b1;
+    apb_wait(result);
+    wait_ready();
+    step(20);
+    expect_read(ADDR_CTRL, 32'd0);
+
+    // Identity, control and status
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_ID + 1, ID_VALUE);
+    expect_read(ADDR_ID + 3, ID_VALUE);
+    expect_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_read(ADDR_CTRL, 32'd1);
+    expect_write(ADDR_CTRL + 2, 32'h0);
+    expect_read(ADDR_CTRL, 32'd0);
+    expect_read(ADDR_STATUS, 32'd1);
+    apb_write(ADDR_STATUS, 32'd0, error);
+    apb_write(ADDR_ID, 32'd0, error);
+    expect_read(ADDR_STATUS, 32'd1);
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_write(ADDR_BASE_LO, 32'hFFFF_FFFF);
+    expect_read(ADDR_BASE_LO, 32'hF800_0000);
+    expect_write(ADDR_BASE_HI, 32'hA5A5_1234);
+    expect_read(ADDR_BASE_HI, 32'hA5A5_1234);
+    expect_write(ADDR_BASE_LO, 32'h5000_0000);
+
+    // Unmapped addresses and the write-only RSS window
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] address;
+      address = i == 0 ? 12'h014 : i == 1 ? 12'h018 : i == 2 ? 12'h01C : i == 3 ? 12'h040 :
+                i == 4 ? 12'h100 : i == 5 ? 12'h3FC : i == 6 ? 12'h600 : 12'hFFC;
+      apb_read(address, data, error);
+      apb_write(address, 32'hFFFF_FFFF, error);
+    end
+    apb_read(ADDR_RSS, data, error);
+    apb_read(ADDR_RSS + 12'h1FC, data, error);
+    expect_read(ADDR_CTRL, 32'd0);
+    expect_read(ADDR_BASE_HI, 32'hA5A5_1234);
+    expect_read(ADDR_BASE_LO, 32'h5000_0000);
+
+    // Cached buckets in every slice, fetched from the new table base
+    for (int s = 0; s < SLICES; s++) begin
+      bucket = host::bucket_at(s, 3 * s + 1, 9);
+      void'(host::make_bucket(bucket, 3, 0));
+      plain.push_back(bucket);
+    end
+    warm(plain);
+
+    // RSS entries seen through NO_RULE results
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [3:0]  index;
+        logic [11:0] queue;
+        request_t    request;
+        logic [1:0]  status;
+        int          latency;
+        index = 4'(run::below(16));
+        queue = 12'(run::random32());
+        expect_write(ADDR_RSS + 12'(64 * s + 4 * index), {20'hABCDE, queue});
+        request = host::absent_request(plain[s], -1);
+        request.hash[31:28] = index;
+        key_hash[int'(request.key_id)] = request.hash;
+        single(k % 2, request, status, latency);
+        if (status != NO_RULE || last_queue != queue) begin
+          run::fail($sformatf("RSS entry %0d of slice %0d reads back %03h, written %03h", index, s,
+                         last_queue, queue));
+        end
+      end
+    end
+
+    // Counters against the bench's own counts
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_write(ADDR_COUNTERS + 12'(4 * k), run::random32());
+    end
+    foreach (plain[i]) begin
+      host::add_to_pool(plain[i]);
+      bucket = host::bucket_at(plain[i][2:0], 40 + i, 12);
+      void'(host::make_bucket(bucket, 2, 0));
+      host::add_to_pool(bucket);
+    end
+    start_traffic(50);
+    step(400);
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), data, error);
+    end
+    host::update_bucket(plain[0]);
+    step(400);
+    stop_traffic();
+    settle();
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), data, error);
+      if (error) run::fail("counter read got pslverr");
+    end
+    expect_write(ADDR_COUNTERS + 4, 32'd0);
+    expect_read(ADDR_COUNTERS + 4, 32'd0);
+
+    // PARITY_INVERT makes the rows written read back as ERROR
+    expect_write(ADDR_CTRL, 32'd1);
+    step(100);
+    host::update_bucket(plain[1]);
+    host::update_bucket(plain[2]);
+    settle();
+    expect_write(ADDR_CTRL, 32'd0);
+    for (int w = 0; w < WAYS; w++) begin
+      logic [1:0] status;
+      int         latency;
+      if (!host_table[int'(plain[1])].present[w]) continue;
+      single(w % 2, host::rule_request(plain[1], w), status, latency);
+      if (status != ERROR) run::fail("rule written under PARITY_INVERT did not return ERROR");
+    end
+    begin
+      logic [1:0] status;
+      int         latency;
+      single(0, host::absent_request(plain[2], -1), status, latency);
+      if (status != NO_RULE) run::fail("lookup with no candidate in a set written under PARITY_INVERT");
+      single(1, host::absent_request(plain[2], host::first_way(plain[2])), status, latency);
+      if (status != ERROR) run::fail("candidate row written under PARITY_INVERT did not return ERROR");
+    end
+    host::update_bucket(plain[1]);
+    settle();
+    begin
+      logic [1:0] status;
+      int         latency;
+      single(0, host::rule_request(plain[1], host::first_way(plain[1])), status, latency);
+      if (status != HIT) run::fail("rule rewritten after PARITY_INVERT cleared did not hit");
+    end
+    apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), data, error);
+    if (data == 0) run::fail("ERROR_COUNT did not count");
+  endtask
+
+  task automatic test_frame_errors();
+    logic [18:0] cached [SLICES];
+    logic [18:0] missed;
+    logic [18:0] list [$];
+    logic [31:0] data;
+    logic        error;
+    logic [1:0]  status;
+    int          latency;
+    int unsigned messages_cleared;
+    int unsigned errors_cleared;
+    int unsigned sent;
+
+    for (int s = 0; s < SLICES; s++) begin
+      cached[s] = host::bucket_at(s, 7 + 3 * s, 44);
+      void'(host::make_bucket(cached[s], 3, 0));
+      list.push_back(cached[s]);
+    end
+    warm(list);
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_write(ADDR_COUNTERS + 12'(4 * k), 32'd0);
+    end
+    messages_cleared = messages;
+    errors_cleared = frame_errors;
+    foreach (cached[s]) host::add_to_pool(cached[s]);
+    start_traffic(50);
+
+    // Every kind of malformed message to every slice, each followed by a
+    // good UPDATE
+    sent = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        host::send_malformed(cached[s], kind, cached[(s + 1) % SLICES]);
+        sent++;
+        host::update_bucket(cached[run::below(SLICES)]);
+        step(10 + run::below(20));
+      end
+    end
+
+    // A FILL cut short is dropped, and the entry waits for the good one
+    missed = host::bucket_at(6, 8, 46);
+    void'(host::make_bucket(missed, 2, 0));
+    answer_broken[int'(missed)] = 1'b1;
+    sent++;
+    stop_traffic();
+    settle();
+    single(0, host::rule_request(missed, host::first_way(missed)), status, latency);
+    if (status != MISS) run::fail("bench: new bucket expected to miss");
+    settle();
+    single(1, host::rule_request(missed, host::first_way(missed)), status, latency);
+    if (status != HIT) run::fail("FILL after a malformed one was not installed");
+
+    if (frame_errors - errors_cleared != sent) run::fail("bench: malformed messages not parsed as sent");
+    apb_read(ADDR_COUNTERS + 12'(4 * COUNT_FRAME), data, error);
+    if (data != frame_errors - errors_cleared) begin
+      run::fail($sformatf("FRAME_ERROR_COUNT %0d, expected %0d", data, frame_errors - errors_cleared));
+    end
+    apb_read(ADDR_COUNTERS + 12'(4 * COUNT_MESSAGE), data, error);
+    if (data != messages - messages_cleared) begin
+      run::fail($sformatf("MESSAGE_COUNT %0d, expected %0d", data, messages - messages_cleared));
+    end
+  endtask
+
+  // ====================================================================
+  // Main sequence
+  // ====================================================================
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    run::seed(seed);
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p] = 1'b0;
+      req_key[p] = '0;
+      req_hash[p] = '0;
+      req_handle[p] = '0;
+      req_prefetch[p] = 1'b0;
+      pipe_busy[p] = 1'b0;
+      pipe_generate[p] = 1'b0;
+      pipe_gap[p] = 0;
+      next_handle[p] = 16'(p * 16'h4000);
+    end
+    serial = '0;
+    model_reset(0);
+    counters_reset();
+
+    // Power-on reset of both domains
+    #25.3 presetn = 1'b1;
+    step(20);
+    checks_on = 1'b1;
+    #0.3 rst_n = 1'b1;
+    wait_ready();
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "miss_fetch":   test_miss_fetch();
+      "update_race":  test_update_race();
+      "hotspot":      test_hotspot();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "registers":    test_registers();
+      "frame_errors": test_frame_errors();
+      default:        run::fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    $display("checked %0d lookups, %0d results (%0d hit, %0d no rule, %0d miss, %0d error), %0d fetches, %0d messages, %0d frame errors",
+             counted[COUNT_LOOKUP], counted[COUNT_HIT] + counted[COUNT_NO_RULE] + counted[COUNT_MISS] + counted[COUNT_ERROR],
+             counted[COUNT_HIT], counted[COUNT_NO_RULE], counted[COUNT_MISS], counted[COUNT_ERROR],
+             counted[COUNT_FETCH], counted[COUNT_MESSAGE], counted[COUNT_FRAME]);
+    $display("%0d results had more than one allowed state, %0d fills an undecided outcome",
+             open_results, open_fills);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+  // Simulated-time watchdog, above the cycle limit
+  initial begin : watchdog
+    #100000.0;
+    run::fail("watchdog: simulated time limit reached");
+  end
+
+endmodule
