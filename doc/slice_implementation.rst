@@ -1,0 +1,323 @@
+.. ----------------------------------------------------------------------
+.. slice_implementation.rst
+.. Slice sizes, budgets, floorplan and power grid
+.. ----------------------------------------------------------------------
+
+====================
+Slice implementation
+====================
+
+The slice is a hardened partition of about 18,000 cells, 5,007 scan flops and
+seven SRAM macros. One netlist, one layout and one abstract serve all eight
+placements in the top. It is synthesized flat in Yosys, placed in OpenROAD
+from its own Tcl scripts (flow/slice/) and driven by make (flow/slice.mk),
+with the stages synth, floorplan and place. All timing below is at SS (0.63 V,
+100 C) with 5% OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Every
+figure that rests on the SRAM views is an estimate, because they have a
+typical view only.
+
+1 Synthesis
+===========
+
+Yosys reads the RTL with read_slang, flattens the slice and maps it to LVT
+cells for the slow corner with a delay target of 889 ps. DFFHQx4 is kept out
+of mapping, so every register becomes DFFHQNx1. Register arrays stay registers,
+because the SRAMs are macros behind wrappers and the arrays on gated clocks
+cannot be mapped as memories. The floorplan stage then replaces every flop
+outside the synchronizers by the scan flop SDFH of the same size, with SE on
+``scan_en``. Until the chains are stitched, each SI pin is joined to the flop's
+own QN, so that QN carries the load of a chain without tie cells. The slice
+holds no synchronizer, so all flops are scan flops.
+
+The synthesized slice contains the following.
+
+.. table:: Synthesized slice
+
+   =============================  ==========  ==============
+   Item                           Count       Area (um^2)
+   =============================  ==========  ==============
+   Standard cells                 18,064      2,692
+   Flops (DFFHQNx1)               5,007       1,460
+   Clock gates (ICGx1)            28          7
+   Data macros fakeram_256x128    3           4,213
+   Tag macros fakeram7_64x28      4           351
+   =============================  ==========  ==============
+
+The cell areas are the Liberty areas and the macro areas the LEF outlines. The
+standard-cell count includes the flops and clock gates and 1,151 buffers that
+ABC inserts, which the floorplan stage removes before placement.
+
+2 Outline
+=========
+
+The outline follows from the slice at 52% starting utilization, counted as
+standard cells, tap cells and macros over the core. The area entered into it
+is that of the floorplan database, after the scan swap, the removal of the
+synthesis buffers and the insertion of tap cells, as the following table
+shows.
+
+.. table:: Outline at 52% utilization
+
+   ==================================================  ============
+   Item                                                Area (um^2)
+   ==================================================  ============
+   Standard cells with scan flops, and tap cells       3,043
+   Macros                                              4,565
+   Total                                               7,607
+   Core area for 52%, total / 0.52                     14,629
+   Chosen core, 111.402 x 131.220 um                   14,618
+   Utilization of the chosen core                      52.0%
+   ==================================================  ============
+
+The core keeps the plan's ratio of height to width for the die (134 / 114),
+so that the die stays at 1:2 with h = w + 20 um. The core is a whole number of
+sites (2,063 of 0.054 um) and rows (486 of 0.27 um). A margin of 1.08 um on
+every side carries the pins and the ends of the straps, and gives a die of
+113.562 x 133.380 um. The outline is fixed. The floorplan stage prints the
+utilization, and scripts/check_floorplan.tcl fails a placed slice outside 50%
+to 60%.
+
+3 Macros
+========
+
+The macros' pins all lie on one edge, on M4, and each macro is placed upright
+or mirrored so that the pins keep their M4 tracks. Macro origins step by 2.16
+um in y, a multiple of both the row height and the M4 pitch. The placements
+are listed in the following table (origins in um).
+
+.. table:: Macro placement
+
+   ================  =======  =======  ======  =================================
+   Macro             x        y        Orient  Pin face
+   ================  =======  =======  ======  =================================
+   Data word 0       44.496   45.360   R0      West, toward S2 and the compare
+   Data word 1       61.722   45.360   MY      East, into the bank channel
+   Data word 2       95.742   45.360   R0      West, into the bank channel
+   Tag ways 0 to 3   38.448   17.280,  R0      West, toward the arbiter
+                              +6.48
+   ================  =======  =======  ======  =================================
+
+The data bank stands in the north-east. Word 0 faces the compare logic west of
+the bank, and words 1 and 2 face each other across a channel of 17.28 um.
+Words 0 and 1 stand back to back, 0.5 um apart, with no rows between them. The
+four tag macros are stacked under word 0, near the middle of the slice's
+width, with the arbiter and the S2 compare west of them. Every macro has a
+halo of 1.08 um without rows. Rows shorter than 14 um are removed, so that
+every row keeps its tap cells. The channel's rows are 15.1 um long.
+
+4 Pins
+======
+
+The pins of the west and east edges lie on M4 and M6, and those of the south
+edge on M5. Every pair that is wired straight across the vertical channel
+(*Slice boundary*, section 2) stands at one height and on one layer on both
+edges, which gives 1,028 pairs. Pins use every second track of M4 and M6 and
+keep clear of the M6 supply straps. The bands from south to north are given in
+the following table.
+
+.. table:: Pin bands on the west and east edges
+
+   ==============  ====================================  ======================================  =====
+   Height (um)     West edge                             East edge                               Rows
+   ==============  ====================================  ======================================  =====
+   1.6 to 32.6     fill_out_*                            fill_*                                  261
+   32.7 to 37.9    thru_fetch_*_in, thru_fetch_credit,   fetch_*, fetch_credit, fill_credit,     48
+                   thru_fill_credit_in                   thru_fetch_*, thru_fetch_credit_in,
+                                                         thru_fill_credit
+   38.7 to 42.6    rsp_*, req_credit, init_done          thru_rsp_*_in, thru_rsp_credit,         35
+                                                         thru_req_credit_in, thru_init_done_in
+   42.6 to 46.9    thru_rsp_*, thru_req_credit,          none                                    35
+                   thru_init_done, thru_rsp_credit_in
+   47.0 to 131.6   req0_*, req1_*                        fwd0_*, fwd1_*                          708
+   ==============  ====================================  ======================================  =====
+
+The fill band lies beside the fill buffer in the south-east, and the request
+band beside the S0 registers along the west edge. On the south edge the clock
+pin is at the middle (x = 56.784 um), with reset, slice_id, test_mode and
+scan_en within 3 um of it. Scan chain c has its input and output 1 um apart at
+x = (c + 0.5) x 113.562 / 6 um.
+
+5 Power grid
+============
+
+The grid's layers are given in the following table.
+
+.. table:: Slice power grid
+
+   =====  ===========  ========  =========  =======================================
+   Layer  Direction    Width     Pitch      Use
+   =====  ===========  ========  =========  =======================================
+   M1     Horizontal   0.018 um  0.54 um    Rails along the rows
+   M2     Horizontal   0.018 um  0.54 um    Rails along the rows
+   M5     Vertical     0.120 um  2.70 um    Straps, also across every macro
+   M6     Horizontal   0.288 um  5.40 um    Straps and supply pins
+   =====  ===========  ========  =========  =======================================
+
+Each pitch holds one VDD and one VSS strap. The SRAM supplies are M4 bars
+across each macro, and the M5 straps that cross a macro connect to them. At
+2.7 um every tag macro is crossed by five straps of each net. The M6 straps are
+the slice's supply pins, which the top joins from M7.
+
+The slice's share of the static IR drop is 0.5%, 3.5 mV at 0.70 V. The
+following estimate assumes 60 mW per slice (19 mW of macros and about 40 mW of
+logic), spread evenly at 5.9 uA/um^2, and ignores the vias. A strap fed at both
+ends drops i r L^2 / 8, with i the current per um and r the resistance per um.
+
+.. table:: IR drop estimate per rail
+
+   ===============================  ===========  ==========  =======
+   Segment                          Fed every    r (ohm/um)  Drop
+   ===============================  ===========  ==========  =======
+   M1 and M2 rails                  2.7 um       27.9        0.04 mV
+   M5 straps                        5.4 um       3.86        0.22 mV
+   M6 straps                        20 um (top)  1.32        2.1 mV
+   Total                                                     2.4 mV
+   ===============================  ===========  ==========  =======
+
+The top's M7 straps must therefore cross each slice at most 20 um apart. The
+drop has not been analysed with the tools yet, and the logic's power is not
+measured.
+
+6 Port budgets
+==============
+
+Every slice input is driven either from the top's strips or from a neighbour
+slice's register 12 um away across the channel, and every output drives the
+same. One set of budgets must suit both. Port delays count from the mean clock
+arrival at the slice's registers, and the budgets are given in the following
+table.
+
+.. table:: Slice port budgets
+
+   ===========================================  =========  ==========  ======  =========
+   Ports                                        Modes      Outside     Min     Left in
+                                                           (max)               the slice
+   ===========================================  =========  ==========  ======  =========
+   Request, repeat, results, credits, sweep     all        578 ps      0 ps    284 ps
+   status, passthrough, fill and fetch
+   (in and out)
+   reset                                        all        450 ps      0 ps    412 ps
+   slice_id                                     all        50 ps       0 ps    812 ps
+   scan_in, scan_out, scan_en, test_mode        shift      4 ns        0 ns    5.97 ns
+   scan_in, scan_out, scan_en, test_mode        func,      578 ps      0 ps    284 ps
+                                                capture
+   ===========================================  =========  ==========  ======  =========
+
+Every input is driven by BUFx2_ASAP7_75t_L and every output carries 5 fF. The
+time left is the period less the outside delay and the 27 ps of setup
+uncertainty. Every switching port has its own buffer at the pin, so the load
+and drive seen across the boundary are the same in every placement.
+
+A path from the top's strips has the full 578 ps outside the slice. The
+request bus, for example, leaves the dispatch window registers, passes the
+selection and runs up to about 400 um along the west strip within that time,
+and the result and fill paths get the same. A neighbour hop is the driving
+slice's output path, at most 284 ps after its clock, plus the 12 um of channel,
+well inside the 578 ps that the receiving slice assumes. The two slices'
+shares add to 568 ps of the 862 ps in the cycle, which leaves the rest for the
+channel and the skew between the slices.
+
+For hold, every input is assumed to change as early as 0 ps after the clock,
+so each slice meets hold at its inputs by itself. Every output changes no
+earlier than its register's clock to output, which covers a hop as long as the
+top keeps the skew between two neighbouring slices below it. The reset comes
+from one register in the south strip and fans out to every control flop, so
+its outside share is smaller. slice_id is tied at the top and never switches,
+and it is given the arrival of a register output. Outside shift, the scan
+ports take the core budget, which the last flop of each chain must meet.
+
+These budgets stand in constraints/fsc_slice.sdc. Sign-off needs the same
+figures as [[timing.port]] entries in signoff/fsc_slice.toml, with the reset,
+slice_id and shift entries ahead of the general one.
+
+7 Placement
+===========
+
+The settings of each stage are kept in flow/slice/settings.tcl. Placement is
+timing-driven and routability-driven at a target density of 0.60, with one
+site of padding on each side of every cell. Repair first uses LVT cells only,
+and SLVT is let in for the last setup repair. Setup is repaired with 20 ps in
+hand, because the clocks are still ideal. Transitions are repaired to 180 ps,
+A1's limit, which is 28% under A0's 250 ps. The slice routes on M2 to M6,
+the clock on M4 to M6. ``scan_en`` is held at 0 in func mode, so its buffer
+tree is built with the case analysis lifted.
+
+Spare room is kept along the SRAM pin faces and beside the port registers by
+partial blockages of 60% density, 3 um wide, during global placement. They
+are removed before legalization, because check_placement counts every fixed
+cell inside them as outside the rows (DPL-0004).
+
+8 Placed timing
+===============
+
+The placed slice gives the following figures, with ideal clocks.
+
+.. table:: Placed slice
+
+   ===============================  ===============  ===============
+   Figure                           After global     After repair
+                                    placement        and legalization
+   ===============================  ===============  ===============
+   Worst setup slack                -43.5 ps         +20.4 ps
+   Total setup slack                -812.5 ps        0 ps
+   Failing setup endpoints          42               0
+   Worst hold slack                 +13.6 ps         +13.5 ps
+   Standard cells                   21,535           21,676
+   Buffers                          4,556            4,697
+   SLVT cells                       0                12 (0.06%)
+   Tap cells                        2,269            2,269
+   Cell and macro area              8,002 um^2       8,061 um^2
+   Utilization                      55%              55%
+   ===============================  ===============  ===============
+
+Setup is met with SLVT in 12 cells only. The paths closest to the 20 ps
+margin, and the RTL structures behind them, are listed in the following
+table.
+
+.. table:: Near-critical paths after repair
+
+   ==================================  ========  ==========================================
+   Path                                Slack     RTL structure
+   ==================================  ========  ==========================================
+   Tag ways to data address            +20.4 ps  The S2 bucket and signature compare
+                                                 selects the way of the data address.
+   S0 register to repeat output        +20.5 ps  ``fwd0_*`` leaves the S0 register at the
+                                                 west edge and crosses the slice to the
+                                                 east pin within 284 ps.
+   Writer to data word 2 write data    +21.1 ps  The row parity is computed from the
+                                                 selected rule in the write cycle, an XOR
+                                                 tree of about ten levels after the rule
+                                                 select of ``u_writer``.
+   S0 hash to queue entries (357)      +21.7 ps  The slice match of S0 (hash[2:0] against
+                                                 slice_id) sets the write index of
+                                                 ``u_queue``, which selects the pipe for
+                                                 355 bits of each entry.
+   Data word 1 to result register      +23.5 ps  The 304-bit key compare and the word
+                                                 parity in S3 choose the status and queue,
+                                                 and the result register stands at the
+                                                 west pins.
+   ==================================  ========  ==========================================
+
+Before repair the S3 result path was the worst (-43.5 ps, data word 1 to
+``rsp_queue``). These figures use ideal clocks, so the SRAMs' clock latency and
+the skew of the tree will move them.
+
+9 Open points
+=============
+
+The following items are not done at this stage.
+
+.. table:: Open points
+
+   ==============================================  =========================================
+   Item                                            State
+   ==============================================  =========================================
+   Scan chains                                     Unstitched. SI pins are looped to QN and
+                                                   scan_out is tied low in the RTL.
+   Hold repair at SRAM inputs and port registers   Not run. It belongs after the clock tree,
+                                                   with A1's 5 ps margin.
+   IR drop                                         Estimated only (section 5).
+   Routing congestion, channel and over the bank   Not checked.
+   Liberty views of the slice                      Not written. The abstract LEF is written
+                                                   from the floorplan.
+   ==============================================  =========================================

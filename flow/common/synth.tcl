@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# synth.tcl
+# Yosys synthesis of one partition to LVT cells
+# ----------------------------------------------------------------------
+
+yosys -import
+
+set design    $::env(DESIGN)
+set out_dir   $::env(STAGE_DIR)
+set period    $::env(CLOCK_PERIOD)
+
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+
+# ----------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------
+
+# Macros and the clock gate cell stay black boxes
+foreach lib [concat $::env(SS_LVT_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -lib $lib
+}
+
+# Registers only: the SRAMs are macros, and arrays on gated clocks cannot
+# be mapped as memories
+read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories \
+  --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# ----------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------
+
+synth -flatten -top $design -noabc
+opt -purge
+
+# Registers take the name of the signal they hold
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Synchronizer flops stay plain flops when scan is inserted
+tee -q -o $out_dir/sync_flops.txt select -list \
+  t:*DFF* a:src=*fsc_sync.sv* a:src=*fsc_reset_sync.sv* %u %i
+
+# ----------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------
+
+dfflibmap -liberty $::env(SS_SEQ_LIB) {*}$dont_use
+opt
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.0"
+close $constraints
+
+set liberty {}
+foreach lib $::env(SS_LVT_LIBS) {
+  lappend liberty -liberty $lib
+}
+abc -D $period -constr $out_dir/abc.constr {*}$liberty {*}$dont_use
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# ----------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------
+
+set area_libs $liberty
+foreach lib $::env(MACRO_LIBS) {
+  lappend area_libs -liberty $lib
+}
+tee -o $out_dir/check.rpt check -assert -mapped
+tee -o $out_dir/stat.rpt stat {*}$area_libs
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
