@@ -7,7 +7,7 @@
 Slice implementation
 ====================
 
-The slice is a hardened partition of about 18,000 cells, 5,007 scan flops and
+The slice is a hardened partition of about 19,000 cells, 5,360 scan flops and
 seven SRAM macros. One netlist, one layout and one abstract serve all eight
 placements in the top. It is synthesized flat in Yosys, placed in OpenROAD
 from its own Tcl scripts (flow/slice/) and driven by make (flow/slice.mk),
@@ -29,22 +29,26 @@ outside the synchronizers by the scan flop SDFH of the same size, with SE on
 own QN, so that QN carries the load of a chain without tie cells. The slice
 holds no synchronizer, so all flops are scan flops.
 
-The synthesized slice contains the following.
+QUEUE_DEPTH was chosen from the first synthesis. At depth 4 the slice had
+18,064 cells and 5,007 flops, and at depth 5 it has 19,110 cells and 5,360
+flops. Depth 5 comes nearest the estimate of 20,000 cells, so the request
+queue holds five entries. The synthesized slice at depth 5 contains the
+following.
 
 .. table:: Synthesized slice
 
    =============================  ==========  ==============
    Item                           Count       Area (um^2)
    =============================  ==========  ==============
-   Standard cells                 18,064      2,692
-   Flops (DFFHQNx1)               5,007       1,460
-   Clock gates (ICGx1)            28          7
+   Standard cells                 19,110      2,902
+   Flops (DFFHQNx1)               5,360       1,560
+   Clock gates (ICGx1)            29          8
    Data macros fakeram_256x128    3           4,213
    Tag macros fakeram7_64x28      4           351
    =============================  ==========  ==============
 
 The cell areas are the Liberty areas and the macro areas the LEF outlines. The
-standard-cell count includes the flops and clock gates and 1,151 buffers that
+standard-cell count includes the flops and clock gates and 1,400 buffers that
 ABC inserts, which the floorplan stage removes before placement.
 
 2 Outline
@@ -61,19 +65,19 @@ shows.
    ==================================================  ============
    Item                                                Area (um^2)
    ==================================================  ============
-   Standard cells with scan flops, and tap cells       3,043
+   Standard cells with scan flops, and tap cells       3,263
    Macros                                              4,565
-   Total                                               7,607
-   Core area for 52%, total / 0.52                     14,629
-   Chosen core, 111.402 x 131.220 um                   14,618
+   Total                                               7,828
+   Core area for 52%, total / 0.52                     15,054
+   Chosen core, 113.076 x 133.110 um                   15,052
    Utilization of the chosen core                      52.0%
    ==================================================  ============
 
 The core keeps the plan's ratio of height to width for the die (134 / 114),
 so that the die stays at 1:2 with h = w + 20 um. The core is a whole number of
-sites (2,063 of 0.054 um) and rows (486 of 0.27 um). A margin of 1.08 um on
+sites (2,094 of 0.054 um) and rows (493 of 0.27 um). A margin of 1.08 um on
 every side carries the pins and the ends of the straps, and gives a die of
-113.562 x 133.380 um. The outline is fixed. The floorplan stage prints the
+115.236 x 135.270 um. The outline is fixed. The floorplan stage prints the
 utilization, and scripts/check_floorplan.tcl fails a placed slice outside 50%
 to 60%.
 
@@ -135,7 +139,7 @@ The fill band lies beside the fill buffer in the south-east, and the request
 band beside the S0 registers along the west edge. On the south edge the clock
 pin is at the middle (x = 56.784 um), with reset, slice_id, test_mode and
 scan_en within 3 um of it. Scan chain c has its input and output 1 um apart at
-x = (c + 0.5) x 113.562 / 6 um.
+x = (c + 0.5) x 115.236 / 6 um.
 
 5 Power grid
 ============
@@ -258,19 +262,20 @@ The placed slice gives the following figures, with ideal clocks.
    Figure                           After global     After repair
                                     placement        and legalization
    ===============================  ===============  ===============
-   Worst setup slack                -43.5 ps         +20.4 ps
-   Total setup slack                -812.5 ps        0 ps
-   Failing setup endpoints          42               0
-   Worst hold slack                 +13.6 ps         +13.5 ps
-   Standard cells                   21,535           21,676
-   Buffers                          4,556            4,697
-   SLVT cells                       0                12 (0.06%)
-   Tap cells                        2,269            2,269
-   Cell and macro area              8,002 um^2       8,061 um^2
+   Worst setup slack                -84.8 ps         +20.4 ps
+   Total setup slack                -15,678 ps       0 ps
+   Failing setup endpoints          1,145            0
+   Worst hold slack                 +14.0 ps         +14.0 ps
+   Standard cells                   22,309           22,513
+   Buffers                          4,540            4,744
+   SLVT cells                       0                42 (0.19%)
+   Tap cells                        2,297            2,297
+   Cell and macro area              not printed      8,304 um^2
    Utilization                      55%              55%
    ===============================  ===============  ===============
 
-Setup is met with SLVT in 12 cells only. The paths closest to the 20 ps
+These figures are from the placement at QUEUE_DEPTH 5. Setup is met with SLVT
+in 42 cells only. The paths closest to the 20 ps
 margin, and the RTL structures behind them, are listed in the following
 table.
 

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 `ifndef FSC_QUEUE_DEPTH
-`define FSC_QUEUE_DEPTH 4
+`define FSC_QUEUE_DEPTH 5
 `endif
 
 package fsc_pkg;

@@ -33,8 +33,8 @@ check_constraints
 set site_width  0.054
 
 # Outline from the synthesized area at 52% utilization
-set die_width   113.562
-set die_height  133.380
+set die_width   115.236
+set die_height  135.270
 set core_margin 1.080
 
 initialize_floorplan \
