@@ -200,9 +200,13 @@ FRAME_ERROR_COUNT. Framing starts again after the next beat with
 
 After every core reset the block discards beats up to and including the first
 beat with ``host_fill_last`` high, so a message cut by the reset is never taken
-as a header. The fill stream's source is not reset with ``rst_n``. A source
-that was reset as well sends a single beat with ``host_fill_last`` high (its
-contents are ignored) before its first message.
+as a header. The fill stream's source is not reset with ``rst_n``, but it must
+see each core reset. After one, it finishes any message it had begun and then
+sends a single beat with ``host_fill_last`` high (a flush beat, contents
+ignored) before its next message. Otherwise the discard would take the first
+whole message sent after the reset. When the reset cut a message, the discard
+ends on that message's last beat, and the flush beat is then dropped and counted
+in FRAME_ERROR_COUNT.
 
 4.2 Header beat
 ---------------

@@ -51,7 +51,8 @@ than the request bus is a push against credits held by the sender.
    Fill repeat        fill_out_*  The slice's fill input register, driving the west
                                   neighbour's fill bus.
    Message credit     fill_credit Pulse when the slice's message buffer is free
-                                  again. The distributor starts each slice at one
+                                  again, which is when the writer unblocks the set
+                                  or drops the message. The distributor starts each slice at one
                                   credit after reset and sends a header only while
                                   it holds the slice's credit.
    Fetch              fetch_*     Push of one fetch: bucket and miss entry. The slice
