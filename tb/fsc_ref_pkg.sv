@@ -413,8 +413,16 @@ package fsc_ref_pkg;
     record.handle = handle;
     record.pipe = pipe;
     accesses[index].push_back(record);
-    while (accesses[index].size() > 256) begin
-      void'(accesses[index].pop_front());
+
+    // Only records of lookups already answered are dropped, because one
+    // waiting in a dispatch window can still allocate an entry
+    if (accesses[index].size() > 256) begin
+      foreach (accesses[index][i]) begin
+        if (accesses[index][i].resolved < now) begin
+          accesses[index].delete(i);
+          break;
+        end
+      end
     end
   endfunction
 

@@ -151,6 +151,7 @@ module fsc_tb;
   int          pipe_gap [2];
   int          prefetch_percent = 0;
   int unsigned accepted_count = 0;
+  int unsigned accepted_by_pipe [2] = '{0, 0};
 
   waiting_t    waiting [int];
   logic [15:0] order [2][SLICES][$];
@@ -170,6 +171,7 @@ module fsc_tb;
     request_t request;
     request = pipe_request[pipe];
     accepted_count++;
+    accepted_by_pipe[pipe]++;
     count_event(COUNT_LOOKUP);
     lookup_accepted(request.hash[18:0], req_handle[pipe], 1'(pipe), request.prefetch, cycle);
     if (!request.prefetch) begin
@@ -1736,6 +1738,7 @@ module fsc_tb;
     endcase
 
     settle();
+    $display("pipe 0 took %0d lookups and pipe 1 %0d", accepted_by_pipe[0], accepted_by_pipe[1]);
     $display("checked %0d lookups, %0d results (%0d hit, %0d no rule, %0d miss, %0d error), %0d fetches, %0d messages, %0d frame errors",
              counted[COUNT_LOOKUP], counted[COUNT_HIT] + counted[COUNT_NO_RULE] + counted[COUNT_MISS] + counted[COUNT_ERROR],
              counted[COUNT_HIT], counted[COUNT_NO_RULE], counted[COUNT_MISS], counted[COUNT_ERROR],

@@ -351,9 +351,9 @@ package fsc_tb_host_pkg;
       end
     endfunction
 
-    // A core reset abandons the outstanding fetches. The fill source is
-    // not reset, so it finishes a cut message, and otherwise marks the
-    // boundary with one beat whose last flag is high.
+    // A core reset abandons the outstanding fetches and the FILLs not yet
+    // begun. The fill source is not reset, so it finishes a cut message and
+    // then sends one flush beat with its last flag high.
     static function void core_reset(bit mid_message, bit current_is_last);
       beat_t kept [$];
       bit    in_current;
@@ -366,15 +366,22 @@ package fsc_tb_host_pkg;
       foreach (fill_queue[i]) begin
         if (in_current) begin
           kept.push_back(fill_queue[i]);
-          if (fill_queue[i].last) in_current = 1'b0;
+          if (fill_queue[i].last) begin
+            in_current = 1'b0;
+            kept.push_back(flush_beat());
+          end
         end else if (!fill_queue[i].fill) begin
           kept.push_back(fill_queue[i]);
         end
       end
       fill_queue = kept;
-      if (!mid_message) begin
-        fill_queue.push_front('{data: {8{32'hDEAD_BEEF}}, last: 1'b1, fill: 1'b0, tag: 8'h00});
+      if (!mid_message || current_is_last) begin
+        fill_queue.push_front(flush_beat());
       end
+    endfunction
+
+    static function beat_t flush_beat();
+      return '{data: {8{32'hDEAD_BEEF}}, last: 1'b1, fill: 1'b0, tag: 8'h00};
     endfunction
 
     // An entry answered at this time may still be pending then
