@@ -1,0 +1,41 @@
+.. ----------------------------------------------------------------------
+.. index.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every implementation run that decided something is listed in the following
+table, with a record beside it. Timing is at SS (0.63 V, 100 C) with 5% OCV
+and 27 ps of setup uncertainty, on ideal clocks until the clock tree is
+built. Hold on ideal clocks is not a sign-off figure. Figures that rest on the
+typical-only SRAM views are estimates. Overflow and DRC counts are given once
+a run reaches global or detailed routing, "n/r" marks a stage not reached, and "--" a figure that the run did not
+record.
+
+1 Run table
+===========
+
+The runs are listed in the order they were made.
+
+.. table:: Runs
+
+   ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
+   No.  Level   Stage reached           WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC   Area (um^2)     Record
+   ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
+   1    slice   synthesis               n/r         n/r         n/r        n/r       n/r   n/r             slice_synth_memories
+   2    slice   global placement        -389.3      --          --         n/r       n/r   --              slice_tie_budget
+   3    slice   floorplan               n/r         n/r         n/r        n/r       n/r   n/r             slice_pin_pairs
+   4    slice   placement               +0.6        0           --         n/r       n/r   --              slice_channel_rows
+   5    slice   legalization            n/r         n/r         n/r        n/r       n/r   n/r             slice_partial_blockages
+   6    slice   placement               -1.9        --          --         n/r       n/r   --              slice_scan_enable_tree
+   7    slice   placement               -11.9       -11.9       +13.6      n/r       n/r   --              slice_port_buffers
+   8    slice   placement               +2.5        0           +13.5      n/r       n/r   8,059           slice_setup_margin
+   9    slice   placement               +20.4       0           +13.5      n/r       n/r   8,061           slice_outline
+   10   slice   placement, depth 5      +20.4       0           +14.0      n/r       n/r   8,304           slice_queue_depth
+   ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
+
+Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
+4 and run 10 at depth 5, the chosen depth.
