@@ -45,8 +45,8 @@ module fsc_dispatch
   output logic                     req1_prefetch
 );
 
-  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int CHOICES     = WINDOW_ENTRIES + 1;
+  // Pipe 1 queries, one for each entry that pipe 0 may pick and one for none
+  localparam int CHOICES = WINDOW_ENTRIES + 1;
 
   logic [WINDOW_ENTRIES-1:0]                      valid0;
   logic [WINDOW_ENTRIES-1:0]                      valid1;
@@ -59,16 +59,18 @@ module fsc_dispatch
   logic [0:0][WINDOW_ENTRIES-1:0]                 request0_q;
   logic [0:0][WINDOW_ENTRIES-1:0]                 oldest0;
   logic [WINDOW_ENTRIES-1:0]                      base1_q;
-  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  clash_q;
+  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  same_q;
+  logic [WINDOW_ENTRIES-1:0]                      spare1_q;
   logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         request1;
   logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         oldest1;
   logic [WINDOW_ENTRIES-1:0]                      pick0;
   logic [WINDOW_ENTRIES-1:0]                      pick1;
-  logic [WINDOW_ENTRIES-1:0]                      pick1_after;
+  logic [WINDOW_ENTRIES-1:0]                      pick1_given;
+  logic [WINDOW_ENTRIES-1:0]                      any1_given;
   logic [SLICES-1:0]                              send0;
   logic [SLICES-1:0]                              send1;
-  logic [SLICES-1:0][CREDIT_BITS-1:0]             credit_q;
-  logic [SLICES-1:0][CREDIT_BITS-1:0]             credit_next;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_q;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_next;
   logic [SLICES-1:0]                              one_next;
   logic [SLICES-1:0]                              two_next;
   logic [2:0]                                     port0_slice;
@@ -81,7 +83,8 @@ module fsc_dispatch
   logic [WINDOW_ENTRIES-1:0]                      stay1;
   logic [WINDOW_ENTRIES-1:0]                      request0_next;
   logic [WINDOW_ENTRIES-1:0]                      base1_next;
-  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  clash_next;
+  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  same_next;
+  logic [WINDOW_ENTRIES-1:0]                      spare1_next;
 
   // ====================================================================
   // Windows
@@ -108,7 +111,6 @@ module fsc_dispatch
     .request      (request0_q),
     .oldest       (oldest0),
     .pick         (pick0),
-    .out_valid    (req0_valid),
     .out_key      (req0_key),
     .out_hash     (req0_hash),
     .out_handle   (req0_handle),
@@ -136,7 +138,6 @@ module fsc_dispatch
     .request      (request1),
     .oldest       (oldest1),
     .pick         (pick1),
-    .out_valid    (req1_valid),
     .out_key      (req1_key),
     .out_hash     (req1_hash),
     .out_handle   (req1_handle),
@@ -154,23 +155,34 @@ module fsc_dispatch
 
   assign request1[0] = base1_q;
 
+  // An entry of pipe 1 clashes with pipe 0's entry j when both name one
+  // slice and that slice has fewer than two credits
   for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_choice
-    assign request1[j+1] = base1_q & ~clash_q[j];
+    assign request1[j+1] = base1_q & ~(same_q[j] & ~spare1_q);
   end
 
   always_comb begin
-    pick1_after = '0;
+    pick1_given = '0;
     for (int j = 0; j < WINDOW_ENTRIES; j++) begin
-      pick1_after = pick1_after | ({WINDOW_ENTRIES{pick0[j]}} & oldest1[j+1]);
+      pick1_given = pick1_given | ({WINDOW_ENTRIES{pick0[j]}} & oldest1[j+1]);
     end
   end
 
-  assign pick1 = (|pick0) ? pick1_after : oldest1[0];
+  assign pick1 = (|pick0) ? pick1_given : oldest1[0];
+
+  // Bus valids from the request flops, ahead of the pick fanout
+  for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_after
+    assign any1_given[j] = |request1[j+1];
+  end
+
+  assign req0_valid = |request0_q[0];
+  assign req1_valid = (|request0_q[0]) ? |(pick0 & any1_given) : |request1[0];
 
   // ====================================================================
   // Credits
   // ====================================================================
 
+  // Requests sent per slice
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       send0[s] = 1'b0;
@@ -179,20 +191,42 @@ module fsc_dispatch
         send0[s] = send0[s] || (pick0[i] && slice0[i] == 3'(s));
         send1[s] = send1[s] || (pick1[i] && slice1[i] == 3'(s));
       end
-      credit_next[s] = credit_q[s]
-                     - CREDIT_BITS'(send0[s])
-                     - CREDIT_BITS'(send1[s])
-                     + CREDIT_BITS'(req_credit[s]);
-      one_next[s]    = credit_next[s] != '0;
-      two_next[s]    = credit_next[s] > CREDIT_BITS'(1);
     end
+  end
+
+  // Credits of a slice are kept as a thermometer code, bit k set while more
+  // than k are held, so that the one-credit and two-credit tests are flops
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit
+    logic gain;
+    logic lose_one;
+    logic lose_two;
+
+    assign gain     = req_credit[s] && !send0[s] && !send1[s];
+    assign lose_two = !req_credit[s] && send0[s] && send1[s];
+    assign lose_one = (req_credit[s] && send0[s] && send1[s])
+                   || (!req_credit[s] && (send0[s] != send1[s]));
+
+    always_comb begin
+      if (gain) begin
+        level_next[s] = {level_q[s][QUEUE_DEPTH-2:0], 1'b1};
+      end else if (lose_two) begin
+        level_next[s] = level_q[s] >> 2;
+      end else if (lose_one) begin
+        level_next[s] = level_q[s] >> 1;
+      end else begin
+        level_next[s] = level_q[s];
+      end
+    end
+
+    assign one_next[s] = level_next[s][0];
+    assign two_next[s] = level_next[s][1];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_q <= {SLICES{CREDIT_BITS'(QUEUE_DEPTH)}};
+      level_q <= '1;
     end else begin
-      credit_q <= credit_next;
+      level_q <= level_next;
     end
   end
 
@@ -214,25 +248,19 @@ module fsc_dispatch
   assign stay1 = (valid1 & ~pick1) | write1;
 
   for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_next
-    logic entry1_spare;
-
     assign request0_next[i] = stay0[i] && (next0[i] ? port0_credit : one_next[slice0[i]]);
     assign base1_next[i]    = stay1[i] && (next1[i] ? port1_credit : one_next[slice1[i]]);
-    assign entry1_spare     = two_next[slice1[i]];
+    assign spare1_next[i]   = next1[i] ? port1_spare : two_next[slice1[i]];
 
-    for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_clash
-      logic same_slice;
-
+    for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_same
       always_comb begin
         case ({next1[i], next0[j]})
-          2'b11:   same_slice = ports_same;
-          2'b10:   same_slice = port1_slice == slice0[j];
-          2'b01:   same_slice = slice1[i] == port0_slice;
-          default: same_slice = slice1[i] == slice0[j];
+          2'b11:   same_next[j][i] = ports_same;
+          2'b10:   same_next[j][i] = port1_slice == slice0[j];
+          2'b01:   same_next[j][i] = slice1[i] == port0_slice;
+          default: same_next[j][i] = slice1[i] == slice0[j];
         endcase
       end
-
-      assign clash_next[j][i] = same_slice && !(next1[i] ? port1_spare : entry1_spare);
     end
   end
 
@@ -247,7 +275,8 @@ module fsc_dispatch
   end
 
   always_ff @(posedge clk) begin
-    clash_q <= clash_next;
+    same_q   <= same_next;
+    spare1_q <= spare1_next;
   end
 
 endmodule

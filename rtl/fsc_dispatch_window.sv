@@ -32,7 +32,6 @@ module fsc_dispatch_window
 
   // Entry sent this cycle
   input  logic [WINDOW_ENTRIES-1:0]              pick,
-  output logic                                   out_valid,
   output logic [KEY_BITS-1:0]                    out_key,
   output logic [HASH_BITS-1:0]                   out_hash,
   output logic [HANDLE_BITS-1:0]                 out_handle,
@@ -137,7 +136,5 @@ module fsc_dispatch_window
       out_prefetch = out_prefetch | (pick[i] & entry_prefetch[i]);
     end
   end
-
-  assign out_valid = |pick;
 
 endmodule

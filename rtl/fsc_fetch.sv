@@ -96,7 +96,7 @@ module fsc_fetch
     end
   end
 
-  // Output register, gated so that the ready input drives one gate only
+  // Output register behind a clock gate, which keeps the ready fanout small
   fsc_clock_gate u_out_gate (
     .clk       (clk),
     .enable    (load),

@@ -27,10 +27,8 @@ module fsc_result_buffer
   output logic                        credit
 );
 
-  localparam int OWED_BITS = $clog2(RESULT_BUFFER + 1);
-
   logic [RESULT_BUFFER-1:0]      valid_q;
-  logic [OWED_BITS-1:0]          pending_q;
+  logic [RESULT_BUFFER-1:0]      owed_q;
   logic                          credit_q;
   logic                          found;
   logic [RESULT_BUFFER-1:0]      free_entry;
@@ -40,7 +38,8 @@ module fsc_result_buffer
   logic [1:0][RESULT_BUFFER-1:0] queued;
   logic [1:0][RESULT_BUFFER-1:0] head;
   logic [RESULT_BUFFER-1:0]      removed;
-  logic [OWED_BITS-1:0]          owed;
+  logic                          freed_any;
+  logic                          freed_two;
 
   // Lowest free entry
   always_comb begin
@@ -119,16 +118,23 @@ module fsc_result_buffer
     end
   end
 
-  // Credits owed to the slice, at most one pulse a cycle
-  assign owed = pending_q + OWED_BITS'(take[0]) + OWED_BITS'(take[1]) + OWED_BITS'(bypass);
+  // Credits owed to the slice, one pulse a cycle. The count is kept as a
+  // thermometer code, bit k set while more than k are owed, because it
+  // changes by one at most and the bypass decides late.
+  assign freed_any = take[0] || take[1] || bypass;
+  assign freed_two = (take[0] && take[1]) || ((take[0] || take[1]) && bypass);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_q <= '0;
-      credit_q  <= 1'b0;
+      owed_q   <= '0;
+      credit_q <= 1'b0;
     end else begin
-      pending_q <= owed - OWED_BITS'(owed != '0);
-      credit_q  <= owed != '0;
+      credit_q <= freed_any || owed_q[0];
+      if (freed_two) begin
+        owed_q <= {owed_q[RESULT_BUFFER-2:0], 1'b1};
+      end else if (!freed_any) begin
+        owed_q <= owed_q >> 1;
+      end
     end
   end
 
