@@ -23,6 +23,7 @@
     "rtl/fsc_round_robin.sv",
     "rtl/fsc_dispatch_window.sv",
     "rtl/fsc_dispatch.sv",
+    "rtl/fsc_request_stage.sv",
     "rtl/fsc_result_buffer.sv",
     "rtl/fsc_collect.sv",
     "rtl/fsc_fetch.sv",
@@ -78,7 +79,8 @@
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=registers +seed=8",
-      "+test=frame_errors +seed=9"
+      "+test=frame_errors +seed=9",
+      "+test=model_cases +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,10 +67,14 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Every synchronous port leaves the slice 311 ps of the cycle, so one
-# budget suits a path from the top's strips and a hop from a neighbour
-set port_max 578
-set port_min 0
+# Inputs go straight to a register behind their port buffer, so they
+# keep 162 ps of the cycle and leave the rest to the long paths from the
+# top's strips. The two credit inputs pass a few gates and keep 262 ps.
+# Outputs keep 284 ps, which the request repeat needs to cross the slice.
+set input_max  700
+set credit_max 600
+set output_max 578
+set port_min   0
 
 # Reset comes from a register in the south strip and fans out to every
 # control flop, so it gets a shorter outside share
@@ -85,7 +89,7 @@ set tie_max 50
 if {$mode eq "shift"} {
   set scan_max 4000
 } else {
-  set scan_max $port_max
+  set scan_max $output_max
 }
 
 # ----------------------------------------------------------------------
@@ -94,9 +98,9 @@ if {$mode eq "shift"} {
 
 set request_in [get_ports {req0_* req1_*}]
 set request_out [get_ports {fwd0_* fwd1_*}]
-set_input_delay  {*}$outside -max $port_max $request_in
+set_input_delay  {*}$outside -max $input_max $request_in
 set_input_delay  {*}$outside -min $port_min $request_in
-set_output_delay {*}$outside -max $port_max $request_out
+set_output_delay {*}$outside -max $output_max $request_out
 set_output_delay {*}$outside -min $port_min $request_out
 
 # ----------------------------------------------------------------------
@@ -109,9 +113,9 @@ set result_out [get_ports {rsp_valid rsp_pipe rsp_handle* rsp_status* \
   rsp_queue* req_credit init_done thru_rsp_valid thru_rsp_pipe \
   thru_rsp_handle[*] thru_rsp_status[*] thru_rsp_queue[*] thru_req_credit \
   thru_init_done thru_rsp_credit}]
-set_input_delay  {*}$outside -max $port_max $result_in
+set_input_delay  {*}$outside -max $input_max $result_in
 set_input_delay  {*}$outside -min $port_min $result_in
-set_output_delay {*}$outside -max $port_max $result_out
+set_output_delay {*}$outside -max $output_max $result_out
 set_output_delay {*}$outside -min $port_min $result_out
 
 # ----------------------------------------------------------------------
@@ -121,9 +125,9 @@ set_output_delay {*}$outside -min $port_min $result_out
 set fill_in [get_ports {fill_valid fill_slice* fill_last fill_data* \
   thru_fill_credit_in}]
 set fill_out [get_ports {fill_out_* fill_credit thru_fill_credit}]
-set_input_delay  {*}$outside -max $port_max $fill_in
+set_input_delay  {*}$outside -max $input_max $fill_in
 set_input_delay  {*}$outside -min $port_min $fill_in
-set_output_delay {*}$outside -max $port_max $fill_out
+set_output_delay {*}$outside -max $output_max $fill_out
 set_output_delay {*}$outside -min $port_min $fill_out
 
 # ----------------------------------------------------------------------
@@ -134,9 +138,9 @@ set fetch_in [get_ports {fetch_credit thru_fetch_valid_in thru_fetch_bucket_in* 
   thru_fetch_entry_in* thru_fetch_credit_in}]
 set fetch_out [get_ports {fetch_valid fetch_bucket* fetch_entry* \
   thru_fetch_valid thru_fetch_bucket[*] thru_fetch_entry[*] thru_fetch_credit}]
-set_input_delay  {*}$outside -max $port_max $fetch_in
+set_input_delay  {*}$outside -max $input_max $fetch_in
 set_input_delay  {*}$outside -min $port_min $fetch_in
-set_output_delay {*}$outside -max $port_max $fetch_out
+set_output_delay {*}$outside -max $output_max $fetch_out
 set_output_delay {*}$outside -min $port_min $fetch_out
 
 # ----------------------------------------------------------------------
@@ -147,6 +151,14 @@ set_input_delay {*}$outside -max $reset_max [get_ports reset]
 set_input_delay {*}$outside -min $port_min [get_ports reset]
 set_input_delay {*}$outside -max $tie_max [get_ports slice_id*]
 set_input_delay {*}$outside -min $port_min [get_ports slice_id*]
+
+# ----------------------------------------------------------------------
+# core_clk: credits with logic behind the port
+# ----------------------------------------------------------------------
+
+set credit_in [get_ports {rsp_credit fetch_credit}]
+set_input_delay {*}$outside -max $credit_max $credit_in
+set_input_delay {*}$outside -min $port_min $credit_in
 
 # ----------------------------------------------------------------------
 # core_clk: test

@@ -40,6 +40,7 @@
       "rtl/fsc_round_robin.sv",
       "rtl/fsc_dispatch_window.sv",
       "rtl/fsc_dispatch.sv",
+      "rtl/fsc_request_stage.sv",
       "rtl/fsc_result_buffer.sv",
       "rtl/fsc_collect.sv",
       "rtl/fsc_fetch.sv",

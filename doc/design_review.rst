@@ -15,6 +15,9 @@ the architecture, and *Crayfish-FSC specification* describes the result.
 
 The findings are listed in the following table. Bench runs are named as the
 testbench names them, and the Murphi models run with ``make model``.
+Finding R11 did not come from that review. It was found at the first top
+placement and changed the architecture afterwards, and it has not yet had an
+independent review of its own.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -33,8 +36,9 @@ testbench names them, and the Murphi models run with ``make model``.
      - High
      - No replay path. A tie flag per set makes S1 reserve four slots and S2
        read the candidates back to back, and an S4 stage and a broadcast
-       register left the hit path. The worst hit is 11 cycles (specification,
-       sections 3.3 and 5.1).
+       register left the hit path. The worst hit was 11 cycles, and is 12 since
+       R11 put a request bus register back (specification, sections 3.3 and
+       5.1).
      - Bench run latency, with a four-way tie in an east slice
        (``FIGURE hit_latency_cycles``)
    * - R2
@@ -141,3 +145,16 @@ testbench names them, and the Murphi models run with ``make model``.
        and 11).
      - The A1 ECO run's ``cells_added``, ``cells_resized`` and
        ``cells_moved`` figures against 3% of each level's instances
+   * - R11
+     - At the first top placement the request bus missed the cycle by 838 ps
+       at slice 6's request pins. The window's pick (oldest eligible entry,
+       the two-credit check and the 4:1 entry select) took about 600 ps, and
+       the bus then ran up to 290 um to the top row against the slice's
+       input budget.
+     - High
+     - A request bus register after the pick, in the west strip. Every
+       lookup takes one more cycle, so the worst uncontended hit is 12
+       cycles, exactly the limit, and the credit round trip grows by one
+       cycle (specification, sections 4.1 and 5).
+     - Bench run latency (``FIGURE hit_latency_cycles``) and the top's placed
+       timing (runs, top placement records)

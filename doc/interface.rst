@@ -143,10 +143,10 @@ holds with no rules is cached as well, and its lookups return NO_RULE.
 
 The latency of a result is counted in clock edges from the edge that accepts
 the lookup to the edge at which the pipe samples ``lkP_rsp_valid`` high.
-Without contention, a hit or any other result takes 6 cycles in a west slice
-and 8 in an east slice. A set is tied when two present rules of its bucket share
+Without contention, a hit or any other result takes 7 cycles in a west slice
+and 9 in an east slice. A set is tied when two present rules of its bucket share
 a signature. A lookup to a tied set takes 3 more cycles, whether or not it
-hits, so the longest uncontended result takes 11 cycles.
+hits, so the longest uncontended result takes 12 cycles.
 
 With uniformly distributed hashes on a warm cache, the block sustains at least
 1.9 lookups per cycle over both pipes together.

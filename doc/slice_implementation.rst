@@ -197,9 +197,11 @@ table.
    Ports                                        Modes      Outside     Min     Left in
                                                            (max)               the slice
    ===========================================  =========  ==========  ======  =========
-   Request, repeat, results, credits, sweep     all        578 ps      0 ps    284 ps
-   status, passthrough, fill and fetch
-   (in and out)
+   Request, results, passthrough and fill       all        700 ps      0 ps    162 ps
+   inputs
+   rsp_credit, fetch_credit                     all        600 ps      0 ps    262 ps
+   Repeat, results, credits, sweep status,      all        578 ps      0 ps    284 ps
+   passthrough and fetch outputs
    reset                                        all        450 ps      0 ps    412 ps
    slice_id                                     all        50 ps       0 ps    812 ps
    scan_in, scan_out, scan_en, test_mode        shift      4 ns        0 ns    5.97 ns
@@ -212,14 +214,15 @@ time left is the period less the outside delay and the 27 ps of setup
 uncertainty. Every switching port has its own buffer at the pin, so the load
 and drive seen across the boundary are the same in every placement.
 
-A path from the top's strips has the full 578 ps outside the slice. The
-request bus, for example, leaves the dispatch window registers, passes the
-selection and runs up to about 400 um along the west strip within that time,
-and the result and fill paths get the same. A neighbour hop is the driving
-slice's output path, at most 284 ps after its clock, plus the 12 um of channel,
-well inside the 578 ps that the receiving slice assumes. The two slices'
-shares add to 568 ps of the 862 ps in the cycle, which leaves the rest for the
-channel and the skew between the slices.
+Every input goes straight to a register behind its port buffer, and the S0
+registers are held in a region 14 um wide along the west edge, so an input
+keeps only 162 ps of the cycle and the long paths from the top's strips get
+700 ps. The two credit inputs pass a few gates first and keep 262 ps. Outputs
+keep 284 ps, which the request repeat needs to cross the slice from the S0
+registers to the east pins. A neighbour hop is the driving slice's output
+path, at most 284 ps after its clock, plus the 12 um of channel and the
+receiving slice's 162 ps, which leaves about 400 ps of the 862 ps cycle for
+the channel and the skew between the slices.
 
 For hold, every input is assumed to change as early as 0 ps after the clock,
 so each slice meets hold at its inputs by itself. Every output changes no
@@ -262,22 +265,25 @@ The placed slice gives the following figures, with ideal clocks.
    Figure                           After global     After repair
                                     placement        and legalization
    ===============================  ===============  ===============
-   Worst setup slack                -84.8 ps         +20.4 ps
-   Total setup slack                -15,678 ps       0 ps
-   Failing setup endpoints          1,145            0
-   Worst hold slack                 +14.0 ps         +14.0 ps
-   Standard cells                   22,309           22,513
-   Buffers                          4,540            4,744
-   SLVT cells                       0                42 (0.19%)
+   Worst setup slack                -192.9 ps        -12.5 ps
+   Total setup slack                -29,059 ps       -79.8 ps
+   Failing setup endpoints          1,512            12
+   Worst hold slack                 +13.9 ps         +14.3 ps
+   Standard cells                   22,689           23,044
+   Buffers                          --               5,275
+   SLVT cells                       0                258 (1.1%)
    Tap cells                        2,297            2,297
-   Cell and macro area              not printed      8,304 um^2
-   Utilization                      55%              55%
+   Cell and macro area              not printed      8,406 um^2
+   Utilization                      --               56%
    ===============================  ===============  ===============
 
-These figures are from the placement at QUEUE_DEPTH 5. Setup is met with SLVT
-in 42 cells only. The paths closest to the 20 ps
-margin, and the RTL structures behind them, are listed in the following
-table.
+These figures are from the placement at QUEUE_DEPTH 5 with the input budgets
+of section 6 and the S0 region. Setup misses by 12.5 ps at 12 endpoints, all
+on data word 1's address and enable, inside the target of -45 ps for this
+stage. With the earlier budget of 578 ps on every input and no S0 region the
+same slice met setup by 20.4 ps (runs, slice_queue_depth). The paths closest
+to the 20 ps margin in that earlier run, and the RTL structures behind them,
+are listed in the following table.
 
 .. table:: Near-critical paths after repair
 

@@ -407,9 +407,11 @@ Each cycle, each pipe sends the oldest entry of its window whose slice has a
 credit. Pipe 0 picks first. When pipe 1's pick names the same slice, pipe 1
 needs two credits, or else it takes its next eligible entry, which names
 another slice (*Design review*, R5). Eligibility depends only on the slice, so
-lookups of one pipe to one slice leave in order. The window's selection drives
-the request bus to the four west slices with no further register, and each
-west slice repeats it to its east neighbour from its S0 register.
+lookups of one pipe to one slice leave in order. The window's selection is
+registered once in the west strip (the request bus register), which drives the
+request bus to the four west slices, and each west slice repeats it to its
+east neighbour from its S0 register. The register gives the bus a whole cycle
+to reach the top row of slices (*Design review*, R11).
 
 4.2 Result collector
 --------------------
@@ -460,17 +462,18 @@ registers on the path are counted in the following table.
    ====================================================  ==========  ==========
    Register on the path                                  West slice  East slice
    ====================================================  ==========  ==========
+   Request bus register in the top                       1           1
    Slice S0 (the east slice's is fed by the west one's)  1           2
    Tag address (S1), data address (S2), result (S3)      3           3
    Result passthrough in the west slice                  0           1
    Collector output register                             1           1
    Sampling by the pipe                                  1           1
-   Total                                                 6           8
+   Total                                                 7           9
    ====================================================  ==========  ==========
 
 A lookup to a tied set takes three more cycles, whether or not it hits. The
-worst uncontended result therefore takes 11 cycles in an east slice, against
-the limit of 12. The bench's latency run prints ``FIGURE hit_latency_cycles``
+worst uncontended result therefore takes 12 cycles in an east slice, which is
+the limit of 12 with no cycle to spare. The bench's latency run prints ``FIGURE hit_latency_cycles``
 for that case.
 
 5.2 Sustained rate

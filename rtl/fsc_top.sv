@@ -75,6 +75,18 @@ module fsc_top
   logic                                   slice_reset_q;
   logic                                   sweep_done_q;
 
+  // Dispatch picks
+  logic                                   pick0_valid;
+  logic [KEY_BITS-1:0]                    pick0_key;
+  logic [HASH_BITS-1:0]                   pick0_hash;
+  logic [HANDLE_BITS-1:0]                 pick0_handle;
+  logic                                   pick0_prefetch;
+  logic                                   pick1_valid;
+  logic [KEY_BITS-1:0]                    pick1_key;
+  logic [HASH_BITS-1:0]                   pick1_hash;
+  logic [HANDLE_BITS-1:0]                 pick1_handle;
+  logic                                   pick1_prefetch;
+
   // Request bus to the west slices
   logic                                   req0_valid;
   logic [KEY_BITS-1:0]                    req0_key;
@@ -226,16 +238,43 @@ module fsc_top
     .lk1_req_prefetch (lk1_req_prefetch),
     .accepted         (lookup_accepted),
     .req_credit       (queue_credit),
-    .req0_valid       (req0_valid),
-    .req0_key         (req0_key),
-    .req0_hash        (req0_hash),
-    .req0_handle      (req0_handle),
-    .req0_prefetch    (req0_prefetch),
-    .req1_valid       (req1_valid),
-    .req1_key         (req1_key),
-    .req1_hash        (req1_hash),
-    .req1_handle      (req1_handle),
-    .req1_prefetch    (req1_prefetch)
+    .req0_valid       (pick0_valid),
+    .req0_key         (pick0_key),
+    .req0_hash        (pick0_hash),
+    .req0_handle      (pick0_handle),
+    .req0_prefetch    (pick0_prefetch),
+    .req1_valid       (pick1_valid),
+    .req1_key         (pick1_key),
+    .req1_hash        (pick1_hash),
+    .req1_handle      (pick1_handle),
+    .req1_prefetch    (pick1_prefetch)
+  );
+
+  // The bus gets a cycle of its own to reach the top row of slices
+  fsc_request_stage u_request_stage (
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .pick0_valid    (pick0_valid),
+    .pick0_key      (pick0_key),
+    .pick0_hash     (pick0_hash),
+    .pick0_handle   (pick0_handle),
+    .pick0_prefetch (pick0_prefetch),
+    .pick1_valid    (pick1_valid),
+    .pick1_key      (pick1_key),
+    .pick1_hash     (pick1_hash),
+    .pick1_handle   (pick1_handle),
+    .pick1_prefetch (pick1_prefetch),
+    .req0_valid     (req0_valid),
+    .req0_key       (req0_key),
+    .req0_hash      (req0_hash),
+    .req0_handle    (req0_handle),
+    .req0_prefetch  (req0_prefetch),
+    .req1_valid     (req1_valid),
+    .req1_key       (req1_key),
+    .req1_hash      (req1_hash),
+    .req1_handle    (req1_handle),
+    .req1_prefetch  (req1_prefetch)
   );
 
   fsc_collect u_collect (

@@ -59,10 +59,16 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Channels to the strips and the neighbour: the top's budget of 578 ps
+# Credit inputs pass a few gates ahead of their registers
+[[timing.port]]
+name     = ["rsp_credit", "fetch_credit"]
+input_ns = [0.0, 0.600]
+
+# Channels to the strips and the neighbour: inputs go straight to a
+# register, outputs cross the slice from one
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.578]
+input_ns  = [0.0, 0.700]
 output_ns = [0.0, 0.578]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0

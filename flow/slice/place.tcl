@@ -33,6 +33,34 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_b
   -location [list [expr {[$scan_en_pin xMin] / double($dbu)}] 1.5]
 
 # ----------------------------------------------------------------------
+# Input register region
+# ----------------------------------------------------------------------
+
+# The S0 registers take the request bus straight from the west pins. Left
+# to the placer they drift toward the queue and the east repeat pins, and
+# the pin-to-register wire then eats the input's share of the cycle. A
+# region along the west edge keeps them and their port buffers there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set s0_width [expr {round($s0_region_width * $dbu)}]
+set s0_region [odb::dbRegion_create $block s0_registers]
+odb::dbBox_create $s0_region [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + $s0_width}] [$core yMax]
+set s0_group [odb::dbGroup_create $s0_region s0_registers]
+set s0_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {fwd[01]_*_reg} $name]} {
+    $s0_group addInst $inst
+    incr s0_count
+  }
+}
+if {$s0_count == 0} {
+  error "place.tcl: no S0 register found for the input region"
+}
+puts "input region: $s0_count S0 registers within $s0_region_width um of the west edge"
+
+# ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
 

@@ -10,6 +10,7 @@ set south_pin_layer     M5
 set supply_pin_layer    M6
 
 # Placement
+set s0_region_width    14.0
 set place_density       0.60
 set slew_margin         28
 set setup_margin        20
