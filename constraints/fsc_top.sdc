@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------
+# fsc_top.sdc
+# Top-level constraints for the func, capture and shift modes
+# ----------------------------------------------------------------------
+
+if {![info exists ::env(FSC_MODE)]} {
+  error "fsc_top.sdc: set FSC_MODE to func, capture or shift"
+}
+set mode $::env(FSC_MODE)
+if {$mode ni {func capture shift}} {
+  error "fsc_top.sdc: unknown mode $mode"
+}
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+set core_period [expr {$mode eq "shift" ? 10000 : 889}]
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name apb_clk  -period 10000        [get_ports pclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  5  [all_clocks]
+
+# ----------------------------------------------------------------------
+# Mode select
+# ----------------------------------------------------------------------
+
+# Test mode holds both resets inactive, and scan enable selects shift.
+# Both pins are static within a mode.
+set_case_analysis [expr {$mode eq "func"  ? 0 : 1}] [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Environment
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 250 [current_design]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set apb_edge  [at_mean_arrival apb_clk]
+
+# ----------------------------------------------------------------------
+# core_clk: lookup pipes (west edge)
+# ----------------------------------------------------------------------
+
+set lookup_inputs  [get_ports {lk?_req_valid lk?_req_key[*] lk?_req_hash[*] lk?_req_handle[*] lk?_req_prefetch}]
+set lookup_outputs [get_ports {lk?_req_ready lk?_rsp_valid lk?_rsp_handle[*] lk?_rsp_status[*] lk?_rsp_queue[*]}]
+
+set_input_delay  {*}$core_edge -max 578 $lookup_inputs
+set_input_delay  {*}$core_edge -min 0   $lookup_inputs
+set_output_delay {*}$core_edge -max 578 $lookup_outputs
+set_output_delay {*}$core_edge -min 0   $lookup_outputs
+
+# ----------------------------------------------------------------------
+# core_clk: host fetch and fill stream (east edge)
+# ----------------------------------------------------------------------
+
+set host_inputs  [get_ports {host_fetch_ready host_fill_valid host_fill_data[*] host_fill_last}]
+set host_outputs [get_ports {host_fetch_valid host_fetch_data[*] host_fill_ready}]
+
+set_input_delay  {*}$core_edge -max 400 $host_inputs
+set_input_delay  {*}$core_edge -min 0   $host_inputs
+set_output_delay {*}$core_edge -max 400 $host_outputs
+set_output_delay {*}$core_edge -min 0   $host_outputs
+
+# ----------------------------------------------------------------------
+# core_clk: scan (south edge)
+# ----------------------------------------------------------------------
+
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Outside shift the scan ports carry nothing that is sampled. A zero
+# outside delay keeps them within one core cycle without an exception.
+set scan_budget [expr {$mode eq "shift" ? 4000 : 0}]
+
+set_input_delay  {*}$core_edge -max $scan_budget $scan_inputs
+set_input_delay  {*}$core_edge -min 0            $scan_inputs
+set_output_delay {*}$core_edge -max $scan_budget $scan_outputs
+set_output_delay {*}$core_edge -min 0            $scan_outputs
+
+# ----------------------------------------------------------------------
+# apb_clk: APB3 (south edge)
+# ----------------------------------------------------------------------
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_edge -max 4000 $apb_inputs
+set_input_delay  {*}$apb_edge -min 0    $apb_inputs
+set_output_delay {*}$apb_edge -max 4000 $apb_outputs
+set_output_delay {*}$apb_edge -min 0    $apb_outputs
+
+# ----------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------
+
+# rst_n and presetn assert asynchronously and are released through the
+# reset synchronizers of both domains
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge  0 [get_ports presetn]
+set reset_ports [get_ports {rst_n presetn}]
+
+# One core period bounds the spread of an asynchronous reset to the
+# synchronizer flops
+set_max_delay 889 -ignore_clock_latency -from $reset_ports
+
+# Hold does not apply to an asynchronous assertion
+set_false_path -hold -from $reset_ports
+
+# ----------------------------------------------------------------------
+# Crossings between apb_clk and core_clk
+# ----------------------------------------------------------------------
+
+# The APB bridge holds address, data and direction stable while its
+# request is high, and the core acts two core edges after the request
+# reaches its two-flop synchronizer. The held bits get two core periods,
+# less 10% for skew between the synchronizer and the registers it enables.
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# Read data and the acknowledge return through a two-flop synchronizer on
+# pclk, and one APB period bounds them
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Hold does not apply between the asynchronous clocks
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# Hold does not apply between the asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------
+# pdn.tcl
+# Top power grid from M9 bumps down to the slices
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Strips and channels
+# ----------------------------------------------------------------------
+
+# M5 and M6 straps are cut at the slices, whose outline blocks M1 to M6.
+# M5 and M7 stay sparse in the side strips, whose vertical tracks carry
+# the request, result and fill buses.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.72  -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 2.72  -pitch 8.64 -offset 2.16
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default V6 arrays stand 34 nm apart, under the 45 nm that the rule
+# deck wants, and default V8 arrays break the layout check on M8 to M9
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------
+
+# M7 straps cross each slice's M6 supply pins
+define_pdn_grid -name slice -macro -cells fsc_slice -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------
+
+# Bumps of each rail stand 50 um apart, VSS offset by half a pitch in x
+# and y. A bump's 16 um pad feeds every M9 strap of its net under it.
+set bump_pitch 50.0
+set pad_half   8.0
+set die        [[ord::get_db_block] getDieArea]
+set die_width  [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+set sources [open $::env(STAGE_DIR)power_sources.toml w]
+puts $sources "\[power\]"
+foreach {net_name start} {VDD 25.0 VSS 50.0} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      lappend straps [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+    }
+  }
+  set points {}
+  for {set x $start} {$x <= $die_width - $pad_half} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start} {$y <= $die_height - $pad_half} {set y [expr {$y + $bump_pitch}]} {
+      set fed 0
+      foreach strap [lsort -unique -real $straps] {
+        if {abs($strap - $x) <= $pad_half} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+          incr fed
+        }
+      }
+      if {!$fed} {
+        stop_flow "bump at ($x, $y) has no $net_name strap under it"
+      }
+    }
+  }
+  puts $sources "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
+  puts "bumps: [llength $points] feed points on $net_name"
+}
+close $sources

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Placement, placed timing and first global route
+# ----------------------------------------------------------------------
+
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_db $::env(FLOORPLAN_DB)
+foreach lib $::env(SS_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(SLICE_LIB)
+read_constraints $::env(SDC)
+check_constraints
+
+source $::env(RC_SETTINGS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# LVT first. SLVT is let in only for the last setup repair.
+set_dont_use $::env(DONT_USE)
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+set stage_dir $::env(STAGE_DIR)
+set picture_dir [file normalize $stage_dir/../pictures]
+file mkdir $picture_dir
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+set density 0.55
+
+# A quadratic start gives the south pins and the unit registers their
+# first positions
+global_placement -skip_io -skip_nesterov_place -density $density
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 2.0
+
+source flow/top/units.tcl
+global_placement -timing_driven -skip_initial_place -density $density
+report_units
+
+estimate_parasitics -placement
+report_stage $stage_dir global
+
+# ----------------------------------------------------------------------
+# Electrical and setup repair
+# ----------------------------------------------------------------------
+
+# scan_en is constant in every mode, so repair would skip it. Its case is
+# lifted while the buffer tree to every scan flop is built.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair works on the worst tenth of the failing endpoints, which
+# keeps each pass within minutes at this size
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 10 -max_passes 4
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE)
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 10 -max_passes 4
+
+# ----------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $stage_dir place
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/paths.rpt
+
+check_macros
+check_supplies
+write_db $stage_dir/fsc_top.odb
+
+# ----------------------------------------------------------------------
+# First global route for congestion
+# ----------------------------------------------------------------------
+
+set_global_routing_layer_adjustment M2-M7 0.2
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $stage_dir/congestion.rpt
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# Cells without the layers, then the congestion map over the layout
+save_image -resolution 0.5 -display_option {Layers/* false} $picture_dir/fsc_top_place.png
+save_image -resolution 0.5 -display_option {{Heat Maps/Routing Congestion} true} \
+  $picture_dir/fsc_top_congestion.png
