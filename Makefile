@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 FLOW_THREADS  ?= 8
 SIGNOFF       ?= signoff
 
-.PHONY: all ci bench model early-slice early-top check-floorplan signoff clean
+.PHONY: all ci ci-flow function bench model early-slice early-top clean
 
 all: ci
 
@@ -23,6 +23,13 @@ all: ci
 # Function
 # ----------------------------------------------------------------------
 
+SIGNOFF_CORES ?= 6
+
+# Bench, coverage and mutants on the RTL, with the lock compared
+function:
+	$(SIGNOFF) run signoff/fsc_top.toml -j $(SIGNOFF_CORES) \
+	  --only lock,design,bench,coverage,mutants --out build/signoff/function
+
 bench:
 	$(SIGNOFF) run signoff/fsc_top.toml --only lock,design,bench --out build/signoff/bench
 
@@ -30,16 +37,40 @@ model:
 	model/run.sh
 
 # ----------------------------------------------------------------------
+# Early sign-off of both levels
+# ----------------------------------------------------------------------
+
+early-slice: slice-place
+	$(SIGNOFF) run signoff/fsc_slice.toml --early build/fsc_slice/place/fsc_slice.odb \
+	  --out build/signoff/fsc_slice.early
+
+# CI places only the slice, so the top is judged on its netlist there
+early-top: top-synth slice-views
+	$(SIGNOFF) run signoff/fsc_top.toml --early build/fsc_top/synth/fsc_top.v \
+	  --out build/signoff/fsc_top.early
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench slice-place early-slice early-top check-floorplan
+# The function checks and the flow run side by side (make -j2 ci)
+ci: function ci-flow
 
-early-slice: slice-place
-	$(SIGNOFF) run signoff/fsc_slice.toml --early build/fsc_slice/place/fsc_slice.odb --out build/signoff/fsc_slice.early
-
-early-top: top-synth
-	$(SIGNOFF) run signoff/fsc_top.toml --early build/fsc_top/synth/fsc_top.v --out build/signoff/fsc_top.early
+ci-flow:
+	$(MAKE) slice-place
+	$(MAKE) early-slice check-floorplan
+	$(MAKE) early-top
 
 clean:
 	rm -rf build/fsc_slice build/fsc_top build/signoff
+
+# ----------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------
+
+# Cells are drawn only at a fine resolution, so the picture is made at
+# 0.25 um a pixel and then reduced
+pictures:
+	DESIGN_DB=build/fsc_slice/place/fsc_slice.odb PICTURE=build/fsc_slice/place/picture.png \
+	  RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	convert build/fsc_slice/place/picture.png -resize 320x -colors 64 doc/pictures/fsc_slice_placed.png

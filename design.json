@@ -87,7 +87,8 @@
   "model": "tb/fsc_ref_pkg.sv",
   "macros": [
     "fakeram7_64x28",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fsc_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -370,7 +370,11 @@ Where requests can meet on one address or resource, the outcome is as follows.
    ====================================  ==================================================
    Both pipes to one slice in one cycle  Both are taken in the slice's order, pipe 0
                                          first. Dispatch never gives a slice more
-                                         requests than its queue holds.
+                                         requests than its queue holds. No share is
+                                         kept between the pipes: while pipe 0 keeps
+                                         sending to a slice whose credits return one
+                                         at a time, pipe 1's lookups to that slice
+                                         wait.
    Both pipes to one set                 As above. Each result follows section 2.3 for the
                                          set's contents when it is read.
    Lookup against FILL or UPDATE of its  Section 4.5: before or after, never a mix.

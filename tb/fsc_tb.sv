@@ -163,6 +163,20 @@ module fsc_tb;
   logic [11:0] last_queue;
   int          last_latency;
 
+  // Results kept for the directed cases that judge a whole stream
+  typedef struct packed {
+    logic [31:0] key_id;
+    logic [31:0] hash;
+    logic        pipe;
+    logic [31:0] accepted;
+    logic [31:0] sampled;
+    logic [1:0]  status;
+    logic [11:0] queue;
+  } outcome_t;
+
+  bit          recording = 1'b0;
+  outcome_t    outcomes [$];
+
   function automatic int key_of_result(int pipe, logic [15:0] handle);
     return pipe * 65536 + int'(handle);
   endfunction
@@ -235,6 +249,11 @@ module fsc_tb;
       misses.push_back('{bucket: w.hash[18:0], accepted: w.accepted, resolved: cycle});
     end
 
+    if (recording) begin
+      outcomes.push_back('{key_id: w.key_id, hash: w.hash, pipe: 1'(pipe), accepted: w.accepted,
+                           sampled: cycle, status: rsp_status[pipe], queue: rsp_queue[pipe]});
+    end
+
     result_serial++;
     last_status = rsp_status[pipe];
     last_queue = rsp_queue[pipe];
@@ -256,6 +275,7 @@ module fsc_tb;
   int            fill_beats_in_message = 0;
   int            fill_gap_percent = 0;
   int            fill_stall = 0;
+  logic [31:0]   last_taken = '0;
 
   function automatic void take_fetch();
     string error;
@@ -461,6 +481,7 @@ module fsc_tb;
       if (messages != messages_before) count_event(COUNT_MESSAGE);
       if (frame_errors != errors_before) count_event(COUNT_FRAME);
       if (fill_beat.fill && fill_beat.last) host::answered(fill_beat.tag);
+      if (fill_beat.last) last_taken = cycle;
       fill_mid = !fill_beat.last;
       fill_beats_in_message = fill_beat.last ? 0 : fill_beats_in_message + 1;
       if (fill_pause_after != 0 && fill_beats_in_message == fill_pause_after) begin
@@ -922,7 +943,7 @@ module fsc_tb;
   endtask
 
   function automatic int base_latency(logic [18:0] bucket);
-    return bucket[0] ? 8 : 6;
+    return bucket[0] ? 9 : 7;
   endfunction
 
   function automatic bit set_tied(logic [18:0] bucket);
@@ -1000,9 +1021,9 @@ module fsc_tb;
       expect_single(status, latency, MISS, base_latency(plain[s]), "miss, empty set");
     end
     single(0, host::rule_request(tie_east, host::first_way(tie_east)), status, latency);
-    expect_single(status, latency, MISS, 8, "miss, empty set");
+    expect_single(status, latency, MISS, base_latency(tie_east), "miss, empty set");
     single(1, host::rule_request(tie_west, host::first_way(tie_west)), status, latency);
-    expect_single(status, latency, MISS, 6, "miss, empty set");
+    expect_single(status, latency, MISS, base_latency(tie_west), "miss, empty set");
     settle();
 
     for (int p = 0; p < 2; p++) begin
@@ -1049,7 +1070,7 @@ module fsc_tb;
       serial = result_serial;
       while (result_serial == serial) @(negedge clk);
     end
-    expect_single(last_status, last_latency, MISS, 11, "miss, tied set");
+    expect_single(last_status, last_latency, MISS, base_latency(other) + 3, "miss, tied set");
     answer_hold.delete(int'(other));
     settle();
 
@@ -1695,6 +1716,452 @@ module fsc_tb;
   endtask
 
   // ====================================================================
+  // Protocol model counterexamples
+  // ====================================================================
+
+  task automatic test_model_cases();
+    case_reset_flush();
+    case_update_commit();
+    case_pipeline_block();
+  endtask
+
+  // One lookup with nothing else in flight. Unlike single, it does not
+  // wait for the block to settle, so a held fetch can stay open.
+  task automatic ask(int pipe, request_t request, output logic [1:0] status,
+                     output logic [11:0] queue);
+    int serial;
+    int limit;
+
+    limit = 0;
+    while (waiting.size() > 0 || pipe_busy[pipe] || pipe_queue[pipe].size() > 0) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 4000) run::fail("bench: earlier lookups never finished");
+    end
+
+    serial = result_serial;
+    lookup(pipe, request);
+    limit = 0;
+    while (result_serial == serial) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 2000) run::fail("lookup has no result");
+    end
+    status = last_status;
+    queue = last_queue;
+  endtask
+
+  task automatic expect_lookup(int pipe, request_t request, logic [1:0] status, logic [11:0] queue,
+                               string what);
+    logic [1:0]  seen_status;
+    logic [11:0] seen_queue;
+    ask(pipe, request, seen_status, seen_queue);
+    if (seen_status != status || seen_queue != queue) begin
+      run::fail($sformatf("%s: key %0d returned status %0d queue %03h, expected status %0d queue %03h",
+                          what, request.key_id, seen_status, seen_queue, status, queue));
+    end
+  endtask
+
+  task automatic expect_counts(int unsigned messages_expected, int unsigned errors_expected);
+    expect_read(ADDR_COUNTERS + 12'(4 * COUNT_MESSAGE), 32'(messages_expected));
+    expect_read(ADDR_COUNTERS + 12'(4 * COUNT_FRAME), 32'(errors_expected));
+  endtask
+
+  task automatic wait_stream();
+    int limit;
+    limit = 0;
+    while (fill_busy || fill_queue.size() > 0) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 5000) run::fail("bench: fill stream never drained");
+    end
+  endtask
+
+  task automatic wait_answered();
+    int limit;
+    limit = 0;
+    while (answers.size() > 0) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 5000) run::fail("bench: held fetch never answered");
+    end
+  endtask
+
+  task automatic wait_lookups();
+    int limit;
+    limit = 0;
+    while (waiting.size() > 0 || pipe_busy[0] || pipe_busy[1]) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 4000) run::fail("bench: lookups never finished");
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Core reset between messages
+  // --------------------------------------------------------------------
+
+  // The reset falls while the fill source is idle, so the source finishes
+  // nothing and sends only the flush beat, which the block must discard.
+  // A block that skips the discard takes the flush beat as a one-beat
+  // message, so FRAME_ERROR_COUNT reads 1 instead of 0. If the UPDATE were
+  // discarded instead, its miss entry would stay fresh, the FILL read
+  // before it would be installed, and the second lookup would hit. A lost
+  // FILL leaves its entry pending, so its bucket never hits.
+  task automatic case_reset_flush();
+    logic [18:0] changed;
+    logic [18:0] fetched;
+    request_t    changed_key;
+    request_t    fetched_key;
+    int          fetched_way;
+    logic [31:0] version;
+
+    changed = host::bucket_at(5, 17, 300);
+    void'(host::make_bucket(changed, 3, 0));
+    changed_key = host::rule_request(changed, host::first_way(changed));
+    version = host_table[int'(changed)].version;
+    fetched = host::bucket_at(2, 44, 301);
+    void'(host::make_bucket(fetched, 2, 0));
+    fetched_way = host::first_way(fetched);
+    fetched_key = host::rule_request(fetched, fetched_way);
+
+    // Reset with the fill source idle
+    settle();
+    core_reset(4);
+    wait_ready();
+    wait_stream();
+
+    // Miss, and a fetch read at the old version with its FILL held
+    answer_hold[int'(changed)] = 1'b1;
+    expect_lookup(0, changed_key, MISS, '0, "first lookup after the reset");
+    wait_fetch(changed);
+
+    // Table written, then the UPDATE as the first message after the reset
+    host::commit(changed);
+    host::send_update(changed);
+    wait_stream();
+    step(SETTLE);
+
+    // The FILL read before the UPDATE finds its entry stale
+    answer_hold.delete(int'(changed));
+    wait_answered();
+    wait_stream();
+    step(SETTLE);
+    expect_lookup(1, changed_key, MISS, '0, "FILL of the version read before the UPDATE was installed");
+    settle();
+    expect_lookup(0, changed_key, HIT, host::queue_for(changed_key.key_id, version + 1),
+                  "bucket fetched after the UPDATE");
+    expect_counts(3, 0);
+
+    // Second reset between messages, then a FILL as the first message
+    settle();
+    core_reset(4);
+    wait_ready();
+    wait_stream();
+    expect_lookup(1, fetched_key, MISS, '0, "first lookup after the second reset");
+    settle();
+    expect_lookup(0, fetched_key, HIT, host_table[int'(fetched)].queue[fetched_way],
+                  "FILL after the second reset");
+    expect_counts(1, 0);
+
+    // Reset that cuts an UPDATE after its header and two rule beats. The
+    // discard ends on the cut message, and the flush beat is then dropped
+    // and counted.
+    host::commit(fetched);
+    fill_pause_after = 3;
+    host::send_update(fetched);
+    wait_pause();
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    step(4);
+    fill_pause = 1'b0;
+    #0.3 rst_n = 1'b1;
+    wait_ready();
+    wait_stream();
+    expect_lookup(0, fetched_key, MISS, '0, "first lookup after the reset in mid-message");
+    settle();
+    expect_lookup(1, fetched_key, HIT, host_table[int'(fetched)].queue[fetched_way],
+                  "FILL after the cut UPDATE and the flush beat");
+    expect_counts(1, 1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // UPDATE, eviction and refetch
+  // --------------------------------------------------------------------
+
+  // The host writes its table before it sends the UPDATE. Two buckets
+  // share a set, so the second evicts the first, and the refetch must read
+  // the new version. Queues carry the version in their upper four bits, so
+  // old contents let back in by the host or the block show as an older
+  // queue after a newer one.
+  task automatic case_update_commit();
+    logic [18:0] changed;
+    logic [18:0] rival;
+    request_t    changed_key;
+    request_t    rival_key;
+    int          rival_way;
+    logic [31:0] version;
+    logic [3:0]  newest [2];
+    bit          seen [2];
+    int          hits;
+    int          misses_seen;
+
+    changed = host::bucket_at(3, 40, 100);
+    void'(host::make_bucket(changed, 2, 0));
+    changed_key = host::rule_request(changed, host::first_way(changed));
+    version = host_table[int'(changed)].version;
+    rival = host::bucket_at(3, 40, 101);
+    void'(host::make_bucket(rival, 2, 0));
+    rival_way = host::first_way(rival);
+    rival_key = host::rule_request(rival, rival_way);
+    settle();
+
+    // Miss, and a fetch read at the old version with its FILL held
+    answer_hold[int'(changed)] = 1'b1;
+    expect_lookup(0, changed_key, MISS, '0, "first lookup of the changed bucket");
+    wait_fetch(changed);
+
+    // FILL of the old version queued ahead of the UPDATE
+    fill_pause = 1'b1;
+    answer_hold.delete(int'(changed));
+    wait_answered();
+    host::commit(changed);
+    host::send_update(changed);
+    fill_pause = 1'b0;
+    settle();
+    expect_lookup(1, changed_key, HIT, host::queue_for(changed_key.key_id, version + 1),
+                  "UPDATE after the FILL of the old version");
+
+    // Eviction by the other bucket of the set
+    expect_lookup(0, rival_key, MISS, '0, "first lookup of the other bucket");
+    settle();
+    expect_lookup(1, rival_key, HIT, host_table[int'(rival)].queue[rival_way], "FILL of the other bucket");
+
+    // Refetch, which must read the new version
+    expect_lookup(0, changed_key, MISS, '0, "evicted bucket");
+    settle();
+    expect_lookup(1, changed_key, HIT, host::queue_for(changed_key.key_id, version + 1),
+                  "refetch after the UPDATE");
+
+    // The set changes hands many times while more UPDATEs race the refetches
+    pool.delete();
+    pool.push_back(changed_key);
+    pool.push_back(rival_key);
+    outcomes.delete();
+    recording = 1'b1;
+    start_traffic(60);
+    for (int i = 0; i < 6; i++) begin
+      step(150 + run::below(100));
+      host::commit(changed);
+      host::send_update(changed);
+    end
+    step(200);
+    stop_traffic();
+    settle();
+    recording = 1'b0;
+
+    // Versions per pipe
+    hits = 0;
+    misses_seen = 0;
+    seen = '{1'b0, 1'b0};
+    foreach (outcomes[i]) begin
+      int          pipe;
+      logic [3:0]  returned;
+      if (outcomes[i].key_id != changed_key.key_id) continue;
+      if (outcomes[i].status == MISS) misses_seen++;
+      if (outcomes[i].status != HIT) continue;
+      hits++;
+      pipe = int'(outcomes[i].pipe);
+      returned = outcomes[i].queue[11:8];
+      if (newer(4'(version + 1), returned)
+          || (seen[pipe] && newer(newest[pipe], returned))) begin
+        run::fail($sformatf("pipe %0d key %0d accepted at %0d returned version %0d after version %0d",
+                            pipe, changed_key.key_id, outcomes[i].accepted, returned,
+                            seen[pipe] ? newest[pipe] : 4'(version + 1)));
+      end
+      if (!seen[pipe] || newer(returned, newest[pipe])) newest[pipe] = returned;
+      seen[pipe] = 1'b1;
+    end
+    if (hits < 8 || misses_seen < 4) begin
+      run::fail($sformatf("bench: the set changed hands too rarely (%0d hits, %0d misses)", hits,
+                          misses_seen));
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Lookups against a staged UPDATE
+  // --------------------------------------------------------------------
+
+  // Keys of one bucket. The first two share a signature, the third has its
+  // own and the fourth is never present. The probes add a key with the
+  // shared signature and one with an unused signature, neither a rule.
+  function automatic void pipeline_keys(logic [18:0] bucket, output logic [3:0][31:0] untied,
+                                        output logic [3:0][31:0] tied_ways, output request_t probes [$]);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [31:0] fourth;
+
+    first = host::new_key(bucket, 12'h1A5);
+    second = host::new_key(bucket, 12'h1A5);
+    third = host::new_key(bucket, 12'h2B6);
+    fourth = host::new_key(bucket, 12'h3C7);
+    untied = {fourth, third, second, first};
+    tied_ways = {third, fourth, first, second};
+    probes.delete();
+    probes.push_back(host::request_of(first));
+    probes.push_back(host::request_of(second));
+    probes.push_back(host::request_of(third));
+    probes.push_back(host::request_of(host::new_key(bucket, 12'h1A5)));
+    probes.push_back(host::request_of(host::new_key(bucket, 12'h4D8)));
+  endfunction
+
+  localparam logic [3:0] UNTIED_PRESENT = 4'b0101;
+  localparam logic [3:0] TIED_PRESENT   = 4'b1011;
+
+  // Lookups of one set arrive in every cycle while an UPDATE of the set
+  // is staged, drained and written. The first and second keys swap ways
+  // between the layouts and the third moves from way 2 to way 3, so a
+  // lookup that read the tags of one and the rows of the other would see
+  // a wrong key or a version error, which matches neither contents.
+  // Without the blocked-set vector, lookups of the set keep entering S1
+  // during the drain, and the drain does not end while the stream lasts.
+  // The first round starts from the tied layout, whose lookups hold S2 in
+  // every cycle, so a lookup accepted 32 cycles after the last beat then
+  // still returns the old contents.
+  task automatic case_pipeline_block();
+    logic [18:0]      bucket;
+    logic [3:0][31:0] untied;
+    logic [3:0][31:0] tied_ways;
+    request_t         probes [$];
+    contents_t        old_contents;
+    logic [1:0]       status;
+    logic [11:0]      queue;
+
+    // The trace, on eight empty sets of slice 0. The stream starts one
+    // cycle later for each set, so that its first lookup meets the writer
+    // from before its start to after its tag read. The UPDATE is dropped,
+    // and the held FILL installs the bucket later.
+    for (int k = 7; k >= 0; k--) begin
+      bucket = host::bucket_at(0, k, 200 + k);
+      pipeline_keys(bucket, untied, tied_ways, probes);
+      host::arrange(bucket, untied, UNTIED_PRESENT);
+      host::arrange(bucket, tied_ways, TIED_PRESENT);
+      answer_hold[int'(bucket)] = 1'b1;
+      pool = probes;
+      outcomes.delete();
+      recording = 1'b1;
+      host::send_update(bucket);
+      step(3 + k);
+      start_traffic(0);
+      wait_stream();
+      step(2 * SETTLE);
+      stop_traffic();
+      wait_lookups();
+      recording = 1'b0;
+      if (outcomes.size() < 16) begin
+        run::fail($sformatf("bench: only %0d lookups of the empty set", outcomes.size()));
+      end
+      foreach (outcomes[i]) begin
+        if (outcomes[i].status != MISS) run::fail("lookup of an empty set did not miss during its UPDATE");
+      end
+
+      // A FILL that the UPDATE made stale is dropped, and one more miss
+      // fetches the bucket again
+      answer_hold.delete(int'(bucket));
+      settle();
+      ask(k % 2, probes[0], status, queue);
+      if (status == MISS) begin
+        settle();
+        ask(k % 2, probes[0], status, queue);
+      end
+      if (status != HIT || queue != host::queue_for(probes[0].key_id, 1)) begin
+        run::fail($sformatf("set %0d: key %0d returned status %0d queue %03h after its FILL", k,
+                            probes[0].key_id, status, queue));
+      end
+    end
+
+    // The cached set alternates between the layouts, each UPDATE landing
+    // at a random point of the stream
+    prefetch_percent = 20;
+    for (int round = 0; round < 4; round++) begin
+      old_contents = host_table[int'(bucket)];
+      outcomes.delete();
+      recording = 1'b1;
+      start_traffic(0);
+      step(20 + run::below(40));
+      if (round % 2 == 0) begin
+        host::arrange(bucket, untied, UNTIED_PRESENT);
+      end else begin
+        host::arrange(bucket, tied_ways, TIED_PRESENT);
+      end
+      host::send_update(bucket);
+      wait_stream();
+      step(4 * SETTLE);
+      stop_traffic();
+      settle();
+      recording = 1'b0;
+      check_round(old_contents, host_table[int'(bucket)], last_taken);
+    end
+    prefetch_percent = 0;
+  endtask
+
+  // Every result shows the old or the new contents. Lookups accepted 32 or
+  // more cycles after the last beat show the new, and on one pipe a key
+  // never returns to the old after the new. Lookups in flight at the last
+  // beat and new results of lookups accepted soon after it show that the
+  // stream really surrounded the write.
+  function automatic void check_round(contents_t old_contents, contents_t new_contents,
+                                      logic [31:0] last);
+    bit went_new [int];
+    int in_flight;
+    int old_seen;
+    int new_early;
+
+    in_flight = 0;
+    old_seen = 0;
+    new_early = 0;
+    foreach (outcomes[i]) begin
+      logic [1:0]  status;
+      logic [11:0] queue;
+      logic [31:0] version;
+      bit          is_old;
+      bit          is_new;
+      int          key;
+
+      evaluate(old_contents, outcomes[i].key_id, outcomes[i].hash, status, queue, version);
+      is_old = status == outcomes[i].status && queue == outcomes[i].queue;
+      evaluate(new_contents, outcomes[i].key_id, outcomes[i].hash, status, queue, version);
+      is_new = status == outcomes[i].status && queue == outcomes[i].queue;
+      key = int'(outcomes[i].key_id) * 2 + int'(outcomes[i].pipe);
+
+      if (!is_old && !is_new) begin
+        run::fail($sformatf("key %0d accepted at %0d returned status %0d queue %03h, neither the old nor the new contents",
+                            outcomes[i].key_id, outcomes[i].accepted, outcomes[i].status, outcomes[i].queue));
+        return;
+      end
+      if (!is_new && outcomes[i].accepted >= last + SETTLE) begin
+        run::fail($sformatf("key %0d accepted %0d cycles after the last beat of its UPDATE returned the old contents",
+                            outcomes[i].key_id, outcomes[i].accepted - last));
+        return;
+      end
+      if (is_new && !is_old) went_new[key] = 1'b1;
+      if (is_old && !is_new && went_new.exists(key)) begin
+        run::fail($sformatf("pipe %0d key %0d accepted at %0d returned the old contents after the new",
+                            outcomes[i].pipe, outcomes[i].key_id, outcomes[i].accepted));
+        return;
+      end
+      if (outcomes[i].accepted <= last && outcomes[i].sampled > last) in_flight++;
+      if (is_old && !is_new) old_seen++;
+      if (is_new && !is_old && outcomes[i].accepted < last + SETTLE) new_early++;
+    end
+    if (in_flight == 0 || old_seen == 0 || new_early == 0) begin
+      run::fail($sformatf("bench: the lookups did not surround the UPDATE (%0d in flight, %0d old, %0d new soon after)",
+                          in_flight, old_seen, new_early));
+    end
+  endfunction
+
+  // ====================================================================
   // Main sequence
   // ====================================================================
 
@@ -1734,6 +2201,7 @@ module fsc_tb;
       "apb_reset":    test_apb_reset();
       "registers":    test_registers();
       "frame_errors": test_frame_errors();
+      "model_cases":  test_model_cases();
       default:        run::fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -257,6 +257,46 @@ package fsc_tb_host_pkg;
       send_update(bucket);
     endfunction
 
+    // New version with every queue changed and the rules in place
+    static function void commit(logic [18:0] bucket);
+      contents_t contents;
+      contents = host_table[int'(bucket)];
+      contents.version = contents.version + 1;
+      for (int w = 0; w < WAYS; w++) begin
+        contents.queue[w] = queue_for(contents.key_id[w], contents.version);
+      end
+      host_table[int'(bucket)] = contents;
+    endfunction
+
+    // Given keys in given ways, at version 0 for a new bucket and at the
+    // next version otherwise
+    static function void arrange(logic [18:0] bucket, logic [3:0][31:0] keys, logic [3:0] present);
+      contents_t contents;
+      if (host_table.exists(int'(bucket))) begin
+        contents = host_table[int'(bucket)];
+        contents.version = contents.version + 1;
+      end else begin
+        contents = '0;
+        contents.valid = 1'b1;
+        contents.bucket = bucket;
+      end
+      contents.present = present;
+      for (int w = 0; w < WAYS; w++) begin
+        contents.key_id[w] = keys[w];
+        contents.signature[w] = key_hash[int'(keys[w])][30:19];
+        contents.queue[w] = queue_for(keys[w], contents.version);
+      end
+      host_table[int'(bucket)] = contents;
+    endfunction
+
+    static function request_t request_of(logic [31:0] key_id);
+      request_t request;
+      request.key_id = key_id;
+      request.hash = key_hash[int'(key_id)];
+      request.prefetch = 1'b0;
+      return request;
+    endfunction
+
     // Version bump sent with broken framing, which must change nothing
     static function void send_malformed(logic [18:0] bucket, int kind, logic [18:0] other);
       contents_t contents;
