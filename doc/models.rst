@@ -221,9 +221,8 @@ The rule is that after every core reset the fill source sends one beat with
 reset, whether or not the source was reset itself. A message that the source
 had started is finished first. When the reset cut a message, the discard ends
 at that message's last beat, and the lone beat is then dropped as a one-beat
-message and counted in FRAME_ERROR_COUNT. The interface specification states
-the lone beat only for a source that was reset, and it must be extended to
-every core reset.
+message and counted in FRAME_ERROR_COUNT. *Crayfish-FSC interface*, section
+4.1, states this rule.
 
 4.2 UPDATE sent before the host's table holds it
 ------------------------------------------------
@@ -249,7 +248,11 @@ properties only. Because the writer holds S1 from its tag read to its last
 row, every lookup that won S1 earlier leaves S3 by the decision cycle, tied
 lookups included, and every later lookup reads the new tags and rows. At the
 stated stage lengths the drain and the blocked-set vector therefore add margin
-rather than correctness. They must be checked again if a stage is added after
+to these safety properties rather than correctness. They are still needed for
+progress: without the vector, lookups of the set arriving in every cycle keep
+the writer in its drain, and the 32-cycle bound of *Crayfish-FSC interface*,
+section 4.5, fails (the bench's model_cases run shows it on an RTL copy that
+ignores the vector). The models assume no fairness and cannot show this. They must be checked again if a stage is added after
 S1 or if the writer releases S1 during its writes.
 
 5 Limits

@@ -385,9 +385,10 @@ return for any key never go backwards.
 The message protocol and the slice pipeline are model-checked in Murphi
 (``make model``). The models, their sizes, what they leave out and the
 counterexamples that became bench tests are described in *Protocol models*.
-Two rules for the host came from the message model. A fill source that was
-reset sends one beat with ``host_fill_last`` high before its first message
-(*Crayfish-FSC interface*, section 4.1). The host writes a change into its
+Two rules for the host came from the message model. After every core reset the
+fill source finishes any message it had begun and then sends one beat with
+``host_fill_last`` high before its next message (*Crayfish-FSC interface*,
+section 4.1). The host writes a change into its
 table before it sends the UPDATE, because otherwise a fetch issued after the
 UPDATE reached the slice can read the old contents, and its FILL is then
 installed with no later UPDATE to correct it.
