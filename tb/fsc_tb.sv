@@ -1389,6 +1389,24 @@ module fsc_tb;
     settle();
     expect_read(ADDR_STATUS, 32'd1);
     read_counters();
+
+    // Resets while both pipes hit one bucket of slice 0 in every cycle, so
+    // that a lookup is between S2 and S3 at the reset edge
+    bucket = host::bucket_at(0, 50, 90);
+    void'(host::make_bucket(bucket, 2, 0));
+    warm_list.delete();
+    warm_list.push_back(bucket);
+    for (int delay = 0; delay < 4; delay++) begin
+      warm(warm_list);
+      pool.delete();
+      host::add_rules_to_pool(bucket);
+      start_traffic(0);
+      step(40 + delay);
+      core_reset(2 + delay);
+      wait_ready();
+      stop_traffic();
+      settle();
+    end
   endtask
 
   // Each read is checked against the bench's own counts
@@ -1452,6 +1470,7 @@ module fsc_tb;
     logic [18:0] bucket;
     logic [18:0] warm_list [$];
     logic [31:0] data;
+    logic [31:0] stored;
     logic        error;
     apb_result_t result;
     request_t    hits [$];
@@ -1507,6 +1526,36 @@ module fsc_tb;
     settle();
     apb_read(ADDR_COUNTERS + 4, data, error);
     if (error) run::fail("HIT_COUNT read got pslverr");
+
+    // RSS write held behind a paused UPDATE, then cut by presetn. The
+    // transfers after it must be served while the UPDATE is still paused.
+    fill_pause_after = 2;
+    host::send_update(warm_list[0]);
+    wait_pause();
+    apb_post(1'b1, ADDR_RSS + 12'(64 * 3 + 4 * 5), 32'(1 + run::below(4095)));
+    step(40);
+    if (apb_state != APB_ACCESS) run::fail("bench: RSS write was not held by the paused UPDATE");
+    #1.0 presetn = 1'b0;
+    #20.0 presetn = 1'b1;
+    expect_read(ADDR_ID, ID_VALUE);
+    stored = run::random32();
+    expect_write(ADDR_BASE_HI, stored);
+    expect_read(ADDR_BASE_HI, stored);
+    fill_pause = 1'b0;
+    wait_stream();
+    settle();
+
+    // Write cut 0.3 ns after the pclk edge that raises its request. The
+    // request cannot pass its synchronizer in that time, so the core
+    // domain never takes the write.
+    stored = run::random32();
+    expect_write(ADDR_BASE_HI, stored);
+    apb_post(1'b1, ADDR_BASE_HI, ~stored);
+    while (apb_state != APB_SETUP) #0.1;
+    @(posedge pclk);
+    #0.3 presetn = 1'b0;
+    #15.0 presetn = 1'b1;
+    expect_read(ADDR_BASE_HI, stored);
   endtask
 
   task automatic test_registers();
@@ -1722,7 +1771,8 @@ module fsc_tb;
   task automatic test_model_cases();
     case_reset_flush();
     case_update_commit();
-    case_pipeline_block();
+    case_pipeline_block(0);
+    case_pipeline_block(7);
   endtask
 
   // One lookup with nothing else in flight. Unlike single, it does not
@@ -2028,8 +2078,9 @@ module fsc_tb;
   // during the drain, and the drain does not end while the stream lasts.
   // The first round starts from the tied layout, whose lookups hold S2 in
   // every cycle, so a lookup accepted 32 cycles after the last beat then
-  // still returns the old contents.
-  task automatic case_pipeline_block();
+  // still returns the old contents. The case is run on a west and on an
+  // east slice.
+  task automatic case_pipeline_block(int slice);
     logic [18:0]      bucket;
     logic [3:0][31:0] untied;
     logic [3:0][31:0] tied_ways;
@@ -2038,12 +2089,12 @@ module fsc_tb;
     logic [1:0]       status;
     logic [11:0]      queue;
 
-    // The trace, on eight empty sets of slice 0. The stream starts one
+    // The trace, on eight empty sets of the slice. The stream starts one
     // cycle later for each set, so that its first lookup meets the writer
     // from before its start to after its tag read. The UPDATE is dropped,
     // and the held FILL installs the bucket later.
     for (int k = 7; k >= 0; k--) begin
-      bucket = host::bucket_at(0, k, 200 + k);
+      bucket = host::bucket_at(slice, k, 200 + k);
       pipeline_keys(bucket, untied, tied_ways, probes);
       host::arrange(bucket, untied, UNTIED_PRESENT);
       host::arrange(bucket, tied_ways, TIED_PRESENT);
