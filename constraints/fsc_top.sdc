@@ -80,9 +80,9 @@ set_output_delay {*}$core_edge -min 0   $host_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# Outside shift the scan ports carry nothing that is sampled. A zero
-# outside delay keeps them within one core cycle without an exception.
-set scan_budget [expr {$mode eq "shift" ? 4000 : 0}]
+# Scan ports shift at 100 MHz. Outside shift they carry nothing that is
+# sampled and take the lookup ports' budget, as the slice's scan ports do.
+set scan_budget [expr {$mode eq "shift" ? 4000 : 578}]
 
 set_input_delay  {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay  {*}$core_edge -min 0            $scan_inputs

@@ -7,14 +7,14 @@
 Top implementation
 ==================
 
-The top holds the eight slices as fixed macros and about 14,700 cells of its
+The top holds the eight slices as fixed macros and about 16,100 cells of its
 own logic in the strips around them. It is synthesized in Yosys with the
 slice as a black box, placed in OpenROAD from its own Tcl scripts (flow/top/)
 and driven by make (flow/top.mk), with the stages synth, floorplan and place.
 All timing below is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
-uncertainty, on ideal clocks. The slices are timed through a provisional
-view built from their port budgets, so every figure that crosses a slice pin
-is an estimate.
+uncertainty, on ideal clocks. The slices are timed through views written from
+the placed slice, whose clock is ideal and whose SRAMs have a typical view
+only, so every figure that crosses a slice pin is an estimate.
 
 1 Synthesis
 ===========
@@ -32,15 +32,17 @@ swapped. The synthesized top contains the following.
    ===============================  =======  ============
    Item                             Count    Area (um^2)
    ===============================  =======  ============
-   Standard cells                   14,697   2,601
-   Flops (DFFHQNx1)                 5,561    1,622
+   Standard cells                   16,084   2,836
+   Flops (DFFHQNx1)                 6,277    1,830
    Reset synchronizer flops         8        3
-   Clock gates (ICGx1)              54       14
+   Clock gates (ICGx1)              56       15
    ===============================  =======  ============
 
-The cell count includes the flops, the clock gates and 1,004 buffers that ABC
+The cell count includes the flops, the clock gates and 1,012 buffers that ABC
 inserts. Of the flops, 4 belong to the two-flop synchronizers of the APB
-handshake and stay plain flops, and the other 5,557 become scan flops. The estimate for the top was 16,000 cells.
+handshake and stay plain flops, and the other 6,273 become scan flops. The
+708 flops of the request register (``u_request_stage``) account for most of
+the growth over the first synthesis.
 
 2 Die and strips
 ================
@@ -59,8 +61,8 @@ the south strip, as the following table shows for the slice outline of
    ======================  ==========  =====================================================
    West strip              30.000      708 request bits, result buses and credits on the
                                        vertical tracks of M3, M5 and M7
-   Column channel          12.000      Straight hops between facing slice pins
-   East strip              18.000      Fill bus and fetch buses on M3, M5 and M7
+   Column channel          11.964      12 um, less the rounding of the east column
+   East strip              18.036      Fill bus and fetch buses on M3, M5 and M7
    Die width               290.472     30 + 2 x 115.236 + 12 + 18
    Die height              580.944     Twice the width
    Row pitch               140.400     Slice height and 4 um, rounded up to 2.16 um
@@ -71,7 +73,8 @@ the south strip, as the following table shows for the slice outline of
 
 Slice origins lie on multiples of 0.048 um in x and 2.16 um in y, so that the
 slice pins stay on the top's M4 and M5 tracks and the slice edges on row
-boundaries. Rows stop 1.08 um short of a slice in x and 0.54 um in y. Tap
+boundaries. The slice width is no multiple of 0.048 um, so the east column is
+rounded down onto the grid, which narrows the column channel to 11.964 um. Rows stop 1.08 um short of a slice in x and 0.54 um in y. Tap
 cells are placed every 25 um and at both ends of every row.
 
 The west strip must carry, at the cut between slice rows 1 and 2, the 708
@@ -97,13 +100,17 @@ Pins are placed by edge as the following table gives.
    Edge        Layer  Pins     Placement
    ==========  =====  =======  ====================================================
    West        M4     772      Lookup pipes, centred on mid-height, pipe 0 above
-                               pipe 1, every second track (0.096 um)
+                               pipe 1, every second track (0.096 um), fixed
    East        M4     333      Host fetch, then the fill stream, centred on
-                               mid-height, every second track
-   South       M5     1        ``clk`` at the foot of the column channel
+                               mid-height, every second track, fixed
+   South       M5     1        ``clk`` at the foot of the column channel, fixed
    South       M5     198      APB, ``pclk``, resets, test and scan, placed by the
                                pin placer next to their logic after global placement
    ==========  =====  =======  ====================================================
+
+The side pins and ``clk`` must be placed fixed. The pin placer that places the
+south pins moves every pin that is only placed, and it had scattered the
+lookup and host pins over both side edges in the first top placement.
 
 4 Power grid
 ============
@@ -149,26 +156,56 @@ because the slices' power is not known.
 5 Placement
 ===========
 
-Only registers keep their RTL names after flattening. Before the timing-driven
-placement, the registers of each unit are spread over their place in the
-strips, in the order that a first wirelength placement gave them, and the
-timing-driven placement starts from there. The places are given in the
-following table.
+Only registers keep their RTL names after flattening. The registers that face
+a pin are packed by script into rows beside it, in the order of their pins,
+and held fixed while the timing-driven global placement runs. They are freed
+again for legalization, which moves them by a few sites. The packed groups are
+given in the following table.
 
-.. table:: Unit places
+.. table:: Packed registers
 
-   ========================  ==========================  ===============================
-   Unit                      Registers                   Place
-   ========================  ==========================  ===============================
-   Dispatch windows          ``u_dispatch.*``            West strip, 15 um at the pins,
-                                                         centred on mid-height
-   Result collector          ``u_collect.*``             West strip, 15 um at the pins,
-                                                         above and below the windows
-   Fetch arbiter and fill    ``u_fetch.*``,              East strip, 15 um at the pins
-   distributor               ``u_distribute.*``
-   APB bridge and registers  ``u_apb_bridge.*``,         South strip
-                             ``u_registers.*``
-   ========================  ==========================  ===============================
+   ===========================  =====  ==============================  =========
+   Registers                    Count  Place                           Density
+   ===========================  =====  ==============================  =========
+   Window entries, ready and    2,894  West strip, x 0.6 to 14.5 um,   0.5
+   result (``lk?_rsp_*``)              beside the lookup pins
+   Request register             708    West strip, x 15.1 to 28.3 um,  0.5
+   (``req0_*``, ``req1_*``)            at the mean height of the west
+                                       slices' request pins
+   Fill edge and fetch output   579    East strip, beside the host     0.7
+                                       pins
+   Event counters 0 to 4        165    West strip, below the request   0.6
+                                       register
+   Event counters 5 to 7        99     East strip, below the host      0.6
+                                       registers
+   ===========================  =====  ==============================  =========
+
+The request register takes the pick of the dispatch windows and drives the
+four west slices, whose request pins lie between 110 and 530 um, so it stands
+at their mean height. Each event counter adds its event in the cycle in which
+the event's register is loaded, so it stands beside that register, and only
+the APB read and clear cross the die. The register file itself keeps the
+relaxed bound of the APB crossing. The remaining registers of each unit are
+seeded into their strip, as the following table gives, and the timing-driven
+placement starts from there.
+
+.. table:: Unit seeds
+
+   ========================  ==============================  ===============================
+   Unit                      Registers                       Place
+   ========================  ==============================  ===============================
+   Dispatch pick logic       ``u_dispatch.*``, not packed    West strip, 15 um at the pins,
+                                                             centred on mid-height
+   Result collector          ``u_collect.*``                 West strip, above and below
+                                                             the packed registers
+   Fetch arbiter and fill    ``u_fetch.*``,                  East strip
+   distributor               ``u_distribute.*``, not packed
+   APB bridge and registers  ``apb_*``, ``u_registers.*``,   South strip
+                             not packed
+   ========================  ==============================  ===============================
+
+Wires are estimated on M4 and M5 by direction (about 20 ohm/um), because the
+strips' long nets run there, where the platform's average assumes 32 ohm/um.
 
 Fences (exclusive regions) were tried first. The global placer diverged on
 them (GPL-0305), and when they were set after global placement, legalization
@@ -179,17 +216,37 @@ cells only, and SLVT is let in for the last setup repair. Each repair works on
 the worst tenth of the failing endpoints, in at most four passes. ``scan_en``
 is held at 0 in func mode, so its buffer tree is built with the case analysis
 lifted. The stage stops on a constraint that matches nothing, an unconstrained
-endpoint, a macro that is loose, turned, off the grid or overlapping, and a
-supply pin off VDD and VSS.
+endpoint other than the slices' scan outputs, a macro that is loose, turned,
+off the grid or overlapping, and a supply pin off VDD and VSS.
+
+The script scripts/check_top_floorplan.tcl checks the placed top against the
+limits in the following table, and make top-check-floorplan runs it on the
+placed top, which must pass, and on a damaged copy
+(tests/cases/check_top_floorplan_bad.tcl), which must fail.
+
+.. table:: Floorplan checks
+
+   ===============================  =============================================
+   Item                             Limit
+   ===============================  =============================================
+   Column channel, row channels     Above 0 and at most 12 um
+   West strip, east strip           At least 30 um and 18 um
+   Slices                           R0, fixed, origins on 0.048 um in x and
+                                    2.16 um in y, in their column and row
+   Pins                             Lookup pins west, host pins east, others south
+   Signal layers                    M1 to M7, for the router and the slice pins
+   SLVT share                       At most 25% of the standard cells
+   ===============================  =============================================
 
 6 Placed timing
 ===============
 
-The slices are timed through a provisional view in which every input needs
-284 ps before the clock (reset 412 ps) and every output arrives 284 ps after
-it, the share that the slice's port budgets keep inside the slice. Clocks are
-ideal and wires are estimated with the platform's average RC. The placed top
-gives the following figures.
+The slices are timed through Liberty models written from the placed slice at
+SS, TT and FF, each in an OpenROAD session of its own, from the slice SDC read
+without its driving cell. The slice's clock tree is not built, so its clock
+gates are given no delay while the models are written, and the models carry
+no clock insertion. Wires are estimated on M4 and M5 by direction. The placed
+top gives the following figures in func mode at SS, all of them estimates.
 
 .. table:: Placed top, func mode at SS
 
@@ -197,79 +254,39 @@ gives the following figures.
    Figure                           After global     After repair
                                     placement        and legalization
    ===============================  ===============  ===============
-   Worst setup slack                -1,429.6 ps      -838.3 ps
-   Total setup slack                -1,451 ns        -1,046 ns
-   Failing setup endpoints          4,523            4,434
-   Worst hold slack                 -3.8 ps          -3.8 ps
-   Standard cells                                    23,901
-   Buffers                                           10,216
-   SLVT cells                                        1,331 (5.6%)
-   Flops, of them scan flops                         5,569, 5,557
+   Worst setup slack                -91.0 ps         -7.5 ps
+   Total setup slack                -2,324 ps        -11.4 ps
+   Failing setup endpoints          76               2
+   Worst hold slack (ideal)         -2.6 ps          -2.7 ps
+   Standard cells                                    20,604
+   Buffers                                           5,532
+   SLVT cells                                        226 (1.1%)
+   Flops, of them scan flops                         6,285, 6,273
    ===============================  ===============  ===============
 
-The target of -45 ps is missed by far. The failing endpoints fall into the
-groups of the following table, each with its RTL cause.
+The worst setup slack is within the -45 ps that this stage allows. The worst
+slack of each group of paths is given in the following table.
 
-.. table:: Failing endpoints after repair
+.. table:: Worst setup slack by path group after repair
 
-   ==============================  =====  ========  ===============================================
-   Endpoints                       Count  Worst     Cause
-   ==============================  =====  ========  ===============================================
-   Slice request pins              2,813  -838 ps   The request bus is combinational from the
-   (req0_*, req1_*)                                 window registers through the oldest-eligible
-                                                    pick, pipe 1's two-credit check against pipe
-                                                    0's pick and the 4:1 entry select, then runs
-                                                    up to 290 um along the west strip to the top
-                                                    row. Pick and select take about 800 ps and the
-                                                    wire about 530 ps, against 578 ps.
-   Dispatch registers              1,289  -634 ps   Lookup valid and hash feed the window's
-                                                    acceptance and same-slice registers after
-                                                    578 ps outside. Part of these registers
-                                                    (``accepted_reg``, ``same_q``) were placed in
-                                                    the south strip beside the event counters that
-                                                    they feed, up to 300 um from the pins.
-   Lookup ports (lk0_*, lk1_*)     71     -648 ps   The ready and result registers drive the
-                                                    counters' events too, and the placer moved
-                                                    them towards the south strip (lk0_rsp_valid_reg
-                                                    at y = 20 um), so register to pin exceeds the
-                                                    284 ps left.
-   Fill distributor                126    -338 ps   The skid entry and the header decode select
-                                                    256 bits of the head register.
-   Result collector                69     -268 ps   A slice's result valid and pipe drive the
-                                                    buffer's occupancy and credit arithmetic (an
-                                                    adder chain) in the same cycle, after the
-                                                    slice's 284 ps.
-   Host ports                      1      -517 ps   host_fill_valid reaches host_fill_ready_reg,
-                                                    which stands away from the east pins, through
-                                                    the distributor's accept logic.
-   Slice reset pins                3      -244 ps   One register drives ``reset`` of all eight
-                                                    slices across the die.
-   Others                          62     -212 ps   Registers of the top level and the fill data
-                                                    register.
-   ==============================  =====  ========  ===============================================
+   ==================================  ========  ===============================================
+   Paths                               Slack     Logic
+   ==================================  ========  ===============================================
+   Lookup inputs to ``u_dispatch``     -7.5 ps   ``lk0_req_hash`` slice bits to ``same_q`` and
+   (``same_q``, ``base1_q``)                     ``base1_q``, 7 cells after the 578 ps outside
+   Window to request register          +1.9 ps   Age matrix, oldest-eligible pick, two-credit
+   (``req1_key``)                                check and 4:1 entry select in one cycle
+   Slice results to the collector      +34.8 ps  ``thru_rsp_pipe`` of slice 0 through the
+   (``lk0_rsp_handle``)                          round robin and result select, 13 cells
+   Collector to lookup outputs         +70.8 ps  Register to pin, 284 ps left after 578 ps
+   Slice reset pins                    +204.5 ps ``slice_reset_q`` to all eight slices
+   Request register to slice pins      +450.6 ps One register and the strip wire, whole cycle
+   ==================================  ========  ===============================================
 
-The request bus is the main miss and cannot be closed by the flow. It needs a
-register stage between the pick and the slices, or a share of the cycle moved
-from the slice's budget to the top's (the slice's S0 register stands at its
-pins and needs far less than 284 ps), or both.
-
-The unit registers do not all stay in their strips, as the following table
-shows. The timing-driven placement pulls the registers that feed the event
-counters of ``u_registers`` towards the south strip, and the long wires of the
-paths above follow from that. Port registers fixed at their pins, and the
-events registered once more before they travel to the counters, would keep
-them apart.
-
-.. table:: Unit registers after placement
-
-   ==================  =========  ===============
-   Unit                Registers  In its strip
-   ==================  =========  ===============
-   Dispatch windows    2,922      87.6%
-   Result collector    1,150      100.0%
-   Fetch and fill      720        74.7%
-   APB and registers   271        100.0%
-   ==================  =========  ===============
+The two failing endpoints take the slice bits of the incoming hash, which
+select a slice and compare it with the other pipe's pick in the cycle of
+arrival. They are left to the repair after the clock tree. The APB clear and
+read paths of the event counters, which now cross the die, meet their bounds.
 
 7 Congestion
 ============
@@ -282,50 +299,58 @@ the following overflow by layer.
    =====  ==========  ===========  ==========
    Layer  Resource    Usage        Overflow
    =====  ==========  ===========  ==========
-   M2     1,268,246   21.3%        8,768
-   M3     1,608,573   44.5%        308
-   M4     1,200,280   25.4%        8,331
-   M5     1,179,667   34.9%        119
-   M6     883,218     15.7%        1,508
-   M7     814,831     19.1%        84
-   Total  6,954,815   28.7%        19,118
+   M1              0        0.00%           0
+   M2      1,274,756       11.31%       1,160
+   M3      1,608,579       37.07%      16,741
+   M4      1,206,849       21.27%         454
+   M5      1,179,671       32.52%       6,134
+   M6        884,665       13.88%         335
+   Total   6,970,296       23.69%      27,095
    =====  ==========  ===========  ==========
 
-No gcell is more than 3 tracks over. The overflow lies where the following
-table gives.
+The overflowed gcells lie where the following table gives.
 
 .. table:: Overflowed gcells by place
 
-   ==========================  =========  ===========  ==========
-   Place                       Direction  Gcells       Overflow
-   ==========================  =========  ===========  ==========
-   Over the slices             H          9,730        9,734
-   Over the slices             V          67           72
-   West strip                  V          424          440
-   Row channels                H          243          261
-   Column channel              H          27           27
-   ==========================  =========  ===========  ==========
+   ==========================  ==========  ===========  ==========
+   Place                       Direction   Gcells       Overflow
+   ==========================  ==========  ===========  ==========
+   Over the slices             Horizontal        1,395       1,599
+   Over the slices             Vertical          4,527       6,384
+   West strip                  Horizontal          105         147
+   West strip                  Vertical          5,473      13,980
+   ==========================  ==========  ===========  ==========
 
-Almost all of it is east-west wiring pushed across the slices, whose outline
-leaves no horizontal layer. It follows from the registers that the placer
-pulled out of their strips (section 6): the distributor's head register and
-part of the dispatch registers stand in the south strip and the row channels,
-so their nets cross the slice columns. The west strip itself overflows by 440
-on its vertical layers, which is the request and result traffic of design
-review R9 at about 5% over its capacity at the worst cuts. The place stage writes a picture of the slice array and one of the
-congestion map to build/fsc_top/pictures/. At that scale the standard cells
-do not show, and the congestion map shows the slices as full, since they
-leave no capacity below M7.
+Most of the overflow is vertical, on M3 and M5 in the west strip between
+y = 240 and 360 um, where the window, result, request and counter registers
+are packed, and at the slices' west edges next to it. Packing these
+registers at half density instead of 0.7 did not reduce it (26,881 before),
+so the strip's vertical capacity around the lookup pins, not the cell
+density, is short. This is the risk of design review R9, and it must be
+resolved before detailed routing, by a wider west strip or by moving part
+of the window's entry registers away from the request bus's trunk.
+
+The congestion stage writes three pictures to build/fsc_top/pictures/: the
+placed cells (fsc_top_cells.png), the placer's routing estimate (RUDY,
+fsc_top_rudy.png) and the global route's map from the place stage
+(fsc_top_congestion.png). The router's heat map is not filled in a session
+without the GUI, so the last one shows the outline only, and the RUDY map
+stands in for it.
 
 8 Open points
 =============
 
-The figures of sections 6 and 7 were taken before the dispatcher, the
-collector and the fetch arbiter were restructured for timing, and the stages
-must be run again on the present RTL. The provisional slice timing view must
-be replaced by the slice's own views, and sign-off needs them in a [[macro]]
-entry for fsc_slice, which signoff/fsc_top.toml does not have yet. The same
-configuration needs a [[timing.port]] entry for the scan ports in func and
-capture, where the SDC gives them a zero outside delay. The port registers
-should be fixed at their pins before placement. The clock tree, the scan
-chains, hold repair and the IR analysis belong to later stages.
+The two failing endpoints (``u_dispatch.same_q``, -7.5 ps) take the slice bits
+of the lookup hash in the cycle in which they arrive, through 9 cells after
+the 578 ps outside delay. They are within the target of this stage, and the
+repair after the clock tree should close them. The window's pick into the
+request register has 1.9 ps to spare, so the clock tree must not add skew
+against it.
+
+The slice views have an ideal clock and rest on typical-only SRAM views.
+They must be written again once the slice's clock tree is built, and the
+[[macro]] entry of fsc_slice in the sign-off configuration still needs the
+slice's GDS for a whole run. The slice ties ``scan_out`` low until its chains
+are stitched, so the 48 top ports fed from it are unconstrained, and the top's
+constraint check lets only those through. The clock tree, the scan chains,
+hold repair and the IR analysis belong to later stages.

@@ -14,15 +14,15 @@ ALL_RTL        := rtl/fsc_pkg.sv $(filter-out rtl/fsc_pkg.sv,$(sort $(wildcard r
 TOP_RTL        := $(filter-out rtl/fsc_slice%,$(ALL_RTL))
 SLICE_STUB     := $(TOP_BUILD)/synth/fsc_slice_ports.v
 
-# The slice flow's abstract once it exists, else the provisional one
-SLICE_ABSTRACT := build/fsc_slice/abstract/fsc_slice.lef
-TOP_SLICE_LEF  ?= $(if $(wildcard $(SLICE_ABSTRACT)),$(SLICE_ABSTRACT),$(TOP_BUILD)/abstract/fsc_slice.lef)
-TOP_SLICE_LIB  ?= $(TOP_BUILD)/abstract/fsc_slice.lib
+# Views of the placed slice, written by make slice-views
+SLICE_VIEWS    := build/fsc_slice/views
+TOP_SLICE_LEF  ?= $(SLICE_VIEWS)/fsc_slice.lef
+TOP_SLICE_LIB  ?= $(SLICE_VIEWS)/fsc_slice_ss.lib
 
-TOP_COMMON     := flow/common.mk flow/top.mk flow/common/read_libs.tcl flow/common/checks.tcl \
+TOP_COMMON     := flow/common.mk flow/top.mk flow/common/read_libs.tcl flow/common/checks.tcl flow/top/constraint_checks.tcl \
                   flow/common/reports.tcl $(TOP_SDC)
 
-.PHONY: top-synth top-abstract top-floorplan top-place
+.PHONY: top-synth top-abstract top-floorplan top-place top-congestion top-check-floorplan
 
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
 top-abstract:  $(TOP_BUILD)/abstract/fsc_slice.lib
@@ -102,3 +102,27 @@ $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.md5
 	  FLOORPLAN_DB=$(TOP_BUILD)/floorplan/$(TOP).odb SLICE_LIB=$(TOP_SLICE_LIB) \
 	  SDC=$(TOP_SDC) FSC_MODE=func QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/top/place.tcl,place)
+
+# ----------------------------------------------------------------------
+# Congestion by place
+# ----------------------------------------------------------------------
+
+top-congestion: $(TOP_BUILD)/place/congestion.txt
+
+$(TOP_BUILD)/place/congestion.txt: $(TOP_BUILD)/place/$(TOP).odb flow/top/congestion.tcl
+	@PLACED_DB=$< CONGESTION_REPORT=$(TOP_BUILD)/place/congestion.rpt SUMMARY=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/top/congestion.tcl > $(TOP_BUILD)/place/congestion.log 2>&1; \
+	  status=$$?; cat $@; exit $$status
+
+# ----------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------
+
+# The damaged case must fail, which shows that the check can
+top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb
+	@DESIGN_DB=$< $(OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|check_top_floorplan' $(TOP_BUILD)/place/check_floorplan.log; exit $$status
+	@CHECK_CASE=tests/cases/check_top_floorplan_bad.tcl DESIGN_DB=$< \
+	  $(OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/place/check_floorplan_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "check_top_floorplan passed the damaged case"; exit 1; fi; \
+	  grep -E '^FAIL|check_top_floorplan' $(TOP_BUILD)/place/check_floorplan_bad.log

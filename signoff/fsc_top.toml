@@ -19,6 +19,19 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# Views of the placed slice, with an ideal clock and typical-only SRAMs
+[[macro]]
+name = "fsc_slice"
+lef  = "build/fsc_slice/views/fsc_slice.lef"
+lib  = { slow = "build/fsc_slice/views/fsc_slice_ss.lib", typical = "build/fsc_slice/views/fsc_slice_tt.lib", fast = "build/fsc_slice/views/fsc_slice_ff.lib" }
+
+# Outside shift the scan ports take the lookup ports' budget
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/fsc_top.sdc"]

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/checks.tcl
+source flow/top/constraint_checks.tcl
 source flow/common/read_libs.tcl
 read_lef     $::env(SLICE_LEF)
 read_liberty $::env(SLICE_LIB)
@@ -15,9 +16,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [[$db getTech] getDbUnitsPerMicron]
 
-# Round up to a multiple of a pitch, in microns
+# Round to a multiple of a pitch, in microns
 proc snap_up {value pitch} {
   return [expr {$pitch * ceil($value / $pitch - 1e-9)}]
+}
+
+proc snap_down {value pitch} {
+  return [expr {$pitch * floor($value / $pitch + 1e-9)}]
 }
 
 # ----------------------------------------------------------------------
@@ -47,8 +52,10 @@ set row_gap      4.0
 set die_width  [expr {$west_strip + 2 * $slice_width + $column_gap + $east_strip}]
 set die_height [expr {2 * $die_width}]
 
+# The slice width is no multiple of the track pitch, so the east column
+# is rounded down, which leaves the column channel just under 12 um
 set column_x   [list [snap_up $west_strip $track_grid]]
-lappend column_x [expr {[lindex $column_x 0] + $slice_width + $column_gap}]
+lappend column_x [snap_down [expr {[lindex $column_x 0] + $slice_width + $column_gap}] $track_grid]
 set row_pitch  [snap_up [expr {$slice_height + $row_gap}] $row_grid]
 set south_strip [expr {$row_grid * floor(($die_height - 3 * $row_pitch - $slice_height) / $row_grid)}]
 set row_y {}
@@ -64,7 +71,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "die %.3f x %.3f um, west strip %.3f, east strip %.3f, south strip %.3f" \
   $die_width $die_height [lindex $column_x 0] \
   [expr {$die_width - [lindex $column_x 1] - $slice_width}] $south_strip]
-puts [format "column channel %.3f um, row channel %.3f um" $column_gap [expr {$row_pitch - $slice_height}]]
+puts [format "column channel %.3f um, row channel %.3f um" \
+  [expr {[lindex $column_x 1] - [lindex $column_x 0] - $slice_width}] [expr {$row_pitch - $slice_height}]]
 
 # ----------------------------------------------------------------------
 # Slices
@@ -116,7 +124,8 @@ create_blockage -soft -region [list [expr {[lindex $column_x 0] + $slice_width}]
 # ----------------------------------------------------------------------
 
 # Lookup pins at mid-height of the west edge and host pins at mid-height
-# of the east edge, on M4 at two tracks a pin, pipe 0 above pipe 1
+# of the east edge, on M4 at two tracks a pin, pipe 0 above pipe 1. These
+# and clk are placed fixed, because place_pins moves placed pins again.
 set pin_pitch  0.096
 set pin_length 0.240
 set pin_width  0.024
@@ -136,7 +145,7 @@ proc place_column {ports x y_centre pitch size} {
   }
   set y [expr {0.012 + 0.048 * round(($y_centre + [llength $bits] * $pitch / 2 - 0.012) / 0.048)}]
   foreach bit $bits {
-    place_pin -pin_name $bit -layer M4 -location [list $x $y] -pin_size $size -placed_status
+    place_pin -pin_name $bit -layer M4 -location [list $x $y] -pin_size $size
     set y [expr {$y - $pitch}]
   }
   return [llength $bits]
@@ -159,7 +168,7 @@ set east_pins [place_column $host_ports [expr {$die_width - $pin_length / 2}] $m
 # Core clock at the foot of the column channel, where its trunk starts
 set clock_x [expr {0.012 + 0.048 * round(([lindex $column_x 0] + $slice_width + $column_gap / 2 - 0.012) / 0.048)}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_length / 2}]] \
-  -pin_size [list $pin_width $pin_length] -placed_status
+  -pin_size [list $pin_width $pin_length]
 
 # APB, resets, test and scan along the south edge, placed by the pin
 # placer near their logic
@@ -186,6 +195,6 @@ check_supplies
 # Checks and checkpoint
 # ----------------------------------------------------------------------
 
-check_constraints
+check_top_constraints
 report_design_area
 write_db $::env(STAGE_DIR)fsc_top.odb

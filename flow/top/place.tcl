@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/checks.tcl
+source flow/top/constraint_checks.tcl
 source flow/common/reports.tcl
 
 read_db $::env(FLOORPLAN_DB)
@@ -12,10 +13,15 @@ foreach lib $::env(SS_LIBS) {
 }
 read_liberty $::env(SLICE_LIB)
 read_constraints $::env(SDC)
-check_constraints
+check_top_constraints
 
 source $::env(RC_SETTINGS)
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The strips' long nets run on M4 across and M5 along the strips, where
+# R is about 20 ohm/um against the platform's 32, so wires are estimated
+# on those two layers by direction
+set_wire_rc -signal -layers {M4 M5}
 
 # LVT first. SLVT is let in only for the last setup repair.
 set_dont_use $::env(DONT_USE)
@@ -39,6 +45,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 2
 
 source flow/top/units.tcl
 global_placement -timing_driven -skip_initial_place -density $density
+release_port_registers
 report_units
 
 estimate_parasitics -placement

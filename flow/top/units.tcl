@@ -127,28 +127,224 @@ set seed_width   15.0
 set seed_density 0.6
 
 # ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Registers that face a pin are packed into rows beside it, in the order
+# of their pins, and fixed there during global placement. They are freed
+# again for legalization, which then moves them by a few sites only.
+set row_height 0.27
+set site_width 0.054
+set port_registers {}
+
+proc pin_y {iterm_or_bterm} {
+  set box [$iterm_or_bterm getBBox]
+  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_y {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    stop_flow "no port $name"
+  }
+  return [pin_y $bterm]
+}
+
+# Mean height of one slice pin over the given slices
+proc slice_pin_y {slices name} {
+  set sum 0.0
+  foreach slice $slices {
+    set iterm [[[ord::get_db_block] findInst u_slice_$slice] findITerm $name]
+    if {$iterm eq "NULL"} {
+      stop_flow "u_slice_$slice has no pin $name"
+    }
+    set sum [expr {$sum + [pin_y $iterm]}]
+  }
+  return [expr {$sum / [llength $slices]}]
+}
+
+# Packs the registers into rows between x0 and x1 at the given density,
+# lowest target first, centred on the mean target height
+proc pack_registers {name pairs x0 x1 density} {
+  set pairs [lsort -real -index 1 $pairs]
+  set room [expr {$x1 - $x0}]
+  set rows {}
+  set row {}
+  set used 0.0
+  set sum 0.0
+  foreach pair $pairs {
+    lassign $pair inst target
+    set width [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] / $density}]
+    if {$used + $width > $room && [llength $row]} {
+      lappend rows $row
+      set row {}
+      set used 0.0
+    }
+    lappend row [list $inst $width]
+    set used [expr {$used + $width}]
+    set sum [expr {$sum + $target}]
+  }
+  lappend rows $row
+  set middle [expr {$sum / [llength $pairs]}]
+  set y [expr {$::row_height * round(($middle - [llength $rows] * $::row_height / 2) / $::row_height)}]
+  set y_start $y
+  foreach row $rows {
+    set x $x0
+    foreach member $row {
+      lassign $member inst width
+      set site_x [expr {$::site_width * ceil($x / $::site_width)}]
+      $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $y]
+      $inst setPlacementStatus FIRM
+      lappend ::port_registers $inst
+      set x [expr {$x + $width}]
+    }
+    set y [expr {$y + $::row_height}]
+  }
+  puts [format "port registers %-9s %5d in %3d rows, x %.1f to %.1f, y %.1f to %.1f um" $name \
+    [llength $pairs] [llength $rows] $x0 $x1 $y_start $y]
+}
+
+# Pairs of register and target height, from the register name. Each rule
+# gives a pattern whose group is the bit index, the pin's base name, its
+# width and the proc that finds its height. An index past the width wraps,
+# as in the window's entry arrays.
+proc register_targets {rules} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    foreach {pattern pin_base width locate} $rules {
+      if {![regexp $pattern $name -> index]} continue
+      if {$width > 1} {
+        set pin "${pin_base}\[[expr {$index % $width}]\]"
+      } else {
+        set pin $pin_base
+      }
+      lappend pairs [list $inst [{*}$locate $pin]]
+      break
+    }
+  }
+  return $pairs
+}
+
+# ----------------------------------------------------------------------
 # West strip
 # ----------------------------------------------------------------------
 
-# Dispatch windows and credit counters at the lookup pins, as tall as
-# their registers need at the seed density
-set dispatch [unit_registers {u_dispatch.*}]
-set half_height [expr {[cell_area $dispatch] / $seed_width / $seed_density / 2}]
-set window_y0 [expr {$middle_y - $half_height}]
-set window_y1 [expr {$middle_y + $half_height}]
-seed dispatch $dispatch [list [list 0 $window_y0 $seed_width $window_y1]] $west_strip
+# Lookup edge: window entries, ready and result registers beside the
+# pins. The window holds 29 hash bits an entry, as the slice bits of the
+# hash are kept apart.
+set lookup_rules {}
+foreach pipe {0 1} {
+  set rules {
+    {^u_dispatch\.u_window_P\.entry_key\[(\d+)\]_reg$}    lkP_req_key    304
+    {^u_dispatch\.u_window_P\.entry_hash\[(\d+)\]_reg$}   lkP_req_hash   29
+    {^u_dispatch\.u_window_P\.entry_handle\[(\d+)\]_reg$} lkP_req_handle 16
+    {^u_dispatch\.u_window_P\.()}                         lkP_req_valid  1
+    {^lkP_req_ready_reg()$}                               lkP_req_ready  1
+    {^lkP_rsp_handle\[(\d+)\]_reg$}                       lkP_rsp_handle 16
+    {^lkP_rsp_queue\[(\d+)\]_reg$}                        lkP_rsp_queue  12
+    {^lkP_rsp_status\[(\d+)\]_reg$}                       lkP_rsp_status 2
+    {^lkP_rsp_valid_reg()$}                               lkP_rsp_valid  1
+  }
+  foreach {pattern pin width} [string map [list P $pipe] $rules] {
+    lappend lookup_rules $pattern $pin $width port_y
+  }
+}
+# Packed at half density, since at 0.7 the strip's vertical layers
+# overflowed around the two blocks in the first global route
+set lookup_edge 14.5
+pack_registers lookup [register_targets $lookup_rules] 0.6 $lookup_edge 0.5
 
-# Result buffers above and below the windows
-seed collect [unit_registers {u_collect.*}] [list \
-  [list 0 $south_y $seed_width $window_y0] \
-  [list 0 $window_y1 $seed_width $north_y]] $west_strip
+# Request bus register beside the window, in the order of the west
+# slices' request pins and centred on their mean height
+set request_rules {}
+foreach pipe {0 1} {
+  set rules {
+    {^reqP_key\[(\d+)\]_reg$}    reqP_key      304
+    {^reqP_hash\[(\d+)\]_reg$}   reqP_hash     32
+    {^reqP_handle\[(\d+)\]_reg$} reqP_handle   16
+    {^reqP_valid_reg()$}         reqP_valid    1
+    {^reqP_prefetch_reg()$}      reqP_prefetch 1
+  }
+  foreach {pattern pin width} [string map [list P $pipe] $rules] {
+    lappend request_rules $pattern $pin $width {slice_pin_y {0 2 4 6}}
+  }
+}
+pack_registers request [register_targets $request_rules] [expr {$lookup_edge + 0.6}] [expr {$west_x1 - 0.6}] 0.5
 
 # ----------------------------------------------------------------------
-# East and south strips
+# East strip
 # ----------------------------------------------------------------------
 
-seed host [unit_registers {u_fetch.* u_distribute.*}] [list \
-  [list [expr {$die_width - $seed_width}] $south_y $die_width $north_y]] $east_strip
+# Fill edge registers and the fetch output register beside the host pins
+set host_rules {
+  {^u_distribute\.(?:head|skid)_data_q\[(\d+)\]_reg$} host_fill_data  256 port_y
+  {^u_distribute\.(?:head|skid)_last_q_reg()$}          host_fill_last  1   port_y
+  {^u_distribute\.(?:head|skid)_valid_q_reg()$}         host_fill_valid 1   port_y
+  {^host_fill_ready_reg()$}                             host_fill_ready 1   port_y
+  {^host_fetch_data\[(\d+)\]_reg$}                    host_fetch_data 72  port_y
+  {^host_fetch_valid_reg()$}                            host_fetch_valid 1  port_y
+}
+pack_registers host [register_targets $host_rules] [expr {$east_x0 + 0.6}] [expr {$die_width - 0.6}] 0.7
 
-seed south [unit_registers {u_apb_bridge.* u_registers.*}] [list \
+# ----------------------------------------------------------------------
+# Event counters
+# ----------------------------------------------------------------------
+
+# Each counter adds its event in the cycle that the event register is
+# loaded, so the lookup and result counters (0 to 4) stand in the west
+# strip below the request register and the fetch and message counters
+# (5 to 7) in the east strip below the host registers. Only the APB
+# read, with its own relaxed bound, crosses the die.
+set counter_pairs {west {} east {}}
+foreach inst [unit_registers {u_registers.counter* u_registers.g_counter*}] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_registers\.counter\[(\d+)\]_reg$} $name -> bit]} {
+    set counter [expr {$bit / 32}]
+    set order [expr {$bit % 32 + 1}]
+  } elseif {[regexp {^u_registers\.g_counter\[(\d+)\]\.} $name -> counter]} {
+    set order 0
+  } else {
+    continue
+  }
+  if {$counter <= 4} {
+    dict lappend counter_pairs west [list $inst [expr {$middle_y - 20.0 + $counter + $order / 64.0}]]
+  } else {
+    dict lappend counter_pairs east [list $inst [expr {$middle_y - 30.0 + $counter + $order / 64.0}]]
+  }
+}
+pack_registers counters [dict get $counter_pairs west] [expr {$lookup_edge + 0.6}] [expr {$west_x1 - 0.6}] 0.6
+pack_registers counters [dict get $counter_pairs east] [expr {$east_x0 + 0.6}] [expr {$die_width - 0.6}] 0.6
+
+# ----------------------------------------------------------------------
+# Unit seeds
+# ----------------------------------------------------------------------
+
+proc free_registers {patterns} {
+  return [lmap inst [unit_registers $patterns] {
+    expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst}
+  }]
+}
+
+# Pick logic of the dispatcher beside the window, and the collector
+# buffers above and below both
+set window_y0 [expr {$middle_y - 60.0}]
+set window_y1 [expr {$middle_y + 60.0}]
+seed dispatch [free_registers {u_dispatch.*}] [list [list 0 $window_y0 $seed_width $window_y1]] $west_strip
+seed collect [free_registers {u_collect.*}] [list \
+  [list 0 $south_y $west_x1 $window_y0] \
+  [list 0 $window_y1 $west_x1 $north_y]] $west_strip
+
+seed host [free_registers {u_fetch.* u_distribute.*}] [list \
+  [list $east_x0 $south_y $die_width $north_y]] $east_strip
+
+seed south [free_registers {u_apb_bridge.* u_registers.* apb_*}] [list \
   [list 0 0 $die_width [expr {$south_y - 0.54}]]] $south_strip
+
+# Port registers are fixed only while the global placer runs
+proc release_port_registers {} {
+  foreach inst $::port_registers {
+    $inst setPlacementStatus PLACED
+  }
+}

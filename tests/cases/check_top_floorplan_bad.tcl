@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# check_top_floorplan_bad.tcl
+# Damaged top floorplan that check_top_floorplan must reject
+# ----------------------------------------------------------------------
+
+# Slice 3 moved 2.016 um east, which widens its column channel to
+# 13.98 um and narrows the east strip to 16.02 um
+set inst [[ord::get_db_block] findInst u_slice_3]
+lassign [$inst getOrigin] x y
+$inst setPlacementStatus PLACED
+$inst setOrigin [expr {$x + [ord::microns_to_dbu 2.016]}] $y
+$inst setPlacementStatus FIRM
+
+# Signals let up to M8
+[ord::get_db_block] setMaxRoutingLayer 8
