@@ -74,3 +74,5 @@ pictures:
 	DESIGN_DB=build/fsc_slice/place/fsc_slice.odb PICTURE=build/fsc_slice/place/picture.png \
 	  RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	convert build/fsc_slice/place/picture.png -resize 320x -colors 64 doc/pictures/fsc_slice_placed.png
+	convert build/fsc_top/pictures/fsc_top_cells.png -resize 300x -colors 64 doc/pictures/fsc_top_placed.png
+	convert build/fsc_top/pictures/fsc_top_rudy.png -resize 300x -colors 64 doc/pictures/fsc_top_rudy.png

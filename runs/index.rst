@@ -35,7 +35,19 @@ The runs are listed in the order they were made.
    8    slice   placement               +2.5        0           +13.5      n/r       n/r   8,059           slice_setup_margin
    9    slice   placement               +20.4       0           +13.5      n/r       n/r   8,061           slice_outline
    10   slice   placement, depth 5      +20.4       0           +14.0      n/r       n/r   8,304           slice_queue_depth
+   11   slice   placement, inputs       -12.5       -79.8       +14.3      n/r       n/r   8,406           slice_input_budget
+   12   top     placement               -838.3      -1,046,041  -3.8       --        n/r   --              top_port_registers
+   13   top     floorplan               n/r         n/r         n/r        n/r       n/r   n/r             top_fixed_pins
+   14   top     placement               -84.5       -1,333.7    -2.6       n/r       n/r   --              top_port_registers
+   15   top     placement               -4.2        -4.2        -2.6       26,881    n/r   --              top_event_counters
+   16   top     global route            -7.5        -11.4       -2.7       27,095    n/r   --              top_slice_clock_view
+   17   top     early sign-off          n/r         n/r         n/r        n/r       n/r   n/r             top_early_scan_ports
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
-4 and run 10 at depth 5, the chosen depth.
+4 and the later runs at depth 5, the chosen depth. Top runs 12 to 14 timed the
+slices through a provisional view built from their port budgets, run 15
+through views of the placed slice that still carried its clock insertion, and
+run 16 through views of the placed slice with an ideal clock, so every top
+figure that crosses a slice pin is an estimate. Run 16's timing is from the
+same placement as its global route.
