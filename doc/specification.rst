@@ -292,8 +292,8 @@ after S1. Their work is as follows.
 3.3 Request queue and S1
 ------------------------
 
-The request queue is one FIFO for both pipes, of depth QUEUE_DEPTH (planned 4,
-legal 2 to 5). It takes up to two entries a cycle, pipe 0 first, and gives one.
+The request queue is one FIFO for both pipes, of depth QUEUE_DEPTH (5, legal
+2 to 5; *Slice implementation*, section 1, gives the choice). It takes up to two entries a cycle, pipe 0 first, and gives one.
 An empty queue lets a request from S0 straight into S1. Each request that
 leaves the queue or bypasses it into S1 returns one queue credit
 (``req_credit``) to the dispatcher.
@@ -533,8 +533,10 @@ in a cycle in which its window holds entries but sends none.
    5            1.995              0.001   0.2%          1.14               1.75
    ===========  =================  ======  ============  =================  =================
 
-The planned depth of 4 gives 1.99 lookups a cycle, and depths 3 and 5 also
-meet the target of 1.9. Depth 2 gives 1.79 and misses it, because two credits
+The chosen depth of 5 gives 2.00 lookups a cycle, and depths 3 and 4 also
+meet the target of 1.9. The model counts the credit round trip before the
+request bus register of section 4.1, which adds one cycle to it, so its
+figures are slightly high; the bench measures the rate with the register. Depth 2 gives 1.79 and misses it, because two credits
 over a round trip of six cycles let an east slice accept at most 0.33 lookups
 a cycle against the 0.24 offered, and a window of four cannot hide the stalls
 that follow. A build at depth 2 remains correct, and the bench repeats its
@@ -583,7 +585,9 @@ two columns of four rows, all in orientation R0, with a vertical channel
 between the columns and narrow horizontal channels between the rows. The
 lookup pins sit at mid-height on the west edge and the host pins at mid-height
 on the east edge, and APB, clocks, resets and test ports are on the south edge.
-The planned sizes are listed in the following table.
+The planned sizes are listed in the following table. The measured die,
+derived from the synthesized slice, is 290.472 x 580.944 um with a slice of
+115.236 x 135.270 um (*Top implementation*, section 2).
 
 .. table:: Die and strip sizes
 
@@ -780,9 +784,10 @@ shows.
 The top brings all 56 chains to ``scan_in[55:0]`` and ``scan_out[55:0]`` on the
 south edge. Chain 55 shifts on ``pclk`` and the others on ``clk``.
 
-The flop counts are planned from the registers of the design and are not
-measured yet. A slice holds about 5,000 flops at QUEUE_DEPTH 4 and about
-5,400 at depth 5. The largest parts are the request queue (355 bits an entry),
+The flop counts were planned from the registers of the design. Synthesis
+gives 5,360 flops in a slice at QUEUE_DEPTH 5 and 6,285 in the top, of which
+8 are reset synchronizer flops (*Slice implementation* and *Top
+implementation*, section 1). The largest parts are the request queue (355 bits an entry),
 the S0 registers (708), the lookup registers of S2 and S3 (710) and the
 message buffer (about 1,350). The top's core domain holds about 5,100 flops,
 of which the dispatch windows take 2,832 and the collector buffers about
