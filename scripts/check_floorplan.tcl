@@ -303,6 +303,28 @@ if {[llength $unscanned]} {
   pass [format "scan flops %d of %d (%.1f %%), %d synchronizer flops" $scan_flops $flops $share [llength $sync_flops]]
 }
 
+# ----------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------
+
+set slvt_share_max 25.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+if {$share > $slvt_share_max} {
+  fault [format "SLVT share %.1f %% of %d cells, over %.0f %%" $share $cells $slvt_share_max]
+} else {
+  pass [format "SLVT share %.1f %% (%d of %d cells)" $share $slvt $cells]
+}
+
 if {$faults} {
   puts "check_floorplan: $faults faults"
   exit 1
