@@ -87,9 +87,11 @@ set tie_max 50
 # Scan ports shift at 100 MHz. Outside shift they take the core budget,
 # which the last flop of each chain must meet.
 if {$mode eq "shift"} {
-  set scan_max 4000
+  set scan_in_max  4000
+  set scan_out_max 4000
 } else {
-  set scan_max $output_max
+  set scan_in_max  $input_max
+  set scan_out_max $output_max
 }
 
 # ----------------------------------------------------------------------
@@ -166,7 +168,7 @@ set_input_delay {*}$outside -min $port_min $credit_in
 
 set scan_in [get_ports {test_mode scan_en scan_in*}]
 set scan_out [get_ports scan_out*]
-set_input_delay  {*}$outside -max $scan_max $scan_in
+set_input_delay  {*}$outside -max $scan_in_max $scan_in
 set_input_delay  {*}$outside -min $port_min $scan_in
-set_output_delay {*}$outside -max $scan_max $scan_out
+set_output_delay {*}$outside -max $scan_out_max $scan_out
 set_output_delay {*}$outside -min $port_min $scan_out

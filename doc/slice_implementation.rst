@@ -313,22 +313,179 @@ Before repair the S3 result path was the worst (-43.5 ps, data word 1 to
 ``rsp_queue``). These figures use ideal clocks, so the SRAMs' clock latency and
 the skew of the tree will move them.
 
-9 Open points
+9 Open points at placement
+==========================
+
+The items left open by the placement stage are taken up by the later stages
+in sections 10 to 15, which list what is still open at the end. The Liberty
+views for the top are written from the placed slice by the views stage
+(flow/slice/views.tcl), one corner a session, with an ideal slice clock.
+
+10 Scan chains
+==============
+
+The chains are stitched by location in the scan stage, after placement. The
+5,360 scan flops are split into six vertical strips of equal count, in the
+order of the scan pins along the south edge. Each chain climbs the west half of
+its strip and returns down the east half, so both of its ends lie near its
+pins. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and each SI pin
+takes the QN of the flop before it, so the data is inverted at every stage.
+The slice has no synchronizer, so no chain ends on one. The tie of
+``scan_out`` in the RTL is removed, and each scan port gets a BUFx2 at its pin.
+The chain lengths are given in the following table.
+
+.. table:: Scan chains
+
+   =====  =====  ==================================  ==================================
+   Chain  Flops  First flop                          Last flop
+   =====  =====  ==================================  ==================================
+   0      893    fwd0_hash[4]_reg                    fwd1_hash[3]_reg
+   1      893    u_arbiter.blocked[22]_reg           u_arbiter.tied[32]_reg
+   2      894    u_arbiter.tied[33]_reg              u_arbiter.tied[26]_reg
+   3      893    message_rule[1018]_reg              message_rule[587]_reg
+   4      893    fill_out_data[0]_reg                fill_out_data[18]_reg
+   5      894    fill_out_data[5]_reg                fill_out_data[2]_reg
+   =====  =====  ==================================  ==================================
+
+The scan stage fails if a flop is left off the chains, if an SI pin still
+sees its own QN, or if a chain holds more than 1,000 flops.
+
+11 Clock tree
 =============
 
-The following items are not done at this stage.
+The tree is built at SS with clock wires estimated on M5 (19 ohm/um, against
+the platform's default estimate of 51), from BUFx4, BUFx8 and BUFx12 with a
+BUFx12 root and sink clustering. The SRAMs' clock pins are disconnected before
+the tree is built, so that they are not put on a macro tree of their own.
+Afterwards each SRAM gets its own BUFx12 beside its pin face, fed from the net
+one level above the nearest free-running leaf buffer. The tree builder clocks
+the flops behind the 29 clock gates up to 100 ps ahead of the free-running
+flops. Delay buffers (BUFx4) are therefore added at each gate's clock pin until
+its flops' mean arrival is within 13 ps of the free-running mean, which took
+17 buffers.
 
-.. table:: Open points
+Once the tree stands, the SDC is read again with ``clock_tree_built`` set, so
+that the port budgets count from the measured mean arrival. Setup and hold are
+then repaired with both SS and FF loaded. Setup is repaired with 10 ps in hand
+and hold with a margin of 10 ps, which covers A1's extra 5 ps of hold
+uncertainty at the SRAM inputs and port registers and leaves 5 ps for the
+change from placement to routed parasitics. Hold is repaired with
+``scan_en`` free, so the chain hops get their hold buffers too. The repairs
+use the spare room kept along the SRAM pin faces. The tree gives the following
+figures, with placement parasitics.
+
+.. table:: Clock tree after repair
+
+   ====================================  ==========  ==========
+   Figure                                SS          FF
+   ====================================  ==========  ==========
+   Insertion delay, flops and SRAMs      281-403 ps  162-241 ps
+   Skew at the registers                 122 ps      80 ps
+   ====================================  ==========  ==========
+
+The tree holds 984 buffers, 14 delay buffers at the root of the register
+tree, 7 SRAM buffers, 17 delay buffers at the clock gates and 653 dummy loads
+that the tree builder adds for balance. Hold repair added 7,609 BUFx2 cells,
+most of them on the chain hops. The mean arrival of the free-running flops at
+SS is 365 ps.
+
+The latest clock pin is data word 2's, 37 ps after the free-running mean.
+
+12 Routing and layout
+=====================
+
+Signals are routed on M2 to M6 and the clock on M4 to M6, with nothing above
+M6. Global routing derates every layer by 25% and runs 15 rounds against
+overflow. What is left then goes to the detailed router, which resolves small
+amounts. The ASAP7 kit has no antenna rules, so check_antennas is run but
+cannot find anything. Filler cells (FILLER and FILLERxp5, LVT) go in after
+detailed routing, because they carry only the rails. The GDS is streamed by
+KLayout with the platform's layer map and the LVT and SLVT cell GDS. The SRAMs
+have no GDS and stay empty cells, and the layer properties are copied into the
+stage folder with absolute LEF paths so that the DEF keeps its vias.
+
+13 Timing by stage
+==================
+
+Every stage reports the worst slack at both corners in func mode, with
+``scan_en`` held at 0. The scan stage has ideal clocks, the tree stage
+propagated clocks on placement parasitics, and the global-route figures use
+the global routes' parasitics. The FF figures of the scan stage come from a
+separate timing session on its database, and a dash marks a figure that was
+not measured. The results are given in the following table.
+
+.. table:: Worst slack by stage
+
+   ===========================  ==========  ==========  ==========  ==========
+   Stage                        SS setup    SS hold     FF setup    FF hold
+   ===========================  ==========  ==========  ==========  ==========
+   Placement (ideal)            -12.5 ps    +14.3 ps    --          --
+   Scan stitched (ideal)        -12.6 ps    +10.3 ps    +84.5 ps    +3.1 ps
+   Tree, before repair          -280.2 ps   -51.8 ps    --          --
+   Tree, after repair           -54.8 ps    -1.6 ps     +62.6 ps    -12.3 ps
+   Global route                 -414.3 ps   -195.7 ps   -100.0 ps   -193.5 ps
+   ===========================  ==========  ==========  ==========  ==========
+
+After the tree, 130 endpoints miss setup at SS, by 988.7 ps in total. The
+worst are the queue gates' enables from the S0 hash and data word 1 into
+``rsp_queue``. The enable path has 6 ps of slack with ideal clocks, and a
+clock gate is always clocked ahead of its own flops, so this path needs an RTL
+change (an enable computed one cycle earlier) to close. The hold misses left
+at FF are on ``fill_data`` inputs into the ``fill_out_data`` registers.
+
+The global routes break the tree. The gated clock nets, which each clock gate
+(ICGx1) drives to 40 to 58 leaf buffers, reach a transition of 590 ps against
+the limit of 250 ps, and the queue entries' flops then arrive up to 250 ps
+later than at the tree stage. The same routes give transitions up to 760 ps on
+the request inputs in the S0 region. The clock gates must be sized up or given
+a buffer of their own before the tree, and the slews repaired after global
+routing, before the slice can meet timing.
+
+14 Routing results
+==================
+
+Global routing ends with an overflow of 49 over 1.47 million tracks, at 45%
+usage, and 456,597 um of wire. Detailed routing was not finished in this run.
+Its first pass left 13,766 violations and its second 2,798, most of them
+end-of-line keep-out, shorts and spacing on M2 to M4. The run was stopped in
+the third pass, after 37 minutes, so the routed and final databases, the GDS
+and the final netlist were not written. The figures of the first pass are
+given in the following table.
+
+.. table:: Detailed routing, first pass
+
+   ======================  ==========  ==========  ==========  ==========
+   Violation               M2          M3          M4          Other
+   ======================  ==========  ==========  ==========  ==========
+   End-of-line keep-out    3,051       812         849         60
+   Short                   1,196       518         395         259
+   Metal spacing           333         1,308       258         97
+   Recheck                 1,365       1,203       540         178
+   End of line             557         250         176         9
+   Cut spacing             0           0           0           351
+   ======================  ==========  ==========  ==========  ==========
+
+15 Open points
+==============
+
+The following items are open after the back-end stages.
+
+.. table:: Open points after routing
 
    ==============================================  =========================================
    Item                                            State
    ==============================================  =========================================
-   Scan chains                                     Unstitched. SI pins are looped to QN and
-                                                   scan_out is tied low in the RTL.
-   Hold repair at SRAM inputs and port registers   Not run. It belongs after the clock tree,
-                                                   with A1's 5 ps margin.
-   IR drop                                         Estimated only (section 5).
-   Routing congestion, channel and over the bank   Not checked.
-   Liberty views of the slice                      Not written. The abstract LEF is written
-                                                   from the floorplan.
+   Clock gate drive                                ICGx1 drives each gated net into 40 to 58
+                                                   leaf buffers, at 590 ps on the global
+                                                   routes. Size up or buffer before the tree.
+   Transitions after global routing                248 violations. No repair is run between
+                                                   global and detailed routing yet.
+   Queue gate enables                              Miss setup by up to 55 ps after the tree.
+                                                   They need an RTL change.
+   Hold at fill_data inputs, FF                    -12.3 ps after repair.
+   Detailed routing                                Not finished. No DRC count, antenna
+                                                   check, filler, GDS or final netlist yet.
+   Shift-mode timing and chain simulation          Not run.
+   Hold buffer count                               7,609 BUFx2, mostly on chain hops. HB
+                                                   delay cells were not tried.
    ==============================================  =========================================

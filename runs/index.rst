@@ -42,6 +42,9 @@ The runs are listed in the order they were made.
    15   top     placement               -4.2        -4.2        -2.6       26,881    n/r   --              top_event_counters
    16   top     global route            -7.5        -11.4       -2.7       27,095    n/r   --              top_slice_clock_view
    17   top     early sign-off          n/r         n/r         n/r        n/r       n/r   n/r             top_early_scan_ports
+   18   slice   scan chains             -12.6       --          +10.3      n/r       n/r   --              slice_scan_chains
+   19   slice   clock tree              -54.8       -988.7      -12.3 FF   n/r       n/r   --              slice_clock_tree
+   20   slice   detailed route, pass 2  -414.3 GR   --          -195.7 GR  49        2798  --              slice_global_route
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -50,4 +53,7 @@ slices through a provisional view built from their port budgets, run 15
 through views of the placed slice that still carried its clock insertion, and
 run 16 through views of the placed slice with an ideal clock, so every top
 figure that crosses a slice pin is an estimate. Run 16's timing is from the
-same placement as its global route.
+same placement as its global route. Run 19's hold is the worst of SS and FF
+after the tree's repair, and run 20's slack is on global-route parasitics
+(GR); its detailed route was stopped in the third pass with 2,798
+violations left after the second, so it wrote no database.

@@ -40,6 +40,16 @@ name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement and replace the RTL's tie of scan_out"
+
+# ----------------------------------------------------------------------
 # Port budgets of the slice
 # ----------------------------------------------------------------------
 

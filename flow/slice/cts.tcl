@@ -1,0 +1,287 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree and timing repair at SS and FF
+# ----------------------------------------------------------------------
+
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/slice/settings.tcl
+
+# Corners
+define_corners ss ff
+foreach lib $::env(SS_LIBS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FF_LIBS) {
+  read_liberty -corner ff $lib
+}
+
+read_db $::env(SCAN_DB)
+read_constraints $::env(SDC)
+
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own and
+# clock them well ahead of the flops. Their clock pins are taken off here
+# and hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# The platform estimates clock wire at 51 ohm/um. The tree is routed on
+# M5, which has 19.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net
+# one level above the ungated leaves. The ungated leaves around the data
+# bank lie up to 80 um away, because the bank is ringed by gated flops, and
+# a long leaf wire would clock the SRAM late.
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set drives_flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" &&
+        [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_flops 1
+      break
+    }
+  }
+  if {!$drives_flops} {
+    continue
+  }
+  set driver $inst
+  set gated 0
+  while {$driver ne "NULL"} {
+    set input_net [[$driver findITerm A] getNet]
+    if {[llength [$input_net getBTerms]]} {
+      break
+    }
+    set driver "NULL"
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && ![string match BUF* [[$driver getMaster] getName]]} {
+      set gated 1
+      break
+    }
+  }
+  if {!$gated} {
+    lappend leaves $inst
+  }
+}
+if {![llength $leaves]} {
+  stop_flow "no ungated leaf buffer found for the SRAMs"
+}
+
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach pin $sram_clock_pins {
+  set pin_x [[$pin getBBox] xMin]
+  set pin_y [[$pin getBBox] yMin]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent_net [[$best findITerm A] getNet]
+  set sram [$pin getInst]
+  set index [lsearch $sram_clock_pins $pin]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $sram_net setSigType CLOCK
+  set sram_buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$index"]
+  [$sram_buffer findITerm A] connect $parent_net
+  [$sram_buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+
+  # Placed beside the pin face, outside the halo
+  set sram_box [$sram getBBox]
+  set halo [expr {round(1.5 * $dbu)}]
+  if {$pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x} {
+    set buffer_x [expr {[$sram_box xMin] - $halo - [$sram_buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$sram_box xMax] + $halo}]
+  }
+  $sram_buffer setLocation $buffer_x $pin_y
+  $sram_buffer setPlacementStatus PLACED
+  puts [format "%-44s from %-28s %6.1f um" [$sram getName] [$parent_net getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------
+# Gated branch balance
+# ----------------------------------------------------------------------
+
+# The tree builder leaves the flops behind the clock gates about 100 ps
+# ahead of the free-running flops, which costs every path from the S0 and
+# S2 registers into the queue and message entries. Delay buffers are
+# added at each gate's clock pin until its flops' mean arrival is within
+# half a buffer of the free-running flops' mean. The gates' enable paths
+# lose the same time, and they fail with any real tree (below).
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set gate_flops {}
+set free_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver $inst
+  set gate ""
+  while {$gate eq ""} {
+    set net [[$driver findITerm [expr {$driver eq $inst ? "CLK" : "A"}]] getNet]
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+    set previous $driver
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq $previous} {
+      stop_flow "clock net [$net getName] has no driver"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+    }
+  }
+  set pin "[$inst getName]/CLK"
+  if {$gate eq ""} {
+    lappend free_flops $pin
+  } else {
+    dict lappend gate_flops $gate $pin
+  }
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 26.0
+set free_mean [mean_arrival $free_flops]
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set inserted 0
+  dict for {gate pins} $gate_flops {
+    set deficit [expr {$free_mean - [mean_arrival $pins]}]
+    if {$deficit > $delay_step / 2} {
+      set location [[$block findInst $gate] getLocation]
+      insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell $delay_cell \
+        -buffer_name clkdelay_${added} -location [list \
+          [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+      incr inserted
+      incr added
+    }
+  }
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "free-running flops %d, mean arrival %.1f ps, %d delay buffers at the gates" \
+  [llength $free_flops] $free_mean $added]
+dict for {gate pins} $gate_flops {
+  puts [format "  %-40s %4d flops  %7.1f ps" $gate [llength $pins] [mean_arrival $pins]]
+}
+
+# ----------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which the SDC
+# measures only once the tree exists, so it is read a second time
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage $::env(STAGE_DIR) tree
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
+set cts_setup_margin 10
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+
+# Hold is repaired with scan_en free, so that the chains get their
+# buffers too. The margin covers A1's extra 5 ps of hold uncertainty at
+# the SRAM inputs and port registers, and the drift from placement to
+# routed parasitics.
+set hold_margin 10
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+report_stage $::env(STAGE_DIR) cts
+set corner_file [open $::env(STAGE_DIR)/cts.corners w]
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
+    puts $corner_file [format "%-4s %-4s %10.1f ps" $corner $delay $slack]
+  }
+}
+close $corner_file
+puts [exec cat $::env(STAGE_DIR)/cts.corners]
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner -digits 1 >> $::env(STAGE_DIR)/cts.clock.rpt
+  report_clock_latency -scenes $corner -digits 1 >> $::env(STAGE_DIR)/cts.clock.rpt
+}
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
