@@ -45,6 +45,7 @@ The runs are listed in the order they were made.
    18   slice   scan chains             -12.6       --          +10.3      n/r       n/r   --              slice_scan_chains
    19   slice   clock tree              -54.8       -988.7      -12.3 FF   n/r       n/r   --              slice_clock_tree
    20   slice   detailed route, pass 2  -414.3 GR   --          -195.7 GR  49        2798  --              slice_global_route
+   21   slice   placement, CI           -15.2       -148.3      +14.4      n/r       n/r   8,399           slice_input_budget
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -56,4 +57,6 @@ figure that crosses a slice pin is an estimate. Run 16's timing is from the
 same placement as its global route. Run 19's hold is the worst of SS and FF
 after the tree's repair, and run 20's slack is on global-route parasitics
 (GR); its detailed route was stopped in the third pass with 2,798
-violations left after the second, so it wrote no database.
+violations left after the second, so it wrote no database. Run 21 is the placement that continuous integration
+made on a clean clone after the scan inputs took the 700 ps input budget
+outside shift.

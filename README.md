@@ -20,14 +20,16 @@ centre.*
 ## Status
 
 This is the trial netlist: RTL, testbench, models, constraints and both levels
-through placement. Nothing is signed off yet. Routing, clock trees, scan
-stitching, GDS and the full sign-off run are open, and so is the A1 ECO.
+through placement. Nothing is signed off yet. The slice has had a first pass
+of scan stitching and clock tree synthesis, and its first detailed route was
+stopped unfinished. The top's clock tree, the routing and GDS of both levels,
+the full sign-off run and the A1 ECO are open.
 
 The following table holds the specification's targets against what has been
-measured. The figures come from the runs of commit 55a38e0: `make -j2 ci` on
-a clean clone (12.5 minutes) for the function checks, the slice's placement
-and the early sign-off of both levels, and `make top-place` for the top's
-placement and first global route. Timing at the top crosses the
+measured. The function checks, the slice's placement and the early sign-off
+of both levels come from `make -j2 ci` on a clean clone of commit 07ccd3e
+(11.5 minutes), and the top's placement and first global route from `make
+top-place` at commit cefe8fe, whose top inputs are unchanged since. Timing at the top crosses the
 slices through their placed-slice views with an ideal slice clock, and every
 figure that rests on the typical-only SRAM views is an estimate.
 
@@ -38,11 +40,11 @@ figure that rests on the typical-only SRAM views is an estimate.
 | Bench runs | all pass, under 40 s | 10 of 10 pass, about 2.5 s | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met |
 | Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants | met, survivors listed below |
-| Slice size | about 20,000 cells | 19,110 synthesized, 23,044 placed | slice synth, place | QUEUE_DEPTH 5 chosen for it |
+| Slice size | about 20,000 cells | 19,110 synthesized, 23,057 placed | slice synth, place | QUEUE_DEPTH 5 chosen for it |
 | Top size, own logic | about 16,000 cells | 16,092 synthesized, 20,604 placed | top synth, place | |
 | Slice starting utilization | 52% | 52.0% (115.236 x 135.270 um) | slice floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
-| Setup at placement, slice | within 45 ps of 889 ps | -12.5 ps, 12 endpoints | slice place (estimate) | met for this stage |
+| Setup at placement, slice | within 45 ps of 889 ps | -15.2 ps, 13 endpoints | slice place (estimate) | met for this stage |
 | Setup at placement, top | within 45 ps of 889 ps | -7.5 ps, 2 endpoints | top place (estimate) | met for this stage |
 | SLVT share | at most 25% of cells | 1.1% slice, 1.1% top | place summaries | met |
 | Early sign-off of both levels | no failing check | PARTIAL, nothing failing | `signoff --early` | met |
@@ -69,8 +71,14 @@ figure that rests on the typical-only SRAM views is an estimate.
 
 ### Open
 
-- Scan stitching, clock trees, routing, GDS and the full sign-off of both
-  levels, and the A1 ECO.
+- Routing, GDS and the full sign-off of both levels, the top's clock tree
+  and scan chains, and the A1 ECO. The slice's first pass (runs 18 to 20 in
+  runs/index.rst) stitched six chains of about 894 flops and built a clock
+  tree with -54.8 ps of setup at SS and -12.3 ps of hold at FF, but the
+  single-drive clock gates could not drive their gated nets on routed
+  parasitics (-414 ps of setup at global route), and the queue's clock-gate
+  enables have only 6 ps of slack with ideal clocks, which needs an RTL
+  change.
 - West-strip congestion at the first global route of the top (design review
   R9): the strip is short of vertical tracks where the port registers are
   packed at the lookup pins.
