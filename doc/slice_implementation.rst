@@ -73,7 +73,7 @@ shows.
    Utilization of the chosen core                      52.0%
    ==================================================  ============
 
-The core keeps the plan's ratio of height to width for the die (134 / 114),
+The core keeps the specification's ratio of height to width for the die (134 / 114),
 so that the die stays at 1:2 with h = w + 20 um. The core is a whole number of
 sites (2,094 of 0.054 um) and rows (493 of 0.27 um). A margin of 1.08 um on
 every side carries the pins and the ends of the straps, and gives a die of

@@ -8,7 +8,7 @@ Slice floorplan: outline
 ==========================
 
 The first floorplan used a trial outline of 114.048 x 134.190 um, close to
-the plan's 114 x 134 um. With the full RTL the floorplan stage reported less
+the specification's 114 x 134 um. With the full RTL the floorplan stage reported less
 than the 52% starting utilization.
 
 ::
@@ -20,7 +20,7 @@ than the 52% starting utilization.
    utilization    51.0 %
 
 The outline was derived again from the cells, taps and macros at 52%, keeping
-the plan's ratio of height to width. The RTL grew by about 2% afterwards, and
+the specification's ratio of height to width. The RTL grew by about 2% afterwards, and
 the bank channel gained rows and tap cells, so the outline was derived a
 second time from the floorplan database and then fixed.
 
@@ -37,5 +37,5 @@ second time from the floorplan database and then fixed.
 
 The last two outlines both met setup after placement (+2.2 and +2.5 ps),
 so the outline decided utilization and not timing. The fixed outline is 0.4
-um narrower and 0.6 um shorter than the plan's, and the top's engineer builds
+um narrower and 0.6 um shorter than the specification's, and the top is built
 on it through the abstract. Routing congestion was not checked.
