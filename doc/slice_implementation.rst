@@ -391,6 +391,35 @@ SS is 365 ps.
 
 The latest clock pin is data word 2's, 37 ps after the free-running mean.
 
+Each clock gate drives only the root buffer of its own subtree, so the gates
+stay ICGx1. The tree builder stops dividing a region once it holds 15 sinks or
+fewer, and a sparse subtree can then end in a level net that drives up to 16
+leaf buffers across 80 um. Such a net stays under 100 ps of transition on
+placement estimates but reached 590 ps on the global routes. Every clock net
+that drives six or more buffers and nothing else, over a half-perimeter of
+40 um or more, is therefore cut in two along its longer side, and each half
+gets its own BUFx12 at its centre. The cut is made before the SRAM buffers and
+the gate balance are added, so both see the final tree. With the present
+placement it splits 19 nets with 38 buffers, and the gate balance then needs
+only 5 delay buffers. The extra level below each queue gate clocks the gate
+earlier against the S0 registers, which costs its enable path. The split tree
+gives the following figures after repair, with placement parasitics.
+
+.. table:: Clock tree with split level nets, after repair
+
+   ====================================  ==========  ==========
+   Figure                                SS          FF
+   ====================================  ==========  ==========
+   Insertion delay, flops and SRAMs      281-403 ps  162-241 ps
+   Skew at the registers                 122 ps      80 ps
+   Worst setup slack                     -118.4 ps   +64.8 ps
+   Worst hold slack                      +1.1 ps     -7.5 ps
+   ====================================  ==========  ==========
+
+At SS 1,247 endpoints miss setup, by 11,017 ps in total. The worst are the
+five queue gates' enables (-77 to -118 ps) and ``rsp_queue`` (-59 ps). Hold
+repair added 4,854 buffers.
+
 12 Routing and layout
 =====================
 
@@ -403,6 +432,16 @@ detailed routing, because they carry only the rails. The GDS is streamed by
 KLayout with the platform's layer map and the LVT and SLVT cell GDS. The SRAMs
 have no GDS and stay empty cells, and the layer properties are copied into the
 stage folder with absolute LEF paths so that the DEF keeps its vias.
+
+Timing is repaired on the global routes' parasitics before detailed routing.
+Transitions are repaired first, against the 250 ps limit with a 10% margin
+and with ``scan_en`` free. Setup is then repaired with both corners loaded and
+5 ps in hand, with SLVT allowed, and hold with a margin of 10 ps, LVT only and
+``scan_en`` free, as at the tree stage. After each repair the moved cells are
+legalized and only their nets are routed again. The resizer leaves clock nets
+alone, so the clock transitions on the global routes depend on the tree
+(section 11). The repaired global routes are kept in the stage folder as
+``global.odb``, so that detailed routing can be restarted from them.
 
 13 Timing by stage
 ==================
@@ -424,6 +463,8 @@ not measured. The results are given in the following table.
    Tree, before repair          -280.2 ps   -51.8 ps    --          --
    Tree, after repair           -54.8 ps    -1.6 ps     +62.6 ps    -12.3 ps
    Global route                 -414.3 ps   -195.7 ps   -100.0 ps   -193.5 ps
+   Tree, level nets split       -118.4 ps   +1.1 ps     +64.8 ps    -7.5 ps
+   Global route, split tree     -320.1 ps   -123.6 ps   -186.7 ps   -117.6 ps
    ===========================  ==========  ==========  ==========  ==========
 
 After the tree, 130 endpoints miss setup at SS, by 988.7 ps in total. The
@@ -433,13 +474,13 @@ clock gate is always clocked ahead of its own flops, so this path needs an RTL
 change (an enable computed one cycle earlier) to close. The hold misses left
 at FF are on ``fill_data`` inputs into the ``fill_out_data`` registers.
 
-The global routes break the tree. The gated clock nets, which each clock gate
-(ICGx1) drives to 40 to 58 leaf buffers, reach a transition of 590 ps against
-the limit of 250 ps, and the queue entries' flops then arrive up to 250 ps
-later than at the tree stage. The same routes give transitions up to 760 ps on
-the request inputs in the S0 region. The clock gates must be sized up or given
-a buffer of their own before the tree, and the slews repaired after global
-routing, before the slice can meet timing.
+The global routes break the tree. The level nets of queue entry 4, which
+drive 12 to 16 leaf buffers each, reach a transition of 590 ps against the
+limit of 250 ps, and the entry's flops then arrive up to 250 ps later than at
+the tree stage. The same routes give transitions up to 760 ps on the request
+inputs in the S0 region. The global-route row of the table predates the split
+of the wide level nets (section 11) and the repair on the global routes
+(section 12).
 
 14 Routing results
 ==================
@@ -475,17 +516,19 @@ The following items are open after the back-end stages.
    ==============================================  =========================================
    Item                                            State
    ==============================================  =========================================
-   Clock gate drive                                ICGx1 drives each gated net into 40 to 58
-                                                   leaf buffers, at 590 ps on the global
-                                                   routes. Size up or buffer before the tree.
-   Transitions after global routing                248 violations. No repair is run between
-                                                   global and detailed routing yet.
-   Queue gate enables                              Miss setup by up to 55 ps after the tree.
-                                                   They need an RTL change.
-   Hold at fill_data inputs, FF                    -12.3 ps after repair.
+   Wide clock level nets                           Split at the tree stage (section 11). On
+                                                   the global routes 21 clock pins still
+                                                   exceed 250 ps, up to 450 ps in the tag
+                                                   compare subtree.
+   Transitions after global routing                Repair added before detailed routing
+                                                   (section 12). Not yet run.
+   Queue gate enables                              Miss setup by up to 118 ps after the tree
+                                                   with split level nets. They need an RTL
+                                                   change.
+   Hold at FF                                      -7.5 ps after repair at the tree stage.
    Detailed routing                                Not finished. No DRC count, antenna
                                                    check, filler, GDS or final netlist yet.
    Shift-mode timing and chain simulation          Not run.
-   Hold buffer count                               7,609 BUFx2, mostly on chain hops. HB
-                                                   delay cells were not tried.
+   Hold buffer count                               4,854 at the tree stage, mostly on chain
+                                                   hops. HB delay cells were not tried.
    ==============================================  =========================================

@@ -46,6 +46,7 @@ The runs are listed in the order they were made.
    19   slice   clock tree              -54.8       -988.7      -12.3 FF   n/r       n/r   --              slice_clock_tree
    20   slice   detailed route, pass 2  -414.3 GR   --          -195.7 GR  49        2798  --              slice_global_route
    21   slice   placement, CI           -15.2       -148.3      +14.4      n/r       n/r   8,399           slice_input_budget
+   22   slice   global route, pass 2    -320.1 GR   --          -123.6 GR  73        n/r   --              slice_clock_level_nets
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -59,4 +60,8 @@ after the tree's repair, and run 20's slack is on global-route parasitics
 (GR); its detailed route was stopped in the third pass with 2,798
 violations left after the second, so it wrote no database. Run 21 is the placement that continuous integration
 made on a clean clone after the scan inputs took the 700 ps input budget
-outside shift.
+outside shift. Run 22 is the second pass of the clock tree (-118.4 ps of
+setup at SS and -7.5 ps of hold at FF after its repair) taken to global
+route, where it was stopped before the new repair step had run; its record
+corrects the diagnosis of runs 19 and 20, which blamed the clock gates'
+drive.

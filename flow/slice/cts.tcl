@@ -51,6 +51,83 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none
 
+# ----------------------------------------------------------------------
+# Wide level nets
+# ----------------------------------------------------------------------
+
+# The tree builder stops dividing a region once it holds 15 sinks or
+# fewer, so a sparse subtree can end in a level net that drives 12 to 16
+# leaf buffers over 80 um. Such nets stay under 100 ps on placement
+# estimates but reach 590 ps on the global routes. Each one is cut in two
+# along its longer side, and each half gets a BUFx12 at its centre.
+set split_fanout 6
+set split_span   40.0
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set all_buffers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set all_buffers 0
+      }
+    }
+  }
+  if {$all_buffers && [llength $loads] >= $split_fanout} {
+    lappend wide_nets $net $loads
+  }
+}
+
+set split_count 0
+foreach {net loads} $wide_nets {
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {$width + $height < $split_span} {
+    continue
+  }
+
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set branch_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    $branch_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $split_master "clkbuf_split_$split_count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch_net
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+  puts [format "%-52s %3d leaves  %5.1f x %5.1f um  split" [$net getName] \
+    [llength $loads] $width $height]
+}
+puts "$split_count branch buffers on wide level nets"
+
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net
 # one level above the ungated leaves. The ungated leaves around the data
 # bank lie up to 80 um away, because the bank is ringed by gated flops, and

@@ -74,9 +74,10 @@ figure that rests on the typical-only SRAM views is an estimate.
 - Routing, GDS and the full sign-off of both levels, the top's clock tree
   and scan chains, and the A1 ECO. The slice's first pass (runs 18 to 20 in
   runs/index.rst) stitched six chains of about 894 flops and built a clock
-  tree with -54.8 ps of setup at SS and -12.3 ps of hold at FF, but the
-  single-drive clock gates could not drive their gated nets on routed
-  parasitics (-414 ps of setup at global route), and the queue's clock-gate
+  tree with -54.8 ps of setup at SS and -12.3 ps of hold at FF, but clock
+  nets low in the tree, driving 12 to 16 leaf buffers over 55 to 82 um,
+  reached 450 to 590 ps of transition on global routes (setup -320 ps at
+  global route in the second pass, run 22), and the queue's clock-gate
   enables have only 6 ps of slack with ideal clocks, which needs an RTL
   change.
 - West-strip congestion at the first global route of the top (design review
