@@ -17,7 +17,8 @@ The findings are listed in the following table. Bench runs are named as the
 testbench names them, and the Murphi models run with ``make model``.
 Finding R11 did not come from that review. It was found at the first top
 placement and changed the architecture afterwards, and it has not yet had an
-independent review of its own.
+independent review of its own. Findings R12 to R15 came from a second review
+of the architecture.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -158,3 +159,53 @@ independent review of its own.
        cycle (specification, sections 4.1 and 5).
      - Bench run latency (``FIGURE hit_latency_cycles``) and the top's placed
        timing (runs, top placement records)
+   * - R12
+     - A core reset fell between two messages. The host's fill source shares
+       ``rst_n``, so it restarted with a whole FILL, and the distributor
+       discarded that message as the tail of a cut one. The miss entry that
+       the FILL answered stayed pending for ever, so its set missed for good.
+       An UPDATE sent first after the reset was lost in the same way.
+     - High
+     - The fill source is reset with ``rst_n`` like the fetch engine, abandons
+       a message it had begun and restarts with a header. The distributor
+       takes the first beat after every core reset as a header. This
+       replaces R7's discard after a reset and the flush beat that the
+       message model had added (*Crayfish-FSC interface*, section 4.1).
+     - Bench run core_reset, with a FILL and an UPDATE as the first message
+       after a reset and a reset in mid-message, and the message model with
+       a reset event
+   * - R13
+     - The host changed bucket B to version 5 and then 6 and queued both
+       UPDATEs. A fetch of B read version 6, and its FILL entered the stream
+       ahead of them and was installed. The UPDATE of version 5, always
+       installed on a held bucket, then put version 5 back, so a flow went
+       from queue(v6) back to queue(v5).
+     - High
+     - An UPDATE is installed only when the set holds its bucket at the same
+       or an older version, by the modulo-16 compare that FILLs already use.
+       It still marks pending entries of its bucket stale (*Crayfish-FSC
+       interface*, section 4.4, and specification, section 3.6).
+     - Bench run update_race, with a FILL ahead of an older UPDATE of its
+       bucket, and the message model
+   * - R14
+     - A data row was damaged (or written under CTRL.PARITY_INVERT). Every
+       lookup of the rule returned ERROR, and nothing repaired the row until
+       software changed the bucket or another bucket evicted it.
+     - Medium
+     - A lookup or prefetch whose candidate row fails its check allocates a
+       miss entry and fetches the bucket by the rules of a miss. The FILL
+       carries the held version and is installed over the row
+       (*Crayfish-FSC interface*, section 2.5).
+     - Bench run registers, with lookups of rows written under
+       CTRL.PARITY_INVERT before and after the bit is cleared
+   * - R15
+     - An APB reset alone fell after the core had made a write but before
+       the bridge saw the acknowledge. The plan said that such a transfer had
+       no effect, but the register had already changed.
+     - Low
+     - No change to the design. The interface states that a write overlapped
+       by an APB reset alone is made once in full or not at all, and that
+       software must read the register back or write it again
+       (*Crayfish-FSC interface*, section 6.3).
+     - Bench run apb_reset, with an APB reset during a write, checking that
+       the register changed at most once

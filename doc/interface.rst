@@ -136,7 +136,8 @@ is chosen as follows.
    ======  ========  ============================================================
 
 ERROR takes precedence over HIT and NO_RULE. A bucket that the host table
-holds with no rules is cached as well, and its lookups return NO_RULE.
+holds with no rules is cached as well, and its lookups return NO_RULE. A lookup
+that returns ERROR also fetches its bucket again (section 2.5).
 
 2.4 Latency and rate
 --------------------
@@ -159,6 +160,12 @@ its four miss entries for the bucket, unless an entry is already pending for
 the same set (whatever its bucket) or all four are pending. Each allocated entry
 sends exactly one fetch (section 3) and stays pending until a FILL message names
 it. While the entry is pending, later misses on its set send no fetch.
+
+A lookup or prefetch whose candidate row fails its check (status ERROR) is
+treated as a miss of its bucket by the same rules, although its bucket is
+cached. The FILL that answers it carries the version that the set holds or a
+newer one, so it is installed over the damaged rows (section 4.4). A prefetch
+that finds such a row returns no result.
 
 3 Fetch requests
 ================
@@ -198,15 +205,10 @@ before the sixth beat or low on the sixth, is dropped and counted in
 FRAME_ERROR_COUNT. Framing starts again after the next beat with
 ``host_fill_last`` high.
 
-After every core reset the block discards beats up to and including the first
-beat with ``host_fill_last`` high, so a message cut by the reset is never taken
-as a header. The fill stream's source is not reset with ``rst_n``, but it must
-see each core reset. After one, it finishes any message it had begun and then
-sends a single beat with ``host_fill_last`` high (a flush beat, contents
-ignored) before its next message. Otherwise the discard would take the first
-whole message sent after the reset. When the reset cut a message, the discard
-ends on that message's last beat, and the flush beat is then dropped and counted
-in FRAME_ERROR_COUNT.
+The fill stream's source is reset with ``rst_n``, like the fetch engine
+(section 3). A message that it had begun before a core reset is abandoned, and
+its first beat after the reset is a header. The block takes the first beat
+after every core reset as a header.
 
 4.2 Header beat
 ---------------
@@ -251,16 +253,23 @@ at a newer version. Otherwise it is dropped. In both cases the named entry is
 freed if it was pending for the FILL's bucket. A FILL whose tag names a free
 entry, or one pending for another bucket, is dropped and changes nothing.
 
-An UPDATE marks stale every pending miss entry of the slice for its bucket. If
-the set holds the bucket, the UPDATE is installed, otherwise it is dropped.
-The host must write a rule change into its table before it sends the UPDATE,
-so that every fetch the block sends after the UPDATE has reached the slice is
-answered with the new version or a later one.
+An UPDATE marks stale every pending miss entry of the slice for its bucket,
+whether it is installed or dropped. It is installed when the set holds the
+bucket and the set's version is not newer than the UPDATE's, so an equal
+version is installed. Otherwise it is dropped. A FILL can enter the stream
+ahead of UPDATEs of its bucket that are still queued in the host and carry
+older versions, and these UPDATEs are then dropped. The host must write a rule
+change into its table before it sends the UPDATE, so that every fetch the block
+sends after the UPDATE has reached the slice is answered with the new version
+or a later one.
 
 Installing writes the bucket, its version, its present mask, its signatures and
 its rules into the set, replacing whatever the set held. While CTRL.PARITY_INVERT
 is set, the rows written carry inverted parity, so lookups that read them
-return ERROR.
+return ERROR. Note that each such lookup fetches the bucket again (section
+2.5), and the FILL is installed with inverted parity again while the bit stays
+set. Every ERROR lookup that allocates a miss entry therefore costs one
+fetch.
 
 4.5 Order against lookups
 -------------------------
@@ -329,7 +338,8 @@ synchronizer, and each slice then writes every set invalid, which takes 64
 cycles. Until then ``lkP_req_ready`` and ``host_fill_ready`` stay low,
 ``host_fetch_valid`` stays low, and STATUS.READY is 0. Lookups accepted before
 the reset return no result. The first lookup or beat can be taken on the first
-edge with ready high.
+edge with ready high. The host's fetch engine and fill source are reset with
+``rst_n`` (sections 3 and 4.1).
 
 6.2 APB reset
 -------------
@@ -341,11 +351,16 @@ APB reset alone does not disturb lookups or messages.
 --------------------------------------
 
 A transfer that a core reset overlaps completes with ``apb_pslverr`` high, and
-its write, if the core domain had already made it, is undone by the reset. A
-transfer cut by an APB reset is abandoned: its write takes effect if the core
-domain had already taken it, and no access is ever made twice or with another
-transfer's address or data. The first transfer after either reset ends is
-handled normally once STATUS.READY would read 1.
+its write, if the core domain had already made it, is undone by the reset.
+
+A transfer that an APB reset alone overlaps is abandoned without a response.
+Its write is made either once in full or not at all, because the core domain
+may already have made it when the reset clears the acknowledge. Software must
+therefore read the register back or write it again after an APB reset. No
+access is ever made twice or with another transfer's address or data.
+
+The first transfer after either reset ends is handled normally once
+STATUS.READY would read 1.
 
 7 Test ports
 ============
@@ -382,7 +397,11 @@ Where requests can meet on one address or resource, the outcome is as follows.
    UPDATE against FILL of its bucket     A FILL answering a fetch issued before the UPDATE
                                          reached the slice is dropped (stale entry). The
                                          next miss fetches the bucket again.
+   FILL ahead of an older UPDATE of its  The UPDATE finds a newer version in the set and
+   bucket                                is dropped, and it marks pending entries of the
+                                         bucket stale (section 4.4).
    Two misses on one set                 One fetch, from the first. The second returns MISS.
+                                         A lookup that returns ERROR counts as a miss here.
    RSS write against lookups             Section 5: lookups accepted after the transfer
                                          completes see the new entry. Earlier ones may
                                          see either.

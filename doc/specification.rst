@@ -174,19 +174,21 @@ specified in *Crayfish-FSC interface*, section 6, and is reached as follows.
                 raises ``init_done``. The top raises the ready outputs and
                 STATUS.READY once all eight have done so. Data rows are not
                 cleared, because an invalid way 0 makes them unreachable. The
-                fill distributor discards beats up to and including the first
-                one with ``host_fill_last`` high.
+                fill distributor takes the next beat as a header.
    ``presetn``  The bridge returns to idle, and the synchronized APB reset
-                clears the core side of the handshake. The core domain keeps
-                its state, and lookups and messages go on undisturbed.
+                clears the core side of the handshake. A write in flight is
+                made either once in full or not at all, because the core may
+                have made it before the acknowledge was lost. The core domain
+                keeps its state, and lookups and messages go on undisturbed.
    ===========  ==============================================================
 
 While the core domain is in reset or sweeping, the lookup and fill ready
 outputs and ``host_fetch_valid`` stay low, and an APB transfer completes with
 ``apb_pslverr`` and no effect. A transfer that either reset overlaps is handled
-as *Crayfish-FSC interface*, section 6.3, states. The host's fetch engine is
-reset with ``rst_n``, and no FILL can answer a fetch issued before a core reset
-(*Design review*, R7).
+as *Crayfish-FSC interface*, section 6.3, states. The host's fetch engine and
+fill source are reset with ``rst_n``. No FILL can answer a fetch issued before
+a core reset (*Design review*, R7), and the first beat after a core reset is a
+header (*Design review*, R12).
 
 2.4 Modes
 ---------
@@ -298,6 +300,11 @@ An empty queue lets a request from S0 straight into S1. Each request that
 leaves the queue or bypasses it into S1 returns one queue credit
 (``req_credit``) to the dispatcher.
 
+The clock gates of the queue entries are enabled for every request in S0 as
+if none bypassed, because the bypass is decided late in S1. An entry that is
+clocked for a request that bypasses is free, since a bypass needs an empty
+queue. The data select, the pointers and the count still follow the bypass.
+
 S1 gives the tag port to the reset sweep first, then to the writer, then to
 the queue head, then to S0 in pipe order. A lookup enters S1 only when its set
 is not blocked and, unless it is a prefetch, when the slice holds a result
@@ -328,6 +335,17 @@ one fetch to the top, against the single fetch credit, and the fetch tag names
 the slice and the entry. A FILL frees the entry that its tag names if that
 entry is pending for the FILL's bucket. An UPDATE marks all pending entries
 of its bucket stale.
+
+A lookup or prefetch whose candidate row fails its parity or version check
+returns ERROR (a prefetch returns nothing) and is counted. It also allocates a
+miss entry for its bucket by the same rules, so that the bucket is fetched
+again. The FILL carries the version that the set holds or a newer one and is
+installed over the damaged rows.
+
+S3 registers the miss request before the miss entries see it, because the row
+check already takes most of S3 after the data macros. The writer decides no
+earlier than two cycles after its set has left S3, so an entry allocated one
+cycle late is still seen by the decision.
 
 3.5 Writer
 ----------
@@ -363,21 +381,30 @@ Versions are four bits wide and compare modulo 16. Version a is newer than b
 when (a - b) mod 16 lies in 1 to 7. The host keeps the versions of one bucket
 that are in flight at once (fetched, filled or updated) within a span of 8.
 
-Versions are compared in one place only, when a FILL finds its set already
-holding its bucket. The set then holds the last version of the bucket that the
-slice installed, because an UPDATE of a held bucket is always installed, and
-the FILL carries the version that the host read while its fetch was
-outstanding. Both belong to messages of the bucket that the host had in flight
-at once, so their true difference lies in -7 to +7. In that range, (a - b) mod
-16 is 1 to 7 exactly when a is truly newer and 9 to 15 when it is truly older,
-and 8 cannot occur. An UPDATE needs no compare, because updates of one bucket
-reach the slice in stream order. The row's version is only checked for
-equality with the tag's.
+Versions are compared in two places, when a FILL finds its set holding its
+bucket and when an UPDATE does, and both compares are made in the writer's
+decision at S2. The set then holds the last version of the bucket that the
+slice installed. A FILL carries the version that the host read while its fetch
+was outstanding, and an UPDATE carries the version of its change. All of these belong to messages of
+the bucket that the host had in flight at once, so the true difference between
+the set's version and the message's lies in -7 to +7. In that range, (a - b)
+mod 16 is 1 to 7 exactly when a is truly newer and 9 to 15 when it is truly
+older, and 8 cannot occur.
+
+A message is dropped when the set holds its bucket at a newer version. For a
+FILL this happens when an UPDATE has overtaken the fetch. For an UPDATE it
+happens when a FILL that read a later version entered the stream ahead of
+UPDATEs still queued in the host. An UPDATE of the same version as the set is
+installed and writes the contents the set already holds. The writer uses one
+compare of way 0's version for both message types, so the decision for an
+UPDATE is no deeper than the one for a FILL. The row's version is only checked
+for equality with the tag's.
 
 A FILL for a pending entry that an UPDATE has marked stale is dropped, because
-it may carry contents from before the UPDATE. The next miss on the bucket
-fetches it again. With these rules, the versions of the rules that lookups
-return for any key never go backwards.
+it may carry contents from before the UPDATE. An UPDATE marks the entries of
+its bucket stale whether it is installed or dropped. The next miss on the
+bucket fetches it again. With these rules, the versions of the rules that
+lookups return for any key never go backwards.
 
 3.7 Protocol models
 -------------------
@@ -385,13 +412,15 @@ return for any key never go backwards.
 The message protocol and the slice pipeline are model-checked in Murphi
 (``make model``). The models, their sizes, what they leave out and the
 counterexamples that became bench tests are described in *Protocol models*.
-Two rules for the host came from the message model. After every core reset the
-fill source finishes any message it had begun and then sends one beat with
-``host_fill_last`` high before its next message (*Crayfish-FSC interface*,
-section 4.1). The host writes a change into its
-table before it sends the UPDATE, because otherwise a fetch issued after the
-UPDATE reached the slice can read the old contents, and its FILL is then
-installed with no later UPDATE to correct it.
+The message model first gave the fill source a flush beat after every core
+reset. That rule is replaced. The source is reset with ``rst_n`` like the fetch
+engine and restarts with a header (*Crayfish-FSC interface*, section 4.1),
+because with a shared reset the discard that the flush beat served took the
+first whole message after each reset (*Design review*, R12). A second rule for
+the host came from the message model. The host writes a change into its table
+before it sends the UPDATE, because otherwise a fetch issued after the UPDATE
+reached the slice can read the old contents, and its FILL is then installed
+with no later UPDATE to correct it.
 
 4 Top
 =====
@@ -423,7 +452,9 @@ round-robin arbiter per pipe, and each pipe's output register drives its
 straight into the output register. A slice sends a lookup into S1 only while it
 holds a result credit, so a full collector throttles the slice's queue and
 not its SRAM pipeline. Each freed buffer entry returns one ``rsp_credit``
-pulse.
+pulse. A slice's buffer offers each pipe its own oldest result, and both pipes
+can take from one buffer in the same cycle, so a result for one pipe never
+waits behind the other pipe's.
 
 4.3 Fetch arbiter and fill distributor
 --------------------------------------

@@ -58,7 +58,6 @@ module fsc_distribute
   logic                 head_clk;
   logic                 skid_clk;
 
-  logic                 discard_q;
   logic                 inside_q;
   logic                 forward_q;
   logic [2:0]           beat_q;
@@ -141,7 +140,7 @@ module fsc_distribute
   // ====================================================================
 
   // Head beat decode
-  assign header     = !discard_q && !inside_q;
+  assign header     = !inside_q;
   assign head_slice = head_data_q[HEADER_BUCKET_LSB +: 3];
   assign type_ok    = head_data_q[HEADER_TYPE_LSB +: 8] == MESSAGE_FILL
                    || head_data_q[HEADER_TYPE_LSB +: 8] == MESSAGE_UPDATE;
@@ -151,7 +150,7 @@ module fsc_distribute
   assign rss_go       = rss_valid && !bus_open && credit_q[rss_slice];
   assign header_wait  = header && type_ok && (!credit_q[head_slice] || rss_go);
   assign consume      = head_valid_q && !header_wait;
-  assign forward_beat = consume && !discard_q && (inside_q ? forward_q : type_ok);
+  assign forward_beat = consume && (inside_q ? forward_q : type_ok);
   assign well_framed  = inside_q && forward_q && beat_q == SIXTH_BEAT;
 
   // Message credits
@@ -170,10 +169,11 @@ module fsc_distribute
     end
   end
 
-  // Message state. After reset, beats up to the first last are dropped.
+  // Message state
+  // The host's fill source is reset with the core, so the first beat after
+  // a reset is a header.
   always_ff @(posedge clk) begin
     if (reset) begin
-      discard_q      <= 1'b1;
       inside_q       <= 1'b0;
       forward_q      <= 1'b0;
       beat_q         <= '0;
@@ -181,10 +181,9 @@ module fsc_distribute
       frame_error_q  <= 1'b0;
     end else begin
       message_done_q <= consume && head_last_q && well_framed;
-      frame_error_q  <= consume && head_last_q && !discard_q && !well_framed;
+      frame_error_q  <= consume && head_last_q && !well_framed;
       if (consume) begin
-        discard_q <= discard_q && !head_last_q;
-        inside_q  <= !discard_q && !head_last_q;
+        inside_q <= !head_last_q;
         if (header) begin
           forward_q <= type_ok;
           beat_q    <= 3'd1;

@@ -172,10 +172,27 @@ module fsc_slice_key_compare
     end
   end
 
-  // Miss and drain views
-  assign miss_request = last && !cached;
-  assign miss_bucket  = bucket;
-  assign busy         = valid;
-  assign set          = bucket[HASH_SET_LSB +: SET_BITS];
+  // Miss register
+  // A row that fails its check fetches the bucket again, like a miss. The
+  // request is registered, because the row check already fills S3 from the
+  // data macros. The writer decides at least two cycles after S3 drains, so
+  // a registered entry is still allocated before that decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_request <= 1'b0;
+    end else begin
+      miss_request <= last && (!cached || error_seen);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last) begin
+      miss_bucket <= bucket;
+    end
+  end
+
+  // Drain view
+  assign busy = valid;
+  assign set  = bucket[HASH_SET_LSB +: SET_BITS];
 
 endmodule

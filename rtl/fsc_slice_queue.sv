@@ -50,6 +50,11 @@ module fsc_slice_queue
   logic                                write0;
   logic                                write1;
   logic [INDEX_BITS-1:0]               write1_index;
+  logic                                arrive_one;
+  logic                                arrive_two;
+  logic [INDEX_BITS-1:0]               second_index;
+  logic [QUEUE_DEPTH-1:0]              entry_clocked;
+  logic [QUEUE_DEPTH-1:0]              entry_written;
   logic [INDEX_BITS-1:0]               write_index_next;
   logic [SUM_BITS-1:0]                 occupancy;
 
@@ -64,6 +69,15 @@ module fsc_slice_queue
   assign write0       = mine0 && !take_bypass0;
   assign write1       = mine1 && !take_bypass1;
   assign write1_index = write0 ? following(write_index) : write_index;
+
+  // Entry clocking
+  // Entries are clocked for every request in S0 as if none bypassed,
+  // because the bypass is decided too late in S1 for a gate enable. An
+  // entry clocked but not written is free. The dispatcher holds one credit
+  // per entry, so two requests sent together find two free entries.
+  assign arrive_one   = mine0 || mine1;
+  assign arrive_two   = mine0 && mine1;
+  assign second_index = following(write_index);
 
   always_comb begin
     write_index_next = write_index;
@@ -105,9 +119,13 @@ module fsc_slice_queue
     assign from_pipe0 = write0 && (write_index == e);
     assign from_pipe1 = write1 && (write1_index == e);
 
+    assign entry_clocked[e] = (arrive_one && (write_index == e))
+                            || (arrive_two && (second_index == e));
+    assign entry_written[e] = from_pipe0 || from_pipe1;
+
     fsc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (from_pipe0 || from_pipe1),
+      .enable    (entry_clocked[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -150,6 +168,24 @@ module fsc_slice_queue
     if (!reset) begin
       overflow_check : assert (occupancy <= SUM_BITS'(QUEUE_DEPTH))
         else $error("request queue overflow");
+    end
+  end
+
+  // Clocked entries
+  // An entry clocked without a write takes pipe 0's fields, so it must not
+  // hold a queued request.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_clocked_check
+    logic [SUM_BITS-1:0] distance;
+    logic                occupied;
+
+    assign distance = (SUM_BITS'(e + QUEUE_DEPTH) - SUM_BITS'(read_index)) % SUM_BITS'(QUEUE_DEPTH);
+    assign occupied = (distance < SUM_BITS'(count));
+
+    always @(posedge clk) begin
+      if (!reset) begin
+        clocked_check : assert (!entry_clocked[e] || entry_written[e] || !occupied)
+          else $error("request queue entry %0d clocked while it holds a request", e);
+      end
     end
   end
 

@@ -92,11 +92,12 @@ module fsc_slice_writer
 
   // Decision on the tags read in the writer's slot
   // Versions compare modulo 16, and the set's version is newer when it is
-  // 1 to 7 ahead of the message's.
+  // 1 to 7 ahead of the message's. A FILL can overtake UPDATEs still queued
+  // in the host, so an UPDATE is dropped against a newer set as well.
   assign holds_bucket     = way0_valid && (way0_bucket_tag == message_bucket[HASH_TAG_LSB +: BUCKET_TAG_BITS]);
   assign version_distance = way0_version - message_version;
   assign holds_newer      = holds_bucket && (version_distance != '0) && !version_distance[VERSION_BITS-1];
-  assign install          = message_update ? holds_bucket : (entry_ready && !holds_newer);
+  assign install          = !holds_newer && (message_update ? holds_bucket : entry_ready);
 
   assign fill_check   = (state == DECIDE) && !message_update;
   assign update_check = (state == DECIDE) && message_update;
