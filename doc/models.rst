@@ -25,20 +25,22 @@ four threads, compiles it with ``gcc -O2 -mcx16`` and runs it with a limit of
 rumur finds no error, which covers every assertion, invariant and liveness
 property and requires every cover statement to be hit at least once. The
 script then switches off, one at a time, each rule of section 4 that a model
-carries as a constant and requires the counterexample to appear again. The
-sizes and the results of the last run are given in the following table. The
-times are wall-clock times of the verifier alone on a shared 15-core machine,
-and most of the pipeline model's time is its liveness check.
+carries as a constant and requires the counterexample to appear again, on one
+thread so that the trace is the shortest. An optional argument gives another
+output folder. The sizes and the results of the last run are given in the
+following table. The times are wall-clock times of the verifier alone on a
+shared 15-core machine, and most of the pipeline model's time is its liveness
+check. A whole ``make model``, with the six counterexample runs, took 272 s.
 
 .. table:: Models and results
 
    ================  ==============================================  =========  ======
    Model             Sizes                                           States     Time
    ================  ==============================================  =========  ======
-   fsc_messages.m    1 slice, 2 sets, 3 buckets, 2 miss entries,     304,948    5 s
-                     versions 0 to 2 of one bucket, 3 queued
-                     messages, 2 core resets
-   fsc_pipeline.m    2 pipes, queue depth 2, 2 sets of 4 ways,       2,659,983  191 s
+   fsc_messages.m    1 slice, 2 sets, 3 buckets, 2 miss entries,     214,959    3 s
+                     versions 14, 15 and 0 of one bucket, 2 queued
+                     UPDATEs, 2 core resets, damaged rows
+   fsc_pipeline.m    2 pipes, queue depth 2, 2 sets of 4 ways,       3,407,323  216 s
                      1 miss entry, 1 result credit, versions 0 and
                      1 of one bucket
    ================  ==============================================  =========  ======
@@ -58,17 +60,27 @@ changes, and buckets 1 and 2 supply the evictions and a second fetch in
 flight. A lookup is one step. It hits when its set holds its bucket, and it
 otherwise allocates a free miss entry unless an entry is pending for the set.
 A pending entry sends one fetch. The host takes it, reads the bucket from its
-table at some later step and answers with a FILL of the version that it read.
-A software change writes the new version into the host table and later queues
-an UPDATE. The fill source holds up to three messages, in stream order.
+table at some later step and holds a FILL of the version that it read. A
+software change writes the new version into the host table and queues an
+UPDATE, and both changes can wait in the queue at once. The fill source starts
+a message with any FILL that the host holds or with the oldest queued UPDATE,
+so FILLs and UPDATEs interleave in every order while the UPDATEs keep theirs.
+Versions start at 14, so the two changes cross the wrap from 15 to 0, and every
+version compare is the modulo-16 compare of *Crayfish-FSC interface*, section
+4.4.
 
 A message is a header beat and a last beat, and the block acts on it at the
-last beat. A core reset clears the sets, the miss entries and the host's fetch
-engine, which also withdraws every FILL that the source has not started. The
-source finishes a message that it has started, and the block discards beats up
-to and including the next last beat. A state from which a reset can still be
-taken is excused from the liveness properties, because every state that is
-reachable without a reset is also reachable after a reset taken at the start.
+last beat. A core reset clears the sets, the miss entries, the host's fetch
+engine and the fill source. A message that the source had begun is abandoned,
+and the block takes the next beat as a header. The host either keeps or drops
+the UPDATEs still queued, and both choices are explored. A state from which a
+reset can still be taken is excused from the liveness properties, because every
+state that is reachable without a reset is also reachable after a reset taken
+at the start.
+
+A data row of a valid set can be damaged at any step. A lookup that finds its
+bucket in a damaged set returns ERROR and allocates a miss entry by the rules
+of a miss, and a FILL or UPDATE installed in the set rewrites the rows.
 
 2.2 Properties
 --------------
@@ -94,11 +106,13 @@ quoted names are those that the verifier prints.
    Framing     Assertion   No message is taken without its header, and no header is taken
                            as a rule beat
    Deadlock    Liveness    Every miss entry is answered, and the fill stream drains
+   Repair      Liveness    Every damaged set is rewritten ("damaged rows are rewritten")
    ==========  ==========  ================================================================
 
 An entry that is allocated sends exactly one fetch, because it can only be
 freed by the FILL that answers its fetch and the liveness property requires
-it to be freed.
+it to be freed. Bucket 2 is alone in set 1 and never changes, so only its
+refetch can rewrite a damaged row of set 1.
 
 3 Pipeline model
 ================
@@ -121,6 +135,11 @@ the result collector act between cycles. The host takes a fetch, reads its
 table, and stages a FILL, or writes a new version of bucket A and stages an
 UPDATE, while the writer is idle. The collector returns a result credit.
 
+A lookup that misses at S3 loads the miss register at the end of that cycle,
+as in the slice RTL. In the next cycle the miss entries compare the registered
+request's set with the pending entries and allocate a free entry at the end of
+that cycle, so the new entry is pending from the second cycle after S3.
+
 3.2 Writer timing
 -----------------
 
@@ -142,17 +161,41 @@ slot.
                    drain is seen, or later while a tied lookup holds S1.
    r+1             Decision on the tags, and the miss entries are updated.
                    A dropped message unblocks the set at the end of the
-                   cycle.
+                   cycle. An UPDATE is dropped when the set holds another
+                   bucket or holds its own at a newer version.
    r+2 to r+5      Row 0 to 3 written, one a cycle. The tags and the tie
                    flag are written with row 3, and the set is unblocked at
                    the end of that cycle.
    ==============  ===========================================================
 
 The writer holds S1 from r to its last row, and a tied lookup keeps its four
-slots before the writer. The S3 miss logic and the writer's decision both act
-on the miss entries as they stood at the start of the cycle, so an entry
-allocated in the decision cycle of an UPDATE is not marked stale. This is safe
-because the host writes its table before it sends the UPDATE (section 4.2).
+slots before the writer. The allocation and the writer's decision both act on
+the miss entries as they stood at the start of the cycle.
+
+The margin of the registered miss request is given in the following table,
+for a lookup of the writer's set that is in S3 in cycle t. The
+drain sees S3 free of the set no earlier than t+1, so the RTL decides no
+earlier than t+3, while the entry is pending from t+2.
+
+.. table:: Miss allocation against the writer's decision
+
+   ==================================  ============  =================  ======
+   Case                                Pending from  Earliest decision  Result
+   ==================================  ============  =================  ======
+   Slice RTL                           t+2           t+3                Pass
+   Tag read in the drain cycle         t+2           t+2                Pass
+   Allocation one cycle later again    t+3           t+2                Fail
+   ==================================  ============  =================  ======
+
+The second case is the model with READ_AFTER_DRAIN false, which passed with
+3,180,647 states in 198 s, so one cycle of margin is left. A writer cannot
+decide earlier than that, because its tag read needs the drain. The third case
+was run on a copy of that model with a second register stage, and the check
+of the writer's decision fails after 8,369 states. Without that check the
+copy passed its safety properties over 4,040,855 states, and its liveness was
+not checked. An entry allocated after an UPDATE's decision is not marked stale, but
+its fetch leaves after the host has written its table (section 4.2), so the
+FILL carries the new version.
 
 3.3 Properties
 --------------
@@ -179,11 +222,19 @@ The properties of the pipeline model are listed in the following table.
                            (*Design review*, R3), and never in a cycle in which S2
                            reads a row
    Ownership   Assertion   Fetch and FILL checks as in the message model
+   Ownership   Assertion   The writer decides only after a miss of its set that left S3
+                           has reached the miss entries ("writer decided before the
+                           miss of its set was allocated")
    Ownership   Invariant   No miss entry is pending for a bucket that its set holds
    Ownership   Invariant   A set is blocked only while the writer works on it
    Deadlock    Liveness    The queue, S2, S3 and the writer all empty, and every miss
                            entry is answered
    ==========  ==========  ================================================================
+
+The assertion on the writer's decision covers the UPDATE case directly. An
+UPDATE marks stale every pending entry of its bucket, so a lookup that missed
+before the decision has its entry marked, or found its set's entry pending
+and allocated none.
 
 4 Findings
 ==========
@@ -197,32 +248,47 @@ rule is a constant of its model.
    ====  ==========================  ===============================  ========================
    No.   Case                        Trace                            Rule
    ====  ==========================  ===============================  ========================
-   1     Message lost after a core   model_reset_flush.txt            FLUSH_BEAT_AFTER_RESET
-         reset between messages
-   2     UPDATE sent before the      model_update_commit.txt          COMMIT_BEFORE_UPDATE
+   1     Message lost to the         model_reset_flush.txt            HEADER_AFTER_RESET
+         discard after a core reset
+   2     Rest of a cut message       model_reset_cut.txt              SOURCE_RESET_WITH_CORE
+         taken as a header
+   3     UPDATE sent before the      model_update_commit.txt          COMMIT_BEFORE_UPDATE
          host's table holds it
-   3     Lookup in the drained       model_pipeline_block.txt         BLOCK_AT_STAGING
+   4     Late UPDATE puts back an    model_late_update.txt            DROP_OLDER_UPDATE
+         older version
+   5     Damaged row returns ERROR   model_parity_refetch.txt         REFETCH_ON_ERROR
+         for good
+   6     Lookup in the drained       model_pipeline_block.txt         BLOCK_AT_STAGING
          window of an unblocked set
    ====  ==========================  ===============================  ========================
 
-4.1 Message lost after a core reset
------------------------------------
+The traces of cases 1 to 3 number the versions from 0. The others give the
+versions that the model reports.
 
-After every core reset the block discards beats up to the first beat with
-``host_fill_last`` high (*Crayfish-FSC interface*, section 4.1). The fill
-source is not reset, so when the reset falls between two messages the discard
-removes the first whole message sent after it. A lost UPDATE leaves a bucket
-whose fetch was outstanding at its old version for good, and a lost FILL
-leaves its miss entry pending, so its set misses for good. The block cannot
-tell a cut message from an idle source.
+4.1 Fill stream after a core reset
+----------------------------------
 
-The rule is that after every core reset the fill source sends one beat with
-``host_fill_last`` high before the first message that it starts after the
-reset, whether or not the source was reset itself. A message that the source
-had started is finished first. When the reset cut a message, the discard ends
-at that message's last beat, and the lone beat is then dropped as a one-beat
-message and counted in FRAME_ERROR_COUNT. *Crayfish-FSC interface*, section
-4.1, states this rule.
+The fill source is reset with ``rst_n`` like the fetch engine. It abandons a
+message that it had begun, its first beat after the reset is a header, and the
+block takes that beat as a header (*Crayfish-FSC interface*, section 4.1, and
+*Design review*, R12). Both halves of the rule are needed.
+
+With HEADER_AFTER_RESET false the block discards beats up to the first
+``host_fill_last`` after every reset, as it did before. A reset between two
+messages then removes the first whole message after it. A lost UPDATE leaves a
+bucket whose fetch was outstanding at its old version for good, and a lost
+FILL leaves its miss entry pending, so its set misses for good. The block
+cannot tell a cut message from an idle source. The earlier fix, a flush beat
+from the source after every reset, is replaced by this rule and is no longer
+modelled.
+
+With SOURCE_RESET_WITH_CORE false the source finishes a message across the
+reset, and the block takes its next beat as a header. A message is then taken
+without its header.
+
+A message abandoned by the reset is lost, and so are the UPDATEs that the host
+drops at a reset. Neither matters, because the reset clears every set and
+every miss entry, and a later fetch reads the host table.
 
 4.2 UPDATE sent before the host's table holds it
 ------------------------------------------------
@@ -234,7 +300,48 @@ after version 1. The rule is that the host writes a bucket's new version into
 its table before it sends the UPDATE, which *Crayfish-FSC interface*, section
 4.4, states.
 
-4.3 Blocked-set vector
+4.3 Late UPDATE
+---------------
+
+A fetch can read the host table at any time, so its FILL can carry a newer
+version than UPDATEs that the host still has queued and can enter the stream
+ahead of them. With DROP_OLDER_UPDATE false an UPDATE is installed whenever
+the set holds its bucket. The model then installs the FILL of version 0,
+returns version 0 to a lookup, installs the queued UPDATE of version 15 over
+it and returns version 15, so the order property fails.
+
+The rule is that an UPDATE is installed only when the set holds its bucket at
+a version that is not newer than the UPDATE's, that is when (held - update)
+mod 16 is not in 1 to 7 (*Design review*, R13). An equal version is installed.
+The UPDATE marks the pending miss entries of its bucket stale in either case,
+because a FILL already in flight can carry the version before it.
+
+The pipeline model carries the same compare in the writer's decision. Its
+host makes one change of bucket A, so no UPDATE there is older than the set,
+and a copy of the model that asserts this passed with the 2,659,983 states
+of the model before the miss register. A drop for an older version takes the writer's existing drop path,
+which the model covers for an UPDATE over another bucket, so the compare adds
+no pipeline hazard.
+
+4.4 Parity error refetch
+------------------------
+
+With REFETCH_ON_ERROR false a lookup that reads a damaged row returns ERROR
+and allocates nothing. Bucket 2 is alone in its set and never changes, so once
+the resets are used a damaged row of set 1 is never rewritten and the liveness
+property fails. Rumur reports a longer path to the same end state, and the
+trace gives the shortest one.
+
+The rule is that such a lookup returns ERROR and also allocates a miss entry
+and fetches by the rules of a miss (*Design review*, R14). The FILL carries
+the held version, which is not older than the set's, so it is installed and
+rewrites the rows. With the rule the liveness property holds, so from every
+reachable state the damaged set can be rewritten once the host answers. Note
+that an entry can now be pending for a bucket that its set holds, which the
+pipeline model's ownership invariant excludes because that model leaves out
+parity.
+
+4.5 Blocked-set vector
 ----------------------
 
 No counterexample was found in the pipeline as specified. Without the
@@ -252,22 +359,25 @@ to these safety properties rather than correctness. They are still needed for
 progress: without the vector, lookups of the set arriving in every cycle keep
 the writer in its drain, and the 32-cycle bound of *Crayfish-FSC interface*,
 section 4.5, fails (the bench's model_cases run shows it on an RTL copy that
-ignores the vector). The models assume no fairness and cannot show this. They must be checked again if a stage is added after
-S1 or if the writer releases S1 during its writes.
+ignores the vector). The models assume no fairness and cannot show this. They
+must be checked again if a stage is added after S1 or if the writer releases
+S1 during its writes.
 
 5 Limits
 ========
 
 The message model leaves out the following:
 
-- version wrap modulo 16 and the window of 8 (*Crayfish-FSC specification*,
-  section 3.6)
+- the window of 8 versions, because only three versions of one bucket are
+  in flight (the wrap from 15 to 0 is crossed)
 - changes of more than one bucket, and more than one slice
-- the five rule beats and the framing errors of a host, apart from the lone
-  beat
+- the five rule beats and the framing errors of a host
 - the fetch arbiter, its credits and the passthrough registers, which are
   one direct transfer
-- prefetches, RSS messages, parity and the registers
+- prefetches, RSS messages and the registers, including CTRL.PARITY_INVERT
+  held set while a refetch is answered
+- the count of damaged rows and which of them a lookup reads, because a set
+  is either damaged or not
 
 The pipeline model leaves out the following:
 
@@ -277,7 +387,11 @@ The pipeline model leaves out the following:
 - S0 and the dispatcher's credit delay, so requests may arrive sooner than the
   dispatcher allows
 - beats, framing and the fill bus, so a message is staged whole
-- prefetches, RSS messages, parity and ERROR
+- more than one queued UPDATE, so no UPDATE older than the set is staged
+- prefetches, RSS messages, parity, ERROR and its refetch (see below)
+- a second pending entry of a set, because one miss entry cannot hold two, so
+  the rule that a set with a pending or registered request sends no second
+  fetch is checked only in the message model
 - the bound of 32 cycles in *Crayfish-FSC interface*, section 4.5
 
 Both models were cut to keep each run under five minutes. The first message
@@ -287,3 +401,13 @@ liveness check after 32 minutes, so only bucket 0 now changes. The pipeline
 model with two miss entries and versions up to 2 explored 42 million states in
 215 s with no liveness check. With one miss entry it took 451 s in all. It
 now has one miss entry and versions 0 and 1.
+
+A copy of the pipeline model with damaged rows was also run. A valid set not
+in its row writes could be damaged at any cycle, a lookup that read a row of
+a damaged set returned ERROR and loaded the miss register, and an installed
+message rewrote the set. The ownership invariant then allows an entry to be
+pending for a bucket that its set holds when a lookup that returned ERROR
+allocated it. Its safety properties held over 19.7 million states in about
+105 s, with every cover hit, including an UPDATE marking such an entry stale.
+Its liveness check did not finish within 300 s, so damaged rows are not part
+of the pipeline model.

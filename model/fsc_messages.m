@@ -7,27 +7,29 @@ const
   SETS                   : 2;
   BUCKETS                : 3;
   MISS_ENTRIES           : 2;
-  VERSION_LAST           : 2;
+  VERSION_FIRST          : 14;
+  VERSION_CHANGES        : 2;
   CHANGED_BUCKET         : 0;
-  SOURCE_DEPTH           : 3;
   CORE_RESETS            : 2;
 
   -- Rules that a counterexample justifies, false reproduces it
-  FLUSH_BEAT_AFTER_RESET : true;
+  SOURCE_RESET_WITH_CORE : true;
+  HEADER_AFTER_RESET     : true;
   COMMIT_BEFORE_UPDATE   : true;
+  DROP_OLDER_UPDATE      : true;
+  REFETCH_ON_ERROR       : true;
 
 type
   set_t       : 0 .. SETS - 1;
   bucket_t    : 0 .. BUCKETS - 1;
   entry_t     : scalarset(MISS_ENTRIES);
-  version_t   : 0 .. VERSION_LAST;
-  depth_t     : 0 .. SOURCE_DEPTH;
-  slot_t      : 0 .. SOURCE_DEPTH - 1;
+  version_t   : 0 .. 15;
+  changes_t   : 0 .. VERSION_CHANGES;
+  slot_t      : 0 .. VERSION_CHANGES - 1;
 
-  kind_t      : enum { FILL, UPDATE, FLUSH };
+  kind_t      : enum { FILL, UPDATE };
   framing_t   : enum { FRAME_HEADER, FRAME_BODY, FRAME_DISCARD };
   fetch_t     : enum { FETCH_IDLE, FETCH_TAKEN, FETCH_READ };
-  change_t    : enum { CHANGE_NONE, CHANGE_COMMITTED, CHANGE_SENT };
 
   message_t : record
     kind       : kind_t;
@@ -41,6 +43,7 @@ type
     valid      : boolean;
     bucket     : bucket_t;
     version    : version_t;
+    damaged    : boolean;
   end;
 
   miss_entry_t : record
@@ -60,23 +63,24 @@ type
 
 var
   -- Slice
-  cache       : array [set_t] of cache_set_t;
-  entries     : array [entry_t] of miss_entry_t;
-  framing     : framing_t;
-  header      : message_t;
+  cache        : array [set_t] of cache_set_t;
+  entries      : array [entry_t] of miss_entry_t;
+  framing      : framing_t;
+  header       : message_t;
 
-  -- Host table, fetch engine and fill source
-  table       : array [bucket_t] of version_t;
-  change      : change_t;
-  fetches     : array [entry_t] of host_fetch_t;
-  source      : array [slot_t] of message_t;
-  queued      : depth_t;
-  cut         : boolean;
-  flush_owed  : boolean;
+  -- Host table, fetch engine, update queue and fill source
+  table        : array [bucket_t] of version_t;
+  changes_left : changes_t;
+  commit_owed  : boolean;
+  fetches      : array [entry_t] of host_fetch_t;
+  updates      : array [slot_t] of version_t;
+  queued       : changes_t;
+  cut          : boolean;
+  sending      : message_t;
 
   -- Observers
-  returned    : version_t;
-  resets_left : 0 .. CORE_RESETS;
+  returned     : version_t;
+  resets_left  : 0 .. CORE_RESETS;
 
 -- ----------------------------------------------------------------------
 -- Helpers
@@ -91,6 +95,11 @@ begin
   return 1;
 end;
 
+function newer(a : version_t; b : version_t) : boolean;
+begin
+  return (a + 16 - b) % 16 >= 1 & (a + 16 - b) % 16 <= 7;
+end;
+
 function holds(set : set_t; bucket : bucket_t) : boolean;
 begin
   return cache[set].valid & cache[set].bucket = bucket;
@@ -103,22 +112,16 @@ begin
   end;
 end;
 
--- The front message is left out once its header has gone, because the
--- block then holds that header or is discarding the message.
 function fill_in_flight(entry : entry_t) : boolean;
 begin
-  return (exists i : slot_t do
-            i < queued & !(i = 0 & cut)
-          & source[i].kind = FILL & source[i].entry = entry
-          end)
+  return (cut & sending.kind = FILL & sending.entry = entry)
        | (framing = FRAME_BODY & header.kind = FILL & header.entry = entry);
 end;
 
 function quiescent() : boolean;
 begin
-  return queued = 0 & !cut & !flush_owed & framing = FRAME_HEADER
-       & (forall e : entry_t do !entries[e].pending & fetches[e].state = FETCH_IDLE end)
-       & change = CHANGE_NONE;
+  return queued = 0 & !cut & !commit_owed & framing = FRAME_HEADER
+       & (forall e : entry_t do !entries[e].pending & fetches[e].state = FETCH_IDLE end);
 end;
 
 procedure free_entry(entry : entry_t);
@@ -129,29 +132,37 @@ begin
   undefine entries[entry].fetch_sent;
 end;
 
-procedure push(message : message_t);
+procedure allocate(entry : entry_t; bucket : bucket_t);
 begin
-  source[queued] := message;
-  queued := queued + 1;
+  entries[entry].pending := true;
+  entries[entry].bucket := bucket;
+  entries[entry].stale := false;
+  entries[entry].fetch_sent := false;
+  entries[entry].allocation := !entries[entry].allocation;
 end;
 
-procedure pop();
+procedure clear_fetch(entry : entry_t);
 begin
-  for i : slot_t do
-    if i + 1 < queued then
-      source[i] := source[i + 1];
-    end;
-  end;
-  queued := queued - 1;
-  undefine source[queued];
+  fetches[entry].state := FETCH_IDLE;
+  undefine fetches[entry].bucket;
+  undefine fetches[entry].version;
+  undefine fetches[entry].allocation;
+end;
+
+procedure queue_update(version : version_t);
+begin
+  updates[queued] := version;
+  queued := queued + 1;
 end;
 
 procedure install(set : set_t; bucket : bucket_t; version : version_t);
 begin
-  assert version <= table[bucket] "installed version the host never had";
+  assert !newer(version, table[bucket]) "installed version the host never had";
+  cover "damaged rows rewritten" cache[set].valid & cache[set].damaged;
   cache[set].valid := true;
   cache[set].bucket := bucket;
   cache[set].version := version;
+  cache[set].damaged := false;
 end;
 
 -- ----------------------------------------------------------------------
@@ -168,7 +179,7 @@ begin
          "fill answers a free or reused miss entry";
 
   if !entries[message.entry].stale
-   & !(holds(set, message.bucket) & cache[set].version > message.version) then
+   & !(holds(set, message.bucket) & newer(cache[set].version, message.version)) then
     install(set, message.bucket, message.version);
     cover "fill installed" true;
   else
@@ -190,11 +201,38 @@ begin
     end;
   end;
 
-  if holds(set, message.bucket) then
+  if holds(set, message.bucket)
+   & !(DROP_OLDER_UPDATE & newer(cache[set].version, message.version)) then
     install(set, message.bucket, message.version);
     cover "update installed" true;
+  elsif holds(set, message.bucket) then
+    cover "update dropped as older than the set" true;
   else
     cover "update dropped over another bucket" cache[set].valid;
+  end;
+end;
+
+-- The block acts on a message at its last beat
+procedure take_beat(message : message_t; last : boolean);
+begin
+  switch framing
+  case FRAME_DISCARD:
+    if last then
+      framing := FRAME_HEADER;
+    end;
+  case FRAME_HEADER:
+    assert !last "message taken without its header";
+    header := message;
+    framing := FRAME_BODY;
+  case FRAME_BODY:
+    assert last "header taken as a rule beat";
+    if header.kind = FILL then
+      take_fill(header);
+    else
+      take_update(header);
+    end;
+    framing := FRAME_HEADER;
+    undefine header;
   end;
 end;
 
@@ -204,14 +242,22 @@ end;
 
 ruleset b : bucket_t do
   rule "lookup hits"
-    holds(set_of(b), b)
+    holds(set_of(b), b) & !cache[set_of(b)].damaged
   ==>
   begin
     if b = CHANGED_BUCKET then
-      assert isundefined(returned) | cache[set_of(b)].version >= returned
+      assert isundefined(returned) | !newer(returned, cache[set_of(b)].version)
         "version returned for a key went backwards";
       returned := cache[set_of(b)].version;
     end;
+  end;
+
+  rule "lookup returns ERROR without a fetch"
+    holds(set_of(b), b) & cache[set_of(b)].damaged
+  & (!REFETCH_ON_ERROR | set_pending(set_of(b)))
+  ==>
+  begin
+    cover "ERROR while the set has a pending entry" set_pending(set_of(b));
   end;
 
   rule "lookup misses on a pending set"
@@ -226,13 +272,27 @@ ruleset b : bucket_t do
       !holds(set_of(b), b) & !set_pending(set_of(b)) & !entries[e].pending
     ==>
     begin
-      entries[e].pending := true;
-      entries[e].bucket := b;
-      entries[e].stale := false;
-      entries[e].fetch_sent := false;
-      entries[e].allocation := !entries[e].allocation;
+      allocate(e, b);
       cover "miss on a set holding another bucket" cache[set_of(b)].valid;
     end;
+
+    rule "lookup returns ERROR and allocates"
+      REFETCH_ON_ERROR & holds(set_of(b), b) & cache[set_of(b)].damaged
+    & !set_pending(set_of(b)) & !entries[e].pending
+    ==>
+    begin
+      allocate(e, b);
+    end;
+  end;
+end;
+
+-- A parity error in a data row of the set, found by the next lookup
+ruleset s : set_t do
+  rule "data row damaged"
+    cache[s].valid & !cache[s].damaged
+  ==>
+  begin
+    cache[s].damaged := true;
   end;
 end;
 
@@ -259,24 +319,6 @@ ruleset e : entry_t do
     fetches[e].state := FETCH_READ;
     fetches[e].version := table[fetches[e].bucket];
   end;
-
-  rule "host answers fetch"
-    fetches[e].state = FETCH_READ & queued < SOURCE_DEPTH
-  ==>
-  var
-    message : message_t;
-  begin
-    message.kind := FILL;
-    message.bucket := fetches[e].bucket;
-    message.version := fetches[e].version;
-    message.entry := e;
-    message.allocation := fetches[e].allocation;
-    push(message);
-    fetches[e].state := FETCH_IDLE;
-    undefine fetches[e].bucket;
-    undefine fetches[e].version;
-    undefine fetches[e].allocation;
-  end;
 end;
 
 -- ----------------------------------------------------------------------
@@ -284,161 +326,128 @@ end;
 -- ----------------------------------------------------------------------
 
 -- Only bucket 0 changes. Buckets 1 and 2 supply the evictions and the
--- second fetch.
-rule "host commits new version"
-  change = CHANGE_NONE & table[CHANGED_BUCKET] < VERSION_LAST
+-- second fetch. Several changes can wait in the update queue at once.
+rule "host commits and queues update"
+  COMMIT_BEFORE_UPDATE & changes_left > 0
 ==>
 begin
-  table[CHANGED_BUCKET] := table[CHANGED_BUCKET] + 1;
-  change := CHANGE_COMMITTED;
+  table[CHANGED_BUCKET] := (table[CHANGED_BUCKET] + 1) % 16;
+  changes_left := changes_left - 1;
+  queue_update(table[CHANGED_BUCKET]);
 end;
 
-rule "host sends update"
-  change = CHANGE_COMMITTED & queued < SOURCE_DEPTH
+rule "host queues update before commit"
+  !COMMIT_BEFORE_UPDATE & changes_left > 0 & !commit_owed
 ==>
-var
-  message : message_t;
 begin
-  message.kind := UPDATE;
-  message.bucket := CHANGED_BUCKET;
-  message.version := table[CHANGED_BUCKET];
-  undefine message.entry;
-  undefine message.allocation;
-  push(message);
-  change := CHANGE_NONE;
-end;
-
-rule "host sends update before commit"
-  !COMMIT_BEFORE_UPDATE & change = CHANGE_NONE
-& table[CHANGED_BUCKET] < VERSION_LAST & queued < SOURCE_DEPTH
-==>
-var
-  message : message_t;
-begin
-  message.kind := UPDATE;
-  message.bucket := CHANGED_BUCKET;
-  message.version := table[CHANGED_BUCKET] + 1;
-  undefine message.entry;
-  undefine message.allocation;
-  push(message);
-  change := CHANGE_SENT;
+  changes_left := changes_left - 1;
+  queue_update((table[CHANGED_BUCKET] + 1) % 16);
+  commit_owed := true;
 end;
 
 rule "host commits after update"
-  change = CHANGE_SENT
+  commit_owed
 ==>
 begin
-  table[CHANGED_BUCKET] := table[CHANGED_BUCKET] + 1;
-  change := CHANGE_NONE;
+  table[CHANGED_BUCKET] := (table[CHANGED_BUCKET] + 1) % 16;
+  commit_owed := false;
 end;
 
 -- ----------------------------------------------------------------------
 -- Fill stream beats
 -- ----------------------------------------------------------------------
 
--- A message is a header beat and a last beat. The flush beat is a lone
--- beat with host_fill_last high.
-rule "fill beat"
-  cut | flush_owed | queued > 0
-==>
-var
-  last    : boolean;
-  message : message_t;
-begin
-  if cut then
-    last := true;
-    message := source[0];
-    pop();
-    cut := false;
-  elsif flush_owed then
-    last := true;
-    message.kind := FLUSH;
-    undefine message.bucket;
-    undefine message.version;
-    undefine message.entry;
-    undefine message.allocation;
-    flush_owed := false;
-  else
-    last := false;
-    message := source[0];
+-- A message is a header beat and a last beat. The source starts the
+-- answer to any fetch that the host has read, or the oldest queued
+-- UPDATE, so fills and updates interleave in any order.
+ruleset e : entry_t do
+  rule "fill header beat"
+    !cut & fetches[e].state = FETCH_READ
+  ==>
+  begin
+    sending.kind := FILL;
+    sending.bucket := fetches[e].bucket;
+    sending.version := fetches[e].version;
+    sending.entry := e;
+    sending.allocation := fetches[e].allocation;
+    clear_fetch(e);
     cut := true;
+    take_beat(sending, false);
   end;
+end;
 
-  switch framing
-  case FRAME_DISCARD:
-    cover "beat discarded after reset" true;
-    if last then
-      framing := FRAME_HEADER;
+rule "update header beat"
+  !cut & queued > 0
+==>
+begin
+  sending.kind := UPDATE;
+  sending.bucket := CHANGED_BUCKET;
+  sending.version := updates[0];
+  undefine sending.entry;
+  undefine sending.allocation;
+  for i : slot_t do
+    if i + 1 < queued then
+      updates[i] := updates[i + 1];
     end;
-  case FRAME_HEADER:
-    if last then
-      assert message.kind = FLUSH "message taken without its header";
-      cover "flush beat dropped as a one-beat message" true;
-    else
-      header := message;
-      framing := FRAME_BODY;
-    end;
-  case FRAME_BODY:
-    assert last "header taken as a rule beat";
-    if header.kind = FILL then
-      take_fill(header);
-    else
-      take_update(header);
-    end;
-    framing := FRAME_HEADER;
-    undefine header;
   end;
+  queued := queued - 1;
+  undefine updates[queued];
+  cut := true;
+  take_beat(sending, false);
+end;
+
+rule "last beat"
+  cut
+==>
+begin
+  take_beat(sending, true);
+  cut := false;
+  undefine sending;
 end;
 
 -- ----------------------------------------------------------------------
 -- Core reset
 -- ----------------------------------------------------------------------
 
--- The fetch engine shares rst_n, so it abandons its fetches and every
--- FILL that it has queued but not started. The source itself is not
--- reset and finishes a message that it has started.
-rule "core reset"
-  resets_left > 0
-==>
-var
-  kept : depth_t;
-begin
-  resets_left := resets_left - 1;
-  cover "reset with a fetch outstanding"
-    exists e : entry_t do fetches[e].state != FETCH_IDLE end;
-  cover "reset inside a message" cut;
+-- The fetch engine and the fill source share rst_n. A message that the
+-- source had begun is abandoned, and the host may keep or drop the
+-- UPDATEs still queued.
+ruleset keep : boolean do
+  rule "core reset"
+    resets_left > 0
+  ==>
+  begin
+    resets_left := resets_left - 1;
+    cover "reset with a fetch outstanding"
+      exists e : entry_t do fetches[e].state != FETCH_IDLE end;
+    cover "reset inside a message" cut;
+    cover "reset with an update queued" keep & queued > 0;
 
-  for s : set_t do
-    cache[s].valid := false;
-    undefine cache[s].bucket;
-    undefine cache[s].version;
-  end;
-  for e : entry_t do
-    free_entry(e);
-    fetches[e].state := FETCH_IDLE;
-    undefine fetches[e].bucket;
-    undefine fetches[e].version;
-    undefine fetches[e].allocation;
-  end;
-  framing := FRAME_DISCARD;
-  undefine header;
+    for s : set_t do
+      undefine cache[s];
+      cache[s].valid := false;
+    end;
+    for e : entry_t do
+      free_entry(e);
+      clear_fetch(e);
+    end;
 
-  kept := 0;
-  for i : slot_t do
-    if i < queued then
-      if (i = 0 & cut) | source[i].kind = UPDATE then
-        source[kept] := source[i];
-        kept := kept + 1;
-      end;
+    if SOURCE_RESET_WITH_CORE then
+      cut := false;
+      undefine sending;
+    end;
+    if HEADER_AFTER_RESET then
+      framing := FRAME_HEADER;
+    else
+      framing := FRAME_DISCARD;
+    end;
+    undefine header;
+
+    if !keep then
+      undefine updates;
+      queued := 0;
     end;
   end;
-  for i : slot_t do
-    if i >= kept then
-      undefine source[i];
-    end;
-  end;
-  queued := kept;
-  flush_owed := FLUSH_BEAT_AFTER_RESET;
 end;
 
 -- ----------------------------------------------------------------------
@@ -448,30 +457,27 @@ end;
 startstate
 begin
   for s : set_t do
+    undefine cache[s];
     cache[s].valid := false;
-    undefine cache[s].bucket;
-    undefine cache[s].version;
   end;
   for e : entry_t do
     entries[e].allocation := false;
     free_entry(e);
-    fetches[e].state := FETCH_IDLE;
-    undefine fetches[e].bucket;
-    undefine fetches[e].version;
-    undefine fetches[e].allocation;
+    clear_fetch(e);
   end;
   framing := FRAME_HEADER;
   undefine header;
 
   for b : bucket_t do
-    table[b] := 0;
+    table[b] := VERSION_FIRST;
   end;
-  change := CHANGE_NONE;
-  undefine returned;
-  undefine source;
+  changes_left := VERSION_CHANGES;
+  commit_owed := false;
+  undefine updates;
   queued := 0;
   cut := false;
-  flush_owed := false;
+  undefine sending;
+  undefine returned;
   resets_left := CORE_RESETS;
 end;
 
@@ -489,7 +495,7 @@ invariant "one pending miss entry per set"
 
 invariant "cached version is one the host has had"
   forall s : set_t do
-    cache[s].valid -> cache[s].version <= table[cache[s].bucket]
+    cache[s].valid -> !newer(cache[s].version, table[cache[s].bucket])
   end;
 
 invariant "quiet cache holds the host version"
@@ -505,3 +511,6 @@ liveness "every miss entry is answered"
 
 liveness "the fill stream drains"
   resets_left > 0 | quiescent();
+
+liveness "damaged rows are rewritten"
+  resets_left > 0 | forall s : set_t do !(cache[s].valid & cache[s].damaged) end;

@@ -14,6 +14,10 @@ const
   -- Rule that a counterexample justifies, false reproduces it
   BLOCK_AT_STAGING : true;
 
+  -- Writer timing of the RTL. False reads the tags in the cycle that
+  -- sees the drain, so the decision comes one cycle earlier.
+  READ_AFTER_DRAIN : true;
+
 type
   pipe_t      : 0 .. 1;
   set_t       : 0 .. SETS - 1;
@@ -77,6 +81,11 @@ type
     view      : view_t;
   end;
 
+  miss_t : record
+    valid     : boolean;
+    bucket    : bucket_t;
+  end;
+
   message_t : record
     kind       : kind_t;
     bucket     : bucket_t;
@@ -121,6 +130,7 @@ var
   queued      : depth_t;
   s2          : s2_t;
   s3          : s3_t;
+  miss        : miss_t;
   writer      : writer_t;
   credits     : credit_t;
   held        : credit_t;
@@ -193,6 +203,11 @@ begin
     & signature_of(rule_key(bucket, version, w)) = signature_of(rule_key(bucket, version, v))
     end
   end;
+end;
+
+function newer(a : version_t; b : version_t) : boolean;
+begin
+  return (a + 16 - b) % 16 >= 1 & (a + 16 - b) % 16 <= 7;
 end;
 
 function holds_key(bucket : bucket_t; version : version_t; key : key_t) : boolean;
@@ -301,6 +316,12 @@ begin
   s3.valid := false;
 end;
 
+procedure clear_miss();
+begin
+  undefine miss;
+  miss.valid := false;
+end;
+
 procedure free_entry(entry : entry_t);
 begin
   entries[entry].pending := false;
@@ -327,12 +348,14 @@ var
   install : boolean;
 begin
   message := writer.message;
+  assert !(miss.valid & set_of(miss.bucket) = writer.set)
+    "writer decided before the miss of its set was allocated";
   if message.kind = FILL then
     entry := message.entry;
     assert entries[entry].pending & entries[entry].allocation = message.allocation
       "fill answers a free or reused miss entry";
     install := !entries[entry].stale
-             & !(view.cached & view.version > message.version);
+             & !(view.cached & newer(view.version, message.version));
     cover "fill installed" install;
     cover "fill dropped as stale" entries[entry].stale;
     free_entry(entry);
@@ -342,7 +365,7 @@ begin
         entries[e].stale := true;
       end;
     end;
-    install := view.cached;
+    install := view.cached & !newer(view.version, message.version);
     cover "update installed" install;
     cover "update dropped over another bucket" !view.cached & tags[writer.set][0].valid;
   end;
@@ -368,6 +391,7 @@ ruleset key0 : key_t; key1 : key_t do
     phase     : phase_t;
     next_s2   : s2_t;
     next_s3   : s3_t;
+    next_miss : miss_t;
     request   : request_t;
     head      : request_t;
     way       : 0 .. WAYS;
@@ -383,6 +407,7 @@ ruleset key0 : key_t; key1 : key_t do
     phase := writer.phase;
     next_s2.stage := STAGE_EMPTY;
     next_s3.valid := false;
+    next_miss.valid := false;
     tag_write := false;
     unblock := false;
 
@@ -399,20 +424,12 @@ ruleset key0 : key_t; key1 : key_t do
     end;
     cover "both pipes in one cycle" key0 != KEY_NONE & key1 != KEY_NONE;
 
-    -- S3 result and miss logic
+    -- S3 result, a miss into the miss register
     if s3.valid & s3.last then
       request := s3.request;
       if !s3.view.cached then
-        if set_pending(s3.set) then
-          cover "second miss on a pending set" true;
-        else
-          for e : entry_t do
-            if free = MISS_ENTRIES & !entries[e].pending then
-              free := e;
-            end;
-          end;
-          cover "miss with every entry pending" free = MISS_ENTRIES;
-        end;
+        next_miss.valid := true;
+        next_miss.bucket := bucket_of(request.key);
       else
         assert s3.hit = holds_key(s3.view.bucket, s3.view.version, request.key)
           "result differs from the contents that were read";
@@ -424,6 +441,20 @@ ruleset key0 : key_t; key1 : key_t do
         end;
       end;
       held := held + 1;
+    end;
+
+    -- Miss entries see the request a cycle after S3
+    if miss.valid then
+      if set_pending(set_of(miss.bucket)) then
+        cover "second miss on a pending set" true;
+      else
+        for e : entry_t do
+          if free = MISS_ENTRIES & !entries[e].pending then
+            free := e;
+          end;
+        end;
+        cover "miss with every entry pending" free = MISS_ENTRIES;
+      end;
     end;
 
     -- S2 data read of a lookup, or the writer's decision
@@ -457,7 +488,7 @@ ruleset key0 : key_t; key1 : key_t do
     -- Allocation after the decision, which sees the entries of the cycle
     if free < MISS_ENTRIES then
       entries[free].pending := true;
-      entries[free].bucket := bucket_of(s3.request.key);
+      entries[free].bucket := miss.bucket;
       entries[free].stale := false;
       entries[free].fetch_sent := false;
       entries[free].allocation := !entries[free].allocation;
@@ -486,6 +517,9 @@ ruleset key0 : key_t; key1 : key_t do
       cover "writer waits for the drain" !drained;
       if drained then
         writer.phase := WRITER_READ;
+        if !READ_AFTER_DRAIN then
+          phase := WRITER_READ;
+        end;
       end;
     end;
 
@@ -553,6 +587,7 @@ ruleset key0 : key_t; key1 : key_t do
 
     s2 := next_s2;
     s3 := next_s3;
+    miss := next_miss;
   end;
 end;
 
@@ -661,6 +696,7 @@ begin
   queued := 0;
   clear_s2();
   clear_s3();
+  clear_miss();
   undefine writer;
   writer.phase := WRITER_IDLE;
   credits := RESULT_CREDITS;

@@ -7,13 +7,14 @@
 set -u
 
 model_dir=$(cd "$(dirname "$0")" && pwd)
-out_dir=$(cd "$model_dir/.." && pwd)/build/model
+out_dir=${1:-$(cd "$model_dir/.." && pwd)/build/model}
 threads=4
 time_limit=300
 passed=0
 failed=0
 
 mkdir -p "$out_dir"
+out_dir=$(cd "$out_dir" && pwd)
 
 for tool in rumur gcc timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -60,9 +61,12 @@ done
 # Each counterexample must still appear with its rule switched off. A
 # single thread gives the shortest trace.
 counterexamples=(
-  "fsc_messages FLUSH_BEAT_AFTER_RESET invariant \"quiet cache holds the host version\" failed"
-  "fsc_messages COMMIT_BEFORE_UPDATE installed version the host never had"
-  "fsc_pipeline BLOCK_AT_STAGING invariant \"no lookup of the set is in flight once it is drained\" failed"
+  "fsc_messages SOURCE_RESET_WITH_CORE message taken without its header"
+  "fsc_messages HEADER_AFTER_RESET     invariant \"quiet cache holds the host version\" failed"
+  "fsc_messages COMMIT_BEFORE_UPDATE   installed version the host never had"
+  "fsc_messages DROP_OLDER_UPDATE      version returned for a key went backwards"
+  "fsc_messages REFETCH_ON_ERROR       liveness property \"damaged rows are rewritten\" violated"
+  "fsc_pipeline BLOCK_AT_STAGING       invariant \"no lookup of the set is in flight once it is drained\" failed"
 )
 
 for line in "${counterexamples[@]}"; do
