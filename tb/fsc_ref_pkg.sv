@@ -274,7 +274,6 @@ package fsc_ref_pkg;
   logic [31:0] serial;
 
   // Framing of the fill stream
-  logic          discarding;
   logic          overrun;
   int            beat_count;
   logic [255:0]  header;
@@ -318,7 +317,6 @@ package fsc_ref_pkg;
       values[v].delete();
       values[v].push_back('{value: '0, start: now, complete: now});
     end
-    discarding = 1'b1;
     overrun = 1'b0;
     beat_count = 0;
     messages = 0;
@@ -721,8 +719,10 @@ package fsc_ref_pkg;
       while (updates[slice].size() > 64) begin
         void'(updates[slice].pop_front());
       end
+      // Installed over the held bucket unless the set holds a newer version
       for (int c = 0; c < current_count; c++) begin
-        if (current[c].valid && current[c].bucket == bucket) begin
+        if (current[c].valid && current[c].bucket == bucket
+            && !newer(current[c].version[3:0], message.version[3:0])) begin
           for (int p = 0; p < 2; p++) begin
             if (parity_choices[p]) begin
               message.parity_bad = p[0];
@@ -772,10 +772,6 @@ package fsc_ref_pkg;
   // One beat taken by the block. Framing follows the interface rules, so
   // the counts here are what FRAME_ERROR_COUNT and MESSAGE_COUNT must show.
   function automatic string beat(logic [255:0] data, logic last, logic [31:0] now);
-    if (discarding) begin
-      if (last) discarding = 1'b0;
-      return "";
-    end
     if (overrun) begin
       if (last) overrun = 1'b0;
       return "";

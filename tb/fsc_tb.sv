@@ -157,8 +157,13 @@ module fsc_tb;
   logic [15:0] order [2][SLICES][$];
   logic [31:0] key_version [int];
 
+  // Handle of the latest request and the number taken from each queue
+  logic [15:0] given_handle [2];
+  int unsigned queued_taken [2] = '{0, 0};
+
   // Last result, for the tests that look at single lookups
   int unsigned result_serial = 0;
+  logic [13:0] result_of [int];
   logic [1:0]  last_status;
   logic [11:0] last_queue;
   int          last_latency;
@@ -245,8 +250,9 @@ module fsc_tb;
       MISS:    count_event(COUNT_MISS);
       default: count_event(COUNT_ERROR);
     endcase
-    if (rsp_status[pipe] == MISS) begin
-      misses.push_back('{bucket: w.hash[18:0], accepted: w.accepted, resolved: cycle});
+    if (rsp_status[pipe] == MISS || rsp_status[pipe] == ERROR) begin
+      misses.push_back('{bucket: w.hash[18:0], accepted: w.accepted, resolved: cycle,
+                         status: rsp_status[pipe]});
     end
 
     if (recording) begin
@@ -255,6 +261,7 @@ module fsc_tb;
     end
 
     result_serial++;
+    result_of[index] = {rsp_status[pipe], rsp_queue[pipe]};
     last_status = rsp_status[pipe];
     last_queue = rsp_queue[pipe];
     last_latency = int'(cycle - w.accepted);
@@ -290,16 +297,22 @@ module fsc_tb;
                      entry[host_fetch_data[68:66]][host_fetch_data[65:64]].earliest_allocation);
   endfunction
 
-  // The presented beat goes back to the queue unless it belongs to a
-  // message already under way
+  // The presented beat goes back to the queue if it is a header, and is
+  // abandoned with the rest of its message otherwise
   function automatic void fill_core_reset();
-    bit current_is_last;
-    current_is_last = fill_busy && fill_beat.last;
-    if (!fill_mid && fill_busy) begin
-      fill_queue.push_front(fill_beat);
+    bit cut;
+    cut = fill_mid;
+    if (fill_busy) begin
+      if (!fill_mid) begin
+        fill_queue.push_front(fill_beat);
+      end else if (fill_beat.last) begin
+        cut = 1'b0;
+      end
       fill_busy = 1'b0;
     end
-    host::core_reset(fill_mid, current_is_last);
+    host::core_reset(cut);
+    fill_mid = 1'b0;
+    fill_beats_in_message = 0;
   endfunction
 
   // ====================================================================
@@ -553,6 +566,7 @@ module fsc_tb;
         if (pipe_queue[p].size() > 0) begin
           pipe_request[p] = pipe_queue[p].pop_front();
           pipe_busy[p] = 1'b1;
+          queued_taken[p]++;
         end else if (pipe_generate[p] && pool.size() > 0) begin
           pipe_request[p] = pool[run::below(pool.size())];
           pipe_request[p].prefetch = run::chance(prefetch_percent);
@@ -566,6 +580,7 @@ module fsc_tb;
           req_hash[p] <= pipe_request[p].hash;
           req_prefetch[p] <= pipe_request[p].prefetch;
           req_handle[p] <= next_handle[p];
+          given_handle[p] = next_handle[p];
           next_handle[p] = next_handle[p] + 16'd1;
         end
       end
@@ -1249,6 +1264,131 @@ module fsc_tb;
     single(1, host::rule_request(bogus, host::first_way(bogus)), status, latency);
     if (status != MISS) run::fail("FILL for another bucket was installed");
     settle();
+
+    case_fill_ahead(6);
+    case_fill_ahead(1);
+  endtask
+
+  // The host moves an uncached bucket to versions 4 and 5 while both
+  // UPDATEs are still queued in it. A miss fetches version 5, and its FILL
+  // enters the stream ahead of them. UPDATE 4 must then be dropped and
+  // UPDATE 5 installed, and no key may go back a version on either pipe.
+  task automatic case_fill_ahead(int slice);
+    logic [18:0] bucket;
+    contents_t   contents;
+    message_t    older;
+    message_t    equal;
+    request_t    keys [$];
+    logic [3:0]  newest [int];
+    int          hits;
+
+    bucket = host::bucket_at(slice, 47, 620);
+    contents = host::make_bucket(bucket, 3, 0);
+    contents.version = 32'd3;
+    host_table[int'(bucket)] = contents;
+    host::commit(bucket);
+    older = encode(TYPE_UPDATE, 8'h00, host_table[int'(bucket)]);
+    host::commit(bucket);
+    equal = encode(TYPE_UPDATE, 8'h00, host_table[int'(bucket)]);
+    for (int w = 0; w < WAYS; w++) begin
+      if (host_table[int'(bucket)].present[w]) keys.push_back(host::rule_request(bucket, w));
+    end
+    settle();
+
+    // Lookups of the keys on both pipes through the whole case
+    pool = keys;
+    outcomes.delete();
+    recording = 1'b1;
+    start_traffic(70);
+    wait_fetch(bucket);
+    wait_answered();
+    wait_stream();
+    step(2 * SETTLE);
+    expect_version(bucket, keys, "FILL of version 5");
+
+    host::push_message(older, 1'b0, 8'h00);
+    wait_stream();
+    step(2 * SETTLE);
+    expect_version(bucket, keys, "UPDATE of version 4 after the FILL of version 5");
+
+    host::push_message(equal, 1'b0, 8'h00);
+    wait_stream();
+    step(2 * SETTLE);
+    expect_version(bucket, keys, "UPDATE of version 5 after the FILL of version 5");
+    stop_traffic();
+    settle();
+    recording = 1'b0;
+
+    // Versions per key and pipe, from the queues' upper bits
+    hits = 0;
+    foreach (outcomes[i]) begin
+      int key;
+      logic [3:0] returned;
+      if (outcomes[i].status != HIT) continue;
+      hits++;
+      key = int'(outcomes[i].key_id) * 2 + int'(outcomes[i].pipe);
+      returned = outcomes[i].queue[11:8];
+      if (returned != 4'd5) begin
+        run::fail($sformatf("pipe %0d key %0d accepted at %0d returned version %0d, expected 5",
+                            outcomes[i].pipe, outcomes[i].key_id, outcomes[i].accepted, returned));
+      end
+      if (newest.exists(key) && newer(newest[key], returned)) begin
+        run::fail($sformatf("pipe %0d key %0d went back from version %0d to %0d", outcomes[i].pipe,
+                            outcomes[i].key_id, newest[key], returned));
+      end
+      newest[key] = returned;
+    end
+    if (hits < 30) run::fail($sformatf("bench: only %0d hits on the bucket of version 5", hits));
+  endtask
+
+  // Every key of the bucket hits with its queue of the latest version, on
+  // both pipes, while the generated traffic goes on
+  task automatic expect_version(logic [18:0] bucket, request_t keys [$], string what);
+    foreach (keys[i]) begin
+      for (int p = 0; p < 2; p++) begin
+        logic [1:0]  status;
+        logic [11:0] queue;
+        int          way;
+        way = -1;
+        for (int w = 0; w < WAYS; w++) begin
+          if (host_table[int'(bucket)].key_id[w] == keys[i].key_id) way = w;
+        end
+        ask_busy(p, keys[i], status, queue);
+        if (status != HIT || queue != host_table[int'(bucket)].queue[way]) begin
+          run::fail($sformatf("%s: pipe %0d key %0d returned status %0d queue %03h, expected queue %03h",
+                              what, p, keys[i].key_id, status, queue, host_table[int'(bucket)].queue[way]));
+        end
+      end
+    end
+  endtask
+
+  // One lookup queued ahead of the generated traffic of its pipe
+  task automatic ask_busy(int pipe, request_t request, output logic [1:0] status,
+                          output logic [11:0] queue);
+    logic [15:0] handle;
+    int unsigned taken;
+    int          limit;
+
+    taken = queued_taken[pipe] + 32'(pipe_queue[pipe].size()) + 1;
+    lookup(pipe, request);
+    limit = 0;
+    while (queued_taken[pipe] != taken) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 2000) run::fail("bench: lookup never presented");
+    end
+    handle = given_handle[pipe];
+    while (!waiting.exists(key_of_result(pipe, handle))) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 4000) run::fail("bench: lookup never accepted");
+    end
+    while (waiting.exists(key_of_result(pipe, handle))) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 6000) run::fail("lookup has no result");
+    end
+    {status, queue} = result_of[key_of_result(pipe, handle)];
   endtask
 
   task automatic wait_fetch(logic [18:0] bucket);
@@ -1313,6 +1453,93 @@ module fsc_tb;
       fetch_ready_percent = 100;
       settle();
     end
+
+    case_result_pipes(7);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Results of both pipes in one result buffer
+  // --------------------------------------------------------------------
+
+  // Pipe 0 sends lookups of tied sets to three slices, four lookups to
+  // the slice under test and then a steady stream to the four others.
+  // The tied lookups leave late, so the four results meet them and the
+  // stream at the pipe's output and wait in the slice's result buffer. A
+  // pipe 1 lookup to the slice, sent once pipe 0 has moved on, must pass
+  // the results of pipe 0 still waiting there. Each pipe's results from
+  // the slice keep their order, which the scoreboard checks throughout.
+  task automatic case_result_pipes(int slice);
+    logic [18:0] target;
+    logic [18:0] tied_store [3];
+    logic [18:0] stream [4];
+    logic [18:0] warm_list [$];
+    request_t    keys [$];
+    int          others [$];
+    int          overtaken;
+
+    for (int s = 1; s < SLICES; s++) others.push_back((slice + s) % SLICES);
+    target = host::bucket_at(slice, 61, 700);
+    void'(host::make_bucket(target, 4, 0));
+    warm_list.push_back(target);
+    for (int i = 0; i < 3; i++) begin
+      tied_store[i] = host::bucket_at(others[2 * i], 61, 701 + i);
+      void'(host::make_bucket(tied_store[i], 4, 2));
+      warm_list.push_back(tied_store[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      stream[i] = host::bucket_at(others[i < 3 ? 2 * i + 1 : 6], 62, 710 + i);
+      void'(host::make_bucket(stream[i], 4, 0));
+      warm_list.push_back(stream[i]);
+    end
+    warm(warm_list);
+    foreach (tied_store[i]) begin
+      if (!set_tied(tied_store[i])) run::fail("bench: store bucket is not installed as tied");
+    end
+    for (int w = 0; w < WAYS; w++) keys.push_back(host::rule_request(target, w));
+    settle();
+
+    outcomes.delete();
+    recording = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++) lookup(0, host::rule_request(tied_store[k % 3], k / 3 % WAYS));
+      for (int k = 0; k < 4; k++) lookup(0, keys[k]);
+      for (int k = 0; k < 16; k++) lookup(0, host::rule_request(stream[k % 4], k / 4));
+      while (pipe_queue[0].size() > 16) @(negedge clk);
+      lookup(1, keys[round]);
+      while (pipe_queue[0].size() > 0) @(negedge clk);
+    end
+    wait_lookups();
+    recording = 1'b0;
+
+    // A probe that waited behind older results of pipe 0 never passes one
+    overtaken = 0;
+    foreach (outcomes[i]) begin
+      if (outcomes[i].pipe != 1'b1) continue;
+      foreach (outcomes[j]) begin
+        if (outcomes[j].pipe == 1'b0 && outcomes[j].hash[2:0] == 3'(slice)
+            && outcomes[j].accepted < outcomes[i].accepted && outcomes[j].sampled > outcomes[i].sampled) begin
+          overtaken++;
+        end
+      end
+    end
+    if (overtaken == 0) begin
+      run::fail($sformatf("pipe 1 results from slice %0d never passed a waiting result of pipe 0", slice));
+    end
+
+    // A backlog of the other slices at the pipe's output, built by tied
+    // lookups, then bursts of four lookups to the slice. The burst waits
+    // in the slice's buffer until it holds four results of pipe 0, which
+    // must leave in order.
+    for (int k = 0; k < 15; k++) lookup(0, host::rule_request(tied_store[k / 5], k % WAYS));
+    for (int k = 0; k < 96; k++) begin
+      if (k >= 24 && k % 24 < 4) begin
+        lookup(0, keys[k % 4]);
+      end else begin
+        lookup(0, host::rule_request(stream[k % 4], k / 4 % WAYS));
+      end
+    end
+    while (pipe_queue[0].size() > 0) @(negedge clk);
+    wait_lookups();
   endtask
 
   task automatic test_core_reset();
@@ -1407,6 +1634,8 @@ module fsc_tb;
       stop_traffic();
       settle();
     end
+
+    case_reset_restart();
   endtask
 
   // Each read is checked against the bench's own counts
@@ -1556,6 +1785,116 @@ module fsc_tb;
     #0.3 presetn = 1'b0;
     #15.0 presetn = 1'b1;
     expect_read(ADDR_BASE_HI, stored);
+
+    case_cut_writes(warm_list[3]);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Writes cut by presetn
+  // --------------------------------------------------------------------
+
+  // presetn falls at points spread over one write, from before its request
+  // can reach the core domain to after the core has written the register
+  // and while the acknowledge is on its way back. Afterwards the register
+  // holds the old or the new value and keeps it, and no other register or
+  // counter has changed. An RSS write is cut the same way and read through
+  // a NO_RULE lookup.
+  task automatic case_cut_writes(logic [18:0] cached);
+    logic [31:0] kept [3];
+    logic [31:0] counts [COUNTERS];
+    logic [31:0] data;
+    logic        error;
+    int          outcome [2][2];
+    request_t    probe;
+
+    kept[0] = 32'd0;
+    kept[1] = 32'h5000_0000;
+    kept[2] = 32'h0BAD_F00D;
+    expect_write(ADDR_CTRL, kept[0]);
+    expect_write(ADDR_BASE_LO, kept[1]);
+    expect_write(ADDR_BASE_HI, kept[2]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), counts[k], error);
+    end
+    outcome = '{'{0, 0}, '{0, 0}};
+
+    // Register writes, 24 cut points 1.9 ns apart from the edge that
+    // starts the transfer
+    for (int point = 0; point < 24; point++) begin
+      int          target;
+      logic [11:0] address;
+      logic [31:0] previous;
+      logic [31:0] written;
+      logic [31:0] mask;
+      apb_result_t result;
+
+      target = point % 3 == 2 ? 0 : 2;
+      address = target == 0 ? ADDR_CTRL : ADDR_BASE_HI;
+      mask = target == 0 ? 32'h1 : 32'hFFFF_FFFF;
+      previous = kept[target];
+      written = ~previous & mask;
+      apb_post(1'b1, address, written);
+      while (apb_state != APB_SETUP) #0.1;
+      #(0.4 + 1.9 * point) presetn = 1'b0;
+      #12.0 presetn = 1'b1;
+      apb_wait(result);
+      step(100);
+
+      apb_read(address, data, error);
+      if (error || (data != previous && data != written)) begin
+        run::fail($sformatf("write of %08h to %03h cut %0.1f ns in left %08h (pslverr %0d), expected %08h or %08h",
+                            written, address, 0.4 + 1.9 * point, data, error, previous, written));
+      end
+      kept[target] = data;
+      outcome[result.abandoned][data == written]++;
+      step(100);
+      expect_read(address, kept[target]);
+      expect_read(ADDR_CTRL, kept[0]);
+      expect_read(ADDR_BASE_LO, kept[1]);
+      expect_read(ADDR_BASE_HI, kept[2]);
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_read(ADDR_COUNTERS + 12'(4 * k), counts[k]);
+    end
+    $display("cut register writes: %0d abandoned with the old value, %0d abandoned with the new, %0d completed",
+             outcome[1][0], outcome[1][1], outcome[0][0] + outcome[0][1]);
+    if (outcome[1][0] == 0 || outcome[1][1] == 0) begin
+      run::fail("bench: the cut points do not span the write's crossing");
+    end
+
+    // RSS writes, read through the entry's NO_RULE queue
+    probe = host::absent_request(cached, -1);
+    probe.hash[31:28] = 4'd9;
+    key_hash[int'(probe.key_id)] = probe.hash;
+    data = 32'h0000_0123;
+    expect_write(ADDR_RSS + 12'(64 * cached[2:0] + 4 * 9), data);
+    for (int point = 0; point < 8; point++) begin
+      logic [31:0] written;
+      logic [1:0]  status;
+      logic [11:0] queue;
+      apb_result_t result;
+
+      written = 32'(12'h123 + 12'(point * 12'h111 + 12'h100));
+      apb_post(1'b1, ADDR_RSS + 12'(64 * cached[2:0] + 4 * 9), written);
+      while (apb_state != APB_SETUP) #0.1;
+      #(3.0 + 5.7 * point) presetn = 1'b0;
+      #12.0 presetn = 1'b1;
+      apb_wait(result);
+      step(100);
+      expect_read(ADDR_ID, ID_VALUE);
+      ask(point % 2, probe, status, queue);
+      if (status != NO_RULE || (32'(queue) != data && 32'(queue) != written)) begin
+        run::fail($sformatf("RSS write of %03h cut %0.1f ns in left status %0d queue %03h, expected %03h or %03h",
+                            written, 3.0 + 5.7 * point, status, queue, data, written));
+      end
+      data = 32'(queue);
+      step(100);
+      ask(1 - point % 2, probe, status, queue);
+      if (32'(queue) != data) run::fail("RSS entry changed after its cut write was read back");
+    end
+    expect_read(ADDR_CTRL, kept[0]);
+    expect_read(ADDR_BASE_LO, kept[1]);
+    expect_read(ADDR_BASE_HI, kept[2]);
   endtask
 
   task automatic test_registers();
@@ -1668,28 +2007,34 @@ module fsc_tb;
     expect_write(ADDR_COUNTERS + 4, 32'd0);
     expect_read(ADDR_COUNTERS + 4, 32'd0);
 
-    // PARITY_INVERT makes the rows written read back as ERROR
+    // PARITY_INVERT makes the rows written read back as ERROR. An ERROR
+    // also fetches the bucket, so the FILLs are held until every way of
+    // the damaged sets has been read.
     expect_write(ADDR_CTRL, 32'd1);
     step(100);
     host::update_bucket(plain[1]);
     host::update_bucket(plain[2]);
     settle();
     expect_write(ADDR_CTRL, 32'd0);
+    answer_hold[int'(plain[1])] = 1'b1;
+    answer_hold[int'(plain[2])] = 1'b1;
     for (int w = 0; w < WAYS; w++) begin
-      logic [1:0] status;
-      int         latency;
+      logic [1:0]  status;
+      logic [11:0] queue;
       if (!host_table[int'(plain[1])].present[w]) continue;
-      single(w % 2, host::rule_request(plain[1], w), status, latency);
+      ask(w % 2, host::rule_request(plain[1], w), status, queue);
       if (status != ERROR) run::fail("rule written under PARITY_INVERT did not return ERROR");
     end
     begin
-      logic [1:0] status;
-      int         latency;
-      single(0, host::absent_request(plain[2], -1), status, latency);
+      logic [1:0]  status;
+      logic [11:0] queue;
+      ask(0, host::absent_request(plain[2], -1), status, queue);
       if (status != NO_RULE) run::fail("lookup with no candidate in a set written under PARITY_INVERT");
-      single(1, host::absent_request(plain[2], host::first_way(plain[2])), status, latency);
+      ask(1, host::absent_request(plain[2], host::first_way(plain[2])), status, queue);
       if (status != ERROR) run::fail("candidate row written under PARITY_INVERT did not return ERROR");
     end
+    answer_hold.delete();
+    settle();
     host::update_bucket(plain[1]);
     settle();
     begin
@@ -1700,6 +2045,73 @@ module fsc_tb;
     end
     apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), data, error);
     if (data == 0) run::fail("ERROR_COUNT did not count");
+
+    case_parity_refetch(1'b0);
+    case_parity_refetch(1'b1);
+  endtask
+
+  // A bucket is installed by its FILL under PARITY_INVERT, and the bit is
+  // then cleared. Its first lookup returns ERROR, is counted and fetches
+  // the bucket, and a second lookup while the fetch is pending fetches
+  // nothing. The FILL of the same version is installed over the damaged
+  // rows, so every rule then hits. With a prefetch first, the prefetch
+  // alone must fetch the bucket.
+  task automatic case_parity_refetch(bit prefetch);
+    logic [18:0] bucket;
+    request_t    request;
+    logic [1:0]  status;
+    logic [11:0] queue;
+    logic [31:0] errors;
+    logic [31:0] data;
+    logic        error;
+    int          fetched;
+    int          way;
+
+    bucket = host::bucket_at(prefetch ? 2 : 5, 45, 17);
+    void'(host::make_bucket(bucket, 3, 0));
+    way = host::first_way(bucket);
+    settle();
+    expect_write(ADDR_CTRL, 32'd1);
+    expect_lookup(0, host::rule_request(bucket, way), MISS, '0, "new bucket");
+    settle();
+    expect_write(ADDR_CTRL, 32'd0);
+    apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), errors, error);
+    fetched = host::fetches(bucket);
+    answer_hold[int'(bucket)] = 1'b1;
+
+    if (prefetch) begin
+      request = host::rule_request(bucket, way);
+      request.prefetch = 1'b1;
+      lookup(1, request);
+      wait_fetch(bucket);
+    end else begin
+      ask(1, host::rule_request(bucket, way), status, queue);
+      if (status != ERROR || queue != 0) begin
+        run::fail($sformatf("lookup of a row written under PARITY_INVERT returned status %0d queue %03h",
+                            status, queue));
+      end
+      expect_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), errors + 1);
+      wait_fetch(bucket);
+    end
+    ask(0, host::rule_request(bucket, way), status, queue);
+    if (status != ERROR) run::fail("second lookup of a damaged row did not return ERROR");
+    step(100);
+    if (host::fetches(bucket) - fetched != 1) begin
+      run::fail($sformatf("%s of a damaged row and a lookup made %0d fetches, expected exactly one",
+                          prefetch ? "a prefetch" : "the first lookup", host::fetches(bucket) - fetched));
+    end
+
+    // The FILL repairs the rows
+    answer_hold.delete(int'(bucket));
+    settle();
+    apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), data, error);
+    for (int w = 0; w < WAYS; w++) begin
+      if (!host_table[int'(bucket)].present[w]) continue;
+      expect_lookup(w % 2, host::rule_request(bucket, w), HIT, host_table[int'(bucket)].queue[w],
+                    "rule after the FILL that answered the ERROR");
+    end
+    expect_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), data);
+    if (host::fetches(bucket) - fetched != 1) run::fail("bench: the bucket was fetched again after its FILL");
   endtask
 
   task automatic test_frame_errors();
@@ -1769,7 +2181,6 @@ module fsc_tb;
   // ====================================================================
 
   task automatic test_model_cases();
-    case_reset_flush();
     case_update_commit();
     case_pipeline_block(0);
     case_pipeline_block(7);
@@ -1848,17 +2259,15 @@ module fsc_tb;
   endtask
 
   // --------------------------------------------------------------------
-  // Core reset between messages
+  // First message after a core reset
   // --------------------------------------------------------------------
 
-  // The reset falls while the fill source is idle, so the source finishes
-  // nothing and sends only the flush beat, which the block must discard.
-  // A block that skips the discard takes the flush beat as a one-beat
-  // message, so FRAME_ERROR_COUNT reads 1 instead of 0. If the UPDATE were
-  // discarded instead, its miss entry would stay fresh, the FILL read
-  // before it would be installed, and the second lookup would hit. A lost
-  // FILL leaves its entry pending, so its bucket never hits.
-  task automatic case_reset_flush();
+  // The fill source is reset with rst_n, so the first beat after every
+  // core reset is a header and the block must take it as one. A block
+  // that still discards up to the first last beat loses the first whole
+  // message, which leaves a FILL's entry pending (the bucket never hits)
+  // or an UPDATE's entry fresh (the FILL read before it is installed).
+  task automatic case_reset_restart();
     logic [18:0] changed;
     logic [18:0] fetched;
     request_t    changed_key;
@@ -1875,48 +2284,18 @@ module fsc_tb;
     fetched_way = host::first_way(fetched);
     fetched_key = host::rule_request(fetched, fetched_way);
 
-    // Reset with the fill source idle
+    // Reset with the fill source idle, then a FILL as the first message
     settle();
     core_reset(4);
     wait_ready();
-    wait_stream();
-
-    // Miss, and a fetch read at the old version with its FILL held
-    answer_hold[int'(changed)] = 1'b1;
-    expect_lookup(0, changed_key, MISS, '0, "first lookup after the reset");
-    wait_fetch(changed);
-
-    // Table written, then the UPDATE as the first message after the reset
-    host::commit(changed);
-    host::send_update(changed);
-    wait_stream();
-    step(SETTLE);
-
-    // The FILL read before the UPDATE finds its entry stale
-    answer_hold.delete(int'(changed));
-    wait_answered();
-    wait_stream();
-    step(SETTLE);
-    expect_lookup(1, changed_key, MISS, '0, "FILL of the version read before the UPDATE was installed");
-    settle();
-    expect_lookup(0, changed_key, HIT, host::queue_for(changed_key.key_id, version + 1),
-                  "bucket fetched after the UPDATE");
-    expect_counts(3, 0);
-
-    // Second reset between messages, then a FILL as the first message
-    settle();
-    core_reset(4);
-    wait_ready();
-    wait_stream();
-    expect_lookup(1, fetched_key, MISS, '0, "first lookup after the second reset");
+    expect_lookup(1, fetched_key, MISS, '0, "first lookup after a reset between messages");
     settle();
     expect_lookup(0, fetched_key, HIT, host_table[int'(fetched)].queue[fetched_way],
-                  "FILL after the second reset");
+                  "FILL as the first message after a reset between messages");
     expect_counts(1, 0);
 
     // Reset that cuts an UPDATE after its header and two rule beats. The
-    // discard ends on the cut message, and the flush beat is then dropped
-    // and counted.
+    // source abandons the rest, and a FILL is again the first message.
     host::commit(fetched);
     fill_pause_after = 3;
     host::send_update(fetched);
@@ -1927,12 +2306,38 @@ module fsc_tb;
     fill_pause = 1'b0;
     #0.3 rst_n = 1'b1;
     wait_ready();
-    wait_stream();
-    expect_lookup(0, fetched_key, MISS, '0, "first lookup after the reset in mid-message");
+    if (fill_busy || fill_queue.size() > 0) run::fail("bench: the cut UPDATE was not abandoned");
+    expect_lookup(0, fetched_key, MISS, '0, "first lookup after a reset in mid-message");
     settle();
     expect_lookup(1, fetched_key, HIT, host_table[int'(fetched)].queue[fetched_way],
-                  "FILL after the cut UPDATE and the flush beat");
-    expect_counts(1, 1);
+                  "FILL as the first message after a reset in mid-message");
+    expect_counts(1, 0);
+
+    // Reset between messages, and a miss whose FILL is held
+    settle();
+    core_reset(4);
+    wait_ready();
+    answer_hold[int'(changed)] = 1'b1;
+    expect_lookup(0, changed_key, MISS, '0, "first lookup after the third reset");
+    wait_fetch(changed);
+
+    // Table written, then the UPDATE as the first message after the reset
+    host::commit(changed);
+    host::send_update(changed);
+    wait_stream();
+    step(SETTLE);
+
+    // The FILL read before the UPDATE finds its entry stale, and the next
+    // miss fetches the new version
+    answer_hold.delete(int'(changed));
+    wait_answered();
+    wait_stream();
+    step(SETTLE);
+    expect_lookup(1, changed_key, MISS, '0, "FILL of the version read before the UPDATE was installed");
+    settle();
+    expect_lookup(0, changed_key, HIT, host::queue_for(changed_key.key_id, version + 1),
+                  "bucket fetched after the UPDATE");
+    expect_counts(3, 0);
   endtask
 
   // --------------------------------------------------------------------

@@ -21,6 +21,7 @@ package fsc_tb_host_pkg;
     logic [18:0] bucket;
     logic [31:0] accepted;
     logic [31:0] resolved;
+    logic [1:0]  status;
   } miss_t;
 
   typedef struct packed {
@@ -65,6 +66,7 @@ package fsc_tb_host_pkg;
   bit            answer_hold [int];
   bit            answer_broken [int];
   logic [7:0]    fetch_tag_of [int];
+  int            fetches_of [int];
   fetch_record_t fetch_log [$];
   int            fetch_log_of_tag [int];
   miss_t         misses [$];
@@ -289,6 +291,10 @@ package fsc_tb_host_pkg;
       host_table[int'(bucket)] = contents;
     endfunction
 
+    static function int fetches(logic [18:0] bucket);
+      return fetches_of.exists(int'(bucket)) ? fetches_of[int'(bucket)] : 0;
+    endfunction
+
     static function request_t request_of(logic [31:0] key_id);
       request_t request;
       request.key_id = key_id;
@@ -351,6 +357,7 @@ package fsc_tb_host_pkg;
 
       bucket = data[26:8];
       fetch_tag_of[int'(bucket)] = data[71:64];
+      fetches_of[int'(bucket)] = fetches_of.exists(int'(bucket)) ? fetches_of[int'(bucket)] + 1 : 1;
       fetch_log_of_tag[int'(data[71:64])] = fetch_log.size();
       fetch_log.push_back('{slice: bucket[2:0], set: bucket[8:3], allocated: allocated, fetched: cycle,
                             answered: NEVER});
@@ -391,10 +398,11 @@ package fsc_tb_host_pkg;
       end
     endfunction
 
-    // A core reset abandons the outstanding fetches and the FILLs not yet
-    // begun. The fill source is not reset, so it finishes a cut message and
-    // then sends one flush beat with its last flag high.
-    static function void core_reset(bit mid_message, bit current_is_last);
+    // The fetch engine and the fill source are reset with rst_n. The
+    // outstanding fetches, the FILLs not yet begun and the rest of a cut
+    // message are abandoned. Whole UPDATEs and other messages still queued
+    // are sent after the reset, each starting with its header.
+    static function void core_reset(bit mid_message);
       beat_t kept [$];
       bit    in_current;
 
@@ -402,26 +410,15 @@ package fsc_tb_host_pkg;
       misses.delete();
       fetch_log.delete();
       fetch_log_of_tag.delete();
-      in_current = mid_message && !current_is_last;
+      in_current = mid_message;
       foreach (fill_queue[i]) begin
         if (in_current) begin
-          kept.push_back(fill_queue[i]);
-          if (fill_queue[i].last) begin
-            in_current = 1'b0;
-            kept.push_back(flush_beat());
-          end
+          if (fill_queue[i].last) in_current = 1'b0;
         end else if (!fill_queue[i].fill) begin
           kept.push_back(fill_queue[i]);
         end
       end
       fill_queue = kept;
-      if (!mid_message || current_is_last) begin
-        fill_queue.push_front(flush_beat());
-      end
-    endfunction
-
-    static function beat_t flush_beat();
-      return '{data: {8{32'hDEAD_BEEF}}, last: 1'b1, fill: 1'b0, tag: 8'h00};
     endfunction
 
     // An entry answered at this time may still be pending then
@@ -429,9 +426,9 @@ package fsc_tb_host_pkg;
       return answered == NEVER || answered + 64 >= then;
     endfunction
 
-    // Every MISS needs a fetch of its set, unless one was pending then or
-    // all four entries of the slice were busy. An entry counts as busy from
-    // the earliest time at which it can have been allocated.
+    // Every MISS or ERROR needs a fetch of its set, unless one was pending
+    // then or all four entries of the slice were busy. An entry counts as
+    // busy from the earliest time at which it can have been allocated.
     static function void check_misses();
       foreach (misses[i]) begin
         bit covered;
@@ -450,8 +447,9 @@ package fsc_tb_host_pkg;
               && open_after(fetch_log[j].answered, misses[i].accepted)) covered = 1'b1;
         end
         if (!covered && busy < MISS_ENTRIES) begin
-          run::fail($sformatf("MISS of bucket %05h accepted at %0d was never fetched",
-                              misses[i].bucket, misses[i].accepted));
+          run::fail($sformatf("%s of bucket %05h accepted at %0d was never fetched",
+                              misses[i].status == ERROR ? "ERROR" : "MISS", misses[i].bucket,
+                              misses[i].accepted));
         end
       end
       misses.delete();
