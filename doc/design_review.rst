@@ -17,7 +17,7 @@ The findings are listed in the following table. Bench runs are named as the
 testbench names them, and the Murphi models run with ``make model``.
 Finding R11 did not come from that review. It was found at the first top
 placement and changed the architecture afterwards, and it has not yet had an
-independent review of its own. Findings R12 to R15 came from a second review
+independent review of its own. Findings R12 to R17 came from a second review
 of the architecture.
 
 .. list-table:: Review findings
@@ -209,3 +209,25 @@ of the architecture.
        (*Crayfish-FSC interface*, section 6.3).
      - Bench run apb_reset, with an APB reset during a write, checking that
        the register changed at most once
+   * - R16
+     - Each slice's results for both pipes share one buffer. Read as a FIFO,
+       a result for one pipe waits behind the other pipe's at the head, and
+       with all eight buffers occupied and random pipes the rate falls to
+       about 1.88 lookups per cycle, below the 1.9 required.
+     - High
+     - Already met by the design. The buffer keeps an age matrix with one
+       port per pipe, so each pipe takes its own oldest result from a slice
+       in the same cycle as the other pipe (specification, section 4.2).
+     - Bench run hotspot, in which a pipe 1 result from slice 7 must pass
+       older pipe 0 results waiting in the same buffer, and the workload
+       run's rate (an RTL copy with one FIFO order fails both, at 1.881)
+   * - R17
+     - The 708 request bits that each slice repeats to its east edge, and
+       the top's wide buses, may end A0 anywhere below the 250 ps transition
+       limit. At 200 ps each would need a change to meet A1's 180 ps, more
+       than the ECO's 3% of instances.
+     - Medium
+     - The A0 flow repairs every signal net at both levels to 170 ps. The
+       sign-off limit of A0 stays 250 ps.
+     - Transition histogram of each level's final stage (slice and top
+       implementation documents)

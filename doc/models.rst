@@ -240,8 +240,10 @@ and allocated none.
 ==========
 
 The counterexamples and the rules that fix them are listed in the following
-table. Each trace is in ``tests/cases`` for the testbench to replay, and each
-rule is a constant of its model.
+table. Each trace is in ``tests/cases``, and each rule is a constant of its
+model. The bench replays traces 3 and 6 in its model_cases run, case 1 in
+core_reset, case 4 in update_race and case 5 in registers. The core_reset run
+also resets the fill source in mid-message, the situation of case 2.
 
 .. table:: Counterexamples
 
