@@ -18,6 +18,7 @@ all: ci
 -include flow/common.mk
 -include flow/slice.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------
 # Function

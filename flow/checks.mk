@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Project checks that sign-off does not make
+# ----------------------------------------------------------------------
+
+CHECKS            := build/checks
+CHECK_THREADS     ?= 3
+
+# The final databases by default. An earlier stage can stand in while
+# working, for example make own-checks CHECK_SLICE_STAGE=cts.
+CHECK_SLICE_STAGE ?= final
+CHECK_TOP_STAGE   ?= final
+CHECK_SLICE_DB    ?= build/fsc_slice/$(CHECK_SLICE_STAGE)/fsc_slice.odb
+CHECK_TOP_DB      ?= build/fsc_top/$(CHECK_TOP_STAGE)/fsc_top.odb
+
+# The final stage writes its own netlist and SPEF. For an earlier stage
+# the netlist is written here from its database, and there is no SPEF.
+stage_netlist      = $(if $(filter final,$(2)),build/$(1)/final/$(1).v,$(CHECKS)/$(1)_$(2).v)
+CHECK_SLICE_NETLIST ?= $(call stage_netlist,fsc_slice,$(CHECK_SLICE_STAGE))
+CHECK_TOP_NETLIST   ?= $(call stage_netlist,fsc_top,$(CHECK_TOP_STAGE))
+CHECK_SLICE_SPEF    ?= build/fsc_slice/final/fsc_slice.spef
+CHECK_TOP_SPEF      ?= build/fsc_top/final/fsc_top.spef
+
+CHECK_SLICE_CHAINS ?= build/fsc_slice/scan/chains.txt
+CHECK_TOP_CHAINS   ?= build/fsc_top/scan/chains.txt
+
+CHECK_OPENROAD    := openroad -no_init -no_splash -threads 1 -exit
+
+# The makefile that make was started on, which own-checks reads again
+CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks check-scan-shift check-scan-shift-case check-scan-shift-top \
+        check-four-state check-four-state-case flat-sta flat-sta-estimate flat-sta-case \
+        check-hold-area check-slvt check-utilization check-cell-mix check-cell-mix-case \
+        check-channels
+
+# One check at a time, so that no more than CHECK_THREADS threads run,
+# and every check is run even when an earlier one fails. Before the
+# final stage, flat-sta fails for want of parasitics and the estimate
+# is run beside it.
+own-checks:
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -j1 -k check-scan-shift check-scan-shift-case check-scan-shift-top \
+	  check-four-state check-four-state-case flat-sta $(if $(filter final,$(CHECK_TOP_STAGE)),,flat-sta-estimate) flat-sta-case \
+	  check-cell-mix check-cell-mix-case check-channels
+
+# ----------------------------------------------------------------------
+# Netlists written from a database
+# ----------------------------------------------------------------------
+
+# No check names a flow product as a prerequisite, because make would
+# then run the flow to bring it up to date. A missing database or
+# netlist fails the check instead. Use: $(call write_netlist,DB,NETLIST[,CASE])
+write_netlist = mkdir -p $(CHECKS) && test -f $(1) || { echo "FAIL missing database $(1)"; exit 1; }; \
+                DESIGN_DB=$(1) NETLIST=$(2) $(if $(3),CHECK_CASE=$(3)) $(CHECK_OPENROAD) scripts/write_netlist.tcl \
+                  > $(basename $(2)).log 2>&1 || { rm -f $(2); tail -n 5 $(basename $(2)).log; exit 1; }
+stage_write    = $(if $(filter final,$(2)),true,$(call write_netlist,build/$(1)/$(2)/$(1).odb,$(CHECKS)/$(1)_$(2).v))
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+SCAN_MODELS := tb/macros/fakeram7_64x28.sv tb/macros/fakeram_256x128.sv scripts/asap7_icg.v
+scan_shift   = python3 scripts/check_scan_shift.py --models $(SCAN_MODELS) --threads $(CHECK_THREADS)
+
+# The chain list comes from the scan stage, so a database older than it
+# belongs to an earlier stitching
+check-scan-shift:
+	@if [ $(CHECK_SLICE_CHAINS) -nt $(CHECK_SLICE_DB) ]; then \
+	  echo "FAIL scan shift: $(CHECK_SLICE_CHAINS) is newer than $(CHECK_SLICE_DB)"; exit 1; fi
+	@$(call stage_write,fsc_slice,$(CHECK_SLICE_STAGE))
+	@$(scan_shift) --netlist $(CHECK_SLICE_NETLIST) --top fsc_slice --chains $(CHECK_SLICE_CHAINS) \
+	  --clocks clk --set test_mode=1 scan_en=1 reset=0 --work $(CHECKS)/scan_shift_slice
+
+# One flop of a chain bypassed, which must fail
+check-scan-shift-case:
+	@$(call write_netlist,$(CHECK_SLICE_DB),$(CHECKS)/fsc_slice_$(CHECK_SLICE_STAGE)_bad.v,tests/cases/check_scan_shift_bad.tcl)
+	@if $(scan_shift) --netlist $(CHECKS)/fsc_slice_$(CHECK_SLICE_STAGE)_bad.v --top fsc_slice --chains $(CHECK_SLICE_CHAINS) \
+	  --clocks clk --set test_mode=1 scan_en=1 reset=0 --work $(CHECKS)/scan_shift_slice_bad; \
+	  then echo "FAIL check_scan_shift passed the broken chain"; exit 1; fi
+
+# The top's chains run through the slices, and chain 55 shifts on pclk,
+# so both clocks run in phase
+check-scan-shift-top:
+	@$(call stage_write,fsc_slice,$(CHECK_SLICE_STAGE))
+	@$(call stage_write,fsc_top,$(CHECK_TOP_STAGE))
+	@$(scan_shift) --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) --top fsc_top \
+	  --chains $(CHECK_TOP_CHAINS) --clocks clk pclk \
+	  --set test_mode=1 scan_en=1 rst_n=1 presetn=1 --work $(CHECKS)/scan_shift_top
+
+# ----------------------------------------------------------------------
+# Four-state simulation of the RTL
+# ----------------------------------------------------------------------
+
+check-four-state:
+	@python3 scripts/check_four_state.py --work $(CHECKS)/four_state
+
+# Fill ready forced unknown, which must fail
+check-four-state-case:
+	@if python3 scripts/check_four_state.py --work $(CHECKS)/four_state_bad \
+	  --case tests/cases/check_four_state_bad.sv; \
+	  then echo "FAIL check_four_state passed the unknown output"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+flat_sta = python3 scripts/flat_sta.py --top-netlist $(CHECK_TOP_NETLIST) \
+             --slice-netlist $(CHECK_SLICE_NETLIST) --jobs $(CHECK_THREADS)
+
+flat-sta:
+	@$(call stage_write,fsc_slice,$(CHECK_SLICE_STAGE))
+	@$(call stage_write,fsc_top,$(CHECK_TOP_STAGE))
+	@$(flat_sta) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) --work $(CHECKS)/flat_sta
+
+# Ideal clocks and no parasitics, for stages before the final one
+flat-sta-estimate:
+	@$(call stage_write,fsc_slice,$(CHECK_SLICE_STAGE))
+	@$(call stage_write,fsc_top,$(CHECK_TOP_STAGE))
+	@$(flat_sta) --estimate --work $(CHECKS)/flat_sta_estimate
+
+# Half a period of setup uncertainty, in one session, and a missing
+# SPEF must both fail
+flat-sta-case:
+	@$(call stage_write,fsc_slice,$(CHECK_SLICE_STAGE))
+	@$(call stage_write,fsc_top,$(CHECK_TOP_STAGE))
+	@if $(flat_sta) --estimate --modes func --corners ss --case tests/cases/flat_sta_bad.tcl \
+	  --work $(CHECKS)/flat_sta_bad; \
+	  then echo "FAIL flat_sta passed the damaged constraints"; exit 1; fi
+	@if $(flat_sta) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECKS)/no_such.spef \
+	  --work $(CHECKS)/flat_sta_bad; \
+	  then echo "FAIL flat_sta passed without the slice's SPEF"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Hold buffers, SLVT share and utilization
+# ----------------------------------------------------------------------
+
+# Both levels are judged even when the slice fails
+check-cell-mix:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	  for level in slice:$(CHECK_SLICE_DB) top:$(CHECK_TOP_DB); do \
+	    echo "$${level%%:*} ($${level#*:}):"; \
+	    LEVEL=$${level%%:*} DESIGN_DB=$${level#*:} $(CHECK_OPENROAD) scripts/check_cell_mix.tcl \
+	      > $(CHECKS)/cell_mix_$${level%%:*}.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)|check_cell_mix|ERROR' $(CHECKS)/cell_mix_$${level%%:*}.log; \
+	  done; exit $$status
+
+# Extra hold buffers and SLVT cells, which must fail
+check-cell-mix-case:
+	@mkdir -p $(CHECKS)
+	@LEVEL=slice DESIGN_DB=$(CHECK_SLICE_DB) CHECK_CASE=tests/cases/check_cell_mix_bad.tcl \
+	  $(CHECK_OPENROAD) scripts/check_cell_mix.tcl > $(CHECKS)/cell_mix_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL check_cell_mix passed the damaged case"; exit 1; fi; \
+	  grep -E '^FAIL|check_cell_mix' $(CHECKS)/cell_mix_bad.log
+
+# Channels and strips stay as placed, so the top's floorplan check and
+# its damaged case serve at every later stage. Its SLVT count takes in
+# fillers, which check-cell-mix leaves out.
+check-channels:
+	@mkdir -p $(CHECKS)
+	@DESIGN_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_top_floorplan.tcl > $(CHECKS)/top_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^PASS (column|row|west|east)|check_top_floorplan' $(CHECKS)/top_floorplan.log; \
+	  exit $$status
+	@CHECK_CASE=tests/cases/check_top_floorplan_bad.tcl DESIGN_DB=$(CHECK_TOP_DB) \
+	  $(CHECK_OPENROAD) scripts/check_top_floorplan.tcl > $(CHECKS)/top_floorplan_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL check_top_floorplan passed the damaged case"; exit 1; fi; \
+	  grep -E '^FAIL (column|row|west|east)' $(CHECKS)/top_floorplan_bad.log

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# check_cell_mix.tcl
+# Hold buffer area, SLVT share and utilization
+# ----------------------------------------------------------------------
+
+source flow/slice/settings.tcl
+
+read_db $::env(DESIGN_DB)
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+set block  [ord::get_db_block]
+set level  $::env(LEVEL)
+set faults 0
+
+proc fault {message} {
+  global faults
+  puts "FAIL $message"
+  incr faults
+}
+
+proc pass {message} {
+  puts "PASS $message"
+}
+
+proc area_of {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Limits
+set hold_share_max 10.0
+set slvt_share_max 25.0
+set utilization_min [expr {$utilization_target - 2}]
+set utilization_max [expr {$utilization_target + 8}]
+
+# ----------------------------------------------------------------------
+# Cells by kind
+# ----------------------------------------------------------------------
+
+# Fillers and decaps carry only the rails. Left in, they would dilute
+# every share once the rows are filled after routing.
+set cell_area  0.0
+set tap_area   0.0
+set macro_area 0.0
+set hold_area  0.0
+set cells      0
+set holds      0
+set slvt       0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $master]}]
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+    set tap_area [expr {$tap_area + [area_of $master]}]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [area_of $master]}]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+
+  # The resizer names each buffer of its hold repair hold<N>
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr holds
+    set hold_area [expr {$hold_area + [area_of $master]}]
+  }
+}
+if {$cells == 0} {
+  fault "no standard cell in $::env(DESIGN_DB)"
+  puts "check_cell_mix: $faults faults"
+  exit 1
+}
+
+# ----------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------
+
+set share [expr {100.0 * $hold_area / $cell_area}]
+set text [format "hold buffers %.1f %% of standard-cell area (%d cells, %.1f of %.1f um^2)" \
+  $share $holds $hold_area $cell_area]
+if {$share >= $hold_share_max} {
+  fault "$text, limit $hold_share_max %"
+} else {
+  pass $text
+}
+
+# ----------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------
+
+set share [expr {100.0 * $slvt / $cells}]
+set text [format "SLVT %.1f %% of standard cells (%d of %d)" $share $slvt $cells]
+if {$share > $slvt_share_max} {
+  fault "$text, limit $slvt_share_max %"
+} else {
+  pass $text
+}
+
+# ----------------------------------------------------------------------
+# Utilization of the slice
+# ----------------------------------------------------------------------
+
+# Cells, taps and macros over the core, as the outline was sized. The
+# window is that of the placed slice's floorplan check.
+if {$level eq "slice"} {
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set text [format "utilization %.1f %% (%.0f um^2 of cells, taps and macros in %.0f um^2)" \
+    $utilization [expr {$cell_area + $tap_area + $macro_area}] $core_area]
+  if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    fault "$text, outside $utilization_min to $utilization_max %"
+  } else {
+    pass $text
+  }
+}
+
+if {$faults} {
+  puts "check_cell_mix: $faults faults"
+  exit 1
+}
+puts "check_cell_mix: clean"
