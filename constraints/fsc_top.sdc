@@ -77,8 +77,14 @@ set_output_delay {*}$core_edge -min 0   $host_outputs
 # core_clk: scan (south edge)
 # ----------------------------------------------------------------------
 
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# The last chain holds the APB domain's flops and is timed on apb_clk
+set apb_chain    55
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend scan_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 
 # Scan ports shift at 100 MHz. Outside shift they carry nothing that is
 # sampled and take the lookup ports' budget, as the slice's scan ports do.
@@ -100,6 +106,12 @@ set_input_delay  {*}$apb_edge -max 4000 $apb_inputs
 set_input_delay  {*}$apb_edge -min 0    $apb_inputs
 set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
+
+# The APB chain's ports
+set_input_delay  {*}$apb_edge -max $scan_budget [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay  {*}$apb_edge -min 0            [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_edge -max $scan_budget [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_edge -min 0            [get_ports "scan_out\[$apb_chain\]"]
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

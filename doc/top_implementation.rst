@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. top_implementation.rst
-.. Top-level die, strips, pins, grid and placement
+.. Top-level die, placement, scan, clock and routing
 .. ----------------------------------------------------------------------
 
 ==================
@@ -9,12 +9,14 @@ Top implementation
 
 The top holds the eight slices as fixed macros and about 16,100 cells of its
 own logic in the strips around them. It is synthesized in Yosys with the
-slice as a black box, placed in OpenROAD from its own Tcl scripts (flow/top/)
-and driven by make (flow/top.mk), with the stages synth, floorplan and place.
+slice as a black box, placed and routed in OpenROAD from its own Tcl scripts
+(flow/top/) and driven by make (flow/top.mk), with the stages synth,
+floorplan, place, scan, cts, route and final.
 All timing below is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
-uncertainty, on ideal clocks. The slices are timed through views written from
-the placed slice, whose clock is ideal and whose SRAMs have a typical view
-only, so every figure that crosses a slice pin is an estimate.
+uncertainty, on ideal clocks up to placement. The slices are timed through
+views written from the placed slice, whose clock is ideal and whose SRAMs
+have a typical view only, so every figure that crosses a slice pin is an
+estimate.
 
 1 Synthesis
 ===========
@@ -77,10 +79,11 @@ boundaries. The slice width is no multiple of 0.048 um, so the east column is
 rounded down onto the grid, which narrows the column channel to 11.964 um. Rows stop 1.08 um short of a slice in x and 0.54 um in y. Tap
 cells are placed every 25 um and at both ends of every row.
 
-The west strip must carry, at the cut between slice rows 1 and 2, the 708
-request bits, the 64 result bits of both pipes and the credits, about 850
+The west strip must carry, at every cut between slice rows 0 and 3, the 708
+request bits, the results of the four west slices and the credits, about 850
 wires. Its 30 um give 833 tracks on M3, 625 on M5 and 468 on M7 before the
-grid, and the straps of section 4 take about 90 of them. The east strip
+grid, and the straps of section 4 take about 90 of them. Other traffic along
+the strip must be kept small, as section 7 shows. The east strip
 carries the 261 bits of the fill bus and up to 88 fetch bits at a cut,
 against 500, 375 and 281 tracks.
 
@@ -100,7 +103,7 @@ Pins are placed by edge as the following table gives.
    Edge        Layer  Pins     Placement
    ==========  =====  =======  ====================================================
    West        M4     772      Lookup pipes, centred on mid-height, pipe 0 above
-                               pipe 1, every second track (0.096 um), fixed
+                               pipe 1, every fourth track (0.192 um), fixed
    East        M4     333      Host fetch, then the fill stream, centred on
                                mid-height, every second track, fixed
    South       M5     1        ``clk`` at the foot of the column channel, fixed
@@ -108,7 +111,9 @@ Pins are placed by edge as the following table gives.
                                pin placer next to their logic after global placement
    ==========  =====  =======  ====================================================
 
-The side pins and ``clk`` must be placed fixed. The pin placer that places the
+The lookup pins span 148 um, which is the height of the window registers
+behind them, so that their nets enter the strip across it. The side pins and
+``clk`` must be placed fixed. The pin placer that places the
 south pins moves every pin that is only placed, and it had scattered the
 lookup and host pins over both side edges in the first top placement.
 
@@ -169,20 +174,19 @@ given in the following table.
    ===========================  =====  ==============================  =========
    Window entries, ready and    2,894  West strip, x 0.6 to 14.5 um,   0.5
    result (``lk?_rsp_*``)              beside the lookup pins
-   Request register             708    West strip, x 15.1 to 28.3 um,  0.5
-   (``req0_*``, ``req1_*``)            at the mean height of the west
-                                       slices' request pins
+   Request register of each     354    West strip, x 15.1 to 20.5 um,  0.5
+   pipe (``req0_*``, ``req1_*``)       beside its own window, at the
+                                       height of its lookup pins
    Fill edge and fetch output   579    East strip, beside the host     0.7
                                        pins
-   Event counters 0 to 4        165    West strip, below the request   0.6
-                                       register
+   Event counters 0 to 4        165    West strip, below the window    0.6
    Event counters 5 to 7        99     East strip, below the host      0.6
                                        registers
    ===========================  =====  ==============================  =========
 
-The request register takes the pick of the dispatch windows and drives the
-four west slices, whose request pins lie between 110 and 530 um, so it stands
-at their mean height. Each event counter adds its event in the cycle in which
+The request register of each pipe takes the pick of that pipe's window, so
+it stands beside the window, and only its bus to the four west slices runs
+along the strip. Each event counter adds its event in the cycle in which
 the event's register is loaded, so it stands beside that register, and only
 the APB read and clear cross the die. The register file itself keeps the
 relaxed bound of the APB crossing. The remaining registers of each unit are
@@ -254,103 +258,292 @@ top gives the following figures in func mode at SS, all of them estimates.
    Figure                           After global     After repair
                                     placement        and legalization
    ===============================  ===============  ===============
-   Worst setup slack                -91.0 ps         -7.5 ps
-   Total setup slack                -2,324 ps        -11.4 ps
-   Failing setup endpoints          76               2
-   Worst hold slack (ideal)         -2.6 ps          -2.7 ps
-   Standard cells                                    20,604
-   Buffers                                           5,532
-   SLVT cells                                        226 (1.1%)
+   Worst setup slack                -122.9 ps        -32.2 ps
+   Total setup slack                -2,854 ps        -282.2 ps
+   Failing setup endpoints          58               19
+   Worst hold slack (ideal)         -3.0 ps          -3.0 ps
+   Standard cells                   19,616           20,313
+   Buffers                          4,544            5,241
+   SLVT cells                       0                175 (0.9%)
    Flops, of them scan flops                         6,285, 6,273
    ===============================  ===============  ===============
 
-The worst setup slack is within the -45 ps that this stage allows. The worst
-slack of each group of paths is given in the following table.
-
-.. table:: Worst setup slack by path group after repair
-
-   ==================================  ========  ===============================================
-   Paths                               Slack     Logic
-   ==================================  ========  ===============================================
-   Lookup inputs to ``u_dispatch``     -7.5 ps   ``lk0_req_hash`` slice bits to ``same_q`` and
-   (``same_q``, ``base1_q``)                     ``base1_q``, 7 cells after the 578 ps outside
-   Window to request register          +1.9 ps   Age matrix, oldest-eligible pick, two-credit
-   (``req1_key``)                                check and 4:1 entry select in one cycle
-   Slice results to the collector      +34.8 ps  ``thru_rsp_pipe`` of slice 0 through the
-   (``lk0_rsp_handle``)                          round robin and result select, 13 cells
-   Collector to lookup outputs         +70.8 ps  Register to pin, 284 ps left after 578 ps
-   Slice reset pins                    +204.5 ps ``slice_reset_q`` to all eight slices
-   Request register to slice pins      +450.6 ps One register and the strip wire, whole cycle
-   ==================================  ========  ===============================================
-
-The two failing endpoints take the slice bits of the incoming hash, which
-select a slice and compare it with the other pipe's pick in the cycle of
-arrival. They are left to the repair after the clock tree. The APB clear and
-read paths of the event counters, which now cross the die, meet their bounds.
+The worst setup slack is within the -45 ps that this stage allows. The
+failing endpoints take the slice bits of the incoming hash (``lk1_req_hash``),
+which select a slice and compare it with the other pipe's pick in the cycle of
+arrival (``u_dispatch.same_q``, ``base1_q``). With the lookup pins spread over
+148 um, the pins of pipe 1 lie up to 70 um further from the dispatcher than
+before. These paths are left to the repair after the clock tree.
 
 7 Congestion
 ============
 
-A first global route on M2 to M7, with 20% of every layer held back, gives
-the following overflow by layer.
+A global route on M2 to M7, with 20% of every layer held back, is run on the
+placed top. In the first floorplan it overflowed by 27,095, nearly all
+vertically on M3 and M5 in the west strip between y = 240 and 360 um and at
+the slices' west edges beside it. The nets that crossed y = 330 um in the
+strip are given in the following table, with buffers traced back to their
+source register.
+
+.. table:: Nets along the west strip at y = 330 um, first floorplan
+
+   ===================================  ======
+   Source to sink                       Nets
+   ===================================  ======
+   Request registers to west slices     708
+   Window pick to request registers     457
+   Lookup pins to window 0              180
+   Slice results to the collector       124
+   Other                                96
+   Total                                1,565
+   ===================================  ======
+
+About 1,470 vertical tracks remain in the strip on M3, M5 and M7 after the
+held-back share and the straps, so the strip was short although its cells
+were packed at half density. Only the request bus must run along the strip.
+The picks had been carried 60 to 100 um from each window into one request
+block of both pipes, and the lookup pins spanned 74 um against the window's
+150 um. The lookup pins were therefore spread to four tracks a pin, and the
+request register was split by pipe into columns beside each window (sections
+3 and 5). The following table compares the two global routes.
 
 .. table:: Global route overflow by layer
 
-   =====  ==========  ===========  ==========
-   Layer  Resource    Usage        Overflow
-   =====  ==========  ===========  ==========
-   M1              0        0.00%           0
-   M2      1,274,756       11.31%       1,160
-   M3      1,608,579       37.07%      16,741
-   M4      1,206,849       21.27%         454
-   M5      1,179,671       32.52%       6,134
-   M6        884,665       13.88%         335
-   Total   6,970,296       23.69%      27,095
-   =====  ==========  ===========  ==========
+   =====  ==========  ===============  ===============
+   Layer  Resource    First floorplan  Present
+   =====  ==========  ===============  ===============
+   M2      1,274,594            1,160                0
+   M3      1,608,579           16,741                0
+   M4      1,206,849              454                0
+   M5      1,179,671            6,134                0
+   M6        884,665              335                0
+   M7        815,776            2,271                0
+   Total   6,970,134           27,095                0
+   =====  ==========  ===============  ===============
 
-The overflowed gcells lie where the following table gives.
+The wire length fell from 1,030,418 to 953,290 um. The strip width, the pin
+layers and the routing layers are unchanged.
 
-.. table:: Overflowed gcells by place
+The place stage writes two pictures to build/fsc_top/pictures/: the placed
+cells (fsc_top_place.png) and the router's map (fsc_top_congestion.png). The
+router's heat map is not filled in a session without the GUI, so make
+top-congestion adds the placer's routing estimate (RUDY, fsc_top_rudy.png)
+and a count of overflowed gcells by place.
 
-   ==========================  ==========  ===========  ==========
-   Place                       Direction   Gcells       Overflow
-   ==========================  ==========  ===========  ==========
-   Over the slices             Horizontal        1,395       1,599
-   Over the slices             Vertical          4,527       6,384
-   West strip                  Horizontal          105         147
-   West strip                  Vertical          5,473      13,980
-   ==========================  ==========  ===========  ==========
-
-Most of the overflow is vertical, on M3 and M5 in the west strip between
-y = 240 and 360 um, where the window, result, request and counter registers
-are packed, and at the slices' west edges next to it. Packing these
-registers at half density instead of 0.7 did not reduce it (26,881 before),
-so the strip's vertical capacity around the lookup pins, not the cell
-density, is short. This is the risk of design review R9, and it must be
-resolved before detailed routing, by a wider west strip or by moving part
-of the window's entry registers away from the request bus's trunk.
-
-The congestion stage writes three pictures to build/fsc_top/pictures/: the
-placed cells (fsc_top_cells.png), the placer's routing estimate (RUDY,
-fsc_top_rudy.png) and the global route's map from the place stage
-(fsc_top_congestion.png). The router's heat map is not filled in a session
-without the GUI, so the last one shows the outline only, and the RUDY map
-stands in for it.
-
-8 Open points
+8 Scan chains
 =============
 
-The two failing endpoints (``u_dispatch.same_q``, -7.5 ps) take the slice bits
-of the lookup hash in the cycle in which they arrive, through 9 cells after
-the 578 ps outside delay. They are within the target of this stage, and the
-repair after the clock tree should close them. The window's pick into the
-request register has 1.9 ps to spare, so the clock tree must not add skew
-against it.
+The scan stage stitches the top's own scan flops by an odb script, per clock
+domain. The flops of a domain are grouped by the clock gate that drives them,
+the groups follow each other by mean x, and each group climbs its west half
+and comes down its east half. The core order is cut into seven chains of
+equal count. Grouping keeps shift hops inside one gated subtree, because a
+hop between subtrees sees their difference in insertion as hold skew. With
+chains ordered by place alone, the worst of the 7,859 hold misses after the
+first tree was such a hop (-217 ps at a window entry's scan input). The
+synchronizer flops stay plain flops, so no chain starts or ends on one. Each
+chain has a BUFx2 at its scan input and output pin. The chains are given in the following table.
 
-The slice views have an ideal clock and rest on typical-only SRAM views.
-They must be written again once the slice's clock tree is built, and the
-[[macro]] entry of fsc_slice in the sign-off configuration still needs the
-slice's GDS for a whole run. The slice ties ``scan_out`` low until its chains
-are stitched, so the 48 top ports fed from it are unconstrained, and the top's
-constraint check lets only those through. The clock tree, the scan chains,
-hold repair and the IR analysis belong to later stages.
+.. table:: Top scan chains
+
+   ======  =========  ======  ==============================================
+   Chain   Clock      Flops   Ports
+   ======  =========  ======  ==============================================
+   0-47    Slices     --      ``scan_in[47:0]``, ``scan_out[47:0]``, six per
+                              slice on its south edge, wired in the RTL
+   48-54   ``clk``    885     ``scan_in[54:48]``, ``scan_out[54:48]``
+   55      ``pclk``   78      ``scan_in[55]``, ``scan_out[55]``
+   ======  =========  ======  ==============================================
+
+The SDC times the scan ports against ``core_clk``, and chain 55's against
+``apb_clk``, with 4 ns in shift mode and the lookup ports' 578 ps outside it.
+
+9 Clock tree
+============
+
+The core clock is built in two parts. The trunk to the slices is placed by
+script from buffers, and the tree builder is given only the top's own
+register nets (``-clk_nets``), so that it does not buffer the trunk again.
+
+The trunk starts at a BUFx12 at the ``clk`` pin, climbs the column channel
+through two repeaters to a centre buffer at y = 231.9 um, and splits there
+into two binary levels: to the middle of each pair of rows (y = 91.5 and
+372.3 um), and then to a tap in the channel under each row (2.5 um below the
+row's slices). Each tap drives two BUFx24 leaves, one under each slice's
+``clk`` pin at the middle of its south edge. Every path below the centre has
+the same buffers, wire length and load. The trunk buffers are placed fixed.
+
+The top's registers hang on a root buffer that is fed from the trunk's first
+buffer. The tree builder builds the register tree, the ``pclk`` tree and one
+tree below each clock gate. A group balance then adds BUFx4 cells at the clock
+pin of each gate and at the root of the free-running flops, so that the mean
+arrival of every group approaches that of the latest group. Last, delay
+buffers go in ahead of the register root until the top's mean register
+arrival at SS is within half a buffer of the slices' (leaf arrival plus the
+slice's insertion).
+
+The slice's insertion is not in its views, and the tree builder ignores
+``set_clock_latency`` on pins. OpenSTA also replaces a propagated arrival by
+a pin's clock latency instead of adding to it. The flow therefore enters the
+slice's insertion as an assigned delay on the leaf wire into each slice's
+``clk`` pin, at each corner (make variables ``TOP_SLICE_INSERTION_SS`` and
+``_FF``). The figures are the mean register latency of the slice's clock tree
+stage on placement estimates, 335 ps at SS and 197 ps at FF. They must be
+replaced by the routed slice's figures, and dropped once its views carry the
+insertion.
+
+.. table:: Clock balance at SS after the tree, estimates
+
+   ===================================  ===============
+   Figure                               Value
+   ===================================  ===============
+   Slice leaf arrival (mean)            709 ps
+   Slice registers (leaf + insertion)   1,044.2 ps
+   Top registers before balance         899.2 ps
+   Top registers after balance          1,032.3 ps
+   Delay buffers ahead of the root      5 (26.5 ps each)
+   Group balance buffers                616 at 58 roots
+   ===================================  ===============
+
+The slice's ``clk`` pin has 867 fF in the placed view, because the slice's
+own tree is not built, so each BUFx24 leaf drives it slowly and the leaf
+arrival is far longer than it will be with the routed view. The register
+tree follows it through the balance, which makes the insertion about 1 ns.
+
+The script scripts/clock_tree_report.tcl reads one corner at a time and
+reports the core clock's arrival at the top's flops and at the slice pins,
+with the slice's insertion added. It fails when a sink is unclocked or the
+spread over all sinks exceeds 44 ps (5% of the period). make top-tree-report
+runs it on the scan stage's database, where no tree is built and which must
+fail, and then on the tree stage's database at SS and FF. The present tree
+gives the following figures, all estimates, and fails the limit.
+
+.. table:: Core clock arrival after the tree stage
+
+   ===================================  ============  ============
+   Figure                               SS            FF
+   ===================================  ============  ============
+   Slice pins (leaf arrival)            703.2 to      497.4 to
+                                        703.5 ps      497.7 ps
+   Skew over the slice pins             0.3 ps        0.3 ps
+   Slice registers (pins + insertion)   1,038.3 ps    694.5 ps
+   Top flops, min / mean / max          819.0 / 954.6 532.3 / 666.8
+                                        / 1,024.7 ps  / 702.4 ps
+   Spread over all sinks                219.5 ps      170.2 ps
+   Slice mean less top mean             83.7 ps       27.8 ps
+   Unbuilt tree (scan stage), spread    30,029 ps     --
+   ===================================  ============  ============
+
+The trunk itself is balanced to 0.3 ps. The spread comes from the top's
+register trees, where the group balance left gated and free flops apart, and
+from the slice offset, which grew from 12 ps at the balance to 84 ps after
+hold repair and legalization.
+
+10 Timing repair
+================
+
+The SDC is read again once the tree is built, so that the port budgets count
+from the mean register arrival. Every signal net is repaired to 170 ps of
+transition, against the SDC's 250 ps, for the A1 stepping's slower cells.
+Setup is repaired with SLVT allowed and a margin of 10 ps. Hold is repaired
+with ``scan_en`` free and a margin of 10 ps, which covers the 5 ps of extra
+hold uncertainty that the A1 stepping adds at the port registers and the drift
+to routed parasitics. Hold buffers are capped at 5% of the cells. Both
+corners are loaded, with the slice views of each. The tree stage gives the
+following figures in func mode, all estimates on placement parasitics.
+
+.. table:: Tree stage timing, func mode
+
+   ===============================  ===============  ===============
+   Figure                           Tree built       After repair
+   ===============================  ===============  ===============
+   Worst setup slack, SS            -714.2 ps        -343.8 ps
+   Total setup slack, SS            -46,166 ps       -21,830 ps
+   Worst hold slack, SS             -166.5 ps        -87.8 ps
+   Worst setup slack, FF            -418.9 ps        -262.9 ps
+   Worst hold slack, FF             -149.2 ps        -111.4 ps
+   Standard cells                                    25,831
+   Buffers, of them hold buffers                     10,514, 1,905
+   SLVT cells                                        994 (3.8%)
+   ===============================  ===============  ===============
+
+The worst setup paths are the scan ports outside shift (section 12), the
+slice bits of ``lk1_req_hash`` into ``u_dispatch`` (-183 ps) and ``rst_n`` to
+the reset synchronizers (-100 ps against the 889 ps bound).
+
+After repair at the tree stage the transition at every signal load at SS has
+the following distribution.
+
+.. table:: Transition at signal loads, SS, tree stage
+
+   ==============  ========
+   Transition      Loads
+   ==============  ========
+   0 to 50 ps        36,645
+   50 to 100 ps      14,537
+   100 to 150 ps     10,675
+   150 to 170 ps      1,045
+   170 to 200 ps          9
+   200 to 250 ps          0
+   Over 250 ps          307
+   ==============  ========
+
+The loads over 250 ps include the two tie nets that hold the slices'
+``slice_id`` and unused ``thru_`` inputs, each driven by one tie cell across
+the die, which repair_design leaves alone, and a few logic nets (``_11566_``,
+``_13402_``) that have not been examined. Each slice input should get a tie
+cell of its own (repair_tie_fanout).
+
+11 Routing
+==========
+
+The route stage runs a global route on M2 to M7 with 20% held back, repairs
+slew, setup and hold on the global routes at both corners, and enters
+detailed routing on M1 to M7 only when the worst setup slack is above
+-45 ps. M8 and M9 carry only the grid. The kit's LEFs carry no antenna rules,
+so check_antennas can only count what the router reports, and no diodes are
+inserted. The final stage places the fillers, writes the database, DEF and
+netlist, extracts the parasitics once (the kit has one rule set) and writes
+them as the SPEF of each corner, and reports timing, clocks and the
+transition histogram. make top-gds streams the DEF with the cell GDS and the
+slice's GDS from the slice's final stage, or leaves the slice an empty cell
+while that does not exist.
+
+The top has not been routed. On the tree stage's database, global routing
+still had overflow after the first round and was stopped in its eleventh
+extra round of 30, after 11 minutes, because the setup slack of -343.8 ps
+would have stopped the stage before detailed routing in any case. The final
+stage, the GDS and a sign-off run have therefore not been run.
+
+12 Open points
+==============
+
+The figures after placement are estimates on views of the placed slice, and
+they are far from closure. The following points are open.
+
+* The group balance of the clock tree assumes 20 ps a buffer where a BUFx4
+  gives 23 to 26 ps, aims at an outlying latest group and stops after six
+  rounds. It left gated and free flops up to 250 ps apart, and the worst of
+  the 5,664 hold misses after the tree (-140 ps) is such a pair. It must
+  measure its step and converge, or be dropped for a gate-aware tree.
+* Hold is not closed (-87.8 ps at SS, -111.4 ps at FF after the tree), because
+  hold buffers are capped at 5% of the cells.
+* The spread of the core clock over all sinks is 219.5 ps at SS and 170.2 ps
+  at FF, against 44 ps, and the transition is over 250 ps at 307 loads on
+  placement parasitics.
+* The top is not routed. The route and final stages and the GDS stream are
+  written but have not been run to their end.
+* The scan ports carry the lookup ports' 578 ps budget outside shift. The
+  chain ends lie in the middle of the strips, and ``scan_in[54]`` and
+  ``scan_out[48:54]`` miss by up to 344 ps. The chains should start and end
+  near the south edge, with their pins placed beside the ends.
+* The slice bits of ``lk1_req_hash`` into ``u_dispatch`` miss by 183 ps after
+  the tree, and ``rst_n`` misses its 889 ps bound to the reset synchronizers
+  by 100 ps.
+* The slice views have an ideal clock, an 867 fF clock pin and typical-only
+  SRAMs. They must be written again from the routed slice, and the make
+  variables of the slice's insertion set from it, or to 0 once the views
+  carry it.
+* The [[macro]] entry of fsc_slice in the sign-off configuration still needs
+  the slice's GDS for a whole run, and the static IR drop of the top has not
+  been analysed.

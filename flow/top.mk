@@ -18,11 +18,20 @@ SLICE_STUB     := $(TOP_BUILD)/synth/fsc_slice_ports.v
 SLICE_VIEWS    := build/fsc_slice/views
 TOP_SLICE_LEF  ?= $(SLICE_VIEWS)/fsc_slice.lef
 TOP_SLICE_LIB  ?= $(SLICE_VIEWS)/fsc_slice_ss.lib
+TOP_SLICE_FF   ?= $(SLICE_VIEWS)/fsc_slice_ff.lib
+TOP_SLICE_GDS  ?= build/fsc_slice/final/fsc_slice.gds
+
+# Clock insertion of the slice in ps by corner, entered at its clk pins.
+# The placed views carry none (ideal clock), so the figures are the mean
+# register latency of the slice's clock tree stage, estimates both.
+TOP_SLICE_INSERTION_SS ?= 335
+TOP_SLICE_INSERTION_FF ?= 197
 
 TOP_COMMON     := flow/common.mk flow/top.mk flow/common/read_libs.tcl flow/common/checks.tcl flow/top/constraint_checks.tcl \
                   flow/common/reports.tcl $(TOP_SDC)
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-congestion top-check-floorplan
+.PHONY: top-synth top-abstract top-floorplan top-place top-congestion top-check-floorplan \
+        top-scan top-cts top-tree-report top-route top-final top-gds
 
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
 top-abstract:  $(TOP_BUILD)/abstract/fsc_slice.lib
@@ -126,3 +135,104 @@ top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb
 	  $(OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/place/check_floorplan_bad.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "check_top_floorplan passed the damaged case"; exit 1; fi; \
 	  grep -E '^FAIL|check_top_floorplan' $(TOP_BUILD)/place/check_floorplan_bad.log
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+top-scan:  $(TOP_BUILD)/scan/$(TOP).odb
+top-cts:   $(TOP_BUILD)/cts/$(TOP).odb
+top-route: $(TOP_BUILD)/route/$(TOP).odb
+top-final: $(TOP_BUILD)/final/$(TOP).odb
+top-gds:   $(TOP_BUILD)/final/$(TOP).gds
+
+TOP_SCAN_IN := $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/synth/sync_plain_flops.txt \
+               flow/top/scan.tcl flow/top/clocks.tcl $(TOP_SLICE_LIB) $(TOP_COMMON)
+
+$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/place/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_SCAN_IN),$(FLOW_THREADS))
+
+$(TOP_BUILD)/scan/$(TOP).odb: $(TOP_BUILD)/scan/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) \
+	  PLACED_DB=$(TOP_BUILD)/place/$(TOP).odb SYNC_FLOPS=$(TOP_BUILD)/synth/sync_plain_flops.txt \
+	  SLICE_LIB=$(TOP_SLICE_LIB) SDC=$(TOP_SDC) FSC_MODE=func \
+	  $(OPENROAD) flow/top/scan.tcl,scan)
+
+# ----------------------------------------------------------------------
+# Clock trunk, register trees and repair
+# ----------------------------------------------------------------------
+
+TOP_CORNERS := flow/top/corners.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FF)
+TOP_CTS_IN  := $(TOP_BUILD)/scan/$(TOP).odb flow/top/cts.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_INSERTION := $(TOP_SLICE_INSERTION_SS) $(TOP_SLICE_INSERTION_FF)
+top_views    = SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_INSERTION="$(TOP_INSERTION)"
+
+$(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/scan/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_CTS_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
+
+$(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) SCAN_DB=$(TOP_BUILD)/scan/$(TOP).odb \
+	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
+	  $(OPENROAD) flow/top/cts.tcl,cts)
+
+# Insertion and skew per corner. The unbuilt tree of the scan stage must
+# fail, which shows that the report can.
+TOP_SKEW_LIMIT := 44
+tree_report     = DESIGN_DB=$(1) CORNER=$(2) CORNER_LIBS="$(3)" SLICE_LIB=$(4) SLICE_INSERTION=$(5) \
+                  SDC=$(TOP_SDC) SKEW_LIMIT=$(TOP_SKEW_LIMIT) $(OPENROAD) scripts/clock_tree_report.tcl
+tree_ss         = $(call tree_report,$(1),ss,$(SS_LVT_LIBS) $(SS_SLVT_LIBS),$(TOP_SLICE_LIB),$(TOP_SLICE_INSERTION_SS))
+tree_ff         = $(call tree_report,$(1),ff,$(FF_LVT_LIBS) $(FF_SLVT_LIBS),$(TOP_SLICE_FF),$(TOP_SLICE_INSERTION_FF))
+
+top-tree-report: $(TOP_BUILD)/cts/$(TOP).odb
+	@$(call tree_ss,$(TOP_BUILD)/scan/$(TOP).odb) > $(TOP_BUILD)/cts/tree_unbuilt.txt 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "clock_tree_report passed the unbuilt tree"; exit 1; fi; \
+	  grep '^FAIL' $(TOP_BUILD)/cts/tree_unbuilt.txt
+	@$(call tree_ss,$<) > $(TOP_BUILD)/cts/tree_ss.txt 2>&1; ss=$$?; \
+	  $(call tree_ff,$<) > $(TOP_BUILD)/cts/tree_ff.txt 2>&1; ff=$$?; \
+	  grep -h -v -E '^\[|^$$' $(TOP_BUILD)/cts/tree_ss.txt $(TOP_BUILD)/cts/tree_ff.txt; \
+	  test $$ss -eq 0 -a $$ff -eq 0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+TOP_ROUTE_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/route.tcl $(TOP_CORNERS) $(TOP_COMMON)
+
+$(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
+
+$(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) CTS_DB=$(TOP_BUILD)/cts/$(TOP).odb \
+	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
+	  $(OPENROAD) flow/top/route.tcl,route)
+
+# ----------------------------------------------------------------------
+# Filler, final reports and layout
+# ----------------------------------------------------------------------
+
+TOP_FINAL_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/final.tcl $(TOP_CORNERS) $(TOP_COMMON)
+
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
+
+$(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).def &: $(TOP_BUILD)/final/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
+	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
+	  $(OPENROAD) flow/top/final.tcl,final)
+
+# The slice's layout is merged in once the slice has one. Until then the
+# slice stays an empty cell, which the stream allows by name.
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+TOP_GDS_IN    = $(TOP_CELL_GDS) $(wildcard $(TOP_SLICE_GDS))
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_GDS_IN)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(dir $@)$(TOP).lyt --reference-dir $(dir $@) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) > $(dir $@)gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='$(if $(wildcard $(TOP_SLICE_GDS)),fakeram.*,fakeram.*|fsc_slice)' klayout -zz \
+	  -rd design_name=$(TOP) -rd in_def=$(dir $@)$(TOP).def -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(dir $@)$(TOP).lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(dir $@)gds.log 2>&1; status=$$?; \
+	  tail -n 5 $(dir $@)gds.log; \
+	  $(if $(wildcard $(TOP_SLICE_GDS)),,echo "no slice GDS at $(TOP_SLICE_GDS): fsc_slice is an empty cell";) exit $$status

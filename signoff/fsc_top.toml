@@ -25,6 +25,16 @@ name = "fsc_slice"
 lef  = "build/fsc_slice/views/fsc_slice.lef"
 lib  = { slow = "build/fsc_slice/views/fsc_slice_ss.lib", typical = "build/fsc_slice/views/fsc_slice_tt.lib", fast = "build/fsc_slice/views/fsc_slice_ff.lib" }
 
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's chains 48 to 55 are stitched after placement and replace the RTL's tie of scan_out[55:48]"
+
 # Outside shift the scan ports take the lookup ports' budget
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]

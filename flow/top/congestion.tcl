@@ -38,9 +38,9 @@ proc place_of {x y} {
 # Overflowed gcells
 # ----------------------------------------------------------------------
 
-set report [open $::env(CONGESTION_REPORT) r]
 set counts {}
 set direction ""
+set report [open [expr {[file exists $::env(CONGESTION_REPORT)] ? $::env(CONGESTION_REPORT) : "/dev/null"}] r]
 while {[gets $report line] >= 0} {
   if {[regexp {violation type: (\w+) congestion} $line -> direction]} continue
   if {[regexp {overflow:(\d+)} $line -> overflow]} continue
@@ -63,6 +63,9 @@ foreach key [lsort [dict keys $counts]] {
   lassign $key place direction
   lassign [dict get $counts $key] gcells total
   puts $summary [format "%-16s %-10s %8d %9d" $place $direction $gcells $total]
+}
+if {![dict size $counts]} {
+  puts $summary "no overflowed gcells"
 }
 close $summary
 puts [exec cat $::env(SUMMARY)]

@@ -124,9 +124,14 @@ create_blockage -soft -region [list [expr {[lindex $column_x 0] + $slice_width}]
 # ----------------------------------------------------------------------
 
 # Lookup pins at mid-height of the west edge and host pins at mid-height
-# of the east edge, on M4 at two tracks a pin, pipe 0 above pipe 1. These
-# and clk are placed fixed, because place_pins moves placed pins again.
-set pin_pitch  0.096
+# of the east edge, on M4, pipe 0 above pipe 1. These and clk are placed
+# fixed, because place_pins moves placed pins again.
+# The lookup pins take four tracks a pin, so that they span the height of
+# the window registers behind them and their nets enter the strip across
+# it. At two tracks the nets of the outer entries ran along the strip and
+# overflowed its vertical layers.
+set pin_pitch    0.096
+set lookup_pitch 0.192
 set pin_length 0.240
 set pin_width  0.024
 
@@ -162,7 +167,7 @@ set host_ports {host_fetch_valid host_fetch_ready host_fetch_data* \
 
 set middle_y [expr {$die_height / 2}]
 set pin_size [list $pin_length $pin_width]
-set west_pins [place_column $lookup_ports [expr {$pin_length / 2}] $middle_y $pin_pitch $pin_size]
+set west_pins [place_column $lookup_ports [expr {$pin_length / 2}] $middle_y $lookup_pitch $pin_size]
 set east_pins [place_column $host_ports [expr {$die_width - $pin_length / 2}] $middle_y $pin_pitch $pin_size]
 
 # Core clock at the foot of the column channel, where its trunk starts

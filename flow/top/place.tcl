@@ -95,6 +95,9 @@ write_db $stage_dir/fsc_top.odb
 # First global route for congestion
 # ----------------------------------------------------------------------
 
+# The router writes no report when nothing overflows, so an old one is
+# removed first
+file delete -force $stage_dir/congestion.rpt
 set_global_routing_layer_adjustment M2-M7 0.2
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $stage_dir/congestion.rpt

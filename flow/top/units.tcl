@@ -150,19 +150,6 @@ proc port_y {name} {
   return [pin_y $bterm]
 }
 
-# Mean height of one slice pin over the given slices
-proc slice_pin_y {slices name} {
-  set sum 0.0
-  foreach slice $slices {
-    set iterm [[[ord::get_db_block] findInst u_slice_$slice] findITerm $name]
-    if {$iterm eq "NULL"} {
-      stop_flow "u_slice_$slice has no pin $name"
-    }
-    set sum [expr {$sum + [pin_y $iterm]}]
-  }
-  return [expr {$sum / [llength $slices]}]
-}
-
 # Packs the registers into rows between x0 and x1 at the given density,
 # lowest target first, centred on the mean target height
 proc pack_registers {name pairs x0 x1 density} {
@@ -256,22 +243,27 @@ foreach pipe {0 1} {
 set lookup_edge 14.5
 pack_registers lookup [register_targets $lookup_rules] 0.6 $lookup_edge 0.5
 
-# Request bus register beside the window, in the order of the west
-# slices' request pins and centred on their mean height
-set request_rules {}
+# Request register of each pipe beside its own window, at the height of
+# the lookup pin of the same field. The pick then runs across the strip,
+# and the bus to the four west slices is the only traffic along it. One
+# block of both pipes at the slices' mean height drew some 460 pick nets
+# along the strip and overflowed M3 and M5 there.
+set request_x0 [expr {$lookup_edge + 0.6}]
+set request_x1 [expr {$request_x0 + 5.4}]
 foreach pipe {0 1} {
   set rules {
-    {^reqP_key\[(\d+)\]_reg$}    reqP_key      304
-    {^reqP_hash\[(\d+)\]_reg$}   reqP_hash     32
-    {^reqP_handle\[(\d+)\]_reg$} reqP_handle   16
-    {^reqP_valid_reg()$}         reqP_valid    1
-    {^reqP_prefetch_reg()$}      reqP_prefetch 1
+    {^reqP_key\[(\d+)\]_reg$}    lkP_req_key      304
+    {^reqP_hash\[(\d+)\]_reg$}   lkP_req_hash     32
+    {^reqP_handle\[(\d+)\]_reg$} lkP_req_handle   16
+    {^reqP_valid_reg()$}         lkP_req_valid    1
+    {^reqP_prefetch_reg()$}      lkP_req_prefetch 1
   }
+  set request_rules {}
   foreach {pattern pin width} [string map [list P $pipe] $rules] {
-    lappend request_rules $pattern $pin $width {slice_pin_y {0 2 4 6}}
+    lappend request_rules $pattern $pin $width port_y
   }
+  pack_registers request$pipe [register_targets $request_rules] $request_x0 $request_x1 0.5
 }
-pack_registers request [register_targets $request_rules] [expr {$lookup_edge + 0.6}] [expr {$west_x1 - 0.6}] 0.5
 
 # ----------------------------------------------------------------------
 # East strip
@@ -294,7 +286,7 @@ pack_registers host [register_targets $host_rules] [expr {$east_x0 + 0.6}] [expr
 
 # Each counter adds its event in the cycle that the event register is
 # loaded, so the lookup and result counters (0 to 4) stand in the west
-# strip below the request register and the fetch and message counters
+# strip below the window and the fetch and message counters
 # (5 to 7) in the east strip below the host registers. Only the APB
 # read, with its own relaxed bound, crosses the die.
 set counter_pairs {west {} east {}}
@@ -309,7 +301,7 @@ foreach inst [unit_registers {u_registers.counter* u_registers.g_counter*}] {
     continue
   }
   if {$counter <= 4} {
-    dict lappend counter_pairs west [list $inst [expr {$middle_y - 20.0 + $counter + $order / 64.0}]]
+    dict lappend counter_pairs west [list $inst [expr {$middle_y - 85.0 + $counter + $order / 64.0}]]
   } else {
     dict lappend counter_pairs east [list $inst [expr {$middle_y - 30.0 + $counter + $order / 64.0}]]
   }

@@ -1,0 +1,243 @@
+# ----------------------------------------------------------------------
+# scan.tcl
+# Scan chain stitching of the placed top
+# ----------------------------------------------------------------------
+
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/top/clocks.tcl
+
+read_db $::env(PLACED_DB)
+foreach lib $::env(SS_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(SLICE_LIB)
+read_constraints $::env(SDC)
+
+source $::env(RC_SETTINGS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M4 M5}
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Flops by clock domain
+# ----------------------------------------------------------------------
+
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domains $port]} {
+    stop_flow "scan flop [$inst getName] is clocked from '$port'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $port [list $inst $x $y]
+}
+set core_flops [dict get $domains clk]
+set apb_flops  [dict get $domains pclk]
+puts "scan flops: [llength $core_flops] on clk, [llength $apb_flops] on pclk"
+
+# The synchronizer flops stay plain flops, so no chain can start or end
+# on one. This is checked, since a swapped synchronizer would break the
+# crossing check.
+set sync_names {}
+set list_file [open $::env(SYNC_FLOPS) r]
+foreach line [split [read $list_file] "\n"] {
+  if {[regexp {^[^/]+/\\?(\S+)$} [string trim $line] -> name]} {
+    lappend sync_names $name
+  }
+}
+close $list_file
+foreach member [concat $core_flops $apb_flops] {
+  if {[string map {\\ ""} [[lindex $member 0] getName]] in $sync_names} {
+    stop_flow "synchronizer flop [[lindex $member 0] getName] was swapped for a scan flop"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+
+# Flops are ordered by the clock gate that drives them, so that a shift
+# hop seldom crosses from one gated subtree to another. Hops across
+# subtrees see their difference in insertion as hold skew, and ordering
+# by place alone made 7,859 hold misses after the tree. Groups follow
+# each other by mean x, and each group climbs its west half and comes
+# down its east half. The core order is then cut into chains of equal
+# count.
+set first_chain      48
+set core_chains      7
+set apb_chain        55
+set scan_chain_limit 1000
+
+proc strip_order {flops} {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  set up [lsort -integer -increasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
+  return [concat $up $down]
+}
+
+# Name of the clock gate above a flop, or the clock port
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return free
+}
+
+proc group_order {flops} {
+  set groups [dict create]
+  foreach member $flops {
+    dict lappend groups [gate_of [lindex $member 0]] $member
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order {*}[strip_order [lindex $entry 1]]
+  }
+  return $order
+}
+
+set chains [dict create]
+set core_order [group_order $core_flops]
+set core_count [llength $core_order]
+set first 0
+for {set index 0} {$index < $core_chains} {incr index} {
+  set last [expr {($index + 1) * $core_count / $core_chains}]
+  dict set chains [expr {$first_chain + $index}] [lrange $core_order $first [expr {$last - 1}]]
+  set first $last
+}
+dict set chains $apb_chain [group_order $apb_flops]
+
+# ----------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+dict for {chain members} $chains {
+  if {![llength $members]} {
+    stop_flow "chain $chain has no flops"
+  }
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    stop_flow "scan ports of chain $chain are missing"
+  }
+
+  # The input is unused in the RTL and may have no net
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $in_net
+  }
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set source [odb::dbNet_create $block "scan_chain_${chain}_head"]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $source
+  set in_box [$scan_in getBBox]
+  $in_buffer setLocation [$in_box xMin] [expr {round(1.5 * $dbu)}]
+  $in_buffer setPlacementStatus PLACED
+
+  foreach member $members {
+    set flop [lindex $member 0]
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $source
+    set source [[$flop findITerm QN] getNet]
+  }
+
+  # scan_out is tied low in the RTL. The port leaves the tie net, and the
+  # tie cell goes only once it drives nothing else.
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  $scan_out connect $out_net
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $source
+  [$out_buffer findITerm Y] connect $out_net
+  set out_box [$scan_out getBBox]
+  $out_buffer setLocation [$out_box xMin] [expr {round(1.5 * $dbu)}]
+  $out_buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
+# Chain checks
+# ----------------------------------------------------------------------
+
+set chain_file [open $::env(STAGE_DIR)/chains.txt w]
+puts $chain_file [format "%-6s %-6s %6s  %-44s %s" chain clock flops first last]
+set total 0
+dict for {chain members} $chains {
+  set clock [expr {$chain == $apb_chain ? "pclk" : "clk"}]
+  puts $chain_file [format "%-6d %-6s %6d  %-44s %s" $chain $clock [llength $members] \
+    [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+  if {[llength $members] > $scan_chain_limit} {
+    stop_flow "chain $chain holds [llength $members] flops, over $scan_chain_limit"
+  }
+  incr total [llength $members]
+}
+close $chain_file
+puts [exec cat $::env(STAGE_DIR)/chains.txt]
+
+# Every scan flop on exactly one chain, none left on its own QN
+set looped 0
+foreach member [concat $core_flops $apb_flops] {
+  set flop [lindex $member 0]
+  if {[[$flop findITerm SI] getNet] eq [[$flop findITerm QN] getNet]} {
+    incr looped
+  }
+}
+if {$looped || $total != [llength $core_flops] + [llength $apb_flops]} {
+  stop_flow "$looped flops still looped, $total on chains"
+}
+
+# ----------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+report_stage $::env(STAGE_DIR) scan
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
