@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 FLOW_THREADS  ?= 8
 SIGNOFF       ?= signoff
 
-.PHONY: all ci ci-flow function bench model early-slice early-top clean
+.PHONY: all ci ci-flow function bench model early-slice early-top signoff clean
 
 all: ci
 
@@ -62,8 +62,24 @@ ci-flow:
 	$(MAKE) early-slice check-floorplan
 	$(MAKE) early-top
 
+# ----------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------
+
+# Both levels from the RTL to GDS, then the sign-off command on each and
+# the project's own checks. Every step runs even when an earlier check
+# fails, and the target fails when any of them failed. It takes hours.
+signoff:
+	$(MAKE) slice-gds slice-views
+	$(MAKE) top-gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/fsc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice || status=1; \
+	  $(SIGNOFF) run signoff/fsc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
+
 clean:
-	rm -rf build/fsc_slice build/fsc_top build/signoff
+	rm -rf build/fsc_slice build/fsc_top build/signoff build/checks
 
 # ----------------------------------------------------------------------
 # Pictures for the documents

@@ -47,6 +47,12 @@ The runs are listed in the order they were made.
    20   slice   detailed route, pass 2  -414.3 GR   --          -195.7 GR  49        2798  --              slice_global_route
    21   slice   placement, CI           -15.2       -148.3      +14.4      n/r       n/r   8,399           slice_input_budget
    22   slice   global route, pass 2    -320.1 GR   --          -123.6 GR  73        n/r   --              slice_clock_level_nets
+   23   slice   clock tree, clones      -110.4      -30,825.2   +1.2 FF    n/r       n/r   --              slice_clock_gate_clones
+   24   slice   global route, clones    -196.4 GR   -174,234.9  -175.0 GR  63        n/r   --              slice_route_cloned_tree
+   25   slice   sign-off on the tree    n/r         n/r         n/r        n/r       n/r   n/r             slice_signoff_tree
+   26   top     global route, pins      -32.2       -282        -3.0       0         n/r   --              top_congestion
+   27   top     clock tree              -343.8      --          -111.4 FF  n/r       n/r   --              top_clock_tree
+   28   top     global route, stopped   -343.8      --          -111.4 FF  --        n/r   --              top_route_attempt
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -65,3 +71,12 @@ setup at SS and -7.5 ps of hold at FF after its repair) taken to global
 route, where it was stopped before the new repair step had run; its record
 corrects the diagnosis of runs 19 and 20, which blamed the clock gates'
 drive.
+
+Runs 23 to 25 are the third pass on the same netlist, with every large
+clock gate cloned by location. Run 23's setup is limited by the queue gates'
+enables, which the RTL then computed without the S1 bypass. Run 24 was
+stopped in its incremental global route after the repair, and run 25 ran
+parts of sign-off on the tree database. Runs 26 to 28 are the top's second
+pass on views of the placed slice, so all their figures are estimates. Run
+27's figures are after its hold repair, which stopped at its buffer cap, and
+run 28 was stopped in global routing with overflow left after the tree.
