@@ -113,6 +113,15 @@ set_input_delay  {*}$apb_edge -min 0            [get_ports "scan_in\[$apb_chain\
 set_output_delay {*}$apb_edge -max $scan_budget [get_ports "scan_out\[$apb_chain\]"]
 set_output_delay {*}$apb_edge -min 0            [get_ports "scan_out\[$apb_chain\]"]
 
+# Outside shift the scan ports carry no data. A scan input is selected only
+# while scan_en is high, which happens only in shift mode, and scan_out
+# carries chain data only then. Their setup paths are false in func and
+# capture mode, and the hold check stays, as for every clocked port.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
+}
+
 # ----------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------

@@ -14,9 +14,9 @@ slice as a black box, placed and routed in OpenROAD from its own Tcl scripts
 floorplan, place, scan, cts, route and final.
 All timing below is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, on ideal clocks up to placement. The slices are timed through
-views written from the placed slice, whose clock is ideal and whose SRAMs
-have a typical view only, so every figure that crosses a slice pin is an
-estimate.
+views written from the slice after its clock tree, whose SRAMs have a
+typical view only and which is not routed, so every figure that crosses a
+slice pin is an estimate.
 
 1 Synthesis
 ===========
@@ -245,11 +245,14 @@ placed top, which must pass, and on a damaged copy
 6 Placed timing
 ===============
 
-The slices are timed through Liberty models written from the placed slice at
-SS, TT and FF, each in an OpenROAD session of its own, from the slice SDC read
-without its driving cell. The slice's clock tree is not built, so its clock
-gates are given no delay while the models are written, and the models carry
-no clock insertion. Wires are estimated on M4 and M5 by direction. The placed
+The slices are timed through Liberty models written from the slice's clock
+tree database at SS, TT and FF, each in an OpenROAD session of its own, from
+the slice SDC read without its driving cell and with the clock propagated
+(flow/top/slice_views.tcl, make top-slice-views, into build/slice_views_cts/).
+The models therefore carry the slice's clock insertion in their arcs, and
+the ``clk`` pin has 16.5 fF. The mean clock arrival at the slice's registers
+is written beside each model, because the top's register tree is balanced
+to it (section 9). Wires are estimated on M4 and M5 by direction. The placed
 top gives the following figures in func mode at SS, all of them estimates.
 
 .. table:: Placed top, func mode at SS
@@ -258,22 +261,24 @@ top gives the following figures in func mode at SS, all of them estimates.
    Figure                           After global     After repair
                                     placement        and legalization
    ===============================  ===============  ===============
-   Worst setup slack                -122.9 ps        -32.2 ps
-   Total setup slack                -2,854 ps        -282.2 ps
-   Failing setup endpoints          58               19
-   Worst hold slack (ideal)         -3.0 ps          -3.0 ps
-   Standard cells                   19,616           20,313
-   Buffers                          4,544            5,241
-   SLVT cells                       0                175 (0.9%)
-   Flops, of them scan flops                         6,285, 6,273
+   Worst setup slack                -93.1 ps         -3.1 ps
+   Total setup slack                -6,616 ps        -5.4 ps
+   Failing setup endpoints          173              4
+   Worst hold slack (ideal)         -2.7 ps          -2.7 ps
+   Standard cells                   19,626           20,606
+   Buffers                          4,525            5,216
+   SLVT cells                       0                257 (1.2%)
+   Tie cells                        2                291
+   Flops, of them scan flops                         6,284, 6,272
    ===============================  ===============  ===============
 
-The worst setup slack is within the -45 ps that this stage allows. The
-failing endpoints take the slice bits of the incoming hash (``lk1_req_hash``),
-which select a slice and compare it with the other pipe's pick in the cycle of
-arrival (``u_dispatch.same_q``, ``base1_q``). With the lookup pins spread over
-148 um, the pins of pipe 1 lie up to 70 um further from the dispatcher than
-before. These paths are left to the repair after the clock tree.
+The worst setup slack is within the -45 ps that this stage allows. On ideal
+clocks the slice's insertion in its models counts against the top as a late
+clock-to-output and an early setup time, which the balanced tree takes back.
+Synthesis leaves one tie cell of each kind, and the place stage gives every
+tie load a cell of its own (repair_tie_fanout) ahead of the first repair, so
+that no tie net crosses the die to the slices' ``slice_id`` and unused
+inputs.
 
 7 Congestion
 ============
@@ -356,7 +361,10 @@ chain has a BUFx2 at its scan input and output pin. The chains are given in the 
    ======  =========  ======  ==============================================
 
 The SDC times the scan ports against ``core_clk``, and chain 55's against
-``apb_clk``, with 4 ns in shift mode and the lookup ports' 578 ps outside it.
+``apb_clk``, with 4 ns in shift mode. Outside shift a scan input is never
+selected, because ``scan_en`` is low, and ``scan_out`` carries no chain
+data, so in func and capture mode the ports keep the lookup ports' 578 ps
+budget for their hold checks and their setup paths are false.
 
 9 Clock tree
 ============
@@ -373,71 +381,73 @@ row's slices). Each tap drives two BUFx24 leaves, one under each slice's
 ``clk`` pin at the middle of its south edge. Every path below the centre has
 the same buffers, wire length and load. The trunk buffers are placed fixed.
 
-The top's registers hang on a root buffer that is fed from the trunk's first
-buffer. The tree builder builds the register tree, the ``pclk`` tree and one
-tree below each clock gate. A group balance then adds BUFx4 cells at the clock
-pin of each gate and at the root of the free-running flops, so that the mean
-arrival of every group approaches that of the latest group. Last, delay
-buffers go in ahead of the register root until the top's mean register
-arrival at SS is within half a buffer of the slices' (leaf arrival plus the
-slice's insertion).
+The top's registers stand in the west, east and south strips. One register
+tree over the whole die put its branch points on the slices, and one tree a
+strip ended in leaf nets over 300 um, so that the sinks spread over 300 ps
+in both. The west and east strips are therefore cut into one band a slice
+row, and each band and the south strip get two roots, one for the
+free-running flops and one for the clock gates. Each root is a BUFx12 at
+the centroid of its sinks, fed from the trunk tap of its row (the south
+strip from row 0's tap). The tree builder is given the 14 roots and the
+``pclk`` net. It stops dividing a region once it holds 15 sinks or fewer,
+so after it every clock net whose sinks span 40 um or more is cut in two
+along its longer side, with a BUFx8 at the centroid of each half, until
+every net is under 40 um.
 
-The slice's insertion is not in its views, and the tree builder ignores
-``set_clock_latency`` on pins. OpenSTA also replaces a propagated arrival by
-a pin's clock latency instead of adding to it. The flow therefore enters the
-slice's insertion as an assigned delay on the leaf wire into each slice's
-``clk`` pin, at each corner (make variables ``TOP_SLICE_INSERTION_SS`` and
-``_FF``). The figures are the mean register latency of the slice's clock tree
-stage on placement estimates, 335 ps at SS and 197 ps at FF. They must be
-replaced by the routed slice's figures, and dropped once its views carry the
-insertion.
+Before the tree, every clock gate is split by location. Its flops are cut
+into clusters of at most 32 flops and 25 um of half-perimeter, each cluster
+gets its own ICGx2 on the same enable and scan enable at its centre, and the
+gates become leaves of their root's tree with a short net that needs no
+buffers. The top's 56 gates became 301.
 
-.. table:: Clock balance at SS after the tree, estimates
+Last, every root is brought to the slices' register arrival, which is the
+leaf arrival at the slice pins plus the slice's own mean register latency
+(make variables ``TOP_SLICE_LATENCY_SS`` and ``_FF``, 261 and 162 ps, from
+the view logs). BUFx4 delay cells go in ahead of each root that is early,
+and ahead of every slice leaf while a root is late. Each round measures the
+delay that a cell gave at that root, so that the loop converges on the
+measured step. It ended after five rounds with 116 delay cells.
 
-   ===================================  ===============
-   Figure                               Value
-   ===================================  ===============
-   Slice leaf arrival (mean)            709 ps
-   Slice registers (leaf + insertion)   1,044.2 ps
-   Top registers before balance         899.2 ps
-   Top registers after balance          1,032.3 ps
-   Delay buffers ahead of the root      5 (26.5 ps each)
-   Group balance buffers                616 at 58 roots
-   ===================================  ===============
-
-The slice's ``clk`` pin has 867 fF in the placed view, because the slice's
-own tree is not built, so each BUFx24 leaf drives it slowly and the leaf
-arrival is far longer than it will be with the routed view. The register
-tree follows it through the balance, which makes the insertion about 1 ns.
+The slice models carry the slice's insertion, so the flow annotates none at
+the slice pins (``TOP_SLICE_INSERTION_SS`` and ``_FF`` are 0). The report
+of one slice path in each direction (tree.slice_ports.rpt) shows it. A
+slice output starts at the ``clk`` pin's arrival (481 ps at SS) with a
+clock-to-output arc of about 500 ps, and a slice input's setup time (133 ps
+for ``req0_key``) and hold time (176 ps for ``scan_in``) are the register's
+own less the insertion. Views with an ideal clock need the insertion back as
+an assigned delay on the leaf wire, because the tree builder ignores
+``set_clock_latency`` on pins and OpenSTA replaces a propagated arrival by
+a pin's latency instead of adding to it. The flow still does that for a
+non-zero value.
 
 The script scripts/clock_tree_report.tcl reads one corner at a time and
 reports the core clock's arrival at the top's flops and at the slice pins,
-with the slice's insertion added. It fails when a sink is unclocked or the
-spread over all sinks exceeds 44 ps (5% of the period). make top-tree-report
-runs it on the scan stage's database, where no tree is built and which must
-fail, and then on the tree stage's database at SS and FF. The present tree
-gives the following figures, all estimates, and fails the limit.
+with the slice's register latency added. It fails when a sink is
+unclocked or the spread over all sinks exceeds 44 ps (5% of the period).
+make top-tree-report runs it on the scan stage's database, where no tree
+is built and which must fail (spread 5,105 ps), and then on the tree
+stage's database at SS and FF. The present tree gives the following
+figures, all estimates, and fails the limit.
 
 .. table:: Core clock arrival after the tree stage
 
    ===================================  ============  ============
    Figure                               SS            FF
    ===================================  ============  ============
-   Slice pins (leaf arrival)            703.2 to      497.4 to
-                                        703.5 ps      497.7 ps
-   Skew over the slice pins             0.3 ps        0.3 ps
-   Slice registers (pins + insertion)   1,038.3 ps    694.5 ps
-   Top flops, min / mean / max          819.0 / 954.6 532.3 / 666.8
-                                        / 1,024.7 ps  / 702.4 ps
-   Spread over all sinks                219.5 ps      170.2 ps
-   Slice mean less top mean             83.7 ps       27.8 ps
-   Unbuilt tree (scan stage), spread    30,029 ps     --
+   Slice pins                           455.7 to      289.3 to
+                                        517.8 ps      337.7 ps
+   Skew over the slice pins             62.0 ps       48.4 ps
+   Slice registers (pins + latency)     754.2 ps      479.0 ps
+   Top flops, min / mean / max          723.5 / 760.2 448.4 / 488.9
+                                        / 818.9 ps    / 517.0 ps
+   Spread over all sinks                102.1 ps      68.6 ps
+   Slice mean less top mean             -6.0 ps       -9.9 ps
    ===================================  ============  ============
 
-The trunk itself is balanced to 0.3 ps. The spread comes from the top's
-register trees, where the group balance left gated and free flops apart, and
-from the slice offset, which grew from 12 ps at the balance to 84 ps after
-hold repair and legalization.
+The band roots and the delay cells load the row taps unequally, so the
+slice pins, which were within 0.3 ps with the taps driving their leaves
+alone, now differ by 62 ps. The free-running flops span 738 to 817 ps and
+the gated ones 721 to 777 ps (tree.groups, by gate).
 
 10 Timing repair
 ================
@@ -446,104 +456,94 @@ The SDC is read again once the tree is built, so that the port budgets count
 from the mean register arrival. Every signal net is repaired to 170 ps of
 transition, against the SDC's 250 ps, for the A1 stepping's slower cells.
 Setup is repaired with SLVT allowed and a margin of 10 ps. Hold is repaired
-with ``scan_en`` free and a margin of 10 ps, which covers the 5 ps of extra
-hold uncertainty that the A1 stepping adds at the port registers and the drift
-to routed parasitics. Hold buffers are capped at 5% of the cells. Both
-corners are loaded, with the slice views of each. The tree stage gives the
-following figures in func mode, all estimates on placement parasitics.
+at both corners with ``scan_en`` free and a margin of 10 ps. The margin
+covers the 5 ps of hold uncertainty that the A1 stepping adds to the SDC's
+5 ps at the port registers, and the drift to routed parasitics. Hold
+buffers are capped at 20% of the cells, because at 5% the repair stopped
+(RSZ-0060) with hold still failing. Both corners are loaded, with the slice
+views of each. The tree stage gives the following figures in func mode, all
+estimates on placement parasitics.
 
 .. table:: Tree stage timing, func mode
 
    ===============================  ===============  ===============
    Figure                           Tree built       After repair
    ===============================  ===============  ===============
-   Worst setup slack, SS            -714.2 ps        -343.8 ps
-   Total setup slack, SS            -46,166 ps       -21,830 ps
-   Worst hold slack, SS             -166.5 ps        -87.8 ps
-   Worst setup slack, FF            -418.9 ps        -262.9 ps
-   Worst hold slack, FF             -149.2 ps        -111.4 ps
-   Standard cells                                    25,831
-   Buffers, of them hold buffers                     10,514, 1,905
-   SLVT cells                                        994 (3.8%)
+   Worst setup slack, SS            -394.8 ps        -83.4 ps
+   Total setup slack, SS            -254,552 ps      -19,989 ps
+   Worst hold slack, SS             -121.9 ps        +11.2 ps
+   Worst setup slack, FF            -26.5 ps         +55.6 ps
+   Worst hold slack, FF             -77.1 ps         -0.3 ps
+   Standard cells                   21,224           31,236
+   Buffers, of them hold buffers    5,536            15,548, 2,033
+   SLVT cells                       257              632 (2.0%)
    ===============================  ===============  ===============
 
-The worst setup paths are the scan ports outside shift (section 12), the
-slice bits of ``lk1_req_hash`` into ``u_dispatch`` (-183 ps) and ``rst_n`` to
-the reset synchronizers (-100 ps against the 889 ps bound).
-
-After repair at the tree stage the transition at every signal load at SS has
-the following distribution.
-
-.. table:: Transition at signal loads, SS, tree stage
-
-   ==============  ========
-   Transition      Loads
-   ==============  ========
-   0 to 50 ps        36,645
-   50 to 100 ps      14,537
-   100 to 150 ps     10,675
-   150 to 170 ps      1,045
-   170 to 200 ps          9
-   200 to 250 ps          0
-   Over 250 ps          307
-   ==============  ========
-
-The loads over 250 ps include the two tie nets that hold the slices'
-``slice_id`` and unused ``thru_`` inputs, each driven by one tie cell across
-the die, which repair_design leaves alone, and a few logic nets (``_11566_``,
-``_13402_``) that have not been examined. Each slice input should get a tie
-cell of its own (repair_tie_fanout).
+Before repair the worst setup path starts at a window's age flop whose
+``QN`` drives 75 fF with 943 ps of slew. After repair the worst paths are
+the slice bits of ``lk1_req_hash`` into ``u_dispatch.same_q`` (-83.4 ps) and
+``lk?_req_valid`` into the enables of the window entries' clock gates
+(-80.5 ps), whose clock pins lie one gate delay ahead of their flops.
+The hash leaves 258 ps after its 578 ps budget and the uncertainty, of which
+the port takes 74 ps into ten loads, seven gates 186 ps, and the 5% derates
+on the unshared clock path about 75 ps. ``rst_n`` meets its 889 ps bound to
+the reset synchronizers by 137.6 ps. The bound counts the reference
+register's clock arrival (757 ps) into the port's arrival although it
+ignores clock latency, so it depends on the tree's insertion, while the
+port reaches its synchronizers in 16 ps.
 
 11 Routing
 ==========
 
-The route stage runs a global route on M2 to M7 with 20% held back, repairs
-slew, setup and hold on the global routes at both corners, and enters
-detailed routing on M1 to M7 only when the worst setup slack is above
--45 ps. M8 and M9 carry only the grid. The kit's LEFs carry no antenna rules,
-so check_antennas can only count what the router reports, and no diodes are
-inserted. The final stage places the fillers, writes the database, DEF and
-netlist, extracts the parasitics once (the kit has one rule set) and writes
-them as the SPEF of each corner, and reports timing, clocks and the
-transition histogram. make top-gds streams the DEF with the cell GDS and the
-slice's GDS from the slice's final stage, or leaves the slice an empty cell
-while that does not exist.
+The route stage runs a global route on M2 to M7 with 20% held back and at
+most eight extra rounds against overflow, repairs slew, setup and hold on the
+global routes at both corners, and routes in detail on the layers of the
+global route, with M1 for pin access. M8 and M9 carry only the grid. The
+repair can be left out with ``TOP_ROUTE_REPAIR=0``, and the stage routes
+whatever the setup slack, so that the layout checks can run. The kit's LEFs
+carry no antenna rules, so check_antennas can only count what the router
+reports, and no diodes are inserted. The final stage places the fillers,
+writes the database, DEF and netlist, extracts the parasitics once (the kit
+has one rule set) and writes them as the SPEF of each corner, and reports
+timing, clocks and the transition histogram. make top-gds streams the DEF
+with the cell GDS and the slice's GDS from the slice's final stage, or leaves
+the slice an empty cell while that does not exist.
 
-The top has not been routed. On the tree stage's database, global routing
-still had overflow after the first round and was stopped in its eleventh
-extra round of 30, after 11 minutes, because the setup slack of -343.8 ps
-would have stopped the stage before detailed routing in any case. The final
-stage, the GDS and a sign-off run have therefore not been run.
+The global route of the tree stage's database ended with an overflow of
+12,007 after its eight rounds, 4,736 of it on M3. Its worst setup slack at SS
+was -691.6 ps, on an event counter in the east strip read into
+``apb_read_data`` in the south strip within one core cycle. The repair on
+global routes had not finished repair_design after four minutes and was
+left out. Detailed routing then spent about seven minutes on pin access and
+reported 9,233 violations at 10% of its first pass after four minutes, so
+it was stopped. The top has not been routed in detail, and the final stage,
+the GDS and a whole sign-off run have not been run. An early sign-off run on
+the tree stage's database passes its constraint checks (sdc, constrained
+and exceptions) and the tap rule.
 
 12 Open points
 ==============
 
-The figures after placement are estimates on views of the placed slice, and
-they are far from closure. The following points are open.
+Every figure is an estimate on views of the slice before routing, with
+typical-only SRAMs, and the top is far from closure. The following points
+are open.
 
-* The group balance of the clock tree assumes 20 ps a buffer where a BUFx4
-  gives 23 to 26 ps, aims at an outlying latest group and stops after six
-  rounds. It left gated and free flops up to 250 ps apart, and the worst of
-  the 5,664 hold misses after the tree (-140 ps) is such a pair. It must
-  measure its step and converge, or be dropped for a gate-aware tree.
-* Hold is not closed (-87.8 ps at SS, -111.4 ps at FF after the tree), because
-  hold buffers are capped at 5% of the cells.
-* The spread of the core clock over all sinks is 219.5 ps at SS and 170.2 ps
-  at FF, against 44 ps, and the transition is over 250 ps at 307 loads on
-  placement parasitics.
-* The top is not routed. The route and final stages and the GDS stream are
-  written but have not been run to their end.
-* The scan ports carry the lookup ports' 578 ps budget outside shift. The
-  chain ends lie in the middle of the strips, and ``scan_in[54]`` and
-  ``scan_out[48:54]`` miss by up to 344 ps. The chains should start and end
-  near the south edge, with their pins placed beside the ends.
-* The slice bits of ``lk1_req_hash`` into ``u_dispatch`` miss by 183 ps after
-  the tree, and ``rst_n`` misses its 889 ps bound to the reset synchronizers
-  by 100 ps.
-* The slice views have an ideal clock, an 867 fF clock pin and typical-only
-  SRAMs. They must be written again from the routed slice, and the make
-  variables of the slice's insertion set from it, or to 0 once the views
-  carry it.
-* The [[macro]] entry of fsc_slice in the sign-off configuration still needs
-  the slice's GDS for a whole run, and the static IR drop of the top has not
-  been analysed.
+* The core clock's spread over all sinks is 102.1 ps at SS and 68.6 ps at
+  FF after the tree, against 44 ps. The band roots load the row taps
+  unequally (62 ps of skew over the slice pins), and the free-running flops
+  span 79 ps. The taps should drive the slice leaves alone, with the band
+  roots on a level of their own.
+* Setup misses by 83.4 ps at SS after the tree repair, on the slice bits of
+  ``lk1_req_hash`` and on ``lk?_req_valid`` into the window gates' enables,
+  and by 691.6 ps on global routes, where the event counters' read crosses
+  the die in one core cycle.
+* The global route overflows by 12,007, the repair on global routes was left
+  out for time, and detailed routing was stopped in its first pass. The top
+  has no routed database, GDS or whole sign-off run.
+* ``rst_n``'s bound counts the reference register's clock arrival into the
+  port's arrival, so its slack follows the tree's insertion. Its input delay
+  should not reference the register clock.
+* The slice views must be written again from the routed slice, and
+  ``TOP_SLICE_LATENCY_SS`` and ``_FF`` set from its register latency.
+* The slice has no GDS, so the top's GDS holds it as an empty cell, and the
+  static IR drop of the top has not been analysed.

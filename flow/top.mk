@@ -14,23 +14,30 @@ ALL_RTL        := rtl/fsc_pkg.sv $(filter-out rtl/fsc_pkg.sv,$(sort $(wildcard r
 TOP_RTL        := $(filter-out rtl/fsc_slice%,$(ALL_RTL))
 SLICE_STUB     := $(TOP_BUILD)/synth/fsc_slice_ports.v
 
-# Views of the placed slice, written by make slice-views
-SLICE_VIEWS    := build/fsc_slice/views
+# Views of the slice after its clock tree, written by make top-slice-views.
+# The routed slice's views replace them through these variables.
+SLICE_VIEWS    := build/slice_views_cts
+TOP_SLICE_DB   ?= build/fsc_slice/cts/fsc_slice.odb
 TOP_SLICE_LEF  ?= $(SLICE_VIEWS)/fsc_slice.lef
 TOP_SLICE_LIB  ?= $(SLICE_VIEWS)/fsc_slice_ss.lib
 TOP_SLICE_FF   ?= $(SLICE_VIEWS)/fsc_slice_ff.lib
 TOP_SLICE_GDS  ?= build/fsc_slice/final/fsc_slice.gds
 
-# Clock insertion of the slice in ps by corner, entered at its clk pins.
-# The placed views carry none (ideal clock), so the figures are the mean
-# register latency of the slice's clock tree stage, estimates both.
-TOP_SLICE_INSERTION_SS ?= 335
-TOP_SLICE_INSERTION_FF ?= 197
+# Clock insertion in ps that the flow annotates at the slice's clk pins.
+# The views are written with a propagated clock and carry the insertion in
+# their arcs, so none is added.
+TOP_SLICE_INSERTION_SS ?= 0
+TOP_SLICE_INSERTION_FF ?= 0
+
+# Mean clock arrival in ps from the slice's clk pin to its registers, the
+# target of the top's register tree, from the view logs (*.latency)
+TOP_SLICE_LATENCY_SS   ?= 261
+TOP_SLICE_LATENCY_FF   ?= 162
 
 TOP_COMMON     := flow/common.mk flow/top.mk flow/common/read_libs.tcl flow/common/checks.tcl flow/top/constraint_checks.tcl \
                   flow/common/reports.tcl $(TOP_SDC)
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-congestion top-check-floorplan \
+.PHONY: top-slice-views top-synth top-abstract top-floorplan top-place top-congestion top-check-floorplan \
         top-scan top-cts top-tree-report top-route top-final top-gds
 
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
@@ -43,6 +50,23 @@ top_stage = start=$$SECONDS; \
             $(1) > $(dir $@)$(2).log 2>&1; status=$$?; \
             echo $$((SECONDS - start)) > $(dir $@)runtime.txt; \
             tail -n 25 $(dir $@)$(2).log; exit $$status
+
+# ----------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------
+
+# One session a corner, because with several corners loaded every model
+# takes the slow clock-to-output
+top_slice_view = DESIGN=fsc_slice TREE_DB=$(TOP_SLICE_DB) SDC=constraints/fsc_slice.sdc \
+                 VIEW_DIR=$(SLICE_VIEWS) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+                 $(OPENROAD) flow/top/slice_views.tcl > $(SLICE_VIEWS)/views_$(1).log 2>&1
+
+top-slice-views:
+	@mkdir -p $(SLICE_VIEWS); start=$$SECONDS; \
+	  $(call top_slice_view,ss,$(SS_LIBS)) && $(call top_slice_view,tt,$(TT_LIBS)) && \
+	  $(call top_slice_view,ff,$(FF_LIBS)); status=$$?; \
+	  echo $$((SECONDS - start)) > $(SLICE_VIEWS)/runtime.txt; \
+	  grep -h -E 'worst slack|registers|ERROR' $(SLICE_VIEWS)/views_*.log; exit $$status
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -165,10 +189,12 @@ $(TOP_BUILD)/scan/$(TOP).odb: $(TOP_BUILD)/scan/inputs.md5
 TOP_CORNERS := flow/top/corners.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FF)
 TOP_CTS_IN  := $(TOP_BUILD)/scan/$(TOP).odb flow/top/cts.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 TOP_INSERTION := $(TOP_SLICE_INSERTION_SS) $(TOP_SLICE_INSERTION_FF)
-top_views    = SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_INSERTION="$(TOP_INSERTION)"
+TOP_LATENCY   := $(TOP_SLICE_LATENCY_SS) $(TOP_SLICE_LATENCY_FF)
+top_views    = SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_INSERTION="$(TOP_INSERTION)" \
+               SLICE_LATENCY="$(TOP_LATENCY)"
 
 $(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/scan/$(TOP).odb FORCE
-	@$(call stamp,$@,$(TOP_CTS_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
+	@$(call stamp,$@,$(TOP_CTS_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(TOP_LATENCY) $(FF_LIBS))
 
 $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.md5
 	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) SCAN_DB=$(TOP_BUILD)/scan/$(TOP).odb \
@@ -178,10 +204,10 @@ $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.md5
 # Insertion and skew per corner. The unbuilt tree of the scan stage must
 # fail, which shows that the report can.
 TOP_SKEW_LIMIT := 44
-tree_report     = DESIGN_DB=$(1) CORNER=$(2) CORNER_LIBS="$(3)" SLICE_LIB=$(4) SLICE_INSERTION=$(5) \
+tree_report     = DESIGN_DB=$(1) CORNER=$(2) CORNER_LIBS="$(3)" SLICE_LIB=$(4) SLICE_LATENCY=$(5) \
                   SDC=$(TOP_SDC) SKEW_LIMIT=$(TOP_SKEW_LIMIT) $(OPENROAD) scripts/clock_tree_report.tcl
-tree_ss         = $(call tree_report,$(1),ss,$(SS_LVT_LIBS) $(SS_SLVT_LIBS),$(TOP_SLICE_LIB),$(TOP_SLICE_INSERTION_SS))
-tree_ff         = $(call tree_report,$(1),ff,$(FF_LVT_LIBS) $(FF_SLVT_LIBS),$(TOP_SLICE_FF),$(TOP_SLICE_INSERTION_FF))
+tree_ss         = $(call tree_report,$(1),ss,$(SS_LVT_LIBS) $(SS_SLVT_LIBS),$(TOP_SLICE_LIB),$(TOP_SLICE_LATENCY_SS))
+tree_ff         = $(call tree_report,$(1),ff,$(FF_LVT_LIBS) $(FF_SLVT_LIBS),$(TOP_SLICE_FF),$(TOP_SLICE_LATENCY_FF))
 
 top-tree-report: $(TOP_BUILD)/cts/$(TOP).odb
 	@$(call tree_ss,$(TOP_BUILD)/scan/$(TOP).odb) > $(TOP_BUILD)/cts/tree_unbuilt.txt 2>&1; \
@@ -198,12 +224,15 @@ top-tree-report: $(TOP_BUILD)/cts/$(TOP).odb
 
 TOP_ROUTE_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/route.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
+# Repair on global routes, 1 or 0
+TOP_ROUTE_REPAIR ?= 1
+
 $(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/$(TOP).odb FORCE
-	@$(call stamp,$@,$(TOP_ROUTE_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
+	@$(call stamp,$@,$(TOP_ROUTE_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS) $(TOP_ROUTE_REPAIR))
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
 	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) CTS_DB=$(TOP_BUILD)/cts/$(TOP).odb \
-	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
+	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
 	  $(OPENROAD) flow/top/route.tcl,route)
 
 # ----------------------------------------------------------------------

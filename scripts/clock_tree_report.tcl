@@ -9,7 +9,7 @@ source flow/common/checks.tcl
 source flow/top/clocks.tcl
 
 set corner          $::env(CORNER)
-set slice_insertion $::env(SLICE_INSERTION)
+set slice_latency   $::env(SLICE_LATENCY)
 set skew_limit      $::env(SKEW_LIMIT)
 
 foreach lib $::env(CORNER_LIBS) {
@@ -86,18 +86,18 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-puts "core clock at $corner, slice insertion $slice_insertion ps"
+puts "core clock at $corner, slice register latency $slice_latency ps"
 puts [format "%-24s %6s %9s %9s %9s" sinks count min mean max]
 if {[llength $top_arrivals]} {
   puts [format "%-24s %6d %9.1f %9.1f %9.1f" "top flops" [llength $top_arrivals] \
     [tcl::mathfunc::min {*}$top_arrivals] [mean $top_arrivals] [tcl::mathfunc::max {*}$top_arrivals]]
 }
 set slice_values [lmap entry $slice_arrivals {lindex $entry 1}]
-set slice_registers [lmap value $slice_values {expr {$value + $slice_insertion}}]
+set slice_registers [lmap value $slice_values {expr {$value + $slice_latency}}]
 if {[llength $slice_values]} {
   puts [format "%-24s %6d %9.1f %9.1f %9.1f" "slice pins" [llength $slice_values] \
     [tcl::mathfunc::min {*}$slice_values] [mean $slice_values] [tcl::mathfunc::max {*}$slice_values]]
-  puts [format "%-24s %6d %9.1f %9.1f %9.1f" "slice pins + insertion" [llength $slice_values] \
+  puts [format "%-24s %6d %9.1f %9.1f %9.1f" "slice pins + latency" [llength $slice_values] \
     [tcl::mathfunc::min {*}$slice_registers] [mean $slice_registers] [tcl::mathfunc::max {*}$slice_registers]]
 }
 foreach entry $slice_arrivals {

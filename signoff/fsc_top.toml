@@ -19,11 +19,12 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
-# Views of the placed slice, with an ideal clock and typical-only SRAMs
+# Views of the slice after its clock tree, with a propagated clock and
+# typical-only SRAMs
 [[macro]]
 name = "fsc_slice"
-lef  = "build/fsc_slice/views/fsc_slice.lef"
-lib  = { slow = "build/fsc_slice/views/fsc_slice_ss.lib", typical = "build/fsc_slice/views/fsc_slice_tt.lib", fast = "build/fsc_slice/views/fsc_slice_ff.lib" }
+lef  = "build/slice_views_cts/fsc_slice.lef"
+lib  = { slow = "build/slice_views_cts/fsc_slice_ss.lib", typical = "build/slice_views_cts/fsc_slice_tt.lib", fast = "build/slice_views_cts/fsc_slice_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Scan

@@ -26,12 +26,16 @@ proc write_corners {dir name} {
   puts [exec cat $dir/$name.corners]
 }
 
-# The slice views carry no clock insertion, and a pin's clock latency
-# replaces the propagated arrival in OpenSTA instead of adding to it. The
-# insertion of each corner is therefore annotated on the leaf wire into
-# each slice's clk pin.
+# Views written with an ideal clock carry no insertion, and a pin's clock
+# latency replaces the propagated arrival in OpenSTA instead of adding to
+# it. Their insertion is therefore annotated on the leaf wire into each
+# slice's clk pin. Views written with a propagated clock carry it in their
+# arcs and take zero, which leaves the leaf wires as estimated.
 proc apply_slice_insertion {insertion} {
   lassign $insertion ss ff
+  if {$ss == 0 && $ff == 0} {
+    return
+  }
   foreach pin [get_pins u_slice_*/clk] {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]

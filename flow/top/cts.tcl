@@ -45,6 +45,92 @@ proc add_buffer {master name input_net x y} {
 }
 
 # ----------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------
+
+# Left whole, a gate is an early branch of the tree with a deep subtree of
+# its own, out of balance with the free-running flops. The flops of every
+# gate are split by location into clusters of at most 32 flops and 25 um
+# of half-perimeter, and each cluster gets its own copy of the gate
+# (ICGx2, same enable and scan enable) at its centre. Every gate is then a
+# leaf of the register tree with a short net that needs no buffers.
+proc split_by_location {points limit span} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] < 2 || ([llength $points] <= $limit && $extent <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat \
+    [split_by_location [lrange $points 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $points $half end] $limit $span]]
+}
+
+set cluster_limit 32
+set cluster_span  [expr {25 * $dbu}]
+set clone_master  [$db findMaster ICGx2_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clone_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set clusters [split_by_location $points $cluster_limit $cluster_span]
+  $gate swapMaster $clone_master
+  set clock_net  [[$gate findITerm CLK] getNet]
+  set enable_net [[$gate findITerm ENA] getNet]
+  set test_net   [[$gate findITerm SE] getNet]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $clone_master "[$gate getName]_clone$index"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm CLK] connect $clock_net
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+      [$copy findITerm GCLK] connect $copy_net
+      foreach point $cluster {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr clone_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $cluster {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "%-40s %4d flops  %2d clusters" [$gate getName] [llength $points] [llength $clusters]]
+}
+puts "[llength $gates] clock gates, $clone_count clones"
+
+# ----------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------
 
@@ -75,7 +161,8 @@ puts "clk: [llength $slice_pins] slice pins, [llength $register_pins] top sinks"
 # of the slice array. From there it splits in two binary levels, to the
 # middle of each pair of rows and then to the row channel under each
 # row, where a tap drives a leaf buffer under each slice's clock pin. All
-# eight paths below the centre are alike in length and load.
+# eight paths below the centre are alike in length. The register roots
+# of each row also hang on its tap, which loads the taps unequally.
 proc slice_box {slice} {
   return [[$::block findInst u_slice_$slice] getBBox]
 }
@@ -106,10 +193,12 @@ for {set index 1} {$index <= $repeaters} {incr index} {
 set centre_net [add_buffer $trunk_master clk_trunk_centre $net $column_x $centre_y]
 
 set tap_nets {}
+set row_tap_nets [dict create]
 foreach half {0 1} y $split_y {
   set split_net [add_buffer $trunk_master clk_trunk_split_$half $centre_net $column_x $y]
   foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set tap_net [add_buffer $trunk_master clk_tap_row_$row $split_net $column_x [lindex $row_tap_y $row]]
+    dict set row_tap_nets $row $tap_net
     foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
       set pin [[$block findInst u_slice_$slice] findITerm clk]
       set pin_x [microns [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
@@ -124,23 +213,61 @@ foreach half {0 1} y $split_y {
 # Register trees
 # ----------------------------------------------------------------------
 
-# The top's own registers hang on one root off the trunk root, so that
-# delay can be added ahead of their tree alone
-set register_net [add_buffer $trunk_master clk_register_root $root_net [expr {$clock_pin_x - 3.0}] 2.0]
-foreach iterm $register_pins {
-  $iterm connect $register_net
+# The top's registers stand in three strips (west, east and south) around
+# the slice array. One tree over the whole die put its branch points on
+# the slices, and one tree a strip ended in leaf nets over 300 um, so that
+# the sinks spread over 300 ps either way. The west and east strips are
+# therefore cut into one band a slice row, and each band and the south
+# strip get one root for the free-running flops and one for the clock
+# gates, at the centroid of their sinks, fed from the row's trunk tap.
+set west_edge  [microns [[slice_box 0] xMin]]
+set east_edge  [microns [[slice_box 1] xMax]]
+set south_edge [microns [[slice_box 0] yMin]]
+set row_pitch  [expr {[microns [[slice_box 2] yMin]] - $south_edge}]
+
+proc region_of {inst} {
+  lassign [$inst getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  if {$y < $::south_edge} {
+    return south
+  }
+  set row [expr {min(3, int(($y - $::south_edge) / $::row_pitch))}]
+  return [expr {$x < ($::west_edge + $::east_edge) / 2 ? "west$row" : "east$row"}]
 }
 
-# The tree builder is given the register nets only, so that the trunk is
-# not buffered again. Nets behind a clock gate get a tree only if named.
-set tree_nets [list [$register_net getName]]
-set pclk_net [[$block findBTerm pclk] getNet]
-lappend tree_nets [$pclk_net getName]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+set root_sinks [dict create]
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "free"}]
+  dict lappend root_sinks "[region_of $inst]_$kind" $iterm
 }
+
+set tree_nets {}
+dict for {group iterms} $root_sinks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set count [llength $iterms]
+  set row [expr {[regexp {(\d)_} $group -> row] ? $row : 0}]
+  set net [add_buffer $trunk_master clk_root_$group [dict get $row_tap_nets $row] \
+             [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
+  puts [format "register root %-12s %4d sinks at %.1f, %.1f um" $group $count \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The tree builder is given the register roots and pclk only, so that the
+# trunk is not buffered again. The gates' clusters are left as they are,
+# so that each gate drives its flops directly.
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 
 detailed_placement
 foreach inst $trunk_cells {
@@ -152,16 +279,98 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
   -sink_clustering_enable -apply_ndr none
 
 # ----------------------------------------------------------------------
-# Balance against the slices
+# Wide clock nets
 # ----------------------------------------------------------------------
 
-# The slices' registers see the leaf arrival plus their own insertion,
-# which the tree builder cannot know. Delay buffers go ahead of the
-# register root until the top's mean register arrival at SS is within
-# half a buffer of the slices'.
+# The tree builder stops dividing a region once it holds 15 sinks or
+# fewer, so sparse gates end on one net over 100 um or more, with 200 ps
+# of wire to the far end. Such a net is cut in two along its longer side,
+# each half gets a BUFx8 at its centroid, and the halves are cut again
+# until every net spans under 40 um.
+set split_span   40.0
+set split_master [$db findMaster BUFx8_ASAP7_75t_L]
+set split_count  0
+
+proc split_wide {net depth} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  if {[llength $points] < 2 || $depth > 4} {
+    return
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width  [microns [expr {[lindex $xs end] - [lindex $xs 0]}]]
+  set height [microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+  if {$width + $height < $::split_span} {
+    return
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set branch_net [odb::dbNet_create $::block "clknet_split_$::split_count"]
+    $branch_net setSigType CLOCK
+    set buffer [odb::dbInst_create $::block $::split_master "clkbuf_split_$::split_count"]
+    incr ::split_count
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch_net
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    split_wide $branch_net [expr {$depth + 1}]
+  }
+}
+
+set wide_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" &&
+      [regexp {^(clkbuf_|clk_root_)} [[$driver getInst] getName]]} {
+    lappend wide_nets $net
+  }
+}
+foreach net $wide_nets {
+  split_wide $net 0
+}
+puts "$split_count branch buffers on wide clock nets"
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------
+
+# Each register root is brought to the slices' register arrival, which is
+# the leaf arrival plus the slice's own latency at SS. Delay buffers go
+# in ahead of the root, and each round measures what a buffer gave there,
+# so that the loop converges on the measured step. A root that is later
+# than the slices is met by delay ahead of every slice leaf.
+set delay_cell  BUFx4_ASAP7_75t_L
+set delay_count 0
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
 
 # Name of the clock gate above a flop, or free
 proc gate_of {inst} {
@@ -180,127 +389,125 @@ proc gate_of {inst} {
   return free
 }
 
-set top_flops {}
-set groups [dict create]
+# Register root above a flop
+proc root_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match clk_root_* [$cell getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Adds count delay buffers ahead of each root pin, beside the root, and
+# returns the mean change of the measured pins per buffer
+proc add_delay {root_pins count pins} {
+  set before [mean_arrival $pins]
+  foreach root_pin $root_pins {
+    set root [$::block findInst [lindex [split $root_pin /] 0]]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins $root_pin] -buffer_cell $::delay_cell \
+        -buffer_name clk_delay_$::delay_count \
+        -location [list [microns $x] [expr {[microns $y] + 0.27 * ($index + 1)}]]
+      incr ::delay_count
+    }
+  }
+  estimate_parasitics -placement
+  return [expr {([mean_arrival $pins] - $before) / $count}]
+}
+
+set top_flops  {}
+set group_pins [dict create]
+set root_pins  [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] &&
       [clock_port [$inst findITerm CLK]] eq "clk"} {
     set pin [get_pins [$inst getName]/CLK]
     lappend top_flops $pin
-    dict lappend groups [gate_of $inst] $pin
+    dict lappend group_pins [gate_of $inst] $pin
+    dict lappend root_pins [root_of $inst] $pin
   }
+}
+if {[dict exists $root_pins ""]} {
+  stop_flow "[llength [dict get $root_pins {}]] flops hang on no register root"
 }
 set slice_clock_pins [get_pins u_slice_*/clk]
+set slice_latency    [lindex $::env(SLICE_LATENCY) 0]
+set leaf_pins        [lmap slice {0 1 2 3 4 5 6 7} {string cat clk_leaf_slice_ $slice /A}]
+set steps [dict create]
+set trunk_step 25.0
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# ----------------------------------------------------------------------
-# Gated branch balance
-# ----------------------------------------------------------------------
-
-# The tree builder balances the gated subtrees against the free-running
-# flops only coarsely. Delay buffers go in at the root of each group
-# (the gate's clock pin, or the free tree's first buffer) until its mean
-# arrival is within half a buffer of the latest group's.
-
-# The free flops' tree hangs from the first buffer below the register
-# root that leads to a flop without a gate
-proc free_root {} {
-  foreach iterm [[[[$::block findInst clk_register_root] findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set cell [$iterm getInst]
-    if {[string match BUF* [[$cell getMaster] getName]] &&
-        [string match *_regs [[[$cell findITerm Y] getNet] getName]]} {
-      return $cell
-    }
-  }
-  return ""
-}
-
-set delay_cell  BUFx4_ASAP7_75t_L
-set group_step  20.0
-set group_added 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
+  set slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
   set means [dict create]
-  dict for {group pins} $groups {
-    dict set means $group [mean_arrival $pins]
+  dict for {root pins} $root_pins {
+    dict set means $root [mean_arrival $pins]
   }
+  puts [format "round %d: slice registers %.1f ps, roots %s" $round $slice_mean \
+    [join [lmap {root mean} $means {format "%s %.1f" [string range $root 9 end] $mean}] ", "]]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$latest - $slice_mean > $trunk_step / 2} {
+    set count [expr {max(1, int(round(($latest - $slice_mean) / $trunk_step)))}]
+    set trunk_step [add_delay $leaf_pins $count $slice_clock_pins]
+    if {$trunk_step <= 1.0} {
+      stop_flow "a delay buffer ahead of the slice leaves added no delay"
+    }
+    continue
+  }
   set inserted 0
-  dict for {group mean} $means {
-    set deficit [expr {$latest - $mean}]
-    if {$deficit < $group_step / 2} {
+  dict for {root mean} $means {
+    if {![dict exists $steps $root]} {
+      dict set steps $root 25.0
+    }
+    set step [dict get $steps $root]
+    set deficit [expr {$slice_mean - $mean}]
+    if {$deficit < $step / 2} {
       continue
     }
-    if {$group eq "free"} {
-      set cell [free_root]
-      if {$cell eq ""} {
-        continue
-      }
-      set root [get_pins [$cell getName]/A]
-    } else {
-      set cell [$block findInst $group]
-      set root [get_pins [$cell getName]/CLK]
+    set count [expr {max(1, int(round($deficit / $step)))}]
+    set step [add_delay [list $root/A] $count [dict get $root_pins $root]]
+    if {$step <= 1.0} {
+      stop_flow "a delay buffer ahead of $root added no delay"
     }
-    set location [$cell getLocation]
-    set count [expr {min(8, max(1, int(round($deficit / $group_step))))}]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins $root -buffer_cell $delay_cell -buffer_name clk_group_delay_$group_added \
-        -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
-      incr group_added
-    }
+    dict set steps $root $step
     incr inserted
   }
   if {!$inserted} {
     break
   }
-  estimate_parasitics -placement
 }
-puts [format "%d delay buffers at %d group roots, groups within %.1f ps of %.1f ps" \
-  $group_added [dict size $groups] [expr {$group_step / 2}] $latest]
+puts "$delay_count delay buffers ahead of the register roots and slice leaves"
 
-set root_box    [[$block findInst clk_register_root] getBBox]
-set delay_x     [microns [$root_box xMin]]
-set slice_mean  [expr {[mean_arrival $slice_clock_pins] + [lindex $slice_insertion 0]}]
-set top_mean    [mean_arrival $top_flops]
-set delay_step  0.0
-set delay_count 0
-puts [format "before balance: slice registers %.1f ps, top registers %.1f ps" $slice_mean $top_mean]
-while {$delay_count < 40} {
-  set deficit [expr {$slice_mean - $top_mean}]
-  if {$deficit < max($delay_step, 10.0) / 2} {
-    break
-  }
-  set count [expr {$delay_step > 0 ? max(1, int(round($deficit / $delay_step))) : 1}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -load_pins [get_pins clk_register_root/A] -buffer_cell $delay_cell \
-      -buffer_name clk_register_delay_$delay_count \
-      -location [list [expr {$delay_x - 1.0 * ($delay_count + 1)}] 2.0]
-    incr delay_count
-  }
-  estimate_parasitics -placement
-  set before $top_mean
-  set top_mean [mean_arrival $top_flops]
-  set delay_step [expr {($top_mean - $before) / $count}]
-  if {$delay_step <= 0} {
-    stop_flow "a delay buffer ahead of the register root added no delay"
-  }
+# Arrival by clock gate, latest first
+set group_file [open $stage_dir/tree.groups w]
+set rows {}
+dict for {group pins} $group_pins {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  lappend rows [list $group [llength $pins] [tcl::mathfunc::min {*}$values] \
+    [mean_arrival $pins] [tcl::mathfunc::max {*}$values]]
 }
-puts [format "after balance: slice registers %.1f ps, top registers %.1f ps, %d delay buffers of %.1f ps" \
-  $slice_mean $top_mean $delay_count $delay_step]
+foreach row [lsort -real -decreasing -index 4 $rows] {
+  puts $group_file [format "%-52s %4d %8.1f %8.1f %8.1f" {*}$row]
+}
+close $group_file
 
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 detailed_placement
+write_db $stage_dir/tree.odb
 
 # ----------------------------------------------------------------------
 # Constraints with the tree built
@@ -323,6 +530,16 @@ estimate_parasitics -placement
 report_stage $stage_dir tree
 write_corners $stage_dir tree
 
+# How the slice's views meet the top's clock: the worst path into and out
+# of one slice, with the clock path expanded
+set slice_inputs  [get_pins u_slice_0/* -filter "direction == input"]
+set slice_outputs [get_pins u_slice_0/* -filter "direction == output"]
+report_checks -to $slice_inputs -format full_clock_expanded -digits 1 -fields {cap slew} > $stage_dir/tree.slice_ports.rpt
+report_checks -through $slice_outputs -format full_clock_expanded -digits 1 -fields {cap slew} >> $stage_dir/tree.slice_ports.rpt
+report_checks -path_delay min -to $slice_inputs -format full_clock_expanded -digits 1 >> $stage_dir/tree.slice_ports.rpt
+report_checks -from [get_ports rst_n] -format full_clock_expanded -digits 1 -fields {cap slew fanout} > $stage_dir/tree.named_paths.rpt
+report_checks -from [get_ports {lk1_req_hash[*]}] -format full_clock_expanded -digits 1 -fields {cap slew fanout} >> $stage_dir/tree.named_paths.rpt
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
@@ -341,12 +558,12 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 20 
 
 write_db $stage_dir/setup.odb
 
-# The hold margin covers the 5 ps of extra hold uncertainty that the A1
-# stepping adds at the port registers, and the drift to routed parasitics.
-# Hold buffers are capped at 5% of the cells, because the first repair of
-# some 5,700 failing endpoints had not ended after ten minutes.
+# The hold margin covers the 5 ps of hold uncertainty that the A1
+# stepping adds to the SDC's 5 ps at the port registers, and the drift to
+# routed parasitics. The buffer cap is raised from 5% to 20% of the cells,
+# because at 5% the repair stopped (RSZ-0060) with hold still failing.
 set hold_margin 10
-set hold_buffer_percent 5
+set hold_buffer_percent 20
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

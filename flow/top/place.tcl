@@ -55,6 +55,16 @@ report_stage $stage_dir global
 # Electrical and setup repair
 # ----------------------------------------------------------------------
 
+# Tie cell per load
+# Synthesis leaves one tie cell of each kind, whose nets span the die to
+# every slice's slice_id and unused inputs and break the transition
+# limit, and repair_design does not buffer tie nets.
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+estimate_parasitics -placement
+
 # scan_en is constant in every mode, so repair would skip it. Its case is
 # lifted while the buffer tree to every scan flop is built.
 unset_case_analysis [get_ports scan_en]

@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 apply_slice_insertion $::env(SLICE_INSERTION)
 
 # Signals and clocks on M2 to M7, with M1 for pin access only. M8 and M9
-# carry the power grid alone.
+# carry the power grid alone. The detailed router takes its layers from
+# here too.
 source $::env(RC_SETTINGS)
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use $::env(DONT_USE)
@@ -29,8 +30,11 @@ set stage_dir $::env(STAGE_DIR)
 # Global route
 # ----------------------------------------------------------------------
 
+# Each extra round against overflow takes about a minute here, and the
+# placed top kept an overflow of some 160 after ten of them, which the
+# detailed router can absorb. The rounds are capped at eight.
 set_global_routing_layer_adjustment M2-M7 0.2
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 8 -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt
 
 estimate_parasitics -global_routing
@@ -41,34 +45,40 @@ write_corners $stage_dir global
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# ROUTE_REPAIR=0 leaves the repair out and routes the tree stage's
+# netlist as it is. On a top that is far from closure the repair takes
+# longer than the routing.
+if {$::env(ROUTE_REPAIR)} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
 
-set setup_margin 5
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $::env(DONT_USE)
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 10 -max_passes 4
+  set setup_margin 5
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $::env(DONT_USE)
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 10 -max_passes 4
 
-# Hold buffers are capped as at the tree stage
-set hold_margin 10
-set hold_buffer_percent 2
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-  puts "hold repair stopped: $message"
+  # Hold margin as at the tree stage. The cap is 10% of the cells, so that
+  # it bounds a runaway repair without stopping a normal one.
+  set hold_margin 10
+  set hold_buffer_percent 10
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -global_routing
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
 }
-set_case_analysis 0 [get_ports scan_en]
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -80,19 +90,15 @@ write_db $stage_dir/global.odb
 # Detailed route and antennas
 # ----------------------------------------------------------------------
 
-# Detailed routing takes most of the stage's time, so it is entered only
-# with setup nearly met
-set route_setup_limit -45
+# Setup is not met yet, and the layout is routed regardless, so that the
+# layout checks can run. The worst slack is logged.
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$worst_setup < $route_setup_limit} {
-  stop_flow [format "worst setup slack %.1f ps on global routes, below %d ps" $worst_setup $route_setup_limit]
-}
+puts [format "worst setup slack %.1f ps on global routes" $worst_setup]
 
 # The kit's LEFs carry no antenna rules, so the check below can only count
 # what the router reports. Diodes would need rules and a diode cell.
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-  -output_drc $stage_dir/route.drc -verbose 1
+detailed_route -output_drc $stage_dir/route.drc -verbose 1
 
 check_antennas -report_file $stage_dir/antenna.rpt
 write_db $stage_dir/$::env(DESIGN).odb

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# slice_views.tcl
+# Slice abstract and timing model after its clock tree
+# ----------------------------------------------------------------------
+
+source flow/common/checks.tcl
+source flow/slice/settings.tcl
+
+set corner  $::env(VIEW_CORNER)
+set out_dir $::env(VIEW_DIR)
+file mkdir $out_dir
+
+read_db $::env(TREE_DB)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+
+# write_timing_model counts the driving cell of the clock port into every
+# arc, so the SDC is read with set_driving_cell turned into a no-op
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_constraints $::env(SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# Wire estimates as in the slice's tree stage, which routes its tree on M5
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The clock is propagated, so the model's arcs carry the slice's insertion
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------
+# Register clock arrival
+# ----------------------------------------------------------------------
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    lappend arrivals $arrival
+  }
+}
+set total 0.0
+foreach arrival $arrivals {
+  set total [expr {$total + $arrival}]
+}
+set latency [open $out_dir/fsc_slice_$corner.latency w]
+puts $latency [format "registers %d  min %.1f  mean %.1f  max %.1f ps" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+close $latency
+puts [exec cat $out_dir/fsc_slice_$corner.latency]
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+write_timing_model -library_name fsc_slice_$corner -cell_name fsc_slice $out_dir/fsc_slice_$corner.lib
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/fsc_slice.lef
+}
