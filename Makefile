@@ -45,8 +45,9 @@ early-slice: slice-place
 	$(SIGNOFF) run signoff/fsc_slice.toml --early build/fsc_slice/place/fsc_slice.odb \
 	  --out build/signoff/fsc_slice.early
 
-# CI places only the slice, so the top is judged on its netlist there
-early-top: top-synth slice-views
+# CI places only the slice, so the top is judged on its netlist there,
+# with the slice views that make top-slice-views last wrote
+early-top: top-synth
 	$(SIGNOFF) run signoff/fsc_top.toml --early build/fsc_top/synth/fsc_top.v \
 	  --out build/signoff/fsc_top.early
 
@@ -57,9 +58,12 @@ early-top: top-synth slice-views
 # The function checks and the flow run side by side (make -j2 ci)
 ci: function ci-flow
 
+# The slice views for the top's early check come from the placed slice.
+# Its clock is not yet buffered, so they serve only for the slice's pins.
 ci-flow:
 	$(MAKE) slice-place
 	$(MAKE) early-slice check-floorplan
+	$(MAKE) top-slice-views TOP_SLICE_DB=build/fsc_slice/place/fsc_slice.odb
 	$(MAKE) early-top
 
 # ----------------------------------------------------------------------

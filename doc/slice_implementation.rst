@@ -358,155 +358,301 @@ the platform's default estimate of 51), from BUFx4, BUFx8 and BUFx12 with a
 BUFx12 root and sink clustering. The SRAMs' clock pins are disconnected before
 the tree is built, so that they are not put on a macro tree of their own.
 Afterwards each SRAM gets its own BUFx12 beside its pin face, fed from the net
-one level above the nearest free-running leaf buffer. The tree builder clocks
-the flops behind the 29 clock gates up to 100 ps ahead of the free-running
-flops. Delay buffers (BUFx4) are therefore added at each gate's clock pin until
-its flops' mean arrival is within 13 ps of the free-running mean, which took
-17 buffers.
+one level above the nearest free-running leaf buffer.
+
+Ahead of the tree, every clock gate that drives more than 32 flops is cloned
+by location. Its flops are halved along the longer side of their region until
+each cluster holds at most 32 flops within a half-perimeter of at most 25 um,
+and each cluster gets its own ICGx2 on the gate's enable and scan enable
+nets, placed at the cluster's centre. The span limit keeps every gated leaf
+net short, because a cluster strung along a 36 um row gave a leaf net of
+467 ps on the global routes. The original gate keeps the first cluster, and
+each copy is named after it with the suffix ``_clone`` and a number. The
+cloned gates are given in the following table.
+
+.. table:: Clock gate clones
+
+   ====================================  =====  ========  ===============
+   Gate                                  Flops  Clusters  Mean flops
+                                                          a cluster
+   ====================================  =====  ========  ===============
+   Queue entries (``u_queue``), each     351    38 to 44  8 to 9
+   Key compare stage                     351    51        7
+   Tag compare stage                     352    53        7
+   Message beats (``u_message``), each   252    14 to 15  17 to 18
+   Message header                        82     7         12
+   RSS entries, each                     12     1         12
+   ====================================  =====  ========  ===============
+
+This gives 378 clones, so the slice holds 407 clock gates, each a leaf of
+the register tree with a short net to its cluster. Equivalence and the clock
+gate checks see every flop behind a gate with the same enable as before.
+Once the tree is built, every clock net that drives six or more buffers and
+nothing else, over a half-perimeter of 40 um or more, is cut in two along
+its longer side, and each half gets its own BUFx12 at its centre. This
+splits 3 nets. Delay buffers (BUFx4) are then added at a gate's clock pin
+until its flops' mean arrival is within 13 ps of the free-running mean
+(312 ps at SS), which took 12 buffers.
+
+The spread of clock arrival over all flops and SRAM clock pins is given in
+the following table, with placement parasitics after repair. The late
+arrival is taken at SS and the early one at FF. The tree with clusters
+limited by count alone is given for comparison.
+
+.. table:: Clock arrival at the tree stage
+
+   ====================================  ==============  ==============
+   Figure                                32 flops        32 flops
+                                                         and 25 um
+   ====================================  ==============  ==============
+   Clock gates                           172             407
+   Arrival at SS, all clock pins         297-382 ps      279-355 ps
+   Arrival at FF, all clock pins         151-204 ps      140-183 ps
+   Spread at SS / FF                     85 / 53 ps      76 / 43 ps
+   Flops, 5% to 95% at SS                302-359 ps      300-341 ps
+   Hold buffers                          6,198           4,192
+   Hold buffer share of cell area        9.96%           6.7%
+   ====================================  ==============  ==============
+
+The latest clock pins are a few key compare flops (355 ps at SS), and data
+word 2's SRAM follows at 350 ps. The earliest are free-running flops at
+279 ps. The earlier tree also had the old queue gate enables, so the run does
+not separate the effect of the span limit on hold from that of the RTL
+change.
+
+12 Timing repair after the tree
+===============================
 
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set, so
-that the port budgets count from the measured mean arrival. Setup and hold are
-then repaired with both SS and FF loaded. Setup is repaired with 10 ps in hand
-and hold with a margin of 10 ps, which covers A1's extra 5 ps of hold
-uncertainty at the SRAM inputs and port registers and leaves 5 ps for the
-change from placement to routed parasitics. Hold is repaired with
-``scan_en`` free, so the chain hops get their hold buffers too. The repairs
-use the spare room kept along the SRAM pin faces. The tree gives the following
-figures, with placement parasitics.
+that the port budgets count from the measured mean arrival. Repair then runs
+with SS and FF loaded, in three steps.
 
-.. table:: Clock tree after repair
+Transitions are repaired with ``scan_en`` free against a flow limit of 170 ps
+on every signal net, set on the design after the SDC is read, with a margin
+of 15%. The SDC and sign-off keep the limit of 250 ps. The lower limit leaves
+margin for the A1 stepping, which allows 180 ps and may change at most 3% of
+instances, while the slice repeats 708 request bits to its east edge on
+similar nets. The same limit is set again before the repair on the global
+routes.
 
-   ====================================  ==========  ==========
-   Figure                                SS          FF
-   ====================================  ==========  ==========
-   Insertion delay, flops and SRAMs      281-403 ps  162-241 ps
-   Skew at the registers                 122 ps      80 ps
-   ====================================  ==========  ==========
+Setup is repaired with 10 ps in hand, with SLVT allowed. Hold is repaired in
+two passes, with ``scan_en`` free so that the chain hops get their buffers
+too, LVT only. The first pass takes every endpoint to a margin of 3 ps. The
+second sets 10 ps more hold uncertainty on the clock pins of the SRAMs and of
+every register that an input port feeds (1,033 pins) and repairs again, which
+covers A1's extra 5 ps of hold uncertainty there and the drift to routed
+parasitics. The extra uncertainty is removed after the pass. The tree stage
+gives the following figures.
 
-The tree holds 984 buffers, 14 delay buffers at the root of the register
-tree, 7 SRAM buffers, 17 delay buffers at the clock gates and 653 dummy loads
-that the tree builder adds for balance. Hold repair added 7,609 BUFx2 cells,
-most of them on the chain hops. The mean arrival of the free-running flops at
-SS is 365 ps.
-
-The latest clock pin is data word 2's, 37 ps after the free-running mean.
-
-Each clock gate drives only the root buffer of its own subtree, so the gates
-stay ICGx1. The tree builder stops dividing a region once it holds 15 sinks or
-fewer, and a sparse subtree can then end in a level net that drives up to 16
-leaf buffers across 80 um. Such a net stays under 100 ps of transition on
-placement estimates but reached 590 ps on the global routes. Every clock net
-that drives six or more buffers and nothing else, over a half-perimeter of
-40 um or more, is therefore cut in two along its longer side, and each half
-gets its own BUFx12 at its centre. The cut is made before the SRAM buffers and
-the gate balance are added, so both see the final tree. With the present
-placement it splits 19 nets with 38 buffers, and the gate balance then needs
-only 5 delay buffers. The extra level below each queue gate clocks the gate
-earlier against the S0 registers, which costs its enable path. The split tree
-gives the following figures after repair, with placement parasitics.
-
-.. table:: Clock tree with split level nets, after repair
+.. table:: Tree stage after repair (placement parasitics)
 
    ====================================  ==========  ==========
    Figure                                SS          FF
    ====================================  ==========  ==========
-   Insertion delay, flops and SRAMs      281-403 ps  162-241 ps
-   Skew at the registers                 122 ps      80 ps
-   Worst setup slack                     -118.4 ps   +64.8 ps
-   Worst hold slack                      +1.1 ps     -7.5 ps
+   Worst setup slack                     -27.4 ps    +57.9 ps
+   Worst hold slack                      +13.0 ps    +2.9 ps
+   Clock pin arrival                     279-355 ps  140-183 ps
    ====================================  ==========  ==========
 
-At SS 1,247 endpoints miss setup, by 11,017 ps in total. The worst are the
-five queue gates' enables (-77 to -118 ps) and ``rsp_queue`` (-59 ps). Hold
-repair added 4,854 buffers.
+Before repair each queue enable drives the 38 to 44 gates of its entry
+through one AO21x1, with 1,115 ps of transition (-339.0 ps at a queue
+clone), which repair_design buffers. After repair 666 endpoints miss setup
+at SS, by 4,488 ps in total, and the queue gates are no longer among the
+worst. The worst paths are now the pipe 1 request inputs into their S0
+registers (``req1_key[117]`` to ``fwd1_key[117]_reg``, -27.4 ps). Those
+registers are clocked 52 ps ahead of the mean arrival from which the 700 ps
+input budget counts, and the second hold pass put three or four hold buffers
+on each of their input paths.
 
-12 Routing and layout
+Hold repair added 4,192 buffers with 305.6 um2, 6.7% of the standard cell
+area of 4,576.5 um2, and the slice holds 29,991 cells. No cell input on a
+signal net exceeds 150 ps (the worst is 147.6 ps). The output ports are not
+in that count. With the flow limit of 170 ps set, 37 output ports exceed it,
+the worst being ``fwd1_hash[20]`` at 219.5 ps, all of them below the
+sign-off limit of 250 ps. The project's cell mix check on the tree database
+passes the hold buffers (6.7%) and SLVT (0.9% of cells) and reports a
+utilization of 61.2%, above its window of 50 to 60%, which is meant for the
+starting utilization.
+
+13 Routing and layout
 =====================
 
 Signals are routed on M2 to M6 and the clock on M4 to M6, with nothing above
 M6. Global routing derates every layer by 25% and runs 15 rounds against
 overflow. What is left then goes to the detailed router, which resolves small
-amounts. The ASAP7 kit has no antenna rules, so check_antennas is run but
-cannot find anything. Filler cells (FILLER and FILLERxp5, LVT) go in after
-detailed routing, because they carry only the rails. The GDS is streamed by
-KLayout with the platform's layer map and the LVT and SLVT cell GDS. The SRAMs
-have no GDS and stay empty cells, and the layer properties are copied into the
-stage folder with absolute LEF paths so that the DEF keeps its vias.
+amounts. The ASAP7 kit's LEF has no antenna rules and the platform has no
+diode cell, so there is nothing to repair, and check_antennas is run to
+record that. Filler cells (FILLER and FILLERxp5, LVT) go in after detailed
+routing, because they carry only the rails. The GDS is streamed by KLayout
+with the platform's layer map and the LVT and SLVT cell GDS. The SRAMs have
+no GDS and stay empty cells. KLayout reads the LEF paths of the layer
+properties relative to the DEF, and a DEF that misses them loses its vias
+with a warning only, so the copy in the stage folder names every LEF by its
+absolute path.
 
 Timing is repaired on the global routes' parasitics before detailed routing.
-Transitions are repaired first, against the 250 ps limit with a 10% margin
-and with ``scan_en`` free. Setup is then repaired with both corners loaded and
-5 ps in hand, with SLVT allowed, and hold with a margin of 10 ps, LVT only and
-``scan_en`` free, as at the tree stage. After each repair the moved cells are
-legalized and only their nets are routed again. The resizer leaves clock nets
+Transitions are repaired first, against the flow limit of 170 ps with a 10%
+margin and with ``scan_en`` free. Setup is then repaired with both corners
+loaded and 5 ps in hand, with SLVT allowed, for the worst endpoint only.
+Every move on these parasitics reroutes its nets, and a repair of every
+failing endpoint did not finish (section 15). Hold is repaired in the same
+two passes as at the tree stage (3 ps everywhere, 10 ps more at the SRAMs
+and port registers), LVT only and with ``scan_en`` free. After each repair
+the moved cells are legalized and their nets are routed again, with the
+full route's 15 rounds and overflow allowed. The resizer leaves clock nets
 alone, so the clock transitions on the global routes depend on the tree
 (section 11). The repaired global routes are kept in the stage folder as
 ``global.odb``, so that detailed routing can be restarted from them.
 
-13 Timing by stage
+The final stage extracts the routed database with the kit's single rule set
+and reads the SPEF for each corner with read_spef -corner, so that both
+corners see the routed parasitics. It writes the database, the DEF, the
+netlist without taps and fillers, the SPEF, the final reports and the GDS.
+It also writes the histograms that size the A1 ECO: endpoints by setup and
+hold slack at each corner (final.slack.rpt), and the output ports by
+transition (final.port_transition.rpt), which the net histogram leaves out.
+The views stage writes the hand-off views from the final database, one
+OpenROAD session a corner, with the SDC read without set_driving_cell and the
+clock propagated through the routed tree. It writes the abstract LEF (power
+pins on M6), the Liberty models at SS, TT and FF, and copies of the final
+netlist, the SPEF and the SDC. The kit has one extraction rule set, so one
+SPEF serves every corner.
+
+14 Timing by stage
 ==================
 
 Every stage reports the worst slack at both corners in func mode, with
-``scan_en`` held at 0. The scan stage has ideal clocks, the tree stage
-propagated clocks on placement parasitics, and the global-route figures use
-the global routes' parasitics. The FF figures of the scan stage come from a
-separate timing session on its database, and a dash marks a figure that was
+``scan_en`` held at 0. The placement and scan stages have ideal clocks, the
+tree stage propagated clocks on placement parasitics, and the global-route
+figures use the global routes' parasitics. A dash marks a figure that was
 not measured. The results are given in the following table.
 
 .. table:: Worst slack by stage
 
-   ===========================  ==========  ==========  ==========  ==========
-   Stage                        SS setup    SS hold     FF setup    FF hold
-   ===========================  ==========  ==========  ==========  ==========
-   Placement (ideal)            -12.5 ps    +14.3 ps    --          --
-   Scan stitched (ideal)        -12.6 ps    +10.3 ps    +84.5 ps    +3.1 ps
-   Tree, before repair          -280.2 ps   -51.8 ps    --          --
-   Tree, after repair           -54.8 ps    -1.6 ps     +62.6 ps    -12.3 ps
-   Global route                 -414.3 ps   -195.7 ps   -100.0 ps   -193.5 ps
-   Tree, level nets split       -118.4 ps   +1.1 ps     +64.8 ps    -7.5 ps
-   Global route, split tree     -320.1 ps   -123.6 ps   -186.7 ps   -117.6 ps
-   ===========================  ==========  ==========  ==========  ==========
+   ================================  ==========  ==========  ==========  ==========
+   Stage                             SS setup    SS hold     FF setup    FF hold
+   ================================  ==========  ==========  ==========  ==========
+   Placement (ideal)                 -43.3 ps    +14.5 ps    --          --
+   Scan stitched (ideal)             -0.2 ps     +13.1 ps    --          --
+   Tree, before repair               -339.0 ps   --          --          --
+   Tree, after repair                -27.4 ps    +13.0 ps    +57.9 ps    +2.9 ps
+   Global route, before repair       -322.7 ps   -72.5 ps    -94.9 ps    -62.0 ps
+   Global route, setup repaired      -255.1 ps   --          --          --
+   ================================  ==========  ==========  ==========  ==========
 
-After the tree, 130 endpoints miss setup at SS, by 988.7 ps in total. The
-worst are the queue gates' enables from the S0 hash and data word 1 into
-``rsp_queue``. The enable path has 6 ps of slack with ideal clocks, and a
-clock gate is always clocked ahead of its own flops, so this path needs an RTL
-change (an enable computed one cycle earlier) to close. The hold misses left
-at FF are on ``fill_data`` inputs into the ``fill_out_data`` registers.
+Before repair at the tree stage the worst hold slack over both corners is
+-36.6 ps. On the global routes before repair, the worst setup path is data
+word 1's read into ``rsp_status[0]`` (-322.7 ps). It has two causes. Data
+word 1 is clocked at 484.7 ps at SS, against 350 ps at the tree stage,
+because its clock buffer hangs on a level net whose nearest free-running
+leaf lies 68 um away, and that branch is long on the routes. The read data
+bit ``rd_out[126]`` also drives 55 fF of wire, so the AO21x1 behind it takes
+391 ps. The SRAM's clock-to-output rests on its typical view. The worst hold
+paths are chain hops into ``miss_bucket[12]``, clocked at 513 ps at SS, and
+the inputs ``thru_init_done_in`` and ``thru_req_credit_in`` into their
+registers (-67.9 and -67.2 ps).
 
-The global routes break the tree. The level nets of queue entry 4, which
-drive 12 to 16 leaf buffers each, reach a transition of 590 ps against the
-limit of 250 ps, and the entry's flops then arrive up to 250 ps later than at
-the tree stage. The same routes give transitions up to 760 ps on the request
-inputs in the S0 region. The global-route row of the table predates the split
-of the wide level nets (section 11) and the repair on the global routes
-(section 12).
-
-14 Routing results
+15 Routing results
 ==================
 
-Global routing ends with an overflow of 49 over 1.47 million tracks, at 45%
-usage, and 456,597 um of wire. Detailed routing was not finished in this run.
-Its first pass left 13,766 violations and its second 2,798, most of them
-end-of-line keep-out, shorts and spacing on M2 to M4. The run was stopped in
-the third pass, after 37 minutes, so the routed and final databases, the GDS
-and the final netlist were not written. The figures of the first pass are
-given in the following table.
+Global routing ends with an overflow of 56 over 1.47 million tracks, at
+45.5% usage, and 457,720 um of wire, in 6 min 41 s to 7 min 34 s. Most of
+the overflow is on M5 (41). Before repair the signal nets exceed the limits
+as given in the following table, with the tree stage for comparison.
 
-.. table:: Detailed routing, first pass
+.. table:: Signal net transitions
 
-   ======================  ==========  ==========  ==========  ==========
-   Violation               M2          M3          M4          Other
-   ======================  ==========  ==========  ==========  ==========
-   End-of-line keep-out    3,051       812         849         60
-   Short                   1,196       518         395         259
-   Metal spacing           333         1,308       258         97
-   Recheck                 1,365       1,203       540         178
-   End of line             557         250         176         9
-   Cut spacing             0           0           0           351
-   ======================  ==========  ==========  ==========  ==========
+   ================================  ==========  ==========
+   Figure                            Tree        Global
+                                     stage       route
+   ================================  ==========  ==========
+   Cell inputs above 150 ps          0           257
+   Cell inputs above 170 ps          0           197
+   Cell inputs above 180 ps          0           179
+   Cell inputs above 250 ps          0           73
+   Worst cell input                  147.6 ps    873.3 ps
+   Output ports above 170 ps         37          --
+   Output ports above 250 ps         0           72
+   Clock pins above 250 ps           0           1
+   ================================  ==========  ==========
 
-15 Open points
+The worst cell input is ``_22858_/B`` (873 ps), the worst output ports
+carry the forwarded request (``fwd0_key[32]`` at 595 ps), and the one clock
+pin is the root buffer's input (284 ps), fed from the clock port. The repair of transitions on the global
+routes found 528 violations, inserted 426 buffers in 513 nets and resized
+123 cells in about 5 minutes. The incremental global route after it now
+ends in 40 s.
+
+A repair of setup at every failing endpoint (2,455) then printed no second
+row in 20 minutes on 8 threads, and was stopped. Limited to the worst
+endpoint, the repair made 47 moves in 10 s (-313.4 to -271.2 ps) and then
+ran for another 10 minutes without a row. A stack sample showed it in the
+last-gasp pass, which restores and retimes the whole design after each
+trial, so that pass is now skipped. The third attempt then took setup from
+-313.4 to -255.1 ps in about 2 minutes, with 2,382 endpoints still failing,
+mostly by swapping 386 cells to SLVT. The hold repair after it found 1,452
+endpoints below the margin (-65.2 ps over both corners) and printed no
+second row in 4 minutes. A stack sample showed it routing the changed nets
+again after each hold buffer. The run was stopped there at the time limit,
+so the repaired global routes, detailed routing, the antenna check, filler,
+the final extraction, the GDS and the final netlist were not produced in
+this pass.
+
+16 Hand-off views
+=================
+
+The views are written from the final database (section 13), one session a
+corner. No final database exists from this pass, so no view was written.
+The following files are written into the views folder.
+
+.. table:: Hand-off views
+
+   ==============================  ==========================================
+   File                            Content
+   ==============================  ==========================================
+   fsc_slice.lef                   Abstract, power pins on M6
+   fsc_slice_ss.lib                Timing model at SS, routed parasitics
+   fsc_slice_tt.lib                Timing model at TT, routed parasitics
+   fsc_slice_ff.lib                Timing model at FF, routed parasitics
+   fsc_slice.v                     Final netlist without taps and fillers
+   fsc_slice.spef                  Routed parasitics, one rule set
+   fsc_slice.sdc                   Slice constraints
+   ==============================  ==========================================
+
+17 Sign-off
+===========
+
+Sign-off reads the final database, the GDS and the synthesized netlist, and
+checks the func, capture and shift modes at SS and FF. It has not been run on
+the routed slice, because no routed database exists yet. Its early run on
+the placed database of this pass (ideal clocks, no parasitics) passed every
+check that it makes, with the results given in the following table. Its
+verdict is partial by design, because slack, clocks, layout and the logic
+checks are left to the whole run.
+
+.. table:: Early sign-off on the placed database
+
+   ===========  ========  ==============================================
+   Check        Result    Items
+   ===========  ========  ==============================================
+   lock         pass      --
+   placement    pass      taps only, 23,168 cells on rows
+   exceptions   pass      2 exceptions, no endpoint excepted
+   constrained  pass      37,095 timed endpoints
+   sdc          pass      --
+   ===========  ========  ==============================================
+
+The logic checks equiv and structure were run on the tree database of the
+previous pass, in place of the final one. Equivalence with the synthesized
+netlist passed all 6 items in 42 s, with the cloned clock gates proved as
+enables. It compares with ``scan_en`` at 0 and leaves the scan outputs out.
+Structure first failed on ``test_mode``, which the slice never reads,
+because the top's reset synchronizers hold the core reset inactive in test
+mode. With that input listed as allowed in the sign-off configuration,
+structure passed all 7 items. Neither check was repeated on the tree of
+this pass.
+
+18 Open points
 ==============
 
 The following items are open after the back-end stages.
@@ -516,19 +662,34 @@ The following items are open after the back-end stages.
    ==============================================  =========================================
    Item                                            State
    ==============================================  =========================================
-   Wide clock level nets                           Split at the tree stage (section 11). On
-                                                   the global routes 21 clock pins still
-                                                   exceed 250 ps, up to 450 ps in the tag
-                                                   compare subtree.
-   Transitions after global routing                Repair added before detailed routing
-                                                   (section 12). Not yet run.
-   Queue gate enables                              Miss setup by up to 118 ps after the tree
-                                                   with split level nets. They need an RTL
-                                                   change.
-   Hold at FF                                      -7.5 ps after repair at the tree stage.
-   Detailed routing                                Not finished. No DRC count, antenna
-                                                   check, filler, GDS or final netlist yet.
-   Shift-mode timing and chain simulation          Not run.
-   Hold buffer count                               4,854 at the tree stage, mostly on chain
-                                                   hops. HB delay cells were not tried.
+   Setup repair on the global routes               Did not finish for every endpoint in
+                                                   20 minutes. Limited to the worst
+                                                   endpoint without the last-gasp pass,
+                                                   it ends at -255.1 ps.
+   Hold repair on the global routes                Routes again after every buffer, and
+                                                   was stopped after 4 minutes at 1,452
+                                                   endpoints (-65.2 ps).
+   SRAM clocks of data words 1 and 2               Buffers fed from a net 68 and 85 um
+                                                   away. Data word 1 is clocked at 485 ps
+                                                   on the global routes (350 ps at the
+                                                   tree stage). A feed from a level net
+                                                   near the data bank is needed.
+   SRAM read data nets                             Up to 55 fF of wire on ``rd_out``,
+                                                   873 ps at the gate behind it before
+                                                   repair.
+   Request inputs of pipe 1                        -27.4 ps at the tree stage, registers
+                                                   clocked 52 ps ahead of the mean.
+   Output port transitions                         37 ports above 170 ps at the tree stage
+                                                   (219.5 ps at worst), 72 above 250 ps on
+                                                   the global routes before repair.
+   Detailed routing, antenna check, filler         Not run in this pass.
+   Final extraction, GDS, netlist and views        Not run in this pass.
+   Slack and port transition histograms            Written by the final stage, not yet
+                                                   run.
+   Sign-off                                        Not run on a routed database.
+   Scan shift and cell mix on the final slice      Not run, no final database. On the
+                                                   tree database the cell mix check
+                                                   passes hold buffers (6.7%) and SLVT
+                                                   (0.9%) and fails utilization (61.2%,
+                                                   a window meant for the start).
    ==============================================  =========================================

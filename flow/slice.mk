@@ -85,21 +85,26 @@ $(SLICE_BUILD)/place/$(SLICE).odb: $(SLICE_BUILD)/place/inputs.md5
 # ----------------------------------------------------------------------
 
 # One session a corner, because with several corners loaded every model
-# takes the slow clock-to-output
+# takes the slow clock-to-output. The kit has one extraction rule set, so
+# one SPEF serves both corners.
 TT_LIBS        := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
-SLICE_VIEWS_IN := $(SLICE_BUILD)/place/$(SLICE).odb flow/slice/views.tcl $(SLICE_COMMON)
-slice_view = DESIGN=$(SLICE) PLACED_DB=$(SLICE_BUILD)/place/$(SLICE).odb SDC=$(SLICE_SDC) \
+SLICE_VIEWS_IN := $(SLICE_BUILD)/final/$(SLICE).odb $(SLICE_BUILD)/final/$(SLICE).spef \
+                  $(SLICE_BUILD)/final/$(SLICE).v flow/slice/views.tcl $(SLICE_COMMON)
+slice_view = DESIGN=$(SLICE) FINAL_DB=$(SLICE_BUILD)/final/$(SLICE).odb SDC=$(SLICE_SDC) \
+             FINAL_SPEF=$(SLICE_BUILD)/final/$(SLICE).spef \
              VIEW_DIR=$(SLICE_BUILD)/views VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
              $(OPENROAD) flow/slice/views.tcl > $(SLICE_BUILD)/views/views_$(1).log 2>&1
 
-$(SLICE_BUILD)/views/inputs.md5: $(SLICE_BUILD)/place/$(SLICE).odb FORCE
+$(SLICE_BUILD)/views/inputs.md5: $(SLICE_BUILD)/final/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_VIEWS_IN),$(SLICE_SETTINGS) $(TT_LIBS) $(FF_LIBS))
 
 $(SLICE_BUILD)/views/$(SLICE)_ss.lib $(SLICE_BUILD)/views/$(SLICE)_tt.lib \
 $(SLICE_BUILD)/views/$(SLICE)_ff.lib $(SLICE_BUILD)/views/$(SLICE).lef &: $(SLICE_BUILD)/views/inputs.md5
 	@start=$$SECONDS; \
 	  $(call slice_view,ss,$(SS_LIBS)) && $(call slice_view,tt,$(TT_LIBS)) && \
-	  $(call slice_view,ff,$(FF_LIBS)); status=$$?; \
+	  $(call slice_view,ff,$(FF_LIBS)) && \
+	  cp $(SLICE_BUILD)/final/$(SLICE).v $(SLICE_BUILD)/final/$(SLICE).spef $(SLICE_SDC) \
+	    $(SLICE_BUILD)/views/; status=$$?; \
 	  echo $$((SECONDS - start)) > $(SLICE_BUILD)/views/runtime.txt; \
 	  grep -h -E 'worst slack|ERROR' $(SLICE_BUILD)/views/views_*.log; exit $$status
 
@@ -124,12 +129,13 @@ check-floorplan: slice-check-floorplan
 # Scan chains, clock tree, routing and final layout
 # ----------------------------------------------------------------------
 
-.PHONY: slice-scan slice-cts slice-route slice-final
+.PHONY: slice-scan slice-cts slice-route slice-final slice-gds
 
 slice-scan:      $(SLICE_BUILD)/scan/$(SLICE).odb
 slice-cts:       $(SLICE_BUILD)/cts/$(SLICE).odb
 slice-route:     $(SLICE_BUILD)/route/$(SLICE).odb
 slice-final:     $(SLICE_BUILD)/final/$(SLICE).odb
+slice-gds:       $(SLICE_BUILD)/final/$(SLICE).gds
 
 SLICE_SCAN_IN  := $(SLICE_BUILD)/place/$(SLICE).odb flow/slice/scan.tcl $(SLICE_COMMON)
 
@@ -142,7 +148,8 @@ $(SLICE_BUILD)/scan/$(SLICE).odb: $(SLICE_BUILD)/scan/inputs.md5
 	  $(OPENROAD) flow/slice/scan.tcl,scan)
 
 # Both corners are loaded from here on, so the FF views are stamped too
-SLICE_CTS_IN   := $(SLICE_BUILD)/scan/$(SLICE).odb flow/slice/cts.tcl $(SLICE_COMMON)
+SLICE_CTS_IN   := $(SLICE_BUILD)/scan/$(SLICE).odb flow/slice/cts.tcl flow/slice/tree_procs.tcl \
+                  $(SLICE_COMMON)
 
 $(SLICE_BUILD)/cts/inputs.md5: $(SLICE_BUILD)/scan/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_CTS_IN),$(SLICE_SETTINGS) $(FF_LIBS))
@@ -152,7 +159,8 @@ $(SLICE_BUILD)/cts/$(SLICE).odb: $(SLICE_BUILD)/cts/inputs.md5
 	  SCAN_DB=$(SLICE_BUILD)/scan/$(SLICE).odb SDC=$(SLICE_SDC) \
 	  $(OPENROAD) flow/slice/cts.tcl,cts)
 
-SLICE_ROUTE_IN := $(SLICE_BUILD)/cts/$(SLICE).odb flow/slice/route.tcl $(SLICE_COMMON)
+SLICE_ROUTE_IN := $(SLICE_BUILD)/cts/$(SLICE).odb flow/slice/route.tcl flow/slice/tree_procs.tcl \
+                  $(SLICE_COMMON)
 
 $(SLICE_BUILD)/route/inputs.md5: $(SLICE_BUILD)/cts/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_ROUTE_IN),$(SLICE_SETTINGS) $(FF_LIBS))
@@ -162,27 +170,29 @@ $(SLICE_BUILD)/route/$(SLICE).odb: $(SLICE_BUILD)/route/inputs.md5
 	  CTS_DB=$(SLICE_BUILD)/cts/$(SLICE).odb SDC=$(SLICE_SDC) \
 	  $(OPENROAD) flow/slice/route.tcl,route)
 
-# The kit's layer properties name the technology LEF relative to the DEF,
-# and a DEF read from elsewhere then loses its vias with a warning only.
-# A copy with absolute LEF paths is written into the stage folder.
+# KLayout reads the LEF paths of the layer properties relative to the DEF,
+# and a DEF that misses them loses its vias with a warning only. The copy
+# in the stage folder names every LEF by its absolute path.
 SLICE_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 stream_gds      = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_LAYER_MAP) \
-                    --output $(1)/$(SLICE).lyt --reference-dir $(1) \
+                    --output $(1)/$(SLICE).lyt --reference-dir / \
                     --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+                  && sed -i 's|<lef-files>|<lef-files>/|g' $(1)/$(SLICE).lyt \
                   && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SLICE) \
                     -rd in_def=$(1)/$(SLICE).def -rd in_files="$(SLICE_CELL_GDS)" \
                     -rd seal_file= -rd layer_map= -rd out_file=$(1)/$(SLICE).gds \
                     -rd tech_file=$(1)/$(SLICE).lyt -r $(FLOW_HOME)/util/def2stream.py
 SLICE_CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-SLICE_FINAL_IN  := $(SLICE_BUILD)/route/$(SLICE).odb flow/slice/final.tcl $(SLICE_COMMON)
+SLICE_FINAL_IN  := $(SLICE_BUILD)/route/$(SLICE).odb flow/slice/final.tcl flow/slice/tree_procs.tcl \
+                   $(SLICE_COMMON)
 
 $(SLICE_BUILD)/final/inputs.md5: $(SLICE_BUILD)/route/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_FINAL_IN),$(SLICE_SETTINGS) $(FF_LIBS) $(SLICE_LAYER_MAP) $(SLICE_CELL_GDS))
 
 # The SRAMs have no layout, so they stay empty cells in the GDS
 $(SLICE_BUILD)/final/$(SLICE).odb $(SLICE_BUILD)/final/$(SLICE).gds \
-$(SLICE_BUILD)/final/$(SLICE).v &: $(SLICE_BUILD)/final/inputs.md5
+$(SLICE_BUILD)/final/$(SLICE).v $(SLICE_BUILD)/final/$(SLICE).spef &: $(SLICE_BUILD)/final/inputs.md5
 	@$(call run_stage,DESIGN=$(SLICE) \
 	  ROUTED_DB=$(SLICE_BUILD)/route/$(SLICE).odb SDC=$(SLICE_SDC) \
 	  $(OPENROAD) flow/slice/final.tcl \

@@ -53,6 +53,8 @@ The runs are listed in the order they were made.
    26   top     global route, pins      -32.2       -282        -3.0       0         n/r   --              top_congestion
    27   top     clock tree              -343.8      --          -111.4 FF  n/r       n/r   --              top_clock_tree
    28   top     global route, stopped   -343.8      --          -111.4 FF  --        n/r   --              top_route_attempt
+   29   slice   clock tree, span limit  -27.4       -4,488.3    +2.9 FF    n/r       n/r   9,208           slice_clock_gate_span
+   30   slice   global route, repair    -322.7 GR   -133,602    -72.5 GR   56        n/r   9,208           slice_route_repair
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -80,3 +82,9 @@ parts of sign-off on the tree database. Runs 26 to 28 are the top's second
 pass on views of the placed slice, so all their figures are estimates. Run
 27's figures are after its hold repair, which stopped at its buffer cap, and
 run 28 was stopped in global routing with overflow left after the tree.
+
+Runs 29 and 30 are the fourth slice pass, on the RTL whose queue gate
+enables no longer carry the S1 bypass, with gate clusters limited to 25 um
+of half-perimeter as well as 32 flops. Run 30's figures are on the global
+routes before repair. Its setup repair on the global routes was stopped, so
+it wrote no routed database.

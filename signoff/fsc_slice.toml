@@ -49,6 +49,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement and replace the RTL's tie of scan_out"
 
+# The top's reset synchronizers hold the core reset inactive in test mode,
+# so the slice has no use for its own test_mode input
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "resets are held inactive in test mode by the top's reset synchronizers"
+
 # ----------------------------------------------------------------------
 # Port budgets of the slice
 # ----------------------------------------------------------------------

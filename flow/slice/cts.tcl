@@ -6,6 +6,7 @@
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/slice/settings.tcl
+source flow/slice/tree_procs.tcl
 
 # Corners
 define_corners ss ff
@@ -42,6 +43,95 @@ foreach inst [$block getInsts] {
     $pin disconnect
   }
 }
+
+# ----------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------
+
+# Left whole, each gate becomes an early branch of the tree with a deep
+# subtree of its own, and its flops end up out of balance with the
+# free-running ones. The flops of every gate are split by location into
+# clusters of at most 32 flops and 25 um of half-perimeter, and each
+# cluster gets its own copy of the gate (ICGx2, same enable and scan
+# enable) at its centre. Every gate is then a leaf of the main tree with a
+# short net.
+proc split_by_location {points limit span} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] < 2 || ([llength $points] <= $limit && $extent <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat \
+    [split_by_location [lrange $points 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $points $half end] $limit $span]]
+}
+
+# The span limit is there because a leaf net strung along a 36 um row
+# reached 467 ps on the global routes.
+set cluster_limit 32
+set cluster_span [expr {25 * $dbu}]
+set clone_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clone_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  set clusters [split_by_location $points $cluster_limit $cluster_span]
+  if {[llength $clusters] == 1} {
+    continue
+  }
+  $gate swapMaster $clone_master
+  set clock_net  [[$gate findITerm CLK] getNet]
+  set enable_net [[$gate findITerm ENA] getNet]
+  set test_net   [[$gate findITerm SE] getNet]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $clone_master "[$gate getName]_clone$index"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      [$copy findITerm CLK] connect $clock_net
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+      [$copy findITerm GCLK] connect $copy_net
+      foreach point $cluster {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr clone_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $cluster {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "%-40s %4d flops  %2d clusters" [$gate getName] [llength $points] [llength $clusters]]
+}
+puts "$clone_count clock gate clones"
+detailed_placement
 
 # The platform estimates clock wire at 51 ohm/um. The tree is routed on
 # M5, which has 19.
@@ -129,9 +219,10 @@ foreach {net loads} $wide_nets {
 puts "$split_count branch buffers on wide level nets"
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net
-# one level above the ungated leaves. The ungated leaves around the data
-# bank lie up to 80 um away, because the bank is ringed by gated flops, and
-# a long leaf wire would clock the SRAM late.
+# one level above the nearest ungated leaf. Leaves that clock only gate
+# copies count too, because the bank is ringed by gated flops: without
+# them the nearest leaf lay 68 to 85 um away, and the data SRAMs were
+# clocked 135 ps late on the global routes.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -141,8 +232,9 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm Y] getNet]
   set drives_flops 0
   foreach iterm [$net getITerms] {
+    set load_master [[[$iterm getInst] getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "CLK" &&
-        [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        ([string match SDF* $load_master] || [string match ICG* $load_master])} {
       set drives_flops 1
       break
     }
@@ -311,13 +403,20 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage $::env(STAGE_DIR) tree
+report_clock_spread $::env(STAGE_DIR)/tree.spread.rpt
 
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
+# Signal nets are repaired to 170 ps, below the SDC's 250, so that the A1
+# stepping, which allows 180 ps, needs no repair of its own. The SDC that
+# sign-off reads keeps 250.
+set flow_max_transition 170
+set cts_slew_margin     15
+set_max_transition $flow_max_transition [current_design]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $cts_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 set cts_setup_margin 10
@@ -326,16 +425,11 @@ set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 
-# Hold is repaired with scan_en free, so that the chains get their
-# buffers too. The margin covers A1's extra 5 ps of hold uncertainty at
-# the SRAM inputs and port registers, and the drift from placement to
-# routed parasitics.
-set hold_margin 10
+set hold_margin      3
+set port_hold_margin 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin $port_hold_margin
 
 # ----------------------------------------------------------------------
 # Legal placement
@@ -361,4 +455,7 @@ foreach corner {ss ff} {
   report_clock_skew -setup -scenes $corner -digits 1 >> $::env(STAGE_DIR)/cts.clock.rpt
   report_clock_latency -scenes $corner -digits 1 >> $::env(STAGE_DIR)/cts.clock.rpt
 }
+report_clock_spread $::env(STAGE_DIR)/cts.spread.rpt
+report_hold_share $::env(STAGE_DIR)/cts.hold_share.rpt
+report_transition_histogram $::env(STAGE_DIR)/cts.transition.rpt
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

@@ -6,6 +6,7 @@
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/slice/settings.tcl
+source flow/slice/tree_procs.tcl
 
 # Corners
 define_corners ss ff
@@ -74,3 +75,66 @@ foreach corner {ss ff} {
 }
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $stage_dir/final.hold_clock.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $stage_dir/final.setup_clock.rpt
+report_clock_spread $stage_dir/final.spread.rpt
+report_hold_share $stage_dir/final.hold_share.rpt
+report_transition_histogram $stage_dir/final.transition.rpt
+
+
+# ----------------------------------------------------------------------
+# Histograms for the A1 ECO
+# ----------------------------------------------------------------------
+
+# Endpoints by slack, one corner and check at a time. Each line counts the
+# endpoints below its bound, so the hold line at 5 ps at FF is the number
+# that A1's extra hold uncertainty fails again.
+set slack_bounds {0 5 10 20 50 100}
+set slack_file [open $stage_dir/final.slack.rpt w]
+puts $slack_file [format "%-12s %8s %s" check endpoints [lmap bound $slack_bounds {format "%7s" "<$bound"}]]
+foreach {corner delay check} {ss max setup ff max setup ss min hold ff min hold} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max [lindex $slack_bounds end]]
+  set counts [lmap bound $slack_bounds {expr 0}]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set index 0
+    foreach bound $slack_bounds {
+      if {$slack < $bound} {
+        lset counts $index [expr {[lindex $counts $index] + 1}]
+      }
+      incr index
+    }
+  }
+  puts $slack_file [format "%-12s %8d %s" "$check $corner" [llength $paths] \
+    [lmap count $counts {format "%7d" $count}]]
+}
+close $slack_file
+puts [exec cat $stage_dir/final.slack.rpt]
+
+# The net histogram above counts cell inputs only, so the output ports,
+# whose nets cross the slice, are counted here
+set port_bounds {150 170 180 250}
+set port_counts [lmap bound $port_bounds {expr 0}]
+set port_worst 0.0
+set port_worst_name ""
+foreach port [all_outputs] {
+  set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+  set index 0
+  foreach bound $port_bounds {
+    if {$slew > $bound} {
+      lset port_counts $index [expr {[lindex $port_counts $index] + 1}]
+    }
+    incr index
+  }
+  if {$slew > $port_worst} {
+    set port_worst $slew
+    set port_worst_name [get_full_name $port]
+  }
+}
+set port_file [open $stage_dir/final.port_transition.rpt w]
+puts $port_file [format "%-30s %8d" "output ports" [llength [all_outputs]]]
+foreach bound $port_bounds count $port_counts {
+  puts $port_file [format "%-30s %8d" "ports above $bound ps" $count]
+}
+puts $port_file [format "%-30s %8.1f ps at %s" "worst transition" $port_worst $port_worst_name]
+close $port_file
+puts [exec cat $stage_dir/final.port_transition.rpt]

@@ -6,6 +6,7 @@
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/slice/settings.tcl
+source flow/slice/tree_procs.tcl
 
 # Corners
 define_corners ss ff
@@ -54,40 +55,52 @@ global_route -congestion_iterations 15 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage $stage_dir global
 write_corners $stage_dir global
+report_transition_histogram $stage_dir/global.transition.rpt
 
 # ----------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-# Slews first, with scan_en free so that the chain hops are covered
-set route_slew_margin 10
+# Slews first, with scan_en free so that the chain hops are covered. The
+# flow limit of 170 ps holds here too (see the tree stage).
+set flow_max_transition 170
+set route_slew_margin   10
+set_max_transition $flow_max_transition [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Each call of global_route sets its own round limit (50 when none is
+# given) and stops on overflow unless allowed, so the incremental calls
+# repeat the settings of the full route
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
+global_route -end_incremental -congestion_iterations 15 -allow_congestion \
+  -congestion_report_file $stage_dir/congestion_design.rpt
 
-# SLVT is allowed for setup only, as at the tree stage
+# SLVT is allowed for setup only, as at the tree stage. Only the worst
+# endpoint is repaired here, without the last-gasp pass, which restores
+# and retimes the whole design after each trial and ran for over ten minutes
+# on these parasitics.
 set route_setup_margin 5
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE)
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -skip_last_gasp
 
-# The hold margin is kept at 10 ps, as at the tree stage, because the
-# SRAM inputs and port registers carry 5 ps of extra hold uncertainty
-set route_hold_margin 10
+# Hold is repaired on placement parasitics. On the global routes the
+# repair rerouted after every buffer and made no progress in four
+# minutes; the detailed routes are judged at the final stage.
+set route_hold_margin      3
+set route_port_hold_margin 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_hold $route_hold_margin $route_port_hold_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
+global_route -end_incremental -congestion_iterations 15 -allow_congestion \
+  -congestion_report_file $stage_dir/congestion_timing.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -96,14 +109,17 @@ write_corners $stage_dir repaired
 foreach corner {ss ff} {
   report_clock_skew -setup -scenes $corner -digits 1 >> $stage_dir/repaired.clock.rpt
 }
+report_clock_spread $stage_dir/repaired.spread.rpt
+report_hold_share $stage_dir/repaired.hold_share.rpt
+report_transition_histogram $stage_dir/repaired.transition.rpt
 write_db $stage_dir/global.odb
 
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $stage_dir/route.drc -verbose 1
-
+# The kit's LEF gives no antenna rules and the platform no diode, so
+# there is nothing to repair. The check is run to record that.
+detailed_route -output_drc $stage_dir/route.drc -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
 write_db $stage_dir/$::env(DESIGN).odb
