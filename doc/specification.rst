@@ -936,8 +936,8 @@ A0 leaves room for A1 in four ways:
 
 1. Hold at the SRAM inputs and port registers is repaired with A1's margin
    (section 10.3).
-2. Signal-net transition is repaired to 180 ps in the A0 flow, although A0's
-   limit is 250 ps.
+2. Signal-net transition is repaired to 170 ps in the A0 flow, although A0's
+   limit is 250 ps and A1's 180 ps (*Design review*, R17).
 3. Placement keeps spare sites along the SRAM pin faces, near the port
    registers and at the slice inputs.
 4. Routing leaves M2 and M3 below saturation, so that hold buffers and
@@ -977,3 +977,13 @@ here. They are recorded in the documents named.
    A1 ECO cell counts                                  *Slice implementation*,
                                                        *Top implementation*
    ==================================================  ========================
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 2290987, after the changes that the second
+review of the plan and the slice's clock tree called for (*Design review*,
+R12 to R15, and the request queue's clock-gate enables). The floorplans of
+both levels are fixed with it. A later change to rtl/ needs a reason from a
+timing or sign-off report, a review finding or a failing test, and is listed
+here with that reason. None has been made.
