@@ -455,38 +455,54 @@ the gated ones 721 to 777 ps (tree.groups, by gate).
 The SDC is read again once the tree is built, so that the port budgets count
 from the mean register arrival. Every signal net is repaired to 170 ps of
 transition, against the SDC's 250 ps, for the A1 stepping's slower cells.
-Setup is repaired with SLVT allowed and a margin of 10 ps. Hold is repaired
-at both corners with ``scan_en`` free and a margin of 10 ps. The margin
-covers the 5 ps of hold uncertainty that the A1 stepping adds to the SDC's
-5 ps at the port registers, and the drift to routed parasitics. Hold
-buffers are capped at 20% of the cells, because at 5% the repair stopped
-(RSZ-0060) with hold still failing. Both corners are loaded, with the slice
-views of each. The tree stage gives the following figures in func mode, all
-estimates on placement parasitics.
+``scan_en`` and ``test_mode`` are free during this repair, because both are
+held by case analysis otherwise and their nets stay unbuffered
+(``test_mode`` had 2.4 ns of slew at the slices). Setup is repaired with SLVT
+allowed and a margin of 10 ps. Hold is repaired at both corners with
+``scan_en`` free and a margin of 10 ps. The margin covers the 5 ps of hold
+uncertainty that the A1 stepping adds to the SDC's 5 ps at the port
+registers, and the drift to routed parasitics. Hold is repaired with the HB
+delay cells, which are kept out of every other step, under a cap of 20% of
+the cells. With BUFx2 alone the repair added 8,307 cells beside the port
+registers, which overflowed the strips at global route.
+
+Repair buffers of long nets are placed on the straight line between their
+pins, which often lies over a slice, and the legalizer then puts them on the
+slice's nearest side. No layer is free across a slice (M1 to M6 are
+blocked and M8 carries the grid), so a net between buffers on either side
+cannot be routed. Before the stage legalizes, every cell over a slice is
+therefore moved out across the edge that its net runs along: above or below
+the slice when its pins spread more in x, and beside it otherwise. Both
+corners are loaded, with the slice views of each. The tree stage gives the
+following figures in func mode, all estimates on placement parasitics.
 
 .. table:: Tree stage timing, func mode
 
    ===============================  ===============  ===============
    Figure                           Tree built       After repair
    ===============================  ===============  ===============
-   Worst setup slack, SS            -394.8 ps        -83.4 ps
-   Total setup slack, SS            -254,552 ps      -19,989 ps
-   Worst hold slack, SS             -121.9 ps        +11.2 ps
-   Worst setup slack, FF            -26.5 ps         +55.6 ps
-   Worst hold slack, FF             -77.1 ps         -0.3 ps
-   Standard cells                   21,224           31,236
-   Buffers, of them hold buffers    5,536            15,548, 2,033
-   SLVT cells                       257              632 (2.0%)
+   Worst setup slack, SS            -394.8 ps        -151.4 ps
+   Total setup slack, SS            -254,552 ps      -10,902 ps
+   Worst hold slack, SS             -121.9 ps        -35.3 ps
+   Worst setup slack, FF            -26.5 ps         +54.7 ps
+   Worst hold slack, FF             -77.1 ps         -32.2 ps
+   Standard cells                   21,224           24,746
+   Buffers, of them hold cells      5,536            9,058, 1,796
+   SLVT cells                       257              632 (2.6%)
    ===============================  ===============  ===============
 
 Before repair the worst setup path starts at a window's age flop whose
 ``QN`` drives 75 fF with 943 ps of slew. After repair the worst paths are
-the slice bits of ``lk1_req_hash`` into ``u_dispatch.same_q`` (-83.4 ps) and
-``lk?_req_valid`` into the enables of the window entries' clock gates
-(-80.5 ps), whose clock pins lie one gate delay ahead of their flops.
-The hash leaves 258 ps after its 578 ps budget and the uncertainty, of which
-the port takes 74 ps into ten loads, seven gates 186 ps, and the 5% derates
-on the unshared clock path about 75 ps. ``rst_n`` meets its 889 ps bound to
+the event counters of the east strip read into ``apb_read_data`` in the
+south strip (-151.4 ps), whose buffers now run around the slices. The hold
+repair stops short of its margin (RSZ-0064) on the lookup inputs into the
+window entries (-35.3 ps at ``lk1_req_hash[17]``). Its log counts 39 hold
+buffers (RSZ-0032), which is only its last pass. Before the HB cells were
+let in, the worst setup paths were the slice bits of ``lk1_req_hash`` into
+``u_dispatch.same_q`` (-83.4 ps). The hash leaves 258 ps after its 578 ps
+budget and the uncertainty, of which the port takes 74 ps into ten loads,
+seven gates 186 ps, and the 5% derates on the unshared clock path about
+75 ps. ``rst_n`` meets its 889 ps bound to
 the reset synchronizers by 137.6 ps. The bound counts the reference
 register's clock arrival (757 ps) into the port's arrival although it
 ignores clock latency, so it depends on the tree's insertion, while the
@@ -496,9 +512,14 @@ port reaches its synchronizers in 16 ps.
 ==========
 
 The route stage runs a global route on M2 to M7 with 20% held back and at
-most eight extra rounds against overflow, repairs slew, setup and hold on the
-global routes at both corners, and routes in detail on the layers of the
-global route, with M1 for pin access. M8 and M9 carry only the grid. The
+most eight extra rounds against overflow, repairs setup on the global routes
+by sizing, Vt and pin swaps in two passes, and routes in detail on the
+layers of the global route, with M1 for pin access. M8 and M9 carry only the
+grid. The repair adds no cell, so that none can land on a slice, and hold is
+not repaired there, because with a cap of 2% of the cells that repair had
+not finished its first pass after eight minutes. The incremental global
+route after the repair is given the same eight rounds and leave to keep
+overflow, because without them it was still running after ten minutes. The
 repair can be left out with ``TOP_ROUTE_REPAIR=0``, and the stage routes
 whatever the setup slack, so that the layout checks can run. The kit's LEFs
 carry no antenna rules, so check_antennas can only count what the router
@@ -509,17 +530,36 @@ timing, clocks and the transition histogram. make top-gds streams the DEF
 with the cell GDS and the slice's GDS from the slice's final stage, or leaves
 the slice an empty cell while that does not exist.
 
-The global route of the tree stage's database ended with an overflow of
-12,007 after its eight rounds, 4,736 of it on M3. Its worst setup slack at SS
-was -691.6 ps, on an event counter in the east strip read into
-``apb_read_data`` in the south strip within one core cycle. The repair on
-global routes had not finished repair_design after four minutes and was
-left out. Detailed routing then spent about seven minutes on pin access and
-reported 9,233 violations at 10% of its first pass after four minutes, so
-it was stopped. The top has not been routed in detail, and the final stage,
-the GDS and a whole sign-off run have not been run. An early sign-off run on
-the tree stage's database passes its constraint checks (sdc, constrained
-and exceptions) and the tap rule.
+The present tree stage's database routes globally with an overflow of 2,425,
+against 12,007 before the slice and hold-cell changes of section 10. The
+remaining overflow is given by layer and place in the following table.
+
+.. table:: Global route overflow of the tree stage's database
+
+   =====  ==========  ========  ========  ==================  =========
+   Layer  Resource    Before    Present   Place               Present
+   =====  ==========  ========  ========  ==================  =========
+   M2      1,273,153     2,189       146  East strip              1,183
+   M3      1,608,579     4,736     1,140  West strip                686
+   M4      1,206,849     1,774        68  Over the slices           400
+   M5      1,179,671     2,084       692  Other                       1
+   M6        884,665       284       203
+   M7        815,776       940       176
+   Total   6,968,693    12,007     2,425
+   =====  ==========  ========  ========  ==================  =========
+
+The strips' overflow lies between y = 240 and 320 um, beside the port
+registers, and 235 of that over the slices is the reset of slice 3, whose
+buffer stands in the south strip straight below the slice's pin. Its worst
+setup slack at SS on global routes is -648.8 ps, on an event counter in the
+east strip read into ``apb_read_data`` in the south strip within one core
+cycle, and its worst hold slack -104.9 ps at SS and -94.1 ps at FF. Pin
+access took 8 min 49 s, and the first detailed pass reported 5,801
+violations at 10% after 5 min 54 s, so it was stopped. The top has not been
+routed in detail, and the final stage, the GDS and a whole sign-off run have
+not been run. An early sign-off run on an earlier tree stage's database
+passes its constraint checks (sdc, constrained and exceptions) and the tap
+rule.
 
 12 Open points
 ==============
@@ -533,13 +573,18 @@ are open.
   unequally (62 ps of skew over the slice pins), and the free-running flops
   span 79 ps. The taps should drive the slice leaves alone, with the band
   roots on a level of their own.
-* Setup misses by 83.4 ps at SS after the tree repair, on the slice bits of
-  ``lk1_req_hash`` and on ``lk?_req_valid`` into the window gates' enables,
-  and by 691.6 ps on global routes, where the event counters' read crosses
-  the die in one core cycle.
-* The global route overflows by 12,007, the repair on global routes was left
-  out for time, and detailed routing was stopped in its first pass. The top
-  has no routed database, GDS or whole sign-off run.
+* Setup misses by 151.4 ps at SS after the tree repair and by 648.8 ps on
+  global routes, where the event counters' read crosses the die in one core
+  cycle. Hold misses by 35.3 ps after the tree, where the repair with the HB
+  cells stops short of its margin, and by 104.9 ps on global routes.
+* The global route overflows by 2,425, in the strips beside the port
+  registers and on the reset net of slice 3, and detailed routing was
+  stopped in its first pass. The top has no routed database, GDS or whole
+  sign-off run.
+* On global routes 979 loads exceed the SDC's 250 ps of transition, and the
+  stage repairs no slew or hold there.
+* The place stamp is newer than the placed database, so make redoes
+  placement, scan and the tree before routing.
 * ``rst_n``'s bound counts the reference register's clock arrival into the
   port's arrival, so its slack follows the tree's insertion. Its input delay
   should not reference the register clock.

@@ -55,6 +55,10 @@ The runs are listed in the order they were made.
    28   top     global route, stopped   -343.8      --          -111.4 FF  --        n/r   --              top_route_attempt
    29   slice   clock tree, span limit  -27.4       -4,488.3    +2.9 FF    n/r       n/r   9,208           slice_clock_gate_span
    30   slice   global route, repair    -322.7 GR   -133,602    -72.5 GR   56        n/r   9,208           slice_route_repair
+   31   top     clock tree, pass 2      -83.4       -19,989     -0.3 FF    n/r       n/r   --              top_tree_route
+   32   top     detailed route, stopped -691.6 GR   -49,679 GR  -88.0 GR   12,007    9233  --              top_tree_route
+   33   top     clock tree, HB hold     -151.4      -10,902     -35.3      n/r       n/r   --              top_route_overflow
+   34   top     detailed route, stopped -648.8 GR   -52,822 GR  -104.9 GR  2,425     --    --              top_route_overflow
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -88,3 +92,10 @@ enables no longer carry the S1 bypass, with gate clusters limited to 25 um
 of half-perimeter as well as 32 flops. Run 30's figures are on the global
 routes before repair. Its setup repair on the global routes was stopped, so
 it wrote no routed database.
+
+Runs 31 to 34 are the top's third and fourth passes, on slice views written
+from the slice's tree stage, so all their figures are estimates. Run 32's DRC
+count is the detailed router's at 10% of its first pass, where it was
+stopped. Run 34 moved the cells that repair had left over the slices and
+repaired hold with delay cells, which took the overflow after the tree from
+12,007 to 2,425; its detailed route was stopped in the first pass.

@@ -544,11 +544,13 @@ report_checks -from [get_ports {lk1_req_hash[*]}] -format full_clock_expanded -d
 # Timing repair
 # ----------------------------------------------------------------------
 
-# scan_en is free during repair, so that the chains and its tree are
-# covered
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are free during repair, so that the chains and
+# both trees are covered. Held at their cases, the two nets stay
+# unbuffered (test_mode had 2.4 ns of slew at the slices).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis [expr {$::env(FSC_MODE) eq "func" ? 0 : 1}] [get_ports test_mode]
 
 set setup_margin 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -562,9 +564,13 @@ write_db $stage_dir/setup.odb
 # stepping adds to the SDC's 5 ps at the port registers, and the drift to
 # routed parasitics. The buffer cap is raised from 5% to 20% of the cells,
 # because at 5% the repair stopped (RSZ-0060) with hold still failing.
+# The HB delay cells are let in for hold alone. With BUFx2 only the repair
+# added 8,307 cells, piled beside the port registers in both strips, and
+# the global route overflowed there.
 set hold_margin 10
 set hold_buffer_percent 20
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 \
@@ -573,10 +579,91 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------
+
+# Repair buffers of long nets land on the straight line between their
+# pins, which often lies over a slice, and the legalizer then puts them
+# on the slice's nearest side. A net between two such buffers on either
+# side of a slice has no free layer across it (M1 to M6 are blocked and
+# M8 carries the grid), and the global router left 88 of them lying over
+# the slices, 5,163 of the overflow. Every cell over a slice is therefore
+# moved out across the edge that its net runs along: above or below the
+# slice when its pins spread more in x, beside it otherwise.
+proc clear_slices {} {
+  set slices {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set gap 1080
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice $slices {
+      if {$x <= [$slice xMin] || $x >= [$slice xMax] || $y <= [$slice yMin] || $y >= [$slice yMax]} {
+        continue
+      }
+      set pin_x {}
+      set pin_y {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            set other_box [$other getBBox]
+            lappend pin_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+            lappend pin_y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+          }
+        }
+        foreach port [$net getBTerms] {
+          set port_box [$port getBBox]
+          lappend pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+          lappend pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        }
+      }
+      set span_x 0
+      set span_y 0
+      if {[llength $pin_x]} {
+        set span_x [expr {[tcl::mathfunc::max {*}$pin_x] - [tcl::mathfunc::min {*}$pin_x]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$pin_y] - [tcl::mathfunc::min {*}$pin_y]}]
+      }
+      set width  [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$span_x > $span_y} {
+        set new_x [$box xMin]
+        if {$y - [$slice yMin] < [$slice yMax] - $y} {
+          set new_y [expr {[$slice yMin] - $gap - $height}]
+        } else {
+          set new_y [expr {[$slice yMax] + $gap}]
+        }
+      } else {
+        set new_y [$box yMin]
+        if {$x - [$slice xMin] < [$slice xMax] - $x} {
+          set new_x [expr {[$slice xMin] - $gap - $width}]
+        } else {
+          set new_x [expr {[$slice xMax] + $gap}]
+        }
+      }
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  puts "clear_slices: $moved cells moved off the slices"
+}
+clear_slices
 
 detailed_placement
 check_placement -verbose

@@ -32,7 +32,9 @@ set stage_dir $::env(STAGE_DIR)
 
 # Each extra round against overflow takes about a minute here, and the
 # placed top kept an overflow of some 160 after ten of them, which the
-# detailed router can absorb. The rounds are capped at eight.
+# detailed router can absorb. The rounds are capped at eight. The router
+# writes no report when nothing overflows, so old ones are removed first.
+file delete -force $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt
 set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_iterations 8 -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt
@@ -46,38 +48,27 @@ write_corners $stage_dir global
 # ----------------------------------------------------------------------
 
 # ROUTE_REPAIR=0 leaves the repair out and routes the tree stage's
-# netlist as it is. On a top that is far from closure the repair takes
-# longer than the routing.
+# netlist as it is. The repair is bounded, because on a top that is far
+# from closure it took longer than the routing. Setup is repaired by
+# sizing, Vt and pin swaps in two passes, which adds no cell that could
+# land on a slice. Hold is not repaired here: with the HB cells and a cap
+# of 2% of the cells, the repair on global routes had not finished its
+# first pass over 2,319 endpoints after eight minutes.
 if {$::env(ROUTE_REPAIR)} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
-
   set setup_margin 5
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $::env(DONT_USE)
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 10 -max_passes 4
-
-  # Hold margin as at the tree stage. The cap is 10% of the cells, so that
-  # it bounds a runaway repair without stopping a normal one.
-  set hold_margin 10
-  set hold_buffer_percent 10
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp \
+    -repair_tns 10 -max_passes 2
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -global_routing
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "hold repair stopped: $message"
-  }
-  set_case_analysis 0 [get_ports scan_en]
 
+  # Without these options the incremental route runs the router's default
+  # rounds and stops on overflow. It was still running after ten minutes.
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
+  global_route -end_incremental -congestion_iterations 8 -allow_congestion \
+    -congestion_report_file $stage_dir/congestion_repair.rpt
 }
 
 check_placement -verbose
