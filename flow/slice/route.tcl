@@ -97,9 +97,11 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
 repair_hold $route_hold_margin $route_port_hold_margin
 
-global_route -start_incremental
+# The hold buffers were placed without the router's callbacks, and an
+# incremental route over them crashed (signal 11 in addDirtyNet), so the
+# design is routed globally again from the start
 detailed_placement
-global_route -end_incremental -congestion_iterations 15 -allow_congestion \
+global_route -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $stage_dir/congestion_timing.rpt
 
 check_placement -verbose
