@@ -497,9 +497,14 @@ loaded and 5 ps in hand, with SLVT allowed, for the worst endpoint only.
 Every move on these parasitics reroutes its nets, and a repair of every
 failing endpoint did not finish (section 15). Hold is repaired in the same
 two passes as at the tree stage (3 ps everywhere, 10 ps more at the SRAMs
-and port registers), LVT only and with ``scan_en`` free. After each repair
-the moved cells are legalized and their nets are routed again, with the
-full route's 15 rounds and overflow allowed. The resizer leaves clock nets
+and port registers), LVT only and with ``scan_en`` free, but on placement
+parasitics, because on the global routes' parasitics the repair routed the
+changed nets again after every buffer and made no progress. After the
+transition repair the moved cells are legalized and their nets are routed
+again, with the full route's 15 rounds and overflow allowed. After the hold
+repair the design is routed globally again from the start, because an
+incremental route over the new hold buffers stopped with signal 11 in the
+router's net callback. The resizer leaves clock nets
 alone, so the clock transitions on the global routes depend on the tree
 (section 11). The repaired global routes are kept in the stage folder as
 ``global.odb``, so that detailed routing can be restarted from them.
@@ -538,7 +543,17 @@ not measured. The results are given in the following table.
    Tree, after repair                -27.4 ps    +13.0 ps    +57.9 ps    +2.9 ps
    Global route, before repair       -322.7 ps   -72.5 ps    -94.9 ps    -62.0 ps
    Global route, setup repaired      -255.1 ps   --          --          --
+   Global route after all repairs    -271.5 ps   -111.4 ps   -142.2 ps   -99.3 ps
    ================================  ==========  ==========  ==========  ==========
+
+The last row is the run at commit 840b3bd, with the SRAMs' clock buffers fed
+from the nearest leaf and hold repaired on placement parasitics. Setup
+repair took the worst slack from -296.0 to -149.0 ps on the routes it
+repaired, but the global route from the start after the hold repair gave
+-271.5 ps, and the hold repaired on placement parasitics does not hold on
+the routes. The clock reaches the flops and SRAMs from 322 to 512 ps at SS
+on these routes, against 261 to 355 ps at the tree stage, so the tree's
+placement estimate is about 150 ps optimistic.
 
 Before repair at the tree stage the worst hold slack over both corners is
 -36.6 ps. On the global routes before repair, the worst setup path is data

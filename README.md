@@ -19,82 +19,93 @@ centre.*
 
 ## Status
 
-This is the trial netlist: RTL, testbench, models, constraints and both levels
-through placement. Nothing is signed off yet. The slice has had a first pass
-of scan stitching and clock tree synthesis, and its first detailed route was
-stopped unfinished. The top's clock tree, the routing and GDS of both levels,
-the full sign-off run and the A1 ECO are open.
+Nothing is signed off. The RTL is frozen at commit 2290987 (specification,
+section 13), after the cases of the second review of the plan (design review
+R12 to R17) were settled. Both levels have scan chains and clock trees. The
+slice has been routed globally and its detailed route has not yet finished a
+run. The top has not been routed: after its clock tree, global routing still
+overflows. No GDS exists yet, and no whole sign-off run has been made, so
+signoff/pending lists every check that a whole run is expected to fail, with
+the flow's figures.
 
 The following table holds the specification's targets against what has been
-measured. The function checks, the slice's placement and the early sign-off
-of both levels come from `make -j2 ci` on a clean clone of commit 07ccd3e
-(11.5 minutes), and the top's placement and first global route from `make
-top-place` at commit cefe8fe, whose top inputs are unchanged since. Timing at the top crosses the
-slices through their placed-slice views with an ideal slice clock, and every
-figure that rests on the typical-only SRAM views is an estimate.
+measured. The function figures come from the sign-off function checks (lock,
+design, bench, coverage, mutants) on commit 2290987 and later, which CI
+repeats. The slice's figures come from its route stage at commit 840b3bd
+(global routes, before detailed routing), and the top's from its tree and
+route stages at commit a94979a. Every figure that rests on the typical-only
+SRAM views is an estimate, and so is every top figure, because the top is
+timed through views written from the slice's tree stage.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.994 | bench run workload | met on RTL |
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
-| Bench runs | all pass, under 40 s | 10 of 10 pass, about 2.5 s | `signoff` bench | met |
-| Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met |
-| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants | met, survivors listed below |
-| Slice size | about 20,000 cells | 19,110 synthesized, 23,057 placed | slice synth, place | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,092 synthesized, 20,604 placed | top synth, place | |
-| Slice starting utilization | 52% | 52.0% (115.236 x 135.270 um) | slice floorplan | met |
+| Bench runs | all pass, under 40 s | 10 of 10 pass, 3.7 s of simulation | `signoff` bench | met |
+| Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
+| Mutants caught, all and control | at least 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | `signoff` mutants | met |
+| Slice size | about 20,000 cells | 19,030 synthesized, 23,168 placed, 31,529 after repair on global routes | slice synth, place, route | QUEUE_DEPTH 5 chosen for it |
+| Top size, own logic | about 16,000 cells | 16,092 synthesized, 24,746 after the tree | top synth, tree | |
+| Slice starting utilization | 52% | 51.8% (115.236 x 135.270 um) | slice place | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
-| Setup at placement, slice | within 45 ps of 889 ps | -15.2 ps, 13 endpoints | slice place (estimate) | met for this stage |
-| Setup at placement, top | within 45 ps of 889 ps | -7.5 ps, 2 endpoints | top place (estimate) | met for this stage |
-| SLVT share | at most 25% of cells | 1.1% slice, 1.1% top | place summaries | met |
-| Early sign-off of both levels | no failing check | PARTIAL, nothing failing | `signoff --early` | met |
-| Top congestion at the strips (R9) | no overflow | 27,095 overflow, mostly M3 and M5 in the west strip | top global route | open |
-| Setup and hold at SS and FF, every mode | no negative slack | not run | full `signoff` | open |
-| Transition | 250 ps (A0), 180 ps (A1) | not run | full `signoff` | open |
-| Hold buffers | under 10% of cell area | not measured | own script, not written | open |
-| Static IR drop | 0.5% slice, 2.5% top | not run | full `signoff` | open |
-| DRC, LVS, antennas | clean | not run | full `signoff` | open |
+| Top congestion at the strips (R9) | no overflow | 0 after placement, 2,425 after the tree | top global route | open after the tree |
+| Setup, slice | no negative slack at SS and FF | -27.4 ps after the tree, -271.5 ps on global routes at SS | slice tree and route stages | open |
+| Hold, slice | no negative slack at SS and FF | +2.9 ps after the tree, -111.4 ps on global routes at SS | slice tree and route stages | open |
+| Setup and hold, top | no negative slack | -151.4 ps setup and -35.3 ps hold after the tree, -648.8 ps setup on global routes | top tree and route stages | open, not routed |
+| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: none above 150 ps after the tree, 17 nets above 250 ps on global routes | slice tree and route stages | open |
+| Hold buffers | under 10% of cell area | 6.7% after the tree, 8.2% on global routes (slice) | own script | met so far |
+| SLVT share | at most 25% of cells | 2.7% slice, 1.1% top at placement | own script, place summaries | met |
+| Static IR drop | 0.5% slice, 2.5% top | not run | `signoff` ir | open |
+| DRC, LVS, antennas | clean | not run, no GDS | `signoff` | open |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice: six chains of 896 and 897, all flush; top: seven of 885 and one of 78, not simulated | own scan shift script | open at the top |
+| Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | not run | `signoff run` | open |
 | A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | not started | A1 ECO | open |
 
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5.
-- The testbench with its reference model: ten runs that pass, including the
-  replay of the three protocol-model counterexamples, and a second build at
-  QUEUE_DEPTH 2.
-- The Murphi models of the messages and the slice pipeline (`make model`).
-- The specification, interface, slice boundary and review documents.
-- Constraints of both levels in the modes func, capture and shift, and both
-  levels through placement on designed floorplans, with the early sign-off
-  passing what it judges.
+  request queue at depth 5, frozen at commit 2290987.
+- The second review's cases: the fill stream restarts with a header after a
+  core reset (R12), an UPDATE older than the held bucket is dropped (R13), a
+  row that fails its check is fetched again (R14), an APB write cut by its
+  reset is made once or not at all (R15), both pipes take from one slice's
+  result buffer in the same cycle (R16, already met), and the A0 flow
+  repairs transitions to 170 ps (R17). Each has a bench case that failed on
+  the previous RTL, and the message model finds each rule's counterexample
+  when the rule is switched off.
+- The testbench with its reference model: ten runs that pass, and a second
+  build at QUEUE_DEPTH 2. The Murphi models (`make model`).
+- Constraints of both levels in the modes func, capture and shift, designed
+  floorplans, and the early sign-off of both levels with nothing failing.
+- The top's west-strip congestion at placement (R9): overflow from 27,095 to 0
+  by spreading the lookup pins and splitting the request register by pipe.
+- The project's own checks (`make own-checks`): scan shift simulation,
+  four-state simulation, flat timing, hold-buffer area, SLVT share and
+  utilization, each seen to fail on its case in tests/cases.
 
 ### Open
 
-- Routing, GDS and the full sign-off of both levels, the top's clock tree
-  and scan chains, and the A1 ECO. The slice's first pass (runs 18 to 20 in
-  runs/index.rst) stitched six chains of about 894 flops and built a clock
-  tree with -54.8 ps of setup at SS and -12.3 ps of hold at FF, but clock
-  nets low in the tree, driving 12 to 16 leaf buffers over 55 to 82 um,
-  reached 450 to 590 ps of transition on global routes (setup -320 ps at
-  global route in the second pass, run 22), and the queue's clock-gate
-  enables have only 6 ps of slack with ideal clocks, which needs an RTL
-  change.
-- West-strip congestion at the first global route of the top (design review
-  R9): the strip is short of vertical tracks where the port registers are
-  packed at the lookup pins.
-- The request bus register (design review R11) took the worst uncontended hit
-  to 12 cycles, the limit itself. This change has not had an independent
-  review.
+- Routing of the slice: the clock tree is about 150 ps slower on global
+  routes than on the tree stage's placement estimate, the data SRAMs' read
+  wires are long, and repair on the global routes is slow. Detailed routing
+  left 15,448 violations after its first pass and has not finished a run.
+- Routing of the top: overflow after the tree in the strips beside the port
+  registers, and the event-counter read into `apb_read_data` crossing the die
+  in one cycle (-648.8 ps on global routes).
+- GDS, hand-off views of the routed slice, the whole sign-off run of both
+  levels, IR drop with the bumps as feed points, flat timing on the final
+  netlists, the scan shift simulation of the top, and the A1 ECO.
+- The request bus register (R11) took the worst uncontended hit to 12
+  cycles, the limit itself, and has not had an independent review.
 - Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
   returning credit and pipe 1's lookups to that slice wait. The interface
   states it, and no check fails.
-- Mutant survivors: a result-buffer age bit of slice 7 (no directed case yet),
-  and two that change nothing at the ports under the SRAM models (an S2
-  select that the held tag output makes redundant, and an S3 flag whose stale
-  value is reloaded before it is read).
-- The slice views used at the top have an ideal slice clock, and the SRAM
-  views are typical only.
+- Mutant survivors: two that change nothing at the ports under the SRAM
+  models (an S2 select that the held tag output makes redundant, and an S3
+  flag whose stale value is reloaded before it is read).
+- QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
+  although the requirements call depths 2 to 5 acceptable.
 
 ## Building and checking
 
@@ -108,8 +119,12 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 |---|---|
 | `make -j2 ci` | The test command of continuous integration: lock, design, bench, coverage and mutants through `signoff`, beside the slice flow through placement, the early sign-off of both levels and the floorplan check |
 | `make bench` | The bench alone on the RTL |
-| `make model` | The Murphi models of the messages and the slice pipeline (about four minutes, outside CI) |
+| `make model` | The Murphi models of the messages and the slice pipeline (about five minutes, outside CI) |
 | `make slice-place`, `make top-place` | The flow of each level through placement, one checkpoint per stage |
+| `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-gds`, `make slice-views` | The slice's later stages and its hand-off views |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages |
+| `make own-checks` | The project's own checks on the final databases |
+| `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
 | `make pictures` | The layout picture above |
 
 `build/` holds everything that is generated. Each stage is redone when the
@@ -123,7 +138,7 @@ content of its inputs changes.
 | `tb/` | The self-checking testbench, its reference model and the SRAM models |
 | `model/` | The Murphi models |
 | `constraints/` | SDC of each level, for the modes func, capture and shift |
-| `flow/` | Synthesis, scan swap, floorplan, power grid and placement scripts, and their make fragments |
+| `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and final-stage scripts, and their make fragments |
 | `signoff/` | Sign-off configurations, the locked limits and the list of open items |
 | `doc/` | Specification, interface, slice boundary, implementation of each level, protocol models and the design review |
 | `runs/` | The table of runs and a record of each run that decided something |
