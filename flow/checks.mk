@@ -80,11 +80,16 @@ check-scan-shift-case:
 
 # The top's chains run through the slices, and chain 55 shifts on pclk,
 # so both clocks run in phase
+# Port chain 6s + c runs through chain c of slice s, and the top's own
+# chains follow from 48, so the lengths are merged from both stage lists.
 check-scan-shift-top:
 	@$(call stage_write,fsc_slice,$(CHECK_SLICE_STAGE))
 	@$(call stage_write,fsc_top,$(CHECK_TOP_STAGE))
+	@mkdir -p $(CHECKS) && awk 'FNR == 1 { file++ } $$1 ~ /^[0-9]+$$/ { \
+	    if (file == 1) { for (s = 0; s < 8; s++) print 6 * s + $$1, $$2 } else print $$1, $$3 }' \
+	  $(CHECK_SLICE_CHAINS) $(CHECK_TOP_CHAINS) | sort -n > $(CHECKS)/top_chains.txt
 	@$(scan_shift) --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) --top fsc_top \
-	  --chains $(CHECK_TOP_CHAINS) --clocks clk pclk \
+	  --chains $(CHECKS)/top_chains.txt --clocks clk pclk \
 	  --set test_mode=1 scan_en=1 rst_n=1 presetn=1 --work $(CHECKS)/scan_shift_top
 
 # ----------------------------------------------------------------------

@@ -57,7 +57,7 @@ timed through views written from the slice's tree stage.
 | SLVT share | at most 25% of cells | 2.7% slice, 1.1% top at placement | own script, place summaries | met |
 | Static IR drop | 0.5% slice, 2.5% top | not run | `signoff` ir | open |
 | DRC, LVS, antennas | clean | not run, no GDS | `signoff` | open |
-| Scan chains | about 1,000 flops at most, flushed by simulation | slice: six chains of 896 and 897, all flush; top: seven of 885 and one of 78, not simulated | own scan shift script | open at the top |
+| Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops through the top and the slices, all flush | own scan shift script on the scan-stage netlists | met before routing; final netlists not yet run |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
 | Full sign-off, every mode and corner | SIGNOFF PASS | not run | `signoff run` | open |
 | A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | not started | A1 ECO | open |
@@ -94,8 +94,8 @@ timed through views written from the slice's tree stage.
   registers, and the event-counter read into `apb_read_data` crossing the die
   in one cycle (-648.8 ps on global routes).
 - GDS, hand-off views of the routed slice, the whole sign-off run of both
-  levels, IR drop with the bumps as feed points, flat timing on the final
-  netlists, the scan shift simulation of the top, and the A1 ECO.
+  levels, IR drop with the bumps as feed points, flat timing and the scan
+  shift simulation on the final netlists, and the A1 ECO.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
 - Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
