@@ -611,7 +611,39 @@ second row in 4 minutes. A stack sample showed it routing the changed nets
 again after each hold buffer. The run was stopped there at the time limit,
 so the repaired global routes, detailed routing, the antenna check, filler,
 the final extraction, the GDS and the final netlist were not produced in
-this pass.
+that pass.
+
+The next run, at commit 840b3bd, repaired hold on placement parasitics and
+routed globally again from the start (section 13). Global routing ended at
+an overflow of 55, and detailed routing converged to no violation in eight
+passes (15,448, 3,231, 3,257, 177, 9, 2, 2, 0) in 49 minutes on 8 threads.
+check_antennas found nothing. The final stage placed fillers of both
+flavours, extracted the routes and wrote the GDS (65 MB, with the SRAMs as
+empty cells). Its figures are given in the following table, in func mode
+on the extracted routes. They rest on the SRAMs' typical views and are
+estimates.
+
+.. table:: Final stage
+
+   ==================================  ==========  ==========
+   Figure                              SS          FF
+   ==================================  ==========  ==========
+   Worst setup slack                   -292.3 ps   -95.2 ps
+   Endpoints below 0 ps of setup       2,716       15
+   Worst hold slack                    -98.9 ps    -88.1 ps
+   Endpoints below 0 ps of hold        1,410       1,582
+   Endpoints below 5 ps of hold        1,425       1,715
+   ==================================  ==========  ==========
+
+Hold buffers are 5,316 cells, 8.2% of the standard-cell area of 4,739 um2.
+Signal nets above 170 ps of transition number 80 and above 250 ps 20 (worst
+722 ps), and 88 of the 1,091 output ports exceed 250 ps (worst
+``fwd0_key[4]``, 642 ps). The A1 ECO can't be sized from this run: its
+1,715 endpoints under 5 ps of hold at FF alone exceed the 3% of the slice's
+instances. The causes, given in the record of the run, are the clock tree's
+slowdown on the routes against the placement estimate it was balanced with,
+long high-fanout select nets and SRAM read wires on the lower layers, and
+the unrepaired forwarded outputs.
 
 16 Hand-off views
 =================
@@ -638,8 +670,18 @@ The following files are written into the views folder.
 ===========
 
 Sign-off reads the final database, the GDS and the synthesized netlist, and
-checks the func, capture and shift modes at SS and FF. It has not been run on
-the routed slice, because no routed database exists yet. Its early run on
+checks the func, capture and shift modes at SS and FF. Its first whole run,
+on the routed slice of commit 840b3bd, passed routing (no router violation,
+no open or short), LVS (the GDS's metal traced to the cells' pins, since the
+kit has no LVS deck), antennas (no rules in the kit), placement, the grid,
+the macros, equivalence with the synthesized netlist, structure, crossings,
+size, design and bench. Slack and electrical fail with the figures of section
+15 (setup -292.3 ps at SS, hold -98.9 ps at SS and -88.1 ps at FF, 132 pins
+over the 250 ps slew limit at SS), and they stand in the sign-off
+configuration's pending list with those figures. The results of the checks
+that were still running when this was written (gate-level simulation, RTL
+match, power, IR drop, DRC, clocks) are in the run's report and the pending
+list. The early run on
 the placed database of this pass (ideal clocks, no parasitics) passed every
 check that it makes, with the results given in the following table. Its
 verdict is partial by design, because slack, clocks, layout and the logic

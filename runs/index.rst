@@ -59,6 +59,7 @@ The runs are listed in the order they were made.
    32   top     detailed route, stopped -691.6 GR   -49,679 GR  -88.0 GR   12,007    9233  --              top_tree_route
    33   top     clock tree, HB hold     -151.4      -10,902     -35.3      n/r       n/r   --              top_route_overflow
    34   top     detailed route, stopped -648.8 GR   -52,822 GR  -104.9 GR  2,425     --    --              top_route_overflow
+   35   slice   final, first route      -292.3      -186,251    -98.9      55        0     4,739 (cells)   slice_first_route
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -99,3 +100,8 @@ count is the detailed router's at 10% of its first pass, where it was
 stopped. Run 34 moved the cells that repair had left over the slices and
 repaired hold with delay cells, which took the overflow after the tree from
 12,007 to 2,425; its detailed route was stopped in the first pass.
+
+Run 35 is the slice's first complete route, through detailed routing,
+extraction, GDS and views; its slack is on the extracted routes at SS, with
+hold the worst of SS (-98.9 ps) and FF (-88.1 ps), and its area is the
+standard-cell area without the SRAMs.

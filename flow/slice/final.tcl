@@ -32,8 +32,9 @@ set design $::env(DESIGN)
 # Filler
 # ----------------------------------------------------------------------
 
-# The ASAP7 fillers carry only the rails, so they go in after routing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The ASAP7 fillers carry only the rails, so they go in after routing. The
+# placer wants fillers of each threshold type that the rows hold.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies
@@ -89,7 +90,7 @@ report_transition_histogram $stage_dir/final.transition.rpt
 # that A1's extra hold uncertainty fails again.
 set slack_bounds {0 5 10 20 50 100}
 set slack_file [open $stage_dir/final.slack.rpt w]
-puts $slack_file [format "%-12s %8s %s" check endpoints [lmap bound $slack_bounds {format "%7s" "<$bound"}]]
+puts $slack_file [format "%-12s %8s %s" check endpoints [join [lmap bound $slack_bounds {format "%7s" "<$bound"}] ""]]
 foreach {corner delay check} {ss max setup ff max setup ss min hold ff min hold} {
   set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max [lindex $slack_bounds end]]
@@ -105,7 +106,7 @@ foreach {corner delay check} {ss max setup ff max setup ss min hold ff min hold}
     }
   }
   puts $slack_file [format "%-12s %8d %s" "$check $corner" [llength $paths] \
-    [lmap count $counts {format "%7d" $count}]]
+    [join [lmap count $counts {format "%7d" $count}] ""]]
 }
 close $slack_file
 puts [exec cat $stage_dir/final.slack.rpt]

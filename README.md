@@ -22,18 +22,20 @@ centre.*
 Nothing is signed off. The RTL is frozen at commit 2290987 (specification,
 section 13), after the cases of the second review of the plan (design review
 R12 to R17) were settled. Both levels have scan chains and clock trees. The
-slice has been routed globally and its detailed route has not yet finished a
-run. The top has not been routed: after its clock tree, global routing still
-overflows. No GDS exists yet, and no whole sign-off run has been made, so
-signoff/pending lists every check that a whole run is expected to fail, with
-the flow's figures.
+slice has been routed once to GDS with no router violation, and a whole
+sign-off run was made on it: routing, LVS, antennas, placement, grid,
+macros, equivalence, structure and crossings pass, and setup, hold and slew
+do not. The top has not been routed: after its clock tree, global routing
+still overflows. signoff/pending lists every check that fails or that a
+whole run is expected to fail, with its figure.
 
 The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
 design, bench, coverage, mutants) on commit 2290987 and later, which CI
-repeats. The slice's figures come from its route stage at commit 840b3bd
-(global routes, before detailed routing), and the top's from its tree and
-route stages at commit a94979a. Every figure that rests on the typical-only
+repeats. The slice's figures come from its final stage and its sign-off
+run at commit 840b3bd (the flow of that commit, with the filler step's fix
+of the next), and the top's from its tree and route stages at commit
+a94979a. Every figure that rests on the typical-only
 SRAM views is an estimate, and so is every top figure, because the top is
 timed through views written from the slice's tree stage.
 
@@ -44,22 +46,22 @@ timed through views written from the slice's tree stage.
 | Bench runs | all pass, under 40 s | 10 of 10 pass, 3.7 s of simulation | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,030 synthesized, 23,168 placed, 31,529 after repair on global routes | slice synth, place, route | QUEUE_DEPTH 5 chosen for it |
+| Slice size | about 20,000 cells | 19,030 synthesized, 23,168 placed, 31,529 routed | slice synth, place, final | QUEUE_DEPTH 5 chosen for it |
 | Top size, own logic | about 16,000 cells | 16,092 synthesized, 24,746 after the tree | top synth, tree | |
 | Slice starting utilization | 52% | 51.8% (115.236 x 135.270 um) | slice place | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
 | Top congestion at the strips (R9) | no overflow | 0 after placement, 2,425 after the tree | top global route | open after the tree |
-| Setup, slice | no negative slack at SS and FF | -27.4 ps after the tree, -271.5 ps on global routes at SS | slice tree and route stages | open |
-| Hold, slice | no negative slack at SS and FF | +2.9 ps after the tree, -111.4 ps on global routes at SS | slice tree and route stages | open |
+| Setup, slice | no negative slack at SS and FF | -27.4 ps after the tree; routed -292.3 ps at SS, -95.2 ps at FF | slice tree stage, `signoff` slack | open |
+| Hold, slice | no negative slack at SS and FF | +2.9 ps after the tree; routed -98.9 ps at SS, -88.1 ps at FF | slice tree stage, `signoff` slack | open |
 | Setup and hold, top | no negative slack | -151.4 ps setup and -35.3 ps hold after the tree, -648.8 ps setup on global routes | top tree and route stages | open, not routed |
-| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: none above 150 ps after the tree, 17 nets above 250 ps on global routes | slice tree and route stages | open |
-| Hold buffers | under 10% of cell area | 6.7% after the tree, 8.2% on global routes (slice) | own script | met so far |
+| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: none above 150 ps after the tree, 132 pins above 250 ps routed (worst 722 ps) | slice tree stage, `signoff` electrical | open |
+| Hold buffers | under 10% of cell area | 8.2% (5,316 cells) in the routed slice | own report of the final stage | met for the slice |
 | SLVT share | at most 25% of cells | 2.7% slice, 1.1% top at placement | own script, place summaries | met |
 | Static IR drop | 0.5% slice, 2.5% top | not run | `signoff` ir | open |
-| DRC, LVS, antennas | clean | not run, no GDS | `signoff` | open |
+| Router violations, LVS, antennas | clean | slice: 0 router violations, LVS and antennas pass | `signoff` routing, lvs, antenna | met for the slice |
 | Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops through the top and the slices, all flush | own scan shift script on the scan-stage netlists | met before routing; final netlists not yet run |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | not run | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice: whole run made, slack, electrical and others open; top: not routed | `signoff run` | open |
 | A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | not started | A1 ECO | open |
 
 ### Closed
@@ -86,16 +88,18 @@ timed through views written from the slice's tree stage.
 
 ### Open
 
-- Routing of the slice: the clock tree is about 150 ps slower on global
-  routes than on the tree stage's placement estimate, the data SRAMs' read
-  wires are long, and repair on the global routes is slow. Detailed routing
-  left 15,448 violations after its first pass and has not finished a run.
+- Timing of the routed slice: the clock tree is about 150 ps slower on the
+  routes than on the placement estimate it was balanced with, high-fanout
+  select nets and the data SRAMs' read wires run long on the lower layers,
+  and the forwarded outputs get no repair on the routes (runs/slice_first_route.rst).
+  The A1 ECO can't be sized from it: 1,715 endpoints have under 5 ps of
+  hold at FF.
 - Routing of the top: overflow after the tree in the strips beside the port
   registers, and the event-counter read into `apb_read_data` crossing the die
   in one cycle (-648.8 ps on global routes).
-- GDS, hand-off views of the routed slice, the whole sign-off run of both
-  levels, IR drop with the bumps as feed points, flat timing and the scan
-  shift simulation on the final netlists, and the A1 ECO.
+- GDS and the whole sign-off run of the top, IR drop with the bumps as feed
+  points, flat timing and the scan shift simulation on the final netlists,
+  and the A1 ECO.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
 - Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
