@@ -678,10 +678,14 @@ the macros, equivalence with the synthesized netlist, structure, crossings,
 size, design and bench. Slack and electrical fail with the figures of section
 15 (setup -292.3 ps at SS, hold -98.9 ps at SS and -88.1 ps at FF, 132 pins
 over the 250 ps slew limit at SS), and they stand in the sign-off
-configuration's pending list with those figures. The results of the checks
-that were still running when this was written (gate-level simulation, RTL
-match, power, IR drop, DRC, clocks) are in the run's report and the pending
-list. The early run on
+configuration's pending list with those figures. Gate-level simulation, the
+RTL match, power (51.7 mW, an estimate on the SRAMs' stated power), DRC (on
+36 of 168 windows, outside the rules that stock blocks also break), sdc,
+constrained and exceptions pass as well. Two more checks fail. Clocks: the
+port registers' arrival is up to 90.9 ps from the mean at SS, against a
+limit of 44.5 ps, with 617 of 3,565 over. IR: the static drop is 0.887% on
+both rails at tag SRAM 1, fed over the 25 pin shapes on M6, against the
+slice's 0.5%. The run took about 22 minutes with 10 jobs. The early run on
 the placed database of this pass (ideal clocks, no parasitics) passed every
 check that it makes, with the results given in the following table. Its
 verdict is partial by design, because slack, clocks, layout and the logic

@@ -23,9 +23,9 @@ Nothing is signed off. The RTL is frozen at commit 2290987 (specification,
 section 13), after the cases of the second review of the plan (design review
 R12 to R17) were settled. Both levels have scan chains and clock trees. The
 slice has been routed once to GDS with no router violation, and a whole
-sign-off run was made on it: routing, LVS, antennas, placement, grid,
-macros, equivalence, structure and crossings pass, and setup, hold and slew
-do not. The top has not been routed: after its clock tree, global routing
+sign-off run was made on it: routing, LVS, antennas, DRC, placement, grid,
+macros, equivalence, the RTL match, gate-level simulation, structure and
+crossings pass, and slack, clocks, slew and IR drop do not. The top has not been routed: after its clock tree, global routing
 still overflows. signoff/pending lists every check that fails or that a
 whole run is expected to fail, with its figure.
 
@@ -57,7 +57,7 @@ timed through views written from the slice's tree stage.
 | Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: none above 150 ps after the tree, 132 pins above 250 ps routed (worst 722 ps) | slice tree stage, `signoff` electrical | open |
 | Hold buffers | under 10% of cell area | 8.2% (5,316 cells) in the routed slice | own report of the final stage | met for the slice |
 | SLVT share | at most 25% of cells | 2.7% slice, 1.1% top at placement | own script, place summaries | met |
-| Static IR drop | 0.5% slice, 2.5% top | not run | `signoff` ir | open |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.887% (estimate, SRAM power as stated); top not run | `signoff` ir | open |
 | Router violations, LVS, antennas | clean | slice: 0 router violations, LVS and antennas pass | `signoff` routing, lvs, antenna | met for the slice |
 | Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops through the top and the slices, all flush | own scan shift script on the scan-stage netlists | met before routing; final netlists not yet run |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
