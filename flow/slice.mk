@@ -129,11 +129,12 @@ check-floorplan: slice-check-floorplan
 # Scan chains, clock tree, routing and final layout
 # ----------------------------------------------------------------------
 
-.PHONY: slice-scan slice-cts slice-route slice-final slice-gds
+.PHONY: slice-scan slice-cts slice-route slice-eco slice-final slice-gds
 
 slice-scan:      $(SLICE_BUILD)/scan/$(SLICE).odb
 slice-cts:       $(SLICE_BUILD)/cts/$(SLICE).odb
 slice-route:     $(SLICE_BUILD)/route/$(SLICE).odb
+slice-eco:       $(SLICE_BUILD)/eco/$(SLICE).odb
 slice-final:     $(SLICE_BUILD)/final/$(SLICE).odb
 slice-gds:       $(SLICE_BUILD)/final/$(SLICE).gds
 
@@ -184,16 +185,32 @@ stream_gds      = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template 
                     -rd tech_file=$(1)/$(SLICE).lyt -r $(FLOW_HOME)/util/def2stream.py
 SLICE_CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-SLICE_FINAL_IN  := $(SLICE_BUILD)/route/$(SLICE).odb flow/slice/final.tcl flow/slice/tree_procs.tcl \
+# Hold and transition repair on the extracted routes, routed again in
+# place
+SLICE_ECO_IN    := $(SLICE_BUILD)/route/$(SLICE).odb flow/slice/eco.tcl flow/slice/tree_procs.tcl \
+                   flow/common/extract.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/eco/inputs.md5: $(SLICE_BUILD)/route/$(SLICE).odb FORCE
+	@$(call stamp,$@,$(SLICE_ECO_IN),$(SLICE_SETTINGS) $(FF_LIBS))
+
+$(SLICE_BUILD)/eco/$(SLICE).odb: $(SLICE_BUILD)/eco/inputs.md5
+	@$(call run_stage,DESIGN=$(SLICE) \
+	  ROUTED_DB=$(SLICE_BUILD)/route/$(SLICE).odb SPEF=$(SLICE_BUILD)/eco/routed.spef \
+	  $(OPENROAD) flow/common/extract.tcl \
+	  && DESIGN=$(SLICE) ROUTED_DB=$(SLICE_BUILD)/route/$(SLICE).odb \
+	  ROUTED_SPEF=$(SLICE_BUILD)/eco/routed.spef SDC=$(SLICE_SDC) \
+	  $(OPENROAD) flow/slice/eco.tcl,eco)
+
+SLICE_FINAL_IN  := $(SLICE_BUILD)/eco/$(SLICE).odb flow/slice/final.tcl flow/slice/tree_procs.tcl \
                    $(SLICE_COMMON)
 
-$(SLICE_BUILD)/final/inputs.md5: $(SLICE_BUILD)/route/$(SLICE).odb FORCE
+$(SLICE_BUILD)/final/inputs.md5: $(SLICE_BUILD)/eco/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_FINAL_IN),$(SLICE_SETTINGS) $(FF_LIBS) $(SLICE_LAYER_MAP) $(SLICE_CELL_GDS))
 
 # The SRAMs have no layout, so they stay empty cells in the GDS
 $(SLICE_BUILD)/final/$(SLICE).odb $(SLICE_BUILD)/final/$(SLICE).gds \
 $(SLICE_BUILD)/final/$(SLICE).v $(SLICE_BUILD)/final/$(SLICE).spef &: $(SLICE_BUILD)/final/inputs.md5
 	@$(call run_stage,DESIGN=$(SLICE) \
-	  ROUTED_DB=$(SLICE_BUILD)/route/$(SLICE).odb SDC=$(SLICE_SDC) \
+	  ROUTED_DB=$(SLICE_BUILD)/eco/$(SLICE).odb SDC=$(SLICE_SDC) \
 	  $(OPENROAD) flow/slice/final.tcl \
 	  && $(call stream_gds,$(SLICE_BUILD)/final),final)

@@ -142,6 +142,38 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -apply_ndr none
 
 # ----------------------------------------------------------------------
+# Clock port buffer
+# ----------------------------------------------------------------------
+
+# The tree builder leaves its two roots 35 to 70 um from the clock pin,
+# driven by the port's BUFx2. Routed around the tag SRAMs, that net grew
+# from 12 to 28 fF and its delay from 49 to 85 ps, so the whole tree
+# drifted late against its estimate. A BUFx24 at the pin drives it now.
+set clock_port    [$block findBTerm clk]
+set port_net      [$clock_port getNet]
+set port_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set port_loads    {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
+  }
+}
+set port_tree_net [odb::dbNet_create $block clknet_port]
+$port_tree_net setSigType CLOCK
+set port_buffer [odb::dbInst_create $block $port_master clkbuf_port]
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_tree_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_tree_net
+set port_box [$clock_port getBBox]
+$port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax] - [$port_master getWidth]) / 2}] \
+  [expr {round(0.27 * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+puts "clock port buffer drives [llength $port_loads] tree roots"
+
+# ----------------------------------------------------------------------
 # Wide level nets
 # ----------------------------------------------------------------------
 
@@ -425,11 +457,11 @@ set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 
-set hold_margin      3
-set port_hold_margin 10
+# Hold is left to the route stage, where it is repaired on the global
+# routes. Repaired here as well, the tree's drift on the routes (30 to
+# 130 ps) made the route stage add another 4,400 buffers over the 5,300
+# placed here.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-estimate_parasitics -placement
-repair_hold $hold_margin $port_hold_margin
 
 # ----------------------------------------------------------------------
 # Legal placement
