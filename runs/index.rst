@@ -60,6 +60,11 @@ The runs are listed in the order they were made.
    33   top     clock tree, HB hold     -151.4      -10,902     -35.3      n/r       n/r   --              top_route_overflow
    34   top     detailed route, stopped -648.8 GR   -52,822 GR  -104.9 GR  2,425     --    --              top_route_overflow
    35   slice   final, first route      -292.3      -186,251    -98.9      55        0     4,739 (cells)   slice_first_route
+   36   slice   clock tree, port buffer -14.2       -30.5       -34.8      n/r       n/r   --              slice_tree_on_routes
+   37   slice   route, stopped          -291.0 GR   -200,385 GR -135.4 GR  60        n/r   --              slice_tree_on_routes
+   38   slice   final, ECO              -166.9      -128,219    -43.9      60        0     4,659 (cells)   slice_tree_on_routes
+   39   top     clock tree, host pins   -153.7      -8,590      -94.5      1,202     n/r   --              top_host_pins
+   40   top     detailed route, stopped -481.8 GR   -34,250 GR  -145.0 GR  1,225     18479 --              top_host_pins
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -105,3 +110,15 @@ Run 35 is the slice's first complete route, through detailed routing,
 extraction, GDS and views; its slack is on the extracted routes at SS, with
 hold the worst of SS (-98.9 ps) and FF (-88.1 ps), and its area is the
 standard-cell area without the SRAMs.
+
+Runs 36 to 38 are the slice's fifth pass. A buffer at the clock pin now
+drives the tree's roots, hold is repaired on the global routes' parasitics
+rather than at the tree stage, and a new ECO stage repairs transitions and
+hold on the extracted routes. Run 36's hold is before any hold repair, run 37
+stopped at the resizer's buffer cap in its hold repair (its figures are on
+the global routes before repair), and run 38 is the route, ECO and final
+stage of the same tree with the HB cells let in. Runs 39 and 40 are the top's
+fifth pass, on views of the slice's tree stage of run 35's flow, so all their
+figures are estimates. Run 40's slack is on the global routes after repair,
+and its DRC count is the detailed router's after its sixth pass, where it was
+stopped.

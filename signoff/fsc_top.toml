@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/fsc_top.limits.toml"
+include = ["signoff/fsc_top.limits.toml", "signoff/fsc_top.power.toml"]
 design  = "design.json"
 
 [files]

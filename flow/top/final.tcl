@@ -23,7 +23,8 @@ set design    $::env(DESIGN)
 # Filler
 # ----------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The rows hold SLVT cells too, and the placer wants fillers of each kind
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies

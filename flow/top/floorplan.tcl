@@ -129,8 +129,10 @@ create_blockage -soft -region [list [expr {[lindex $column_x 0] + $slice_width}]
 # The lookup pins take four tracks a pin, so that they span the height of
 # the window registers behind them and their nets enter the strip across
 # it. At two tracks the nets of the outer entries ran along the strip and
-# overflowed its vertical layers.
-set pin_pitch    0.096
+# overflowed its vertical layers. The host pins take three tracks a pin:
+# at one track they spanned only 32 um, and the strip's vertical layers
+# overflowed by 1,036 over that span after the tree.
+set host_pitch   0.144
 set lookup_pitch 0.192
 set pin_length 0.240
 set pin_width  0.024
@@ -168,7 +170,7 @@ set host_ports {host_fetch_valid host_fetch_ready host_fetch_data* \
 set middle_y [expr {$die_height / 2}]
 set pin_size [list $pin_length $pin_width]
 set west_pins [place_column $lookup_ports [expr {$pin_length / 2}] $middle_y $lookup_pitch $pin_size]
-set east_pins [place_column $host_ports [expr {$die_width - $pin_length / 2}] $middle_y $pin_pitch $pin_size]
+set east_pins [place_column $host_ports [expr {$die_width - $pin_length / 2}] $middle_y $host_pitch $pin_size]
 
 # Core clock at the foot of the column channel, where its trunk starts
 set clock_x [expr {0.012 + 0.048 * round(([lindex $column_x 0] + $slice_width + $column_gap / 2 - 0.012) / 0.048)}]

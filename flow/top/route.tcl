@@ -1,95 +1,38 @@
 # ----------------------------------------------------------------------
 # route.tcl
-# Global route, repair, detailed route and antennas
+# Detailed route and antennas
 # ----------------------------------------------------------------------
 
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/top/corners.tcl
 
-read_db $::env(CTS_DB)
+read_db $::env(GLOBAL_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 apply_slice_insertion $::env(SLICE_INSERTION)
 
-# Signals and clocks on M2 to M7, with M1 for pin access only. M8 and M9
-# carry the power grid alone. The detailed router takes its layers from
-# here too.
 source $::env(RC_SETTINGS)
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_dont_use $::env(DONT_USE)
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-set flow_max_transition 170
-set_max_transition $flow_max_transition [current_design]
 
 set stage_dir $::env(STAGE_DIR)
-
-# ----------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------
-
-# Each extra round against overflow takes about a minute here, and the
-# placed top kept an overflow of some 160 after ten of them, which the
-# detailed router can absorb. The rounds are capped at eight. The router
-# writes no report when nothing overflows, so old ones are removed first.
-file delete -force $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt
-set_global_routing_layer_adjustment M2-M7 0.2
-global_route -congestion_iterations 8 -allow_congestion -verbose \
-  -congestion_report_file $stage_dir/congestion.rpt
-
-estimate_parasitics -global_routing
-report_stage $stage_dir global
-write_corners $stage_dir global
-
-# ----------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------
-
-# ROUTE_REPAIR=0 leaves the repair out and routes the tree stage's
-# netlist as it is. The repair is bounded, because on a top that is far
-# from closure it took longer than the routing. Setup is repaired by
-# sizing, Vt and pin swaps in two passes, which adds no cell that could
-# land on a slice. Hold is not repaired here: with the HB cells and a cap
-# of 2% of the cells, the repair on global routes had not finished its
-# first pass over 2,319 endpoints after eight minutes.
-if {$::env(ROUTE_REPAIR)} {
-  set setup_margin 5
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use $::env(DONT_USE)
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp \
-    -repair_tns 10 -max_passes 2
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-  # Without these options the incremental route runs the router's default
-  # rounds and stops on overflow. It was still running after ten minutes.
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_iterations 8 -allow_congestion \
-    -congestion_report_file $stage_dir/congestion_repair.rpt
-}
-
-check_placement -verbose
-estimate_parasitics -global_routing
-report_stage $stage_dir repaired
-write_corners $stage_dir repaired
-write_db $stage_dir/global.odb
 
 # ----------------------------------------------------------------------
 # Detailed route and antennas
 # ----------------------------------------------------------------------
 
 # Setup is not met yet, and the layout is routed regardless, so that the
-# layout checks can run. The worst slack is logged.
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "worst setup slack %.1f ps on global routes" $worst_setup]
+# layout checks can run.
 
 # The kit's LEFs carry no antenna rules, so the check below can only count
 # what the router reports. Diodes would need rules and a diode cell.
 
-detailed_route -output_drc $stage_dir/route.drc -verbose 1
+# The passes are bounded, because on the first unbounded run the
+# violations fell only from 49,433 to 18,479 in six passes (50 minutes),
+# around the west strip's overflow, and the run had to be stopped
+set route_passes 8
+detailed_route -output_drc $stage_dir/route.drc -verbose 1 -droute_end_iter $route_passes
 
 check_antennas -report_file $stage_dir/antenna.rpt
 write_db $stage_dir/$::env(DESIGN).odb

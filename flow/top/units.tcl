@@ -269,7 +269,8 @@ foreach pipe {0 1} {
 # East strip
 # ----------------------------------------------------------------------
 
-# Fill edge registers and the fetch output register beside the host pins
+# Fill edge registers and the fetch output register beside the host pins,
+# packed at half density so that the block spans most of the pins' height
 set host_rules {
   {^u_distribute\.(?:head|skid)_data_q\[(\d+)\]_reg$} host_fill_data  256 port_y
   {^u_distribute\.(?:head|skid)_last_q_reg()$}          host_fill_last  1   port_y
@@ -278,7 +279,7 @@ set host_rules {
   {^host_fetch_data\[(\d+)\]_reg$}                    host_fetch_data 72  port_y
   {^host_fetch_valid_reg()$}                            host_fetch_valid 1  port_y
 }
-pack_registers host [register_targets $host_rules] [expr {$east_x0 + 0.6}] [expr {$die_width - 0.6}] 0.7
+pack_registers host [register_targets $host_rules] [expr {$east_x0 + 0.6}] [expr {$die_width - 0.6}] 0.35
 
 # ----------------------------------------------------------------------
 # Event counters
