@@ -12,6 +12,7 @@ CHECK_SLICE_STAGE ?= final
 CHECK_TOP_STAGE   ?= final
 CHECK_SLICE_DB    ?= build/fsc_slice/$(CHECK_SLICE_STAGE)/fsc_slice.odb
 CHECK_TOP_DB      ?= build/fsc_top/$(CHECK_TOP_STAGE)/fsc_top.odb
+CHECK_START_DB    ?= build/fsc_slice/floorplan/fsc_slice.odb
 
 # The final stage writes its own netlist and SPEF. For an earlier stage
 # the netlist is written here from its database, and there is no SPEF.
@@ -19,7 +20,8 @@ stage_netlist      = $(if $(filter final,$(2)),build/$(1)/final/$(1).v,$(CHECKS)
 CHECK_SLICE_NETLIST ?= $(call stage_netlist,fsc_slice,$(CHECK_SLICE_STAGE))
 CHECK_TOP_NETLIST   ?= $(call stage_netlist,fsc_top,$(CHECK_TOP_STAGE))
 CHECK_SLICE_SPEF    ?= build/fsc_slice/final/fsc_slice.spef
-CHECK_TOP_SPEF      ?= build/fsc_top/final/fsc_top.spef
+# The top writes one SPEF a corner from a single extraction, so either serves
+CHECK_TOP_SPEF      ?= build/fsc_top/final/fsc_top_ss.spef
 
 CHECK_SLICE_CHAINS ?= build/fsc_slice/scan/chains.txt
 CHECK_TOP_CHAINS   ?= build/fsc_top/scan/chains.txt
@@ -143,20 +145,23 @@ flat-sta-case:
 check-cell-mix:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	  for level in slice:$(CHECK_SLICE_DB) top:$(CHECK_TOP_DB); do \
+	  for level in start:$(CHECK_START_DB) slice:$(CHECK_SLICE_DB) top:$(CHECK_TOP_DB); do \
 	    echo "$${level%%:*} ($${level#*:}):"; \
 	    LEVEL=$${level%%:*} DESIGN_DB=$${level#*:} $(CHECK_OPENROAD) scripts/check_cell_mix.tcl \
 	      > $(CHECKS)/cell_mix_$${level%%:*}.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)|check_cell_mix|ERROR' $(CHECKS)/cell_mix_$${level%%:*}.log; \
 	  done; exit $$status
 
-# Extra hold buffers and SLVT cells, which must fail
+# Extra hold buffers and SLVT cells, which must fail, on the final and
+# the starting database
 check-cell-mix-case:
 	@mkdir -p $(CHECKS)
-	@LEVEL=slice DESIGN_DB=$(CHECK_SLICE_DB) CHECK_CASE=tests/cases/check_cell_mix_bad.tcl \
-	  $(CHECK_OPENROAD) scripts/check_cell_mix.tcl > $(CHECKS)/cell_mix_bad.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "FAIL check_cell_mix passed the damaged case"; exit 1; fi; \
-	  grep -E '^FAIL|check_cell_mix' $(CHECKS)/cell_mix_bad.log
+	@for level in slice:$(CHECK_SLICE_DB) start:$(CHECK_START_DB); do \
+	  LEVEL=$${level%%:*} DESIGN_DB=$${level#*:} CHECK_CASE=tests/cases/check_cell_mix_bad.tcl \
+	    $(CHECK_OPENROAD) scripts/check_cell_mix.tcl > $(CHECKS)/cell_mix_bad_$${level%%:*}.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL check_cell_mix passed the damaged case ($${level%%:*})"; exit 1; fi; \
+	  grep -E '^FAIL|check_cell_mix' $(CHECKS)/cell_mix_bad_$${level%%:*}.log; \
+	done
 
 # Channels and strips stay as placed, so the top's floorplan check and
 # its damaged case serve at every later stage. Its SLVT count takes in

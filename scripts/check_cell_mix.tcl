@@ -83,34 +83,35 @@ if {$cells == 0} {
 # Hold buffers
 # ----------------------------------------------------------------------
 
-set share [expr {100.0 * $hold_area / $cell_area}]
-set text [format "hold buffers %.1f %% of standard-cell area (%d cells, %.1f of %.1f um^2)" \
-  $share $holds $hold_area $cell_area]
-if {$share >= $hold_share_max} {
-  fault "$text, limit $hold_share_max %"
-} else {
-  pass $text
-}
+# The starting database is judged for its utilization alone
+if {$level ne "start"} {
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  set text [format "hold buffers %.1f %% of standard-cell area (%d cells, %.1f of %.1f um^2)" \
+    $share $holds $hold_area $cell_area]
+  if {$share >= $hold_share_max} {
+    fault "$text, limit $hold_share_max %"
+  } else {
+    pass $text
+  }
 
-# ----------------------------------------------------------------------
-# Threshold voltage mix
-# ----------------------------------------------------------------------
-
-set share [expr {100.0 * $slvt / $cells}]
-set text [format "SLVT %.1f %% of standard cells (%d of %d)" $share $slvt $cells]
-if {$share > $slvt_share_max} {
-  fault "$text, limit $slvt_share_max %"
-} else {
-  pass $text
+  # Threshold voltage mix
+  set share [expr {100.0 * $slvt / $cells}]
+  set text [format "SLVT %.1f %% of standard cells (%d of %d)" $share $slvt $cells]
+  if {$share > $slvt_share_max} {
+    fault "$text, limit $slvt_share_max %"
+  } else {
+    pass $text
+  }
 }
 
 # ----------------------------------------------------------------------
 # Utilization of the slice
 # ----------------------------------------------------------------------
 
-# Cells, taps and macros over the core, as the outline was sized. The
-# window is that of the placed slice's floorplan check.
-if {$level eq "slice"} {
+# Cells, taps and macros over the core of the slice's floorplan, as the
+# outline was sized. Repair and the clock tree add to it later, so the
+# target holds for the starting netlist only.
+if {$level eq "start"} {
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
