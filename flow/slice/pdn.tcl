@@ -18,20 +18,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-
-# M5 straps are 0.216 wide, the width of the kit's wide power via rules, so
-# that each crossing of an SRAM bar gets two long V4 cuts instead of two
-# small ones. At 0.120 the tag SRAMs (about 4 mW each in 88 um2) dropped
-# 0.89%, half of it in those cuts.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.700 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
-
-# Rail stacks are held to three cut columns. Under the wider straps they
-# would otherwise take 0.198 um M3 pads, which cost global routing 17% of
-# its M3 capacity rather than 11%.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------
