@@ -49,7 +49,7 @@ early-slice: slice-place
 # with the slice views that make top-slice-views last wrote
 early-top: top-synth
 	$(SIGNOFF) run signoff/fsc_top.toml --early build/fsc_top/synth/fsc_top.v \
-	  --out build/signoff/fsc_top.early
+	  -D slice_views=build/slice_views_cts --out build/signoff/fsc_top.early
 
 # ----------------------------------------------------------------------
 # Continuous integration

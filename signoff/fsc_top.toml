@@ -6,6 +6,9 @@
 include = ["signoff/fsc_top.limits.toml", "signoff/fsc_top.power.toml"]
 design  = "design.json"
 
+[vars]
+slice_views = "build/fsc_slice/views"
+
 [files]
 synth = "build/fsc_top/synth/fsc_top.v"
 odb   = "build/fsc_top/final/fsc_top.odb"
@@ -19,12 +22,14 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
-# Views of the slice after its clock tree, with a propagated clock and
-# typical-only SRAMs
+# Hand-off views of the routed slice (make slice-views), with typical-only
+# SRAMs. The early run in CI, where the slice is only placed, sets
+# slice_views to the views that make top-slice-views wrote.
 [[macro]]
 name = "fsc_slice"
-lef  = "build/slice_views_cts/fsc_slice.lef"
-lib  = { slow = "build/slice_views_cts/fsc_slice_ss.lib", typical = "build/slice_views_cts/fsc_slice_tt.lib", fast = "build/slice_views_cts/fsc_slice_ff.lib" }
+lef  = "$slice_views/fsc_slice.lef"
+gds  = "build/fsc_slice/final/fsc_slice.gds"
+lib  = { slow = "$slice_views/fsc_slice_ss.lib", typical = "$slice_views/fsc_slice_tt.lib", fast = "$slice_views/fsc_slice_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Scan
