@@ -32,6 +32,51 @@ gds  = "build/fsc_slice/final/fsc_slice.gds"
 lib  = { slow = "$slice_views/fsc_slice_ss.lib", typical = "$slice_views/fsc_slice_tt.lib", fast = "$slice_views/fsc_slice_ff.lib" }
 
 # ----------------------------------------------------------------------
+# Crossings between apb_clk and core_clk
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_request_reg", "apb_acknowledge_reg"]
+reason = "the APB request and its acknowledge pass two-flop synchronizers into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "both resets assert asynchronously and are released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_address[*]_reg", "apb_write_reg", "apb_write_data[*]_reg"]
+reason = "address, direction and write data are held while the request is high, and the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_read_data[*]_reg", "apb_error_reg"]
+reason = "read data and the error flag are held while the acknowledge is high, and the bridge loads them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "scan inputs are sampled only while scan_en is high, in shift mode, where they are timed against their own budget"
+
+# ----------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["host_fetch_data[0]", "host_fetch_data[1]", "host_fetch_data[2]", "host_fetch_data[3]",
+          "host_fetch_data[4]", "host_fetch_data[5]", "host_fetch_data[6]", "host_fetch_data[7]",
+          "host_fetch_data[69]", "host_fetch_data[70]", "host_fetch_data[71]"]
+reason = "the bucket address's low byte and the fetch tag's top three bits are zero in the fetch request format of the interface"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, and the bridge takes a transfer on psel in either phase and ends it with pready"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
