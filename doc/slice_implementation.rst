@@ -178,9 +178,23 @@ ends drops i r L^2 / 8, with i the current per um and r the resistance per um.
    Total                                                     2.4 mV
    ===============================  ===========  ==========  =======
 
-The top's M7 straps must therefore cross each slice at most 20 um apart. The
-drop has not been analysed with the tools yet, and the logic's power is not
-measured.
+The top's M7 straps must therefore cross each slice at most 20 um apart.
+
+Sign-off's analysis, fed at the M6 pins, finds 0.887% on both rails, at tag
+SRAM 1. Sign-off adds each SRAM's stated power to its Liberty power
+(1.345 pJ an edge), so a tag SRAM draws about 4.2 mW in 88 um2 and a data
+SRAM 8.2 mW, and each macro draws its current at the centres of its M4
+bars. Along the worst bar's path, the M6-to-M5 via takes 25% of the drop,
+the M5 strap 22% and the two small V4 cuts into the bar 53%.
+
+Straps of 0.216 um, the width of the kit's wide power via rules, meet each
+bar with two long cuts and M6 with four. With them, and the rail stacks from
+M2 to M5 held to three cut columns, the analysis gave 0.462% on a copy of
+the routed slice with the new grid built in. The wider straps take 586 of
+the slice's 2,356 M5 tracks (421 before), and the full flow with them ended
+its route stage at -339.8 ps of setup at SS against -270.4 ps, with a global
+route overflow of 97 against 60, so the grid stays as in the table. A grid
+that widens the straps only over the tag SRAMs has not been tried.
 
 6 Port budgets
 ==============
@@ -358,7 +372,11 @@ the platform's default estimate of 51), from BUFx4, BUFx8 and BUFx12 with a
 BUFx12 root and sink clustering. The SRAMs' clock pins are disconnected before
 the tree is built, so that they are not put on a macro tree of their own.
 Afterwards each SRAM gets its own BUFx12 beside its pin face, fed from the net
-one level above the nearest free-running leaf buffer.
+one level above the nearest free-running leaf buffer. A BUFx24 at the clock
+pin drives the tree's two roots, which the tree builder places 35 and 70 um
+away beyond the tag SRAMs. Driven by the port's BUFx2, that net grew from
+12 to 28 fF on the global routes and its delay from 49 to 85 ps, which made
+the whole tree 30 to 134 ps later on the routes than on its estimate.
 
 Ahead of the tree, every clock gate that drives more than 32 flops is cloned
 by location. Its flops are halved along the longer side of their region until
@@ -435,14 +453,13 @@ instances, while the slice repeats 708 request bits to its east edge on
 similar nets. The same limit is set again before the repair on the global
 routes.
 
-Setup is repaired with 10 ps in hand, with SLVT allowed. Hold is repaired in
-two passes, with ``scan_en`` free so that the chain hops get their buffers
-too, LVT only. The first pass takes every endpoint to a margin of 3 ps. The
-second sets 10 ps more hold uncertainty on the clock pins of the SRAMs and of
-every register that an input port feeds (1,033 pins) and repairs again, which
-covers A1's extra 5 ps of hold uncertainty there and the drift to routed
-parasitics. The extra uncertainty is removed after the pass. The tree stage
-gives the following figures.
+Setup is repaired with 10 ps in hand, with SLVT allowed. Hold is not
+repaired at this stage, but once, on the global routes (section 13),
+because the tree moves on the routes and a repair here was repeated there
+with as many buffers again. The tree stage of the earlier flow, which
+repaired hold here in two passes, gave the following figures. The present
+flow ends the stage at -14.2 ps of setup at SS with hold unrepaired
+(-34.8 ps).
 
 .. table:: Tree stage after repair (placement parasitics)
 
@@ -482,7 +499,7 @@ M6. Global routing derates every layer by 25% and runs 15 rounds against
 overflow. What is left then goes to the detailed router, which resolves small
 amounts. The ASAP7 kit's LEF has no antenna rules and the platform has no
 diode cell, so there is nothing to repair, and check_antennas is run to
-record that. Filler cells (FILLER and FILLERxp5, LVT) go in after detailed
+record that. Filler cells (FILLER and FILLERxp5, LVT and SLVT) go in after detailed
 routing, because they carry only the rails. The GDS is streamed by KLayout
 with the platform's layer map and the LVT and SLVT cell GDS. The SRAMs have
 no GDS and stay empty cells. KLayout reads the LEF paths of the layer
@@ -495,19 +512,35 @@ Transitions are repaired first, against the flow limit of 170 ps with a 10%
 margin and with ``scan_en`` free. Setup is then repaired with both corners
 loaded and 5 ps in hand, with SLVT allowed, for the worst endpoint only.
 Every move on these parasitics reroutes its nets, and a repair of every
-failing endpoint did not finish (section 15). Hold is repaired in the same
-two passes as at the tree stage (3 ps everywhere, 10 ps more at the SRAMs
-and port registers), LVT only and with ``scan_en`` free, but on placement
-parasitics, because on the global routes' parasitics the repair routed the
-changed nets again after every buffer and made no progress. After the
-transition repair the moved cells are legalized and their nets are routed
-again, with the full route's 15 rounds and overflow allowed. After the hold
-repair the design is routed globally again from the start, because an
-incremental route over the new hold buffers stopped with signal 11 in the
-router's net callback. The resizer leaves clock nets
+failing endpoint did not finish (section 15). Hold is repaired in two passes
+with ``scan_en`` free, the first to a margin of 3 ps everywhere, the second
+with 10 ps more hold uncertainty on the clock pins of the SRAMs and of every
+register that an input port feeds, which covers A1's extra 5 ps there and
+the drift to the final routes. On the global routes' parasitics the repair
+routed the changed nets again after every buffer, so the global routes'
+parasitics are written to SPEF and read back over the placement estimate,
+and the repair estimates only the nets it changes. The HB delay cells are
+let in for hold, because with BUFx2 alone the repair reached the resizer's
+cap of 20% of the cells. After the transition repair the moved cells are
+legalized and their nets are routed again, with the full route's 15 rounds
+and overflow allowed. After the hold repair the design is routed globally
+again from the start, because an incremental route over the new hold
+buffers stopped with signal 11 in the router's net callback. The resizer leaves clock nets
 alone, so the clock transitions on the global routes depend on the tree
 (section 11). The repaired global routes are kept in the stage folder as
 ``global.odb``, so that detailed routing can be restarted from them.
+
+The ECO stage then works on the detailed routes. It extracts them in an
+OpenROAD session of its own, because extraction drops the router's patches
+from the database in memory, and a detailed route after it in the same
+session reported 1.66 million violations. A second session reads the routed
+database and the SPEF over the placement estimate, repairs transitions to
+170 ps with ``scan_en`` free, and repairs hold with ``scan_en`` held low and
+then high, with the same margins and cells as on the global routes. Left
+free, ``scan_en`` adds hold checks at the scan enable pins that no mode has,
+and the repair stopped at one of them. Only the new and resized cells are
+legalized, every net on them loses its wires, and the incremental global
+route and the detailed route connect them again.
 
 The final stage extracts the routed database with the kit's single rule set
 and reads the SPEF for each corner with read_spef -corner, so that both
@@ -544,9 +577,17 @@ not measured. The results are given in the following table.
    Global route, before repair       -322.7 ps   -72.5 ps    -94.9 ps    -62.0 ps
    Global route, setup repaired      -255.1 ps   --          --          --
    Global route after all repairs    -271.5 ps   -111.4 ps   -142.2 ps   -99.3 ps
+   Present flow, tree (no hold)      -14.2 ps    -34.8 ps    --          --
+   Present flow, global routes       -291.0 ps   -135.4 ps   -132.5 ps   -110.3 ps
+   Present flow, all GR repairs      -270.4 ps   -58.2 ps    -94.7 ps    -51.0 ps
+   Present flow, extracted           -249.8 ps   -47.6 ps    -95.2 ps    -42.7 ps
+   Present flow, after the ECO       -166.9 ps   -43.9 ps    -20.5 ps    -36.9 ps
    ================================  ==========  ==========  ==========  ==========
 
-The last row is the run at commit 840b3bd, with the SRAMs' clock buffers fed
+The rows of the present flow are run 38 at commit 12b225d (runs/
+slice_tree_on_routes.rst), with the clock port buffer, hold repaired on the
+global routes' parasitics and the ECO stage. The row above them is the run at
+commit 840b3bd, with the SRAMs' clock buffers fed
 from the nearest leaf and hold repaired on placement parasitics. Setup
 repair took the worst slack from -296.0 to -149.0 ps on the routes it
 repaired, but the global route from the start after the hold repair gave
@@ -645,12 +686,44 @@ slowdown on the routes against the placement estimate it was balanced with,
 long high-fanout select nets and SRAM read wires on the lower layers, and
 the unrepaired forwarded outputs.
 
+The present flow (run 38, commit 12b225d) ended its global route at an
+overflow of 60. The hold repair on the global routes added 1,159 cells and
+the detailed route converged to no violation in eight passes; the route
+stage took 35 minutes. The ECO stage then buffered 54 nets and resized 43
+cells for 368 slew violations, added 113 hold buffers and routed the 420
+changed nets again in seven passes (9.5 minutes). The final stage gives the
+following figures, in func mode on the extracted routes, as estimates on the
+SRAMs' typical views.
+
+.. table:: Final stage of the present flow
+
+   ==================================  ==========  ==========
+   Figure                              SS          FF
+   ==================================  ==========  ==========
+   Worst setup slack                   -166.9 ps   -20.5 ps
+   Endpoints below 0 ps of setup       3,132       3
+   Worst hold slack                    -43.9 ps    -36.9 ps
+   Endpoints below 0 ps of hold        43          290
+   Endpoints below 5 ps of hold        54          612
+   Endpoints below 10 ps of hold       69          1,421
+   ==================================  ==========  ==========
+
+Hold buffers are 2,850 cells, 6.2% of the standard-cell area of 4,659 um2.
+Signal nets above 170 ps number 37 and above 250 ps 9 (worst 573 ps at
+``_23237_/B``), and 65 of the 1,091 output ports exceed 250 ps (worst
+``fwd0_key[205]``, 637 ps). The output ports' nets cross the slice from
+buffers that placement left in the S0 region (52 fF on ``fwd0_key[205]``),
+and the resizer does not repair nets on ports. A buffer at each slow port's
+pin brought 229 ports under 170 ps in a trial on this database, but the ECO
+run with it on a later database stopped in detailed routing at DRT-1231, so
+the ECO stage does not yet buffer ports.
+
 16 Hand-off views
 =================
 
 The views are written from the final database (section 13), one session a
-corner. No final database exists from this pass, so no view was written.
-The following files are written into the views folder.
+corner. The following files are written into the views folder, and the top's
+sign-off reads the LEF, the Liberty models and the GDS of run 38.
 
 .. table:: Hand-off views
 
@@ -703,6 +776,32 @@ checks are left to the whole run.
    sdc          pass      --
    ===========  ========  ==============================================
 
+The second whole run, on run 38 (commit 12b225d), took 14 minutes with 8
+jobs and passed 23 checks, the earlier ones and parasitics, corners, bench,
+coverage and mutants among them. It wrote the main figures to
+runs/signoff.csv with ``--record``. Four checks stay open, with the figures
+given in the following table.
+
+.. table:: Open checks of the second whole run
+
+   ==========  ==============================================================
+   Check       Figure
+   ==========  ==============================================================
+   slack       Setup -166.9 ps at SS (2,855 of 11,658 endpoints, data SRAM
+               write data), outputs -121.6 ps at SS and -7.3 ps at FF
+               (``fwd1_key[146]``, ``fwd0_key[205]``), setup -26.4 ps at TT
+               (``req0_key[158]`` into its S0 register); hold -27.0 ps at SS,
+               -25.0 ps at TT and -26.0 ps at FF (``req1_hash[14]`` into
+               ``fwd1_hash[14]_reg``, 82 endpoints at FF)
+   clocks      Port skew 60.2 ps at SS (6 of 3,565 port registers over
+               44.5 ps), 52.4 ps at TT and 48.4 ps at FF (one register each,
+               ``u_key_compare.first_reg``), whose clock pin also has 95.8 ps
+               of transition at TT against 60 ps
+   electrical  85 pins over 250 ps at SS, nearly all forwarded outputs (worst
+               ``fwd0_key[205]``, 637 ps)
+   ir          0.887% on both rails at tag SRAM 1 (limit 0.5%)
+   ==========  ==============================================================
+
 The logic checks equiv and structure were run on the tree database of the
 previous pass, in place of the final one. Equivalence with the synthesized
 netlist passed all 6 items in 42 s, with the cloned clock gates proved as
@@ -716,41 +815,38 @@ this pass.
 18 Open points
 ==============
 
-The following items are open after the back-end stages.
+The following items are open after run 38.
 
 .. table:: Open points after routing
 
    ==============================================  =========================================
    Item                                            State
    ==============================================  =========================================
-   Setup repair on the global routes               Did not finish for every endpoint in
-                                                   20 minutes. Limited to the worst
-                                                   endpoint without the last-gasp pass,
-                                                   it ends at -255.1 ps.
-   Hold repair on the global routes                Routes again after every buffer, and
-                                                   was stopped after 4 minutes at 1,452
-                                                   endpoints (-65.2 ps).
-   SRAM clocks of data words 1 and 2               Buffers fed from a net 68 and 85 um
-                                                   away. Data word 1 is clocked at 485 ps
-                                                   on the global routes (350 ps at the
-                                                   tree stage). A feed from a level net
-                                                   near the data bank is needed.
-   SRAM read data nets                             Up to 55 fF of wire on ``rd_out``,
-                                                   873 ps at the gate behind it before
-                                                   repair.
-   Request inputs of pipe 1                        -27.4 ps at the tree stage, registers
-                                                   clocked 52 ps ahead of the mean.
-   Output port transitions                         37 ports above 170 ps at the tree stage
-                                                   (219.5 ps at worst), 72 above 250 ps on
-                                                   the global routes before repair.
-   Detailed routing, antenna check, filler         Not run in this pass.
-   Final extraction, GDS, netlist and views        Not run in this pass.
-   Slack and port transition histograms            Written by the final stage, not yet
-                                                   run.
-   Sign-off                                        Not run on a routed database.
-   Scan shift and cell mix on the final slice      Not run, no final database. On the
-                                                   tree database the cell mix check
-                                                   passes hold buffers (6.7%) and SLVT
-                                                   (0.9%) and fails utilization (61.2%,
-                                                   a window meant for the start).
+   Setup into the data SRAMs                       -166.9 ps at SS. Write data nets detour
+                                                   around the crowded SRAM pin faces (50 fF,
+                                                   324 ps before the ECO), and the SRAMs
+                                                   are clocked up to 156 ps ahead of the
+                                                   launching flops on the routes.
+   Forwarded outputs                               65 ports over 250 ps, up to 637 ps, and
+                                                   -121.6 ps of output setup at SS. The
+                                                   ECO's port buffers need the DRT-1231
+                                                   workaround (wires of the nets without
+                                                   pin access destroyed and routed again).
+   Hold at the S0 registers of pipe 1              -27.0 ps at SS, -26.0 ps at FF, where
+                                                   the repair stops because the same
+                                                   endpoints are short of setup at TT.
+   Clock of ``u_key_compare.first_reg``            60.2 ps from the mean at SS, 95.8 ps
+                                                   of transition at TT.
+   Static IR drop                                  0.887% against 0.5%. Wider M5 straps
+                                                   gave 0.462% but cost setup through
+                                                   congestion (section 5).
+   Tree balance on the routes                      The tree is built on the placement
+                                                   estimate and not balanced again on the
+                                                   global routes.
+   A1 sizing                                       In func mode, 612 endpoints under 5 ps
+                                                   of hold at FF (54 at SS), 30 signal
+                                                   nets and 207 output ports over 180 ps:
+                                                   about 850 changes (specification,
+                                                   section 11). Capture and shift are not
+                                                   counted.
    ==============================================  =========================================

@@ -511,84 +511,126 @@ port reaches its synchronizers in 16 ps.
 11 Routing
 ==========
 
-The route stage runs a global route on M2 to M7 with 20% held back and at
-most eight extra rounds against overflow, repairs setup on the global routes
-by sizing, Vt and pin swaps in two passes, and routes in detail on the
-layers of the global route, with M1 for pin access. M8 and M9 carry only the
-grid. The repair adds no cell, so that none can land on a slice, and hold is
-not repaired there, because with a cap of 2% of the cells that repair had
-not finished its first pass after eight minutes. The incremental global
+Routing runs in two stages. The global stage routes on M2 to M7 with 20% of
+every layer held back and at most eight extra rounds against overflow,
+repairs setup on the global routes by sizing, Vt and pin swaps in two passes,
+and writes the repaired global routes. The repair adds no cell, so that none
+can land on a slice, and hold is not repaired there. The incremental global
 route after the repair is given the same eight rounds and leave to keep
-overflow, because without them it was still running after ten minutes. The
-repair can be left out with ``TOP_ROUTE_REPAIR=0``, and the stage routes
-whatever the setup slack, so that the layout checks can run. The kit's LEFs
-carry no antenna rules, so check_antennas can only count what the router
-reports, and no diodes are inserted. The final stage places the fillers,
-writes the database, DEF and netlist, extracts the parasitics once (the kit
-has one rule set) and writes them as the SPEF of each corner, and reports
-timing, clocks and the transition histogram. make top-gds streams the DEF
-with the cell GDS and the slice's GDS from the slice's final stage, or leaves
-the slice an empty cell while that does not exist.
+overflow. The route stage reads that database and routes in detail on the
+same layers, with M1 for pin access, in at most nine passes. M8 and M9 carry
+only the grid. The kit's LEFs carry no antenna rules, so check_antennas can
+only count what the router reports, and no diodes are inserted. The final
+stage places fillers of both flavours, writes the database, DEF and netlist,
+extracts the parasitics once and writes them as the SPEF of each corner, and
+reports timing, clocks and the transition histogram. make top-gds streams the
+DEF with the cell GDS and the slice's GDS from the slice's final stage. An
+ECO stage for hold and transitions on the extracted routes is scripted as
+for the slice (flow/top/eco.tcl) but has not been run.
 
-The present tree stage's database routes globally with an overflow of 2,425,
-against 12,007 before the slice and hold-cell changes of section 10. The
-remaining overflow is given by layer and place in the following table.
+The host pins at one track packed 333 nets and 579 registers into 32 um of
+the east strip, which overflowed by 1,036 there after the tree. At three
+tracks a pin and half density (sections 3 and 5) the strip routes globally
+without overflow. The overflow of the tree stage's database by place is given
+in the following table.
 
-.. table:: Global route overflow of the tree stage's database
+.. table:: Global route overflow after the tree, by place
 
-   =====  ==========  ========  ========  ==================  =========
-   Layer  Resource    Before    Present   Place               Present
-   =====  ==========  ========  ========  ==================  =========
-   M2      1,273,153     2,189       146  East strip              1,183
-   M3      1,608,579     4,736     1,140  West strip                686
-   M4      1,206,849     1,774        68  Over the slices           400
-   M5      1,179,671     2,084       692  Other                       1
-   M6        884,665       284       203
-   M7        815,776       940       176
-   Total   6,968,693    12,007     2,425
-   =====  ==========  ========  ========  ==================  =========
+   ==================  ==========  ==========  ==========
+   Place               Run 34      Host pins   Present
+                                   at one      (run 39)
+                                   track
+   ==================  ==========  ==========  ==========
+   East strip          1,183       1,037       0
+   West strip          686         595         691
+   Over the slices     400         137         356
+   Total               2,425       1,924       1,202
+   ==================  ==========  ==========  ==========
 
-The strips' overflow lies between y = 240 and 320 um, beside the port
-registers, and 235 of that over the slices is the reset of slice 3, whose
-buffer stands in the south strip straight below the slice's pin. Its worst
-setup slack at SS on global routes is -648.8 ps, on an event counter in the
-east strip read into ``apb_read_data`` in the south strip within one core
-cycle, and its worst hold slack -104.9 ps at SS and -94.1 ps at FF. Pin
-access took 8 min 49 s, and the first detailed pass reported 5,801
-violations at 10% after 5 min 54 s, so it was stopped. The top has not been
-routed in detail, and the final stage, the GDS and a whole sign-off run have
-not been run. An early sign-off run on an earlier tree stage's database
-passes its constraint checks (sdc, constrained and exceptions) and the tap
-rule.
+Of the 356 over the slices, 199 are one net that a placement repair buffer
+carries from the west strip straight across slice 2 to the column channel,
+and 127 are one scan input of slice 4. The repair on the global routes took
+setup from -583.7 to -481.8 ps at SS, the worst path still being an event
+counter in the east strip read into ``apb_read_data`` in the south strip in
+one core cycle, and left an overflow of 1,225. Hold on the global routes is
+-145.0 ps at SS.
 
-12 Open points
+The detailed route was first run without a bound and fell only from 49,433
+violations to 18,479 in six passes, so it was stopped. Bounded to nine
+passes, it reproduced the same counts and ended at 16,874 violations after
+80 minutes on six threads (49,433, 31,239, 31,589, 22,052, 19,412, 18,479,
+17,896, 17,410 and 16,874). The routed
+top is therefore not clean, and the violations lie where the global route
+overflowed. check_antennas found nothing.
+
+12 Sign-off
+===========
+
+The first whole sign-off run of the top (run 40's routes, commit 132284b's
+configuration with the crossings and port entries of the next commit) read
+the routed slice's hand-off views and GDS (slice run 38). The function
+checks, size, equivalence, the RTL match, structure, crossings, placement,
+power (eight slices at 51.44 mW each from their own run), parasitics,
+corners and mutants pass, and antennas have no rules to check. The open
+checks and their figures are given in the following table.
+
+.. table:: Open checks of the first whole run
+
+   ==========  ==============================================================
+   Check       Figure
+   ==========  ==============================================================
+   slack       Setup -640.7 ps at SS (1,479 of 20,853 endpoints), the event
+               counters' read into ``apb_read_data``; hold -122.2 ps at SS and
+               -117.2 ps at FF (1,814 endpoints), lookup inputs into the
+               dispatch window; output hold -16.1 ps at FF on
+               ``host_fetch_data``
+   clocks      Port skew 99.8 ps at SS (2,293 of 3,541 port registers over
+               44.5 ps), 117.8 ps of clock transition at TT on 4,248 of 6,284
+               clock pins against 60 ps
+   electrical  2,071 pins over 250 ps at SS, worst the reset input of slice 6
+               (874 ps)
+   routing     16,874 violations left by the bounded detailed route
+   drc         12 rules beyond a stock block's on 354 of 1,770 windows,
+               mostly 'M6 may not bend' (1,915) where the router left
+               violations, and 230 V6 spacings in the grid's M6 to M7 via
+               arrays, which need a wider cut pitch
+   lvs         457 shorts in the GDS, where the detailed route left its
+               violations
+   grid        1,002 VSS pins and shapes cut off from the grid along the
+               bottom row (``PHY_EDGE_ROW_0_Left_1515`` and its fillers)
+   ir          VDD drops 4.2% at slice 6 (limit 2.5%) from the 121 bump feed
+               points; VSS can't be analysed while it is not in one piece
+   gatesim     The final netlist passes every run. The synthesized netlist
+               stops at time 0 in every run from a random start, on the
+               slice queue's overflow assertion, because the slice's reset
+               input powers up low and the assertion acts before any reset
+   macros      The top was made with the LEF of the slice's tree stage,
+               whose obstructions differ from the routed slice's LEF
+   levels      The slice's own run is not PASS
+   ==========  ==============================================================
+
+13 Open points
 ==============
 
-Every figure is an estimate on views of the slice before routing, with
-typical-only SRAMs, and the top is far from closure. The following points
-are open.
+The following points are open.
 
-* The core clock's spread over all sinks is 102.1 ps at SS and 68.6 ps at
-  FF after the tree, against 44 ps. The band roots load the row taps
-  unequally (62 ps of skew over the slice pins), and the free-running flops
-  span 79 ps. The taps should drive the slice leaves alone, with the band
-  roots on a level of their own.
-* Setup misses by 151.4 ps at SS after the tree repair and by 648.8 ps on
-  global routes, where the event counters' read crosses the die in one core
-  cycle. Hold misses by 35.3 ps after the tree, where the repair with the HB
-  cells stops short of its margin, and by 104.9 ps on global routes.
-* The global route overflows by 2,425, in the strips beside the port
-  registers and on the reset net of slice 3, and detailed routing was
-  stopped in its first pass. The top has no routed database, GDS or whole
-  sign-off run.
-* On global routes 979 loads exceed the SDC's 250 ps of transition, and the
-  stage repairs no slew or hold there.
-* The place stamp is newer than the placed database, so make redoes
-  placement, scan and the tree before routing.
-* ``rst_n``'s bound counts the reference register's clock arrival into the
-  port's arrival, so its slack follows the tree's insertion. Its input delay
-  should not reference the register clock.
-* The slice views must be written again from the routed slice, and
-  ``TOP_SLICE_LATENCY_SS`` and ``_FF`` set from its register latency.
-* The slice has no GDS, so the top's GDS holds it as an empty cell, and the
-  static IR drop of the top has not been analysed.
+* The west strip overflows by 691 after the tree around the lookup windows,
+  and one repair buffer's net crosses slice 2. The detailed route leaves
+  16,874 violations there, which sign-off sees as 457 shorts.
+* The event counters' read into ``apb_read_data`` crosses the die in one
+  core cycle (-640.7 ps at SS). A read register in each strip, ahead of the
+  final read mux, would take one more core cycle behind the APB handshake,
+  which the bridge's acknowledge already absorbs. It needs an RTL change.
+* Hold at the lookup inputs misses by about 120 ps, because the input budgets
+  count from the mean arrival, the top's insertion is about 750 ps, and 5% of
+  OCV on it costs about 70 ps. The tree stage's hold repair stopped at the
+  lookup hash inputs (-94.5 ps), and the ECO stage (flow/top/eco.tcl), which
+  repairs hold mode by mode with the HB cells, has not been run.
+* The bottom row's VSS is not joined to the grid, and VDD drops 4.2% at
+  slice 6 from the bumps.
+* The slice queue's overflow and clocked-entry assertions must wait for the
+  first reset, so that gate-level runs from random starts pass. The fix
+  (a simulation-only flag) changes the synthesized slice netlist, so it waits
+  for the next rebuild of the slice.
+* The top must be built again on the routed slice's views (make signoff does
+  this), with ``TOP_SLICE_LATENCY_SS`` and ``_FF`` set from their latency.

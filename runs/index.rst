@@ -65,6 +65,8 @@ The runs are listed in the order they were made.
    38   slice   final, ECO              -166.9      -128,219    -43.9      60        0     4,659 (cells)   slice_tree_on_routes
    39   top     clock tree, host pins   -153.7      -8,590      -94.5      1,202     n/r   --              top_host_pins
    40   top     detailed route, stopped -481.8 GR   -34,250 GR  -145.0 GR  1,225     18479 --              top_host_pins
+   41   slice   ECO, stopped            -335.3      --          -62.8      97        10594 --              slice_wide_straps
+   42   top     final, bounded route    -640.7      -71,835     -147.7     1,225     16874 --              top_host_pins
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -122,3 +124,10 @@ fifth pass, on views of the slice's tree stage of run 35's flow, so all their
 figures are estimates. Run 40's slack is on the global routes after repair,
 and its DRC count is the detailed router's after its sixth pass, where it was
 stopped.
+
+Run 41 is the slice built from its floorplan with 0.216 um M5 straps; its
+slack is on the extracted routes before the ECO, whose detailed route stopped
+at DRT-1231 with the count given. Run 42 is the top's detailed route bounded
+to nine passes from run 40's global routes, through the final stage and the
+GDS, on views of the slice's tree stage; its slack is on the extracted routes
+at SS, and its DRC count is the router's at its last pass.

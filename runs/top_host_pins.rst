@@ -83,9 +83,15 @@ other runs.
 At that rate the router would not have finished within the session, so the
 run was stopped in its seventh pass. The stage was split in two, a global
 stage that writes the repaired global routes and a route stage that reads
-them, and the detailed route is now bounded to eight passes, so that a
-routed database, its GDS and a sign-off run exist while the overflow in the
-west strip is worked on.
+them, and the detailed route is now bounded, so that a routed database, its
+GDS and a sign-off run exist while the overflow in the west strip is worked
+on. The router counts ``-droute_end_iter 8`` as the last pass, so it runs
+nine. Run from the same global routes, it repeated the first run's counts
+and ended as follows, in 80 minutes (4,788 s for the stage).
+
+::
+
+   49433 31239 31589 22052 19412 18479 17896 17410 16874
 
 Not run or not checked
 ======================

@@ -20,94 +20,95 @@ centre.*
 ## Status
 
 Nothing is signed off. The RTL is frozen at commit 2290987 (specification,
-section 13), after the cases of the second review of the plan (design review
-R12 to R17) were settled. Both levels have scan chains and clock trees. The
-slice has been routed once to GDS with no router violation, and a whole
-sign-off run was made on it: routing, LVS, antennas, DRC, placement, grid,
-macros, equivalence, the RTL match, gate-level simulation, structure and
-crossings pass, and slack, clocks, slew and IR drop do not. The top has not been routed: after its clock tree, global routing
-still overflows. signoff/pending lists every check that fails or that a
-whole run is expected to fail, with its figure.
+section 13). Both levels have scan chains, clock trees, routed databases and
+GDS, and a whole sign-off run has been made on each. The slice's routing is
+clean, and its second whole run passes 23 checks, with slack, clocks, slew and
+IR drop open. The top is routed with 16,874 violations left by a detailed
+route bounded to nine passes, around the overflow of the west strip, so its
+layout checks fail. signoff/pending lists every check that fails with its
+figure.
 
 The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
-design, bench, coverage, mutants) on commit 2290987 and later, which CI
-repeats. The slice's figures come from its final stage and its sign-off
-run at commit 840b3bd (the flow of that commit, with the filler step's fix
-of the next), and the top's from its tree and route stages at commit
-a94979a. Every figure that rests on the typical-only
-SRAM views is an estimate, and so is every top figure, because the top is
-timed through views written from the slice's tree stage.
+design, bench, coverage, mutants), which CI repeats. The slice's figures come
+from run 38 (commit 12b225d) and its sign-off run, and the top's from runs 39
+and 40 (commit 132284b's flow) and its sign-off run, all listed in
+runs/index.rst. Every figure that rests on the typical-only SRAM views is an
+estimate, and the top was placed and routed on views of the slice's tree
+stage.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.994 | bench run workload | met on RTL |
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
-| Bench runs | all pass, under 40 s | 10 of 10 pass, 3.7 s of simulation | `signoff` bench | met |
+| Bench runs | all pass, under 40 s | all pass | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,030 synthesized, 23,168 placed, 31,529 routed | slice synth, place, final | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,092 synthesized, 24,746 after the tree | top synth, tree | |
-| Slice starting utilization | 52% | 51.8% (115.236 x 135.270 um) | slice place | met |
+| Slice size | about 20,000 cells | 19,023 synthesized, 23,168 placed, 29,140 routed (without taps) | slice synth, place, own cell mix check | QUEUE_DEPTH 5 chosen for it |
+| Top size, own logic | about 16,000 cells | 16,092 synthesized, 24,593 after the tree | top synth, tree | |
+| Slice starting utilization | 52% | 51.8% | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
-| Top congestion at the strips (R9) | no overflow | 0 after placement, 2,425 after the tree | top global route | open after the tree |
-| Setup, slice | no negative slack at SS and FF | -27.4 ps after the tree; routed -292.3 ps at SS, -95.2 ps at FF | slice tree stage, `signoff` slack | open |
-| Hold, slice | no negative slack at SS and FF | +2.9 ps after the tree; routed -98.9 ps at SS, -88.1 ps at FF | slice tree stage, `signoff` slack | open |
-| Setup and hold, top | no negative slack | -151.4 ps setup and -35.3 ps hold after the tree, -648.8 ps setup on global routes | top tree and route stages | open, not routed |
-| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: none above 150 ps after the tree, 132 pins above 250 ps routed (worst 722 ps) | slice tree stage, `signoff` electrical | open |
-| Hold buffers | under 10% of cell area | 8.2% (5,316 cells) in the routed slice | own report of the final stage | met for the slice |
-| SLVT share | at most 25% of cells | 2.7% slice, 1.1% top at placement | own script, place summaries | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.887% (estimate, SRAM power as stated); top not run | `signoff` ir | open |
-| Router violations, LVS, antennas | clean | slice: 0 router violations, LVS and antennas pass | `signoff` routing, lvs, antenna | met for the slice |
-| Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops through the top and the slices, all flush | own scan shift script on the scan-stage netlists | met before routing; final netlists not yet run |
+| Top congestion at the strips (R9) | no overflow | 0 after placement; after the tree 1,202 (east strip 0, west strip 691, over the slices 356) | top global route | open in the west strip |
+| Setup, slice | no negative slack | -166.9 ps at SS, -20.5 ps at FF | slice final stage, `signoff` slack | open |
+| Hold, slice | no negative slack | -27.0 ps at SS, -26.0 ps at FF (82 endpoints) | `signoff` slack | open |
+| Setup and hold, top | no negative slack | setup -640.7 ps at SS (1,479 endpoints), hold -122.2 ps at SS and -117.2 ps at FF (1,814 endpoints) | `signoff` slack | open |
+| Port skew | 44.45 ps | slice 60.2 ps at SS (6 of 3,565 registers over); top 99.8 ps (2,293 of 3,541 over) | `signoff` clocks | open |
+| Clock transition | 60 ps at TT | slice 95.8 ps at one register; top 117.8 ps, 4,248 of 6,284 clock pins over | `signoff` clocks | open |
+| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: 85 pins over 250 ps, nearly all forwarded outputs (637 ps); top: 2,071 pins (874 ps at a slice reset pin) | `signoff` electrical | open |
+| Hold buffers | under 10% of cell area | 6.2% (2,850 cells) in the routed slice | own cell mix check | met for the slice |
+| SLVT share | at most 25% of cells | 3.2% in the routed slice | own cell mix check | met for the slice |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.887% (0.462% with wider M5 straps, which cost setup); top VDD 4.2% from the bumps, VSS not analysed (bottom row cut off) | `signoff` ir | open |
+| Router violations, LVS, DRC | clean | slice: 0 router violations, LVS and DRC pass; top: 16,874 violations left by the router, 457 shorts, 12 DRC rules beyond a stock block's (1,915 'M6 may not bend', 230 V6 spacings in the grid's via arrays) | `signoff` routing, lvs, drc | met for the slice |
+| Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops, all flush on the final netlists of both levels | own scan shift script | met |
+| Flat timing | no negative slack | setup -640.7 ps, hold -114.6 ps over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice: whole run made, slack, electrical and others open; top: not routed | `signoff run` | open |
-| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | not started | A1 ECO | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice: 23 checks pass, 4 open; top: the function checks, size, equivalence, RTL match, structure, crossings, placement, power, parasitics, corners, sdc, constrained and exceptions pass; slack, clocks, electrical, routing, DRC, LVS, grid, IR, gate-level simulation of the synthesized netlist, macros and levels open | `signoff run` | open |
+| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice sized at about 850 changes against 943 (func mode only); top not sized | slice final stage | open |
 
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
   request queue at depth 5, frozen at commit 2290987.
-- The second review's cases: the fill stream restarts with a header after a
-  core reset (R12), an UPDATE older than the held bucket is dropped (R13), a
-  row that fails its check is fetched again (R14), an APB write cut by its
-  reset is made once or not at all (R15), both pipes take from one slice's
-  result buffer in the same cycle (R16, already met), and the A0 flow
-  repairs transitions to 170 ps (R17). Each has a bench case that failed on
-  the previous RTL, and the message model finds each rule's counterexample
-  when the rule is switched off.
-- The testbench with its reference model: ten runs that pass, and a second
-  build at QUEUE_DEPTH 2. The Murphi models (`make model`).
+- The second review's cases R12 to R17, each with a bench case that failed on
+  the previous RTL and a model counterexample with its rule switched off.
+- The testbench with its reference model, and the Murphi models (`make model`).
 - Constraints of both levels in the modes func, capture and shift, designed
   floorplans, and the early sign-off of both levels with nothing failing.
-- The top's west-strip congestion at placement (R9): overflow from 27,095 to 0
-  by spreading the lookup pins and splitting the request register by pipe.
+- The top's strip congestion at placement (R9) and in the east strip after
+  the tree, by spreading the lookup and host pins.
+- The slice's clock drift on the routes, traced to the port net that fed the
+  tree's roots around the tag SRAMs (runs/slice_tree_on_routes.rst); hold is
+  now repaired once, on the global routes, and an ECO stage repairs slews and
+  hold on the extracted routes.
 - The project's own checks (`make own-checks`): scan shift simulation,
-  four-state simulation, flat timing, hold-buffer area, SLVT share and
-  utilization, each seen to fail on its case in tests/cases.
+  four-state simulation, flat timing, hold-buffer area, SLVT share, starting
+  utilization and channel widths, each seen to fail on its case in
+  tests/cases.
 
 ### Open
 
-- Timing of the routed slice: the clock tree is about 150 ps slower on the
-  routes than on the placement estimate it was balanced with, high-fanout
-  select nets and the data SRAMs' read wires run long on the lower layers,
-  and the forwarded outputs get no repair on the routes (runs/slice_first_route.rst).
-  The A1 ECO can't be sized from it: 1,715 endpoints have under 5 ps of
-  hold at FF.
-- Routing of the top: overflow after the tree in the strips beside the port
-  registers, and the event-counter read into `apb_read_data` crossing the die
-  in one cycle (-648.8 ps on global routes).
-- GDS and the whole sign-off run of the top, IR drop with the bumps as feed
-  points, flat timing and the scan shift simulation on the final netlists,
-  and the A1 ECO.
+- Slice timing: write data into the data SRAMs detours around their pin
+  faces, and the SRAMs are clocked up to 156 ps ahead of the launching flops
+  on the routes; the forwarded outputs cross the slice on unrepaired port
+  nets; hold at pipe 1's S0 registers stops where the same endpoints are short
+  of setup at TT.
+- Slice IR drop: wider M5 straps everywhere gave 0.462% but cost setup
+  through congestion; straps widened only over the tag SRAMs are untried.
+  Sign-off adds the stated SRAM power to the fakeram Liberty power (about
+  4.2 mW a tag SRAM, against the requirements' 1 mW).
+- Top routing: the west strip still overflows around the lookup windows, and
+  one repair buffer's net crosses slice 2; the event-counter read into
+  `apb_read_data` crosses the die in one core cycle (-640.7 ps), which needs
+  a read register near the counters; hold is not repaired after the tree's
+  repair stopped at the lookup hash inputs; the top's ECO stage has not run.
+- The A1 ECO, sized for the slice only.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
 - Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
   returning credit and pipe 1's lookups to that slice wait. The interface
   states it, and no check fails.
 - Mutant survivors: two that change nothing at the ports under the SRAM
-  models (an S2 select that the held tag output makes redundant, and an S3
-  flag whose stale value is reloaded before it is read).
+  models.
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
   although the requirements call depths 2 to 5 acceptable.
 
@@ -125,8 +126,9 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make bench` | The bench alone on the RTL |
 | `make model` | The Murphi models of the messages and the slice pipeline (about five minutes, outside CI) |
 | `make slice-place`, `make top-place` | The flow of each level through placement, one checkpoint per stage |
-| `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-gds`, `make slice-views` | The slice's later stages and its hand-off views |
-| `make top-cts`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages |
+| `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | The slice's later stages and its hand-off views |
+| `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages (`make top-eco` is scripted but not in the chain) |
+| `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
 | `make own-checks` | The project's own checks on the final databases |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
 | `make pictures` | The layout picture above |
