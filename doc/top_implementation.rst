@@ -566,13 +566,15 @@ overflowed. check_antennas found nothing.
 12 Sign-off
 ===========
 
-The first whole sign-off run of the top (run 40's routes, commit 132284b's
-configuration with the crossings and port entries of the next commit) read
-the routed slice's hand-off views and GDS (slice run 38). The function
-checks, size, equivalence, the RTL match, structure, crossings, placement,
-power (eight slices at 51.44 mW each from their own run), parasitics,
-corners and mutants pass, and antennas have no rules to check. The open
-checks and their figures are given in the following table.
+The first whole sign-off run of the top (run 42's database, commit 132284b's
+configuration) read the routed slice's hand-off views and GDS (slice run 38)
+and took 53 minutes with 12 jobs. The function checks, size, equivalence, the
+RTL match, placement, power (423.6 mW, eight slices at 51.44 mW each from
+their own run), parasitics, corners, sdc, constrained, exceptions and
+mutants pass, and antennas have no rules to check. Crossings (4,898 with no
+entry) and structure (11 constant outputs and 3 unread inputs) were open in
+that run; with the entries of the next commit each passes in a run of its
+own. The open checks and their figures are given in the following table.
 
 .. table:: Open checks of the first whole run
 
@@ -589,7 +591,8 @@ checks and their figures are given in the following table.
                clock pins against 60 ps
    electrical  2,071 pins over 250 ps at SS, worst the reset input of slice 6
                (874 ps)
-   routing     16,874 violations left by the bounded detailed route
+   routing     16,874 violations left by the bounded detailed route; the
+               checker finds 17,044 rule markers and 3,002 shorts
    drc         12 rules beyond a stock block's on 354 of 1,770 windows,
                mostly 'M6 may not bend' (1,915) where the router left
                violations, and 230 V6 spacings in the grid's M6 to M7 via

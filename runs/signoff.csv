@@ -1,0 +1,36 @@
+name,figure,value
+fsc_slice,bench_cycles,12992
+fsc_slice,bench_hit_latency_cycles,12
+fsc_slice,bench_lookups_per_cycle,1.994
+fsc_slice,bench_window_end_ns,11494.8
+fsc_slice,bench_window_start_ns,8827.8
+fsc_slice,cell_area_um2,4658.47
+fsc_slice,core_area_um2,15051.5
+fsc_slice,die_area_um2,15588
+fsc_slice,excepted_endpoints,0
+fsc_slice,exceptions,2
+fsc_slice,hold_slack_ns,-0.027014
+fsc_slice,period_ns,0.889
+fsc_slice,power_mw,51.4415
+fsc_slice,setup_slack_ns,-0.166895
+fsc_slice,synth_cells,19023
+fsc_slice,timed_endpoints,38247
+fsc_slice,wire_length_um,383197
+fsc_top,bench_cycles,12992
+fsc_top,bench_hit_latency_cycles,12
+fsc_top,bench_lookups_per_cycle,1.994
+fsc_top,bench_window_end_ns,11494.8
+fsc_top,bench_window_start_ns,8827.8
+fsc_top,cell_area_um2,4475.56
+fsc_top,core_area_um2,168694
+fsc_top,die_area_um2,168748
+fsc_top,excepted_endpoints,4472
+fsc_top,exceptions,10
+fsc_top,hold_slack_ns,-0.122221
+fsc_top,max_delays_ns,12.489
+fsc_top,period_ns,0.889
+fsc_top,power_mw,423.572
+fsc_top,setup_slack_ns,-0.64067
+fsc_top,synth_cells,16113
+fsc_top,timed_endpoints,63176
+fsc_top,wire_length_um,963677
