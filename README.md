@@ -32,8 +32,10 @@ The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
 design, bench, coverage, mutants), which CI repeats. The slice's figures come
 from run 38 (commit 12b225d) and its sign-off run, and the top's from runs 39
-and 40 (commit 132284b's flow) and its sign-off run, all listed in
-runs/index.rst. Every figure that rests on the typical-only SRAM views is an
+to 42 (the flow and configuration of commit 132284b) and its sign-off run,
+all listed in runs/index.rst. The own checks (scan shift, four-state, flat
+timing, cell mix, channels) were run on those final databases at commit
+2b90df1. Every figure that rests on the typical-only SRAM views is an
 estimate, and the top was placed and routed on views of the slice's tree
 stage.
 
@@ -101,6 +103,15 @@ stage.
   `apb_read_data` crosses the die in one core cycle (-640.7 ps), which needs
   a read register near the counters; hold is not repaired after the tree's
   repair stopped at the lookup hash inputs; the top's ECO stage has not run.
+- Top clock and grid: the register trees' leaves are slow (117.8 ps at TT
+  against 60 ps) and port skew is 99.8 ps; the bottom row's VSS is cut off
+  from the grid, the M6 to M7 via arrays break V6 spacing, and VDD drops
+  4.2% from the bumps. The top must be built again on the routed slice's
+  views.
+- Gate-level simulation of the top's synthesized netlist stops at time 0 on
+  the slice queue's assertions from random starts; holding them until the
+  first reset changes the synthesized slice, so it waits for its next
+  rebuild.
 - The A1 ECO, sized for the slice only.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
