@@ -161,11 +161,22 @@ module fsc_slice_queue
   assign head_prefetch = entry_prefetch[read_index];
   assign head_pipe     = entry_pipe[read_index];
 
+`ifndef SYNTHESIS
+  // Gate-level runs start from random states, so the checks below wait for
+  // the first reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow check
   // The dispatcher holds one credit per entry, so a push beyond the free
   // entries means a lost lookup.
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       overflow_check : assert (occupancy <= SUM_BITS'(QUEUE_DEPTH))
         else $error("request queue overflow");
     end
@@ -182,11 +193,12 @@ module fsc_slice_queue
     assign occupied = (distance < SUM_BITS'(count));
 
     always @(posedge clk) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         clocked_check : assert (!entry_clocked[e] || entry_written[e] || !occupied)
           else $error("request queue entry %0d clocked while it holds a request", e);
       end
     end
   end
+`endif
 
 endmodule
