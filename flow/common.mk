@@ -63,5 +63,24 @@ stamp = mkdir -p $(dir $(1)) && \
         md5sum $(2) > $(1).new && echo '$(3)' >> $(1).new && \
         if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
+# Detailed route of an ECO stage's legalised database (STAGE/placed.odb)
+# into STAGE/DESIGN.odb, started again at most five times while the
+# router stops on pins without an access point (DRT-1231): each attempt
+# adds the pins that the last one named to STAGE/access_pins.txt, whose
+# nets are then routed again too.
+# Use: $(call eco_route,STAGE_DIR,DESIGN)
+eco_route = ( rm -f $(1)/access_pins.txt; \
+            for attempt in 1 2 3 4 5 6; do \
+              STAGE_DIR=$(1) ECO_PLACED_DB=$(1)/placed.odb ECO_DB=$(1)/$(2).odb ECO_ACCESS_PINS=$(1)/access_pins.txt \
+                $(OPENROAD) flow/common/eco_route.tcl > $(1)/eco_route_$$attempt.log 2>&1 && break; \
+              sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+                $(1)/eco_route_$$attempt.log > $(1)/new_pins.txt; \
+              tail -n 20 $(1)/eco_route_$$attempt.log; \
+              if [ ! -s $(1)/new_pins.txt ] || [ $$attempt = 6 ]; then exit 1; fi; \
+              echo "eco_route: attempt $$attempt stopped on `cat $(1)/new_pins.txt | tr '\n' ' '`"; \
+              cat $(1)/new_pins.txt >> $(1)/access_pins.txt; \
+            done; \
+            tail -n 20 $(1)/eco_route_$$attempt.log )
+
 .PHONY: FORCE
 FORCE:

@@ -89,7 +89,7 @@ $(SLICE_BUILD)/place/$(SLICE).odb: $(SLICE_BUILD)/place/inputs.md5
 # one SPEF serves both corners.
 TT_LIBS        := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
 SLICE_VIEWS_IN := $(SLICE_BUILD)/final/$(SLICE).odb $(SLICE_BUILD)/final/$(SLICE).spef \
-                  $(SLICE_BUILD)/final/$(SLICE).v flow/slice/views.tcl $(SLICE_COMMON)
+                  $(SLICE_BUILD)/final/$(SLICE).v flow/slice/views.tcl flow/common/latency.tcl $(SLICE_COMMON)
 slice_view = DESIGN=$(SLICE) FINAL_DB=$(SLICE_BUILD)/final/$(SLICE).odb SDC=$(SLICE_SDC) \
              FINAL_SPEF=$(SLICE_BUILD)/final/$(SLICE).spef \
              VIEW_DIR=$(SLICE_BUILD)/views VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
@@ -188,7 +188,7 @@ SLICE_CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 # Hold and transition repair on the extracted routes, routed again in
 # place
 SLICE_ECO_IN    := $(SLICE_BUILD)/route/$(SLICE).odb flow/slice/eco.tcl flow/slice/tree_procs.tcl \
-                   flow/common/extract.tcl $(SLICE_COMMON)
+                   flow/common/extract.tcl flow/common/eco_route.tcl $(SLICE_COMMON)
 
 $(SLICE_BUILD)/eco/inputs.md5: $(SLICE_BUILD)/route/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_ECO_IN),$(SLICE_SETTINGS) $(FF_LIBS))
@@ -199,7 +199,8 @@ $(SLICE_BUILD)/eco/$(SLICE).odb: $(SLICE_BUILD)/eco/inputs.md5
 	  $(OPENROAD) flow/common/extract.tcl \
 	  && DESIGN=$(SLICE) ROUTED_DB=$(SLICE_BUILD)/route/$(SLICE).odb \
 	  ROUTED_SPEF=$(SLICE_BUILD)/eco/routed.spef SDC=$(SLICE_SDC) \
-	  $(OPENROAD) flow/slice/eco.tcl,eco)
+	  ECO_PLACED_DB=$(SLICE_BUILD)/eco/placed.odb $(OPENROAD) flow/slice/eco.tcl \
+	  && $(call eco_route,$(SLICE_BUILD)/eco,$(SLICE)),eco)
 
 SLICE_FINAL_IN  := $(SLICE_BUILD)/eco/$(SLICE).odb flow/slice/final.tcl flow/slice/tree_procs.tcl \
                    $(SLICE_COMMON)

@@ -68,9 +68,51 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The resizer leaves nets on ports alone, so the forwarded outputs kept the
+# routes across the slice from the S0 region (52 fF, 637 ps at
+# fwd0_key[205]). A port whose net breaks the flow limit gets a buffer at its
+# pin, and the wire behind it is left to repair_design, which does not yet
+# buffer it (up to 640 ps at the port buffers' inputs after the ECO).
+proc buffer_slow_ports {limit} {
+  set block  [ord::get_db_block]
+  set dbu    [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set count  0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    set slew 0.0
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    } else {
+      foreach iterm [$net getITerms] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$slew <= $limit} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      insert_buffer -load_pins $port -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name port_buffer
+    } else {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name port_buffer
+    }
+    incr count
+  }
+  puts "$count port nets over $limit ps buffered at their pins"
+}
+
 # Transitions to the flow's 170 ps, with the chains' hops included
 set eco_slew_margin 5
 set_max_transition 170 [current_design]
+buffer_slow_ports 170
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -137,7 +179,6 @@ puts "[llength $changed] new or resized cells, [dict size $rerouted] nets routed
 
 global_route -end_incremental -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $stage_dir/congestion.rpt
-detailed_route -output_drc $stage_dir/eco.drc -verbose 1
-check_placement -verbose
-global_connect
-write_db $stage_dir/$::env(DESIGN).odb
+
+# The detailed route runs in flow/common/eco_route.tcl, from this database
+write_db $::env(ECO_PLACED_DB)

@@ -31,6 +31,10 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The top's register tree aims at the mean register arrival
+source flow/common/latency.tcl
+report_register_latency $out_dir/fsc_slice_$corner.latency
+
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------

@@ -39,26 +39,8 @@ report_worst_slack -min -digits 1
 # Register clock arrival
 # ----------------------------------------------------------------------
 
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival ne "INF"} {
-    lappend arrivals $arrival
-  }
-}
-set total 0.0
-foreach arrival $arrivals {
-  set total [expr {$total + $arrival}]
-}
-set latency [open $out_dir/fsc_slice_$corner.latency w]
-puts $latency [format "registers %d  min %.1f  mean %.1f  max %.1f ps" [llength $arrivals] \
-  [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
-close $latency
-puts [exec cat $out_dir/fsc_slice_$corner.latency]
+source flow/common/latency.tcl
+report_register_latency $out_dir/fsc_slice_$corner.latency
 
 # ----------------------------------------------------------------------
 # Views
