@@ -62,7 +62,9 @@ module fsc_registers
   logic                       acknowledge_q;
   logic                       blocked_q;
   logic                       busy_q;
+  logic                       reading_q;
   logic                       start;
+  logic                       read_start;
   logic                       is_id;
   logic                       is_ctrl;
   logic                       is_status;
@@ -77,6 +79,12 @@ module fsc_registers
   logic                       respond;
   logic                       response_clk;
   logic [31:0]                register_value;
+  logic [31:0]                west_value;
+  logic [31:0]                east_value;
+  logic                       value_clk;
+  logic [31:0]                register_value_q;
+  logic [31:0]                west_value_q;
+  logic [31:0]                east_value_q;
   logic [31:0]                read_data_q;
   logic                       error_q;
   logic                       config_write;
@@ -102,17 +110,20 @@ module fsc_registers
 
   // After either reset the request must be seen low before it is served.
   // A request left high across a core reset is answered by the bridge alone.
-  assign start = request_sync && !acknowledge_q && !blocked_q && !busy_q;
+  // A read waits one cycle for its value (see Response).
+  assign start = request_sync && !acknowledge_q && !blocked_q && !busy_q && !reading_q;
 
   always_ff @(posedge clk) begin
     if (reset || apb_reset) begin
       acknowledge_q <= 1'b0;
       blocked_q     <= 1'b1;
       busy_q        <= 1'b0;
+      reading_q     <= 1'b0;
     end else begin
       acknowledge_q <= request_sync && (acknowledge_q || respond);
       blocked_q     <= blocked_q && request_sync;
       busy_q        <= (busy_q && !rss_done) || (write_strobe && is_rss);
+      reading_q     <= read_start;
     end
   end
 
@@ -135,9 +146,13 @@ module fsc_registers
   assign permitted = sweep_done && (write ? writable : readable);
 
   assign write_strobe = start && permitted && write;
+  assign read_start   = start && permitted && !write;
 
-  // An RSS write answers only once its message is on the fill bus
-  assign respond = (start && !(write_strobe && is_rss)) || (busy_q && rss_done);
+  // A read answers one cycle after its start, and an RSS write only once
+  // its message is on the fill bus. Writes and refused accesses answer at
+  // once.
+  assign respond = (start && !read_start && !(write_strobe && is_rss)) || reading_q
+                || (busy_q && rss_done);
 
   // ====================================================================
   // Response
@@ -150,8 +165,45 @@ module fsc_registers
       ADDRESS_STATUS:        register_value = {31'b0, sweep_done};
       ADDRESS_TABLE_BASE_LO: register_value = {base_lo_q, 27'b0};
       ADDRESS_TABLE_BASE_HI: register_value = base_hi_q;
-      default:               register_value = counter[address[4:2]];
+      default:               register_value = '0;
     endcase
+  end
+
+  // Counters 0 to 4 and 5 to 7 are selected apart, because they stand at
+  // opposite edges of the die. Each case names its counter, since one
+  // indexed select was shared by both and crossed the die.
+  always_comb begin
+    west_value = '0;
+    east_value = '0;
+    if (is_counter) begin
+      case (address[4:2])
+        3'd0: west_value = counter[0];
+        3'd1: west_value = counter[1];
+        3'd2: west_value = counter[2];
+        3'd3: west_value = counter[3];
+        3'd4: west_value = counter[4];
+        3'd5: east_value = counter[5];
+        3'd6: east_value = counter[6];
+        default: east_value = counter[7];
+      endcase
+    end
+  end
+
+  // A read takes its value at the start into registers beside each group
+  // of counters, and the response register by the APB bridge joins them in
+  // the next cycle. In one cycle, the counters' read across the die missed
+  // setup by 640 ps on the first routed top.
+  fsc_clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    (read_start),
+    .scan_en   (scan_en),
+    .gated_clk (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    register_value_q <= register_value;
+    west_value_q     <= west_value;
+    east_value_q     <= east_value;
   end
 
   fsc_clock_gate u_response_gate (
@@ -163,7 +215,7 @@ module fsc_registers
 
   always_ff @(posedge response_clk) begin
     error_q     <= start && !permitted;
-    read_data_q <= (start && permitted && !write) ? register_value : '0;
+    read_data_q <= reading_q ? (register_value_q | west_value_q | east_value_q) : '0;
   end
 
   assign read_data = read_data_q;

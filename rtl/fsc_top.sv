@@ -72,7 +72,7 @@ module fsc_top
   logic                                   apb_reset;
   logic                                   core_reset_apb;
   logic                                   apb_reset_core;
-  logic                                   slice_reset_q;
+  logic [7:0]                             slice_reset_q;
   logic                                   sweep_done_q;
 
   // Dispatch picks
@@ -202,8 +202,17 @@ module fsc_top
     .reset      (apb_reset_core)
   );
 
-  always_ff @(posedge clk) begin
-    slice_reset_q <= core_reset;
+  // One reset register a slice, placed beside its pin. A single register
+  // drove all eight reset pins across the die and missed setup at slice 6.
+  // The keep attribute stops synthesis from merging them again.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice_reset
+    (* keep *) logic reset_q;
+
+    always_ff @(posedge clk) begin
+      reset_q <= core_reset;
+    end
+
+    assign slice_reset_q[slice] = reset_q;
   end
 
   // Sweep status of all slices
@@ -404,7 +413,7 @@ module fsc_top
 
   fsc_slice u_slice_0 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[0]),
     .slice_id             (3'd0),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -481,7 +490,7 @@ module fsc_top
 
   fsc_slice u_slice_1 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[1]),
     .slice_id             (3'd1),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -558,7 +567,7 @@ module fsc_top
 
   fsc_slice u_slice_2 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[2]),
     .slice_id             (3'd2),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -635,7 +644,7 @@ module fsc_top
 
   fsc_slice u_slice_3 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[3]),
     .slice_id             (3'd3),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -712,7 +721,7 @@ module fsc_top
 
   fsc_slice u_slice_4 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[4]),
     .slice_id             (3'd4),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -789,7 +798,7 @@ module fsc_top
 
   fsc_slice u_slice_5 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[5]),
     .slice_id             (3'd5),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -866,7 +875,7 @@ module fsc_top
 
   fsc_slice u_slice_6 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[6]),
     .slice_id             (3'd6),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
@@ -943,7 +952,7 @@ module fsc_top
 
   fsc_slice u_slice_7 (
     .clk                  (clk),
-    .reset                (slice_reset_q),
+    .reset                (slice_reset_q[7]),
     .slice_id             (3'd7),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
