@@ -14,13 +14,17 @@ ALL_RTL        := rtl/fsc_pkg.sv $(filter-out rtl/fsc_pkg.sv,$(sort $(wildcard r
 TOP_RTL        := $(filter-out rtl/fsc_slice%,$(ALL_RTL))
 SLICE_STUB     := $(TOP_BUILD)/synth/fsc_slice_ports.v
 
-# Views of the slice after its clock tree, written by make top-slice-views.
-# The routed slice's views replace them through these variables.
+# Early views of the slice, from its tree or placement, written by make
+# top-slice-views for the top's early sign-off
 SLICE_VIEWS    := build/slice_views_cts
 TOP_SLICE_DB   ?= build/fsc_slice/cts/fsc_slice.odb
-TOP_SLICE_LEF  ?= $(SLICE_VIEWS)/fsc_slice.lef
-TOP_SLICE_LIB  ?= $(SLICE_VIEWS)/fsc_slice_ss.lib
-TOP_SLICE_FF   ?= $(SLICE_VIEWS)/fsc_slice_ff.lib
+
+# The top is built on the routed slice's hand-off views (make slice-views),
+# the same that its sign-off reads
+TOP_SLICE_VIEWS ?= build/fsc_slice/views
+TOP_SLICE_LEF  ?= $(TOP_SLICE_VIEWS)/fsc_slice.lef
+TOP_SLICE_LIB  ?= $(TOP_SLICE_VIEWS)/fsc_slice_ss.lib
+TOP_SLICE_FF   ?= $(TOP_SLICE_VIEWS)/fsc_slice_ff.lib
 TOP_SLICE_GDS  ?= build/fsc_slice/final/fsc_slice.gds
 
 # Clock insertion in ps that the flow annotates at the slice's clk pins.
@@ -30,9 +34,10 @@ TOP_SLICE_INSERTION_SS ?= 0
 TOP_SLICE_INSERTION_FF ?= 0
 
 # Mean clock arrival in ps from the slice's clk pin to its registers, the
-# target of the top's register tree, from the view logs (*.latency)
-TOP_SLICE_LATENCY_SS   ?= 261
-TOP_SLICE_LATENCY_FF   ?= 162
+# target of the top's register tree, as the views' *.latency files give it
+slice_latency = $(shell awk '{ print $$6 }' $(TOP_SLICE_VIEWS)/fsc_slice_$(1).latency 2>/dev/null)
+TOP_SLICE_LATENCY_SS   ?= $(call slice_latency,ss)
+TOP_SLICE_LATENCY_FF   ?= $(call slice_latency,ff)
 
 TOP_COMMON     := flow/common.mk flow/top.mk flow/common/read_libs.tcl flow/common/checks.tcl flow/top/constraint_checks.tcl \
                   flow/common/reports.tcl $(TOP_SDC)
@@ -260,7 +265,8 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
 # Hold and transition repair on the extracted routes
 # ----------------------------------------------------------------------
 
-TOP_ECO_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/eco.tcl flow/common/extract.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_ECO_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/eco.tcl flow/common/extract.tcl flow/common/eco_route.tcl \
+              $(TOP_CORNERS) $(TOP_COMMON)
 
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
 	@$(call stamp,$@,$(TOP_ECO_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
@@ -270,15 +276,16 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 	  $(OPENROAD) flow/common/extract.tcl \
 	  && DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
 	  ROUTED_SPEF=$(dir $@)routed.spef $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
-	  $(OPENROAD) flow/top/eco.tcl; },eco)
+	  ECO_PLACED_DB=$(dir $@)placed.odb $(OPENROAD) flow/top/eco.tcl \
+	  && export ECO_ROUTE_ARGS="-droute_end_iter 2" && $(call eco_route,$(TOP_BUILD)/eco,$(TOP)); },eco)
 
-TOP_FINAL_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/final.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_FINAL_IN := $(TOP_BUILD)/eco/$(TOP).odb flow/top/final.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
-$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/eco/$(TOP).odb FORCE
 	@$(call stamp,$@,$(TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
 
 $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).def &: $(TOP_BUILD)/final/inputs.md5
-	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/eco/$(TOP).odb \
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/final.tcl,final)
 

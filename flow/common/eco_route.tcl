@@ -55,7 +55,13 @@ foreach pin $access_pins {
 puts "eco_route: [llength $access_pins] pins without access named before,\
  [dict size $destroyed] more nets routed again"
 
-detailed_route -output_drc $stage_dir/eco.drc -verbose 1
+# The top's routes are not clean yet, so its ECO bounds the router's passes
+# (ECO_ROUTE_ARGS), as its route stage does
+set route_args {}
+if {[info exists ::env(ECO_ROUTE_ARGS)]} {
+  set route_args $::env(ECO_ROUTE_ARGS)
+}
+detailed_route -output_drc $stage_dir/eco.drc -verbose 1 {*}$route_args
 check_placement -verbose
 global_connect
 write_db $::env(ECO_DB)

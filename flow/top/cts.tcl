@@ -50,10 +50,12 @@ proc add_buffer {master name input_net x y} {
 
 # Left whole, a gate is an early branch of the tree with a deep subtree of
 # its own, out of balance with the free-running flops. The flops of every
-# gate are split by location into clusters of at most 32 flops and 25 um
+# gate are split by location into clusters of at most 24 flops and 20 um
 # of half-perimeter, and each cluster gets its own copy of the gate
-# (ICGx2, same enable and scan enable) at its centre. Every gate is then a
-# leaf of the register tree with a short net that needs no buffers.
+# (ICGx4, same enable and scan enable) at its centre. Every gate is then a
+# leaf of the register tree with a short net that needs no buffers. With
+# ICGx2 copies and up to 32 flops over 25 um, as in the slice, the strips'
+# sparse register rows gave 118 ps of clock transition at TT (limit 60).
 proc split_by_location {points limit span} {
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
@@ -69,9 +71,9 @@ proc split_by_location {points limit span} {
     [split_by_location [lrange $points $half end] $limit $span]]
 }
 
-set cluster_limit 32
-set cluster_span  [expr {25 * $dbu}]
-set clone_master  [$db findMaster ICGx2_ASAP7_75t_L]
+set cluster_limit 24
+set cluster_span  [expr {20 * $dbu}]
+set clone_master  [$db findMaster ICGx4_ASAP7_75t_L]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -243,6 +245,32 @@ foreach iterm $register_pins {
   dict lappend root_sinks "[region_of $inst]_$kind" $iterm
 }
 
+# A root far from its tap is fed through repeaters every 40 um, first along
+# the row channel and then along the strip. Fed straight from the tap, the
+# west band roots hung on up to 250 um of unbuffered wire, which the
+# placement estimate put at 163 ps and the global routes about 220 ps later.
+set feed_pitch 40.0
+
+proc feed_net {name tap_net row x y} {
+  set tap_y [lindex $::row_tap_y $row]
+  set dx [expr {$x - $::column_x}]
+  set dy [expr {$y - $tap_y}]
+  set count [expr {int(floor((abs($dx) + abs($dy)) / $::feed_pitch))}]
+  set net $tap_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$index * $::feed_pitch}]
+    if {$distance <= abs($dx)} {
+      set feed_x [expr {$::column_x + ($dx < 0 ? -$distance : $distance)}]
+      set feed_y $tap_y
+    } else {
+      set feed_x $x
+      set feed_y [expr {$tap_y + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
+    }
+    set net [add_buffer $::trunk_master ${name}_feed_$index $net $feed_x $feed_y]
+  }
+  return $net
+}
+
 set tree_nets {}
 dict for {group iterms} $root_sinks {
   set sum_x 0.0
@@ -254,7 +282,9 @@ dict for {group iterms} $root_sinks {
   }
   set count [llength $iterms]
   set row [expr {[regexp {(\d)_} $group -> row] ? $row : 0}]
-  set net [add_buffer $trunk_master clk_root_$group [dict get $row_tap_nets $row] \
+  set feed [feed_net clk_root_$group [dict get $row_tap_nets $row] $row \
+              [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set net [add_buffer $trunk_master clk_root_$group $feed \
              [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   foreach iterm $iterms {
     $iterm connect $net
@@ -274,9 +304,10 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 
+# Leaf clusters are kept to 16 sinks within 25 um for the same reason
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 -apply_ndr none
 
 # ----------------------------------------------------------------------
 # Wide clock nets
@@ -445,6 +476,9 @@ if {[dict exists $root_pins ""]} {
 }
 set slice_clock_pins [get_pins u_slice_*/clk]
 set slice_latency    [lindex $::env(SLICE_LATENCY) 0]
+if {![string is double -strict $slice_latency]} {
+  stop_flow "no slice register latency in SLICE_LATENCY ($::env(SLICE_LATENCY)): make slice-views writes it"
+}
 set leaf_pins        [lmap slice {0 1 2 3 4 5 6 7} {string cat clk_leaf_slice_ $slice /A}]
 set steps [dict create]
 set trunk_step 25.0

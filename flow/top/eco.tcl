@@ -111,7 +111,6 @@ puts "[llength $changed] new or resized cells, [dict size $rerouted] nets routed
 
 global_route -end_incremental -congestion_iterations 8 -allow_congestion \
   -congestion_report_file $stage_dir/congestion.rpt
-detailed_route -output_drc $stage_dir/eco.drc -verbose 1
-check_placement -verbose
-global_connect
-write_db $stage_dir/$::env(DESIGN).odb
+
+# The detailed route runs in flow/common/eco_route.tcl, from this database
+write_db $::env(ECO_PLACED_DB)

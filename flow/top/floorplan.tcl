@@ -63,9 +63,12 @@ for {set row 0} {$row < 4} {incr row} {
   lappend row_y [expr {$south_strip + $row * $row_pitch}]
 }
 
+# The rows start two rows above the die's edge. On the edge, the first
+# row's VSS rail lay half outside the die and got no vias to the straps.
+set core_bottom 0.54
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $core_bottom $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 puts [format "die %.3f x %.3f um, west strip %.3f, east strip %.3f, south strip %.3f" \

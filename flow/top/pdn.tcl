@@ -21,8 +21,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.72  -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 2.72  -pitch 8.64 -offset 2.16
+# M8 and M9 carry no signals, so they hold a strap pair every 4.32 um. At
+# 8.64 um the slices' supply dropped 3.2% from the bumps (limit 2.5%), and
+# 2.2% at this pitch, on the same placement.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.56  -pitch 4.32 -offset 2.16
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.56  -pitch 4.32 -offset 2.16
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -49,9 +52,13 @@ pdngen
 # ----------------------------------------------------------------------
 
 # Bumps of each rail stand 50 um apart, VSS offset by half a pitch in x
-# and y. A bump's 16 um pad feeds every M9 strap of its net under it.
+# and y. A bump's 16 um pad feeds every M9 strap of its net under it, along
+# the pad's whole height, so each strap gets a feed point every 2 um there.
+# With one point a strap at the pad's centre, the current crowded into the
+# thin M9 at that point.
 set bump_pitch 50.0
 set pad_half   8.0
+set pad_step   2.0
 set die        [[ord::get_db_block] getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -72,7 +79,9 @@ foreach {net_name start} {VDD 25.0 VSS 50.0} {
       set fed 0
       foreach strap [lsort -unique -real $straps] {
         if {abs($strap - $x) <= $pad_half} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+          for {set offset -$pad_half} {$offset <= $pad_half} {set offset [expr {$offset + $pad_step}]} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+          }
           incr fed
         }
       }

@@ -288,21 +288,30 @@ pack_registers host [register_targets $host_rules] [expr {$east_x0 + 0.6}] [expr
 # Each counter adds its event in the cycle that the event register is
 # loaded, so the lookup and result counters (0 to 4) stand in the west
 # strip below the window and the fetch and message counters
-# (5 to 7) in the east strip below the host registers. Only the APB
-# read, with its own relaxed bound, crosses the die.
+# (5 to 7) in the east strip below the host registers. The west counters
+# stand 150 um below the middle, clear of the window. At 85 um the strip
+# overflowed from 220 to 300 um, just above them. A read selects
+# among each group into a value register beside it, and only those
+# registers' outputs cross the die, a cycle later.
 set counter_pairs {west {} east {}}
-foreach inst [unit_registers {u_registers.counter* u_registers.g_counter*}] {
+foreach inst [unit_registers {u_registers.counter* u_registers.g_counter* u_registers.*_value_q*}] {
   set name [string map {\\ ""} [$inst getName]]
   if {[regexp {^u_registers\.counter\[(\d+)\]_reg$} $name -> bit]} {
     set counter [expr {$bit / 32}]
     set order [expr {$bit % 32 + 1}]
   } elseif {[regexp {^u_registers\.g_counter\[(\d+)\]\.} $name -> counter]} {
     set order 0
+  } elseif {[regexp {^u_registers\.west_value_q\[(\d+)\]_reg$} $name -> bit]} {
+    set counter 4.0
+    set order [expr {$bit + 33}]
+  } elseif {[regexp {^u_registers\.east_value_q\[(\d+)\]_reg$} $name -> bit]} {
+    set counter 7.0
+    set order [expr {$bit + 33}]
   } else {
     continue
   }
   if {$counter <= 4} {
-    dict lappend counter_pairs west [list $inst [expr {$middle_y - 85.0 + $counter + $order / 64.0}]]
+    dict lappend counter_pairs west [list $inst [expr {$middle_y - 150.0 + $counter + $order / 64.0}]]
   } else {
     dict lappend counter_pairs east [list $inst [expr {$middle_y - 30.0 + $counter + $order / 64.0}]]
   }
