@@ -990,4 +990,26 @@ review of the plan and the slice's clock tree called for (*Design review*,
 R12 to R15, and the request queue's clock-gate enables). The floorplans of
 both levels are fixed with it. A later change to rtl/ needs a reason from a
 timing or sign-off report, a review finding or a failing test, and is listed
-here with that reason. None has been made.
+here with that reason. The changes made since are given in the following
+table.
+
+.. table:: RTL changes after the freeze
+
+   =========  ======================================  ==========================================
+   Commit     Change                                  Reason
+   =========  ======================================  ==========================================
+   dd28beb    The request queue's checks wait for     The top's gate-level simulation of its
+              the first reset and stand outside       synthesized netlist stopped at time 0 on
+              synthesis                               the overflow check (sign-off gatesim, run
+                                                      42)
+   73d2138    A register read takes one more core     The counters' read into the response
+              cycle: the selected counter is held     register missed setup by 640.7 ps across
+              in a value register beside each group   the die (run 42)
+              of counters first
+   73d2138    One slice reset register a slice        The single register drove all eight
+                                                      reset pins and missed setup by 150.8 ps
+                                                      at slice 6 after the tree (run 46)
+   =========  ======================================  ==========================================
+
+A register read still takes a variable number of ``pclk`` cycles (*Crayfish-FSC
+interface*, section 5), so the interface is unchanged.

@@ -134,12 +134,15 @@ slices. Its layers are given in the following table.
    M6     Horizontal  0.288 um  10.8 um   Straps in the strips, cut at the slices
    M7     Vertical    0.544 um  10.8 um   Straps over the whole die, joined to the
                                           slices' M6 supply pins
-   M8     Horizontal  1.600 um  8.64 um   Straps over the whole die
-   M9     Vertical    1.600 um  8.64 um   Straps over the whole die, fed at the bumps
+   M8     Horizontal  1.600 um  4.32 um   Straps over the whole die
+   M9     Vertical    1.600 um  4.32 um   Straps over the whole die, fed at the bumps
    =====  ==========  ========  ========  ============================================
 
 Each pitch holds one VDD and one VSS strap. M5 and M7 are kept at 10.8 um,
 because every strap takes vertical tracks that the strips need for the buses.
+M8 and M9 carry no signals, so they take a pair every 4.32 um, which brought
+the drop at the slices from 3.2% to 2.2% in the trials of
+runs/top_bump_grid.rst. Neither can be wider than 2.0 um.
 Over a slice the M7 straps of one net cross its M6 supply pins every 10.8 um,
 inside the 20 um that the slice's own drop budget assumes. The vias between
 M6 and M7 use a cut pitch of 0.34 x 0.08 um and those between M8 and M9 a cut
@@ -149,14 +152,21 @@ spacing and the layout check on M8 and M9.
 The supply is modelled as a bump array on M9. VDD bumps stand at
 x = 25 + 50 i and y = 25 + 50 j um, and VSS bumps at x = 50 + 50 i and
 y = 50 + 50 j um, each 16 um square, so that the bumps of each rail are 50 um
-apart. A bump feeds every M9 strap of its net under its pad, at the pad's
-centre line. The floorplan stage writes the feed points as power sources for
-sign-off to build/fsc_top/floorplan/power_sources.toml.
+apart. A bump feeds every M9 strap of its net under its pad, along the
+pad's 16 um, so each such strap gets a feed point every 2 um there. The
+floorplan stage writes the feed points as power sources for sign-off to
+build/fsc_top/floorplan/power_sources.toml, and make top-power-sources
+copies them to signoff/fsc_top.power.toml.
+
+The rows start 0.54 um above the die's lower edge. With the rows on the
+edge, the first row's VSS rail lay half outside the die, pdngen left it
+without vias (PDN-0195), and 1,002 cell pins along it were cut off from the
+grid.
 
 The static IR limit of 3% per rail is shared as 0.5% in the slice and 2.5%
-(15.8 mV at 0.63 V) in the top, from the bumps down to the slices' M6 pins
-and to the cell rails of the strips. The drop has not been analysed yet,
-because the slices' power is not known.
+in the top, from the bumps down to the slices' M6 pins and to the cell
+rails of the strips. Sign-off analyses it at 0.7 V with the workload's
+power.
 
 5 Placement
 ===========
@@ -179,17 +189,22 @@ given in the following table.
                                        height of its lookup pins
    Fill edge and fetch output   579    East strip, beside the host     0.7
                                        pins
-   Event counters 0 to 4        165    West strip, below the window    0.6
-   Event counters 5 to 7        99     East strip, below the host      0.6
-                                       registers
+   Event counters 0 to 4 and    197    West strip, 150 um below the    0.6
+   their read value register           middle of the die
+   Event counters 5 to 7 and    131    East strip, below the host      0.6
+   their read value register           registers
    ===========================  =====  ==============================  =========
 
 The request register of each pipe takes the pick of that pipe's window, so
 it stands beside the window, and only its bus to the four west slices runs
 along the strip. Each event counter adds its event in the cycle in which
-the event's register is loaded, so it stands beside that register, and only
-the APB read and clear cross the die. The register file itself keeps the
-relaxed bound of the APB crossing. The remaining registers of each unit are
+the event's register is loaded, so it stands beside that register. A read
+takes the selected counter of each group into a value register beside the
+group, and the response register in the south strip joins them in the next
+cycle, so only the value registers' outputs and the clear cross the die. In
+one cycle, the counters' read crossed the die over the slices and missed
+setup by 640.7 ps (run 42). The west counters stand 150 um below the
+middle, because at 85 um the strip overflowed just above them. The remaining registers of each unit are
 seeded into their strip, as the following table gives, and the timing-driven
 placement starts from there.
 
@@ -388,22 +403,31 @@ in both. The west and east strips are therefore cut into one band a slice
 row, and each band and the south strip get two roots, one for the
 free-running flops and one for the clock gates. Each root is a BUFx12 at
 the centroid of its sinks, fed from the trunk tap of its row (the south
-strip from row 0's tap). The tree builder is given the 14 roots and the
-``pclk`` net. It stops dividing a region once it holds 15 sinks or fewer,
+strip from row 0's tap). A root that stands more than 40 um from its tap is
+fed through BUFx12 repeaters every 40 um, along the row channel and then
+along the strip. Fed straight from the taps, the west band roots hung on up
+to 250 um of unbuffered wire, 163 ps on the placement estimate and about
+220 ps more on the global routes, where hold then missed by 289 ps at FF
+(run 47). The tree builder is given the 14 roots and the
+``pclk`` net, with leaf clusters of at most 16 sinks within 25 um. It
+stops dividing a region once it holds 15 sinks or fewer,
 so after it every clock net whose sinks span 40 um or more is cut in two
 along its longer side, with a BUFx8 at the centroid of each half, until
 every net is under 40 um.
 
 Before the tree, every clock gate is split by location. Its flops are cut
-into clusters of at most 32 flops and 25 um of half-perimeter, each cluster
-gets its own ICGx2 on the same enable and scan enable at its centre, and the
+into clusters of at most 24 flops and 20 um of half-perimeter, each cluster
+gets its own ICGx4 on the same enable and scan enable at its centre, and the
 gates become leaves of their root's tree with a short net that needs no
-buffers. The top's 56 gates became 301.
+buffers. With ICGx2 copies of up to 32 flops over 25 um, as in the slice,
+the strips' sparse register rows gave up to 118 ps of clock transition at
+TT (run 42, limit 60 ps), the worst on a copy driving 31 flops over 24 um.
 
 Last, every root is brought to the slices' register arrival, which is the
 leaf arrival at the slice pins plus the slice's own mean register latency
-(make variables ``TOP_SLICE_LATENCY_SS`` and ``_FF``, 261 and 162 ps, from
-the view logs). BUFx4 delay cells go in ahead of each root that is early,
+(make variables ``TOP_SLICE_LATENCY_SS`` and ``_FF``, read from the
+``.latency`` files that the slice's hand-off views write: 328.9 and 208.7 ps
+for run 45, against 261 and 162 ps at the slice's tree stage). BUFx4 delay cells go in ahead of each root that is early,
 and ahead of every slice leaf while a root is late. Each round measures the
 delay that a cell gave at that root, so that the loop converges on the
 measured step. It ended after five rounds with 116 delay cells.

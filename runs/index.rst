@@ -67,6 +67,12 @@ The runs are listed in the order they were made.
    40   top     detailed route, stopped -481.8 GR   -34,250 GR  -145.0 GR  1,225     18479 --              top_host_pins
    41   slice   ECO, stopped            -335.3      --          -62.8      97        10594 --              slice_wide_straps
    42   top     final, bounded route    -640.7      -71,835     -147.7     1,225     16874 --              top_host_pins
+   43   top     grid trials, IR         n/r         n/r         n/r        n/r       n/r   n/r             top_bump_grid
+   44   slice   ECO on run 38           -175.3      --          -44.9      --        0     --              slice_eco_restart
+   45   slice   final, port buffers     -258.5      -215,118    -44.8      36        0     4,577 (cells)   slice_eco_restart
+   46   top     global route, trial     -835.3 GR   -170,729 GR -210.6 GR  2,350     n/r   --              top_routed_slice_views
+   47   top     detailed route, stopped -254.8 GR   --          -289.2 GR  1,478     --    --              top_routed_slice_views
+   48   top     detailed route, stopped -234.2 GR   --          -274.2 GR  1,531     --    --              top_routed_slice_views
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -131,3 +137,15 @@ at DRT-1231 with the count given. Run 42 is the top's detailed route bounded
 to nine passes from run 40's global routes, through the final stage and the
 GDS, on views of the slice's tree stage; its slack is on the extracted routes
 at SS, and its DRC count is the router's at its last pass.
+
+Run 43 is the top's grid trials on run 42's and run 40's databases, measured
+with sign-off's ir check and its drop script. Run 44 is the slice's ECO
+stage with port buffers on a copy of run 38's routes; its slack is after the
+ECO's repairs on the extracted routes, and its router count is the second
+attempt's. Run 45 is the slice built from synthesis with the queue checks
+out of synthesis and the port buffers; its slack is the final stage's at SS
+with hold the worst of SS and FF. Runs 46 to 48 are the top on the routed
+slice's views: run 46 on run 38's views, with figures on the global routes
+after repair; runs 47 and 48 on run 45's views, with setup after repair and
+hold on the global routes, both stopped in detailed routing.
+

@@ -9,10 +9,10 @@ fsc_slice,core_area_um2,15051.5
 fsc_slice,die_area_um2,15588
 fsc_slice,excepted_endpoints,0
 fsc_slice,exceptions,2
-fsc_slice,hold_slack_ns,-0.027014
+fsc_slice,hold_slack_ns,-0.055606
 fsc_slice,period_ns,0.889
 fsc_slice,power_mw,51.4415
-fsc_slice,setup_slack_ns,-0.166895
+fsc_slice,setup_slack_ns,-0.258536
 fsc_slice,synth_cells,19023
 fsc_slice,timed_endpoints,38247
 fsc_slice,wire_length_um,383197
