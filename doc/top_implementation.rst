@@ -406,9 +406,13 @@ the centroid of its sinks, fed from the trunk tap of its row (the south
 strip from row 0's tap). A root that stands more than 40 um from its tap is
 fed through BUFx12 repeaters every 40 um, along the row channel and then
 along the strip. Fed straight from the taps, the west band roots hung on up
-to 250 um of unbuffered wire, 163 ps on the placement estimate and about
-220 ps more on the global routes, where hold then missed by 289 ps at FF
-(run 47). The tree builder is given the 14 roots and the
+to 250 um of unbuffered wire (163 ps on the placement estimate). Registers
+that the placer put in the column channel between the slice columns get a
+root of their own for each slice row, fed from the row's tap, which stands
+in that channel. Counted with a strip, they drew the strip's leaf nets
+across a slice, and those nets were 250 to 460 ps late on the global routes
+(run 48, runs/top_routed_slice_views.rst). The tree builder is given the
+register roots and the
 ``pclk`` net, with leaf clusters of at most 16 sinks within 25 um. It
 stops dividing a region once it holds 15 sinks or fewer,
 so after it every clock net whose sinks span 40 um or more is cut in two

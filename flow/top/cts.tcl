@@ -227,6 +227,12 @@ set east_edge  [microns [[slice_box 1] xMax]]
 set south_edge [microns [[slice_box 0] yMin]]
 set row_pitch  [expr {[microns [[slice_box 2] yMin]] - $south_edge}]
 
+# Registers that the placer put in the column channel get a root of their
+# own. Counted with a strip, they drew its leaf nets across a slice, 250 to
+# 460 ps late on the global routes (run 48).
+set column_x0  [microns [[slice_box 0] xMax]]
+set column_x1  [microns [[slice_box 1] xMin]]
+
 proc region_of {inst} {
   lassign [$inst getLocation] x y
   set x [microns $x]
@@ -235,6 +241,9 @@ proc region_of {inst} {
     return south
   }
   set row [expr {min(3, int(($y - $::south_edge) / $::row_pitch))}]
+  if {$x > $::column_x0 && $x < $::column_x1} {
+    return "column$row"
+  }
   return [expr {$x < ($::west_edge + $::east_edge) / 2 ? "west$row" : "east$row"}]
 }
 
@@ -247,8 +256,8 @@ foreach iterm $register_pins {
 
 # A root far from its tap is fed through repeaters every 40 um, first along
 # the row channel and then along the strip. Fed straight from the tap, the
-# west band roots hung on up to 250 um of unbuffered wire, which the
-# placement estimate put at 163 ps and the global routes about 220 ps later.
+# west band roots hung on up to 250 um of unbuffered wire (163 ps on the
+# placement estimate).
 set feed_pitch 40.0
 
 proc feed_net {name tap_net row x y} {
