@@ -538,9 +538,14 @@ database and the SPEF over the placement estimate, repairs transitions to
 170 ps with ``scan_en`` free, and repairs hold with ``scan_en`` held low and
 then high, with the same margins and cells as on the global routes. Left
 free, ``scan_en`` adds hold checks at the scan enable pins that no mode has,
-and the repair stopped at one of them. Only the new and resized cells are
-legalized, every net on them loses its wires, and the incremental global
-route and the detailed route connect them again.
+and the repair stopped at one of them. Before that, every port whose
+transition exceeds 170 ps gets a BUFx4 at its pin. Only the new and resized
+cells are legalized, every net on them loses its wires, and the incremental
+global route connects them again. The stage writes that database, and
+flow/common/eco_route.tcl routes it in detail in a session of its own. An
+incremental detailed route can stop with DRT-1231 on a pin that the ECO did
+not touch (a scan-enable pin on run 38's routes). make then starts the route
+again with that pin's net unrouted as well, up to six attempts.
 
 The final stage extracts the routed database with the kit's single rule set
 and reads the SPEF for each corner with read_spef -corner, so that both
@@ -580,13 +585,21 @@ not measured. The results are given in the following table.
    Present flow, tree (no hold)      -14.2 ps    -34.8 ps    --          --
    Present flow, global routes       -291.0 ps   -135.4 ps   -132.5 ps   -110.3 ps
    Present flow, all GR repairs      -270.4 ps   -58.2 ps    -94.7 ps    -51.0 ps
-   Present flow, extracted           -249.8 ps   -47.6 ps    -95.2 ps    -42.7 ps
-   Present flow, after the ECO       -166.9 ps   -43.9 ps    -20.5 ps    -36.9 ps
+   Run 38, extracted                 -249.8 ps   -47.6 ps    -95.2 ps    -42.7 ps
+   Run 38, after the ECO             -166.9 ps   -43.9 ps    -20.5 ps    -36.9 ps
+   Run 45, all GR repairs            -254.4 ps   -63.4 ps    -27.5 ps    -70.7 ps
+   Run 45, extracted                 -259.7 ps   -53.9 ps    +4.1 ps     -61.1 ps
+   Run 45, after the ECO             -258.5 ps   -44.8 ps    -74.5 ps    -33.4 ps
    ================================  ==========  ==========  ==========  ==========
 
-The rows of the present flow are run 38 at commit 12b225d (runs/
+The rows marked present flow and run 38 are run 38 at commit 12b225d (runs/
 slice_tree_on_routes.rst), with the clock port buffer, hold repaired on the
-global routes' parasitics and the ECO stage. The row above them is the run at
+global routes' parasitics and the ECO stage. Run 45 (commit 863579b,
+runs/slice_eco_restart.rst) is the present flow with the port buffers in the
+ECO, on the netlist synthesized after the queue checks left synthesis. Its
+netlist has 19,310 cells against 19,023, and its worst setup path moved from
+the data SRAMs' write data to ``fwd1_hash[2]_reg`` through 20 cells of the
+queue's write select into ``u_queue.entry_key``. The row above them is the run at
 commit 840b3bd, with the SRAMs' clock buffers fed
 from the nearest leaf and hold repaired on placement parasitics. Setup
 repair took the worst slack from -296.0 to -149.0 ps on the routes it
@@ -714,16 +727,40 @@ Signal nets above 170 ps number 37 and above 250 ps 9 (worst 573 ps at
 ``fwd0_key[205]``, 637 ps). The output ports' nets cross the slice from
 buffers that placement left in the S0 region (52 fF on ``fwd0_key[205]``),
 and the resizer does not repair nets on ports. A buffer at each slow port's
-pin brought 229 ports under 170 ps in a trial on this database, but the ECO
-run with it on a later database stopped in detailed routing at DRT-1231, so
-the ECO stage does not yet buffer ports.
+pin brought 229 ports under 170 ps in a trial on this database.
+
+Run 45 buffered 244 ports in its ECO and routed clean at the first attempt.
+Its final figures are given in the following table, as estimates on the
+SRAMs' typical views.
+
+.. table:: Final stage of run 45
+
+   ==================================  ==========  ==========
+   Figure                              SS          FF
+   ==================================  ==========  ==========
+   Worst setup slack                   -258.5 ps   -74.5 ps
+   Endpoints below 0 ps of setup       2,295       17
+   Worst hold slack                    -44.8 ps    -33.4 ps
+   Endpoints below 0 ps of hold        51          79
+   Endpoints below 5 ps of hold        87          432
+   Endpoints below 10 ps of hold       146         1,332
+   ==================================  ==========  ==========
+
+Hold buffers are 1,785 cells, 4.0% of the standard-cell area of 4,577 um2.
+Output ports above 250 ps fell to 3 (worst ``fwd0_key[29]``, 511 ps). The
+wires behind the port buffers, from the output buffers that placement left
+in the S0 region, are not repaired, however: they keep their extracted
+parasitics, repair_design did not buffer them, and 83 signal nets exceed
+250 ps (worst 640.5 ps at ``port_buffer11979/A``, driven by a BUFx2 81 um
+away). The outputs' setup at SS fell from -121.6 to -240.5 ps with them.
 
 16 Hand-off views
 =================
 
 The views are written from the final database (section 13), one session a
-corner. The following files are written into the views folder, and the top's
-sign-off reads the LEF, the Liberty models and the GDS of run 38.
+corner. The following files are written into the views folder. The top is
+placed and routed on the LEF and Liberty models of run 45, and its sign-off
+reads them and the GDS.
 
 .. table:: Hand-off views
 
@@ -737,6 +774,9 @@ sign-off reads the LEF, the Liberty models and the GDS of run 38.
    fsc_slice.v                     Final netlist without taps and fillers
    fsc_slice.spef                  Routed parasitics, one rule set
    fsc_slice.sdc                   Slice constraints
+   fsc_slice_CORNER.latency        Clock arrival at the registers at SS, TT
+                                   and FF (minimum, mean, maximum), whose
+                                   mean the top's register tree aims at
    ==============================  ==========================================
 
 17 Sign-off
@@ -812,41 +852,65 @@ mode. With that input listed as allowed in the sign-off configuration,
 structure passed all 7 items. Neither check was repeated on the tree of
 this pass.
 
+The third whole run, on run 45 (commit 863579b), took 18 minutes with 6
+jobs and again passed 23 checks and left slack, clocks, electrical and IR
+open. The clock transition now passes (46.2 ps at TT). Its record was
+renewed with ``--record --only slack``. The open figures are given in the
+following table.
+
+.. table:: Open checks of the third whole run
+
+   ==========  ==============================================================
+   Check       Figure
+   ==========  ==============================================================
+   slack       Setup -258.5 ps at SS (2,102 of 11,660 endpoints, the queue's
+               write select), outputs -240.5 ps at SS (``fwd0_key[63]``,
+               behind the unrepaired port-buffer wires); hold -55.6 ps at SS,
+               -48.6 ps at TT and -42.1 ps at FF, ``scan_in[2]`` into
+               ``u_arbiter.tied[49]_reg/SI`` in every mode
+   clocks      Port skew 77.4 ps at SS (177 of 3,567 port registers over
+               44.5 ps), worst ``u_queue.entry_key[1418]_reg``
+   electrical  98 pins over 250 ps at SS, worst ``port_buffer11979/A``
+               (640.5 ps)
+   ir          0.887% on VDD at tag SRAM 1 and 1.069% on VSS at a clock
+               buffer (limit 0.5%)
+   ==========  ==============================================================
+
 18 Open points
 ==============
 
-The following items are open after run 38.
+The following items are open after run 45.
 
 .. table:: Open points after routing
 
    ==============================================  =========================================
    Item                                            State
    ==============================================  =========================================
-   Setup into the data SRAMs                       -166.9 ps at SS. Write data nets detour
-                                                   around the crowded SRAM pin faces (50 fF,
-                                                   324 ps before the ECO), and the SRAMs
-                                                   are clocked up to 156 ps ahead of the
-                                                   launching flops on the routes.
-   Forwarded outputs                               65 ports over 250 ps, up to 637 ps, and
-                                                   -121.6 ps of output setup at SS. The
-                                                   ECO's port buffers need the DRT-1231
-                                                   workaround (wires of the nets without
-                                                   pin access destroyed and routed again).
-   Hold at the S0 registers of pipe 1              -27.0 ps at SS, -26.0 ps at FF, where
-                                                   the repair stops because the same
-                                                   endpoints are short of setup at TT.
-   Clock of ``u_key_compare.first_reg``            60.2 ps from the mean at SS, 95.8 ps
-                                                   of transition at TT.
-   Static IR drop                                  0.887% against 0.5%. Wider M5 straps
-                                                   gave 0.462% but cost setup through
-                                                   congestion (section 5).
+   Setup through the queue's write select          -258.5 ps at SS, from ``fwd1_hash[2]_reg``
+                                                   through 20 cells and a 214 ps wire. Run
+                                                   38's netlist missed by -166.9 ps at the
+                                                   data SRAMs' write data instead.
+   Forwarded outputs                               3 ports over 250 ps, but the wires from
+                                                   the S0 region's output buffers to the
+                                                   port buffers reach 640 ps and the
+                                                   outputs' setup -240.5 ps at SS. They
+                                                   need buffers along them, which
+                                                   repair_design does not add on their
+                                                   extracted parasitics.
+   Hold at a scan input                            -55.6 ps at SS (``scan_in[2]``), which
+                                                   the ECO's hold repair left (RSZ-0064).
+   Port skew                                       77.4 ps from the mean at SS, 177
+                                                   registers over 44.5 ps.
+   Static IR drop                                  0.887% (VDD) and 1.069% (VSS) against
+                                                   0.5%. Wider M5 straps gave 0.462% but
+                                                   cost setup through congestion
+                                                   (section 5).
    Tree balance on the routes                      The tree is built on the placement
                                                    estimate and not balanced again on the
                                                    global routes.
-   A1 sizing                                       In func mode, 612 endpoints under 5 ps
-                                                   of hold at FF (54 at SS), 30 signal
-                                                   nets and 207 output ports over 180 ps:
-                                                   about 850 changes (specification,
-                                                   section 11). Capture and shift are not
-                                                   counted.
+   A1 sizing                                       In func mode, 432 endpoints under 5 ps
+                                                   of hold at FF (87 at SS), 158 signal
+                                                   nets and 7 output ports over 180 ps:
+                                                   about 600 changes. Capture and shift
+                                                   are not counted.
    ==============================================  =========================================

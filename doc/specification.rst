@@ -948,11 +948,12 @@ At the planned 20,000 cells of a slice, 3% is about 600 instances, and at the
 top's 16,000 about 480. The ECO is sized from the routed A0 databases before
 it is run. Each endpoint whose A0 hold slack at either corner, in any mode,
 is below 5 ps counts as one buffer, and each net whose A0 transition exceeds
-180 ps counts as one resize or buffer. On the routed slice of run 38 (an
-estimate on the SRAMs' typical views, func mode only), 612 endpoints are
-below 5 ps of hold at FF and 54 at SS, and 30 signal nets and 207 output
-ports exceed 180 ps, which sizes the slice's ECO at about 850 changes
-against 3% of its 31,444 instances (943). The top has no such count yet. The
+180 ps counts as one resize or buffer. On the routed slice of run 45 (an
+estimate on the SRAMs' typical views, func mode only), 432 endpoints are
+below 5 ps of hold at FF and 87 at SS, and 158 signal nets and 7 output
+ports exceed 180 ps, which sizes the slice's ECO at about 600 changes
+against 3% of its 30,749 instances (922). Run 38 gave about 850 against
+943. The top has no such count yet. The
 A1 ECO run's ``cells_added``, ``cells_resized`` and
 ``cells_moved`` figures are checked against 3% of each level's instances.
 
