@@ -279,13 +279,16 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 	  ECO_PLACED_DB=$(dir $@)placed.odb $(OPENROAD) flow/top/eco.tcl \
 	  && export ECO_ROUTE_ARGS="-droute_end_iter 2" && $(call eco_route,$(TOP_BUILD)/eco,$(TOP)); },eco)
 
-TOP_FINAL_IN := $(TOP_BUILD)/eco/$(TOP).odb flow/top/final.tcl $(TOP_CORNERS) $(TOP_COMMON)
+# The ECO stage is not in the chain yet: its incremental global route on the
+# top ran for over 30 minutes without an end (run 49), so the final stage
+# reads the route stage's database
+TOP_FINAL_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/final.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
-$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/eco/$(TOP).odb FORCE
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
 	@$(call stamp,$@,$(TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
 
 $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).def &: $(TOP_BUILD)/final/inputs.md5
-	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/eco/$(TOP).odb \
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/final.tcl,final)
 
