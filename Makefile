@@ -73,11 +73,10 @@ ci-flow:
 # Both levels from the RTL to GDS, then the sign-off command on each and
 # the project's own checks. Every step runs even when an earlier check
 # fails, and the target fails when any of them failed. It takes hours.
-# The top is built on views that make top-slice-views writes from the
-# routed slice, in the folder that the top's sign-off configuration reads.
+# The top is built on the routed slice's hand-off views, which the top's
+# sign-off configuration reads too.
 signoff:
 	$(MAKE) slice-gds slice-views
-	$(MAKE) top-slice-views TOP_SLICE_DB=build/fsc_slice/final/fsc_slice.odb
 	$(MAKE) top-gds
 	@status=0; \
 	  $(SIGNOFF) run signoff/fsc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice || status=1; \

@@ -539,57 +539,84 @@ port reaches its synchronizers in 16 ps.
 11 Routing
 ==========
 
-Routing runs in two stages. The global stage routes on M2 to M7 with 20% of
-every layer held back and at most eight extra rounds against overflow,
-repairs setup on the global routes by sizing, Vt and pin swaps in two passes,
-and writes the repaired global routes. The repair adds no cell, so that none
-can land on a slice, and hold is not repaired there. The incremental global
-route after the repair is given the same eight rounds and leave to keep
-overflow. The route stage reads that database and routes in detail on the
-same layers, with M1 for pin access, in at most nine passes. M8 and M9 carry
-only the grid. The kit's LEFs carry no antenna rules, so check_antennas can
-only count what the router reports, and no diodes are inserted. The final
-stage places fillers of both flavours, writes the database, DEF and netlist,
-extracts the parasitics once and writes them as the SPEF of each corner, and
-reports timing, clocks and the transition histogram. make top-gds streams the
-DEF with the cell GDS and the slice's GDS from the slice's final stage. An
-ECO stage for hold and transitions on the extracted routes is scripted as
-for the slice (flow/top/eco.tcl) but has not been run.
+Routing runs in three stages. The global stage routes on M2 to M7 with 20%
+of every layer held back and at most eight extra rounds against overflow,
+repairs setup on the global routes by sizing, Vt and pin swaps in two
+passes, and writes the repaired global routes. The repair adds no cell, so
+that none can land on a slice, and hold is not repaired there. The route
+stage reads that database and routes in detail on the same layers, with M1
+for pin access, in at most nine passes. M8 and M9 carry only the grid. The
+kit's LEFs carry no antenna rules, so check_antennas can only count what the
+router reports, and no diodes are inserted. The ECO stage (make top-eco)
+extracts the routes in a session of its own, repairs transitions to 170 ps
+with ``scan_en`` free and hold mode by mode with the HB cells, legalizes
+only the new and resized cells, routes their nets again globally, and routes
+in detail through flow/common/eco_route.tcl, bounded to three passes. It is
+not in the chain yet: in run 49 its incremental global route of the 8,147
+changed nets ran for over 30 minutes without an end and was stopped. The
+final stage reads the route stage's database, places fillers of both
+flavours, writes the
+database, DEF and netlist, extracts the parasitics once and writes them as
+the SPEF of each corner, and reports timing, clocks and the transition
+histogram. make top-gds streams the DEF with the cell GDS and the slice's
+GDS.
 
-The host pins at one track packed 333 nets and 579 registers into 32 um of
-the east strip, which overflowed by 1,036 there after the tree. At three
-tracks a pin and half density (sections 3 and 5) the strip routes globally
-without overflow. The overflow of the tree stage's database by place is given
-in the following table.
+The global route's overflow by place is given in the following table for
+run 42 (views of the slice's tree stage) and run 49 (the present flow, on
+the routed slice of run 45), from the congestion report of the first global
+route.
 
-.. table:: Global route overflow after the tree, by place
+.. table:: Global route overflow by place
 
-   ==================  ==========  ==========  ==========
-   Place               Run 34      Host pins   Present
-                                   at one      (run 39)
-                                   track
-   ==================  ==========  ==========  ==========
-   East strip          1,183       1,037       0
-   West strip          686         595         691
-   Over the slices     400         137         356
-   Total               2,425       1,924       1,202
-   ==================  ==========  ==========  ==========
+   ==================  ==========  ==========
+   Place               Run 42      Run 49
+   ==================  ==========  ==========
+   East strip          0           0
+   West strip          691         1,136
+   Over the slices     356         245
+   Total               1,202       1,539
+   ==================  ==========  ==========
 
-Of the 356 over the slices, 199 are one net that a placement repair buffer
-carries from the west strip straight across slice 2 to the column channel,
-and 127 are one scan input of slice 4. The repair on the global routes took
-setup from -583.7 to -481.8 ps at SS, the worst path still being an event
-counter in the east strip read into ``apb_read_data`` in the south strip in
-one core cycle, and left an overflow of 1,225. Hold on the global routes is
--145.0 ps at SS.
+Over the slices, the read of the event counters and the single slice reset
+net no longer cross. The west strip's overflow now lies between y = 220 and
+260 um (1,111 of 1,136), where the bottom of the lookup window and pipe 1's
+request register meet the result collector, which is seeded below the
+window. Run 49's figures by stage are given in the following table, at SS
+unless noted.
 
-The detailed route was first run without a bound and fell only from 49,433
-violations to 18,479 in six passes, so it was stopped. Bounded to nine
-passes, it reproduced the same counts and ended at 16,874 violations after
-80 minutes on six threads (49,433, 31,239, 31,589, 22,052, 19,412, 18,479,
-17,896, 17,410 and 16,874). The routed
-top is therefore not clean, and the violations lie where the global route
-overflowed. check_antennas found nothing.
+.. table:: Run 49 by stage
+
+   ==============================  ==========  ==========  ==========  ==========
+   Stage                           SS setup    SS hold     FF setup    FF hold
+   ==============================  ==========  ==========  ==========  ==========
+   Tree, after repair (estimate)   -68.2 ps    -95.5 ps    +76.3 ps    -58.2 ps
+   Global routes, before repair    -237.9 ps   -164.5 ps   +46.6 ps    -106.9 ps
+   Global routes, after repair     -238.2 ps   -164.5 ps   -3.1 ps     -106.9 ps
+   Detailed routes, extracted      -162.3 ps   -181.5 ps   +12.2 ps    -118.3 ps
+   ECO's repairs, not routed       -148.2 ps   -143.8 ps   +18.3 ps    -100.1 ps
+   Final stage                     -162.3 ps   -181.5 ps   +12.2 ps    -118.3 ps
+   ==============================  ==========  ==========  ==========  ==========
+
+The worst setup path on the global routes runs from the core reset
+synchronizer through the AND of the eight slices' ``init_done`` into
+``sweep_done_q`` across the die, and the next ones from ``lk0_req_hash``
+into the dispatcher's ``same_q`` compare (-97.7 ps). The worst hold paths
+are lookup hash inputs into the dispatcher's registers, whose clocks arrive
+about 110 ps after the mean arrival of the port registers from which the
+input budgets count. The resizer leaves nets on ports alone, so hold repair
+found 3,452 failing endpoints in the stopped ECO and could add only 8
+buffers (RSZ-0064). A trial on the tree stage's database put a delay cell on every
+input port net whose loads missed hold, which took hold from -102.5 to -66.7
+ps on the placement estimate, after which repair_timing again stopped early;
+it is not in the flow. The stopped ECO had repaired 3,170 transition
+violations with 3,196 buffers and 364 resized cells before its global
+route.
+
+The detailed route, bounded to nine passes, went from 44,372 violations to
+16,131 (44,372, 29,137, 29,326, 20,394, 18,671, 17,567, 16,872, 16,572 and
+16,131) in 54 minutes on eight threads. The routed top is therefore not
+clean, and the violations lie
+where the global route overflowed. check_antennas found nothing.
 
 12 Sign-off
 ===========
@@ -640,28 +667,68 @@ own. The open checks and their figures are given in the following table.
    levels      The slice's own run is not PASS
    ==========  ==============================================================
 
+The second whole run (run 49's database on run 45's slice views, commit
+6582c75's configuration) took 53 minutes with 12 jobs. Beside the
+checks that passed before, it passes the gate-level simulation of both
+netlists, the grid (the bottom row is joined), the macros (the routed
+slice's LEF), crossings and structure in the same run, and the static drop
+(VDD 2.24% and VSS 2.14% from the 4,059 bump feed points, against 2.5%).
+Its open checks are given in the following table.
+
+.. table:: Open checks of the second whole run
+
+   ==========  ==============================================================
+   Check       Figure
+   ==========  ==============================================================
+   slack       Setup -179.5 ps at SS (1,596 of 21,148 endpoints),
+               ``lk0_req_hash`` into the dispatcher's ``same_q`` compare;
+               hold -149.2 ps at SS and -99.0 ps at FF (up to 1,776
+               endpoints), lookup hash inputs into the dispatcher's slice
+               registers; outputs -57.5 ps at SS; recovery -1.3 ps at SS
+               from ``rst_n``
+   clocks      Port skew 85.1 ps at SS (1,522 of 3,541 port registers over
+               44.5 ps), 69.4 ps at TT and 60.6 ps at FF; the clock
+               transition passes
+   electrical  1,688 pins over 250 ps at SS, worst 568 ps, with no repair on
+               the routes; 23 input ports reach logic with no buffer between
+   routing     16,131 violations left by the bounded detailed route; the
+               checker finds 16,158 rule markers and 2,831 shorts, most at
+               the east slices' west-edge pins (x = 157.6 um: 6,215 M6
+               shorts, 1,066 V6 cut shorts) and in the west strip
+   drc         9 rules beyond a stock block's on 354 of 1,770 windows:
+               1,907 'M6 may not bend' and 224 V6 spacings along the east
+               slices' east edge and in the west strip, 153 'M7 may not
+               bend' along their west edge, and spacing on M4 to M7 where
+               the router left violations
+   lvs         402 shorts in the GDS, where the detailed route left its
+               violations
+   levels      The slice's own run is not PASS
+   ==========  ==============================================================
+
 13 Open points
 ==============
 
-The following points are open.
+The following points are open after run 49.
 
-* The west strip overflows by 691 after the tree around the lookup windows,
-  and one repair buffer's net crosses slice 2. The detailed route leaves
-  16,874 violations there, which sign-off sees as 457 shorts.
-* The event counters' read into ``apb_read_data`` crosses the die in one
-  core cycle (-640.7 ps at SS). A read register in each strip, ahead of the
-  final read mux, would take one more core cycle behind the APB handshake,
-  which the bridge's acknowledge already absorbs. It needs an RTL change.
-* Hold at the lookup inputs misses by about 120 ps, because the input budgets
-  count from the mean arrival, the top's insertion is about 750 ps, and 5% of
-  OCV on it costs about 70 ps. The tree stage's hold repair stopped at the
-  lookup hash inputs (-94.5 ps), and the ECO stage (flow/top/eco.tcl), which
-  repairs hold mode by mode with the HB cells, has not been run.
-* The bottom row's VSS is not joined to the grid, and VDD drops 4.2% at
-  slice 6 from the bumps.
-* The slice queue's overflow and clocked-entry assertions must wait for the
-  first reset, so that gate-level runs from random starts pass. The fix
-  (a simulation-only flag) changes the synthesized slice netlist, so it waits
-  for the next rebuild of the slice.
-* The top must be built again on the routed slice's views (make signoff does
-  this), with ``TOP_SLICE_LATENCY_SS`` and ``_FF`` set from their latency.
+* The west strip overflows by 1,136 after the tree between y = 220 and
+  260 um, where the lookup window and pipe 1's request register meet the
+  result collector, which is seeded below the window. The column channel's
+  hop nets crowd the east slices' west-edge pins on M6 (x = 157.6 um). The
+  bounded detailed route leaves 16,131 violations, which sign-off's checker
+  sees as 2,831 shorts and the GDS as 402.
+* Hold at the lookup inputs misses by up to 149 ps at SS. The dispatcher's
+  slice registers are clocked about 110 ps after the port registers' mean,
+  from which the input budgets count, and their inputs sit on the ports'
+  nets, which the resizer does not buffer. Input buffers at the lookup
+  ports, placed at the pins, would let the hold repair work and would also
+  meet sign-off's port buffer rule, which 23 input ports break.
+* The gated branches of the register trees are not balanced against the
+  free-running ones on the routes (173 ps between the result buffer's entry
+  and credit registers).
+* The AND of the eight slices' ``init_done`` into ``sweep_done_q`` crosses
+  the die in one cycle (-155.6 ps in the final stage).
+* The ECO stage's incremental global route at the top did not end in 30
+  minutes, so transitions (1,688 pins over 250 ps) are not repaired on the
+  routes.
+* Static IR drop passes at the top (VDD 2.24%, VSS 2.14%), as an estimate
+  on the slices' power; the slice's own drop (0.887% and 1.069%) is open.

@@ -73,6 +73,7 @@ The runs are listed in the order they were made.
    46   top     global route, trial     -835.3 GR   -170,729 GR -210.6 GR  2,350     n/r   --              top_routed_slice_views
    47   top     detailed route, stopped -254.8 GR   --          -289.2 GR  1,478     --    --              top_routed_slice_views
    48   top     detailed route, stopped -234.2 GR   --          -274.2 GR  1,531     --    --              top_routed_slice_views
+   49   top     final, bounded route    -162.3      -22,878     -181.5     1,539     16131 --              top_routed_slice_views
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -148,4 +149,7 @@ with hold the worst of SS and FF. Runs 46 to 48 are the top on the routed
 slice's views: run 46 on run 38's views, with figures on the global routes
 after repair; runs 47 and 48 on run 45's views, with setup after repair and
 hold on the global routes, both stopped in detailed routing.
-
+Run 49 is the top on run 45's views through its final stage and GDS, with
+registers in the column channel on roots of their own; its slack is on the
+extracted routes at SS, its DRC count the router's at its ninth pass, and
+its ECO stage was stopped in its incremental global route.

@@ -68,4 +68,44 @@ Run 49
 
 Registers in the column channel now get roots of their own, one a slice
 row, fed from the row's tap, which stands in the channel. Run 49 reused run
-47's floorplan, placement and scan stages.
+47's floorplan, placement and scan stages, whose commands the later commits
+did not change.
+
+.. table:: Run 49 by stage
+
+   ==============================  ==========  ==========  ==========  ==========
+   Stage                           SS setup    SS hold     FF setup    FF hold
+   ==============================  ==========  ==========  ==========  ==========
+   Tree, after repair (estimate)   -68.2 ps    -95.5 ps    +76.3 ps    -58.2 ps
+   Global routes, after repair     -238.2 ps   -164.5 ps   -3.1 ps     -106.9 ps
+   Final stage, extracted          -162.3 ps   -181.5 ps   +12.2 ps    -118.3 ps
+   ==============================  ==========  ==========  ==========  ==========
+
+Hold on the global routes improved by 77 ps at SS and 167 ps at FF against
+run 48. The global route overflowed by 1,539, of which 1,136 lay in the
+west strip between y = 220 and 260 um and 245 over the slices. The detailed
+route, bounded to nine passes, went from 44,372 violations to 16,131 in 54
+minutes on eight threads.
+
+The worst hold paths are now the lookup hash inputs into the dispatcher's
+registers, clocked about 110 ps after the mean arrival of the port
+registers. The tree stage's hold repair found 3,885 endpoints and inserted
+2 buffers, and the ECO's found 3,452 and inserted 8 (RSZ-0064), because the
+resizer leaves nets on ports alone. A trial on the tree stage's database put
+an HB1xp67 on each of 780 input port nets, before the loads that missed
+hold, which took hold from -102.5 to -66.7 ps on the placement estimate;
+repair_timing then added 17 buffers and stopped at -40.0 ps. The effect on
+setup was not measured, so the step is not in the flow.
+
+The ECO stage repaired 3,170 transition violations with 3,196 buffers and
+364 resized cells, and then routed the 8,147 changed nets again globally.
+That incremental route ran for over 30 minutes without an end and was
+stopped, so run 49's final stage reads the route stage's database.
+
+On the global routes the worst setup path runs from the core reset
+synchronizer through the AND of the eight slices' ``init_done`` into
+``sweep_done_q``, across the die in one cycle (-238.2 ps). In the final
+stage it is -155.6 ps, and the worst path runs from a result buffer entry's
+``pipe_q`` into the buffer's ``credit`` register (-162.3 ps), whose clocks
+arrive at 912.6 and 739.3 ps: the gated branches of the register trees are
+not balanced against the free-running ones on the routes.
