@@ -669,10 +669,12 @@ own. The open checks and their figures are given in the following table.
 
 The second whole run (run 49's database on run 45's slice views, commit
 6582c75's configuration) took 53 minutes with 12 jobs. Beside the
-checks that passed before, it passes the gate-level simulation of both
-netlists, the grid (the bottom row is joined), the macros (the routed
-slice's LEF), crossings and structure in the same run, and the static drop
-(VDD 2.24% and VSS 2.14% from the 4,059 bump feed points, against 2.5%).
+checks that passed before, crossings and structure pass in the same run.
+The gate-level simulation of both netlists, the grid (the bottom row is
+joined), the macros (the routed slice's LEF) and the static drop (VDD 2.24%
+and VSS 2.14% from the 4,059 bump feed points, against 2.5%) passed every
+item of their own and failed only on their pending rows, which the run
+found stale. With the rows removed, the four pass in a run of their own.
 Its open checks are given in the following table.
 
 .. table:: Open checks of the second whole run

@@ -19,25 +19,25 @@ centre.*
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit 2290987 (specification,
-section 13). Both levels have scan chains, clock trees, routed databases and
-GDS, and a whole sign-off run has been made on each. The slice's routing is
-clean, and its second whole run passes 23 checks, with slack, clocks, slew and
-IR drop open. The top is routed with 16,874 violations left by a detailed
-route bounded to nine passes, around the overflow of the west strip, so its
-layout checks fail. signoff/pending lists every check that fails with its
-figure.
+Nothing is signed off. The RTL was frozen at commit 2290987, and three
+changes have been made since, each for a failing report or test
+(specification, section 13). Both levels have scan chains, clock trees,
+routed databases and GDS, and a whole sign-off run has been made on each.
+The slice's routing is clean, and its third whole run passes 23 checks, with
+slack, clocks, slew and IR drop open. The top is now placed and routed on the
+routed slice's hand-off views. Its detailed route, bounded to nine passes,
+leaves 16,131 violations around the west strip, so its layout checks fail.
+signoff/pending lists every check that fails with its figure.
 
 The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
-design, bench, coverage, mutants), which CI repeats. The slice's figures come
-from run 38 (commit 12b225d) and its sign-off run, and the top's from runs 39
-to 42 (the flow and configuration of commit 132284b) and its sign-off run,
-all listed in runs/index.rst. The own checks (scan shift, four-state, flat
-timing, cell mix, channels) were run on those final databases at commit
-2b90df1. Every figure that rests on the typical-only SRAM views is an
-estimate, and the top was placed and routed on views of the slice's tree
-stage.
+design, bench, coverage, mutants) on the RTL of commit 73d2138, which CI
+repeats. The slice's figures come from run 45 (flow of commit 863579b) and
+its sign-off run, and the top's from run 49 (flow of commit 6582c75, on run
+45's views) and its sign-off run, all listed in runs/index.rst. The own
+checks (scan shift, four-state, flat timing, cell mix, channels) were run on
+those final databases at commit 6582c75. Every figure that rests on the
+typical-only SRAM views is an estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,43 +45,49 @@ stage.
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
 | Bench runs | all pass, under 40 s | all pass | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
-| Mutants caught, all and control | at least 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,023 synthesized, 23,168 placed, 29,140 routed (without taps) | slice synth, place, own cell mix check | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,092 synthesized, 24,593 after the tree | top synth, tree | |
-| Slice starting utilization | 52% | 51.8% | own cell mix check on the floorplan | met |
+| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants | met |
+| Slice size | about 20,000 cells | 19,310 synthesized, 28,445 routed (without taps) | slice synth, final netlist | QUEUE_DEPTH 5 chosen for it |
+| Top size, own logic | about 16,000 cells | 16,226 synthesized | `signoff` size | |
+| Slice starting utilization | 52% | 51.9% | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
-| Top congestion at the strips (R9) | no overflow | 0 after placement; after the tree 1,202 (east strip 0, west strip 691, over the slices 356) | top global route | open in the west strip |
-| Setup, slice | no negative slack | -166.9 ps at SS, -20.5 ps at FF | slice final stage, `signoff` slack | open |
-| Hold, slice | no negative slack | -27.0 ps at SS, -26.0 ps at FF (82 endpoints) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | setup -640.7 ps at SS (1,479 endpoints), hold -122.2 ps at SS and -117.2 ps at FF (1,814 endpoints) | `signoff` slack | open |
-| Port skew | 44.45 ps | slice 60.2 ps at SS (6 of 3,565 registers over); top 99.8 ps (2,293 of 3,541 over) | `signoff` clocks | open |
-| Clock transition | 60 ps at TT | slice 95.8 ps at one register; top 117.8 ps, 4,248 of 6,284 clock pins over | `signoff` clocks | open |
-| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: 85 pins over 250 ps, nearly all forwarded outputs (637 ps); top: 2,071 pins (874 ps at a slice reset pin) | `signoff` electrical | open |
-| Hold buffers | under 10% of cell area | 6.2% (2,850 cells) in the routed slice | own cell mix check | met for the slice |
-| SLVT share | at most 25% of cells | 3.2% in the routed slice | own cell mix check | met for the slice |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.887% (0.462% with wider M5 straps, which cost setup); top VDD 4.2% from the bumps, VSS not analysed (bottom row cut off) | `signoff` ir | open |
-| Router violations, LVS, DRC | clean | slice: 0 router violations, LVS and DRC pass; top: 16,874 violations left by the router, 457 shorts, 12 DRC rules beyond a stock block's (1,915 'M6 may not bend', 230 V6 spacings in the grid's via arrays) | `signoff` routing, lvs, drc | met for the slice |
+| Top congestion at the strips (R9) | no overflow | 0 after placement in the east strip and over the slices; after the tree 1,539, of which 1,136 in the west strip between y = 220 and 260 um | top global route | open in the west strip |
+| Setup, slice | no negative slack | -258.5 ps at SS (the queue's write select), outputs -240.5 ps | `signoff` slack | open |
+| Hold, slice | no negative slack | -55.6 ps at SS, -42.1 ps at FF (`scan_in[2]`) | `signoff` slack | open |
+| Setup and hold, top | no negative slack | setup -179.5 ps at SS (1,596 endpoints, lookup hash inputs into the dispatcher), hold -149.2 ps at SS and -99.0 ps at FF (up to 1,776 endpoints, the same inputs) | `signoff` slack | open |
+| Port skew | 44.45 ps | slice 77.4 ps at SS (177 of 3,567 registers over); top 85.1 ps (1,522 of 3,541 over) | `signoff` clocks | open |
+| Clock transition | 60 ps at TT | slice 46.2 ps; top passes | `signoff` clocks | met |
+| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: 98 pins over 250 ps (640.5 ps behind the port buffers); top: 1,688 pins over 250 ps (568 ps), and 23 input ports reach logic with no buffer | `signoff` electrical | open |
+| Hold buffers | under 10% of cell area | slice 4.0% (1,785 cells); top 4.2% (1,880 cells) | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.0%; top 5.3% | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.887% VDD, 1.069% VSS; top VDD 2.24%, VSS 2.14%, from the bumps | `signoff` ir | met for the top |
+| Router violations, LVS, DRC | clean | slice: 0 router violations, LVS and DRC pass; top: 16,131 violations left by the router, 402 shorts, 9 DRC rules beyond a stock block's (1,907 'M6 may not bend' and 224 V6 spacings along the east slices' east edge) | `signoff` routing, lvs, drc | met for the slice |
 | Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops, all flush on the final netlists of both levels | own scan shift script | met |
-| Flat timing | no negative slack | setup -640.7 ps, hold -114.6 ps over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
+| Flat timing | no negative slack | setup -258.5 ps (inside the slices), hold -188.4 ps at SS and -124.1 ps at FF (the top's lookup inputs), over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice: 23 checks pass, 4 open; top: the function checks, size, equivalence, RTL match, structure, crossings, placement, power, parasitics, corners, sdc, constrained and exceptions pass; slack, clocks, electrical, routing, DRC, LVS, grid, IR, gate-level simulation of the synthesized netlist, macros and levels open | `signoff run` | open |
-| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice sized at about 850 changes against 943 (func mode only); top not sized | slice final stage | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice: 23 checks pass, 4 open; top: 18 checks pass; gate-level simulation, the grid, the macros and the static drop, which failed there only on pending rows that they had outgrown, pass in a run of their own with those rows removed; slack, clocks, electrical, routing, DRC, LVS and levels open | `signoff run` | open |
+| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice sized at about 600 changes against 922 (func mode only); top not sized | slice final stage | open |
 
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5, frozen at commit 2290987.
+  request queue at depth 5, and three changes after the freeze: the queue's
+  checks wait for the first reset, a register read takes one more core
+  cycle through value registers beside each counter group, and each slice
+  has its own reset register.
 - The second review's cases R12 to R17, each with a bench case that failed on
   the previous RTL and a model counterexample with its rule switched off.
 - The testbench with its reference model, and the Murphi models (`make model`).
 - Constraints of both levels in the modes func, capture and shift, designed
   floorplans, and the early sign-off of both levels with nothing failing.
-- The top's strip congestion at placement (R9) and in the east strip after
-  the tree, by spreading the lookup and host pins.
-- The slice's clock drift on the routes, traced to the port net that fed the
-  tree's roots around the tag SRAMs (runs/slice_tree_on_routes.rst); hold is
-  now repaired once, on the global routes, and an ECO stage repairs slews and
-  hold on the extracted routes.
+- The slice's ECO stage routes in a session of its own and starts again when
+  the router stops on a pin without access (DRT-1231); its port buffers took
+  the output ports over 250 ps from 65 to 3.
+- The top is built on the routed slice's hand-off views, with the slice's
+  register latency read from them. The counters' read no longer crosses the
+  die in one cycle, the slice reset no longer fans out across it, and the
+  register trees no longer draw nets across a slice from the column channel.
+- The top's grid: the bottom row's VSS is joined, M8 and M9 are twice as
+  dense, and each bump feeds its straps along its whole pad.
 - The project's own checks (`make own-checks`): scan shift simulation,
   four-state simulation, flat timing, hold-buffer area, SLVT share, starting
   utilization and channel widths, each seen to fail on its case in
@@ -89,37 +95,39 @@ stage.
 
 ### Open
 
-- Slice timing: write data into the data SRAMs detours around their pin
-  faces, and the SRAMs are clocked up to 156 ps ahead of the launching flops
-  on the routes; the forwarded outputs cross the slice on unrepaired port
-  nets; hold at pipe 1's S0 registers stops where the same endpoints are short
-  of setup at TT.
+- Slice timing: the new netlist's worst path runs through 20 cells of the
+  queue's write select (-258.5 ps); the wires from the S0 region's output
+  buffers to the port buffers are not repaired, which costs the outputs
+  -240.5 ps and leaves 98 pins over 250 ps; hold at `scan_in[2]` (-55.6 ps)
+  was left by the ECO's repair.
 - Slice IR drop: wider M5 straps everywhere gave 0.462% but cost setup
   through congestion; straps widened only over the tag SRAMs are untried.
   Sign-off adds the stated SRAM power to the fakeram Liberty power (about
   4.2 mW a tag SRAM, against the requirements' 1 mW).
-- Top routing: the west strip still overflows around the lookup windows, and
-  one repair buffer's net crosses slice 2; the event-counter read into
-  `apb_read_data` crosses the die in one core cycle (-640.7 ps), which needs
-  a read register near the counters; hold is not repaired after the tree's
-  repair stopped at the lookup hash inputs; the top's ECO stage has not run.
-- Top clock and grid: the register trees' leaves are slow (117.8 ps at TT
-  against 60 ps) and port skew is 99.8 ps; the bottom row's VSS is cut off
-  from the grid, the M6 to M7 via arrays break V6 spacing, and VDD drops
-  4.2% from the bumps. The top must be built again on the routed slice's
-  views.
-- Gate-level simulation of the top's synthesized netlist stops at time 0 on
-  the slice queue's assertions from random starts; holding them until the
-  first reset changes the synthesized slice, so it waits for its next
-  rebuild.
+- Top routing: the west strip overflows between y = 220 and 260 um, where
+  the lookup window meets the result collector, and the column channel's hop
+  nets crowd the east slices' west-edge pins on M6 (6,215 of the checker's
+  M6 shorts lie at x = 157.6 um); the bounded detailed route leaves 16,131
+  violations.
+- Top timing: hold at the lookup inputs misses because the dispatcher's
+  registers are clocked about 110 ps after the port registers' mean, and the
+  resizer leaves the input ports' nets alone; the AND of the slices'
+  `init_done` crosses the die in one cycle; the ECO stage's incremental
+  global route did not end, so the ECO is not in the chain.
+- Top clock: port skew 85.1 ps at SS, and the gated branches of the
+  register trees are not balanced against the free-running ones on the
+  routes.
 - The A1 ECO, sized for the slice only.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
 - Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
   returning credit and pipe 1's lookups to that slice wait. The interface
   states it, and no check fails.
-- Mutant survivors: two that change nothing at the ports under the SRAM
-  models.
+- Mutant survivors: 10 and 96 change nothing at the ports under the SRAM
+  models; 16, new with the two-cycle read, sets a bit of the read data
+  register on write and refused transfers, which APB3 leaves undefined and
+  the bench does not check. The slice's own run draws other mutants and
+  passes with 26 of 30.
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
   although the requirements call depths 2 to 5 acceptable.
 
@@ -138,7 +146,7 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make model` | The Murphi models of the messages and the slice pipeline (about five minutes, outside CI) |
 | `make slice-place`, `make top-place` | The flow of each level through placement, one checkpoint per stage |
 | `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | The slice's later stages and its hand-off views |
-| `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages (`make top-eco` is scripted but not in the chain) |
+| `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages, on the slice's hand-off views (`make top-eco` is scripted but not in the chain) |
 | `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
 | `make own-checks` | The project's own checks on the final databases |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
