@@ -24,13 +24,13 @@ fsc_top,bench_window_start_ns,8827.8
 fsc_top,cell_area_um2,4475.56
 fsc_top,core_area_um2,168694
 fsc_top,die_area_um2,168748
-fsc_top,excepted_endpoints,4472
+fsc_top,excepted_endpoints,5150
 fsc_top,exceptions,10
-fsc_top,hold_slack_ns,-0.122221
+fsc_top,hold_slack_ns,-0.149172
 fsc_top,max_delays_ns,12.489
 fsc_top,period_ns,0.889
 fsc_top,power_mw,423.572
-fsc_top,setup_slack_ns,-0.64067
+fsc_top,setup_slack_ns,-0.17946
 fsc_top,synth_cells,16113
 fsc_top,timed_endpoints,63176
 fsc_top,wire_length_um,963677
