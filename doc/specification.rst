@@ -954,9 +954,9 @@ below 5 ps of hold at FF and 87 at SS, and 158 signal nets and 7 output
 ports exceed 180 ps, which sizes the slice's ECO at about 600 changes
 against 3% of its 30,749 instances (922). Run 38 gave about 850 against
 943. On the routed top of run 49 (func mode, an estimate), 1,776 endpoints
-miss hold at FF in sign-off and at least 3,768 signal nets exceed 200 ps,
-so its ECO would need more than 5,500 changes against 3% of its 38,950
-instances (1,168). The top's A0 must close its hold and transitions before
+miss hold at FF in sign-off and 3,768 pins see more than 200 ps of
+transition, so its ECO would need several thousand changes against 3% of
+its 38,950 instances (1,168). The top's A0 must close its hold and transitions before
 A1 can be sized within the limit. The
 A1 ECO run's ``cells_added``, ``cells_resized`` and
 ``cells_moved`` figures are checked against 3% of each level's instances.

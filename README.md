@@ -65,7 +65,7 @@ typical-only SRAM views is an estimate.
 | Flat timing | no negative slack | setup -258.5 ps (inside the slices), hold -188.4 ps at SS and -124.1 ps at FF (the top's lookup inputs), over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
 | Full sign-off, every mode and corner | SIGNOFF PASS | slice: 23 checks pass, 4 open; top: 18 checks pass; gate-level simulation, the grid, the macros and the static drop, which failed there only on pending rows that they had outgrown, pass in a run of their own with those rows removed; slack, clocks, electrical, routing, DRC, LVS and levels open | `signoff run` | open |
-| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice sized at about 600 changes against 922; top over 5,500 against 1,168 (func mode only) | final stages, `signoff` slack | open |
+| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice sized at about 600 changes against 922; top several thousand against 1,168 (func mode only) | final stages, `signoff` slack | open |
 
 ### Closed
 
