@@ -788,6 +788,12 @@ The macros draw 5 mW per data macro and 1 mW per tag macro, which is 19 mW per
 slice and 152 mW for the block. The logic's power comes from the workload run
 on the final netlist and is not measured yet.
 
+Sign-off adds a fixed figure to each macro's own Liberty power, whose clock
+pin alone gives about 3 mW at 1.125 GHz. A data macro gets 2 mW more, which
+brings it to 5 mW. A tag macro gets nothing, because its Liberty power alone
+is already above 1 mW, so the drop computed under the tag macros is
+overstated.
+
 9 Test
 ======
 

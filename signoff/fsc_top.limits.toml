@@ -78,3 +78,17 @@ min = 1.9
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: two columns of four slices at the
+# specification's starting utilization, the 12 um column channel, a 30 um
+# west strip and an 18 um east strip (290.472 x 580.944 um)
+[[goal]]
+figure = "die_area_um2"
+max = 168800
+
+# A 1:2 rectangle, long side west
+[[goal]]
+figure = "outline_ratio"
+value = "die_height_um / die_width_um"
+min = 1.99
+max = 2.01
