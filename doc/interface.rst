@@ -385,11 +385,11 @@ Where requests can meet on one address or resource, the outcome is as follows.
    ====================================  ==================================================
    Both pipes to one slice in one cycle  Both are taken in the slice's order, pipe 0
                                          first. Dispatch never gives a slice more
-                                         requests than its queue holds. No share is
-                                         kept between the pipes: while pipe 0 keeps
-                                         sending to a slice whose credits return one
-                                         at a time, pipe 1's lookups to that slice
-                                         wait.
+                                         requests than its queue holds.
+   Both pipes waiting for one slice      The slice's queue entries go to the pipes in
+                                         turn, so the lookups of neither pipe wait for
+                                         ever. Lookups to other slices go on. The
+                                         bounds are given below.
    Both pipes to one set                 As above. Each result follows section 2.3 for the
                                          set's contents when it is read.
    Lookup against FILL or UPDATE of its  Section 4.5: before or after, never a mix.
@@ -408,3 +408,28 @@ Where requests can meet on one address or resource, the outcome is as follows.
    Results from different slices         Any order (section 2.2).
    APB transfer against either reset     Section 6.3.
    ====================================  ==================================================
+
+A slice that one pipe floods still serves the other pipe. The following
+bounds hold while one pipe (the hot pipe) offers a lookup to slice s on every
+cycle and the other pipe offers lookups whose hash[2:0] is uniformly
+distributed, with or without idle cycles. Either pipe can be the hot pipe,
+and s can be any slice. Every lookup hits or misses in a set that is not tied,
+none is a prefetch, and no message is in the stream. For the other pipe's
+lookups to slice s, taken in the order in which they are accepted, a(k) is
+the edge that accepts lookup k and r(k) the edge at which its result is
+sampled, both counted as in section 2.4. For the first of these lookups,
+r(k-1) is taken as a(k).
+
+.. table:: Bounds with one flooded slice
+
+   ==============================================================  ===============
+   Figure                                                          Bound
+   ==============================================================  ===============
+   Wait for a result of the other pipe from slice s,               32 cycles at
+   r(k) - max(a(k), r(k-1))                                        most
+   Latency of every lookup of the other pipe, r(k) - a(k)          48 cycles at
+                                                                   most
+   Lookups of the other pipe to the other seven slices, accepted   0.8 at least
+   per cycle while it offers one on every cycle, over 2,000
+   cycles that start 500 cycles or more after the flood
+   ==============================================================  ===============
