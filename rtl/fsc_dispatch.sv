@@ -69,13 +69,17 @@ module fsc_dispatch
   logic [WINDOW_ENTRIES-1:0]                      any1_given;
   logic [SLICES-1:0]                              send0;
   logic [SLICES-1:0]                              send1;
+  logic [SLICES-1:0]                              held1;
   logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_q;
   logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_next;
   logic [SLICES-1:0]                              one_next;
   logic [SLICES-1:0]                              two_next;
+  logic [SLICES-1:0]                              yield_q;
+  logic [SLICES-1:0]                              yield_next;
+  logic [SLICES-1:0]                              open0_next;
   logic [2:0]                                     port0_slice;
   logic [2:0]                                     port1_slice;
-  logic                                           port0_credit;
+  logic                                           port0_open;
   logic                                           port1_credit;
   logic                                           port1_spare;
   logic                                           ports_same;
@@ -182,14 +186,16 @@ module fsc_dispatch
   // Credits
   // ====================================================================
 
-  // Requests sent per slice
+  // Requests sent per slice, and the slices that pipe 1 waits for
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       send0[s] = 1'b0;
       send1[s] = 1'b0;
+      held1[s] = 1'b0;
       for (int i = 0; i < WINDOW_ENTRIES; i++) begin
         send0[s] = send0[s] || (pick0[i] && slice0[i] == 3'(s));
         send1[s] = send1[s] || (pick1[i] && slice1[i] == 3'(s));
+        held1[s] = held1[s] || (valid1[i] && slice1[i] == 3'(s));
       end
     end
   end
@@ -222,11 +228,25 @@ module fsc_dispatch
     assign two_next[s] = level_next[s][1];
   end
 
+  // A slice yields to pipe 1 once pipe 0 has taken one of its credits while
+  // pipe 1 waited for it, and until pipe 1 sends to it. While it yields,
+  // pipe 0 needs two of its credits, so the credits of a slice that both
+  // pipes wait for go to the pipes in turn. Without this, a slice whose
+  // credits came back one at a time served only pipe 0, and pipe 1 stopped
+  // once its window held only lookups for it.
+  assign yield_next = ~send1 & (yield_q | (send0 & held1));
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_open
+    assign open0_next[s] = one_next[s] && (!yield_next[s] || two_next[s]);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       level_q <= '1;
+      yield_q <= '0;
     end else begin
       level_q <= level_next;
+      yield_q <= yield_next;
     end
   end
 
@@ -239,7 +259,7 @@ module fsc_dispatch
   // valid only gates the last AND.
   assign port0_slice  = lk0_req_hash[HASH_SLICE_LSB +: 3];
   assign port1_slice  = lk1_req_hash[HASH_SLICE_LSB +: 3];
-  assign port0_credit = one_next[port0_slice];
+  assign port0_open   = open0_next[port0_slice];
   assign port1_credit = one_next[port1_slice];
   assign port1_spare  = two_next[port1_slice];
   assign ports_same   = port0_slice == port1_slice;
@@ -248,7 +268,7 @@ module fsc_dispatch
   assign stay1 = (valid1 & ~pick1) | write1;
 
   for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_next
-    assign request0_next[i] = stay0[i] && (next0[i] ? port0_credit : one_next[slice0[i]]);
+    assign request0_next[i] = stay0[i] && (next0[i] ? port0_open : open0_next[slice0[i]]);
     assign base1_next[i]    = stay1[i] && (next1[i] ? port1_credit : one_next[slice1[i]]);
     assign spare1_next[i]   = next1[i] ? port1_spare : two_next[slice1[i]];
 
