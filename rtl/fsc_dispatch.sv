@@ -45,8 +45,10 @@ module fsc_dispatch
   output logic                     req1_prefetch
 );
 
-  // Pipe 1 queries, one for each entry that pipe 0 may pick and one for none
-  localparam int CHOICES = WINDOW_ENTRIES + 1;
+  // Pipe 1 queries: pipe 0 sends nothing, one of its entries, or its port
+  // register
+  localparam int CHOICES     = WINDOW_ENTRIES + 2;
+  localparam int PORT_CHOICE = WINDOW_ENTRIES + 1;
 
   logic [WINDOW_ENTRIES-1:0]                      valid0;
   logic [WINDOW_ENTRIES-1:0]                      valid1;
@@ -56,33 +58,41 @@ module fsc_dispatch
   logic [WINDOW_ENTRIES-1:0]                      next1;
   logic [WINDOW_ENTRIES-1:0]                      write0;
   logic [WINDOW_ENTRIES-1:0]                      write1;
+  logic                                           port0_valid;
+  logic                                           port1_valid;
+  logic [2:0]                                     port0_slice;
+  logic [2:0]                                     port1_slice;
+  logic                                           port0_pick;
+  logic                                           port1_pick;
   logic [0:0][WINDOW_ENTRIES-1:0]                 request0_q;
   logic [0:0][WINDOW_ENTRIES-1:0]                 oldest0;
   logic [WINDOW_ENTRIES-1:0]                      base1_q;
   logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  same_q;
   logic [WINDOW_ENTRIES-1:0]                      spare1_q;
+  logic [WINDOW_ENTRIES-1:0]                      same_port;
   logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         request1;
   logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         oldest1;
+  logic [CHOICES-1:0]                             port1_allowed;
+  logic [CHOICES-1:0]                             chosen;
+  logic [CHOICES-1:0]                             any1;
+  logic                                           port0_allowed;
+  logic                                           port1_credit;
+  logic                                           port1_spare;
   logic [WINDOW_ENTRIES-1:0]                      pick0;
   logic [WINDOW_ENTRIES-1:0]                      pick1;
-  logic [WINDOW_ENTRIES-1:0]                      pick1_given;
-  logic [WINDOW_ENTRIES-1:0]                      any1_given;
   logic [SLICES-1:0]                              send0;
   logic [SLICES-1:0]                              send1;
   logic [SLICES-1:0]                              held1;
   logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_q;
   logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_next;
-  logic [SLICES-1:0]                              one_next;
-  logic [SLICES-1:0]                              two_next;
   logic [SLICES-1:0]                              yield_q;
   logic [SLICES-1:0]                              yield_next;
+  logic [SLICES-1:0]                              one_q;
+  logic [SLICES-1:0]                              two_q;
+  logic [SLICES-1:0]                              open0_q;
+  logic [SLICES-1:0]                              one_next;
+  logic [SLICES-1:0]                              two_next;
   logic [SLICES-1:0]                              open0_next;
-  logic [2:0]                                     port0_slice;
-  logic [2:0]                                     port1_slice;
-  logic                                           port0_open;
-  logic                                           port1_credit;
-  logic                                           port1_spare;
-  logic                                           ports_same;
   logic [WINDOW_ENTRIES-1:0]                      stay0;
   logic [WINDOW_ENTRIES-1:0]                      stay1;
   logic [WINDOW_ENTRIES-1:0]                      request0_next;
@@ -108,6 +118,9 @@ module fsc_dispatch
     .req_handle   (lk0_req_handle),
     .req_prefetch (lk0_req_prefetch),
     .accepted     (accepted[0]),
+    .port_valid   (port0_valid),
+    .port_slice   (port0_slice),
+    .port_pick    (port0_pick),
     .entry_valid  (valid0),
     .entry_slice  (slice0),
     .next_entry   (next0),
@@ -135,6 +148,9 @@ module fsc_dispatch
     .req_handle   (lk1_req_handle),
     .req_prefetch (lk1_req_prefetch),
     .accepted     (accepted[1]),
+    .port_valid   (port1_valid),
+    .port_slice   (port1_slice),
+    .port_pick    (port1_pick),
     .entry_valid  (valid1),
     .entry_slice  (slice1),
     .next_entry   (next1),
@@ -149,14 +165,31 @@ module fsc_dispatch
   );
 
   // ====================================================================
+  // Credits of this cycle
+  // ====================================================================
+
+  // Credits and yields as flops, for the port registers
+  for (genvar s = 0; s < SLICES; s++) begin : g_open_now
+    assign one_q[s]   = level_q[s][0];
+    assign two_q[s]   = level_q[s][1];
+    assign open0_q[s] = one_q[s] && (!yield_q[s] || two_q[s]);
+  end
+
+  // ====================================================================
   // Picks
   // ====================================================================
 
-  // Each pipe sends its oldest entry whose slice has a credit. Pipe 1 needs
-  // a second credit for the slice that pipe 0 sends to, so its oldest entry
-  // is found for every pick of pipe 0 at once and pipe 0 selects the answer.
-  assign pick0 = oldest0[0];
+  // Each pipe sends its oldest entry whose slice has a credit, or else the
+  // lookup in its port register, which is younger than every entry. The
+  // entries' checks come from the request flops. The port register was
+  // loaded at the last edge, so its checks are made here from its hash.
+  assign pick0         = oldest0[0];
+  assign port0_allowed = port0_valid && open0_q[port0_slice];
+  assign port0_pick    = port0_allowed && !(|request0_q[0]);
 
+  // Pipe 1 needs a second credit for the slice that pipe 0 sends to, so its
+  // oldest entry is found for every pick of pipe 0 at once and pipe 0
+  // selects the answer
   assign request1[0] = base1_q;
 
   // An entry of pipe 1 clashes with pipe 0's entry j when both name one
@@ -165,22 +198,43 @@ module fsc_dispatch
     assign request1[j+1] = base1_q & ~(same_q[j] & ~spare1_q);
   end
 
+  for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_same_port
+    assign same_port[i] = slice1[i] == port0_slice;
+  end
+
+  assign request1[PORT_CHOICE] = base1_q & ~(same_port & ~spare1_q);
+
+  // Pipe 1's port register against each pick of pipe 0
+  assign port1_credit = port1_valid && one_q[port1_slice];
+  assign port1_spare  = two_q[port1_slice];
+
+  assign port1_allowed[0] = port1_credit;
+
+  for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_port_choice
+    assign port1_allowed[j+1] = port1_credit && !(port1_slice == slice0[j] && !port1_spare);
+  end
+
+  assign port1_allowed[PORT_CHOICE] = port1_credit && !(port1_slice == port0_slice && !port1_spare);
+
+  // Pipe 0's pick as a choice
+  assign chosen = {port0_pick, pick0, !(|request0_q[0]) && !port0_allowed};
+
   always_comb begin
-    pick1_given = '0;
-    for (int j = 0; j < WINDOW_ENTRIES; j++) begin
-      pick1_given = pick1_given | ({WINDOW_ENTRIES{pick0[j]}} & oldest1[j+1]);
+    pick1      = '0;
+    port1_pick = 1'b0;
+    for (int c = 0; c < CHOICES; c++) begin
+      pick1      = pick1 | ({WINDOW_ENTRIES{chosen[c]}} & oldest1[c]);
+      port1_pick = port1_pick || (chosen[c] && port1_allowed[c] && !(|request1[c]));
     end
   end
 
-  assign pick1 = (|pick0) ? pick1_given : oldest1[0];
-
   // Bus valids from the request flops, ahead of the pick fanout
-  for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_after
-    assign any1_given[j] = |request1[j+1];
+  for (genvar c = 0; c < CHOICES; c++) begin : g_any
+    assign any1[c] = |request1[c] || port1_allowed[c];
   end
 
-  assign req0_valid = |request0_q[0];
-  assign req1_valid = (|request0_q[0]) ? |(pick0 & any1_given) : |request1[0];
+  assign req0_valid = |request0_q[0] || port0_allowed;
+  assign req1_valid = |(chosen & any1);
 
   // ====================================================================
   // Credits
@@ -189,9 +243,9 @@ module fsc_dispatch
   // Requests sent per slice, and the slices that pipe 1 waits for
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      send0[s] = 1'b0;
-      send1[s] = 1'b0;
-      held1[s] = 1'b0;
+      send0[s] = port0_pick && port0_slice == 3'(s);
+      send1[s] = port1_pick && port1_slice == 3'(s);
+      held1[s] = port1_valid && port1_slice == 3'(s);
       for (int i = 0; i < WINDOW_ENTRIES; i++) begin
         send0[s] = send0[s] || (pick0[i] && slice0[i] == 3'(s));
         send1[s] = send1[s] || (pick1[i] && slice1[i] == 3'(s));
@@ -254,28 +308,21 @@ module fsc_dispatch
   // Requests of the next cycle
   // ====================================================================
 
-  // The picks start from these flops. The free entry of each window takes
-  // the port's slice whether or not a lookup arrives, so that the late port
-  // valid only gates the last AND.
-  assign port0_slice  = lk0_req_hash[HASH_SLICE_LSB +: 3];
-  assign port1_slice  = lk1_req_hash[HASH_SLICE_LSB +: 3];
-  assign port0_open   = open0_next[port0_slice];
-  assign port1_credit = one_next[port1_slice];
-  assign port1_spare  = two_next[port1_slice];
-  assign ports_same   = port0_slice == port1_slice;
-
+  // The picks start from these flops. The free entry of each window is
+  // worked out for the port register's lookup, which it takes unless the
+  // lookup is sent now.
   assign stay0 = (valid0 & ~pick0) | write0;
   assign stay1 = (valid1 & ~pick1) | write1;
 
   for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_next
-    assign request0_next[i] = stay0[i] && (next0[i] ? port0_open : open0_next[slice0[i]]);
-    assign base1_next[i]    = stay1[i] && (next1[i] ? port1_credit : one_next[slice1[i]]);
-    assign spare1_next[i]   = next1[i] ? port1_spare : two_next[slice1[i]];
+    assign request0_next[i] = stay0[i] && (next0[i] ? open0_next[port0_slice] : open0_next[slice0[i]]);
+    assign base1_next[i]    = stay1[i] && (next1[i] ? one_next[port1_slice] : one_next[slice1[i]]);
+    assign spare1_next[i]   = next1[i] ? two_next[port1_slice] : two_next[slice1[i]];
 
     for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_same
       always_comb begin
         case ({next1[i], next0[j]})
-          2'b11:   same_next[j][i] = ports_same;
+          2'b11:   same_next[j][i] = port1_slice == port0_slice;
           2'b10:   same_next[j][i] = port1_slice == slice0[j];
           2'b01:   same_next[j][i] = slice1[i] == port0_slice;
           default: same_next[j][i] = slice1[i] == slice0[j];

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // fsc_dispatch_window.sv
-// Dispatch window and edge register of one pipe
+// Port register and dispatch window of one pipe
 // ----------------------------------------------------------------------
 
 module fsc_dispatch_window
@@ -22,6 +22,11 @@ module fsc_dispatch_window
   input  logic                                   req_prefetch,
   output logic                                   accepted,
 
+  // Lookup in the port register, and whether it is sent this cycle
+  output logic                                   port_valid,
+  output logic [2:0]                             port_slice,
+  input  logic                                   port_pick,
+
   // Entries, and the oldest entry of each query
   output logic [WINDOW_ENTRIES-1:0]              entry_valid,
   output logic [WINDOW_ENTRIES-1:0][2:0]         entry_slice,
@@ -38,19 +43,69 @@ module fsc_dispatch_window
   output logic                                   out_prefetch
 );
 
+  localparam int COUNT_BITS = $clog2(WINDOW_ENTRIES + 2);
+
+  logic                      pin_valid_q;
+  logic                      open_q;
+  logic                      port_clk;
+  logic [KEY_BITS-1:0]       port_key_q;
+  logic [HASH_BITS-1:0]      port_hash_q;
+  logic [HANDLE_BITS-1:0]    port_handle_q;
+  logic                      port_prefetch_q;
+
   logic [WINDOW_ENTRIES-1:0] valid_q;
   logic                      ready_q;
   logic                      accepted_q;
-  logic                      accept;
   logic                      found;
   logic [WINDOW_ENTRIES-1:0] free_entry;
   logic [WINDOW_ENTRIES-1:0] valid_next;
+  logic [COUNT_BITS-1:0]     held;
   logic [KEY_BITS-1:0]       entry_key      [WINDOW_ENTRIES];
   logic [HASH_BITS-1:0]      entry_hash     [WINDOW_ENTRIES];
   logic [HANDLE_BITS-1:0]    entry_handle   [WINDOW_ENTRIES];
   logic [WINDOW_ENTRIES-1:0] entry_prefetch;
 
-  // Lowest free entry takes the next lookup
+  // ====================================================================
+  // Port register
+  // ====================================================================
+
+  // Each pin drives exactly one flop. The valid is taken as it comes and
+  // qualified afterwards by the ready that the pin saw, so that no gate
+  // stands between a pin and its flop.
+  always_ff @(posedge clk) begin
+    pin_valid_q <= req_valid;
+  end
+
+  fsc_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (ready_q),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_key_q      <= req_key;
+    port_hash_q     <= req_hash;
+    port_handle_q   <= req_handle;
+    port_prefetch_q <= req_prefetch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_q <= 1'b0;
+    end else begin
+      open_q <= ready_q;
+    end
+  end
+
+  assign port_valid = pin_valid_q && open_q;
+  assign port_slice = port_hash_q[HASH_SLICE_LSB +: 3];
+
+  // ====================================================================
+  // Entries
+  // ====================================================================
+
+  // Lowest free entry takes the port register's lookup unless it is sent
   always_comb begin
     found = 1'b0;
     for (int i = 0; i < WINDOW_ENTRIES; i++) begin
@@ -59,8 +114,7 @@ module fsc_dispatch_window
     end
   end
 
-  assign accept = req_valid && ready_q;
-  assign write  = {WINDOW_ENTRIES{accept}} & free_entry;
+  assign write = {WINDOW_ENTRIES{port_valid && !port_pick}} & free_entry;
 
   // Entry storage, one clock gate per entry
   for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_entry
@@ -78,10 +132,10 @@ module fsc_dispatch_window
     );
 
     always_ff @(posedge entry_clk) begin
-      key_q      <= req_key;
-      hash_q     <= req_hash;
-      handle_q   <= req_handle;
-      prefetch_q <= req_prefetch;
+      key_q      <= port_key_q;
+      hash_q     <= port_hash_q;
+      handle_q   <= port_handle_q;
+      prefetch_q <= port_prefetch_q;
     end
 
     assign entry_key[i]      = key_q;
@@ -91,7 +145,7 @@ module fsc_dispatch_window
     assign entry_slice[i]    = hash_q[HASH_SLICE_LSB +: 3];
   end
 
-  // Age order
+  // Age order. The port register is younger than every entry.
   fsc_age_matrix #(
     .ENTRIES (WINDOW_ENTRIES),
     .PORTS   (QUERIES)
@@ -103,8 +157,21 @@ module fsc_dispatch_window
     .oldest  (oldest)
   );
 
+  // ====================================================================
   // Occupancy and ready
+  // ====================================================================
+
+  // Ready is registered before the pin's valid is known, so a lookup is
+  // counted in the port register whenever ready is presented. The entries
+  // and the port register then never hold more than the window.
   assign valid_next = (valid_q & ~pick) | write;
+
+  always_comb begin
+    held = COUNT_BITS'(ready_q);
+    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+      held = held + COUNT_BITS'(valid_next[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,8 +180,8 @@ module fsc_dispatch_window
       accepted_q <= 1'b0;
     end else begin
       valid_q    <= valid_next;
-      ready_q    <= sweep_done && !(&valid_next);
-      accepted_q <= accept;
+      ready_q    <= sweep_done && held < COUNT_BITS'(WINDOW_ENTRIES);
+      accepted_q <= port_valid;
     end
   end
 
@@ -123,12 +190,16 @@ module fsc_dispatch_window
   assign req_ready   = ready_q;
   assign accepted    = accepted_q;
 
-  // Picked entry onto the request bus
+  // ====================================================================
+  // Request bus
+  // ====================================================================
+
+  // Picked entry or the port register
   always_comb begin
-    out_key      = '0;
-    out_hash     = '0;
-    out_handle   = '0;
-    out_prefetch = 1'b0;
+    out_key      = {KEY_BITS{port_pick}} & port_key_q;
+    out_hash     = {HASH_BITS{port_pick}} & port_hash_q;
+    out_handle   = {HANDLE_BITS{port_pick}} & port_handle_q;
+    out_prefetch = port_pick & port_prefetch_q;
     for (int i = 0; i < WINDOW_ENTRIES; i++) begin
       out_key      = out_key | ({KEY_BITS{pick[i]}} & entry_key[i]);
       out_hash     = out_hash | ({HASH_BITS{pick[i]}} & entry_hash[i]);
