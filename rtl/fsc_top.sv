@@ -73,6 +73,7 @@ module fsc_top
   logic                                   core_reset_apb;
   logic                                   apb_reset_core;
   logic [7:0]                             slice_reset_q;
+  logic [ROWS-1:0]                        row_done_q;
   logic                                   sweep_done_q;
 
   // Dispatch picks
@@ -215,12 +216,29 @@ module fsc_top
     assign slice_reset_q[slice] = reset_q;
   end
 
-  // Sweep status of all slices
+  // Sweep status, one register a slice row beside the row's west pins and
+  // then the AND of the rows. The AND of all eight slices crossed the die
+  // in one cycle and missed setup by 155.6 ps. Each row register takes the
+  // reset of its own west slice, like the slice's init_done.
+  for (genvar row = 0; row < ROWS; row++) begin : g_row_done
+    (* keep *) logic done_q;
+
+    always_ff @(posedge clk) begin
+      if (slice_reset_q[2*row]) begin
+        done_q <= 1'b0;
+      end else begin
+        done_q <= init_done[2*row] && init_done[2*row+1];
+      end
+    end
+
+    assign row_done_q[row] = done_q;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sweep_done_q <= 1'b0;
     end else begin
-      sweep_done_q <= &init_done;
+      sweep_done_q <= &row_done_q;
     end
   end
 
