@@ -45,41 +45,44 @@ module fsc_dispatch
   output logic                     req1_prefetch
 );
 
+  // Window entries behind each port register
+  localparam int ENTRIES     = WINDOW_ENTRIES - 1;
+
   // Pipe 1 queries: pipe 0 sends nothing, one of its entries, or its port
   // register
-  localparam int CHOICES     = WINDOW_ENTRIES + 2;
-  localparam int PORT_CHOICE = WINDOW_ENTRIES + 1;
+  localparam int CHOICES     = ENTRIES + 2;
+  localparam int PORT_CHOICE = ENTRIES + 1;
 
-  logic [WINDOW_ENTRIES-1:0]                      valid0;
-  logic [WINDOW_ENTRIES-1:0]                      valid1;
-  logic [WINDOW_ENTRIES-1:0][2:0]                 slice0;
-  logic [WINDOW_ENTRIES-1:0][2:0]                 slice1;
-  logic [WINDOW_ENTRIES-1:0]                      next0;
-  logic [WINDOW_ENTRIES-1:0]                      next1;
-  logic [WINDOW_ENTRIES-1:0]                      write0;
-  logic [WINDOW_ENTRIES-1:0]                      write1;
+  logic [ENTRIES-1:0]                      valid0;
+  logic [ENTRIES-1:0]                      valid1;
+  logic [ENTRIES-1:0][2:0]                 slice0;
+  logic [ENTRIES-1:0][2:0]                 slice1;
+  logic [ENTRIES-1:0]                      next0;
+  logic [ENTRIES-1:0]                      next1;
+  logic [ENTRIES-1:0]                      write0;
+  logic [ENTRIES-1:0]                      write1;
   logic                                           port0_valid;
   logic                                           port1_valid;
   logic [2:0]                                     port0_slice;
   logic [2:0]                                     port1_slice;
   logic                                           port0_pick;
   logic                                           port1_pick;
-  logic [0:0][WINDOW_ENTRIES-1:0]                 request0_q;
-  logic [0:0][WINDOW_ENTRIES-1:0]                 oldest0;
-  logic [WINDOW_ENTRIES-1:0]                      base1_q;
-  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  same_q;
-  logic [WINDOW_ENTRIES-1:0]                      spare1_q;
-  logic [WINDOW_ENTRIES-1:0]                      same_port;
-  logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         request1;
-  logic [CHOICES-1:0][WINDOW_ENTRIES-1:0]         oldest1;
+  logic [0:0][ENTRIES-1:0]                 request0_q;
+  logic [0:0][ENTRIES-1:0]                 oldest0;
+  logic [ENTRIES-1:0]                      base1_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0]  same_q;
+  logic [ENTRIES-1:0]                      spare1_q;
+  logic [ENTRIES-1:0]                      same_port;
+  logic [CHOICES-1:0][ENTRIES-1:0]         request1;
+  logic [CHOICES-1:0][ENTRIES-1:0]         oldest1;
   logic [CHOICES-1:0]                             port1_allowed;
   logic [CHOICES-1:0]                             chosen;
   logic [CHOICES-1:0]                             any1;
   logic                                           port0_allowed;
   logic                                           port1_credit;
   logic                                           port1_spare;
-  logic [WINDOW_ENTRIES-1:0]                      pick0;
-  logic [WINDOW_ENTRIES-1:0]                      pick1;
+  logic [ENTRIES-1:0]                      pick0;
+  logic [ENTRIES-1:0]                      pick1;
   logic [SLICES-1:0]                              send0;
   logic [SLICES-1:0]                              send1;
   logic [SLICES-1:0]                              held1;
@@ -93,12 +96,12 @@ module fsc_dispatch
   logic [SLICES-1:0]                              one_next;
   logic [SLICES-1:0]                              two_next;
   logic [SLICES-1:0]                              open0_next;
-  logic [WINDOW_ENTRIES-1:0]                      stay0;
-  logic [WINDOW_ENTRIES-1:0]                      stay1;
-  logic [WINDOW_ENTRIES-1:0]                      request0_next;
-  logic [WINDOW_ENTRIES-1:0]                      base1_next;
-  logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0]  same_next;
-  logic [WINDOW_ENTRIES-1:0]                      spare1_next;
+  logic [ENTRIES-1:0]                      stay0;
+  logic [ENTRIES-1:0]                      stay1;
+  logic [ENTRIES-1:0]                      request0_next;
+  logic [ENTRIES-1:0]                      base1_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]  same_next;
+  logic [ENTRIES-1:0]                      spare1_next;
 
   // ====================================================================
   // Windows
@@ -194,11 +197,11 @@ module fsc_dispatch
 
   // An entry of pipe 1 clashes with pipe 0's entry j when both name one
   // slice and that slice has fewer than two credits
-  for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_choice
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_choice
     assign request1[j+1] = base1_q & ~(same_q[j] & ~spare1_q);
   end
 
-  for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_same_port
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_same_port
     assign same_port[i] = slice1[i] == port0_slice;
   end
 
@@ -210,7 +213,7 @@ module fsc_dispatch
 
   assign port1_allowed[0] = port1_credit;
 
-  for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_port_choice
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_port_choice
     assign port1_allowed[j+1] = port1_credit && !(port1_slice == slice0[j] && !port1_spare);
   end
 
@@ -223,7 +226,7 @@ module fsc_dispatch
     pick1      = '0;
     port1_pick = 1'b0;
     for (int c = 0; c < CHOICES; c++) begin
-      pick1      = pick1 | ({WINDOW_ENTRIES{chosen[c]}} & oldest1[c]);
+      pick1      = pick1 | ({ENTRIES{chosen[c]}} & oldest1[c]);
       port1_pick = port1_pick || (chosen[c] && port1_allowed[c] && !(|request1[c]));
     end
   end
@@ -246,7 +249,7 @@ module fsc_dispatch
       send0[s] = port0_pick && port0_slice == 3'(s);
       send1[s] = port1_pick && port1_slice == 3'(s);
       held1[s] = port1_valid && port1_slice == 3'(s);
-      for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         send0[s] = send0[s] || (pick0[i] && slice0[i] == 3'(s));
         send1[s] = send1[s] || (pick1[i] && slice1[i] == 3'(s));
         held1[s] = held1[s] || (valid1[i] && slice1[i] == 3'(s));
@@ -314,12 +317,12 @@ module fsc_dispatch
   assign stay0 = (valid0 & ~pick0) | write0;
   assign stay1 = (valid1 & ~pick1) | write1;
 
-  for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_next
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_next
     assign request0_next[i] = stay0[i] && (next0[i] ? open0_next[port0_slice] : open0_next[slice0[i]]);
     assign base1_next[i]    = stay1[i] && (next1[i] ? one_next[port1_slice] : one_next[slice1[i]]);
     assign spare1_next[i]   = next1[i] ? two_next[port1_slice] : two_next[slice1[i]];
 
-    for (genvar j = 0; j < WINDOW_ENTRIES; j++) begin : g_same
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_same
       always_comb begin
         case ({next1[i], next0[j]})
           2'b11:   same_next[j][i] = port1_slice == port0_slice;

@@ -6,7 +6,9 @@
 module fsc_dispatch_window
   import fsc_pkg::*;
 #(
-  parameter int QUERIES = 1
+  parameter  int QUERIES = 1,
+  // Entries behind the port register
+  localparam int ENTRIES = WINDOW_ENTRIES - 1
 ) (
   input  logic                                   clk,
   input  logic                                   reset,
@@ -28,50 +30,53 @@ module fsc_dispatch_window
   input  logic                                   port_pick,
 
   // Entries, and the oldest entry of each query
-  output logic [WINDOW_ENTRIES-1:0]              entry_valid,
-  output logic [WINDOW_ENTRIES-1:0][2:0]         entry_slice,
-  output logic [WINDOW_ENTRIES-1:0]              next_entry,
-  output logic [WINDOW_ENTRIES-1:0]              write,
-  input  logic [QUERIES-1:0][WINDOW_ENTRIES-1:0] request,
-  output logic [QUERIES-1:0][WINDOW_ENTRIES-1:0] oldest,
+  output logic [ENTRIES-1:0]                     entry_valid,
+  output logic [ENTRIES-1:0][2:0]                entry_slice,
+  output logic [ENTRIES-1:0]                     next_entry,
+  output logic [ENTRIES-1:0]                     write,
+  input  logic [QUERIES-1:0][ENTRIES-1:0]        request,
+  output logic [QUERIES-1:0][ENTRIES-1:0]        oldest,
 
   // Entry sent this cycle
-  input  logic [WINDOW_ENTRIES-1:0]              pick,
+  input  logic [ENTRIES-1:0]                     pick,
   output logic [KEY_BITS-1:0]                    out_key,
   output logic [HASH_BITS-1:0]                   out_hash,
   output logic [HANDLE_BITS-1:0]                 out_handle,
   output logic                                   out_prefetch
 );
 
-  localparam int COUNT_BITS = $clog2(WINDOW_ENTRIES + 2);
+  localparam int COUNT_BITS = $clog2(WINDOW_ENTRIES + 1);
 
   logic                      pin_valid_q;
   logic                      open_q;
+  logic                      kept_q;
+  logic                      kept_next;
   logic                      port_clk;
   logic [KEY_BITS-1:0]       port_key_q;
   logic [HASH_BITS-1:0]      port_hash_q;
   logic [HANDLE_BITS-1:0]    port_handle_q;
   logic                      port_prefetch_q;
 
-  logic [WINDOW_ENTRIES-1:0] valid_q;
+  logic [ENTRIES-1:0]        valid_q;
   logic                      ready_q;
   logic                      accepted_q;
   logic                      found;
-  logic [WINDOW_ENTRIES-1:0] free_entry;
-  logic [WINDOW_ENTRIES-1:0] valid_next;
-  logic [COUNT_BITS-1:0]     held;
-  logic [KEY_BITS-1:0]       entry_key      [WINDOW_ENTRIES];
-  logic [HASH_BITS-1:0]      entry_hash     [WINDOW_ENTRIES];
-  logic [HANDLE_BITS-1:0]    entry_handle   [WINDOW_ENTRIES];
-  logic [WINDOW_ENTRIES-1:0] entry_prefetch;
+  logic [ENTRIES-1:0]        free_entry;
+  logic [ENTRIES-1:0]        valid_next;
+  logic [COUNT_BITS-1:0]     taken;
+  logic [KEY_BITS-1:0]       entry_key      [ENTRIES];
+  logic [HASH_BITS-1:0]      entry_hash     [ENTRIES];
+  logic [HANDLE_BITS-1:0]    entry_handle   [ENTRIES];
+  logic [ENTRIES-1:0]        entry_prefetch;
 
   // ====================================================================
   // Port register
   // ====================================================================
 
-  // Each pin drives exactly one flop. The valid is taken as it comes and
-  // qualified afterwards by the ready that the pin saw, so that no gate
-  // stands between a pin and its flop.
+  // Each pin drives one flop and nothing else. The valid is taken as it
+  // comes and qualified afterwards by the ready that the pin saw. The
+  // fields load only while ready is presented, so a lookup that is taken
+  // here stays.
   always_ff @(posedge clk) begin
     pin_valid_q <= req_valid;
   end
@@ -98,26 +103,28 @@ module fsc_dispatch_window
     end
   end
 
-  assign port_valid = pin_valid_q && open_q;
+  assign port_valid = (pin_valid_q && open_q) || kept_q;
   assign port_slice = port_hash_q[HASH_SLICE_LSB +: 3];
 
   // ====================================================================
   // Entries
   // ====================================================================
 
-  // Lowest free entry takes the port register's lookup unless it is sent
+  // The port register is the window's youngest place. Its lookup moves
+  // into the lowest free entry unless it is sent, and stays while every
+  // entry is taken.
   always_comb begin
     found = 1'b0;
-    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       free_entry[i] = !valid_q[i] && !found;
       found         = found || !valid_q[i];
     end
   end
 
-  assign write = {WINDOW_ENTRIES{port_valid && !port_pick}} & free_entry;
+  assign write = {ENTRIES{port_valid && !port_pick}} & free_entry;
 
   // Entry storage, one clock gate per entry
-  for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                   entry_clk;
     logic [KEY_BITS-1:0]    key_q;
     logic [HASH_BITS-1:0]   hash_q;
@@ -147,7 +154,7 @@ module fsc_dispatch_window
 
   // Age order. The port register is younger than every entry.
   fsc_age_matrix #(
-    .ENTRIES (WINDOW_ENTRIES),
+    .ENTRIES (ENTRIES),
     .PORTS   (QUERIES)
   ) u_age (
     .clk     (clk),
@@ -161,27 +168,31 @@ module fsc_dispatch_window
   // Occupancy and ready
   // ====================================================================
 
-  // Ready is registered before the pin's valid is known, so a lookup is
-  // counted in the port register whenever ready is presented. The entries
-  // and the port register then never hold more than the window.
+  // Ready is registered before the pin's valid is known, so the port
+  // register counts as taken in every cycle that follows a ready. Ready is
+  // high only when an entry will be free for the port register's lookup at
+  // the next edge.
   assign valid_next = (valid_q & ~pick) | write;
+  assign kept_next  = port_valid && !port_pick && !found;
 
   always_comb begin
-    held = COUNT_BITS'(ready_q);
-    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
-      held = held + COUNT_BITS'(valid_next[i]);
+    taken = COUNT_BITS'(ready_q || kept_next);
+    for (int i = 0; i < ENTRIES; i++) begin
+      taken = taken + COUNT_BITS'(valid_next[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q    <= '0;
+      kept_q     <= 1'b0;
       ready_q    <= 1'b0;
       accepted_q <= 1'b0;
     end else begin
       valid_q    <= valid_next;
-      ready_q    <= sweep_done && held < COUNT_BITS'(WINDOW_ENTRIES);
-      accepted_q <= port_valid;
+      kept_q     <= kept_next;
+      ready_q    <= sweep_done && taken < COUNT_BITS'(WINDOW_ENTRIES);
+      accepted_q <= pin_valid_q && open_q;
     end
   end
 
@@ -200,7 +211,7 @@ module fsc_dispatch_window
     out_hash     = {HASH_BITS{port_pick}} & port_hash_q;
     out_handle   = {HANDLE_BITS{port_pick}} & port_handle_q;
     out_prefetch = port_pick & port_prefetch_q;
-    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       out_key      = out_key | ({KEY_BITS{pick[i]}} & entry_key[i]);
       out_hash     = out_hash | ({HASH_BITS{pick[i]}} & entry_hash[i]);
       out_handle   = out_handle | ({HANDLE_BITS{pick[i]}} & entry_handle[i]);
