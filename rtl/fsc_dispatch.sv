@@ -53,55 +53,55 @@ module fsc_dispatch
   localparam int CHOICES     = ENTRIES + 2;
   localparam int PORT_CHOICE = ENTRIES + 1;
 
-  logic [ENTRIES-1:0]                      valid0;
-  logic [ENTRIES-1:0]                      valid1;
-  logic [ENTRIES-1:0][2:0]                 slice0;
-  logic [ENTRIES-1:0][2:0]                 slice1;
-  logic [ENTRIES-1:0]                      next0;
-  logic [ENTRIES-1:0]                      next1;
-  logic [ENTRIES-1:0]                      write0;
-  logic [ENTRIES-1:0]                      write1;
-  logic                                           port0_valid;
-  logic                                           port1_valid;
-  logic [2:0]                                     port0_slice;
-  logic [2:0]                                     port1_slice;
-  logic                                           port0_pick;
-  logic                                           port1_pick;
-  logic [0:0][ENTRIES-1:0]                 request0_q;
-  logic [0:0][ENTRIES-1:0]                 oldest0;
-  logic [ENTRIES-1:0]                      base1_q;
-  logic [ENTRIES-1:0][ENTRIES-1:0]  same_q;
-  logic [ENTRIES-1:0]                      spare1_q;
-  logic [ENTRIES-1:0]                      same_port;
-  logic [CHOICES-1:0][ENTRIES-1:0]         request1;
-  logic [CHOICES-1:0][ENTRIES-1:0]         oldest1;
-  logic [CHOICES-1:0]                             port1_allowed;
-  logic [CHOICES-1:0]                             chosen;
-  logic [CHOICES-1:0]                             any1;
-  logic                                           port0_allowed;
-  logic                                           port1_credit;
-  logic                                           port1_spare;
-  logic [ENTRIES-1:0]                      pick0;
-  logic [ENTRIES-1:0]                      pick1;
-  logic [SLICES-1:0]                              send0;
-  logic [SLICES-1:0]                              send1;
-  logic [SLICES-1:0]                              held1;
-  logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_q;
-  logic [SLICES-1:0][QUEUE_DEPTH-1:0]             level_next;
-  logic [SLICES-1:0]                              yield_q;
-  logic [SLICES-1:0]                              yield_next;
-  logic [SLICES-1:0]                              one_q;
-  logic [SLICES-1:0]                              two_q;
-  logic [SLICES-1:0]                              open0_q;
-  logic [SLICES-1:0]                              one_next;
-  logic [SLICES-1:0]                              two_next;
-  logic [SLICES-1:0]                              open0_next;
-  logic [ENTRIES-1:0]                      stay0;
-  logic [ENTRIES-1:0]                      stay1;
-  logic [ENTRIES-1:0]                      request0_next;
-  logic [ENTRIES-1:0]                      base1_next;
-  logic [ENTRIES-1:0][ENTRIES-1:0]  same_next;
-  logic [ENTRIES-1:0]                      spare1_next;
+  logic [ENTRIES-1:0]                  valid0;
+  logic [ENTRIES-1:0]                  valid1;
+  logic [ENTRIES-1:0][2:0]             slice0;
+  logic [ENTRIES-1:0][2:0]             slice1;
+  logic [ENTRIES-1:0]                  next0;
+  logic [ENTRIES-1:0]                  next1;
+  logic [ENTRIES-1:0]                  write0;
+  logic [ENTRIES-1:0]                  write1;
+  logic                                port0_valid;
+  logic                                port1_valid;
+  logic [2:0]                          port0_slice;
+  logic [2:0]                          port1_slice;
+  logic                                port0_pick;
+  logic                                port1_pick;
+  logic [0:0][ENTRIES-1:0]             request0_q;
+  logic [0:0][ENTRIES-1:0]             oldest0;
+  logic [ENTRIES-1:0]                  base1_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0]     same_q;
+  logic [ENTRIES-1:0]                  spare1_q;
+  logic [ENTRIES-1:0]                  same_port;
+  logic [CHOICES-1:0][ENTRIES-1:0]     request1;
+  logic [CHOICES-1:0][ENTRIES-1:0]     oldest1;
+  logic [CHOICES-1:0]                  port1_allowed;
+  logic [CHOICES-1:0]                  chosen;
+  logic [CHOICES-1:0]                  any1;
+  logic                                port0_allowed;
+  logic                                port1_credit;
+  logic                                port1_spare;
+  logic [ENTRIES-1:0]                  pick0;
+  logic [ENTRIES-1:0]                  pick1;
+  logic [SLICES-1:0]                   send0;
+  logic [SLICES-1:0]                   send1;
+  logic [SLICES-1:0]                   held1;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0]  level_q;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0]  level_next;
+  logic [SLICES-1:0]                   yield_q;
+  logic [SLICES-1:0]                   yield_next;
+  logic [SLICES-1:0]                   one_q;
+  logic [SLICES-1:0]                   two_q;
+  logic [SLICES-1:0]                   open0_q;
+  logic [SLICES-1:0]                   one_next;
+  logic [SLICES-1:0]                   two_next;
+  logic [SLICES-1:0]                   open0_next;
+  logic [ENTRIES-1:0]                  stay0;
+  logic [ENTRIES-1:0]                  stay1;
+  logic [ENTRIES-1:0]                  request0_next;
+  logic [ENTRIES-1:0]                  base1_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]     same_next;
+  logic [ENTRIES-1:0]                  spare1_next;
 
   // ====================================================================
   // Windows
@@ -171,7 +171,7 @@ module fsc_dispatch
   // Credits of this cycle
   // ====================================================================
 
-  // Credits and yields as flops, for the port registers
+  // Credit tests straight from the flops, for the port registers
   for (genvar s = 0; s < SLICES; s++) begin : g_open_now
     assign one_q[s]   = level_q[s][0];
     assign two_q[s]   = level_q[s][1];

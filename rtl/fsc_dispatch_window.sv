@@ -75,8 +75,8 @@ module fsc_dispatch_window
 
   // Each pin drives one flop and nothing else. The valid is taken as it
   // comes and qualified afterwards by the ready that the pin saw. The
-  // fields load only while ready is presented, so a lookup that is taken
-  // here stays.
+  // fields load only while ready is presented, so a lookup that waits here
+  // is kept.
   always_ff @(posedge clk) begin
     pin_valid_q <= req_valid;
   end
