@@ -18,7 +18,8 @@ testbench names them, and the Murphi models run with ``make model``.
 Finding R11 did not come from that review. It was found at the first top
 placement and changed the architecture afterwards, and it has not yet had an
 independent review of its own. Findings R12 to R17 came from a second review
-of the architecture.
+of the architecture, and R18 to R21 from a review of the top's RTL after the
+freeze.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -231,3 +232,60 @@ of the architecture.
        sign-off limit of A0 stays 250 ps.
      - Transition histogram of each level's final stage (slice and top
        implementation documents)
+   * - R18
+     - Pipe 0 sent every lookup to slice 7 and pipe 1 spread its lookups
+       over all slices. Slice 7's credits came back one at a time, so its
+       count never reached two, and pipe 1's entries for it stayed masked by
+       the two-credit rule. Once all four places of pipe 1's window named
+       slice 7, ``lk1_req_ready`` stayed low and pipe 1's lookups to the
+       other seven slices stopped as well.
+     - High
+     - A yield flag per slice, set when pipe 0 takes a credit of the slice
+       while pipe 1 waits for it and cleared when pipe 1 sends to it. While
+       it is set, pipe 0 needs two credits, so the pipes take the slice's
+       credits in turn (specification, section 4.1). The bounds on the other
+       pipe's wait and rate are given in *Crayfish-FSC interface*, section 8.
+     - The cycle model's flood table (specification, section 5.4). A bench
+       run that checks the bounds of the interface is still to be added.
+   * - R19
+     - ``lkP_req_hash[2:0]`` selected credit bits and fed the clash compares
+       before any flop, and ``lkP_req_valid`` drove the accept and the
+       entries' clock-gate enables, within the 284 ps left after the pipe's
+       578 ps. The top's worst setup path ran from ``lk0_req_hash`` into the
+       dispatcher's ``same_q`` (-179.5 ps), and its worst hold (-149.2 ps)
+       from the same inputs into registers clocked about 110 ps late, on
+       port nets that the resizer does not buffer (run 49).
+     - High
+     - A port register of one flop per lookup pin, which is the youngest
+       place of the window. Eligibility, the clash and ready come from
+       registered values, and the port register's lookup can be sent in the
+       cycle after the edge that accepted it, so the worst uncontended hit
+       stays at 12 cycles (specification, sections 4.1 and 5.1).
+     - Bench runs latency (``FIGURE hit_latency_cycles`` 12) and workload.
+       The top's timing after its next placement has not been run.
+   * - R20
+     - ``sweep_done_q`` took the AND of the eight slices' ``init_done``,
+       which leave the four rows' west pins up to 536 um apart, in one cycle
+       from the core reset synchronizer: -238.2 ps on the global routes and
+       -155.6 ps in the final stage (run 49).
+     - Medium
+     - A register per slice row, beside the row's west pins, takes the AND
+       of the row's two flags, and ``sweep_done_q`` the AND of the four
+       rows. The ready outputs and STATUS.READY rise one cycle later, which
+       the interface allows (specification, section 2.3).
+     - Bench run core_reset, which checks that no ready rises before the
+       sweep ends and makes an access in the first cycle after it. The
+       top's timing after its next placement has not been run.
+   * - R21
+     - The specification's table of the queue credit round trip left out
+       the request bus register of R11 and counted a one-cycle allowance in
+       its place, so its rows did not match the RTL. The rate model moved a
+       request into the queue one cycle early, and it let pipe 1 share a
+       slice with pipe 0 only at three credits.
+     - Low
+     - The table counts the request bus register and no allowance: 4 cycles
+       for a west slice and 6 for an east slice, the same totals. The model
+       uses the same stages and the two-credit rule of section 4.1, and its
+       tables were generated again (specification, sections 5.2 and 5.4).
+     - Bench run workload (``FIGURE lookups_per_cycle``) and the model's
+       rate table

@@ -75,9 +75,11 @@ load enable of the fetch output register.
 A lookup is transferred on a rising edge of ``clk`` where ``lkP_req_valid`` and
 ``lkP_req_ready`` are both high. Ready is registered. It is low during a core
 reset and until the sweep that follows it ends (section 6), and it is low while
-the pipe's dispatch window of four entries is full. A pipe may hold valid high
-with ready low, and the block takes the request on the first edge with ready
-high.
+the pipe holds four lookups that have not been sent. Because ready is set
+before the block sees valid, it is also low for one cycle when the pipe holds
+three such lookups after a cycle in which ready was high and valid low. A pipe
+may hold valid high with ready low, and the block takes the request on the
+first edge with ready high.
 
 The 32-bit hash is computed by the pipeline from the key, and the block uses it
 as given. Its fields select the slice, the set and the RSS entry, as the

@@ -171,10 +171,12 @@ specified in *Crayfish-FSC interface*, section 6, and is reached as follows.
                 requests, RESULT_BUFFER per slice for results, and one per
                 slice for messages and fetches. Each slice then writes all 64
                 sets invalid, one set a cycle in all four tag macros, and
-                raises ``init_done``. The top raises the ready outputs and
-                STATUS.READY once all eight have done so. Data rows are not
-                cleared, because an invalid way 0 makes them unreachable. The
-                fill distributor takes the next beat as a header.
+                raises ``init_done``. A register for each row of slices
+                takes the AND of the row's two, and the top raises the ready
+                outputs and STATUS.READY once all four rows report. Data
+                rows are not cleared, because an invalid way 0 makes them
+                unreachable. The fill distributor takes the next beat as a
+                header.
    ``presetn``  The bridge returns to idle, and the synchronized APB reset
                 clears the core side of the handshake. A write in flight is
                 made either once in full or not at all, because the core may
@@ -428,20 +430,45 @@ with no later UPDATE to correct it.
 4.1 Dispatcher
 --------------
 
-Each pipe's lookups enter a dispatch window of four entries (WINDOW_ENTRIES),
-which is the pipe's edge register. The request ready is registered and is low
-while the window is full. The dispatcher keeps one credit counter per slice,
-which starts at QUEUE_DEPTH and equals that slice's free queue entries.
+Each pin of a pipe's lookup port drives one flop of the pipe's port register
+and nothing else, so the 284 ps that the pipe leaves inside the block hold
+only the wire to that flop (*Design review*, R19). The port register is the
+youngest of the four places of the pipe's dispatch window (WINDOW_ENTRIES).
+At the next edge its lookup moves into the first free one of the three
+entries behind it, unless it is sent in that cycle, and it stays in the port
+register while all three are taken. The valid flop takes the pin as it comes,
+and the lookup counts only when ready was presented with it. The request
+ready is registered before the pin's valid is known, so it is high only when
+an entry will be free at the next edge for the lookup that the port register
+may hold by then. The dispatcher keeps one credit counter per slice, which
+starts at QUEUE_DEPTH and equals that slice's free queue entries.
 
-Each cycle, each pipe sends the oldest entry of its window whose slice has a
+Each cycle, each pipe sends the oldest lookup of its window whose slice has a
 credit. Pipe 0 picks first. When pipe 1's pick names the same slice, pipe 1
-needs two credits, or else it takes its next eligible entry, which names
+needs two credits, or else it takes its next eligible lookup, which names
 another slice (*Design review*, R5). Eligibility depends only on the slice, so
-lookups of one pipe to one slice leave in order. The window's selection is
-registered once in the west strip (the request bus register), which drives the
-request bus to the four west slices, and each west slice repeats it to its
-east neighbour from its S0 register. The register gives the bus a whole cycle
-to reach the top row of slices (*Design review*, R11).
+lookups of one pipe to one slice leave in order. The eligibility of the
+entries and the slice compares between the two windows' entries are
+registered a cycle ahead. Those of the port register are worked out in the
+cycle from its registered hash, so that a lookup meeting no contention is
+still sent in the cycle after the edge that accepted it. The window's
+selection is registered once in the west strip (the request bus register),
+which drives the request bus to the four west slices, and each west slice
+repeats it to its east neighbour from its S0 register. The register gives
+the bus a whole cycle to reach the top row of slices (*Design review*, R11).
+
+A slice whose credits come back one at a time would serve only pipe 0 while
+pipe 0 keeps sending to it. Each slice therefore has a yield flag, which is
+set when pipe 0 takes one of the slice's credits while pipe 1 holds a lookup
+for it, and cleared when pipe 1 sends to it. While the flag is set, pipe 0
+needs two of the slice's credits. The credits of a slice that both pipes wait
+for then go to the pipes in turn. Pipe 1's oldest lookup for the slice lets
+at most one credit go to pipe 0, and is then sent within four cycles of the
+slice holding a credit again, because at most three older lookups of pipe 1
+can go first (*Design review*, R18). A slice that pipe 1 floods serves pipe 0
+in turn in the same way, because pipe 0 picks first while the flag is clear.
+The bounds at the ports are given in *Crayfish-FSC interface*, section 8,
+and are derived in section 5.4.
 
 4.2 Result collector
 --------------------
@@ -487,13 +514,16 @@ section 5.
 
 The uncontended latency is the number of clock edges from the edge that
 accepts a lookup to the edge at which the pipe samples its result. The
-registers on the path are counted in the following table.
+registers on the path are counted in the following table. The edge that
+accepts a lookup loads it into the port register, and the lookup can be sent
+from there in the next cycle, so the port register adds no cycle.
 
 .. table:: Uncontended latency in cycles
 
    ====================================================  ==========  ==========
    Register on the path                                  West slice  East slice
    ====================================================  ==========  ==========
+   Port register, loaded by the accepting edge           0           0
    Request bus register in the top                       1           1
    Slice S0 (the east slice's is fed by the west one's)  1           2
    Tag address (S1), data address (S2), result (S3)      3           3
@@ -522,18 +552,17 @@ round trip are counted in the following table.
    ====================================================  ==========  ==========
    Register on the path                                  West slice  East slice
    ====================================================  ==========  ==========
+   Request bus register in the top                       1           1
    Slice S0                                              1           2
    ``req_credit`` register, loaded in S1                 1           1
    Credit passthrough in the west slice                  0           1
    Credit counter in the top                             1           1
-   Allowance for a register where the pulse enters       1           1
-   the top
    Round trip                                            4           6
    ====================================================  ==========  ==========
 
-Without the allowance the round trip is 3 cycles for a west slice and 5 for an
-east slice. The rate below is derived with the allowance, so that a register
-added for timing where the credits enter the top does not lower it.
+The port register is not on this path, because a credit is spent when a
+lookup leaves the port register or the window. A register added for timing
+where the credits enter the top would add one cycle to each round trip.
 
 A request that waits in its slice's queue holds its credit for longer. At 1.9
 lookups a cycle each slice receives 0.24 a cycle. A west slice then holds about
@@ -542,12 +571,14 @@ lookups a cycle each slice receives 0.24 a cycle. A west slice then holds about
 The rate is derived by a cycle model of the dispatcher, the slices' queues and
 S1, and the collector (scripts/dispatch_rate.py, which reads the sizes from
 the package). Each pipe offers a lookup each cycle behind its registered
-ready, with the slice drawn uniformly. Pipe 0 picks first and pipe 1 follows
-the rule of section 4.1. Each slice's S1 takes one request a cycle while it
-holds a result credit. The collector grants one result per pipe a cycle,
-round robin, and a result credit is usable again 5 cycles after S1 in a west
-slice and 7 in an east slice when its result is granted at once. Ties, misses
-and messages are left out, because a warm cache under uniform hashing sends no
+ready, with the slice drawn uniformly. Pipe 0 picks first, and the two-credit
+rule and the yield flag of section 4.1 apply. A request reaches its slice's
+queue 2 cycles after it is sent to a west slice and 3 cycles after it is sent
+to an east one. Each slice's S1 takes one request a cycle while it holds a
+result credit. The collector grants one result per pipe a cycle, round robin,
+and a result credit is usable again 5 cycles after S1 in a west slice and 7
+in an east slice when its result is granted at once. Ties, misses and
+messages are left out, because a warm cache under uniform hashing sends no
 messages and meets a tied set in about 0.15% of lookups. The following table
 was generated by that script with five seeds of 400,000 cycles each. The
 spread is the largest difference between seeds, and a pipe counts as blocked
@@ -558,25 +589,25 @@ in a cycle in which its window holds entries but sends none.
    ===========  =================  ======  ============  =================  =================
    QUEUE_DEPTH  Lookups per cycle  Spread  Pipe blocked  West credits held  East credits held
    ===========  =================  ======  ============  =================  =================
-   2            1.787              0.002   10.6%         0.89               1.34
-   3            1.976              0.001   1.2%          1.02               1.51
-   4            1.992              0.001   0.4%          1.08               1.64
-   5            1.995              0.001   0.2%          1.14               1.75
+   2            1.804              0.002   9.8%          0.91               1.36
+   3            1.982              0.000   0.9%          1.02               1.52
+   4            1.995              0.000   0.3%          1.08               1.63
+   5            1.997              0.001   0.1%          1.13               1.73
    ===========  =================  ======  ============  =================  =================
 
 The chosen depth of 5 gives 2.00 lookups a cycle, and depths 3 and 4 also
-meet the target of 1.9. The model counts the credit round trip before the
-request bus register of section 4.1, which adds one cycle to it, so its
-figures are slightly high; the bench measures the rate with the register. Depth 2 gives 1.79 and misses it, because two credits
-over a round trip of six cycles let an east slice accept at most 0.33 lookups
-a cycle against the 0.24 offered, and a window of four cannot hide the stalls
-that follow. A build at depth 2 remains correct, and the bench repeats its
-hotspot run there, but it does not meet the rate. When one slice receives
-all lookups (the hotspot run), it is limited by its queue credits
-(QUEUE_DEPTH per round trip) and by its result credits (RESULT_BUFFER per 5 or
-7 cycles). At depth 4 the result credits bind, at 0.8 lookups a cycle for a
-west slice and 0.57 for an east slice. The bench's workload run measures the
-rate of the built design and prints ``FIGURE lookups_per_cycle``.
+meet the target of 1.9. The model's credit round trip is the 4 and 6 cycles
+counted above, with the request bus register. Depth 2 gives 1.80 and misses
+the target, because two credits over a round trip of six cycles let an east
+slice accept at most 0.33 lookups a cycle against the 0.24 offered, and a
+window of four cannot hide the stalls that follow. A build at depth 2
+remains correct, and the bench repeats its hotspot run there, but it does
+not meet the rate. When one slice receives all lookups (the hotspot run), it
+is limited by its queue credits (QUEUE_DEPTH per round trip) and by its
+result credits (RESULT_BUFFER per 5 or 7 cycles). At depth 4 the result
+credits bind, at 0.8 lookups a cycle for a west slice and 0.57 for an east
+slice. The bench's workload run measures the rate of the built design and
+prints ``FIGURE lookups_per_cycle``.
 
 5.3 Message to lookup
 ---------------------
@@ -604,6 +635,47 @@ the end of the write is counted in the following table.
 A lookup accepted 32 cycles after the last beat reaches S1 no earlier than 33
 cycles after it. The bound therefore leaves about 16 cycles for registers that
 timing adds.
+
+5.4 Flooded slice
+-----------------
+
+When one pipe sends every lookup to one slice, that slice takes at most its
+hotspot rate of section 5.2, and its yield flag (section 4.1) gives the other
+pipe every second credit while both pipes wait for it. The other pipe's
+lookups to the flooded slice wait for that share, for the queue ahead of them
+and for the collector, where the other pipe's results from all slices meet.
+Its lookups to the other slices wait only while its window is full of
+lookups for the flooded slice.
+
+The cycle model of section 5.2 gives the figures of the other pipe in the
+following table. One pipe offers a lookup to one slice on every cycle, and
+the other offers a lookup on every cycle with the slice drawn uniformly. Each
+row takes the worst over the four slices of one column and five seeds of
+40,000 cycles, after 1,000 cycles of warm-up. The result wait of lookup k is
+r(k) - max(a(k), r(k-1)) as *Crayfish-FSC interface*, section 8, defines
+it, and the rate counts the other pipe's accepted lookups to the other seven
+slices over each span of 2,000 cycles.
+
+.. table:: Other pipe with one flooded slice (generated by scripts/dispatch_rate.py --flood --cycles 40000)
+
+   =============  =============  ================  =================  ==================
+   Flooding pipe  Flooded slice  Result wait       Latency (cycles)   Rate to other
+                                 (cycles)                             slices, lowest
+   =============  =============  ================  =================  ==================
+   0              West           17                27                 0.849
+   0              East           21                32                 0.844
+   1              West           17                28                 0.848
+   1              East           23                32                 0.843
+   =============  =============  ================  =================  ==================
+
+The interface's bounds leave a margin over these figures. The result wait is
+bounded at 32 cycles and the latency at 48, which is about half as much again
+as the model's worst, and the rate at 0.8 lookups a cycle. The margin covers
+the other pipe's idle cycles, which the model leaves out, the cases that its
+seeds have not drawn and the differences between the model and the RTL.
+Without the flag, the flooded slice's credits, which come back one at a
+time, all went to pipe 0, and pipe 1 stopped for every slice once its window
+held only lookups for that slice (*Design review*, R18).
 
 6 Floorplan
 ===========
@@ -1020,7 +1092,27 @@ table.
    73d2138    One slice reset register a slice        The single register drove all eight
                                                       reset pins and missed setup by 150.8 ps
                                                       at slice 6 after the tree (run 46)
+   95f6640    A yield flag per slice, under which     With pipe 0 flooding a slice whose
+              pipe 0 needs two of the slice's         credits came back one at a time, pipe 1
+              credits                                 was shut out of it and then stopped for
+                                                      every slice (*Design review*, R18)
+   6303bc4,   A port register of one flop per         The lookup hash missed setup by 179.5 ps
+   10f5a06    lookup pin, the youngest place of the   into the dispatcher's ``same_q``, and the
+              window with three entries behind it.    lookup inputs missed hold by 149.2 ps
+              Eligibility, the clash and ready come   (run 49, *Design review*, R19)
+              from registered values
+   e10e98b    One sweep-status register a slice row   The AND of the eight slices'
+                                                      ``init_done`` into ``sweep_done_q``
+                                                      missed setup by 155.6 ps across the die
+                                                      (run 49, *Design review*, R20)
    =========  ======================================  ==========================================
 
 A register read still takes a variable number of ``pclk`` cycles (*Crayfish-FSC
-interface*, section 5), so the interface is unchanged.
+interface*, section 5), so the interface is unchanged by that change. The port
+register keeps the uncontended latencies of section 5.1 and the window of four
+lookups per pipe. Ready is now also low for one cycle when a pipe holds three
+lookups after a cycle with ready high and no transfer (*Crayfish-FSC
+interface*, section 2.1). After a core reset the ready outputs and
+STATUS.READY rise one cycle later than before, which *Crayfish-FSC
+interface*, section 6.1, allows. The yield flag adds the bounds of
+*Crayfish-FSC interface*, section 8, for a slice that one pipe floods.

@@ -19,8 +19,8 @@ centre.*
 
 ## Status
 
-Nothing is signed off. The RTL was frozen at commit 2290987, and three
-changes have been made since, each for a failing report or test
+Nothing is signed off. The RTL was frozen at commit 2290987, and six
+changes have been made since, each for a failing report, test or review case
 (specification, section 13). Both levels have scan chains, clock trees,
 routed databases and GDS, and a whole sign-off run has been made on each.
 The slice's routing is clean, and its third whole run passes 23 checks, with
@@ -31,7 +31,7 @@ signoff/pending lists every check that fails with its figure.
 
 The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
-design, bench, coverage, mutants) on the RTL of commit 73d2138, which CI
+design, bench, coverage, mutants) on the RTL of commit 10f5a06, which CI
 repeats. The slice's figures come from run 45 (flow of commit 863579b) and
 its sign-off run, and the top's from run 49 (flow of commit 6582c75, on run
 45's views) and its sign-off run, all listed in runs/index.rst. The own
@@ -41,13 +41,13 @@ typical-only SRAM views is an estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.994 | bench run workload | met on RTL |
+| Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.999 | bench run workload | met on RTL |
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
 | Bench runs | all pass, under 40 s | all pass | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 19,310 synthesized, 28,445 routed (without taps) | slice synth, final netlist | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,226 synthesized | `signoff` size | |
+| Top size, own logic | about 16,000 cells | 16,914 synthesized (`make top-synth`, commit 10f5a06) | Yosys statistics | |
 | Slice starting utilization | 52% | 51.9% | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
 | Top congestion at the strips (R9) | no overflow | 0 after placement in the east strip and over the slices; after the tree 1,539, of which 1,136 in the west strip between y = 220 and 260 um | top global route | open in the west strip |
@@ -70,10 +70,12 @@ typical-only SRAM views is an estimate.
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5, and three changes after the freeze: the queue's
+  request queue at depth 5, and six changes after the freeze: the queue's
   checks wait for the first reset, a register read takes one more core
-  cycle through value registers beside each counter group, and each slice
-  has its own reset register.
+  cycle through value registers beside each counter group, each slice
+  has its own reset register, a slice that one pipe floods serves both
+  pipes in turn, every lookup input pin drives one flop of a port register,
+  and the slices' sweep status is registered per row.
 - The second review's cases R12 to R17, each with a bench case that failed on
   the previous RTL and a model counterexample with its rule switched off.
 - The testbench with its reference model, and the Murphi models (`make model`).
@@ -109,11 +111,13 @@ typical-only SRAM views is an estimate.
   nets crowd the east slices' west-edge pins on M6 (6,215 of the checker's
   M6 shorts lie at x = 157.6 um); the bounded detailed route leaves 16,131
   violations.
-- Top timing: hold at the lookup inputs misses because the dispatcher's
-  registers are clocked about 110 ps after the port registers' mean, and the
-  resizer leaves the input ports' nets alone; the AND of the slices'
-  `init_done` crosses the die in one cycle; the ECO stage's incremental
-  global route did not end, so the ECO is not in the chain.
+- Top timing in run 49: hold at the lookup inputs missed because the
+  dispatcher's registers are clocked about 110 ps after the port registers'
+  mean, and the resizer leaves the input ports' nets alone; the AND of the
+  slices' `init_done` crossed the die in one cycle; the ECO stage's
+  incremental global route did not end, so the ECO is not in the chain. The
+  RTL now has a port register at every lookup pin and the sweep status
+  registered per row (R19, R20), and the flow has not yet been run on it.
 - Top clock: port skew 85.1 ps at SS, and the gated branches of the
   register trees are not balanced against the free-running ones on the
   routes.
@@ -121,10 +125,9 @@ typical-only SRAM views is an estimate.
   not until its A0 hold and transitions close.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
-- Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
-  returning credit and pipe 1's lookups to that slice wait. The interface
-  states it, and no check fails.
-- Mutant survivors: 10 and 96 change nothing at the ports under the SRAM
+- The bounds for a slice that one pipe floods (interface, section 8) rest
+  on the cycle model; no bench run checks them yet.
+- Mutant survivors: 11 and 97 change nothing at the ports under the SRAM
   models; 16, new with the two-cycle read, sets a bit of the read data
   register on write and refused transfers, which APB3 leaves undefined and
   the bench does not check. The slice's own run draws other mutants and
