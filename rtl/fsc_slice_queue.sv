@@ -47,14 +47,11 @@ module fsc_slice_queue
   logic [INDEX_BITS-1:0]               read_index;
   logic [INDEX_BITS-1:0]               write_index;
   logic [COUNT_BITS-1:0]               count;
-  logic                                write0;
-  logic                                write1;
-  logic [INDEX_BITS-1:0]               write1_index;
   logic                                arrive_one;
   logic                                arrive_two;
+  logic                                take;
   logic [INDEX_BITS-1:0]               second_index;
   logic [QUEUE_DEPTH-1:0]              entry_clocked;
-  logic [QUEUE_DEPTH-1:0]              entry_written;
   logic [INDEX_BITS-1:0]               write_index_next;
   logic [SUM_BITS-1:0]                 occupancy;
 
@@ -65,30 +62,26 @@ module fsc_slice_queue
   logic                                entry_pipe     [QUEUE_DEPTH];
 
   // Writes
-  // A request that bypasses into S1 takes no entry. Pipe 0 goes first.
-  assign write0       = mine0 && !take_bypass0;
-  assign write1       = mine1 && !take_bypass1;
-  assign write1_index = write0 ? following(write_index) : write_index;
-
-  // Entry clocking
-  // Entries are clocked for every request in S0 as if none bypassed,
-  // because the bypass is decided too late in S1 for a gate enable. An
-  // entry clocked but not written is free. The dispatcher holds one credit
-  // per entry, so two requests sent together find two free entries.
+  // Every request in S0 takes an entry, pipe 0 first, even one that
+  // bypasses into S1. A bypass needs an empty queue, so its entry is the
+  // head and is popped in the same cycle. The data select then waits for
+  // no S1 decision. The dispatcher holds one credit per entry, so two
+  // requests sent together find two free entries.
   assign arrive_one   = mine0 || mine1;
   assign arrive_two   = mine0 && mine1;
   assign second_index = following(write_index);
+  assign take         = take_head || take_bypass0 || take_bypass1;
 
   always_comb begin
     write_index_next = write_index;
-    if (write0 && write1) begin
-      write_index_next = following(following(write_index));
-    end else if (write0 || write1) begin
-      write_index_next = following(write_index);
+    if (arrive_two) begin
+      write_index_next = following(second_index);
+    end else if (arrive_one) begin
+      write_index_next = second_index;
     end
   end
 
-  assign occupancy = SUM_BITS'(count) + SUM_BITS'(write0) + SUM_BITS'(write1) - SUM_BITS'(take_head);
+  assign occupancy = SUM_BITS'(count) + SUM_BITS'(mine0) + SUM_BITS'(mine1) - SUM_BITS'(take);
 
   // Pointers and count
   always_ff @(posedge clk) begin
@@ -99,7 +92,7 @@ module fsc_slice_queue
     end else begin
       write_index <= write_index_next;
       count       <= COUNT_BITS'(occupancy);
-      if (take_head) begin
+      if (take) begin
         read_index <= following(read_index);
       end
     end
@@ -108,7 +101,6 @@ module fsc_slice_queue
   // Entries
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
     logic                              from_pipe0;
-    logic                              from_pipe1;
     logic                              entry_clk;
     logic [KEY_BITS-1:0]               key;
     logic [HASH_BITS-1:HASH_SET_LSB]   hash;
@@ -116,12 +108,9 @@ module fsc_slice_queue
     logic                              prefetch;
     logic                              pipe;
 
-    assign from_pipe0 = write0 && (write_index == e);
-    assign from_pipe1 = write1 && (write1_index == e);
-
+    assign from_pipe0       = mine0 && (write_index == e);
     assign entry_clocked[e] = (arrive_one && (write_index == e))
                             || (arrive_two && (second_index == e));
-    assign entry_written[e] = from_pipe0 || from_pipe1;
 
     fsc_clock_gate u_gate (
       .clk       (clk),
@@ -131,18 +120,18 @@ module fsc_slice_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      if (from_pipe1) begin
-        key      <= key1;
-        hash     <= hash1;
-        handle   <= handle1;
-        prefetch <= prefetch1;
-        pipe     <= 1'b1;
-      end else begin
+      if (from_pipe0) begin
         key      <= key0;
         hash     <= hash0;
         handle   <= handle0;
         prefetch <= prefetch0;
         pipe     <= 1'b0;
+      end else begin
+        key      <= key1;
+        hash     <= hash1;
+        handle   <= handle1;
+        prefetch <= prefetch1;
+        pipe     <= 1'b1;
       end
     end
 
@@ -183,8 +172,7 @@ module fsc_slice_queue
   end
 
   // Clocked entries
-  // An entry clocked without a write takes pipe 0's fields, so it must not
-  // hold a queued request.
+  // A clocked entry is overwritten, so it must not hold a queued request.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_clocked_check
     logic [SUM_BITS-1:0] distance;
     logic                occupied;
@@ -194,7 +182,7 @@ module fsc_slice_queue
 
     always @(posedge clk) begin
       if (reset_seen && !reset) begin
-        clocked_check : assert (!entry_clocked[e] || entry_written[e] || !occupied)
+        clocked_check : assert (!entry_clocked[e] || !occupied)
           else $error("request queue entry %0d clocked while it holds a request", e);
       end
     end
