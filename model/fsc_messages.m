@@ -18,6 +18,7 @@ const
   COMMIT_BEFORE_UPDATE   : true;
   DROP_OLDER_UPDATE      : true;
   REFETCH_ON_ERROR       : true;
+  ERROR_FILL_ANY_VERSION : true;
 
 type
   set_t       : 0 .. SETS - 1;
@@ -40,16 +41,18 @@ type
   end;
 
   cache_set_t : record
-    valid      : boolean;
-    bucket     : bucket_t;
-    version    : version_t;
-    damaged    : boolean;
+    valid       : boolean;
+    bucket      : bucket_t;
+    version     : version_t;
+    tag_version : version_t;
+    damaged     : boolean;
   end;
 
   miss_entry_t : record
     pending    : boolean;
     bucket     : bucket_t;
     stale      : boolean;
+    refetch    : boolean;
     fetch_sent : boolean;
     allocation : boolean;
   end;
@@ -100,6 +103,23 @@ begin
   return (a + 16 - b) % 16 >= 1 & (a + 16 - b) % 16 <= 7;
 end;
 
+-- Version with bit k inverted
+function flip(version : version_t; k : 0 .. 3) : version_t;
+var
+  weight : 1 .. 8;
+begin
+  switch k
+  case 0: weight := 1;
+  case 1: weight := 2;
+  case 2: weight := 4;
+  else    weight := 8;
+  end;
+  if (version / weight) % 2 = 0 then
+    return version + weight;
+  end;
+  return version - weight;
+end;
+
 function holds(set : set_t; bucket : bucket_t) : boolean;
 begin
   return cache[set].valid & cache[set].bucket = bucket;
@@ -129,14 +149,16 @@ begin
   entries[entry].pending := false;
   undefine entries[entry].bucket;
   undefine entries[entry].stale;
+  undefine entries[entry].refetch;
   undefine entries[entry].fetch_sent;
 end;
 
-procedure allocate(entry : entry_t; bucket : bucket_t);
+procedure allocate(entry : entry_t; bucket : bucket_t; refetch : boolean);
 begin
   entries[entry].pending := true;
   entries[entry].bucket := bucket;
   entries[entry].stale := false;
+  entries[entry].refetch := refetch;
   entries[entry].fetch_sent := false;
   entries[entry].allocation := !entries[entry].allocation;
 end;
@@ -162,6 +184,7 @@ begin
   cache[set].valid := true;
   cache[set].bucket := bucket;
   cache[set].version := version;
+  cache[set].tag_version := version;
   cache[set].damaged := false;
 end;
 
@@ -179,7 +202,8 @@ begin
          "fill answers a free or reused miss entry";
 
   if !entries[message.entry].stale
-   & !(holds(set, message.bucket) & newer(cache[set].version, message.version)) then
+   & ((ERROR_FILL_ANY_VERSION & entries[message.entry].refetch)
+      | !(holds(set, message.bucket) & newer(cache[set].tag_version, message.version))) then
     install(set, message.bucket, message.version);
     cover "fill installed" true;
   else
@@ -202,7 +226,7 @@ begin
   end;
 
   if holds(set, message.bucket)
-   & !(DROP_OLDER_UPDATE & newer(cache[set].version, message.version)) then
+   & !(DROP_OLDER_UPDATE & newer(cache[set].tag_version, message.version)) then
     install(set, message.bucket, message.version);
     cover "update installed" true;
   elsif holds(set, message.bucket) then
@@ -272,7 +296,7 @@ ruleset b : bucket_t do
       !holds(set_of(b), b) & !set_pending(set_of(b)) & !entries[e].pending
     ==>
     begin
-      allocate(e, b);
+      allocate(e, b, false);
       cover "miss on a set holding another bucket" cache[set_of(b)].valid;
     end;
 
@@ -281,18 +305,33 @@ ruleset b : bucket_t do
     & !set_pending(set_of(b)) & !entries[e].pending
     ==>
     begin
-      allocate(e, b);
+      allocate(e, b, true);
     end;
   end;
 end;
 
--- A parity error in a data row of the set, found by the next lookup
+-- A parity error in a data row of the set, or one version bit of its
+-- way 0 tag inverted, found by the next lookup. Tags have no parity, so a
+-- damaged tag fails only the rows' version check. Only bits that make the
+-- tag read newer are inverted, because one that makes it read older lets
+-- an older UPDATE in, which no rule of the block can catch.
 ruleset s : set_t do
   rule "data row damaged"
     cache[s].valid & !cache[s].damaged
   ==>
   begin
     cache[s].damaged := true;
+  end;
+
+  ruleset k : 0 .. 3 do
+    rule "tag version bit inverted"
+      cache[s].valid & !cache[s].damaged
+    & newer(flip(cache[s].version, k), cache[s].version)
+    ==>
+    begin
+      cache[s].tag_version := flip(cache[s].version, k);
+      cache[s].damaged := true;
+    end;
   end;
 end;
 
@@ -498,10 +537,12 @@ invariant "cached version is one the host has had"
     cache[s].valid -> !newer(cache[s].version, table[cache[s].bucket])
   end;
 
+-- A damaged tag can make the set drop UPDATEs, which its refetch repairs
 invariant "quiet cache holds the host version"
   quiescent() ->
     forall s : set_t do
-      cache[s].valid -> cache[s].version = table[cache[s].bucket]
+      cache[s].valid ->
+        (cache[s].tag_version = cache[s].version -> cache[s].version = table[cache[s].bucket])
     end;
 
 -- A state that can still reach the reset is excused, because every state

@@ -66,6 +66,7 @@ counterexamples=(
   "fsc_messages COMMIT_BEFORE_UPDATE   installed version the host never had"
   "fsc_messages DROP_OLDER_UPDATE      version returned for a key went backwards"
   "fsc_messages REFETCH_ON_ERROR       liveness property \"damaged rows are rewritten\" violated"
+  "fsc_messages ERROR_FILL_ANY_VERSION liveness property \"damaged rows are rewritten\" violated"
   "fsc_pipeline BLOCK_AT_STAGING       invariant \"no lookup of the set is in flight once it is drained\" failed"
 )
 

@@ -171,6 +171,7 @@ module fsc_slice
   logic [SET_BITS-1:0]                         s3_set;
   logic                                        miss_request;
   logic [BUCKET_BITS-1:HASH_SET_LSB]           miss_bucket;
+  logic                                        miss_error;
 
   // Sweep
   logic                                        sweeping;
@@ -205,6 +206,7 @@ module fsc_slice
   logic                                        fill_check;
   logic                                        update_check;
   logic                                        entry_ready;
+  logic                                        entry_error;
   logic                                        writer_data_write;
   logic [ROW_ADDRESS-1:0]                      writer_data_address;
   logic [ROW_BITS-1:0]                         writer_data;
@@ -437,6 +439,7 @@ module fsc_slice
     .set            (s3_set),
     .miss_request   (miss_request),
     .miss_bucket    (miss_bucket),
+    .miss_error     (miss_error),
     .rsp_valid      (rsp_valid),
     .rsp_pipe       (rsp_pipe),
     .rsp_handle     (rsp_handle),
@@ -450,11 +453,13 @@ module fsc_slice
     .slice_id     (slice_id),
     .miss_request (miss_request),
     .miss_bucket  (miss_bucket),
+    .miss_error   (miss_error),
     .fill_check   (fill_check),
     .update_check (update_check),
     .check_tag    (message_tag),
     .check_bucket (message_bucket),
     .entry_ready  (entry_ready),
+    .entry_error  (entry_error),
     .fetch_valid  (fetch_valid),
     .fetch_bucket (fetch_bucket),
     .fetch_entry  (fetch_entry),
@@ -526,6 +531,7 @@ module fsc_slice
     .fill_check        (fill_check),
     .update_check      (update_check),
     .entry_ready       (entry_ready),
+    .entry_error       (entry_error),
     .data_write        (writer_data_write),
     .data_address      (writer_data_address),
     .data_write_data   (writer_data)

@@ -36,6 +36,7 @@ module fsc_slice_key_compare
   // Miss of a finished lookup
   output logic                                miss_request,
   output logic [BUCKET_BITS-1:HASH_SET_LSB]   miss_bucket,
+  output logic                                miss_error,
 
   // Result register
   output logic                                rsp_valid,
@@ -185,9 +186,11 @@ module fsc_slice_key_compare
     end
   end
 
+  // A request from a cached bucket can only come from an ERROR
   always_ff @(posedge clk) begin
     if (last) begin
       miss_bucket <= bucket;
+      miss_error  <= cached;
     end
   end
 

@@ -13,6 +13,7 @@ module fsc_slice_miss
   // Miss of a finished lookup
   input  logic                                miss_request,
   input  logic [BUCKET_BITS-1:HASH_SET_LSB]   miss_bucket,
+  input  logic                                miss_error,
 
   // Message checks from the writer
   input  logic                                fill_check,
@@ -20,6 +21,7 @@ module fsc_slice_miss
   input  logic [7:0]                          check_tag,
   input  logic [BUCKET_BITS-1:HASH_SET_LSB]   check_bucket,
   output logic                                entry_ready,
+  output logic                                entry_error,
 
   // Fetch channel
   output logic                                fetch_valid,
@@ -34,6 +36,7 @@ module fsc_slice_miss
   logic [MISS_ENTRIES-1:0]             pending;
   logic [MISS_ENTRIES-1:0]             stale;
   logic [MISS_ENTRIES-1:0]             unsent;
+  logic [MISS_ENTRIES-1:0]             error;
   logic [BUCKET_BITS-1:HASH_SET_LSB]   entry_bucket [MISS_ENTRIES];
   logic                                credit;
 
@@ -78,6 +81,7 @@ module fsc_slice_miss
   assign check_entry  = check_tag[ENTRY_BITS-1:0];
   assign names_slice  = (check_tag[7:ENTRY_BITS] == (8 - ENTRY_BITS)'(slice_id));
   assign entry_ready  = names_slice && bucket_match[check_entry] && !stale[check_entry];
+  assign entry_error  = error[check_entry];
   assign release_mask = (fill_check && names_slice && bucket_match[check_entry])
                         ? (MISS_ENTRIES'(1) << check_entry) : '0;
   assign stale_mask   = update_check ? bucket_match : '0;
@@ -112,6 +116,7 @@ module fsc_slice_miss
     always_ff @(posedge clk) begin
       if (allocate_mask[e]) begin
         entry_bucket[e] <= miss_bucket;
+        error[e]        <= miss_error;
       end
     end
   end

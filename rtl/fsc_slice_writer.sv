@@ -47,6 +47,7 @@ module fsc_slice_writer
   output logic                                        fill_check,
   output logic                                        update_check,
   input  logic                                        entry_ready,
+  input  logic                                        entry_error,
 
   // Data macros
   output logic                                        data_write,
@@ -93,11 +94,14 @@ module fsc_slice_writer
   // Decision on the tags read in the writer's slot
   // Versions compare modulo 16, and the set's version is newer when it is
   // 1 to 7 ahead of the message's. A FILL can overtake UPDATEs still queued
-  // in the host, so an UPDATE is dropped against a newer set as well.
+  // in the host, so an UPDATE is dropped against a newer set as well. A
+  // FILL for an entry that an ERROR allocated skips the compare, because
+  // the tags that failed may hold a damaged version.
   assign holds_bucket     = way0_valid && (way0_bucket_tag == message_bucket[HASH_TAG_LSB +: BUCKET_TAG_BITS]);
   assign version_distance = way0_version - message_version;
   assign holds_newer      = holds_bucket && (version_distance != '0) && !version_distance[VERSION_BITS-1];
-  assign install          = !holds_newer && (message_update ? holds_bucket : entry_ready);
+  assign install          = message_update ? (holds_bucket && !holds_newer)
+                                           : (entry_ready && (entry_error || !holds_newer));
 
   assign fill_check   = (state == DECIDE) && !message_update;
   assign update_check = (state == DECIDE) && message_update;
