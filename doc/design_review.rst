@@ -18,7 +18,8 @@ testbench names them, and the Murphi models run with ``make model``.
 Finding R11 did not come from that review. It was found at the first top
 placement and changed the architecture afterwards, and it has not yet had an
 independent review of its own. Findings R12 to R17 came from a second review
-of the architecture.
+of the architecture, and R18 and R19 from a review of the slice RTL's changes
+after the freeze.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -231,3 +232,35 @@ of the architecture.
        sign-off limit of A0 stays 250 ps.
      - Transition histogram of each level's final stage (slice and top
        implementation documents)
+   * - R18
+     - A version bit of way 0's tag in a set was inverted, which tags
+       without parity cannot detect, and the set read newer than the host's
+       bucket. Every lookup of the rule in way 0 returned ERROR and fetched
+       the bucket, and each FILL was dropped as older, so every lookup cost
+       a fetch until software wrote a newer version.
+     - Medium
+     - A miss entry records that an ERROR allocated it, and the FILL that
+       answers it is installed at any version unless an UPDATE has marked
+       the entry stale (specification, section 3.4, and *Crayfish-FSC
+       interface*, section 4.4).
+     - The message model with a damaged tag version, whose counterexample
+       with the rule off is in *Protocol models*, section 4.6. A directed
+       bench case is not yet written. It inverts version bit 0 of way 0's
+       tag for a set installed at an even version, and expects ERROR, one
+       fetch, and HIT after that fetch's FILL.
+   * - R19
+     - On the routed slice of run 45 the worst setup path ran from
+       ``fwd1_hash[2]_reg`` through 20 cells into ``u_queue.entry_key`` and
+       missed by 258.5 ps at SS. The entries' data select waited for the S1
+       decision on a bypass, after the slice select, the blocked-set and
+       credit checks and the grant.
+     - High
+     - Every request for the slice in S0 is written into an entry, and a
+       bypass pops the head that it was written to, so the select depends
+       only on the S0 registers and the write pointer (specification,
+       section 3.3). In the synthesized netlist the path fell from 18 to 9
+       logic cells between the registers.
+     - Bench runs workload, latency and hotspot, the last also at
+       QUEUE_DEPTH 2, with the queue's overflow and entry checks, and the
+       slice's synthesized netlist in OpenSTA. The slice is not yet placed
+       and routed on this RTL.

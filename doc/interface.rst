@@ -163,9 +163,9 @@ it. While the entry is pending, later misses on its set send no fetch.
 
 A lookup or prefetch whose candidate row fails its check (status ERROR) is
 treated as a miss of its bucket by the same rules, although its bucket is
-cached. The FILL that answers it carries the version that the set holds or a
-newer one, so it is installed over the damaged rows (section 4.4). A prefetch
-that finds such a row returns no result.
+cached. The FILL that answers it is installed over the set at any version,
+unless an UPDATE of the bucket reached the slice while the entry was pending
+(section 4.4). A prefetch that finds such a row returns no result.
 
 3 Fetch requests
 ================
@@ -249,7 +249,9 @@ once (fetched, filled or updated) within a span of 8.
 
 A FILL is installed when the miss entry named by its tag is pending for the
 same bucket and has not been marked stale, and the set does not hold the bucket
-at a newer version. Otherwise it is dropped. In both cases the named entry is
+at a newer version. The version is not compared when an ERROR allocated the
+entry, because the tag that made the rows fail may itself hold a damaged
+version. Any other FILL is dropped. In both cases the named entry is
 freed if it was pending for the FILL's bucket. A FILL whose tag names a free
 entry, or one pending for another bucket, is dropped and changes nothing.
 

@@ -30,16 +30,20 @@ thread so that the trace is the shortest. An optional argument gives another
 output folder. The sizes and the results of the last run are given in the
 following table. The times are wall-clock times of the verifier alone on a
 shared 15-core machine, and most of the pipeline model's time is its liveness
-check. A whole ``make model``, with the six counterexample runs, took 272 s.
+check. A whole ``make model``, with the six counterexample runs then listed,
+took 272 s. The message model's row is from a later run of that model alone
+on two threads, after damaged tag versions were added (section 4.6), and the
+pipeline model's row is from the whole run.
 
 .. table:: Models and results
 
    ================  ==============================================  =========  ======
    Model             Sizes                                           States     Time
    ================  ==============================================  =========  ======
-   fsc_messages.m    1 slice, 2 sets, 3 buckets, 2 miss entries,     214,959    3 s
+   fsc_messages.m    1 slice, 2 sets, 3 buckets, 2 miss entries,     510,940    11 s
                      versions 14, 15 and 0 of one bucket, 2 queued
-                     UPDATEs, 2 core resets, damaged rows
+                     UPDATEs, 2 core resets, damaged rows and tag
+                     versions
    fsc_pipeline.m    2 pipes, queue depth 2, 2 sets of 4 ways,       3,407,323  216 s
                      1 miss entry, 1 result credit, versions 0 and
                      1 of one bucket
@@ -81,6 +85,10 @@ at the start.
 A data row of a valid set can be damaged at any step. A lookup that finds its
 bucket in a damaged set returns ERROR and allocates a miss entry by the rules
 of a miss, and a FILL or UPDATE installed in the set rewrites the rows.
+Instead of a row, one version bit of the set's way 0 tag can be inverted, as
+long as the tag then reads newer than the rows. The rows then fail their
+version check, so the set counts as damaged, and the writer compares message
+versions with the tag's version.
 
 2.2 Properties
 --------------
@@ -101,7 +109,7 @@ quoted names are those that the verifier prints.
    Data        Invariant   A cached bucket holds a version that the host table has held
                            ("cached version is one the host has had")
    Data        Invariant   With no message, fetch or change outstanding, every cached
-                           bucket holds the host's current version
+                           bucket whose tag is intact holds the host's current version
    Order       Assertion   The versions that lookups of bucket 0 return never go backwards
    Framing     Assertion   No message is taken without its header, and no header is taken
                            as a rule beat
@@ -243,7 +251,8 @@ The counterexamples and the rules that fix them are listed in the following
 table. Each trace is in ``tests/cases``, and each rule is a constant of its
 model. The bench replays traces 3 and 6 in its model_cases run, case 1 in
 core_reset, case 4 in update_race and case 5 in registers. The core_reset run
-also resets the fill source in mid-message, the situation of case 2.
+also resets the fill source in mid-message, the situation of case 2. Case 7
+is not yet replayed by the bench.
 
 .. table:: Counterexamples
 
@@ -262,6 +271,8 @@ also resets the fill source in mid-message, the situation of case 2.
          for good
    6     Lookup in the drained       model_pipeline_block.txt         BLOCK_AT_STAGING
          window of an unblocked set
+   7     Damaged tag version drops   model_tag_version.txt            ERROR_FILL_ANY_VERSION
+         every refetch
    ====  ==========================  ===============================  ========================
 
 The traces of cases 1 to 3 number the versions from 0. The others give the
@@ -336,12 +347,12 @@ trace gives the shortest one.
 
 The rule is that such a lookup returns ERROR and also allocates a miss entry
 and fetches by the rules of a miss (*Design review*, R14). The FILL carries
-the held version, which is not older than the set's, so it is installed and
-rewrites the rows. With the rule the liveness property holds, so from every
-reachable state the damaged set can be rewritten once the host answers. Note
-that an entry can now be pending for a bucket that its set holds, which the
-pipeline model's ownership invariant excludes because that model leaves out
-parity.
+the held version or a newer one, so it is installed and rewrites the rows
+(section 4.6 covers a tag that reads newer). With the rule the liveness
+property holds, so from every reachable state the damaged set can be
+rewritten once the host answers. Note that an entry can now be pending for a
+bucket that its set holds, which the pipeline model's ownership invariant
+excludes because that model leaves out parity.
 
 4.5 Blocked-set vector
 ----------------------
@@ -365,6 +376,27 @@ ignores the vector). The models assume no fairness and cannot show this. They
 must be checked again if a stage is added after S1 or if the writer releases
 S1 during its writes.
 
+4.6 Damaged tag version
+-----------------------
+
+With ERROR_FILL_ANY_VERSION false, a FILL for an entry that an ERROR
+allocated is compared with the tag's version like any other. Bucket 2 is
+alone in its set at version 14, and bit 0 of its tag's version is inverted,
+so the tag reads 15. Each lookup returns ERROR and fetches, the host answers
+with version 14, and the writer drops the FILL as older, so the liveness
+property fails.
+
+The rule is that a miss entry records whether an ERROR allocated it, and the
+FILL for such an entry is installed at any version unless the entry is stale
+(*Design review*, R18). While the entry is pending, only an UPDATE of its
+bucket can change the set, and that UPDATE marks the entry stale, so the FILL
+replaces the contents that the ERROR saw with a version read after it. The
+order property and the data invariants hold with the rule.
+
+The pipeline model has no ERROR and allocates entries only for misses, so its
+writer keeps the version compare for every FILL, as the RTL does for such
+entries.
+
 5 Limits
 ========
 
@@ -380,6 +412,10 @@ The message model leaves out the following:
   held set while a refetch is answered
 - the count of damaged rows and which of them a lookup reads, because a set
   is either damaged or not
+- damage to tag fields other than way 0's version, and version bits whose
+  inversion makes the tag read older. With such a bit the model finds an
+  older UPDATE installed over the set and a lookup version going backwards,
+  which no rule of the block can prevent while tags have no parity
 
 The pipeline model leaves out the following:
 

@@ -889,7 +889,12 @@ The following items are open after run 45.
    Setup through the queue's write select          -258.5 ps at SS, from ``fwd1_hash[2]_reg``
                                                    through 20 cells and a 214 ps wire. Run
                                                    38's netlist missed by -166.9 ps at the
-                                                   data SRAMs' write data instead.
+                                                   data SRAMs' write data instead. The RTL
+                                                   of commit a7226fd takes the select from
+                                                   S0 alone (9 logic cells between the
+                                                   registers in the synthesized netlist,
+                                                   against 18), and the slice has not been
+                                                   placed and routed on it.
    Forwarded outputs                               3 ports over 250 ps, but the wires from
                                                    the S0 region's output buffers to the
                                                    port buffers reach 640 ps and the

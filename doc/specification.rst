@@ -300,10 +300,13 @@ An empty queue lets a request from S0 straight into S1. Each request that
 leaves the queue or bypasses it into S1 returns one queue credit
 (``req_credit``) to the dispatcher.
 
-The clock gates of the queue entries are enabled for every request in S0 as
-if none bypassed, because the bypass is decided late in S1. An entry that is
-clocked for a request that bypasses is free, since a bypass needs an empty
-queue. The data select, the pointers and the count still follow the bypass.
+Every request for the slice in S0 is written into an entry, pipe 0 first,
+whether or not it bypasses. A bypass needs an empty queue, so the bypassing
+request's entry is the head, and the bypass pops it in the same cycle. The
+entries' clock gates and data select therefore depend only on the S0
+registers and the write pointer, and the late S1 decision reaches only the
+read pointer and the count. The entries written are free, because the
+dispatcher holds one credit per entry.
 
 S1 gives the tag port to the reset sweep first, then to the writer, then to
 the queue head, then to S0 in pipe order. A lookup enters S1 only when its set
@@ -330,7 +333,8 @@ because all of its reads stay within S2 and S3, which the writer's drain covers
 A lookup or prefetch whose bucket is not cached returns MISS (a prefetch
 returns nothing) and allocates one of the slice's four miss entries, unless
 one is already pending for the same set or all four are pending. An entry
-holds the bucket, a pending flag and a stale flag. Each allocated entry pushes
+holds the bucket, a pending flag, a stale flag and an error flag, which
+records that an ERROR allocated it. Each allocated entry pushes
 one fetch to the top, against the single fetch credit, and the fetch tag names
 the slice and the entry. A FILL frees the entry that its tag names if that
 entry is pending for the FILL's bucket. An UPDATE marks all pending entries
@@ -339,8 +343,13 @@ of its bucket stale.
 A lookup or prefetch whose candidate row fails its parity or version check
 returns ERROR (a prefetch returns nothing) and is counted. It also allocates a
 miss entry for its bucket by the same rules, so that the bucket is fetched
-again. The FILL carries the version that the set holds or a newer one and is
-installed over the damaged rows.
+again. The FILL that answers such an entry is installed at any version
+unless an UPDATE has marked the entry stale. Tags have no parity, so a
+damaged version bit can make the set read newer than the host's bucket, and
+a version compare would then drop every FILL while each lookup fetched
+again (*Design review*, R18). The set cannot have changed since the ERROR,
+because a set with a pending entry takes no other FILL and an UPDATE of the
+bucket marks the entry stale.
 
 S3 registers the miss request before the miss entries see it, because the row
 check already takes most of S3 after the data macros. The writer decides no
@@ -392,7 +401,8 @@ mod 16 is 1 to 7 exactly when a is truly newer and 9 to 15 when it is truly
 older, and 8 cannot occur.
 
 A message is dropped when the set holds its bucket at a newer version. For a
-FILL this happens when an UPDATE has overtaken the fetch. For an UPDATE it
+FILL this happens when an UPDATE has overtaken the fetch, and a FILL for an
+entry that an ERROR allocated skips the compare (section 3.4). For an UPDATE it
 happens when a FILL that read a later version entered the stream ahead of
 UPDATEs still queued in the host. An UPDATE of the same version as the set is
 installed and writes the contents the set already holds. The writer uses one
@@ -404,7 +414,10 @@ A FILL for a pending entry that an UPDATE has marked stale is dropped, because
 it may carry contents from before the UPDATE. An UPDATE marks the entries of
 its bucket stale whether it is installed or dropped. The next miss on the
 bucket fetches it again. With these rules, the versions of the rules that
-lookups return for any key never go backwards.
+lookups return for any key never go backwards while the tags are intact. A
+tag version damaged towards an older one is not detected, because tags have
+no parity, and an older UPDATE of the bucket is then installed over it
+(*Protocol models*, section 5).
 
 3.7 Protocol models
 -------------------
@@ -1020,7 +1033,21 @@ table.
    73d2138    One slice reset register a slice        The single register drove all eight
                                                       reset pins and missed setup by 150.8 ps
                                                       at slice 6 after the tree (run 46)
+   a7226fd    The request queue writes every request  The slice's worst setup path,
+              for the slice and a bypass pops the     ``fwd1_hash[2]_reg`` through 20 cells of
+              head, so the entries' data select no    the write select into
+              longer waits for the S1 decision        ``u_queue.entry_key``, missed by
+                                                      258.5 ps at SS (run 45, and *Design
+                                                      review*, R19)
+   11b87fb    A miss entry records that an ERROR      A version bit damaged in a tag made the
+              allocated it, and its FILL is           set read newer than the host, so every
+              installed at any version unless stale   lookup returned ERROR and fetched while
+                                                      each FILL was dropped (*Design review*,
+                                                      R18)
    =========  ======================================  ==========================================
 
 A register read still takes a variable number of ``pclk`` cycles (*Crayfish-FSC
-interface*, section 5), so the interface is unchanged.
+interface*, section 5), so the interface is unchanged by commit 73d2138. The
+queue change keeps the slice's ports, rate and latency as they were. The
+FILL rule of commit 11b87fb changes *Crayfish-FSC interface*, sections 2.5
+and 4.4.
