@@ -258,8 +258,9 @@ after the freeze.
      - Every request for the slice in S0 is written into an entry, and a
        bypass pops the head that it was written to, so the select depends
        only on the S0 registers and the write pointer (specification,
-       section 3.3). In the synthesized netlist the path fell from 18 to 9
-       logic cells between the registers.
+       section 3.3). In the synthesized netlist the path fell from 18 to 10
+       logic cells between the registers, and its arrival at SS from 751 to
+       397 ps.
      - Bench runs workload, latency and hotspot, the last also at
        QUEUE_DEPTH 2, with the queue's overflow and entry checks, and the
        slice's synthesized netlist in OpenSTA. The slice is not yet placed

@@ -891,7 +891,7 @@ The following items are open after run 45.
                                                    38's netlist missed by -166.9 ps at the
                                                    data SRAMs' write data instead. The RTL
                                                    of commit a7226fd takes the select from
-                                                   S0 alone (9 logic cells between the
+                                                   S0 alone (10 logic cells between the
                                                    registers in the synthesized netlist,
                                                    against 18), and the slice has not been
                                                    placed and routed on it.
