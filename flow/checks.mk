@@ -26,6 +26,9 @@ CHECK_TOP_SPEF      ?= build/fsc_top/final/fsc_top_ss.spef
 CHECK_SLICE_CHAINS ?= build/fsc_slice/scan/chains.txt
 CHECK_TOP_CHAINS   ?= build/fsc_top/scan/chains.txt
 
+# Instance power of the slice's sign-off power check
+CHECK_SLICE_POWER  ?= build/signoff/fsc_slice/power/instances.tsv
+
 CHECK_OPENROAD    := openroad -no_init -no_splash -threads 1 -exit
 
 # The makefile that make was started on, which own-checks reads again
@@ -34,7 +37,7 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 .PHONY: own-checks check-scan-shift check-scan-shift-case check-scan-shift-top \
         check-four-state check-four-state-case flat-sta flat-sta-estimate flat-sta-case \
         check-hold-area check-slvt check-utilization check-cell-mix check-cell-mix-case \
-        check-channels
+        check-channels check-ir-slice check-ir-slice-case
 
 # One check at a time, so that no more than CHECK_THREADS threads run,
 # and every check is run even when an earlier one fails. Before the
@@ -43,7 +46,7 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 own-checks:
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -j1 -k check-scan-shift check-scan-shift-case check-scan-shift-top \
 	  check-four-state check-four-state-case flat-sta $(if $(filter final,$(CHECK_TOP_STAGE)),,flat-sta-estimate) flat-sta-case \
-	  check-cell-mix check-cell-mix-case check-channels
+	  check-cell-mix check-cell-mix-case check-channels check-ir-slice check-ir-slice-case
 
 # ----------------------------------------------------------------------
 # Netlists written from a database
@@ -175,3 +178,30 @@ check-channels:
 	  $(CHECK_OPENROAD) scripts/check_top_floorplan.tcl > $(CHECKS)/top_floorplan_bad.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "FAIL check_top_floorplan passed the damaged case"; exit 1; fi; \
 	  grep -E '^FAIL (column|row|west|east)' $(CHECKS)/top_floorplan_bad.log
+
+# ----------------------------------------------------------------------
+# Static IR drop of the slice
+# ----------------------------------------------------------------------
+
+# Sign-off's own ir check stops on the tag SRAM's added power of zero, so
+# this check solves the slice with the same power, feed and resistances.
+# The power table must come from the database that is solved.
+ir_slice = mkdir -p $(CHECKS)/$(1) && \
+           test -f $(CHECK_SLICE_DB) || { echo "FAIL missing database $(CHECK_SLICE_DB)"; exit 1; }; \
+           test -f $(CHECK_SLICE_POWER) || { echo "FAIL missing instance power $(CHECK_SLICE_POWER)"; exit 1; }; \
+           if [ $(CHECK_SLICE_DB) -nt $(CHECK_SLICE_POWER) ]; then \
+             echo "FAIL ir drop: $(CHECK_SLICE_POWER) is older than $(CHECK_SLICE_DB)"; exit 1; fi; \
+           DESIGN_DB=$(CHECK_SLICE_DB) INSTANCE_POWER=$(CHECK_SLICE_POWER) LIMITS=signoff/fsc_slice.limits.toml \
+             WORK=$(CHECKS)/$(1) $(if $(2),CHECK_CASE=$(2)) $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/$(1).log 2>&1
+
+check-ir-slice:
+	@$(call ir_slice,ir_slice); status=$$?; \
+	  grep -E '^(PASS|FAIL)|ir_drop|ERROR' $(CHECKS)/ir_slice.log; exit $$status
+
+# Most M5 straps removed, which must fail on the drop itself
+check-ir-slice-case:
+	@$(call ir_slice,ir_slice_bad,tests/cases/ir_drop_bad.tcl); \
+	  if [ $$? -eq 0 ]; then echo "FAIL ir_drop passed the damaged grid"; exit 1; fi; \
+	  grep -E '^FAIL|ir_drop' $(CHECKS)/ir_slice_bad.log; \
+	  grep -qE '^FAIL (VDD|VSS) static drop' $(CHECKS)/ir_slice_bad.log || \
+	    { echo "FAIL ir_drop rejected the damaged grid for another reason"; exit 1; }
