@@ -196,6 +196,40 @@ its route stage at -339.8 ps of setup at SS against -270.4 ps, with a global
 route overflow of 97 against 60, so the grid stays as in the table. A grid
 that widens the straps only over the tag SRAMs has not been tried.
 
+The locked limits add 2 mW to each data SRAM and nothing to a tag SRAM,
+whose Liberty power of 3.16 mW is already above its 1 mW. Sign-off's ir
+check does not accept an added power of zero and stops before the solve,
+so the project's own check (``make check-ir-slice``) stands in for it. The
+check reads the instance power of sign-off's power check, adds the locked
+figures to the SRAMs, feeds each rail over its 25 pin shapes on M6 and
+solves it with OpenROAD's analyze_power_grid at 0.70 V. Layer and cut
+resistances are the database's, which the flow sets from the platform's RC
+settings (0.463 ohm/sq on M5, 11.8 ohm per V4 cut), because the technology
+LEF gives none. Given the figures of sign-off's earlier run (5 mW and 1 mW
+added), the check repeats that run's 0.887% and 1.069%. Its case removes
+three of every four M5 straps, which gives 2.89% on VDD and 2.97% on VSS.
+
+The drop on the final database of run 45 is given in the following table,
+at 38.4 mW in total, of which the SRAMs draw 28.1 mW. The figures are
+estimates, because the SRAM power rests on their typical-only views.
+
+.. table:: Static IR drop of the routed slice, own check
+
+   ====  =======  ======  =======================================
+   Rail  Drop     Share   Worst instance
+   ====  =======  ======  =======================================
+   VDD   4.72 mV  0.674%  Tag SRAM 1
+   VSS   7.45 mV  1.064%  ``clkbuf_2_0_0_clk_regs`` (BUFx12)
+   ====  =======  ======  =======================================
+
+On VDD only the four tag SRAMs are over the 3.5 mV limit, and their drop
+has fallen with their power (from 4.16 to 3.16 mW). The VSS drop hardly
+depends on the SRAMs. Of the 185 VSS instances over the limit, 181 sit on
+the rail at y = 46.44 um along the south edge of the data SRAMs. That rail
+lies at the edge of their 1.08 um halo, where pdngen places no stack from
+M2 to the M5 straps between x = 44.6 and 82.3 um or east of x = 95.9 um, so
+its cells draw their current along up to 19 um of M1 and M2 rail.
+
 6 Port budgets
 ==============
 
@@ -901,10 +935,13 @@ The following items are open after run 45.
                                                    the ECO's hold repair left (RSZ-0064).
    Port skew                                       77.4 ps from the mean at SS, 177
                                                    registers over 44.5 ps.
-   Static IR drop                                  0.887% (VDD) and 1.069% (VSS) against
-                                                   0.5%. Wider M5 straps gave 0.462% but
-                                                   cost setup through congestion
-                                                   (section 5).
+   Static IR drop                                  0.674% (VDD, tag SRAMs) and 1.064%
+                                                   (VSS, the rail without stacks along
+                                                   the data SRAMs) against 0.5%, from
+                                                   the own check under the locked
+                                                   SRAM figures (section 5). Wider M5
+                                                   straps gave 0.462% but cost setup
+                                                   through congestion.
    Tree balance on the routes                      The tree is built on the placement
                                                    estimate and not balanced again on the
                                                    global routes.
