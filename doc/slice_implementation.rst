@@ -333,7 +333,7 @@ the skew of the tree will move them.
 The items left open by the placement stage are taken up by the later stages
 in sections 10 to 15, which list what is still open at the end. The Liberty
 views for the top are written from the placed slice by the views stage
-(flow/slice/views.tcl), one corner a session, with an ideal slice clock.
+(flow/common/views.tcl), one corner a session, with an ideal slice clock.
 
 10 Scan chains
 ==============

@@ -89,11 +89,11 @@ $(SLICE_BUILD)/place/$(SLICE).odb: $(SLICE_BUILD)/place/inputs.md5
 # one SPEF serves both corners.
 TT_LIBS        := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
 SLICE_VIEWS_IN := $(SLICE_BUILD)/final/$(SLICE).odb $(SLICE_BUILD)/final/$(SLICE).spef \
-                  $(SLICE_BUILD)/final/$(SLICE).v flow/slice/views.tcl flow/common/latency.tcl $(SLICE_COMMON)
+                  $(SLICE_BUILD)/final/$(SLICE).v flow/common/views.tcl flow/common/latency.tcl $(SLICE_COMMON)
 slice_view = DESIGN=$(SLICE) FINAL_DB=$(SLICE_BUILD)/final/$(SLICE).odb SDC=$(SLICE_SDC) \
              FINAL_SPEF=$(SLICE_BUILD)/final/$(SLICE).spef \
              VIEW_DIR=$(SLICE_BUILD)/views VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
-             $(OPENROAD) flow/slice/views.tcl > $(SLICE_BUILD)/views/views_$(1).log 2>&1
+             $(OPENROAD) flow/common/views.tcl > $(SLICE_BUILD)/views/views_$(1).log 2>&1
 
 $(SLICE_BUILD)/views/inputs.md5: $(SLICE_BUILD)/final/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_VIEWS_IN),$(SLICE_SETTINGS) $(TT_LIBS) $(FF_LIBS))

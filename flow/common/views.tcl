@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
 # views.tcl
-# Abstract and timing model of the routed slice
+# Abstract and timing model of a routed level
 # ----------------------------------------------------------------------
 
 source flow/common/checks.tcl
-source flow/slice/settings.tcl
 
+set design  $::env(DESIGN)
 set corner  $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
@@ -20,12 +20,12 @@ foreach lib $::env(VIEW_LIBS) {
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_constraints $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_constraints $sdc
+}
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-source $::env(RC_SETTINGS)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $::env(FINAL_SPEF)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
@@ -33,14 +33,14 @@ report_worst_slack -min -digits 1
 
 # The top's register tree aims at the mean register arrival
 source flow/common/latency.tcl
-report_register_latency $out_dir/fsc_slice_$corner.latency
+report_register_latency $out_dir/${design}_$corner.latency
 
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
 
-write_timing_model -library_name fsc_slice_$corner -cell_name fsc_slice $out_dir/fsc_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/fsc_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
