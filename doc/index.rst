@@ -20,4 +20,5 @@ documents are the following.
    models
    slice_implementation
    top_implementation
+   integration
    design_review

@@ -150,6 +150,7 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages, on the slice's hand-off views (`make top-eco` is scripted but not in the chain) |
 | `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
 | `make own-checks` | The project's own checks on the final databases |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF and the SDC of each mode for both levels, from their final databases, into `build/handoff/` (`HANDOFF_REVISION=a1` for the A1 stepping) |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
 | `make pictures` | The layout picture above |
 
@@ -166,6 +167,6 @@ content of its inputs changes.
 | `constraints/` | SDC of each level, for the modes func, capture and shift |
 | `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and final-stage scripts, and their make fragments |
 | `signoff/` | Sign-off configurations, the locked limits and the list of open items |
-| `doc/` | Specification, interface, slice boundary, implementation of each level, protocol models and the design review |
+| `doc/` | Specification, interface, slice boundary, implementation of each level, integration notes, protocol models and the design review |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `scripts/`, `tests/cases/` | The project's own checks and the inputs they are tested with |
