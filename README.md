@@ -19,7 +19,7 @@ centre.*
 
 ## Status
 
-Nothing is signed off. The RTL was frozen at commit 2290987, and six
+Nothing is signed off. The RTL was frozen at commit 2290987, and eight
 changes have been made since, each for a failing report, test or review case
 (specification, section 13). Both levels have scan chains, clock trees,
 routed databases and GDS, and a whole sign-off run has been made on each.
@@ -70,12 +70,14 @@ typical-only SRAM views is an estimate.
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5, and six changes after the freeze: the queue's
+  request queue at depth 5, and eight changes after the freeze: the queue's
   checks wait for the first reset, a register read takes one more core
   cycle through value registers beside each counter group, each slice
-  has its own reset register, a slice that one pipe floods serves both
-  pipes in turn, every lookup input pin drives one flop of a port register,
-  and the slices' sweep status is registered per row.
+  has its own reset register, the queue's data select no longer waits for
+  S1, a FILL answering an ERROR's fetch is installed at any version, a
+  slice that one pipe floods serves both pipes in turn, every lookup input
+  pin drives one flop of a port register, and the slices' sweep status is
+  registered per row.
 - The second review's cases R12 to R17, each with a bench case that failed on
   the previous RTL and a model counterexample with its rule switched off.
 - The testbench with its reference model, and the Murphi models (`make model`).
@@ -117,7 +119,7 @@ typical-only SRAM views is an estimate.
   slices' `init_done` crossed the die in one cycle; the ECO stage's
   incremental global route did not end, so the ECO is not in the chain. The
   RTL now has a port register at every lookup pin and the sweep status
-  registered per row (R19, R20), and the flow has not yet been run on it.
+  registered per row (R21, R22), and the flow has not yet been run on it.
 - Top clock: port skew 85.1 ps at SS, and the gated branches of the
   register trees are not balanced against the free-running ones on the
   routes.
@@ -153,6 +155,7 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages, on the slice's hand-off views (`make top-eco` is scripted but not in the chain) |
 | `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
 | `make own-checks` | The project's own checks on the final databases |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF and the SDC of each mode for both levels, from their final databases, into `build/handoff/` (`HANDOFF_REVISION=a1` for the A1 stepping) |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
 | `make pictures` | The layout picture above |
 
@@ -169,6 +172,6 @@ content of its inputs changes.
 | `constraints/` | SDC of each level, for the modes func, capture and shift |
 | `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and final-stage scripts, and their make fragments |
 | `signoff/` | Sign-off configurations, the locked limits and the list of open items |
-| `doc/` | Specification, interface, slice boundary, implementation of each level, protocol models and the design review |
+| `doc/` | Specification, interface, slice boundary, implementation of each level, integration notes, protocol models and the design review |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `scripts/`, `tests/cases/` | The project's own checks and the inputs they are tested with |
