@@ -279,8 +279,10 @@ freeze.
        it is set, pipe 0 needs two credits, so the pipes take the slice's
        credits in turn (specification, section 4.1). The bounds on the other
        pipe's wait and rate are given in *Crayfish-FSC interface*, section 8.
-     - The cycle model's flood table (specification, section 5.4). A bench
-       run that checks the bounds of the interface is still to be added.
+     - The cycle model's flood table (specification, section 5.4), and
+       bench run hotspot with both pipes on one slice, also at QUEUE_DEPTH
+       2. A bench run that checks the bounds of the interface is still to
+       be added.
    * - R21
      - ``lkP_req_hash[2:0]`` selected credit bits and fed the clash compares
        before any flop, and ``lkP_req_valid`` drove the accept and the

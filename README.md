@@ -31,7 +31,7 @@ signoff/pending lists every check that fails with its figure.
 
 The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
-design, bench, coverage, mutants) on the RTL of commit 10f5a06, which CI
+design, bench, coverage, mutants) on the RTL of commit a746052, which CI
 repeats. The slice's figures come from run 45 (flow of commit 863579b) and
 its sign-off run, and the top's from run 49 (flow of commit 6582c75, on run
 45's views) and its sign-off run, all listed in runs/index.rst. The own
@@ -45,9 +45,9 @@ typical-only SRAM views is an estimate.
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
 | Bench runs | all pass, under 40 s | all pass | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
-| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants | met |
+| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 90% (18 of 20) | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 19,310 synthesized, 28,445 routed (without taps) | slice synth, final netlist | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,914 synthesized (`make top-synth`, commit 10f5a06) | Yosys statistics | |
+| Top size, own logic | about 16,000 cells | 16,914 synthesized (`make top-synth`, commit a746052) | Yosys statistics | |
 | Slice starting utilization | 52% | 51.9% | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
 | Top congestion at the strips (R9) | no overflow | 0 after placement in the east strip and over the slices; after the tree 1,539, of which 1,136 in the west strip between y = 220 and 260 um | top global route | open in the west strip |
@@ -129,10 +129,12 @@ typical-only SRAM views is an estimate.
   cycles, the limit itself, and has not had an independent review.
 - The bounds for a slice that one pipe floods (interface, section 8) rest
   on the cycle model; no bench run checks them yet.
-- Mutant survivors: 11 and 97 change nothing at the ports under the SRAM
+- Mutant survivors: 11 and 98 change nothing at the ports under the SRAM
   models; 16, new with the two-cycle read, sets a bit of the read data
   register on write and refused transfers, which APB3 leaves undefined and
-  the bench does not check. The slice's own run draws other mutants and
+  the bench does not check; 90 installs an UPDATE in slice 0 although the
+  set holds a newer version, and the bench sends such an UPDATE only to
+  slices 6 and 1. The slice's own run draws other mutants and
   passes with 26 of 30.
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
   although the requirements call depths 2 to 5 acceptable.
