@@ -116,7 +116,8 @@ table.
    ==================================  =========  ========  =========  =========
 
 Every data and valid input is registered at the block's edge, and every
-output comes straight from a register. ``host_fetch_ready`` is the exception
+output comes straight from a register. Each lookup input pin drives one flop
+and nothing else. ``host_fetch_ready`` is the exception
 and drives the load enable of the 73 fetch output flops directly. The
 result ports have no ready, so the pipes must take every result. Outside
 shift mode the scan ports carry no data, and only their hold check at 0 ns
@@ -202,7 +203,8 @@ given in the following table.
    ``rst_n``    core_clk  Clears the dispatch windows, slices, miss entries, credits,
                           registers, counters and RSS entries. After release each slice
                           writes its 64 sets invalid, and the lookup and fill ready
-                          outputs and STATUS.READY rise once all eight have done so.
+                          outputs and STATUS.READY rise once all eight have done so,
+                          through one register per row of slices.
    ``presetn``  apb_clk   Returns the APB bridge to idle. Lookups and messages continue
                           undisturbed.
    ===========  ========  =============================================================
@@ -494,8 +496,10 @@ estimates.
    =====  ==========================  ===========================================================
 
 Beyond these checks, the worst uncontended hit takes 12 cycles, which is
-the limit itself, and while both pipes send only to one slice, pipe 0 takes
-every returning credit and pipe 1 waits (*Crayfish-FSC interface*, section
-8). The GDS of the present top is not fit for manufacture. The
+the limit itself. A slice that one pipe floods serves the other pipe in
+turn, within the bounds of *Crayfish-FSC interface*, section 8, which rest
+on a cycle model until a bench run checks them. The top's figures above
+come from run 49, before the port registers at the lookup pins and the
+sweep status per row (*Design review*, R21 and R22). The GDS of the present top is not fit for manufacture. The
 outline, the pin placement of the side edges and ``clk``, the grid and the
 bump model are fixed, and the chip floorplan can rely on them.
