@@ -80,7 +80,8 @@
       "+test=apb_reset +seed=7",
       "+test=registers +seed=8",
       "+test=frame_errors +seed=9",
-      "+test=model_cases +seed=10"
+      "+test=model_cases +seed=10",
+      "+test=tag_version_flip +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,7 +74,8 @@ package fsc_ref_pkg;
   typedef logic [BEATS-1:0][BEAT_BITS-1:0]  message_t;
 
   // Contents of one set, and also one host-table bucket. Versions are kept
-  // whole here and reduced to four bits only in messages.
+  // whole here and reduced to four bits only in messages. A flipped tag
+  // version bit is kept apart from the version, since the rows keep theirs.
   typedef struct packed {
     logic             valid;
     logic [18:0]      bucket;
@@ -84,6 +85,7 @@ package fsc_ref_pkg;
     logic [3:0][31:0] key_id;
     logic [3:0][11:0] queue;
     logic             parity_bad;
+    logic [3:0][3:0]  tag_flip;
   } contents_t;
 
   // Set contents after one message. A message whose outcome the model
@@ -100,6 +102,7 @@ package fsc_ref_pkg;
     logic [18:0] bucket;
     logic [31:0] fetched;
     logic [1:0]  stale;
+    logic [1:0]  refetch;
     logic [31:0] earliest_allocation;
   } entry_t;
 
@@ -123,9 +126,13 @@ package fsc_ref_pkg;
     logic [31:0] complete;
   } value_t;
 
-  localparam logic [1:0] STALE_NO      = 2'd0;
-  localparam logic [1:0] STALE_YES     = 2'd1;
-  localparam logic [1:0] STALE_UNKNOWN = 2'd2;
+  // Stale flag of an entry, and whether an ERROR allocated it
+  localparam logic [1:0] STALE_NO        = 2'd0;
+  localparam logic [1:0] STALE_YES       = 2'd1;
+  localparam logic [1:0] STALE_UNKNOWN   = 2'd2;
+  localparam logic [1:0] REFETCH_NO      = 2'd0;
+  localparam logic [1:0] REFETCH_YES     = 2'd1;
+  localparam logic [1:0] REFETCH_UNKNOWN = 2'd2;
 
   // ====================================================================
   // Hash fields and keys
@@ -184,6 +191,11 @@ package fsc_ref_pkg;
     return 1'b0;
   endfunction
 
+  // Version in way 0's tag, which the writer's decision compares
+  function automatic logic [3:0] tag_version(contents_t contents);
+    return contents.version[3:0] ^ contents.tag_flip[0];
+  endfunction
+
   // ====================================================================
   // Messages
   // ====================================================================
@@ -223,6 +235,7 @@ package fsc_ref_pkg;
                                    input logic [31:0] hash, output logic [1:0] status,
                                    output logic [11:0] queue, output logic [31:0] version);
     bit candidate;
+    bit damaged;
     bit hit;
 
     status = MISS;
@@ -233,10 +246,12 @@ package fsc_ref_pkg;
     end
 
     candidate = 1'b0;
+    damaged = 1'b0;
     hit = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
       if (contents.present[w] && contents.signature[w] == hash[30:19]) begin
         candidate = 1'b1;
+        if (contents.tag_flip[w] != '0) damaged = 1'b1;
         if (contents.key_id[w] == key_id) begin
           hit = 1'b1;
           queue = contents.queue[w];
@@ -244,7 +259,7 @@ package fsc_ref_pkg;
       end
     end
 
-    if (candidate && contents.parity_bad) begin
+    if (candidate && (contents.parity_bad || damaged)) begin
       status = ERROR;
       queue = '0;
     end else if (hit) begin
@@ -514,6 +529,9 @@ package fsc_ref_pkg;
     logic [31:0] earliest;
     bit          any;
     logic [1:0]  stale;
+    bit          held;
+    bit          free;
+    logic [1:0]  refetch;
 
     tag = data[71:64];
     bucket = data[26:8];
@@ -574,8 +592,33 @@ package fsc_ref_pkg;
       end
     end
 
+    // A lookup that allocates while the set holds its bucket has returned
+    // ERROR. The set may have changed while the allocating lookup was in
+    // flight, and then either is possible. Contents replaced by the time
+    // the set was freed are not seen, because the writer drains the set
+    // before it frees the entry and writes before it unblocks the set.
+    held = 1'b0;
+    free = 1'b0;
+    for (int i = 0; i < history[set].size(); i++) begin
+      if (i > 0 && history[set][i].effect >= now) begin
+        break;
+      end
+      if (i + 1 < history[set].size() && (history[set][i + 1].deadline <= earliest
+                                           || history[set][i + 1].effect <= set_free_time[set])) begin
+        continue;
+      end
+      for (int c = 0; c < int'(history[set][i].count); c++) begin
+        if (history[set][i].choice[c].valid && history[set][i].choice[c].bucket == bucket) begin
+          held = 1'b1;
+        end else begin
+          free = 1'b1;
+        end
+      end
+    end
+    refetch = held && free ? REFETCH_UNKNOWN : held ? REFETCH_YES : REFETCH_NO;
+
     entry[slice][index] = '{pending: 1'b1, bucket: bucket, fetched: now, stale: stale,
-                            earliest_allocation: earliest};
+                            refetch: refetch, earliest_allocation: earliest};
     set_entry[set] = int'(index);
     return "";
   endfunction
@@ -634,6 +677,8 @@ package fsc_ref_pkg;
     logic [1:0]  named_index;
     bit          frees;
     logic [1:0]  stale;
+    logic [1:0]  refetch;
+    bit          undecided;
 
     kind = header[7:0];
     tag = header[15:8];
@@ -687,16 +732,20 @@ package fsc_ref_pkg;
       if (!frees) begin
         return "";
       end
+      // A FILL answering an ERROR is installed whatever the version that
+      // the set shows, because a damaged tag can show a newer one
       stale = entry[named_slice][named_index].stale;
-      if (stale == STALE_UNKNOWN) open_fills++;
+      refetch = entry[named_slice][named_index].refetch;
+      undecided = stale == STALE_UNKNOWN;
       for (int c = 0; c < current_count; c++) begin
         bit held_newer;
         held_newer = current[c].valid && current[c].bucket == bucket
-                     && newer(current[c].version[3:0], message.version[3:0]);
-        if (stale != STALE_NO || held_newer) begin
+                     && newer(tag_version(current[c]), message.version[3:0]);
+        if (held_newer && refetch == REFETCH_UNKNOWN) undecided = 1'b1;
+        if (stale != STALE_NO || (held_newer && refetch != REFETCH_YES)) begin
           add_choice(next, next_count, current[c]);
         end
-        if (stale != STALE_YES && !held_newer) begin
+        if (stale != STALE_YES && (!held_newer || refetch != REFETCH_NO)) begin
           for (int p = 0; p < 2; p++) begin
             if (parity_choices[p]) begin
               message.parity_bad = p[0];
@@ -705,6 +754,7 @@ package fsc_ref_pkg;
           end
         end
       end
+      if (undecided) open_fills++;
       entry[named_slice][named_index].pending = 1'b0;
       set_entry[set] = -1;
       set_free_serial[set] = serial;
@@ -722,7 +772,7 @@ package fsc_ref_pkg;
       // Installed over the held bucket unless the set holds a newer version
       for (int c = 0; c < current_count; c++) begin
         if (current[c].valid && current[c].bucket == bucket
-            && !newer(current[c].version[3:0], message.version[3:0])) begin
+            && !newer(tag_version(current[c]), message.version[3:0])) begin
           for (int p = 0; p < 2; p++) begin
             if (parity_choices[p]) begin
               message.parity_bad = p[0];
@@ -798,6 +848,32 @@ package fsc_ref_pkg;
       overrun = 1'b1;
       malformed(now);
     end
+    return "";
+  endfunction
+
+  // ====================================================================
+  // Upsets
+  // ====================================================================
+
+  // Version bits flipped in one way's tag of a set that holds the bucket.
+  // Lookups already in flight may read the tag before or after the flip.
+  function automatic string upset_tag(logic [18:0] bucket, int way, logic [3:0] flip,
+                                      logic [31:0] now);
+    int       set;
+    history_t added;
+
+    set = set_index(bucket);
+    added = history[set][$];
+    for (int c = 0; c < int'(added.count); c++) begin
+      if (!added.choice[c].valid || added.choice[c].bucket != bucket) begin
+        return $sformatf("bench: set %0d:%0d does not hold bucket %05h for the upset", bucket[2:0],
+                         bucket[8:3], bucket);
+      end
+      added.choice[c].tag_flip[way] = added.choice[c].tag_flip[way] ^ flip;
+    end
+    added.effect = now;
+    added.deadline = now + 1;
+    history[set].push_back(added);
     return "";
   endfunction
 

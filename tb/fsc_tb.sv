@@ -161,6 +161,11 @@ module fsc_tb;
   logic [15:0] given_handle [2];
   int unsigned queued_taken [2] = '{0, 0};
 
+  // First edge at which each pipe's request is presented, and how many
+  // edges the last accepted one waited for ready
+  logic [31:0] offered [2];
+  int          offer_wait [2] = '{0, 0};
+
   // Last result, for the tests that look at single lookups
   int unsigned result_serial = 0;
   logic [13:0] result_of [int];
@@ -191,6 +196,7 @@ module fsc_tb;
     request = pipe_request[pipe];
     accepted_count++;
     accepted_by_pipe[pipe]++;
+    offer_wait[pipe] = int'(cycle - offered[pipe]);
     count_event(COUNT_LOOKUP);
     lookup_accepted(request.hash[18:0], req_handle[pipe], 1'(pipe), request.prefetch, cycle);
     if (!request.prefetch) begin
@@ -573,6 +579,7 @@ module fsc_tb;
           pipe_busy[p] = 1'b1;
         end
         if (pipe_busy[p]) begin
+          offered[p] = cycle + 1;
           while (waiting.exists(key_of_result(p, next_handle[p]))) begin
             next_handle[p] = next_handle[p] + 16'd1;
           end
@@ -1008,37 +1015,36 @@ module fsc_tb;
     if (rate < 1.9) run::fail($sformatf("sustained rate %0.3f lookups per cycle is below 1.9", rate));
   endtask
 
+  // Every slice holds a plain set and a tied one. East slices get a
+  // four-way tie, the case that sets the worst uncontended hit.
   task automatic test_latency();
     logic [18:0] plain [SLICES];
-    logic [18:0] tie_east;
-    logic [18:0] tie_west;
+    logic [18:0] tie [SLICES];
     logic [18:0] other;
     logic [1:0]  status;
     int          latency;
     int          worst;
+    int          worst_slice;
     request_t    request;
 
     answer_low = 2;
     answer_high = 6;
     worst = 0;
+    worst_slice = -1;
     for (int s = 0; s < SLICES; s++) begin
       plain[s] = host::bucket_at(s, 5 + s, run::below(1024));
       void'(host::make_bucket(plain[s], 3, 0));
+      tie[s] = host::bucket_at(s, 20 + s, run::below(1024));
+      void'(host::make_bucket(tie[s], s % 2 == 1 ? 4 : 3, s % 2 == 1 ? 4 : 2));
     end
-    tie_east = host::bucket_at(7, 20, run::below(1024));
-    void'(host::make_bucket(tie_east, 4, 4));
-    tie_west = host::bucket_at(0, 21, run::below(1024));
-    void'(host::make_bucket(tie_west, 3, 2));
 
     // First lookup of each bucket misses on an empty set
     for (int s = 0; s < SLICES; s++) begin
       single(s % 2, host::rule_request(plain[s], host::first_way(plain[s])), status, latency);
-      expect_single(status, latency, MISS, base_latency(plain[s]), "miss, empty set");
+      expect_single(s % 2, status, latency, MISS, base_latency(plain[s]), "miss, empty set");
+      single(1 - s % 2, host::rule_request(tie[s], host::first_way(tie[s])), status, latency);
+      expect_single(1 - s % 2, status, latency, MISS, base_latency(tie[s]), "miss, empty set");
     end
-    single(0, host::rule_request(tie_east, host::first_way(tie_east)), status, latency);
-    expect_single(status, latency, MISS, base_latency(tie_east), "miss, empty set");
-    single(1, host::rule_request(tie_west, host::first_way(tie_west)), status, latency);
-    expect_single(status, latency, MISS, base_latency(tie_west), "miss, empty set");
     settle();
 
     for (int p = 0; p < 2; p++) begin
@@ -1046,35 +1052,37 @@ module fsc_tb;
         for (int w = 0; w < WAYS; w++) begin
           if (!host_table[int'(plain[s])].present[w]) continue;
           single(p, host::rule_request(plain[s], w), status, latency);
-          expect_single(status, latency, HIT, base_latency(plain[s]), "hit");
-          if (latency > worst) worst = latency;
+          expect_single(p, status, latency, HIT, base_latency(plain[s]), "hit");
+          if (latency > worst) begin
+            worst = latency;
+            worst_slice = s;
+          end
         end
         single(p, host::absent_request(plain[s], host::first_way(plain[s])), status, latency);
-        expect_single(status, latency, NO_RULE, base_latency(plain[s]), "no rule, candidate");
+        expect_single(p, status, latency, NO_RULE, base_latency(plain[s]), "no rule, candidate");
         single(p, host::absent_request(plain[s], -1), status, latency);
-        expect_single(status, latency, NO_RULE, base_latency(plain[s]), "no rule");
-      end
+        expect_single(p, status, latency, NO_RULE, base_latency(plain[s]), "no rule");
 
-      // Tied sets take three more cycles, whatever the status
-      for (int t = 0; t < 2; t++) begin
-        logic [18:0] bucket;
-        bucket = t == 0 ? tie_east : tie_west;
-        if (!set_tied(bucket)) run::fail("bench: tied bucket is not installed as tied");
+        // Tied sets take three more cycles, whatever the status
+        if (!set_tied(tie[s])) run::fail("bench: tied bucket is not installed as tied");
         for (int w = 0; w < WAYS; w++) begin
-          if (!host_table[int'(bucket)].present[w]) continue;
-          single(p, host::rule_request(bucket, w), status, latency);
-          expect_single(status, latency, HIT, base_latency(bucket) + 3, "hit, tied set");
-          if (latency > worst) worst = latency;
+          if (!host_table[int'(tie[s])].present[w]) continue;
+          single(p, host::rule_request(tie[s], w), status, latency);
+          expect_single(p, status, latency, HIT, base_latency(tie[s]) + 3, "hit, tied set");
+          if (latency > worst) begin
+            worst = latency;
+            worst_slice = s;
+          end
         end
-        single(p, host::absent_request(bucket, host::first_way(bucket)), status, latency);
-        expect_single(status, latency, NO_RULE, base_latency(bucket) + 3, "no rule, tied set");
-        single(p, host::absent_request(bucket, -1), status, latency);
-        expect_single(status, latency, NO_RULE, base_latency(bucket) + 3, "no rule, tied set");
+        single(p, host::absent_request(tie[s], host::first_way(tie[s])), status, latency);
+        expect_single(p, status, latency, NO_RULE, base_latency(tie[s]) + 3, "no rule, tied set");
+        single(p, host::absent_request(tie[s], -1), status, latency);
+        expect_single(p, status, latency, NO_RULE, base_latency(tie[s]) + 3, "no rule, tied set");
       end
     end
 
     // A miss on a tied set. Its answer is held so the set stays tied.
-    other = {tie_east[18:9] ^ 10'h155, tie_east[8:0]};
+    other = {tie[7][18:9] ^ 10'h155, tie[7][8:0]};
     void'(host::make_bucket(other, 2, 0));
     answer_hold[int'(other)] = 1'b1;
     settle();
@@ -1085,17 +1093,25 @@ module fsc_tb;
       serial = result_serial;
       while (result_serial == serial) @(negedge clk);
     end
-    expect_single(last_status, last_latency, MISS, base_latency(other) + 3, "miss, tied set");
+    expect_single(1, last_status, last_latency, MISS, base_latency(other) + 3, "miss, tied set");
     answer_hold.delete(int'(other));
     settle();
 
+    $display("worst uncontended hit: %0d cycles, slice %0d", worst, worst_slice);
     $display("FIGURE hit_latency_cycles %0d", worst);
     if (worst > 12) run::fail($sformatf("worst uncontended hit takes %0d cycles, limit 12", worst));
+    if (worst_slice % 2 != 1) run::fail("bench: the worst hit was not measured in an east slice");
   endtask
 
-  function automatic void expect_single(logic [1:0] status, int latency, logic [1:0] want,
+  // Latency counts from the edge that accepts the lookup at the port, so
+  // a lookup on an idle block must also be accepted at the first edge
+  // that presents it
+  function automatic void expect_single(int pipe, logic [1:0] status, int latency, logic [1:0] want,
                                         int cycles, string what);
-    if (status != want) begin
+    if (offer_wait[pipe] != 0) begin
+      run::fail($sformatf("%s: pipe %0d lookup on an idle block waited %0d cycles for ready", what, pipe,
+                          offer_wait[pipe]));
+    end else if (status != want) begin
       run::fail($sformatf("%s: status %0d, expected %0d", what, status, want));
     end else if (latency != cycles) begin
       run::fail($sformatf("%s: latency %0d cycles, expected %0d", what, latency, cycles));
@@ -2114,6 +2130,114 @@ module fsc_tb;
     if (host::fetches(bucket) - fetched != 1) run::fail("bench: the bucket was fetched again after its FILL");
   endtask
 
+  // ====================================================================
+  // Tag version upset
+  // ====================================================================
+
+  // Tags carry no parity, so a flipped version bit in way 0 makes the set
+  // look newer than the host's bucket. Lookups of way 0's rule return
+  // ERROR, and exactly one fetch must repair the set, because the FILL
+  // that answers an ERROR is installed whatever version the set shows.
+  // With an UPDATE of a lower version than the flipped one, the UPDATE is
+  // turned away and makes the held FILL stale. That FILL is dropped, and
+  // the next ERROR fetches the bucket once more.
+  task automatic test_tag_version_flip();
+    case_version_upset(5, 4'd6, 4'b0001, 1'b0);
+    case_version_upset(2, 4'd4, 4'b0010, 1'b1);
+    case_version_upset(7, 4'd9, 4'b0100, 1'b0);
+  endtask
+
+  task automatic case_version_upset(int slice, logic [3:0] version, logic [3:0] flip, bit update);
+    logic [18:0] bucket;
+    logic [18:0] warm_list [$];
+    contents_t   contents;
+    request_t    probe;
+    logic [31:0] errors;
+    logic [31:0] data;
+    logic        error;
+    int          fetched;
+    int          expected;
+
+    bucket = host::bucket_at(slice, 37, 400 + slice);
+    contents = host::make_bucket(bucket, 4, 0);
+    contents.version = 32'(version);
+    for (int w = 0; w < WAYS; w++) contents.queue[w] = host::queue_for(contents.key_id[w], contents.version);
+    host_table[int'(bucket)] = contents;
+    probe = host::rule_request(bucket, 0);
+    warm_list.push_back(bucket);
+    warm(warm_list);
+    expect_lookup(0, probe, HIT, contents.queue[0], "rule before the upset");
+
+    upset_way_zero(bucket, flip);
+    apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), errors, error);
+    fetched = host::fetches(bucket);
+    answer_hold[int'(bucket)] = 1'b1;
+    expect_lookup(1, probe, ERROR, '0, "rule whose tag version was flipped");
+    wait_fetch(bucket);
+    expect_lookup(0, probe, ERROR, '0, "rule while its refetch is pending");
+    expect_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), errors + 2);
+    expected = 1;
+
+    if (update) begin
+      host::commit(bucket);
+      host::send_update(bucket);
+      wait_stream();
+      step(SETTLE);
+      expect_lookup(1, probe, ERROR, '0, "rule after an UPDATE older than the flipped version");
+    end
+
+    answer_hold.delete(int'(bucket));
+    wait_answered();
+    wait_stream();
+    step(SETTLE);
+    if (update) begin
+      expect_lookup(0, probe, ERROR, '0, "rule after the FILL that the UPDATE made stale");
+      wait_fetch(bucket);
+      settle();
+      expected = 2;
+    end
+
+    for (int w = 0; w < WAYS; w++) begin
+      expect_lookup(w % 2, host::rule_request(bucket, w), HIT, host_table[int'(bucket)].queue[w],
+                    "rule after the FILL that answered the ERROR");
+    end
+    step(100);
+    if (host::fetches(bucket) - fetched != expected) begin
+      run::fail($sformatf("version upset of slice %0d made %0d fetches, expected %0d", slice,
+                          host::fetches(bucket) - fetched, expected));
+    end
+  endtask
+
+  // Flips version bits of way 0's tag through the macro model, which
+  // must find the word in exactly one tag macro
+  task automatic upset_way_zero(logic [18:0] bucket, logic [3:0] flip);
+    contents_t contents;
+    string     error;
+    int        limit;
+
+    contents = host_table[int'(bucket)];
+    settle();
+    fakeram7_64x28_upset_pkg::address = bucket[8:3];
+    fakeram7_64x28_upset_pkg::word = {1'b1, contents.present[0], contents.version[3:0], bucket[18:9],
+                                      contents.signature[0]};
+    fakeram7_64x28_upset_pkg::flip = 28'(flip) << 22;
+    fakeram7_64x28_upset_pkg::hits = 0;
+    fakeram7_64x28_upset_pkg::armed = 1'b1;
+    limit = 0;
+    while (fakeram7_64x28_upset_pkg::hits == 0) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 4) run::fail($sformatf("no tag macro holds %07h at set %0d", fakeram7_64x28_upset_pkg::word,
+                                         bucket[8:3]));
+    end
+    fakeram7_64x28_upset_pkg::armed = 1'b0;
+    if (fakeram7_64x28_upset_pkg::hits != 1) begin
+      run::fail($sformatf("upset hit %0d tag macros", fakeram7_64x28_upset_pkg::hits));
+    end
+    error = upset_tag(bucket, 0, flip, cycle);
+    if (error != "") run::fail(error);
+  endtask
+
   task automatic test_frame_errors();
     logic [18:0] cached [SLICES];
     logic [18:0] missed;
@@ -2648,17 +2772,18 @@ module fsc_tb;
     wait_ready();
 
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "miss_fetch":   test_miss_fetch();
-      "update_race":  test_update_race();
-      "hotspot":      test_hotspot();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "registers":    test_registers();
-      "frame_errors": test_frame_errors();
-      "model_cases":  test_model_cases();
-      default:        run::fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "latency":          test_latency();
+      "miss_fetch":       test_miss_fetch();
+      "update_race":      test_update_race();
+      "hotspot":          test_hotspot();
+      "core_reset":       test_core_reset();
+      "apb_reset":        test_apb_reset();
+      "registers":        test_registers();
+      "frame_errors":     test_frame_errors();
+      "model_cases":      test_model_cases();
+      "tag_version_flip": test_tag_version_flip();
+      default:            run::fail($sformatf("unknown test %s", test_name));
     endcase
 
     settle();

@@ -3,6 +3,18 @@
 // Behavioural model of the 64 x 28 SRAM macro
 // ----------------------------------------------------------------------
 
+// Upset of one stored word, requested by the testbench. A model may not
+// name the bench's modules, so the request is passed through this package.
+package fakeram7_64x28_upset_pkg;
+
+  bit          armed   = 1'b0;
+  logic [5:0]  address = '0;
+  logic [27:0] word    = '0;
+  logic [27:0] flip    = '0;
+  int unsigned hits    = 0;
+
+endpackage
+
 // Every enabled edge reads the addressed word, and a write stores the new
 // word after that read. The output holds while the macro is not enabled.
 module fakeram7_64x28 (
@@ -16,12 +28,23 @@ module fakeram7_64x28 (
 
   logic [27:0] memory [64];
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
+    end
+
+    // The upset hits every instance that holds exactly the requested word,
+    // so the bench counts the hits to prove that it hit only one. A word
+    // written in the same edge is left alone.
+    if (fakeram7_64x28_upset_pkg::armed
+        && memory[fakeram7_64x28_upset_pkg::address] == fakeram7_64x28_upset_pkg::word
+        && !(ce_in && we_in && addr_in == fakeram7_64x28_upset_pkg::address)) begin
+      memory[fakeram7_64x28_upset_pkg::address] <= fakeram7_64x28_upset_pkg::word
+                                                   ^ fakeram7_64x28_upset_pkg::flip;
+      fakeram7_64x28_upset_pkg::hits = fakeram7_64x28_upset_pkg::hits + 1;
     end
   end
 
