@@ -81,7 +81,8 @@
       "+test=registers +seed=8",
       "+test=frame_errors +seed=9",
       "+test=model_cases +seed=10",
-      "+test=tag_version_flip +seed=11"
+      "+test=tag_version_flip +seed=11",
+      "+test=pipe_fairness +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,6 +66,13 @@ package fsc_ref_pkg;
   // reached through a variable index into an array of other lengths.
   localparam int VALUES        = 256;
 
+  // Bounds while one pipe floods a slice
+  localparam int  FLOOD_WAIT    = 32;
+  localparam int  FLOOD_LATENCY = 48;
+  localparam real FLOOD_RATE    = 0.8;
+  localparam int  FLOOD_SKIP    = 500;
+  localparam int  FLOOD_SPAN    = 2000;
+
   // ====================================================================
   // Types
   // ====================================================================
@@ -847,6 +854,83 @@ package fsc_ref_pkg;
       beat_count = 0;
       overrun = 1'b1;
       malformed(now);
+    end
+    return "";
+  endfunction
+
+  // ====================================================================
+  // Flooded slice
+  // ====================================================================
+
+  // While the hot pipe offers a lookup to one slice on every cycle, the
+  // other pipe's lookups to that slice take their turn. Each of its
+  // results from the slice comes within FLOOD_WAIT cycles of its own
+  // acceptance or of the one before, whichever is later, and each of its
+  // results from any slice within FLOOD_LATENCY cycles of acceptance.
+  bit          flood_on = 1'b0;
+  int          flood_pipe;
+  logic [2:0]  flood_slice;
+  logic [31:0] flood_start;
+  logic [31:0] flood_previous;
+  bit          flood_first;
+  int          flood_wait_worst;
+  int          flood_latency_worst;
+  int unsigned flood_counted;
+
+  function automatic void flood_begin(int other, logic [2:0] slice, logic [31:0] start);
+    flood_on = 1'b1;
+    flood_pipe = other;
+    flood_slice = slice;
+    flood_start = start;
+    flood_first = 1'b1;
+    flood_wait_worst = 0;
+    flood_latency_worst = 0;
+    flood_counted = 0;
+  endfunction
+
+  // The other pipe's lookups to the other slices inside the measured span
+  function automatic void flood_accepted(int pipe, logic [2:0] slice, logic [31:0] now);
+    if (flood_on && pipe == flood_pipe && slice != flood_slice && now >= flood_start + FLOOD_SKIP
+        && now < flood_start + FLOOD_SKIP + FLOOD_SPAN) begin
+      flood_counted++;
+    end
+  endfunction
+
+  function automatic string flood_result(int pipe, logic [2:0] slice, logic [31:0] accepted,
+                                         logic [31:0] sampled);
+    int latency;
+    int wait_cycles;
+
+    if (!flood_on || pipe != flood_pipe || accepted < flood_start) begin
+      return "";
+    end
+    latency = int'(sampled - accepted);
+    if (latency > flood_latency_worst) flood_latency_worst = latency;
+    if (latency > FLOOD_LATENCY) begin
+      return $sformatf("pipe %0d lookup to slice %0d took %0d cycles while slice %0d was flooded, limit %0d",
+                       pipe, slice, latency, flood_slice, FLOOD_LATENCY);
+    end
+    if (slice != flood_slice) begin
+      return "";
+    end
+    wait_cycles = int'(sampled - (flood_first || accepted > flood_previous ? accepted : flood_previous));
+    flood_first = 1'b0;
+    flood_previous = sampled;
+    if (wait_cycles > flood_wait_worst) flood_wait_worst = wait_cycles;
+    if (wait_cycles > FLOOD_WAIT) begin
+      return $sformatf("pipe %0d waited %0d cycles for a result from flooded slice %0d, limit %0d",
+                       pipe, wait_cycles, flood_slice, FLOOD_WAIT);
+    end
+    return "";
+  endfunction
+
+  // A lookup still without a result past the latency bound fails at once,
+  // so that a pipe shut out of the flooded slice does not hang the run
+  function automatic string flood_overdue(int pipe, logic [2:0] slice, logic [31:0] accepted,
+                                          logic [31:0] now);
+    if (flood_on && pipe == flood_pipe && accepted >= flood_start && now - accepted > FLOOD_LATENCY) begin
+      return $sformatf("pipe %0d lookup to slice %0d accepted at %0d has no result after %0d cycles while slice %0d is flooded",
+                       pipe, slice, accepted, FLOOD_LATENCY, flood_slice);
     end
     return "";
   endfunction

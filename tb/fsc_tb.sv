@@ -144,6 +144,7 @@ module fsc_tb;
   } waiting_t;
 
   request_t    pipe_queue [2][$];
+  request_t    pipe_pool [2][$];
   request_t    pipe_request [2];
   logic        pipe_busy [2];
   logic [15:0] next_handle [2];
@@ -199,6 +200,7 @@ module fsc_tb;
     offer_wait[pipe] = int'(cycle - offered[pipe]);
     count_event(COUNT_LOOKUP);
     lookup_accepted(request.hash[18:0], req_handle[pipe], 1'(pipe), request.prefetch, cycle);
+    flood_accepted(pipe, request.hash[2:0], cycle);
     if (!request.prefetch) begin
       waiting[key_of_result(pipe, req_handle[pipe])] = '{key_id: request.key_id, hash: request.hash,
                                                           accepted: cycle};
@@ -236,6 +238,11 @@ module fsc_tb;
     if (error != "") begin
       run::fail($sformatf("pipe %0d handle %04h key %0d accepted at %0d: %s", pipe, rsp_handle[pipe],
                      w.key_id, w.accepted, error));
+      return;
+    end
+    error = flood_result(pipe, slice, w.accepted, cycle);
+    if (error != "") begin
+      run::fail(error);
       return;
     end
 
@@ -531,6 +538,15 @@ module fsc_tb;
     end
 
     // Results overdue
+    if (flood_on) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (order[flood_pipe][s].size() > 0) begin
+          error = flood_overdue(flood_pipe, 3'(s),
+                                waiting[key_of_result(flood_pipe, order[flood_pipe][s][0])].accepted, cycle);
+          if (error != "") run::fail(error);
+        end
+      end
+    end
     if (cycle[7:0] == 8'd0) begin
       for (int p = 0; p < 2; p++) begin
         for (int s = 0; s < SLICES; s++) begin
@@ -573,6 +589,10 @@ module fsc_tb;
           pipe_request[p] = pipe_queue[p].pop_front();
           pipe_busy[p] = 1'b1;
           queued_taken[p]++;
+        end else if (pipe_generate[p] && pipe_pool[p].size() > 0) begin
+          pipe_request[p] = pipe_pool[p][run::below(pipe_pool[p].size())];
+          pipe_request[p].prefetch = run::chance(prefetch_percent);
+          pipe_busy[p] = 1'b1;
         end else if (pipe_generate[p] && pool.size() > 0) begin
           pipe_request[p] = pool[run::below(pool.size())];
           pipe_request[p].prefetch = run::chance(prefetch_percent);
@@ -2131,6 +2151,103 @@ module fsc_tb;
   endtask
 
   // ====================================================================
+  // One slice flooded by one pipe
+  // ====================================================================
+
+  // The hot pipe offers a lookup to one slice on every cycle and the other
+  // pipe offers uniformly hashed lookups, all hits in untied sets with no
+  // message in the stream. The other pipe's waits for the flooded slice,
+  // its latency to every slice and its rate to the seven others are held
+  // to the interface's bounds. Each pipe is hot in turn, on west and east
+  // slices, and a last round gives the other pipe idle cycles.
+  task automatic test_pipe_fairness();
+    logic [18:0] buckets [SLICES][$];
+    logic [18:0] warm_list [$];
+    real         rate;
+    real         lowest;
+    int          wait_worst;
+    int          latency_worst;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [18:0] bucket;
+        contents_t   contents;
+        bucket = host::bucket_at(s, 9 * k + s, 100 + k);
+        do begin
+          contents = host::make_bucket(bucket, 3, 0);
+        end while (tied(contents));
+        buckets[s].push_back(bucket);
+        warm_list.push_back(bucket);
+      end
+    end
+    warm(warm_list);
+
+    pipe_pool[0].delete();
+    pipe_pool[1].delete();
+    lowest = 2.0;
+    wait_worst = 0;
+    latency_worst = 0;
+    for (int round = 0; round < 5; round++) begin
+      int hot;
+      int slice;
+      int gap;
+      hot = round == 3 ? 1 : 0;
+      slice = round == 0 ? 7 : round == 1 ? 2 : round == 2 ? 0 : round == 3 ? 5 : 3;
+      gap = round == 4 ? 40 : 0;
+      flood(hot, slice, gap, buckets, rate);
+      if (gap == 0 && rate < lowest) lowest = rate;
+      if (flood_wait_worst > wait_worst) wait_worst = flood_wait_worst;
+      if (flood_latency_worst > latency_worst) latency_worst = flood_latency_worst;
+    end
+    pipe_pool[0].delete();
+    pipe_pool[1].delete();
+
+    $display("FIGURE flood_other_rate %0.3f", lowest);
+    $display("FIGURE flood_wait_cycles %0d", wait_worst);
+    $display("FIGURE flood_latency_cycles %0d", latency_worst);
+  endtask
+
+  function automatic void add_rules_to_pipe(int pipe, logic [18:0] bucket);
+    for (int w = 0; w < WAYS; w++) begin
+      if (host_table[int'(bucket)].present[w]) pipe_pool[pipe].push_back(host::rule_request(bucket, w));
+    end
+  endfunction
+
+  task automatic flood(int hot, int slice, int gap, logic [18:0] buckets [SLICES][$], output real rate);
+    int other;
+    int taken;
+
+    other = 1 - hot;
+    pipe_pool[hot].delete();
+    pipe_pool[other].delete();
+    foreach (buckets[slice][i]) add_rules_to_pipe(hot, buckets[slice][i]);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (buckets[s][i]) add_rules_to_pipe(other, buckets[s][i]);
+    end
+    settle();
+
+    taken = int'(accepted_by_pipe[other]);
+    pipe_gap[hot] = 0;
+    pipe_gap[other] = gap;
+    pipe_generate[0] = 1'b1;
+    pipe_generate[1] = 1'b1;
+    flood_begin(other, 3'(slice), cycle + 2);
+    step(FLOOD_SKIP + FLOOD_SPAN + 2);
+    stop_traffic();
+    wait_lookups();
+    flood_on = 1'b0;
+
+    rate = real'(flood_counted) / real'(FLOOD_SPAN);
+    $display("pipe %0d flooding slice %0d: pipe %0d took %0d lookups, %0.3f a cycle to the other slices, waited up to %0d cycles for the flooded slice, latency up to %0d",
+             hot, slice, other, int'(accepted_by_pipe[other]) - taken, rate, flood_wait_worst,
+             flood_latency_worst);
+    if (gap == 0 && rate < FLOOD_RATE) begin
+      run::fail($sformatf("pipe %0d took %0.3f lookups a cycle to the slices other than flooded slice %0d, limit %0.1f",
+                          other, rate, slice, FLOOD_RATE));
+    end
+  endtask
+
+  // ====================================================================
   // Tag version upset
   // ====================================================================
 
@@ -2783,6 +2900,7 @@ module fsc_tb;
       "frame_errors":     test_frame_errors();
       "model_cases":      test_model_cases();
       "tag_version_flip": test_tag_version_flip();
+      "pipe_fairness":    test_pipe_fairness();
       default:            run::fail($sformatf("unknown test %s", test_name));
     endcase
 
