@@ -1024,3 +1024,73 @@ table.
 
 A register read still takes a variable number of ``pclk`` cycles (*Crayfish-FSC
 interface*, section 5), so the interface is unchanged.
+
+14 Verification
+===============
+
+The testbench drives both pipes, the host's fetch engine and fill source,
+and the APB master, and checks what the ports return against a reference
+model written from *Crayfish-FSC interface*. Every result must match the
+contents that its set could hold between the lookup's acceptance and its
+result, results of one pipe from one slice must keep their order, and the
+versions returned for a key on one pipe must never go back. Every fetch is
+checked against its miss entry and the table base, and every register read
+against the values and counts that the model allows. The tag macro model
+can invert bits of one stored word on the bench's request, which is the only
+way the bench disturbs the design's state.
+
+The runs are listed in the following table with what each asserts beyond
+these checks.
+
+.. table:: Bench runs
+
+   ================  ===========================================  =============================================
+   Run               Traffic                                      Asserted
+   ================  ===========================================  =============================================
+   workload          Both pipes send hits on every cycle to       At least 1.9 lookups a cycle over 3,000
+                     every set of a warm cache, uniformly         cycles (``FIGURE lookups_per_cycle``)
+                     hashed
+   latency           Single lookups on the idle block, to a       Accepted at the first edge that presents
+                     plain set and a tied set in every slice,     it, and exactly the latencies of
+                     with four-way ties in the east slices        *Crayfish-FSC interface*, section 2.4, for
+                                                                  hits, NO_RULE results and misses. The
+                                                                  worst hit must come from an east slice
+                                                                  and take at most 12 cycles
+                                                                  (``FIGURE hit_latency_cycles``)
+   miss_fetch        Misses and prefetches on six sets per        Every MISS and ERROR fetched unless an
+                     slice, with ``host_fetch_ready`` high on     entry was pending or all four were busy,
+                     35% and then 8% of cycles                    and at least 40 fetches
+   update_race       UPDATEs racing lookups of plain and tied     Section 3.6 and *Crayfish-FSC interface*,
+                     sets, stale entries, FILLs for free or       section 4.4
+                     foreign entries, a FILL ahead of older
+                     UPDATEs
+   hotspot           Both pipes to one east and then one west     Order and contents under UPDATEs, and a
+                     slice, also at QUEUE_DEPTH 2                 pipe 1 result that passes waiting pipe 0
+                                                                  results in one result buffer
+   core_reset        Core resets in mid-message, between          Section 2.3 and *Crayfish-FSC interface*,
+                     messages, under full load and with a         section 6.1
+                     lookup between S2 and S3
+   apb_reset         APB resets that cut writes at 24 points      *Crayfish-FSC interface*, section 6.3
+                     and an RSS write held behind an UPDATE
+   registers         Accesses during reset and sweep, the         The register map, RSS entries through
+                     register map, counters and PARITY_INVERT     NO_RULE results, and exactly one fetch
+                                                                  for a set of damaged rows
+   frame_errors      Six kinds of malformed message to every      FRAME_ERROR_COUNT and MESSAGE_COUNT, and a
+                     slice                                        FILL cut short that changes nothing
+   model_cases       Counterexamples of *Protocol models*         Section 3.7
+   tag_version_flip  Version bit 0, 1 or 2 of way 0's tag         ERROR, then exactly one fetch and a hit
+                     inverted in an east and in a west slice,     with every rule's queue after its FILL.
+                     so that the set reads newer than the         With an UPDATE that the inverted version
+                     host's bucket                                turns away while the fetch is held, the
+                                                                  stale FILL is dropped and exactly two
+                                                                  fetches repair the set
+   pipe_fairness     One pipe sends only to one slice on every    The bounds of *Crayfish-FSC interface*,
+                     cycle and the other sends uniformly          section 8, for the other pipe: each result
+                     hashed hits. Each pipe floods in turn, on    from the flooded slice within 32 cycles of
+                     west and east slices, and a last round       its acceptance or of the result before,
+                     gives the other pipe idle cycles             every result within 48 cycles, and at
+                                                                  least 0.8 lookups a cycle to the other
+                                                                  slices (``FIGURE flood_other_rate``,
+                                                                  ``flood_wait_cycles``,
+                                                                  ``flood_latency_cycles``)
+   ================  ===========================================  =============================================
