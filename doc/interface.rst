@@ -163,9 +163,9 @@ it. While the entry is pending, later misses on its set send no fetch.
 
 A lookup or prefetch whose candidate row fails its check (status ERROR) is
 treated as a miss of its bucket by the same rules, although its bucket is
-cached. The FILL that answers it carries the version that the set holds or a
-newer one, so it is installed over the damaged rows (section 4.4). A prefetch
-that finds such a row returns no result.
+cached. The FILL that answers it is installed over the set at any version,
+unless an UPDATE of the bucket reached the slice while the entry was pending
+(section 4.4). A prefetch that finds such a row returns no result.
 
 3 Fetch requests
 ================
@@ -249,7 +249,9 @@ once (fetched, filled or updated) within a span of 8.
 
 A FILL is installed when the miss entry named by its tag is pending for the
 same bucket and has not been marked stale, and the set does not hold the bucket
-at a newer version. Otherwise it is dropped. In both cases the named entry is
+at a newer version. The version is not compared when an ERROR allocated the
+entry, because the tag that made the rows fail may itself hold a damaged
+version. Any other FILL is dropped. In both cases the named entry is
 freed if it was pending for the FILL's bucket. A FILL whose tag names a free
 entry, or one pending for another bucket, is dropped and changes nothing.
 
@@ -385,11 +387,11 @@ Where requests can meet on one address or resource, the outcome is as follows.
    ====================================  ==================================================
    Both pipes to one slice in one cycle  Both are taken in the slice's order, pipe 0
                                          first. Dispatch never gives a slice more
-                                         requests than its queue holds. No share is
-                                         kept between the pipes: while pipe 0 keeps
-                                         sending to a slice whose credits return one
-                                         at a time, pipe 1's lookups to that slice
-                                         wait.
+                                         requests than its queue holds.
+   Both pipes waiting for one slice      The slice's queue entries go to the pipes in
+                                         turn, so the lookups of neither pipe wait for
+                                         ever. Lookups to other slices go on. The
+                                         bounds are given below.
    Both pipes to one set                 As above. Each result follows section 2.3 for the
                                          set's contents when it is read.
    Lookup against FILL or UPDATE of its  Section 4.5: before or after, never a mix.
@@ -408,3 +410,28 @@ Where requests can meet on one address or resource, the outcome is as follows.
    Results from different slices         Any order (section 2.2).
    APB transfer against either reset     Section 6.3.
    ====================================  ==================================================
+
+A slice that one pipe floods still serves the other pipe. The following
+bounds hold while one pipe (the hot pipe) offers a lookup to slice s on every
+cycle and the other pipe offers lookups whose hash[2:0] is uniformly
+distributed, with or without idle cycles. Either pipe can be the hot pipe,
+and s can be any slice. Every lookup hits or misses in a set that is not tied,
+none is a prefetch, and no message is in the stream. For the other pipe's
+lookups to slice s, taken in the order in which they are accepted, a(k) is
+the edge that accepts lookup k and r(k) the edge at which its result is
+sampled, both counted as in section 2.4. For the first of these lookups,
+r(k-1) is taken as a(k).
+
+.. table:: Bounds with one flooded slice
+
+   ==============================================================  ===============
+   Figure                                                          Bound
+   ==============================================================  ===============
+   Wait for a result of the other pipe from slice s,               32 cycles at
+   r(k) - max(a(k), r(k-1))                                        most
+   Latency of every lookup of the other pipe, r(k) - a(k)          48 cycles at
+                                                                   most
+   Lookups of the other pipe to the other seven slices, accepted   0.8 at least
+   per cycle while it offers one on every cycle, over 2,000
+   cycles that start 500 cycles or more after the flood
+   ==============================================================  ===============
