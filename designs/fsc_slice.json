@@ -68,7 +68,8 @@
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=registers +seed=8",
-      "+test=frame_errors +seed=9"
+      "+test=frame_errors +seed=9",
+      "+test=tag_version_flip +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

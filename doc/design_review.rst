@@ -244,10 +244,12 @@ after the freeze.
        the entry stale (specification, section 3.4, and *Crayfish-FSC
        interface*, section 4.4).
      - The message model with a damaged tag version, whose counterexample
-       with the rule off is in *Protocol models*, section 4.6. A directed
-       bench case is not yet written. It inverts version bit 0 of way 0's
-       tag for a set installed at an even version, and expects ERROR, one
-       fetch, and HIT after that fetch's FILL.
+       with the rule off is in *Protocol models*, section 4.6. Bench run
+       tag_version_flip inverts version bit 0 of way 0's tag for a set
+       installed at version 6 and expects ERROR, one fetch, and HIT after
+       that fetch's FILL. It also holds the FILL while an UPDATE that the
+       inverted version turns away marks the entry stale, and expects the
+       stale FILL to be dropped and a second fetch to repair the set.
    * - R19
      - On the routed slice of run 45 the worst setup path ran from
        ``fwd1_hash[2]_reg`` through 20 cells into ``u_queue.entry_key`` and

@@ -252,7 +252,7 @@ table. Each trace is in ``tests/cases``, and each rule is a constant of its
 model. The bench replays traces 3 and 6 in its model_cases run, case 1 in
 core_reset, case 4 in update_race and case 5 in registers. The core_reset run
 also resets the fill source in mid-message, the situation of case 2. Case 7
-is not yet replayed by the bench.
+is replayed by tag_version_flip.
 
 .. table:: Counterexamples
 
