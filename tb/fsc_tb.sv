@@ -1301,8 +1301,7 @@ module fsc_tb;
     if (status != MISS) run::fail("FILL for another bucket was installed");
     settle();
 
-    case_fill_ahead(6);
-    case_fill_ahead(1);
+    for (int s = 0; s < SLICES; s++) case_fill_ahead((s + 6) % SLICES);
   endtask
 
   // The host moves an uncached bucket to versions 4 and 5 while both
