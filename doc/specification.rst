@@ -1091,7 +1091,7 @@ bench's budget of 40 s.
    update_race       UPDATEs racing lookups of plain and tied     Section 3.6 and *Crayfish-FSC interface*,
                      sets, stale entries, FILLs for free or       section 4.4
                      foreign entries, a FILL ahead of older
-                     UPDATEs
+                     UPDATEs in every slice
    hotspot           Both pipes to one east and then one west     Order and contents under UPDATEs, and a
                      slice, also at QUEUE_DEPTH 2                 pipe 1 result that passes waiting pipe 0
                                                                   results in one result buffer
