@@ -2269,7 +2269,6 @@ module fsc_tb;
     contents_t   contents;
     request_t    probe;
     logic [31:0] errors;
-    logic [31:0] data;
     logic        error;
     int          fetched;
     int          expected;
