@@ -1160,7 +1160,7 @@ can invert bits of one stored word on the bench's request, which is the only
 way the bench disturbs the design's state.
 
 The runs are listed in the following table with what each asserts beyond
-these checks. Together they simulate in about 2.5 s, well inside the
+these checks. Together they simulate in under 3 s, well inside the
 bench's budget of 40 s.
 
 .. table:: Bench runs
