@@ -284,7 +284,8 @@ freeze.
      - Bench run pipe_fairness, which holds the other pipe to the bounds of
        the interface with each pipe flooding in turn. On the RTL before the
        flag it fails in its first round, where pipe 1's lookup to slice 7
-       has no result after 48 cycles. The cycle model's flood table
+       has no result after 48 cycles. Bench run hotspot with both pipes on
+       one slice, also at QUEUE_DEPTH 2, and the cycle model's flood table
        (specification, section 5.4).
    * - R21
      - ``lkP_req_hash[2:0]`` selected credit bits and fed the clash compares
