@@ -245,10 +245,12 @@ freeze.
        the entry stale (specification, section 3.4, and *Crayfish-FSC
        interface*, section 4.4).
      - The message model with a damaged tag version, whose counterexample
-       with the rule off is in *Protocol models*, section 4.6. A directed
-       bench case is not yet written. It inverts version bit 0 of way 0's
-       tag for a set installed at an even version, and expects ERROR, one
-       fetch, and HIT after that fetch's FILL.
+       with the rule off is in *Protocol models*, section 4.6. Bench run
+       tag_version_flip inverts version bit 0 of way 0's tag for a set
+       installed at version 6 and expects ERROR, one fetch, and HIT after
+       that fetch's FILL. It also holds the FILL while an UPDATE that the
+       inverted version turns away marks the entry stale, and expects the
+       stale FILL to be dropped and a second fetch to repair the set.
    * - R19
      - On the routed slice of run 45 the worst setup path ran from
        ``fwd1_hash[2]_reg`` through 20 cells into ``u_queue.entry_key`` and
@@ -279,10 +281,12 @@ freeze.
        it is set, pipe 0 needs two credits, so the pipes take the slice's
        credits in turn (specification, section 4.1). The bounds on the other
        pipe's wait and rate are given in *Crayfish-FSC interface*, section 8.
-     - The cycle model's flood table (specification, section 5.4), and
-       bench run hotspot with both pipes on one slice, also at QUEUE_DEPTH
-       2. A bench run that checks the bounds of the interface is still to
-       be added.
+     - Bench run pipe_fairness, which holds the other pipe to the bounds of
+       the interface with each pipe flooding in turn. On the RTL before the
+       flag it fails in its first round, where pipe 1's lookup to slice 7
+       has no result after 48 cycles. Bench run hotspot with both pipes on
+       one slice, also at QUEUE_DEPTH 2, and the cycle model's flood table
+       (specification, section 5.4).
    * - R21
      - ``lkP_req_hash[2:0]`` selected credit bits and fed the clash compares
        before any flop, and ``lkP_req_valid`` drove the accept and the

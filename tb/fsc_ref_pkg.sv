@@ -66,6 +66,13 @@ package fsc_ref_pkg;
   // reached through a variable index into an array of other lengths.
   localparam int VALUES        = 256;
 
+  // Bounds while one pipe floods a slice
+  localparam int  FLOOD_WAIT    = 32;
+  localparam int  FLOOD_LATENCY = 48;
+  localparam real FLOOD_RATE    = 0.8;
+  localparam int  FLOOD_SKIP    = 500;
+  localparam int  FLOOD_SPAN    = 2000;
+
   // ====================================================================
   // Types
   // ====================================================================
@@ -74,7 +81,8 @@ package fsc_ref_pkg;
   typedef logic [BEATS-1:0][BEAT_BITS-1:0]  message_t;
 
   // Contents of one set, and also one host-table bucket. Versions are kept
-  // whole here and reduced to four bits only in messages.
+  // whole here and reduced to four bits only in messages. A flipped tag
+  // version bit is kept apart from the version, since the rows keep theirs.
   typedef struct packed {
     logic             valid;
     logic [18:0]      bucket;
@@ -84,6 +92,7 @@ package fsc_ref_pkg;
     logic [3:0][31:0] key_id;
     logic [3:0][11:0] queue;
     logic             parity_bad;
+    logic [3:0][3:0]  tag_flip;
   } contents_t;
 
   // Set contents after one message. A message whose outcome the model
@@ -100,6 +109,7 @@ package fsc_ref_pkg;
     logic [18:0] bucket;
     logic [31:0] fetched;
     logic [1:0]  stale;
+    logic [1:0]  refetch;
     logic [31:0] earliest_allocation;
   } entry_t;
 
@@ -123,9 +133,13 @@ package fsc_ref_pkg;
     logic [31:0] complete;
   } value_t;
 
-  localparam logic [1:0] STALE_NO      = 2'd0;
-  localparam logic [1:0] STALE_YES     = 2'd1;
-  localparam logic [1:0] STALE_UNKNOWN = 2'd2;
+  // Stale flag of an entry, and whether an ERROR allocated it
+  localparam logic [1:0] STALE_NO        = 2'd0;
+  localparam logic [1:0] STALE_YES       = 2'd1;
+  localparam logic [1:0] STALE_UNKNOWN   = 2'd2;
+  localparam logic [1:0] REFETCH_NO      = 2'd0;
+  localparam logic [1:0] REFETCH_YES     = 2'd1;
+  localparam logic [1:0] REFETCH_UNKNOWN = 2'd2;
 
   // ====================================================================
   // Hash fields and keys
@@ -184,6 +198,11 @@ package fsc_ref_pkg;
     return 1'b0;
   endfunction
 
+  // Version in way 0's tag, which the writer's decision compares
+  function automatic logic [3:0] tag_version(contents_t contents);
+    return contents.version[3:0] ^ contents.tag_flip[0];
+  endfunction
+
   // ====================================================================
   // Messages
   // ====================================================================
@@ -223,6 +242,7 @@ package fsc_ref_pkg;
                                    input logic [31:0] hash, output logic [1:0] status,
                                    output logic [11:0] queue, output logic [31:0] version);
     bit candidate;
+    bit damaged;
     bit hit;
 
     status = MISS;
@@ -233,10 +253,12 @@ package fsc_ref_pkg;
     end
 
     candidate = 1'b0;
+    damaged = 1'b0;
     hit = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
       if (contents.present[w] && contents.signature[w] == hash[30:19]) begin
         candidate = 1'b1;
+        if (contents.tag_flip[w] != '0) damaged = 1'b1;
         if (contents.key_id[w] == key_id) begin
           hit = 1'b1;
           queue = contents.queue[w];
@@ -244,7 +266,7 @@ package fsc_ref_pkg;
       end
     end
 
-    if (candidate && contents.parity_bad) begin
+    if (candidate && (contents.parity_bad || damaged)) begin
       status = ERROR;
       queue = '0;
     end else if (hit) begin
@@ -514,6 +536,9 @@ package fsc_ref_pkg;
     logic [31:0] earliest;
     bit          any;
     logic [1:0]  stale;
+    bit          held;
+    bit          free;
+    logic [1:0]  refetch;
 
     tag = data[71:64];
     bucket = data[26:8];
@@ -574,8 +599,33 @@ package fsc_ref_pkg;
       end
     end
 
+    // A lookup that allocates while the set holds its bucket has returned
+    // ERROR. The set may have changed while the allocating lookup was in
+    // flight, and then either is possible. Contents replaced by the time
+    // the set was freed are not seen, because the writer drains the set
+    // before it frees the entry and writes before it unblocks the set.
+    held = 1'b0;
+    free = 1'b0;
+    for (int i = 0; i < history[set].size(); i++) begin
+      if (i > 0 && history[set][i].effect >= now) begin
+        break;
+      end
+      if (i + 1 < history[set].size() && (history[set][i + 1].deadline <= earliest
+                                           || history[set][i + 1].effect <= set_free_time[set])) begin
+        continue;
+      end
+      for (int c = 0; c < int'(history[set][i].count); c++) begin
+        if (history[set][i].choice[c].valid && history[set][i].choice[c].bucket == bucket) begin
+          held = 1'b1;
+        end else begin
+          free = 1'b1;
+        end
+      end
+    end
+    refetch = held && free ? REFETCH_UNKNOWN : held ? REFETCH_YES : REFETCH_NO;
+
     entry[slice][index] = '{pending: 1'b1, bucket: bucket, fetched: now, stale: stale,
-                            earliest_allocation: earliest};
+                            refetch: refetch, earliest_allocation: earliest};
     set_entry[set] = int'(index);
     return "";
   endfunction
@@ -634,6 +684,8 @@ package fsc_ref_pkg;
     logic [1:0]  named_index;
     bit          frees;
     logic [1:0]  stale;
+    logic [1:0]  refetch;
+    bit          undecided;
 
     kind = header[7:0];
     tag = header[15:8];
@@ -687,16 +739,20 @@ package fsc_ref_pkg;
       if (!frees) begin
         return "";
       end
+      // A FILL answering an ERROR is installed whatever the version that
+      // the set shows, because a damaged tag can show a newer one
       stale = entry[named_slice][named_index].stale;
-      if (stale == STALE_UNKNOWN) open_fills++;
+      refetch = entry[named_slice][named_index].refetch;
+      undecided = stale == STALE_UNKNOWN;
       for (int c = 0; c < current_count; c++) begin
         bit held_newer;
         held_newer = current[c].valid && current[c].bucket == bucket
-                     && newer(current[c].version[3:0], message.version[3:0]);
-        if (stale != STALE_NO || held_newer) begin
+                     && newer(tag_version(current[c]), message.version[3:0]);
+        if (held_newer && refetch == REFETCH_UNKNOWN) undecided = 1'b1;
+        if (stale != STALE_NO || (held_newer && refetch != REFETCH_YES)) begin
           add_choice(next, next_count, current[c]);
         end
-        if (stale != STALE_YES && !held_newer) begin
+        if (stale != STALE_YES && (!held_newer || refetch != REFETCH_NO)) begin
           for (int p = 0; p < 2; p++) begin
             if (parity_choices[p]) begin
               message.parity_bad = p[0];
@@ -705,6 +761,7 @@ package fsc_ref_pkg;
           end
         end
       end
+      if (undecided) open_fills++;
       entry[named_slice][named_index].pending = 1'b0;
       set_entry[set] = -1;
       set_free_serial[set] = serial;
@@ -722,7 +779,7 @@ package fsc_ref_pkg;
       // Installed over the held bucket unless the set holds a newer version
       for (int c = 0; c < current_count; c++) begin
         if (current[c].valid && current[c].bucket == bucket
-            && !newer(current[c].version[3:0], message.version[3:0])) begin
+            && !newer(tag_version(current[c]), message.version[3:0])) begin
           for (int p = 0; p < 2; p++) begin
             if (parity_choices[p]) begin
               message.parity_bad = p[0];
@@ -798,6 +855,109 @@ package fsc_ref_pkg;
       overrun = 1'b1;
       malformed(now);
     end
+    return "";
+  endfunction
+
+  // ====================================================================
+  // Flooded slice
+  // ====================================================================
+
+  // While the hot pipe offers a lookup to one slice on every cycle, the
+  // other pipe's lookups to that slice take their turn. Each of its
+  // results from the slice comes within FLOOD_WAIT cycles of its own
+  // acceptance or of the one before, whichever is later, and each of its
+  // results from any slice within FLOOD_LATENCY cycles of acceptance.
+  bit          flood_on = 1'b0;
+  int          flood_pipe;
+  logic [2:0]  flood_slice;
+  logic [31:0] flood_start;
+  logic [31:0] flood_previous;
+  bit          flood_first;
+  int          flood_wait_worst;
+  int          flood_latency_worst;
+  int unsigned flood_counted;
+
+  function automatic void flood_begin(int other, logic [2:0] slice, logic [31:0] start);
+    flood_on = 1'b1;
+    flood_pipe = other;
+    flood_slice = slice;
+    flood_start = start;
+    flood_first = 1'b1;
+    flood_wait_worst = 0;
+    flood_latency_worst = 0;
+    flood_counted = 0;
+  endfunction
+
+  // The other pipe's lookups to the other slices inside the measured span
+  function automatic void flood_accepted(int pipe, logic [2:0] slice, logic [31:0] now);
+    if (flood_on && pipe == flood_pipe && slice != flood_slice && now >= flood_start + FLOOD_SKIP
+        && now < flood_start + FLOOD_SKIP + FLOOD_SPAN) begin
+      flood_counted++;
+    end
+  endfunction
+
+  function automatic string flood_result(int pipe, logic [2:0] slice, logic [31:0] accepted,
+                                         logic [31:0] sampled);
+    int latency;
+    int wait_cycles;
+
+    if (!flood_on || pipe != flood_pipe || accepted < flood_start) begin
+      return "";
+    end
+    latency = int'(sampled - accepted);
+    if (latency > flood_latency_worst) flood_latency_worst = latency;
+    if (latency > FLOOD_LATENCY) begin
+      return $sformatf("pipe %0d lookup to slice %0d took %0d cycles while slice %0d was flooded, limit %0d",
+                       pipe, slice, latency, flood_slice, FLOOD_LATENCY);
+    end
+    if (slice != flood_slice) begin
+      return "";
+    end
+    wait_cycles = int'(sampled - (flood_first || accepted > flood_previous ? accepted : flood_previous));
+    flood_first = 1'b0;
+    flood_previous = sampled;
+    if (wait_cycles > flood_wait_worst) flood_wait_worst = wait_cycles;
+    if (wait_cycles > FLOOD_WAIT) begin
+      return $sformatf("pipe %0d waited %0d cycles for a result from flooded slice %0d, limit %0d",
+                       pipe, wait_cycles, flood_slice, FLOOD_WAIT);
+    end
+    return "";
+  endfunction
+
+  // A lookup still without a result past the latency bound fails at once,
+  // so that a pipe shut out of the flooded slice does not hang the run
+  function automatic string flood_overdue(int pipe, logic [2:0] slice, logic [31:0] accepted,
+                                          logic [31:0] now);
+    if (flood_on && pipe == flood_pipe && accepted >= flood_start && now - accepted > FLOOD_LATENCY) begin
+      return $sformatf("pipe %0d lookup to slice %0d accepted at %0d has no result after %0d cycles while slice %0d is flooded",
+                       pipe, slice, accepted, FLOOD_LATENCY, flood_slice);
+    end
+    return "";
+  endfunction
+
+  // ====================================================================
+  // Upsets
+  // ====================================================================
+
+  // Version bits flipped in one way's tag of a set that holds the bucket.
+  // Lookups already in flight may read the tag before or after the flip.
+  function automatic string upset_tag(logic [18:0] bucket, int way, logic [3:0] flip,
+                                      logic [31:0] now);
+    int       set;
+    history_t added;
+
+    set = set_index(bucket);
+    added = history[set][$];
+    for (int c = 0; c < int'(added.count); c++) begin
+      if (!added.choice[c].valid || added.choice[c].bucket != bucket) begin
+        return $sformatf("bench: set %0d:%0d does not hold bucket %05h for the upset", bucket[2:0],
+                         bucket[8:3], bucket);
+      end
+      added.choice[c].tag_flip[way] = added.choice[c].tag_flip[way] ^ flip;
+    end
+    added.effect = now;
+    added.deadline = now + 1;
+    history[set].push_back(added);
     return "";
   endfunction
 
