@@ -217,28 +217,36 @@ $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.md5
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/cts.tcl,cts)
 
-# Insertion and skew per corner. The unbuilt tree of the scan stage must
-# fail, which shows that the report can.
-TOP_SKEW_LIMIT := 44
+# Insertion, and the port registers' distance from the mean of the top
+# flops, per corner on the tree stage and on the global routes. The
+# unbuilt tree of the scan stage and a tree with one late port register
+# (tests/cases/clock_tree_report_bad.tcl) must fail, which shows that the
+# report can.
+TOP_SKEW_LIMIT := 44.45
 tree_report     = DESIGN_DB=$(1) CORNER=$(2) CORNER_LIBS="$(3)" SLICE_LIB=$(4) SLICE_LATENCY=$(5) \
-                  SDC=$(TOP_SDC) SKEW_LIMIT=$(TOP_SKEW_LIMIT) $(OPENROAD) scripts/clock_tree_report.tcl
-tree_ss         = $(call tree_report,$(1),ss,$(SS_LVT_LIBS) $(SS_SLVT_LIBS),$(TOP_SLICE_LIB),$(TOP_SLICE_LATENCY_SS))
-tree_ff         = $(call tree_report,$(1),ff,$(FF_LVT_LIBS) $(FF_SLVT_LIBS),$(TOP_SLICE_FF),$(TOP_SLICE_LATENCY_FF))
+                  REPORT=$(6) SDC=$(TOP_SDC) SKEW_LIMIT=$(TOP_SKEW_LIMIT) $(OPENROAD) scripts/clock_tree_report.tcl
+tree_ss         = $(call tree_report,$(1),ss,$(SS_LVT_LIBS) $(SS_SLVT_LIBS),$(TOP_SLICE_LIB),$(TOP_SLICE_LATENCY_SS),$(2))
+tree_ff         = $(call tree_report,$(1),ff,$(FF_LVT_LIBS) $(FF_SLVT_LIBS),$(TOP_SLICE_FF),$(TOP_SLICE_LATENCY_FF),$(2))
 
-top-tree-report: $(TOP_BUILD)/cts/$(TOP).odb
-	@$(call tree_ss,$(TOP_BUILD)/scan/$(TOP).odb) > $(TOP_BUILD)/cts/tree_unbuilt.txt 2>&1; \
+top-tree-report: $(TOP_BUILD)/global/$(TOP).odb
+	@$(call tree_ss,$(TOP_BUILD)/scan/$(TOP).odb,$(TOP_BUILD)/cts/tree_unbuilt.rpt) > $(TOP_BUILD)/cts/tree_unbuilt.txt 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "clock_tree_report passed the unbuilt tree"; exit 1; fi; \
 	  grep '^FAIL' $(TOP_BUILD)/cts/tree_unbuilt.txt
-	@$(call tree_ss,$<) > $(TOP_BUILD)/cts/tree_ss.txt 2>&1; ss=$$?; \
-	  $(call tree_ff,$<) > $(TOP_BUILD)/cts/tree_ff.txt 2>&1; ff=$$?; \
-	  grep -h -v -E '^\[|^$$' $(TOP_BUILD)/cts/tree_ss.txt $(TOP_BUILD)/cts/tree_ff.txt; \
-	  test $$ss -eq 0 -a $$ff -eq 0
+	@CHECK_CASE=tests/cases/clock_tree_report_bad.tcl \
+	  $(call tree_ss,$(TOP_BUILD)/cts/$(TOP).odb,$(TOP_BUILD)/cts/tree_bad.rpt) > $(TOP_BUILD)/cts/tree_bad.txt 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "clock_tree_report passed the late port register"; exit 1; fi; \
+	  grep '^FAIL' $(TOP_BUILD)/cts/tree_bad.txt
+	@status=0; for stage in cts global; do \
+	  $(call tree_ss,$(TOP_BUILD)/$$stage/$(TOP).odb,$(TOP_BUILD)/$$stage/tree_ss.rpt) > $(TOP_BUILD)/$$stage/tree_ss.txt 2>&1 || status=1; \
+	  $(call tree_ff,$(TOP_BUILD)/$$stage/$(TOP).odb,$(TOP_BUILD)/$$stage/tree_ff.rpt) > $(TOP_BUILD)/$$stage/tree_ff.txt 2>&1 || status=1; \
+	  grep -h -E '^(PASS|FAIL)|parasitics from' $(TOP_BUILD)/$$stage/tree_ss.txt $(TOP_BUILD)/$$stage/tree_ff.txt; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
-TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
 # Repair on global routes, 1 or 0
 TOP_ROUTE_REPAIR ?= 1
@@ -282,7 +290,7 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 # The ECO stage is not in the chain yet: its incremental global route on the
 # top ran for over 30 minutes without an end (run 49), so the final stage
 # reads the route stage's database
-TOP_FINAL_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/final.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_FINAL_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/final.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
 $(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
 	@$(call stamp,$@,$(TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))

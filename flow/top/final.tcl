@@ -5,6 +5,7 @@
 
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/top/clocks.tcl
 source flow/top/corners.tcl
 
 read_db $::env(ROUTED_DB)
@@ -60,6 +61,8 @@ foreach corner {ss ff} {
   report_clock_skew -setup -scenes $corner -digits 1 >> $stage_dir/final.clock.rpt
   report_clock_latency -scenes $corner -digits 1 >> $stage_dir/final.clock.rpt
 }
+report_clock_arrival $stage_dir/final.arrival \
+  [dict create ss [lindex $::env(SLICE_LATENCY) 0] ff [lindex $::env(SLICE_LATENCY) 1]]
 
 # Transition at every signal load at SS, against the flow's 170 ps and
 # the SDC's 250 ps

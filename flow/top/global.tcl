@@ -5,6 +5,7 @@
 
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/top/clocks.tcl
 source flow/top/corners.tcl
 
 read_db $::env(CTS_DB)
@@ -42,6 +43,8 @@ global_route -congestion_iterations 8 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_stage $stage_dir global
 write_corners $stage_dir global
+set slice_latency [dict create ss [lindex $::env(SLICE_LATENCY) 0] ff [lindex $::env(SLICE_LATENCY) 1]]
+report_clock_arrival $stage_dir/global.arrival $slice_latency
 
 # ----------------------------------------------------------------------
 # Repair on global routes
@@ -75,4 +78,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $stage_dir repaired
 write_corners $stage_dir repaired
+report_clock_arrival $stage_dir/repaired.arrival $slice_latency
 write_db $stage_dir/$::env(DESIGN).odb
