@@ -12,9 +12,9 @@ read_db $::env(SCAN_DB)
 read_constraints $::env(SDC)
 
 source $::env(RC_SETTINGS)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -signal -layers {M4 M5}
-set_wire_rc -clock -layers {M4 M5}
+set_wire_rc -clock -layers {M6 M7}
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
@@ -160,11 +160,14 @@ puts "clk: [llength $slice_pins] slice pins, [llength $register_pins] top sinks"
 # ----------------------------------------------------------------------
 
 # The trunk climbs the column channel from the clock pin to the middle
-# of the slice array. From there it splits in two binary levels, to the
-# middle of each pair of rows and then to the row channel under each
-# row, where a tap drives a leaf buffer under each slice's clock pin. All
-# eight paths below the centre are alike in length. The register roots
-# of each row also hang on its tap, which loads the taps unequally.
+# of the slice array. From there one side splits to the middle of each
+# pair of rows and again to a tap in the row channel under each row,
+# which drives a leaf buffer under each slice's clk pin. All eight slice
+# paths have the same cells, wire and load. The other side carries the
+# register trees through a trunk, splits and taps of their own, so that
+# their load and their delay cells never reach the slice pins. Every
+# stage is a BUFx24, whose input takes only 2.3 fF, and the climb to the
+# centre has a repeater every 120 um of M7.
 proc slice_box {slice} {
   return [[$::block findInst u_slice_$slice] getBBox]
 }
@@ -177,37 +180,45 @@ set split_y [list [expr {([lindex $row_tap_y 0] + [lindex $row_tap_y 1]) / 2}] \
                   [expr {([lindex $row_tap_y 2] + [lindex $row_tap_y 3]) / 2}]]
 set centre_y [expr {([lindex $split_y 0] + [lindex $split_y 1]) / 2}]
 
-set trunk_master   BUFx12_ASAP7_75t_L
-set leaf_master    BUFx24_ASAP7_75t_L
-set repeater_pitch 80.0
-set trunk_cells    {}
+set trunk_master BUFx24_ASAP7_75t_L
+set trunk_pitch  120.0
+set trunk_cells  {}
 
 set clock_pin_x [microns [[$clock_port getBBox] xMin]]
 set root_net [add_buffer $trunk_master clk_trunk_root $port_net $clock_pin_x 2.0]
 
-# Repeaters up to the centre, on the common path of all branches
 set net $root_net
-set repeaters [expr {int(ceil($centre_y / $repeater_pitch)) - 1}]
+set repeaters [expr {int(ceil($centre_y / $trunk_pitch)) - 1}]
 for {set index 1} {$index <= $repeaters} {incr index} {
   set net [add_buffer $trunk_master clk_trunk_repeater_$index $net $column_x \
              [expr {$centre_y * $index / ($repeaters + 1)}]]
 }
 set centre_net [add_buffer $trunk_master clk_trunk_centre $net $column_x $centre_y]
 
-set tap_nets {}
-set row_tap_nets [dict create]
+# Slice side
+set slice_taps {}
 foreach half {0 1} y $split_y {
-  set split_net [add_buffer $trunk_master clk_trunk_split_$half $centre_net $column_x $y]
+  set split_net [add_buffer $trunk_master clk_slice_split_$half $centre_net [expr {$column_x - 2.0}] $y]
   foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-    set tap_net [add_buffer $trunk_master clk_tap_row_$row $split_net $column_x [lindex $row_tap_y $row]]
-    dict set row_tap_nets $row $tap_net
+    set tap_y [lindex $row_tap_y $row]
+    set tap_net [add_buffer $trunk_master clk_slice_tap_$row $split_net [expr {$column_x - 2.0}] $tap_y]
+    lappend slice_taps clk_slice_tap_$row
     foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
       set pin [[$block findInst u_slice_$slice] findITerm clk]
       set pin_x [microns [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
-      set leaf_net [add_buffer $leaf_master clk_leaf_slice_$slice $tap_net $pin_x [lindex $row_tap_y $row]]
-      $pin connect $leaf_net
-      lappend tap_nets $leaf_net
+      $pin connect [add_buffer $trunk_master clk_slice_leaf_$slice $tap_net $pin_x $tap_y]
     }
+  }
+}
+
+# Register side
+set register_trunk_net [add_buffer $trunk_master clk_register_trunk $centre_net [expr {$column_x + 2.0}] $centre_y]
+set register_tap_nets [dict create]
+foreach half {0 1} y $split_y {
+  set split_net [add_buffer $trunk_master clk_register_split_$half $register_trunk_net [expr {$column_x + 2.0}] $y]
+  foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    dict set register_tap_nets $row \
+      [add_buffer $trunk_master clk_register_tap_$row $split_net [expr {$column_x + 2.0}] [lindex $row_tap_y $row]]
   }
 }
 
@@ -219,9 +230,12 @@ foreach half {0 1} y $split_y {
 # the slice array. One tree over the whole die put its branch points on
 # the slices, and one tree a strip ended in leaf nets over 300 um, so that
 # the sinks spread over 300 ps either way. The west and east strips are
-# therefore cut into one band a slice row, and each band and the south
-# strip get one root for the free-running flops and one for the clock
-# gates, at the centroid of their sinks, fed from the row's trunk tap.
+# therefore cut into bands of half a slice row, and each band and the
+# south strip get one root for the free-running flops and one for the
+# clock gates, at the centroid of their sinks. With a band a row, the
+# window's root held 210 gate copies under up to six buffer levels, and
+# its latest leaf net came 45 ps after the slices' registers, which then
+# had to wait for it.
 set west_edge  [microns [[slice_box 0] xMin]]
 set east_edge  [microns [[slice_box 1] xMax]]
 set south_edge [microns [[slice_box 0] yMin]]
@@ -244,21 +258,38 @@ proc region_of {inst} {
   if {$x > $::column_x0 && $x < $::column_x1} {
     return "column$row"
   }
-  return [expr {$x < ($::west_edge + $::east_edge) / 2 ? "west$row" : "east$row"}]
+  set band [expr {min(7, int(2 * ($y - $::south_edge) / $::row_pitch))}]
+  return [expr {$x < ($::west_edge + $::east_edge) / 2 ? "west$band" : "east$band"}]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 set root_sinks [dict create]
+set band_sinks [dict create]
 foreach iterm $register_pins {
   set inst [$iterm getInst]
+  set region [region_of $inst]
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "free"}]
-  dict lappend root_sinks "[region_of $inst]_$kind" $iterm
+  dict lappend root_sinks "${region}_$kind" $iterm
+  dict lappend band_sinks $region $iterm
 }
 
-# A root far from its tap is fed through repeaters every 40 um, first along
-# the row channel and then along the strip. Fed straight from the tap, the
-# west band roots hung on up to 250 um of unbuffered wire (163 ps on the
-# placement estimate).
-set feed_pitch 40.0
+# A band is fed from the nearest register tap along the row channel and
+# then along the strip, through a repeater every 120 um, to a band buffer
+# at the centroid of its sinks, which drives the band's two roots. Fed
+# straight from the tap, the west band roots hung on up to 250 um of
+# unbuffered wire (163 ps on the placement estimate). The column channel
+# and the south strip hang on the register taps directly.
+set feed_pitch 120.0
 
 proc feed_net {name tap_net row x y} {
   set tap_y [lindex $::row_tap_y $row]
@@ -280,27 +311,35 @@ proc feed_net {name tap_net row x y} {
   return $net
 }
 
+set band_nets [dict create]
+dict for {band iterms} $band_sinks {
+  if {![regexp {^(west|east)} $band]} {
+    set row [expr {[regexp {column(\d)} $band -> row] ? $row : 0}]
+    dict set band_nets $band [dict get $register_tap_nets $row]
+    continue
+  }
+  lassign [centroid $iterms] x y
+  set row 0
+  foreach tap_y $row_tap_y {
+    if {abs($tap_y - $y) < abs([lindex $row_tap_y $row] - $y)} {
+      set row [lsearch $row_tap_y $tap_y]
+    }
+  }
+  set tap_net [dict get $register_tap_nets $row]
+  set feed [feed_net clk_band_$band $tap_net $row $x $y]
+  dict set band_nets $band [add_buffer $trunk_master clk_band_$band $feed $x $y]
+}
+
 set tree_nets {}
 dict for {group iterms} $root_sinks {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + [microns $x]}]
-    set sum_y [expr {$sum_y + [microns $y]}]
-  }
-  set count [llength $iterms]
-  set row [expr {[regexp {(\d)_} $group -> row] ? $row : 0}]
-  set feed [feed_net clk_root_$group [dict get $row_tap_nets $row] $row \
-              [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [add_buffer $trunk_master clk_root_$group $feed \
-             [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  lassign [centroid $iterms] x y
+  set band [lindex [split $group _] 0]
+  set net [add_buffer BUFx12_ASAP7_75t_L clk_root_$group [dict get $band_nets $band] $x $y]
   foreach iterm $iterms {
     $iterm connect $net
   }
   lappend tree_nets [$net getName]
-  puts [format "register root %-12s %4d sinks at %.1f, %.1f um" $group $count \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  puts [format "register root %-12s %4d sinks at %.1f, %.1f um" $group [llength $iterms] $x $y]
 }
 
 # The tree builder is given the register roots and pclk only, so that the
@@ -324,9 +363,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
 
 # The tree builder stops dividing a region once it holds 15 sinks or
 # fewer, so sparse gates end on one net over 100 um or more, with 200 ps
-# of wire to the far end. Such a net is cut in two along its longer side,
-# each half gets a BUFx8 at its centroid, and the halves are cut again
-# until every net spans under 40 um.
+# of wire to the far end. Such a leaf net is cut in two along its longer
+# side, each half gets a BUFx8 at its centroid, and the halves are cut
+# again until every net spans under 40 um. Nets into buffers are left
+# alone, because a cut there deepened one branch of a tree by two levels.
 set split_span   40.0
 set split_master [$db findMaster BUFx8_ASAP7_75t_L]
 set split_count  0
@@ -378,8 +418,17 @@ proc split_wide {net depth} {
 set wide_nets {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" &&
-      [regexp {^(clkbuf_|clk_root_)} [[$driver getInst] getName]]} {
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+      ![regexp {^(clkbuf_|clk_root_)} [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
     lappend wide_nets $net
   }
 }
@@ -390,161 +439,227 @@ puts "$split_count branch buffers on wide clock nets"
 
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Balance
+# Balance on the clock routes
 # ----------------------------------------------------------------------
 
-# Each register root is brought to the slices' register arrival, which is
-# the leaf arrival plus the slice's own latency at SS. Delay buffers go
-# in ahead of the root, and each round measures what a buffer gave there,
-# so that the loop converges on the measured step. A root that is later
-# than the slices is met by delay ahead of every slice leaf.
-set delay_cell  BUFx4_ASAP7_75t_L
-set delay_count 0
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Name of the clock gate above a flop, or free
-proc gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return free
-}
-
-# Register root above a flop
-proc root_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    if {[string match clk_root_* [$cell getName]]} {
-      return [$cell getName]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      set input [$cell findITerm CLK]
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Adds count delay buffers ahead of each root pin, beside the root, and
-# returns the mean change of the measured pins per buffer
-proc add_delay {root_pins count pins} {
-  set before [mean_arrival $pins]
-  foreach root_pin $root_pins {
-    set root [$::block findInst [lindex [split $root_pin /] 0]]
-    lassign [$root getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins [get_pins $root_pin] -buffer_cell $::delay_cell \
-        -buffer_name clk_delay_$::delay_count \
-        -location [list [microns $x] [expr {[microns $y] + 0.27 * ($index + 1)}]]
-      incr ::delay_count
-    }
-  }
-  estimate_parasitics -placement
-  return [expr {([mean_arrival $pins] - $before) / $count}]
-}
-
-set top_flops  {}
-set group_pins [dict create]
-set root_pins  [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] &&
-      [clock_port [$inst findITerm CLK]] eq "clk"} {
-    set pin [get_pins [$inst getName]/CLK]
-    lappend top_flops $pin
-    dict lappend group_pins [gate_of $inst] $pin
-    dict lappend root_pins [root_of $inst] $pin
-  }
-}
-if {[dict exists $root_pins ""]} {
-  stop_flow "[llength [dict get $root_pins {}]] flops hang on no register root"
-}
-set slice_clock_pins [get_pins u_slice_*/clk]
-set slice_latency    [lindex $::env(SLICE_LATENCY) 0]
+# Every flop is brought to the slices' register arrival at SS, which is
+# the mean arrival at the slice pins plus the slice's own latency. The
+# design is routed globally once, as the global stage will route it, and
+# arrivals are read on those routes. Run 49's gated flops stood 70 to
+# 150 ps earlier on the placement estimate than on its global routes.
+# With the clock nets routed alone, the window's roots came 26 to 33 ps
+# later on the global stage's routes, where the strip's signals pushed
+# their nets into detours.
+#
+# BUFx4 delay cells go in from the top down: ahead of the register
+# trunk, the register taps, the bands, the roots and last every leaf
+# driver (gate copy or buffer), each time as many as bring the latest
+# leaf net below that point to the target. Delay high in the tree is
+# shared by more flops, which keeps the unshared clock path, and so the
+# derates, small. Each batch measures what a cell gave, and the next
+# batch counts with that step. Should the registers be late even without
+# delay, the slice taps are delayed first.
+set delay_cell     BUFx4_ASAP7_75t_L
+set delay_count    0
+set balance_corner ss
+set slice_latency  [lindex $::env(SLICE_LATENCY) 0]
 if {![string is double -strict $slice_latency]} {
   stop_flow "no slice register latency in SLICE_LATENCY ($::env(SLICE_LATENCY)): make slice-views writes it"
 }
-set leaf_pins        [lmap slice {0 1 2 3 4 5 6 7} {string cat clk_leaf_slice_ $slice /A}]
-set steps [dict create]
-set trunk_step 25.0
 
-for {set round 0} {$round < 8} {incr round} {
-  set slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
+proc route_design {} {
+  set_global_routing_layer_adjustment M2-M7 0.2
+  global_route -congestion_iterations 8 -allow_congestion
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+
+# Delay cells go in between these two, so that only the changed clock
+# nets are routed again, in seconds. A second full route in one session
+# crashed the router (findNets).
+proc begin_edits {} {
+  global_route -start_incremental
+}
+
+proc end_edits {} {
+  global_route -end_incremental -congestion_iterations 2 -allow_congestion
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+
+proc arrival_at {pin} {
+  return [dict get [corner_arrivals [get_pins $pin]] $::balance_corner]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Delay cells ahead of a cell's clock input, beside it. They are made in
+# odb, because insert_buffer stops (EST-0104) on global-route parasitics.
+proc add_delay {name count} {
+  set inst [$::block findInst $name]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
+  }
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::delay_cell] clk_delay_$::delay_count]
+    set net [odb::dbNet_create $::block clk_delay_${::delay_count}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x [expr {$y + round(0.27 * $::dbu * ($index + 1))}]
+    $buffer setPlacementStatus PLACED
+    incr ::delay_count
+  }
+}
+
+# Cells between a cell and the clock port
+proc ancestors {inst} {
+  set found {}
+  while {1} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} {
+      return $found
+    }
+    set inst [[$net getFirstOutput] getInst]
+    lappend found [$inst getName]
+  }
+}
+
+# Flop clock pins by leaf driver, and the balance points above each
+set leaf_pins  [dict create]
+set leaf_above [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [clock_port [$inst findITerm CLK]] eq "clk"} {
+    set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    dict lappend leaf_pins [$driver getName] "[$inst getName]/CLK"
+  }
+}
+dict for {driver pins} $leaf_pins {
+  dict set leaf_above $driver [concat [list $driver] [ancestors [$block findInst $driver]]]
+}
+set levels {
+  {^clk_register_trunk$}
+  {^clk_register_tap_}
+  {^clk_band_[a-z]+[0-9]$}
+  {^clk_root_}
+  {leaf}
+}
+
+# Latest leaf net below each point of a level
+proc latest_below {pattern means} {
+  set latest [dict create]
+  dict for {driver value} $means {
+    set above [dict get $::leaf_above $driver]
+    set points [expr {$pattern eq "leaf" ? [list $driver] : [lsearch -all -inline -regexp $above $pattern]}]
+    foreach point $points {
+      if {![dict exists $latest $point] || $value > [dict get $latest $point]} {
+        dict set latest $point $value
+      }
+    }
+  }
+  return $latest
+}
+
+proc leaf_means {} {
   set means [dict create]
-  dict for {root pins} $root_pins {
-    dict set means $root [mean_arrival $pins]
+  dict for {driver pins} $::leaf_pins {
+    dict set means $driver [mean [lmap pin $pins {arrival_at $pin}]]
   }
-  puts [format "round %d: slice registers %.1f ps, roots %s" $round $slice_mean \
-    [join [lmap {root mean} $means {format "%s %.1f" [string range $root 9 end] $mean}] ", "]]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  if {$latest - $slice_mean > $trunk_step / 2} {
-    set count [expr {max(1, int(round(($latest - $slice_mean) / $trunk_step)))}]
-    set trunk_step [add_delay $leaf_pins $count $slice_clock_pins]
-    if {$trunk_step <= 1.0} {
-      stop_flow "a delay buffer ahead of the slice leaves added no delay"
-    }
-    continue
+  return $means
+}
+
+proc slice_mean {} {
+  return [mean [lmap slice {0 1 2 3 4 5 6 7} {arrival_at u_slice_$slice/clk}]]
+}
+
+# The trunk, the splits, the taps and the feeds keep twice the spacing on
+# M6 and M7 at the minimum width. On a small routed trial the router
+# passed twice and five times the width there, but the kit's rule deck
+# flagged M6.W.3 (no even multiple of the minimum width) and V6.M7.AUX.2
+# (a via as wide as the wire above it).
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064}
+foreach inst $trunk_cells {
+  if {![regexp {^clk_(slice_leaf|root)_} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   }
+}
+
+route_design
+set step 25.0
+set means [leaf_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set target [expr {[slice_mean] + $slice_latency}]
+if {$latest > $target + $step / 2} {
+  set count [expr {int(round(($latest - $target) / $step))}]
+  set before [slice_mean]
+  begin_edits
+  foreach tap $slice_taps {
+    add_delay $tap $count
+  }
+  end_edits
+  set step [expr {([slice_mean] - $before) / $count}]
+  set target [expr {[slice_mean] + $slice_latency}]
+  set means [leaf_means]
+}
+
+# Upper levels stop a quarter step short of the target, so that no leaf
+# net is pushed past it. Leaf drivers round to the nearest step.
+for {set pass 0} {$pass < 3} {incr pass} {
   set inserted 0
-  dict for {root mean} $means {
-    if {![dict exists $steps $root]} {
-      dict set steps $root 25.0
+  foreach pattern $levels {
+    set rounding [expr {$pattern eq "leaf" ? 0.5 : 0.25}]
+    set pending [dict create]
+    dict for {point late} [latest_below $pattern $means] {
+      set count [expr {int(floor(($target - $late) / $step + $rounding))}]
+      if {$count > 0} {
+        dict set pending $point [list $late $count]
+      }
     }
-    set step [dict get $steps $root]
-    set deficit [expr {$slice_mean - $mean}]
-    if {$deficit < $step / 2} {
+    puts [format "pass %d, %-24s target %.1f ps, leaf nets %.1f to %.1f ps, %d points take delay" \
+      $pass $pattern $target [tcl::mathfunc::min {*}[dict values $means]] \
+      [tcl::mathfunc::max {*}[dict values $means]] [dict size $pending]]
+    if {![dict size $pending]} {
       continue
     }
-    set count [expr {max(1, int(round($deficit / $step)))}]
-    set step [add_delay [list $root/A] $count [dict get $root_pins $root]]
-    if {$step <= 1.0} {
-      stop_flow "a delay buffer ahead of $root added no delay"
+    begin_edits
+    dict for {point entry} $pending {
+      add_delay $point [lindex $entry 1]
     }
-    dict set steps $root $step
-    incr inserted
+    end_edits
+    set means [leaf_means]
+    set now [latest_below $pattern $means]
+    set gained 0.0
+    set cells 0
+    dict for {point entry} $pending {
+      lassign $entry late count
+      set gained [expr {$gained + [dict get $now $point] - $late}]
+      incr cells $count
+    }
+    set step [expr {$gained / $cells}]
+    if {$step <= 1.0} {
+      stop_flow "delay cells ahead of $pattern added no delay"
+    }
+    incr inserted $cells
   }
   if {!$inserted} {
     break
   }
 }
-puts "$delay_count delay buffers ahead of the register roots and slice leaves"
+puts "$delay_count delay cells in the clock tree, $step ps each at SS"
 
-# Arrival by clock gate, latest first
-set group_file [open $stage_dir/tree.groups w]
-set rows {}
-dict for {group pins} $group_pins {
-  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
-  lappend rows [list $group [llength $pins] [tcl::mathfunc::min {*}$values] \
-    [mean_arrival $pins] [tcl::mathfunc::max {*}$values]]
-}
-foreach row [lsort -real -decreasing -index 4 $rows] {
-  puts $group_file [format "%-52s %4d %8.1f %8.1f %8.1f" {*}$row]
-}
-close $group_file
+report_clock_arrival $stage_dir/tree.arrival [dict create ss $slice_latency ff [lindex $::env(SLICE_LATENCY) 1]]
 
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM

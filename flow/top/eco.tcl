@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 apply_slice_insertion $::env(SLICE_INSERTION)
 
 source $::env(RC_SETTINGS)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -signal -layers {M4 M5}
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -14,11 +14,13 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 apply_slice_insertion $::env(SLICE_INSERTION)
 
-# Signals and clocks on M2 to M7, with M1 for pin access only. M8 and M9
-# carry the power grid alone. The detailed router takes its layers from
-# here too.
+# Signals on M2 to M7, with M1 for pin access only. M8 and M9 carry the
+# power grid alone. Clock nets that drive buffers and gates (the trunk,
+# the feeds and the trees' upper levels) take M6 and M7, whose resistance
+# is a third of M2's and M3's. Nets into flops and slice pins stay on the
+# signal layers. The detailed router takes its layers from here too.
 source $::env(RC_SETTINGS)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
