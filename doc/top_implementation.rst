@@ -384,40 +384,60 @@ budget for their hold checks and their setup paths are false.
 9 Clock tree
 ============
 
-The core clock is built in two parts. The trunk to the slices is placed by
-script from buffers, and the tree builder is given only the top's own
-register nets (``-clk_nets``), so that it does not buffer the trunk again.
+The core clock is built in two parts. The trunk, its taps and the roots of
+the register trees are placed by script, and the tree builder is given only
+the register roots (``-clk_nets``), so that it does not buffer the trunk
+again. Every trunk stage is a BUFx24, whose input takes 2.3 fF. The stages
+are given in the following table.
 
-The trunk starts at a BUFx12 at the ``clk`` pin, climbs the column channel
-through two repeaters to a centre buffer at y = 231.9 um, and splits there
-into two binary levels: to the middle of each pair of rows (y = 91.5 and
-372.3 um), and then to a tap in the channel under each row (2.5 um below the
-row's slices). Each tap drives two BUFx24 leaves, one under each slice's
-``clk`` pin at the middle of its south edge. Every path below the centre has
-the same buffers, wire length and load. The trunk buffers are placed fixed.
+.. table:: Trunk stages
 
-The top's registers stand in the west, east and south strips. One register
-tree over the whole die put its branch points on the slices, and one tree a
-strip ended in leaf nets over 300 um, so that the sinks spread over 300 ps
-in both. The west and east strips are therefore cut into one band a slice
-row, and each band and the south strip get two roots, one for the
-free-running flops and one for the clock gates. Each root is a BUFx12 at
-the centroid of its sinks, fed from the trunk tap of its row (the south
-strip from row 0's tap). A root that stands more than 40 um from its tap is
-fed through BUFx12 repeaters every 40 um, along the row channel and then
-along the strip. Fed straight from the taps, the west band roots hung on up
-to 250 um of unbuffered wire (163 ps on the placement estimate). Registers
-that the placer put in the column channel between the slice columns get a
-root of their own for each slice row, fed from the row's tap, which stands
-in that channel. Counted with a strip, they drew the strip's leaf nets
-across a slice, and those nets were 250 to 460 ps late on the global routes
-(run 48, runs/top_routed_slice_views.rst). The tree builder is given the
-register roots and the
-``pclk`` net, with leaf clusters of at most 16 sinks within 25 um. It
-stops dividing a region once it holds 15 sinks or fewer,
-so after it every clock net whose sinks span 40 um or more is cut in two
-along its longer side, with a BUFx8 at the centroid of each half, until
-every net is under 40 um.
+   ======================  =====================================  ==========================================
+   Stage                   Place                                  Drives
+   ======================  =====================================  ==========================================
+   Root                    ``clk`` pin, foot of the column        Repeater
+                           channel
+   Repeater                Column channel, y = 115.9 um           Centre
+   Centre                  Column channel, y = 231.9 um           Both slice splits, the register trunk
+   Slice split             y = 91.5 and 372.3 um                  Two slice taps
+   Slice tap               Row channel, 2.5 um under each row     Two slice leaves
+   Slice leaf              Under each slice's ``clk`` pin         The slice's ``clk`` pin
+   Register trunk          Beside the centre                      Both register splits
+   Register split          Beside each slice split                Two register taps
+   Register tap            Beside each slice tap                  Band feeds, column and south roots
+   ======================  =====================================  ==========================================
+
+The eight slice paths have the same cells, wire and load, and the slice
+taps drive nothing but the leaves, so the register trees and their delay
+cells never load the slice pins. In run 49 the register roots hung on the
+slice taps, which put 62 ps between the slice pins on the placement
+estimate. The climb to the centre has a repeater every 120 um.
+
+Clock nets that drive buffers and gates are routed on M6 and M7
+(``set_routing_layers -clock M6-M7`` in the tree and global stages), whose
+resistance is about a third of that of M2 and M3. The router keeps nets
+into flops, gates and slice pins on the signal layers, which is why each
+slice pin has a leaf buffer beside it: driven from the tap, the 64 um into
+each pin went on M2 and M4. The trunk, splits, taps and feeds carry a
+non-default rule of twice the spacing on M6 and M7. Wider wires are not
+legal there. On a small routed trial, the detailed router passed wires of
+twice and five times the width, but the kit's rule deck flagged M6.W.3 (no
+even multiple of the minimum width) and V6.M7.AUX.2 (a via as wide as the
+wire above it), which the same trial without the rule did not have. The
+spacing rule alone added no rule class.
+
+The top's registers stand in three strips around the slice array. The west
+and east strips are cut into bands of half a slice row, and each band, the
+south strip and the column channel of each row get one root for the
+free-running flops and one for the clock gates, at the centroid of their
+sinks. A band is fed from the nearest register tap along the row channel
+and up or down the strip, through a repeater every 120 um, to a band buffer
+that drives its two roots. The column and south roots hang on the register
+taps. With a band a row, the window's root held 210 gate copies under up
+to six buffer levels and was the latest of all, 45 ps after the slices'
+registers before any balance. The tree builder makes leaf clusters of at
+most 16 sinks within 25 um, and a leaf net that still spans 40 um or more
+is cut in two with a BUFx8 at each half's centroid.
 
 Before the tree, every clock gate is split by location. Its flops are cut
 into clusters of at most 24 flops and 20 um of half-perimeter, each cluster
@@ -427,55 +447,74 @@ buffers. With ICGx2 copies of up to 32 flops over 25 um, as in the slice,
 the strips' sparse register rows gave up to 118 ps of clock transition at
 TT (run 42, limit 60 ps), the worst on a copy driving 31 flops over 24 um.
 
-Last, every root is brought to the slices' register arrival, which is the
-leaf arrival at the slice pins plus the slice's own mean register latency
-(make variables ``TOP_SLICE_LATENCY_SS`` and ``_FF``, read from the
-``.latency`` files that the slice's hand-off views write: 328.9 and 208.7 ps
-for run 45, against 261 and 162 ps at the slice's tree stage). BUFx4 delay cells go in ahead of each root that is early,
-and ahead of every slice leaf while a root is late. Each round measures the
-delay that a cell gave at that root, so that the loop converges on the
-measured step. It ended after five rounds with 116 delay cells.
+The register trees are balanced on global routes. The stage routes the
+whole design globally as the global stage does, reads the clock arrival at
+SS on those routes, and brings every flop to the slices' register arrival,
+which is the mean arrival at the slice pins plus the slice's own mean
+register latency (make variables ``TOP_SLICE_LATENCY_SS`` and ``_FF``, read
+from the ``.latency`` files of the slice's hand-off views: 328.9 and 208.7
+ps for slice run 45). BUFx4 delay cells go in from the top down, ahead of
+the register trunk, the register taps, the bands, the roots and last every
+leaf driver (gate copy or buffer), each time as many as bring the latest
+leaf net below that point to the target. Delay high in the tree is shared
+by more flops, so less of the clock path is unshared between them. Only
+the changed nets are routed again after each batch, which takes seconds,
+and each batch measures the delay that a cell gave. Should the registers
+be late without any delay, the slice taps are delayed first. Balanced on
+the clock nets routed alone, the window's roots came 26 to 33 ps later on
+the global stage's routes, where the west strip's signals pushed their
+nets into detours (run 50).
 
 The slice models carry the slice's insertion, so the flow annotates none at
-the slice pins (``TOP_SLICE_INSERTION_SS`` and ``_FF`` are 0). The report
-of one slice path in each direction (tree.slice_ports.rpt) shows it. A
-slice output starts at the ``clk`` pin's arrival (481 ps at SS) with a
-clock-to-output arc of about 500 ps, and a slice input's setup time (133 ps
-for ``req0_key``) and hold time (176 ps for ``scan_in``) are the register's
-own less the insertion. Views with an ideal clock need the insertion back as
-an assigned delay on the leaf wire, because the tree builder ignores
-``set_clock_latency`` on pins and OpenSTA replaces a propagated arrival by
-a pin's latency instead of adding to it. The flow still does that for a
-non-zero value.
+the slice pins (``TOP_SLICE_INSERTION_SS`` and ``_FF`` are 0). A slice
+output starts at the ``clk`` pin's arrival with the clock-to-output arc of
+the model, and a slice input's setup and hold times are the register's own
+less the insertion (tree.slice_ports.rpt shows one path each way). Views
+with an ideal clock would need the insertion back as an assigned delay on
+the leaf wire, because the tree builder ignores ``set_clock_latency`` on
+pins and OpenSTA replaces a propagated arrival by a pin's latency instead
+of adding to it. The flow still does that for a non-zero value.
 
-The script scripts/clock_tree_report.tcl reads one corner at a time and
-reports the core clock's arrival at the top's flops and at the slice pins,
-with the slice's register latency added. It fails when a sink is
-unclocked or the spread over all sinks exceeds 44 ps (5% of the period).
-make top-tree-report runs it on the scan stage's database, where no tree
-is built and which must fail (spread 5,105 ps), and then on the tree
-stage's database at SS and FF. The present tree gives the following
-figures, all estimates, and fails the limit.
+The procedure ``report_clock_arrival`` (flow/top/clocks.tcl) reports the
+core clock's arrival at the slice pins, the slices' registers (pins plus
+latency), the top's flops by register root, gated and free, and the port
+registers, for each corner. A port register is a top flop with a timed
+path from a lookup or host input or to a lookup or host output (3,541 in
+run 49, the count that sign-off gives), and its distance is taken from
+the mean of all top flops, from which the port budgets count. Arrivals are
+taken midway between early and late, as sign-off takes them. The tree,
+global and final stages write the report (tree.arrival, global.arrival,
+repaired.arrival and final.arrival). The script
+scripts/clock_tree_report.tcl gives the same report for one corner a
+session, and fails when a top flop is unclocked or a port register lies
+more than 44.45 ps (5% of the period) from the mean. make top-tree-report
+runs it on the scan stage's database, which must fail, on the tree
+stage's database with one port register delayed by four buffers
+(tests/cases/clock_tree_report_bad.tcl), which must fail too, and on the
+tree and global stages at SS and FF. Run 51 gives the following figures
+on its global routes after repair.
 
-.. table:: Core clock arrival after the tree stage
+.. table:: Core clock arrival on the global routes, run 51
 
-   ===================================  ============  ============
-   Figure                               SS            FF
-   ===================================  ============  ============
-   Slice pins                           455.7 to      289.3 to
-                                        517.8 ps      337.7 ps
-   Skew over the slice pins             62.0 ps       48.4 ps
-   Slice registers (pins + latency)     754.2 ps      479.0 ps
-   Top flops, min / mean / max          723.5 / 760.2 448.4 / 488.9
-                                        / 818.9 ps    / 517.0 ps
-   Spread over all sinks                102.1 ps      68.6 ps
-   Slice mean less top mean             -6.0 ps       -9.9 ps
-   ===================================  ============  ============
+   ===================================  =============  =============
+   Figure                               SS             FF
+   ===================================  =============  =============
+   Slice pins                           297.3 to       204.6 to
+                                        298.5 ps       205.6 ps
+   Slice registers (pins + latency),    626.8 ps       413.8 ps
+   mean
+   Top flops, min / mean / max          617.1 / 631.9  389.8 / 412.1
+                                        / 662.0 ps     / 430.6 ps
+   Port registers, furthest from the    21.6 ps        15.4 ps
+   top flops' mean
+   Slice mean less top mean             -5.1 ps        +1.7 ps
+   ===================================  =============  =============
 
-The band roots and the delay cells load the row taps unequally, so the
-slice pins, which were within 0.3 ps with the taps driving their leaves
-alone, now differ by 62 ps. The free-running flops span 738 to 817 ps and
-the gated ones 721 to 777 ps (tree.groups, by gate).
+The tree stage's own routes had the port registers within 14.4 ps at SS,
+so the repairs and the global stage's route moved them by about 7 ps. Run
+49's tree had its slice pins at 505.6 to 516.7 ps and its top flops at
+792.4 to 926.4 ps on the same kind of routes, with port registers up to
+62.6 ps from the mean (run record Top clock tree on the routes).
 
 10 Timing repair
 ================
@@ -541,6 +580,7 @@ port reaches its synchronizers in 16 ps.
 
 Routing runs in three stages. The global stage routes on M2 to M7 with 20%
 of every layer held back and at most eight extra rounds against overflow,
+with the clock nets into buffers and gates on M6 and M7 (section 9),
 repairs setup on the global routes by sizing, Vt and pin swaps in two
 passes, and writes the repaired global routes. The repair adds no cell, so
 that none can land on a slice, and hold is not repaired there. The route
@@ -724,9 +764,10 @@ The following points are open after run 49.
   nets, which the resizer does not buffer. Input buffers at the lookup
   ports, placed at the pins, would let the hold repair work and would also
   meet sign-off's port buffer rule, which 23 input ports break.
-* The gated branches of the register trees are not balanced against the
-  free-running ones on the routes (173 ps between the result buffer's entry
-  and credit registers).
+* The register trees are balanced on global routes (run 51: port registers
+  within 21.6 ps of the mean at SS and 15.4 ps at FF), but not yet on a
+  detailed route or extracted parasitics, and the next netlist adds about
+  700 flops at the lookup pins.
 * The AND of the eight slices' ``init_done`` into ``sweep_done_q`` crosses
   the die in one cycle (-155.6 ps in the final stage).
 * The ECO stage's incremental global route at the top did not end in 30

@@ -74,6 +74,8 @@ The runs are listed in the order they were made.
    47   top     detailed route, stopped -254.8 GR   --          -289.2 GR  1,478     --    --              top_routed_slice_views
    48   top     detailed route, stopped -234.2 GR   --          -274.2 GR  1,531     --    --              top_routed_slice_views
    49   top     final, bounded route    -162.3      -22,878     -181.5     1,539     16131 --              top_routed_slice_views
+   50   top     global route, tree      -119.1 GR   -8,225 GR   -39.5 GR   1,562     n/r   --              top_clock_trunk
+   51   top     global route, tree      -185.1 GR   -12,789 GR  -63.5 GR   1,739     n/r   --              top_clock_trunk
    ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -153,3 +155,7 @@ Run 49 is the top on run 45's views through its final stage and GDS, with
 registers in the column channel on roots of their own; its slack is on the
 extracted routes at SS, its DRC count the router's at its ninth pass, and
 its ECO stage was stopped in its incremental global route.
+Runs 50 and 51 rebuild the top's clock tree from run 49's scan stage
+database through the global stage: run 50 balanced on the clock nets routed
+alone, run 51 on a global route of the whole design. Their slack is on the
+global routes after repair, with hold the worst of SS and FF.
