@@ -5,6 +5,7 @@
 
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/top/clocks.tcl
 source flow/top/corners.tcl
 
 read_db $::env(CTS_DB)
@@ -13,11 +14,13 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 apply_slice_insertion $::env(SLICE_INSERTION)
 
-# Signals and clocks on M2 to M7, with M1 for pin access only. M8 and M9
-# carry the power grid alone. The detailed router takes its layers from
-# here too.
+# Signals on M2 to M7, with M1 for pin access only. M8 and M9 carry the
+# power grid alone. Clock nets that drive buffers and gates (the trunk,
+# the feeds and the trees' upper levels) take M6 and M7, whose resistance
+# is a third of M2's and M3's. Nets into flops and slice pins stay on the
+# signal layers. The detailed router takes its layers from here too.
 source $::env(RC_SETTINGS)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
@@ -42,6 +45,8 @@ global_route -congestion_iterations 8 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_stage $stage_dir global
 write_corners $stage_dir global
+set slice_latency [dict create ss [lindex $::env(SLICE_LATENCY) 0] ff [lindex $::env(SLICE_LATENCY) 1]]
+report_clock_arrival $stage_dir/global.arrival $slice_latency
 
 # ----------------------------------------------------------------------
 # Repair on global routes
@@ -75,4 +80,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $stage_dir repaired
 write_corners $stage_dir repaired
+report_clock_arrival $stage_dir/repaired.arrival $slice_latency
 write_db $stage_dir/$::env(DESIGN).odb
