@@ -120,9 +120,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold is repaired mode by mode, with scan_en held low (func and capture)
 # and then high (shift). Left free, as on the global routes, it adds hold
 # checks at the scan enable pins that no mode has, and the repair stopped
-# at one of them (-57.6 ps at u_miss.entry_bucket[3]_reg/SE). The SRAM
-# inputs and port registers take 10 ps more, as on the global routes.
-set eco_hold_margin      3
+# at one of them (-57.6 ps at u_miss.entry_bucket[3]_reg/SE). Every
+# endpoint takes A1's 10 ps of uncertainty (5 over the SDC's) and 1 ps
+# more, and the SRAM inputs and port registers 10 ps over that, as on the
+# global routes.
+set eco_hold_margin      6
 set eco_port_hold_margin 10
 set port_pins [port_clock_pins]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]

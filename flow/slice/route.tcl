@@ -48,8 +48,10 @@ proc write_corners {dir name} {
 # The overflow that global routing leaves after 15 rounds goes on to the
 # detailed router, which resolves small amounts. The congestion report
 # shows where.
+# Resistance-aware routing puts long nets on the upper layers: on the
+# tree stage's database it took setup at SS from -253 to -195 ps here.
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_iterations 15 -allow_congestion \
+global_route -congestion_iterations 15 -allow_congestion -resistance_aware \
   -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -75,8 +77,36 @@ set_case_analysis 0 [get_ports scan_en]
 # repeat the settings of the full route
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 15 -allow_congestion \
+global_route -end_incremental -congestion_iterations 15 -allow_congestion -resistance_aware \
   -congestion_report_file $stage_dir/congestion_design.rpt
+
+# ----------------------------------------------------------------------
+# Clock guides
+# ----------------------------------------------------------------------
+
+# After hold repair the design is routed globally again from the start.
+# In that route a clock net from the west region to the flops between the
+# data SRAMs went round the SRAMs' south end (55 um more, 231 ps of
+# transition), and 230 flops were clocked 100 ps late. The clock nets'
+# guides of this route are therefore kept, the cells on clock nets are held
+# in place while the hold buffers are legalised, and the guides are put
+# back after the last global route, so that the detailed router follows
+# the clock routes that the repairs were made on.
+set block [ord::get_db_block]
+set clock_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set clock_guides [$net getName] $guides
+}
+puts "[dict size $clock_guides] clock nets' guides kept"
 
 # SLVT is allowed for setup only, as at the tree stage. Only the worst
 # endpoint is repaired here, without the last-gasp pass, which restores
@@ -94,7 +124,9 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -skip_last_
 # global routes' parasitics are therefore written out and read back over
 # the placement estimate, so that only the nets that the repair changes
 # are estimated again.
-set route_hold_margin      3
+# The margin covers A1's 10 ps of hold uncertainty (the SDC has 5) and
+# 1 ps of drift to the extracted routes
+set route_hold_margin      6
 set route_port_hold_margin 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -global_routing -spef_file $stage_dir/global.spef
@@ -118,9 +150,37 @@ set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 # The hold buffers were placed without the router's callbacks, and an
 # incremental route over them crashed (signal 11 in addDirtyNet), so the
 # design is routed globally again from the start
+set held_cells {}
+dict for {name guides} $clock_guides {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held_cells $inst
+    }
+  }
+}
 detailed_placement
-global_route -congestion_iterations 15 -allow_congestion \
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+global_route -congestion_iterations 15 -allow_congestion -resistance_aware \
   -congestion_report_file $stage_dir/congestion_timing.rpt
+
+dict for {name guides} $clock_guides {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $guides {
+    lassign $entry layer via_layer x1 y1 x2 y2 congested to_term jumper
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
 
 check_placement -verbose
 estimate_parasitics -global_routing
