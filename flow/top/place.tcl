@@ -6,6 +6,7 @@
 source flow/common/checks.tcl
 source flow/top/constraint_checks.tcl
 source flow/common/reports.tcl
+source flow/common/port_buffers.tcl
 
 read_db $::env(FLOORPLAN_DB)
 foreach lib $::env(SS_LIBS) {
@@ -37,6 +38,11 @@ file mkdir $picture_dir
 
 set density 0.55
 
+# Every switching input gets a buffer, so that the port registers' nets
+# can take hold repair and every input port meets a buffer. buffer_ports
+# skips the clock and the inputs under case analysis.
+buffer_ports -inputs
+
 # A quadratic start gives the south pins and the unit registers their
 # first positions
 global_placement -skip_io -skip_nesterov_place -density $density
@@ -47,6 +53,7 @@ source flow/top/units.tcl
 global_placement -timing_driven -skip_initial_place -density $density
 release_port_registers
 report_units
+move_port_buffers 1.0
 
 estimate_parasitics -placement
 report_stage $stage_dir global

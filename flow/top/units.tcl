@@ -218,16 +218,18 @@ proc register_targets {rules} {
 # West strip
 # ----------------------------------------------------------------------
 
-# Lookup edge: window entries, ready and result registers beside the
-# pins. The window holds 29 hash bits an entry, as the slice bits of the
-# hash are kept apart.
+# Lookup edge: the port registers, ready and result registers beside the
+# pins. Every lookup pin drives one flop of its pipe's port register, whose
+# slice bits of the hash stand in the dispatcher.
 set lookup_rules {}
 foreach pipe {0 1} {
   set rules {
-    {^u_dispatch\.u_window_P\.entry_key\[(\d+)\]_reg$}    lkP_req_key    304
-    {^u_dispatch\.u_window_P\.entry_hash\[(\d+)\]_reg$}   lkP_req_hash   29
-    {^u_dispatch\.u_window_P\.entry_handle\[(\d+)\]_reg$} lkP_req_handle 16
-    {^u_dispatch\.u_window_P\.()}                         lkP_req_valid  1
+    {^u_dispatch\.u_window_P\.port_key_q\[(\d+)\]_reg$}    lkP_req_key      304
+    {^u_dispatch\.u_window_P\.port_hash_q\[(\d+)\]_reg$}   lkP_req_hash     32
+    {^u_dispatch\.portP_slice\[(\d+)\]_reg$}               lkP_req_hash     32
+    {^u_dispatch\.u_window_P\.port_handle_q\[(\d+)\]_reg$} lkP_req_handle   16
+    {^u_dispatch\.u_window_P\.port_prefetch_q_reg()$}      lkP_req_prefetch 1
+    {^u_dispatch\.u_window_P\.pin_valid_q_reg()$}          lkP_req_valid    1
     {^lkP_req_ready_reg()$}                               lkP_req_ready  1
     {^lkP_rsp_handle\[(\d+)\]_reg$}                       lkP_rsp_handle 16
     {^lkP_rsp_queue\[(\d+)\]_reg$}                        lkP_rsp_queue  12
