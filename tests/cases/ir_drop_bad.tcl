@@ -5,27 +5,37 @@
 
 set block [ord::get_db_block]
 
-# Three of every four M5 straps removed from each rail, with the via
-# stacks that land on them. The straps left still cross every SRAM, so
-# the grid stays connected and only its drop grows.
+# Three of every four M5 strap columns removed from each rail, with the
+# via stacks that land on them. Columns are counted separately for each
+# strap width, because the tag SRAMs' own straps are wider than the core
+# straps and lie between them. The columns left still cross every SRAM,
+# so the grid stays connected and only its drop grows.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set straps {}
+  set columns [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
-        lappend straps [list [$box xMin] [$box xMax] $box]
+        dict set columns [list [$box xMin] [$box xMax]] 1
       }
     }
   }
 
   set removed {}
-  set index 0
-  foreach strap [lsort -integer -index 0 $straps] {
-    if {$index % 4 != 0} {
-      lappend removed $strap
+  set kept 0
+  foreach width [lsort -unique [lmap column [dict keys $columns] {expr {[lindex $column 1] - [lindex $column 0]}}]] {
+    set index 0
+    foreach column [lsort -integer -index 0 [dict keys $columns]] {
+      if {[lindex $column 1] - [lindex $column 0] != $width} {
+        continue
+      }
+      if {$index % 4 != 0} {
+        lappend removed $column
+      } else {
+        incr kept
+      }
+      incr index
     }
-    incr index
   }
 
   set doomed {}
@@ -44,8 +54,8 @@ foreach net_name {VDD VSS} {
         continue
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach strap $removed {
-        if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
+      foreach column $removed {
+        if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
           lappend doomed $box
           break
         }
@@ -55,6 +65,5 @@ foreach net_name {VDD VSS} {
   foreach box $doomed {
     odb::dbSBox_destroy $box
   }
-  puts "case: $net_name keeps [expr {[llength $straps] - [llength $removed]}] of [llength $straps] M5 straps,\
-    [llength $doomed] shapes removed"
+  puts "case: $net_name keeps $kept of [dict size $columns] M5 strap columns, [llength $doomed] shapes removed"
 }
