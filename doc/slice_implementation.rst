@@ -153,13 +153,21 @@ The grid's layers are given in the following table.
    =====  ===========  ========  =========  =======================================
    M1     Horizontal   0.018 um  0.54 um    Rails along the rows
    M2     Horizontal   0.018 um  0.54 um    Rails along the rows
-   M5     Vertical     0.120 um  2.70 um    Straps, also across every macro
+   M5     Vertical     0.120 um  2.70 um    Straps, also across the data SRAMs
+   M5     Vertical     0.216 um  2.70 um    Straps over the tag SRAMs only
    M6     Horizontal   0.288 um  5.40 um    Straps and supply pins
    =====  ===========  ========  =========  =======================================
 
-Each pitch holds one VDD and one VSS strap. The SRAM supplies are M4 bars
-across each macro, and the M5 straps that cross a macro connect to them. At
-2.7 um every tag macro is crossed by five straps of each net. The M6 straps are
+Each pitch holds one VSS and one VDD strap. The SRAM supplies are M4 bars
+across each macro, and the M5 straps that cross a macro connect to them. The
+core straps cross the data SRAMs. Over the tag stack they give way to the tag
+SRAMs' own straps, five of each net per macro, whose width is that of the
+kit's wide V4 and V5 rules. Each of them meets a bar with two long V4 cuts
+and an M6 strap with four V5 cuts, and one pair straddles the macro's centre.
+The core straps are offset so that a pair stands 0.11 um inside the west ends
+of the rows beside the tag stack. Those rows end at the tag SRAMs' pin face,
+where run 45 placed clock buffers for the SRAMs. The macro grids have no halo, so
+the rails along the macro edges keep their stacks to M5. The M6 straps are
 the slice's supply pins, which the top joins from M7.
 
 The slice's share of the static IR drop is 0.5%, 3.5 mV at 0.70 V. The
@@ -187,14 +195,12 @@ SRAM 8.2 mW, and each macro draws its current at the centres of its M4
 bars. Along the worst bar's path, the M6-to-M5 via takes 25% of the drop,
 the M5 strap 22% and the two small V4 cuts into the bar 53%.
 
-Straps of 0.216 um, the width of the kit's wide power via rules, meet each
-bar with two long cuts and M6 with four. With them, and the rail stacks from
-M2 to M5 held to three cut columns, the analysis gave 0.462% on a copy of
-the routed slice with the new grid built in. The wider straps take 586 of
-the slice's 2,356 M5 tracks (421 before), and the full flow with them ended
-its route stage at -339.8 ps of setup at SS against -270.4 ps, with a global
-route overflow of 97 against 60, so the grid stays as in the table. A grid
-that widens the straps only over the tag SRAMs has not been tried.
+Straps of 0.216 um everywhere, with the rail stacks from M2 to M5 held to
+three cut columns, gave 0.462% on a copy of the routed slice with that grid
+built in. They take 586 of the slice's 2,356 M5 tracks (421 before), and the
+full flow with them ended its route stage at -339.8 ps of setup at SS against
+-270.4 ps, with a global route overflow of 97 against 60. The wide straps are
+therefore kept to the tag SRAMs.
 
 The locked limits add 2 mW to each data SRAM and nothing to a tag SRAM,
 whose Liberty power of 3.16 mW is already above its 1 mW. Sign-off's ir
@@ -207,11 +213,15 @@ resistances are the database's, which the flow sets from the platform's RC
 settings (0.463 ohm/sq on M5, 11.8 ohm per V4 cut), because the technology
 LEF gives none. Given the figures of sign-off's earlier run (5 mW and 1 mW
 added), the check repeats that run's 0.887% and 1.069%. Its case removes
-three of every four M5 straps, which gives 2.89% on VDD and 2.97% on VSS.
+three of every four M5 strap columns of each width from each rail. That
+gives 2.89% on VDD and 2.97% on VSS on run 45's grid, and 1.97% on both rails
+on the grid of the table above.
 
-The drop on the final database of run 45 is given in the following table,
-at 38.4 mW in total, of which the SRAMs draw 28.1 mW. The figures are
-estimates, because the SRAM power rests on their typical-only views.
+Run 45 was built on the earlier grid, with core straps alone over every
+macro, their offset at 0.3 um and a macro halo of 1.08 um. Its drop is given
+in the following table, at 38.4 mW in total, of which the SRAMs draw
+28.1 mW. The figures are estimates, because the SRAM power rests on their
+typical-only views.
 
 .. table:: Static IR drop of the routed slice, own check
 
@@ -229,6 +239,71 @@ the rail at y = 46.44 um along the south edge of the data SRAMs. That rail
 lies at the edge of their 1.08 um halo, where pdngen places no stack from
 M2 to the M5 straps between x = 44.6 and 82.3 um or east of x = 95.9 um, so
 its cells draw their current along up to 19 um of M1 and M2 rail.
+
+The present grid was found on copies of that database. In each copy the
+supply nets' special wires and pins were removed and the grid was built
+again by a trial script, with the signal routes left in place. The own check
+then solved it with run 45's power table. That table was copied and touched
+after the rebuild, because the check rejects a table older than its
+database. Rebuilt with the unchanged script, a copy repeats run 45's figures
+exactly. The trials are given in the following table. Tracks are the M5
+tracks across one tag SRAM that lie within spacing of a strap, out of 304.
+At the tag SRAMs' centres run 45's signal routes use 10 to 35 of them.
+
+.. table:: Grid trials on run 45's final slice, regridded
+
+   =====  ===========================================  ======  ======  ======
+   Trial  Change against run 45's grid                 VDD     VSS     Tracks
+   =====  ===========================================  ======  ======  ======
+   1      None                                         0.674%  1.064%  49
+   2      Macro halo 0                                 0.674%  0.674%  49
+   3      2, tag grid of 0.120 um straps, pitch 2.7    1.021%  0.851%  60
+          um, between the core straps' places
+   4      2, as 3 with a pair at each tag centre       0.891%  0.737%  50
+   5      2, as 4 at a pitch of 1.35 um                0.608%  0.514%  110
+   6      2, as 3 at a pitch of 0.9 um                 0.528%  0.447%  160
+   7      2, tag grid of 0.216 um straps, pitch 2.7    0.485%  0.464%  70
+          um, one strap on each tag centre
+   8      As 7 with a pair straddling the centre,      0.485%  0.421%  70
+          VIA56 barred
+   9      As 8 at a pitch of 2.16 um                   0.485%  0.386%  98
+   10     As 7 at a pitch of 1.35 um                   0.485%  0.348%  154
+   11     As 8 with offsets counted from a west halo   0.688%  0.710%  78
+          of 1.5 um, and a 0.120 um pair in that halo
+   12     8, core straps offset 2.5 um (present grid)  0.421%  0.421%  70
+   13     8, core pitch 2.664 um                       0.421%  0.421%  70
+   =====  ===========================================  ======  ======  ======
+
+The halo alone clears the VSS rail at y = 46.44 um. A tag grid takes the
+place of the core straps over the whole tag stack, and its straps reach M6
+only where an M6 strap crosses that macro, so narrow tag straps do worse
+than the core straps unless they are packed densely. The analysis draws
+each bar's current at the bar's centre, which is why the pair nearest that
+point decides the drop. With wide tag straps the VDD figure stays at 0.485%
+at ``clkbuf_3_0__f_clk`` (BUFx12), which sits with ``clkbuf_sram_3`` at the
+west end of the rail at y = 25.11 um, 1.8 um past its last stack. The offset
+of trial 12 puts a pair 0.11 um inside that row end, and both rails then
+reach 0.421% at tag SRAM 3, with no other instance above 1.5 mV. Trial 13
+keeps the westmost pair and gives the same figures, but trial 12 changes the
+offset alone. In trial 11 pdngen counted the offsets from the macro and not
+from its halo, so the added pair landed on the macro's edge and the wide pair
+left the centre.
+
+The figures rest on run 45's placement and power, and the signal routes
+were not redone. Trial 12 moves every stack, so its new shapes overlap
+routed signal shapes 77,278 times and come within spacing of them 70,749
+times, on 7,888 nets. Trial 8 gives 99 and 138 on 53 nets, and the halo alone
+48 and 65 on 29 nets. The slice must therefore be run again from the
+floorplan with this grid. The floorplan and placement stages have been
+run with it. They build the same grid as the trial, place every pin as
+before, and pass the floorplan check. check_power_grid finds both nets of
+the regridded copy connected. The kit's DRC deck, run on the grid's shapes
+from M1 to M6 and the SRAM bars without the signal routes and without the V1
+cuts, finds the same three via classes (V2.M3.AUX.2, V4.M5.AUX.2 and
+V5.M6.AUX.2) as on run 45's grid, 52,787 markers against 54,893. The
+grid has not been checked by the DRC deck together with signal routes.
+Across the whole slice, 410 of the 2,356 M5 tracks lie within spacing of a
+strap (409 before), and 426 where a row crosses the tag stack.
 
 6 Port budgets
 ==============
@@ -944,9 +1019,10 @@ The following items are open after run 45.
                                                    (VSS, the rail without stacks along
                                                    the data SRAMs) against 0.5%, from
                                                    the own check under the locked
-                                                   SRAM figures (section 5). Wider M5
-                                                   straps gave 0.462% but cost setup
-                                                   through congestion.
+                                                   SRAM figures (section 5). The
+                                                   present grid gives 0.421% on both
+                                                   rails on a regridded copy, and the
+                                                   slice has not been routed with it.
    Tree balance on the routes                      The tree is built on the placement
                                                    estimate and not balanced again on the
                                                    global routes.
