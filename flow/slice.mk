@@ -70,7 +70,7 @@ $(SLICE_BUILD)/floorplan/$(SLICE).odb $(SLICE_BUILD)/abstract/$(SLICE).lef &: $(
 # Placement
 # ----------------------------------------------------------------------
 
-SLICE_PLACE_IN := $(SLICE_BUILD)/floorplan/$(SLICE).odb flow/slice/place.tcl $(SLICE_COMMON)
+SLICE_PLACE_IN := $(SLICE_BUILD)/floorplan/$(SLICE).odb flow/slice/place.tcl flow/common/port_buffers.tcl $(SLICE_COMMON)
 
 $(SLICE_BUILD)/place/inputs.md5: $(SLICE_BUILD)/floorplan/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(SLICE_PLACE_IN),$(SLICE_SETTINGS))

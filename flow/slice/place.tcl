@@ -6,6 +6,7 @@
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/common/read_libs.tcl
+source flow/common/port_buffers.tcl
 source flow/slice/settings.tcl
 
 read_db $::env(FLOORPLAN_DB)
@@ -81,51 +82,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Port buffers at their pins
 # ----------------------------------------------------------------------
 
-# Global placement leaves an output's buffer beside its register, 70 um
-# from the pin, and the resizer never buffers a port net, so the forwarded
-# outputs reached 640 ps. Each port buffer is moved beside its pin (or
-# beside the SRAM that covers the pin), and the net from the register
-# becomes an internal one that repair_design buffers.
-set halo_dbu [expr {round(1.08 * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-                              [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
-  }
-}
-set moved_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  set master [$buffer getMaster]
-  if {![string match BUF* [$master getName]]} {
-    continue
-  }
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
-  foreach box $macro_boxes {
-    lassign $box left bottom right top
-    if {$x + [$master getWidth] > $left && $x < $right && $y + [$master getHeight] > $bottom && $y < $top} {
-      if {$x - $left < $right - $x} {
-        set x [expr {$left - [$master getWidth]}]
-      } else {
-        set x $right
-      }
-    }
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr moved_buffers
-}
-puts "$moved_buffers port buffers moved to their pins"
+# The forwarded outputs' buffers stayed beside their registers in the S0
+# region, 70 um from the pins, and reached 640 ps behind the ECO's port
+# buffers (run 45)
+move_port_buffers 1.08
 
 # ----------------------------------------------------------------------
 # Electrical and setup repair

@@ -167,6 +167,25 @@ foreach inst $held_cells {
 global_route -congestion_iterations 15 -allow_congestion -resistance_aware \
   -congestion_report_file $stage_dir/congestion_timing.rpt
 
+# This route moves long nets, and setup at SS fell from -23 to -168 ps
+# (run 51), so setup is repaired once more on its parasitics. On run 50's
+# routes this took -126.6 to -109.0 ps in 5.5 minutes.
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE)
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -skip_last_gasp -max_passes 4
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+global_route -start_incremental
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_iterations 15 -allow_congestion -resistance_aware \
+  -congestion_report_file $stage_dir/congestion_final.rpt
+
 dict for {name guides} $clock_guides {
   set net [$block findNet $name]
   foreach guide [$net getGuides] {
