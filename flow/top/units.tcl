@@ -218,12 +218,18 @@ proc register_targets {rules} {
 # West strip
 # ----------------------------------------------------------------------
 
-# Lookup edge: the port registers, ready and result registers beside the
-# pins. Every lookup pin drives one flop of its pipe's port register, whose
-# slice bits of the hash stand in the dispatcher.
+# Lookup edge: the port registers, the window entries behind them, ready
+# and result registers beside the pins. Every lookup pin drives one flop of
+# its pipe's port register, whose slice bits of the hash stand in the
+# dispatcher. Left to the seeds, the 2,000 entry flops settled in the
+# middle of the strip, and the placed top overflowed by 13,000 there. The
+# window keeps 29 hash bits an entry, as the slice bits are kept apart.
 set lookup_rules {}
 foreach pipe {0 1} {
   set rules {
+    {^u_dispatch\.u_window_P\.entry_key\[(\d+)\]_reg$}     lkP_req_key      304
+    {^u_dispatch\.u_window_P\.entry_hash\[(\d+)\]_reg$}    lkP_req_hash     29
+    {^u_dispatch\.u_window_P\.entry_handle\[(\d+)\]_reg$}  lkP_req_handle   16
     {^u_dispatch\.u_window_P\.port_key_q\[(\d+)\]_reg$}    lkP_req_key      304
     {^u_dispatch\.u_window_P\.port_hash_q\[(\d+)\]_reg$}   lkP_req_hash     32
     {^u_dispatch\.portP_slice\[(\d+)\]_reg$}               lkP_req_hash     32
