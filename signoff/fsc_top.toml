@@ -8,6 +8,7 @@ design  = "design.json"
 
 [vars]
 slice_views = "build/fsc_slice/views"
+slice_gds   = "build/fsc_slice/final/fsc_slice.gds"
 
 [files]
 synth = "build/fsc_top/synth/fsc_top.v"
@@ -24,11 +25,12 @@ model = ["tb/macros/fakeram_256x128.sv"]
 
 # Hand-off views of the routed slice (make slice-views), with typical-only
 # SRAMs. The early run in CI, where the slice is only placed, sets
-# slice_views to the views that make top-slice-views wrote.
+# slice_views to the views that make top-slice-views wrote, and a top
+# built on an earlier slice run sets both to that run's copies.
 [[macro]]
 name = "fsc_slice"
 lef  = "$slice_views/fsc_slice.lef"
-gds  = "build/fsc_slice/final/fsc_slice.gds"
+gds  = "$slice_gds"
 lib  = { slow = "$slice_views/fsc_slice_ss.lib", typical = "$slice_views/fsc_slice_tt.lib", fast = "$slice_views/fsc_slice_ff.lib" }
 
 # ----------------------------------------------------------------------
