@@ -67,17 +67,24 @@ the south strip, as the following table shows for the slice outline of
    East strip              18.036      Fill bus and fetch buses on M3, M5 and M7
    Die width               290.472     30 + 2 x 115.236 + 12 + 18
    Die height              580.944     Twice the width
-   Row pitch               140.400     Slice height and 4 um, rounded up to 2.16 um
-   Row channel             5.130       Row pitch less the slice height
-   South strip             23.760      Height left under four rows, rounded down to 2.16 um
-   North margin            0.714       Remainder above the top row
+   Row pitch               138.240     Slice height and 2 um, rounded up to 8.64 um
+   Row channel             2.970       Row pitch less the slice height
+   South strip             25.920      Height left under four rows, rounded down to 8.64 um
+   North margin            5.034       Remainder above the top row
    ======================  ==========  =====================================================
 
-Slice origins lie on multiples of 0.048 um in x and 2.16 um in y, so that the
-slice pins stay on the top's M4 and M5 tracks and the slice edges on row
-boundaries. The slice width is no multiple of 0.048 um, so the east column is
-rounded down onto the grid, which narrows the column channel to 11.964 um. Rows stop 1.08 um short of a slice in x and 0.54 um in y. Tap
-cells are placed every 25 um and at both ends of every row.
+Slice origins lie on multiples of 0.048 um in x and 8.64 um in y. The step
+in y is the least common multiple of the row height (0.27 um) and the M4
+and M6 pitches (0.048 and 0.064 um), so that every side pin of a slice lies
+on a track of the top and the slice edges lie on row boundaries. M6 accepts
+wires on its tracks only. On a 2.16 um step the M6 pins of rows 0, 2 and 3
+stood 16, 48 and 32 nm off the top's tracks, and the router could reach
+them only through bent M6 and crowded V6 cuts (run 49). No row pitch
+between 138.24 and 146.88 um exists on this step, and 146.88 um leaves no
+south strip, so the row channels are 2.97 um. The slice width is no multiple
+of 0.048 um, so the east column is rounded down onto the grid, which narrows
+the column channel to 11.964 um. Rows stop 1.08 um short of a slice in x and
+0.54 um in y. Tap cells are placed every 25 um and at both ends of every row.
 
 The west strip must carry, at every cut between slice rows 0 and 3, the 708
 request bits, the results of the four west slices and the credits, about 850
@@ -251,7 +258,9 @@ placed top, which must pass, and on a damaged copy
    Column channel, row channels     Above 0 and at most 12 um
    West strip, east strip           At least 30 um and 18 um
    Slices                           R0, fixed, origins on 0.048 um in x and
-                                    2.16 um in y, in their column and row
+                                    8.64 um in y, in their column and row
+   Slice pins                       Every signal pin on a track of the top's
+                                    layer across its preferred direction
    Pins                             Lookup pins west, host pins east, others south
    Signal layers                    M1 to M7, for the router and the slice pins
    SLVT share                       At most 25% of the standard cells
@@ -389,10 +398,10 @@ script from buffers, and the tree builder is given only the top's own
 register nets (``-clk_nets``), so that it does not buffer the trunk again.
 
 The trunk starts at a BUFx12 at the ``clk`` pin, climbs the column channel
-through two repeaters to a centre buffer at y = 231.9 um, and splits there
-into two binary levels: to the middle of each pair of rows (y = 91.5 and
-372.3 um), and then to a tap in the channel under each row (2.5 um below the
-row's slices). Each tap drives two BUFx24 leaves, one under each slice's
+through two repeaters to a centre buffer at y = 231.8 um, and splits there
+into two binary levels: to the middle of each pair of rows (y = 93.6 and
+370.0 um), and then to a tap in the middle of the row channel under each
+row (1.485 um below the row's slices, and as far below row 0). Each tap drives two BUFx24 leaves, one under each slice's
 ``clk`` pin at the middle of its south edge. Every path below the centre has
 the same buffers, wire length and load. The trunk buffers are placed fixed.
 
@@ -615,8 +624,10 @@ route.
 The detailed route, bounded to nine passes, went from 44,372 violations to
 16,131 (44,372, 29,137, 29,326, 20,394, 18,671, 17,567, 16,872, 16,572 and
 16,131) in 54 minutes on eight threads. The routed top is therefore not
-clean, and the violations lie
-where the global route overflowed. check_antennas found nothing.
+clean. All but 227 of the router's last markers lie at the slice pins of
+rows 0, 2 and 3, whose M6 pins stood off the top's tracks
+(runs/top_slice_pin_tracks.rst), and the rest in the west strip's
+overflow. check_antennas found nothing.
 
 12 Sign-off
 ===========

@@ -32,7 +32,7 @@ set channel_max     12.0
 set west_strip_min  30.0
 set east_strip_min  18.0
 set track_grid      0.048
-set row_grid        2.16
+set row_grid        8.64
 set top_signal      M7
 set slvt_share_max  25.0
 
@@ -87,6 +87,53 @@ for {set slice 0} {$slice < 8} {incr slice} {
   }
   if {abs($y0 - [lindex [dict get $boxes $row_mate] 1]) > 1e-6} {
     fault [format "u_slice_%d at y = %.3f um leaves row %d" $slice $y0 [expr {$slice / 2}]]
+  }
+}
+
+# Every signal pin of a slice on a track of the top, across its layer's
+# preferred direction. M6 takes wires on its tracks only, and pins off
+# them were reached only through bent M6 and crowded V6 cuts (run 49).
+proc track_positions {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set positions [dict create]
+  if {$grid ne "NULL"} {
+    foreach position [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}] {
+      dict set positions $position 1
+    }
+  }
+  return $positions
+}
+
+set tracks [dict create]
+for {set slice 0} {$slice < 8} {incr slice} {
+  set inst [$block findInst u_slice_$slice]
+  if {$inst eq "NULL"} continue
+  set off {}
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+    set key "[$layer getName] $axis"
+    if {![dict exists $tracks $key]} {
+      dict set tracks $key [track_positions $layer $axis]
+    }
+    set box [$iterm getBBox]
+    if {$axis eq "y"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    incr count
+    if {![dict exists [dict get $tracks $key] $centre]} {
+      lappend off [format "%s on %s at %s = %.3f um" [$mterm getName] [$layer getName] $axis [microns $centre]]
+    }
+  }
+  if {[llength $off]} {
+    fault "[llength $off] of $count pins of u_slice_$slice off the top's tracks: [lrange $off 0 2]"
+  } else {
+    pass "$count pins of u_slice_$slice on the top's tracks"
   }
 }
 

@@ -169,9 +169,11 @@ proc slice_box {slice} {
   return [[$::block findInst u_slice_$slice] getBBox]
 }
 set column_x [microns [expr {([[slice_box 0] xMax] + [[slice_box 1] xMin]) / 2}]]
+# Each tap stands half a row channel below its slices
+set tap_drop [expr {([microns [[slice_box 2] yMin]] - [microns [[slice_box 0] yMax]]) / 2}]
 set row_tap_y {}
 for {set row 0} {$row < 4} {incr row} {
-  lappend row_tap_y [expr {[microns [[slice_box [expr {2 * $row}]] yMin]] - 2.5}]
+  lappend row_tap_y [expr {[microns [[slice_box [expr {2 * $row}]] yMin]] - $tap_drop}]
 }
 set split_y [list [expr {([lindex $row_tap_y 0] + [lindex $row_tap_y 1]) / 2}] \
                   [expr {([lindex $row_tap_y 2] + [lindex $row_tap_y 3]) / 2}]]

@@ -40,14 +40,18 @@ set slice_master [$db findMaster fsc_slice]
 set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-# Slice origins sit on the M4 and M5 track pitch (0.048 um), so that the
-# slice pins stay on the top's tracks, and on the row height in y.
+# Slice origins sit on the M5 track pitch (0.048 um) in x. In y they sit
+# on 8.64 um, the least common multiple of the row height and the M4 and
+# M6 pitches (0.27, 0.048 and 0.064 um), so that the slice's side pins
+# land on the top's tracks. M6 is right-way on-grid only, and rows on
+# 2.16 um left the M6 pins of three rows 16 to 48 nm off the top's tracks
+# (run 49: 6,215 M6 shorts and 1,907 bent M6 shapes at those pins).
 set track_grid   0.048
-set row_grid     2.16
+set row_grid     8.64
 set west_strip   30.0
 set east_strip   18.0
 set column_gap   12.0
-set row_gap      4.0
+set row_gap      2.0
 
 set die_width  [expr {$west_strip + 2 * $slice_width + $column_gap + $east_strip}]
 set die_height [expr {2 * $die_width}]

@@ -11,6 +11,16 @@ $inst setPlacementStatus PLACED
 $inst setOrigin [expr {$x + [ord::microns_to_dbu 2.016]}] $y
 $inst setPlacementStatus FIRM
 
+# Row 2 raised by 2.16 um, where run 49 had it, which leaves its origin
+# off the 8.64 um grid and its M6 pins 48 nm off the top's tracks
+foreach name {u_slice_4 u_slice_5} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [$inst getOrigin] x y
+  $inst setPlacementStatus PLACED
+  $inst setOrigin $x [expr {$y + [ord::microns_to_dbu 2.16]}]
+  $inst setPlacementStatus FIRM
+}
+
 # Signals let up to M8
 [ord::get_db_block] setMaxRoutingLayer 8
 
