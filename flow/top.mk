@@ -42,7 +42,8 @@ TOP_SLICE_LATENCY_FF   ?= $(call slice_latency,ff)
 TOP_COMMON     := flow/common.mk flow/top.mk flow/common/read_libs.tcl flow/common/checks.tcl flow/top/constraint_checks.tcl \
                   flow/common/reports.tcl $(TOP_SDC)
 
-.PHONY: top-power-sources top-slice-views top-synth top-abstract top-floorplan top-place top-congestion top-check-floorplan \
+.PHONY: top-power-sources top-slice-views top-synth top-abstract top-floorplan top-place top-congestion \
+        top-global-congestion top-check-floorplan \
         top-scan top-cts top-tree-report top-global top-route top-eco top-final top-gds
 
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
@@ -157,8 +158,20 @@ $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.md5
 top-congestion: $(TOP_BUILD)/place/congestion.txt
 
 $(TOP_BUILD)/place/congestion.txt: $(TOP_BUILD)/place/$(TOP).odb flow/top/congestion.tcl
-	@PLACED_DB=$< CONGESTION_REPORT=$(TOP_BUILD)/place/congestion.rpt SUMMARY=$@ QT_QPA_PLATFORM=offscreen \
+	@DESIGN_DB=$< CONGESTION_REPORT=$(TOP_BUILD)/place/congestion.rpt SUMMARY=$@ \
+	  PICTURE_DIR=$(TOP_BUILD)/pictures QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/top/congestion.tcl > $(TOP_BUILD)/place/congestion.log 2>&1; \
+	  status=$$?; cat $@; exit $$status
+
+# The same after the tree and the repair on global routes, with the
+# demand per cut along the strips from the routes' guides. The overflow
+# is the first global route's, since the incremental route after the
+# repair writes no report.
+top-global-congestion: $(TOP_BUILD)/global/congestion.txt
+
+$(TOP_BUILD)/global/congestion.txt: $(TOP_BUILD)/global/$(TOP).odb flow/top/congestion.tcl
+	@DESIGN_DB=$< CONGESTION_REPORT=$(TOP_BUILD)/global/congestion.rpt SUMMARY=$@ \
+	  $(OPENROAD) flow/top/congestion.tcl > $(TOP_BUILD)/global/congestion.log 2>&1; \
 	  status=$$?; cat $@; exit $$status
 
 # ----------------------------------------------------------------------
