@@ -96,8 +96,11 @@ against 500, 375 and 281 tracks.
 
 The row channels carry only the clock, the grid and the slices' south pins,
 and the column channel only the straight hops and the clock trunk. Both are
-covered by soft placement blockages, so that the placer keeps logic out of
-them and clock buffers can still go in.
+covered by soft placement blockages, so that clock buffers can still go in.
+The global placer does not honour them, so the value register of the
+configuration read is packed in the south strip (section 5), and the tree
+stage moves gates and buffers out of the column channel when a net of
+theirs runs along x (section 10).
 
 3 Pins
 ======
@@ -109,8 +112,9 @@ Pins are placed by edge as the following table gives.
    ==========  =====  =======  ====================================================
    Edge        Layer  Pins     Placement
    ==========  =====  =======  ====================================================
-   West        M4     772      Lookup pipes, centred on mid-height, pipe 0 above
-                               pipe 1, every fourth track (0.192 um), fixed
+   West        M4     772      Lookup requests, pipe 0 above pipe 1, then the
+                               results of both pipes, centred on mid-height,
+                               every fourth track (0.192 um), fixed
    East        M4     333      Host fetch, then the fill stream, centred on
                                mid-height, every second track, fixed
    South       M5     1        ``clk`` at the foot of the column channel, fixed
@@ -119,7 +123,9 @@ Pins are placed by edge as the following table gives.
    ==========  =====  =======  ====================================================
 
 The lookup pins span 148 um, which is the height of the window registers
-behind them, so that their nets enter the strip across it. The side pins and
+behind them, so that their nets enter the strip across it. The requests
+take y = 228 to 364 um and the results y = 216 to 228 um, so that the
+result collector can stand under them, off the span of the window. The side pins and
 ``clk`` must be placed fixed. The pin placer that places the
 south pins moves every pin that is only placed, and it had scattered the
 lookup and host pins over both side edges in the first top placement.
@@ -200,6 +206,8 @@ given in the following table.
    their read value register           middle of the die
    Event counters 5 to 7 and    131    East strip, below the host      0.6
    their read value register           registers
+   Value register of the        32     South strip, under the column   0.5
+   configuration read                  channel
    ===========================  =====  ==============================  =========
 
 The request register of each pipe takes the pick of that pipe's window, so
@@ -211,9 +219,12 @@ group, and the response register in the south strip joins them in the next
 cycle, so only the value registers' outputs and the clear cross the die. In
 one cycle, the counters' read crossed the die over the slices and missed
 setup by 640.7 ps (run 42). The west counters stand 150 um below the
-middle, because at 85 um the strip overflowed just above them. The remaining registers of each unit are
-seeded into their strip, as the following table gives, and the timing-driven
-placement starts from there.
+middle, because at 85 um the strip overflowed just above them. The value
+register of the configuration read takes its inputs from both strips, and
+only seeded, it settled in the column channel beside row 0 (run 50), from
+where its nets crossed slice 1, so it is packed in the south strip. The
+remaining registers of each unit are seeded into their strip, as the
+following table gives, and the timing-driven placement starts from there.
 
 .. table:: Unit seeds
 
@@ -221,9 +232,9 @@ placement starts from there.
    Unit                      Registers                       Place
    ========================  ==============================  ===============================
    Dispatch pick logic       ``u_dispatch.*``, not packed    West strip, 15 um at the pins,
-                                                             centred on mid-height
-   Result collector          ``u_collect.*``                 West strip, above and below
-                                                             the packed registers
+                                                             centred on the request pins
+   Result collector          ``u_collect.*``                 West strip, 45 um under the
+                                                             result pins
    Fetch arbiter and fill    ``u_fetch.*``,                  East strip
    distributor               ``u_distribute.*``, not packed
    APB bridge and registers  ``apb_*``, ``u_registers.*``,   South strip
@@ -235,7 +246,16 @@ strips' long nets run there, where the platform's average assumes 32 ohm/um.
 
 Fences (exclusive regions) were tried first. The global placer diverged on
 them (GPL-0305), and when they were set after global placement, legalization
-could not move the unnamed logic out of them (DPL-0017, 1,050 cells).
+could not move the unnamed logic out of them (DPL-0017, 1,050 cells). Hard
+placement blockages over the channels during placement were not honoured by
+the global placer either, and legalization then failed on 95 cells that it
+had left between the slices of row 0 (DPL-0036). The collector's registers
+were also packed under the result pins, ordered by slice and then by result
+bit, and both times its unpacked logic crowded the rows between the block
+and the result registers (runs 51 and 52, runs/top_west_strip.rst). Seeded
+there, 57% of the collector's register area stands below y = 220 um
+(27% in run 49), and the rest between 220 and 280 um, in the lower part of
+the window's span.
 
 Placement is timing-driven at a target density of 0.55. Repair first uses LVT
 cells only, and SLVT is let in for the last setup repair. Each repair works on
@@ -358,6 +378,36 @@ cells (fsc_top_place.png) and the router's map (fsc_top_congestion.png). The
 router's heat map is not filled in a session without the GUI, so make
 top-congestion adds the placer's routing estimate (RUDY, fsc_top_rudy.png)
 and a count of overflowed gcells by place.
+
+The strips fill up after the tree and the repairs, whose buffers and hold
+cells stand beside the port registers. make top-global-congestion therefore
+counts, on the global stage's database, the overflowed gcells of its first
+global route by place, and at every 10 um of height the nets whose global
+routes run along each strip on M3, M5 and M7 against the tracks that no
+strap covers. The router holds back a fifth of those tracks. For the
+fullest cut of each strip, the nets are listed by the units that they join,
+traced through buffers and logic to registers, slices and ports. The west
+strip's cuts are given in the following table for run 49 and run 56, whose
+floorplan and placement are described above.
+
+.. table:: Nets along the west strip after the tree and repair
+
+   ========  ====================  ====================
+   y (um)    Run 49                Run 56
+   ========  ====================  ====================
+   180       828 (46.4%)           1,036 (58.0%)
+   200       969 (54.3%)           1,185 (66.4%)
+   220       1,365 (76.5%)         1,317 (73.8%)
+   230       1,471 (82.4%)         1,360 (76.2%)
+   240       1,517 (85.0%)         1,304 (73.1%)
+   260       1,371 (77.2%)         1,142 (64.3%)
+   280       1,326 (74.7%)         1,058 (59.6%)
+   320       1,178 (66.0%)         1,018 (57.0%)
+   ========  ====================  ====================
+
+At the fullest cut of run 56 (y = 230 um), 686 nets are the request bus,
+134 the collector's outputs to the result registers, 120 the slices'
+results into the collector and 151 the window's inputs, picks and own nets.
 
 8 Scan chains
 =============
@@ -509,8 +559,15 @@ slice's nearest side. No layer is free across a slice (M1 to M6 are
 blocked and M8 carries the grid), so a net between buffers on either side
 cannot be routed. Before the stage legalizes, every cell over a slice is
 therefore moved out across the edge that its net runs along: above or below
-the slice when its pins spread more in x, and beside it otherwise. Both
-corners are loaded, with the slice views of each. The tree stage gives the
+the slice when its pins spread more in x, and beside it otherwise. Beside a
+slice can be the column channel, which has no horizontal exit within a
+slice row, so every gate and buffer left in the column channel with a net
+that spreads more in x than in y is then moved above or below its row.
+Registers stay under their column roots, and gates whose nets run along
+the channel stay too. Moving every cell out of the rows, the column
+channel's included, into the side strips took the reset tree out of the
+channel and cost 600 ps of setup (run 54). Both corners are loaded, with
+the slice views of each. The tree stage gives the
 following figures in func mode, all estimates on placement parasitics.
 
 .. table:: Tree stage timing, func mode
@@ -587,11 +644,33 @@ route.
    ==================  ==========  ==========
 
 Over the slices, the read of the event counters and the single slice reset
-net no longer cross. The west strip's overflow now lies between y = 220 and
+net no longer cross. The west strip's overflow lay between y = 220 and
 260 um (1,111 of 1,136), where the bottom of the lookup window and pipe 1's
-request register meet the result collector, which is seeded below the
-window. Run 49's figures by stage are given in the following table, at SS
-unless noted.
+request register met the result collector. Run 56 puts the slices on the
+8.64 um step, the result pins under the requests with the collector below
+them, the configuration read's value register in the south strip, and
+clears the column channel of gates whose nets run along x
+(runs/top_west_strip.rst). The following table gives the overflowed
+gcells of both runs by place as make top-global-congestion counts them,
+and the router's totals.
+
+.. table:: Global route overflow by place, runs 49 and 56
+
+   ==================  ==========  ==========
+   Place               Run 49      Run 56
+   ==================  ==========  ==========
+   West strip          1,231       9
+   Over the slices     150         237
+   Column channel      0           0
+   East strip          0           0
+   Router's total      1,539       550
+   ==================  ==========  ==========
+
+The 237 in run 56 are one net, a chain of repair buffers from a south pin
+to slice 2's pin that runs straight up over slice 0. The router's total
+adds up its layers (M2 7, M3 237 and M6 306 in run 56), and where its M6
+overflow lies was not traced. Run 49's figures by stage are given in the
+following table, at SS unless noted.
 
 .. table:: Run 49 by stage
 
@@ -721,14 +800,17 @@ Its open checks are given in the following table.
 13 Open points
 ==============
 
-The following points are open after run 49.
+The following points are open after run 49, with the routing points as
+run 56 leaves them.
 
-* The west strip overflows by 1,136 after the tree between y = 220 and
-  260 um, where the lookup window and pipe 1's request register meet the
-  result collector, which is seeded below the window. The column channel's
-  hop nets crowd the east slices' west-edge pins on M6 (x = 157.6 um). The
-  bounded detailed route leaves 16,131 violations, which sign-off's checker
-  sees as 2,831 shorts and the GDS as 402.
+* Run 49's bounded detailed route left 16,131 violations, which sign-off's
+  checker saw as 2,831 shorts and the GDS as 402, nearly all at the slice
+  pins of rows 0, 2 and 3, whose M6 pins lay off the top's tracks. Run 56
+  has the slices on the 8.64 um step and overflows by 550 after the tree
+  (9 in the west strip), but it has not been routed in detail.
+* One net of repair buffers runs from a south pin straight up over slice 0
+  to slice 2's pin (237 of run 56's overflow), and the west strip's fullest
+  cut uses 76% of its free tracks, against the 80% that the router allows.
 * Hold at the lookup inputs misses by up to 149 ps at SS. The dispatcher's
   slice registers are clocked about 110 ps after the port registers' mean,
   from which the input budgets count, and their inputs sit on the ports'

@@ -131,8 +131,11 @@ create_blockage -soft -region [list [expr {[lindex $column_x 0] + $slice_width}]
 # ----------------------------------------------------------------------
 
 # Lookup pins at mid-height of the west edge and host pins at mid-height
-# of the east edge, on M4, pipe 0 above pipe 1. These and clk are placed
-# fixed, because place_pins moves placed pins again.
+# of the east edge, on M4. The requests stand pipe 0 above pipe 1, and the
+# results of both pipes below them, next to the result collector. With
+# each pipe's results under its own requests, the collector settled
+# between them and its output logic ran along the window (run 49). These
+# and clk are placed fixed, because place_pins moves placed pins again.
 # The lookup pins take four tracks a pin, so that they span the height of
 # the window registers behind them and their nets enter the strip across
 # it. At two tracks the nets of the outer entries ran along the strip and
@@ -168,8 +171,10 @@ proc place_column {ports x y_centre pitch size} {
 set lookup_ports {}
 foreach pipe {lk0 lk1} {
   lappend lookup_ports ${pipe}_req_valid ${pipe}_req_ready ${pipe}_req_prefetch \
-    ${pipe}_req_handle* ${pipe}_req_hash* ${pipe}_req_key* \
-    ${pipe}_rsp_valid ${pipe}_rsp_status* ${pipe}_rsp_queue* ${pipe}_rsp_handle*
+    ${pipe}_req_handle* ${pipe}_req_hash* ${pipe}_req_key*
+}
+foreach pipe {lk0 lk1} {
+  lappend lookup_ports ${pipe}_rsp_valid ${pipe}_rsp_status* ${pipe}_rsp_queue* ${pipe}_rsp_handle*
 }
 set host_ports {host_fetch_valid host_fetch_ready host_fetch_data* \
   host_fill_valid host_fill_ready host_fill_last host_fill_data*}

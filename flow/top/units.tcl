@@ -319,6 +319,17 @@ foreach inst [unit_registers {u_registers.counter* u_registers.g_counter* u_regi
 pack_registers counters [dict get $counter_pairs west] [expr {$lookup_edge + 0.6}] [expr {$west_x1 - 0.6}] 0.6
 pack_registers counters [dict get $counter_pairs east] [expr {$east_x0 + 0.6}] [expr {$die_width - 0.6}] 0.6
 
+# The value register of the configuration read stands in the south strip
+# under the column channel, beside the response register that joins it
+# with the counter groups' value registers. Only seeded there, it settled
+# in the column channel beside row 0 in run 50, and the nets from there to
+# both strips crossed the slices, where no horizontal layer is free
+# (1,407 overflow over the slices).
+set value_pairs [lmap inst [unit_registers {u_registers.register_value_q*}] {
+  list $inst [expr {$south_y / 2}]
+}]
+pack_registers value $value_pairs [expr {$die_width / 2 - 15.0}] [expr {$die_width / 2 + 15.0}] 0.5
+
 # ----------------------------------------------------------------------
 # Unit seeds
 # ----------------------------------------------------------------------
@@ -329,14 +340,36 @@ proc free_registers {patterns} {
   }]
 }
 
-# Pick logic of the dispatcher beside the window, and the collector
-# buffers above and below both
-set window_y0 [expr {$middle_y - 60.0}]
-set window_y1 [expr {$middle_y + 60.0}]
-seed dispatch [free_registers {u_dispatch.*}] [list [list 0 $window_y0 $seed_width $window_y1]] $west_strip
+proc pin_span {pattern} {
+  set ys {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend ys [pin_y $bterm]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Pick logic of the dispatcher beside the window, at the middle of the
+# request pins
+lassign [pin_span lk?_req_*] request_y0 request_y1
+set dispatch_y0 [expr {($request_y0 + $request_y1) / 2 - 60.0}]
+set dispatch_y1 [expr {($request_y0 + $request_y1) / 2 + 60.0}]
+seed dispatch [free_registers {u_dispatch.*}] [list [list 0 $dispatch_y0 $seed_width $dispatch_y1]] $west_strip
+
+# The collector is seeded under the result pins, off the span of the
+# window and the request registers, so that along that span the strip
+# carries little beyond the request bus and the results of the upper
+# slices. Seeded above and below the window, it settled across the
+# window's lower half, and the strip overflowed by 1,136 there after the
+# tree (run 49). Its 1,158 registers and their logic take about 45 um of
+# the strip. Packed there, by slice or by bit, its logic crowded the rows
+# between the block and the result registers, and the placed top
+# overflowed there by 2,577 and 1,216 (runs 51 and 52).
+set collector_height 45.0
+set result_y0 [lindex [pin_span lk?_rsp_*] 0]
 seed collect [free_registers {u_collect.*}] [list \
-  [list 0 $south_y $west_x1 $window_y0] \
-  [list 0 $window_y1 $west_x1 $north_y]] $west_strip
+  [list 0 [expr {$result_y0 - $collector_height}] $west_x1 $result_y0]] $west_strip
 
 seed host [free_registers {u_fetch.* u_distribute.*}] [list \
   [list $east_x0 $south_y $die_width $north_y]] $east_strip

@@ -104,11 +104,12 @@ typical-only SRAM views is an estimate.
   through congestion; straps widened only over the tag SRAMs are untried.
   Sign-off adds the stated SRAM power to the fakeram Liberty power (about
   4.2 mW a tag SRAM, against the requirements' 1 mW).
-- Top routing: the west strip overflows between y = 220 and 260 um, where
-  the lookup window meets the result collector, and the column channel's hop
-  nets crowd the east slices' west-edge pins on M6 (6,215 of the checker's
-  M6 shorts lie at x = 157.6 um); the bounded detailed route leaves 16,131
-  violations.
+- Top routing: run 49's bounded detailed route left 16,131 violations,
+  nearly all at the slice pins of rows 0, 2 and 3, whose M6 pins lay off
+  the top's tracks. The slice rows now step by 8.64 um, and with the result
+  collector under the result pins the overflow after the tree fell from
+  1,539 to 550 (9 in the west strip, run 56); the top has not been routed
+  in detail on that floorplan.
 - Top timing: hold at the lookup inputs misses because the dispatcher's
   registers are clocked about 110 ps after the port registers' mean, and the
   resizer leaves the input ports' nets alone; the AND of the slices'
