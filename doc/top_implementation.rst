@@ -192,23 +192,23 @@ given in the following table.
 
 .. table:: Packed registers
 
-   ===========================  =====  ==============================  =========
-   Registers                    Count  Place                           Density
-   ===========================  =====  ==============================  =========
-   Window entries, ready and    2,894  West strip, x 0.6 to 14.5 um,   0.5
-   result (``lk?_rsp_*``)              beside the lookup pins
-   Request register of each     354    West strip, x 15.1 to 20.5 um,  0.5
-   pipe (``req0_*``, ``req1_*``)       beside its own window, at the
-                                       height of its lookup pins
-   Fill edge and fetch output   579    East strip, beside the host     0.7
-                                       pins
-   Event counters 0 to 4 and    197    West strip, 150 um below the    0.6
-   their read value register           middle of the die
-   Event counters 5 to 7 and    131    East strip, below the host      0.6
-   their read value register           registers
-   Value register of the        32     South strip, under the column   0.5
-   configuration read                  channel
-   ===========================  =====  ==============================  =========
+   =============================  =====  ==============================  =========
+   Registers                      Count  Place                           Density
+   =============================  =====  ==============================  =========
+   Window entries, ready and      2,894  West strip, x 0.6 to 14.5 um,   0.5
+   result (``lk?_rsp_*``)                beside the lookup pins
+   Request register of each       354    West strip, x 15.1 to 20.5 um,  0.5
+   pipe (``req0_*``, ``req1_*``)         beside its own window, at the
+                                         height of its lookup pins
+   Fill edge and fetch output     579    East strip, beside the host     0.7
+                                         pins
+   Event counters 0 to 4 and      197    West strip, 150 um below the    0.6
+   their read value register             middle of the die
+   Event counters 5 to 7 and      131    East strip, below the host      0.6
+   their read value register             registers
+   Value register of the          32     South strip, under the column   0.5
+   configuration read                    channel
+   =============================  =====  ==============================  =========
 
 The request register of each pipe takes the pick of that pipe's window, so
 it stands beside the window, and only its bus to the four west slices runs

@@ -22,66 +22,66 @@ The runs are listed in the order they were made.
 
 .. table:: Runs
 
-   ===  ======  ======================  ==========  ===========  =========  ========  ====  ==============  ==============================
-   No.  Level   Stage reached           WNS (ps)    TNS (ps)     Hold (ps)  Overflow  DRC   Area (um^2)     Record
-   ===  ======  ======================  ==========  ===========  =========  ========  ====  ==============  ==============================
-   1    slice   synthesis               n/r         n/r          n/r        n/r       n/r   n/r             slice_synth_memories
-   2    slice   global placement        -389.3      --           --         n/r       n/r   --              slice_tie_budget
-   3    slice   floorplan               n/r         n/r          n/r        n/r       n/r   n/r             slice_pin_pairs
-   4    slice   placement               +0.6        0            --         n/r       n/r   --              slice_channel_rows
-   5    slice   legalization            n/r         n/r          n/r        n/r       n/r   n/r             slice_partial_blockages
-   6    slice   placement               -1.9        --           --         n/r       n/r   --              slice_scan_enable_tree
-   7    slice   placement               -11.9       -11.9        +13.6      n/r       n/r   --              slice_port_buffers
-   8    slice   placement               +2.5        0            +13.5      n/r       n/r   8,059           slice_setup_margin
-   9    slice   placement               +20.4       0            +13.5      n/r       n/r   8,061           slice_outline
-   10   slice   placement, depth 5      +20.4       0            +14.0      n/r       n/r   8,304           slice_queue_depth
-   11   slice   placement, inputs       -12.5       -79.8        +14.3      n/r       n/r   8,406           slice_input_budget
-   12   top     placement               -838.3      -1,046,041   -3.8       --        n/r   --              top_port_registers
-   13   top     floorplan               n/r         n/r          n/r        n/r       n/r   n/r             top_fixed_pins
-   14   top     placement               -84.5       -1,333.7     -2.6       n/r       n/r   --              top_port_registers
-   15   top     placement               -4.2        -4.2         -2.6       26,881    n/r   --              top_event_counters
-   16   top     global route            -7.5        -11.4        -2.7       27,095    n/r   --              top_slice_clock_view
-   17   top     early sign-off          n/r         n/r          n/r        n/r       n/r   n/r             top_early_scan_ports
-   18   slice   scan chains             -12.6       --           +10.3      n/r       n/r   --              slice_scan_chains
-   19   slice   clock tree              -54.8       -988.7       -12.3 FF   n/r       n/r   --              slice_clock_tree
-   20   slice   detailed route, pass 2  -414.3 GR   --           -195.7 GR  49        2798  --              slice_global_route
-   21   slice   placement, CI           -15.2       -148.3       +14.4      n/r       n/r   8,399           slice_input_budget
-   22   slice   global route, pass 2    -320.1 GR   --           -123.6 GR  73        n/r   --              slice_clock_level_nets
-   23   slice   clock tree, clones      -110.4      -30,825.2    +1.2 FF    n/r       n/r   --              slice_clock_gate_clones
-   24   slice   global route, clones    -196.4 GR   -174,234.9   -175.0 GR  63        n/r   --              slice_route_cloned_tree
-   25   slice   sign-off on the tree    n/r         n/r          n/r        n/r       n/r   n/r             slice_signoff_tree
-   26   top     global route, pins      -32.2       -282         -3.0       0         n/r   --              top_congestion
-   27   top     clock tree              -343.8      --           -111.4 FF  n/r       n/r   --              top_clock_tree
-   28   top     global route, stopped   -343.8      --           -111.4 FF  --        n/r   --              top_route_attempt
-   29   slice   clock tree, span limit  -27.4       -4,488.3     +2.9 FF    n/r       n/r   9,208           slice_clock_gate_span
-   30   slice   global route, repair    -322.7 GR   -133,602     -72.5 GR   56        n/r   9,208           slice_route_repair
-   31   top     clock tree, pass 2      -83.4       -19,989      -0.3 FF    n/r       n/r   --              top_tree_route
-   32   top     detailed route, stopped -691.6 GR   -49,679 GR   -88.0 GR   12,007    9233  --              top_tree_route
-   33   top     clock tree, HB hold     -151.4      -10,902      -35.3      n/r       n/r   --              top_route_overflow
-   34   top     detailed route, stopped -648.8 GR   -52,822 GR   -104.9 GR  2,425     --    --              top_route_overflow
-   35   slice   final, first route      -292.3      -186,251     -98.9      55        0     4,739 (cells)   slice_first_route
-   36   slice   clock tree, port buffer -14.2       -30.5        -34.8      n/r       n/r   --              slice_tree_on_routes
-   37   slice   route, stopped          -291.0 GR   -200,385 G R -135.4 GR  60        n/r   --              slice_tree_on_routes
-   38   slice   final, ECO              -166.9      -128,219     -43.9      60        0     4,659 (cells)   slice_tree_on_routes
-   39   top     clock tree, host pins   -153.7      -8,590       -94.5      1,202     n/r   --              top_host_pins
-   40   top     detailed route, stopped -481.8 GR   -34,250 GR   -145.0 GR  1,225     18479 --              top_host_pins
-   41   slice   ECO, stopped            -335.3      --           -62.8      97        10594 --              slice_wide_straps
-   42   top     final, bounded route    -640.7      -71,835      -147.7     1,225     16874 --              top_host_pins
-   43   top     grid trials, IR         n/r         n/r          n/r        n/r       n/r   n/r             top_bump_grid
-   44   slice   ECO on run 38           -175.3      --           -44.9      --        0     --              slice_eco_restart
-   45   slice   final, port buffers     -258.5      -215,118     -44.8      36        0     4,577 (cells)   slice_eco_restart
-   46   top     global route, trial     -835.3 GR   -170,729 G R -210.6 GR  2,350     n/r   --              top_routed_slice_views
-   47   top     detailed route, stopped -254.8 GR   --           -289.2 GR  1,478     --    --              top_routed_slice_views
-   48   top     detailed route, stopped -234.2 GR   --           -274.2 GR  1,531     --    --              top_routed_slice_views
-   49   top     final, bounded route    -162.3      -22,878      -181.5     1,539     16131 --              top_routed_slice_views
-   50   top     global route, rows      -149.0 GR   -8,196 GR    -137.3 GR  1,734     n/r   --              top_west_strip
-   51   top     placement, packed       +6.0        0            -1.9       3,166     n/r   --              top_west_strip
-   52   top     placement, bit rows     --          --           --         1,607     n/r   --              top_west_strip
-   53   top     global route, seeded    -137.7 GR   -11,790 GR   -132.0 GR  1,558     n/r   --              top_west_strip
-   54   top     global route, cleared   -732.3 GR   -203,512 GR  -470.7 GR  763       n/r   --              top_west_strip
-   55   top     global route, column    -116.7 GR   -12,273 GR   -122.0 GR  753       n/r   --              top_west_strip
-   56   top     global route, by net    -148.2 GR   -9,958 GR    -139.5 GR  550       n/r   --              top_west_strip
-   ===  ======  ======================  ==========  ===========  =========  ========  ====  ==============  ==============================
+   ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
+   No.  Level  Stage reached            WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC    Area (um^2)    Record
+   ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
+   1    slice  synthesis                n/r        n/r          n/r        n/r       n/r    n/r            slice_synth_memories
+   2    slice  global placement         -389.3     --           --         n/r       n/r    --             slice_tie_budget
+   3    slice  floorplan                n/r        n/r          n/r        n/r       n/r    n/r            slice_pin_pairs
+   4    slice  placement                +0.6       0            --         n/r       n/r    --             slice_channel_rows
+   5    slice  legalization             n/r        n/r          n/r        n/r       n/r    n/r            slice_partial_blockages
+   6    slice  placement                -1.9       --           --         n/r       n/r    --             slice_scan_enable_tree
+   7    slice  placement                -11.9      -11.9        +13.6      n/r       n/r    --             slice_port_buffers
+   8    slice  placement                +2.5       0            +13.5      n/r       n/r    8,059          slice_setup_margin
+   9    slice  placement                +20.4      0            +13.5      n/r       n/r    8,061          slice_outline
+   10   slice  placement, depth 5       +20.4      0            +14.0      n/r       n/r    8,304          slice_queue_depth
+   11   slice  placement, inputs        -12.5      -79.8        +14.3      n/r       n/r    8,406          slice_input_budget
+   12   top    placement                -838.3     -1,046,041   -3.8       --        n/r    --             top_port_registers
+   13   top    floorplan                n/r        n/r          n/r        n/r       n/r    n/r            top_fixed_pins
+   14   top    placement                -84.5      -1,333.7     -2.6       n/r       n/r    --             top_port_registers
+   15   top    placement                -4.2       -4.2         -2.6       26,881    n/r    --             top_event_counters
+   16   top    global route             -7.5       -11.4        -2.7       27,095    n/r    --             top_slice_clock_view
+   17   top    early sign-off           n/r        n/r          n/r        n/r       n/r    n/r            top_early_scan_ports
+   18   slice  scan chains              -12.6      --           +10.3      n/r       n/r    --             slice_scan_chains
+   19   slice  clock tree               -54.8      -988.7       -12.3 FF   n/r       n/r    --             slice_clock_tree
+   20   slice  detailed route, pass 2   -414.3 GR  --           -195.7 GR  49        2798   --             slice_global_route
+   21   slice  placement, CI            -15.2      -148.3       +14.4      n/r       n/r    8,399          slice_input_budget
+   22   slice  global route, pass 2     -320.1 GR  --           -123.6 GR  73        n/r    --             slice_clock_level_nets
+   23   slice  clock tree, clones       -110.4     -30,825.2    +1.2 FF    n/r       n/r    --             slice_clock_gate_clones
+   24   slice  global route, clones     -196.4 GR  -174,234.9   -175.0 GR  63        n/r    --             slice_route_cloned_tree
+   25   slice  sign-off on the tree     n/r        n/r          n/r        n/r       n/r    n/r            slice_signoff_tree
+   26   top    global route, pins       -32.2      -282         -3.0       0         n/r    --             top_congestion
+   27   top    clock tree               -343.8     --           -111.4 FF  n/r       n/r    --             top_clock_tree
+   28   top    global route, stopped    -343.8     --           -111.4 FF  --        n/r    --             top_route_attempt
+   29   slice  clock tree, span limit   -27.4      -4,488.3     +2.9 FF    n/r       n/r    9,208          slice_clock_gate_span
+   30   slice  global route, repair     -322.7 GR  -133,602     -72.5 GR   56        n/r    9,208          slice_route_repair
+   31   top    clock tree, pass 2       -83.4      -19,989      -0.3 FF    n/r       n/r    --             top_tree_route
+   32   top    detailed route, stopped  -691.6 GR  -49,679 GR   -88.0 GR   12,007    9233   --             top_tree_route
+   33   top    clock tree, HB hold      -151.4     -10,902      -35.3      n/r       n/r    --             top_route_overflow
+   34   top    detailed route, stopped  -648.8 GR  -52,822 GR   -104.9 GR  2,425     --     --             top_route_overflow
+   35   slice  final, first route       -292.3     -186,251     -98.9      55        0      4,739 (cells)  slice_first_route
+   36   slice  clock tree, port buffer  -14.2      -30.5        -34.8      n/r       n/r    --             slice_tree_on_routes
+   37   slice  route, stopped           -291.0 GR  -200,385 GR  -135.4 GR  60        n/r    --             slice_tree_on_routes
+   38   slice  final, ECO               -166.9     -128,219     -43.9      60        0      4,659 (cells)  slice_tree_on_routes
+   39   top    clock tree, host pins    -153.7     -8,590       -94.5      1,202     n/r    --             top_host_pins
+   40   top    detailed route, stopped  -481.8 GR  -34,250 GR   -145.0 GR  1,225     18479  --             top_host_pins
+   41   slice  ECO, stopped             -335.3     --           -62.8      97        10594  --             slice_wide_straps
+   42   top    final, bounded route     -640.7     -71,835      -147.7     1,225     16874  --             top_host_pins
+   43   top    grid trials, IR          n/r        n/r          n/r        n/r       n/r    n/r            top_bump_grid
+   44   slice  ECO on run 38            -175.3     --           -44.9      --        0      --             slice_eco_restart
+   45   slice  final, port buffers      -258.5     -215,118     -44.8      36        0      4,577 (cells)  slice_eco_restart
+   46   top    global route, trial      -835.3 GR  -170,729 GR  -210.6 GR  2,350     n/r    --             top_routed_slice_views
+   47   top    detailed route, stopped  -254.8 GR  --           -289.2 GR  1,478     --     --             top_routed_slice_views
+   48   top    detailed route, stopped  -234.2 GR  --           -274.2 GR  1,531     --     --             top_routed_slice_views
+   49   top    final, bounded route     -162.3     -22,878      -181.5     1,539     16131  --             top_routed_slice_views
+   50   top    global route, rows       -149.0 GR  -8,196 GR    -137.3 GR  1,734     n/r    --             top_west_strip
+   51   top    placement, packed        +6.0       0            -1.9       3,166     n/r    --             top_west_strip
+   52   top    placement, bit rows      --         --           --         1,607     n/r    --             top_west_strip
+   53   top    global route, seeded     -137.7 GR  -11,790 GR   -132.0 GR  1,558     n/r    --             top_west_strip
+   54   top    global route, cleared    -732.3 GR  -203,512 GR  -470.7 GR  763       n/r    --             top_west_strip
+   55   top    global route, column     -116.7 GR  -12,273 GR   -122.0 GR  753       n/r    --             top_west_strip
+   56   top    global route, by net     -148.2 GR  -9,958 GR    -139.5 GR  550       n/r    --             top_west_strip
+   ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
 4 and the later runs at depth 5, the chosen depth. Top runs 12 to 14 timed the
