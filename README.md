@@ -49,7 +49,7 @@ typical-only SRAM views is an estimate.
 | Slice size | about 20,000 cells | 19,310 synthesized, 28,445 routed (without taps) | slice synth, final netlist | QUEUE_DEPTH 5 chosen for it |
 | Top size, own logic | about 16,000 cells | 16,226 synthesized | `signoff` size | |
 | Slice starting utilization | 52% | 51.9% | own cell mix check on the floorplan | met |
-| Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
+| Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows (run 56) | top floorplan check | met |
 | Top congestion at the strips (R9) | no overflow | 0 after placement in the east strip and over the slices; after the tree 1,539, of which 1,136 in the west strip between y = 220 and 260 um | top global route | open in the west strip |
 | Setup, slice | no negative slack | -258.5 ps at SS (the queue's write select), outputs -240.5 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | -55.6 ps at SS, -42.1 ps at FF (`scan_in[2]`) | `signoff` slack | open |
