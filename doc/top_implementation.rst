@@ -67,17 +67,24 @@ the south strip, as the following table shows for the slice outline of
    East strip              18.036      Fill bus and fetch buses on M3, M5 and M7
    Die width               290.472     30 + 2 x 115.236 + 12 + 18
    Die height              580.944     Twice the width
-   Row pitch               140.400     Slice height and 4 um, rounded up to 2.16 um
-   Row channel             5.130       Row pitch less the slice height
-   South strip             23.760      Height left under four rows, rounded down to 2.16 um
-   North margin            0.714       Remainder above the top row
+   Row pitch               138.240     Slice height and 2 um, rounded up to 8.64 um
+   Row channel             2.970       Row pitch less the slice height
+   South strip             25.920      Height left under four rows, rounded down to 8.64 um
+   North margin            5.034       Remainder above the top row
    ======================  ==========  =====================================================
 
-Slice origins lie on multiples of 0.048 um in x and 2.16 um in y, so that the
-slice pins stay on the top's M4 and M5 tracks and the slice edges on row
-boundaries. The slice width is no multiple of 0.048 um, so the east column is
-rounded down onto the grid, which narrows the column channel to 11.964 um. Rows stop 1.08 um short of a slice in x and 0.54 um in y. Tap
-cells are placed every 25 um and at both ends of every row.
+Slice origins lie on multiples of 0.048 um in x and 8.64 um in y. The step
+in y is the least common multiple of the row height (0.27 um) and the M4
+and M6 pitches (0.048 and 0.064 um), so that every side pin of a slice lies
+on a track of the top and the slice edges lie on row boundaries. M6 accepts
+wires on its tracks only. On a 2.16 um step the M6 pins of rows 0, 2 and 3
+stood 16, 48 and 32 nm off the top's tracks, and the router could reach
+them only through bent M6 and crowded V6 cuts (run 49). No row pitch
+between 138.24 and 146.88 um exists on this step, and 146.88 um leaves no
+south strip, so the row channels are 2.97 um. The slice width is no multiple
+of 0.048 um, so the east column is rounded down onto the grid, which narrows
+the column channel to 11.964 um. Rows stop 1.08 um short of a slice in x and
+0.54 um in y. Tap cells are placed every 25 um and at both ends of every row.
 
 The west strip must carry, at every cut between slice rows 0 and 3, the 708
 request bits, the results of the four west slices and the credits, about 850
@@ -89,8 +96,11 @@ against 500, 375 and 281 tracks.
 
 The row channels carry only the clock, the grid and the slices' south pins,
 and the column channel only the straight hops and the clock trunk. Both are
-covered by soft placement blockages, so that the placer keeps logic out of
-them and clock buffers can still go in.
+covered by soft placement blockages, so that clock buffers can still go in.
+The global placer does not honour them, so the value register of the
+configuration read is packed in the south strip (section 5), and the tree
+stage moves gates and buffers out of the column channel when a net of
+theirs runs along x (section 10).
 
 3 Pins
 ======
@@ -102,8 +112,9 @@ Pins are placed by edge as the following table gives.
    ==========  =====  =======  ====================================================
    Edge        Layer  Pins     Placement
    ==========  =====  =======  ====================================================
-   West        M4     772      Lookup pipes, centred on mid-height, pipe 0 above
-                               pipe 1, every fourth track (0.192 um), fixed
+   West        M4     772      Lookup requests, pipe 0 above pipe 1, then the
+                               results of both pipes, centred on mid-height,
+                               every fourth track (0.192 um), fixed
    East        M4     333      Host fetch, then the fill stream, centred on
                                mid-height, every second track, fixed
    South       M5     1        ``clk`` at the foot of the column channel, fixed
@@ -112,7 +123,9 @@ Pins are placed by edge as the following table gives.
    ==========  =====  =======  ====================================================
 
 The lookup pins span 148 um, which is the height of the window registers
-behind them, so that their nets enter the strip across it. The side pins and
+behind them, so that their nets enter the strip across it. The requests
+take y = 228 to 364 um and the results y = 216 to 228 um, so that the
+result collector can stand under them, off the span of the window. The side pins and
 ``clk`` must be placed fixed. The pin placer that places the
 south pins moves every pin that is only placed, and it had scattered the
 lookup and host pins over both side edges in the first top placement.
@@ -179,21 +192,23 @@ given in the following table.
 
 .. table:: Packed registers
 
-   ===========================  =====  ==============================  =========
-   Registers                    Count  Place                           Density
-   ===========================  =====  ==============================  =========
-   Window entries, ready and    2,894  West strip, x 0.6 to 14.5 um,   0.5
-   result (``lk?_rsp_*``)              beside the lookup pins
-   Request register of each     354    West strip, x 15.1 to 20.5 um,  0.5
-   pipe (``req0_*``, ``req1_*``)       beside its own window, at the
-                                       height of its lookup pins
-   Fill edge and fetch output   579    East strip, beside the host     0.7
-                                       pins
-   Event counters 0 to 4 and    197    West strip, 150 um below the    0.6
-   their read value register           middle of the die
-   Event counters 5 to 7 and    131    East strip, below the host      0.6
-   their read value register           registers
-   ===========================  =====  ==============================  =========
+   =============================  =====  ==============================  =========
+   Registers                      Count  Place                           Density
+   =============================  =====  ==============================  =========
+   Window entries, ready and      2,894  West strip, x 0.6 to 14.5 um,   0.5
+   result (``lk?_rsp_*``)                beside the lookup pins
+   Request register of each       354    West strip, x 15.1 to 20.5 um,  0.5
+   pipe (``req0_*``, ``req1_*``)         beside its own window, at the
+                                         height of its lookup pins
+   Fill edge and fetch output     579    East strip, beside the host     0.7
+                                         pins
+   Event counters 0 to 4 and      197    West strip, 150 um below the    0.6
+   their read value register             middle of the die
+   Event counters 5 to 7 and      131    East strip, below the host      0.6
+   their read value register             registers
+   Value register of the          32     South strip, under the column   0.5
+   configuration read                    channel
+   =============================  =====  ==============================  =========
 
 The request register of each pipe takes the pick of that pipe's window, so
 it stands beside the window, and only its bus to the four west slices runs
@@ -204,9 +219,12 @@ group, and the response register in the south strip joins them in the next
 cycle, so only the value registers' outputs and the clear cross the die. In
 one cycle, the counters' read crossed the die over the slices and missed
 setup by 640.7 ps (run 42). The west counters stand 150 um below the
-middle, because at 85 um the strip overflowed just above them. The remaining registers of each unit are
-seeded into their strip, as the following table gives, and the timing-driven
-placement starts from there.
+middle, because at 85 um the strip overflowed just above them. The value
+register of the configuration read takes its inputs from both strips, and
+only seeded, it settled in the column channel beside row 0 (run 50), from
+where its nets crossed slice 1, so it is packed in the south strip. The
+remaining registers of each unit are seeded into their strip, as the
+following table gives, and the timing-driven placement starts from there.
 
 .. table:: Unit seeds
 
@@ -214,9 +232,9 @@ placement starts from there.
    Unit                      Registers                       Place
    ========================  ==============================  ===============================
    Dispatch pick logic       ``u_dispatch.*``, not packed    West strip, 15 um at the pins,
-                                                             centred on mid-height
-   Result collector          ``u_collect.*``                 West strip, above and below
-                                                             the packed registers
+                                                             centred on the request pins
+   Result collector          ``u_collect.*``                 West strip, 45 um under the
+                                                             result pins
    Fetch arbiter and fill    ``u_fetch.*``,                  East strip
    distributor               ``u_distribute.*``, not packed
    APB bridge and registers  ``apb_*``, ``u_registers.*``,   South strip
@@ -228,7 +246,16 @@ strips' long nets run there, where the platform's average assumes 32 ohm/um.
 
 Fences (exclusive regions) were tried first. The global placer diverged on
 them (GPL-0305), and when they were set after global placement, legalization
-could not move the unnamed logic out of them (DPL-0017, 1,050 cells).
+could not move the unnamed logic out of them (DPL-0017, 1,050 cells). Hard
+placement blockages over the channels during placement were not honoured by
+the global placer either, and legalization then failed on 95 cells that it
+had left between the slices of row 0 (DPL-0036). The collector's registers
+were also packed under the result pins, ordered by slice and then by result
+bit, and both times its unpacked logic crowded the rows between the block
+and the result registers (runs 51 and 52, runs/top_west_strip.rst). Seeded
+there, 57% of the collector's register area stands below y = 220 um
+(27% in run 49), and the rest between 220 and 280 um, in the lower part of
+the window's span.
 
 Placement is timing-driven at a target density of 0.55. Repair first uses LVT
 cells only, and SLVT is let in for the last setup repair. Each repair works on
@@ -251,7 +278,9 @@ placed top, which must pass, and on a damaged copy
    Column channel, row channels     Above 0 and at most 12 um
    West strip, east strip           At least 30 um and 18 um
    Slices                           R0, fixed, origins on 0.048 um in x and
-                                    2.16 um in y, in their column and row
+                                    8.64 um in y, in their column and row
+   Slice pins                       Every signal pin on a track of the top's
+                                    layer across its preferred direction
    Pins                             Lookup pins west, host pins east, others south
    Signal layers                    M1 to M7, for the router and the slice pins
    SLVT share                       At most 25% of the standard cells
@@ -349,6 +378,36 @@ cells (fsc_top_place.png) and the router's map (fsc_top_congestion.png). The
 router's heat map is not filled in a session without the GUI, so make
 top-congestion adds the placer's routing estimate (RUDY, fsc_top_rudy.png)
 and a count of overflowed gcells by place.
+
+The strips fill up after the tree and the repairs, whose buffers and hold
+cells stand beside the port registers. make top-global-congestion therefore
+counts, on the global stage's database, the overflowed gcells of its first
+global route by place, and at every 10 um of height the nets whose global
+routes run along each strip on M3, M5 and M7 against the tracks that no
+strap covers. The router holds back a fifth of those tracks. For the
+fullest cut of each strip, the nets are listed by the units that they join,
+traced through buffers and logic to registers, slices and ports. The west
+strip's cuts are given in the following table for run 49 and run 56, whose
+floorplan and placement are described above.
+
+.. table:: Nets along the west strip after the tree and repair
+
+   ========  ====================  ====================
+   y (um)    Run 49                Run 56
+   ========  ====================  ====================
+   180       828 (46.4%)           1,036 (58.0%)
+   200       969 (54.3%)           1,185 (66.4%)
+   220       1,365 (76.5%)         1,317 (73.8%)
+   230       1,471 (82.4%)         1,360 (76.2%)
+   240       1,517 (85.0%)         1,304 (73.1%)
+   260       1,371 (77.2%)         1,142 (64.3%)
+   280       1,326 (74.7%)         1,058 (59.6%)
+   320       1,178 (66.0%)         1,018 (57.0%)
+   ========  ====================  ====================
+
+At the fullest cut of run 56 (y = 230 um), 686 nets are the request bus,
+134 the collector's outputs to the result registers, 120 the slices'
+results into the collector and 151 the window's inputs, picks and own nets.
 
 8 Scan chains
 =============
@@ -539,8 +598,15 @@ slice's nearest side. No layer is free across a slice (M1 to M6 are
 blocked and M8 carries the grid), so a net between buffers on either side
 cannot be routed. Before the stage legalizes, every cell over a slice is
 therefore moved out across the edge that its net runs along: above or below
-the slice when its pins spread more in x, and beside it otherwise. Both
-corners are loaded, with the slice views of each. The tree stage gives the
+the slice when its pins spread more in x, and beside it otherwise. Beside a
+slice can be the column channel, which has no horizontal exit within a
+slice row, so every gate and buffer left in the column channel with a net
+that spreads more in x than in y is then moved above or below its row.
+Registers stay under their column roots, and gates whose nets run along
+the channel stay too. Moving every cell out of the rows, the column
+channel's included, into the side strips took the reset tree out of the
+channel and cost 600 ps of setup (run 54). Both corners are loaded, with
+the slice views of each. The tree stage gives the
 following figures in func mode, all estimates on placement parasitics.
 
 .. table:: Tree stage timing, func mode
@@ -618,11 +684,33 @@ route.
    ==================  ==========  ==========
 
 Over the slices, the read of the event counters and the single slice reset
-net no longer cross. The west strip's overflow now lies between y = 220 and
+net no longer cross. The west strip's overflow lay between y = 220 and
 260 um (1,111 of 1,136), where the bottom of the lookup window and pipe 1's
-request register meet the result collector, which is seeded below the
-window. Run 49's figures by stage are given in the following table, at SS
-unless noted.
+request register met the result collector. Run 56 puts the slices on the
+8.64 um step, the result pins under the requests with the collector below
+them, the configuration read's value register in the south strip, and
+clears the column channel of gates whose nets run along x
+(runs/top_west_strip.rst). The following table gives the overflowed
+gcells of both runs by place as make top-global-congestion counts them,
+and the router's totals.
+
+.. table:: Global route overflow by place, runs 49 and 56
+
+   ==================  ==========  ==========
+   Place               Run 49      Run 56
+   ==================  ==========  ==========
+   West strip          1,231       9
+   Over the slices     150         237
+   Column channel      0           0
+   East strip          0           0
+   Router's total      1,539       550
+   ==================  ==========  ==========
+
+The 237 in run 56 are one net, a chain of repair buffers from a south pin
+to slice 2's pin that runs straight up over slice 0. The router's total
+adds up its layers (M2 7, M3 237 and M6 306 in run 56), and where its M6
+overflow lies was not traced. Run 49's figures by stage are given in the
+following table, at SS unless noted.
 
 .. table:: Run 49 by stage
 
@@ -655,8 +743,10 @@ route.
 The detailed route, bounded to nine passes, went from 44,372 violations to
 16,131 (44,372, 29,137, 29,326, 20,394, 18,671, 17,567, 16,872, 16,572 and
 16,131) in 54 minutes on eight threads. The routed top is therefore not
-clean, and the violations lie
-where the global route overflowed. check_antennas found nothing.
+clean. All but 227 of the router's last markers lie at the slice pins of
+rows 0, 2 and 3, whose M6 pins stood off the top's tracks
+(runs/top_slice_pin_tracks.rst), and the rest in the west strip's
+overflow. check_antennas found nothing.
 
 12 Sign-off
 ===========
@@ -750,14 +840,17 @@ Its open checks are given in the following table.
 13 Open points
 ==============
 
-The following points are open after run 49.
+The following points are open after run 49, with the routing points as
+run 56 leaves them.
 
-* The west strip overflows by 1,136 after the tree between y = 220 and
-  260 um, where the lookup window and pipe 1's request register meet the
-  result collector, which is seeded below the window. The column channel's
-  hop nets crowd the east slices' west-edge pins on M6 (x = 157.6 um). The
-  bounded detailed route leaves 16,131 violations, which sign-off's checker
-  sees as 2,831 shorts and the GDS as 402.
+* Run 49's bounded detailed route left 16,131 violations, which sign-off's
+  checker saw as 2,831 shorts and the GDS as 402, nearly all at the slice
+  pins of rows 0, 2 and 3, whose M6 pins lay off the top's tracks. Run 56
+  has the slices on the 8.64 um step and overflows by 550 after the tree
+  (9 in the west strip), but it has not been routed in detail.
+* One net of repair buffers runs from a south pin straight up over slice 0
+  to slice 2's pin (237 of run 56's overflow), and the west strip's fullest
+  cut uses 76% of its free tracks, against the 80% that the router allows.
 * Hold at the lookup inputs misses by up to 149 ps at SS. The dispatcher's
   slice registers are clocked about 110 ps after the port registers' mean,
   from which the input budgets count, and their inputs sit on the ports'

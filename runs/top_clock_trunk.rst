@@ -44,11 +44,11 @@ the wide-net cut only on leaf nets. In a trial with one band a row, the
 window's root held 210 gate copies under up to six buffer levels, and its
 latest leaf net came 45 ps after the slices' registers before any delay,
 so the slices would have had to wait for it. With half rows fed from the
-nearest tap, the latest leaf net of run 51 came 16 ps before them. Delay
+nearest tap, the latest leaf net of run 58 came 16 ps before them. Delay
 cells go in from the register trunk down to every leaf driver, measured on
-global routes. Run 50
-balanced on the clock nets routed alone. Run 51 balances on a global route
-of the whole design, because in run 50 the window's roots came 26 to 33
+global routes. Run 57
+balanced on the clock nets routed alone. Run 58 balances on a global route
+of the whole design, because in run 57 the window's roots came 26 to 33
 ps later once the global stage routed the signals around them.
 
 ::
@@ -80,7 +80,7 @@ The extraction gave the 0.16 um wire the same delay as the minimum one
 (36.4 ps to the second buffer in both), so its rules would not have shown
 a gain either.
 
-Runs 50 and 51
+Runs 57 and 58
 ==============
 
 Both start from run 49's scan stage database (same netlist and placement)
@@ -90,7 +90,7 @@ after repair, read by the tree report with both corners loaded.
 .. table:: Clock and timing on the global routes
 
    ====================================  ===============  ===============  ===============
-   Figure                                Run 49           Run 50           Run 51
+   Figure                                Run 49           Run 57           Run 58
    ====================================  ===============  ===============  ===============
    Slice pins, SS                        505.6 to 516.7   296.6 to 297.7   297.3 to 298.5
    Top flops, SS, min / mean / max       792.4 / 863.8    615.0 / 640.9    617.1 / 631.9
@@ -113,13 +113,13 @@ after repair, read by the tree report with both corners loaded.
 All times are in ps unless marked. The insertion at the top flops fell by
 about 230 ps at SS, which takes about 23 ps of derate off every path from
 or to a port, since a port's reference register shares no clock path with
-the register it meets. Runs 50 and 51 ran beside other jobs (load 15 to
+the register it meets. Runs 57 and 58 ran beside other jobs (load 15 to
 18 on 15 cores), and their global routes alone took 10 to 11 minutes
-against about 5 in run 49, so the stage times do not compare. Run 51's
+against about 5 in run 49, so the stage times do not compare. Run 58's
 tree stage includes its own global route.
 
-The worst setup path of run 51 after repair is the AND of the slices'
-``init_done`` into ``sweep_done_q`` (-185.1 ps, -119.1 ps in run 50), whose
+The worst setup path of run 58 after repair is the AND of the slices'
+``init_done`` into ``sweep_done_q`` (-185.1 ps, -119.1 ps in run 57), whose
 data path varied by 64 ps between the two runs' repairs. Next come the
 lookup hashes into the dispatcher (-88.5 ps). The worst hold paths are
 ``lk1_req_hash[0]`` into the dispatcher's ``slice1`` registers (-63.5 ps at

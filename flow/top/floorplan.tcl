@@ -40,14 +40,18 @@ set slice_master [$db findMaster fsc_slice]
 set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-# Slice origins sit on the M4 and M5 track pitch (0.048 um), so that the
-# slice pins stay on the top's tracks, and on the row height in y.
+# Slice origins sit on the M5 track pitch (0.048 um) in x. In y they sit
+# on 8.64 um, the least common multiple of the row height and the M4 and
+# M6 pitches (0.27, 0.048 and 0.064 um), so that the slice's side pins
+# land on the top's tracks. M6 is right-way on-grid only, and rows on
+# 2.16 um left the M6 pins of three rows 16 to 48 nm off the top's tracks
+# (run 49: 6,215 M6 shorts and 1,907 bent M6 shapes at those pins).
 set track_grid   0.048
-set row_grid     2.16
+set row_grid     8.64
 set west_strip   30.0
 set east_strip   18.0
 set column_gap   12.0
-set row_gap      4.0
+set row_gap      2.0
 
 set die_width  [expr {$west_strip + 2 * $slice_width + $column_gap + $east_strip}]
 set die_height [expr {2 * $die_width}]
@@ -127,8 +131,11 @@ create_blockage -soft -region [list [expr {[lindex $column_x 0] + $slice_width}]
 # ----------------------------------------------------------------------
 
 # Lookup pins at mid-height of the west edge and host pins at mid-height
-# of the east edge, on M4, pipe 0 above pipe 1. These and clk are placed
-# fixed, because place_pins moves placed pins again.
+# of the east edge, on M4. The requests stand pipe 0 above pipe 1, and the
+# results of both pipes below them, next to the result collector. With
+# each pipe's results under its own requests, the collector settled
+# between them and its output logic ran along the window (run 49). These
+# and clk are placed fixed, because place_pins moves placed pins again.
 # The lookup pins take four tracks a pin, so that they span the height of
 # the window registers behind them and their nets enter the strip across
 # it. At two tracks the nets of the outer entries ran along the strip and
@@ -164,8 +171,10 @@ proc place_column {ports x y_centre pitch size} {
 set lookup_ports {}
 foreach pipe {lk0 lk1} {
   lappend lookup_ports ${pipe}_req_valid ${pipe}_req_ready ${pipe}_req_prefetch \
-    ${pipe}_req_handle* ${pipe}_req_hash* ${pipe}_req_key* \
-    ${pipe}_rsp_valid ${pipe}_rsp_status* ${pipe}_rsp_queue* ${pipe}_rsp_handle*
+    ${pipe}_req_handle* ${pipe}_req_hash* ${pipe}_req_key*
+}
+foreach pipe {lk0 lk1} {
+  lappend lookup_ports ${pipe}_rsp_valid ${pipe}_rsp_status* ${pipe}_rsp_queue* ${pipe}_rsp_handle*
 }
 set host_ports {host_fetch_valid host_fetch_ready host_fetch_data* \
   host_fill_valid host_fill_ready host_fill_last host_fill_data*}

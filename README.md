@@ -49,7 +49,7 @@ typical-only SRAM views is an estimate.
 | Slice size | about 20,000 cells | 19,310 synthesized, 28,445 routed (without taps) | slice synth, final netlist | QUEUE_DEPTH 5 chosen for it |
 | Top size, own logic | about 16,000 cells | 16,914 synthesized (`make top-synth`, commit a746052) | Yosys statistics | |
 | Slice starting utilization | 52% | 51.9% | own cell mix check on the floorplan | met |
-| Channels between slices | at most 12 um | 11.964 um column, 5.13 um rows | top floorplan check | met |
+| Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows (run 56) | top floorplan check | met |
 | Top congestion at the strips (R9) | no overflow | 0 after placement in the east strip and over the slices; after the tree 1,539, of which 1,136 in the west strip between y = 220 and 260 um | top global route | open in the west strip |
 | Setup, slice | no negative slack | -258.5 ps at SS (the queue's write select), outputs -240.5 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | -55.6 ps at SS, -42.1 ps at FF (`scan_in[2]`) | `signoff` slack | open |
@@ -111,11 +111,12 @@ typical-only SRAM views is an estimate.
   through congestion; straps widened only over the tag SRAMs are untried.
   Sign-off adds the stated SRAM power to the fakeram Liberty power (about
   4.2 mW a tag SRAM, against the requirements' 1 mW).
-- Top routing: the west strip overflows between y = 220 and 260 um, where
-  the lookup window meets the result collector, and the column channel's hop
-  nets crowd the east slices' west-edge pins on M6 (6,215 of the checker's
-  M6 shorts lie at x = 157.6 um); the bounded detailed route leaves 16,131
-  violations.
+- Top routing: run 49's bounded detailed route left 16,131 violations,
+  nearly all at the slice pins of rows 0, 2 and 3, whose M6 pins lay off
+  the top's tracks. The slice rows now step by 8.64 um, and with the result
+  collector under the result pins the overflow after the tree fell from
+  1,539 to 550 (9 in the west strip, run 56); the top has not been routed
+  in detail on that floorplan.
 - Top timing in run 49: hold at the lookup inputs missed because the
   dispatcher's registers are clocked about 110 ps after the port registers'
   mean, and the resizer leaves the input ports' nets alone; the AND of the
