@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/slice/settings.tcl
 source flow/slice/tree_procs.tcl
+source flow/common/port_hold.tcl
 
 # Corners
 define_corners ss ff
@@ -137,6 +138,7 @@ foreach scan_case {0 1} {
   unset_clock_uncertainty -hold $port_pins
 }
 set_case_analysis 0 [get_ports scan_en]
+repair_port_hold $eco_hold_margin 3
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 write_corners $stage_dir repaired
 
