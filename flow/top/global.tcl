@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/top/clocks.tcl
 source flow/top/corners.tcl
+source flow/common/port_hold.tcl
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -56,9 +57,9 @@ report_clock_arrival $stage_dir/global.arrival $slice_latency
 # netlist as it is. The repair is bounded, because on a top that is far
 # from closure it took longer than the routing. Setup is repaired by
 # sizing, Vt and pin swaps in two passes, which adds no cell that could
-# land on a slice. Hold is not repaired here: with the HB cells and a cap
-# of 2% of the cells, the repair on global routes had not finished its
-# first pass over 2,319 endpoints after eight minutes.
+# land on a slice. repair_timing does not repair hold here: with the HB
+# cells and a cap of 2% of the cells, it had not finished its first pass
+# over 2,319 endpoints after eight minutes.
 if {$::env(ROUTE_REPAIR)} {
   set setup_margin 5
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -68,9 +69,15 @@ if {$::env(ROUTE_REPAIR)} {
     -repair_tns 10 -max_passes 2
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
+  # Hold on paths from input ports, which repair_timing leaves, takes delay
+  # cells at the registers' pins, all chosen from this route's parasitics
+  # in one round. They stand in the strips beside the port registers.
   # Without these options the incremental route runs the router's default
   # rounds and stops on overflow. It was still running after ten minutes.
   global_route -start_incremental
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  repair_port_hold 6 1
+  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
   detailed_placement
   global_route -end_incremental -congestion_iterations 8 -allow_congestion \
     -congestion_report_file $stage_dir/congestion_repair.rpt
