@@ -606,10 +606,11 @@ Registers stay under their column roots, and gates whose nets run along
 the channel stay too. Moving every cell out of the rows, the column
 channel's included, into the side strips took the reset tree out of the
 channel and cost 600 ps of setup (run 54). Both corners are loaded, with
-the slice views of each. The tree stage gives the
-following figures in func mode, all estimates on placement parasitics.
+the slice views of each. The tree stage of run 33, before the counters'
+value registers, gave the following figures in func mode, all estimates on
+placement parasitics.
 
-.. table:: Tree stage timing, func mode
+.. table:: Tree stage timing, func mode, run 33
 
    ===============================  ===============  ===============
    Figure                           Tree built       After repair
@@ -625,9 +626,11 @@ following figures in func mode, all estimates on placement parasitics.
    ===============================  ===============  ===============
 
 Before repair the worst setup path starts at a window's age flop whose
-``QN`` drives 75 fF with 943 ps of slew. After repair the worst paths are
+``QN`` drives 75 fF with 943 ps of slew. After repair the worst paths were
 the event counters of the east strip read into ``apb_read_data`` in the
-south strip (-151.4 ps), whose buffers now run around the slices. The hold
+south strip (-151.4 ps), whose buffers ran around the slices. The value
+registers beside each counter group have since given that read a cycle of
+its own (specification, section 13). The hold
 repair stops short of its margin (RSZ-0064) on the lookup inputs into the
 window entries (-35.3 ps at ``lk1_req_hash[17]``). Its log counts 39 hold
 buffers (RSZ-0032), which is only its last pass. Before the HB cells were
