@@ -897,17 +897,19 @@ shows.
    Chains    Domain  Location                                          Flops
                                                                        per chain
    ========  ======  ================================================  ========
-   0 to 47   Core    Six per slice (slice s on 6s to 6s+5), with       about 900
+   0 to 47   Core    Six per slice (slice s on 6s to 6s+5), with       897
                      their ports on the slice's south edge
-   48 to 54  Core    Top strips                                        about 730
-   55        APB     South strip                                       about 100
+   48 to 54  Core    Top strips                                        899 or 900
+   55        APB     South strip                                       78
    ========  ======  ================================================  ========
 
 The top brings all 56 chains to ``scan_in[55:0]`` and ``scan_out[55:0]`` on the
 south edge. Chain 55 shifts on ``pclk`` and the others on ``clk``.
 
-The flop counts were planned from the registers of the design. Synthesis
-gives 5,360 flops in a slice at QUEUE_DEPTH 5 and 6,285 in the top, of which
+The flop counts were planned from the registers of the design, and the
+chain lengths in the table are those of the scan stages of runs 61 (slice)
+and 62 (top). Synthesis gives 5,382 flops in a slice at QUEUE_DEPTH 5 and
+6,388 in the top, of which
 8 are reset synchronizer flops (*Slice implementation* and *Top
 implementation*, section 1). The largest parts are the request queue (355 bits an entry),
 the S0 registers (708), the lookup registers of S2 and S3 (710) and the
