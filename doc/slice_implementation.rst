@@ -203,19 +203,55 @@ full flow with them ended its route stage at -339.8 ps of setup at SS against
 therefore kept to the tag SRAMs.
 
 The locked limits add 2 mW to each data SRAM and nothing to a tag SRAM,
-whose Liberty power of 3.16 mW is already above its 1 mW. Sign-off's ir
-check does not accept an added power of zero and stops before the solve,
-so the project's own check (``make check-ir-slice``) stands in for it. The
-check reads the instance power of sign-off's power check, adds the locked
-figures to the SRAMs, feeds each rail over its 25 pin shapes on M6 and
-solves it with OpenROAD's analyze_power_grid at 0.70 V. Layer and cut
-resistances are the database's, which the flow sets from the platform's RC
-settings (0.463 ohm/sq on M5, 11.8 ohm per V4 cut), because the technology
-LEF gives none. Given the figures of sign-off's earlier run (5 mW and 1 mW
-added), the check repeats that run's 0.887% and 1.069%. Its case removes
-three of every four M5 strap columns of each width from each rail. That
-gives 2.89% on VDD and 2.97% on VSS on run 45's grid, and 1.97% on both rails
-on the grid of the table above.
+whose Liberty power of 3.16 mW is already above its 1 mW. Sign-off's power
+and ir checks do not accept an added power of zero and stop before they
+finish, so the project's own check (``make check-ir-slice``) stands in for
+the ir check. It computes the instance power with OpenSTA at the typical
+corner, in the func mode, with the final SPEF and the toggle rate and duty
+that sign-off's workload measured on every pin of the final netlist. The
+activity file is read as data, and a line that does not parse, an entry
+that names no pin or port, or activity on fewer than 95% of the cell pins
+fails the check. The power is written to a table in the form of sign-off's
+own and solved in a second session, because analyze_power_grid adds the
+power that OpenSTA finds in its own session to any power set on an
+instance. The check then adds the locked figures to the SRAMs, feeds each
+rail over its 25 pin shapes on M6 and solves it at 0.70 V. Layer and cut
+resistances are the database's, which the flow sets from the platform's
+RC settings (0.463 ohm/sq on M5, 11.8 ohm per V4 cut), because the
+technology LEF gives none. The activity and the SPEF must be newer than
+the database.
+
+Sign-off's power check still writes its instance table before it stops.
+On the present final slice the check was compared with that table, from
+the same workload run, as given in the following table. Of 215,498
+instances, 212,164 have exactly the same power. The 280 instances that
+the check finds at zero (mostly XNOR2x2) carry 0.010 mW in sign-off's
+table. Sign-off's power session reads no case analysis, which is the
+likely cause but has not been traced.
+
+.. table:: Instance power before the added SRAM figures, present slice
+
+   ==================  ==========  =========  ==========
+   Component           Sign-off    Check      Difference
+   ==================  ==========  =========  ==========
+   Internal            27.509 mW   27.499 mW  -0.04%
+   Switching           3.942 mW    3.918 mW   -0.61%
+   Leakage             0.976 mW    0.975 mW   -0.11%
+   Total               32.427 mW   32.392 mW  -0.11%
+   ==================  ==========  =========  ==========
+
+The present final slice still has the earlier grid. On its own power
+(38.39 mW with the added figures) the check finds 4.715 mV (0.674%) on VDD
+at tag SRAM 1 and 5.215 mV (0.745%) on VSS at ``clkbuf_2_1_0_clk``, and on
+sign-off's table 4.716 mV and 5.217 mV. The power and the solve take
+about 110 s on one thread. Run 45's
+activity was not kept, so its figures below rest on sign-off's table of
+that run. Given the figures of sign-off's earlier run (5 mW and 1 mW
+added), the check on that table repeats that run's 0.887% and 1.069%. Its
+case removes three of every four M5 strap columns of each width from each
+rail. That gives 2.89% on VDD and 2.97% on VSS on run 45's grid, and 1.97%
+on both rails on the grid of the table above. A second case gives it an
+activity file with a broken line, which must fail before any solve.
 
 Run 45 was built on the earlier grid, with core straps alone over every
 macro, their offset at 0.3 um and a macro halo of 1.08 um. Its drop is given

@@ -26,8 +26,8 @@ CHECK_TOP_SPEF      ?= build/fsc_top/final/fsc_top_ss.spef
 CHECK_SLICE_CHAINS ?= build/fsc_slice/scan/chains.txt
 CHECK_TOP_CHAINS   ?= build/fsc_top/scan/chains.txt
 
-# Instance power of the slice's sign-off power check
-CHECK_SLICE_POWER  ?= build/signoff/fsc_slice/power/instances.tsv
+# Measured activity of sign-off's workload on the slice's final netlist
+CHECK_SLICE_ACTIVITY ?= build/signoff/fsc_slice/activity/activity.tcl
 
 CHECK_OPENROAD    := openroad -no_init -no_splash -threads 1 -exit
 
@@ -37,7 +37,7 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 .PHONY: own-checks check-scan-shift check-scan-shift-case check-scan-shift-top \
         check-four-state check-four-state-case flat-sta flat-sta-estimate flat-sta-case \
         check-hold-area check-slvt check-utilization check-cell-mix check-cell-mix-case \
-        check-channels check-ir-slice check-ir-slice-case
+        check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case
 
 # One check at a time, so that no more than CHECK_THREADS threads run,
 # and every check is run even when an earlier one fails. Before the
@@ -46,7 +46,7 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 own-checks:
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -j1 -k check-scan-shift check-scan-shift-case check-scan-shift-top \
 	  check-four-state check-four-state-case flat-sta $(if $(filter final,$(CHECK_TOP_STAGE)),,flat-sta-estimate) flat-sta-case \
-	  check-cell-mix check-cell-mix-case check-channels check-ir-slice check-ir-slice-case
+	  check-cell-mix check-cell-mix-case check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case
 
 # ----------------------------------------------------------------------
 # Netlists written from a database
@@ -183,25 +183,44 @@ check-channels:
 # Static IR drop of the slice
 # ----------------------------------------------------------------------
 
-# Sign-off's own ir check stops on the tag SRAM's added power of zero, so
-# this check solves the slice with the same power, feed and resistances.
-# The power table must come from the database that is solved.
+# Sign-off's own ir check stops on the tag SRAM's added power of zero,
+# and so does its power check, which then leaves no instance power. The
+# power is computed here at the typical corner from the activity of
+# sign-off's workload, in a session of its own, because analyze_power_grid
+# adds the power that OpenSTA finds to any power set on an instance. The
+# slice is then solved with the same feed and resistances as sign-off's.
+# The activity and SPEF must be newer than the database that is solved.
 ir_slice = mkdir -p $(CHECKS)/$(1) && \
            test -f $(CHECK_SLICE_DB) || { echo "FAIL missing database $(CHECK_SLICE_DB)"; exit 1; }; \
-           test -f $(CHECK_SLICE_POWER) || { echo "FAIL missing instance power $(CHECK_SLICE_POWER)"; exit 1; }; \
-           if [ $(CHECK_SLICE_DB) -nt $(CHECK_SLICE_POWER) ]; then \
-             echo "FAIL ir drop: $(CHECK_SLICE_POWER) is older than $(CHECK_SLICE_DB)"; exit 1; fi; \
-           DESIGN_DB=$(CHECK_SLICE_DB) INSTANCE_POWER=$(CHECK_SLICE_POWER) LIMITS=signoff/fsc_slice.limits.toml \
-             WORK=$(CHECKS)/$(1) $(if $(2),CHECK_CASE=$(2)) $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/$(1).log 2>&1
+           for input in $(CHECK_SLICE_SPEF) $(2); do \
+             test -f $$input || { echo "FAIL missing input $$input"; exit 1; }; \
+             if [ $(CHECK_SLICE_DB) -nt $$input ]; then \
+               echo "FAIL ir drop: $$input is older than $(CHECK_SLICE_DB)"; exit 1; fi; \
+           done; \
+           rm -f $(CHECKS)/$(1)/instances.tsv; \
+           DESIGN_DB=$(CHECK_SLICE_DB) LIBS="$(TT_LIBS)" SDC=$(SLICE_SDC) SPEF=$(CHECK_SLICE_SPEF) ACTIVITY=$(2) \
+             TABLE=$(CHECKS)/$(1)/instances.tsv $(CHECK_OPENROAD) scripts/instance_power.tcl > $(CHECKS)/$(1).log 2>&1 && \
+           DESIGN_DB=$(CHECK_SLICE_DB) INSTANCE_POWER=$(CHECKS)/$(1)/instances.tsv LIMITS=signoff/fsc_slice.limits.toml \
+             WORK=$(CHECKS)/$(1) $(if $(3),CHECK_CASE=$(3)) $(CHECK_OPENROAD) scripts/ir_drop.tcl >> $(CHECKS)/$(1).log 2>&1
 
 check-ir-slice:
-	@$(call ir_slice,ir_slice); status=$$?; \
-	  grep -E '^(PASS|FAIL)|ir_drop|ERROR' $(CHECKS)/ir_slice.log; exit $$status
+	@$(call ir_slice,ir_slice,$(CHECK_SLICE_ACTIVITY)); status=$$?; \
+	  grep -E '^(PASS|FAIL)|^(cell|total) power|instance_power|ir_drop|ERROR' $(CHECKS)/ir_slice.log; exit $$status
 
 # Most M5 straps removed, which must fail on the drop itself
 check-ir-slice-case:
-	@$(call ir_slice,ir_slice_bad,tests/cases/ir_drop_bad.tcl); \
+	@$(call ir_slice,ir_slice_bad,$(CHECK_SLICE_ACTIVITY),tests/cases/ir_drop_bad.tcl); \
 	  if [ $$? -eq 0 ]; then echo "FAIL ir_drop passed the damaged grid"; exit 1; fi; \
 	  grep -E '^FAIL|ir_drop' $(CHECKS)/ir_slice_bad.log; \
 	  grep -qE '^FAIL (VDD|VSS) static drop' $(CHECKS)/ir_slice_bad.log || \
 	    { echo "FAIL ir_drop rejected the damaged grid for another reason"; exit 1; }
+
+# An activity file with a broken line, which must fail before any solve.
+# It is copied first, so that it is never older than the database.
+check-ir-slice-activity-case:
+	@mkdir -p $(CHECKS) && cp tests/cases/ir_drop_activity_bad.txt $(CHECKS)/ir_drop_activity_bad.txt; \
+	  $(call ir_slice,ir_slice_activity_bad,$(CHECKS)/ir_drop_activity_bad.txt); \
+	  if [ $$? -eq 0 ]; then echo "FAIL ir_drop passed a broken activity file"; exit 1; fi; \
+	  grep -E '^FAIL|instance_power' $(CHECKS)/ir_slice_activity_bad.log; \
+	  grep -qE '^FAIL unread line in .*ir_drop_activity_bad' $(CHECKS)/ir_slice_activity_bad.log || \
+	    { echo "FAIL ir_drop rejected the activity file for another reason"; exit 1; }
