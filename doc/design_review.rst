@@ -16,11 +16,11 @@ the architecture, and *Crayfish-FSC specification* describes the result.
 The findings are listed in the following table. Bench runs are named as the
 testbench names them, and the Murphi models run with ``make model``.
 Finding R11 did not come from that review. It was found at the first top
-placement and changed the architecture afterwards, and it has not yet had an
-independent review of its own. Findings R12 to R17 came from a second review
-of the architecture, R18 and R19 from a review of the slice RTL's changes
-after the freeze, and R20 to R23 from a review of the top's RTL after the
-freeze.
+placement and changed the architecture afterwards. Findings R12 to R17 came
+from a second review of the architecture. The changes after the first
+review, R11 among them, and the changes after the freeze were then read in
+a review of their own, which gave findings R18 and R19 on the slice's RTL,
+R20 to R23 on the top's RTL and R24 on the documents, and no finding on R11.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -329,3 +329,16 @@ freeze.
        tables were generated again (specification, sections 5.2 and 5.4).
      - Bench run workload (``FIGURE lookups_per_cycle``) and the model's
        rate table
+   * - R24
+     - The top implementation's section on repair gave -151.4 ps for the
+       event counters' read into ``apb_read_data`` with no run, and that
+       figure came from run 33, before the value registers gave the read a
+       cycle of its own. The specification's scan section gave about 730
+       flops a chain for the top's chains, which hold 899 or 900.
+     - Low
+     - The tree stage's table and the counters' read name run 33, and the
+       scan table gives the chain lengths of the latest scan stages with
+       their runs (specification, section 9.1).
+     - The top's final setup report of run 62, in which no path from the
+       counters reaches the worst paths, and the scan stages' chain lists
+       of runs 61 and 62
