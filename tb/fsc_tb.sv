@@ -2256,16 +2256,22 @@ module fsc_tb;
   // that answers an ERROR is installed whatever version the set shows.
   // With an UPDATE of a lower version than the flipped one, the UPDATE is
   // turned away and makes the held FILL stale. That FILL is dropped, and
-  // the next ERROR fetches the bucket once more.
+  // the next ERROR fetches the bucket once more. In the last two cases
+  // other misses of the slice hold one or three entries pending with their
+  // FILLs held, so that the ERROR is kept by another entry than the first.
   task automatic test_tag_version_flip();
-    case_version_upset(5, 4'd6, 4'b0001, 1'b0);
-    case_version_upset(2, 4'd4, 4'b0010, 1'b1);
-    case_version_upset(7, 4'd9, 4'b0100, 1'b0);
+    case_version_upset(5, 4'd6, 4'b0001, 1'b0, 0);
+    case_version_upset(2, 4'd4, 4'b0010, 1'b1, 0);
+    case_version_upset(7, 4'd9, 4'b0100, 1'b0, 0);
+    case_version_upset(0, 4'd10, 4'b0100, 1'b0, 1);
+    case_version_upset(3, 4'd1, 4'b0010, 1'b0, 3);
   endtask
 
-  task automatic case_version_upset(int slice, logic [3:0] version, logic [3:0] flip, bit update);
+  task automatic case_version_upset(int slice, logic [3:0] version, logic [3:0] flip, bit update,
+                                    int busy);
     logic [18:0] bucket;
     logic [18:0] warm_list [$];
+    logic [18:0] held [$];
     contents_t   contents;
     request_t    probe;
     logic [31:0] errors;
@@ -2284,6 +2290,19 @@ module fsc_tb;
     expect_lookup(0, probe, HIT, contents.queue[0], "rule before the upset");
 
     upset_way_zero(bucket, flip);
+
+    // Misses of other sets that keep their entries
+    for (int k = 0; k < busy; k++) begin
+      logic [18:0] other;
+      other = host::bucket_at(slice, 20 + k, 410 + slice);
+      void'(host::make_bucket(other, 2, 0));
+      answer_hold[int'(other)] = 1'b1;
+      held.push_back(other);
+      expect_lookup(k % 2, host::rule_request(other, host::first_way(other)), MISS, '0,
+                    "bucket whose FILL is held");
+      wait_fetch(other);
+    end
+
     apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), errors, error);
     fetched = host::fetches(bucket);
     answer_hold[int'(bucket)] = 1'b1;
@@ -2302,6 +2321,7 @@ module fsc_tb;
     end
 
     answer_hold.delete(int'(bucket));
+    foreach (held[i]) answer_hold.delete(int'(held[i]));
     wait_answered();
     wait_stream();
     step(SETTLE);
@@ -2315,6 +2335,11 @@ module fsc_tb;
     for (int w = 0; w < WAYS; w++) begin
       expect_lookup(w % 2, host::rule_request(bucket, w), HIT, host_table[int'(bucket)].queue[w],
                     "rule after the FILL that answered the ERROR");
+    end
+    foreach (held[i]) begin
+      expect_lookup(i % 2, host::rule_request(held[i], host::first_way(held[i])), HIT,
+                    host_table[int'(held[i])].queue[host::first_way(held[i])],
+                    "rule after its held FILL");
     end
     step(100);
     if (host::fetches(bucket) - fetched != expected) begin
