@@ -1302,6 +1302,55 @@ module fsc_tb;
     settle();
 
     for (int s = 0; s < SLICES; s++) case_fill_ahead((s + 6) % SLICES);
+    case_update_every_set(0);
+    case_update_every_set(5);
+  endtask
+
+  // Every set of the slice in turn holds a tied bucket, whose lookups
+  // take four S1 slots each, and both pipes look up its rules in every
+  // cycle while an UPDATE of the bucket goes in. The set must be blocked
+  // for the drain to end, because the stream alone keeps S2 busy on it.
+  // The scoreboard then holds every lookup accepted 32 cycles after the
+  // last beat to the new version. Each set has its own blocked bit, so all
+  // 64 are taken.
+  task automatic case_update_every_set(int slice);
+    logic [18:0] buckets [$];
+    int          late;
+
+    for (int set = 0; set < SETS; set++) begin
+      logic [18:0] bucket;
+      bucket = host::bucket_at(slice, set, 830 + set % 5);
+      void'(host::make_bucket(bucket, 4, 2));
+      buckets.push_back(bucket);
+    end
+    warm(buckets);
+
+    foreach (buckets[i]) begin
+      if (!set_tied(buckets[i])) run::fail("bench: bucket is not installed as tied");
+      pool.delete();
+      host::add_rules_to_pool(buckets[i]);
+      outcomes.delete();
+      recording = 1'b1;
+      start_traffic(0);
+      step(6 + run::below(6));
+      host::commit(buckets[i]);
+      host::send_update(buckets[i]);
+      wait_stream();
+      step(2 * SETTLE);
+      stop_traffic();
+      wait_lookups();
+      recording = 1'b0;
+
+      late = 0;
+      foreach (outcomes[k]) begin
+        if (outcomes[k].accepted >= last_taken + SETTLE) late++;
+      end
+      if (late < 4) begin
+        run::fail($sformatf("bench: only %0d lookups of set %0d:%0d accepted after its UPDATE settled",
+                            late, slice, i));
+      end
+    end
+    pool.delete();
   endtask
 
   // The host moves an uncached bucket to versions 4 and 5 while both
