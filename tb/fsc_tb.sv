@@ -1720,6 +1720,65 @@ module fsc_tb;
     end
 
     case_reset_restart();
+    case_sweep_ends();
+  endtask
+
+  // Buckets cached in the first and the last set of a west and an east
+  // slice before a reset must miss after it. Their lookups wait through
+  // the reset and are taken from the first edge with ready high, just
+  // after the sweep has written the last set.
+  task automatic case_sweep_ends();
+    logic [18:0] buckets [$];
+    request_t    keys [$];
+    int          sets [2];
+    int          slices [2];
+    logic [31:0] first_ready;
+
+    slices = '{0, 7};
+    sets = '{0, SETS - 1};
+    foreach (slices[i]) begin
+      foreach (sets[j]) begin
+        logic [18:0] bucket;
+        bucket = host::bucket_at(slices[i], sets[j], 860 + 2 * i + j);
+        void'(host::make_bucket(bucket, 2, 0));
+        buckets.push_back(bucket);
+        keys.push_back(host::rule_request(bucket, host::first_way(bucket)));
+      end
+    end
+    warm(buckets);
+    foreach (keys[i]) begin
+      expect_lookup(i % 2, keys[i], HIT, host_table[int'(buckets[i])].queue[host::first_way(buckets[i])],
+                    "rule before the reset");
+    end
+    settle();
+
+    outcomes.delete();
+    recording = 1'b1;
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    step(3);
+    foreach (keys[i]) lookup(i % 2, keys[i]);
+    step(4);
+    #0.3 rst_n = 1'b1;
+    while (!(req_ready[0] || req_ready[1])) @(negedge clk);
+    first_ready = cycle;
+    wait_ready();
+    while (pipe_queue[0].size() > 0 || pipe_queue[1].size() > 0) @(negedge clk);
+    wait_lookups();
+    recording = 1'b0;
+
+    if (outcomes.size() != keys.size()) begin
+      run::fail($sformatf("bench: %0d of %0d lookups held through the reset returned", outcomes.size(),
+                          keys.size()));
+    end
+    foreach (outcomes[i]) begin
+      if (outcomes[i].status != MISS) begin
+        run::fail($sformatf("key %0d of set %0d:%0d accepted %0d cycles after ready rose returned status %0d, not a miss",
+                            outcomes[i].key_id, outcomes[i].hash[2:0], outcomes[i].hash[8:3],
+                            outcomes[i].accepted - first_ready, outcomes[i].status));
+      end
+    end
+    settle();
   endtask
 
   // Each read is checked against the bench's own counts
