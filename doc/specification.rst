@@ -1182,15 +1182,20 @@ bench's budget of 40 s.
                      slice, with ``host_fetch_ready`` high on     entry was pending or all four were busy,
                      35% and then 8% of cycles                    and at least 40 fetches
    update_race       UPDATEs racing lookups of plain and tied     Section 3.6 and *Crayfish-FSC interface*,
-                     sets, stale entries, FILLs for free or       section 4.4
+                     sets, stale entries, FILLs for free or       sections 4.4 and 4.5
                      foreign entries, a FILL ahead of older
-                     UPDATEs in every slice
+                     UPDATEs in every slice, and an UPDATE of
+                     each of the 64 sets of a west and an east
+                     slice under a stream of tied lookups of
+                     the same set
    hotspot           Both pipes to one east and then one west     Order and contents under UPDATEs, and a
                      slice, also at QUEUE_DEPTH 2                 pipe 1 result that passes waiting pipe 0
                                                                   results in one result buffer
    core_reset        Core resets in mid-message, between          Section 2.3 and *Crayfish-FSC interface*,
-                     messages, under full load and with a         section 6.1
-                     lookup between S2 and S3
+                     messages, under full load and with a         section 6.1, and a miss for every lookup
+                     lookup between S2 and S3, and a reset        to a set cached before the reset
+                     with lookups waiting to sets 0 and 63 of
+                     a west and an east slice that were cached
    apb_reset         APB resets that cut writes at 24 points      *Crayfish-FSC interface*, section 6.3
                      and an RSS write held behind an UPDATE
    registers         Accesses during reset and sweep, the         The register map, RSS entries through
@@ -1200,11 +1205,11 @@ bench's budget of 40 s.
                      slice                                        FILL cut short that changes nothing
    model_cases       Counterexamples of *Protocol models*         Section 3.7
    tag_version_flip  Version bit 0, 1 or 2 of way 0's tag         ERROR, then exactly one fetch and a hit
-                     inverted in an east and in a west slice,     with every rule's queue after its FILL.
-                     so that the set reads newer than the         With an UPDATE that the inverted version
-                     host's bucket                                turns away while the fetch is held, the
-                                                                  stale FILL is dropped and exactly two
-                                                                  fetches repair the set
+                     inverted in east and west slices, so that    with every rule's queue after its FILL.
+                     the set reads newer than the host's          With an UPDATE that the inverted version
+                     bucket. In two cases one or three other      turns away while the fetch is held, the
+                     miss entries of the slice wait for held      stale FILL is dropped and exactly two
+                     FILLs when the ERROR allocates               fetches repair the set
    pipe_fairness     One pipe sends only to one slice on every    The bounds of *Crayfish-FSC interface*,
                      cycle and the other sends uniformly          section 8, for the other pipe: each result
                      hashed hits. Each pipe floods in turn, on    from the flooded slice within 32 cycles of
