@@ -1302,6 +1302,55 @@ module fsc_tb;
     settle();
 
     for (int s = 0; s < SLICES; s++) case_fill_ahead((s + 6) % SLICES);
+    case_update_every_set(0);
+    case_update_every_set(5);
+  endtask
+
+  // Every set of the slice in turn holds a tied bucket, whose lookups
+  // take four S1 slots each, and both pipes look up its rules in every
+  // cycle while an UPDATE of the bucket goes in. The set must be blocked
+  // for the drain to end, because the stream alone keeps S2 busy on it.
+  // The scoreboard then holds every lookup accepted 32 cycles after the
+  // last beat to the new version. Each set has its own blocked bit, so all
+  // 64 are taken.
+  task automatic case_update_every_set(int slice);
+    logic [18:0] buckets [$];
+    int          late;
+
+    for (int set = 0; set < SETS; set++) begin
+      logic [18:0] bucket;
+      bucket = host::bucket_at(slice, set, 830 + set % 5);
+      void'(host::make_bucket(bucket, 4, 2));
+      buckets.push_back(bucket);
+    end
+    warm(buckets);
+
+    foreach (buckets[i]) begin
+      if (!set_tied(buckets[i])) run::fail("bench: bucket is not installed as tied");
+      pool.delete();
+      host::add_rules_to_pool(buckets[i]);
+      outcomes.delete();
+      recording = 1'b1;
+      start_traffic(0);
+      step(6 + run::below(6));
+      host::commit(buckets[i]);
+      host::send_update(buckets[i]);
+      wait_stream();
+      step(2 * SETTLE);
+      stop_traffic();
+      wait_lookups();
+      recording = 1'b0;
+
+      late = 0;
+      foreach (outcomes[k]) begin
+        if (outcomes[k].accepted >= last_taken + SETTLE) late++;
+      end
+      if (late < 4) begin
+        run::fail($sformatf("bench: only %0d lookups of set %0d:%0d accepted after its UPDATE settled",
+                            late, slice, i));
+      end
+    end
+    pool.delete();
   endtask
 
   // The host moves an uncached bucket to versions 4 and 5 while both
@@ -1671,6 +1720,65 @@ module fsc_tb;
     end
 
     case_reset_restart();
+    case_sweep_ends();
+  endtask
+
+  // Buckets cached in the first and the last set of a west and an east
+  // slice before a reset must miss after it. Their lookups wait through
+  // the reset and are taken from the first edge with ready high, just
+  // after the sweep has written the last set.
+  task automatic case_sweep_ends();
+    logic [18:0] buckets [$];
+    request_t    keys [$];
+    int          sets [2];
+    int          slices [2];
+    logic [31:0] first_ready;
+
+    slices = '{0, 7};
+    sets = '{0, SETS - 1};
+    foreach (slices[i]) begin
+      foreach (sets[j]) begin
+        logic [18:0] bucket;
+        bucket = host::bucket_at(slices[i], sets[j], 860 + 2 * i + j);
+        void'(host::make_bucket(bucket, 2, 0));
+        buckets.push_back(bucket);
+        keys.push_back(host::rule_request(bucket, host::first_way(bucket)));
+      end
+    end
+    warm(buckets);
+    foreach (keys[i]) begin
+      expect_lookup(i % 2, keys[i], HIT, host_table[int'(buckets[i])].queue[host::first_way(buckets[i])],
+                    "rule before the reset");
+    end
+    settle();
+
+    outcomes.delete();
+    recording = 1'b1;
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    step(3);
+    foreach (keys[i]) lookup(i % 2, keys[i]);
+    step(4);
+    #0.3 rst_n = 1'b1;
+    while (!(req_ready[0] || req_ready[1])) @(negedge clk);
+    first_ready = cycle;
+    wait_ready();
+    while (pipe_queue[0].size() > 0 || pipe_queue[1].size() > 0) @(negedge clk);
+    wait_lookups();
+    recording = 1'b0;
+
+    if (outcomes.size() != keys.size()) begin
+      run::fail($sformatf("bench: %0d of %0d lookups held through the reset returned", outcomes.size(),
+                          keys.size()));
+    end
+    foreach (outcomes[i]) begin
+      if (outcomes[i].status != MISS) begin
+        run::fail($sformatf("key %0d of set %0d:%0d accepted %0d cycles after ready rose returned status %0d, not a miss",
+                            outcomes[i].key_id, outcomes[i].hash[2:0], outcomes[i].hash[8:3],
+                            outcomes[i].accepted - first_ready, outcomes[i].status));
+      end
+    end
+    settle();
   endtask
 
   // Each read is checked against the bench's own counts
@@ -2256,16 +2364,22 @@ module fsc_tb;
   // that answers an ERROR is installed whatever version the set shows.
   // With an UPDATE of a lower version than the flipped one, the UPDATE is
   // turned away and makes the held FILL stale. That FILL is dropped, and
-  // the next ERROR fetches the bucket once more.
+  // the next ERROR fetches the bucket once more. In the last two cases
+  // other misses of the slice hold one or three entries pending with their
+  // FILLs held, so that the ERROR is kept by another entry than the first.
   task automatic test_tag_version_flip();
-    case_version_upset(5, 4'd6, 4'b0001, 1'b0);
-    case_version_upset(2, 4'd4, 4'b0010, 1'b1);
-    case_version_upset(7, 4'd9, 4'b0100, 1'b0);
+    case_version_upset(5, 4'd6, 4'b0001, 1'b0, 0);
+    case_version_upset(2, 4'd4, 4'b0010, 1'b1, 0);
+    case_version_upset(7, 4'd9, 4'b0100, 1'b0, 0);
+    case_version_upset(0, 4'd10, 4'b0100, 1'b0, 1);
+    case_version_upset(3, 4'd1, 4'b0010, 1'b0, 3);
   endtask
 
-  task automatic case_version_upset(int slice, logic [3:0] version, logic [3:0] flip, bit update);
+  task automatic case_version_upset(int slice, logic [3:0] version, logic [3:0] flip, bit update,
+                                    int busy);
     logic [18:0] bucket;
     logic [18:0] warm_list [$];
+    logic [18:0] held [$];
     contents_t   contents;
     request_t    probe;
     logic [31:0] errors;
@@ -2284,6 +2398,19 @@ module fsc_tb;
     expect_lookup(0, probe, HIT, contents.queue[0], "rule before the upset");
 
     upset_way_zero(bucket, flip);
+
+    // Misses of other sets that keep their entries
+    for (int k = 0; k < busy; k++) begin
+      logic [18:0] other;
+      other = host::bucket_at(slice, 20 + k, 410 + slice);
+      void'(host::make_bucket(other, 2, 0));
+      answer_hold[int'(other)] = 1'b1;
+      held.push_back(other);
+      expect_lookup(k % 2, host::rule_request(other, host::first_way(other)), MISS, '0,
+                    "bucket whose FILL is held");
+      wait_fetch(other);
+    end
+
     apb_read(ADDR_COUNTERS + 12'(4 * COUNT_ERROR), errors, error);
     fetched = host::fetches(bucket);
     answer_hold[int'(bucket)] = 1'b1;
@@ -2302,6 +2429,7 @@ module fsc_tb;
     end
 
     answer_hold.delete(int'(bucket));
+    foreach (held[i]) answer_hold.delete(int'(held[i]));
     wait_answered();
     wait_stream();
     step(SETTLE);
@@ -2315,6 +2443,11 @@ module fsc_tb;
     for (int w = 0; w < WAYS; w++) begin
       expect_lookup(w % 2, host::rule_request(bucket, w), HIT, host_table[int'(bucket)].queue[w],
                     "rule after the FILL that answered the ERROR");
+    end
+    foreach (held[i]) begin
+      expect_lookup(i % 2, host::rule_request(held[i], host::first_way(held[i])), HIT,
+                    host_table[int'(held[i])].queue[host::first_way(held[i])],
+                    "rule after its held FILL");
     end
     step(100);
     if (host::fetches(bucket) - fetched != expected) begin
