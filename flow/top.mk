@@ -259,7 +259,7 @@ top-tree-report: $(TOP_BUILD)/global/$(TOP).odb
 # Routing
 # ----------------------------------------------------------------------
 
-TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl flow/top/clocks.tcl flow/common/port_hold.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
 # Repair on global routes, 1 or 0
 TOP_ROUTE_REPAIR ?= 1

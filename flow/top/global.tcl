@@ -7,7 +7,6 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/top/clocks.tcl
 source flow/top/corners.tcl
-source flow/common/port_hold.tcl
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -69,15 +68,12 @@ if {$::env(ROUTE_REPAIR)} {
     -repair_tns 10 -max_passes 2
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-  # Hold on paths from input ports, which repair_timing leaves, takes delay
-  # cells at the registers' pins, all chosen from this route's parasitics
-  # in one round. They stand in the strips beside the port registers.
   # Without these options the incremental route runs the router's default
   # rounds and stops on overflow. It was still running after ten minutes.
+  # Delay cells for hold inserted here (run 62) left the parasitics of the
+  # global routes inconsistent (EST-0104 after GRT-0232), so hold is left
+  # to the later stages.
   global_route -start_incremental
-  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-  repair_port_hold 6 1
-  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
   detailed_placement
   global_route -end_incremental -congestion_iterations 8 -allow_congestion \
     -congestion_report_file $stage_dir/congestion_repair.rpt
