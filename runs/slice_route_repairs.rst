@@ -7,10 +7,10 @@
 Slice routing: port buffers, routes and the clock guides
 =======================================================
 
-Runs 52 and 53 changed how the slice reaches its routes. Run 52 took run
+Runs 59 and 60 changed how the slice reaches its routes. Run 59 took run
 45's netlist through the new placement and route stages in a build of its
 own, so that the flow's effect could be judged on an unchanged netlist. Run
-53 is the slice rebuilt from synthesis on the RTL that registers every
+60 is the slice rebuilt from synthesis on the RTL that registers every
 lookup input at the top and writes every request into a queue entry
 (specification, section 13).
 
@@ -44,7 +44,7 @@ Fixes
   The cells on clock nets are held in place while the hold buffers are
   legalised, and the guides are put back after the last global route, so
   the detailed router follows the clock routes on which the tree and the
-  repairs were judged. Run 52's detailed route converged to no violation
+  repairs were judged. Run 59's detailed route converged to no violation
   with the guides put back.
 - Hold is repaired against A1's 10 ps of uncertainty at every endpoint, with
   1 ps for the drift to the extracted routes, and 10 ps more at the SRAM
@@ -60,9 +60,9 @@ A setup repair on the extracted routes inside the ECO stage stopped with
 GRT-0703 ("No segment was found in the routing that connects to the pin
 position") at its first pass, because the incremental global route was
 already open. Setup is therefore repaired once more on the last global
-route instead, which on run 52's routes took -126.6 to -109.0 ps in
+route instead, which on run 59's routes took -126.6 to -109.0 ps in
 5.5 minutes. That step is in the flow from commit 'Slice flow: setup
-repaired once more on the last global route', after run 53.
+repaired once more on the last global route', after run 60.
 
 Results
 =======
@@ -72,7 +72,7 @@ The following table gives setup and hold at SS by step.
 .. table:: Slice by step, func mode, SS
 
    ====================================  ====================  ====================  ====================
-   Step                                  Run 45                Run 52                Run 53
+   Step                                  Run 45                Run 59                Run 60
    ====================================  ====================  ====================  ====================
    Global routes, before repair          -253.2 / -81.4 ps     -140.4 / -59.2 ps     -161.9 / -85.6 ps
    After transition and setup repair     -144.9 / -55.7 ps     -65.5 / -60.1 ps      -23.0 / -85.6 ps
@@ -81,7 +81,7 @@ The following table gives setup and hold at SS by step.
    Final stage                           -258.5 / -44.8 ps     n/r                   -136.1 / -48.2 ps
    ====================================  ====================  ====================  ====================
 
-Run 53's final stage has +4.4 ps of setup and -42.5 ps of hold at FF, and
+Run 60's final stage has +4.4 ps of setup and -42.5 ps of hold at FF, and
 its detailed route converged to no violation in seven passes. Its worst
 setup paths are the forwarded output ``fwd1_key[144]`` (-136.1 ps, a 50.6 fF
 wire across the data SRAMs into an INVx1), the write address into the third
@@ -93,5 +93,5 @@ the mean of 334 ps. The register tree's root stands at (44, 68) um, so the
 pin, are reached after a climb of 67 um and back through
 ``clknet_0_clk_regs``, which has 123.5 ps of transition on the routes.
 
-Not checked: run 52 was stopped after its route stage, so it has no
+Not checked: run 59 was stopped after its route stage, so it has no
 extracted or final figures.
