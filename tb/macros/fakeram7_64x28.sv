@@ -26,6 +26,9 @@ module fakeram7_64x28 (
   input  logic        ce_in
 );
 
+  // Icarus takes package variables only through an import
+  import fakeram7_64x28_upset_pkg::*;
+
   logic [27:0] memory [64];
 
   always @(posedge clk) begin
@@ -39,12 +42,11 @@ module fakeram7_64x28 (
     // The upset hits every instance that holds exactly the requested word,
     // so the bench counts the hits to prove that it hit only one. A word
     // written in the same edge is left alone.
-    if (fakeram7_64x28_upset_pkg::armed
-        && memory[fakeram7_64x28_upset_pkg::address] == fakeram7_64x28_upset_pkg::word
-        && !(ce_in && we_in && addr_in == fakeram7_64x28_upset_pkg::address)) begin
-      memory[fakeram7_64x28_upset_pkg::address] <= fakeram7_64x28_upset_pkg::word
-                                                   ^ fakeram7_64x28_upset_pkg::flip;
-      fakeram7_64x28_upset_pkg::hits = fakeram7_64x28_upset_pkg::hits + 1;
+    if (armed
+        && memory[address] == word
+        && !(ce_in && we_in && addr_in == address)) begin
+      memory[address] <= word ^ flip;
+      hits = hits + 1;
     end
   end
 
