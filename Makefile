@@ -19,6 +19,7 @@ all: ci
 -include flow/slice.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/a1.mk
 
 # ----------------------------------------------------------------------
 # Function

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------
+# a1_top.tcl
+# A1 hold and transition repair on the routed A0 top
+# ----------------------------------------------------------------------
+
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/top/corners.tcl
+source flow/slice/tree_procs.tcl
+source eco/a1_procs.tcl
+
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+read_constraints $::env(A1_SDC)
+set_propagated_clock [all_clocks]
+apply_slice_insertion $::env(SLICE_INSERTION)
+
+source $::env(RC_SETTINGS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M4 M5}
+set_dont_use $::env(DONT_USE)
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+set stage_dir $::env(STAGE_DIR)
+
+# ----------------------------------------------------------------------
+# A0 layout
+# ----------------------------------------------------------------------
+
+# The final stage puts the fillers back
+remove_fillers
+
+# The A0 extraction is read over the placement estimate, so that only the
+# nets that the repairs change are estimated again. The slices are timed
+# by the A1 slice's views.
+estimate_parasitics -placement
+read_spef -corner ss $::env(START_SPEF_SS)
+read_spef -corner ff $::env(START_SPEF_FF)
+report_stage $stage_dir a0
+record_slack $stage_dir a0
+report_transition_histogram $stage_dir/a0.transition.rpt
+
+set layout [record_layout]
+
+# ----------------------------------------------------------------------
+# Transitions
+# ----------------------------------------------------------------------
+
+# The global route stage's layer adjustment, which global_route does not
+# keep
+set_global_routing_layer_adjustment M2-M7 0.2
+global_route -start_incremental
+
+# To A1's 180 ps less 5%, with scan_en free so that the chains are covered
+set slew_margin 5
+set slew_target [expr {180 * (100 - $slew_margin) / 100.0}]
+unset_case_analysis [get_ports scan_en]
+buffer_slow_ports $slew_target BUFx4_ASAP7_75t_L
+repair_design -slew_margin $slew_margin
+split_slow_nets $slew_target BUFx4_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_en]
+record_slack $stage_dir transition
+
+# ----------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------
+
+# As in the slice: mode by mode, HB delay cells first and buffers for the
+# endpoints with little setup slack, then delay cells in front of the
+# loads that the resizer leaves, such as those on input port nets
+set hold_margin 1
+set setup_floor 5
+foreach scan_case {0 1} {
+  set_case_analysis $scan_case [get_ports scan_en]
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor} message]} {
+    puts "hold repair stopped: $message"
+  }
+  mend_hold $hold_margin $setup_floor BUFx2_ASAP7_75t_L 6
+}
+set_case_analysis 0 [get_ports scan_en]
+report_stage $stage_dir repaired
+record_slack $stage_dir repaired
+report_transition_histogram $stage_dir/repaired.transition.rpt
+
+# ----------------------------------------------------------------------
+# Legal placement and global route
+# ----------------------------------------------------------------------
+
+legalize_changes $layout
+global_route -end_incremental -congestion_iterations 8 -allow_congestion \
+  -congestion_report_file $stage_dir/congestion.rpt
+
+# flow/common/eco_route.tcl routes this database in detail
+write_db $::env(ECO_PLACED_DB)
