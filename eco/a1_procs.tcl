@@ -33,6 +33,28 @@ proc record_layout {} {
   return $layout
 }
 
+# Pins of every net but the supplies
+proc record_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 # ----------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------
@@ -133,9 +155,11 @@ proc split_slow_nets {limit buffer_cell} {
 # repair_timing -hold leaves endpoints that sit on port nets, or whose
 # setup slack it holds too small for its delay cell (RSZ-0064). Each round
 # puts one delay cell in front of the failing loads of each net, at their
-# centre, and takes it out again when a load's setup slack falls below
-# setup_floor. Those loads are then left alone.
-proc mend_hold {margin setup_floor delay_cell max_rounds} {
+# centre, where every load keeps setup_floor ps of setup slack after the
+# cell's delay_cost ps at SS. Cells are never tried and taken out again:
+# three nets whose trial cell remove_buffers took out were left open in
+# the routes, and the router did not report them.
+proc mend_hold {margin setup_floor delay_cell delay_cost max_rounds} {
   set inserted 0
   set skipped [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -153,13 +177,17 @@ proc mend_hold {margin setup_floor delay_cell max_rounds} {
       if {$pin eq "" || [dict exists $skipped $name]} {
         continue
       }
+      set setup [get_property $pin slack_max]
+      if {$setup - $delay_cost < $setup_floor} {
+        dict set skipped $name $setup
+        continue
+      }
       dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
     }
     if {![dict size $loads]} {
       break
     }
 
-    set kept 0
     dict for {net names} $loads {
       set x 0.0
       set y 0.0
@@ -171,30 +199,12 @@ proc mend_hold {margin setup_floor delay_cell max_rounds} {
       set count [llength $names]
       insert_buffer -load_pins [get_pins $names] -buffer_cell $delay_cell \
         -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name a1_hold
-      set worst_setup [tcl::mathfunc::min {*}[lmap name $names {get_property [get_pins $name] slack_max}]]
-      if {$worst_setup < $setup_floor} {
-        set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] -filter "direction == output"]
-        set buffer [get_cells -quiet -of_objects $driver]
-        # remove_buffers with no argument strips every buffer
-        if {[llength $buffer] != 1 || ![string match a1_hold* [get_full_name $buffer]]} {
-          error "mend_hold: no delay cell found in front of [lindex $names 0]"
-        }
-        remove_buffers $buffer
-        foreach name $names {
-          dict set skipped $name $worst_setup
-        }
-        continue
-      }
-      incr kept
+      incr inserted
     }
-    incr inserted $kept
-    puts "mend_hold round $round: [dict size $loads] nets, $kept delay cells kept, $inserted in all"
-    if {!$kept} {
-      break
-    }
+    puts "mend_hold round $round: [dict size $loads] nets, $inserted delay cells in all"
   }
   dict for {name setup} $skipped {
-    puts [format "mend_hold: %s left, setup slack %.1f ps with one more %s" $name $setup $delay_cell]
+    puts [format "mend_hold: %s left, setup slack %.1f ps" $name $setup]
   }
   puts "mend_hold: $inserted delay cells, [dict size $skipped] endpoints left for want of setup slack"
   return $inserted
@@ -205,9 +215,9 @@ proc mend_hold {margin setup_floor delay_cell max_rounds} {
 # ----------------------------------------------------------------------
 
 # Cells that kept their master stay where they are, so only new and
-# resized cells move. Every net on them loses its wires and is routed
-# again. Returns the changed instances.
-proc legalize_changes {layout} {
+# resized cells move. Every net on them, and every net whose pins changed,
+# loses its wires and is routed again. Returns the changed instances.
+proc legalize_changes {layout nets} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
@@ -231,13 +241,20 @@ proc legalize_changes {layout} {
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-        continue
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
       }
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net])} {
+      dict set rerouted $name $net
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   puts "[llength $changed] new or resized cells, [dict size $rerouted] nets routed again"

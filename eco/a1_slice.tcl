@@ -49,12 +49,13 @@ record_slack $stage_dir a0
 report_transition_histogram $stage_dir/a0.transition.rpt
 
 set layout [record_layout]
+set nets   [record_nets]
 
 # ----------------------------------------------------------------------
 # Transitions
 # ----------------------------------------------------------------------
 
-# The route stage's layer adjustment, which global_route does not keep
+# The route stage's layer adjustment
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
 
@@ -81,6 +82,10 @@ record_slack $stage_dir transition
 # of endpoints, and the next round repairs the drift of the routes.
 set hold_margin 1
 set setup_floor 5
+
+# A BUFx2 in front of a register took 26 ps of setup at SS on run 45
+set buffer_cost 30
+
 foreach scan_case {0 1} {
   set_case_analysis $scan_case [get_ports scan_en]
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
@@ -91,7 +96,7 @@ foreach scan_case {0 1} {
   if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor} message]} {
     puts "hold repair stopped: $message"
   }
-  mend_hold $hold_margin $setup_floor BUFx2_ASAP7_75t_L 6
+  mend_hold $hold_margin $setup_floor BUFx2_ASAP7_75t_L $buffer_cost 6
 }
 set_case_analysis 0 [get_ports scan_en]
 report_stage $stage_dir repaired
@@ -102,7 +107,7 @@ report_transition_histogram $stage_dir/repaired.transition.rpt
 # Legal placement and global route
 # ----------------------------------------------------------------------
 
-legalize_changes $layout
+legalize_changes $layout $nets
 global_route -end_incremental -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $stage_dir/congestion.rpt
 
