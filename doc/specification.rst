@@ -950,22 +950,102 @@ A0 leaves room for A1 in four ways:
    upsized drivers can be connected without moving flops, macros, pins, the
    grid or the clock tree.
 
-At the planned 20,000 cells of a slice, 3% is about 600 instances, and at the
-top's 16,000 about 480. The ECO is sized from the routed A0 databases before
-it is run. Each endpoint whose A0 hold slack at either corner, in any mode,
-is below 5 ps counts as one buffer, and each net whose A0 transition exceeds
-180 ps counts as one resize or buffer. On the routed slice of run 45 (an
-estimate on the SRAMs' typical views, func mode only), 432 endpoints are
-below 5 ps of hold at FF and 87 at SS, and 158 signal nets and 7 output
-ports exceed 180 ps, which sizes the slice's ECO at about 600 changes
-against 3% of its 30,749 instances (922). Run 38 gave about 850 against
-943. On the routed top of run 49 (func mode, an estimate), 1,776 endpoints
-miss hold at FF in sign-off and 3,768 pins see more than 200 ps of
-transition, so its ECO would need several thousand changes against 3% of
-its 38,950 instances (1,168). The top's A0 must close its hold and transitions before
-A1 can be sized within the limit. The
-A1 ECO run's ``cells_added``, ``cells_resized`` and
-``cells_moved`` figures are checked against 3% of each level's instances.
+11.1 Sizing from the A0 databases
+---------------------------------
+
+The ECO is sized from the routed A0 databases before it is run. The A1 SDC
+is read over the A0 SDC, and each of the three modes is timed at SS and FF
+on the flow's own extraction. Each endpoint below 0 ps of hold at either
+corner in any mode counts as one buffer, and each signal net or output port
+above 180 ps counts as one buffer or resize. Changes are counted against the
+level's standard cells, taps and macros aside, as sign-off's
+``placed_cells`` counts them. With taps and macros the slice has 30,742
+instances and the top 38,950, which would allow 922 and 1,168 changes.
+
+The histograms of slice run 45 and top run 49 are given in the following
+table. Capture mode gives the same counts as func mode. The figures rest on
+the SRAMs' typical views and are estimates.
+
+.. table:: A1 sizing from the A0 databases
+
+   ==========================================  ===============  ===============
+   Figure                                      Slice, run 45    Top, run 49
+   ==========================================  ===============  ===============
+   Standard cells                              28,438           24,797
+   Limit at 3%                                 853              743
+   Hold endpoints below 0 ps, func, SS         87               2,377
+   Hold endpoints below 0 ps, func, FF         432              3,431
+   Hold endpoints below 0 ps, shift, SS        14               90
+   Hold endpoints below 0 ps, shift, FF        15               143
+   Hold endpoints in any mode or corner        432              3,461
+   Signal nets above 180 ps                    158              2,574
+   Output ports above 180 ps                   7                11
+   Estimated changes                           597              6,046
+   ==========================================  ===============  ===============
+
+The slice's estimate fits its limit. The top's exceeds it eightfold, because
+its A0 hold at the lookup inputs and its A0 transitions are not closed, and
+its A1 cannot be sized within the limit until they are.
+
+11.2 ECO procedure
+------------------
+
+The ECO reads the routed A0 database and its extraction for each corner,
+the A0 SDC and the A1 addition, and repairs in the following order:
+
+1. A buffer at each port pin whose net exceeds 171 ps (180 ps less 5%).
+2. repair_design to the same target.
+3. A buffer halfway along each net whose extracted transition still exceeds
+   171 ps, because repair_design judges a net by its own estimate and leaves
+   routes that detour.
+4. Hold with 1 ps of margin, with scan_en low and then high, first with the
+   HB delay cells and then with buffers, while setup keeps 5 ps.
+5. A delay cell in front of the loads that the resizer leaves, such as those
+   on input port nets, where their setup slack at SS can take the cell's
+   delay (30 ps is allowed for a BUFx2) and keep 5 ps.
+
+Cells that kept their master are locked while the new and resized ones are
+legalised, and the nets of these are routed again. The clock tree, macros,
+pins, grid and flops are not touched. The slice runs two rounds, the second
+on the first round's routes extracted again. The top runs one, on the A1
+slice's views. The final stage, the GDS and the slice's views are made by
+the A0 scripts on the A1 database with the A1 SDC.
+
+11.3 Measured changes
+---------------------
+
+The A1 slice is the fourth ECO run on run 45's database (*Runs*, record
+*Slice A1 ECO*), and the top's ECO was tried once on run 49's database with
+the views of the slice's second run (*Runs*, record *Top A1 ECO*). Their
+counts are given in the following table, from sign-off's frozen figures for
+the slice and from the ECO's legalisation for the top.
+
+.. table:: A1 changes measured against A0
+
+   ==========================================  ===============  ===============
+   Figure                                      Slice            Top
+   ==========================================  ===============  ===============
+   A0 database                                 Run 45           Run 49
+   Estimated changes                           597              6,046
+   Cells added                                 643              --
+   Cells resized                               29               --
+   Cells moved                                 11               --
+   New or resized cells, all told              683              6,661
+   Share of the standard cells                 2.40%            26.9%
+   Limit                                       3%               3%
+   ==========================================  ===============  ===============
+
+The top's run was stopped in its incremental global route after 38 minutes,
+so it has no routed database and no sign-off. The slice took 14% more
+changes than its estimate. Transitions took more than estimated, because
+nets whose routes detour needed a buffer halfway along them as well as
+repair_design's, while hold took fewer, because the endpoints that sit
+between setup at SS and hold at FF get no cell. After the ECO, sign-off
+finds hold misses at the input-port registers (-22.0 ps at FF, 693
+endpoints), whose setup slack at SS (20 to 40 ps) leaves no room for a
+buffer, one net behind an HB delay cell and seven clock tree leaf inputs
+above 180 ps, which A1 may not rebuild. A run that repaired more of these
+endpoints changed 3.35% of the cells.
 
 12 Figures still to be measured
 ===============================
@@ -989,8 +1069,7 @@ here. They are recorded in the documents named.
                                                        *Top implementation*
    Sustained rate and worst uncontended latency        Bench runs workload and
                                                        latency
-   A1 ECO cell counts                                  *Slice implementation*,
-                                                       *Top implementation*
+   A1 ECO cell counts                                  Section 11.3
    ==================================================  ========================
 
 13 RTL freeze

@@ -65,7 +65,7 @@ typical-only SRAM views is an estimate.
 | Flat timing | no negative slack | setup -258.5 ps (inside the slices), hold -188.4 ps at SS and -124.1 ps at FF (the top's lookup inputs), over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
 | Full sign-off, every mode and corner | SIGNOFF PASS | slice: 23 checks pass, 4 open; top: 18 checks pass; gate-level simulation, the grid, the macros and the static drop, which failed there only on pending rows that they had outgrown, pass in a run of their own with those rows removed; slack, clocks, electrical, routing, DRC, LVS and levels open | `signoff run` | open |
-| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice sized at about 600 changes against 922; top several thousand against 1,168 (func mode only) | final stages, `signoff` slack | open |
+| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice: 2.40% of its standard cells changed, hold -22.0 ps at FF (693 input-port registers), seven clock tree pins over 180 ps; top: 6,661 changes (26.9%) before a global route that did not end | A1 ECO runs, `signoff` goals, slack, electrical | open |
 
 ### Closed
 
@@ -117,8 +117,10 @@ typical-only SRAM views is an estimate.
 - Top clock: port skew 85.1 ps at SS, and the gated branches of the
   register trees are not balanced against the free-running ones on the
   routes.
-- The A1 ECO: the slice's fits its 3% (about 600 of 922), the top's does
-  not until its A0 hold and transitions close.
+- The A1 ECO: the slice's changes 2.40% of its cells, but sign-off still
+  finds hold misses at the input-port registers, whose setup slack at A0's
+  input budgets leaves no room for a buffer, and clock tree pins over
+  180 ps. The top's needs its A0 hold and transitions closed first.
 - The request bus register (R11) took the worst uncontended hit to 12
   cycles, the limit itself, and has not had an independent review.
 - Pipe fairness: when both pipes send only to one slice, pipe 0 takes every
@@ -148,6 +150,9 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make slice-place`, `make top-place` | The flow of each level through placement, one checkpoint per stage |
 | `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | The slice's later stages and its hand-off views |
 | `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages, on the slice's hand-off views (`make top-eco` is scripted but not in the chain) |
+| `make slice-a1-histograms`, `make top-a1-histograms` | The A0 histograms under the A1 limits, with the ECO's estimated size |
+| `make slice-a1`, `make slice-a1-gds`, `make slice-a1-views`, `make top-a1`, `make top-a1-gds` | The A1 ECO on the routed A0 levels, its GDS and the slice's views (`make a1` runs both levels and the counts) |
+| `make slice-a1-changes`, `make top-a1-changes` | Cells added, resized or moved against A0, with the damaged case that must fail |
 | `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
 | `make own-checks` | The project's own checks on the final databases |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
@@ -163,7 +168,8 @@ content of its inputs changes.
 | `rtl/` | The RTL, one module per file, with the SRAM, clock gate and synchronizer wrappers |
 | `tb/` | The self-checking testbench, its reference model and the SRAM models |
 | `model/` | The Murphi models |
-| `constraints/` | SDC of each level, for the modes func, capture and shift |
+| `constraints/` | SDC of each level, for the modes func, capture and shift, and the A1 additions |
+| `eco/` | The A1 ECO scripts, its histograms and its change count |
 | `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and final-stage scripts, and their make fragments |
 | `signoff/` | Sign-off configurations, the locked limits and the list of open items |
 | `doc/` | Specification, interface, slice boundary, implementation of each level, protocol models and the design review |
