@@ -123,7 +123,9 @@ goals, equiv, routing, LVS and DRC, and failed those in the following table.
    ============  ==============================================================
 
 Sign-off counted 643 cells added, 29 resized and 11 moved, 2.40% of the
-standard cells. The sdc check passed, but it holds the SDC only to A0's
+standard cells. With the failing checks listed in signoff/pending, a second
+whole run passed 25 checks, the record of its figures too, and ended
+SIGNOFF OPEN. The sdc check passed, but it holds the SDC only to A0's
 5 ps and 250 ps, because an including configuration cannot tighten the
 locked clock entries or max_slew_ns. Slack and electrical read the A1 SDC.
 
