@@ -20,6 +20,7 @@ all: ci
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/a1.mk
 
 # ----------------------------------------------------------------------
 # Function
