@@ -125,11 +125,11 @@ $(A1_SLICE_BUILD)/final/$(SLICE).v $(A1_SLICE_BUILD)/final/$(SLICE).spef &: $(A1
 a1_slice_view = DESIGN=$(SLICE) FINAL_DB=$(A1_SLICE_BUILD)/final/$(SLICE).odb \
                 SDC=$(A1_SLICE_BUILD)/$(SLICE)_a1.sdc FINAL_SPEF=$(A1_SLICE_BUILD)/final/$(SLICE).spef \
                 VIEW_DIR=$(A1_SLICE_VIEWS) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
-                $(OPENROAD) flow/slice/views.tcl > $(A1_SLICE_VIEWS)/views_$(1).log 2>&1
+                $(OPENROAD) flow/common/views.tcl > $(A1_SLICE_VIEWS)/views_$(1).log 2>&1
 
 $(A1_SLICE_VIEWS)/inputs.md5: $(A1_SLICE_BUILD)/final/$(SLICE).odb FORCE
 	@$(call stamp,$@,$(A1_SLICE_BUILD)/final/$(SLICE).odb $(A1_SLICE_BUILD)/final/$(SLICE).spef \
-	  $(A1_SLICE_BUILD)/final/$(SLICE).v flow/slice/views.tcl flow/common/latency.tcl $(A1_SLICE_SDC) \
+	  $(A1_SLICE_BUILD)/final/$(SLICE).v flow/common/views.tcl flow/common/latency.tcl $(A1_SLICE_SDC) \
 	  $(SLICE_COMMON),$(SLICE_SETTINGS) $(TT_LIBS) $(FF_LIBS))
 
 $(A1_SLICE_VIEWS)/$(SLICE)_ss.lib $(A1_SLICE_VIEWS)/$(SLICE)_tt.lib \
