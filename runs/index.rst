@@ -138,6 +138,9 @@ The runs are listed in the order they were made.
    56   top    global route, by net     -148.2 GR  -9,958 GR    -139.5 GR  550       n/r    --             top_west_strip
    57   top    global route, tree       -119.1 GR  -8,225 GR    -39.5 GR   1,562     n/r    --             top_clock_trunk
    58   top    global route, tree       -185.1 GR  -12,789 GR   -63.5 GR   1,739     n/r    --             top_clock_trunk
+   59   slice  route, run 45 netlist    -126.6 GR  --           -30.6 GR   --        0      --             slice_route_repairs
+   60   slice  final, new RTL           -136.1     -4,279       -48.2      --        0      4,598 (cells)  slice_route_repairs
+   62   top    final, clean route       -133.2     -26,324      -41.2      648       0      --             top_routed_clean
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -234,3 +237,12 @@ Runs 57 and 58 rebuild the top's clock tree from run 49's scan stage
 database through the global stage: run 57 balanced on the clock nets routed
 alone, run 58 on a global route of the whole design. Their slack is on the
 global routes after repair, with hold the worst of SS and FF.
+
+Runs 59 and 60 are the slice with port buffers beside their pins,
+resistance-aware global routes and the clock guides kept through the hold
+repair: run 59 on run 45's netlist, stopped after its route stage, with
+figures on the global routes after hold repair; run 60 on the RTL of the
+late review cases through its final stage. Run 62 is the top on run 60's
+views through its final stage and GDS, on the track-aligned slice rows;
+its slack is on the extracted routes at SS with hold the worst of SS and
+FF, and its overflow is the global stage's.
