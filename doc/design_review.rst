@@ -339,6 +339,6 @@ R20 to R23 on the top's RTL and R24 on the documents, and no finding on R11.
      - The tree stage's table and the counters' read name run 33, and the
        scan table gives the chain lengths of the latest scan stages with
        their runs (specification, section 9.1).
-     - The top's final setup report of run 62, in which no path from the
-       counters reaches the worst paths, and the scan stages' chain lists
-       of runs 61 and 62
+     - The counters' read on run 62's extracted routes at SS (+181.9 ps
+       into ``apb_read_data``, +2.5 ps for the increment), and the scan
+       stages' chain lists of runs 61 and 62

@@ -630,7 +630,9 @@ Before repair the worst setup path starts at a window's age flop whose
 the event counters of the east strip read into ``apb_read_data`` in the
 south strip (-151.4 ps), whose buffers ran around the slices. The value
 registers beside each counter group have since given that read a cycle of
-its own (specification, section 13). The hold
+its own (specification, section 13). On run 62's extracted routes at SS the
+read from the value registers into ``apb_read_data`` meets setup by
+181.9 ps, and the counters' own increment by 2.5 ps. The hold
 repair stops short of its margin (RSZ-0064) on the lookup inputs into the
 window entries (-35.3 ps at ``lk1_req_hash[17]``). Its log counts 39 hold
 buffers (RSZ-0032), which is only its last pass. Before the HB cells were
