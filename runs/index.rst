@@ -140,6 +140,7 @@ The runs are listed in the order they were made.
    58   top    global route, tree       -185.1 GR  -12,789 GR   -63.5 GR   1,739     n/r    --             top_clock_trunk
    59   slice  route, run 45 netlist    -126.6 GR  --           -30.6 GR   --        0      --             slice_route_repairs
    60   slice  final, new RTL           -136.1     -4,279       -48.2      --        0      4,598 (cells)  slice_route_repairs
+   61   slice  ECO, stopped             -112.1     --           -46.2      --        18     --             slice_route_repairs
    62   top    final, clean route       -133.2     -26,324      -41.2      648       0      --             top_routed_clean
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
@@ -242,7 +243,9 @@ Runs 59 and 60 are the slice with port buffers beside their pins,
 resistance-aware global routes and the clock guides kept through the hold
 repair: run 59 on run 45's netlist, stopped after its route stage, with
 figures on the global routes after hold repair; run 60 on the RTL of the
-late review cases through its final stage. Run 62 is the top on run 60's
+late review cases through its final stage. Run 61 is run 60's RTL on the
+grid for the static drop, stopped in its ECO's detailed route; its slack is
+after the ECO's repairs on the extracted routes. Run 62 is the top on run 60's
 views through its final stage and GDS, on the track-aligned slice rows;
 its slack is on the extracted routes at SS with hold the worst of SS and
 FF, and its overflow is the global stage's.

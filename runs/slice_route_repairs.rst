@@ -95,3 +95,33 @@ pin, are reached after a climb of 67 um and back through
 
 Not checked: run 59 was stopped after its route stage, so it has no
 extracted or final figures.
+
+Run 61
+======
+
+Run 61 is the slice of run 60's RTL built from its floorplan in a build of
+its own with the grid of commit 9d783a6 (no halo in the SRAM grids, 0.216 um
+M5 straps over the tag SRAMs, the core straps offset to the row ends), the
+setup repair on the last global route, and the ECO's delay cells for hold
+on paths from input ports. The following table gives it beside run 60, at
+SS.
+
+.. table:: Runs 60 and 61 by step, func mode, SS
+
+   ====================================  ====================  ====================
+   Step                                  Run 60                Run 61
+   ====================================  ====================  ====================
+   Global routes, before repair          -161.9 / -85.6 ps     -301.3 / -126.0 ps
+   After transition and setup repair     -23.0 / -85.6 ps      -62.2 / -126.3 ps
+   Last global route, repaired           -168.3 / -29.7 ps     -147.9 / -54.6 ps
+   Extracted routes                      -184.7 / -50.7 ps     -155.4 / -73.9 ps
+   After the ECO's repairs               -138.2 / -50.7 ps     -112.1 / -46.2 ps
+   ====================================  ====================  ====================
+
+The ECO added 250 delay cells on hold paths from input ports. Run 61's
+detailed route ended its 64 passes with 18 violations, and the ECO's
+detailed route stopped twice on pins without an access point
+(``message_rule[90]_reg/SE``, then ``u_queue.entry_handle[38]_reg/D``). The
+run was stopped during the third attempt, so it has no final stage, no
+sign-off run and no measured static drop on its routes. Run 60 remains the
+slice of record.
