@@ -73,7 +73,8 @@ ci-flow:
 # ----------------------------------------------------------------------
 
 # Both levels from the RTL to GDS, then the sign-off command on each and
-# the project's own checks. Every step runs even when an earlier check
+# the project's own checks, then the A1 ECOs with their sign-off and the
+# hand-off views of both revisions. Every step runs even when an earlier check
 # fails, and the target fails when any of them failed. It takes hours.
 # The top is built on the routed slice's hand-off views, which the top's
 # sign-off configuration reads too.
@@ -84,6 +85,11 @@ signoff:
 	  $(SIGNOFF) run signoff/fsc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice || status=1; \
 	  $(SIGNOFF) run signoff/fsc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) a1 || status=1; \
+	  $(SIGNOFF) run signoff/fsc_slice_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice_a1 || status=1; \
+	  $(SIGNOFF) run signoff/fsc_top_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top_a1 || status=1; \
+	  $(MAKE) handoff || status=1; \
+	  $(MAKE) handoff HANDOFF_REVISION=a1 || status=1; \
 	  exit $$status
 
 clean:
@@ -99,5 +105,8 @@ pictures:
 	DESIGN_DB=build/fsc_slice/place/fsc_slice.odb PICTURE=build/fsc_slice/place/picture.png \
 	  RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	convert build/fsc_slice/place/picture.png -resize 320x -colors 64 doc/pictures/fsc_slice_placed.png
+	DESIGN_DB=build/fsc_top/final/fsc_top.odb PICTURE=build/fsc_top/final/picture.png RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	convert build/fsc_top/final/picture.png -resize 200x -colors 64 doc/pictures/fsc_top_routed.png
 	convert build/fsc_top/pictures/fsc_top_cells.png -resize 300x -colors 64 doc/pictures/fsc_top_placed.png
 	convert build/fsc_top/pictures/fsc_top_rudy.png -resize 300x -colors 64 doc/pictures/fsc_top_rudy.png
