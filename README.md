@@ -11,61 +11,64 @@ fetches buckets from the host and distributes fills and rule updates. The block
 is built in ASAP7 at 1.125 GHz (889 ps) from SystemVerilog with the project's
 own Yosys and OpenROAD flow, driven by make.
 
-<img src="doc/pictures/fsc_slice_placed.png" width="240" alt="Placed slice">
+<img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The placed slice (115 x 135 um): S0 registers in the region along the west
-edge, the three data SRAMs in the east half, the four tag SRAMs at the
-centre.*
+*The routed top of run 62 (290 x 581 um): two columns of four slices, the
+lookup edge in the west strip, the host edge in the east strip.*
 
 ## Status
 
-Nothing is signed off. The RTL was frozen at commit 2290987, and eight
-changes have been made since, each for a failing report, test or review case
-(specification, section 13). Both levels have scan chains, clock trees,
-routed databases and GDS, and a whole sign-off run has been made on each.
-The slice's routing is clean, and its third whole run passes 23 checks, with
-slack, clocks, slew and IR drop open. The top is now placed and routed on the
-routed slice's hand-off views. Its detailed route, bounded to nine passes,
-leaves 16,131 violations around the west strip, so its layout checks fail.
-signoff/pending lists every check that fails with its figure.
+Nothing is signed off, and release 1.0 has not been made. The RTL was
+frozen at commit 2290987, and eight changes have been made since, each for
+a failing report, test or review case (specification, section 13). Both
+levels are routed to no router violation and have GDS and a whole sign-off
+run. The top's detailed route converged to no violation in run 62, on slice
+rows that step by 8.64 um so that the slices' M6 pins stand on the top's
+tracks; its routing, LVS, DRC, clock, grid and static drop checks pass.
+Setup, hold and slew are open at both levels and port skew in the slice,
+and the slice's power and static drop cannot be judged by sign-off because
+it refuses the locked tag SRAM figure (signoff/pending, rows marked
+'tool:').
+The A1 ECO is scripted and was run on the previous slice (run 45) within its
+3%; the top's A1 ECO does not fit and has no routed database.
 
 The following table holds the specification's targets against what has been
 measured. The function figures come from the sign-off function checks (lock,
-design, bench, coverage, mutants) on the RTL of commit a746052 with the
-bench of commit f033a72, which CI repeats. The slice's figures come from run 45 (flow of commit 863579b) and
-its sign-off run, and the top's from run 49 (flow of commit 6582c75, on run
-45's views) and its sign-off run, all listed in runs/index.rst. The own
-checks (scan shift, four-state, flat timing, cell mix, channels) were run on
-those final databases at commit 6582c75. Every figure that rests on the
+design, bench, coverage, mutants) at commit 01d5514, which CI repeats. The
+slice's figures come from run 60 (flow of commit c25838d) and its sign-off
+run, and the top's from run 62 (flow of commit f2d8ea8, on run 60's views)
+and its sign-off run, all listed in runs/index.rst. The own checks were run
+on those final databases at commit f2d8ea8, the top's with the slice of run 60 inside. Every figure that rests on the
 typical-only SRAM views is an estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.999 | bench run workload | met on RTL |
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
-| Bench runs | all pass, under 40 s | all pass | `signoff` bench | met |
+| Flooded slice (interface, section 8) | other pipe at least 0.8 a cycle, waits at most 32 and 48 cycles | 0.863 a cycle, waits 19 and 27 cycles | bench run pipe_fairness | met on RTL |
+| Bench runs | all pass, under 40 s | 16 of 16 items, 3.5 s of simulation | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
-| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,310 synthesized, 28,445 routed (without taps) | slice synth, final netlist | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,914 synthesized (`make top-synth`, commit a746052) | Yosys statistics | |
-| Slice starting utilization | 52% | 51.9% | own cell mix check on the floorplan | met |
-| Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows (run 56) | top floorplan check | met |
-| Top congestion at the strips (R9) | no overflow | 0 after placement in the east strip and over the slices; after the tree 1,539, of which 1,136 in the west strip between y = 220 and 260 um | top global route | open in the west strip |
-| Setup, slice | no negative slack | -258.5 ps at SS (the queue's write select), outputs -240.5 ps | `signoff` slack | open |
-| Hold, slice | no negative slack | -55.6 ps at SS, -42.1 ps at FF (`scan_in[2]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | setup -179.5 ps at SS (1,596 endpoints, lookup hash inputs into the dispatcher), hold -149.2 ps at SS and -99.0 ps at FF (up to 1,776 endpoints, the same inputs) | `signoff` slack | open |
-| Port skew | 44.45 ps | slice 77.4 ps at SS (177 of 3,567 registers over); top 85.1 ps (1,522 of 3,541 over) | `signoff` clocks | open |
-| Clock transition | 60 ps at TT | slice 46.2 ps; top passes | `signoff` clocks | met |
-| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: 98 pins over 250 ps (640.5 ps behind the port buffers); top: 1,688 pins over 250 ps (568 ps), and 23 input ports reach logic with no buffer | `signoff` electrical | open |
-| Hold buffers | under 10% of cell area | slice 4.0% (1,785 cells); top 4.2% (1,880 cells) | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.0%; top 5.3% | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.887% VDD, 1.069% VSS; top VDD 2.24%, VSS 2.14%, from the bumps | `signoff` ir | met for the top |
-| Router violations, LVS, DRC | clean | slice: 0 router violations, LVS and DRC pass; top: 16,131 violations left by the router, 402 shorts, 9 DRC rules beyond a stock block's (1,907 'M6 may not bend' and 224 V6 spacings along the east slices' east edge) | `signoff` routing, lvs, drc | met for the slice |
-| Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 897 flops, all flush on the final netlists of both levels | own scan shift script | met |
-| Flat timing | no negative slack | setup -258.5 ps (inside the slices), hold -188.4 ps at SS and -124.1 ps at FF (the top's lookup inputs), over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown | own script (Icarus) | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice: 23 checks pass, 4 open; top: 18 checks pass; gate-level simulation, the grid, the macros and the static drop, which failed there only on pending rows that they had outgrown, pass in a run of their own with those rows removed; slack, clocks, electrical, routing, DRC, LVS and levels open | `signoff run` | open |
-| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice: 2.40% of its standard cells changed, hold -22.0 ps at FF (693 input-port registers), seven clock tree pins over 180 ps; top: 6,661 changes (26.9%) before a global route that did not end | A1 ECO runs, `signoff` goals, slack, electrical | open |
+| Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | `signoff` mutants | met |
+| Slice size | about 20,000 cells | 19,127 synthesized, 28,182 routed (without taps) | `signoff` size, own cell mix check | QUEUE_DEPTH 5 chosen for it |
+| Top size, own logic | about 16,000 cells | 16,914 synthesized | Yosys statistics | |
+| Slice starting utilization | 52% | 51.8% | own cell mix check on the floorplan | met |
+| Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | own channel check on run 62 | met |
+| Top congestion at the strips (R9) | no overflow | 169 after placement and 648 after the tree in run 62 (9 in the west strip in run 56) | top global route | open; the detailed route converges |
+| Setup, slice | no negative slack | -127.2 ps at SS (third data SRAM's write and read), outputs -152.9 ps (`fwd1_key[144]`) | `signoff` slack | open |
+| Hold, slice | no negative slack | -66.1 ps at SS, -57.8 ps at FF (`fill_data` into `fill_out_data`, 736 to 989 endpoints) | `signoff` slack | open |
+| Setup and hold, top | no negative slack | setup -133.2 ps at SS (578 endpoints: `rss_valid` into the response gate, slice 6 into the result registers, the core reset into ready), hold -28.9 ps at SS and -40.4 ps at FF (up to 632 endpoints, the lookup key pins into their port registers) | `signoff` slack | open |
+| Port skew | 44.45 ps | slice 60.4 ps at SS (226 of 3,565 registers over); top 37.0 ps at SS, 26.5 ps at TT, 25.4 ps at FF (0 of 1,375 over) | `signoff` clocks | met for the top |
+| Clock transition | 60 ps at TT | slice passes; top 54.3 ps | `signoff` clocks | met |
+| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: 19 pins over 250 ps (385.4 ps behind a wire across the data SRAMs); top: 1,914 pins over 250 ps at SS (484 ps), with no repair on the routes, and 12 `scan_out` ports with no buffer | `signoff` electrical | open |
+| Hold buffers | under 10% of cell area | slice 3.0% (1,357 cells); top 3.7% (1,680 cells) | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.3%; top 3.6% | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.674% VDD, 0.745% VSS (own check, since sign-off refuses the locked tag SRAM figure); 0.421% on both rails with the new grid on a regridded copy of run 45, not yet routed; top 1.63% VDD, 1.45% VSS from the bumps | own IR check, `signoff` ir | met for the top |
+| Router violations, LVS, DRC | clean | slice: 0 router violations, LVS and DRC pass; top: 0 router violations, LVS, DRC and the routing check pass | `signoff` routing, lvs, drc | met |
+| Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 900 flops flush through the top's final netlist; the slice's own run fails, because its chain list was written again by a later scan stage (signoff/pending) | own scan shift script | open for the slice's own run |
+| Flat timing | no negative slack | setup -133.2 ps (the top's `rss_valid` into the response gate), hold -34.3 ps at FF (the lookup pins into the port registers), over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs known at 400 core edges) | own script (Icarus) | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice: 22 checks pass; top: 22 checks pass, among them routing, LVS, DRC, clocks, grid, macros and IR; slack, electrical, levels and the record open | `signoff run` | open |
+| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice, on run 45: 2.40% of its standard cells changed, hold -22.0 ps and setup -198.3 ps open, SIGNOFF OPEN with 25 checks passed; top: no routed A1 database (26.9% changed on run 49, its incremental route did not end) | `signoff` on signoff/fsc_slice_a1.toml | open |
 
 ### Closed
 
@@ -78,66 +81,62 @@ typical-only SRAM views is an estimate.
   slice that one pipe floods serves both pipes in turn, every lookup input
   pin drives one flop of a port register, and the slices' sweep status is
   registered per row.
-- The second review's cases R12 to R17, each with a bench case that failed on
-  the previous RTL and a model counterexample with its rule switched off.
-- The testbench with its reference model, and the Murphi models (`make model`).
-- Bench runs for the late review cases, each failing on the RTL before its
-  fix: tag_version_flip (R18) and pipe_fairness (R20), which holds a flooded
-  slice to the bounds of the interface, section 8.
+- The review cases R12 to R24, each with its bench run, model or run
+  (doc/design_review.rst). The late changes, R11 among them, have had a
+  review of their own.
+- The testbench with its reference model and 12 runs, and the Murphi models
+  (`make model`). Bench runs tag_version_flip (R18) and pipe_fairness (R20)
+  fail on the RTL before their fixes.
 - Constraints of both levels in the modes func, capture and shift, designed
   floorplans, and the early sign-off of both levels with nothing failing.
-- The slice's ECO stage routes in a session of its own and starts again when
-  the router stops on a pin without access (DRT-1231); its port buffers took
-  the output ports over 250 ps from 65 to 3.
-- The top is built on the routed slice's hand-off views, with the slice's
-  register latency read from them. The counters' read no longer crosses the
-  die in one cycle, the slice reset no longer fans out across it, and the
-  register trees no longer draw nets across a slice from the column channel.
-- The top's grid: the bottom row's VSS is joined, M8 and M9 are twice as
-  dense, and each bump feeds its straps along its whole pad.
+- The top's detailed route converges to no violation: the slice rows step by
+  8.64 um, so that the slices' M6 pins stand on the top's tracks, and the
+  result collector stands below the result pins (runs 50 to 56 and 62).
+- The top's clock trunk on M6 and M7, balanced on global routes: slice pins
+  within 4.4 ps of each other and port registers within 37.0 ps of the top
+  flops' mean in run 62's final stage.
+- The slice's port buffers stand beside their pins, its global routes are
+  resistance-aware, and its clock nets keep their first routes through the
+  hold repair (runs 59 and 60).
+- The A1 stepping is scripted: constraints over the A0 SDC, the ECO of both
+  levels, histograms, change counts, A1 sign-off configurations and make
+  targets (`make a1`).
+- The hand-off views of both levels and revisions (`make handoff`), and the
+  integration notes (doc/integration.rst).
 - The project's own checks (`make own-checks`): scan shift simulation,
   four-state simulation, flat timing, hold-buffer area, SLVT share, starting
-  utilization and channel widths, each seen to fail on its case in
-  tests/cases.
+  utilization, channel widths and the slice's static drop, each seen to
+  fail on its case in tests/cases.
 
 ### Open
 
-- Slice timing: the new netlist's worst path runs through 20 cells of the
-  queue's write select (-258.5 ps); the wires from the S0 region's output
-  buffers to the port buffers are not repaired, which costs the outputs
-  -240.5 ps and leaves 98 pins over 250 ps; hold at `scan_in[2]` (-55.6 ps)
-  was left by the ECO's repair.
-- Slice IR drop: wider M5 straps everywhere gave 0.462% but cost setup
-  through congestion; straps widened only over the tag SRAMs are untried.
-  Sign-off adds the stated SRAM power to the fakeram Liberty power (about
-  4.2 mW a tag SRAM, against the requirements' 1 mW).
-- Top routing: run 49's bounded detailed route left 16,131 violations,
-  nearly all at the slice pins of rows 0, 2 and 3, whose M6 pins lay off
-  the top's tracks. The slice rows now step by 8.64 um, and with the result
-  collector under the result pins the overflow after the tree fell from
-  1,539 to 550 (9 in the west strip, run 56); the top has not been routed
-  in detail on that floorplan.
-- Top timing in run 49: hold at the lookup inputs missed because the
-  dispatcher's registers are clocked about 110 ps after the port registers'
-  mean, and the resizer leaves the input ports' nets alone; the AND of the
-  slices' `init_done` crossed the die in one cycle; the ECO stage's
-  incremental global route did not end, so the ECO is not in the chain. The
-  RTL now has a port register at every lookup pin and the sweep status
-  registered per row (R21, R22), and the flow has not yet been run on it.
-- Top clock: port skew 85.1 ps at SS, and the gated branches of the
-  register trees are not balanced against the free-running ones on the
-  routes.
-- The A1 ECO: the slice's changes 2.40% of its cells, but sign-off still
-  finds hold misses at the input-port registers, whose setup slack at A0's
-  input budgets leaves no room for a buffer, and clock tree pins over
-  180 ps. The top's needs its A0 hold and transitions closed first.
-- The request bus register (R11) took the worst uncontended hit to 12
-  cycles, the limit itself, and has not had an independent review.
-- Mutant survivors: 11 and 98 change nothing at the ports under the SRAM
-  models; 16, new with the two-cycle read, sets a bit of the read data
-  register on write and refused transfers, which APB3 leaves undefined and
-  the bench does not check. The slice's own run draws other mutants and
-  passes with 26 of 30.
+- Slice timing (run 60): the third data SRAM's write address and read data
+  cross the bank (-127.2 ps), and the forwarded outputs cross the data SRAMs
+  on M6, where no repeater can stand (-152.9 ps, 385 ps of slew). Hold at
+  the `fill_data` input registers (-66.1 ps) follows from their clock
+  arriving about 60 ps after the mean, with too little setup under the
+  700 ps input budget for the delay that hold needs.
+- Slice clock: the register tree's root stands in the middle of the west
+  region, so the registers at the south edge are reached after a climb of
+  67 um and back, and port skew is 60.4 ps. A root for the channel between
+  the data SRAMs made the whole tree 100 ps later and was not kept.
+- Slice static drop: the new grid gave 0.421% on a regridded copy of run 45,
+  but the slice built with it (run 61) was stopped in its ECO, and its
+  global routes started 140 ps worse than run 60's. Sign-off's power and ir
+  checks cannot run on the locked tag SRAM figure of 0.0 mW (a tool fault,
+  'tool:' rows in signoff/pending).
+- The slice's own scan shift run fails on run 60, whose chain list was
+  written again by a later scan stage in the same build folder.
+- Top timing (run 62): `rss_valid` into the response gate, slice 6 into the
+  result registers and the core reset into the ready registers miss setup by
+  up to 133 ps; the lookup pins miss hold by up to 41 ps at FF, since no
+  hold repair acts on the routes (the top's ECO stage is not in the chain,
+  and delay cells inserted on the global routes stopped that stage).
+- The top was built on run 60's slice views; the slice flow has moved on
+  since (run 61's grid), so the next build rebuilds both levels.
+- The A1 ECO was run only on slice run 45, and the top's does not fit its 3%.
+- Mutant survivors: top 11, 16 and 98; slice 27, 30 and 106 (specification,
+  section 14, and the bench's notes).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
   although the requirements call depths 2 to 5 acceptable.
 
@@ -161,10 +160,10 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make slice-a1`, `make slice-a1-gds`, `make slice-a1-views`, `make top-a1`, `make top-a1-gds` | The A1 ECO on the routed A0 levels, its GDS and the slice's views (`make a1` runs both levels and the counts) |
 | `make slice-a1-changes`, `make top-a1-changes` | Cells added, resized or moved against A0, with the damaged case that must fail |
 | `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
-| `make own-checks` | The project's own checks on the final databases |
+| `make own-checks` | The project's own checks on the final databases, the slice's static drop among them |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF and the SDC of each mode for both levels, from their final databases, into `build/handoff/` (`HANDOFF_REVISION=a1` for the A1 stepping) |
-| `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, and the own checks (hours) |
-| `make pictures` | The layout picture above |
+| `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, the own checks, the A1 ECOs with their sign-off, and the hand-off views of both revisions (hours) |
+| `make pictures` | The layout pictures in the documents and above |
 
 `build/` holds everything that is generated. Each stage is redone when the
 content of its inputs changes.
