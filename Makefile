@@ -75,21 +75,34 @@ ci-flow:
 # Both levels from the RTL to GDS, then the sign-off command on each and
 # the project's own checks, then the A1 ECOs with their sign-off and the
 # hand-off views of both revisions. Every step runs even when an earlier check
-# fails, and the target fails when any of them failed. It takes hours.
-# The top is built on the routed slice's hand-off views, which the top's
-# sign-off configuration reads too.
+# fails, and the target fails when any of them failed. It takes hours, so
+# steps that need nothing from each other run side by side: the slice's
+# sign-off and A1 ECO beside the top's flow, the top's sign-off and own
+# checks beside the top's A1 ECO, and the A1 sign-offs beside the hand-off
+# views. Each side step logs into build/signoff-STEP.log. A side make is
+# told (-o) that the A0 slice it starts from is up to date, so that two
+# makes never stamp the same stage at once. The top is built on the routed
+# slice's hand-off views, which the top's sign-off configuration reads too.
+signoff_step = ( $(1) ) > build/signoff-$(2).log 2>&1 || { echo "signoff: step $(2) failed" >> build/signoff-failed.txt; exit 1; }
+a0_slice_held = $(foreach file,odb spef v gds,-o $(SLICE_BUILD)/final/$(SLICE).$(file))
+
 signoff:
 	$(MAKE) slice-gds slice-views
-	$(MAKE) top-gds
-	@status=0; \
-	  $(SIGNOFF) run signoff/fsc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice || status=1; \
-	  $(SIGNOFF) run signoff/fsc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) a1 || status=1; \
-	  $(SIGNOFF) run signoff/fsc_slice_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice_a1 || status=1; \
-	  $(SIGNOFF) run signoff/fsc_top_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top_a1 || status=1; \
+	@rm -f build/signoff-failed.txt; status=0; \
+	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice,fsc_slice) & side_slice=$$!; \
+	  $(call signoff_step,$(MAKE) $(a0_slice_held) slice-a1-gds slice-a1-views,slice_a1) & side_a1=$$!; \
+	  $(MAKE) top-gds || status=1; \
+	  wait $$side_slice || status=1; wait $$side_a1 || status=1; \
+	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top,fsc_top) & side_top=$$!; \
+	  $(call signoff_step,$(MAKE) own-checks,own_checks) & side_checks=$$!; \
+	  $(MAKE) top-a1-gds || status=1; \
+	  $(MAKE) slice-a1-changes top-a1-changes || status=1; \
+	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_slice_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice_a1,fsc_slice_a1) & side_slice_a1=$$!; \
+	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_top_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top_a1,fsc_top_a1) & side_top_a1=$$!; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) handoff HANDOFF_REVISION=a1 || status=1; \
+	  for job in $$side_top $$side_checks $$side_slice_a1 $$side_top_a1; do wait $$job || status=1; done; \
+	  tail -n 3 build/signoff-*.log; if [ -f build/signoff-failed.txt ]; then cat build/signoff-failed.txt; fi; \
 	  exit $$status
 
 clean:

@@ -169,6 +169,11 @@ top-a1-changes:
 # Top: repair, legal placement and detailed route
 # ----------------------------------------------------------------------
 
+# The repairs and the incremental global route of the A1 top are bounded in
+# time, since on run 49's top that route ran 38 minutes without ending; a
+# stage that runs over fails.
+A1_TOP_ECO_LIMIT ?= 40m
+
 # One round on the A1 slice's views, since a detailed route of the top
 # takes about an hour. The router's passes are bounded as in the top's
 # ECO stage.
@@ -184,7 +189,7 @@ $(A1_TOP_BUILD)/eco/$(TOP).odb: $(A1_TOP_BUILD)/eco/inputs.md5
 	@$(call top_stage,{ DESIGN=$(TOP) STAGE_DIR=$(dir $@) START_DB=$(A1_TOP_START).odb \
 	  START_SPEF_SS=$(A1_TOP_START)_ss.spef START_SPEF_FF=$(A1_TOP_START)_ff.spef $(a1_top_views) \
 	  SDC=$(TOP_SDC) A1_SDC=$(A1_TOP_SDC) FSC_MODE=func ECO_PLACED_DB=$(dir $@)placed.odb \
-	  $(OPENROAD) eco/a1_top.tcl \
+	  timeout $(A1_TOP_ECO_LIMIT) $(OPENROAD) eco/a1_top.tcl \
 	  && export ECO_ROUTE_ARGS="-droute_end_iter 2" && $(call eco_route,$(A1_TOP_BUILD)/eco,$(TOP)); },eco)
 
 # ----------------------------------------------------------------------

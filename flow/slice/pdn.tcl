@@ -51,7 +51,55 @@ if {$row_end == 0.0} {
 set strap_pitch  2.700
 set vdd_centre   [expr {$row_end - 0.170}]
 set core_left    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set strap_offset [format %.3f [expr {fmod($vdd_centre - 0.192 - $core_left, $strap_pitch)}]]
+set strap_offset [expr {fmod($vdd_centre - 0.192 - $core_left, $strap_pitch)}]
+
+# Two macros side by side leave a channel too narrow for rows (0.5 um
+# between the first two data SRAMs). A pair there feeds nothing, and in
+# run 61 the router then left 18 M4 spacing violations at the second data
+# SRAM's edge, where run 60's grid had no strap. The pairs are moved west,
+# in steps of 0.054 um and by 1 um at most, until none comes within 0.1 um
+# of such a channel; one pair still stands inside the tag rows' ends.
+set channels {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+foreach a $macros {
+  foreach b $macros {
+    set gap [expr {([$b xMin] - [$a xMax]) / double($dbu)}]
+    if {$gap > 0 && $gap < 2.0 && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend channels [list [expr {[$a xMax] / double($dbu)}] [expr {[$b xMin] / double($dbu)}]]
+    }
+  }
+}
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+proc pairs_clear {offset core_left core_right pitch channels} {
+  for {set x [expr {$core_left + $offset}]} {$x < $core_right} {set x [expr {$x + $pitch}]} {
+    foreach channel $channels {
+      lassign $channel low high
+      if {$x + 0.312 > $low - 0.1 && $x < $high + 0.1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set shift 0.0
+while {![pairs_clear [expr {$strap_offset - $shift}] $core_left $core_right $strap_pitch $channels]} {
+  set shift [expr {$shift + 0.054}]
+  if {$shift > 1.0} {
+    stop_flow "no M5 strap offset keeps the pairs out of the channels between macros"
+  }
+}
+set strap_offset [expr {$strap_offset - $shift}]
+if {$strap_offset < 0} {
+  set strap_offset [expr {$strap_offset + $strap_pitch}]
+}
+set strap_offset [format %.3f $strap_offset]
+puts "pdn: [llength $channels] channels between macros, M5 pairs moved west by\
+ [format %.3f $shift] um to offset $strap_offset"
 
 # The M6 straps are the slice's supply pins, reached from the top's M7
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with GROUND

@@ -198,6 +198,31 @@ dict for {chain members} $chains {
   $out_buffer setPlacementStatus PLACED
 }
 
+# The slices' chains leave through their own scan_out pins. Sign-off
+# times a slice as a cell, so a port fed straight from a slice pin meets
+# logic with no buffer between (run 62: scan_out[0] to [11], whose slices
+# stand next to the ports, so no repeater came either). Each such port gets
+# a buffer beside it.
+set passed_buffers 0
+for {set chain 0} {$chain < $first_chain} {incr chain} {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
+    stop_flow "scan_out\[$chain\] is missing or has no net"
+  }
+  set slice_net [$scan_out getNet]
+  $scan_out disconnect
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  $scan_out connect $out_net
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $slice_net
+  [$out_buffer findITerm Y] connect $out_net
+  set out_box [$scan_out getBBox]
+  $out_buffer setLocation [$out_box xMin] [expr {round(1.5 * $dbu)}]
+  $out_buffer setPlacementStatus PLACED
+  incr passed_buffers
+}
+puts "scan: $passed_buffers buffers at the slices' scan_out ports"
+
 # ----------------------------------------------------------------------
 # Chain checks
 # ----------------------------------------------------------------------
