@@ -216,7 +216,7 @@ $(TOP_BUILD)/scan/$(TOP).odb: $(TOP_BUILD)/scan/inputs.md5
 # ----------------------------------------------------------------------
 
 TOP_CORNERS := flow/top/corners.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FF)
-TOP_CTS_IN  := $(TOP_BUILD)/scan/$(TOP).odb flow/top/cts.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_CTS_IN  := $(TOP_BUILD)/scan/$(TOP).odb flow/top/cts.tcl flow/top/legal_procs.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 TOP_INSERTION := $(TOP_SLICE_INSERTION_SS) $(TOP_SLICE_INSERTION_FF)
 TOP_LATENCY   := $(TOP_SLICE_LATENCY_SS) $(TOP_SLICE_LATENCY_FF)
 top_views    = SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_INSERTION="$(TOP_INSERTION)" \
@@ -259,7 +259,7 @@ top-tree-report: $(TOP_BUILD)/global/$(TOP).odb
 # Routing
 # ----------------------------------------------------------------------
 
-TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
+TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl flow/top/legal_procs.tcl flow/common/port_hold.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
 # Repair on global routes, 1 or 0
 TOP_ROUTE_REPAIR ?= 1

@@ -7,8 +7,10 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/top/clocks.tcl
 source flow/top/corners.tcl
+source flow/common/port_hold.tcl
 
 read_db $::env(CTS_DB)
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -53,29 +55,68 @@ report_clock_arrival $stage_dir/global.arrival $slice_latency
 # ----------------------------------------------------------------------
 
 # ROUTE_REPAIR=0 leaves the repair out and routes the tree stage's
-# netlist as it is. The repair is bounded, because on a top that is far
-# from closure it took longer than the routing. Setup is repaired by
-# sizing, Vt and pin swaps in two passes, which adds no cell that could
-# land on a slice. repair_timing does not repair hold here: with the HB
-# cells and a cap of 2% of the cells, it had not finished its first pass
-# over 2,319 endpoints after eight minutes.
+# netlist as it is. Most of the repair is done here, on the global routes'
+# parasitics, so that the routed top needs little: run 62 had no repair
+# after the tree stage and kept 1,914 pins over 250 ps and -40.4 ps of hold
+# at FF into the lookup pins' registers, and an A1 ECO on its routes then
+# changed 5,598 cells, 4,281 of them for transitions.
+#
+# On the global routes' parasitics every repeater waits for the router's
+# update of its nets, and repair_design had not passed its first tenth of
+# 36,082 nets after 15 minutes, with or without an incremental route
+# open. As in the slice's route stage, those parasitics are therefore
+# written out and read back over the placement estimate, so that only the
+# nets that the repairs make or change are estimated from placement. The
+# whole design is routed globally again at the end, as the first route
+# here was; the tree stage balanced the clock on such a route too.
 if {$::env(ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing -spef_file $stage_dir/global.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $stage_dir/global_$corner.spef
+  }
+
+  # Transitions to the flow's 170 ps with a margin for the detours of the
+  # detailed routes, with scan_en and test_mode free so that the chains
+  # and both trees are covered
+  set slew_margin 10
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis [expr {$::env(FSC_MODE) eq "func" ? 0 : 1}] [get_ports test_mode]
+  report_stage $stage_dir designed
+
+  # Setup by sizing, Vt and pin swaps in two passes, which adds no cell
+  # that could land on a slice
   set setup_margin 5
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $::env(DONT_USE)
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp \
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp -skip_buffer_removal \
     -repair_tns 10 -max_passes 2
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-  # Without these options the incremental route runs the router's default
-  # rounds and stops on overflow. It was still running after ten minutes.
-  # Delay cells for hold inserted here (run 62) left the parasitics of the
-  # global routes inconsistent (EST-0104 after GRT-0232), so hold is left
-  # to the later stages.
-  global_route -start_incremental
+  # Hold at every endpoint with A1's extra 5 ps of uncertainty and 3 ps
+  # for the drift to the extracted routes, scan_en free so that shift
+  # paths are covered. repair_timing leaves most paths from input ports,
+  # which then get a delay cell at their register's pin where setup
+  # allows (flow/common/port_hold.tcl).
+  set hold_margin 8
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10} message]} {
+    puts "hold repair stopped: $message"
+  }
+  repair_port_hold $hold_margin 3
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+
+  # New cells that landed on a slice or in the column channel are moved
+  # out before legalisation, as at the tree stage
+  source flow/top/legal_procs.tcl
+  clear_slices
+  clear_column
   detailed_placement
-  global_route -end_incremental -congestion_iterations 8 -allow_congestion \
+  global_route -congestion_iterations 8 -allow_congestion -verbose \
     -congestion_report_file $stage_dir/congestion_repair.rpt
 }
 
