@@ -39,7 +39,7 @@ set stage_dir $::env(STAGE_DIR)
 # placed top kept an overflow of some 160 after ten of them, which the
 # detailed router can absorb. The rounds are capped at eight. The router
 # writes no report when nothing overflows, so old ones are removed first.
-file delete -force $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt
+file delete -force {*}[glob -nocomplain $stage_dir/congestion*.rpt]
 set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_iterations 8 -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt
@@ -69,55 +69,64 @@ report_clock_arrival $stage_dir/global.arrival $slice_latency
 # nets that the repairs make or change are estimated from placement. The
 # whole design is routed globally again at the end, as the first route
 # here was; the tree stage balanced the clock on such a route too.
+#
+# The new nets' placement estimate falls short of their routes, so the
+# repair runs twice: after the first round 688 pins were still over 170 ps
+# on the new global routes (up to 403 ps), against 2,484 before it.
 if {$::env(ROUTE_REPAIR)} {
-  estimate_parasitics -global_routing -spef_file $stage_dir/global.spef
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $stage_dir/global_$corner.spef
-  }
-
-  # Transitions to the flow's 170 ps with a margin for the detours of the
-  # detailed routes, with scan_en and test_mode free so that the chains
-  # and both trees are covered
-  set slew_margin 10
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $slew_margin
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis [expr {$::env(FSC_MODE) eq "func" ? 0 : 1}] [get_ports test_mode]
-  report_stage $stage_dir designed
-
-  # Setup by sizing, Vt and pin swaps in two passes, which adds no cell
-  # that could land on a slice
-  set setup_margin 5
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use $::env(DONT_USE)
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp -skip_buffer_removal \
-    -repair_tns 10 -max_passes 2
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-  # Hold at every endpoint with A1's extra 5 ps of uncertainty and 3 ps
-  # for the drift to the extracted routes, scan_en free so that shift
-  # paths are covered. repair_timing leaves most paths from input ports,
-  # which then get a delay cell at their register's pin where setup
-  # allows (flow/common/port_hold.tcl).
-  set hold_margin 8
-  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-  unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10} message]} {
-    puts "hold repair stopped: $message"
-  }
-  repair_port_hold $hold_margin 3
-  set_case_analysis 0 [get_ports scan_en]
-  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-
-  # New cells that landed on a slice or in the column channel are moved
-  # out before legalisation, as at the tree stage
   source flow/top/legal_procs.tcl
-  clear_slices
-  clear_column
-  detailed_placement
-  global_route -congestion_iterations 8 -allow_congestion -verbose \
-    -congestion_report_file $stage_dir/congestion_repair.rpt
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing -spef_file $stage_dir/global_round$round.spef
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $stage_dir/global_round${round}_$corner.spef
+    }
+
+    # Transitions to the flow's 170 ps with a margin for the detours of
+    # the detailed routes, with scan_en and test_mode free so that the
+    # chains and both trees are covered
+    set slew_margin 10
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis [expr {$::env(FSC_MODE) eq "func" ? 0 : 1}] [get_ports test_mode]
+    report_stage $stage_dir designed$round
+
+    # Setup by sizing, Vt and pin swaps in two passes, which adds no cell
+    # that could land on a slice and takes out no buffer
+    set setup_margin 5
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $::env(DONT_USE)
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp \
+      -skip_buffer_removal -repair_tns 10 -max_passes 2
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+    # Hold at every endpoint with A1's extra 5 ps of uncertainty and 3 ps
+    # for the drift to the extracted routes, scan_en free so that shift
+    # paths are covered. repair_timing leaves most paths from input ports,
+    # which then get a delay cell at their register's pin where setup
+    # allows (flow/common/port_hold.tcl).
+    set hold_margin 8
+    unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10} message]} {
+      puts "hold repair stopped: $message"
+    }
+    repair_port_hold $hold_margin 3
+    set_case_analysis 0 [get_ports scan_en]
+    set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+
+    # New cells that landed on a slice or in the column channel are moved
+    # out before legalisation, as at the tree stage
+    clear_slices
+    clear_column
+    detailed_placement
+    global_route -congestion_iterations 8 -allow_congestion -verbose \
+      -congestion_report_file $stage_dir/congestion_round$round.rpt
+    estimate_parasitics -global_routing
+    report_stage $stage_dir round$round
+    write_corners $stage_dir round$round
+  }
 }
 
 check_placement -verbose
