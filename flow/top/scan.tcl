@@ -209,13 +209,20 @@ for {set chain 0} {$chain < $first_chain} {incr chain} {
   if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
     stop_flow "scan_out\[$chain\] is missing or has no net"
   }
-  set slice_net [$scan_out getNet]
-  $scan_out disconnect
-  set out_net [odb::dbNet_create $block "scan_out_$chain"]
-  $scan_out connect $out_net
+  # The port keeps its net, whose name the netlist writer gives to the
+  # port bit: moved to a new net, the port's old net kept that name and
+  # the written netlist fed the buffer from its own output (run 66).
+  set port_net  [$scan_out getNet]
+  set slice_net [odb::dbNet_create $block "scan_chain_${chain}_tail"]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $slice_net
+    }
+  }
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$out_buffer findITerm A] connect $slice_net
-  [$out_buffer findITerm Y] connect $out_net
+  [$out_buffer findITerm Y] connect $port_net
   set out_box [$scan_out getBBox]
   $out_buffer setLocation [$out_box xMin] [expr {round(1.5 * $dbu)}]
   $out_buffer setPlacementStatus PLACED
