@@ -118,6 +118,9 @@ pictures:
 	DESIGN_DB=build/fsc_slice/place/fsc_slice.odb PICTURE=build/fsc_slice/place/picture.png \
 	  RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	convert build/fsc_slice/place/picture.png -resize 320x -colors 64 doc/pictures/fsc_slice_placed.png
+	DESIGN_DB=build/fsc_slice/final/fsc_slice.odb PICTURE=build/fsc_slice/final/picture.png \
+	  RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	convert build/fsc_slice/final/picture.png -resize 320x -colors 64 doc/pictures/fsc_slice_routed.png
 	DESIGN_DB=build/fsc_top/final/fsc_top.odb PICTURE=build/fsc_top/final/picture.png RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	convert build/fsc_top/final/picture.png -resize 200x -colors 64 doc/pictures/fsc_top_routed.png

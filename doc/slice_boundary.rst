@@ -50,14 +50,14 @@ than the request bus is a push against credits held by the sender.
                                   whose fill_slice equals slice_id.
    Fill repeat        fill_out_*  The slice's fill input register, driving the west
                                   neighbour's fill bus.
-   Message credit     fill_credit Pulse when the slice's message buffer is free
-                                  again, which is when the writer unblocks the set
-                                  or drops the message. The distributor starts each slice at one
-                                  credit after reset and sends a header only while
-                                  it holds the slice's credit.
+   Message credit     fill\_      Pulse when the slice's message buffer is free
+                      credit      again, which is when the writer unblocks the set
+                                  or drops the message. The distributor starts each
+                                  slice at one credit after reset and sends a header
+                                  only while it holds the slice's credit.
    Fetch              fetch_*     Push of one fetch: bucket and miss entry. The slice
                                   starts at one credit after reset.
-   Fetch credit       fetch_      Pulse from the fetch arbiter when the slice's
+   Fetch credit       fetch\_     Pulse from the fetch arbiter when the slice's
                       credit      one-entry buffer is free again.
    Passthrough        thru_*      One plain register per channel, carrying the
                                   neighbour's channel one cycle later.
@@ -88,9 +88,9 @@ one height on both edges.
 
 The top drives a west slice's west edge (request bus, rsp_credit,
 thru_rsp_credit_in) and reads its results, queue credits and sweep status, both
-its own and the thru_ copies of its east neighbour's. The top drives an east
+its own and the ``thru_`` copies of its east neighbour's. The top drives an east
 slice's east edge (fill bus, fetch_credit, thru_fetch_credit_in) and reads its
-fetches and message credits, both its own and the thru_ copies of its west
+fetches and message credits, both its own and the ``thru_`` copies of its west
 neighbour's.
 
 3 Internal messages

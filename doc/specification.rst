@@ -1049,30 +1049,33 @@ level's standard cells, taps and macros aside, as sign-off's
 ``placed_cells`` counts them. With taps and macros the slice has 30,742
 instances and the top 38,950, which would allow 922 and 1,168 changes.
 
-The histograms of slice run 45 and top run 49 are given in the following
-table. Capture mode gives the same counts as func mode. The figures rest on
-the SRAMs' typical views and are estimates.
+The histograms of slice runs 45 and 63 and top runs 49 and 66 are given in
+the following table. Capture mode gives the same counts as func mode. The
+figures rest on the SRAMs' typical views and are estimates.
 
 .. table:: A1 sizing from the A0 databases
 
-   ==========================================  ===============  ===============
-   Figure                                      Slice, run 45    Top, run 49
-   ==========================================  ===============  ===============
-   Standard cells                              28,438           24,797
-   Limit at 3%                                 853              743
-   Hold endpoints below 0 ps, func, SS         87               2,377
-   Hold endpoints below 0 ps, func, FF         432              3,431
-   Hold endpoints below 0 ps, shift, SS        14               90
-   Hold endpoints below 0 ps, shift, FF        15               143
-   Hold endpoints in any mode or corner        432              3,461
-   Signal nets above 180 ps                    158              2,574
-   Output ports above 180 ps                   7                11
-   Estimated changes                           597              6,046
-   ==========================================  ===============  ===============
+   ==========================================  =========  =========  =========  =========
+   Figure                                      Slice 45   Slice 63   Top 49     Top 66
+   ==========================================  =========  =========  =========  =========
+   Standard cells                              28,438     28,382     24,797     31,437
+   Limit at 3%                                 853        851        743        943
+   Hold endpoints below 0 ps, func, SS         87         145        2,377      0
+   Hold endpoints below 0 ps, func, FF         432        707        3,431      79
+   Hold endpoints below 0 ps, shift, SS        14         90         90         0
+   Hold endpoints below 0 ps, shift, FF        15         456        143        4
+   Hold endpoints in any mode or corner        432        707        3,461      80
+   Signal nets above 180 ps                    158        19         2,574      399
+   Output ports above 180 ps                   7          0          11         0
+   Estimated changes                           597        726        6,046      479
+   ==========================================  =========  =========  =========  =========
 
-The slice's estimate fits its limit. The top's exceeds it eightfold, because
-its A0 hold at the lookup inputs and its A0 transitions are not closed, and
-its A1 cannot be sized within the limit until they are.
+Run 49's estimate exceeded its limit eightfold, because its A0 hold at the
+lookup inputs and its A0 transitions were not closed. Run 66's top repairs
+both on its global routes (*Runs*, record *Top repair on global routes*),
+and its estimate fits. Run 63's slice has more hold endpoints under A1's
+10 ps than run 45 (not analysed further) and fewer nets over 180 ps, and
+its estimate fits as well.
 
 11.2 ECO procedure
 ------------------

@@ -22,61 +22,6 @@ The runs are listed in the order they were made.
 
 .. table:: Runs
 
-   No.  Level   Stage reached           WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC   Area (um^2)     Record
-   ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
-   1    slice   synthesis               n/r         n/r         n/r        n/r       n/r   n/r             slice_synth_memories
-   2    slice   global placement        -389.3      --          --         n/r       n/r   --              slice_tie_budget
-   3    slice   floorplan               n/r         n/r         n/r        n/r       n/r   n/r             slice_pin_pairs
-   4    slice   placement               +0.6        0           --         n/r       n/r   --              slice_channel_rows
-   5    slice   legalization            n/r         n/r         n/r        n/r       n/r   n/r             slice_partial_blockages
-   6    slice   placement               -1.9        --          --         n/r       n/r   --              slice_scan_enable_tree
-   7    slice   placement               -11.9       -11.9       +13.6      n/r       n/r   --              slice_port_buffers
-   8    slice   placement               +2.5        0           +13.5      n/r       n/r   8,059           slice_setup_margin
-   9    slice   placement               +20.4       0           +13.5      n/r       n/r   8,061           slice_outline
-   10   slice   placement, depth 5      +20.4       0           +14.0      n/r       n/r   8,304           slice_queue_depth
-   11   slice   placement, inputs       -12.5       -79.8       +14.3      n/r       n/r   8,406           slice_input_budget
-   12   top     placement               -838.3      -1,046,041  -3.8       --        n/r   --              top_port_registers
-   13   top     floorplan               n/r         n/r         n/r        n/r       n/r   n/r             top_fixed_pins
-   14   top     placement               -84.5       -1,333.7    -2.6       n/r       n/r   --              top_port_registers
-   15   top     placement               -4.2        -4.2        -2.6       26,881    n/r   --              top_event_counters
-   16   top     global route            -7.5        -11.4       -2.7       27,095    n/r   --              top_slice_clock_view
-   17   top     early sign-off          n/r         n/r         n/r        n/r       n/r   n/r             top_early_scan_ports
-   18   slice   scan chains             -12.6       --          +10.3      n/r       n/r   --              slice_scan_chains
-   19   slice   clock tree              -54.8       -988.7      -12.3 FF   n/r       n/r   --              slice_clock_tree
-   20   slice   detailed route, pass 2  -414.3 GR   --          -195.7 GR  49        2798  --              slice_global_route
-   21   slice   placement, CI           -15.2       -148.3      +14.4      n/r       n/r   8,399           slice_input_budget
-   22   slice   global route, pass 2    -320.1 GR   --          -123.6 GR  73        n/r   --              slice_clock_level_nets
-   23   slice   clock tree, clones      -110.4      -30,825.2   +1.2 FF    n/r       n/r   --              slice_clock_gate_clones
-   24   slice   global route, clones    -196.4 GR   -174,234.9  -175.0 GR  63        n/r   --              slice_route_cloned_tree
-   25   slice   sign-off on the tree    n/r         n/r         n/r        n/r       n/r   n/r             slice_signoff_tree
-   26   top     global route, pins      -32.2       -282        -3.0       0         n/r   --              top_congestion
-   27   top     clock tree              -343.8      --          -111.4 FF  n/r       n/r   --              top_clock_tree
-   28   top     global route, stopped   -343.8      --          -111.4 FF  --        n/r   --              top_route_attempt
-   29   slice   clock tree, span limit  -27.4       -4,488.3    +2.9 FF    n/r       n/r   9,208           slice_clock_gate_span
-   30   slice   global route, repair    -322.7 GR   -133,602    -72.5 GR   56        n/r   9,208           slice_route_repair
-   31   top     clock tree, pass 2      -83.4       -19,989     -0.3 FF    n/r       n/r   --              top_tree_route
-   32   top     detailed route, stopped -691.6 GR   -49,679 GR  -88.0 GR   12,007    9233  --              top_tree_route
-   33   top     clock tree, HB hold     -151.4      -10,902     -35.3      n/r       n/r   --              top_route_overflow
-   34   top     detailed route, stopped -648.8 GR   -52,822 GR  -104.9 GR  2,425     --    --              top_route_overflow
-   35   slice   final, first route      -292.3      -186,251    -98.9      55        0     4,739 (cells)   slice_first_route
-   36   slice   clock tree, port buffer -14.2       -30.5       -34.8      n/r       n/r   --              slice_tree_on_routes
-   37   slice   route, stopped          -291.0 GR   -200,385 GR -135.4 GR  60        n/r   --              slice_tree_on_routes
-   38   slice   final, ECO              -166.9      -128,219    -43.9      60        0     4,659 (cells)   slice_tree_on_routes
-   39   top     clock tree, host pins   -153.7      -8,590      -94.5      1,202     n/r   --              top_host_pins
-   40   top     detailed route, stopped -481.8 GR   -34,250 GR  -145.0 GR  1,225     18479 --              top_host_pins
-   41   slice   ECO, stopped            -335.3      --          -62.8      97        10594 --              slice_wide_straps
-   42   top     final, bounded route    -640.7      -71,835     -147.7     1,225     16874 --              top_host_pins
-   43   top     grid trials, IR         n/r         n/r         n/r        n/r       n/r   n/r             top_bump_grid
-   44   slice   ECO on run 38           -175.3      --          -44.9      --        0     --              slice_eco_restart
-   45   slice   final, port buffers     -258.5      -215,118    -44.8      36        0     4,577 (cells)   slice_eco_restart
-   46   top     global route, trial     -835.3 GR   -170,729 GR -210.6 GR  2,350     n/r   --              top_routed_slice_views
-   47   top     detailed route, stopped -254.8 GR   --          -289.2 GR  1,478     --    --              top_routed_slice_views
-   48   top     detailed route, stopped -234.2 GR   --          -274.2 GR  1,531     --    --              top_routed_slice_views
-   49   top     final, bounded route    -162.3      -22,878     -181.5     1,539     16131 --              top_routed_slice_views
-   50   top     global route, tree      -119.1 GR   -8,225 GR   -39.5 GR   1,562     n/r   --              top_clock_trunk
-   51   top     global route, tree      -185.1 GR   -12,789 GR  -63.5 GR   1,739     n/r   --              top_clock_trunk
-   ===  ======  ======================  ==========  ==========  =========  ========  ====  ==============  ==============================
-=======
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
    No.  Level  Stage reached            WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC    Area (um^2)    Record
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
@@ -142,6 +87,14 @@ The runs are listed in the order they were made.
    60   slice  final, new RTL           -136.1     -4,279       -48.2      --        0      4,598 (cells)  slice_route_repairs
    61   slice  ECO, stopped             -112.1     --           -46.2      --        18     --             slice_route_repairs
    62   top    final, clean route       -133.2     -26,324      -41.2      648       0      --             top_routed_clean
+   63   slice  final, release           -121.2     -7,413       -12.3      --        1      4,618 (cells)  release_1_0
+   64   top    A1 ECO on 62, stopped    -133.2     --           -46.2      --        n/r    --             top_global_repair
+   65   top    global route, repair     -74.7 GR   -5,677 GR    -0.5 GR    736       n/r    --             top_global_repair
+   66   top    final, release           -163.6     -29,085      -11.6      833       355    --             release_1_0
+   67   slice  A1 ECO, release          -119.5     --           -18.0      --        0      --             release_1_0
+   68   top    A1 ECO, release          -1,956.0   --           -7.3       --        3,338  --             release_1_0
+   69   slice  final, data SRAM halo    -141.2     -10,626      -11.9      --        0      --             release_1_0
+   70   top    global route, stopped    -142.8 GR  --           -0.3 GR    820       n/r    --             top_global_repair
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -249,3 +202,16 @@ after the ECO's repairs on the extracted routes. Run 62 is the top on run 60's
 views through its final stage and GDS, on the track-aligned slice rows;
 its slack is on the extracted routes at SS with hold the worst of SS and
 FF, and its overflow is the global stage's.
+
+Runs 63 to 68 are the release run, ``make signoff`` in a clean clone
+(runs/release_1_0.rst): run 63 the slice, run 66 the top on run 63's views,
+and runs 67 and 68 their A1 ECOs, whose hold is with A1's 10 ps. Run 64 is
+the A1 ECO on run 62's routes, stopped by its time bound in the incremental
+global route, with run 62's figures before the ECO; run 65 is the top's
+tree and global stages with the repair on global routes, on slice run 60's
+views, with figures on its last global route (runs/top_global_repair.rst).
+Run 68's slack is on routes that its bounded detailed route left with
+violations. Run 69 is the slice with the core grid kept 1.08 um from the
+data SRAMs again, built to its views outside the release run. Run 70 is the
+top on run 63's views with its lookup port registers clocked 30 ps early,
+stopped after its global stage, with figures on its last global route.

@@ -75,3 +75,47 @@ at SS, two of 3,566 port registers over 44.45 ps (``next_key[78]_reg``),
 against 60.4 ps and 226 in run 60. Seventeen pins are over 250 ps at SS
 (494 ps at ``_18051_/A``). Power and ir stop on the locked tag SRAM figure,
 as before, and the record fails on it and on the moved slack.
+
+Top (run 66)
+============
+
+Run 66 is the top on run 63's views, with the repair on global routes of
+commit dca3731 (runs/top_global_repair.rst) and the slices' ``scan_out``
+ports buffered at the scan stage.
+
+.. table:: Run 66 by stage, func mode
+
+   ====================================  ==========  ==========  ==========  ==========  ========
+   Stage                                 SS setup    SS hold     FF setup    FF hold     Overflow
+   ====================================  ==========  ==========  ==========  ==========  ========
+   Tree, after repair (estimate)         -23.5 ps    -9.1 ps     +118.8 ps   -18.7 ps    --
+   First global route                    -283.5 ps   -35.9 ps    +18.9 ps    -40.6 ps    508
+   Round 1, routed again                 -107.3 ps   +22.9 ps    +106.5 ps   -0.1 ps     667
+   Round 2, routed again                 -122.5 ps   +12.4 ps    +109.1 ps   -8.3 ps     833
+   Final stage, extracted                -163.6 ps   +8.4 ps     +110.3 ps   -11.6 ps    --
+   ====================================  ==========  ==========  ==========  ==========  ========
+
+The repair rounds added 3,187 and 697 buffers for transitions, 164 and 101
+hold buffers and 380 and 7 delay cells on hold paths from input ports (233
+and 98 endpoints left for want of setup slack); 219 pins were still over
+170 ps on the last global route. The detailed route, bounded to nine
+passes, went 23,573, 8,970, 9,546, 2,584, 1,306, 546, 469 and 355
+violations and ended with 355 (87 shorts, 160 end-of-line keep-outs, 39
+metal spacing and 69 others), every one of them between x = 0 and 40 um
+and y = 220 and 300 um, in the west strip beside the lookup window's port
+registers. Run 62's route converged in eight passes with the same bound.
+The stages took 11 minutes (tree), 13.5 minutes (global, with its two
+rounds) and 48 minutes (route) beside the other jobs of the run.
+
+The final stage's worst setup path runs from ``sweep_done_q_reg`` in the
+west strip through 16 cells and buffers to the enables of the event
+counters' clock gates (-163.6 ps, 255 of the 400 worst endpoints are the
+counters); the next are ``rss_valid_reg`` into the fill data registers and
+the dispatcher into ``req1_key``. The port registers stood 22.0 ps from the
+top flops' mean at SS, none over 44.45 ps.
+
+The netlist written by the final stage has a loop at each of the 48
+buffers that the scan stage put at the slices' ``scan_out`` ports: the
+stage moved each port to a new net, the port's old net kept the port's
+name, and the writer then named both the buffer's input and the port bit
+alike. The layout is as intended; the netlist is not.

@@ -3,9 +3,9 @@
 .. Port buffers in the slice ECO and a restartable ECO route
 .. ----------------------------------------------------------------------
 
-=============================================
+===============================================
 Slice ECO: port buffers and a restartable route
-=============================================
+===============================================
 
 Run 38 left 65 output ports above 250 ps, up to 637 ps at ``fwd0_key[205]``,
 because their nets cross the slice from buffers in the S0 region and the

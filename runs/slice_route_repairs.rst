@@ -3,9 +3,9 @@
 .. Port buffers, resistance-aware routes and kept clock guides
 .. ----------------------------------------------------------------------
 
-=======================================================
+========================================================
 Slice routing: port buffers, routes and the clock guides
-=======================================================
+========================================================
 
 Runs 59 and 60 changed how the slice reaches its routes. Run 59 took run
 45's netlist through the new placement and route stages in a build of its

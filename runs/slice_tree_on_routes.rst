@@ -108,17 +108,17 @@ repair, run with scan_en held low and then high, stopped (RSZ-0064) at
 
 .. table:: Final stage, against run 35
 
-   =====================================  ==========  ==========
-   Figure                                 Run 35      This run
-   =====================================  ==========  ==========
-   Setup endpoints below 0 at SS          2,716       3,132
+   =====================================  ============  ==================
+   Figure                                 Run 35        This run
+   =====================================  ============  ==================
+   Setup endpoints below 0 at SS          2,716         3,132
    Hold endpoints below 0 at SS and FF    1,410, 1,582  43, 290
-   Hold endpoints below 5 ps at FF        1,715       612
-   Hold buffers, share of cell area       8.2%        6.2% (2,850 cells)
-   Standard-cell area                     4,739 um2   4,659 um2
-   Signal nets over 250 ps                20          9
-   Output ports over 250 ps               88          65
-   =====================================  ==========  ==========
+   Hold endpoints below 5 ps at FF        1,715         612
+   Hold buffers, share of cell area       8.2%          6.2% (2,850 cells)
+   Standard-cell area                     4,739 um2     4,659 um2
+   Signal nets over 250 ps                20            9
+   Output ports over 250 ps               88            65
+   =====================================  ============  ==================
 
 Not run or not checked
 ======================

@@ -3,9 +3,9 @@
 .. Transitions and hold of the top repaired on its global routes
 .. ----------------------------------------------------------------------
 
-===================================================
-Top repair on global routes (runs 64 and 65)
-===================================================
+================================================
+Top repair on global routes (runs 64, 65 and 70)
+================================================
 
 Run 62 routed the top to no violation, but repaired nothing after its
 tree stage except setup by sizing. Its sign-off run found 1,914 pins over
@@ -86,3 +86,22 @@ setup and -36.2 ps of hold at FF.
 
 Run 65 was not routed in detail: the release run (runs/release_1_0.rst)
 takes the same flow through the route and final stages on slice run 63.
+
+Run 70: the port registers clocked early
+========================================
+
+Run 66's detailed route left all of its violations in the west strip beside
+the lookup window's port registers, where its global stage had put 380
+delay cells for hold from the input pins (919 HB cells in the strip between
+y = 220 and 300 um, against 614 in run 62). Run 70 took the flow of commit
+7c15738, which aims the registers behind the port clock gates 30 ps ahead
+of the other flops, through the tree and global stages on run 63's views,
+in a build of its own.
+
+It made things worse. The port registers stood up to 46.6 ps from the top
+flops' mean on the first global route (45 of 1,375 over 44.45 ps), the
+global stage put 636 and 23 delay cells on hold paths from input ports, and
+the strip held 1,295 HB cells. Clocking a port register early helps its
+hold from the pin but takes the same time from the hold of its path into
+the next register, which has one gate on it. The change was taken out
+again, and the run was stopped before its detailed route.

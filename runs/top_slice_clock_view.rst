@@ -3,9 +3,9 @@
 .. Slice views without clock insertion, west registers spread
 .. ----------------------------------------------------------------------
 
-=================================================
+==================================================
 Top placement: ideal slice clock, spread registers
-=================================================
+==================================================
 
 A path report of the previous run showed a slice output arriving before its
 clock edge:

@@ -574,24 +574,10 @@ proc latest_below {pattern means} {
   return $latest
 }
 
-# The lookup window's port registers sit behind the port clock gates, and
-# their hold from the input pins counts from the registers' mean arrival
-# with no common clock path, so early and late derates open it by about
-# 40 ps at FF. They are aimed port_advance ps ahead of the rest: their
-# leaf nets count that much later here, so that every level above them
-# takes that much less delay. In run 66 the delay cells that hold needed
-# instead, 387 of them at the port registers packed at the lookup pins,
-# crowded the west strip, where all of the detailed route's 355
-# violations were left.
-set port_advance 30.0
 proc leaf_means {} {
   set means [dict create]
   dict for {driver pins} $::leaf_pins {
-    set value [mean [lmap pin $pins {arrival_at $pin}]]
-    if {[string match *u_port_gate* $driver]} {
-      set value [expr {$value + $::port_advance}]
-    }
-    dict set means $driver $value
+    dict set means $driver [mean [lmap pin $pins {arrival_at $pin}]]
   }
   return $means
 }

@@ -13,128 +13,124 @@ own Yosys and OpenROAD flow, driven by make.
 
 <img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The routed top of run 62 (290 x 581 um): two columns of four slices, the
-lookup edge in the west strip, the host edge in the east strip.*
+*The routed top of run 66, the release run's top (290 x 581 um): two columns
+of four slices, the lookup edge in the west strip, the host edge in the east
+strip.*
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. The RTL was
-frozen at commit 2290987, and eight changes have been made since, each for
-a failing report, test or review case (specification, section 13). Both
-levels are routed to no router violation and have GDS and a whole sign-off
-run. The top's detailed route converged to no violation in run 62, on slice
-rows that step by 8.64 um so that the slices' M6 pins stand on the top's
-tracks; its routing, LVS, DRC, clock, grid and static drop checks pass.
-Setup, hold and slew are open at both levels and port skew in the slice,
-and the slice's power and static drop cannot be judged by sign-off because
-it refuses the locked tag SRAM figure (signoff/pending, rows marked
-'tool:').
-The A1 ECO is scripted and was run on the previous slice (run 45) within its
-3%; the top's A1 ECO does not fit and has no routed database.
+Nothing is signed off. Release 1.0's run was made: `make signoff` in a clean
+clone of main, from commit dca3731 for everything from the top's synthesis
+on, and with the slice's stages through its route reused from the run's own
+first start at commit d5e7eb6, whose inputs to those stages are the same
+(runs/release_1_0.rst). It built the slice (run 63) and the top (run 66) to
+GDS, ran `signoff` on both and on their A1 ECOs (runs 67 and 68), the own
+checks and the hand-off views. No configuration gives SIGNOFF PASS, so the
+release stands as the record of those databases and is not signed off;
+`signoff run --release` was not run.
 
-The following table holds the specification's targets against what has been
-measured. The function figures come from the sign-off function checks (lock,
-design, bench, coverage, mutants) at commit 01d5514, which CI repeats. The
-slice's figures come from run 60 (flow of commit c25838d) and its sign-off
-run, and the top's from run 62 (flow of commit f2d8ea8, on run 60's views)
-and its sign-off run, all listed in runs/index.rst. The own checks were run
-on those final databases at commit f2d8ea8, the top's with the slice of run 60 inside. Every figure that rests on the
-typical-only SRAM views is an estimate.
+The release run found two faults of the flow, both fixed after it at
+commit 5044785 and not yet rebuilt: the top's buffers at the slices'
+`scan_out` ports were written into the netlist as loops, which failed the
+top's structure, equivalence, gate-level, power and IR checks, and the
+slice's grid without a halo at the data SRAMs left one M2 spacing violation
+at a data SRAM's pin face (run 69, the slice with the halo back, routed to
+no violation). The top's detailed route kept 355 violations in the west
+strip, where run 66 put 387 delay cells for hold at the lookup port
+registers. Clocking those registers 30 ps early (run 70) only moved the
+hold to their next registers and put more cells in the strip, and was taken
+out again; the router's pass bound is now thirteen.
 
-| Target | Specification | Measured | Source | State |
-|---|---|---|---|---|
-| Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.999 | bench run workload | met on RTL |
-| Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | bench run latency | met on RTL, no margin |
-| Flooded slice (interface, section 8) | other pipe at least 0.8 a cycle, waits at most 32 and 48 cycles | 0.863 a cycle, waits 19 and 27 cycles | bench run pipe_fairness | met on RTL |
-| Bench runs | all pass, under 40 s | 16 of 16 items, 3.5 s of simulation | `signoff` bench | met |
-| Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | `signoff` coverage | met, in CI |
-| Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,127 synthesized, 28,182 routed (without taps) | `signoff` size, own cell mix check | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,914 synthesized | Yosys statistics | |
-| Slice starting utilization | 52% | 51.8% | own cell mix check on the floorplan | met |
-| Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | own channel check on run 62 | met |
-| Top congestion at the strips (R9) | no overflow | 169 after placement and 648 after the tree in run 62 (9 in the west strip in run 56) | top global route | open; the detailed route converges |
-| Setup, slice | no negative slack | -127.2 ps at SS (third data SRAM's write and read), outputs -152.9 ps (`fwd1_key[144]`) | `signoff` slack | open |
-| Hold, slice | no negative slack | -66.1 ps at SS, -57.8 ps at FF (`fill_data` into `fill_out_data`, 736 to 989 endpoints) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | setup -133.2 ps at SS (578 endpoints: `rss_valid` into the response gate, slice 6 into the result registers, the core reset into ready), hold -28.9 ps at SS and -40.4 ps at FF (up to 632 endpoints, the lookup key pins into their port registers) | `signoff` slack | open |
-| Port skew | 44.45 ps | slice 60.4 ps at SS (226 of 3,565 registers over); top 37.0 ps at SS, 26.5 ps at TT, 25.4 ps at FF (0 of 1,375 over) | `signoff` clocks | met for the top |
-| Clock transition | 60 ps at TT | slice passes; top 54.3 ps | `signoff` clocks | met |
-| Transition | 250 ps (A0); the A0 flow repairs to 170 ps for A1's 180 ps | slice: 19 pins over 250 ps (385.4 ps behind a wire across the data SRAMs); top: 1,914 pins over 250 ps at SS (484 ps), with no repair on the routes, and 12 `scan_out` ports with no buffer | `signoff` electrical | open |
-| Hold buffers | under 10% of cell area | slice 3.0% (1,357 cells); top 3.7% (1,680 cells) | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.3%; top 3.6% | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.674% VDD, 0.745% VSS (own check, since sign-off refuses the locked tag SRAM figure); 0.421% on both rails with the new grid on a regridded copy of run 45, not yet routed; top 1.63% VDD, 1.45% VSS from the bumps | own IR check, `signoff` ir | met for the top |
-| Router violations, LVS, DRC | clean | slice: 0 router violations, LVS and DRC pass; top: 0 router violations, LVS, DRC and the routing check pass | `signoff` routing, lvs, drc | met |
-| Scan chains | about 1,000 flops at most, flushed by simulation | 56 chains of 78 to 900 flops flush through the top's final netlist; the slice's own run fails, because its chain list was written again by a later scan stage (signoff/pending) | own scan shift script | open for the slice's own run |
-| Flat timing | no negative slack | setup -133.2 ps (the top's `rss_valid` into the response gate), hold -34.3 ps at FF (the lookup pins into the port registers), over func, capture and shift at SS and FF | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs known at 400 core edges) | own script (Icarus) | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice: 22 checks pass; top: 22 checks pass, among them routing, LVS, DRC, clocks, grid, macros and IR; slack, electrical, levels and the record open | `signoff run` | open |
-| A1 stepping (hold 10 ps, transition 180 ps, at most 3% of instances) | all met | slice, on run 45: 2.40% of its standard cells changed, hold -22.0 ps and setup -198.3 ps open, SIGNOFF OPEN with 25 checks passed; top: no routed A1 database (26.9% changed on run 49, its incremental route did not end) | `signoff` on signoff/fsc_slice_a1.toml | open |
+The following table holds the specification's targets against what has
+been measured. The function figures come from the sign-off function checks
+(lock, design, bench, coverage, mutants) of the release run, which CI
+repeats. The implementation figures come from the release run at commit
+dca3731 (runs 63, 66, 67 and 68) and its sign-off runs, listed in
+runs/index.rst. Every figure that rests on the typical-only SRAM views is an
+estimate.
+
+| Target | Specification | A0 measured | A1 measured | Source | State |
+|---|---|---|---|---|---|
+| Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.999 | same RTL | bench run workload | met on RTL |
+| Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | same RTL | bench run latency | met on RTL, no margin |
+| Flooded slice (interface, section 8) | other pipe at least 0.8 a cycle, waits at most 32 and 48 cycles | 0.863 a cycle, waits 19 and 27 cycles | same RTL | bench run pipe_fairness | met on RTL |
+| Bench runs | all pass, under 40 s | 16 of 16 items | same RTL | `signoff` bench | met |
+| Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
+| Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
+| Slice size | about 20,000 cells | 19,127 synthesized, 28,382 placed and routed (without taps) | 28,651 | `signoff` size, own cell mix check | QUEUE_DEPTH 5 chosen for it |
+| Top size, own logic | about 16,000 cells | 16,914 synthesized, 31,437 routed (without taps) | 32,327 | Yosys statistics, A1 change count | |
+| Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
+| Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
+| Setup, slice | no negative slack | -121.2 ps at SS (256 endpoints, the third data SRAM's read data into `rsp_queue`), outputs -104.5 ps (`fwd0_key[128]`) | -119.5 ps, outputs -69.1 ps | `signoff` slack | open |
+| Hold, slice | no negative slack | -8.3 ps at SS, -6.2 ps at FF (6 and 26 endpoints, `req0_hash[4]` and `fill_data[6]` into their registers) | with 10 ps: -12.9 ps at SS | `signoff` slack | open |
+| Setup and hold, top | no negative slack | setup -163.6 ps at SS (964 endpoints, `sweep_done_q` into the counters' clock gates); hold -5.9 ps at FF (10 endpoints, `lk1_req_valid` into its pin register) | setup -1,956 ps at SS on unfinished routes | `signoff` slack, final stage | open |
+| Port skew | 44.45 ps | slice 48.5 ps at SS (2 of 3,566 over); top passes | slice as A0; top see A1 sign-off | `signoff` clocks | open for the slice |
+| Clock transition | 60 ps at TT | slice passes; top 73.8 ps at `lk0_req_ready_reg/CLK` (3 of 6,388 pins) | | `signoff` clocks | open for the top |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: 17 pins over 250 ps at SS (494 ps); top: 29 pins over 250 ps at SS (358 ps), against 1,914 in run 62 | slice passes 180 ps | `signoff` electrical | open for A0 |
+| Hold buffers | under 10% of cell area | slice 2.9%; top 4.2% | -- | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.8%; top 4.2% | -- | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); top not measured (its activity bench did not build) | not run (same refusal) | own IR check, `signoff` ir | met for the slice |
+| Router violations, LVS, DRC | clean | slice: 1 M2 spacing violation after the ECO (fixed in run 69); top: 355 router violations and 49 LVS shorts in the west strip | slice: routing and LVS pass; top: 3,338 router violations after the ECO's bounded route | `signoff` routing, lvs, drc | open |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush | -- | own scan shift script | met |
+| Flat timing | no negative slack | setup -163.6 ps, hold -19.5 ps at FF in shift mode; shift mode at SS unusable through the `scan_out` loops | not run | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges) | -- | own script (Icarus) | met |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.95% (269 cells), top 2.86% (899 cells), none kept cell changed | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice FAIL (routing), top FAIL | slice OPEN, top see runs/release_1_0.rst | `signoff run` | open |
 
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5, and eight changes after the freeze: the queue's
-  checks wait for the first reset, a register read takes one more core
-  cycle through value registers beside each counter group, each slice
-  has its own reset register, the queue's data select no longer waits for
-  S1, a FILL answering an ERROR's fetch is installed at any version, a
-  slice that one pipe floods serves both pipes in turn, every lookup input
-  pin drives one flop of a port register, and the slices' sweep status is
-  registered per row.
+  request queue at depth 5, and eight changes after the freeze, each for a
+  failing report, test or review case (specification, section 13).
 - The review cases R12 to R24, each with its bench run, model or run
   (doc/design_review.rst). The late changes, R11 among them, have had a
   review of their own.
 - The testbench with its reference model and 12 runs, and the Murphi models
-  (`make model`). Bench runs tag_version_flip (R18) and pipe_fairness (R20)
-  fail on the RTL before their fixes.
+  (`make model`).
 - Constraints of both levels in the modes func, capture and shift, designed
-  floorplans, and the early sign-off of both levels with nothing failing.
-- The top's detailed route converges to no violation: the slice rows step by
-  8.64 um, so that the slices' M6 pins stand on the top's tracks, and the
-  result collector stands below the result pins (runs 50 to 56 and 62).
-- The top's clock trunk on M6 and M7, balanced on global routes: slice pins
-  within 4.4 ps of each other and port registers within 37.0 ps of the top
-  flops' mean in run 62's final stage.
-- The slice's port buffers stand beside their pins, its global routes are
-  resistance-aware, and its clock nets keep their first routes through the
-  hold repair (runs 59 and 60).
-- The A1 stepping is scripted: constraints over the A0 SDC, the ECO of both
-  levels, histograms, change counts, A1 sign-off configurations and make
-  targets (`make a1`).
+  floorplans, and the early sign-off of both levels.
+- The top's clock trunk on M6 and M7, balanced on global routes: port
+  registers within 44.45 ps of the mean in every run since run 62.
+- The top's transitions and hold repaired on its global routes (runs 65
+  and 66): 29 pins over 250 ps and -5.9 ps of hold at FF in run 66, against
+  1,914 pins and -40.4 ps in run 62, which also brings the top's A1 ECO
+  within its 3% (2.86%, 899 cells, against 21.2% on run 62).
+- The slice's hold from its input ports: delay cells at the registers where
+  setup allows (-8.3 ps against -66.1 ps in run 60), and its port skew down
+  to two registers over the limit (48.5 ps).
+- The slice's static drop on the new grid: 0.421% on both rails (run 63).
+- The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
+  histograms, change counts, A1 sign-off configurations and make targets;
+  both levels' A1 ECOs ran on the release run's A0 databases within 3%.
 - The hand-off views of both levels and revisions (`make handoff`), and the
   integration notes (doc/integration.rst).
-- The project's own checks (`make own-checks`): scan shift simulation,
-  four-state simulation, flat timing, hold-buffer area, SLVT share, starting
-  utilization, channel widths and the slice's static drop, each seen to
-  fail on its case in tests/cases.
+- The project's own checks (`make own-checks`), each seen to fail on its
+  case in tests/cases.
+- The release run (runs/release_1_0.rst).
 
 ### Open
 
-- Slice timing (run 60): the third data SRAM's write address and read data
-  cross the bank (-127.2 ps), and the forwarded outputs cross the data SRAMs
-  on M6, where no repeater can stand (-152.9 ps, 385 ps of slew). Hold at
-  the `fill_data` input registers (-66.1 ps) follows from their clock
-  arriving about 60 ps after the mean, with too little setup under the
-  700 ps input budget for the delay that hold needs.
-- Slice clock: the register tree's root stands in the middle of the west
-  region, so the registers at the south edge are reached after a climb of
-  67 um and back, and port skew is 60.4 ps. A root for the channel between
-  the data SRAMs made the whole tree 100 ps later and was not kept.
-- Slice static drop: the new grid gave 0.421% on a regridded copy of run 45,
-  but the slice built with it (run 61) was stopped in its ECO, and its
-  global routes started 140 ps worse than run 60's. Sign-off's power and ir
-  checks cannot run on the locked tag SRAM figure of 0.0 mW (a tool fault,
-  'tool:' rows in signoff/pending).
-- The slice's own scan shift run fails on run 60, whose chain list was
-  written again by a later scan stage in the same build folder.
-- Top timing (run 62): `rss_valid` into the response gate, slice 6 into the
-  result registers and the core reset into the ready registers miss setup by
-  up to 133 ps; the lookup pins miss hold by up to 41 ps at FF, since no
-  hold repair acts on the routes (the top's ECO stage is not in the chain,
-  and delay cells inserted on the global routes stopped that stage).
-- The top was built on run 60's slice views; the slice flow has moved on
-  since (run 61's grid), so the next build rebuilds both levels.
-- The A1 ECO was run only on slice run 45, and the top's does not fit its 3%.
+- Top routing: 355 router violations and 49 LVS shorts in the west strip
+  (run 66), where the delay cells for hold at the lookup port registers
+  crowd the strip (919 HB cells between y = 220 and 300 um, against 614 in
+  run 62, which routed clean). Two attempts so far: the repair on global
+  routes (run 66) and port registers clocked early (run 70, worse).
+- Top netlist: the loops at the `scan_out` buffers of run 66, fixed at
+  commit 5044785 but not yet in a rebuilt top; with them the top's
+  structure, equivalence, gate-level, power, IR and flat shift-mode timing
+  checks cannot pass.
+- Top setup: `sweep_done_q` crosses from the west strip to the counters'
+  clock gates (-163.6 ps), then the response gate and the collector.
+- Top clock transition at `lk0_req_ready_reg` (73.8 ps at TT).
+- Slice setup: the third data SRAM's read data (a 42 fF wire behind the
+  SRAM's output) and the forwarded outputs (-104.5 ps); hold at `fill_data`
+  and `req0_hash` (-8.3 ps), where the 700 ps input budget leaves no setup
+  for a delay cell; port skew 48.5 ps at two registers; 17 pins over 250 ps.
+- The slice's power, ir and record items: sign-off refuses the locked tag
+  SRAM figure of 0.0 mW (signoff 1.6d, 'tool:' rows in signoff/pending);
+  make check-ir-slice stands in.
+- The top's A1 ECO: its detailed route is bounded to three passes and left
+  3,338 violations, so its timing is not meaningful.
 - Mutant survivors: top 11, 16 and 98; slice 27, 30 and 106 (specification,
   section 14, and the bench's notes).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
