@@ -119,3 +119,76 @@ buffers that the scan stage put at the slices' ``scan_out`` ports: the
 stage moved each port to a new net, the port's old net kept the port's
 name, and the writer then named both the buffer's input and the port bit
 alike. The layout is as intended; the netlist is not.
+
+A1 ECOs (runs 67 and 68)
+========================
+
+The slice's A1 ECO (run 67) ran two rounds on run 63: 244 and 25 new or
+resized cells, 269 in all against run 63's 28,382 standard cells (0.95%,
+limit 3%), with no kept cell changed; both detailed routes ended with no
+violation. It left 640 endpoints for want of setup slack, the
+``fill_data`` registers among them. Its final stage has -119.5 ps of
+setup at SS and, with A1's 10 ps, -14.4 ps of hold at SS and -18.0 ps at
+FF.
+
+The top's A1 ECO (run 68) ran on run 66 with the A1 slice's views. It
+buffered 535 slow nets (436 buffers, 9 cells resized), split 370 more and
+added 84 hold buffers, 899 new or resized cells against 31,437 standard
+cells (2.86%, limit 3%). Its incremental global route over 1,523 nets
+ended, where run 64's over 9,732 nets had not in 28 minutes, but its
+detailed route, bounded to three passes, went from 27,494 to 3,338
+violations, and the final stage's timing on those routes (-1,956 ps of
+setup at SS, on ``req0_key[149]`` into slice 0 with 5 ns of slew) does not
+describe the design.
+
+Sign-off
+========
+
+.. table:: Sign-off of the release run
+
+   ================  ===========  ==================================================
+   Configuration     Verdict      Checks not passed
+   ================  ===========  ==================================================
+   fsc_slice         FAIL         failed: routing; open: power, ir, slack,
+                                  clocks, electrical, record
+   fsc_top           FAIL         failed: gatesim, equiv, rtl, structure,
+                                  routing, power, ir, drc, lvs, clocks; open:
+                                  slack, electrical, levels, record
+   fsc_slice_a1      FAIL         failed: electrical (a pending row with nothing
+                                  under it), record; open: power, ir, slack,
+                                  clocks
+   fsc_top_a1        FAIL         see the pending list (signoff/pending)
+   ================  ===========  ==================================================
+
+The slice passes 22 checks, among them LVS, DRC, grid, macros, crossings
+and the function checks, and the A1 slice passes routing, LVS, DRC and
+frozen as well. The top's structure, equivalence, gate-level, power and IR
+checks fail on the netlist's loops at the ``scan_out`` buffers, its routing,
+DRC and LVS on the west strip's violations, and its clock transition at
+``lk0_req_ready_reg`` (73.8 ps at TT). Each item is in signoff/pending with
+its figures.
+
+Own checks
+==========
+
+On the release run's databases: the slice's six chains of 897 flops and the
+top's 56 chains of 78 to 900 flops flush; four-state simulation finds no
+control output unknown; hold buffers are 2.9% of the slice's cell area and
+4.2% of the top's, and SLVT cells 3.8% and 4.2%; the slice's static drop is
+0.421% on both rails; the floorplan and channel checks pass. Flat timing
+fails: -163.6 ps of setup at SS and -19.5 ps of hold at FF in shift mode,
+and the shift-mode session at SS gives no usable figure through the
+``scan_out`` loops. Each check's damaged case failed as it must.
+
+Hand-off views
+==============
+
+``make handoff`` wrote every view of the slice for A0 and A1. For the top
+it stopped at the read-back of the written SDC, whose timing on the netlist
+with the ``scan_out`` loops gave no finite slack, for A0 and A1 alike.
+
+Not done
+========
+
+``signoff run --release`` was not run, since no configuration passes. The
+release stands as the record of these databases, not signed off.

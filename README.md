@@ -75,7 +75,7 @@ estimate.
 | Flat timing | no negative slack | setup -163.6 ps, hold -19.5 ps at FF in shift mode; shift mode at SS unusable through the `scan_out` loops | not run | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.95% (269 cells), top 2.86% (899 cells), none kept cell changed | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice FAIL (routing), top FAIL | slice OPEN, top see runs/release_1_0.rst | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice FAIL (routing; 22 checks pass), top FAIL (16 pass) | slice FAIL (24 pass; electrical fails only on an outdated pending row), top FAIL | `signoff run` | open |
 
 ### Closed
 
@@ -102,8 +102,10 @@ estimate.
 - The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
   histograms, change counts, A1 sign-off configurations and make targets;
   both levels' A1 ECOs ran on the release run's A0 databases within 3%.
-- The hand-off views of both levels and revisions (`make handoff`), and the
-  integration notes (doc/integration.rst).
+- The hand-off views (`make handoff`): the release run wrote every view of
+  the slice for A0 and A1; the top's stopped at the read-back of its SDC on
+  the netlist with the `scan_out` loops. The integration notes
+  (doc/integration.rst) still carry runs 45 and 49's figures.
 - The project's own checks (`make own-checks`), each seen to fail on its
   case in tests/cases.
 - The release run (runs/release_1_0.rst).
@@ -131,6 +133,11 @@ estimate.
   make check-ir-slice stands in.
 - The top's A1 ECO: its detailed route is bounded to three passes and left
   3,338 violations, so its timing is not meaningful.
+- The top's hand-off views, and the integration notes' figures on the
+  release run's databases.
+- The record (runs/signoff.csv) holds older runs' figures: sign-off cannot
+  measure the slice's power for the locked tag SRAM figure, nor the top's
+  on run 66's netlist.
 - Mutant survivors: top 11, 16 and 98; slice 27, 30 and 106 (specification,
   section 14, and the bench's notes).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
