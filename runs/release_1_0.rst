@@ -157,7 +157,9 @@ Sign-off
    fsc_slice_a1      FAIL         failed: electrical (a pending row with nothing
                                   under it), record; open: power, ir, slack,
                                   clocks
-   fsc_top_a1        FAIL         see the pending list (signoff/pending)
+   fsc_top_a1        FAIL         failed: gatesim, equiv, rtl, structure,
+                                  routing, power, ir, drc, lvs, slack, clocks,
+                                  electrical, levels, record
    ================  ===========  ==================================================
 
 The slice passes 22 checks, among them LVS, DRC, grid, macros, crossings
@@ -191,4 +193,7 @@ Not done
 ========
 
 ``signoff run --release`` was not run, since no configuration passes. The
-release stands as the record of these databases, not signed off.
+release stands as the record of these databases, not signed off. ``make
+signoff`` ended with a failure, as it must while any step fails; it took
+5 hours and 11 minutes from the first start, of which the second start
+(from the slice's ECO on) took 4 hours.
