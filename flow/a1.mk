@@ -176,7 +176,8 @@ A1_TOP_ECO_LIMIT ?= 40m
 
 # One round on the A1 slice's views, since a detailed route of the top
 # takes about an hour. The router's passes are bounded as in the top's
-# ECO stage.
+# route stage (twenty): run 68 stopped after three with 3,338 violations
+# left, from 27,494 after the first.
 A1_TOP_CORNERS := flow/top/corners.tcl $(A1_SLICE_VIEWS)/$(SLICE)_ss.lib $(A1_SLICE_VIEWS)/$(SLICE)_ff.lib
 A1_TOP_ECO_IN  := $(A1_TOP_START).odb $(A1_TOP_START)_ss.spef $(A1_TOP_START)_ff.spef eco/a1_top.tcl \
                   eco/a1_procs.tcl flow/common/eco_route.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) \
@@ -190,7 +191,7 @@ $(A1_TOP_BUILD)/eco/$(TOP).odb: $(A1_TOP_BUILD)/eco/inputs.md5
 	  START_SPEF_SS=$(A1_TOP_START)_ss.spef START_SPEF_FF=$(A1_TOP_START)_ff.spef $(a1_top_views) \
 	  SDC=$(TOP_SDC) A1_SDC=$(A1_TOP_SDC) FSC_MODE=func ECO_PLACED_DB=$(dir $@)placed.odb \
 	  timeout $(A1_TOP_ECO_LIMIT) $(OPENROAD) eco/a1_top.tcl \
-	  && export ECO_ROUTE_ARGS="-droute_end_iter 2" && $(call eco_route,$(A1_TOP_BUILD)/eco,$(TOP)); },eco)
+	  && export ECO_ROUTE_ARGS="-droute_end_iter 19" && $(call eco_route,$(A1_TOP_BUILD)/eco,$(TOP)); },eco)
 
 # ----------------------------------------------------------------------
 # Top: filler, netlist, parasitics and GDS

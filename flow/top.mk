@@ -298,7 +298,7 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 	  && DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
 	  ROUTED_SPEF=$(dir $@)routed.spef $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  ECO_PLACED_DB=$(dir $@)placed.odb $(OPENROAD) flow/top/eco.tcl \
-	  && export ECO_ROUTE_ARGS="-droute_end_iter 2" && $(call eco_route,$(TOP_BUILD)/eco,$(TOP)); },eco)
+	  && export ECO_ROUTE_ARGS="-droute_end_iter 19" && $(call eco_route,$(TOP_BUILD)/eco,$(TOP)); },eco)
 
 # The ECO stage is not in the chain yet: its incremental global route on the
 # top ran for over 30 minutes without an end (run 49), so the final stage

@@ -31,9 +31,11 @@ set stage_dir $::env(STAGE_DIR)
 # The passes are bounded, because on the first unbounded run the
 # violations fell only from 49,433 to 18,479 in six passes (50 minutes),
 # around the west strip's overflow, and the run had to be stopped. The
-# router counts from 0, so this is thirteen passes: run 62 converged in
-# its eighth, and run 66 still had 355 violations after nine.
-set route_last_pass 12
+# router counts from 0, so this is twenty passes: run 62 converged in
+# its eighth, and run 66 still had 355 violations after nine, falling by
+# a fifth to a third a pass at about two minutes a pass. The router stops
+# by itself once a pass leaves none.
+set route_last_pass 19
 detailed_route -output_drc $stage_dir/route.drc -verbose 1 -droute_end_iter $route_last_pass
 
 check_antennas -report_file $stage_dir/antenna.rpt
