@@ -102,6 +102,7 @@ signoff:
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) handoff HANDOFF_REVISION=a1 || status=1; \
 	  for job in $$side_top $$side_checks $$side_slice_a1 $$side_top_a1; do wait $$job || status=1; done; \
+	  $(call signoff_step,$(MAKE) -k check-top-drc check-top-drc-case check-top-drc-a1,top_drc) || status=1; \
 	  tail -n 3 build/signoff-*.log; if [ -f build/signoff-failed.txt ]; then cat build/signoff-failed.txt; fi; \
 	  exit $$status
 

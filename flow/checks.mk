@@ -224,3 +224,35 @@ check-ir-slice-activity-case:
 	  grep -E '^FAIL|instance_power' $(CHECKS)/ir_slice_activity_bad.log; \
 	  grep -qE '^FAIL unread line in .*ir_drop_activity_bad' $(CHECKS)/ir_slice_activity_bad.log || \
 	    { echo "FAIL ir_drop rejected the activity file for another reason"; exit 1; }
+
+# ----------------------------------------------------------------------
+# The top's DRC markers against the SRAMs inside the slices
+# ----------------------------------------------------------------------
+
+# Reads sign-off's run of the top (CHECK_TOP_DRC_REVISION=a1 for the A1
+# run), so it follows that run rather than joining own-checks. It stands
+# in for sign-off's drc item only where every failed rule's markers lie
+# inside the SRAMs that the slice's own DRC leaves to the black box
+# (scripts/check_top_drc.py says why).
+CHECK_TOP_DRC_REVISION ?= a0
+top_drc_suffix = $(if $(filter a1,$(CHECK_TOP_DRC_REVISION)),_a1)
+check_top_drc  = python3 scripts/check_top_drc.py build/signoff/fsc_top$(top_drc_suffix)/report.json \
+                 build/signoff/fsc_top$(top_drc_suffix)/drc/violations.txt \
+                 build/fsc_top$(top_drc_suffix)/final/fsc_top.def build/fsc_slice$(top_drc_suffix)/final/fsc_slice.def \
+                 $(MACRO_LEFS)
+
+.PHONY: check-top-drc check-top-drc-a1 check-top-drc-case
+
+check-top-drc:
+	@$(check_top_drc)
+
+check-top-drc-a1:
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) check-top-drc CHECK_TOP_DRC_REVISION=a1
+
+# Two markers of a failed rule outside the SRAMs, which must fail on them
+check-top-drc-case:
+	@mkdir -p $(CHECKS); $(check_top_drc) --case tests/cases/check_top_drc_bad.txt > $(CHECKS)/top_drc_bad.txt 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL check_top_drc passed the markers outside the SRAMs"; exit 1; fi; \
+	  tail -n 2 $(CHECKS)/top_drc_bad.txt; \
+	  grep -q '^check_top_drc: 2 markers of the case' $(CHECKS)/top_drc_bad.txt || \
+	    { echo "FAIL check_top_drc rejected the case for another reason"; exit 1; }
