@@ -88,7 +88,7 @@ a1_slice_round = DESIGN=$(SLICE) STAGE_DIR=$(1) START_DB=$(2) START_SPEF=$(3) \
                  SDC=$(SLICE_SDC) A1_SDC=$(A1_SLICE_SDC) ECO_PLACED_DB=$(1)/placed.odb \
                  $(OPENROAD) eco/a1_slice.tcl && $(call eco_route,$(1),$(SLICE))
 
-A1_SLICE_ECO_IN := eco/a1_slice.tcl eco/a1_procs.tcl flow/common/eco_route.tcl flow/common/extract.tcl \
+A1_SLICE_ECO_IN := eco/a1_slice.tcl eco/a1_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl flow/common/extract.tcl \
                    flow/slice/tree_procs.tcl $(A1_SLICE_SDC) $(SLICE_COMMON)
 
 $(A1_SLICE_BUILD)/eco1/inputs.md5: $(A1_SLICE_START).odb FORCE
@@ -180,7 +180,7 @@ A1_TOP_ECO_LIMIT ?= 40m
 # left, from 27,494 after the first.
 A1_TOP_CORNERS := flow/top/corners.tcl $(A1_SLICE_VIEWS)/$(SLICE)_ss.lib $(A1_SLICE_VIEWS)/$(SLICE)_ff.lib
 A1_TOP_ECO_IN  := $(A1_TOP_START).odb $(A1_TOP_START)_ss.spef $(A1_TOP_START)_ff.spef eco/a1_top.tcl \
-                  eco/a1_procs.tcl flow/common/eco_route.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) \
+                  eco/a1_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) \
                   $(A1_TOP_CORNERS) $(TOP_COMMON)
 
 $(A1_TOP_BUILD)/eco/inputs.md5: $(A1_TOP_START).odb $(A1_SLICE_VIEWS)/$(SLICE)_ff.lib FORCE
