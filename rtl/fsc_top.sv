@@ -75,6 +75,7 @@ module fsc_top
   logic [7:0]                             slice_reset_q;
   logic [ROWS-1:0]                        row_done_q;
   logic                                   sweep_done_q;
+  (* keep *) logic                        sweep_done_registers_q;
 
   // Dispatch picks
   logic                                   pick0_valid;
@@ -234,11 +235,17 @@ module fsc_top
     assign row_done_q[row] = done_q;
   end
 
+  // The register block takes a copy of its own, placed beside it: from the
+  // dispatcher's end of the die the status crossed to the counters' clock
+  // gates and missed setup by 163.6 ps. The keep attribute holds the two
+  // registers apart through synthesis.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      sweep_done_q <= 1'b0;
+      sweep_done_q           <= 1'b0;
+      sweep_done_registers_q <= 1'b0;
     end else begin
-      sweep_done_q <= &row_done_q;
+      sweep_done_q           <= &row_done_q;
+      sweep_done_registers_q <= &row_done_q;
     end
   end
 
@@ -397,7 +404,7 @@ module fsc_top
     .reset           (core_reset),
     .apb_reset       (apb_reset_core),
     .scan_en         (scan_en),
-    .sweep_done      (sweep_done_q),
+    .sweep_done      (sweep_done_registers_q),
     .request         (apb_request),
     .address         (apb_address),
     .write           (apb_write),
