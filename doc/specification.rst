@@ -1213,6 +1213,11 @@ table.
                                                       ``init_done`` into ``sweep_done_q``
                                                       missed setup by 155.6 ps across the die
                                                       (run 49, *Design review*, R22)
+   23ee865    A copy of ``sweep_done_q`` for the      ``sweep_done_q``, placed at the
+              register block, kept apart from the     dispatcher's end of the die, reached the
+              dispatcher's by the keep attribute      counters' clock-gate enables through 16
+                                                      cells and missed setup by 163.6 ps at
+                                                      278 endpoints (run 66)
    =========  ======================================  ==========================================
 
 A register read still takes a variable number of ``pclk`` cycles (*Crayfish-FSC
@@ -1226,7 +1231,9 @@ window of four lookups per pipe. Ready is now also low for one cycle when a
 pipe holds three lookups after a cycle with ready high and no transfer
 (*Crayfish-FSC interface*, section 2.1). After a core reset the ready outputs
 and STATUS.READY rise one cycle later than before, which *Crayfish-FSC
-interface*, section 6.1, allows. The yield flag adds the bounds of
+interface*, section 6.1, allows. The copy of the sweep status takes the
+same value as ``sweep_done_q`` in every cycle outside scan shift, so commit 23ee865 changes
+no port. The yield flag adds the bounds of
 *Crayfish-FSC interface*, section 8, for a slice that one pipe floods.
 
 14 Verification
