@@ -1251,8 +1251,8 @@ can invert bits of one stored word on the bench's request, which is the only
 way the bench disturbs the design's state.
 
 The runs are listed in the following table with what each asserts beyond
-these checks. Together they simulate in under 3 s, well inside the
-bench's budget of 40 s.
+these checks. Together with the second build's hotspot run at QUEUE_DEPTH 2
+they take about 5 s, well inside the bench's budget of 40 s.
 
 .. table:: Bench runs
 
@@ -1311,3 +1311,53 @@ bench's budget of 40 s.
                                                                   ``flood_wait_cycles``,
                                                                   ``flood_latency_cycles``)
    ================  ===========================================  =============================================
+
+The mutant check of sign-off draws 30 mutants over all of the RTL and 20
+more over its control logic at each level. At the top and at the slice the
+bench catches 28 of the 30 (93.3%) and 19 of the 20 (95%). Each survivor was
+traced through the RTL to the ports, and none changes anything that
+*Crayfish-FSC interface* defines there, so no run checks for it. The
+survivors are listed in the following table, numbered as sign-off numbers
+them at its default seed.
+
+.. table:: Surviving mutants
+
+   =====  ======  ==============================  ==============================================
+   Level  Mutant  Change                          Reason it cannot be seen at the ports
+   =====  ======  ==============================  ==============================================
+   Top    11      The later steps of a tied       The tag macros are read in the lookup's own S1
+                  lookup take the candidates      slot. The queue and the writer get no slot
+                  from the tag macros' output     while the lookup holds S1, and the sweep runs
+                  instead of the copy made in     only after a reset, which empties S2. A tag
+                  the first step                  macro keeps its read data while it is not
+                  (``candidate_now``)             enabled, so its output still equals the copy.
+   Top    16      A response that is not a read   Such a response completes a write or a refused
+                  sets bit 11 of the core's       access. The bridge returns zero for a refused
+                  read data (``read_data_q``)     access, so the bit reaches ``apb_prdata`` only
+                                                  in the cycle that completes a write, where
+                                                  APB3 and the interface define no read data.
+   Top    99      The S3 flag of a row read       The flag reaches a status only within the
+                  loses its reset (``read`` in    lookup in S3, whose first step ignores every
+                  the key compare)                value held from before it. A reset empties S3
+                                                  and S2, and the flag is loaded from S2 on
+                                                  every edge, so it is low before the sweep ends
+                                                  and any lookup can arrive.
+   Slice  1       The body-beat decode of the     The beat count is zero whenever the discard
+                  fill framing ignores the        flag is set, because both events that set the
+                  discard flag (``body_beat``)    flag leave the count at zero and a discarded
+                                                  beat changes neither. The decode is therefore
+                                                  the same in every state reached after a reset.
+   Slice  27      An RSS message is written       The distributor builds every RSS message as
+                  whether or not its first beat   one beat with the last flag set, and drops a
+                  is its last (``rss_write``)     host message of any other type than FILL or
+                                                  UPDATE at its header. A slice's framing
+                                                  follows the distributor's, so no RSS header
+                                                  without the last flag reaches a slice.
+   Slice  106     S1 is open to lookups during    A core reset empties the dispatch windows, the
+                  the reset sweep (``open``)      S0 registers and the request queues, and
+                                                  ``lkP_req_ready`` stays low until every slice
+                                                  has ended its sweep (*Crayfish-FSC
+                                                  interface*, section 6.1). No lookup can
+                                                  therefore wait in S0 or the queue while a
+                                                  slice sweeps.
+   =====  ======  ==============================  ==============================================
