@@ -138,8 +138,8 @@ estimate.
 - The record (runs/signoff.csv) holds older runs' figures: sign-off cannot
   measure the slice's power for the locked tag SRAM figure, nor the top's
   on run 66's netlist.
-- Mutant survivors: top 11, 16 and 98; slice 27, 30 and 106 (specification,
-  section 14, and the bench's notes).
+- Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
+  can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
   although the requirements call depths 2 to 5 acceptable.
 
