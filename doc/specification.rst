@@ -1361,3 +1361,9 @@ them at its default seed.
                                                   therefore wait in S0 or the queue while a
                                                   slice sweeps.
    =====  ======  ==============================  ==============================================
+
+Sign-off's own analysis can also set mutant 99 aside, as one whose only
+effect is on reads that no output uses. It then draws another control
+mutant, which the bench catches, and the top's control figure becomes 20 of
+20. The analysis has a time limit and did not finish in every run, so 99
+is listed here.
