@@ -3,10 +3,12 @@
 # Nets whose extracted transition repair_design leaves, split by a buffer
 # ----------------------------------------------------------------------
 
-# repair_design judges a net by its own Steiner estimate, so a net whose
-# route detours far beyond it keeps its extracted slew (41 fF on 25 um
-# between pins was seen). Each such net gets a buffer halfway between its
-# driver and its loads, and both halves are routed again.
+# repair_design estimates the nets it visits again from the placement, so a
+# net whose route detours far beyond its Steiner tree keeps its extracted
+# slew unseen (41.6 fF on 46 um between pins, 572 ps, judged at 61 ps). Such
+# nets are taken on the extracted figures, before repair_design runs. Each
+# gets a buffer halfway between its driver and its loads, and both halves
+# are routed again.
 proc split_slow_nets {limit buffer_cell {buffer_name a1_split}} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {

@@ -116,11 +116,8 @@ set eco_slew_margin 5
 set_max_transition 170 [current_design]
 buffer_slow_ports 170
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin
-# As in the A1 ECO: run 69 kept 9 pins over 250 ps (583 ps at _22938_/B1)
-# on a BUFx2's 46 um net across the first two data SRAMs, which
-# repair_design left
 split_slow_nets [expr {170 * (100 - $eco_slew_margin) / 100.0}] BUFx4_ASAP7_75t_L split
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold is repaired mode by mode, with scan_en held low (func and capture)
