@@ -118,12 +118,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------
 
 # The SRAM supplies are M4 bars across each macro. The core M5 straps tap
-# the data SRAMs' bars. The core grid keeps 1.08 um from the data SRAMs:
-# with the rails run up to their edges, the router left M2 and M4 spacing
-# violations beside their pin faces and backs (run 61: 18, run 63: one
-# after the ECO), and run 60, with this halo, routed clean.
+# the data SRAMs' bars. The core grid keeps 1.08 um from the data SRAMs'
+# pin faces and backs: with the rails run up to their edges, the router
+# left M2 and M4 spacing violations there (run 61: 18, run 63: one after
+# the ECO), and run 60, with this halo, routed clean. Below and above them
+# it keeps 0.9 um, since at 1.08 um the VSS rail of the row beneath them
+# (y = 46.44 um) lost its M2 and vias across both SRAMs and dropped 0.944%
+# (run 71).
 define_pdn_grid -name data -voltage_domains CORE -macro \
-  -cells {fakeram_256x128} -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram_256x128} -orient {R0 MY MX R180} -halo {1.08 0.9 1.08 0.9}
 add_pdn_connect -grid data -layers {M4 M5}
 
 # A tag SRAM draws about 4.5 mA from 6 um of bars, so its grid replaces
