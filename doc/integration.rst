@@ -15,11 +15,13 @@ up to M9. The core runs at 1.125 GHz and the APB port at 100 MHz.
 Neither level is signed off. The figures below come from the slice's run 45
 and the top's run 49 (*Runs*, section 1) and from the sign-off runs on those
 databases, unless a section names another source. They have not been
-measured again on the release run's databases (slice run 63, top run 66,
-*Runs*, record *Release 1.0 run*), whose main figures differ: the slice's
-port registers lie within 48.5 ps of the mean at SS, the top's within
-22.0 ps, and the slice's static drop is 0.421% on both rails by the
-project's own check, which stands in for sign-off's. The SRAM views are
+measured again on the release runs' databases (slice runs 63 and 71, top
+run 66, *Runs*, records *Release 1.0 run* and *Release 1.0, second run*),
+whose main figures differ. The slice's port registers lie within 48.9 ps
+of the mean at SS (run 71), the top's within 22.0 ps (run 66). The slice's
+static drop by the project's own check, which stands in for sign-off's, is
+0.421% on VDD and 0.944% on VSS in run 71, and 0.421% on both rails with
+the grid of commit e2c3da1, which has not been routed. The SRAM views are
 typical only, so every figure that rests on them is an estimate and is
 marked so. Section 9 lists every limit that is not met.
 

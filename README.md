@@ -13,74 +13,74 @@ own Yosys and OpenROAD flow, driven by make.
 
 <img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The routed top of run 66, the release run's top (290 x 581 um): two columns
+*The routed top of run 66, the first release run's top (290 x 581 um): two columns
 of four slices, the lookup edge in the west strip, the host edge in the east
 strip.*
 
 ## Status
 
-Nothing is signed off. Release 1.0's run was made: `make signoff` in a clean
-clone of main, from commit dca3731 for everything from the top's synthesis
-on, and with the slice's stages through its route reused from the run's own
-first start at commit d5e7eb6, whose inputs to those stages are the same
-(runs/release_1_0.rst). It built the slice (run 63) and the top (run 66) to
-GDS, ran `signoff` on both and on their A1 ECOs (runs 67 and 68), the own
-checks and the hand-off views. No configuration gives SIGNOFF PASS, so the
-release stands as the record of those databases and is not signed off;
-`signoff run --release` was not run.
+Nothing is signed off. Release 1.0's second run (runs/release_1_0_second.rst)
+is `make signoff` in a clean clone of main at commit 9a6d76f. It built the
+slice (run 71) and its A1 ECO (run 73), and sign-off gives both OPEN: every
+miss stands in signoff/pending, and the slice passes 23 checks, the A1 slice
+25, LVS, DRC and routing among them. The top (run 72) had just ended its
+detailed route with 53 violations, all in one column of the west strip,
+when this was written, so its final stage, its sign-off, the A1 top ECO
+and the hand-off views are not in the record. The top's sign-off figures
+are still those of the first release run (runs/release_1_0.rst, commit
+dca3731): top run 66 and its A1 ECO, run 68.
 
-The release run found two faults of the flow, both fixed after it at
-commit 5044785 and not yet rebuilt: the top's buffers at the slices'
-`scan_out` ports were written into the netlist as loops, which failed the
-top's structure, equivalence, gate-level, power and IR checks, and the
-slice's grid without a halo at the data SRAMs left one M2 spacing violation
-at a data SRAM's pin face (run 69, the slice with the halo back, routed to
-no violation). The top's detailed route kept 355 violations in the west
-strip, where run 66 put 387 delay cells for hold at the lookup port
-registers. Clocking those registers 30 ps early (run 70) only moved the
-hold to their next registers and put more cells in the strip, and was taken
-out again; the router's pass bound is now thirteen.
+Two faults that the second run showed are fixed in main after it. The
+slice ECO's net split judged nets on estimates, because repair_design
+estimates the nets it visits again from the placement; commit 0524a08
+splits on the extracted figures first, and run 75, that ECO on run 71's
+routes, leaves no pin over 250 ps (580.8 ps before). Its sign-off is OPEN
+with 24 checks passed, and its figures are in runs/signoff.csv. In the A1
+ECO on run 75 (run 76) the same order leaves 7 pins just over 180 ps
+(183.5 ps), which has not been traced. The own
+static drop check fails on run 71's VSS rail beneath the first two data
+SRAMs (0.944%), which the grid's halo had left without M2 and vias. Commit
+e2c3da1 narrows the halo above and below the SRAMs, and the same routes
+regridded give 0.421% on both rails. That grid has not been routed.
 
 The following table holds the specification's targets against what has
-been measured. The function figures come from the sign-off function checks
-(lock, design, bench, coverage, mutants) of the release run, which CI
-repeats. The implementation figures come from the release run at commit
-dca3731 (runs 63, 66, 67 and 68) and its sign-off runs, listed in
-runs/index.rst. Every figure that rests on the typical-only SRAM views is an
-estimate.
+been measured, with the run of each figure (runs/index.rst). The function
+figures come from the sign-off function checks (lock, design, bench,
+coverage, mutants) at commit 9a6d76f, which CI repeats. Every figure that
+rests on the typical-only SRAM views is an estimate.
 
 | Target | Specification | A0 measured | A1 measured | Source | State |
 |---|---|---|---|---|---|
 | Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.999 | same RTL | bench run workload | met on RTL |
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | same RTL | bench run latency | met on RTL, no margin |
 | Flooded slice (interface, section 8) | other pipe at least 0.8 a cycle, waits at most 32 and 48 cycles | 0.863 a cycle, waits 19 and 27 cycles | same RTL | bench run pipe_fairness | met on RTL |
-| Bench runs | all pass, under 40 s | 16 of 16 items | same RTL | `signoff` bench | met |
+| Bench runs | all pass, under 40 s | 16 of 16 items, about 5 s | same RTL | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,127 synthesized, 28,382 placed and routed (without taps) | 28,651 | `signoff` size, own cell mix check | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,914 synthesized, 31,437 routed (without taps) | 32,327 | Yosys statistics, A1 change count | |
+| Slice size | about 20,000 cells | 19,127 synthesized, 28,574 placed and routed (run 71, without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
+| Top size, own logic | about 16,000 cells | 16,914 synthesized, 31,437 routed (run 66, without taps) | 32,327 (run 68) | Yosys statistics, A1 change count | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
-| Setup, slice | no negative slack | -121.2 ps at SS (256 endpoints, the third data SRAM's read data into `rsp_queue`), outputs -104.5 ps (`fwd0_key[128]`) | -119.5 ps, outputs -69.1 ps | `signoff` slack | open |
-| Hold, slice | no negative slack | -8.3 ps at SS, -6.2 ps at FF (6 and 26 endpoints, `req0_hash[4]` and `fill_data[6]` into their registers) | with 10 ps: -12.9 ps at SS | `signoff` slack | open |
-| Setup and hold, top | no negative slack | setup -163.6 ps at SS (964 endpoints, `sweep_done_q` into the counters' clock gates); hold -5.9 ps at FF (10 endpoints, `lk1_req_valid` into its pin register) | setup -1,956 ps at SS on unfinished routes | `signoff` slack, final stage | open |
-| Port skew | 44.45 ps | slice 48.5 ps at SS (2 of 3,566 over); top passes | slice as A0; top see A1 sign-off | `signoff` clocks | open for the slice |
-| Clock transition | 60 ps at TT | slice passes; top 73.8 ps at `lk0_req_ready_reg/CLK` (3 of 6,388 pins) | | `signoff` clocks | open for the top |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: 17 pins over 250 ps at SS (494 ps); top: 29 pins over 250 ps at SS (358 ps), against 1,914 in run 62 | slice passes 180 ps | `signoff` electrical | open for A0 |
-| Hold buffers | under 10% of cell area | slice 2.9%; top 4.2% | -- | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.8%; top 4.2% | -- | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); top not measured (its activity bench did not build) | not run (same refusal) | own IR check, `signoff` ir | met for the slice |
-| Router violations, LVS, DRC | clean | slice: 1 M2 spacing violation after the ECO (fixed in run 69); top: 355 router violations and 49 LVS shorts in the west strip | slice: routing and LVS pass; top: 3,338 router violations after the ECO's bounded route | `signoff` routing, lvs, drc | open |
-| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush | -- | own scan shift script | met |
-| Flat timing | no negative slack | setup -163.6 ps, hold -19.5 ps at FF in shift mode; shift mode at SS unusable through the `scan_out` loops | not run | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges) | -- | own script (Icarus) | met |
-| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.95% (269 cells), top 2.86% (899 cells), none kept cell changed | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice FAIL (routing; 22 checks pass), top FAIL (16 pass) | slice FAIL (24 pass; electrical fails only on an outdated pending row), top FAIL | `signoff run` | open |
+| Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, the first data SRAM's read data into `rsp_queue`), outputs -76.6 ps (`fwd0_hash[17]`); run 75: -104.7 ps | run 73: -109.9 ps, outputs -76.6 ps | `signoff` slack | open |
+| Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF (3 and 6 endpoints, `req0_hash[4]` and `fill_data[7]` into their registers) | run 73, with 10 ps: -6.5 ps at SS, -8.6 ps at FF (`fill_data[7]`) | `signoff` slack | open |
+| Setup and hold, top | no negative slack | run 66: setup -163.6 ps at SS (964 endpoints, `sweep_done_q` into the counters' clock gates); hold -5.9 ps at FF. Run 72, last global route: -171.6 ps, a scan hop timed with the scan enable free; no path through `sweep_done_q` among the worst | run 68: setup -1,956 ps at SS on unfinished routes | `signoff` slack, final stage | open |
+| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71, 2 of 3,566 over); top passes (run 66) | slice 48.7 ps (run 73) | `signoff` clocks | open for the slice |
+| Clock transition | 60 ps at TT | slice passes (run 71); top 73.8 ps at `lk0_req_ready_reg/CLK` (run 66, 3 of 6,388 pins) | slice passes (run 73) | `signoff` clocks | open for the top |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps at SS (580.8 ps), run 75 none (224.3 ps worst); top: run 66 29 pins over 250 ps at SS (358 ps) | slice passes 180 ps (run 73); run 76, the A1 ECO on run 75, 7 pins over 180 ps (183.5 ps) | `signoff` electrical | met for the slice in run 75, open for the top |
+| Hold buffers | under 10% of cell area | slice 2.9%; top 4.2% (release run 63 and 66) | -- | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.8%; top 4.2% (runs 63 and 66) | -- | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice run 71: 0.421% VDD, 0.944% VSS (own check, since sign-off refuses the locked tag SRAM figure); 0.421% on both rails regridded with commit e2c3da1; top run 62: 1.63% | not run (same refusal) | own IR check, `signoff` ir | open for the slice until the new grid is routed |
+| Router violations, LVS, DRC | clean | slice passes (runs 71 and 75); top run 66: 355 router violations and 49 LVS shorts in the west strip; run 72: 53 router violations after twenty passes, all between x = 22.2 and 24.7 um and y = 237 and 286 um | slice passes (run 73); top run 68: 3,338 router violations after the ECO's bounded route | `signoff` routing, lvs, drc | open for the top |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 63 and 66) | -- | own scan shift script | met |
+| Flat timing | no negative slack | run 66: setup -163.6 ps, hold -19.5 ps at FF in shift mode | not run | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 66) | -- | own script (Icarus) | met |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73), top 2.86% (899 cells, run 68), no kept cell changed | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 75: 24 pass), top FAIL (run 66, 16 pass) | slice OPEN (run 73, 25 pass; run 76 FAIL on electrical, 24 pass), top FAIL (run 68) | `signoff run` | open |
 
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5, and eight changes after the freeze, each for a
+  request queue at depth 5, and nine changes after the freeze, each for a
   failing report, test or review case (specification, section 13).
 - The review cases R12 to R24, each with its bench run, model or run
   (doc/design_review.rst). The late changes, R11 among them, have had a
@@ -89,55 +89,59 @@ estimate.
   (`make model`).
 - Constraints of both levels in the modes func, capture and shift, designed
   floorplans, and the early sign-off of both levels.
+- The slice's routing, LVS and DRC (runs 71, 73 and 75), and its
+  transitions with the net split of commit 0524a08 (run 75).
 - The top's clock trunk on M6 and M7, balanced on global routes: port
   registers within 44.45 ps of the mean in every run since run 62.
 - The top's transitions and hold repaired on its global routes (runs 65
-  and 66): 29 pins over 250 ps and -5.9 ps of hold at FF in run 66, against
-  1,914 pins and -40.4 ps in run 62, which also brings the top's A1 ECO
-  within its 3% (2.86%, 899 cells, against 21.2% on run 62).
-- The slice's hold from its input ports: delay cells at the registers where
-  setup allows (-8.3 ps against -66.1 ps in run 60), and its port skew down
-  to two registers over the limit (48.5 ps).
-- The slice's static drop on the new grid: 0.421% on both rails (run 63).
+  and 66), which also brings the top's A1 ECO within its 3% (2.86%, 899
+  cells, against 21.2% on run 62).
+- The top's worst setup path of run 66 (`sweep_done_q`, -163.6 ps): the
+  register block takes its own copy (commit 23ee865), and no path through
+  it is left among the worst of run 72's global stage.
 - The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
   histograms, change counts, A1 sign-off configurations and make targets;
-  both levels' A1 ECOs ran on the release run's A0 databases within 3%.
-- The hand-off views (`make handoff`): the release run wrote every view of
-  the slice for A0 and A1; the top's stopped at the read-back of its SDC on
-  the netlist with the `scan_out` loops. The integration notes
-  (doc/integration.rst) still carry runs 45 and 49's figures.
+  both levels' A1 ECOs ran within 3%.
+- The hand-off views (`make handoff`): the first release run wrote every
+  view of the slice for A0 and A1.
 - The project's own checks (`make own-checks`), each seen to fail on its
   case in tests/cases.
-- The release run (runs/release_1_0.rst).
 
 ### Open
 
-- Top routing: 355 router violations and 49 LVS shorts in the west strip
-  (run 66), where the delay cells for hold at the lookup port registers
-  crowd the strip (919 HB cells between y = 220 and 300 um, against 614 in
-  run 62, which routed clean). Two attempts so far: the repair on global
-  routes (run 66) and port registers clocked early (run 70, worse).
-- Top netlist: the loops at the `scan_out` buffers of run 66, fixed at
-  commit 5044785 but not yet in a rebuilt top; with them the top's
-  structure, equivalence, gate-level, power, IR and flat shift-mode timing
-  checks cannot pass.
-- Top setup: `sweep_done_q` crosses from the west strip to the counters'
-  clock gates (-163.6 ps), then the response gate and the collector.
-- Top clock transition at `lk0_req_ready_reg` (73.8 ps at TT).
-- Slice setup: the third data SRAM's read data (a 42 fF wire behind the
-  SRAM's output) and the forwarded outputs (-104.5 ps); hold at `fill_data`
-  and `req0_hash` (-8.3 ps), where the 700 ps input budget leaves no setup
-  for a delay cell; port skew 48.5 ps at two registers; 17 pins over 250 ps.
-- The slice's power, ir and record items: sign-off refuses the locked tag
-  SRAM figure of 0.0 mW (signoff 1.6d, 'tool:' rows in signoff/pending);
-  make check-ir-slice stands in.
-- The top's A1 ECO: its detailed route is bounded to three passes and left
-  3,338 violations, so its timing is not meaningful.
-- The top's hand-off views, and the integration notes' figures on the
-  release run's databases.
-- The record (runs/signoff.csv) holds older runs' figures: sign-off cannot
-  measure the slice's power for the locked tag SRAM figure, nor the top's
-  on run 66's netlist.
+- Top routing: the west strip, where the lookup port registers, their hold
+  delay cells and the collector meet (run 66: 355 router violations and 49
+  LVS shorts between y = 220 and 300 um). Run 72's route, with twenty
+  passes, ended with 53, all between x = 22.2 and 24.7 um (M2 to M4,
+  10 of them against a supply net).
+- Top setup: the next paths after `sweep_done_q` (run 66): `rss_valid_reg`
+  into the fill data registers, slice 0's through-response into the
+  collector and the lookup port registers, and a scan hop from the collector
+  to the fetch buffer (-171.6 ps on run 72's global routes, shift mode).
+- Top clock transition at `lk0_req_ready_reg` (73.8 ps at TT, run 66).
+- The top's sign-off on a netlist without the `scan_out` loops (fixed at
+  commit 5044785): run 72 carries the fix, and its sign-off has not run.
+- Slice setup: the first data SRAM's read data, whose SRAM is clocked
+  71 ps after the capture registers, through 15 cells of the rule select
+  (-109.8 ps), and the forwarded outputs (-76.6 ps); hold at `fill_data`
+  and `req0_hash` (-5.1 ps), where the 700 ps input budget leaves no setup
+  for a delay cell; port skew 48.9 ps at two registers.
+- The slice's static drop on VSS (0.944% on run 71), fixed by the grid of
+  commit e2c3da1, which has not been routed.
+- The slice's power and ir items: sign-off refuses the locked tag SRAM
+  figure of 0.0 mW (signoff 1.6d, 'tool:' rows in signoff/pending); make
+  check-ir-slice stands in.
+- The top's A1 ECO: run 68's detailed route was bounded to three passes;
+  the bound is now twenty, and no A1 top has been routed with it.
+- The top's hand-off views, and the integration notes' figures, which are
+  still those of runs 45 and 49 (doc/integration.rst says so). The
+  implementation documents of both levels describe the runs up to 45 and
+  49 as well; the later runs are in their records under runs/.
+- The record (runs/signoff.csv) holds the figures of runs 75 and 76 for the
+  slice and the A1 slice, and older runs' figures for the top and the A1
+  top.
+- The A1 slice on run 75 (run 76): 7 pins over 180 ps at the request
+  queue's clock gate copies' scan enable pins (183.5 ps), not yet traced.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
