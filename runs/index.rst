@@ -96,7 +96,7 @@ The runs are listed in the order they were made.
    69   slice  final, data SRAM halo    -141.2     -10,626      -11.9      --        0      --             release_1_0
    70   top    global route, stopped    -142.8 GR  --           -0.3 GR    820       n/r    --             top_global_repair
    71   slice  final, second release    -109.8     -12,612      -11.7      --        0      4,636 (cells)  release_1_0_second
-   72   top    route, twenty passes     -171.6 GR  -13,334 GR   -27.8 GR   840       53     --             release_1_0_second
+   72   top    final, second release    -139.8     -20,419      +1.3       840       53     --             release_1_0_second
    73   slice  A1 ECO, second release   -109.9     -12,666      -16.7      --        0      --             release_1_0_second
    75   slice  ECO, split first         -104.7     -10,123      -11.8      --        0      4,617 (cells)  release_1_0_second
    76   slice  A1 ECO on 75             -105.1     -12,344      -16.8      --        0      --             release_1_0_second
@@ -225,7 +225,7 @@ stopped after its global stage, with figures on its last global route.
 Runs 71 to 73 are the second release run, ``make signoff`` in a clean clone
 at commit 9a6d76f (runs/release_1_0_second.rst): run 71 the slice, run 72
 the top on run 71's views and run 73 the slice's A1 ECO, whose hold is with
-A1's 10 ps. Run 72's slack is on its last global route, and its DRC count is the router's at the end of its twenty passes; its final stage had not run when the record was written. Run 74 is the top's A1 ECO of that run, which had
+A1's 10 ps. Run 72's slack is its final stage's on the extracted routes at SS, with hold at FF, and its DRC count is the router's at the end of its twenty passes; its sign-off had not run when the record was written. Run 74 is the top's A1 ECO of that run, which had
 not started when the record was written. Run 75 is the slice's ECO of
 commit 0524a08 on a copy of run 71's routes, through its final stage, and
 run 76 the A1 ECO on run 75. Run 77 rebuilds the grid of run 71's final

@@ -150,11 +150,21 @@ and 24.7 um and y = 237 and 286 um in the west strip (26 on M2, 10 on M3,
 14 on M4 and 3 cuts; 10 of them against a supply net). Run 66 ended with 355 after nine passes in the
 same region.
 
+The final stage, on the extracted routes, gives -139.8 ps of setup at SS
+(719 endpoints, slice 6's result outputs into ``lk0_rsp_handle[3]_reg`` and
+the collector's ``owed_q`` registers) and +1.3 ps of hold at FF, against
+-163.6 ps and -11.6 ps in run 66. The port registers stand 18.1 ps from
+the top flops' mean at SS and 12.9 ps at FF, none over 44.45 ps, and the
+slice clock pins lie between 186.1 and 188.8 ps at FF. Its limits report
+lists 57 pins over 250 ps at SS, the worst 345.1 ps at the enable of a
+collector clock gate. These are the final stage's own figures, not
+sign-off's.
+
 Not done
 ========
 
-The top's route ended 30 minutes before the session that made the run
-had to close, so the record has no top final stage, no top sign-off, no A1
+The top's final stage ended shortly before the session that made the run
+had to close, so the record has no top sign-off, no A1
 top ECO (run 74), no own checks on the top and no hand-off views. ``signoff run --release`` was
 not run, since no configuration passes. The slice's own static drop check
 was run on run 71 by itself (``make check-ir-slice``), beside the run, as

@@ -25,8 +25,9 @@ slice (run 71) and its A1 ECO (run 73), and sign-off gives both OPEN: every
 miss stands in signoff/pending, and the slice passes 23 checks, the A1 slice
 25, LVS, DRC and routing among them. The top (run 72) had just ended its
 detailed route with 53 violations, all in one column of the west strip,
-when this was written, so its final stage, its sign-off, the A1 top ECO
-and the hand-off views are not in the record. The top's sign-off figures
+and its final stage (-139.8 ps of setup at SS, +1.3 ps of hold at FF)
+when this was written, so its sign-off, the A1 top ECO and the hand-off
+views are not in the record. The top's sign-off figures
 are still those of the first release run (runs/release_1_0.rst, commit
 dca3731): top run 66 and its A1 ECO, run 68.
 
@@ -63,7 +64,7 @@ rests on the typical-only SRAM views is an estimate.
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, the first data SRAM's read data into `rsp_queue`), outputs -76.6 ps (`fwd0_hash[17]`); run 75: -104.7 ps | run 73: -109.9 ps, outputs -76.6 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF (3 and 6 endpoints, `req0_hash[4]` and `fill_data[7]` into their registers) | run 73, with 10 ps: -6.5 ps at SS, -8.6 ps at FF (`fill_data[7]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 66: setup -163.6 ps at SS (964 endpoints, `sweep_done_q` into the counters' clock gates); hold -5.9 ps at FF. Run 72, last global route: -171.6 ps, a scan hop timed with the scan enable free; no path through `sweep_done_q` among the worst | run 68: setup -1,956 ps at SS on unfinished routes | `signoff` slack, final stage | open |
+| Setup and hold, top | no negative slack | run 66: setup -163.6 ps at SS (964 endpoints, `sweep_done_q` into the counters' clock gates); hold -5.9 ps at FF. Run 72, final stage's own figures: setup -139.8 ps at SS (719 endpoints, slice 6's results into the collector), hold +1.3 ps at FF; no path through `sweep_done_q` among the worst | run 68: setup -1,956 ps at SS on unfinished routes | `signoff` slack, final stage | open |
 | Port skew | 44.45 ps | slice 48.9 ps at SS (run 71, 2 of 3,566 over); top passes (run 66) | slice 48.7 ps (run 73) | `signoff` clocks | open for the slice |
 | Clock transition | 60 ps at TT | slice passes (run 71); top 73.8 ps at `lk0_req_ready_reg/CLK` (run 66, 3 of 6,388 pins) | slice passes (run 73) | `signoff` clocks | open for the top |
 | Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps at SS (580.8 ps), run 75 none (224.3 ps worst); top: run 66 29 pins over 250 ps at SS (358 ps) | slice passes 180 ps (run 73); run 76, the A1 ECO on run 75, 7 pins over 180 ps (183.5 ps) | `signoff` electrical | met for the slice in run 75, open for the top |
@@ -114,10 +115,10 @@ rests on the typical-only SRAM views is an estimate.
   LVS shorts between y = 220 and 300 um). Run 72's route, with twenty
   passes, ended with 53, all between x = 22.2 and 24.7 um (M2 to M4,
   10 of them against a supply net).
-- Top setup: the next paths after `sweep_done_q` (run 66): `rss_valid_reg`
-  into the fill data registers, slice 0's through-response into the
-  collector and the lookup port registers, and a scan hop from the collector
-  to the fetch buffer (-171.6 ps on run 72's global routes, shift mode).
+- Top setup: run 72's final stage misses by 139.8 ps at SS, slice 6's
+  results into the collector's `owed_q` and `lk0_rsp` registers; its global
+  stage also showed a scan hop from the collector to the fetch buffer
+  (-171.6 ps, shift mode's path with the scan enable free).
 - Top clock transition at `lk0_req_ready_reg` (73.8 ps at TT, run 66).
 - The top's sign-off on a netlist without the `scan_out` loops (fixed at
   commit 5044785): run 72 carries the fix, and its sign-off has not run.
