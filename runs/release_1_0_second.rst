@@ -163,9 +163,9 @@ sign-off's.
 Not done
 ========
 
-The top's final stage ended shortly before the session that made the run
-had to close, so the record has no top sign-off, no A1
-top ECO (run 74), no own checks on the top and no hand-off views. ``signoff run --release`` was
-not run, since no configuration passes. The slice's own static drop check
-was run on run 71 by itself (``make check-ir-slice``), beside the run, as
-were the A1 slice's sign-off and change count.
+The run was stopped after the top's final stage, so the record has no top
+sign-off, no A1 top ECO (run 74), no own checks on the top and no hand-off
+views. ``signoff run --release`` was not run, since no configuration
+passes. The slice's own static drop check was run on run 71 by itself
+(``make check-ir-slice``), beside the run, as were the A1 slice's sign-off
+and change count.
