@@ -57,7 +57,7 @@ set slew_margin 5
 set slew_target [expr {180 * (100 - $slew_margin) / 100.0}]
 unset_case_analysis [get_ports scan_en]
 buffer_slow_ports $slew_target BUFx4_ASAP7_75t_L
-split_slow_nets $slew_target BUFx4_ASAP7_75t_L
+split_slow_nets $slew_target
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 record_slack $stage_dir transition

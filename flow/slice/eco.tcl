@@ -116,7 +116,7 @@ set eco_slew_margin 5
 set_max_transition 170 [current_design]
 buffer_slow_ports 170
 unset_case_analysis [get_ports scan_en]
-split_slow_nets [expr {170 * (100 - $eco_slew_margin) / 100.0}] BUFx4_ASAP7_75t_L split
+split_slow_nets [expr {170 * (100 - $eco_slew_margin) / 100.0}] split
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
