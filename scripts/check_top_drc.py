@@ -95,8 +95,9 @@ def main(argv):
         items = drc["items"]
     except (ValueError, KeyError, TypeError):
         fail(f"{report_path} holds no drc check with items")
-    if drc.get("status") not in ("pass", "fail"):
-        fail(f"sign-off's drc check ended as '{drc.get('status')}', not pass or fail")
+    # 'open' is a failure that a pending row lists
+    if drc.get("status") not in ("pass", "fail", "open"):
+        fail(f"sign-off's drc check ended as '{drc.get('status')}', not pass, fail or open")
     failed = [item["name"] for item in items if item.get("status") != "pass"]
     others = [name for name in failed if not name.startswith("rule/")]
     if others:
