@@ -32,21 +32,25 @@ fsc_slice_a1,setup_slack_ns,-0.105055
 fsc_slice_a1,synth_cells,19127
 fsc_slice_a1,timed_endpoints,38304
 fsc_slice_a1,wire_length_um,385792
-fsc_top,bench_cycles,12992
+fsc_top,bench_cycles,12983
+fsc_top,bench_flood_latency_cycles,27
+fsc_top,bench_flood_other_rate,0.863
+fsc_top,bench_flood_wait_cycles,19
 fsc_top,bench_hit_latency_cycles,12
-fsc_top,bench_lookups_per_cycle,1.994
-fsc_top,bench_window_end_ns,11494.8
-fsc_top,bench_window_start_ns,8827.8
-fsc_top,cell_area_um2,4475.56
-fsc_top,core_area_um2,168694
+fsc_top,bench_lookups_per_cycle,1.999
+fsc_top,bench_window_end_ns,11486.8
+fsc_top,bench_window_start_ns,8819.8
+fsc_top,cell_area_um2,5421.11
+fsc_top,core_area_um2,168537
 fsc_top,die_area_um2,168748
-fsc_top,excepted_endpoints,5150
+fsc_top,excepted_endpoints,5066
 fsc_top,exceptions,10
-fsc_top,hold_slack_ns,-0.149172
+fsc_top,hold_slack_ns,-0.001998
 fsc_top,max_delays_ns,12.489
+fsc_top,outline_ratio,2
 fsc_top,period_ns,0.889
-fsc_top,power_mw,423.572
-fsc_top,setup_slack_ns,-0.17946
-fsc_top,synth_cells,16113
+fsc_top,power_mw,16.2493
+fsc_top,setup_slack_ns,-0.139776
+fsc_top,synth_cells,16906
 fsc_top,timed_endpoints,63176
 fsc_top,wire_length_um,963677
