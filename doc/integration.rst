@@ -12,18 +12,13 @@ in ASAP7. It holds eight instances of the hardened slice ``fsc_slice`` and
 the top's own logic, routes signals on M1 to M7 and carries its power grid
 up to M9. The core runs at 1.125 GHz and the APB port at 100 MHz.
 
-Neither level is signed off. The figures below come from the slice's run 45
-and the top's run 49 (*Runs*, section 1) and from the sign-off runs on those
-databases, unless a section names another source. They have not been
-measured again on the release runs' databases (slice runs 63 and 71, top
-run 66, *Runs*, records *Release 1.0 run* and *Release 1.0, second run*),
-whose main figures differ. The slice's port registers lie within 48.9 ps
-of the mean at SS (run 71), the top's within 22.0 ps (run 66). The slice's
-static drop by the project's own check, which stands in for sign-off's, is
-0.421% on VDD and 0.944% on VSS in run 71, and 0.421% on both rails with
-the grid of commit e2c3da1, which has not been routed. The SRAM views are
-typical only, so every figure that rests on them is an estimate and is
-marked so. Section 9 lists every limit that is not met.
+Neither level is signed off. The figures below come from the second
+release run (*Runs*, record *Release 1.0, second run*): the slice's run 71,
+the top's run 72 and the sign-off runs on those databases, and for A1 the
+slice's run 73 and the top's run 74, unless a section names another
+source. The SRAM views are typical only, so every figure that rests on
+them is an estimate and is marked so. Section 9 lists every limit that is
+not met.
 
 1 Block
 =======
@@ -45,8 +40,9 @@ The block's main figures are given in the following table.
    Hardened partitions             8 x ``fsc_slice`` (115.236 x 135.270 um)
    SRAM macros                     24 x ``fakeram_256x128``, 32 x
                                    ``fakeram7_64x28``
-   Logic cells                     15,223 in the top and 18,094 in each slice,
-                                   159,975 in all
+   Logic cells                     31,498 in the top and 28,574 in each slice
+                                   (16,906 and 19,127 after synthesis), 260,090
+                                   in all, without taps and fillers
    Supply                          One domain, VDD and VSS
    Slow corner                     SS, 0.63 V, 100 C, with 5% OCV
    ==============================  ==============================================
@@ -146,9 +142,9 @@ model gives their pins.
    Clock       Port    Period           Period    Setup        Hold         Pin
                        (func, capture)  (shift)   uncertainty  uncertainty  load
    ==========  ======  ===============  ========  ===========  ===========  =======
-   core_clk    clk     889 ps           10 ns     27 ps        5 ps (A0),   1.45 fF
+   core_clk    clk     889 ps           10 ns     27 ps        5 ps (A0),   2.52 fF
                                                                10 ps (A1)
-   apb_clk     pclk    10 ns            10 ns     27 ps        5 ps (A0),   3.05 fF
+   apb_clk     pclk    10 ns            10 ns     27 ps        5 ps (A0),   3.17 fF
                                                                10 ps (A1)
    ==========  ======  ===============  ========  ===========  ===========  =======
 
@@ -164,36 +160,35 @@ mean register arrival, which is also the reference of every port budget.
 The arrivals at the block's registers and at the slices' clock pins are
 given in the following table for func mode. The mean arrivals and the port
 skew are sign-off's figures. The slice's own latency comes from the
-sessions that write its timing models (run 45), and the other rows were
-measured on the final database of run 49 with the extracted parasitics, one
-corner a session.
+sessions that write its hand-off timing models, one corner a session, and
+the other rows from the top's final stage, which reports SS and FF only.
 
 .. table:: Clock arrival after the clock pin
 
    ===========================================  ==========  ==========  ==========
    Figure                                       SS          TT          FF
    ===========================================  ==========  ==========  ==========
-   core_clk, mean at the top's registers        836.6 ps    656.2 ps    549.9 ps
-   core_clk, top's registers, late arrival      811.7,      631.2,      523.5,
-   (minimum, mean, maximum)                     890.6,      698.0,      584.7,
-                                                980.6 ps    771.6 ps    649.0 ps
-   core_clk, slice clock pins, late arrival     478.8 to    381.3 to    322.7 to
-                                                531.9 ps    427.8 ps    365.0 ps
-   core_clk, slice's own register latency       291.8,      223.1,      183.9,
-   (minimum, mean, maximum)                     328.9,      252.6,      208.7,
-                                                411.8 ps    329.4 ps    281.9 ps
-   core_clk, slices' registers, late mean       807.7 to    633.9 to    531.4 to
-   (pin and own mean latency)                   860.8 ps    680.4 ps    573.7 ps
-   apb_clk, mean at its registers               72.9 ps     53.8 ps     42.6 ps
-   Port registers, largest distance from the    85.1 ps     69.4 ps     60.6 ps
+   core_clk, mean at the top's registers        606.3 ps    468.7 ps    388.3 ps
+   core_clk, top's registers, late arrival      585.0,      --          366.8,
+   (minimum, mean, maximum)                     606.3,                  388.3,
+                                                635.1 ps                406.3 ps
+   core_clk, slice clock pins, late arrival     271.8 to    --          186.1 to
+                                                275.0 ps                188.8 ps
+   core_clk, slice's own register latency       290.6,      217.7,      176.6,
+   (minimum, mean, maximum)                     338.6,      258.0,      211.7,
+                                                390.4 ps    300.1 ps    247.9 ps
+   core_clk, slices' registers, late mean       610.4 to    --          397.8 to
+   (pin and own mean latency)                   613.6 ps                400.5 ps
+   apb_clk, mean at its registers               73.1 ps     53.8 ps     42.5 ps
+   Port registers, largest distance from the    18.1 ps     14.4 ps     12.9 ps
    mean (limit 44.5 ps)
    ===========================================  ==========  ==========  ==========
 
 The mean is taken midway between the early and late arrival of each
-register, and the late arrival carries the 5% derate, so the late figures
-lie above it. The slices' registers are clocked 30 to 83 ps ahead of the
-top's on the late mean at SS. The port skew exceeds its limit at every
-corner (section 9).
+register, and the late arrival carries the 5% derate. The slices' registers
+are clocked 5.5 ps after the top's on the late mean at SS and 10.8 ps at
+FF, and the slice clock pins lie within 3.2 ps of each other. No port
+register of the top is over the port skew limit at any corner.
 
 4 Resets
 ========
@@ -318,22 +313,36 @@ that differs from this model needs a new analysis of the drop.
 
 The limit of 3% of the supply per rail is shared between the levels,
 because the slice's drop adds to the top's. The shares are given in the
-following table, at TT and 0.70 V, with the drops measured by sign-off.
+following table, at TT and 0.70 V.
 
 .. table:: Static IR drop
 
-   =====  ======  ========  ===========================  ===========
-   Level  Share   Drop      Measured                     State
-   =====  ======  ========  ===========================  ===========
-   Top    2.5%    17.5 mV   VDD 2.24%, VSS 2.14%, from   Met
-                            the bumps (estimate)
-   Slice  0.5%    3.5 mV    VDD 0.887%, VSS 1.069%, fed  Open
-                            at its M6 pins (estimate)
-   =====  ======  ========  ===========================  ===========
+   =====  ======  ========  ==================================  ===========
+   Level  Share   Drop      Measured                            State
+   =====  ======  ========  ==================================  ===========
+   Top    2.5%    17.5 mV   VDD 1.55%, VSS 1.53% by sign-off    Not shown
+                            from the bumps, without the         met
+                            slices' power (run 72); VDD 2.24%,
+                            VSS 2.14% with it on an earlier
+                            top (run 49, estimate)
+   Slice  0.5%    3.5 mV    VDD 0.421%, VSS 0.944% by the       Open
+                            project's own check, fed at its M6
+                            pins (run 71, estimate)
+   =====  ======  ========  ==================================  ===========
 
-Both drops rest on the power of the bench's workload with each SRAM's
-stated power added to its typical view, and are estimates. Sign-off puts
-the block at 424.1 mW at TT, of which 411.3 mW are in the eight slices.
+Sign-off counts each slice with the power of the slice's own sign-off run.
+That run's power check stops on the locked figure of the tag SRAM (section
+9), so the top's run 72 counts no power in the slices: it puts the top's
+own cells at 16.25 mW at TT, and its drop leaves out the slices' current.
+Run 49, whose slices' power was still measured, put the block at 424.1 mW,
+411.3 mW of them in the slices, and its drop at 2.24% and 2.14% on a grid
+that the later tops keep. The project's own instance power, from the
+bench's workload with each SRAM's stated power added to its typical view,
+puts each slice of run 71 at 38.6 mW, so the block draws about 325 mW
+(estimate). The slice's VSS drop comes from the rail of the row beneath
+the first two data SRAMs, which the grid of run 71 leaves without its M2
+and vias; the same routes regridded with the halo of commit e2c3da1 give
+0.421% on both rails. A slice with that grid has not yet been signed off.
 
 7 Views
 =======
@@ -403,24 +412,22 @@ handoff-sdc-case``, part of ``make handoff``). They call a procedure of the
 sign-off installation, name a port that does not exist, and change the hold
 uncertainty after the written SDC.
 
-The run on the present databases (slice run 45, top run 49), from an empty
-folder with two threads, is given in the following table.
+The run on the present databases (slice run 71, top run 72), with eight
+threads beside other jobs, is given in the following table.
 
 .. table:: Hand-off run
 
    ======================  ============  ============  ===============================
    Step                    Slice         Top           Result
    ======================  ============  ============  ===============================
-   Timing models and LEF   112 s         177 s         Slice models and LEF equal to
-                                                       the views that the top was
-                                                       built on
-   SDC, three modes        143 s         218 s         Every file read back clean, with
+   Timing models and LEF   113 s         239 s         Slice models and LEF equal
+                                                       (cmp) to the views that the
+                                                       top was built on
+   SDC, three modes        163 s         355 s         Every file read back clean, with
                                                        sign-off's slack at SS
-   make handoff, in all    11 min 25 s                 Every damaged file failed
    ======================  ============  ============  ===============================
 
-A second run with nothing changed takes 31 s, for the stamps and the damaged
-files.
+The three damaged files failed as they must.
 
 The A1 revision is written by ``make handoff HANDOFF_REVISION=a1``, which
 reads build/fsc_slice_a1/final and build/fsc_top_a1/final, adds each
@@ -452,10 +459,10 @@ following table.
    Sign-off configurations             fsc_slice.toml,        fsc_slice_a1.toml, fsc_top_a1.toml
                                        fsc_top.toml
    Hand-off views                      ``make handoff``       ``make handoff HANDOFF_REVISION=a1``
-   State                               Routed, not signed     Not built. Sized at about 600
-                                       off                    changes against 922 in the slice, and
-                                                              several thousand against 1,168 in the
-                                                              top (estimates)
+   State                               Routed, not signed     Slice routed, not signed off (run
+                                       off (runs 71, 72)      73: 0.84% changed). Top ECO within
+                                                              3% (run 74: 927 cells), its route
+                                                              stopped with 1,890 violations
    ==================================  =====================  =======================================
 
 Because the ECO keeps the outline, the pins and the grid, an A1 block is
@@ -467,7 +474,7 @@ uncertainty and transition limit.
 =======================
 
 The following limits are not met on the present databases, with the figures
-of the sign-off runs on slice run 45 and top run 49 (signoff/pending).
+of the sign-off runs on slice run 71 and top run 72 (signoff/pending).
 Slack and drop figures rest on the typical-only SRAM views and are
 estimates.
 
@@ -476,37 +483,38 @@ estimates.
    =====  ==========================  ===========================================================
    Level  Limit                       Figure
    =====  ==========================  ===========================================================
-   Slice  Setup and hold slack        Setup -258.5 ps at SS through the queue's write select,
-          (estimate)                  outputs -240.5 ps at SS. Hold -55.6 ps at SS, -48.6 ps at
-                                      TT and -42.1 ps at FF, at ``scan_in[2]``.
-   Slice  Port skew, 44.5 ps          77.4 ps at SS, 177 of 3,567 port registers over
-   Slice  Transition, 250 ps          98 pins over at SS, worst 640.5 ps behind the port buffers
-   Slice  Static IR drop, 0.5%        VDD 0.887%, VSS 1.069%
-          (estimate)
-   Top    Setup and hold slack        Setup -179.5 ps at SS, lookup hash inputs into the
-          (estimate)                  dispatcher. Hold -149.2 ps at SS, -117.9 ps at TT and
-                                      -99.0 ps at FF at the same inputs. Outputs -57.5 ps at SS
-                                      (``lk0_rsp_valid``), output hold -4.2 ps at FF
-                                      (``host_fetch_data[62]``), recovery -1.3 ps at SS from
-                                      ``rst_n``.
-   Top    Port skew, 44.5 ps          85.1 ps at SS, 69.4 ps at TT and 60.6 ps at FF, 1,522 of
-                                      3,541 port registers over at SS
-   Top    Transition, 250 ps          1,688 pins over at SS, worst 568 ps. 23 input ports reach
-                                      logic with no buffer between.
-   Top    Routing, DRC, LVS           16,131 violations left by the bounded detailed route,
-                                      2,831 shorts in sign-off's check, 402 shorts in the GDS
-                                      and 9 rules beyond a stock block's in DRC
+   Slice  Setup and hold slack        Setup -109.8 ps at SS, a data SRAM's read data through the
+          (estimate)                  rule select; outputs -76.6 ps at SS (``fwd0_hash[17]``).
+                                      Hold -5.1 ps at SS (``req0_hash[4]``) and -3.6 ps at FF
+                                      (``fill_data[7]``). The rebuilt slice of run 78: setup
+                                      -118.7 ps, hold -9.8 ps.
+   Slice  Port skew, 44.5 ps          48.9 ps at SS, 2 of 3,566 port registers over
+   Slice  Static IR drop, 0.5%        VDD 0.421%, VSS 0.944% by the own check; 0.421% on both
+          (estimate)                  rails in run 78, with the grid of commit e2c3da1
+   Slice  Power and IR at sign-off    Not measured: sign-off refuses the locked tag SRAM figure
+   Top    Setup and hold slack        Setup -139.8 ps at SS, slice 6's through-response into the
+          (estimate)                  collector; the APB crossing's maximum delay -7.3 ps. Hold
+                                      -2.0 ps at FF at ``lk1_req_key[230]``.
+   Top    Transition, 250 ps          57 pins over at SS, worst 345.1 ps at the collector's
+                                      clock gate enables
+   Top    Routing, DRC, LVS           53 router violations, 3 DRC markers and 7 LVS shorts in
+                                      one column of the west strip (x = 22.2 to 24.7 um, y =
+                                      245 to 286 um); 758 M4.W.3 markers inside the slices'
+                                      SRAM outlines, where the deck judges the black box
+   Top    Static IR drop, 2.5%        1.55% and 1.53% without the slices' power, so not shown
+          (estimate)                  met with it; 2.24% and 2.14% with it in run 49
    Top    Levels                      The slice's own sign-off is not PASS
-   Both   Flat timing (estimate)      Setup -258.5 ps inside the slices, hold -188.4 ps at SS
-                                      and -124.1 ps at FF at the top's lookup inputs
-   Both   A1                          Not built
+   Both   Flat timing (estimate)      Setup -126.9 ps at SS, hold -8.2 ps at FF in func and
+                                      -15.7 ps at FF in shift
+   Both   A1                          Slice: A1 hold -6.5 ps at SS and -8.6 ps at FF (run 73;
+                                      run 79: -14.1 and -13.3 ps), setup and port skew as A0.
+                                      Top: no routed A1 database (run 74 stopped)
    =====  ==========================  ===========================================================
 
 Beyond these checks, the worst uncontended hit takes 12 cycles, which is
 the limit itself. A slice that one pipe floods serves the other pipe in
-turn, within the bounds of *Crayfish-FSC interface*, section 8, which rest
-on a cycle model until a bench run checks them. The top's figures above
-come from run 49, before the port registers at the lookup pins and the
-sweep status per row (*Design review*, R21 and R22). The GDS of the present top is not fit for manufacture. The
-outline, the pin placement of the side edges and ``clk``, the grid and the
-bump model are fixed, and the chip floorplan can rely on them.
+turn, within the bounds of *Crayfish-FSC interface*, section 8 (bench run
+pipe_fairness: 0.863 lookups a cycle, waits of 19 and 27 cycles). The GDS
+of the present top is not fit for manufacture. The outline, the pin
+placement of the side edges and ``clk``, the grid and the bump model are
+fixed, and the chip floorplan can rely on them.

@@ -98,9 +98,12 @@ The runs are listed in the order they were made.
    71   slice  final, second release    -109.8     -12,612      -11.7      --        0      4,636 (cells)  release_1_0_second
    72   top    final, second release    -139.8     -20,419      +1.3       840       53     --             release_1_0_second
    73   slice  A1 ECO, second release   -109.9     -12,666      -16.7      --        0      --             release_1_0_second
+   74   top    A1 ECO, stopped          -126.8     --           +0.9       --        1,890  --             release_1_0_second
    75   slice  ECO, split first         -104.7     -10,123      -11.8      --        0      4,617 (cells)  release_1_0_second
    76   slice  A1 ECO on 75             -105.1     -12,344      -16.8      --        0      --             release_1_0_second
    77   slice  grid trial, IR           n/r        n/r          n/r        n/r       n/r    n/r            release_1_0_second
+   78   slice  final, grid and sizes    -118.7     -6,797       -13.4      --        0      4,613 (cells)  release_1_0_second
+   79   slice  A1 ECO on 78             -119.2     -6,824       -18.4      --        0      --             release_1_0_second
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -222,12 +225,19 @@ data SRAMs again, built to its views outside the release run. Run 70 is the
 top on run 63's views with its lookup port registers clocked 30 ps early,
 stopped after its global stage, with figures on its last global route.
 
-Runs 71 to 73 are the second release run, ``make signoff`` in a clean clone
+Runs 71 to 74 are the second release run, ``make signoff`` in a clean clone
 at commit 9a6d76f (runs/release_1_0_second.rst): run 71 the slice, run 72
-the top on run 71's views and run 73 the slice's A1 ECO, whose hold is with
-A1's 10 ps. Run 72's slack is its final stage's on the extracted routes at SS, with hold at FF, and its DRC count is the router's at the end of its twenty passes; its sign-off had not run when the record was written. Run 74 is the top's A1 ECO of that run, which had
-not started when the record was written. Run 75 is the slice's ECO of
+the top on run 71's views, run 73 the slice's A1 ECO, whose hold is with
+A1's 10 ps, and run 74 the top's A1 ECO. Run 72's slack is its final
+stage's on the extracted routes at SS, with hold at FF (its sign-off gives
+-139.8 ps and -2.0 ps), and its DRC count is the router's at the end of its
+twenty passes. Run 74's slack is its ECO's after repair, before its route,
+and its DRC count the router's after the fifteenth of twenty passes, where
+it was stopped for the session's time. Run 75 is the slice's ECO of
 commit 0524a08 on a copy of run 71's routes, through its final stage, and
 run 76 the A1 ECO on run 75. Run 77 rebuilds the grid of run 71's final
 database with pdngen, as drawn and with the halo of commit e2c3da1, and
-measures each with the own static drop check.
+measures each with the own static drop check. Runs 78 and 79 are the slice
+and its A1 ECO rebuilt from synthesis at commit 6d50fbf in the main
+checkout, with the grid of commit e2c3da1 and the ECO's split sized to the
+net's load; their hold figures are the final stage's, with A1's 10 ps.

@@ -160,12 +160,162 @@ lists 57 pins over 250 ps at SS, the worst 345.1 ps at the enable of a
 collector clock gate. These are the final stage's own figures, not
 sign-off's.
 
-Not done
-========
+Top sign-off (run 72)
+=====================
 
-The run was stopped after the top's final stage, so the record has no top
-sign-off, no A1 top ECO (run 74), no own checks on the top and no hand-off
-views. ``signoff run --release`` was not run, since no configuration
-passes. The slice's own static drop check was run on run 71 by itself
-(``make check-ir-slice``), beside the run, as were the A1 slice's sign-off
-and change count.
+The session that ran the release run ended after the top's final stage,
+and with it the make, which had started the top's sign-off, the own checks
+and the A1 top ECO side by side. The next session ran the remaining steps
+of the make's recipe in the same clone and build folder, by the same
+commands: the top's sign-off (``signoff run signoff/fsc_top.toml -j 6``),
+``make own-checks`` and ``make top-a1-gds`` side by side, then the change
+counts, the A1 sign-offs, ``make handoff`` for both revisions and the DRC
+check of the top. The A0 hand-off views were written early, beside the
+others, since they name no flow product as a prerequisite. The A1 top's
+sign-off was given 10 cores and the A1 slice's 4, where the recipe gives
+each 6, because the top's DRC takes most of its time. No stage of the
+flow ran again: the content stamps held.
+
+The top's sign-off took 2 hours (DRC 119 minutes of it, in 354 of the
+die's 1,770 windows). It fails only on the rows of signoff/pending that
+described run 66: structure, equiv, rtl, gatesim, power, ir and clocks
+pass on run 72 and say that their rows must go, since the netlist no
+longer has the ``scan_out`` loops (commit 5044785). With those rows removed
+(commit 3eaf345), its open items are:
+
+.. table:: Open items of run 72
+
+   ============  ===============================================================
+   Check         Figure
+   ============  ===============================================================
+   routing       53 router violations, all between x = 22.2 and 24.7 um and
+                 y = 245 and 286 um in the west strip
+   lvs           7 shorts, the router's shorts there
+   drc           758 M4.W.3 markers, every one inside a slice's SRAM outline
+                 (``make check-top-drc``); 2 M4.S.2 and 1 V4.S.1-2-3 at the
+                 router's violations
+   slack         Setup -139.8 ps at SS (501 of 21,092 endpoints), slice 6's
+                 through-response into ``lk0_rsp_handle[3]_reg``; the APB
+                 crossing's 1.6 ns maximum delay into the event counters
+                 misses by 7.3 ps (3 endpoints); hold -2.0 ps at FF (2
+                 endpoints, ``lk1_req_key[230]``)
+   electrical    57 pins over 250 ps at SS (33 at TT, 25 at FF), worst
+                 345.1 ps at the enables of the collector's clock gate copies
+   levels        The slice's run 71 is OPEN
+   record        Figures of run 49 (renewed below)
+   ============  ===============================================================
+
+The clock checks pass: port registers within 18.1 ps of the mean at SS,
+14.4 ps at TT and 12.9 ps at FF (limit 44.45 ps), and the clock's
+transition at most 47.3 ps at TT (limit 60 ps). The drop is 1.55% on VDD
+and 1.53% on VSS from the bumps (limit 2.5%), and the power 16.25 mW at
+TT. Both leave out the slices: sign-off counts each slice with its own
+run's power, and the slice's power check stops on the locked tag SRAM
+figure. Run 49, whose slices' power was still measured, gave 424.1 mW and
+2.24% and 2.14%. The project's own instance power puts a slice of run 71
+at 38.6 mW at TT, about 325 mW for the block (estimate).
+
+All 53 router violations lie between x = 22.2 and 24.7 um, over the
+strip's third M5 strap pair (VSS at x = 24.24 to 24.36 um, VDD at 24.43
+to 24.55 um) and in the 2.1 um west of it. The pair's via stacks down to the M2 rails
+take M3 and M4 at every rail, and 10 of the violations are against the
+supply on M3. The box from x = 18 to 30 um and y = 240
+to 290 um holds 447.7 um2 of logic (75% of its area): 1,284 buffers, 393
+flops and the dispatcher's yield and level registers, beside slice 2's
+west pins (x = 30 um) and pipe 1's request pins on the die's west edge
+(y = 222.5 to 290.5 um). The strip's other two strap pairs, at x = 2.6 to
+3.0 um and 13.4 to 13.8 um, have no violation beside them.
+
+Own checks (run 72)
+===================
+
+``make own-checks`` on runs 71 and 72, each check with its damaged case,
+which failed as it must:
+
+.. table:: Own checks on runs 71 and 72
+
+   ==============================  ==============================================
+   Check                           Result
+   ==============================  ==============================================
+   Scan shift, slice               Pass: 6 chains of 897 flops
+   Scan shift, top                 Pass: 56 chains of 78 to 900 flops
+   Four-state                      Pass: 8 control outputs known after reset
+   Flat timing, final netlists     Fail: setup -126.9 ps at SS in func and
+   and SPEF                        capture, hold -8.2 ps at FF in func and
+                                   capture, -15.7 ps at FF and -2.6 ps at SS
+                                   in shift
+   Cell mix                        Pass: slice 51.8% utilization, hold buffers
+                                   3.0%, SLVT 3.6%; top hold buffers 4.3%,
+                                   SLVT 3.9%
+   Channels                        Pass: column 11.964 um, rows 2.970 um
+   Static drop, slice              Fail: VDD 0.421%, VSS 0.944% (limit 0.5%)
+   ==============================  ==============================================
+
+The flat timing check's two damaged cases (half a period of setup
+uncertainty, and a missing SPEF) failed as they must.
+
+Hand-off views (A0)
+===================
+
+``make handoff`` wrote both levels' views of runs 71 and 72: timing
+models and abstract in 113 s (slice) and 239 s (top), and the SDC of
+three modes in 163 s and 355 s, each read back in a fresh session with
+sign-off's slack at SS (slice setup -109.84 ps, hold -5.10 ps; top setup
+-139.78 ps, hold +19.26 ps in func). The three damaged SDC files failed as
+they must.
+
+A1 top (run 74)
+===============
+
+The top's A1 ECO (``make top-a1-gds``) ran on run 72 with the slice's A1
+views of run 73. Its repairs, on run 72's extraction, gave 457 buffers and
+11 resized cells for transitions on 614 nets, split 448 nets, and added 11
+hold buffers, leaving one endpoint (``port_key_q[230]``) for want of setup
+slack. After them the ECO's own figures were -126.8 ps of setup at SS and
++0.9 ps of hold at FF with A1's 10 ps, with no net over 180 ps on its
+estimate: 927 new or resized cells, about 2.9% of the A0 top's 31,498,
+with 1,562 nets to route again.
+
+Its detailed route stopped ten minutes in on a pin without an access point
+(``u_collect.g_buffer[5].u_buffer.entry_result[114]_reg/D``, DRT-1231) and
+was started again with that net's wires destroyed, as the ECO's route
+script does. The second attempt went 47,952, 11,723, 8,119, 5,609, 4,807,
+4,414, 3,843, 3,534, 3,252, 3,056, 2,688, 2,285, 2,044, 1,904 and 1,890
+violations in fifteen passes of twenty, in 3 hours, the later passes at
+about 25 minutes each beside the session's other runs. It was stopped in its
+sixteenth pass, since its last passes no longer converged and the
+remaining passes and the A1 sign-off did not fit the session. So the
+second release run has no A1 top database, no A1 top sign-off and no A1
+hand-off views; the A1 slice's sign-off on the release databases is run
+73's.
+
+After the release run (runs 78 and 79)
+======================================
+
+Runs 78 and 79 are ``make slice-gds slice-views`` and ``make slice-a1-gds
+slice-a1-views`` in the main checkout at commit 6d50fbf, from synthesis,
+at eight threads and a lower priority beside the release run's steps.
+They carry the grid of commit e2c3da1 and the ECO's net split sized to the
+net's extracted load (commit 6d50fbf). The slice's route converged to no
+violation; its ECO split 136 nets (33 BUFx4, 81 BUFx6f, 16 BUFx8, 5
+BUFx12f and 1 BUFx16f) and buffered one port net, and its detailed route
+ended with none after the usual second attempt.
+
+Sign-off of run 78 (with ``--record``) is OPEN with 24 checks passed,
+electrical among them (no pin over 250 ps), and routing, LVS and DRC. Open
+are slack (setup -118.7 ps at SS, a data SRAM's read data into
+``rsp_queue``; outputs -69.6 ps; hold -9.8 ps at SS at ``req0_hash[4]`` and
+-8.2 ps at FF at ``fill_data[5]``), port skew (48.6 ps, 2 of 3,566 over)
+and the tool-refused power and ir. The own static drop check gives 0.421%
+on both rails, the figure of the regridded trial (run 77), with 38.5 mW
+of instance power at TT.
+
+Run 79, the A1 ECO on run 78, changed 203 cells (0.71%, no kept cell) and
+routed clean. Its sign-off (with ``--record``) passes electrical, where
+run 76 left 7 pins at up to 183.5 ps: the scan enable net of the request
+queue's clock gate copies (47 loads, 46.5 fF) had been split by a BUFx4,
+whose own transition at that load is 141 ps at SS, and the split now
+sizes its buffer to the load. Its A1 hold is worse than run 73's: -14.1 ps
+at SS and -13.3 ps at FF at 187 endpoints, all at ``fill_data``, whose
+registers have no setup slack for a delay cell under the 700 ps input
+budget.

@@ -13,36 +13,53 @@ own Yosys and OpenROAD flow, driven by make.
 
 <img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The routed top of run 66, the first release run's top (290 x 581 um): two columns
-of four slices, the lookup edge in the west strip, the host edge in the east
-strip.*
+*The routed top of run 72, the second release run's top (290 x 581 um): two
+columns of four slices, the lookup edge in the west strip, the host edge in
+the east strip.*
 
 ## Status
 
-Nothing is signed off. Release 1.0's second run (runs/release_1_0_second.rst)
-is `make signoff` in a clean clone of main at commit 9a6d76f. It built the
-slice (run 71) and its A1 ECO (run 73), and sign-off gives both OPEN: every
-miss stands in signoff/pending, and the slice passes 23 checks, the A1 slice
-25, LVS, DRC and routing among them. The top (run 72) had just ended its
-detailed route with 53 violations, all in one column of the west strip,
-and its final stage (-139.8 ps of setup at SS, +1.3 ps of hold at FF)
-when this was written, so its sign-off, the A1 top ECO and the hand-off
-views are not in the record. The top's sign-off figures
-are still those of the first release run (runs/release_1_0.rst, commit
-dca3731): top run 66 and its A1 ECO, run 68.
+Nothing is signed off. Every figure below names its run (runs/index.rst):
+runs 71 to 74 were made from commit 9a6d76f (the second release run),
+runs 78 and 79 from commit 6d50fbf.
 
-Two faults that the second run showed are fixed in main after it. The
-slice ECO's net split judged nets on estimates, because repair_design
-estimates the nets it visits again from the placement; commit 0524a08
-splits on the extracted figures first, and run 75, that ECO on run 71's
-routes, leaves no pin over 250 ps (580.8 ps before). Its sign-off is OPEN
-with 24 checks passed, and its figures are in runs/signoff.csv. In the A1
-ECO on run 75 (run 76) the same order leaves 7 pins just over 180 ps
-(183.5 ps), which has not been traced. The own
-static drop check fails on run 71's VSS rail beneath the first two data
-SRAMs (0.944%), which the grid's halo had left without M2 and vias. Commit
-e2c3da1 narrows the halo above and below the SRAMs, and the same routes
-regridded give 0.421% on both rails. That grid has not been routed.
+Release 1.0's second run (runs/release_1_0_second.rst) is `make signoff`
+in a clean clone of main at commit 9a6d76f. Its session ended after the
+top's final stage; the next session ran the rest of the make's recipe in
+the same clone and build folder. It gives:
+
+- Slice (run 71) and A1 slice (run 73): sign-off OPEN, 23 and 25 checks
+  passed, LVS, DRC and routing among them, every miss in signoff/pending.
+- Top (run 72, on run 71's views): 16 checks pass outright, and structure,
+  equiv, rtl, gatesim, power, ir and clocks pass as well, failing only on
+  pending rows of the first release run that they now clear (removed at
+  commit 3eaf345). The clocks close: port registers within 18.1 ps of the
+  mean (limit 44.45 ps), clock transition 47.3 ps at TT (limit 60 ps).
+  Open: 53 router violations and 7 LVS shorts in one column of the west
+  strip, setup -139.8 ps and hold -2.0 ps, 57 pins over 250 ps, and the
+  slice's own OPEN verdict (levels).
+- The project's own checks on runs 71 and 72: scan shift, four-state, cell
+  mix and channels pass; flat timing fails (setup -126.9 ps, hold -15.7 ps
+  at FF in shift); the slice's drop fails on VSS (0.944%).
+- A0 hand-off views of both levels.
+- A1 top (run 74): the ECO changed 927 cells, within 3%, but its detailed
+  route went from 47,952 to 1,890 violations in fifteen of its twenty
+  passes (3 hours) and was stopped for the session's time, so the A1 top
+  has no sign-off, and the A1 hand-off views were not written.
+
+Main has moved on from the release commit, and the slice has been rebuilt
+from it (run 78, commit 6d50fbf, with the A1 ECO as run 79): the grid of
+commit e2c3da1 brings the slice's drop to 0.421% on both rails (own check),
+the ECO's net split, now on extracted figures and sized to the net's load,
+leaves no pin over 250 ps, and its sign-off is OPEN with 24 checks passed
+(slack, port skew and the tool-refused power and ir open). The top has not
+been rebuilt on it.
+
+Sign-off counts each slice with the power of the slice's own sign-off,
+whose power check stops on the locked tag SRAM figure (a 'tool:' row). So
+the top's power (16.25 mW) and drop (1.55% and 1.53%) leave out the
+slices' 38.5 mW each, and their passes do not show the drop limit met.
+An earlier top with the slices' power (run 49) dropped 2.24% and 2.14%.
 
 The following table holds the specification's targets against what has
 been measured, with the run of each figure (runs/index.rst). The function
@@ -59,24 +76,24 @@ rests on the typical-only SRAM views is an estimate.
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 19,127 synthesized, 28,574 placed and routed (run 71, without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,914 synthesized, 31,437 routed (run 66, without taps) | 32,327 (run 68) | Yosys statistics, A1 change count | |
+| Top size, own logic | about 16,000 cells | 16,906 synthesized, 31,498 routed (run 72, without taps and fillers) | 927 cells added or resized (run 74) | `signoff` size, netlist | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
-| Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, the first data SRAM's read data into `rsp_queue`), outputs -76.6 ps (`fwd0_hash[17]`); run 75: -104.7 ps | run 73: -109.9 ps, outputs -76.6 ps | `signoff` slack | open |
-| Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF (3 and 6 endpoints, `req0_hash[4]` and `fill_data[7]` into their registers) | run 73, with 10 ps: -6.5 ps at SS, -8.6 ps at FF (`fill_data[7]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 66: setup -163.6 ps at SS (964 endpoints, `sweep_done_q` into the counters' clock gates); hold -5.9 ps at FF. Run 72, final stage's own figures: setup -139.8 ps at SS (719 endpoints, slice 6's results into the collector), hold +1.3 ps at FF; no path through `sweep_done_q` among the worst | run 68: setup -1,956 ps at SS on unfinished routes | `signoff` slack, final stage | open |
-| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71, 2 of 3,566 over); top passes (run 66) | slice 48.7 ps (run 73) | `signoff` clocks | open for the slice |
-| Clock transition | 60 ps at TT | slice passes (run 71); top 73.8 ps at `lk0_req_ready_reg/CLK` (run 66, 3 of 6,388 pins) | slice passes (run 73) | `signoff` clocks | open for the top |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps at SS (580.8 ps), run 75 none (224.3 ps worst); top: run 66 29 pins over 250 ps at SS (358 ps) | slice passes 180 ps (run 73); run 76, the A1 ECO on run 75, 7 pins over 180 ps (183.5 ps) | `signoff` electrical | met for the slice in run 75, open for the top |
-| Hold buffers | under 10% of cell area | slice 2.9%; top 4.2% (release run 63 and 66) | -- | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.8%; top 4.2% (runs 63 and 66) | -- | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice run 71: 0.421% VDD, 0.944% VSS (own check, since sign-off refuses the locked tag SRAM figure); 0.421% on both rails regridded with commit e2c3da1; top run 62: 1.63% | not run (same refusal) | own IR check, `signoff` ir | open for the slice until the new grid is routed |
-| Router violations, LVS, DRC | clean | slice passes (runs 71 and 75); top run 66: 355 router violations and 49 LVS shorts in the west strip; run 72: 53 router violations after twenty passes, all between x = 22.2 and 24.7 um and y = 237 and 286 um | slice passes (run 73); top run 68: 3,338 router violations after the ECO's bounded route | `signoff` routing, lvs, drc | open for the top |
-| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 63 and 66) | -- | own scan shift script | met |
-| Flat timing | no negative slack | run 66: setup -163.6 ps, hold -19.5 ps at FF in shift mode | not run | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 66) | -- | own script (Icarus) | met |
-| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73), top 2.86% (899 cells, run 68), no kept cell changed | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 75: 24 pass), top FAIL (run 66, 16 pass) | slice OPEN (run 73, 25 pass; run 76 FAIL on electrical, 24 pass), top FAIL (run 68) | `signoff run` | open |
+| Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, a data SRAM's read data into `rsp_queue`), outputs -76.6 ps; run 78: -118.7 ps, outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
+| Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF; run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 73: -6.5 ps at SS, -8.6 ps at FF; run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
+| Setup and hold, top | no negative slack | run 72: setup -139.8 ps at SS (501 endpoints, slice 6's through-response into `lk0_rsp_handle`), the APB crossing's maximum delay -7.3 ps; hold -2.0 ps at FF (2 endpoints, `lk1_req_key[230]`) | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
+| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 18.1 ps at SS, 14.4 at TT, 12.9 at FF (run 72) | slice 48.7 ps (run 73) | `signoff` clocks | met for the top, open for the slice |
+| Clock transition | 60 ps at TT | slice passes (runs 71 and 78); top 47.3 ps (run 72) | slice passes (runs 73 and 79) | `signoff` clocks | met |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps (580.8 ps), runs 75 and 78 none; top: run 72 57 pins over 250 ps at SS (345.1 ps at the collector's clock gate enables) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (run 78 and 79), open for the top |
+| Hold buffers | under 10% of cell area | slice 3.0%; top 4.3% (runs 71 and 72) | -- | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.6%; top 3.9% (runs 71 and 72) | -- | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 72 1.55% VDD, 1.53% VSS without the slices' power; run 49 2.24% and 2.14% with it | not run (same refusal) | own IR check, `signoff` ir | met for the slice by the own check (run 78); not shown for the top |
+| Router violations, LVS, DRC | clean | slice passes (runs 71, 75 and 78); top run 72: 53 router violations, 7 LVS shorts and 3 DRC markers, all between x = 22.2 and 24.7 um and y = 245 and 286 um in the west strip; 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row) | slice passes (runs 73 and 79); top run 74: 1,890 router violations after fifteen ECO route passes, stopped | `signoff` routing, lvs, drc | open for the top |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 71 and 72) | -- | own scan shift script | met |
+| Flat timing | no negative slack | runs 71 and 72: setup -126.9 ps at SS, hold -8.2 ps at FF in func, -15.7 ps at FF in shift | not run | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 72) | -- | own script (Icarus) | met |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, run 79); top 927 cells in run 74 (about 2.9%, not counted, since its route was stopped), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 72: 16 pass, 7 more failing only on rows that they clear) | slice OPEN (run 73: 25 pass; run 79: see runs/index.rst); top none since run 68 (FAIL) | `signoff run` | open |
 
 ### Closed
 
@@ -90,59 +107,66 @@ rests on the typical-only SRAM views is an estimate.
   (`make model`).
 - Constraints of both levels in the modes func, capture and shift, designed
   floorplans, and the early sign-off of both levels.
-- The slice's routing, LVS and DRC (runs 71, 73 and 75), and its
-  transitions with the net split of commit 0524a08 (run 75).
-- The top's clock trunk on M6 and M7, balanced on global routes: port
-  registers within 44.45 ps of the mean in every run since run 62.
-- The top's transitions and hold repaired on its global routes (runs 65
-  and 66), which also brings the top's A1 ECO within its 3% (2.86%, 899
-  cells, against 21.2% on run 62).
+- The slice's routing, LVS and DRC (runs 71, 73, 78 and 79), its
+  transitions at both steppings with the ECO's net split on extracted
+  figures, sized to the net's load (runs 78 and 79), and its static drop
+  by the own check with the grid of commit e2c3da1 (run 78, 0.421%).
+- The top's clocks: the trunk on M6 and M7 balanced on global routes, port
+  registers within 18.1 ps of the mean and clock transition 47.3 ps at TT
+  (run 72's sign-off).
+- The top's netlist: with the `scan_out` ports kept on their nets (commit
+  5044785), structure, equivalence, RTL match and gate-level simulation
+  pass at sign-off (run 72).
 - The top's worst setup path of run 66 (`sweep_done_q`, -163.6 ps): the
   register block takes its own copy (commit 23ee865), and no path through
-  it is left among the worst of run 72's global stage.
+  it is among the worst of run 72.
 - The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
   histograms, change counts, A1 sign-off configurations and make targets;
-  both levels' A1 ECOs ran within 3%.
-- The hand-off views (`make handoff`): the first release run wrote every
-  view of the slice for A0 and A1.
-- The project's own checks (`make own-checks`), each seen to fail on its
-  case in tests/cases.
+  both levels' A1 ECOs stay within 3%.
+- The hand-off views (`make handoff`) of both levels for A0, from runs 71
+  and 72, each SDC read back with sign-off's slack.
+- The project's own checks (`make own-checks`, `make check-top-drc`), each
+  seen to fail on its case in tests/cases.
 
 ### Open
 
-- Top routing: the west strip, where the lookup port registers, their hold
-  delay cells and the collector meet (run 66: 355 router violations and 49
-  LVS shorts between y = 220 and 300 um). Run 72's route, with twenty
-  passes, ended with 53, all between x = 22.2 and 24.7 um (M2 to M4,
-  10 of them against a supply net).
-- Top setup: run 72's final stage misses by 139.8 ps at SS, slice 6's
-  results into the collector's `owed_q` and `lk0_rsp` registers; its global
-  stage also showed a scan hop from the collector to the fetch buffer
-  (-171.6 ps, shift mode's path with the scan enable free).
-- Top clock transition at `lk0_req_ready_reg` (73.8 ps at TT, run 66).
-- The top's sign-off on a netlist without the `scan_out` loops (fixed at
-  commit 5044785): run 72 carries the fix, and its sign-off has not run.
-- Slice setup: the first data SRAM's read data, whose SRAM is clocked
-  71 ps after the capture registers, through 15 cells of the rule select
-  (-109.8 ps), and the forwarded outputs (-76.6 ps); hold at `fill_data`
-  and `req0_hash` (-5.1 ps), where the 700 ps input budget leaves no setup
-  for a delay cell; port skew 48.9 ps at two registers.
-- The slice's static drop on VSS (0.944% on run 71), fixed by the grid of
-  commit e2c3da1, which has not been routed.
+- Top routing, LVS and DRC: run 72's route, with twenty passes, ended with
+  53 violations (and 7 LVS shorts), all between x = 22.2 and 24.7 um and y
+  = 245 and 286 um. They lie over the west strip's third M5 strap pair
+  (x = 24.24 to 24.55 um), whose via stacks take M3 and M4 at every rail,
+  and in the 2.1 um west of it, where the request register's bus to the
+  west slices runs beside slice 2's pins and the box from x = 18 to 30 um
+  holds logic on 75% of its area. Spreading that column or moving the
+  strap pair out of it is the next step; neither has run.
+- Top setup: slice 6's through-response into the collector (-139.8 ps,
+  run 72), and the APB crossing's 1.6 ns maximum delay into the event
+  counters (-7.3 ps); hold -2.0 ps at one lookup key pin register.
+- Top transitions: 57 pins over 250 ps (run 72). The top repairs them on
+  its global routes only; the slice ECO's split of detoured nets on the
+  extracted routes has no A0 counterpart at the top.
+- The top's power and drop with the slices' current: sign-off counts the
+  slices' power from their own runs, whose power check stops on the locked
+  tag SRAM figure, so the top's figures (16.25 mW, 1.55%) leave it out.
+- The A1 top: run 74's ECO route did not converge in the session (1,890
+  violations after fifteen passes, 47,952 in the first), so it has no
+  sign-off; the latest A1 top sign-off is run 68's. The A1 hand-off views
+  of the second release run were not written.
+- Slice setup: a data SRAM's read data through the rule select (-118.7 ps
+  in run 78, -109.8 ps in run 71) and the forwarded outputs (-69.6 ps);
+  hold at `fill_data` and `req0_hash` (-9.8 ps at SS in run 78, and with
+  A1's 10 ps -14.1 ps at SS and -13.3 ps at 187 endpoints at FF in run 79),
+  where the 700 ps input budget leaves no setup for a delay cell; port
+  skew 48.6 ps at two registers.
+- Flat timing on the final netlists (runs 71 and 72): setup -126.9 ps,
+  hold -15.7 ps at FF in shift.
 - The slice's power and ir items: sign-off refuses the locked tag SRAM
-  figure of 0.0 mW (signoff 1.6d, 'tool:' rows in signoff/pending); make
-  check-ir-slice stands in.
-- The top's A1 ECO: run 68's detailed route was bounded to three passes;
-  the bound is now twenty, and no A1 top has been routed with it.
-- The top's hand-off views, and the integration notes' figures, which are
-  still those of runs 45 and 49 (doc/integration.rst says so). The
-  implementation documents of both levels describe the runs up to 45 and
-  49 as well; the later runs are in their records under runs/.
-- The record (runs/signoff.csv) holds the figures of runs 75 and 76 for the
-  slice and the A1 slice, and older runs' figures for the top and the A1
-  top.
-- The A1 slice on run 75 (run 76): 7 pins over 180 ps at the request
-  queue's clock gate copies' scan enable pins (183.5 ps), not yet traced.
+  figure of 0.0 mW (signoff 1.6d, tried again on run 71 and in run 78's
+  sign-off; 'tool:' rows in signoff/pending); make check-ir-slice stands in.
+- The top's 758 M4.W.3 markers inside the slices' SRAM outlines, which the
+  slice's own run leaves to the black box ('tool:' row; make check-top-drc
+  finds every one inside an outline).
+- The implementation documents of both levels describe the runs up to 45
+  and 49; the later runs are in their records under runs/.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
@@ -169,6 +193,7 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make slice-a1-changes`, `make top-a1-changes` | Cells added, resized or moved against A0, with the damaged case that must fail |
 | `make top-power-sources` | Renews the committed copy of the bump feed points that the top's sign-off reads |
 | `make own-checks` | The project's own checks on the final databases, the slice's static drop among them |
+| `make check-top-drc` | Places the markers of every DRC rule that the top's sign-off failed against the SRAM outlines inside the slices, after that sign-off |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF and the SDC of each mode for both levels, from their final databases, into `build/handoff/` (`HANDOFF_REVISION=a1` for the A1 stepping) |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, the own checks, the A1 ECOs with their sign-off, and the hand-off views of both revisions (hours) |
 | `make pictures` | The layout pictures in the documents and above |
