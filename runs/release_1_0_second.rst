@@ -311,11 +311,14 @@ on both rails, the figure of the regridded trial (run 77), with 38.5 mW
 of instance power at TT.
 
 Run 79, the A1 ECO on run 78, changed 203 cells (0.71%, no kept cell) and
-routed clean. Its sign-off (with ``--record``) passes electrical, where
-run 76 left 7 pins at up to 183.5 ps: the scan enable net of the request
+routed clean. Its sign-off (with ``--record``) passes 24 checks, and
+electrical fails only on the pending row of run 76, which it clears (no
+pin over 180 ps; the row is removed), where run 76 left 7 pins at up to
+183.5 ps: the scan enable net of the request
 queue's clock gate copies (47 loads, 46.5 fF) had been split by a BUFx4,
 whose own transition at that load is 141 ps at SS, and the split now
 sizes its buffer to the load. Its A1 hold is worse than run 73's: -14.1 ps
-at SS and -13.3 ps at FF at 187 endpoints, all at ``fill_data``, whose
-registers have no setup slack for a delay cell under the 700 ps input
-budget.
+at SS and -13.3 ps at FF at 187 endpoints, the worst at ``fill_data``
+(the five worst paths at FF run from ``fill_data``, ``req0_key`` and
+``req1_key`` into their registers), where the 700 ps input budget leaves
+no setup slack for a delay cell. Port skew stays at 48.5 ps (2 of 3,566 over).

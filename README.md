@@ -82,7 +82,7 @@ rests on the typical-only SRAM views is an estimate.
 | Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, a data SRAM's read data into `rsp_queue`), outputs -76.6 ps; run 78: -118.7 ps, outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF; run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 73: -6.5 ps at SS, -8.6 ps at FF; run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
 | Setup and hold, top | no negative slack | run 72: setup -139.8 ps at SS (501 endpoints, slice 6's through-response into `lk0_rsp_handle`), the APB crossing's maximum delay -7.3 ps; hold -2.0 ps at FF (2 endpoints, `lk1_req_key[230]`) | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
-| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 18.1 ps at SS, 14.4 at TT, 12.9 at FF (run 72) | slice 48.7 ps (run 73) | `signoff` clocks | met for the top, open for the slice |
+| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 18.1 ps at SS, 14.4 at TT, 12.9 at FF (run 72) | slice 48.7 ps (run 73), 48.5 ps (run 79) | `signoff` clocks | met for the top, open for the slice |
 | Clock transition | 60 ps at TT | slice passes (runs 71 and 78); top 47.3 ps (run 72) | slice passes (runs 73 and 79) | `signoff` clocks | met |
 | Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps (580.8 ps), runs 75 and 78 none; top: run 72 57 pins over 250 ps at SS (345.1 ps at the collector's clock gate enables) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (run 78 and 79), open for the top |
 | Hold buffers | under 10% of cell area | slice 3.0%; top 4.3% (runs 71 and 72) | -- | own cell mix check | met |
@@ -93,7 +93,7 @@ rests on the typical-only SRAM views is an estimate.
 | Flat timing | no negative slack | runs 71 and 72: setup -126.9 ps at SS, hold -8.2 ps at FF in func, -15.7 ps at FF in shift | not run | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 72) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, run 79); top 927 cells in run 74 (about 2.9%, not counted, since its route was stopped), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 72: 16 pass, 7 more failing only on rows that they clear) | slice OPEN (run 73: 25 pass; run 79: see runs/index.rst); top none since run 68 (FAIL) | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 72: 16 pass, 7 more failing only on rows that they clear) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
 
 ### Closed
 
