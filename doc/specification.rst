@@ -1104,38 +1104,38 @@ the A0 scripts on the A1 database with the A1 SDC.
 11.3 Measured changes
 ---------------------
 
-The A1 slice is the fourth ECO run on run 45's database (*Runs*, record
-*Slice A1 ECO*), and the top's ECO was tried once on run 49's database with
-the views of the slice's second run (*Runs*, record *Top A1 ECO*). Their
-counts are given in the following table, from sign-off's frozen figures for
-the slice and from the ECO's legalisation for the top.
+The counts of the A1 ECOs of the second release run (slice run 73 on run
+71, top run 74 on run 72) and of the slice rebuilt after it (run 79 on run
+78) are given in the following table (*Runs*, record *Release 1.0, second
+run*), from the change count (``make slice-a1-changes``) for the slice and
+from the ECO's legalisation for the top, whose route was stopped before its
+final stage.
 
 .. table:: A1 changes measured against A0
 
-   ==========================================  ===============  ===============
-   Figure                                      Slice            Top
-   ==========================================  ===============  ===============
-   A0 database                                 Run 45           Run 49
-   Estimated changes                           597              6,046
-   Cells added                                 643              --
-   Cells resized                               29               --
-   Cells moved                                 11               --
-   New or resized cells, all told              683              6,661
-   Share of the standard cells                 2.40%            26.9%
-   Limit                                       3%               3%
-   ==========================================  ===============  ===============
+   ==========================================  ===========  ===========  ===========
+   Figure                                      Slice        Slice        Top
+   ==========================================  ===========  ===========  ===========
+   A0 database                                 Run 71       Run 78       Run 72
+   A1 run                                      Run 73       Run 79       Run 74
+   Cells added                                 240          203          916
+   Cells resized                               1            0            11
+   Cells moved                                 0            0            --
+   New or resized cells, all told              241          203          927
+   Share of the standard cells                 0.84%        0.71%        2.94%
+   Limit                                       3%           3%           3%
+   ==========================================  ===========  ===========  ===========
 
-The top's run was stopped in its incremental global route after 38 minutes,
-so it has no routed database and no sign-off. The slice took 14% more
-changes than its estimate. Transitions took more than estimated, because
-nets whose routes detour needed a buffer halfway along them as well as
-repair_design's, while hold took fewer, because the endpoints that sit
-between setup at SS and hold at FF get no cell. After the ECO, sign-off
-finds hold misses at the input-port registers (-22.0 ps at FF, 693
-endpoints), whose setup slack at SS (20 to 40 ps) leaves no room for a
-buffer, one net behind an HB delay cell and seven clock tree leaf inputs
-above 180 ps, which A1 may not rebuild. A run that repaired more of these
-endpoints changed 3.35% of the cells.
+The slice's changes are hold buffers, delay cells on paths from input ports
+and buffers at detoured nets. The top's are 457 buffers for transitions on
+614 nets, 448 buffers at detoured nets and 11 hold buffers; its count is
+the ECO's own, since its route did not finish, and the change count was not
+run on it. Neither slice changed a kept cell. After the ECO, sign-off of
+run 79 finds hold misses with A1's 10 ps at the input-port registers
+(-13.3 ps at FF, 187 endpoints), whose setup slack at SS leaves no room for
+a delay cell. The earlier runs (slice run 45: 2.40%; top run 49: 26.9%,
+before the top's repair on global routes) are in the records *Slice A1 ECO*
+and *Top A1 ECO*.
 
 12 Figures still to be measured
 ===============================
