@@ -233,7 +233,7 @@ stage's on the extracted routes at SS, with hold at FF (its sign-off gives
 -139.8 ps and -2.0 ps), and its DRC count is the router's at the end of its
 twenty passes. Run 74's slack is its ECO's after repair, before its route,
 and its DRC count the router's after the fifteenth of twenty passes, where
-it was stopped for the session's time. Run 75 is the slice's ECO of
+it was stopped for want of time. Run 75 is the slice's ECO of
 commit 0524a08 on a copy of run 71's routes, through its final stage, and
 run 76 the A1 ECO on run 75. Run 77 rebuilds the grid of run 71's final
 database with pdngen, as drawn and with the halo of commit e2c3da1, and

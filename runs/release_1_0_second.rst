@@ -163,18 +163,19 @@ sign-off's.
 Top sign-off (run 72)
 =====================
 
-The session that ran the release run ended after the top's final stage,
-and with it the make, which had started the top's sign-off, the own checks
-and the A1 top ECO side by side. The next session ran the remaining steps
-of the make's recipe in the same clone and build folder, by the same
-commands: the top's sign-off (``signoff run signoff/fsc_top.toml -j 6``),
-``make own-checks`` and ``make top-a1-gds`` side by side, then the change
-counts, the A1 sign-offs, ``make handoff`` for both revisions and the DRC
-check of the top. The A0 hand-off views were written early, beside the
-others, since they name no flow product as a prerequisite. The A1 top's
-sign-off was given 10 cores and the A1 slice's 4, where the recipe gives
-each 6, because the top's DRC takes most of its time. No stage of the
-flow ran again: the content stamps held.
+The release run's make was stopped after the top's final stage, when it
+had just started the top's sign-off, the own checks and the A1 top ECO
+side by side. Those steps of its recipe were then run again in the same
+clone and build folder by the same commands: the top's sign-off
+(``signoff run signoff/fsc_top.toml -j 6``), ``make own-checks`` and
+``make top-a1-gds``. The A0 hand-off views (``make handoff``) were written
+beside them, since that target names no flow product as a prerequisite.
+The A1 top ECO's route was stopped (below), so the recipe's later steps,
+the change counts, the A1 sign-offs, the A1 hand-off views and the top's
+DRC check after sign-off, did not run in this clone. The top's DRC check
+was run on run 72's sign-off with the script of commit 3eaf345, which
+accepts a drc check that pending rows leave open. No stage of the flow ran
+again: the content stamps held.
 
 The top's sign-off took 2 hours (DRC 119 minutes of it, in 354 of the
 die's 1,770 windows). It fails only on the rows of signoff/pending that
@@ -282,9 +283,9 @@ was started again with that net's wires destroyed, as the ECO's route
 script does. The second attempt went 47,952, 11,723, 8,119, 5,609, 4,807,
 4,414, 3,843, 3,534, 3,252, 3,056, 2,688, 2,285, 2,044, 1,904 and 1,890
 violations in fifteen passes of twenty, in 3 hours, the later passes at
-about 25 minutes each beside the session's other runs. It was stopped in its
+about 25 minutes each beside other runs. It was stopped in its
 sixteenth pass, since its last passes no longer converged and the
-remaining passes and the A1 sign-off did not fit the session. So the
+remaining passes and the A1 sign-off did not fit the time left. So the
 second release run has no A1 top database, no A1 top sign-off and no A1
 hand-off views; the A1 slice's sign-off on the release databases is run
 73's.

@@ -24,9 +24,9 @@ runs 71 to 74 were made from commit 9a6d76f (the second release run),
 runs 78 and 79 from commit 6d50fbf.
 
 Release 1.0's second run (runs/release_1_0_second.rst) is `make signoff`
-in a clean clone of main at commit 9a6d76f. Its session ended after the
-top's final stage; the next session ran the rest of the make's recipe in
-the same clone and build folder. It gives:
+in a clean clone of main at commit 9a6d76f. The make was stopped after the
+top's final stage, and the rest of its recipe was run afterwards in the
+same clone and build folder, by the same commands. It gives:
 
 - Slice (run 71) and A1 slice (run 73): sign-off OPEN, 23 and 25 checks
   passed, LVS, DRC and routing among them, every miss in signoff/pending.
@@ -44,7 +44,7 @@ the same clone and build folder. It gives:
 - A0 hand-off views of both levels.
 - A1 top (run 74): the ECO changed 927 cells, within 3%, but its detailed
   route went from 47,952 to 1,890 violations in fifteen of its twenty
-  passes (3 hours) and was stopped for the session's time, so the A1 top
+  passes (3 hours) and was stopped for want of time, so the A1 top
   has no sign-off, and the A1 hand-off views were not written.
 
 Main has moved on from the release commit, and the slice has been rebuilt
@@ -147,7 +147,7 @@ rests on the typical-only SRAM views is an estimate.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
   tag SRAM figure, so the top's figures (16.25 mW, 1.55%) leave it out.
-- The A1 top: run 74's ECO route did not converge in the session (1,890
+- The A1 top: run 74's ECO route did not converge in the time given (1,890
   violations after fifteen passes, 47,952 in the first), so it has no
   sign-off; the latest A1 top sign-off is run 68's. The A1 hand-off views
   of the second release run were not written.
