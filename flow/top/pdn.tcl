@@ -48,6 +48,47 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # ----------------------------------------------------------------------
+# Pin faces of the west slices
+# ----------------------------------------------------------------------
+
+# The west strip's third M5 strap pair stands 5.7 um west of the west
+# slices' pin faces, over the strip's densest logic (the request buses'
+# buffers at those pins). Its M2 to M5 via stacks put M3 and M4 pads at
+# every rail, and all 53 router violations of run 72, its 7 LVS shorts and
+# its 3 DRC markers lay over or beside them (x 22.2 to 24.7 um). Those
+# stacks are removed, so that M3 and M4 run free towards the pins; the
+# strap keeps its M5 to M6 vias, and the rails there are fed by the pair
+# 10.8 um further west.
+set pin_face  [lindex $column_x 0]
+set via_clear 6.5
+set removed   0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[lsearch {M2 M3 M4} [[$via getBottomLayer] getName]] < 0} continue
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$x > $pin_face - $via_clear && $x < $pin_face} {
+        lappend doomed $box
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+if {!$removed} {
+  stop_flow "no rail via found under the strap pair by the west slices' pin faces"
+}
+puts "grid: $removed rail vias removed by the west slices' pin faces"
+
+# ----------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------
 
