@@ -71,11 +71,16 @@ report_clock_arrival $stage_dir/global.arrival $slice_latency
 # here was; the tree stage balanced the clock on such a route too.
 #
 # The new nets' placement estimate falls short of their routes, so the
-# repair runs twice: after the first round 688 pins were still over 170 ps
-# on the new global routes (up to 403 ps), against 2,484 before it.
+# repair runs three times: after the first round 688 pins were still over
+# 170 ps on the new global routes (up to 403 ps), against 2,484 before it.
+# In run 72, repair_design in the second round left 32 pins over 170 ps,
+# but the legal placement and new global route after it gave 280 (up to
+# 293 ps at the collector's clock gate enables), and 57 pins ended over
+# sign-off's 250 ps on the detailed routes; a third round repairs those on
+# the routes that the second one left.
 if {$::env(ROUTE_REPAIR)} {
   source flow/top/legal_procs.tcl
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing -spef_file $stage_dir/global_round$round.spef
     estimate_parasitics -placement
     foreach corner {ss ff} {
