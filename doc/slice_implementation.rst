@@ -903,9 +903,11 @@ away). The outputs' setup at SS fell from -121.6 to -240.5 ps with them.
 =================
 
 The views are written from the final database (section 13), one session a
-corner. The following files are written into the views folder. The top is
-placed and routed on the LEF and Liberty models of run 45, and its sign-off
-reads them and the GDS.
+corner, so that the fast model carries the fast clock-to-output (at
+``fetch_valid``, 255.5 ps at FF against 436.0 ps at SS in run 78's views).
+The following files are written into the views folder. The top is placed
+and routed on the LEF and Liberty models of the slice of record (run 78 for
+the top of run 80), and its sign-off reads them and the GDS.
 
 .. table:: Hand-off views
 
@@ -1021,50 +1023,64 @@ following table.
                buffer (limit 0.5%)
    ==========  ==============================================================
 
+Later whole runs are recorded in runs/ (runs 60 and 63 in *Release 1.0
+run*, runs 71, 78 and 79 in *Release 1.0, second run*). Their open figures
+are given in the following table, at SS unless noted. Run 78, at commit
+6d50fbf, is the slice of record: the top of run 80 is built on its views.
+
+.. table:: Open figures of the later whole runs
+
+   ====================  ==========  ==========  ==========  ==========
+   Figure                Run 60      Run 63      Run 71      Run 78
+   ====================  ==========  ==========  ==========  ==========
+   Setup                 -127.2 ps   -121.2 ps   -109.8 ps   -118.7 ps
+   Outputs               -152.9 ps   -104.5 ps   -76.6 ps    -69.6 ps
+   Hold, worst corner    -66.1 ps    -8.3 ps     -5.1 ps     -9.8 ps
+   Port skew             60.4 ps     48.5 ps     48.9 ps     48.6 ps
+   Pins over 250 ps      19          17          3           0
+   Own static drop       0.745%      0.421%      0.944%      0.421%
+   Checks passed         --          --          23          24
+   ====================  ==========  ==========  ==========  ==========
+
+Run 63's only further miss was one M2 spacing left by the ECO at a data
+SRAM's pin face (the grid's halo was restored at commit 5044785). The own
+static drop is make check-ir-slice (section 5), an estimate on the SRAMs'
+typical views; run 71's 0.944% on VSS is the older grid's (the rail beneath
+the first two data SRAMs lost its M2 and vias), and the grid of commit
+e2c3da1 gives 0.421% on both rails in run 78. Sign-off's power and ir checks
+stop on the locked tag SRAM figure in every run since the limits changed
+(see the pending rows of the sign-off configuration).
+
 18 Open points
 ==============
 
-The following items are open after run 45.
+The following items are open after run 78 (A0) and run 79 (its A1 ECO).
 
 .. table:: Open points after routing
 
    ==============================================  =========================================
    Item                                            State
    ==============================================  =========================================
-   Setup through the queue's write select          -258.5 ps at SS, from ``fwd1_hash[2]_reg``
-                                                   through 20 cells and a 214 ps wire. Run
-                                                   38's netlist missed by -166.9 ps at the
-                                                   data SRAMs' write data instead. The RTL
-                                                   of commit a7226fd takes the select from
-                                                   S0 alone (10 logic cells between the
-                                                   registers in the synthesized netlist,
-                                                   against 18), and the slice has not been
-                                                   placed and routed on it.
-   Forwarded outputs                               3 ports over 250 ps, but the wires from
-                                                   the S0 region's output buffers to the
-                                                   port buffers reach 640 ps and the
-                                                   outputs' setup -240.5 ps at SS. They
-                                                   need buffers along them, which
-                                                   repair_design does not add on their
-                                                   extracted parasitics.
-   Hold at a scan input                            -55.6 ps at SS (``scan_in[2]``), which
-                                                   the ECO's hold repair left (RSZ-0064).
-   Port skew                                       77.4 ps from the mean at SS, 177
-                                                   registers over 44.5 ps.
-   Static IR drop                                  0.674% (VDD, tag SRAMs) and 1.064%
-                                                   (VSS, the rail without stacks along
-                                                   the data SRAMs) against 0.5%, from
-                                                   the own check under the locked
-                                                   SRAM figures (section 5). The
-                                                   present grid gives 0.421% on both
-                                                   rails on a regridded copy, and the
-                                                   slice has not been routed with it.
-   Tree balance on the routes                      The tree is built on the placement
-                                                   estimate and not balanced again on the
-                                                   global routes.
-   A1 sizing                                       In func mode, 432 endpoints under 5 ps
-                                                   of hold at FF (87 at SS), 158 signal
-                                                   nets and 7 output ports over 180 ps:
-                                                   about 600 changes. Capture and shift
-                                                   are not counted.
+   Setup at the data SRAMs' read data              -118.7 ps at SS (251 endpoints): a data
+                                                   SRAM is clocked about 70 ps after its
+                                                   capture registers, and its read data
+                                                   passes 15 cells of the rule select into
+                                                   ``rsp_queue``. Clocking the data SRAMs
+                                                   earlier has not been tried.
+   Outputs                                         -69.6 ps at SS (79 of 1,091 ports,
+                                                   ``fwd1_handle[7]``).
+   Hold at the inputs under the 700 ps budget      -9.8 ps at SS (``req0_hash[4]``) and
+                                                   -8.2 ps at FF (``fill_data[5]``); with
+                                                   A1's 10 ps, -14.1 ps at SS and -13.3 ps
+                                                   at FF at 187 endpoints (run 79). The
+                                                   input budget leaves no setup slack for
+                                                   a delay cell at these registers.
+   Port skew                                       48.6 ps from the mean at SS (limit
+                                                   44.45 ps), 2 of 3,566 port registers
+                                                   (``next_key[74]_reg``, behind a copy
+                                                   of the tag compare's clock gate).
+   Power and static IR drop in sign-off            Sign-off refuses the locked tag SRAM
+                                                   figure (0.0 mW); the own check gives
+                                                   0.421% on both rails (limit 0.5%) and
+                                                   38.5 mW of instance power at TT.
    ==============================================  =========================================

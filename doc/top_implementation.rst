@@ -651,26 +651,32 @@ port reaches its synchronizers in 16 ps.
 
 Routing runs in three stages. The global stage routes on M2 to M7 with 20%
 of every layer held back and at most eight extra rounds against overflow,
-with the clock nets into buffers and gates on M6 and M7 (section 9),
-repairs setup on the global routes by sizing, Vt and pin swaps in two
-passes, and writes the repaired global routes. The repair adds no cell, so
-that none can land on a slice, and hold is not repaired there. The route
-stage reads that database and routes in detail on the same layers, with M1
-for pin access, in at most nine passes. M8 and M9 carry only the grid. The
-kit's LEFs carry no antenna rules, so check_antennas can only count what the
-router reports, and no diodes are inserted. The ECO stage (make top-eco)
-extracts the routes in a session of its own, repairs transitions to 170 ps
-with ``scan_en`` free and hold mode by mode with the HB cells, legalizes
-only the new and resized cells, routes their nets again globally, and routes
-in detail through flow/common/eco_route.tcl, bounded to three passes. It is
-not in the chain yet: in run 49 its incremental global route of the 8,147
-changed nets ran for over 30 minutes without an end and was stopped. The
-final stage reads the route stage's database, places fillers of both
-flavours, writes the
+with the clock nets into buffers and gates on M6 and M7 (section 9). It then
+repairs on the global routes in three rounds (two until commit af4cd65).
+Each round writes the global routes' parasitics and reads them back over
+the placement estimate, repairs transitions to 170 ps with a margin of
+10 ps and ``scan_en`` and ``test_mode`` free, repairs setup by sizing, Vt
+and pin swaps in two passes, repairs hold at every endpoint with a margin of
+8 ps and delay cells at the input port registers' pins where setup allows
+(flow/common/port_hold.tcl), moves new cells off the slices and out of the
+column channel, legalizes and routes globally again. The route stage routes
+in detail on the same layers, with M1 for pin access, in at most twenty
+passes; M8 and M9 carry only the grid. The kit's LEFs carry no antenna
+rules, so check_antennas can only count what the router reports, and no
+diodes are inserted. The ECO stage (make top-eco) extracts the routes in a
+session of its own, repairs transitions and hold, legalizes only the new and
+resized cells, routes their nets again and routes in detail through
+flow/common/eco_route.tcl. It is not in the A0 chain, since its route takes
+about as long as the route stage (the A1 top ECO of run 74, which is built
+the same way, ran three hours in fifteen passes); the final stage reads
+the route stage's database, places fillers of both flavours, writes the
 database, DEF and netlist, extracts the parasitics once and writes them as
 the SPEF of each corner, and reports timing, clocks and the transition
 histogram. make top-gds streams the DEF with the cell GDS and the slice's
 GDS.
+
+The earlier figures of this section, from runs 42 to 56, are kept in the
+following tables; the routed runs since are given in section 12.
 
 The global route's overflow by place is given in the following table for
 run 42 (views of the slice's tree stage) and run 49 (the present flow, on
