@@ -848,6 +848,40 @@ Its open checks are given in the following table.
    levels      The slice's own run is not PASS
    ==========  ==============================================================
 
+Later whole runs are recorded in runs/ (run 62 in *Top routing: no
+violation left*, run 66 in *Release 1.0 run*, run 72 in *Release 1.0,
+second run*). Their figures are given in the following table, at SS unless
+noted; the figures are sign-off's.
+
+.. table:: Later whole runs of the top
+
+   ====================  ===============  ===============  ===============
+   Figure                Run 62           Run 66           Run 72
+   ====================  ===============  ===============  ===============
+   Slice views           Run 60           Run 63           Run 71
+   Router violations     0 (8 passes)     355 (9 passes)   53 (20 passes)
+   LVS shorts            0                49               7
+   Setup                 -133.2 ps        -163.6 ps        -139.8 ps
+   Hold, worst corner    -40.4 ps (FF)    -5.9 ps (FF)     -2.0 ps (FF)
+   Port skew             37.0 ps          --               18.1 ps
+   Pins over 250 ps      1,914            29               57
+   Static drop           1.63% / 1.45%    --               1.55% / 1.53%
+   ====================  ===============  ===============  ===============
+
+Run 62 has no repair on the global routes; runs 66 and 72 repair
+transitions and hold there (section 11). Run 66's netlist had a loop at
+each of the 48 ``scan_out`` buffers, so structure, equivalence, the RTL
+match, gate-level simulation, power and IR did not run on it (fixed at
+commit 5044785). In run 72 those checks pass, the clocks pass (port skew
+18.1 ps, clock transition 47.3 ps at TT), and every router violation, LVS
+short and DRC marker beyond the slices' SRAM outlines lies in one column
+of the west strip, x = 22.2 to 24.7 um, over and beside its third M5 strap
+pair, whose M2 to M5 via stacks put M3 and M4 pads at every rail. The
+static drop of runs 62 and 72 counts no power in the slices: sign-off
+counts each slice with its own run's power, and the slice's power check
+has stopped on the locked tag SRAM figure since before run 60. Run 49, with
+the slices' power, dropped 2.24% and 2.14%.
+
 13 Open points
 ==============
 

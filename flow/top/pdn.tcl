@@ -66,12 +66,18 @@ foreach net_name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     set doomed {}
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$box getTechVia]
+      # The stacks' vias, and the M3 pads that pdngen writes beside them as
+      # shapes of their own (run 80 kept those pads, and 4 of its 39 router
+      # violations were M3 spacings to them)
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[lsearch {M2 M3 M4} [[$via getBottomLayer] getName]] < 0} continue
+      } elseif {[lsearch {M3 M4} [[$box getTechLayer] getName]] < 0} {
+        continue
       }
-      if {[lsearch {M2 M3 M4} [[$via getBottomLayer] getName]] < 0} continue
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       if {$x > $pin_face - $via_clear && $x < $pin_face} {
         lappend doomed $box
@@ -86,7 +92,7 @@ foreach net_name {VDD VSS} {
 if {!$removed} {
   stop_flow "no rail via found under the strap pair by the west slices' pin faces"
 }
-puts "grid: $removed rail vias removed by the west slices' pin faces"
+puts "grid: $removed rail vias and pads removed by the west slices' pin faces"
 
 # ----------------------------------------------------------------------
 # Bump feed points
