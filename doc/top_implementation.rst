@@ -882,34 +882,37 @@ counts each slice with its own run's power, and the slice's power check
 has stopped on the locked tag SRAM figure since before run 60. Run 49, with
 the slices' power, dropped 2.24% and 2.14%.
 
+Run 80 (*Top: rail vias by the west slices' pin faces, third repair round*
+in runs/) is the top on slice run 78's views with the rail via stacks of
+the west strip's strap pair by the west slices' pin faces removed and a
+third repair round on the global routes. Its route ended with 39
+violations, its sign-off passes 21 checks, the clocks among them (port
+skew 22.5 ps at SS, clock transition 48.9 ps at TT), and it has 7 pins
+over 250 ps.
+
 13 Open points
 ==============
 
-The following points are open after run 49, with the routing points as
-run 56 leaves them.
+The following points are open after run 80.
 
-* Run 49's bounded detailed route left 16,131 violations, which sign-off's
-  checker saw as 2,831 shorts and the GDS as 402, nearly all at the slice
-  pins of rows 0, 2 and 3, whose M6 pins lay off the top's tracks. Run 56
-  has the slices on the 8.64 um step and overflows by 550 after the tree
-  (9 in the west strip), but it has not been routed in detail.
-* One net of repair buffers runs from a south pin straight up over slice 0
-  to slice 2's pin (237 of run 56's overflow), and the west strip's fullest
-  cut uses 76% of its free tracks, against the 80% that the router allows.
-* Hold at the lookup inputs misses by up to 149 ps at SS. The dispatcher's
-  slice registers are clocked about 110 ps after the port registers' mean,
-  from which the input budgets count, and their inputs sit on the ports'
-  nets, which the resizer does not buffer. Input buffers at the lookup
-  ports, placed at the pins, would let the hold repair work and would also
-  meet sign-off's port buffer rule, which 23 input ports break.
-* The register trees are balanced on global routes (run 51: port registers
-  within 21.6 ps of the mean at SS and 15.4 ps at FF), but not yet on a
-  detailed route or extracted parasitics, and the next netlist adds about
-  700 flops at the lookup pins.
-* The AND of the eight slices' ``init_done`` into ``sweep_done_q`` crosses
-  the die in one cycle (-155.6 ps in the final stage).
-* The ECO stage's incremental global route at the top did not end in 30
-  minutes, so transitions (1,688 pins over 250 ps) are not repaired on the
-  routes.
-* Static IR drop passes at the top (VDD 2.24%, VSS 2.14%), as an estimate
-  on the slices' power; the slice's own drop (0.887% and 1.069%) is open.
+* Routing, LVS and DRC: 34 router violations around the result
+  collector's entry registers in the west strip (x = 20.2 to 23.1 um, y =
+  242 to 287 um), where run 72's logic filled 62 to 85% of each 2 um
+  column, and 5 M3 spacings to the pads that the removed rail via stacks
+  left floating. Those pads also cut pieces off both rails, so the grid
+  check fails and the drop is not analysed; commit c2ad5d0 removes them,
+  and has not been routed. The collector's entries have not been spread.
+* Setup: a scan hop across the die, from the collector's arbiter to the
+  fetch unit's bucket register through 13 wire buffers (-124.2 ps at SS),
+  since the chains are stitched by location without a bound on a hop's
+  length; then slice 6's through-response into the collector (-59.9 ps).
+  Hold: -1.4 ps at FF at a lookup key pin register.
+* Transitions: 7 pins over 250 ps. The top repairs transitions on its
+  global routes only.
+* Power and drop with the slices' current: sign-off counts each slice with
+  its own run's power, which stops on the locked tag SRAM figure.
+* Flat timing across the hierarchy (runs 78 and 80): setup -124.2 ps,
+  hold -9.2 ps at FF in func and -14.4 ps at FF in shift.
+* The A1 top ECO: its route on run 72 (run 74) did not converge in fifteen
+  passes; the first pass's markers nearly all involve the nets that the
+  ECO routes again, most of them in the west strip.

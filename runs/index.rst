@@ -104,6 +104,7 @@ The runs are listed in the order they were made.
    77   slice  grid trial, IR           n/r        n/r          n/r        n/r       n/r    n/r            release_1_0_second
    78   slice  final, grid and sizes    -118.7     -6,797       -13.4      --        0      4,613 (cells)  release_1_0_second
    79   slice  A1 ECO on 78             -119.2     -6,824       -18.4      --        0      --             release_1_0_second
+   80   top    final, strip vias        -124.2     -5,897       -4.4       965       39     --             top_strip_vias
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -241,3 +242,9 @@ measures each with the own static drop check. Runs 78 and 79 are the slice
 and its A1 ECO rebuilt from synthesis at commit 6d50fbf in the main
 checkout, with the grid of commit e2c3da1 and the ECO's split sized to the
 net's load; their hold figures are the final stage's, with A1's 10 ps.
+Run 80 is the top rebuilt from synthesis at commit af4cd65 in the main
+checkout on run 78's views, with the rail vias of the west strip's strap
+pair by the west slices' pin faces removed and a third repair round on the
+global routes; its overflow is the last global route's, its DRC count the
+router's after its twentieth pass, and its hold the worst of SS and FF in
+the final stage.

@@ -16,7 +16,7 @@ run 72 (the second release run's top, on slice run 71):
   at 24.43 to 24.55 um) stands 5.7 um west of the west slices' pin faces.
   All 53 of run 72's router violations, its 7 LVS shorts and its 3 DRC
   markers lay over or beside it, where its M2 to M5 via stacks put M3 and
-  M4 pads at every rail, in logic that fills 65 to 85% of each 2 um column
+  M4 pads at every rail, in logic that fills 62 to 85% of each 2 um column
   between x = 18 and 28 um (y = 215 to 300 um, counted on run 72). The
   floorplan now removes those stacks (commit 82ee402): 6,450 vias. The
   strap keeps its M5 to M6 vias, and the rails between x = 13.5 and 29 um
@@ -101,4 +101,53 @@ while the route ran.
 Sign-off
 ========
 
-Not yet run.
+``signoff run signoff/fsc_top.toml -j 14`` on run 80 took 82 minutes (its
+DRC in 354 of 1,770 windows), with ``make own-checks`` beside it.
+It is FAIL with 21 checks passed: lock, size, structure, design, bench,
+equiv, coverage, rtl, gatesim, placement, mutants, crossings, parasitics,
+corners, macros, power, exceptions, clocks, constrained, sdc and goals.
+
+.. table:: Open and failed items of run 80
+
+   ============  ===============================================================
+   Check         Figure
+   ============  ===============================================================
+   routing       The router's 39 violations (above); sign-off's own check
+                 counts 5 shorts, and no open among 37,531 signal nets
+   lvs           6 shorts, the router's shorts around the collector's entries
+   drc           2 M7.S.2 markers and 1 V6.S.1-2-3 at (21.58, 242.48) um, the
+                 router's M7 violation there; 758 M4.W.3 markers inside the
+                 slices' SRAM outlines (the 'tool:' row); the M4.S.2 and V4
+                 rows of run 72 clear
+   grid          1,000 and more pieces of each rail cut off: the floating M3
+                 pads of the removed via stacks (above)
+   ir            Not analysed, since neither rail is in one piece
+   slack         Setup -124.2 ps at SS (481 of 21,097 endpoints): a scan hop
+                 from ``u_collect.g_pipe[1].u_arbiter.upper_q[5]_reg`` through
+                 13 wire buffers across the die to
+                 ``u_fetch.buffer_bucket_q[14]_reg/SI``, then slice 6's
+                 through-response into ``lk0_rsp_handle[10]_reg`` (-59.9 ps);
+                 the APB crossing's maximum delay meets (+30.6 ps); hold
+                 -1.4 ps at FF (4 endpoints, ``lk1_req_key[190]`` into its
+                 pin register)
+   electrical    7 pins over 250 ps at SS (272.2 ps at
+                 ``u_slice_6/req1_handle[9]``) and 1 at TT
+   levels        The slice's own run (run 78) is OPEN
+   record        ``excepted_endpoints`` 5,054 against 5,066 recorded and
+                 ``power_mw`` 16.586 against 16.249 (the slices count no
+                 power, see levels)
+   ============  ===============================================================
+
+The clocks pass: port registers within 22.5 ps of the mean at SS, 16.7 ps
+at TT and 13.2 ps at FF (limit 44.45 ps), clock transition 48.9 ps at TT
+(limit 60 ps). The grid, ir and drc checks failed on items that no pending
+row listed when the run started; the rows were written from this run
+afterwards, and the two DRC rows of run 72 that it clears were removed.
+
+The project's own checks on runs 78 and 80 (``make own-checks``): scan
+shift passes (6 slice chains of 897 flops, 56 top chains of 78 to 900),
+four-state passes, hold buffers (slice 2.8%, top 4.2% of cell area), SLVT
+share (3.8%, 4.8%), utilization and channels pass, and the slice's static
+drop passes (0.421% on both rails). Flat timing fails: setup -124.2 ps at
+SS in func and capture, hold -9.2 ps at FF in func and capture and
+-14.4 ps at FF in shift. Each check's damaged case failed as it must.
