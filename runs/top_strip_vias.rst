@@ -143,6 +143,10 @@ at TT and 13.2 ps at FF (limit 44.45 ps), clock transition 48.9 ps at TT
 (limit 60 ps). The grid, ir and drc checks failed on items that no pending
 row listed when the run started; the rows were written from this run
 afterwards, and the two DRC rows of run 72 that it clears were removed.
+A run of grid, ir, lvs, routing and levels alone on the same databases
+with those rows (``--only``, into a folder of its own) gave grid, ir and
+lvs OPEN under them; its routing and levels had not ended when this
+record was written.
 
 The project's own checks on runs 78 and 80 (``make own-checks``): scan
 shift passes (6 slice chains of 897 flops, 56 top chains of 78 to 900),
