@@ -39,7 +39,9 @@ run 80 on run 78's views (runs/top_strip_vias.rst):
   (53 in run 72), 6 LVS shorts and 3 DRC markers in the west strip, setup
   -124.2 ps and hold -1.4 ps, 7 pins over 250 ps (57 in run 72), the
   grid and ir checks, which the floating M3 pads of the removed stacks
-  fail (removed at commit c2ad5d0, not yet routed), and the record.
+  fail (removed at commit c2ad5d0, not yet routed), and the record, whose
+  renewal from run 80 did not end for want of time (runs/signoff.csv keeps
+  run 72's top figures).
 - The project's own checks on runs 78 and 80: scan shift (6 slice chains,
   56 top chains), four-state, hold buffers, SLVT share, utilization,
   channels and the slice's drop pass; flat timing fails (setup -124.2 ps,
