@@ -67,10 +67,16 @@ foreach member [concat $core_flops $apb_flops] {
 # Flops are ordered by the clock gate that drives them, so that a shift
 # hop seldom crosses from one gated subtree to another. Hops across
 # subtrees see their difference in insertion as hold skew, and ordering
-# by place alone made 7,859 hold misses after the tree. Groups follow
-# each other by mean x, and each group climbs its west half and comes
-# down its east half. The core order is then cut into chains of equal
-# count.
+# by place alone made 7,859 hold misses after the tree. A gate's flops
+# are further split by the region they stand in (west strip, the middle
+# between the slice columns, east strip), since a free-running group
+# spans both strips: climbing its west half and coming down its east
+# half, it crossed the die at the top in one hop, through 13 wire buffers
+# (run 80's worst setup path, -124.2 ps in shift). Groups follow each
+# other by region, west to east, and within a region each group climbs
+# its west half and comes down its east half (or the reverse) and is
+# followed by the group whose nearer end is nearest. The core order is
+# then cut into chains of equal count.
 set first_chain      48
 set core_chains      7
 set apb_chain        55
@@ -101,22 +107,74 @@ proc gate_of {inst} {
   return free
 }
 
+# Region of a location: 0 in the west strip, 2 in the east strip, 1 in
+# between (the column channel and the south strip)
+proc slice_edge {slice side} {
+  set inst [$::block findInst u_slice_$slice]
+  if {$inst eq "NULL"} {
+    stop_flow "no slice u_slice_$slice"
+  }
+  return [expr {$side eq "west" ? [[$inst getBBox] xMin] : [[$inst getBBox] xMax]}]
+}
+set west_edge [slice_edge 0 west]
+set east_edge [slice_edge 1 east]
+
+proc region_of {x} {
+  return [expr {$x < $::west_edge ? 0 : ($x >= $::east_edge ? 2 : 1)}]
+}
+
+proc hop_length {from to} {
+  return [expr {abs([lindex $to 1] - [lindex $from 1]) + abs([lindex $to 2] - [lindex $from 2])}]
+}
+
+# Each group is walked as strip_order gives it, forwards or backwards.
+# Within a region, the next group is the one whose nearer end is nearest
+# to the last flop so far; the regions follow each other west to east.
 proc group_order {flops} {
   set groups [dict create]
   foreach member $flops {
-    dict lappend groups [gate_of [lindex $member 0]] $member
-  }
-  set keyed {}
-  dict for {gate members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 1]
-    }
-    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    set region [region_of [lindex $member 1]]
+    dict lappend groups [list $region [gate_of [lindex $member 0]]] $member
   }
   set order {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend order {*}[strip_order [lindex $entry 1]]
+  foreach region {0 1 2} {
+    set walks {}
+    dict for {key members} $groups {
+      if {[lindex $key 0] != $region} continue
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 1]
+      }
+      lappend walks [list [expr {$sum / [llength $members]}] [strip_order $members]]
+    }
+    set walks [lsort -integer -index 0 $walks]
+    while {[llength $walks]} {
+      set pick 0
+      set reverse 0
+      if {[llength $order]} {
+        set last [lindex $order end]
+        set best -1
+        set index 0
+        foreach walk $walks {
+          set steps [lindex $walk 1]
+          foreach end {0 1} member [list [lindex $steps 0] [lindex $steps end]] {
+            set distance [hop_length $last $member]
+            if {$best < 0 || $distance < $best} {
+              set best $distance
+              set pick $index
+              set reverse $end
+            }
+          }
+          incr index
+        }
+      }
+      set steps [lindex $walks $pick 1]
+      if {$reverse} {
+        set steps [lreverse $steps]
+      }
+      lappend order {*}$steps
+      set walks [lreplace $walks $pick $pick]
+    }
   }
   return $order
 }
@@ -248,6 +306,31 @@ dict for {chain members} $chains {
 }
 close $chain_file
 puts [exec cat $::env(STAGE_DIR)/chains.txt]
+
+# Shift hops by length, from the placed locations, with the longest
+set hops {}
+dict for {chain members} $chains {
+  foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
+    set length [expr {[hop_length $from $to] / double($dbu)}]
+    lappend hops [list $length [[lindex $from 0] getName] [[lindex $to 0] getName]]
+  }
+}
+set hops [lsort -real -decreasing -index 0 $hops]
+set hop_file [open $::env(STAGE_DIR)/hops.txt w]
+foreach bound {25 50 100 200} {
+  set over 0
+  foreach hop $hops {
+    if {[lindex $hop 0] > $bound} {
+      incr over
+    }
+  }
+  puts $hop_file [format "shift hops over %3d um: %d of %d" $bound $over [llength $hops]]
+}
+foreach hop [lrange $hops 0 9] {
+  puts $hop_file [format "%7.1f um  %s -> %s" {*}$hop]
+}
+close $hop_file
+puts [exec cat $::env(STAGE_DIR)/hops.txt]
 
 # Every scan flop on exactly one chain, none left on its own QN
 set looped 0
