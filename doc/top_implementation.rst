@@ -413,10 +413,19 @@ results into the collector and 151 the window's inputs, picks and own nets.
 =============
 
 The scan stage stitches the top's own scan flops by an odb script, per clock
-domain. The flops of a domain are grouped by the clock gate that drives them,
-the groups follow each other by mean x, and each group climbs its west half
-and comes down its east half. The core order is cut into seven chains of
-equal count. Grouping keeps shift hops inside one gated subtree, because a
+domain. The flops of a domain are grouped by the clock gate that drives them
+and by region (west strip, the middle between the slice columns, east strip).
+Each group climbs its west half and comes down its east half, or the
+reverse. The regions follow each other from west to east, and within a
+region the next group is the one whose nearer end lies nearest to the last
+flop so far. The core order is cut into seven chains of equal count.
+Until run 80 the groups were not split by region and followed each other by
+mean x, so a free-running group that spans both strips crossed the die at
+its top in one hop. Run 80's worst setup path was such a hop, through 13
+wire buffers (-124.2 ps in shift). On run 80's placement the new order
+leaves 1 hop over 200 um where there were 30, and the longest is 206 um
+where it was 387 um. The stage writes the hop lengths to
+``build/fsc_top/scan/hops.txt``. Grouping keeps shift hops inside one gated subtree, because a
 hop between subtrees sees their difference in insertion as hold skew. With
 chains ordered by place alone, the worst of the 7,859 hold misses after the
 first tree was such a hop (-217 ps at a window entry's scan input). The
