@@ -105,6 +105,9 @@ The runs are listed in the order they were made.
    78   slice  final, grid and sizes    -118.7     -6,797       -13.4      --        0      4,613 (cells)  release_1_0_second
    79   slice  A1 ECO on 78             -119.2     -6,824       -18.4      --        0      --             release_1_0_second
    80   top    final, strip vias        -124.2     -5,897       -4.4       965       39     --             top_strip_vias
+   81   top    final, scan by region    -97.1      -11,078      -8.4       739       0      --             top_scan_regions
+   82   top    placement, routability   -943.7     --           --         n/r       n/r    --             top_scan_regions
+   83   top    placement, inverters     +13.3      --           --         527       n/r    --             top_scan_regions
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -248,3 +251,13 @@ pair by the west slices' pin faces removed and a third repair round on the
 global routes; its overflow is the last global route's, its DRC count the
 router's after its twentieth pass, and its hold the worst of SS and FF in
 the final stage.
+
+Run 81 is the top on run 78's views with the chains ordered by region
+(commit 76e27cd) and the floating M3 pads of the removed via stacks gone
+(commit c2ad5d0), made with 7 threads in a checkout of that flow; its
+overflow is the last global route's, its DRC count the router's after its
+twentieth pass, and its slack the final stage's. Runs 82 and 83 are place
+stages on copies of run 81's build folder: run 82 with routability-driven
+global placement (its slack is after global placement, before repair), run
+83 with the request registers' inverters set beside them; run 83's
+overflow is the place stage's global route.
