@@ -864,18 +864,18 @@ noted; the figures are sign-off's.
 
 .. table:: Later whole runs of the top
 
-   ====================  ===============  ===============  ===============
-   Figure                Run 62           Run 66           Run 72
-   ====================  ===============  ===============  ===============
-   Slice views           Run 60           Run 63           Run 71
-   Router violations     0 (8 passes)     355 (9 passes)   53 (20 passes)
-   LVS shorts            0                49               7
-   Setup                 -133.2 ps        -163.6 ps        -139.8 ps
-   Hold, worst corner    -40.4 ps (FF)    -5.9 ps (FF)     -2.0 ps (FF)
-   Port skew             37.0 ps          --               18.1 ps
-   Pins over 250 ps      1,914            29               57
-   Static drop           1.63% / 1.45%    --               1.55% / 1.53%
-   ====================  ===============  ===============  ===============
+   ====================  =============  =============  =============  =============  =============
+   Figure                Run 62         Run 66         Run 72         Run 80         Run 81
+   ====================  =============  =============  =============  =============  =============
+   Slice views           Run 60         Run 63         Run 71         Run 78         Run 78
+   Router violations     0 (8 passes)   355 (9)        53 (20)        39 (20)        0 (20)
+   LVS shorts            0              49             7              6              0
+   Setup                 -133.2 ps      -163.6 ps      -139.8 ps      -124.2 ps      -97.1 ps
+   Hold, worst corner    -40.4 ps (FF)  -5.9 ps (FF)   -2.0 ps (FF)   -1.4 ps (FF)   -3.0 ps (FF)
+   Port skew             37.0 ps        --             18.1 ps        22.5 ps        26.3 ps
+   Pins over 250 ps      1,914          29             57             7              17
+   Static drop           1.63% / 1.45%  --             1.55% / 1.53%  --             2.78% / 2.89%
+   ====================  =============  =============  =============  =============  =============
 
 Run 62 has no repair on the global routes; runs 66 and 72 repair
 transitions and hold there (section 11). Run 66's netlist had a loop at
@@ -899,29 +899,42 @@ violations, its sign-off passes 21 checks, the clocks among them (port
 skew 22.5 ps at SS, clock transition 48.9 ps at TT), and it has 7 pins
 over 250 ps.
 
+Run 81 (*Top: chains by region, strap pads removed, and three trials* in
+runs/) is the top on the same views with the M3 pads of the removed via
+stacks gone as well and the chains ordered by region (section 8). Its
+route converged to no violation in its twentieth pass. Its sign-off passes
+routing, LVS and the grid in every item (they fail only on run 80's rows,
+which are removed), the clocks (port skew 26.3 ps at SS, clock transition
+49.6 ps at TT) and DRC but for the 'tool:' row. The static drop, 2.78% on
+VDD and 2.89% on VSS, breaks the 2.5% limit by the west slices' pin faces,
+where the floorplan removes the strap pair's via stacks (run 72, with
+them: 1.55% and 1.53%).
+
 13 Open points
 ==============
 
-The following points are open after run 80.
+The following points are open after run 81.
 
-* Routing, LVS and DRC: 34 router violations around the result
-  collector's entry registers in the west strip (x = 20.2 to 23.1 um, y =
-  242 to 287 um), where run 72's logic filled 62 to 85% of each 2 um
-  column, and 5 M3 spacings to the pads that the removed rail via stacks
-  left floating. Those pads also cut pieces off both rails, so the grid
-  check fails and the drop is not analysed; commit c2ad5d0 removes them,
-  and has not been routed. The collector's entries have not been spread.
-* Setup: a scan hop across the die, from the collector's arbiter to the
-  fetch unit's bucket register through 13 wire buffers (-124.2 ps at SS),
-  since the chains are stitched by location without a bound on a hop's
-  length; then slice 6's through-response into the collector (-59.9 ps).
-  Hold: -1.4 ps at FF at a lookup key pin register.
-* Transitions: 7 pins over 250 ps. The top repairs transitions on its
-  global routes only.
+* Setup: slice 6's through-response into pipe 0's result registers
+  (-97.1 ps at SS, 557 endpoints in func; the same path gave -59.9 ps on
+  run 80's routes). Slice 6 stands in the top row, and its response
+  crosses the die's height to the result registers by the lookup pins.
+* Hold: -3.0 ps at FF at two of pipe 1's lookup key port registers.
+* Transitions: 17 pins over 250 ps at SS and 12 at TT and FF, the worst
+  366.0 ps at a repeater in the column channel. The top repairs
+  transitions on its global routes only.
 * Power and drop with the slices' current: sign-off counts each slice with
   its own run's power, which stops on the locked tag SRAM figure.
-* Flat timing across the hierarchy (runs 78 and 80): setup -124.2 ps,
-  hold -9.2 ps at FF in func and -14.4 ps at FF in shift.
-* The A1 top ECO: its route on run 72 (run 74) did not converge in fifteen
-  passes; the first pass's markers nearly all involve the nets that the
-  ECO routes again, most of them in the west strip.
+* Flat timing across the hierarchy (runs 78 and 81): setup -118.7 ps at SS
+  in func and capture (the slice's own worst path), hold -7.0 ps at SS and
+  -6.1 ps at FF in func and capture, and -14.4 ps at FF in shift.
+* The west strip's crowded box (x = 20 to 23.5 um, y = 242 to 287 um)
+  routed clean in run 81 with run 80's placement, and why run 80's route
+  did not converge there was not traced. The request registers' inverters
+  fill that box; setting them beside their registers (run 83) has not
+  been routed.
+* The A1 top ECO: none has run on run 80 or 81. Its route on run 72 (run
+  74) did not converge in fifteen passes, and the first pass's markers
+  nearly all involve the nets that the ECO routes again, most of them in
+  the west strip. A stage that spaced out the cells under run 80's last
+  markers met the same effect (19,831 violations after its first pass).

@@ -13,40 +13,43 @@ own Yosys and OpenROAD flow, driven by make.
 
 <img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The routed top of run 80 (290 x 581 um): two columns of four slices,
+*The routed top of run 81 (290 x 581 um): two columns of four slices,
 the lookup edge in the west strip, the host edge in the east strip.*
 
 ## Status
 
 Nothing is signed off. Every figure below names its run (runs/index.rst):
 runs 71 to 74 were made from commit 9a6d76f (the second release run),
-runs 78 and 79 from commit 6d50fbf, and run 80 from commit af4cd65.
+runs 78 and 79 from commit 6d50fbf, run 80 from commit af4cd65, and run 81
+from the flow of commit 76e27cd (a checkout of commit ab0e2fc with that
+commit's scan script, which is that commit's flow).
 
 The latest whole levels are slice run 78 with its A1 ECO run 79, and top
-run 80 on run 78's views (runs/top_strip_vias.rst):
+run 81 on run 78's views (runs/top_scan_regions.rst):
 
 - Slice (run 78): sign-off OPEN with 24 checks passed, LVS, DRC, routing
   and electrical among them; open are slack (setup -118.7 ps, hold
   -9.8 ps), port skew (48.6 ps at two registers) and the tool-refused power
   and ir. The own drop check gives 0.421% on both rails. A1 (run 79): 203
   changes (0.71%), 24 checks passed, A1 hold -14.1 ps open.
-- Top (run 80): the floorplan removes the rail via stacks of the west
-  strip's strap pair by the west slices' pin faces, where all of run 72's
-  route, LVS and DRC misses lay, and the global stage repairs in a third
-  round. Its sign-off (run 80, 21 checks passed) closes the clocks (port
-  registers within 22.5 ps of the mean at SS, clock transition 48.9 ps at
-  TT) and the APB crossing's maximum delay. Open: 39 router violations
-  (53 in run 72), 6 LVS shorts and 3 DRC markers in the west strip, setup
-  -124.2 ps and hold -1.4 ps, 7 pins over 250 ps (57 in run 72), the
-  grid and ir checks, which the floating M3 pads of the removed stacks
-  fail (removed at commit c2ad5d0, not yet routed), and the record, whose
-  renewal from run 80 did not end for want of time (runs/signoff.csv keeps
-  run 72's top figures).
-- The project's own checks on runs 78 and 80: scan shift (6 slice chains,
+- Top (run 81): the floorplan removes the M3 pads of the removed rail via
+  stacks too, and the scan chains are ordered by clock gate and region, so
+  no shift hop crosses the die. The route converged to no violation in its
+  twentieth pass (run 80: 39). Its sign-off (run 81) passes routing, LVS
+  and the grid for the first time since run 62, and the clocks, DRC beyond
+  the 'tool:' row, power and exceptions (21 checks passed; grid, LVS,
+  routing and DRC fail only on run 80's rows, which are removed). Open: setup -97.1 ps
+  (slice 6's through-response into pipe 0's result registers), hold
+  -3.0 ps at FF, 17 pins over 250 ps, and the static drop, 2.78% on VDD and
+  2.89% on VSS against 2.5%, the worst by the west slices' pin faces where
+  the rail via stacks were removed (run 72, with them: 1.55% and 1.53%).
+  runs/signoff.csv now holds run 81's top figures.
+- The project's own checks on runs 78 and 81: scan shift (6 slice chains,
   56 top chains), four-state, hold buffers, SLVT share, utilization,
-  channels and the slice's drop pass; flat timing fails (setup -124.2 ps,
-  hold -9.2 ps at FF in func, -14.4 ps at FF in shift).
-- Not built on runs 78 and 80: the A1 top ECO and its sign-off, and the
+  channels and the slice's drop pass; flat timing fails (setup -118.7 ps,
+  the slice's own path; hold -7.0 ps at SS in func, -14.4 ps at FF in
+  shift).
+- Not built on runs 78 and 81: the A1 top ECO and its sign-off, and the
   hand-off views. The A1 top has had no sign-off since run 68.
 
 Release 1.0's second run (runs/release_1_0_second.rst) is `make signoff`
@@ -63,8 +66,9 @@ and was stopped for want of time.
 
 Sign-off counts each slice with the power of the slice's own sign-off,
 whose power check stops on the locked tag SRAM figure (a 'tool:' row). So
-the top's power and drop leave out the slices' 38.5 mW each (run 72:
-16.25 mW, 1.55% and 1.53%), and their passes would not show the drop limit
+the top's power and drop leave out the slices' 38.5 mW each (run 81:
+16.38 mW, 2.78% and 2.89%; run 72: 16.25 mW, 1.55% and 1.53%), and a pass
+there would not show the drop limit
 met. An earlier top with the slices' power (run 49) dropped 2.24% and
 2.14%.
 
@@ -83,24 +87,24 @@ rests on the typical-only SRAM views is an estimate.
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 19,127 synthesized, 28,574 placed and routed (run 71, without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,908 standard cells routed in run 80 (31,498 in run 72), without taps and fillers | 927 cells added or resized (run 74) | `signoff` size, own cell mix check | |
+| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,538 standard cells routed in run 81 (31,908 in run 80), without taps and fillers | 927 cells added or resized (run 74) | `signoff` size, own cell mix check | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, a data SRAM's read data into `rsp_queue`), outputs -76.6 ps; run 78: -118.7 ps, outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF; run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 73: -6.5 ps at SS, -8.6 ps at FF; run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 80: setup -124.2 ps at SS (481 endpoints), a scan hop across the die from the collector's arbiter to `u_fetch.buffer_bucket_q[14]_reg/SI` through 13 wire buffers, then slice 6's through-response into `lk0_rsp_handle` (-59.9 ps); the APB crossing's maximum delay meets; hold -1.4 ps at FF (4 endpoints, `lk1_req_key[190]`). Run 72: setup -139.8 ps, hold -2.0 ps | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
-| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 22.5 ps at SS, 16.7 at TT, 13.2 at FF (run 80; 18.1 ps at SS in run 72) | slice 48.7 ps (run 73), 48.5 ps (run 79) | `signoff` clocks | met for the top, open for the slice |
-| Clock transition | 60 ps at TT | slice passes (runs 71 and 78); top 48.9 ps (run 80) | slice passes (runs 73 and 79) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 80 7 pins over 250 ps at SS (272.2 ps at `u_slice_6/req1_handle[9]`), run 72 57 (345.1 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (runs 78 and 79), open for the top |
-| Hold buffers | under 10% of cell area | slice 2.8% (run 78); top 4.2% (run 80) | -- | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.8% (run 78); top 4.8% (run 80) | -- | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 80 not analysed, since the floating M3 pads (see routing) cut pieces off both rails; run 72 1.55% VDD, 1.53% VSS without the slices' power; run 49 2.24% and 2.14% with it | not run (same refusal) | own IR check, `signoff` ir | met for the slice by the own check (run 78); not shown for the top |
-| Router violations, LVS, DRC | clean | slice passes (runs 71, 75 and 78); top run 80: 39 router violations (run 72: 53), 6 LVS shorts and 3 DRC markers (M7, V6), 34 of the violations around the collector's entry registers at x = 20.2 to 23.1 um, y = 242 to 287 um, and 5 at M3 pads that the removed via stacks left floating (removed at commit c2ad5d0, not routed); 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row) | slice passes (runs 73 and 79); top run 74: 1,890 router violations after fifteen ECO route passes, stopped | `signoff` routing, lvs, drc, grid | open for the top |
-| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 78 and 80) | -- | own scan shift script | met |
-| Flat timing | no negative slack | runs 78 and 80: setup -124.2 ps at SS, hold -9.2 ps at FF in func and capture, -14.4 ps at FF in shift | not run | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 80) | -- | own script (Icarus) | met |
+| Setup and hold, top | no negative slack | run 81: setup -97.1 ps at SS (557 endpoints), slice 6's through-response into `lk0_rsp_handle[10]_reg` and pipe 0's other result registers; the scan hop across the die of run 80 (-124.2 ps) is gone; the APB crossing's maximum delay meets; hold -3.0 ps at FF (2 endpoints, `lk1_req_key[185]`). Run 80: setup -124.2 ps, hold -1.4 ps | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
+| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 26.3 ps at SS, 20.5 at TT, 16.6 at FF (run 81); 22.5 ps at SS, 16.7 at TT, 13.2 at FF in run 80 | slice 48.7 ps (run 73), 48.5 ps (run 79) | `signoff` clocks | met for the top, open for the slice |
+| Clock transition | 60 ps at TT | slice passes (runs 71 and 78); top 49.6 ps (run 81) | slice passes (runs 73 and 79) | `signoff` clocks | met |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 81 17 pins over 250 ps at SS, 12 at TT and FF (366.0 ps at a repeater in the column channel), run 80 7 (272.2 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (runs 78 and 79), open for the top |
+| Hold buffers | under 10% of cell area | slice 2.8% (run 78); top 4.3% (run 81) | -- | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.8% (run 78); top 4.6% (run 81) | -- | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 81 2.78% VDD, 2.89% VSS without the slices' power, the worst by the west slices' pin faces where the rail via stacks were removed; run 72 (with them) 1.55% and 1.53%; run 49 2.24% and 2.14% with the slices' power | not run (same refusal) | own IR check, `signoff` ir | met for the slice by the own check (run 78); open for the top |
+| Router violations, LVS, DRC | clean | slice passes (runs 71, 75 and 78); top run 81: no router violation, LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 80: 39 router violations, 6 LVS shorts | slice passes (runs 73 and 79); top run 74: 1,890 router violations after fifteen ECO route passes, stopped | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 81) but for the 'tool:' row |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 78 and 81) | -- | own scan shift script | met |
+| Flat timing | no negative slack | runs 78 and 81: setup -118.7 ps at SS (the slice's own path), hold -7.0 ps at SS and -6.1 ps at FF in func and capture, -14.4 ps at FF in shift | not run | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 81) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, run 79); top 927 cells in run 74 (about 2.9%, not counted, since its route was stopped), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 80: 21 pass; grid, ir and drc fail on misses that the pending rows written after it now list, and record on moved figures) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 81: 21 pass; grid, lvs and drc fail only on run 80's rows, which run 81 clears and which are removed) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
 
 ### Closed
 
@@ -118,16 +122,22 @@ rests on the typical-only SRAM views is an estimate.
   transitions at both steppings with the ECO's net split on extracted
   figures, sized to the net's load (runs 78 and 79), and its static drop
   by the own check with the grid of commit e2c3da1 (run 78, 0.421%).
-- The top's clocks: the trunk on M6 and M7 balanced on global routes, port
-  registers within 22.5 ps of the mean and clock transition 48.9 ps at TT
-  (run 80's sign-off; 18.1 ps and 47.3 ps in run 72's).
+- The top's routing, LVS and grid: run 81's route converged to no
+  violation in twenty passes, and its sign-off passes routing, LVS and the
+  grid (the M3 pads of the removed via stacks gone, commit c2ad5d0). Its
+  DRC keeps only the 'tool:' row.
+- The top's clocks: the trunk on M6 and M7 balanced on global routes; the
+  clocks check passes in runs 80 and 81 (run 80: port registers within
+  22.5 ps of the mean and clock transition 48.9 ps at TT).
+- The top's shift timing: with the chains ordered by clock gate and region
+  (commit 76e27cd), no shift hop is among the failing paths of run 81.
 - The top's netlist: with the `scan_out` ports kept on their nets (commit
   5044785), structure, equivalence, RTL match and gate-level simulation
   pass at sign-off (runs 72 and 80).
 - The top's worst setup path of run 66 (`sweep_done_q`, -163.6 ps): the
   register block takes its own copy (commit 23ee865), and no path through
-  it is among the worst of runs 72 and 80. The APB crossing's maximum
-  delay into the event counters meets in run 80 (+30.6 ps).
+  it is among the worst of runs 72, 80 and 81. The APB crossing's maximum
+  delay into the event counters meets in runs 80 and 81.
 - The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
   histograms, change counts, A1 sign-off configurations and make targets;
   both levels' A1 ECOs stay within 3%.
@@ -138,40 +148,44 @@ rests on the typical-only SRAM views is an estimate.
 
 ### Open
 
-- Top routing, LVS and DRC: run 80's route, with twenty passes, ended with
-  39 violations (run 72: 53), 6 LVS shorts and 3 DRC markers. With the
-  rail via stacks of the west strip's strap pair gone, 34 of them lie
-  around the collector's entry registers (x = 20.2 to 23.1 um, y = 242 to
-  287 um), where run 72's logic filled 62 to 85% of each 2 um column; 5 are M3
-  spacings to the pads that the removed stacks left floating, which also
-  fail the grid check and stop the IR check. Commit c2ad5d0 removes the
-  pads; spreading the collector's entries is the next step. Neither has
-  been routed.
-- Top setup: a scan hop across the die from the collector's arbiter to
-  the fetch unit's bucket register (-124.2 ps, run 80; the chains are
-  stitched by location, and this hop runs through 13 wire buffers), then
-  slice 6's through-response into the collector (-59.9 ps); hold -1.4 ps
-  at one lookup key pin register.
-- Top transitions: 7 pins over 250 ps (run 80, 57 in run 72). The top
+- Top static drop: 2.78% on VDD and 2.89% on VSS in run 81 (limit 2.5%),
+  without the slices' power, the worst at repeaters by the west slices' pin
+  faces (x = 28.3 um, y = 244 to 259 um), between those faces and the strap
+  pair whose M2 to M5 via stacks the floorplan removes (commits 82ee402
+  and c2ad5d0); run 72, with the stacks, dropped 1.55% and 1.53%, but its
+  route failed at them. The rails there need another feed than those
+  stacks.
+- Top setup: slice 6's through-response into pipe 0's result registers
+  (-97.1 ps, run 81; -59.9 ps on run 80's routes); hold -3.0 ps at FF at
+  two of pipe 1's lookup key pin registers.
+- Top transitions: 17 pins over 250 ps (run 81, 7 in run 80). The top
   repairs them on its global routes only; the slice ECO's split of
   detoured nets on the extracted routes has no A0 counterpart at the top.
+- Why run 80's route left 34 violations east of request register 1's block
+  (x = 20 to 23.5 um, y = 242 to 287 um), where run 81 with the same
+  placement routed clean, was not traced. The request registers'
+  inverters fill that box; setting them in their block (run 83) has not
+  been routed.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
-  tag SRAM figure, so the top's figures (16.25 mW, 1.55%) leave it out.
+  tag SRAM figure, so the top's figures (run 81: 16.38 mW, 2.78%) leave it out.
 - The A1 top: run 74's ECO route did not converge in the time given (1,890
   violations after fifteen passes, 47,952 in the first), so it has no
   sign-off; the latest A1 top sign-off is run 68's. Of the first pass's
   markers, all but 45 of 34,363 involve the 1,562 nets that the ECO routes
-  again, 59% of them in the west strip. No A1 ECO has run on run 80, and
-  the A1 hand-off views of the second release run were not written.
+  again, 59% of them in the west strip. A stage that spaced out the cells
+  under run 80's last markers met the same effect (19,831 violations after
+  its first pass). No A1 ECO has run on runs 80 or 81, and the A1 hand-off
+  views of the second release run were not written.
 - Slice setup: a data SRAM's read data through the rule select (-118.7 ps
   in run 78, -109.8 ps in run 71) and the forwarded outputs (-69.6 ps);
   hold at `fill_data` and `req0_hash` (-9.8 ps at SS in run 78, and with
   A1's 10 ps -14.1 ps at SS and -13.3 ps at 187 endpoints at FF in run 79),
   where the 700 ps input budget leaves no setup for a delay cell; port
   skew 48.6 ps at two registers.
-- Flat timing on the final netlists (runs 78 and 80): setup -124.2 ps,
-  hold -9.2 ps at FF in func and -14.4 ps at FF in shift.
+- Flat timing on the final netlists (runs 78 and 81): setup -118.7 ps (the
+  slice's own path), hold -7.0 ps at SS in func and -14.4 ps at FF in
+  shift.
 - The slice's power and ir items: sign-off refuses the locked tag SRAM
   figure of 0.0 mW (signoff 1.6d, tried again on run 71, in run 78's
   sign-off and in runs of power and ir alone on run 78; 'tool:' rows in
@@ -181,8 +195,7 @@ rests on the typical-only SRAM views is an estimate.
   finds every one inside an outline).
 - The stage sections of both implementation documents describe the runs
   up to 45 and 49; their sign-off and open-point sections follow runs 78
-  and 72 (the top's run 80 is in its record under runs/), as do the
-  records under runs/.
+  and 81, as do the records under runs/.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
