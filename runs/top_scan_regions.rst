@@ -113,7 +113,9 @@ clocks, constrained, sdc and goals.
 * Levels: the slice's own run (run 78) is OPEN.
 * Record: the figures that the record run wrote (power_mw 16.384,
   excepted_endpoints 5,054) now stand in runs/signoff.csv; setup_slack_ns
-  moved from -0.140 (run 72) to -0.097, and a --record run of slack on run 81 had not ended when this record was written, so it stands in a pending row.
+  moved from -0.140 (run 72) to -0.097, and a --record run of slack alone
+  on run 81 afterwards wrote it (with hold_slack_ns -0.003), so the top's
+  record row is removed.
 
 The project's own checks on runs 78 and 81 (``make own-checks``): scan
 shift passes (6 slice chains of 897 flops, 56 top chains of 78 to 900),

@@ -104,7 +104,7 @@ rests on the typical-only SRAM views is an estimate.
 | Flat timing | no negative slack | runs 78 and 81: setup -118.7 ps at SS (the slice's own path), hold -7.0 ps at SS and -6.1 ps at FF in func and capture, -14.4 ps at FF in shift | not run | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 81) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, run 79); top 927 cells in run 74 (about 2.9%, not counted, since its route was stopped), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 81: 21 pass; grid, lvs and drc fail only on run 80's rows, which run 81 clears and which are removed) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 81: 21 pass; grid, routing, lvs and drc fail only on run 80's rows, which run 81 clears and which are removed; record open on moved figures, renewed from run 81 since) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
 
 ### Closed
 
