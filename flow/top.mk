@@ -115,7 +115,7 @@ $(TOP_BUILD)/abstract/fsc_slice.lef: $(TOP_BUILD)/abstract/fsc_slice.lib
 # ----------------------------------------------------------------------
 
 TOP_FLOORPLAN_IN := $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/synth/sync_plain_flops.txt \
-                    $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/floorplan.tcl flow/top/pdn.tcl \
+                    $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/rail_feed.tcl \
                     flow/common/scan_swap.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/synth/sync_plain_flops.txt $(TOP_SLICE_LIB) FORCE

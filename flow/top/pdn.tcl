@@ -57,8 +57,9 @@ pdngen
 # every rail, and all 53 router violations of run 72, its 7 LVS shorts and
 # its 3 DRC markers lay over or beside them (x 22.2 to 24.7 um). Those
 # stacks are removed, so that M3 and M4 run free towards the pins; the
-# strap keeps its M5 to M6 vias, and the rails there are fed by the pair
-# 10.8 um further west.
+# strap keeps its M5 to M6 vias. With the rails fed only by the pair
+# 10.8 um further west, run 81's static drop reached 2.78% (VDD) and
+# 2.89% (VSS) by the pin faces, so the rails are fed again below.
 set pin_face  [lindex $column_x 0]
 set via_clear 6.5
 set removed   0
@@ -93,6 +94,14 @@ if {!$removed} {
   stop_flow "no rail via found under the strap pair by the west slices' pin faces"
 }
 puts "grid: $removed rail vias and pads removed by the west slices' pin faces"
+
+# The rails there get an M3 strap under each strap of the pair instead,
+# with an M3 to M5 stack at every eighth rail of each net; the two nets'
+# stacks alternate, 2.16 um apart (rail_feed.tcl)
+source flow/top/rail_feed.tcl
+set fed_vss [feed_rails VSS [expr {$pin_face - $via_clear}] $pin_face 8 0]
+set fed_vdd [feed_rails VDD [expr {$pin_face - $via_clear}] $pin_face 8 4]
+puts "grid: $fed_vss VSS and $fed_vdd VDD rails fed from M3 straps by the west slices' pin faces"
 
 # ----------------------------------------------------------------------
 # Bump feed points
