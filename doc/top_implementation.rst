@@ -176,6 +176,26 @@ edge, the first row's VSS rail lay half outside the die, pdngen left it
 without vias (PDN-0195), and 1,002 cell pins along it were cut off from the
 grid.
 
+The west strip's third M5 strap pair (x = 24.24 and 24.43 um) stands 5.7 um
+west of the west slices' pin faces, over the strip's densest logic.
+pdngen joins every rail to every M5 strap by an M2 to M5 via stack, whose
+M3 and M4 pads stand on every rail. Under this pair they lay under all of
+run 72's router violations, LVS shorts and DRC markers, so the floorplan
+stage removes them, and their M3 pads, from this pair only (runs 80 and
+81). The rails east of it were then fed only from the pair 10.8 um further
+west, and run 81's static drop reached 2.78% (VDD) and 2.89% (VSS) at
+x = 28.3 um, where the rails end at the slices' halo. Since commit d468c5f
+(flow/top/rail_feed.tcl) each strap of the pair has an M3 strap under it,
+0.09 um wide, joined to every rail of its net by an M2 to M3 via and to
+the M5 strap by an M3 to M5 stack at every eighth rail of the net
+(4.32 um); the two nets' stacks alternate 2.16 um apart. The M3 strap
+takes the M3 tracks under the pair that the pads took before, and the M4
+pads are eight times fewer. Applied to run 81's routed grid (an estimate:
+the signal routes there were not moved aside, and sign-off's IR script
+was run on that database by hand), the drop fell to 1.93% (VDD) and 1.97%
+(VSS), both in the east strip at (274.8, 289.7) um, and to 1.22% and
+1.35% in the west strip.
+
 The static IR limit of 3% per rail is shared as 0.5% in the slice and 2.5%
 in the top, from the bumps down to the slices' M6 pins and to the cell
 rails of the strips. Sign-off analyses it at 0.7 V with the workload's
