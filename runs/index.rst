@@ -108,6 +108,7 @@ The runs are listed in the order they were made.
    81   top    final, scan by region    -97.1      -11,078      -8.4       739       0      --             top_scan_regions
    82   top    placement, routability   -943.7     --           --         n/r       n/r    --             top_scan_regions
    83   top    placement, inverters     +13.3      --           --         527       n/r    --             top_scan_regions
+   84   top    route, lost              n/r        n/r          n/r        n/r       n/r    --             --
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -261,3 +262,9 @@ stages on copies of run 81's build folder: run 82 with routability-driven
 global placement (its slack is after global placement, before repair), run
 83 with the request registers' inverters set beside them; run 83's
 overflow is the place stage's global route.
+
+Run 84 is ``make top-gds FLOW_THREADS=12`` at commit d468c5f (the rail
+feed under the west strip's pin-face strap pair) on run 78's views. Its
+placement gave +8.7 ps, as run 81's; the machine it ran on was replaced
+during its detailed route, and its databases and logs were lost with it,
+so it decided nothing.

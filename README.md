@@ -44,6 +44,13 @@ run 81 on run 78's views (runs/top_scan_regions.rst):
   2.89% on VSS against 2.5%, the worst by the west slices' pin faces where
   the rail via stacks were removed (run 72, with them: 1.55% and 1.53%).
   runs/signoff.csv now holds run 81's top figures.
+- The top's grid since commit d468c5f feeds the rails under that strap
+  pair from an M3 strap beneath each strap (doc/top_implementation.rst,
+  Power grid). Applied by hand to run 81's routed grid and measured with
+  sign-off's own drop script, it gives 1.93% on VDD and 1.97% on VSS, an
+  estimate (routes not moved aside, slices without power). No top has
+  been routed with it yet: run 84, the first, was lost in its detailed
+  route when its machine was replaced, so the drop stays open.
 - The project's own checks on runs 78 and 81: scan shift (6 slice chains,
   56 top chains), four-state, hold buffers, SLVT share, utilization,
   channels and the slice's drop pass; flat timing fails (setup -118.7 ps,
