@@ -109,6 +109,7 @@ The runs are listed in the order they were made.
    82   top    placement, routability   -943.7     --           --         n/r       n/r    --             top_scan_regions
    83   top    placement, inverters     +13.3      --           --         527       n/r    --             top_scan_regions
    84   top    route, lost              n/r        n/r          n/r        n/r       n/r    --             --
+   85   slice  final, rebuild of 78     -118.7     -6,797       -13.4      --        0      4,613 (cells)  --
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -268,3 +269,10 @@ feed under the west strip's pin-face strap pair) on run 78's views. Its
 placement gave +8.7 ps, as run 81's; the machine it ran on was replaced
 during its detailed route, and its databases and logs were lost with it,
 so it decided nothing.
+
+Run 85 is ``make slice-gds FLOW_THREADS=12`` at commit 331d41f on a new
+machine with an empty build folder; no slice input differs from run 78's.
+Its final stage gave run 78's figures exactly, so the slice's flow repeats.
+Its sign-off (``signoff run signoff/fsc_slice.toml -j 3``) is OPEN with 25
+checks passed and the same open items as run 78: slack (setup -118.7 ps),
+clocks (port skew 48.6 ps) and the tool-refused power and ir.
