@@ -51,6 +51,9 @@ run 81 on run 78's views (runs/top_scan_regions.rst):
   estimate (routes not moved aside, slices without power). No top has
   been routed with it yet: run 84, the first, was lost in its detailed
   route when its machine was replaced, so the drop stays open.
+- Run 85 rebuilt the slice from synthesis at commit 331d41f on a new
+  machine and gave run 78's figures exactly; its sign-off is OPEN with 25
+  checks passed and run 78's open items.
 - The project's own checks on runs 78 and 81: scan shift (6 slice chains,
   56 top chains), four-state, hold buffers, SLVT share, utilization,
   channels and the slice's drop pass; flat timing fails (setup -118.7 ps,
