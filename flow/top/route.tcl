@@ -34,8 +34,10 @@ set stage_dir $::env(STAGE_DIR)
 # router counts from 0, so this is twenty passes: run 62 converged in
 # its eighth, and run 66 still had 355 violations after nine, falling by
 # a fifth to a third a pass at about two minutes a pass. The router stops
-# by itself once a pass leaves none.
-set route_last_pass 19
+# by itself once a pass leaves none. Run 81 left none only in its twentieth
+# pass and run 80 kept 39 after it, so the bound is thirty passes; a
+# route that leaves none sooner stops there.
+set route_last_pass 29
 detailed_route -output_drc $stage_dir/route.drc -verbose 1 -droute_end_iter $route_last_pass
 
 check_antennas -report_file $stage_dir/antenna.rpt
