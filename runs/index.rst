@@ -110,6 +110,7 @@ The runs are listed in the order they were made.
    83   top    placement, inverters     +13.3      --           --         527       n/r    --             top_scan_regions
    84   top    route, lost              n/r        n/r          n/r        n/r       n/r    --             --
    85   slice  final, rebuild of 78     -118.7     -6,797       -13.4      --        0      4,613 (cells)  --
+   86   slice  final, rebuild of 78     -118.7     -6,797       -13.4      --        0      4,613 (cells)  --
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -276,3 +277,12 @@ Its final stage gave run 78's figures exactly, so the slice's flow repeats.
 Its sign-off (``signoff run signoff/fsc_slice.toml -j 3``) is OPEN with 25
 checks passed and the same open items as run 78: slack (setup -118.7 ps),
 clocks (port skew 48.6 ps) and the tool-refused power and ir.
+
+Run 86 is ``make slice-gds slice-views FLOW_THREADS=12`` at commit
+ff18021, again on a new machine with an empty build folder; no slice
+input differs from runs 78 and 85. Its final stage gave their figures
+exactly (setup -118.7 ps, hold -13.4 ps), in 37 minutes to GDS (detailed
+route 23 minutes, against 43 in run 85), and its views feed the top of
+run 87. A run of the power check alone on it
+(``signoff run signoff/fsc_slice.toml --only power``) stops on the locked
+tag SRAM figure in the same words as before.
