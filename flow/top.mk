@@ -282,6 +282,20 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/route.tcl,route)
 
+# The nets that the route stage leaves in violation are routed again in a
+# stage of their own (flow/top/route_fix.tcl), so that the long route
+# stage need not be repeated. With none left it passes the routes through.
+TOP_FIX_LAST_PASS ?= 9
+TOP_ROUTE_FIX_IN := $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/route.drc flow/top/route_fix.tcl flow/common/checks.tcl
+
+$(TOP_BUILD)/route_fix/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_FIX_IN),$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
+
+$(TOP_BUILD)/route_fix/$(TOP).odb: $(TOP_BUILD)/route_fix/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
+	  ROUTE_DRC=$(TOP_BUILD)/route/route.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
+	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
+
 # ----------------------------------------------------------------------
 # Hold and transition repair on the extracted routes
 # ----------------------------------------------------------------------
@@ -302,14 +316,15 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 
 # The ECO stage is not in the chain yet: its incremental global route on the
 # top ran for over 30 minutes without an end (run 49), so the final stage
-# reads the route stage's database
-TOP_FINAL_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/final.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
+# reads the routes of the route stage, with its last violations routed
+# again
+TOP_FINAL_IN := $(TOP_BUILD)/route_fix/$(TOP).odb flow/top/final.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
-$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route_fix/$(TOP).odb FORCE
 	@$(call stamp,$@,$(TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
 
 $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).def &: $(TOP_BUILD)/final/inputs.md5
-	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route_fix/$(TOP).odb \
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/final.tcl,final)
 
