@@ -194,7 +194,11 @@ pads are eight times fewer. Applied to run 81's routed grid (an estimate:
 the signal routes there were not moved aside, and sign-off's IR script
 was run on that database by hand), the drop fell to 1.93% (VDD) and 1.97%
 (VSS), both in the east strip at (274.8, 289.7) um, and to 1.22% and
-1.35% in the west strip.
+1.35% in the west strip. The first top routed with the feed (run 87,
+signed off before and after its route fix as run 88) drops 1.93% on VDD
+and 1.97% on VSS in sign-off, at the same point in the east strip, which
+meets the 2.5% limit; like every top run since run 49 it counts no power
+in the slices (section 12).
 
 The static IR limit of 3% per rail is shared as 0.5% in the slice and 2.5%
 in the top, from the bumps down to the slices' M6 pins and to the cell
@@ -884,18 +888,18 @@ noted; the figures are sign-off's.
 
 .. table:: Later whole runs of the top
 
-   ====================  =============  =============  =============  =============  =============
-   Figure                Run 62         Run 66         Run 72         Run 80         Run 81
-   ====================  =============  =============  =============  =============  =============
-   Slice views           Run 60         Run 63         Run 71         Run 78         Run 78
-   Router violations     0 (8 passes)   355 (9)        53 (20)        39 (20)        0 (20)
-   LVS shorts            0              49             7              6              0
-   Setup                 -133.2 ps      -163.6 ps      -139.8 ps      -124.2 ps      -97.1 ps
-   Hold, worst corner    -40.4 ps (FF)  -5.9 ps (FF)   -2.0 ps (FF)   -1.4 ps (FF)   -3.0 ps (FF)
-   Port skew             37.0 ps        --             18.1 ps        22.5 ps        26.3 ps
-   Pins over 250 ps      1,914          29             57             7              17
-   Static drop           1.63% / 1.45%  --             1.55% / 1.53%  --             2.78% / 2.89%
-   ====================  =============  =============  =============  =============  =============
+   ====================  =============  =============  =============  =============  =============  =============
+   Figure                Run 62         Run 66         Run 72         Run 80         Run 81         Run 87 / 88
+   ====================  =============  =============  =============  =============  =============  =============
+   Slice views           Run 60         Run 63         Run 71         Run 78         Run 78         Run 86
+   Router violations     0 (8 passes)   355 (9)        53 (20)        39 (20)        0 (20)         4 (27) / 0
+   LVS shorts            0              49             7              6              0              0
+   Setup                 -133.2 ps      -163.6 ps      -139.8 ps      -124.2 ps      -97.1 ps       -57.8 ps
+   Hold, worst corner    -40.4 ps (FF)  -5.9 ps (FF)   -2.0 ps (FF)   -1.4 ps (FF)   -3.0 ps (FF)   +0.9 ps (FF)
+   Port skew             37.0 ps        --             18.1 ps        22.5 ps        26.3 ps        22.6 ps
+   Pins over 250 ps      1,914          29             57             7              17             19
+   Static drop           1.63% / 1.45%  --             1.55% / 1.53%  --             2.78% / 2.89%  1.93% / 1.97%
+   ====================  =============  =============  =============  =============  =============  =============
 
 Run 62 has no repair on the global routes; runs 66 and 72 repair
 transitions and hold there (section 11). Run 66's netlist had a loop at
@@ -930,19 +934,36 @@ VDD and 2.89% on VSS, breaks the 2.5% limit by the west slices' pin faces,
 where the floorplan removes the strap pair's via stacks (run 72, with
 them: 1.55% and 1.53%).
 
+Runs 87 and 88 (*Top: the rail feed routed, and the route's last
+violations* in runs/) are the top on slice run 86's views (a rebuild of
+run 78) with the rail feed of section 4 and a route bounded to thirty
+passes. Run 87's route kept 4 M2 line-end markers between two nets in the
+west strip's crowded box through its last eleven passes; run 88 routes
+those two nets again in a stage of its own and ends with none. Run 87's
+sign-off passes 23 checks: the static drop meets the limit (1.93% on VDD,
+1.97% on VSS, counting no power in the slices), hold meets at every
+corner (+0.9 ps at FF), and the clocks pass (port skew 22.6 ps at SS,
+clock transition 43.8 ps at TT). Setup is -57.8 ps at SS, now in the
+result collector, and 19 pins stand over 250 ps at SS.
+
 13 Open points
 ==============
 
-The following points are open after run 81.
+The following points are open after run 88.
 
-* Setup: slice 6's through-response into pipe 0's result registers
-  (-97.1 ps at SS, 557 endpoints in func; the same path gave -59.9 ps on
-  run 80's routes). Slice 6 stands in the top row, and its response
-  crosses the die's height to the result registers by the lookup pins.
-* Hold: -3.0 ps at FF at two of pipe 1's lookup key port registers.
-* Transitions: 17 pins over 250 ps at SS and 12 at TT and FF, the worst
-  366.0 ps at a repeater in the column channel. The top repairs
-  transitions on its global routes only.
+* Setup: -57.8 ps at SS (389 endpoints in func), the result collector's
+  ``g_buffer[3].valid_q[0]`` into ``g_buffer[4].owed_q[1]`` through 17
+  cells, with the capture clock 79 ps ahead of the launch clock. In run
+  81 the worst was slice 6's through-response into pipe 0's result
+  registers (-97.1 ps).
+* Transitions: 19 pins over 250 ps at SS, 8 at TT and 14 at FF, the worst
+  345.5 ps at a repeater (``wire26829``) and 319.4 ps at slice 6's
+  ``req0_key[237]``. The top repairs transitions on its global routes
+  only.
+* The route's last violations: run 87's bounded route kept 4 markers
+  between two nets in the west strip's crowded box; the route-fix stage
+  clears them (run 88), but the flow as a whole has not been run in one
+  make from synthesis with that stage.
 * Power and drop with the slices' current: sign-off counts each slice with
   its own run's power, which stops on the locked tag SRAM figure.
 * Flat timing across the hierarchy (runs 78 and 81): setup -118.7 ps at SS

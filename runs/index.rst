@@ -111,6 +111,8 @@ The runs are listed in the order they were made.
    84   top    route, lost              n/r        n/r          n/r        n/r       n/r    --             --
    85   slice  final, rebuild of 78     -118.7     -6,797       -13.4      --        0      4,613 (cells)  --
    86   slice  final, rebuild of 78     -118.7     -6,797       -13.4      --        0      4,613 (cells)  --
+   87   top    final, rail feed         -57.8      -4,937       -1.1       914       4      --             top_rail_feed
+   88   top    route fix on 87          -57.8      -4,937       -1.1       --        0      --             top_rail_feed
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -286,3 +288,11 @@ route 23 minutes, against 43 in run 85), and its views feed the top of
 run 87. A run of the power check alone on it
 (``signoff run signoff/fsc_slice.toml --only power``) stops on the locked
 tag SRAM figure in the same words as before.
+
+Run 87 is ``make top-gds FLOW_THREADS=12`` at commit 21c59bc on run 86's
+views, the first top routed with the rail feed of commit d468c5f; its
+overflow is the last global route's, its DRC count the router's after the
+last of its passes (bounded to thirty), and its slack the final stage's
+(hold the worst of SS and FF). Run 88 routes again the two nets of run
+87's last 4 markers in the route-fix stage of commit 91b2892 and repeats
+the final stage and the GDS on run 87's routes.

@@ -13,53 +13,47 @@ own Yosys and OpenROAD flow, driven by make.
 
 <img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The routed top of run 81 (290 x 581 um): two columns of four slices,
+*The routed top of run 88 (290 x 581 um): two columns of four slices,
 the lookup edge in the west strip, the host edge in the east strip.*
 
 ## Status
 
 Nothing is signed off. Every figure below names its run (runs/index.rst):
 runs 71 to 74 were made from commit 9a6d76f (the second release run),
-runs 78 and 79 from commit 6d50fbf, run 80 from commit af4cd65, and run 81
-from the flow of commit 76e27cd (a checkout of commit ab0e2fc with that
-commit's scan script, which is that commit's flow).
+runs 78 and 79 from commit 6d50fbf, run 81 from the flow of commit 76e27cd,
+slice run 86 from commit ff18021, top run 87 from commit 21c59bc and run
+88 (run 87's routes with the route-fix stage, its final stage and GDS)
+from commit 91b2892.
 
-The latest whole levels are slice run 78 with its A1 ECO run 79, and top
-run 81 on run 78's views (runs/top_scan_regions.rst):
+The latest whole levels are slice run 86 (a rebuild of run 78 with the
+same figures) with run 78's A1 ECO run 79, and top run 88 on run 86's
+views (runs/top_rail_feed.rst):
 
-- Slice (run 78): sign-off OPEN with 24 checks passed, LVS, DRC, routing
-  and electrical among them; open are slack (setup -118.7 ps, hold
-  -9.8 ps), port skew (48.6 ps at two registers) and the tool-refused power
-  and ir. The own drop check gives 0.421% on both rails. A1 (run 79): 203
-  changes (0.71%), 24 checks passed, A1 hold -14.1 ps open.
-- Top (run 81): the floorplan removes the M3 pads of the removed rail via
-  stacks too, and the scan chains are ordered by clock gate and region, so
-  no shift hop crosses the die. The route converged to no violation in its
-  twentieth pass (run 80: 39). Its sign-off (run 81) passes routing, LVS
-  and the grid for the first time since run 62, and the clocks, DRC beyond
-  the 'tool:' row, power and exceptions (21 checks passed; grid, LVS,
-  routing and DRC fail only on run 80's rows, which are removed). Open: setup -97.1 ps
-  (slice 6's through-response into pipe 0's result registers), hold
-  -3.0 ps at FF, 17 pins over 250 ps, and the static drop, 2.78% on VDD and
-  2.89% on VSS against 2.5%, the worst by the west slices' pin faces where
-  the rail via stacks were removed (run 72, with them: 1.55% and 1.53%).
-  runs/signoff.csv now holds run 81's top figures.
-- The top's grid since commit d468c5f feeds the rails under that strap
-  pair from an M3 strap beneath each strap (doc/top_implementation.rst,
-  Power grid). Applied by hand to run 81's routed grid and measured with
-  sign-off's own drop script, it gives 1.93% on VDD and 1.97% on VSS, an
-  estimate (routes not moved aside, slices without power). No top has
-  been routed with it yet: run 84, the first, was lost in its detailed
-  route when its machine was replaced, so the drop stays open.
-- Run 85 rebuilt the slice from synthesis at commit 331d41f on a new
-  machine and gave run 78's figures exactly; its sign-off is OPEN with 25
-  checks passed and run 78's open items.
-- The project's own checks on runs 78 and 81: scan shift (6 slice chains,
+- Slice (runs 78 and 86): sign-off OPEN with 25 checks passed in run 86,
+  LVS, DRC, routing and electrical among them; open are slack (setup
+  -118.7 ps, hold -9.8 ps), port skew (48.6 ps at two registers) and the
+  tool-refused power and ir. The own drop check gives 0.421% on both
+  rails. A1 (run 79): 203 changes (0.71%), 24 checks passed, A1 hold
+  -14.1 ps open.
+- Top (runs 87 and 88): the first top routed with the rail feed under the
+  west strip's strap pair by the west slices' pin faces (commit d468c5f).
+  Its static drop is 1.93% on VDD and 1.97% on VSS (limit 2.5%; run 81:
+  2.78% and 2.89%), without the slices' power. Hold now meets at every
+  corner (+0.9 ps at FF), setup is -57.8 ps (run 81: -97.1 ps), now in the
+  result collector, and the port registers stand within 22.6 ps of the
+  mean. Run 87's bounded route kept 4 M2 line-end markers between two
+  nets through its last eleven passes; run 88's route-fix stage routes
+  those nets again and ends with none. Run 88's sign-off passes 24
+  checks, routing, LVS, the grid, the clocks and power among them; it
+  fails only on two bookkeeping items (run 81's ir row, now removed, and
+  the moved setup figure, since recorded) and leaves slack, electrical,
+  levels and the DRC 'tool:' row open.
+- The project's own checks on runs 86 and 88: scan shift (6 slice chains,
   56 top chains), four-state, hold buffers, SLVT share, utilization,
   channels and the slice's drop pass; flat timing fails (setup -118.7 ps,
-  the slice's own path; hold -7.0 ps at SS in func, -14.4 ps at FF in
-  shift).
-- Not built on runs 78 and 81: the A1 top ECO and its sign-off, and the
+  the slice's own path; hold -1.2 ps at FF in func and capture, -0.9 ps at
+  SS and -14.0 ps at FF in shift).
+- Not built on these runs: the A1 top ECO and its sign-off, and the
   hand-off views. The A1 top has had no sign-off since run 68.
 
 Release 1.0's second run (runs/release_1_0_second.rst) is `make signoff`
@@ -76,8 +70,8 @@ and was stopped for want of time.
 
 Sign-off counts each slice with the power of the slice's own sign-off,
 whose power check stops on the locked tag SRAM figure (a 'tool:' row). So
-the top's power and drop leave out the slices' 38.5 mW each (run 81:
-16.38 mW, 2.78% and 2.89%; run 72: 16.25 mW, 1.55% and 1.53%), and a pass
+the top's power and drop leave out the slices' 38.5 mW each (run 88:
+16.30 mW, 1.93% and 1.97%; run 81: 16.38 mW, 2.78% and 2.89%), and a pass
 there would not show the drop limit
 met. An earlier top with the slices' power (run 49) dropped 2.24% and
 2.14%.
@@ -97,24 +91,24 @@ rests on the typical-only SRAM views is an estimate.
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 19,127 synthesized, 28,574 placed and routed (run 71, without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,538 standard cells routed in run 81 (31,908 in run 80), without taps and fillers | 927 cells added or resized (run 74) | `signoff` size, own cell mix check | |
+| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,452 standard cells routed in run 88 (31,538 in run 81), without taps and fillers | 927 cells added or resized (run 74) | `signoff` size, own cell mix check | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, a data SRAM's read data into `rsp_queue`), outputs -76.6 ps; run 78: -118.7 ps, outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF; run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 73: -6.5 ps at SS, -8.6 ps at FF; run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 81: setup -97.1 ps at SS (557 endpoints), slice 6's through-response into `lk0_rsp_handle[10]_reg` and pipe 0's other result registers; the scan hop across the die of run 80 (-124.2 ps) is gone; the APB crossing's maximum delay meets; hold -3.0 ps at FF (2 endpoints, `lk1_req_key[185]`). Run 80: setup -124.2 ps, hold -1.4 ps | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
-| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 26.3 ps at SS, 20.5 at TT, 16.6 at FF (run 81); 22.5 ps at SS, 16.7 at TT, 13.2 at FF in run 80 | slice 48.7 ps (run 73), 48.5 ps (run 79) | `signoff` clocks | met for the top, open for the slice |
-| Clock transition | 60 ps at TT | slice passes (runs 71 and 78); top 49.6 ps (run 81) | slice passes (runs 73 and 79) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 81 17 pins over 250 ps at SS, 12 at TT and FF (366.0 ps at a repeater in the column channel), run 80 7 (272.2 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (runs 78 and 79), open for the top |
-| Hold buffers | under 10% of cell area | slice 2.8% (run 78); top 4.3% (run 81) | -- | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.8% (run 78); top 4.6% (run 81) | -- | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 81 2.78% VDD, 2.89% VSS without the slices' power, the worst by the west slices' pin faces where the rail via stacks were removed; run 72 (with them) 1.55% and 1.53%; run 49 2.24% and 2.14% with the slices' power | not run (same refusal) | own IR check, `signoff` ir | met for the slice by the own check (run 78); open for the top |
-| Router violations, LVS, DRC | clean | slice passes (runs 71, 75 and 78); top run 81: no router violation, LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 80: 39 router violations, 6 LVS shorts | slice passes (runs 73 and 79); top run 74: 1,890 router violations after fifteen ECO route passes, stopped | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 81) but for the 'tool:' row |
-| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 78 and 81) | -- | own scan shift script | met |
-| Flat timing | no negative slack | runs 78 and 81: setup -118.7 ps at SS (the slice's own path), hold -7.0 ps at SS and -6.1 ps at FF in func and capture, -14.4 ps at FF in shift | not run | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, run 81) | -- | own script (Icarus) | met |
+| Setup and hold, top | no negative slack | run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
+| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (run 79) | `signoff` clocks | met for the top, open for the slice |
+| Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73 and 79) | `signoff` clocks | met |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (runs 78 and 79), open for the top |
+| Hold buffers | under 10% of cell area | slice 2.8% (runs 78 and 86); top 4.3% (runs 81 and 88) | -- | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.8% (runs 78 and 86); top 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | not run (same refusal) | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
+| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73 and 79); top run 74: 1,890 router violations after fifteen ECO route passes, stopped | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 86 and 88) | -- | own scan shift script | met |
+| Flat timing | no negative slack | runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | not run | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, runs 81 and 88) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, run 79); top 927 cells in run 74 (about 2.9%, not counted, since its route was stopped), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 71: 23 pass; run 78: 24 pass); top FAIL (run 81: 21 pass; grid, routing, lvs and drc fail only on run 80's rows, which run 81 clears and which are removed; record open on moved figures, renewed from run 81 since) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
 
 ### Closed
 
@@ -136,6 +130,10 @@ rests on the typical-only SRAM views is an estimate.
   violation in twenty passes, and its sign-off passes routing, LVS and the
   grid (the M3 pads of the removed via stacks gone, commit c2ad5d0). Its
   DRC keeps only the 'tool:' row.
+- The top's static drop without the slices' power: 1.93% on VDD and 1.97%
+  on VSS in run 88's sign-off (limit 2.5%), with the rail feed of commit
+  d468c5f under the west strip's strap pair (run 81: 2.78% and 2.89%).
+- The top's hold at every corner and mode (run 88: +0.9 ps at FF).
 - The top's clocks: the trunk on M6 and M7 balanced on global routes; the
   clocks check passes in runs 80 and 81 (run 80: port registers within
   22.5 ps of the mean and clock transition 48.9 ps at TT).
@@ -158,27 +156,24 @@ rests on the typical-only SRAM views is an estimate.
 
 ### Open
 
-- Top static drop: 2.78% on VDD and 2.89% on VSS in run 81 (limit 2.5%),
-  without the slices' power, the worst at repeaters by the west slices' pin
-  faces (x = 28.3 um, y = 244 to 259 um), between those faces and the strap
-  pair whose M2 to M5 via stacks the floorplan removes (commits 82ee402
-  and c2ad5d0); run 72, with the stacks, dropped 1.55% and 1.53%, but its
-  route failed at them. The rails there need another feed than those
-  stacks.
-- Top setup: slice 6's through-response into pipe 0's result registers
-  (-97.1 ps, run 81; -59.9 ps on run 80's routes); hold -3.0 ps at FF at
-  two of pipe 1's lookup key pin registers.
-- Top transitions: 17 pins over 250 ps (run 81, 7 in run 80). The top
-  repairs them on its global routes only; the slice ECO's split of
+- Top setup: -57.8 ps at SS in run 88, the result collector's buffer
+  3 valid flag into buffer 4's owed count through 17 cells, with its
+  capture clock 79 ps ahead of its launch clock (run 81: -97.1 ps, slice
+  6's through-response into pipe 0's result registers).
+- Top transitions: 19 pins over 250 ps at SS (run 88; 17 in run 81). The
+  top repairs them on its global routes only; the slice ECO's split of
   detoured nets on the extracted routes has no A0 counterpart at the top.
-- Why run 80's route left 34 violations east of request register 1's block
-  (x = 20 to 23.5 um, y = 242 to 287 um), where run 81 with the same
-  placement routed clean, was not traced. The request registers'
-  inverters fill that box; setting them in their block (run 83) has not
-  been routed.
+- The west strip's crowded box east of request register 1's block (x = 20
+  to 23.5 um, y = 242 to 287 um): run 80 left 34 violations there and run
+  87 left 4 (cleared by the route-fix stage in run 88); the request
+  registers' inverters fill that box, and setting them in their block
+  (run 83) has not been routed.
+- The route-fix stage has been run on run 87's routes only (run 88), not
+  yet in one make of the top from synthesis.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
-  tag SRAM figure, so the top's figures (run 81: 16.38 mW, 2.78%) leave it out.
+  tag SRAM figure, so the top's figures (run 88: 16.30 mW, 1.97%) leave it
+  out; run 49, with it, dropped 2.24%.
 - The A1 top: run 74's ECO route did not converge in the time given (1,890
   violations after fifteen passes, 47,952 in the first), so it has no
   sign-off; the latest A1 top sign-off is run 68's. Of the first pass's
@@ -193,19 +188,19 @@ rests on the typical-only SRAM views is an estimate.
   A1's 10 ps -14.1 ps at SS and -13.3 ps at 187 endpoints at FF in run 79),
   where the 700 ps input budget leaves no setup for a delay cell; port
   skew 48.6 ps at two registers.
-- Flat timing on the final netlists (runs 78 and 81): setup -118.7 ps (the
-  slice's own path), hold -7.0 ps at SS in func and -14.4 ps at FF in
+- Flat timing on the final netlists (runs 86 and 88): setup -118.7 ps (the
+  slice's own path), hold -1.2 ps at FF in func and -14.0 ps at FF in
   shift.
 - The slice's power and ir items: sign-off refuses the locked tag SRAM
-  figure of 0.0 mW (signoff 1.6d, tried again on run 71, in run 78's
-  sign-off and in runs of power and ir alone on run 78; 'tool:' rows in
+  figure of 0.0 mW (signoff 1.6d, tried again on run 71, in the sign-offs
+  of runs 78, 85 and 86 and in runs of power and ir alone on runs 78 and 86; 'tool:' rows in
   signoff/pending); make check-ir-slice stands in.
 - The top's 758 M4.W.3 markers inside the slices' SRAM outlines, which the
   slice's own run leaves to the black box ('tool:' row; make check-top-drc
   finds every one inside an outline).
 - The stage sections of both implementation documents describe the runs
   up to 45 and 49; their sign-off and open-point sections follow runs 78
-  and 81, as do the records under runs/.
+  and 88, as do the records under runs/.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
