@@ -45,12 +45,12 @@ fsc_top,core_area_um2,168537
 fsc_top,die_area_um2,168748
 fsc_top,excepted_endpoints,5054
 fsc_top,exceptions,10
-fsc_top,hold_slack_ns,-0.002978
+fsc_top,hold_slack_ns,0.000737
 fsc_top,max_delays_ns,12.489
 fsc_top,outline_ratio,2
 fsc_top,period_ns,0.889
 fsc_top,power_mw,16.3838
-fsc_top,setup_slack_ns,-0.097102
+fsc_top,setup_slack_ns,-0.057804
 fsc_top,synth_cells,16906
 fsc_top,timed_endpoints,63176
 fsc_top,wire_length_um,963677
