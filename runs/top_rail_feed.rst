@@ -124,8 +124,10 @@ figure is run 87's: setup -57.8 ps at SS, hold +0.9 ps at FF, port skew
 22.6 ps, clock transition 43.8 ps, 19 pins over 250 ps, and a drop of
 1.93% on VDD and 1.97% on VSS. IR fails only on run 81's pending row,
 which has nothing left to list and is removed, and record only on the
-moved setup figure, which a ``--record`` run of slack alone then wrote
-to runs/signoff.csv. The open items are slack, electrical, levels and the
+moved setup figure, which a ``--record`` run of slack alone (``-j 6``)
+then wrote to runs/signoff.csv: setup -57.8 ps and hold +0.7 ps, where
+the whole run gave +0.9 ps; what makes the 0.1 ps differ between the two
+runs was not traced. The open items are slack, electrical, levels and the
 DRC 'tool:' row.
 
 The project's own checks on runs 86 and 88 (``make own-checks``): scan
