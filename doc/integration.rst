@@ -344,6 +344,14 @@ the first two data SRAMs, which the grid of run 71 leaves without its M2
 and vias; the same routes regridded with the halo of commit e2c3da1 give
 0.421% on both rails. A slice with that grid has not yet been signed off.
 
+The latest routed top, run 88 on slice run 86 (the same grid and routes as
+run 78, whose slice has that grid), is not yet a hand-off database: its
+views have not been written. Its floorplan removes the rail via stacks of
+the west strip's strap pair by the west slices' pin faces and feeds those
+rails from an M3 strap beneath each strap instead, and its sign-off puts
+the drop at 1.93% on VDD and 1.97% on VSS, again without the slices'
+power, the worst in the east strip at (274.8, 289.7) um.
+
 7 Views
 =======
 
