@@ -130,6 +130,12 @@ the whole run gave +0.9 ps; what makes the 0.1 ps differ between the two
 runs was not traced. The open items are slack, electrical, levels and the
 DRC 'tool:' row.
 
+With the ir row removed and the figure recorded, ``signoff run
+signoff/fsc_top.toml --only ir,record`` on run 88 passes ir (2 of 2
+items; record gives no figure without slack, so it errors in that run),
+and ``--only slack,record`` passes record (4 of 4) with slack open. A
+whole sign-off run after these two changes has not been made.
+
 The project's own checks on runs 86 and 88 (``make own-checks``): scan
 shift passes (6 slice chains of 897 flops, 56 top chains of 78 to 900),
 four-state passes, hold buffers (slice 2.8%, top 4.3% of cell area),

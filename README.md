@@ -47,7 +47,8 @@ views (runs/top_rail_feed.rst):
   checks, routing, LVS, the grid, the clocks and power among them; it
   fails only on two bookkeeping items (run 81's ir row, now removed, and
   the moved setup figure, since recorded) and leaves slack, electrical,
-  levels and the DRC 'tool:' row open.
+  levels and the DRC 'tool:' row open. Runs of ir and of slack with
+  record alone on run 88 then pass ir and record.
 - The project's own checks on runs 86 and 88: scan shift (6 slice chains,
   56 top chains), four-state, hold buffers, SLVT share, utilization,
   channels and the slice's drop pass; flat timing fails (setup -118.7 ps,
