@@ -180,7 +180,7 @@ A1_TOP_ECO_LIMIT ?= 40m
 # left, from 27,494 after the first.
 A1_TOP_CORNERS := flow/top/corners.tcl $(A1_SLICE_VIEWS)/$(SLICE)_ss.lib $(A1_SLICE_VIEWS)/$(SLICE)_ff.lib
 A1_TOP_ECO_IN  := $(A1_TOP_START).odb $(A1_TOP_START)_ss.spef $(A1_TOP_START)_ff.spef eco/a1_top.tcl \
-                  eco/a1_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) \
+                  eco/a1_procs.tcl flow/top/legal_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) \
                   $(A1_TOP_CORNERS) $(TOP_COMMON)
 
 $(A1_TOP_BUILD)/eco/inputs.md5: $(A1_TOP_START).odb $(A1_SLICE_VIEWS)/$(SLICE)_ff.lib FORCE
@@ -193,18 +193,32 @@ $(A1_TOP_BUILD)/eco/$(TOP).odb: $(A1_TOP_BUILD)/eco/inputs.md5
 	  timeout $(A1_TOP_ECO_LIMIT) $(OPENROAD) eco/a1_top.tcl \
 	  && export ECO_ROUTE_ARGS="-droute_end_iter 19" && $(call eco_route,$(A1_TOP_BUILD)/eco,$(TOP)); },eco)
 
+# The nets that the ECO's bounded route leaves in violation are routed
+# again, as in the A0 top's route-fix stage (flow/top/route_fix.tcl); with
+# none left the database passes through
+A1_TOP_ROUTE_FIX_IN := $(A1_TOP_BUILD)/eco/$(TOP).odb $(A1_TOP_BUILD)/eco/eco.drc flow/top/route_fix.tcl \
+                       flow/common/checks.tcl
+
+$(A1_TOP_BUILD)/route_fix/inputs.md5: $(A1_TOP_BUILD)/eco/$(TOP).odb FORCE
+	@$(call stamp,$@,$(A1_TOP_ROUTE_FIX_IN),$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
+
+$(A1_TOP_BUILD)/route_fix/$(TOP).odb: $(A1_TOP_BUILD)/route_fix/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(A1_TOP_BUILD)/eco/$(TOP).odb \
+	  ROUTE_DRC=$(A1_TOP_BUILD)/eco/eco.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
+	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
+
 # ----------------------------------------------------------------------
 # Top: filler, netlist, parasitics and GDS
 # ----------------------------------------------------------------------
 
-A1_TOP_FINAL_IN := $(A1_TOP_BUILD)/eco/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc $(A1_TOP_SDC) \
+A1_TOP_FINAL_IN := $(A1_TOP_BUILD)/route_fix/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc $(A1_TOP_SDC) \
                    flow/top/final.tcl $(A1_TOP_CORNERS) $(TOP_COMMON)
 
-$(A1_TOP_BUILD)/final/inputs.md5: $(A1_TOP_BUILD)/eco/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc FORCE
+$(A1_TOP_BUILD)/final/inputs.md5: $(A1_TOP_BUILD)/route_fix/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc FORCE
 	@$(call stamp,$@,$(A1_TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
 
 $(A1_TOP_BUILD)/final/$(TOP).odb $(A1_TOP_BUILD)/final/$(TOP).def &: $(A1_TOP_BUILD)/final/inputs.md5
-	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(A1_TOP_BUILD)/eco/$(TOP).odb \
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(A1_TOP_BUILD)/route_fix/$(TOP).odb \
 	  $(a1_top_views) SDC=$(A1_TOP_BUILD)/$(TOP)_a1.sdc FSC_MODE=func \
 	  $(OPENROAD) flow/top/final.tcl,final)
 

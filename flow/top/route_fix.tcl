@@ -1,25 +1,26 @@
 # ----------------------------------------------------------------------
 # route_fix.tcl
-# Detailed route again of the nets that the route stage left in violation
+# Detailed route again of the nets that a bounded route left in violation
 # ----------------------------------------------------------------------
 
-# The route stage bounds the router's passes. Where a few violations stay
-# through its last passes (run 87: 4 markers at one M2 line end between
-# two nets in the west strip, unchanged over its last eleven passes), the router
-# keeps repairing the same wires in the same place. This stage destroys
-# the wires of every net that the route stage's report names, keeps the
-# rest of the routes and the nets' guides, and routes those nets again.
-# With no violation left, the database passes through unchanged.
+# The top's route and ECO stages bound the router's passes. Where a few
+# violations stay through the last passes (run 87: 4 markers at one M2
+# line end between two nets in the west strip, unchanged over its last
+# eleven passes), the router keeps repairing the same wires in the same
+# place. This stage destroys the wires of every net that the stage's
+# report (ROUTE_DRC) names, keeps the rest of the routes and the nets'
+# guides, and routes those nets again. With no violation left, the
+# database passes through unchanged.
 
 source flow/common/checks.tcl
 
 read_db $::env(ROUTED_DB)
-# The route stage's layers
+# The route and ECO stages' layers
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block     [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 
-# Net names from the route stage's violation report, whose source lines
+# Net names from the violation report, whose source lines
 # read 'srcs: net:NAME net:NAME' (other sources, such as obstructions or
 # pins of a cell, name no net)
 set report [open $::env(ROUTE_DRC) r]
@@ -30,7 +31,9 @@ while {[gets $report line] >= 0} {
     incr markers
   }
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
+    # Split on blanks, not as a Tcl list, which would take the escapes out
+    # of names such as req0_key\[206\], as the database holds them
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match "net:*" $source]} {
         lappend names [string range $source 4 end]
       }
@@ -40,7 +43,7 @@ while {[gets $report line] >= 0} {
 close $report
 set names [lsort -unique $names]
 if {$markers > 0 && [llength $names] == 0} {
-  error "route_fix: the route stage left $markers markers, none of them on a named net"
+  error "route_fix: the report lists $markers markers, none of them on a named net"
 }
 
 set fixed 0
@@ -50,10 +53,10 @@ foreach name $names {
     set net [$block findNet [string map {"\\" ""} $name]]
   }
   if {$net eq "NULL"} {
-    error "route_fix: the route stage named net $name, which is not in the database"
+    error "route_fix: the report names net $name, which is not in the database"
   }
   if {[$net isSpecial]} {
-    error "route_fix: the route stage named the supply net $name"
+    error "route_fix: the report names the supply net $name"
   }
   if {[llength [$net getGuides]] == 0} {
     error "route_fix: net $name has no route guides to route it again"
@@ -63,7 +66,7 @@ foreach name $names {
   }
   incr fixed
 }
-puts "route_fix: $markers markers left by the route stage, $fixed nets routed again"
+puts "route_fix: $markers markers in the report, $fixed nets routed again"
 
 if {$fixed > 0} {
   detailed_route -output_drc $stage_dir/route_fix.drc -verbose 1 \
