@@ -171,6 +171,11 @@ proc mend_hold {margin setup_floor delay_cell delay_cost max_rounds} {
 # Cells that kept their master stay where they are, so only new and
 # resized cells move. Every net on them, and every net whose pins changed,
 # loses its wires and is routed again. Returns the changed instances.
+#
+# Where ::eco_full_bin_limit is set (the top's ECO, eco/a1_top.tcl), the
+# bins that standing cells fill beyond it are blocked while the changed
+# cells are legalised (block_full_bins, flow/top/legal_procs.tcl); the
+# slice's ECO sets none.
 proc legalize_changes {layout nets} {
   set block [ord::get_db_block]
   set changed {}
@@ -186,7 +191,12 @@ proc legalize_changes {layout nets} {
       lappend changed $inst
     }
   }
+  set blockages {}
+  if {[info exists ::eco_full_bin_limit]} {
+    set blockages [block_full_bins $::eco_full_bin_limit]
+  }
   detailed_placement
+  clear_blockages $blockages
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

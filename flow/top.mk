@@ -261,16 +261,18 @@ top-tree-report: $(TOP_BUILD)/global/$(TOP).odb
 
 TOP_GLOBAL_IN := $(TOP_BUILD)/cts/$(TOP).odb flow/top/global.tcl flow/top/legal_procs.tcl flow/common/port_hold.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
-# Repair on global routes, 1 or 0
-TOP_ROUTE_REPAIR ?= 1
+# Repair on global routes, 1 or 0, and whether its setup repair keeps the
+# hold cells as they are (flow/top/global.tcl), 1 or 0
+TOP_ROUTE_REPAIR     ?= 1
+TOP_KEEP_HOLD_CELLS  ?= 0
 
 $(TOP_BUILD)/global/inputs.md5: $(TOP_BUILD)/cts/$(TOP).odb FORCE
-	@$(call stamp,$@,$(TOP_GLOBAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS) $(TOP_ROUTE_REPAIR))
+	@$(call stamp,$@,$(TOP_GLOBAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS) $(TOP_ROUTE_REPAIR) $(TOP_KEEP_HOLD_CELLS))
 
 $(TOP_BUILD)/global/$(TOP).odb: $(TOP_BUILD)/global/inputs.md5
 	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) CTS_DB=$(TOP_BUILD)/cts/$(TOP).odb \
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
-	  $(OPENROAD) flow/top/global.tcl,global)
+	  KEEP_HOLD_CELLS=$(TOP_KEEP_HOLD_CELLS) $(OPENROAD) flow/top/global.tcl,global)
 
 TOP_ROUTE_IN := $(TOP_BUILD)/global/$(TOP).odb flow/top/route.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
@@ -282,25 +284,18 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/route.tcl,route)
 
-# The nets that the route stage leaves in violation are routed again in a
-# stage of their own (flow/top/route_fix.tcl), so that the long route
-# stage need not be repeated. With none left it passes the routes through.
-TOP_FIX_LAST_PASS ?= 9
-TOP_ROUTE_FIX_IN := $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/route.drc flow/top/route_fix.tcl flow/common/checks.tcl
-
-$(TOP_BUILD)/route_fix/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
-	@$(call stamp,$@,$(TOP_ROUTE_FIX_IN),$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
-
-$(TOP_BUILD)/route_fix/$(TOP).odb: $(TOP_BUILD)/route_fix/inputs.md5
-	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
-	  ROUTE_DRC=$(TOP_BUILD)/route/route.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
-	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
-
 # ----------------------------------------------------------------------
-# Hold and transition repair on the extracted routes
+# Transition, setup and hold repair on the extracted routes
 # ----------------------------------------------------------------------
 
-TOP_ECO_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/eco.tcl flow/common/extract.tcl flow/common/eco_route.tcl \
+# The repairs on the routes are small, since most are made on the global
+# routes, and the ECO's detailed route is bounded to twenty passes
+# (flow/top/eco.tcl, flow/common/eco_route.tcl). The A1 ECO on run 88's
+# routes (491 new or resized cells, 982 nets routed again) showed that the
+# incremental global route now ends on the top; on run 49's congested
+# routes it had run over 30 minutes without an end.
+TOP_ECO_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/eco.tcl flow/top/legal_procs.tcl flow/common/extract.tcl \
+              flow/common/eco_route.tcl flow/common/port_hold.tcl flow/common/split_nets.tcl \
               $(TOP_CORNERS) $(TOP_COMMON)
 
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
@@ -314,10 +309,20 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 	  ECO_PLACED_DB=$(dir $@)placed.odb $(OPENROAD) flow/top/eco.tcl \
 	  && export ECO_ROUTE_ARGS="-droute_end_iter 19" && $(call eco_route,$(TOP_BUILD)/eco,$(TOP)); },eco)
 
-# The ECO stage is not in the chain yet: its incremental global route on the
-# top ran for over 30 minutes without an end (run 49), so the final stage
-# reads the routes of the route stage, with its last violations routed
-# again
+# The nets that the ECO's bounded route leaves in violation are routed
+# again in a stage of their own (flow/top/route_fix.tcl), so that the long
+# stages need not be repeated. With none left it passes the routes through.
+TOP_FIX_LAST_PASS ?= 9
+TOP_ROUTE_FIX_IN := $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/eco/eco.drc flow/top/route_fix.tcl flow/common/checks.tcl
+
+$(TOP_BUILD)/route_fix/inputs.md5: $(TOP_BUILD)/eco/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_FIX_IN),$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
+
+$(TOP_BUILD)/route_fix/$(TOP).odb: $(TOP_BUILD)/route_fix/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/eco/$(TOP).odb \
+	  ROUTE_DRC=$(TOP_BUILD)/eco/eco.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
+	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
+
 TOP_FINAL_IN := $(TOP_BUILD)/route_fix/$(TOP).odb flow/top/final.tcl flow/top/clocks.tcl $(TOP_CORNERS) $(TOP_COMMON)
 
 $(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route_fix/$(TOP).odb FORCE

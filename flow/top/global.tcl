@@ -98,13 +98,27 @@ if {$::env(ROUTE_REPAIR)} {
     report_stage $stage_dir designed$round
 
     # Setup by sizing, Vt and pin swaps in two passes, which adds no cell
-    # that could land on a slice and takes out no buffer
+    # that could land on a slice and takes out no buffer. The Vt swap
+    # takes the HB delay cells for buffers: in run 87, 589 of the hold
+    # cells of earlier rounds ended as SLVT buffers (BUFx4), whose hold the
+    # next round's hold repair had to make again. KEEP_HOLD_CELLS=1 keeps
+    # the delay cells and hold buffers out of it; run 94 tried that and
+    # ended its third round at -52.7 ps of setup and +6.2 ps of hold at FF,
+    # against run 87's -37.0 and -0.2 ps, and is not the default.
     set setup_margin 5
+    set hold_cells {}
+    if {$::env(KEEP_HOLD_CELLS)} {
+      set hold_cells [concat [get_cells -quiet -filter "ref_name =~ HB*" *] [get_cells -quiet hold*]]
+      set_dont_touch $hold_cells
+    }
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $::env(DONT_USE)
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp \
       -skip_buffer_removal -repair_tns 10 -max_passes 2
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    if {[llength $hold_cells]} {
+      unset_dont_touch $hold_cells
+    }
 
     # Hold at every endpoint with A1's extra 5 ps of uncertainty and 3 ps
     # for the drift to the extracted routes, scan_en free so that shift

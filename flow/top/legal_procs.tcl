@@ -160,3 +160,66 @@ proc clear_column {} {
   }
   puts "clear_column: $moved cells moved out of the column channel"
 }
+
+# ----------------------------------------------------------------------
+# Full bins for the ECOs' legalisation
+# ----------------------------------------------------------------------
+
+# An ECO legalises its new and resized cells among cells that stay where
+# they are. A net split lands halfway between its pins, which on the top
+# is often in the west strip's fullest box (x = 21.6 to 25.9 um, y = 237
+# to 251 um, 95 to 97% of its area in cells on run 88): the A1 ECO of run
+# 90 put nine split buffers there, and all of the 25 markers that its
+# detailed route kept after twenty passes lay in that box; the route-fix
+# stage then took one of its nets on a 162 fF detour. Two sites of padding
+# on each new cell did not keep them out (run 95: twelve there). Every bin
+# of bin_um whose free area the standing cells fill beyond the limit
+# therefore gets a placement blockage while the ECO legalises, so that new
+# cells go to the nearest bin with room. Returns the blockages.
+proc block_full_bins {limit {bin_um 4.32}} {
+  set block [ord::get_db_block]
+  set bin   [expr {round($bin_um * [$block getDbUnitsPerMicron])}]
+  set die   [$block getDieArea]
+  array set used {}
+  array set macro {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set gx [expr {[$box xMin] / $bin}]} {$gx <= [$box xMax] / $bin} {incr gx} {
+      for {set gy [expr {[$box yMin] / $bin}]} {$gy <= [$box yMax] / $bin} {incr gy} {
+        set dx [expr {min([$box xMax], ($gx + 1) * $bin) - max([$box xMin], $gx * $bin)}]
+        set dy [expr {min([$box yMax], ($gy + 1) * $bin) - max([$box yMin], $gy * $bin)}]
+        if {$dx <= 0 || $dy <= 0} {
+          continue
+        }
+        set area [expr {double($dx) * $dy}]
+        if {[$master isBlock]} {
+          set macro($gx,$gy) [expr {[info exists macro($gx,$gy)] ? $macro($gx,$gy) + $area : $area}]
+        } else {
+          set used($gx,$gy) [expr {[info exists used($gx,$gy)] ? $used($gx,$gy) + $area : $area}]
+        }
+      }
+    }
+  }
+  set blockages {}
+  foreach key [array names used] {
+    set free [expr {double($bin) * $bin - ([info exists macro($key)] ? $macro($key) : 0.0)}]
+    if {$free < 0.25 * $bin * $bin || $used($key) / $free <= $limit} {
+      continue
+    }
+    lassign [split $key ,] gx gy
+    lappend blockages [odb::dbBlockage_create $block [expr {$gx * $bin}] [expr {$gy * $bin}] \
+                         [expr {min(($gx + 1) * $bin, [$die xMax])}] [expr {min(($gy + 1) * $bin, [$die yMax])}]]
+  }
+  puts "block_full_bins: [llength $blockages] bins of $bin_um um over [expr {round($limit * 100)}]% blocked"
+  return $blockages
+}
+
+proc clear_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
