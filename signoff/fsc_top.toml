@@ -6,14 +6,17 @@
 include = ["signoff/fsc_top.limits.toml", "signoff/fsc_top.power.toml"]
 design  = "design.json"
 
+# top_build names the build folder of the top; a run made in a copy of it
+# (make TOP_BUILD=...) is signed off with -D top_build=that folder
 [vars]
 slice_views = "build/fsc_slice/views"
 slice_gds   = "build/fsc_slice/final/fsc_slice.gds"
+top_build   = "build/fsc_top"
 
 [files]
-synth = "build/fsc_top/synth/fsc_top.v"
-odb   = "build/fsc_top/final/fsc_top.odb"
-gds   = "build/fsc_top/final/fsc_top.gds"
+synth = "$top_build/synth/fsc_top.v"
+odb   = "$top_build/final/fsc_top.odb"
+gds   = "$top_build/final/fsc_top.gds"
 
 [[macro]]
 name  = "fakeram7_64x28"
