@@ -46,7 +46,11 @@ if {$markers > 0 && [llength $names] == 0} {
   error "route_fix: the report lists $markers markers, none of them on a named net"
 }
 
+# A marker between a signal net and a supply net (run 99: a signal wire
+# against VDD) is cleared by routing the signal net again; the grid stays
+# as it is
 set fixed 0
+set supplies 0
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -56,7 +60,8 @@ foreach name $names {
     error "route_fix: the report names net $name, which is not in the database"
   }
   if {[$net isSpecial]} {
-    error "route_fix: the report names the supply net $name"
+    incr supplies
+    continue
   }
   if {[llength [$net getGuides]] == 0} {
     error "route_fix: net $name has no route guides to route it again"
@@ -66,7 +71,10 @@ foreach name $names {
   }
   incr fixed
 }
-puts "route_fix: $markers markers in the report, $fixed nets routed again"
+if {$markers > 0 && $fixed == 0} {
+  error "route_fix: the report lists $markers markers, none of them on a signal net"
+}
+puts "route_fix: $markers markers in the report, $fixed nets routed again, $supplies supply nets kept"
 
 if {$fixed > 0} {
   detailed_route -output_drc $stage_dir/route_fix.drc -verbose 1 \
