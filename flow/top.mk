@@ -284,16 +284,33 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
 	  $(top_views) SDC=$(TOP_SDC) FSC_MODE=func \
 	  $(OPENROAD) flow/top/route.tcl,route)
 
+# The nets that the route stage leaves in violation are routed again in a
+# stage of their own (flow/top/route_fix.tcl), so that the long route
+# stage need not be repeated. With none left it passes the routes through.
+TOP_FIX_LAST_PASS ?= 9
+TOP_ROUTE_FIX_IN := $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/route.drc flow/top/route_fix.tcl flow/common/checks.tcl
+
+$(TOP_BUILD)/route_fix/inputs.md5: $(TOP_BUILD)/route/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_FIX_IN),$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
+
+$(TOP_BUILD)/route_fix/$(TOP).odb: $(TOP_BUILD)/route_fix/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/route/$(TOP).odb \
+	  ROUTE_DRC=$(TOP_BUILD)/route/route.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
+	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
+
 # ----------------------------------------------------------------------
 # Transition, setup and hold repair on the extracted routes
 # ----------------------------------------------------------------------
 
-# The repairs on the routes are small, since most are made on the global
-# routes, and the ECO's detailed route is bounded to twenty passes
-# (flow/top/eco.tcl, flow/common/eco_route.tcl). The A1 ECO on run 88's
-# routes (491 new or resized cells, 982 nets routed again) showed that the
-# incremental global route now ends on the top; on run 49's congested
-# routes it had run over 30 minutes without an end.
+# The ECO stage (make top-eco) repairs on the route stage's extraction and
+# routes its changes again in detail, bounded to twenty passes, followed
+# by its own route fix (make top-eco-fix). It is not in the chain: on run
+# 87's routes (run 99) its 765 changed cells and 1,621 nets routed again
+# left 199 markers after twenty passes, all in the west strip's crowded
+# box beside request register 1 (x = 10 to 30 um, y = 240 to 280 um), and
+# the route fix did not clear them, where run 88 routes clean
+# (runs/top_route_eco.rst). The final stage reads the route-fix stage's
+# routes.
 TOP_ECO_IN := $(TOP_BUILD)/route/$(TOP).odb flow/top/eco.tcl flow/top/legal_procs.tcl flow/common/extract.tcl \
               flow/common/eco_route.tcl flow/common/port_hold.tcl flow/common/split_nets.tcl \
               $(TOP_CORNERS) $(TOP_COMMON)
@@ -309,16 +326,13 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
 	  ECO_PLACED_DB=$(dir $@)placed.odb $(OPENROAD) flow/top/eco.tcl \
 	  && export ECO_ROUTE_ARGS="-droute_end_iter 19" && $(call eco_route,$(TOP_BUILD)/eco,$(TOP)); },eco)
 
-# The nets that the ECO's bounded route leaves in violation are routed
-# again in a stage of their own (flow/top/route_fix.tcl), so that the long
-# stages need not be repeated. With none left it passes the routes through.
-TOP_FIX_LAST_PASS ?= 9
-TOP_ROUTE_FIX_IN := $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/eco/eco.drc flow/top/route_fix.tcl flow/common/checks.tcl
+.PHONY: top-eco-fix
+top-eco-fix: $(TOP_BUILD)/eco_fix/$(TOP).odb
 
-$(TOP_BUILD)/route_fix/inputs.md5: $(TOP_BUILD)/eco/$(TOP).odb FORCE
-	@$(call stamp,$@,$(TOP_ROUTE_FIX_IN),$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
+$(TOP_BUILD)/eco_fix/inputs.md5: $(TOP_BUILD)/eco/$(TOP).odb FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/eco/eco.drc flow/top/route_fix.tcl flow/common/checks.tcl,$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
 
-$(TOP_BUILD)/route_fix/$(TOP).odb: $(TOP_BUILD)/route_fix/inputs.md5
+$(TOP_BUILD)/eco_fix/$(TOP).odb: $(TOP_BUILD)/eco_fix/inputs.md5
 	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(TOP_BUILD)/eco/$(TOP).odb \
 	  ROUTE_DRC=$(TOP_BUILD)/eco/eco.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
 	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
