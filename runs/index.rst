@@ -113,6 +113,17 @@ The runs are listed in the order they were made.
    86   slice  final, rebuild of 78     -118.7     -6,797       -13.4      --        0      4,613 (cells)  --
    87   top    final, rail feed         -57.8      -4,937       -1.1       914       4      --             top_rail_feed
    88   top    route fix on 87          -57.8      -4,937       -1.1       --        0      --             top_rail_feed
+   89   slice  A1 ECO on 86             -119.2     -6,824       -18.4      --        0      --             top_route_eco
+   90   top    A1 ECO on 88             -1,831.2   -187,186     -2.0       --        16     --             top_route_eco
+   91   top    ECO on 87, stopped       -6.7 E     -303 E       -11.3 E    --        28546  --             top_route_eco
+   92   top    ECO, hold guard, stop    -6.7 E     -303 E       -11.3 E    --        --     --             top_route_eco
+   93   top    ECO, hold cells, stop    -9.2 E     -502 E       -1.1 E     --        997    --             top_route_eco
+   94   top    route, hold cells, stop  -52.7 GR   --           +6.2 GR    793       859    --             top_route_eco
+   95   top    ECO, padding, stopped    -9.2 E     -502 E       -1.1 E     --        --     --             top_route_eco
+   96   top    ECO, full bins, stopped  -9.2 E     -502 E       -1.1 E     --        468    --             top_route_eco
+   97   top    A1 ECO, full bins        -1,771.1   -180,743     -2.6       --        0      --             top_route_eco
+   98   top    A1 ECO, plain route      -62.0      -3,110       -2.0       --        0      --             top_route_eco
+   99   top    ECO, plain route, stop   -9.2 E     -502 E       -1.1 E     --        527    --             top_route_eco
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -296,3 +307,11 @@ last of its passes (bounded to thirty), and its slack the final stage's
 (hold the worst of SS and FF). Run 88 routes again the two nets of run
 87's last 4 markers in the route-fix stage of commit 91b2892 and repeats
 the final stage and the GDS on run 87's routes.
+
+Runs 89 to 99 are given in runs/top_route_eco.rst with their make
+commands. Figures marked E are the ECO's own after its repairs, on the
+routes' extraction with the changed nets estimated from placement, for
+runs stopped before their final stage; hold is the worst of SS and FF,
+with A1's 10 ps for the A1 runs. The DRC count of a stopped run is the
+router's after its last finished pass. Run 94's slack is its last global
+route's and its overflow that route's.

@@ -54,3 +54,6 @@ fsc_top,setup_slack_ns,-0.057804
 fsc_top,synth_cells,16906
 fsc_top,timed_endpoints,63176
 fsc_top,wire_length_um,963677
+fsc_top_a1,hold_slack_ns,0.001583
+fsc_top_a1,period_ns,0.889
+fsc_top_a1,setup_slack_ns,-0.061956
