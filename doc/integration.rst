@@ -467,10 +467,11 @@ following table.
    Sign-off configurations             fsc_slice.toml,        fsc_slice_a1.toml, fsc_top_a1.toml
                                        fsc_top.toml
    Hand-off views                      ``make handoff``       ``make handoff HANDOFF_REVISION=a1``
-   State                               Routed, not signed     Slice routed, not signed off (run
-                                       off (runs 71, 72)      73: 0.84% changed). Top ECO within
-                                                              3% (run 74: 927 cells), its route
-                                                              stopped with 1,890 violations
+   State                               Routed, not signed     Slice routed, not signed off (runs
+                                       off (runs 71, 72)      73 and 89: 0.84% and 0.71%
+                                                              changed). Top routed clean within
+                                                              3% (run 98: 491 cells, 1.56%), not
+                                                              signed off
    ==================================  =====================  =======================================
 
 Because the ECO keeps the outline, the pins and the grid, an A1 block is
@@ -515,8 +516,9 @@ estimates.
    Both   Flat timing (estimate)      Setup -126.9 ps at SS, hold -8.2 ps at FF in func and
                                       -15.7 ps at FF in shift
    Both   A1                          Slice: A1 hold -6.5 ps at SS and -8.6 ps at FF (run 73;
-                                      run 79: -14.1 and -13.3 ps), setup and port skew as A0.
-                                      Top: no routed A1 database (run 74 stopped)
+                                      runs 79 and 89: -14.1 and -13.3 ps), setup and port skew
+                                      as A0. Top (run 98, on run 88): setup -62.0 ps at SS,
+                                      24 pins over 180 ps at SS; hold met with 10 ps
    =====  ==========================  ===========================================================
 
 Beyond these checks, the worst uncontended hit takes 12 cycles, which is

@@ -693,16 +693,33 @@ and pin swaps in two passes, repairs hold at every endpoint with a margin of
 8 ps and delay cells at the input port registers' pins where setup allows
 (flow/common/port_hold.tcl), moves new cells off the slices and out of the
 column channel, legalizes and routes globally again. The route stage routes
-in detail on the same layers, with M1 for pin access, in at most twenty
+in detail on the same layers, with M1 for pin access, in at most thirty
 passes; M8 and M9 carry only the grid. The kit's LEFs carry no antenna
 rules, so check_antennas can only count what the router reports, and no
 diodes are inserted. The ECO stage (make top-eco) extracts the routes in a
-session of its own, repairs transitions and hold, legalizes only the new and
-resized cells, routes their nets again and routes in detail through
-flow/common/eco_route.tcl. It is not in the A0 chain, since its route takes
-about as long as the route stage (the A1 top ECO of run 74, which is built
-the same way, ran three hours in fifteen passes); the final stage reads
-the route stage's database, places fillers of both flavours, writes the
+session of its own and repairs on those figures: it splits the nets whose
+extracted transition exceeds 161.5 ps halfway between driver and loads
+(flow/common/split_nets.tcl), since repair_design estimates the nets that
+it visits from the placement, repairs transitions to 170 ps, repairs setup
+by sizing, Vt and pin swaps with 5 ps of margin while the delay cells, the
+hold buffers and the cells on paths within 10 ps of hold stay as they are
+(the Vt swap takes a delay cell for a buffer), and repairs hold mode by
+mode with 5 ps of margin without taking setup below zero. It moves new
+cells off the slices, blocks the 4.32 um bins that the standing cells fill
+beyond 85% (flow/top/legal_procs.tcl), legalizes only the new and resized
+cells, routes those nets globally around the wires that stay (a plain
+global route, since the incremental one sent some of them hundreds of um
+around), and routes in detail through flow/common/eco_route.tcl in at
+most twenty passes, and its own route fix (make top-eco-fix) routes
+again the nets that the ECO's report names. The ECO stage is not in the
+A0 chain: on run 87's routes (run 99, runs/top_route_eco.rst) its 765
+changed cells and 1,621 nets routed again left 199 markers after twenty
+passes, all in the west strip's crowded box beside request register 1,
+which its route fix did not clear, where the route stage's own routes
+are clean after the route-fix stage (run 88). The route-fix stage routes
+again, in at most ten passes, the nets that the route stage's report
+names (flow/top/route_fix.tcl), and the final stage reads its routes. The
+final stage places fillers of both flavours, writes the
 database, DEF and netlist, extracts the parasitics once and writes them as
 the SPEF of each corner, and reports timing, clocks and the transition
 histogram. make top-gds streams the DEF with the cell GDS and the slice's
@@ -946,10 +963,19 @@ corner (+0.9 ps at FF), and the clocks pass (port skew 22.6 ps at SS,
 clock transition 43.8 ps at TT). Setup is -57.8 ps at SS, now in the
 result collector, and 19 pins stand over 250 ps at SS.
 
+Run 98 (*Top: repair on the detailed routes, and the A1 ECOs* in runs/)
+is the A1 ECO on run 88, on the A1 slice views of run 89: 491 cells
+added (1.56%), routed clean after its route-fix stage. Its sign-off
+passes 17 checks and fails otherwise only on run 68's rows, which nothing
+fails under any more: hold meets with A1's 10 ps at every corner, and
+routing, LVS, the grid, the clocks, the frozen items, power and the drop
+(1.91% and 1.95% without the slices' power) pass. Setup is A0's
+(-62.0 ps at SS), and 24 pins stand over 180 ps at SS.
+
 13 Open points
 ==============
 
-The following points are open after run 88.
+The following points are open after runs 88 and 98.
 
 * Setup: -57.8 ps at SS (389 endpoints in func), the result collector's
   ``g_buffer[3].valid_q[0]`` into ``g_buffer[4].owed_q[1]`` through 17
@@ -974,8 +1000,8 @@ The following points are open after run 88.
   did not converge there was not traced. The request registers' inverters
   fill that box; setting them beside their registers (run 83) has not
   been routed.
-* The A1 top ECO: none has run on run 80 or 81. Its route on run 72 (run
-  74) did not converge in fifteen passes, and the first pass's markers
-  nearly all involve the nets that the ECO routes again, most of them in
-  the west strip. A stage that spaced out the cells under run 80's last
-  markers met the same effect (19,831 violations after its first pass).
+* The A1 top ECO on run 88 (run 98) routes clean, but keeps A0's setup
+  (-62.0 ps) and leaves 24 pins over 180 ps at SS. The A0 ECO on the
+  extracted routes (make top-eco), which took setup to -9.2 ps on its
+  own estimate, does not route clean in the west strip's crowded box
+  (run 99: 199 markers after twenty passes) and is not in the chain.

@@ -21,20 +21,23 @@ the lookup edge in the west strip, the host edge in the east strip.*
 Nothing is signed off. Every figure below names its run (runs/index.rst):
 runs 71 to 74 were made from commit 9a6d76f (the second release run),
 runs 78 and 79 from commit 6d50fbf, run 81 from the flow of commit 76e27cd,
-slice run 86 from commit ff18021, top run 87 from commit 21c59bc and run
+slice run 86 from commit ff18021, top run 87 from commit 21c59bc, run
 88 (run 87's routes with the route-fix stage, its final stage and GDS)
-from commit 91b2892.
+from commit 91b2892, the A1 slice run 89 from commit 0ee227f, and the A1
+top run 98 and the A0 top ECO run 99 from the flow of commit 36201d0
+(runs/top_route_eco.rst).
 
 The latest whole levels are slice run 86 (a rebuild of run 78 with the
-same figures) with run 78's A1 ECO run 79, and top run 88 on run 86's
-views (runs/top_rail_feed.rst):
+same figures) with its A1 ECO run 89, and top run 88 on run 86's views
+(runs/top_rail_feed.rst) with its A1 ECO run 98:
 
 - Slice (runs 78 and 86): sign-off OPEN with 25 checks passed in run 86,
   LVS, DRC, routing and electrical among them; open are slack (setup
   -118.7 ps, hold -9.8 ps), port skew (48.6 ps at two registers) and the
   tool-refused power and ir. The own drop check gives 0.421% on both
-  rails. A1 (run 79): 203 changes (0.71%), 24 checks passed, A1 hold
-  -14.1 ps open.
+  rails. A1 (run 89, the same figures as run 79 on run 78): 203 changes
+  (0.71%), sign-off OPEN with 26 checks passed, electrical among them;
+  A1 hold -14.1 ps, setup and port skew open, power and ir tool-refused.
 - Top (runs 87 and 88): the first top routed with the rail feed under the
   west strip's strap pair by the west slices' pin faces (commit d468c5f).
   Its static drop is 1.93% on VDD and 1.97% on VSS (limit 2.5%; run 81:
@@ -54,8 +57,29 @@ views (runs/top_rail_feed.rst):
   channels and the slice's drop pass; flat timing fails (setup -118.7 ps,
   the slice's own path; hold -1.2 ps at FF in func and capture, -0.9 ps at
   SS and -14.0 ps at FF in shift).
-- Not built on these runs: the A1 top ECO and its sign-off, and the
-  hand-off views. The A1 top has had no sign-off since run 68.
+- A1 top (run 98, the first routed A1 top since run 68): 491 cells added
+  (1.56% of the standard cells, no kept cell changed), routed clean after
+  the route-fix stage; on its final stage setup -62.0 ps at SS (A0's
+  collector path), A1 hold -2.0 ps at FF, 45 load pins over 170 ps and
+  1 over 250 ps (300.0 ps). Its sign-off fails with 17 checks passed,
+  only on nine rows of run 68 that nothing fails under any more (removed
+  since); hold meets with A1's 10 ps at every corner, the drop is 1.91%
+  and 1.95% without the slices' power, and slack, electrical (24 pins
+  over 180 ps at SS), levels, record (written since) and the DRC 'tool:'
+  row are open.
+- The A0 top's repair on the extracted routes (make top-eco, not in the
+  chain): on run 87's routes it took setup from -57.5 to -9.2 ps on its
+  own estimate, with hold kept, by 219 resized cells and 547 split nets
+  (runs 93 and 99), but its detailed route kept 199 markers after twenty
+  passes in the west strip's crowded box, which its route fix did not
+  clear (run 99), so the chain's final stage still reads the route-fix
+  stage's routes.
+- Hand-off views (`make handoff`, and `HANDOFF_REVISION=a1`) of slice
+  runs 86 and 89 and top runs 88 and 98: each SDC, read back in a fresh
+  session, gives the final stage's slack at SS (slice setup -118.70 ps,
+  hold -9.81 ps; A1 slice -119.19 and -14.05 ps; top setup -57.80 ps,
+  hold +22.25 ps; A1 top -61.96 and +18.74 ps, func), and the damaged
+  SDC cases fail as they must.
 
 Release 1.0's second run (runs/release_1_0_second.rst) is `make signoff`
 in a clean clone of main at commit 9a6d76f. The make was stopped after the
@@ -92,24 +116,24 @@ rests on the typical-only SRAM views is an estimate.
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 19,127 synthesized, 28,574 placed and routed (run 71, without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,452 standard cells routed in run 88 (31,538 in run 81), without taps and fillers | 927 cells added or resized (run 74) | `signoff` size, own cell mix check | |
+| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,452 standard cells routed in run 88 (31,538 in run 81), without taps and fillers | 491 cells added (run 98; 927 added or resized in run 74) | `signoff` size, own cell mix check | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, a data SRAM's read data into `rsp_queue`), outputs -76.6 ps; run 78: -118.7 ps, outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF; run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 73: -6.5 ps at SS, -8.6 ps at FF; run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 74 not signed off (its ECO's own figures: setup -126.8 ps, hold +0.9 ps with 10 ps, before its route); run 68: -1,956 ps on unfinished routes | `signoff` slack, ECO log | open |
-| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (run 79) | `signoff` clocks | met for the top, open for the slice |
-| Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73 and 79) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), run 79 passes | `signoff` electrical | met for the slice (runs 78 and 79), open for the top |
+| Setup and hold, top | no negative slack | run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
+| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
+| Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
 | Hold buffers | under 10% of cell area | slice 2.8% (runs 78 and 86); top 4.3% (runs 81 and 88) | -- | own cell mix check | met |
 | SLVT share | at most 25% of cells | slice 3.8% (runs 78 and 86); top 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | not run (same refusal) | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
-| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73 and 79); top run 74: 1,890 router violations after fifteen ECO route passes, stopped | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
+| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
+| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
 | Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 86 and 88) | -- | own scan shift script | met |
 | Flat timing | no negative slack | runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | not run | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, runs 81 and 88) | -- | own script (Icarus) | met |
-| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, run 79); top 927 cells in run 74 (about 2.9%, not counted, since its route was stopped), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | slice OPEN (run 73: 25 pass); run 79: 24 pass, and electrical fails only on the row of run 76 that it clears (removed); top none since run 68 (FAIL) | `signoff run` | open |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
 
 ### Closed
 
@@ -149,9 +173,13 @@ rests on the typical-only SRAM views is an estimate.
   delay into the event counters meets in runs 80 and 81.
 - The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
   histograms, change counts, A1 sign-off configurations and make targets;
-  both levels' A1 ECOs stay within 3%.
-- The hand-off views (`make handoff`) of both levels for A0, from runs 71
-  and 72, each SDC read back with sign-off's slack.
+  both levels' A1 ECOs stay within 3%. The A1 top ECO on run 88 (run 98)
+  routes clean in bounded time, keeps its frozen items, meets hold with
+  A1's 10 ps at every corner and passes routing, LVS, the grid, clocks,
+  power and the drop at sign-off.
+- The hand-off views (`make handoff`) of both levels for A0 and A1, from
+  runs 86, 88, 89 and 98 (before them runs 71 and 72 for A0), each SDC
+  read back with the final stage's slack.
 - The project's own checks (`make own-checks`, `make check-top-drc`), each
   seen to fail on its case in tests/cases.
 
@@ -162,27 +190,27 @@ rests on the typical-only SRAM views is an estimate.
   capture clock 79 ps ahead of its launch clock (run 81: -97.1 ps, slice
   6's through-response into pipe 0's result registers).
 - Top transitions: 19 pins over 250 ps at SS (run 88; 17 in run 81). The
-  top repairs them on its global routes only; the slice ECO's split of
-  detoured nets on the extracted routes has no A0 counterpart at the top.
+  top repairs them on its global routes only. The ECO stage that repairs
+  them on the extracted routes (make top-eco) does not route clean in the
+  west strip's crowded box (run 99) and is not in the chain.
 - The west strip's crowded box east of request register 1's block (x = 20
-  to 23.5 um, y = 242 to 287 um): run 80 left 34 violations there and run
-  87 left 4 (cleared by the route-fix stage in run 88); the request
+  to 23.5 um, y = 242 to 287 um): run 80 left 34 violations there, run
+  87 left 4 (cleared by the route-fix stage in run 88), and every marker
+  of the ECO routes of runs 90 and 97 to 99 lay there; the request
   registers' inverters fill that box, and setting them in their block
   (run 83) has not been routed.
-- The route-fix stage has been run on run 87's routes only (run 88), not
-  yet in one make of the top from synthesis.
+- The route-fix stage has been run on run 87's routes (run 88) and after
+  the ECOs (runs 90, 97 to 99), not yet in one make of the top from
+  synthesis.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
   tag SRAM figure, so the top's figures (run 88: 16.30 mW, 1.97%) leave it
   out; run 49, with it, dropped 2.24%.
-- The A1 top: run 74's ECO route did not converge in the time given (1,890
-  violations after fifteen passes, 47,952 in the first), so it has no
-  sign-off; the latest A1 top sign-off is run 68's. Of the first pass's
-  markers, all but 45 of 34,363 involve the 1,562 nets that the ECO routes
-  again, 59% of them in the west strip. A stage that spaced out the cells
-  under run 80's last markers met the same effect (19,831 violations after
-  its first pass). No A1 ECO has run on runs 80 or 81, and the A1 hand-off
-  views of the second release run were not written.
+- The A1 top (run 98): setup -62.0 ps at SS (A0's collector path, which
+  the ECO does not repair) and 24 pins over 180 ps at SS on nets that the
+  ECO's repairs took under 171 ps on their estimates; a second round on
+  the ECO's extraction, as the slice's ECO runs, has not been tried. The
+  A1 ECO of a top built from synthesis in one make has not been made.
 - Slice setup: a data SRAM's read data through the rule select (-118.7 ps
   in run 78, -109.8 ps in run 71) and the forwarded outputs (-69.6 ps);
   hold at `fill_data` and `req0_hash` (-9.8 ps at SS in run 78, and with
@@ -222,7 +250,7 @@ read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 | `make model` | The Murphi models of the messages and the slice pipeline (about five minutes, outside CI) |
 | `make slice-place`, `make top-place` | The flow of each level through placement, one checkpoint per stage |
 | `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | The slice's later stages and its hand-off views |
-| `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages, on the slice's hand-off views (`make top-eco` is scripted but not in the chain) |
+| `make top-cts`, `make top-global`, `make top-route`, `make top-final`, `make top-gds` | The top's later stages, on the slice's hand-off views: tree, repair on global routes, detailed route, the route-fix stage, final stage and GDS (`make top-eco` and `make top-eco-fix`, the repair on the extracted routes with its own route, are scripted but not in the chain) |
 | `make slice-a1-histograms`, `make top-a1-histograms` | The A0 histograms under the A1 limits, with the ECO's estimated size |
 | `make slice-a1`, `make slice-a1-gds`, `make slice-a1-views`, `make top-a1`, `make top-a1-gds` | The A1 ECO on the routed A0 levels, its GDS and the slice's views (`make a1` runs both levels and the counts) |
 | `make slice-a1-changes`, `make top-a1-changes` | Cells added, resized or moved against A0, with the damaged case that must fail |
