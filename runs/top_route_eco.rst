@@ -264,6 +264,18 @@ in a fresh session, gives the final stage's slack at SS: slice setup
 -57.80 ps and hold +22.25 ps (A1 -61.96 and +18.74 ps) in func and
 capture. The damaged SDC cases failed as they must.
 
+Flat timing of the A1 levels
+============================
+
+scripts/flat_sta.py was run by hand on the final netlists and SPEF of
+runs 89 and 98, with constraints/a1/fsc_top_a1.sdc (A1's 10 ps of hold
+uncertainty and 180 ps of transition) given as its ``--case`` file, which
+it reads after the top's SDC; the make target has no A1 variant. Setup is
+-119.2 ps at SS in func and capture (the slice's own path), hold -6.1 ps
+at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift,
+against A0's -1.2, -0.9 and -14.0 ps with 5 ps (runs 86 and 88). The
+check fails, as it must with any miss.
+
 Findings
 ========
 

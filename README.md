@@ -130,7 +130,7 @@ rests on the typical-only SRAM views is an estimate.
 | Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
 | Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
 | Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 86 and 88) | -- | own scan shift script | met |
-| Flat timing | no negative slack | runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | not run | own flat timing script, final netlists and SPEF | open |
+| Flat timing | no negative slack | runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, runs 81 and 88) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
 | Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
