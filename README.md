@@ -229,7 +229,7 @@ rests on the typical-only SRAM views is an estimate.
   finds every one inside an outline).
 - The stage sections of both implementation documents describe the runs
   up to 45 and 49; their sign-off and open-point sections follow runs 78
-  and 88, as do the records under runs/.
+  and 88 (the top's also run 98), as do the records under runs/.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
