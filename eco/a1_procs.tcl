@@ -196,7 +196,11 @@ proc legalize_changes {layout nets} {
     set blockages [block_full_bins $::eco_full_bin_limit]
   }
   detailed_placement
-  clear_blockages $blockages
+  # clear_blockages lives in flow/top/legal_procs.tcl, which only the
+  # top's ECO sources
+  if {[llength $blockages]} {
+    clear_blockages $blockages
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
