@@ -39,13 +39,21 @@ run_stage = start=$$SECONDS; \
 SLICE_SYNTH_IN := $(SLICE_RTL) flow/common/synth.tcl flow/common/check_netlist.tcl \
                   flow/common/checks.tcl flow/common/read_libs.tcl $(SLICE_SDC)
 
+# Cones mapped for delay ahead of the rest (flow/common/synth.tcl): the
+# key compare and the tag compare start at the SRAMs' read data, the
+# writer's row parity ends at their write data. A target of 100 ps lies
+# below each cone's shortest depth, so each is mapped to that depth (+1.4%
+# of cell area at synthesis; from the SRAMs' read data +68 ps of slack, to
+# their inputs +104 ps, on ideal clocks without wires).
+SLICE_DELAY_CONES := fsc_slice_key_compare.sv 100 fsc_slice_tag_compare.sv 100 fsc_slice_writer.sv 100
+
 $(SLICE_BUILD)/synth/inputs.md5: FORCE
-	@$(call stamp,$@,$(SLICE_SYNTH_IN),$(SLICE_SETTINGS))
+	@$(call stamp,$@,$(SLICE_SYNTH_IN),$(SLICE_SETTINGS) $(SLICE_DELAY_CONES))
 
 # The netlist is read against the SDC at once, so that a constraint that
 # matches nothing stops the flow here
 $(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth/inputs.md5
-	@$(call run_stage,DESIGN=$(SLICE) CLOCK_PERIOD=$(CORE_PERIOD) \
+	@$(call run_stage,DESIGN=$(SLICE) CLOCK_PERIOD=$(CORE_PERIOD) SYNTH_DELAY_CONES="$(SLICE_DELAY_CONES)" \
 	  RTL_FILES="$(SLICE_RTL)" $(YOSYS) -c flow/common/synth.tcl \
 	  && DESIGN=$(SLICE) NETLIST=$@ SDC=$(SLICE_SDC) $(OPENROAD) flow/common/check_netlist.tcl,synth)
 

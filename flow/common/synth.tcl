@@ -62,6 +62,27 @@ set liberty {}
 foreach lib $::env(SS_LVT_LIBS) {
   lappend liberty -liberty $lib
 }
+# ABC maps each cone against the whole period and sees a macro's output
+# arrive at time zero, so a cone that starts at an SRAM's read data (240
+# ps of clock-to-output at SS) or ends at its inputs (50 ps of setup) is
+# recovered for area wherever it fits the period on ABC's own count: the
+# slice's 300-bit key compare came out as a chain of seven OR4 and OR5
+# cells behind the read data's first bit (run 86: -118.7 ps). The cones
+# that SYNTH_DELAY_CONES names (a source file and a delay target in ps,
+# in pairs) are mapped first, on their own, with that target, which takes
+# them to their shortest depth; the rest is then mapped with the period.
+if {[info exists ::env(SYNTH_DELAY_CONES)]} {
+  foreach {source target} $::env(SYNTH_DELAY_CONES) {
+    set count_file $out_dir/cone_[file rootname $source].txt
+    tee -q -o $count_file select -count t:\$_*_ a:src=*/$source:* %i
+    set count_text [exec cat $count_file]
+    if {![regexp {([0-9]+) objects} $count_text -> count] || $count == 0} {
+      error "synth.tcl: the delay cone $source selects no gate"
+    }
+    puts "delay cone $source: $count gates, mapped to $target ps"
+    abc -D $target -constr $out_dir/abc.constr {*}$liberty {*}$dont_use t:\$_*_ a:src=*/$source:* %i
+  }
+}
 abc -D $period -constr $out_dir/abc.constr {*}$liberty {*}$dont_use
 
 setundef -zero
