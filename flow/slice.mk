@@ -196,6 +196,7 @@ SLICE_CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 # Hold and transition repair on the extracted routes, routed again in
 # place
 SLICE_ECO_IN    := $(SLICE_BUILD)/route/$(SLICE).odb flow/slice/eco.tcl flow/slice/tree_procs.tcl flow/common/port_hold.tcl \
+                   flow/common/hold_trim.tcl \
                    flow/common/split_nets.tcl flow/common/extract.tcl flow/common/eco_route.tcl $(SLICE_COMMON)
 
 $(SLICE_BUILD)/eco/inputs.md5: $(SLICE_BUILD)/route/$(SLICE).odb FORCE

@@ -9,6 +9,7 @@ source flow/slice/settings.tcl
 source flow/slice/tree_procs.tcl
 source flow/common/port_hold.tcl
 source flow/common/split_nets.tcl
+source flow/common/hold_trim.tcl
 
 # Corners
 define_corners ss ff
@@ -133,11 +134,14 @@ set port_pins [port_clock_pins]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 foreach scan_case {0 1} {
   set_case_analysis $scan_case [get_ports scan_en]
-  set_clock_uncertainty -hold [expr {5 + $eco_port_hold_margin - $eco_hold_margin}] $port_pins
+  set_pin_hold_uncertainty $port_pins [expr {5 + $eco_port_hold_margin - $eco_hold_margin}]
+  if {$scan_case == 0} {
+    trim_hold_cells $eco_hold_margin
+  }
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin} message]} {
     puts "hold repair stopped: $message"
   }
-  unset_clock_uncertainty -hold $port_pins
+  unset_pin_uncertainty $port_pins
 }
 set_case_analysis 0 [get_ports scan_en]
 repair_port_hold $eco_hold_margin 3

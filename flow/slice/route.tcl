@@ -142,7 +142,7 @@ write_corners $stage_dir hold_start
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 if {[catch {repair_hold $route_hold_margin $route_port_hold_margin} message]} {
   puts "hold repair stopped: $message"
-  catch {unset_clock_uncertainty -hold [port_clock_pins]}
+  catch {unset_pin_uncertainty [port_clock_pins]}
   set_case_analysis 0 [get_ports scan_en]
 }
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]

@@ -218,6 +218,38 @@ proc port_clock_pins {} {
   return [get_pins [lsort -unique $pins]]
 }
 
+# A clock uncertainty set on pins replaces the clock's own there, for setup
+# as for hold, so a hold figure alone left those pins' setup checks
+# without the SDC's 27 ps. The hold repairs then took 269 of the 323
+# endpoints that miss setup on run 86's routes for passing, and put delay
+# cells on them (fill_data[203] into its register, -25.4 ps at SS behind an
+# HB4xp67). The SDC's setup figure is set on the pins with the hold figure,
+# and the total negative setup slack of each corner must stay as it was.
+# Use: set_pin_hold_uncertainty PINS HOLD_PS, and unset_pin_uncertainty PINS
+set ::sdc_setup_uncertainty 27
+proc total_setup_slacks {} {
+  set slacks {}
+  foreach scene [sta::scenes] {
+    lappend slacks [sta::time_sta_ui [sta::total_negative_slack_scene $scene max]]
+  }
+  return $slacks
+}
+proc set_pin_hold_uncertainty {pins hold} {
+  set before [total_setup_slacks]
+  set_clock_uncertainty -setup $::sdc_setup_uncertainty $pins
+  set_clock_uncertainty -hold $hold $pins
+  foreach was $before now [total_setup_slacks] {
+    if {abs($was - $now) > 0.05} {
+      error "set_pin_hold_uncertainty: total setup slack moved from $was to $now ps;\
+ the SDC's setup uncertainty is not $::sdc_setup_uncertainty ps"
+    }
+  }
+}
+proc unset_pin_uncertainty {pins} {
+  unset_clock_uncertainty -setup $pins
+  unset_clock_uncertainty -hold $pins
+}
+
 # Hold is repaired with scan_en free, so that the chain hops get their
 # buffers too. A first pass takes every endpoint to a small margin. The
 # second gives the SRAM inputs and port registers extra hold uncertainty,
@@ -229,8 +261,8 @@ proc repair_hold {margin port_margin} {
 
   set pins [port_clock_pins]
   puts "[llength $pins] clock pins at SRAMs and port registers take $port_margin ps more hold"
-  set_clock_uncertainty -hold [expr {5 + $port_margin - $margin}] $pins
+  set_pin_hold_uncertainty $pins [expr {5 + $port_margin - $margin}]
   repair_timing -hold -hold_margin $margin
-  unset_clock_uncertainty -hold $pins
+  unset_pin_uncertainty $pins
   set_case_analysis 0 [get_ports scan_en]
 }
