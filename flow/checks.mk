@@ -37,7 +37,8 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 .PHONY: own-checks check-scan-shift check-scan-shift-case check-scan-shift-top \
         check-four-state check-four-state-case flat-sta flat-sta-estimate flat-sta-case \
         check-hold-area check-slvt check-utilization check-cell-mix check-cell-mix-case \
-        check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case
+        check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case \
+        check-pin-uncertainty check-synth-cone-case
 
 # One check at a time, so that no more than CHECK_THREADS threads run,
 # and every check is run even when an earlier one fails. Before the
@@ -46,7 +47,8 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 own-checks:
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -j1 -k check-scan-shift check-scan-shift-case check-scan-shift-top \
 	  check-four-state check-four-state-case flat-sta $(if $(filter final,$(CHECK_TOP_STAGE)),,flat-sta-estimate) flat-sta-case \
-	  check-cell-mix check-cell-mix-case check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case
+	  check-cell-mix check-cell-mix-case check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case \
+	  check-pin-uncertainty check-synth-cone-case
 
 # ----------------------------------------------------------------------
 # Netlists written from a database
@@ -256,3 +258,33 @@ check-top-drc-case:
 	  tail -n 2 $(CHECKS)/top_drc_bad.txt; \
 	  grep -q '^check_top_drc: 2 markers of the case' $(CHECKS)/top_drc_bad.txt || \
 	    { echo "FAIL check_top_drc rejected the case for another reason"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Guards of the slice flow
+# ----------------------------------------------------------------------
+
+# The slice's hold repairs set the SDC's setup uncertainty on the pins
+# that take extra hold uncertainty, and stop if a corner's total negative
+# setup slack moves (flow/slice/tree_procs.tcl). On the final slice the
+# guard passes, and with a setup figure of 0 ps it must stop.
+check-pin-uncertainty:
+	@mkdir -p $(CHECKS)
+	@for input in $(CHECK_SLICE_DB) $(CHECK_SLICE_SPEF); do \
+	  test -f $$input || { echo "FAIL missing input $$input"; exit 1; }; done
+	@DESIGN_DB=$(CHECK_SLICE_DB) DESIGN_SPEF=$(CHECK_SLICE_SPEF) SDC=$(SLICE_SDC) \
+	  $(CHECK_OPENROAD) scripts/check_pin_uncertainty.tcl > $(CHECKS)/pin_uncertainty.log 2>&1; \
+	  status=$$?; grep -E 'check_pin_uncertainty|set_pin_hold_uncertainty' $(CHECKS)/pin_uncertainty.log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL check_pin_uncertainty"; exit 1; fi
+	@CHECK_CASE=tests/cases/pin_uncertainty_bad.tcl DESIGN_DB=$(CHECK_SLICE_DB) DESIGN_SPEF=$(CHECK_SLICE_SPEF) \
+	  SDC=$(SLICE_SDC) $(CHECK_OPENROAD) scripts/check_pin_uncertainty.tcl > $(CHECKS)/pin_uncertainty_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL set_pin_hold_uncertainty passed the damaged case"; exit 1; fi; \
+	  grep -E 'set_pin_hold_uncertainty' $(CHECKS)/pin_uncertainty_bad.log
+
+# Slice synthesis stops on a delay cone that selects no gate
+check-synth-cone-case:
+	@mkdir -p $(CHECKS)/synth_cone_bad
+	@DESIGN=$(SLICE) STAGE_DIR=$(CHECKS)/synth_cone_bad CLOCK_PERIOD=$(CORE_PERIOD) \
+	  SYNTH_DELAY_CONES="$$(cat tests/cases/synth_cone_bad.txt)" RTL_FILES="$(SLICE_RTL)" \
+	  $(YOSYS) -c flow/common/synth.tcl > $(CHECKS)/synth_cone_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL synth.tcl passed the damaged delay cone"; exit 1; fi; \
+	  grep -o 'synth.tcl: the delay cone .*' $(CHECKS)/synth_cone_bad.log | head -n 1

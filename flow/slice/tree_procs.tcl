@@ -240,8 +240,8 @@ proc set_pin_hold_uncertainty {pins hold} {
   set_clock_uncertainty -hold $hold $pins
   foreach was $before now [total_setup_slacks] {
     if {abs($was - $now) > 0.05} {
-      error "set_pin_hold_uncertainty: total setup slack moved from $was to $now ps;\
- the SDC's setup uncertainty is not $::sdc_setup_uncertainty ps"
+      error [format "set_pin_hold_uncertainty: total setup slack moved from %.1f to %.1f ps;\
+ the SDC's setup uncertainty is not %s ps" $was $now $::sdc_setup_uncertainty]
     }
   }
 }
