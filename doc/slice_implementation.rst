@@ -51,6 +51,20 @@ The cell areas are the Liberty areas and the macro areas the LEF outlines. The
 standard-cell count includes the flops and clock gates and 1,400 buffers that
 ABC inserts, which the floorplan stage removes before placement.
 
+ABC maps every cone against the whole period and sees an SRAM's outputs
+arrive at time zero, though the data SRAM's clock-to-output alone is 240 ps
+at SS. Where a cone fits the period on that count, ABC recovers it for area:
+the 300-bit key compare behind the data SRAMs came out as a chain of seven
+OR4 and OR5 cells after the first read-data bit, which was the slice's worst
+path up to run 86 (-118.7 ps). Since run 100, synthesis maps the cones of the
+key compare, the tag compare and the writer (whose row parity ends at the
+data SRAMs' write data) on their own first, with a delay target of 100 ps,
+below each cone's shortest depth, and then the rest with the period. At
+synthesis, on ideal clocks and without wires, this took the slack from the
+SRAMs' outputs from 114.2 to 182.7 ps and into their inputs from 146.4 to
+250.8 ps, for 1.4% more cell area and 2,204 more cells (21,338, smaller
+gates). A cone that selects no gate stops synthesis.
+
 2 Outline
 =========
 
@@ -666,7 +680,13 @@ routed the changed nets again after every buffer, so the global routes'
 parasitics are written to SPEF and read back over the placement estimate,
 and the repair estimates only the nets it changes. The HB delay cells are
 let in for hold, because with BUFx2 alone the repair reached the resizer's
-cap of 20% of the cells. After the transition repair the moved cells are
+cap of 20% of the cells. A clock uncertainty set on pins replaces the
+clock's own there for setup as well as for hold, so up to run 100 the
+second pass saw those pins' setup checks without the SDC's 27 ps (269 of
+the 323 endpoints that missed setup on run 86's routes read as passing).
+Since run 101 the SDC's setup figure is set on the pins with the hold
+figure, and the flow stops if a corner's total negative setup slack moves
+(make check-pin-uncertainty runs this guard and its failing case). After the transition repair the moved cells are
 legalized and their nets are routed again, with the full route's 15 rounds
 and overflow allowed. After the hold repair the design is routed globally
 again from the start, because an incremental route over the new hold
@@ -681,7 +701,13 @@ from the database in memory, and a detailed route after it in the same
 session reported 1.66 million violations. A second session reads the routed
 database and the SPEF over the placement estimate, repairs transitions to
 170 ps with ``scan_en`` free, and repairs hold with ``scan_en`` held low and
-then high, with the same margins and cells as on the global routes. Left
+then high, with the same margins and cells as on the global routes. Ahead
+of the hold repair with ``scan_en`` low, each HB delay cell on a path that
+misses setup at the extracted routes steps down the HB ladder (HB4 to HB1)
+while the worst hold slack through it keeps the repair's margin and its
+setup slack improves (flow/common/hold_trim.tcl): hold was repaired on the
+global routes, where those paths still met setup. In run 101 it trimmed 73
+of 79 such cells. Left
 free, ``scan_en`` adds hold checks at the scan enable pins that no mode has,
 and the repair stopped at one of them. Before that, every port whose
 transition exceeds 170 ps gets a BUFx4 at its pin. Only the new and resized

@@ -124,6 +124,9 @@ The runs are listed in the order they were made.
    97   top    A1 ECO, full bins        -1,771.1   -180,743     -2.6       --        0      --             top_route_eco
    98   top    A1 ECO, plain route      -62.0      -3,110       -2.0       --        0      --             top_route_eco
    99   top    ECO, plain route, stop   -9.2 E     -502 E       -1.1 E     --        527    --             top_route_eco
+   100  slice  final, delay cones       -79.5      -4,882       -15.6      --        0      --             slice_delay_cones
+   101  slice  final, cell trim         -80.8      -3,705       -15.6      --        0      4,741 (cells)  slice_delay_cones
+   102  slice  A1 ECO on 101            -80.8      -3,692       -20.6      --        0      --             slice_delay_cones
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -315,3 +318,9 @@ runs stopped before their final stage; hold is the worst of SS and FF,
 with A1's 10 ps for the A1 runs. The DRC count of a stopped run is the
 router's after its last finished pass. Run 94's slack is its last global
 route's and its overflow that route's.
+
+Runs 100 to 102 are given in runs/slice_delay_cones.rst: run 100 is the
+slice with the delay cones of commit fbeac7b, run 101 adds the hold
+repairs' setup uncertainty and the ECO's delay-cell trim of commit 28bcfae
+on run 100's tree stage, and run 102 is the A1 ECO on run 101. Their hold
+is the final stage's worst of SS and FF, with A1's 10 ps for run 102.

@@ -4,17 +4,17 @@ fsc_slice,bench_hit_latency_cycles,12
 fsc_slice,bench_lookups_per_cycle,1.999
 fsc_slice,bench_window_end_ns,11486.8
 fsc_slice,bench_window_start_ns,8819.8
-fsc_slice,cell_area_um2,4613.04
+fsc_slice,cell_area_um2,4740.96
 fsc_slice,core_area_um2,15051.5
 fsc_slice,die_area_um2,15588
 fsc_slice,excepted_endpoints,0
 fsc_slice,exceptions,2
-fsc_slice,hold_slack_ns,-0.009814
+fsc_slice,hold_slack_ns,-0.019282
 fsc_slice,period_ns,0.889
-fsc_slice,setup_slack_ns,-0.118698
-fsc_slice,synth_cells,19127
+fsc_slice,setup_slack_ns,-0.080801
+fsc_slice,synth_cells,21331
 fsc_slice,timed_endpoints,38304
-fsc_slice,wire_length_um,383397
+fsc_slice,wire_length_um,394942
 fsc_slice_a1,a1_change_share_pct,0.714889
 fsc_slice_a1,bench_cycles,12983
 fsc_slice_a1,bench_hit_latency_cycles,12
