@@ -23,14 +23,27 @@ runs 71 to 74 were made from commit 9a6d76f (the second release run),
 runs 78 and 79 from commit 6d50fbf, run 81 from the flow of commit 76e27cd,
 slice run 86 from commit ff18021, top run 87 from commit 21c59bc, run
 88 (run 87's routes with the route-fix stage, its final stage and GDS)
-from commit 91b2892, the A1 slice run 89 from commit 0ee227f, and the A1
+from commit 91b2892, the A1 slice run 89 from commit 0ee227f, the A1
 top run 98 and the A0 top ECO run 99 from the flow of commit 36201d0
-(runs/top_route_eco.rst).
+(runs/top_route_eco.rst), and slice runs 100 to 102 from commits fbeac7b,
+28bcfae and 34b61ce (runs/slice_delay_cones.rst).
 
 The latest whole levels are slice run 86 (a rebuild of run 78 with the
 same figures) with its A1 ECO run 89, and top run 88 on run 86's views
 (runs/top_rail_feed.rst) with its A1 ECO run 98:
 
+- Slice, latest flow (run 101, commit 28bcfae, with A1 ECO run 102): the
+  SRAM-side cones mapped for delay in synthesis, the hold repairs with the
+  SDC's setup uncertainty kept at the port pins, and the ECO's delay-cell
+  trim take setup at SS from -118.7 to -80.8 ps (total -6.0 to -2.7 ns at
+  sign-off) and the outputs from -69.6 to -49.2 ps, but its tree, built on
+  the new placement, clocks every gated group 10 to 20 ps later: port skew
+  65.5 ps with 351 registers over (run 86: 48.6 ps, 2 over), hold -14.7 ps
+  at SS and -19.3 ps at FF (run 86: -9.8 and -8.2 ps). Sign-off FAIL with
+  23 passed, on record alone (the moved figures, since recorded); slack,
+  clocks, power and ir open. A1 on it (run 102): 163 cells (0.53%), hold
+  with A1's 10 ps -16.9 ps at SS and -20.6 ps at FF. No top has been built
+  on run 101 yet; the top figures below rest on run 86.
 - Slice (runs 78 and 86): sign-off OPEN with 25 checks passed in run 86,
   LVS, DRC, routing and electrical among them; open are slack (setup
   -118.7 ps, hold -9.8 ps), port skew (48.6 ps at two registers) and the
@@ -115,18 +128,18 @@ rests on the typical-only SRAM views is an estimate.
 | Bench runs | all pass, under 40 s | 16 of 16 items, about 5 s | same RTL | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
-| Slice size | about 20,000 cells | 19,127 synthesized, 28,574 placed and routed (run 71, without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
+| Slice size | about 20,000 cells | 21,331 synthesized, 30,833 placed and routed (run 101, delay cones); 19,127 and 28,396 (run 86) (without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
 | Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,452 standard cells routed in run 88 (31,538 in run 81), without taps and fillers | 491 cells added (run 98; 927 added or resized in run 74) | `signoff` size, own cell mix check | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
-| Setup, slice | no negative slack | run 71: -109.8 ps at SS (453 endpoints, a data SRAM's read data into `rsp_queue`), outputs -76.6 ps; run 78: -118.7 ps, outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
-| Hold, slice | no negative slack | run 71: -5.1 ps at SS, -3.6 ps at FF; run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 73: -6.5 ps at SS, -8.6 ps at FF; run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
+| Setup, slice | no negative slack | run 101: -80.8 ps at SS (188 endpoints, the writer's row parity into a data SRAM's write data), outputs -49.2 ps; run 78 and 86: -118.7 ps (a data SRAM's read data into `rsp_queue`), outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
+| Hold, slice | no negative slack | run 101: -14.7 ps at SS, -19.3 ps at FF (`scan_in[5]` into a chain head, `fill_data` into `fill_out_data`); run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 102: -16.9 ps at SS, -20.6 ps at FF (final stage); run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
 | Setup and hold, top | no negative slack | run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
-| Port skew | 44.45 ps | slice 48.9 ps at SS (run 71) and 48.6 ps (run 78), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
+| Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (run 101); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
 | Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
 | Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
-| Hold buffers | under 10% of cell area | slice 2.8% (runs 78 and 86); top 4.3% (runs 81 and 88) | -- | own cell mix check | met |
-| SLVT share | at most 25% of cells | slice 3.8% (runs 78 and 86); top 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
+| Hold buffers | under 10% of cell area | slice 3.6% (run 101), 2.8% (runs 78 and 86); top 4.3% (runs 81 and 88) | -- | own cell mix check | met |
+| SLVT share | at most 25% of cells | slice 3.9% (run 101), 3.8% (runs 78 and 86); top 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
 | Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
 | Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
 | Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 86 and 88) | -- | own scan shift script | met |
@@ -211,6 +224,13 @@ rests on the typical-only SRAM views is an estimate.
   ECO's repairs took under 171 ps on their estimates; a second round on
   the ECO's extraction, as the slice's ECO runs, has not been tried. The
   A1 ECO of a top built from synthesis in one make has not been made.
+- Slice clock tree on run 100's placement (run 101): the gated groups
+  arrive 10 to 20 ps later than in run 86, which takes port skew to 65.5
+  ps and hold to -19.3 ps at FF; the writer's row parity into the data
+  SRAMs' write data, whose clock arrives 110 ps ahead of the launch
+  register's, is run 101's worst setup path (-80.8 ps). Detours of the
+  data SRAMs' read-data nets in the global routes (up to 65 um beyond the
+  pins) stand in runs 86 and 100 alike.
 - Slice setup: a data SRAM's read data through the rule select (-118.7 ps
   in run 78, -109.8 ps in run 71) and the forwarded outputs (-69.6 ps);
   hold at `fill_data` and `req0_hash` (-9.8 ps at SS in run 78, and with
