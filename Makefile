@@ -77,9 +77,12 @@ ci-flow:
 # hand-off views of both revisions. Every step runs even when an earlier check
 # fails, and the target fails when any of them failed. It takes hours, so
 # steps that need nothing from each other run side by side: the slice's
-# sign-off and A1 ECO beside the top's flow, the top's sign-off and own
-# checks beside the top's A1 ECO, and the A1 sign-offs beside the hand-off
-# views. Each side step logs into build/signoff-STEP.log. A side make is
+# sign-off and A1 ECO beside the top's flow, the top's sign-off, own
+# checks and the A1 slice's sign-off beside the top's A1 ECO, and the A1
+# top's sign-off beside the hand-off views. A top's power and ir checks
+# read its slice's sign-off report, so each top sign-off starts after its
+# slice's (the third release run's A1 top started beside its slice and
+# stopped in power and ir on the missing report). Each side step logs into build/signoff-STEP.log. A side make is
 # told (-o) that the A0 slice it starts from is up to date, so that two
 # makes never stamp the same stage at once. The top is built on the routed
 # slice's hand-off views, which the top's sign-off configuration reads too.
@@ -95,13 +98,14 @@ signoff:
 	  wait $$side_slice || status=1; wait $$side_a1 || status=1; \
 	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top,fsc_top) & side_top=$$!; \
 	  $(call signoff_step,$(MAKE) own-checks,own_checks) & side_checks=$$!; \
+	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_slice_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice_a1,fsc_slice_a1) & side_slice_a1=$$!; \
 	  $(MAKE) top-a1-gds || status=1; \
 	  $(MAKE) slice-a1-changes top-a1-changes || status=1; \
-	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_slice_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice_a1,fsc_slice_a1) & side_slice_a1=$$!; \
+	  wait $$side_slice_a1 || status=1; \
 	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_top_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top_a1,fsc_top_a1) & side_top_a1=$$!; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) handoff HANDOFF_REVISION=a1 || status=1; \
-	  for job in $$side_top $$side_checks $$side_slice_a1 $$side_top_a1; do wait $$job || status=1; done; \
+	  for job in $$side_top $$side_checks $$side_top_a1; do wait $$job || status=1; done; \
 	  $(call signoff_step,$(MAKE) -k check-top-drc check-top-drc-case check-top-drc-a1,top_drc) || status=1; \
 	  tail -n 3 build/signoff-*.log; if [ -f build/signoff-failed.txt ]; then cat build/signoff-failed.txt; fi; \
 	  exit $$status
