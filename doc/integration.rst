@@ -12,11 +12,13 @@ in ASAP7. It holds eight instances of the hardened slice ``fsc_slice`` and
 the top's own logic, routes signals on M1 to M7 and carries its power grid
 up to M9. The core runs at 1.125 GHz and the APB port at 100 MHz.
 
-Neither level is signed off. The figures below come from the second
-release run (*Runs*, record *Release 1.0, second run*): the slice's run 71,
-the top's run 72 and the sign-off runs on those databases, and for A1 the
-slice's run 73 and the top's run 74, unless a section names another
-source. The SRAM views are typical only, so every figure that rests on
+Neither level is signed off. The databases of release 1.0 are those of
+the third release run (*Runs*, record *Release 1.0, third run*: slice run
+103, top run 105, A1 runs 104 and 106), which repeat runs 86, 88, 89 and
+98 exactly, and the sections that name those runs give their figures.
+Figures without a run named come from the second release run (record
+*Release 1.0, second run*: the slice's run 71, the top's run 72, and for
+A1 the slice's run 73 and the top's run 74). The SRAM views are typical only, so every figure that rests on
 them is an estimate and is marked so. Section 9 lists every limit that is
 not met.
 

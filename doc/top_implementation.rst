@@ -988,8 +988,9 @@ The following points are open after runs 88 and 98.
   only.
 * The route's last violations: run 87's bounded route kept 4 markers
   between two nets in the west strip's crowded box; the route-fix stage
-  clears them (run 88), but the flow as a whole has not been run in one
-  make from synthesis with that stage.
+  clears them (run 88), and the third release run's top (run 105), made
+  from synthesis in one make with that stage in the chain, repeats run 88
+  exactly.
 * Power and drop with the slices' current: sign-off counts each slice with
   its own run's power, which stops on the locked tag SRAM figure.
 * Flat timing across the hierarchy (runs 78 and 81): setup -118.7 ps at SS

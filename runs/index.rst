@@ -127,6 +127,10 @@ The runs are listed in the order they were made.
    100  slice  final, delay cones       -79.5      -4,882       -15.6      --        0      --             slice_delay_cones
    101  slice  final, cell trim         -80.8      -3,705       -15.6      --        0      4,741 (cells)  slice_delay_cones
    102  slice  A1 ECO on 101            -80.8      -3,692       -20.6      --        0      --             slice_delay_cones
+   103  slice  release, rebuild of 86   -118.7     -6,797       -13.4      --        0      4,613 (cells)  release_1_0_third
+   104  slice  release, A1 on 103       -119.2     -6,824       -18.4      --        0      --             release_1_0_third
+   105  top    release, from synthesis  -57.8      -4,937       -1.1       914       0      --             release_1_0_third
+   106  top    release, A1 on 105       -62.0      -3,110       -2.0       --        0      --             release_1_0_third
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -324,3 +328,9 @@ slice with the delay cones of commit fbeac7b, run 101 adds the hold
 repairs' setup uncertainty and the ECO's delay-cell trim of commit 28bcfae
 on run 100's tree stage, and run 102 is the A1 ECO on run 101. Their hold
 is the final stage's worst of SS and FF, with A1's 10 ps for run 102.
+
+Runs 103 to 106 are the third release run (runs/release_1_0_third.rst),
+``make signoff`` in a clean clone at commit a4a1156 with the A1 slice fix
+of commit 7c0b442: each gives the figures of run 86, 89, 88 and 98 in turn
+exactly. Run 105's overflow is its last global route's and its DRC count
+the route-fix stage's.

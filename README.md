@@ -26,11 +26,15 @@ slice run 86 from commit ff18021, top run 87 from commit 21c59bc, run
 from commit 91b2892, the A1 slice run 89 from commit 0ee227f, the A1
 top run 98 and the A0 top ECO run 99 from the flow of commit 36201d0
 (runs/top_route_eco.rst), and slice runs 100 to 102 from commits fbeac7b,
-28bcfae and 34b61ce (runs/slice_delay_cones.rst).
+28bcfae and 34b61ce (runs/slice_delay_cones.rst), and runs 103 to 106
+from commit a4a1156 with the A1 fix of commit 7c0b442 (the third release
+run).
 
 The latest whole levels are slice run 86 (a rebuild of run 78 with the
 same figures) with its A1 ECO run 89, and top run 88 on run 86's views
-(runs/top_rail_feed.rst) with its A1 ECO run 98:
+(runs/top_rail_feed.rst) with its A1 ECO run 98, all four made again with
+the same figures by the third release run (runs 103 to 106, commit
+a4a1156 with 7c0b442):
 
 - Slice, latest flow (run 101, commit 28bcfae, with A1 ECO run 102): the
   SRAM-side cones mapped for delay in synthesis, the hold repairs with the
@@ -94,6 +98,29 @@ same figures) with its A1 ECO run 89, and top run 88 on run 86's views
   hold +22.25 ps; A1 top -61.96 and +18.74 ps, func), and the damaged
   SDC cases fail as they must.
 
+Release 1.0's third run (runs/release_1_0_third.rst, runs 103 to 106) is
+`make signoff FLOW_THREADS=8 SIGNOFF_CORES=6` in a clean clone of main at
+commit a4a1156, with the A1 slice ECO's fix of commit 7c0b442 pulled into
+the clone after its A1 slice step had stopped on it. It rebuilt every
+level from the RTL and gave runs 86, 89, 88 and 98 again exactly, the top
+now from synthesis through the route-fix stage in one make: the slice
+OPEN with 24 checks passed (slack, clocks, power and ir open), the A1
+slice OPEN with 25 (the same four), the top OPEN with 25 (slack,
+electrical, levels and the DRC 'tool:' row open, every miss under a row
+of signoff/pending; the drop 1.93% and 1.97% without the slices' power),
+the A1 top FAIL with 23 (slack, electrical and the DRC 'tool:' row open;
+power, ir and levels failed on the A1 slice's report, which its sign-off,
+started beside the slice's, did not find yet, so commit d8b08ab orders
+them; run alone afterwards, power and ir pass with a drop of 1.91% and
+1.95%; record on 19 figures never recorded, a pending row until a --record
+run of the whole configuration), the own checks with flat timing failing as before, and the
+hand-off views of both levels at both steppings, each SDC read back with
+the final stage's slack. The clone has no lock folder beside it, so each
+lock check there is not applicable; it passes in the working copy. Nothing
+is signed off, and the release goes ahead from these databases with the
+misses listed. Runs 100 to 102 (the slice with delay cones) came after
+the release run's commit and have no top yet.
+
 Release 1.0's second run (runs/release_1_0_second.rst) is `make signoff`
 in a clean clone of main at commit 9a6d76f. The make was stopped after the
 top's final stage, and the rest of its recipe was run afterwards in the
@@ -146,7 +173,7 @@ rests on the typical-only SRAM views is an estimate.
 | Flat timing | no negative slack | runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, runs 81 and 88) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
 
 ### Closed
 
@@ -184,6 +211,10 @@ rests on the typical-only SRAM views is an estimate.
   register block takes its own copy (commit 23ee865), and no path through
   it is among the worst of runs 72, 80 and 81. The APB crossing's maximum
   delay into the event counters meets in runs 80 and 81.
+- The whole flow from the RTL in one make (the third release run, runs
+  103 to 106): the slice, the top through its route-fix stage, both A1
+  ECOs, the four sign-offs, the own checks and the hand-off views, giving
+  runs 86, 89, 88 and 98 again exactly.
 - The A1 stepping: constraints over the A0 SDC, the ECO of both levels,
   histograms, change counts, A1 sign-off configurations and make targets;
   both levels' A1 ECOs stay within 3%. The A1 top ECO on run 88 (run 98)
@@ -212,9 +243,6 @@ rests on the typical-only SRAM views is an estimate.
   of the ECO routes of runs 90 and 97 to 99 lay there; the request
   registers' inverters fill that box, and setting them in their block
   (run 83) has not been routed.
-- The route-fix stage has been run on run 87's routes (run 88) and after
-  the ECOs (runs 90, 97 to 99), not yet in one make of the top from
-  synthesis.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
   tag SRAM figure, so the top's figures (run 88: 16.30 mW, 1.97%) leave it
@@ -222,8 +250,7 @@ rests on the typical-only SRAM views is an estimate.
 - The A1 top (run 98): setup -62.0 ps at SS (A0's collector path, which
   the ECO does not repair) and 24 pins over 180 ps at SS on nets that the
   ECO's repairs took under 171 ps on their estimates; a second round on
-  the ECO's extraction, as the slice's ECO runs, has not been tried. The
-  A1 ECO of a top built from synthesis in one make has not been made.
+  the ECO's extraction, as the slice's ECO runs, has not been tried.
 - Slice clock tree on run 100's placement (run 101): the gated groups
   arrive 10 to 20 ps later than in run 86, which takes port skew to 65.5
   ps and hold to -19.3 ps at FF; the writer's row parity into the data
