@@ -59,7 +59,8 @@ a4a1156 with 7c0b442):
   west strip's strap pair by the west slices' pin faces (commit d468c5f).
   Its static drop is 1.93% on VDD and 1.97% on VSS (limit 2.5%; run 81:
   2.78% and 2.89%), without the slices' power. Hold now meets at every
-  corner (+0.9 ps at FF), setup is -57.8 ps (run 81: -97.1 ps), now in the
+  corner (+0.9 ps at FF in run 88's sign-off, +0.7 ps in run 105's),
+  setup is -57.8 ps (run 81: -97.1 ps), now in the
   result collector, and the port registers stand within 22.6 ps of the
   mean. Run 87's bounded route kept 4 M2 line-end markers between two
   nets through its last eleven passes; run 88's route-fix stage routes
