@@ -139,6 +139,12 @@ set_max_delay 889 -ignore_clock_latency -from $reset_ports
 # Hold does not apply to an asynchronous assertion
 set_false_path -hold -from $reset_ports
 
+# The handshake outputs, and the APB error flag and read data, are gated by
+# reset synchronizers and timed from those flops on the ports' budgets like
+# any register output. A flop's clear-to-output arc is not timed, so the
+# bound above ends at the synchronizers' reset pins, and the gates follow
+# one clear-to-output delay later.
+
 # ----------------------------------------------------------------------
 # Crossings between apb_clk and core_clk
 # ----------------------------------------------------------------------

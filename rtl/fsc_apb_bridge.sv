@@ -94,9 +94,11 @@ module fsc_apb_bridge (
     end
   end
 
-  assign apb_prdata  = prdata_q;
+  // A core reset that falls after the response was registered still turns
+  // it into an error with zero data, since the core's answer is void
+  assign apb_prdata  = core_reset ? '0 : prdata_q;
   assign apb_pready  = pready_q;
-  assign apb_pslverr = pslverr_q;
+  assign apb_pslverr = pslverr_q || (pready_q && core_reset);
   assign request     = request_q;
   assign address     = address_q;
   assign write       = write_q;

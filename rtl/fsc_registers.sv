@@ -61,6 +61,7 @@ module fsc_registers
   logic                       request_sync;
   logic                       acknowledge_q;
   logic                       blocked_q;
+  logic [1:0]                 settled_q;
   logic                       busy_q;
   logic                       reading_q;
   logic                       start;
@@ -94,6 +95,9 @@ module fsc_registers
   logic [63:32]               base_hi_q;
   logic [COUNTERS-1:0][1:0]   increment;
   logic [COUNTERS-1:0][31:0]  counter;
+  logic [2:0]                 rss_slice_q;
+  logic [3:0]                 rss_index_q;
+  logic [QUEUE_BITS-1:0]      rss_queue_q;
 
   // ====================================================================
   // Handshake, core side
@@ -110,6 +114,9 @@ module fsc_registers
 
   // After either reset the request must be seen low before it is served.
   // A request left high across a core reset is answered by the bridge alone.
+  // The synchronizer shows its own reset value for two edges after an APB
+  // reset, while the bridge's request may still stand from before a pulse
+  // shorter than a pclk period, so the low is taken only after those edges.
   // A read waits one cycle for its value (see Response).
   assign start = request_sync && !acknowledge_q && !blocked_q && !busy_q && !reading_q;
 
@@ -117,11 +124,13 @@ module fsc_registers
     if (reset || apb_reset) begin
       acknowledge_q <= 1'b0;
       blocked_q     <= 1'b1;
+      settled_q     <= '0;
       busy_q        <= 1'b0;
       reading_q     <= 1'b0;
     end else begin
       acknowledge_q <= request_sync && (acknowledge_q || respond);
-      blocked_q     <= blocked_q && request_sync;
+      blocked_q     <= blocked_q && (request_sync || !settled_q[1]);
+      settled_q     <= {settled_q[0], 1'b1};
       busy_q        <= (busy_q && !rss_done) || (write_strobe && is_rss);
       reading_q     <= read_start;
     end
@@ -300,9 +309,18 @@ module fsc_registers
   // RSS writes
   // ====================================================================
 
+  // The message keeps the entry and queue of the write that started it
+  always_ff @(posedge clk) begin
+    if (write_strobe && is_rss) begin
+      rss_slice_q <= address[8:6];
+      rss_index_q <= address[5:2];
+      rss_queue_q <= write_data[QUEUE_BITS-1:0];
+    end
+  end
+
   assign rss_valid = busy_q;
-  assign rss_slice = address[8:6];
-  assign rss_index = address[5:2];
-  assign rss_queue = write_data[QUEUE_BITS-1:0];
+  assign rss_slice = rss_slice_q;
+  assign rss_index = rss_index_q;
+  assign rss_queue = rss_queue_q;
 
 endmodule

@@ -10,8 +10,9 @@ module fsc_reset_sync (
   output logic reset
 );
 
-  logic first_stage_n;
-  logic second_stage_n;
+  // Kept, so that synthesis never merges two synchronizers of one reset
+  (* keep *) logic first_stage_n;
+  (* keep *) logic second_stage_n;
 
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin

@@ -72,6 +72,7 @@ module fsc_top
   logic                                   apb_reset;
   logic                                   core_reset_apb;
   logic                                   apb_reset_core;
+  logic                                   port_reset;
   logic [7:0]                             slice_reset_q;
   logic [ROWS-1:0]                        row_done_q;
   logic                                   sweep_done_q;
@@ -151,6 +152,12 @@ module fsc_top
   logic [ROWS-1:0][1:0]                   cross_fetch_entry;
   logic [ROWS-1:0]                        cross_fetch_credit;
 
+  // Handshake outputs before the reset gate
+  logic [1:0]                             lookup_ready;
+  logic [1:0]                             lookup_result;
+  logic                                   fill_ready;
+  logic                                   fetch_offered;
+
   // Registers and events
   logic [1:0]                             lookup_accepted;
   logic                                   fetch_taken;
@@ -203,6 +210,24 @@ module fsc_top
     .test_mode  (test_mode),
     .reset      (apb_reset_core)
   );
+
+  // The handshake registers take their synchronous reset one edge after
+  // rst_n falls, so their outputs are also held low by a reset that asserts
+  // with rst_n itself. It has a synchronizer of its own, so that the gates
+  // at the edges hang on a short net rather than on the core reset's tree.
+  fsc_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset      (port_reset)
+  );
+
+  assign lk0_req_ready    = lookup_ready[0] && !port_reset;
+  assign lk1_req_ready    = lookup_ready[1] && !port_reset;
+  assign lk0_rsp_valid    = lookup_result[0] && !port_reset;
+  assign lk1_rsp_valid    = lookup_result[1] && !port_reset;
+  assign host_fill_ready  = fill_ready && !port_reset;
+  assign host_fetch_valid = fetch_offered && !port_reset;
 
   // One reset register a slice, placed beside its pin. A single register
   // drove all eight reset pins across the die and missed setup at slice 6.
@@ -259,13 +284,13 @@ module fsc_top
     .scan_en          (scan_en),
     .sweep_done       (sweep_done_q),
     .lk0_req_valid    (lk0_req_valid),
-    .lk0_req_ready    (lk0_req_ready),
+    .lk0_req_ready    (lookup_ready[0]),
     .lk0_req_key      (lk0_req_key),
     .lk0_req_hash     (lk0_req_hash),
     .lk0_req_handle   (lk0_req_handle),
     .lk0_req_prefetch (lk0_req_prefetch),
     .lk1_req_valid    (lk1_req_valid),
-    .lk1_req_ready    (lk1_req_ready),
+    .lk1_req_ready    (lookup_ready[1]),
     .lk1_req_key      (lk1_req_key),
     .lk1_req_hash     (lk1_req_hash),
     .lk1_req_handle   (lk1_req_handle),
@@ -321,11 +346,11 @@ module fsc_top
     .rsp_status     (result_status),
     .rsp_queue      (result_queue),
     .rsp_credit     (result_credit),
-    .lk0_rsp_valid  (lk0_rsp_valid),
+    .lk0_rsp_valid  (lookup_result[0]),
     .lk0_rsp_handle (lk0_rsp_handle),
     .lk0_rsp_status (lk0_rsp_status),
     .lk0_rsp_queue  (lk0_rsp_queue),
-    .lk1_rsp_valid  (lk1_rsp_valid),
+    .lk1_rsp_valid  (lookup_result[1]),
     .lk1_rsp_handle (lk1_rsp_handle),
     .lk1_rsp_status (lk1_rsp_status),
     .lk1_rsp_queue  (lk1_rsp_queue)
@@ -344,7 +369,7 @@ module fsc_top
     .fetch_entry      (fetch_entry),
     .fetch_credit     (fetch_credit),
     .table_base       (table_base),
-    .host_fetch_valid (host_fetch_valid),
+    .host_fetch_valid (fetch_offered),
     .host_fetch_ready (host_fetch_ready),
     .host_fetch_data  (host_fetch_data),
     .taken            (fetch_taken)
@@ -357,7 +382,7 @@ module fsc_top
     .sweep_done      (sweep_done_q),
     .parity_invert   (parity_invert),
     .host_fill_valid (host_fill_valid),
-    .host_fill_ready (host_fill_ready),
+    .host_fill_ready (fill_ready),
     .host_fill_data  (host_fill_data),
     .host_fill_last  (host_fill_last),
     .rss_valid       (rss_valid),
@@ -413,7 +438,7 @@ module fsc_top
     .read_data       (apb_read_data),
     .error           (apb_error),
     .lookup_accepted (lookup_accepted),
-    .result_valid    ({lk1_rsp_valid, lk0_rsp_valid}),
+    .result_valid    (lookup_result),
     .result_status   ({lk1_rsp_status, lk0_rsp_status}),
     .fetch_taken     (fetch_taken),
     .message_done    (message_done),

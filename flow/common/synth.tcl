@@ -29,8 +29,9 @@ read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories \
   --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Registers whose signal carries the keep attribute are not merged
-setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+# Registers whose signal carries the keep attribute are not merged. The
+# frontend makes a register with an asynchronous reset an $aldff.
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff t:\$aldff %u %i
 
 # ----------------------------------------------------------------------
 # Generic synthesis
