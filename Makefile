@@ -73,19 +73,19 @@ ci-flow:
 # ----------------------------------------------------------------------
 
 # Both levels from the RTL to GDS, then the sign-off command on each and
-# the project's own checks, then the A1 ECOs with their sign-off and the
-# hand-off views of both revisions. Every step runs even when an earlier check
-# fails, and the target fails when any of them failed. It takes hours, so
-# steps that need nothing from each other run side by side: the slice's
-# sign-off and A1 ECO beside the top's flow, the top's sign-off, own
-# checks and the A1 slice's sign-off beside the top's A1 ECO, and the A1
-# top's sign-off beside the hand-off views. A top's power and ir checks
-# read its slice's sign-off report, so each top sign-off starts after its
-# slice's (the third release run's A1 top started beside its slice and
-# stopped in power and ir on the missing report). Each side step logs into build/signoff-STEP.log. A side make is
-# told (-o) that the A0 slice it starts from is up to date, so that two
-# makes never stamp the same stage at once. The top is built on the routed
-# slice's hand-off views, which the top's sign-off configuration reads too.
+# the project's own checks, then the A1 ECOs with their sign-off, the A1
+# cell mix and the hand-off views of both revisions. Every step runs even
+# when an earlier check fails, and the target fails when any of them
+# failed. It takes hours, so steps that need nothing from each other run
+# side by side: the slice's sign-off and A1 ECO beside the top's flow, the
+# top's sign-off, own checks and the A1 slice's sign-off beside the top's
+# A1 ECO, and the A1 top's sign-off beside the hand-off views. A top's
+# power and ir checks read its slice's sign-off report, so each top
+# sign-off starts after its slice's. Each side step logs into
+# build/signoff-STEP.log. A side make is told (-o) that the A0 slice it
+# starts from is up to date, so that two makes never stamp the same stage
+# at once. The top is built on the routed slice's hand-off views, which the
+# top's sign-off configuration reads too.
 signoff_step = ( $(1) ) > build/signoff-$(2).log 2>&1 || { echo "signoff: step $(2) failed" >> build/signoff-failed.txt; exit 1; }
 a0_slice_held = $(foreach file,odb spef v gds,-o $(SLICE_BUILD)/final/$(SLICE).$(file))
 
@@ -101,6 +101,7 @@ signoff:
 	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_slice_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_slice_a1,fsc_slice_a1) & side_slice_a1=$$!; \
 	  $(MAKE) top-a1-gds || status=1; \
 	  $(MAKE) slice-a1-changes top-a1-changes || status=1; \
+	  $(call signoff_step,$(MAKE) check-cell-mix-a1,cell_mix_a1) || status=1; \
 	  wait $$side_slice_a1 || status=1; \
 	  $(call signoff_step,$(SIGNOFF) run signoff/fsc_top_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/fsc_top_a1,fsc_top_a1) & side_top_a1=$$!; \
 	  $(MAKE) handoff || status=1; \

@@ -36,7 +36,7 @@ CHECK_MAKEFILE    := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks check-scan-shift check-scan-shift-case check-scan-shift-top \
         check-four-state check-four-state-case flat-sta flat-sta-estimate flat-sta-case \
-        check-hold-area check-slvt check-utilization check-cell-mix check-cell-mix-case \
+        check-hold-area check-slvt check-utilization check-cell-mix check-cell-mix-a1 check-cell-mix-case \
         check-channels check-ir-slice check-ir-slice-case check-ir-slice-activity-case \
         check-pin-uncertainty check-synth-cone-case
 
@@ -146,26 +146,39 @@ flat-sta-case:
 # Hold buffers, SLVT share and utilization
 # ----------------------------------------------------------------------
 
-# Both levels are judged even when the slice fails
-check-cell-mix:
-	@mkdir -p $(CHECKS)
-	@status=0; \
-	  for level in start:$(CHECK_START_DB) slice:$(CHECK_SLICE_DB) top:$(CHECK_TOP_DB); do \
-	    echo "$${level%%:*} ($${level#*:}):"; \
-	    LEVEL=$${level%%:*} DESIGN_DB=$${level#*:} $(CHECK_OPENROAD) scripts/check_cell_mix.tcl \
-	      > $(CHECKS)/cell_mix_$${level%%:*}.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL)|check_cell_mix|ERROR' $(CHECKS)/cell_mix_$${level%%:*}.log; \
-	  done; exit $$status
+CHECK_SLICE_A1_DB ?= build/fsc_slice_a1/final/fsc_slice.odb
+CHECK_TOP_A1_DB   ?= build/fsc_top_a1/final/fsc_top.odb
 
-# Extra hold buffers and SLVT cells, which must fail, on the final and
-# the starting database
+# Every level is judged even when an earlier one fails.
+# Use: $(call cell_mix,LEVEL:DB ...)
+cell_mix = mkdir -p $(CHECKS); status=0; \
+           for level in $(1); do \
+             echo "$${level%%:*} ($${level\#*:}):"; \
+             LEVEL=$${level%%:*} DESIGN_DB=$${level\#*:} $(CHECK_OPENROAD) scripts/check_cell_mix.tcl \
+               > $(CHECKS)/cell_mix_$${level%%:*}.log 2>&1 || status=1; \
+             grep -E '^(PASS|FAIL)|check_cell_mix|ERROR' $(CHECKS)/cell_mix_$${level%%:*}.log; \
+           done; exit $$status
+
+check-cell-mix:
+	@$(call cell_mix,start:$(CHECK_START_DB) slice:$(CHECK_SLICE_DB) top:$(CHECK_TOP_DB))
+
+# The A1 databases exist only after the A1 ECOs, so make signoff runs
+# this after them rather than with the other checks
+check-cell-mix-a1:
+	@$(call cell_mix,slice_a1:$(CHECK_SLICE_A1_DB) top_a1:$(CHECK_TOP_A1_DB))
+
+# Delay cells under each name and master that the flow uses, and SLVT
+# cells, each of which must fail on the final slice, and extra cell area,
+# which must fail on the starting database
 check-cell-mix-case:
 	@mkdir -p $(CHECKS)
-	@for level in slice:$(CHECK_SLICE_DB) start:$(CHECK_START_DB); do \
-	  LEVEL=$${level%%:*} DESIGN_DB=$${level#*:} CHECK_CASE=tests/cases/check_cell_mix_bad.tcl \
-	    $(CHECK_OPENROAD) scripts/check_cell_mix.tcl > $(CHECKS)/cell_mix_bad_$${level%%:*}.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "FAIL check_cell_mix passed the damaged case ($${level%%:*})"; exit 1; fi; \
-	  grep -E '^FAIL|check_cell_mix' $(CHECKS)/cell_mix_bad_$${level%%:*}.log; \
+	@for run in resizer:slice port:slice a1:slice clock:slice master:slice slvt:slice area:start; do \
+	  damage=$${run%%:*}; level=$${run#*:}; \
+	  if [ $$level = start ]; then db=$(CHECK_START_DB); else db=$(CHECK_SLICE_DB); fi; \
+	  LEVEL=$$level DESIGN_DB=$$db CHECK_CASE=tests/cases/check_cell_mix_bad.tcl CELL_MIX_DAMAGE=$$damage \
+	    $(CHECK_OPENROAD) scripts/check_cell_mix.tcl > $(CHECKS)/cell_mix_bad_$${damage}_$$level.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL check_cell_mix passed the damaged case ($$damage, $$level)"; exit 1; fi; \
+	  grep -E '^FAIL|check_cell_mix' $(CHECKS)/cell_mix_bad_$${damage}_$$level.log; \
 	done
 
 # Channels and strips stay as placed, so the top's floorplan check and

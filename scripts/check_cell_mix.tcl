@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # check_cell_mix.tcl
-# Hold buffer area, SLVT share and utilization
+# Hold and delay cell area, SLVT share and utilization
 # ----------------------------------------------------------------------
 
 source flow/slice/settings.tcl
@@ -47,6 +47,7 @@ set hold_area  0.0
 set cells      0
 set holds      0
 set slvt       0
+set kinds      {resizer 0 port 0 a1 0 clock 0 master 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -67,8 +68,25 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # The resizer names each buffer of its hold repair hold<N>
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  # Hold and delay cells by the names that the flow's steps give them: the
+  # resizer's hold repair, the port hold repair, the A1 hold mend and the
+  # clock trees' delay buffers. Delay cells under any other name are
+  # counted by their master.
+  set inst_name [$inst getName]
+  set kind ""
+  if {[regexp {^hold\d+$} $inst_name]} {
+    set kind resizer
+  } elseif {[regexp {^port_hold\d*$} $inst_name]} {
+    set kind port
+  } elseif {[regexp {^a1_hold\d*$} $inst_name]} {
+    set kind a1
+  } elseif {[regexp {^(delaybuf_\d+_|clkdelay_\d+$|clk_delay_\d+$)} $inst_name]} {
+    set kind clock
+  } elseif {[regexp {^HB\d+x} $name]} {
+    set kind master
+  }
+  if {$kind ne ""} {
+    dict incr kinds $kind
     incr holds
     set hold_area [expr {$hold_area + [area_of $master]}]
   }
@@ -80,14 +98,15 @@ if {$cells == 0} {
 }
 
 # ----------------------------------------------------------------------
-# Hold buffers
+# Hold and delay cells
 # ----------------------------------------------------------------------
 
 # The starting database is judged for its utilization alone
 if {$level ne "start"} {
   set share [expr {100.0 * $hold_area / $cell_area}]
-  set text [format "hold buffers %.1f %% of standard-cell area (%d cells, %.1f of %.1f um^2)" \
-    $share $holds $hold_area $cell_area]
+  set text [format "hold and delay cells %.1f %% of standard-cell area (%d cells, %.1f of %.1f um^2;\
+ %d resizer hold, %d port hold, %d A1 hold, %d clock delay, %d other delay)" \
+    $share $holds $hold_area $cell_area {*}[dict values $kinds]]
   if {$share >= $hold_share_max} {
     fault "$text, limit $hold_share_max %"
   } else {
