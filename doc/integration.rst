@@ -121,7 +121,10 @@ table.
    ==================================  =========  ========  =========  =========
 
 Every data and valid input is registered at the block's edge, and every
-output comes straight from a register. Each lookup input pin drives one flop
+output comes from a register. ``lkP_req_ready``, ``lkP_rsp_valid``,
+``host_fetch_valid``, ``host_fill_ready``, ``apb_pslverr`` and ``apb_prdata``
+then pass one gate of a reset synchronizer's output, which rises as ``rst_n``
+falls. Each lookup input pin drives one flop
 and nothing else. ``host_fetch_ready`` is the exception
 and drives the load enable of the 73 fetch output flops directly. The
 result ports have no ready, so the pipes must take every result. Outside

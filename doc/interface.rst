@@ -63,8 +63,11 @@ Pipe 1 has the same ports with the prefix ``lk1_``.
    ====================  ===  =====  ==========================================
 
 Every input except ``host_fetch_ready`` is registered at the block's edge, and
-every output comes straight from a register. ``host_fetch_ready`` drives the
-load enable of the fetch output register.
+every output comes from a register. ``lkP_req_ready``, ``lkP_rsp_valid``,
+``host_fetch_valid`` and ``host_fill_ready`` then pass a gate that holds them
+low from the moment ``rst_n`` falls, and ``apb_pslverr`` and ``apb_prdata`` one
+that turns a response into an error with zero data from then on (section 6).
+``host_fetch_ready`` drives the load enable of the fetch output register.
 
 2 Lookup interface
 ==================
@@ -74,7 +77,8 @@ load enable of the fetch output register.
 
 A lookup is transferred on a rising edge of ``clk`` where ``lkP_req_valid`` and
 ``lkP_req_ready`` are both high. Ready is registered. It is low during a core
-reset and until the sweep that follows it ends (section 6), and it is low while
+reset from the moment ``rst_n`` falls and until the sweep that follows it ends
+(section 6), and it is low while
 the pipe holds four lookups that have not been sent. Because ready is set
 before the block sees valid, it is also low for one cycle when the pipe holds
 three such lookups after a cycle in which ready was high and valid low. A pipe
@@ -174,14 +178,17 @@ unless an UPDATE of the bucket reached the slice while the entry was pending
 
 A fetch is transferred on a rising edge where ``host_fetch_valid`` and
 ``host_fetch_ready`` are both high. While valid is high and ready is low, valid
-and data hold. The fields are as follows.
+and data hold. ``host_fetch_valid`` does not wait for ``host_fetch_ready``, so
+either side may wait for the other. The fields are as follows.
 
 .. table:: Fetch request
 
    ===========  ==============================================================
    Bits         Field
    ===========  ==============================================================
-   [63:0]       Bucket address: {TABLE_BASE[63:27], bucket[18:0], 8'h00}
+   [63:0]       Bucket address: {TABLE_BASE[63:27], bucket[18:0], 8'h00}, with
+                TABLE_BASE as it stands in the cycle before the fetch is first
+                presented
    [71:64]      Fetch tag: {3'b000, slice[2:0], entry[1:0]}
    ===========  ==============================================================
 
@@ -199,8 +206,10 @@ FILL may answer a fetch issued before a core reset.
 A beat is transferred on a rising edge where ``host_fill_valid`` and
 ``host_fill_ready`` are both high. A message is one header beat and five rule
 beats, and ``host_fill_last`` is high on the sixth beat only. Ready is
-registered. Each slice takes one message at a time, so the stream waits while
-the slice named by the next header is still writing its previous message.
+registered. ``host_fill_ready`` does not wait for ``host_fill_valid``, so
+either side may wait for the other. Each slice takes one message at a time,
+so the stream waits while the slice named by the next header is still
+writing its previous message.
 
 A message whose type is not FILL or UPDATE, or whose ``host_fill_last`` is high
 before the sixth beat or low on the sixth, is dropped and counted in
@@ -224,7 +233,8 @@ reserved and must be zero.
    Bits          Field
    ============  ===========================================================
    [7:0]         Type: 8'h01 FILL, 8'h02 UPDATE
-   [15:8]        Fetch tag of the answered fetch (FILL only)
+   [15:8]        Fetch tag of the answered fetch (FILL only, ignored in an
+                 UPDATE)
    [34:16]       Bucket, hash[18:0] of the bucket's keys
    [43:40]       Version of the bucket
    [51:48]       Present mask: bit w is set when rule w is present
@@ -282,7 +292,10 @@ Messages to one slice take effect in stream order. A lookup returns the
 contents of its set either from before a message or from after it, never a mix
 of the two. A lookup accepted 32 or more cycles after the last beat of a message
 was transferred returns the contents after it, provided that no other message
-to the same slice was waiting. For lookups accepted earlier the order is free.
+to the same slice was waiting. With messages to one slice back to back, the 32
+cycles of each count from its last beat or from the end of the previous
+message's 32 cycles, whichever is later. An RSS write to the slice counts as
+such a message. For lookups accepted earlier the order is free.
 For lookups of one key on one pipe, the versions of the rules returned never go
 backwards.
 
@@ -305,7 +318,8 @@ and the following table gives their reset values.
    0x00C      TABLE_BASE_LO       RW      0           Bits [31:27] of the host table base; bits
                                                       [26:0] read 0
    0x010      TABLE_BASE_HI       RW      0           Bits [63:32] of the host table base
-   0x020      LOOKUP_COUNT        RW      0           Lookups accepted on both pipes
+   0x020      LOOKUP_COUNT        RW      0           Lookups accepted on both pipes, prefetches
+                                                      included
    0x024      HIT_COUNT           RW      0           Results with status HIT
    0x028      NO_RULE_COUNT       RW      0           Results with status NO_RULE
    0x02C      MISS_COUNT          RW      0           Results with status MISS
@@ -322,8 +336,9 @@ the data. A counter that counts in the same cycle as a write is cleared.
 
 The following accesses complete with ``apb_pslverr`` high and have no effect: an
 address outside the map, a write to ID or STATUS, a read of the RSS window, and
-any transfer while the core domain is in reset or sweeping. A read that
-completes with an error returns zero.
+any transfer while the core domain is in reset or sweeping. A transfer under
+way when the sweep ends completes either with ``apb_pslverr`` and no effect or
+normally. A read that completes with an error returns zero.
 
 A write to an RSS entry reaches the slice as an internal message on the fill
 path, between host messages. The transfer completes after the slice has taken
@@ -339,9 +354,12 @@ it, so a lookup accepted after the transfer completes returns the new entry.
 pipelines, the miss entries, the credits, the registers, the counters and the
 RSS entries. After ``rst_n`` rises, the reset is released through a
 synchronizer, and each slice then writes every set invalid, which takes 64
-cycles. Until then ``lkP_req_ready`` and ``host_fill_ready`` stay low,
-``host_fetch_valid`` stays low, and STATUS.READY is 0. Lookups accepted before
-the reset return no result. The first lookup or beat can be taken on the first
+cycles. From the moment ``rst_n`` falls until then, ``lkP_req_ready``,
+``host_fill_ready``, ``host_fetch_valid`` and ``lkP_rsp_valid`` stay low, and
+STATUS.READY is 0, so no lookup, beat or fetch is transferred and no result is
+given at an edge at which ``rst_n`` is low. Lookups accepted before the reset
+return no result. The ready outputs and STATUS.READY rise 72 cycles after
+``rst_n`` rises. The first lookup or beat can be taken on the first
 edge with ready high. The host's fetch engine and fill source are reset with
 ``rst_n`` (sections 3 and 4.1).
 
@@ -349,13 +367,16 @@ edge with ready high. The host's fetch engine and fill source are reset with
 -------------
 
 ``presetn`` resets the APB bridge to idle. The core domain keeps its state. An
-APB reset alone does not disturb lookups or messages.
+APB reset alone does not disturb lookups or messages. While ``presetn`` is held
+low, ``pclk`` may be stopped, and the core domain works without it.
 
 6.3 APB transfers against either reset
 --------------------------------------
 
 A transfer that a core reset overlaps completes with ``apb_pslverr`` high, and
 its write, if the core domain had already made it, is undone by the reset.
+This holds for a transfer that completes after ``rst_n`` fell even when the
+bridge had registered its response before, and a read then returns zero.
 
 A transfer that an APB reset alone overlaps is abandoned without a response.
 Its write is made either once in full or not at all, because the core domain
@@ -434,6 +455,6 @@ r(k-1) is taken as a(k).
    Latency of every lookup of the other pipe, r(k) - a(k)          48 cycles at
                                                                    most
    Lookups of the other pipe to the other seven slices, accepted   0.8 at least
-   per cycle while it offers one on every cycle, over 2,000
-   cycles that start 500 cycles or more after the flood
+   per cycle while it offers one on every cycle, over 2,000        (0.7 at
+   cycles that start 500 cycles or more after the flood            QUEUE_DEPTH 2)
    ==============================================================  ===============

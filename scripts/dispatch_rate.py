@@ -270,9 +270,13 @@ def main():
     parser.add_argument("--seeds", type=int, default=5)
     parser.add_argument("--flood", action="store_true",
                         help="one pipe floods a slice, instead of the rate table")
+    parser.add_argument("--queue-depth", type=int,
+                        help="queue depth of the flood table, instead of the package's")
     arguments = parser.parse_args()
 
     constants = package_constants()
+    if arguments.queue_depth is not None:
+        constants["QUEUE_DEPTH"] = arguments.queue_depth
     if arguments.flood:
         flood_table(constants, arguments)
     else:
