@@ -1226,6 +1226,21 @@ table.
               dispatcher's by the keep attribute      counters' clock-gate enables through 16
                                                       cells and missed setup by 163.6 ps at
                                                       278 endpoints (run 66)
+   3c0167f    The handshake outputs (lookup ready     With ``rst_n`` falling between two edges,
+              and result valid, fill ready, fetch     the next edge still transferred a lookup
+              valid) pass a gate of a reset           on each pipe, a fill beat and a fetch,
+              synchronizer of their own, which        and could give a result of a lookup
+              rises as ``rst_n`` falls                accepted before the reset (bench run
+                                                      core_reset, case reset_edge)
+   3c0167f    The APB bridge turns a response into    A transfer whose response was registered
+              an error with zero data once the core   before ``rst_n`` fell completed without
+              reset has risen                         an error and returned register data
+                                                      (bench run core_reset, case reset_edge)
+   3c0167f    The register block serves a request     A ``presetn`` pulse shorter than a
+              only after it has seen it low once      ``pclk`` period made the core start a cut
+              its synchronizer is out of reset, and   RSS write again, and the write was made
+              an RSS message keeps the slice, entry   with the next transfer's address and
+              and queue of the write that started it  data (bench run apb_reset_pulse)
    =========  ======================================  ==========================================
 
 A register read still takes a variable number of ``pclk`` cycles (*Crayfish-FSC
@@ -1242,7 +1257,9 @@ and STATUS.READY rise one cycle later than before, which *Crayfish-FSC
 interface*, section 6.1, allows. The copy of the sweep status takes the
 same value as ``sweep_done_q`` in every cycle outside scan shift, so commit 23ee865 changes
 no port. The yield flag adds the bounds of
-*Crayfish-FSC interface*, section 8, for a slice that one pipe floods.
+*Crayfish-FSC interface*, section 8, for a slice that one pipe floods. The
+reset gates of commit 3c0167f change *Crayfish-FSC interface*, sections 1,
+6.1 and 6.3, and keep every port's budget.
 
 14 Verification
 ===============
@@ -1292,11 +1309,20 @@ they take about 5 s, well inside the bench's budget of 40 s.
                                                                   results in one result buffer
    core_reset        Core resets in mid-message, between          Section 2.3 and *Crayfish-FSC interface*,
                      messages, under full load and with a         section 6.1, and a miss for every lookup
-                     lookup between S2 and S3, and a reset        to a set cached before the reset
-                     with lookups waiting to sets 0 and 63 of
-                     a west and an east slice that were cached
+                     lookup between S2 and S3, and a reset        to a set cached before the reset. No
+                     with lookups waiting to sets 0 and 63 of     transfer or result at a clock edge with
+                     a west and an east slice that were cached.   ``rst_n`` low, and an error with zero data
+                     Twelve resets that fall 0.04 to 0.81 ns      for an APB transfer that completes then
+                     after an edge with every handshake open,     (checked in every run)
+                     and 14 that fall after ``apb_pready`` was
+                     registered (case reset_edge)
    apb_reset         APB resets that cut writes at 24 points      *Crayfish-FSC interface*, section 6.3
-                     and an RSS write held behind an UPDATE
+                     and an RSS write held behind an UPDATE,
+                     and ``presetn`` pulses of 2.7 ns that no
+                     ``pclk`` edge sees, cutting an RSS write
+                     held behind an UPDATE, followed by a read
+                     of CTRL or LOOKUP_COUNT or a write of
+                     TABLE_BASE_HI (case apb_reset_pulse)
    registers         Accesses during reset and sweep, the         The register map, RSS entries through
                      register map, counters and PARITY_INVERT     NO_RULE results, and exactly one fetch
                                                                   for a set of damaged rows

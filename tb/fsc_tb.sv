@@ -444,9 +444,23 @@ module fsc_tb;
     int unsigned messages_before;
     int unsigned errors_before;
     string       error;
+    string       raised;
 
     if (cycle > cycle_limit) begin
       run::fail("watchdog: cycle limit reached");
+    end
+
+    // No handshake at an edge with rst_n low
+    if (checks_on && !rst_n) begin
+      raised = "";
+      for (int p = 0; p < 2; p++) begin
+        if (req_ready[p] && req_valid[p]) raised = {raised, $sformatf(" lk%0d lookup taken,", p)};
+        else if (req_ready[p]) raised = {raised, $sformatf(" lk%0d_req_ready,", p)};
+        if (rsp_valid[p]) raised = {raised, $sformatf(" lk%0d_rsp_valid,", p)};
+      end
+      if (host_fill_ready) raised = {raised, host_fill_valid ? " fill beat taken," : " host_fill_ready,"};
+      if (host_fetch_valid) raised = {raised, " host_fetch_valid,"};
+      if (raised != "") run::fail({"clk edge with rst_n low:", raised.substr(0, raised.len() - 2)});
     end
 
     // Ports held low through reset and sweep
@@ -485,8 +499,9 @@ module fsc_tb;
       end
     end
 
-    // Fetches: valid and data hold while ready is low
-    if (checks_on && reset_edges == 0 && fetch_valid_before && !fetch_ready_before) begin
+    // Fetches: valid and data hold while ready is low. A core reset
+    // abandons a waiting fetch, so valid falls at the reset's first edge.
+    if (checks_on && rst_n && reset_edges == 0 && fetch_valid_before && !fetch_ready_before) begin
       if (!host_fetch_valid || host_fetch_data != fetch_data_before) begin
         run::fail("host_fetch_valid or host_fetch_data changed while host_fetch_ready was low");
       end
@@ -643,6 +658,15 @@ module fsc_tb;
       apb_penable <= 1'b0;
       apb_state = APB_IDLE;
       return;
+    end
+
+    // A transfer that completes with rst_n low fails with zero data
+    if (checks_on && !rst_n && apb_psel && apb_penable && apb_pready) begin
+      apb_overlap = 1'b1;
+      if (!apb_pslverr || apb_prdata != '0) begin
+        run::fail($sformatf("APB %s of %03h completed with rst_n low: pslverr %0d, prdata %08h",
+                            direction(apb_transfer.write), apb_transfer.address, apb_pslverr, apb_prdata));
+      end
     end
 
     case (apb_state)
@@ -802,6 +826,17 @@ module fsc_tb;
     if (!good) begin
       run::fail($sformatf("APB read of %03h returned %08h", apb_transfer.address, data));
     end
+  endfunction
+
+  // A master in reset drops psel at once. A presetn pulse that no pclk edge
+  // samples is never seen by apb_edge, so a test that makes one calls this.
+  function automatic void apb_master_reset();
+    if (apb_state != APB_IDLE) begin
+      apb_finish(1'b0, '0, 1'b1);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_state = APB_IDLE;
   endfunction
 
   task automatic apb_post(logic write, logic [11:0] address, logic [31:0] data);
@@ -1721,6 +1756,7 @@ module fsc_tb;
 
     case_reset_restart();
     case_sweep_ends();
+    case_reset_edge();
   endtask
 
   // Buckets cached in the first and the last set of a west and an east
@@ -1779,6 +1815,108 @@ module fsc_tb;
       end
     end
     settle();
+  endtask
+
+  // --------------------------------------------------------------------
+  // Resets between clock edges
+  // --------------------------------------------------------------------
+
+  // rst_n falls at points spread over one clk cycle while both pipes offer
+  // a lookup on every cycle, a message is on the fill stream and a fetch
+  // waits at the port. core_edge flags any handshake at the first edge
+  // with rst_n low. Then rst_n falls at points spread over the pclk cycle
+  // in which the bridge has registered pready, so each transfer completes
+  // with rst_n low and must fail with zero data.
+  task automatic case_reset_edge();
+    logic [18:0] buckets [$];
+    apb_result_t result;
+    int          open_all;
+    int          open_result;
+
+    pool.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = 0; set < 4; set++) begin
+        logic [18:0] bucket;
+        bucket = host::bucket_at(s, 16 * set + 2 * s, 500 + set);
+        void'(host::make_bucket(bucket, 2, 0));
+        host::add_to_pool(bucket);
+        buckets.push_back(bucket);
+      end
+    end
+
+    // Core resets, 70 ps apart over the cycle
+    prefetch_percent = 0;
+    fill_gap_percent = 0;
+    fetch_ready_percent = 0;
+    start_traffic(0);
+    open_all = 0;
+    open_result = 0;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      int limit;
+
+      step(30 + run::below(8));
+      limit = 0;
+      while (!(host_fetch_valid && fill_busy)) begin
+        while (fill_queue.size() < 4 * BEATS) host::send_update(buckets[run::below(buckets.size())]);
+        @(negedge clk);
+        limit++;
+        if (limit > 2000) run::fail("bench: no fetch waiting and no message under way");
+      end
+
+      @(posedge clk);
+      #(0.04 + 0.07 * attempt);
+      if (req_valid[0] && req_ready[0] && req_valid[1] && req_ready[1] && host_fill_valid
+          && host_fill_ready && host_fetch_valid) begin
+        open_all++;
+      end
+      if (rsp_valid[0] || rsp_valid[1]) open_result++;
+      rst_n = 1'b0;
+      step(3);
+      #0.3 rst_n = 1'b1;
+      wait_ready();
+    end
+    stop_traffic();
+    fetch_ready_percent = 100;
+    settle();
+    $display("reset edge: %0d of 12 core resets fell with every handshake open, %0d with a result out",
+             open_all, open_result);
+    if (open_all < 6 || open_result < 3) run::fail("bench: the core resets did not meet open handshakes");
+
+    // APB transfers cut after pready is registered
+    for (int attempt = 0; attempt < 14; attempt++) begin
+      logic        write;
+      logic [11:0] address;
+      logic [31:0] data;
+
+      write = attempt % 2 == 1;
+      case (attempt % 6)
+        0:       address = ADDR_ID;
+        1:       address = ADDR_BASE_HI;
+        2:       address = ADDR_STATUS;
+        3:       address = ADDR_CTRL;
+        4:       address = ADDR_BASE_HI;
+        default: address = ADDR_COUNTERS + 12'(4 * COUNT_LOOKUP);
+      endcase
+      data = run::random32() | 32'h1;
+      expect_write(ADDR_BASE_HI, run::random32() | 32'h8000_0000);
+
+      apb_post(write, address, data);
+      @(posedge apb_pready);
+      #(0.1 + 0.6 * attempt);
+      @(negedge clk);
+      #0.2 rst_n = 1'b0;
+      apb_wait(result);
+      if (!result.error || result.data != '0) begin
+        run::fail($sformatf("APB %s of %03h cut by rst_n after pready: pslverr %0d, data %08h",
+                            direction(write), address, result.error, result.data));
+      end
+      step(2);
+      #0.3 rst_n = 1'b1;
+      wait_ready();
+      step(24);
+      expect_read(ADDR_CTRL, 32'd0);
+      expect_read(ADDR_BASE_HI, 32'd0);
+    end
   endtask
 
   // Each read is checked against the bench's own counts
@@ -1930,6 +2068,7 @@ module fsc_tb;
     expect_read(ADDR_BASE_HI, stored);
 
     case_cut_writes(warm_list[3]);
+    case_apb_reset_pulse();
   endtask
 
   // --------------------------------------------------------------------
@@ -2038,6 +2177,120 @@ module fsc_tb;
     expect_read(ADDR_CTRL, kept[0]);
     expect_read(ADDR_BASE_LO, kept[1]);
     expect_read(ADDR_BASE_HI, kept[2]);
+  endtask
+
+  // --------------------------------------------------------------------
+  // RSS write cut by a short presetn pulse
+  // --------------------------------------------------------------------
+
+  // An RSS write to slice 1 waits behind a paused UPDATE, and presetn pulses
+  // low for 2.7 ns between two pclk edges. The master starts the next
+  // transfer in the first pclk cycle after the pulse: a read of CTRL, a
+  // read of LOOKUP_COUNT or a write of TABLE_BASE_HI, each with a queue
+  // value in pwdata bits [11:0]. The cut write is made once in full or not
+  // at all, the next transfer is made as itself, and every other RSS entry
+  // of slices 0 and 1 keeps its value.
+  task automatic case_apb_reset_pulse();
+    localparam logic [11:0] CUT_ADDRESS = 12'h46C;
+    localparam logic [31:0] CUT_DATA = 32'h1744_46F6;
+    localparam logic [31:0] BASE_HI_KEPT = 32'h0000_5A5A;
+    logic [18:0] cached [2];
+    logic [18:0] paused [3];
+    logic [18:0] warm_list [$];
+    logic [11:0] entry_value [2][RSS_ENTRIES];
+
+    for (int s = 0; s < 2; s++) begin
+      cached[s] = host::bucket_at(s, 25 + s, 600);
+      void'(host::make_bucket(cached[s], 2, 0));
+      warm_list.push_back(cached[s]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      paused[k] = host::bucket_at(2 + k, 27 + k, 601);
+      void'(host::make_bucket(paused[k], 3, 0));
+      warm_list.push_back(paused[k]);
+    end
+    warm(warm_list);
+
+    for (int s = 0; s < 2; s++) begin
+      for (int e = 0; e < RSS_ENTRIES; e++) begin
+        entry_value[s][e] = 12'h100 + 12'(16 * s + e);
+        expect_write(ADDR_RSS + 12'(64 * s + 4 * e), 32'(entry_value[s][e]));
+      end
+    end
+
+    // Each next transfer after pulses early and late in the pclk cycle
+    for (int round = 0; round < 6; round++) begin
+      int          kind;
+      real         fall;
+      logic        next_write;
+      logic [11:0] next_address;
+      logic [31:0] next_data;
+      apb_result_t result;
+
+      kind = round % 3;
+      fall = round < 3 ? 0.8 : 3.3;
+      next_write = kind == 2;
+      next_address = kind == 0 ? ADDR_CTRL : kind == 1 ? ADDR_COUNTERS + 12'(4 * COUNT_LOOKUP) : ADDR_BASE_HI;
+      next_data = kind == 2 ? 32'h000B_0733 : 32'h0019_0733;
+      expect_write(ADDR_CTRL, 32'd0);
+      expect_write(ADDR_BASE_HI, BASE_HI_KEPT);
+      entry_value[1][11] = 12'h2A0 + 12'(round);
+      expect_write(CUT_ADDRESS, 32'(entry_value[1][11]));
+
+      // RSS write held behind the first two beats of an UPDATE
+      fill_pause_after = 2;
+      host::send_update(paused[kind]);
+      wait_pause();
+      if (kind == 0) expect_write(ADDR_CTRL, 32'd1);
+      apb_post(1'b1, CUT_ADDRESS, CUT_DATA);
+      step(40);
+      if (apb_state != APB_ACCESS || apb_pready) run::fail("bench: RSS write was not held by the paused UPDATE");
+
+      // Pulse with no pclk edge while presetn is low
+      @(posedge pclk);
+      #(fall);
+      presetn = 1'b0;
+      apb_master_reset();
+      #2.7 presetn = 1'b1;
+      apb_post(next_write, next_address, next_data);
+
+      // The UPDATE goes on whether or not the next transfer has completed
+      step(100);
+      fill_pause = 1'b0;
+      apb_wait(result);
+      if (result.error) begin
+        run::fail($sformatf("first APB %s of %03h after a presetn pulse got pslverr", direction(next_write),
+                            next_address));
+      end
+      if (kind == 0 && result.data != 32'd1) begin
+        run::fail($sformatf("CTRL read after a presetn pulse returned %08h, not 1", result.data));
+      end
+      if (kind == 1 && result.data == 32'd0) run::fail("LOOKUP_COUNT read after a presetn pulse returned 0");
+      wait_stream();
+      settle();
+
+      // The next transfer made as itself, and nothing else changed
+      expect_read(ADDR_CTRL, kind == 0 ? 32'd1 : 32'd0);
+      expect_read(ADDR_BASE_HI, kind == 2 ? next_data : BASE_HI_KEPT);
+      for (int s = 0; s < 2; s++) begin
+        for (int e = 0; e < RSS_ENTRIES; e++) begin
+          request_t    probe;
+          logic [1:0]  status;
+          logic [11:0] queue;
+          logic [11:0] cut_value;
+          probe = host::absent_request(cached[s], -1);
+          probe.hash[31:28] = 4'(e);
+          key_hash[int'(probe.key_id)] = probe.hash;
+          ask(e % 2, probe, status, queue);
+          cut_value = s == 1 && e == 11 ? CUT_DATA[11:0] : entry_value[s][e];
+          if (status != NO_RULE || (queue != entry_value[s][e] && queue != cut_value)) begin
+            run::fail($sformatf("after a presetn pulse RSS entry %0d of slice %0d returned status %0d queue %03h, expected %03h or %03h",
+                                e, s, status, queue, entry_value[s][e], cut_value));
+          end
+        end
+      end
+    end
+    expect_write(ADDR_CTRL, 32'd0);
   endtask
 
   task automatic test_registers();
@@ -3032,6 +3285,8 @@ module fsc_tb;
       "model_cases":      test_model_cases();
       "tag_version_flip": test_tag_version_flip();
       "pipe_fairness":    test_pipe_fairness();
+      "reset_edge":       case_reset_edge();
+      "apb_reset_pulse":  case_apb_reset_pulse();
       default:            run::fail($sformatf("unknown test %s", test_name));
     endcase
 
