@@ -302,8 +302,12 @@ backwards.
 5 Registers
 ===========
 
-The registers are reached over APB3 in the core clock domain. A transfer takes
-a variable number of ``pclk`` cycles, because it crosses to ``clk`` and back.
+The registers are reached over APB3 in the core clock domain. Because a
+transfer crosses to ``clk`` and back, a register access completes within 5
+``pclk`` cycles of its setup phase at the rated clocks, counting the setup and
+the completing cycle. It takes one cycle more when its setup phase directly
+follows the completing cycle of the previous transfer, and up to two more when
+its setup phase falls within two ``pclk`` edges of ``presetn`` rising.
 The byte address bits [1:0] are ignored. Registers are reset by the core reset,
 and the following table gives their reset values.
 
@@ -343,6 +347,11 @@ normally. A read that completes with an error returns zero.
 A write to an RSS entry reaches the slice as an internal message on the fill
 path, between host messages. The transfer completes after the slice has taken
 it, so a lookup accepted after the transfer completes returns the new entry.
+When its slice holds its message credit, an RSS write completes within 5
+``pclk`` cycles of its setup phase or of the last beat of the host message under
+way, whichever is later. A slice takes its credit back within 20 cycles of the
+last beat of its previous message, so while the host sends the beats of each
+message without a pause, an RSS write completes within 7 ``pclk`` cycles.
 
 6 Resets
 ========
@@ -358,8 +367,9 @@ cycles. From the moment ``rst_n`` falls until then, ``lkP_req_ready``,
 ``host_fill_ready``, ``host_fetch_valid`` and ``lkP_rsp_valid`` stay low, and
 STATUS.READY is 0, so no lookup, beat or fetch is transferred and no result is
 given at an edge at which ``rst_n`` is low. Lookups accepted before the reset
-return no result. The ready outputs and STATUS.READY rise 72 cycles after
-``rst_n`` rises. The first lookup or beat can be taken on the first
+return no result. Counting the first rising edge of ``clk`` with ``rst_n`` high
+as cycle 1, the ready outputs are first high at cycle 72, and STATUS.READY
+reads 1 from cycle 71. The first lookup or beat can be taken on the first
 edge with ready high. The host's fetch engine and fill source are reset with
 ``rst_n`` (sections 3 and 4.1).
 

@@ -704,6 +704,105 @@ module fsc_tb;
     endcase
   endtask
 
+  // ====================================================================
+  // Access times
+  // ====================================================================
+
+  // Bounds at the rated clocks, in pclk cycles. A setup phase right after
+  // the previous completion waits one more cycle for the acknowledge
+  // synchronizer to drop. An RSS write counts from the last beat of the
+  // message under way, and the bound holds while no message pauses.
+  localparam int ACCESS_LIMIT    = 5;
+  localparam int RSS_WRITE_LIMIT = 7;
+
+  int unsigned pclk_count = 0;
+  int unsigned access_from = 0;
+  int unsigned access_done = 0;
+  int          access_limit = 0;
+  int          bridge_reset_edges = 0;
+  bit          access_reset = 1'b0;
+  bit          access_rss = 1'b0;
+  bit          access_behind = 1'b0;
+  bit          access_paused = 1'b0;
+  bit          message_open = 1'b0;
+  int          access_max = 0;
+  int          rss_write_max = 0;
+
+  // The bridge stays in reset for two pclk edges after presetn rises
+  always @(negedge rst_n or negedge presetn) begin
+    access_reset = 1'b1;
+    if (!presetn) bridge_reset_edges = 2;
+  end
+
+  always @(posedge clk) begin
+    if (host_fill_valid && host_fill_ready) begin
+      message_open = !host_fill_last;
+      if (host_fill_last && access_behind) access_from = pclk_count;
+      if (host_fill_last) access_behind = 1'b0;
+    end else if (message_open && !access_behind) begin
+      access_paused = 1'b1;
+    end
+    if (!rst_n) message_open = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    int  taken;
+    bit  bridge_reset;
+
+    pclk_count++;
+    if (!presetn) bridge_reset_edges = 3;
+    bridge_reset = bridge_reset_edges > 0;
+    if (bridge_reset) bridge_reset_edges--;
+
+    if (apb_psel && !apb_penable) begin
+      access_from = pclk_count - 1;
+      access_limit = int'(pclk_count == access_done + 1);
+      access_reset = !rst_n || bridge_reset;
+      access_rss = apb_pwrite && apb_paddr >= ADDR_RSS && apb_paddr < ADDR_RSS + 12'h200;
+      access_behind = access_rss && message_open;
+      access_paused = 1'b0;
+    end
+
+    if (apb_psel && apb_penable && apb_pready) begin
+      access_done = pclk_count;
+      taken = int'(pclk_count - access_from);
+      access_limit += access_rss ? RSS_WRITE_LIMIT : ACCESS_LIMIT;
+      if (!access_reset && !access_rss && taken > access_max) access_max = taken;
+      if (!access_reset && access_rss && !access_paused && taken > rss_write_max) rss_write_max = taken;
+      if (!access_reset && !(access_rss && access_paused) && period_ns <= 0.889 && taken > access_limit) begin
+        run::fail($sformatf("APB %s of %03h took %0d pclk cycles, limit %0d", direction(apb_pwrite), apb_paddr,
+                            taken, access_limit));
+      end
+    end
+  end
+
+  // Ready after reset, the first clk edge with rst_n high counting as 1
+  localparam int READY_CYCLES = 72;
+
+  int unsigned since_release = 0;
+  logic [2:0]  ready_seen = '0;
+  int          ready_min = 0;
+  int          ready_max = 0;
+
+  always @(posedge clk) begin
+    logic [2:0] ready;
+
+    since_release = rst_n ? since_release + 1 : 0;
+    ready = {host_fill_ready, req_ready[1], req_ready[0]};
+    for (int k = 0; k < 3; k++) begin
+      if (rst_n && ready[k] && !ready_seen[k]) begin
+        ready_seen[k] = 1'b1;
+        if (ready_min == 0 || since_release < ready_min) ready_min = since_release;
+        if (since_release > ready_max) ready_max = since_release;
+        if (since_release != READY_CYCLES) begin
+          run::fail($sformatf("ready output %0d rose at cycle %0d after rst_n, not %0d", k, since_release,
+                              READY_CYCLES));
+        end
+      end
+    end
+    if (!rst_n) ready_seen = '0;
+  end
+
   typedef enum int {REG_ID, REG_CTRL, REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_COUNTER, REG_RSS,
                     REG_NONE} register_t;
 
@@ -3299,6 +3398,8 @@ module fsc_tb;
     $display("%0d results had more than one allowed state, %0d fills an undecided outcome",
              open_results, open_fills);
     $display("FIGURE cycles %0d", cycle);
+    $display("access times: APB access %0d and RSS write %0d pclk cycles at most, ready at cycle %0d to %0d",
+             access_max, rss_write_max, ready_min, ready_max);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
