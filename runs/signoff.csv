@@ -15,23 +15,23 @@ fsc_slice,setup_slack_ns,-0.080801
 fsc_slice,synth_cells,21331
 fsc_slice,timed_endpoints,38304
 fsc_slice,wire_length_um,394942
-fsc_slice_a1,a1_change_share_pct,0.714889
+fsc_slice_a1,a1_change_share_pct,0.528654
 fsc_slice_a1,bench_cycles,12983
 fsc_slice_a1,bench_hit_latency_cycles,12
 fsc_slice_a1,bench_lookups_per_cycle,1.999
 fsc_slice_a1,bench_window_end_ns,11486.8
 fsc_slice_a1,bench_window_start_ns,8819.8
-fsc_slice_a1,cell_area_um2,4628.09
+fsc_slice_a1,cell_area_um2,4753.09
 fsc_slice_a1,core_area_um2,15051.5
 fsc_slice_a1,die_area_um2,15588
 fsc_slice_a1,excepted_endpoints,0
 fsc_slice_a1,exceptions,2
-fsc_slice_a1,hold_slack_ns,-0.014051
+fsc_slice_a1,hold_slack_ns,-0.024301
 fsc_slice_a1,period_ns,0.889
-fsc_slice_a1,setup_slack_ns,-0.119191
-fsc_slice_a1,synth_cells,19127
+fsc_slice_a1,setup_slack_ns,-0.08081
+fsc_slice_a1,synth_cells,21331
 fsc_slice_a1,timed_endpoints,38304
-fsc_slice_a1,wire_length_um,383780
+fsc_slice_a1,wire_length_um,395205
 fsc_top,bench_cycles,12983
 fsc_top,bench_flood_latency_cycles,27
 fsc_top,bench_flood_other_rate,0.863
