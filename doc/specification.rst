@@ -1259,7 +1259,7 @@ same value as ``sweep_done_q`` in every cycle outside scan shift, so commit 23ee
 no port. The yield flag adds the bounds of
 *Crayfish-FSC interface*, section 8, for a slice that one pipe floods. The
 reset gates of commit 3c0167f change *Crayfish-FSC interface*, sections 1,
-6.1 and 6.3, and keep every port's budget.
+6.1 and 6.3, and leave every port's budget as it was.
 
 14 Verification
 ===============

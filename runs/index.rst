@@ -131,6 +131,12 @@ The runs are listed in the order they were made.
    104  slice  release, A1 on 103       -119.2     -6,824       -18.4      --        0      --             release_1_0_third
    105  top    release, from synthesis  -57.8      -4,937       -1.1       914       0      --             release_1_0_third
    106  top    release, A1 on 105       -62.0      -3,110       -2.0       --        0      --             release_1_0_third
+   107  slice  release, reset mends     -80.8      -3,705       -15.6      --        0      4,741 (cells)  release_1_0_fourth
+   108  slice  release, A1 on 107       -80.8      -3,692       -20.6      --        0      --             release_1_0_fourth
+   109  top    release, reset mends     -214.4     -72,337      +2.2       1,524     0      --             release_1_0_fourth
+   110  top    global, RTL of 15e71a5   -80.3 GR   --           --         --        n/r    --             release_1_0_fourth
+   111  top    global, seeded, stopped  -138.8 GR  --           --         --        n/r    --             release_1_0_fourth
+   112  top    A1 ECO on 109, stopped   -214.4 E   -71,307 E    +1.6 E     --        n/r    --             release_1_0_fourth
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -334,3 +340,13 @@ Runs 103 to 106 are the third release run (runs/release_1_0_third.rst),
 of commit 7c0b442: each gives the figures of run 86, 89, 88 and 98 in turn
 exactly. Run 105's overflow is its last global route's and its DRC count
 the route-fix stage's.
+
+Runs 107 to 112 are the fourth release run (runs/release_1_0_fourth.rst),
+``make signoff`` at commit 53b6348 after the reset mends of commit 3c0167f:
+runs 107 and 108 give run 101's and run 102's figures exactly. Runs 110 and
+111 are the top's global stage alone in worktrees beside it, run 110 with
+the RTL and flow of commit 15e71a5 and run 111 with the status copy seeded
+in the south strip; GR marks the slack of the stage's last global route
+(run 111: its first round). Run 112, the A1 ECO on run 109, was stopped
+in its detailed route, and its figures, marked E, are the ECO's own after
+its repairs.

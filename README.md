@@ -26,11 +26,57 @@ slice run 86 from commit ff18021, top run 87 from commit 21c59bc, run
 from commit 91b2892, the A1 slice run 89 from commit 0ee227f, the A1
 top run 98 and the A0 top ECO run 99 from the flow of commit 36201d0
 (runs/top_route_eco.rst), and slice runs 100 to 102 from commits fbeac7b,
-28bcfae and 34b61ce (runs/slice_delay_cones.rst), and runs 103 to 106
+28bcfae and 34b61ce (runs/slice_delay_cones.rst), runs 103 to 106
 from commit a4a1156 with the A1 fix of commit 7c0b442 (the third release
-run).
+run), and runs 107 to 112 from commit 53b6348 (the fourth release run,
+runs/release_1_0_fourth.rst).
 
-The latest whole levels are slice run 86 (a rebuild of run 78 with the
+The fourth release run, `make signoff FLOW_THREADS=8 SIGNOFF_CORES=6` at
+commit 53b6348, lays both levels out again on the reset mends of commit
+3c0167f (the handshake outputs held low from the moment `rst_n` falls, the
+APB error after a core reset, and a short `presetn` pulse that no longer
+repeats a cut RSS write with the next transfer's address and data):
+
+- Slice (run 107) and A1 slice (run 108), on the slice flow of commit
+  28bcfae: run 101's and run 102's figures exactly. The slice's sign-off
+  is OPEN with 25 checks passed (slack: setup -80.8 ps at SS, outputs
+  -49.2 ps, hold -14.7 ps at SS and -19.3 ps at FF; clocks: port skew
+  65.5 ps, 351 of 3,568 over; power and ir refused on the locked tag SRAM
+  figure again). The A1 slice's sign-off is OPEN with 26 passed, with
+  slack (A1 hold -24.3 ps at FF), clocks, power and ir open, after a
+  --record run of the figures that the new slice flow moved; 163 cells
+  changed (0.53%).
+- Top (run 109): routed without a marker after the route-fix stage and
+  hold met (+2.2 ps at FF on the final stage), but setup -214.4 ps at SS
+  at 1,686 endpoints, all twenty worst behind the register block's status
+  copy `sweep_done_registers_q`, which the placer put in the west strip
+  340 um from the register block (run 88: -57.8 ps); 13 pins over 250 ps;
+  and the new port reset synchronizer in the column channel, 65.6 ps from
+  the port registers' mean clock arrival at SS, whose path to
+  `lk0_rsp_valid` misses the output budget by 114.9 ps at SS. The reset
+  gates now drive 34 output ports (`apb_prdata` among them) with no
+  buffer between, which sign-off's electrical check fails, since the flow
+  buffers only the inputs. The same global stage on
+  the RTL before the mends (run 110) ends at -80.3 ps against run 109's
+  -215.1 ps, and seeding the copy in the south strip (run 111) does not
+  move it.
+- The top's sign-off (run 109) FAILS with 24 checks passed, routing,
+  LVS, the grid, power and ir (without the slices' power), bench,
+  coverage and mutants among them, and hold met at every corner; it fails
+  on clocks (the port reset synchronizer, a pending row since) and record
+  (three moved figures, not renewed), with slack, electrical, levels and
+  the DRC 'tool:' row open. The A1 ECO on run 109 (run 112) was stopped in
+  its detailed route after repairing 391 cells; the A1 top's sign-off and
+  cell mix and this release's hand-off views have not been made.
+- The own checks on runs 107 and 108: scan shift, hold and delay cells
+  (slice 4.2%, A1 slice 4.4%, counted now with the port hold, A1 hold and
+  clock-tree delay cells), SLVT (3.9%) and the slice's drop (0.421% on both
+  rails) pass, and on run 109 the top's 56 scan chains, four-state, hold
+  and delay cells (7.3%), SLVT (3.4%) and the channels pass; flat timing
+  fails (setup -214.4 ps at SS in func and capture, the top's own path;
+  hold -13.8 ps at FF in every mode).
+
+The latest whole levels before the mends are slice run 86 (a rebuild of run 78 with the
 same figures) with its A1 ECO run 89, and top run 88 on run 86's views
 (runs/top_rail_feed.rst) with its A1 ECO run 98, all four made again with
 the same figures by the third release run (runs 103 to 106, commit
@@ -152,7 +198,7 @@ rests on the typical-only SRAM views is an estimate.
 |---|---|---|---|---|---|
 | Sustained rate, uniformly hashed hits | at least 1.9 lookups a cycle | 1.999 | same RTL | bench run workload | met on RTL |
 | Worst uncontended hit | at most 12 cycles | 12 (tied set, east slice) | same RTL | bench run latency | met on RTL, no margin |
-| Flooded slice (interface, section 8) | other pipe at least 0.8 a cycle, waits at most 32 and 48 cycles | 0.863 a cycle, waits 19 and 27 cycles | same RTL | bench run pipe_fairness | met on RTL |
+| Flooded slice (interface, section 8) | other pipe at least 0.8 a cycle (0.7 at QUEUE_DEPTH 2), waits at most 32 and 48 cycles | 0.863 a cycle, waits 19 and 27 cycles, at QUEUE_DEPTH 5 (the depth built) | same RTL | bench run pipe_fairness | met on RTL |
 | Bench runs | all pass, under 40 s | 16 of 16 items, about 5 s | same RTL | `signoff` bench | met |
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
@@ -160,27 +206,36 @@ rests on the typical-only SRAM views is an estimate.
 | Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,452 standard cells routed in run 88 (31,538 in run 81), without taps and fillers | 491 cells added (run 98; 927 added or resized in run 74) | `signoff` size, own cell mix check | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
-| Setup, slice | no negative slack | run 101: -80.8 ps at SS (188 endpoints, the writer's row parity into a data SRAM's write data), outputs -49.2 ps; run 78 and 86: -118.7 ps (a data SRAM's read data into `rsp_queue`), outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
-| Hold, slice | no negative slack | run 101: -14.7 ps at SS, -19.3 ps at FF (`scan_in[5]` into a chain head, `fill_data` into `fill_out_data`); run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 102: -16.9 ps at SS, -20.6 ps at FF (final stage); run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
-| Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (run 101); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
+| Setup, slice | no negative slack | runs 101 and 107: -80.8 ps at SS (188 endpoints, the writer's row parity into a data SRAM's write data), outputs -49.2 ps; run 78 and 86: -118.7 ps (a data SRAM's read data into `rsp_queue`), outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
+| Hold, slice | no negative slack | runs 101 and 107: -14.7 ps at SS, -19.3 ps at FF (`scan_in[5]` into a chain head, `fill_data` into `fill_out_data`); run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 102: -16.9 ps at SS, -20.6 ps at FF (final stage); run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
+| Setup and hold, top | no negative slack | run 109 (reset mends): setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
+| Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (runs 101 and 107); top 65.6 ps at SS on run 109's final stage, 1 of 1,376 over (the port reset synchronizer in the column channel); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
 | Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75 and 78 none; top: run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
-| Hold buffers | under 10% of cell area | slice 3.6% (run 101), 2.8% (runs 78 and 86); top 4.3% (runs 81 and 88) | -- | own cell mix check | met |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
+| Hold buffers | under 10% of cell area | hold and delay cells of every kind the flow makes: slice 4.2% (run 107); top 7.3% (run 109: 2,865 resizer hold, 664 port hold and 483 clock-tree delay cells); resizer hold buffers alone: slice 3.6% (run 101), 2.8% (runs 78 and 86), top 4.3% (runs 81 and 88) | hold and delay cells of every kind: slice 4.4% (run 108); the A1 top on run 109 has not been made | own cell mix check (A1 with `make check-cell-mix-a1`) | met for the slice at A0 and A1 |
 | SLVT share | at most 25% of cells | slice 3.9% (run 101), 3.8% (runs 78 and 86); top 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
 | Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
 | Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
 | Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 86 and 88) | -- | own scan shift script | met |
-| Flat timing | no negative slack | runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
+| Flat timing | no negative slack | runs 107 and 109: setup -214.4 ps at SS in func and capture (the top's own path), hold -13.8 ps at FF in every mode; runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, runs 81 and 88) | -- | own script (Icarus) | met |
-| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, runs 102 and 108); slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
 
 ### Closed
 
 - The RTL of both levels at full size (eight slices, 56 SRAMs), with the
-  request queue at depth 5, and nine changes after the freeze, each for a
-  failing report, test or review case (specification, section 13).
+  request queue at depth 5, and twelve changes after the freeze, each for a
+  failing report, test or review case (specification, section 13), the
+  last three the reset mends of commit 3c0167f, whose bench cases
+  (reset_edge in run core_reset, apb_reset_pulse in run apb_reset) fail on
+  the RTL before it and pass after it.
+- The interface's bounds on register and RSS access times and on ready
+  after a core reset (interface, sections 5 and 6.1), held by bench checks
+  in every run.
+- The hold and delay cell share counted over every kind of cell that the
+  flow inserts, on the A0 and A1 databases of both levels, with a damaged
+  case for each kind.
 - The review cases R12 to R24, each with its bench run, model or run
   (doc/design_review.rst). The late changes, R11 among them, have had a
   review of their own.
@@ -229,6 +284,22 @@ rests on the typical-only SRAM views is an estimate.
   seen to fail on its case in tests/cases.
 
 ### Open
+
+- Top setup after the reset mends: -214.4 ps at SS in run 109, behind the
+  status copy `sweep_done_registers_q`, which the placer now puts in the
+  west strip beside the row registers (section 4 of
+  runs/release_1_0_fourth.rst); holding it beside the register block
+  through global placement, or a second register stage there, has not
+  been tried.
+- The top's port reset synchronizer (commit 3c0167f) stands in the column
+  channel on its late root, 65.6 ps from the port registers' mean at SS,
+  and its path to `lk0_rsp_valid` misses by 114.9 ps at SS; the gates
+  drive 34 output ports without a buffer (electrical). Output buffers on
+  those ports and a synchronizer beside each edge's ports are the next
+  flow and RTL steps; neither has been tried.
+- The A1 top on run 109 and its sign-off, and the A1 top's cell mix, have
+  not been made; the A1 top figures below rest on run 98 (before the
+  mends).
 
 - Top setup: -57.8 ps at SS in run 88, the result collector's buffer
   3 valid flag into buffer 4's owed count through 17 cells, with its
