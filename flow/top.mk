@@ -140,7 +140,7 @@ top-power-sources: $(TOP_BUILD)/floorplan/$(TOP).odb
 # Placement and first global route
 # ----------------------------------------------------------------------
 
-TOP_PLACE_IN := $(TOP_BUILD)/floorplan/$(TOP).odb flow/top/place.tcl flow/top/units.tcl flow/common/port_buffers.tcl $(TOP_SLICE_LIB) $(TOP_COMMON)
+TOP_PLACE_IN := $(TOP_BUILD)/floorplan/$(TOP).odb flow/top/place.tcl flow/top/units.tcl flow/common/port_buffers.tcl flow/top/output_buffers.tcl $(TOP_SLICE_LIB) $(TOP_COMMON)
 
 $(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/floorplan/$(TOP).odb FORCE
 	@$(call stamp,$@,$(TOP_PLACE_IN),$(FLOW_THREADS))

@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/top/constraint_checks.tcl
 source flow/common/reports.tcl
 source flow/common/port_buffers.tcl
+source flow/top/output_buffers.tcl
 
 read_db $::env(FLOORPLAN_DB)
 foreach lib $::env(SS_LIBS) {
@@ -42,6 +43,12 @@ set density 0.55
 # can take hold repair and every input port meets a buffer. buffer_ports
 # skips the clock and the inputs under case analysis.
 buffer_ports -inputs
+
+# Outputs come from registers, except the handshake outputs and the APB
+# read data and error, which pass the reset gates. Each of those gets a
+# buffer of its own, so that every output port meets a buffer or a
+# register; move_port_buffers then puts it beside its pin.
+buffer_gate_outputs BUFx2_ASAP7_75t_L
 
 # A quadratic start gives the south pins and the unit registers their
 # first positions

@@ -246,6 +246,19 @@ foreach pipe {0 1} {
     lappend lookup_rules $pattern $pin $width port_y
   }
 }
+
+# The port reset synchronizer gates the four lookup handshake outputs and
+# the two on the host edge. It stands among the lookup registers at the
+# mean height of the four lookup pins, whose budget is the tighter one, so
+# that its clock comes from the same band as theirs. Left to the placer,
+# it settled in the column channel on that channel's own late root, 65.6 ps
+# from the port registers' mean arrival at SS, and its path to
+# lk0_rsp_valid missed the output budget by 114.9 ps (run 109).
+proc lookup_handshake_y {unused} {
+  set ys [lmap name {lk0_req_ready lk1_req_ready lk0_rsp_valid lk1_rsp_valid} {port_y $name}]
+  return [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+lappend lookup_rules {^u_port_reset_sync\.(?:first|second)_stage_n_reg()$} handshake 1 lookup_handshake_y
 # Packed at half density, since at 0.7 the strip's vertical layers
 # overflowed around the two blocks in the first global route
 set lookup_edge 14.5
@@ -337,6 +350,18 @@ set value_pairs [lmap inst [unit_registers {u_registers.register_value_q*}] {
   list $inst [expr {$south_y / 2}]
 }]
 pack_registers value $value_pairs [expr {$die_width / 2 - 15.0}] [expr {$die_width / 2 + 15.0}] 0.5
+
+# The register block's copy of the sweep status feeds the access check,
+# whose write strobe clears the counters in both strips. It stands beside
+# the value register, since its own input comes from the row registers in
+# the west strip and has a whole cycle through one AND. Only seeded with
+# the block, it settled in the west strip beside the row registers, 340 um
+# from the block, and missed setup at the east counters' clock gates by
+# 214.4 ps (run 109; seeded in the south strip alone, run 111, the same).
+set status_pairs [lmap inst [unit_registers {sweep_done_registers_q_reg}] {
+  list $inst [expr {$south_y / 2}]
+}]
+pack_registers status $status_pairs [expr {$die_width / 2 + 15.6}] [expr {$die_width / 2 + 18.6}] 0.5
 
 # ----------------------------------------------------------------------
 # Unit seeds
