@@ -189,30 +189,19 @@ set clock_x [expr {0.012 + 0.048 * round(([lindex $column_x 0] + $slice_width + 
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_length / 2}]] \
   -pin_size [list $pin_width $pin_length]
 
-# rst_n at the west end of the south edge. Both of its core-domain
-# synchronizers stand in the west strip (the port reset synchronizer among
-# the lookup registers), and the bound on its spread counts from the mean
-# register clock arrival, which leaves about 190 ps of the 889 at SS.
-# Placed by the pin placer at the middle of the edge, it lay 410 um from
-# the port reset synchronizer and missed the bound by 87 ps on the global
-# routes (run 113).
-set reset_x [expr {0.012 + 0.048 * round((12.0 - 0.012) / 0.048)}]
-place_pin -pin_name rst_n -layer M5 -location [list $reset_x [expr {$pin_length / 2}]] \
-  -pin_size [list $pin_width $pin_length]
-
-# APB, the APB reset, test and scan along the south edge, placed by the
-# pin placer near their logic
+# APB, resets, test and scan along the south edge, placed by the pin
+# placer near their logic
 set south_ports {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {![regexp {^(lk[01]_|host_|clk$|rst_n$)} $name]} {
+  if {![regexp {^(lk[01]_|host_|clk$)} $name]} {
     lappend south_ports $name
   }
 }
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 \
   -corner_avoidance 2.0
-puts "pins: $west_pins west, $east_pins east, [expr {[llength $south_ports] + 2}] south"
+puts "pins: $west_pins west, $east_pins east, [expr {[llength $south_ports] + 1}] south"
 
 # ----------------------------------------------------------------------
 # Power grid
