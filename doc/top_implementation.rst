@@ -219,8 +219,11 @@ given in the following table.
    =============================  =====  ==============================  =========
    Registers                      Count  Place                           Density
    =============================  =====  ==============================  =========
-   Window entries, ready and      2,894  West strip, x 0.6 to 14.5 um,   0.5
-   result (``lk?_rsp_*``)                beside the lookup pins
+   Window entries, ready,         2,864  West strip, x 0.6 to 14.5 um,   0.5
+   result (``lk?_rsp_*``) and            beside the lookup pins, the
+   the port reset synchronizer           synchronizer at the mean
+                                         height of the four lookup
+                                         handshake pins
    Request register of each       354    West strip, x 15.1 to 20.5 um,  0.5
    pipe (``req0_*``, ``req1_*``)         beside its own window, at the
                                          height of its lookup pins
@@ -232,6 +235,9 @@ given in the following table.
    their read value register             registers
    Value register of the          32     South strip, under the column   0.5
    configuration read                    channel
+   Status copy of the register    1      South strip, beside the value   0.5
+   block (``sweep_done_``                register
+   ``registers_q``)
    =============================  =====  ==============================  =========
 
 The request register of each pipe takes the pick of that pipe's window, so
@@ -247,7 +253,16 @@ middle, because at 85 um the strip overflowed just above them. The value
 register of the configuration read takes its inputs from both strips, and
 only seeded, it settled in the column channel beside row 0 (run 50), from
 where its nets crossed slice 1, so it is packed in the south strip. The
-remaining registers of each unit are seeded into their strip, as the
+register block's copy of the sweep status feeds the access check, whose
+write strobe clears the counters in both strips; only seeded with the
+block, it settled in the west strip beside the row registers that feed it,
+340 um from the block, and missed setup by 214.4 ps (run 109), so it is
+packed beside the value register. The port reset synchronizer gates the
+four lookup handshake outputs, whose budget is the tighter, and the two on
+the host edge; left to the placer, it settled in the column channel on
+that channel's own clock root, 65.6 ps from the port registers' mean
+arrival (run 109), so it is packed with the lookup registers and hangs on
+their band's root. The remaining registers of each unit are seeded into their strip, as the
 following table gives, and the timing-driven placement starts from there.
 
 .. table:: Unit seeds
@@ -267,6 +282,14 @@ following table gives, and the timing-driven placement starts from there.
 
 Wires are estimated on M4 and M5 by direction (about 20 ohm/um), because the
 strips' long nets run there, where the platform's average assumes 32 ohm/um.
+
+Before placement every switching input gets a buffer, and so does each of
+the 39 outputs that leave a gate rather than a register or a register's
+inverter: the APB read data and error behind the APB side's reset gate and
+the six handshake outputs behind the port reset gate
+(flow/top/output_buffers.tcl). After global placement each port buffer is
+moved beside its pin, so that every port meets a buffer or a register and
+the long wire behind it becomes an internal net that the repairs buffer.
 
 Fences (exclusive regions) were tried first. The global placer diverged on
 them (GPL-0305), and when they were set after global placement, legalization

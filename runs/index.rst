@@ -137,6 +137,10 @@ The runs are listed in the order they were made.
    110  top    global, RTL of 15e71a5   -80.3 GR   --           --         --        n/r    --             release_1_0_fourth
    111  top    global, seeded, stopped  -138.8 GR  --           --         --        n/r    --             release_1_0_fourth
    112  top    A1 ECO on 109, stopped   -214.4 E   -71,307 E    +1.6 E     --        n/r    --             release_1_0_fourth
+   113  top    final, reset placement   -99.6      -10,160      -0.8       785       0      --             top_reset_placement
+   114  top    global, hold-cell trim   -88.0 GR   -2,554 GR    -0.7 GR    898       n/r    --             top_reset_placement
+   115  top    final, rst_n west        -92.3      -10,964      -23.2      906       0      --             top_reset_placement
+   116  top    A1 ECO on 113            -96.8      -9,624       -1.1       --        145    --             top_reset_placement
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -350,3 +354,13 @@ in the south strip; GR marks the slack of the stage's last global route
 (run 111: its first round). Run 112, the A1 ECO on run 109, was stopped
 in its detailed route, and its figures, marked E, are the ECO's own after
 its repairs.
+
+Runs 113 to 116 are given in runs/top_reset_placement.rst: run 113 is the
+top with the status copy, the port reset synchronizer and the gated
+outputs' buffers of commit 8d75912, run 114 its global stage again with
+the hold-cell trim (not committed), run 115 the top with ``rst_n`` at the
+west end of the south edge (commit 76c80cd, taken back by commit 1f843d2),
+and run 116 the A1 ECO on run 113. Run 113's hold is the final stage's
+worst of SS and FF, run 116's with A1's 10 ps; the overflow is that of
+the global stage's last route.
+

@@ -43,14 +43,14 @@ fsc_top,bench_window_start_ns,8819.8
 fsc_top,cell_area_um2,5421.11
 fsc_top,core_area_um2,168537
 fsc_top,die_area_um2,168748
-fsc_top,excepted_endpoints,5054
+fsc_top,excepted_endpoints,3188
 fsc_top,exceptions,10
-fsc_top,hold_slack_ns,0.000737
+fsc_top,hold_slack_ns,-0.000634
 fsc_top,max_delays_ns,12.489
 fsc_top,outline_ratio,2
 fsc_top,period_ns,0.889
-fsc_top,power_mw,16.3838
-fsc_top,setup_slack_ns,-0.057804
+fsc_top,power_mw,15.8033
+fsc_top,setup_slack_ns,-0.099583
 fsc_top,synth_cells,16906
 fsc_top,timed_endpoints,63176
 fsc_top,wire_length_um,963677

@@ -28,8 +28,61 @@ top run 98 and the A0 top ECO run 99 from the flow of commit 36201d0
 (runs/top_route_eco.rst), and slice runs 100 to 102 from commits fbeac7b,
 28bcfae and 34b61ce (runs/slice_delay_cones.rst), runs 103 to 106
 from commit a4a1156 with the A1 fix of commit 7c0b442 (the third release
-run), and runs 107 to 112 from commit 53b6348 (the fourth release run,
-runs/release_1_0_fourth.rst).
+run), runs 107 to 112 from commit 53b6348 (the fourth release run,
+runs/release_1_0_fourth.rst), and runs 113, 114 and 116 from the flow of
+commit 8d75912 and run 115 from commit 76c80cd
+(runs/top_reset_placement.rst).
+
+The top after the reset mends, on slice run 107's views
+(runs/top_reset_placement.rst): `make top-gds FLOW_THREADS=8` at commit
+8d75912 (run 113), which packs the register block's status copy beside the
+block and the port reset synchronizer among the lookup registers, and
+gives each output that leaves a gate a buffer beside its pin, then `make
+top-a1-gds FLOW_THREADS=8` on it (run 116):
+
+- Top (run 113): routed with no marker in 55 minutes (run 109: 145 minutes
+  and 18 markers). Final stage: setup -99.6 ps at SS at 321 endpoints
+  (-10,160 ps in all; run 109: -214.4 ps, 1,686 and -72,337 ps), the
+  dispatcher's pick from pipe 0's slice bits into pipe 1's request
+  register, whose launch clock comes 55 ps after its capture clock net of
+  reconvergence pessimism; hold -0.8 ps at FF; 8 pins over 250 ps at SS
+  (339.4 ps at a repeater). The port registers stand within 18.4 ps of the
+  top flops' mean at SS, and every port meets a buffer or a register.
+- The top's sign-off (run 113, `signoff run signoff/fsc_top.toml -j 6`)
+  FAILS with 25 checks passed, clocks, routing, LVS, the grid, power (15.8
+  mW without the slices' power) and ir (1.49% on VDD, 1.39% on VSS without
+  the slices' power) among them, on record alone (setup, power and the
+  excepted endpoints moved, written since by `signoff run signoff/fsc_top.toml --only exceptions,power,slack --record`). Open are slack (setup -99.6 ps at
+  SS; recovery -53.0 ps at SS from `rst_n` into the port reset
+  synchronizer, 410 um from the pin; hold -0.6 ps at FF at one lookup
+  input), electrical (8 pins over 250 ps at SS), levels and the DRC
+  'tool:' row.
+- A1 top (run 116): 440 cells added (1.40% of the A0 standard cells, no
+  kept cell changed); setup -96.8 ps at SS (A0's pick path) and A1 hold
+  -1.1 ps at FF with A1's 10 ps on its final stage; 6 pins over 250 ps
+  (287.1 ps). Its detailed route left 38 markers in the west strip's
+  crowded box, and its route-fix stage ended with 145 there, so the A1
+  top is not routed clean (run 98 on run 88 was).
+- The own checks on run 113: the top's 56 scan chains flush, four-state
+  passes, hold and delay cells 5.9% (2,358 resizer hold, 545 port hold
+  and 338 clock-tree delay cells), SLVT 4.6% and the channels pass; flat
+  timing fails (setup -99.6 ps at SS in func and capture; hold -13.7 ps at
+  FF in func and capture and -21.9 ps at FF in shift, inside slice 1 from
+  `scan_in[6]`). On the A1 databases the hold and delay cells are 4.4% of
+  the slice (run 108) and 5.9% of the top (run 116), SLVT 3.9% and 4.5%.
+- Hand-off views (`make handoff`, and `HANDOFF_REVISION=a1`) of runs
+  107, 113, 108 and 116: each SDC read back in a fresh session gives the
+  final stage's slack at SS in func (slice setup -80.80 ps, hold -14.72
+  ps; top -99.58 and +19.93 ps; A1 slice -80.81 and -19.74 ps; A1 top
+  -96.82 and +17.37 ps).
+- Run 115 places `rst_n` at the west end of the south edge (commit
+  76c80cd): its global stage ends at -45.4 ps (run 113: -87.0 ps, the
+  reset path), but with an overflow of 906 (run 113: 785) its route took
+  all thirty passes and 122 minutes at 6 threads and left 15 markers,
+  which its route-fix stage cleared. Its final stage gives setup -92.3 ps
+  at SS on the same pick path, but hold -23.2 ps at FF and -10.1 ps at SS,
+  so it is not taken further. Commit 1f843d2 takes the pin back out of the flow, so that the
+  flow in the tree is the one that built runs 113 and 116.
 
 The fourth release run, `make signoff FLOW_THREADS=8 SIGNOFF_CORES=6` at
 commit 53b6348, lays both levels out again on the reset mends of commit
@@ -203,24 +256,24 @@ rests on the typical-only SRAM views is an estimate.
 | Coverage of lines and branches | at least 90% | 99.7% of lines, 99.6% of branches | same RTL | `signoff` coverage | met, in CI |
 | Mutants caught, all and control | at least 85% and 70% | top 93.3% (28 of 30), 95% (19 of 20); slice 93.3%, 95% | same RTL | `signoff` mutants | met |
 | Slice size | about 20,000 cells | 21,331 synthesized, 30,833 placed and routed (run 101, delay cones); 19,127 and 28,396 (run 86) (without taps and fillers) | 28,814 (run 73) | `signoff` size, own change count | QUEUE_DEPTH 5 chosen for it |
-| Top size, own logic | about 16,000 cells | 16,906 synthesized; 31,452 standard cells routed in run 88 (31,538 in run 81), without taps and fillers | 491 cells added (run 98; 927 added or resized in run 74) | `signoff` size, own cell mix check | |
+| Top size, own logic | about 16,000 cells | 16,978 synthesized; 31,410 standard cells routed in run 113 (31,452 in run 88 and 31,538 in run 81), without taps and fillers | 491 cells added (run 98; 927 added or resized in run 74) | `signoff` size, own cell mix check | |
 | Slice starting utilization | 52% | 51.8% | -- | own cell mix check on the floorplan | met |
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | runs 101 and 107: -80.8 ps at SS (188 endpoints, the writer's row parity into a data SRAM's write data), outputs -49.2 ps; run 78 and 86: -118.7 ps (a data SRAM's read data into `rsp_queue`), outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | runs 101 and 107: -14.7 ps at SS, -19.3 ps at FF (`scan_in[5]` into a chain head, `fill_data` into `fill_out_data`); run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 102: -16.9 ps at SS, -20.6 ps at FF (final stage); run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 109 (reset mends): setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
-| Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (runs 101 and 107); top 65.6 ps at SS on run 109's final stage, 1 of 1,376 over (the port reset synchronizer in the column channel); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
-| Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
-| Hold buffers | under 10% of cell area | hold and delay cells of every kind the flow makes: slice 4.2% (run 107); top 7.3% (run 109: 2,865 resizer hold, 664 port hold and 483 clock-tree delay cells); resizer hold buffers alone: slice 3.6% (run 101), 2.8% (runs 78 and 86), top 4.3% (runs 81 and 88) | hold and delay cells of every kind: slice 4.4% (run 108); the A1 top on run 109 has not been made | own cell mix check (A1 with `make check-cell-mix-a1`) | met for the slice at A0 and A1 |
-| SLVT share | at most 25% of cells | slice 3.9% (run 101), 3.8% (runs 78 and 86); top 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
-| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
-| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
-| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 900, all flush (runs 86 and 88) | -- | own scan shift script | met |
-| Flat timing | no negative slack | runs 107 and 109: setup -214.4 ps at SS in func and capture (the top's own path), hold -13.8 ps at FF in every mode; runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
-| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core edges, runs 81 and 88) | -- | own script (Icarus) | met |
-| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, runs 102 and 108); slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
+| Setup and hold, top | no negative slack | run 113 (reset mends, placement of commit 8d75912): setup -99.6 ps at SS (321 endpoints, the dispatcher's pick from `port0_slice` into `req1_key`), recovery -53.0 ps at SS (`rst_n` into the port reset synchronizer), hold -0.8 ps at FF on the final stage and -0.6 ps at one endpoint at sign-off; run 109: setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 116: setup -96.8 ps at SS (A0's pick path), A1 hold -1.1 ps at FF with 10 ps on the final stage; run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
+| Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (runs 101 and 107); top 18.4 ps at SS, none over (run 113); top 65.6 ps at SS on run 109's final stage, 1 of 1,376 over (the port reset synchronizer in the column channel); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
+| Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 55.7 ps (run 113), 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 113 8 pins over 250 ps at SS, 3 at TT and FF (339.4 ps at a repeater); run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 116: 6 pins over 250 ps on the final stage (287.1 ps), 66 over 170 ps; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
+| Hold buffers | under 10% of cell area | hold and delay cells of every kind the flow makes: slice 4.2% (run 107); top 5.9% (run 113: 2,358 resizer hold, 545 port hold and 338 clock-tree delay cells); top 7.3% (run 109: 2,865 resizer hold, 664 port hold and 483 clock-tree delay cells); resizer hold buffers alone: slice 3.6% (run 101), 2.8% (runs 78 and 86), top 4.3% (runs 81 and 88) | hold and delay cells of every kind: slice 4.4% (run 108); top 5.9% (run 116) | own cell mix check (A1 with `make check-cell-mix-a1`) | met for both levels at A0 and A1 |
+| SLVT share | at most 25% of cells | slice 3.9% (run 101), 3.8% (runs 78 and 86); top 4.6% (run 113), 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
+| Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 113 1.49% VDD, 1.39% VSS without the slices' power; run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
+| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 113: no router violation after the route, LVS and grid pass, DRC but for the 758 M4.W.3 markers ('tool:' row); run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 116: 145 router violations in the west strip's crowded box after the route-fix stage (38 after the ECO's route); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
+| Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 903, all flush (runs 107 and 113; 78 to 900 in run 88) | -- | own scan shift script | met |
+| Flat timing | no negative slack | runs 107 and 113: setup -99.6 ps at SS in func and capture (the top's own path), hold -13.7 ps at FF in func and capture and -21.9 ps at FF in shift (inside slice 1 from `scan_in[6]`); runs 107 and 109: setup -214.4 ps at SS in func and capture, hold -13.8 ps at FF in every mode; runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
+| Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core and 36 APB edges, run 113; runs 81 and 88) | -- | own script (Icarus) | met |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, runs 102 and 108); top 1.40% (440 cells, run 116); slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | top run 113: FAIL on record alone (25 pass; the moved figures written since by a --record run; slack, electrical, levels and the DRC 'tool:' row open); fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
 
 ### Closed
 
@@ -236,6 +289,13 @@ rests on the typical-only SRAM views is an estimate.
 - The hold and delay cell share counted over every kind of cell that the
   flow inserts, on the A0 and A1 databases of both levels, with a damaged
   case for each kind.
+- The top's placement after the reset mends (commit 8d75912, run 113):
+  the status copy `sweep_done_registers_q` packed beside the register
+  block (none of its paths among the failing ones; run 109: -214.4 ps),
+  the port reset synchronizer among the lookup registers (port registers
+  within 18.4 ps of the mean, clocks pass; run 109: 65.6 ps) and a buffer
+  beside the pin of each output that leaves a gate (every port meets a
+  buffer or a register at sign-off; run 109: 34 did not).
 - The review cases R12 to R24, each with its bench run, model or run
   (doc/design_review.rst). The late changes, R11 among them, have had a
   review of their own.
@@ -285,30 +345,26 @@ rests on the typical-only SRAM views is an estimate.
 
 ### Open
 
-- Top setup after the reset mends: -214.4 ps at SS in run 109, behind the
-  status copy `sweep_done_registers_q`, which the placer now puts in the
-  west strip beside the row registers (section 4 of
-  runs/release_1_0_fourth.rst); holding it beside the register block
-  through global placement, or a second register stage there, has not
-  been tried.
-- The top's port reset synchronizer (commit 3c0167f) stands in the column
-  channel on its late root, 65.6 ps from the port registers' mean at SS,
-  and its path to `lk0_rsp_valid` misses by 114.9 ps at SS; the gates
-  drive 34 output ports without a buffer (electrical). Output buffers on
-  those ports and a synchronizer beside each edge's ports are the next
-  flow and RTL steps; neither has been tried.
-- The A1 top on run 109 and its sign-off, and the A1 top's cell mix, have
-  not been made; the A1 top figures below rest on run 98 (before the
-  mends).
+- Top setup after the reset mends: -99.6 ps at SS in run 113, the
+  dispatcher's pick from pipe 0's slice bits into pipe 1's request
+  register, which loses some 55 ps between the global stage (-35.1 ps) and
+  the routed database, where its launch clock comes later and its capture
+  clock earlier (run 115: -92.3 ps on the same path). Run 88, before the
+  mends and on the older slice views, gave -57.8 ps.
+- The recovery bound on `rst_n` (one period from the mean register
+  arrival): -53.0 ps at SS in run 113 into the port reset synchronizer,
+  410 um from the pin at the middle of the south edge. The pin at the west
+  end (run 115) takes the path off the worst list, but that run's route
+  needed all thirty passes and its hold fell to -23.2 ps at FF; a pin
+  placer constraint that keeps the run's other pins where run 113 has
+  them has not been tried.
+- Top hold: -0.6 ps at FF at one lookup input at sign-off (run 113).
+- Top transitions: 8 pins over 250 ps at SS in run 113 (339.4 ps at a
+  repeater; run 88: 19). The top repairs them on its global routes only.
+  The ECO stage that repairs them on the extracted routes (make top-eco)
+  did not route clean in the west strip's crowded box (run 99) and is not
+  in the chain.
 
-- Top setup: -57.8 ps at SS in run 88, the result collector's buffer
-  3 valid flag into buffer 4's owed count through 17 cells, with its
-  capture clock 79 ps ahead of its launch clock (run 81: -97.1 ps, slice
-  6's through-response into pipe 0's result registers).
-- Top transitions: 19 pins over 250 ps at SS (run 88; 17 in run 81). The
-  top repairs them on its global routes only. The ECO stage that repairs
-  them on the extracted routes (make top-eco) does not route clean in the
-  west strip's crowded box (run 99) and is not in the chain.
 - The west strip's crowded box east of request register 1's block (x = 20
   to 23.5 um, y = 242 to 287 um): run 80 left 34 violations there, run
   87 left 4 (cleared by the route-fix stage in run 88), and every marker
@@ -336,12 +392,13 @@ rests on the typical-only SRAM views is an estimate.
   A1's 10 ps -14.1 ps at SS and -13.3 ps at 187 endpoints at FF in run 79),
   where the 700 ps input budget leaves no setup for a delay cell; port
   skew 48.6 ps at two registers.
-- Flat timing on the final netlists (runs 86 and 88): setup -118.7 ps (the
-  slice's own path), hold -1.2 ps at FF in func and -14.0 ps at FF in
-  shift.
+- Flat timing on the final netlists (runs 107 and 113): setup -99.6 ps
+  (the top's pick path), hold -13.7 ps at FF in func and -21.9 ps at FF in
+  shift, inside the slices (runs 86 and 88: -118.7 ps, -1.2 ps and -14.0
+  ps).
 - The slice's power and ir items: sign-off refuses the locked tag SRAM
   figure of 0.0 mW (signoff 1.6d, tried again on run 71, in the sign-offs
-  of runs 78, 85 and 86 and in runs of power and ir alone on runs 78 and 86; 'tool:' rows in
+  of runs 78, 85, 86 and 107 and in runs of power and ir alone on runs 78, 86 and 107; 'tool:' rows in
   signoff/pending); make check-ir-slice stands in.
 - The top's 758 M4.W.3 markers inside the slices' SRAM outlines, which the
   slice's own run leaves to the black box ('tool:' row; make check-top-drc
