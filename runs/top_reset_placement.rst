@@ -165,6 +165,11 @@ final stage gives setup -96.8 ps at SS (289 endpoints, -9,624 ps), A1 hold
 resizer hold, 545 port hold and 338 clock-tree delay cells; the ECO's own
 ``mend_hold`` added none) and SLVT 4.5% (``make check-cell-mix-a1``).
 
+A second pass of the route-fix script on the route-fix stage's output (its
+145 markers on 73 nets, at most twenty passes, in a scratch folder outside
+the build) went from 2,738 markers in its first pass to 309 in its eighth
+and was stopped there, so routing the box's nets again does not converge.
+
 5 Sign-off, own checks and hand-off
 ===================================
 

@@ -13,7 +13,7 @@ own Yosys and OpenROAD flow, driven by make.
 
 <img src="doc/pictures/fsc_top_routed.png" width="200" alt="Routed top">
 
-*The routed top of run 88 (290 x 581 um): two columns of four slices,
+*The routed top of run 113 (290 x 581 um): two columns of four slices,
 the lookup edge in the west strip, the host edge in the east strip.*
 
 ## Status
@@ -38,7 +38,9 @@ The top after the reset mends, on slice run 107's views
 8d75912 (run 113), which packs the register block's status copy beside the
 block and the port reset synchronizer among the lookup registers, and
 gives each output that leaves a gate a buffer beside its pin, then `make
-top-a1-gds FLOW_THREADS=8` on it (run 116):
+top-a1-gds FLOW_THREADS=8` on it (run 116). The slice and the A1 slice are
+runs 107 and 108 of the fourth release run, whose databases are unchanged,
+and their sign-offs below stand:
 
 - Top (run 113): routed with no marker in 55 minutes (run 109: 145 minutes
   and 18 markers). Final stage: setup -99.6 ps at SS at 321 endpoints
@@ -52,15 +54,16 @@ top-a1-gds FLOW_THREADS=8` on it (run 116):
   FAILS with 25 checks passed, clocks, routing, LVS, the grid, power (15.8
   mW without the slices' power) and ir (1.49% on VDD, 1.39% on VSS without
   the slices' power) among them, on record alone (setup, power and the
-  excepted endpoints moved, written since by `signoff run signoff/fsc_top.toml --only exceptions,power,slack --record`). Open are slack (setup -99.6 ps at
-  SS; recovery -53.0 ps at SS from `rst_n` into the port reset
+  excepted endpoints moved, written since by `signoff run
+  signoff/fsc_top.toml --only exceptions,power,slack --record`). Open are
+  slack (setup -99.6 ps at SS; recovery -53.0 ps at SS from `rst_n` into the port reset
   synchronizer, 410 um from the pin; hold -0.6 ps at FF at one lookup
   input), electrical (8 pins over 250 ps at SS), levels and the DRC
   'tool:' row.
 - A1 top (run 116): 440 cells added (1.40% of the A0 standard cells, no
   kept cell changed); setup -96.8 ps at SS (A0's pick path) and A1 hold
-  -1.1 ps at FF with A1's 10 ps on its final stage; 6 pins over 250 ps
-  (287.1 ps). Its detailed route left 38 markers in the west strip's
+  -1.1 ps at FF with A1's 10 ps on its final stage (-2.0 ps at five
+  lookup inputs at sign-off); 36 pins over A1's 180 ps at SS (287.1 ps). Its detailed route left 38 markers in the west strip's
   crowded box, and its route-fix stage ended with 145 there, so the A1
   top is not routed clean (run 98 on run 88 was).
 - The own checks on run 113: the top's 56 scan chains flush, four-state
@@ -81,8 +84,9 @@ top-a1-gds FLOW_THREADS=8` on it (run 116):
   all thirty passes and 122 minutes at 6 threads and left 15 markers,
   which its route-fix stage cleared. Its final stage gives setup -92.3 ps
   at SS on the same pick path, but hold -23.2 ps at FF and -10.1 ps at SS,
-  so it is not taken further. Commit 1f843d2 takes the pin back out of the flow, so that the
-  flow in the tree is the one that built runs 113 and 116.
+  so it is not taken further. Commit 1f843d2 takes the pin back out of
+  the flow, so that the flow in the tree is the one that built runs 113
+  and 116.
 
 The fourth release run, `make signoff FLOW_THREADS=8 SIGNOFF_CORES=6` at
 commit 53b6348, lays both levels out again on the reset mends of commit
@@ -99,7 +103,8 @@ repeats a cut RSS write with the next transfer's address and data):
   slack (A1 hold -24.3 ps at FF), clocks, power and ir open, after a
   --record run of the figures that the new slice flow moved; 163 cells
   changed (0.53%).
-- Top (run 109): routed without a marker after the route-fix stage and
+- Top (run 109, superseded by run 113 above): routed without a marker
+  after the route-fix stage and
   hold met (+2.2 ps at FF on the final stage), but setup -214.4 ps at SS
   at 1,686 endpoints, all twenty worst behind the register block's status
   copy `sweep_done_registers_q`, which the placer put in the west strip
@@ -261,10 +266,10 @@ rests on the typical-only SRAM views is an estimate.
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | runs 101 and 107: -80.8 ps at SS (188 endpoints, the writer's row parity into a data SRAM's write data), outputs -49.2 ps; run 78 and 86: -118.7 ps (a data SRAM's read data into `rsp_queue`), outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | runs 101 and 107: -14.7 ps at SS, -19.3 ps at FF (`scan_in[5]` into a chain head, `fill_data` into `fill_out_data`); run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 102: -16.9 ps at SS, -20.6 ps at FF (final stage); run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 113 (reset mends, placement of commit 8d75912): setup -99.6 ps at SS (321 endpoints, the dispatcher's pick from `port0_slice` into `req1_key`), recovery -53.0 ps at SS (`rst_n` into the port reset synchronizer), hold -0.8 ps at FF on the final stage and -0.6 ps at one endpoint at sign-off; run 109: setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 116: setup -96.8 ps at SS (A0's pick path), A1 hold -1.1 ps at FF with 10 ps on the final stage; run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
+| Setup and hold, top | no negative slack | run 113 (reset mends, placement of commit 8d75912): setup -99.6 ps at SS (321 endpoints, the dispatcher's pick from `port0_slice` into `req1_key`), recovery -53.0 ps at SS (`rst_n` into the port reset synchronizer), hold -0.8 ps at FF on the final stage and -0.6 ps at one endpoint at sign-off; run 109: setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 116: setup -96.8 ps at SS (A0's pick path), A1 hold with 10 ps -1.1 ps at FF on the final stage and -2.0 ps at 5 endpoints at sign-off; run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
 | Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (runs 101 and 107); top 18.4 ps at SS, none over (run 113); top 65.6 ps at SS on run 109's final stage, 1 of 1,376 over (the port reset synchronizer in the column channel); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
 | Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 55.7 ps (run 113), 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 113 8 pins over 250 ps at SS, 3 at TT and FF (339.4 ps at a repeater); run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 116: 6 pins over 250 ps on the final stage (287.1 ps), 66 over 170 ps; top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 113 8 pins over 250 ps at SS, 3 at TT and FF (339.4 ps at a repeater); run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 116: 36 pins over 180 ps at SS, 21 at TT, 19 at FF (287.1 ps at a slice pin); top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
 | Hold buffers | under 10% of cell area | hold and delay cells of every kind the flow makes: slice 4.2% (run 107); top 5.9% (run 113: 2,358 resizer hold, 545 port hold and 338 clock-tree delay cells); top 7.3% (run 109: 2,865 resizer hold, 664 port hold and 483 clock-tree delay cells); resizer hold buffers alone: slice 3.6% (run 101), 2.8% (runs 78 and 86), top 4.3% (runs 81 and 88) | hold and delay cells of every kind: slice 4.4% (run 108); top 5.9% (run 116) | own cell mix check (A1 with `make check-cell-mix-a1`) | met for both levels at A0 and A1 |
 | SLVT share | at most 25% of cells | slice 3.9% (run 101), 3.8% (runs 78 and 86); top 4.6% (run 113), 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
 | Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 113 1.49% VDD, 1.39% VSS without the slices' power; run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
