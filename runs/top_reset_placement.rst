@@ -196,8 +196,18 @@ run is OPEN) and the DRC 'tool:' row (758 M4.W.3 markers). A run of the
 layout and timing checks alone on run 113 before it had shown the clocks
 row of run 109 to be obsolete, and the row was removed.
 
-``signoff run signoff/fsc_top_a1.toml -j 6`` on run 116 was started at
-05:55.
+``signoff run signoff/fsc_top_a1.toml -j 6`` on run 116 (05:55 to 07:05)
+FAILS with 24 checks passed, clocks, the grid, frozen, power and ir (1.49%
+on VDD and 1.39% on VSS without the slices' power) among them. Routing
+fails on the 145 markers of the crowded box, LVS on the 13 shorts among
+them, and DRC on 6 M4.S.2 markers and one V4 spacing marker there, beside
+the 758 M4.W.3 markers of the 'tool:' row; the rows for these were written
+while the run went on, after it had read the list. Open are slack (setup
+-96.8 ps at SS, recovery -53.6 ps, A1 hold -2.0 ps at FF at five lookup
+inputs), electrical (36 pins over 180 ps at SS, 287.1 ps at
+``u_slice_2/req1_key[260]``), levels (the A1 slice's run is OPEN) and
+record (20 figures never recorded, and setup -96.8 ps against run 98's
+-62.0 ps).
 
 ``make own-checks`` on runs 107 and 113: the slice's 6 and the top's 56
 scan chains flush, four-state passes (8 control outputs known at 400 core

@@ -65,7 +65,14 @@ and their sign-offs below stand:
   -1.1 ps at FF with A1's 10 ps on its final stage (-2.0 ps at five
   lookup inputs at sign-off); 36 pins over A1's 180 ps at SS (287.1 ps). Its detailed route left 38 markers in the west strip's
   crowded box, and its route-fix stage ended with 145 there, so the A1
-  top is not routed clean (run 98 on run 88 was).
+  top is not routed clean (run 98 on run 88 was). Its sign-off (`signoff
+  run signoff/fsc_top_a1.toml -j 6`) FAILS with 24 checks passed, clocks,
+  the grid, power and ir (1.49% and 1.39% without the slices' power) among
+  them: routing, LVS (13 shorts) and DRC (6 M4.S.2 markers and 1 V4
+  spacing marker in that box, beside the 758 M4.W.3 of the 'tool:' row)
+  fail on those markers, each under a row of signoff/pending since; slack,
+  electrical, levels and record (20 figures never recorded and the moved
+  setup figure) are open.
 - The own checks on run 113: the top's 56 scan chains flush, four-state
   passes, hold and delay cells 5.9% (2,358 resizer hold, 545 port hold
   and 338 clock-tree delay cells), SLVT 4.6% and the channels pass; flat
@@ -278,7 +285,7 @@ rests on the typical-only SRAM views is an estimate.
 | Flat timing | no negative slack | runs 107 and 113: setup -99.6 ps at SS in func and capture (the top's own path), hold -13.7 ps at FF in func and capture and -21.9 ps at FF in shift (inside slice 1 from `scan_in[6]`); runs 107 and 109: setup -214.4 ps at SS in func and capture, hold -13.8 ps at FF in every mode; runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core and 36 APB edges, run 113; runs 81 and 88) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, runs 102 and 108); top 1.40% (440 cells, run 116); slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | top run 113: FAIL on record alone (25 pass; the moved figures written since by a --record run; slack, electrical, levels and the DRC 'tool:' row open); fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | top run 113: FAIL on record alone (25 pass; the moved figures written since by a --record run; slack, electrical, levels and the DRC 'tool:' row open); fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | A1 top run 116: FAIL (24 pass; routing, LVS and DRC on the 145 markers of the west strip's crowded box; slack, electrical, levels and record open); fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
 
 ### Closed
 
