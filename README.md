@@ -382,7 +382,10 @@ rests on the typical-only SRAM views is an estimate.
   87 left 4 (cleared by the route-fix stage in run 88), and every marker
   of the ECO routes of runs 90 and 97 to 99 lay there; the request
   registers' inverters fill that box, and setting them in their block
-  (run 83) has not been routed.
+  (run 83) has not been routed. The A1 ECO on run 113 (run 116) left 38
+  markers there and its route-fix stage 145, which fail the A1 top's
+  routing, LVS and DRC; a second route-fix pass outside the flow went to
+  309 markers in eight passes and was stopped.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
   tag SRAM figure, so the top's figures (run 88: 16.30 mW, 1.97%) leave it
