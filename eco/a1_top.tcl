@@ -8,10 +8,14 @@ source flow/common/reports.tcl
 source flow/top/corners.tcl
 source flow/slice/tree_procs.tcl
 source eco/a1_procs.tcl
-# Bins over 85% full are blocked while the changed cells are legalised
-# (legalize_changes, eco/a1_procs.tcl)
+source eco/a1_sizing.tcl
+# Bins over 70% full are blocked while the changed cells are legalised
+# (legalize_changes, eco/a1_procs.tcl). At 85%, 53 split buffers went into
+# request register 1's block in the west strip (x 19 to 25 um, y 233 to
+# 287 um), where 8 of the box's bins were blocked and 30 stand over 70%,
+# and the detailed route left markers there that did not converge.
 source flow/top/legal_procs.tcl
-set ::eco_full_bin_limit 0.85
+set ::eco_full_bin_limit 0.70
 
 read_db $::env(START_DB)
 set ::clock_tree_built 1
@@ -59,6 +63,14 @@ set_global_routing_layer_adjustment M2-M7 0.2
 set slew_margin 5
 set slew_target [expr {180 * (100 - $slew_margin) / 100.0}]
 unset_case_analysis [get_ports scan_en]
+# A resized cell leaves the resizer's parasitics stale (EST-0104 at the
+# next insert_buffer), so they are estimated and A0's extraction is read
+# again before any buffer goes in; the resized nets keep their wires.
+if {[size_slow_drivers $slew_target 6]} {
+  estimate_parasitics -placement
+  read_spef -corner ss $::env(START_SPEF_SS)
+  read_spef -corner ff $::env(START_SPEF_FF)
+}
 buffer_slow_ports $slew_target BUFx4_ASAP7_75t_L
 split_slow_nets $slew_target
 repair_design -slew_margin $slew_margin

@@ -179,7 +179,7 @@ A1_TOP_ECO_LIMIT ?= 40m
 # route stage (twenty): run 68 stopped after three with 3,338 violations
 # left, from 27,494 after the first.
 A1_TOP_CORNERS := flow/top/corners.tcl $(A1_SLICE_VIEWS)/$(SLICE)_ss.lib $(A1_SLICE_VIEWS)/$(SLICE)_ff.lib
-A1_TOP_ECO_IN  := $(A1_TOP_START).odb $(A1_TOP_START)_ss.spef $(A1_TOP_START)_ff.spef eco/a1_top.tcl \
+A1_TOP_ECO_IN  := $(A1_TOP_START).odb $(A1_TOP_START)_ss.spef $(A1_TOP_START)_ff.spef eco/a1_top.tcl eco/a1_sizing.tcl \
                   eco/a1_procs.tcl flow/top/legal_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) \
                   $(A1_TOP_CORNERS) $(TOP_COMMON)
 
@@ -207,18 +207,46 @@ $(A1_TOP_BUILD)/route_fix/$(TOP).odb: $(A1_TOP_BUILD)/route_fix/inputs.md5
 	  ROUTE_DRC=$(A1_TOP_BUILD)/eco/eco.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
 	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
 
+# A second round on the first round's clean routes, extracted again
+# (eco/a1_top_round2.tcl): it splits the nets that those routes left over
+# the limit and repairs hold, and its own route fix follows as above
+A1_TOP_ECO2_IN := $(A1_TOP_BUILD)/route_fix/$(TOP).odb eco/a1_top_round2.tcl eco/a1_procs.tcl \
+                  flow/top/legal_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl \
+                  flow/common/extract.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) $(A1_TOP_CORNERS) $(TOP_COMMON)
+
+$(A1_TOP_BUILD)/eco2/inputs.md5: $(A1_TOP_BUILD)/route_fix/$(TOP).odb FORCE
+	@$(call stamp,$@,$(A1_TOP_ECO2_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
+
+$(A1_TOP_BUILD)/eco2/$(TOP).odb: $(A1_TOP_BUILD)/eco2/inputs.md5
+	@$(call top_stage,{ ROUTED_DB=$(A1_TOP_BUILD)/route_fix/$(TOP).odb SPEF=$(dir $@)start.spef \
+	  $(OPENROAD) flow/common/extract.tcl \
+	  && DESIGN=$(TOP) STAGE_DIR=$(dir $@) START_DB=$(A1_TOP_BUILD)/route_fix/$(TOP).odb \
+	  START_SPEF=$(dir $@)start.spef $(a1_top_views) \
+	  SDC=$(TOP_SDC) A1_SDC=$(A1_TOP_SDC) FSC_MODE=func ECO_PLACED_DB=$(dir $@)placed.odb \
+	  timeout $(A1_TOP_ECO_LIMIT) $(OPENROAD) eco/a1_top_round2.tcl \
+	  && export ECO_ROUTE_ARGS="-droute_end_iter 19" && $(call eco_route,$(A1_TOP_BUILD)/eco2,$(TOP)); },eco)
+
+$(A1_TOP_BUILD)/route_fix2/inputs.md5: $(A1_TOP_BUILD)/eco2/$(TOP).odb FORCE
+	@$(call stamp,$@,$(A1_TOP_BUILD)/eco2/$(TOP).odb $(A1_TOP_BUILD)/eco2/eco.drc flow/top/route_fix.tcl \
+	  flow/common/checks.tcl,$(FLOW_THREADS) $(TOP_FIX_LAST_PASS))
+
+$(A1_TOP_BUILD)/route_fix2/$(TOP).odb: $(A1_TOP_BUILD)/route_fix2/inputs.md5
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(A1_TOP_BUILD)/eco2/$(TOP).odb \
+	  ROUTE_DRC=$(A1_TOP_BUILD)/eco2/eco.drc FIX_LAST_PASS=$(TOP_FIX_LAST_PASS) \
+	  $(OPENROAD) flow/top/route_fix.tcl,route_fix)
+
 # ----------------------------------------------------------------------
 # Top: filler, netlist, parasitics and GDS
 # ----------------------------------------------------------------------
 
-A1_TOP_FINAL_IN := $(A1_TOP_BUILD)/route_fix/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc $(A1_TOP_SDC) \
+A1_TOP_FINAL_IN := $(A1_TOP_BUILD)/route_fix2/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc $(A1_TOP_SDC) \
                    flow/top/final.tcl $(A1_TOP_CORNERS) $(TOP_COMMON)
 
-$(A1_TOP_BUILD)/final/inputs.md5: $(A1_TOP_BUILD)/route_fix/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc FORCE
+$(A1_TOP_BUILD)/final/inputs.md5: $(A1_TOP_BUILD)/route_fix2/$(TOP).odb $(A1_TOP_BUILD)/$(TOP)_a1.sdc FORCE
 	@$(call stamp,$@,$(A1_TOP_FINAL_IN),$(FLOW_THREADS) $(TOP_INSERTION) $(FF_LIBS))
 
 $(A1_TOP_BUILD)/final/$(TOP).odb $(A1_TOP_BUILD)/final/$(TOP).def &: $(A1_TOP_BUILD)/final/inputs.md5
-	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(A1_TOP_BUILD)/route_fix/$(TOP).odb \
+	@$(call top_stage,DESIGN=$(TOP) STAGE_DIR=$(dir $@) ROUTED_DB=$(A1_TOP_BUILD)/route_fix2/$(TOP).odb \
 	  $(a1_top_views) SDC=$(A1_TOP_BUILD)/$(TOP)_a1.sdc FSC_MODE=func \
 	  $(OPENROAD) flow/top/final.tcl,final)
 
