@@ -127,9 +127,12 @@ if {$mode ne "shift"} {
 # ----------------------------------------------------------------------
 
 # rst_n and presetn assert asynchronously and are released through the
-# reset synchronizers of both domains
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$apb_edge  0 [get_ports presetn]
+# reset synchronizers of both domains. Their delays count from the clocks'
+# source rather than from the registers' mean arrival: the bound below
+# ignores the clock latency at the synchronizers, so it is then the
+# reset's own spread from its pin.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk  0 [get_ports presetn]
 set reset_ports [get_ports {rst_n presetn}]
 
 # One core period bounds the spread of an asynchronous reset to the
