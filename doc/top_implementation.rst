@@ -696,11 +696,12 @@ let in, the worst setup paths were the slice bits of ``lk1_req_hash`` into
 ``u_dispatch.same_q`` (-83.4 ps). The hash leaves 258 ps after its 578 ps
 budget and the uncertainty, of which the port takes 74 ps into ten loads,
 seven gates 186 ps, and the 5% derates on the unshared clock path about
-75 ps. ``rst_n`` meets its 889 ps bound to
-the reset synchronizers by 137.6 ps. The bound counts the reference
-register's clock arrival (757 ps) into the port's arrival although it
-ignores clock latency, so it depends on the tree's insertion, while the
-port reaches its synchronizers in 16 ps.
+75 ps. ``rst_n`` and ``presetn`` take their input delays from the
+clocks' source, not from the registers' mean arrival, so that their 889 ps
+bound with the clock latency ignored counts from the pin (integration
+notes, section 4): on run 113 at SS, ``rst_n`` reaches the port reset
+synchronizer, 410 um from the pin, in 281 ps, and meets the bound by
+606.7 ps.
 
 11 Routing
 ==========
@@ -741,7 +742,18 @@ passes, all in the west strip's crowded box beside request register 1,
 which its route fix did not clear, where the route stage's own routes
 are clean after the route-fix stage (run 88). The route-fix stage routes
 again, in at most ten passes, the nets that the route stage's report
-names (flow/top/route_fix.tcl), and the final stage reads its routes. The
+names (flow/top/route_fix.tcl), and the final stage reads its routes.
+The A1 ECO (make top-a1-gds, eco/a1_top.tcl) works on the routed A0
+database and its extraction in two rounds. The first mends each net over
+A1's 180 ps less 5% by a larger buffer or inverter in the driver's place
+where that suffices on the extracted wire (eco/a1_sizing.tcl), splits the
+rest halfway between driver and loads, and repairs hold mode by mode with
+1 ps of margin and no setup below 5 ps; it blocks the 4.32 um bins that
+standing cells fill beyond 70% while it legalizes the changed cells, routes
+their nets globally and in detail in at most twenty passes, and a route fix
+follows. The second round (eco/a1_top_round2.tcl) extracts the first
+round's routes, splits the nets that those routes left over the limit,
+with no resizing, repairs hold again and routes as the first. The
 final stage places fillers of both flavours, writes the
 database, DEF and netlist, extracts the parasitics once and writes them as
 the SPEF of each corner, and reports timing, clocks and the transition
@@ -995,37 +1007,49 @@ routing, LVS, the grid, the clocks, the frozen items, power and the drop
 (1.91% and 1.95% without the slices' power) pass. Setup is A0's
 (-62.0 ps at SS), and 24 pins stand over 180 ps at SS.
 
+Run 113 (*Top: placement after the reset mends* in runs/) is the top
+after the reset mends on slice run 107's views, and runs 117 and 118 (*A1
+top: drivers sized first and a second round* in runs/) are its A1 ECO in
+one and in two rounds. Run 113 routes clean in 55 minutes. Its sign-off
+at the SDC whose reset delays count from the clocks' source is OPEN with
+25 checks passed, clocks, routing, LVS, the grid, power and the drop
+(1.49% on VDD and 1.39% on VSS without the slices' power) among them:
+setup is -99.6 ps at SS, hold -0.6 ps at FF at one lookup input, 8 pins
+stand over 250 ps at SS, and levels and the DRC 'tool:' row are open. Run
+118 adds 250 cells and resizes 272 (1.66% of the A0 standard cells) and
+routes clean. Its sign-off is OPEN with 26 checks passed, routing, LVS,
+the clocks, the frozen items, power and the drop among them: setup is
+A0's (-97.7 ps at SS), A1 hold -2.1 ps at FF at ten lookup inputs, 14
+pins stand over 180 ps at SS, and levels and the DRC 'tool:' row are
+open.
+
 13 Open points
 ==============
 
-The following points are open after runs 88 and 98.
+The following points are open after runs 113 and 118.
 
-* Setup: -57.8 ps at SS (389 endpoints in func), the result collector's
-  ``g_buffer[3].valid_q[0]`` into ``g_buffer[4].owed_q[1]`` through 17
-  cells, with the capture clock 79 ps ahead of the launch clock. In run
-  81 the worst was slice 6's through-response into pipe 0's result
-  registers (-97.1 ps).
-* Transitions: 19 pins over 250 ps at SS, 8 at TT and 14 at FF, the worst
-  345.5 ps at a repeater (``wire26829``) and 319.4 ps at slice 6's
-  ``req0_key[237]``. The top repairs transitions on its global routes
-  only.
-* The route's last violations: run 87's bounded route kept 4 markers
-  between two nets in the west strip's crowded box; the route-fix stage
-  clears them (run 88), and the third release run's top (run 105), made
-  from synthesis in one make with that stage in the chain, repeats run 88
-  exactly.
+* Setup: -99.6 ps at SS (394 endpoints in func). The failing endpoints
+  fall in three classes: the dispatcher's pick from the window's port
+  registers into the request registers (to -99.6 ps; 875 ps of data
+  through a buffer tree to 304 loads, launched 55 ps after the capture
+  clock net of reconvergence pessimism), the slices' through-responses
+  into the result port registers (to -78.3 ps), and the lookup inputs
+  into the window's port registers (to -20.5 ps). The request registers
+  have 153.7 ps of setup to spare towards the slices at SS, which a later
+  clock at their gates could take; the port registers must stay within
+  44.45 ps of the mean arrival and cannot.
+* Transitions: 8 pins over 250 ps at SS in A0 (339.4 ps at a repeater),
+  and in A1 40 pins over 170 ps on the final stage's extraction (243.1 ps
+  at worst), between request register 1's block and slice 0, where the
+  ECO's routes come out longer than the wires it judged.
+* Hold: -0.6 ps at FF at one lookup input in A0, and -0.5 ps with A1's
+  10 ps, at port registers whose setup slack is below a delay cell's cost.
 * Power and drop with the slices' current: sign-off counts each slice with
   its own run's power, which stops on the locked tag SRAM figure.
-* Flat timing across the hierarchy (runs 78 and 81): setup -118.7 ps at SS
-  in func and capture (the slice's own worst path), hold -7.0 ps at SS and
-  -6.1 ps at FF in func and capture, and -14.4 ps at FF in shift.
-* The west strip's crowded box (x = 20 to 23.5 um, y = 242 to 287 um)
-  routed clean in run 81 with run 80's placement, and why run 80's route
-  did not converge there was not traced. The request registers' inverters
-  fill that box; setting them beside their registers (run 83) has not
-  been routed.
-* The A1 top ECO on run 88 (run 98) routes clean, but keeps A0's setup
-  (-62.0 ps) and leaves 24 pins over 180 ps at SS. The A0 ECO on the
-  extracted routes (make top-eco), which took setup to -9.2 ps on its
-  own estimate, does not route clean in the west strip's crowded box
-  (run 99: 199 markers after twenty passes) and is not in the chain.
+* Flat timing across the hierarchy (runs 107 and 113): setup -99.6 ps at
+  SS in func and capture (the top's pick path), and hold inside the slice
+  (-13.7 ps at FF in func and capture, -21.9 ps at FF in shift).
+* The A0 ECO on the extracted routes (make top-eco) is not in the chain:
+  on run 87's routes it did not route clean in the west strip's crowded
+  box (run 99: 199 markers after twenty passes). Unlike the A1 ECO, it
+  sizes no driver before it splits a slow net.

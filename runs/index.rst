@@ -141,6 +141,10 @@ The runs are listed in the order they were made.
    114  top    global, hold-cell trim   -88.0 GR   -2,554 GR    -0.7 GR    898       n/r    --             top_reset_placement
    115  top    final, rst_n west        -92.3      -10,964      -23.2      906       0      --             top_reset_placement
    116  top    A1 ECO on 113            -96.8      -9,624       -1.1       --        145    --             top_reset_placement
+   117  top    A1 ECO, drivers sized    -96.5      -10,324      -0.6       --        0      --             top_a1_sizing
+   118  top    A1 ECO, second round     -97.7      -10,394      -0.5       --        0      --             top_a1_sizing
+   119  top    global, SDC of 1ea8e5b   -50.8 GR   -2,720 GR    -1.3 GR    n/r       n/r    --             top_a1_sizing
+   120  top    global, request skew     -60.2 GR   -4,740 GR    +0.3 GR    n/r       n/r    --             top_a1_sizing
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -364,3 +368,10 @@ and run 116 the A1 ECO on run 113. Run 113's hold is the final stage's
 worst of SS and FF, run 116's with A1's 10 ps; the overflow is that of
 the global stage's last route.
 
+Runs 117 and 118 are given in runs/top_a1_sizing.rst: run 117 is the A1
+ECO on run 113 with the drivers of slow nets sized before any split and
+bins over 70% blocked, and run 118 adds the second round on run 117's
+extracted routes (both commit 33c50d7); hold is the final stage's with
+A1's 10 ps. Runs 119 and 120 are the top's global stage alone at the SDC of commit
+1ea8e5b, without and with delay ahead of the request stage's clock gates
+(GR: the stage's last global route).

@@ -54,6 +54,26 @@ fsc_top,setup_slack_ns,-0.099583
 fsc_top,synth_cells,16906
 fsc_top,timed_endpoints,63176
 fsc_top,wire_length_um,963677
-fsc_top_a1,hold_slack_ns,0.001583
+fsc_top_a1,a1_change_share_pct,2.24451
+fsc_top_a1,bench_cycles,12983
+fsc_top_a1,bench_flood_latency_cycles,27
+fsc_top_a1,bench_flood_other_rate,0.863
+fsc_top_a1,bench_flood_wait_cycles,19
+fsc_top_a1,bench_hit_latency_cycles,12
+fsc_top_a1,bench_lookups_per_cycle,1.999
+fsc_top_a1,bench_window_end_ns,11486.8
+fsc_top_a1,bench_window_start_ns,8819.8
+fsc_top_a1,cell_area_um2,5470.46
+fsc_top_a1,core_area_um2,168537
+fsc_top_a1,die_area_um2,168748
+fsc_top_a1,excepted_endpoints,3188
+fsc_top_a1,exceptions,10
+fsc_top_a1,hold_slack_ns,-0.002058
+fsc_top_a1,max_delays_ns,12.489
+fsc_top_a1,outline_ratio,2
 fsc_top_a1,period_ns,0.889
-fsc_top_a1,setup_slack_ns,-0.061956
+fsc_top_a1,power_mw,15.8422
+fsc_top_a1,setup_slack_ns,-0.097712
+fsc_top_a1,synth_cells,16978
+fsc_top_a1,timed_endpoints,64060
+fsc_top_a1,wire_length_um,949301

@@ -29,9 +29,52 @@ top run 98 and the A0 top ECO run 99 from the flow of commit 36201d0
 28bcfae and 34b61ce (runs/slice_delay_cones.rst), runs 103 to 106
 from commit a4a1156 with the A1 fix of commit 7c0b442 (the third release
 run), runs 107 to 112 from commit 53b6348 (the fourth release run,
-runs/release_1_0_fourth.rst), and runs 113, 114 and 116 from the flow of
+runs/release_1_0_fourth.rst), runs 113, 114 and 116 from the flow of
 commit 8d75912 and run 115 from commit 76c80cd
-(runs/top_reset_placement.rst).
+(runs/top_reset_placement.rst), and the A1 top runs 117 and 118 from
+commit 33c50d7 (runs/top_a1_sizing.rst). The sign-offs of runs 113 and
+118, the own checks and the hand-off views below were made at commit
+1ea8e5b, whose SDC counts the reset ports' delays from the clocks' source;
+the databases were made before that commit, and `make` at it or later
+lays the top out again from synthesis, since every top stage stamps the
+SDC.
+
+The latest levels are slice run 107, A1 slice run 108, top run 113 and A1
+top run 118:
+
+- A1 top (run 118, `make top-a1-gds FLOW_THREADS=8` at commit 33c50d7 on
+  run 113): the ECO now mends a slow net by a larger driver where that
+  suffices on the extracted wire, splits the rest, blocks the bins over
+  70% while it legalizes, and runs a second round on its first round's
+  extracted routes. 250 cells added and 272 resized (1.66% of the A0
+  standard cells, no kept cell changed); routed clean in both rounds (run
+  116: 145 markers in the west strip's crowded box). Final stage: setup
+  -97.7 ps at SS (A0's pick path), A1 hold -0.5 ps at FF, 40 pins over
+  170 ps and none over 250 ps (243.1 ps; run 116: 287.1 ps). Hold and
+  delay cells 6.0%, SLVT 4.6%. Its sign-off (`signoff run
+  signoff/fsc_top_a1.toml -j 8 --record` at commit 1ea8e5b) is OPEN with 26
+  checks passed, routing, LVS, clocks, frozen, the grid, power and ir among
+  them, and its 23 figures written to runs/signoff.csv; slack (setup
+  -97.7 ps at SS, A1 hold -2.1 ps at FF at 10 lookup inputs), electrical
+  (14 pins over 180 ps at SS, 243.1 ps), levels and the DRC 'tool:' row
+  (the 758 M4.W.3 markers inside the SRAM outlines, which `make
+  check-top-drc-a1` finds there) are open, each under its row.
+- Top (run 113) at commit 1ea8e5b: sign-off OPEN with 25 checks passed,
+  record among them; slack (setup -99.6 ps at SS, hold -0.6 ps at FF at
+  one lookup input), electrical (8 pins over 250 ps at SS), levels and the
+  DRC 'tool:' row are open, each under its row. Recovery from `rst_n`
+  meets by 606.7 ps at SS (-53.0 ps under the old bound, which counted the
+  registers' mean clock arrival into the pin's time, so that about 229 ps
+  were left for the reset's spread instead of the one period that the
+  integration notes give).
+- Own checks (`make own-checks`) on runs 107 and 113 and `make
+  check-cell-mix-a1` on runs 108 and 118: scan shift, four-state, cell mix
+  (slice 4.2%, top 5.9%, A1 slice 4.4%, A1 top 6.0%), SLVT, channels and
+  the slice's drop pass; flat timing fails as before (setup -99.6 ps at SS,
+  hold -13.7 ps at FF in func and -21.9 ps at FF in shift inside slice 1).
+  Hand-off views of runs 113 and 118, each SDC read back with the final
+  stage's slack at SS in func (top -99.58 and +19.93 ps, A1 top -97.71 and
+  +20.03 ps); the slice's and the A1 slice's views stand.
 
 The top after the reset mends, on slice run 107's views
 (runs/top_reset_placement.rst): `make top-gds FLOW_THREADS=8` at commit
@@ -273,19 +316,19 @@ rests on the typical-only SRAM views is an estimate.
 | Channels between slices | at most 12 um | 11.964 um column, 2.97 um rows | -- | own channel check | met |
 | Setup, slice | no negative slack | runs 101 and 107: -80.8 ps at SS (188 endpoints, the writer's row parity into a data SRAM's write data), outputs -49.2 ps; run 78 and 86: -118.7 ps (a data SRAM's read data into `rsp_queue`), outputs -69.6 ps | run 73: -109.9 ps, outputs -76.6 ps; run 79: -119.2 ps, outputs -69.7 ps | `signoff` slack | open |
 | Hold, slice | no negative slack | runs 101 and 107: -14.7 ps at SS, -19.3 ps at FF (`scan_in[5]` into a chain head, `fill_data` into `fill_out_data`); run 78: -9.8 ps at SS, -8.2 ps at FF (`req0_hash[4]`, `fill_data[5]` into their registers) | with 10 ps, run 102: -16.9 ps at SS, -20.6 ps at FF (final stage); run 79: -14.1 ps at SS, -13.3 ps at FF (187 endpoints, `fill_data[5]`) | `signoff` slack | open |
-| Setup and hold, top | no negative slack | run 113 (reset mends, placement of commit 8d75912): setup -99.6 ps at SS (321 endpoints, the dispatcher's pick from `port0_slice` into `req1_key`), recovery -53.0 ps at SS (`rst_n` into the port reset synchronizer), hold -0.8 ps at FF on the final stage and -0.6 ps at one endpoint at sign-off; run 109: setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 116: setup -96.8 ps at SS (A0's pick path), A1 hold with 10 ps -1.1 ps at FF on the final stage and -2.0 ps at 5 endpoints at sign-off; run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
+| Setup and hold, top | no negative slack | run 113 (reset mends, placement of commit 8d75912): setup -99.6 ps at SS (321 endpoints, the dispatcher's pick from `port0_slice` into `req1_key`), hold -0.8 ps at FF on the final stage and -0.6 ps at one endpoint at sign-off; recovery from `rst_n` +606.7 ps at SS at commit 1ea8e5b (-53.0 ps under the old bound); run 109: setup -214.4 ps at SS (1,686 endpoints, the status copy `sweep_done_registers_q` into the east counters' clock-gate enables), hold +2.2 ps at FF on the final stage; run 88: setup -57.8 ps at SS (389 endpoints), the result collector's `g_buffer[3].valid_q[0]` into `g_buffer[4].owed_q[1]`; hold met at every corner (+0.9 ps at FF); the APB crossing's maximum delay meets. Run 81: setup -97.1 ps (slice 6's through-response into pipe 0's result registers), hold -3.0 ps at FF | run 118: setup -97.7 ps at SS (A0's pick path), A1 hold with 10 ps -0.5 ps at FF on the final stage and -2.1 ps at 10 endpoints at sign-off; run 116: setup -96.8 ps, A1 hold -1.1 ps at FF on the final stage and -2.0 ps at sign-off; run 98: setup -62.0 ps at SS (355 endpoints, A0's collector path), hold with 10 ps met at every corner; run 68: -1,956 ps on unfinished routes | `signoff` slack | open |
 | Port skew | 44.45 ps | slice 65.5 ps at SS, 351 of 3,568 over (runs 101 and 107); top 18.4 ps at SS, none over (run 113); top 65.6 ps at SS on run 109's final stage, 1 of 1,376 over (the port reset synchronizer in the column channel); 48.6 ps (runs 78 and 86), 2 of 3,566 over; top 22.6 ps at SS, 16.8 at TT, 13.6 at FF (run 88); 26.3 ps at SS in run 81 | slice 48.7 ps (run 73), 48.5 ps (runs 79 and 89); top passes (run 98) | `signoff` clocks | met for the top, open for the slice |
 | Clock transition | 60 ps at TT | slice passes (runs 71, 78 and 86); top 55.7 ps (run 113), 43.8 ps (run 88), 49.6 ps (run 81) | slice passes (runs 73, 79 and 89); top passes (run 98) | `signoff` clocks | met |
-| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 113 8 pins over 250 ps at SS, 3 at TT and FF (339.4 ps at a repeater); run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 116: 36 pins over 180 ps at SS, 21 at TT, 19 at FF (287.1 ps at a slice pin); top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
-| Hold buffers | under 10% of cell area | hold and delay cells of every kind the flow makes: slice 4.2% (run 107); top 5.9% (run 113: 2,358 resizer hold, 545 port hold and 338 clock-tree delay cells); top 7.3% (run 109: 2,865 resizer hold, 664 port hold and 483 clock-tree delay cells); resizer hold buffers alone: slice 3.6% (run 101), 2.8% (runs 78 and 86), top 4.3% (runs 81 and 88) | hold and delay cells of every kind: slice 4.4% (run 108); top 5.9% (run 116) | own cell mix check (A1 with `make check-cell-mix-a1`) | met for both levels at A0 and A1 |
+| Transition | 250 ps (A0), 180 ps (A1) | slice: run 71 3 pins over 250 ps, runs 75, 78 and 107 none; top: run 113 8 pins over 250 ps at SS, 3 at TT and FF (339.4 ps at a repeater); run 109 13 pins over 250 ps on the final stage (375.5 ps); run 88 19 pins over 250 ps at SS, 8 at TT and 14 at FF (345.5 ps at a repeater), run 81 17 (366.0 ps) | slice: run 73 passes, run 76 7 pins over 180 ps (183.5 ps), runs 79 and 89 pass; top run 118: 14 pins over 180 ps at SS, 13 at TT, 10 at FF (243.1 ps at a repeater between request register 1's block and slice 0); top run 116: 36 pins over 180 ps at SS, 21 at TT, 19 at FF (287.1 ps at a slice pin); top run 98: 24 pins over 180 ps at SS, 16 at TT, 10 at FF (300.0 ps at a repeater) | `signoff` electrical | met for the slice (runs 78, 79 and 89), open for the top |
+| Hold buffers | under 10% of cell area | hold and delay cells of every kind the flow makes: slice 4.2% (run 107); top 5.9% (run 113: 2,358 resizer hold, 545 port hold and 338 clock-tree delay cells); top 7.3% (run 109: 2,865 resizer hold, 664 port hold and 483 clock-tree delay cells); resizer hold buffers alone: slice 3.6% (run 101), 2.8% (runs 78 and 86), top 4.3% (runs 81 and 88) | hold and delay cells of every kind: slice 4.4% (run 108); top 6.0% (run 118), 5.9% (run 116) | own cell mix check (A1 with `make check-cell-mix-a1`) | met for both levels at A0 and A1 |
 | SLVT share | at most 25% of cells | slice 3.9% (run 101), 3.8% (runs 78 and 86); top 4.6% (run 113), 5.0% (run 88), 4.6% (run 81) | -- | own cell mix check | met |
 | Static IR drop | 0.5% slice, 2.5% top | slice: run 78 0.421% on both rails (own check, since sign-off refuses the locked tag SRAM figure); run 71 0.944% on VSS with the older grid. Top: run 113 1.49% VDD, 1.39% VSS without the slices' power; run 88 1.93% VDD, 1.97% VSS without the slices' power (east strip), with the rail feed of commit d468c5f; run 81 2.78% and 2.89% by the west slices' pin faces, where the rail via stacks were removed; run 49 2.24% and 2.14% with the slices' power | slice not run (same refusal); top run 98 1.91% VDD, 1.95% VSS without the slices' power | own IR check, `signoff` ir | met for the slice by the own check (runs 78 and 86); met for the top (run 88) without the slices' power |
-| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 113: no router violation after the route, LVS and grid pass, DRC but for the 758 M4.W.3 markers ('tool:' row); run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 116: 145 router violations in the west strip's crowded box after the route-fix stage (38 after the ECO's route); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
+| Router violations, LVS, DRC | clean | slice passes (runs 71, 75, 78 and 86); top run 113: no router violation after the route, LVS and grid pass, DRC but for the 758 M4.W.3 markers ('tool:' row); run 88: no router violation (run 87's 4 cleared by the route-fix stage), LVS and grid pass, DRC passes but for 758 M4.W.3 markers inside the slices' SRAM outlines ('tool:' row); run 81 the same with no fix needed | slice passes (runs 73, 79 and 89); top run 118: no router violation after either round, routing and LVS pass, DRC but for the 758 M4.W.3 markers of the 'tool:' row; top run 116: 145 router violations in the west strip's crowded box after the route-fix stage (38 after the ECO's route); top run 98: no router violation (the ECO's last 4 cleared by the route-fix stage), LVS and grid pass, DRC but for the same 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met for the slice and for the top (run 88) but for the 'tool:' row |
 | Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897, top 56 chains of 78 to 903, all flush (runs 107 and 113; 78 to 900 in run 88) | -- | own scan shift script | met |
 | Flat timing | no negative slack | runs 107 and 113: setup -99.6 ps at SS in func and capture (the top's own path), hold -13.7 ps at FF in func and capture and -21.9 ps at FF in shift (inside slice 1 from `scan_in[6]`); runs 107 and 109: setup -214.4 ps at SS in func and capture, hold -13.8 ps at FF in every mode; runs 86 and 88: setup -118.7 ps at SS (the slice's own path), hold -1.2 ps at FF in func and capture, -0.9 ps at SS and -14.0 ps at FF in shift; runs 78 and 81: hold -7.0 ps at SS in func | runs 89 and 98 with A1's 10 ps: setup -119.2 ps at SS, hold -6.1 ps at FF in func and capture, -6.0 ps at SS and -18.9 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core and 36 APB edges, run 113; runs 81 and 88) | -- | own script (Icarus) | met |
-| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, runs 102 and 108); top 1.40% (440 cells, run 116); slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
-| Full sign-off, every mode and corner | SIGNOFF PASS | top run 113: FAIL on record alone (25 pass; the moved figures written since by a --record run; slack, electrical, levels and the DRC 'tool:' row open); fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | A1 top run 116: FAIL (24 pass; routing, LVS and DRC on the 145 markers of the west strip's crowded box; slack, electrical, levels and record open); fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
+| A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, runs 102 and 108); top 1.66% (250 added and 272 resized, run 118), 1.40% (440 cells, run 116); slice 0.84% (241 cells, run 73) and 0.71% (203, runs 79 and 89); top 1.56% (491 cells, run 98), 2.86% (899) in run 68 | own change count, `signoff` frozen | met |
+| Full sign-off, every mode and corner | SIGNOFF PASS | top run 113 at commit 1ea8e5b: OPEN (25 pass; slack, electrical, levels and the DRC 'tool:' row open, each pending); at commit 8d75912 FAIL on record alone (since recorded); fourth release run: slice OPEN (run 107: 25 pass), top FAIL (run 109: 24 pass; clocks on the port reset synchronizer, record on three moved figures; slack, electrical, levels and the DRC 'tool:' row open); third release run: slice OPEN (run 103: 24 pass), top OPEN (run 105: 25 pass, every miss pending), lock not applicable in the clone; run 101 (latest slice flow): FAIL on record alone (since recorded), 23 pass; slice OPEN (run 78: 24 pass; run 86: 25 pass); top FAIL (run 88: 24 pass; ir and record fail only on run 81's ir row, removed, and the moved setup figure, since recorded; slack, electrical, levels and a DRC 'tool:' row open) | A1 top run 118: OPEN (26 pass, figures recorded; slack, electrical, levels and the DRC 'tool:' row open, each pending); A1 top run 116: FAIL (24 pass; routing, LVS and DRC on the 145 markers of the west strip's crowded box; slack, electrical, levels and record open); fourth release run: A1 slice OPEN (run 108: 26 pass, after a --record run of the moved figures); the A1 top on run 109 not made (run 112 stopped in its detailed route); third release run: A1 slice OPEN (run 104: 25 pass), A1 top FAIL (run 106: 23 pass; power, ir and levels on the A1 slice report its sign-off started too early to find, record on 19 unrecorded figures); slice OPEN (run 89: 26 pass); top run 98: FAIL with 17 passed, failing only on nine rows of run 68 that it clears (removed since), open slack, electrical, levels, record and the DRC 'tool:' row | `signoff run` | open |
 
 ### Closed
 
@@ -308,6 +351,15 @@ rests on the typical-only SRAM views is an estimate.
   within 18.4 ps of the mean, clocks pass; run 109: 65.6 ps) and a buffer
   beside the pin of each output that leaves a gate (every port meets a
   buffer or a register at sign-off; run 109: 34 did not).
+- The A1 top's routing after the reset mends (run 118, commit 33c50d7):
+  with slow nets mended by a larger driver first, bins over 70% blocked
+  and a second round on the first round's extracted routes, both rounds
+  route clean, and routing and LVS pass at sign-off (run 116: 145 markers,
+  13 shorts).
+- The reset ports' bound: their input delays count from the clocks'
+  source (commit 1ea8e5b), so that the one-period bound is the reset's
+  spread from its pin, as the integration notes give it; recovery meets at
+  every corner on run 113 (+606.7 ps at SS).
 - The review cases R12 to R24, each with its bench run, model or run
   (doc/design_review.rst). The late changes, R11 among them, have had a
   review of their own.
@@ -362,14 +414,15 @@ rests on the typical-only SRAM views is an estimate.
   register, which loses some 55 ps between the global stage (-35.1 ps) and
   the routed database, where its launch clock comes later and its capture
   clock earlier (run 115: -92.3 ps on the same path). Run 88, before the
-  mends and on the older slice views, gave -57.8 ps.
-- The recovery bound on `rst_n` (one period from the mean register
-  arrival): -53.0 ps at SS in run 113 into the port reset synchronizer,
-  410 um from the pin at the middle of the south edge. The pin at the west
-  end (run 115) takes the path off the worst list, but that run's route
-  needed all thirty passes and its hold fell to -23.2 ps at FF; a pin
-  placer constraint that keeps the run's other pins where run 113 has
-  them has not been tried.
+  mends and on the older slice views, gave -57.8 ps. The failing endpoints at
+  sign-off fall in three classes: the pick into the request registers (to
+  -99.6 ps), the slices' through-responses into the result port registers
+  (to -78.3 ps) and the lookup inputs into the window's port registers (to
+  -20.5 ps). The request registers have 153.7 ps to spare towards the
+  slices; two cells of delay
+  ahead of their 32 clock gates (run 120, a trial in a worktree, not
+  committed) ended the global stage at -60.2 ps against -50.8 ps without
+  them (run 119, the flow at commit 1ea8e5b), so it is not taken.
 - Top hold: -0.6 ps at FF at one lookup input at sign-off (run 113).
 - Top transitions: 8 pins over 250 ps at SS in run 113 (339.4 ps at a
   repeater; run 88: 19). The top repairs them on its global routes only.
@@ -378,22 +431,19 @@ rests on the typical-only SRAM views is an estimate.
   in the chain.
 
 - The west strip's crowded box east of request register 1's block (x = 20
-  to 23.5 um, y = 242 to 287 um): run 80 left 34 violations there, run
-  87 left 4 (cleared by the route-fix stage in run 88), and every marker
-  of the ECO routes of runs 90 and 97 to 99 lay there; the request
-  registers' inverters fill that box, and setting them in their block
-  (run 83) has not been routed. The A1 ECO on run 113 (run 116) left 38
-  markers there and its route-fix stage 145, which fail the A1 top's
-  routing, LVS and DRC; a second route-fix pass outside the flow went to
-  309 markers in eight passes and was stopped.
+  to 25 um, y = 233 to 287 um): every marker of the ECO routes of runs 90,
+  97 to 99 and 116 lay there. The A1 ECO of commit 33c50d7 routes clean
+  (runs 117 and 118), but the nets from that block to slice 0 come out of
+  its routes longer than the wires it judged: 14 pins over 180 ps at SS in
+  run 118 (243.1 ps).
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
   tag SRAM figure, so the top's figures (run 88: 16.30 mW, 1.97%) leave it
   out; run 49, with it, dropped 2.24%.
-- The A1 top (run 98): setup -62.0 ps at SS (A0's collector path, which
-  the ECO does not repair) and 24 pins over 180 ps at SS on nets that the
-  ECO's repairs took under 171 ps on their estimates; a second round on
-  the ECO's extraction, as the slice's ECO runs, has not been tried.
+- The A1 top (run 118): setup -97.7 ps at SS (A0's pick path, which the
+  ECO does not repair), A1 hold -2.1 ps at FF at 10 lookup inputs at
+  sign-off, whose setup slack (about 20 ps) is below the 30 ps that the
+  ECO allows a delay cell, and 14 pins over 180 ps at SS.
 - Slice clock tree on run 100's placement (run 101): the gated groups
   arrive 10 to 20 ps later than in run 86, which takes port skew to 65.5
   ps and hold to -19.3 ps at FF; the writer's row parity into the data
@@ -419,8 +469,9 @@ rests on the typical-only SRAM views is an estimate.
   slice's own run leaves to the black box ('tool:' row; make check-top-drc
   finds every one inside an outline).
 - The stage sections of both implementation documents describe the runs
-  up to 45 and 49; their sign-off and open-point sections follow runs 78
-  and 88 (the top's also run 98), as do the records under runs/.
+  up to 45 and 49; the slice's sign-off and open-point sections follow run
+  78 and the top's runs 113 and 118; the records under runs/ hold every
+  run.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
 - QUEUE_DEPTH 2 gives about 1.8 to 1.9 lookups a cycle, below the 1.9 target,
