@@ -348,8 +348,10 @@ A write to an RSS entry reaches the slice as an internal message on the fill
 path, between host messages. The transfer completes after the slice has taken
 it, so a lookup accepted after the transfer completes returns the new entry.
 When its slice holds its message credit, an RSS write completes within 5
-``pclk`` cycles of its setup phase or of the last beat of the host message under
-way, whichever is later. A slice takes its credit back within 20 cycles of the
+``pclk`` cycles of its setup phase, lengthened as for a register access, or of
+the last beat of each host message whose header is transferred before the end
+of the write's first access cycle (one or two cycles later in those same
+cases), whichever is later. A slice takes its credit back within 20 cycles of the
 last beat of its previous message, so while the host sends the beats of each
 message without a pause, an RSS write completes within 7 ``pclk`` cycles.
 
