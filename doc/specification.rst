@@ -1091,21 +1091,31 @@ its estimate fits as well.
 The ECO reads the routed A0 database and its extraction for each corner,
 the A0 SDC and the A1 addition, and repairs in the following order:
 
-1. A buffer at each port pin whose net exceeds 171 ps (180 ps less 5%).
-2. repair_design to the same target.
+1. At the top only, a larger LVT or RVT buffer or inverter in the place of
+   the driver of each net whose extracted transition exceeds 171 ps (180 ps
+   less 5%), where that brings the net's loads and the loads of the net in
+   front of it within 171 ps.
+2. A buffer at each port pin whose net exceeds 171 ps.
 3. A buffer halfway along each net whose extracted transition still exceeds
-   171 ps, because repair_design judges a net by its own estimate and leaves
-   routes that detour.
-4. Hold with 1 ps of margin, with scan_en low and then high, first with the
+   171 ps.
+4. repair_design to the same target, for what the extracted figures do not
+   show.
+5. Hold with 1 ps of margin, with scan_en low and then high, first with the
    HB delay cells and then with buffers, while setup keeps 5 ps.
-5. A delay cell in front of the loads that the resizer leaves, such as those
+6. A delay cell in front of the loads that the resizer leaves, such as those
    on input port nets, where their setup slack at SS can take the cell's
    delay (30 ps is allowed for a BUFx2) and keep 5 ps.
+7. At the top only, for each endpoint still within 3 ps of hold, a slower
+   master for one buffer, inverter or delay cell on its path (BUFx2 to
+   HB1xp67, an HB cell to the next, SLVT to LVT), where setup through the
+   cell keeps 5 ps.
 
 Cells that kept their master are locked while the new and resized ones are
-legalised, and the nets of these are routed again. The clock tree, macros,
-pins, grid and flops are not touched. The slice runs two rounds, the second
-on the first round's routes extracted again. The top runs one, on the A1
+legalised, and the nets of these are routed again. At the top, the bins
+that standing cells fill beyond 70% are blocked meanwhile. The clock tree,
+macros, pins, grid and flops are not touched. Both levels run two rounds,
+the second on the first round's routes extracted again; the top's second
+round repeats only steps 2, 3 and 5 to 7. The top is timed on the A1
 slice's views. The final stage, the GDS and the slice's views are made by
 the A0 scripts on the A1 database with the A1 SDC.
 
