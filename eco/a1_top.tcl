@@ -8,7 +8,6 @@ source flow/common/reports.tcl
 source flow/top/corners.tcl
 source flow/slice/tree_procs.tcl
 source eco/a1_procs.tcl
-source flow/common/hold_swap.tcl
 source eco/a1_sizing.tcl
 # Bins over 70% full are blocked while the changed cells are legalised
 # (legalize_changes, eco/a1_procs.tcl). At 85%, 53 split buffers went into
@@ -91,12 +90,6 @@ set setup_floor 5
 # A BUFx2 in front of a register took 26 ps of setup at SS on run 45
 set buffer_cost 30
 
-# What the delay cells leave for want of setup slack is mended by slower
-# masters (flow/common/hold_swap.tcl) up to 2 ps above the margin: the
-# flow's FF hold at the lookup inputs read up to 1.6 ps better than
-# sign-off's on run 118 (-0.5 against -2.1 ps)
-set swap_margin [expr {$hold_margin + 2}]
-
 foreach scan_case {0 1} {
   set_case_analysis $scan_case [get_ports scan_en]
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
@@ -108,7 +101,6 @@ foreach scan_case {0 1} {
     puts "hold repair stopped: $message"
   }
   mend_hold $hold_margin $setup_floor BUFx2_ASAP7_75t_L $buffer_cost 6
-  swap_hold_master $swap_margin $setup_floor 3
 }
 set_case_analysis 0 [get_ports scan_en]
 report_stage $stage_dir repaired

@@ -20,7 +20,6 @@ source flow/common/reports.tcl
 source flow/top/corners.tcl
 source flow/slice/tree_procs.tcl
 source eco/a1_procs.tcl
-source flow/common/hold_swap.tcl
 source flow/top/legal_procs.tcl
 # As in the first round
 set ::eco_full_bin_limit 0.70
@@ -76,7 +75,6 @@ record_slack $stage_dir transition
 set hold_margin 1
 set setup_floor 5
 set buffer_cost 30
-set swap_margin [expr {$hold_margin + 2}]
 
 foreach scan_case {0 1} {
   set_case_analysis $scan_case [get_ports scan_en]
@@ -89,7 +87,6 @@ foreach scan_case {0 1} {
     puts "hold repair stopped: $message"
   }
   mend_hold $hold_margin $setup_floor BUFx2_ASAP7_75t_L $buffer_cost 6
-  swap_hold_master $swap_margin $setup_floor 3
 }
 set_case_analysis 0 [get_ports scan_en]
 report_stage $stage_dir repaired

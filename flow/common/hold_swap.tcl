@@ -3,6 +3,12 @@
 # Hold mends by a slower master where setup cannot take a new cell
 # ----------------------------------------------------------------------
 
+# Not called by the flow. Both A1 top rounds called it after mend_hold
+# with a margin of 3 ps at commit 83c4179 (run 122, on top run 113): A1
+# hold then met at every corner at sign-off, but its 150 swaps took the
+# change share that sign-off counts to 3.08%, over A1's 3%. A use again
+# needs a bound on the swaps.
+
 # The ECOs' hold repairs (repair_port_hold, mend_hold) leave an endpoint
 # whose setup slack cannot take a new cell's cost (27 to 30 ps at SS).
 # Such an endpoint can still gain a few ps of hold from a slower master in
