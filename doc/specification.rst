@@ -1105,17 +1105,13 @@ the A0 SDC and the A1 addition, and repairs in the following order:
 6. A delay cell in front of the loads that the resizer leaves, such as those
    on input port nets, where their setup slack at SS can take the cell's
    delay (30 ps is allowed for a BUFx2) and keep 5 ps.
-7. At the top only, for each endpoint still within 3 ps of hold, a slower
-   master for one buffer, inverter or delay cell on its path (BUFx2 to
-   HB1xp67, an HB cell to the next, SLVT to LVT), where setup through the
-   cell keeps 5 ps.
 
 Cells that kept their master are locked while the new and resized ones are
 legalised, and the nets of these are routed again. At the top, the bins
 that standing cells fill beyond 70% are blocked meanwhile. The clock tree,
 macros, pins, grid and flops are not touched. Both levels run two rounds,
 the second on the first round's routes extracted again; the top's second
-round repeats only steps 2, 3 and 5 to 7. The top is timed on the A1
+round repeats only steps 2, 3, 5 and 6. The top is timed on the A1
 slice's views. The final stage, the GDS and the slice's views are made by
 the A0 scripts on the A1 database with the A1 SDC.
 

@@ -753,7 +753,7 @@ standing cells fill beyond 70% while it legalizes the changed cells, routes
 their nets globally and in detail in at most twenty passes, and a route fix
 follows. The second round (eco/a1_top_round2.tcl) extracts the first
 round's routes, splits the nets that those routes left over the limit,
-with no resizing, repairs hold again and routes as the first. The
+with no resizing, repairs hold again as the first and routes as the first. The
 final stage places fillers of both flavours, writes the
 database, DEF and netlist, extracts the parasitics once and writes them as
 the SPEF of each corner, and reports timing, clocks and the transition
@@ -1023,12 +1023,27 @@ A0's (-97.7 ps at SS), A1 hold -2.1 ps at FF at ten lookup inputs, 14
 pins stand over 180 ps at SS, and levels and the DRC 'tool:' row are
 open.
 
+Run 121 (*Top at the reset ports' bound, and A1 hold by slower masters*
+in runs/) is the top laid out again from synthesis with the SDC whose
+reset delays count from the clocks' source; its global stage ends at
+-50.8 ps (run 113: -87.0 ps, the reset paths), but its route needed all
+thirty passes and the route-fix stage, and its final stage gives setup
+-96.6 ps at SS on the same pick path, hold -3.0 ps at FF at lookup inputs
+and 5 pins over 250 ps at SS (380.0 ps). Run 122 is the A1 ECO on run 113
+with slower masters swapped in for hold (flow/common/hold_swap.tcl, not in
+the flow since): A1 hold meets with A1's 10 ps at every corner at sign-off,
+but the change share that sign-off counts is 3.08%, over the 3% limit, and
+15 pins stand over 180 ps at SS (307.6 ps). Run 118 stays the A1 top; the
+A1 ECO on run 121 has not been made.
+
 13 Open points
 ==============
 
-The following points are open after runs 113 and 118.
+The following points are open after runs 121 and 118 (the A1 top); run
+113's figures are given where a class was read there.
 
-* Setup: -99.6 ps at SS (394 endpoints in func). The failing endpoints
+* Setup: -96.6 ps at SS in run 121 (-99.6 ps at 394 endpoints in func in
+  run 113). The failing endpoints
   fall in three classes: the dispatcher's pick from the window's port
   registers into the request registers (to -99.6 ps; 875 ps of data
   through a buffer tree to 304 loads, launched 55 ps after the capture
@@ -1038,17 +1053,21 @@ The following points are open after runs 113 and 118.
   have 153.7 ps of setup to spare towards the slices at SS, which a later
   clock at their gates could take; the port registers must stay within
   44.45 ps of the mean arrival and cannot.
-* Transitions: 8 pins over 250 ps at SS in A0 (339.4 ps at a repeater),
-  and in A1 40 pins over 170 ps on the final stage's extraction (243.1 ps
-  at worst), between request register 1's block and slice 0, where the
+* Transitions: 5 pins over 250 ps at SS in run 121 (380.0 ps at a
+  repeater), and in A1 14 pins over 180 ps at SS in run 118 (243.1 ps),
+  among them request register 1's nets into slices 0 and 2, where the
   ECO's routes come out longer than the wires it judged.
-* Hold: -0.6 ps at FF at one lookup input in A0, and -0.5 ps with A1's
-  10 ps, at port registers whose setup slack is below a delay cell's cost.
+* Hold: -1.4 ps at FF at 5 lookup inputs at sign-off in run 121 (run 113:
+  -0.6 ps at one), since the A0 chain has no repair after its route; in A1
+  -2.1 ps at FF at 10 lookup inputs (run 118), whose setup slack is below
+  a delay cell's cost. Master swaps met it in run 122 but took the change
+  share over 3%.
 * Power and drop with the slices' current: sign-off counts each slice with
   its own run's power, which stops on the locked tag SRAM figure.
-* Flat timing across the hierarchy (runs 107 and 113): setup -99.6 ps at
-  SS in func and capture (the top's pick path), and hold inside the slice
-  (-13.7 ps at FF in func and capture, -21.9 ps at FF in shift).
+* Flat timing across the hierarchy (runs 107 and 121): setup -96.6 ps at
+  SS in func and capture (the top's pick path), hold -12.5 ps at FF in
+  func and capture and -21.1 ps at FF in shift (runs 107 and 113: -13.7
+  and -21.9 ps, inside the slice).
 * The A0 ECO on the extracted routes (make top-eco) is not in the chain:
   on run 87's routes it did not route clean in the west strip's crowded
   box (run 99: 199 markers after twenty passes). Unlike the A1 ECO, it

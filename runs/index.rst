@@ -145,6 +145,8 @@ The runs are listed in the order they were made.
    118  top    A1 ECO, second round     -97.7      -10,394      -0.5       --        0      --             top_a1_sizing
    119  top    global, SDC of 1ea8e5b   -50.8 GR   -2,720 GR    -1.3 GR    n/r       n/r    --             top_a1_sizing
    120  top    global, request skew     -60.2 GR   -4,740 GR    +0.3 GR    n/r       n/r    --             top_a1_sizing
+   121  top    final, SDC of 1ea8e5b    -96.6      -11,075      -3.0       803       0      --             top_sdc_rebuild
+   122  top    A1 ECO, master swaps     -99.5      -11,243      +2.6       --        0      --             top_sdc_rebuild
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -375,3 +377,9 @@ extracted routes (both commit 33c50d7); hold is the final stage's with
 A1's 10 ps. Runs 119 and 120 are the top's global stage alone at the SDC of commit
 1ea8e5b, without and with delay ahead of the request stage's clock gates
 (GR: the stage's last global route).
+
+Runs 121 and 122 are given in runs/top_sdc_rebuild.rst: run 121 is the
+top laid out again from synthesis with the flow and SDC of commit 1ea8e5b,
+and run 122 the A1 ECO on run 113 with the hold swaps of commit 83c4179;
+hold is the final stage's worst of SS and FF (run 122 with A1's 10 ps),
+and run 121's overflow that of its global stage's last route.

@@ -40,20 +40,20 @@ fsc_top,bench_hit_latency_cycles,12
 fsc_top,bench_lookups_per_cycle,1.999
 fsc_top,bench_window_end_ns,11486.8
 fsc_top,bench_window_start_ns,8819.8
-fsc_top,cell_area_um2,5421.11
+fsc_top,cell_area_um2,5434.96
 fsc_top,core_area_um2,168537
 fsc_top,die_area_um2,168748
 fsc_top,excepted_endpoints,3188
 fsc_top,exceptions,10
-fsc_top,hold_slack_ns,-0.000634
+fsc_top,hold_slack_ns,-0.0014
 fsc_top,max_delays_ns,12.489
 fsc_top,outline_ratio,2
 fsc_top,period_ns,0.889
-fsc_top,power_mw,15.8033
-fsc_top,setup_slack_ns,-0.099583
-fsc_top,synth_cells,16906
-fsc_top,timed_endpoints,63176
-fsc_top,wire_length_um,963677
+fsc_top,power_mw,15.8589
+fsc_top,setup_slack_ns,-0.096639
+fsc_top,synth_cells,16978
+fsc_top,timed_endpoints,64060
+fsc_top,wire_length_um,955828
 fsc_top_a1,a1_change_share_pct,2.24451
 fsc_top_a1,bench_cycles,12983
 fsc_top_a1,bench_flood_latency_cycles,27
