@@ -3,11 +3,8 @@
 # Hold mends by a slower master where setup cannot take a new cell
 # ----------------------------------------------------------------------
 
-# Not called by the flow. Both A1 top rounds called it after mend_hold
-# with a margin of 3 ps at commit 83c4179 (run 122, on top run 113): A1
-# hold then met at every corner at sign-off, but its 150 swaps took the
-# change share that sign-off counts to 3.08%, over A1's 3%. A use again
-# needs a bound on the swaps.
+# The A1 top's second round calls it after mend_hold, with a bound on
+# the swaps (eco/a1_top_round2.tcl).
 
 # The ECOs' hold repairs (repair_port_hold, mend_hold) leave an endpoint
 # whose setup slack cannot take a new cell's cost (27 to 30 ps at SS).
@@ -20,14 +17,16 @@
 # These swaps keep the cell's pins and function; the larger footprints
 # are legalised with the other changed cells.
 #
-# swap_hold_master MARGIN SETUP_FLOOR ROUNDS: for each endpoint whose hold
-# slack lies under MARGIN at either corner, every candidate on its worst
+# swap_hold_master MARGIN SETUP_FLOOR ROUNDS ?LIMIT?: for each endpoint
+# whose hold slack lies under MARGIN at either corner, worst first, every
+# candidate on its worst
 # min path is tried in turn. Of the trials that keep the worst setup
 # slack through the cell at or above SETUP_FLOOR, the one that brings the
 # endpoint to MARGIN with the most setup slack left is kept, else the one
 # that gains the most hold; every other trial is undone. An endpoint is taken again in the next
-# round while it stays under MARGIN. Cells on clock nets, sequential
-# cells and macros are never candidates. Returns the number of swaps.
+# round while it stays under MARGIN. No swap is made beyond LIMIT in all
+# (none by default). Cells on clock nets, sequential cells and macros are
+# never candidates. Returns the number of swaps.
 
 proc hold_swap_master {name} {
   if {[regexp {^BUFx2_ASAP7_75t_L$} $name]} {
@@ -57,21 +56,35 @@ proc hold_swap_slack {pin} {
   return $worst
 }
 
-proc swap_hold_master {margin setup_floor rounds} {
+proc swap_hold_master {margin setup_floor rounds {limit ""}} {
   set db    [ord::get_db]
   set swaps 0
   set left  [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
-    # Path ends go stale at the next timing query, so the names come first
-    set endpoints {}
+    # Path ends go stale at the next timing query, so the names and
+    # slacks come first; the worst endpoint is taken first
+    set worst_of [dict create]
     foreach corner {ss ff} {
       foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
                       -group_path_count 100000 -endpoint_path_count 1] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
+        set name  [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst_of $name] || $slack < [dict get $worst_of $name]} {
+          dict set worst_of $name $slack
+        }
       }
     }
+    set endpoints {}
+    foreach {name slack} $worst_of {
+      lappend endpoints [list $name $slack]
+    }
     set round_swaps 0
-    foreach name [lsort -unique $endpoints] {
+    foreach entry [lsort -real -index 1 $endpoints] {
+      set name [lindex $entry 0]
+      if {$limit ne "" && $swaps >= $limit} {
+        dict set left $name [lindex $entry 1]
+        continue
+      }
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         continue
@@ -156,7 +169,7 @@ proc swap_hold_master {margin setup_floor rounds} {
       incr round_swaps
     }
     puts "swap_hold_master round $round: $round_swaps swaps"
-    if {!$round_swaps} {
+    if {!$round_swaps || ($limit ne "" && $swaps >= $limit)} {
       break
     }
   }
