@@ -20,7 +20,6 @@ source flow/common/reports.tcl
 source flow/top/corners.tcl
 source flow/slice/tree_procs.tcl
 source eco/a1_procs.tcl
-source flow/common/hold_swap.tcl
 source flow/top/legal_procs.tcl
 # As in the first round
 set ::eco_full_bin_limit 0.70
@@ -77,15 +76,6 @@ set hold_margin 1
 set setup_floor 5
 set buffer_cost 30
 
-# What the delay cells leave for want of setup slack is mended by slower
-# masters (flow/common/hold_swap.tcl) up to 2 ps above the margin, for the
-# gap between the flow's FF hold and sign-off's at the lookup inputs (up
-# to 1.6 ps). In this round only, on the endpoints that the first round's
-# routes leave, and at most 30 swaps in all: each swap moves the cells
-# beside it when legalised, which sign-off's change share counts too.
-set swap_margin [expr {$hold_margin + 2}]
-set swap_limit  30
-
 foreach scan_case {0 1} {
   set_case_analysis $scan_case [get_ports scan_en]
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
@@ -97,7 +87,6 @@ foreach scan_case {0 1} {
     puts "hold repair stopped: $message"
   }
   mend_hold $hold_margin $setup_floor BUFx2_ASAP7_75t_L $buffer_cost 6
-  incr swap_limit [expr {-[swap_hold_master $swap_margin $setup_floor 3 $swap_limit]}]
 }
 set_case_analysis 0 [get_ports scan_en]
 report_stage $stage_dir repaired

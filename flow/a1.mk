@@ -210,7 +210,7 @@ $(A1_TOP_BUILD)/route_fix/$(TOP).odb: $(A1_TOP_BUILD)/route_fix/inputs.md5
 # A second round on the first round's clean routes, extracted again
 # (eco/a1_top_round2.tcl): it splits the nets that those routes left over
 # the limit and repairs hold, and its own route fix follows as above
-A1_TOP_ECO2_IN := $(A1_TOP_BUILD)/route_fix/$(TOP).odb eco/a1_top_round2.tcl eco/a1_procs.tcl flow/common/hold_swap.tcl \
+A1_TOP_ECO2_IN := $(A1_TOP_BUILD)/route_fix/$(TOP).odb eco/a1_top_round2.tcl eco/a1_procs.tcl \
                   flow/top/legal_procs.tcl flow/common/split_nets.tcl flow/common/eco_route.tcl \
                   flow/common/extract.tcl flow/slice/tree_procs.tcl $(A1_TOP_SDC) $(A1_TOP_CORNERS) $(TOP_COMMON)
 

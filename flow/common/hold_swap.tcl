@@ -3,8 +3,8 @@
 # Hold mends by a slower master where setup cannot take a new cell
 # ----------------------------------------------------------------------
 
-# The A1 top's second round calls it after mend_hold, with a bound on
-# the swaps (eco/a1_top_round2.tcl).
+# Not called by the flow. Commit 3b68f36 calls it in the A1 top's second
+# round after mend_hold, with at most 30 swaps (runs/top_a1_run121.rst).
 
 # The ECOs' hold repairs (repair_port_hold, mend_hold) leave an endpoint
 # whose setup slack cannot take a new cell's cost (27 to 30 ps at SS).
