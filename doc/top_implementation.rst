@@ -1033,8 +1033,12 @@ and 5 pins over 250 ps at SS (380.0 ps). Run 122 is the A1 ECO on run 113
 with slower masters swapped in for hold (flow/common/hold_swap.tcl, not in
 the flow since): A1 hold meets with A1's 10 ps at every corner at sign-off,
 but the change share that sign-off counts is 3.08%, over the 3% limit, and
-15 pins stand over 180 ps at SS (307.6 ps). Run 118 stays the A1 top; the
-A1 ECO on run 121 has not been made.
+15 pins stand over 180 ps at SS (307.6 ps). Runs 123 and 124 (*A1 top
+on run 121, and hold by at most 30 swaps* in runs/) are the A1 ECO on run
+121, without and with at most 30 such swaps in the second round: the first
+round's route left 152 markers in the west strip's crowded box and its
+route fix 464, neither second round routed clean (678 and 251 markers
+when they were stopped), and run 118 stays the A1 top.
 
 13 Open points
 ==============
@@ -1057,6 +1061,10 @@ The following points are open after runs 121 and 118 (the A1 top); run
   repeater), and in A1 14 pins over 180 ps at SS in run 118 (243.1 ps),
   among them request register 1's nets into slices 0 and 2, where the
   ECO's routes come out longer than the wires it judged.
+* The A1 ECO on run 121 does not route in the west strip's crowded box
+  (runs 123 and 124): its first round splits 120 nets and adds 118 hold
+  cells there (run 118: 99 and 81), and its global route reports 737
+  congested edges, 732 of them in the box (run 118: 243).
 * Hold: -1.4 ps at FF at 5 lookup inputs at sign-off in run 121 (run 113:
   -0.6 ps at one), since the A0 chain has no repair after its route; in A1
   -2.1 ps at FF at 10 lookup inputs (run 118), whose setup slack is below

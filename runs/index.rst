@@ -147,6 +147,8 @@ The runs are listed in the order they were made.
    120  top    global, request skew     -60.2 GR   -4,740 GR    +0.3 GR    n/r       n/r    --             top_a1_sizing
    121  top    final, SDC of 1ea8e5b    -96.6      -11,075      -3.0       803       0      --             top_sdc_rebuild
    122  top    A1 ECO, master swaps     -99.5      -11,243      +2.6       --        0      --             top_sdc_rebuild
+   123  top    A1 ECO on 121, stopped   --         --           --         --        678    --             top_a1_run121
+   124  top    A1 ECO, 30 swaps, stop   --         --           --         --        251    --             top_a1_run121
    ===  =====  =======================  =========  ===========  =========  ========  =====  =============  =======================
 
 Area is the cell and macro area of the slice. Runs 1 to 9 are at QUEUE_DEPTH
@@ -383,3 +385,9 @@ top laid out again from synthesis with the flow and SDC of commit 1ea8e5b,
 and run 122 the A1 ECO on run 113 with the hold swaps of commit 83c4179;
 hold is the final stage's worst of SS and FF (run 122 with A1's 10 ps),
 and run 121's overflow that of its global stage's last route.
+
+Runs 123 and 124 are given in runs/top_a1_run121.rst: the A1 ECO on run
+121 with the A1 scripts of run 118, and with at most 30 slower masters
+for hold in its second round (commit 3b68f36). Neither reached its final
+stage, so they have no final figures; DRC is the router's marker count
+after the second round's last finished pass of its detailed route.

@@ -33,7 +33,7 @@ are:
   'tool:' rows of power and ir are open. The A1 slice's is OPEN with 26
   passed (slack with A1 hold -24.3 ps at FF, clocks, power and ir open);
   163 cells changed (0.53%). A run of power and ir alone on run 107 at
-  commit 8401ce9 stops on the locked tag SRAM figure again.
+  commit ea66176 stops on the locked tag SRAM figure again.
 - Top run 121 (runs/top_sdc_rebuild.rst): `make top-gds FLOW_THREADS=8`
   with the flow and constraints of commit 1ea8e5b (a worktree of commit
   8036234), which is what `make` at this commit builds. Routed clean
@@ -52,8 +52,14 @@ are:
   LVS, clocks, frozen, the grid, power, ir and goals among them; slack
   (setup -97.7 ps at SS, A0's pick path; A1 hold -2.1 ps at FF at 10
   lookup inputs), electrical (14 pins over 180 ps at SS, 243.1 ps), levels
-  and the DRC 'tool:' row are open. The A1 ECO on run 121 has not been
-  made.
+  and the DRC 'tool:' row are open. The A1 ECO on run 121 (runs 123 and
+  124, runs/top_a1_run121.rst) has no final stage: its first round's
+  route and route fix left 464 markers in the west strip's crowded box,
+  and neither second round routed clean: run 123 was stopped in its
+  twentieth pass with 678 markers, and run 124 (at most 30 slower masters
+  for hold, commit 3b68f36, taken out again at commit fcdb687) ended its
+  twenty passes with 251, all in the box, and was stopped in its route
+  fix.
 - Run 122 (runs/top_sdc_rebuild.rst) is run 118's ECO on run 113 with
   slower masters swapped in for hold (flow/common/hold_swap.tcl, called at
   commit 83c4179 and taken out again at commit eeb0ef2). Its sign-off at
@@ -102,10 +108,10 @@ SRAM views is an estimate.
 | Static IR drop | 0.5% slice, 2.5% top | slice: 0.421% on both rails (own check on run 78's grid, which run 107 keeps; sign-off refuses the locked tag SRAM figure); top run 121: 1.49% VDD, 1.42% VSS without the slices' power | slice not run (same refusal); top run 118: passes without the slices' power | own IR check, `signoff` ir | met for the slice by the own check; met for the top without the slices' power |
 | Router violations, LVS, DRC | clean | slice passes (run 107); top run 121: no router violation after the route-fix stage, routing, LVS and grid pass, DRC but for the 758 M4.W.3 markers ('tool:' row) | slice passes (run 108); top run 118: no router violation, routing, LVS and grid pass, DRC but for the 758 M4.W.3 markers ('tool:' row) | `signoff` routing, lvs, drc, grid | met but for the 'tool:' row |
 | Scan chains | about 1,000 flops at most, flushed by simulation | slice 6 chains of 897 to 898, top 56 chains of 78 to 903, all flush (runs 107 and 121) | -- | own scan shift script | met |
-| Flat timing | no negative slack | runs 107 and 121: setup -96.6 ps at SS in func and capture (the top's pick path), hold -5.5 ps at SS and -12.5 ps at FF in func and capture and -21.1 ps at FF in shift | not run on run 118 | own flat timing script, final netlists and SPEF | open |
+| Flat timing | no negative slack | runs 107 and 121: setup -96.6 ps at SS in func and capture (the top's pick path), hold -5.5 ps at SS and -12.5 ps at FF in func and capture and -21.1 ps at FF in shift | runs 108 and 118 (by hand, A1 SDC as the case file): setup -97.7 ps at SS, hold with 10 ps -18.1 ps at FF in func and capture, -26.6 ps at FF in shift | own flat timing script, final netlists and SPEF | open |
 | Four-state simulation | no control output unknown after reset | none unknown (8 control outputs at 400 core and 36 APB edges, run 121) | -- | own script (Icarus) | met |
 | A1 change count | at most 3% of instances, kept cells untouched | -- | slice 0.53% (163 cells, run 108); top 1.66% by the own count, 2.24% by sign-off's (250 added and 272 resized, run 118); run 122: 2.08% and 3.08%, over the limit | own change count, `signoff` frozen and goals | met by run 118 |
-| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 107: 25 pass); top run 121: OPEN (24 pass; slack, electrical, levels and the DRC 'tool:' row open, each pending) | A1 slice OPEN (run 108: 26 pass); A1 top run 122: A1 top run 118 (on run 113): OPEN (26 pass; slack, electrical, levels and the DRC 'tool:' row open); run 122: FAIL on goals (change share 3.08% by sign-off's count), A1 hold met | `signoff run` | open |
+| Full sign-off, every mode and corner | SIGNOFF PASS | slice OPEN (run 107: 25 pass); top run 121: OPEN (24 pass; slack, electrical, levels and the DRC 'tool:' row open, each pending) | A1 slice OPEN (run 108: 26 pass); A1 top run 118 (on run 113): OPEN (26 pass; slack, electrical, levels and the DRC 'tool:' row open); run 122: FAIL on goals (change share 3.08% by sign-off's count), A1 hold met; runs 123 and 124 (on run 121): not signed off, stopped before their final stage | `signoff run` | open |
 
 ### Closed
 
@@ -205,8 +211,12 @@ SRAM views is an estimate.
   stage that repairs them on the extracted routes (make top-eco) did not
   route clean in the west strip's crowded box (run 99) and is not in the
   chain.
-- The A1 top: the A1 ECO on run 121 has not been made, so the A1 top is
-  run 118, on run 113. It misses setup by A0's -97.7 ps, which the ECO does
+- The A1 top: the A1 ECO on run 121 does not route (runs 123 and 124:
+  678 and 251 markers in the second round's route; the first round's
+  markers and run 124's lay
+  in the west strip's crowded box, where the first round's global route
+  reported three times run 118's congestion), so the A1
+  top is run 118, on run 113. It misses setup by A0's -97.7 ps, which the ECO does
   not repair, A1 hold by -2.1 ps at FF at 10 lookup inputs whose setup
   slack is below a delay cell's cost, and has 14 pins over 180 ps at SS
   (243.1 ps), nets from request register 1's block to slice 0. Run 122
@@ -217,7 +227,8 @@ SRAM views is an estimate.
   left 15 pins over 180 ps (307.6 ps).
 - The west strip's crowded box east of request register 1's block (x = 20
   to 25 um, y = 233 to 287 um): every marker of the ECO routes of runs 90,
-  97 to 99 and 116 lay there, and run 121's route needed all thirty passes.
+  97 to 99, 116 and 123 lay there, and run 121's route needed all thirty
+  passes.
 - The top's power and drop with the slices' current: sign-off counts the
   slices' power from their own runs, whose power check stops on the locked
   tag SRAM figure, so the top's figures (run 121: 15.9 mW, 1.49% on VDD
@@ -237,18 +248,21 @@ SRAM views is an estimate.
   skew 48.6 ps at two registers.
 - Flat timing on the final netlists (runs 107 and 121): setup -96.6 ps
   (the top's pick path), hold -12.5 ps at FF in func and -21.1 ps at FF in
-  shift (runs 107 and 113: -13.7 and -21.9 ps, inside the slices).
+  shift (runs 107 and 113: -13.7 and -21.9 ps, inside the slices); A1
+  (runs 108 and 118, scripts/flat_sta.py by hand with the A1 SDC as its
+  case file): setup -97.7 ps, hold with A1's 10 ps -18.1 ps at FF in func
+  and -26.6 ps at FF in shift.
 - The slice's power and ir items: sign-off refuses the locked tag SRAM
   figure of 0.0 mW (signoff 1.6d, tried again on run 71, in the sign-offs
   of runs 78, 85, 86 and 107 and in runs of power and ir alone on runs
-  78, 86 and 107, the last at commit 8401ce9; 'tool:' rows in
+  78, 86 and 107, the last at commit ea66176; 'tool:' rows in
   signoff/pending); make check-ir-slice stands in.
 - The top's 758 M4.W.3 markers inside the slices' SRAM outlines, which the
   slice's own run leaves to the black box ('tool:' row; make check-top-drc
   finds every one inside an outline).
 - The stage sections of both implementation documents describe the runs
   up to 45 and 49; the slice's sign-off and open-point sections follow run
-  78 and the top's runs 121 and 122; the records under runs/ hold every
+  78 and the top's runs 121 to 124; the records under runs/ hold every
   run.
 - Mutant survivors: top 11, 16 and 99; slice 1, 27 and 106. None of them
   can be seen at the ports (specification, section 14).
