@@ -1063,7 +1063,7 @@ The following points are open after runs 121 and 118 (the A1 top); run
   ECO's routes come out longer than the wires it judged.
 * The A1 ECO on run 121 does not route in the west strip's crowded box
   (runs 123 and 124): its first round splits 120 nets and adds 118 hold
-  cells there (run 118: 99 and 81), and its global route reports 737
+  cells (run 118: 99 and 81), and its global route reports 737
   congested edges, 732 of them in the box (run 118: 243).
 * Hold: -1.4 ps at FF at 5 lookup inputs at sign-off in run 121 (run 113:
   -0.6 ps at one), since the A0 chain has no repair after its route; in A1

@@ -73,16 +73,16 @@ first round's. Run 124's used its twenty passes (2 h 5 min) and went from
 7,255 markers after its first pass to 251 after its last, all in the box
 (150 end-of-line keep-outs, 33 shorts); its route-fix stage left 4,620
 markers after its first pass and was stopped in its second. Run 123's
-went from 6,816 markers after its first pass to 368 after its sixteenth,
-1,498 after its seventeenth and 678 after its nineteenth, and was stopped
-in its twentieth. Neither run reached its final stage, so neither has
+went from 6,816 markers after its first pass to 368 after its
+seventeenth, 1,498 after its eighteenth and 678 after its nineteenth, and
+was stopped in its twentieth. Neither run reached its final stage, so neither has
 final figures, change counts or a sign-off.
 
-Cause, as far as read: the first round of run 123 placed more new cells
-into the box than run 118 did (120 nets split against 99, 118 hold cells
-against 81, on a top whose own route had held one worker in the same box
-for most of its passes), and its global route reported three times run
-118's congested edges there. The route-fix stage, which routes the
+Cause, as far as read: the first round of run 123 made more new cells
+than run 118's (120 nets split against 99, 118 hold cells against 81), on
+a top whose own route had held one worker in the same box for most of its
+passes, and its global route reported three times run 118's congested
+edges in the box. The route-fix stage, which routes the
 marked nets again from their guides, made the box worse (152 to 464
 markers), and the second round started from those markers. Where the new
 cells of the first round stand in the box, and whether fewer splits there
@@ -107,8 +107,7 @@ locked tag SRAM figure in the same words as before.
 ===================
 
 scripts/flat_sta.py was run by hand on the final netlists and SPEF of
-runs 108 and 118 (the A1 slice and the A1 top of record before these
-runs), with constraints/a1/fsc_top_a1.sdc given as its ``--case`` file,
+runs 108 and 118 (the A1 slice and the A1 top of record), with constraints/a1/fsc_top_a1.sdc given as its ``--case`` file,
 which it reads after the top's SDC; the make target has no A1 variant. It
 fails: setup -97.7 ps at SS in func and capture (A0's pick path), hold
 with A1's 10 ps -10.5 ps at SS and -18.1 ps at FF in func and capture,
